@@ -1,0 +1,5 @@
+import sys
+
+from jessamine.cli import main
+
+sys.exit(main())
