@@ -1,0 +1,252 @@
+Change list and report formats
+==============================
+
+Every file below is tab-separated text with one header row. Lines that start with ``#`` come before the header row
+and carry the file's own header. Change lists are in database units, because they must replay exactly. Reports are
+in um, mV, ps and fF.
+
+Change list
+-----------
+
+``changes.tsv`` holds one shape a row, in the order in which the shapes are to be added. It starts with four header
+lines and the column row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - line
+     - content
+   * - ``#jessamine-changes 1``
+     - format and version; a reader rejects any other version
+   * - ``#design<TAB>NAME``
+     - block name of the database that the list was made on
+   * - ``#fingerprint<TAB>HEX``
+     - sha256 of that database file
+   * - ``#units<TAB>dbu<TAB>1000``
+     - database units a micron
+   * - column row
+     - ``id group net kind layer x0 y0 x1 y1 cuts anchors hotspot``, in this order
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - column
+     - content
+   * - id
+     - row number, from 1, unique in the file
+   * - group
+     - id of the candidate that the row belongs to; the rows of one group are added and backed out together
+   * - net
+     - supply net name (``VDD`` or ``VSS`` as configured)
+   * - kind
+     - ``wire`` or ``via``
+   * - layer
+     - for a wire the metal (``M4``), for a via the cut layer (``V4``)
+   * - x0 y0 x1 y1
+     - integers in dbu; for a wire its rectangle, for a via its landing on both metals (the union of the bottom and
+       top enclosures)
+   * - cuts
+     - for a via the cut array as rows x columns (``1x2``), for a wire ``-``
+   * - anchors
+     - ``;``-separated points ``LAYER@x,y`` (dbu) where the row must meet existing metal of its net, or ``-``
+   * - hotspot
+     - id of the hot spot that the row serves (``H3``), or ``-``
+
+A reader rejects, with a message that names the line number, a first line that is not ``#jessamine-changes 1``, a
+column row with a missing, extra, reordered or unknown column, and a data row with the wrong number of fields or a
+field that does not parse (a coordinate that is not an integer, a box with x0 > x1 or y0 > y1, an unknown kind, a
+layer of the wrong kind, a cut array that is not ``RxC``, an anchor that is not ``LAYER@x,y``). A design that does
+not match the configured database is rejected too. The fingerprint is kept for the record, because a replay after a
+netlist drop always meets another database.
+
+Example:
+
+.. code-block:: text
+
+   #jessamine-changes 1
+   #design	packet_buffer
+   #fingerprint	3f1c...9a0e
+   #units	dbu	1000
+   id	group	net	kind	layer	x0	y0	x1	y1	cuts	anchors	hotspot
+   1	7	VDD	wire	M5	9984	1992	10008	7392	-	M6@9996,7248	H3
+   2	7	VDD	via	V4	9984	2148	10008	2196	1x1	M4@9996,2172	H3
+   3	12	VSS	wire	M4	40032	7968	46008	7992	-	M5@41196,7980;M5@45996,7980	H1
+
+Rows 1 and 2 are one candidate (group 7): an M5 strap over an SRAM that meets an M6 strap at its top end and lands
+on the macro's M4 supply pin through one V4 cut. Row 3 is an M4 strap between two VSS M5 straps. The wires stand on
+their layers' tracks and end on the 24 nm grid.
+
+Fit report
+----------
+
+``jessamine apply`` writes ``fit.tsv``, one row for each row of the input list, and a ``changes.tsv`` of the rows that
+fit, numbered afresh with their groups kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - column
+     - content
+   * - id
+     - id of the row in the input list
+   * - status
+     - ``fits`` or ``skipped``
+   * - rule
+     - for a skipped row the rule that it breaks (``short``, ``spacing``, ``anchor``, ``macro``, ``protected``,
+       ``reserve``, ``slack-budget`` or ``group``), else ``-``
+   * - place
+     - ``LAYER@x,y`` in um where the rule is broken, else ``-``
+   * - net
+     - the conflicting net (the new clock net beside the row, for example), else ``-``
+
+.. code-block:: text
+
+   id	status	rule	place	net
+   1	skipped	protected	M5@10.012,4.200	clk_core_leaf_17
+   2	skipped	group	V4@10.012,2.160	-
+   3	fits	-	-	-
+
+Hot spots
+---------
+
+``hotspots.tsv`` has one row for each hot spot above the report threshold before or after the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - column
+     - content
+   * - id
+     - ``H1``, ``H2``, ..., worst first in the start
+   * - x0_um y0_um x1_um y1_um
+     - bounding box of the hot spot's cells
+   * - cells
+     - number of standard cells above the threshold in it
+   * - worst_cell
+     - instance name of its worst cell in the start
+   * - vdd_drop_mv, vss_rise_mv
+     - that cell's VDD drop and VSS rise in the start
+   * - combined_mv
+     - that cell's combined drop in the start
+   * - after_combined_mv
+     - the worst combined drop among the hot spot's cells after the run
+   * - groups
+     - ``,``-separated groups added for the hot spot, or ``-``
+   * - status
+     - ``fixed`` when every cell of the hot spot is below the report threshold after the run, else ``left``
+   * - reason
+     - for ``left`` one of ``no-free-track``, ``spare-reserve``, ``protected``, ``slack-budget``,
+       ``below-tool-layers``, ``macro``; for ``fixed`` ``-``
+
+.. code-block:: text
+
+   id	x0_um	y0_um	x1_um	y1_um	cells	worst_cell	vdd_drop_mv	vss_rise_mv	combined_mv	after_combined_mv	groups	status	reason
+   H1	1.08	1.08	14.60	9.80	212	u_core/_18211_	21.3	50.2	71.5	57.0	12,13,19	left	no-free-track
+   H2	60.20	30.40	66.90	33.10	35	u_sched/_07112_	18.0	7.9	25.9	19.8	7	fixed	-
+
+Unfixable cells
+---------------
+
+``unfixable.tsv`` lists the standard cells above the drop limit after the run that are shown unfixable by a lower
+bound (see the specification's section Outputs). A cell above the limit without such a bound is not listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - column
+     - content
+   * - cell
+     - instance name
+   * - x_um y_um
+     - cell centre
+   * - after_mv
+     - combined drop after the run
+   * - best_possible_mv
+     - the lower bound, above the drop limit
+   * - method
+     - ``anchor-bound`` or ``exhaustive``
+
+.. code-block:: text
+
+   cell	x_um	y_um	after_mv	best_possible_mv	method
+   u_core/_18211_	2.31	1.35	57.0	36.2	anchor-bound
+
+Timing comparison
+-----------------
+
+``timing.tsv`` has one row for each scene and check, with the start's figure and the shipped set's figure, both from
+the tool's own extraction and timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - column
+     - content
+   * - scene
+     - ``MODE/CORNER`` (``func/slow``)
+   * - check
+     - ``setup`` or ``hold``
+   * - wns_before_ps, wns_after_ps
+     - worst negative slack, or the worst slack where it is positive
+   * - tns_before_ps, tns_after_ps
+     - total negative slack
+   * - status
+     - ``held`` when neither figure is worse, else ``worse``
+
+.. code-block:: text
+
+   scene	check	wns_before_ps	wns_after_ps	tns_before_ps	tns_after_ps	status
+   func/slow	setup	38.2	38.2	0.0	0.0	held
+   func/fast	hold	11.4	11.1	0.0	0.0	held
+
+Report
+------
+
+``report.txt`` is for people. It begins with a summary table and ends with the hot-spot table (the rows of
+``hotspots.tsv``). The summary gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - line
+     - content
+   * - worst VDD drop, worst VSS rise
+     - mV and % of supply, before and after
+   * - worst combined drop
+     - mV and % of supply, before and after
+   * - cells above the drop limit
+     - count before and after, of which listed unfixable
+   * - cells above the limit, not shown unfixable
+     - each cell with its drop after and the best subset's figure found
+   * - shapes added
+     - count and length for each layer, vias for each cut layer
+   * - candidates barred
+     - count barred by protection, reserve, timing and legality
+   * - timing
+     - setup and hold WNS and TNS for each scene, before and after
+   * - run time
+     - wall time of each stage and in all
+
+Feed file
+---------
+
+``feeds.tsv`` is written by ``python3 -m jessamine.feeds`` from the start database. It begins with
+``#generated by jessamine.feeds from DATABASE sha256 HEX`` and has the header row
+``net bump_x_um bump_y_um layer x_um y_um``, with one row for each feed point: the centre of the pad and the point of
+the same-net M6 strap nearest it, inside the pad's 16 um footprint. The same run writes the ``[power.sources]``
+include for signoff, with one ``[layer, x, y]`` list a feed point under ``VDD`` and ``VSS``.
+
+.. code-block:: text
+
+   #generated by jessamine.feeds from build/packet_buffer/start/6_final.odb sha256 3f1c...9a0e
+   net	bump_x_um	bump_y_um	layer	x_um	y_um
+   VDD	25.000	25.000	M6	25.000	19.233
+   VDD	25.000	25.000	M6	25.000	24.633
+   VDD	25.000	25.000	M6	25.000	30.033
