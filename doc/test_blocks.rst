@@ -1,0 +1,266 @@
+Test blocks
+===========
+
+Two blocks are written for the tool as compact, parameterized SystemVerilog and taken through the stock
+OpenROAD-flow-scripts asap7 flow at about 65% utilization, with the stock grid and every repair step on. Each has a
+clock mux whose select sets the second mode by case analysis, a self-checking smoke testbench, and a workload run
+whose activity feeds the tool and signoff's power check. The tool never reads a block's name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 35 25
+
+   * - block
+     - size
+     - clocks
+     - memories
+   * - packet buffer and output scheduler (``packet_buffer``)
+     - about 45,000 cells
+     - port clock, and core clock through a mux with a bypass clock
+     - 12 fakeram7 SRAMs for packet memory and descriptor queues
+   * - header parser (second release)
+     - about 25,000 cells
+     - parser clock through a mux with a bypass clock
+     - none
+
+Packet buffer
+-------------
+
+The packet buffer takes packets from its ingress ports in the port clock domain, stores them in paged packet memory
+in the core clock domain, queues a descriptor for each packet by egress port and class, and sends the packets out of
+its egress ports in the port domain. Port and core domains meet in Gray-pointer FIFOs, one for each ingress port and
+one for each egress port. A scheduler serves the classes of each egress port by deficit round robin.
+
+A packet is a run of words from one with ``sop`` to one with ``eop`` (one word may carry both). The first word names
+the egress port in its low bits and the class in the bits above them. A packet holds at most one page. A longer
+packet is cut at the page's end and marked as an error, and so is a packet that a new ``sop`` interrupts. An egress
+word with ``err`` set ends a packet that is not to be trusted. Words that arrive outside a packet are dropped.
+
+Parameters
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - parameter
+     - value
+     - meaning
+   * - NUM_PORTS
+     - 8
+     - ingress ports, and egress ports
+   * - DATA_WIDTH
+     - 32
+     - bits a word
+   * - NUM_BANKS
+     - 8
+     - packet memory banks, one SRAM each
+   * - NUM_DESC_MEMS
+     - 4
+     - descriptor memories, one SRAM each, serving two egress ports each
+   * - NUM_CLASSES
+     - 4
+     - classes of each egress port
+   * - PAGE_WORDS
+     - 32
+     - words a page, striped over the banks
+   * - FIFO_DEPTH
+     - 16
+     - entries of each clock-crossing FIFO
+   * - QUANTA
+     - 32, 24, 16, 8
+     - deficit round-robin quantum of classes 0 to 3, in words
+
+With 256 rows a bank, a page takes 32 / 8 = 4 rows of every bank, so packet memory holds 256 / 4 = 64 pages.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 12 58
+
+   * - port
+     - direction
+     - width
+     - function
+   * - port_clk
+     - in
+     - 1
+     - port domain clock
+   * - port_rst_n
+     - in
+     - 1
+     - port domain reset, asserted low
+   * - core_clk
+     - in
+     - 1
+     - core domain clock in the main mode
+   * - bypass_clk
+     - in
+     - 1
+     - core domain clock in the bypass mode
+   * - clk_sel
+     - in
+     - 1
+     - core clock select, static in each mode (0 core_clk, 1 bypass_clk)
+   * - core_rst_n
+     - in
+     - 1
+     - core domain reset, asserted low
+   * - in_valid
+     - in
+     - NUM_PORTS
+     - ingress word valid, one bit a port
+   * - in_ready
+     - out
+     - NUM_PORTS
+     - ingress word accepted when valid and ready are both high
+   * - in_data
+     - in
+     - NUM_PORTS × DATA_WIDTH
+     - ingress word
+   * - in_sop, in_eop
+     - in
+     - NUM_PORTS each
+     - first and last word of a packet
+   * - out_valid
+     - out
+     - NUM_PORTS
+     - egress word valid
+   * - out_ready
+     - in
+     - NUM_PORTS
+     - egress word taken when valid and ready are both high
+   * - out_data
+     - out
+     - NUM_PORTS × DATA_WIDTH
+     - egress word
+   * - out_sop, out_eop
+     - out
+     - NUM_PORTS each
+     - first and last word of a packet
+   * - out_err
+     - out
+     - NUM_PORTS
+     - the packet that this word ends is in error
+
+Every port but the clocks and resets is in the port clock domain. No port is on a divided clock.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - clock
+     - period
+     - reaches
+   * - port_clk
+     - 600 ps
+     - ports, the port side of every FIFO, egress ports
+   * - core_clk
+     - 600 ps
+     - through the mux: writers, readers, free list, descriptor queues, SRAMs
+   * - bypass_clk
+     - 600 ps
+     - the same, in the bypass mode
+
+The two modes are set by case analysis on ``clk_sel``: ``func`` holds it at 0 and ``bypass`` at 1, so one clock at a
+time reaches the core. The periods are set so that the start's setup WNS at the slow corner in ``func`` is between 5%
+and 10% of each period. Port and core clocks are asynchronous. Words and Gray pointers cross through two-stage
+synchronizers, so the crossing paths are bounded to one period and have no hold check.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - macro
+     - count
+     - use
+   * - fakeram7_256x32
+     - 8
+     - packet memory banks, 256 rows of 32 bits
+   * - fakeram7_64x21
+     - 4
+     - descriptor queues of two egress ports each, 64 entries
+
+The SRAMs stand in back-to-back pairs along the top and bottom edges of the core, with their pin edges facing a
+channel of logic. Their Liberty power is the kit's placeholder (1.345 pJ on each clock edge and 128.9 uW of leakage
+for every size), which the sign-off analysis loads onto their supply pins.
+
+Resets
+~~~~~~
+
+.. reset rules start
+
+Each clock domain of the packet buffer has its own reset (``port_rst_n``, ``core_rst_n``), asserted asynchronously
+and released through a two-stage synchronizer in each domain that it reaches. The rules below hold for a reset of
+either domain alone, and the reference model of the testbench follows them.
+
+* A reset of one domain also resets the far side of every FIFO between the domains, through a synchronizer in the
+  far domain. Both sides of a FIFO hold their ready low until both pointers are clear, and the words in flight are
+  dropped.
+* No port accepts a transfer while the logic behind it is in reset. ``in_ready`` stays low while either domain is in
+  reset, and ``out_valid`` stays low while the port domain is in reset.
+* After a port-domain reset, the core discards every ingress packet that it had not received whole, frees its pages
+  and queues no descriptor for it. Each core reader drops the rest of the packet that it was sending and frees its
+  pages. Packets that were received whole and not yet started stay queued and are sent whole after the release.
+* After a core-domain reset, the core's packets, pages and queues are lost. Each egress port that had started a
+  packet ends it with one word marked ``eop`` and ``err`` (data zero), and sends nothing more until new packets
+  arrive. Each writer drops ingress words until the next ``sop``, so the tail of a packet cut by the reset is dropped.
+
+.. reset rules end
+
+The smoke testbench resets each domain alone in mid-traffic, with packets in flight in both directions, and makes an
+access in the first cycle after each reset ends. It checks every egress word against the reference model.
+
+Flow settings
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - stage
+     - settings
+   * - synthesis
+     - Yosys with the slang front end, ``CORNER = WC``, ``ASAP7_USE_VT = LVT RVT SLVT``, no adder map,
+       ``SYNTH_ARGS = -noabc``
+   * - floorplan
+     - ``CORE_UTILIZATION = 65``, aspect ratio 1, 1 um margin; SRAMs placed by script in back-to-back pairs along
+       the top and bottom edges, with 20 um channels
+   * - grid
+     - the stock grid: M1 and M2 rails on every row, M5 (0.12 um) and M6 (0.288 um) straps at a 5.4 um pitch for each
+       net, M4 to M5 over the SRAMs
+   * - placement
+     - ``PLACE_DENSITY = 0.70``
+   * - clock tree and repair
+     - repair after the tree by script (``SKIP_CTS_REPAIR_TIMING = 1``), ``HOLD_SLACK_MARGIN = 10`` ps
+   * - corners
+     - ``CORNERS = slow fast``, with the SRAMs' views in both Liberty lists; the block's own layer parasitics
+   * - final report
+     - extraction and timing for each corner by script
+
+A reduced configuration (``packet_buffer_reduced``: two ports, a few thousand cells and two SRAMs) runs end to end in
+CI. Its die is 110 um square, sized for the feed lattice rather than for utilization, so that each supply has at least
+two bumps.
+
+Header parser
+-------------
+
+The header parser is the second release's block: about 25,000 cells with no memories. Its parser clock passes
+through a mux with a bypass clock, and the two modes are set by case analysis on the mux select as in the packet
+buffer. It has one clock domain, so a reset affects the whole block. No port accepts a transfer while the block is in
+reset. Its ports, parameters and flow settings are added here when its RTL is written.
+
+Netlist drop
+------------
+
+For the second release, the packet buffer gets a netlist drop that widens its scheduler. The new netlist goes through
+the same stock flow, the first release's change list is replayed onto it with ``jessamine apply``, and the tool
+completes the job with ``jessamine augment``.
