@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements alone, by working concrete cases through it.
+Each row below is a fault shown with its failing case, the fix now in the specification, and the test or run that
+covers it. Rows 1 to 10 come from the first review of the plan and rows 11 to 14 from a second one. Unit tests are
+under ``tests/unit/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Slack budgets kept per net add up along a path. A 12-stage path at WNS + 10 ps with a 2 ps guard gives every
+       net 8 ps, so straps beside every stage can take it 86 ps below the start's WNS. Where the start's WNS is
+       negative, passing endpoints may fall to it and TNS grows.
+     - high
+     - Budgets on endpoints, charged through fan-out cones. No budget for an endpoint with negative start slack, and
+       no passing endpoint may fall below zero. Batches timed incrementally with the estimated capacitance, and
+       back-out ships the last set that passed.
+     - ``test_timing_guard.py::test_endpoint_budget_rejects_flanked_path``; full-size timing comparison in every
+       scene
+   * - 2
+     - With the VDD lattice anchored at the die origin, one column of pads sits at x = 0 where no M6 strap runs. It
+       feeds nothing, the left edge becomes an artificial hot spot, and a small die gets no VDD feed, so the matrix
+       is singular.
+     - high
+     - VDD bumps at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um. Each pad feeds every same-net strap
+       that crosses it. A net with no feed is an input error, and the reduced die gives each supply at least two
+       bumps.
+     - ``test_feeds.py::test_pad_at_die_edge``, ``test_feeds.py::test_net_without_feed_is_an_error``; picture of
+       the start's feed points
+   * - 3
+     - After a netlist drop, a new clock leaf routes on M5 one track from a replayed VDD strap. The spacing is legal,
+       so a replay that checks geometry only writes it, breaking the protected-neighbour rule and fast-corner hold,
+       and the following run takes it as part of the start and never backs it out.
+     - high
+     - Every replayed row passes the legality, protection, reserve and timing filters on the new database. Augment
+       takes replayed rows as chosen candidates on the unedited new start.
+     - ``test_replay.py::test_row_beside_new_clock_wire_is_skipped``; netlist-drop run of the second release
+   * - 4
+     - Hot spot A (6.1%) cannot move, held by rail resistance or protected tracks, while hot spot B (5.6%) has free
+       M5 tracks. The worst drop stops improving after one batch, selection ends, and B stays above 5% without being
+       unfixable.
+     - high
+     - Hot spots saturate one by one and leave the objective, which counts the total excess above 5% as well as the
+       worst drop. Selection ends only when every hot spot is below the threshold, saturated or out of candidates.
+     - ``test_selection.py::test_stop_rule_fixes_second_hot_spot``
+   * - 5
+     - Every fakeram7 view carries 1.345 pJ on each clock edge and 128.9 uW of leakage, which the sign-off analysis
+       loads onto the macro, about 4 mA an SRAM at 1 GHz through straps shared with nearby cells. A model with no
+       macro current misses the 2% bar beside every SRAM.
+     - high
+     - Macros are loaded with their Liberty power at the workload's activity, spread over their supply pins as the
+       sign-off analysis spreads it. Drop is still judged over standard cells only. The placeholder figures stay a
+       known issue.
+     - ``test_model.py::test_macro_current_raises_nearby_cells``; instance currents against the sign-off power
+       report; full-size 2% model comparison near the SRAMs
+   * - 6
+     - A strap that ends 40 nm short of a signal wire ending on the 24 nm grid ends 8 nm off that grid (M5.AUX.1). An
+       M4 landing pad sized by the LEF's enclosure alone has 0.0011 um², under the layer's 0.002 um². The router's
+       checker reads only the LEF and sees neither.
+     - high
+     - Line ends on the deck's grids, pads at minimum area and counted in occupancy, and the deck's rules checked on
+       the changed region before the output is written. The deck's grid section is off as installed, so the tool
+       checks those rules itself.
+     - ``test_legality.py::test_strap_end_off_grid_is_rejected``, ``test_legality.py::test_stack_pad_min_area``;
+       signoff drc on every full-size result
+   * - 7
+     - Clocks route on M4 to M7, so a rule that barred metal over or under a clock wire left about 9% of 5.4 um
+       straps and almost no 20 um strap legal. Only stacks remained, which fix the rails, a small share of the drop.
+     - high
+     - Protection bars new metal on the same layer within one track. Crossings are allowed, since each adds about
+       0.01 fF, and the total that each protected net gains is capped and reported.
+     - ``test_legality.py::test_protection_bars_adjacent_track_allows_crossing``; count of candidates barred by
+       protection in the run record; fast-corner hold comparison in both modes
+   * - 8
+     - The drop map repeats every 50 um under the bump lattice. With an even load, 81% of the die lies within 80% of
+       the worst drop, so a region grown from those cells covered all the logic and the baseline filled every free
+       track.
+     - medium
+     - The baseline's region is the square of two bump pitches (100 um) centred on the worst cell, clipped to the
+       core. Its worst drop is reported over the whole block and inside the region, and the tool must beat it over
+       the whole block.
+     - baseline run record; saturation solve under the tool's own rules on the start, recorded before tuning
+   * - 9
+     - The reduced flow, workload, tool and sign-off checks come to 13 to 21 minutes in CI, and each planted bug that
+       needs another flow run adds 3 to 8 minutes.
+     - medium
+     - A reduced block of a few thousand cells and two SRAMs. Tool bugs are caught by unit tests on small cases, and
+       the constraint bug by ``signoff run --early`` on the SDC.
+     - CI wall time in the README
+   * - 10
+     - An 8-entry FIFO from the port domain holds 6 written and 2 read. A core reset alone clears the read pointer,
+       so the core sees 6 entries and delivers entry 0 again. A port reset alone makes the FIFO look 14 entries
+       full.
+     - high
+     - A domain's reset also resets the far side of every FIFO that it touches, through a synchronizer in that
+       domain. Both sides hold ready low until both pointers are clear, and words in flight are dropped, in the RTL
+       and in the reference model.
+     - smoke testbench runs that reset each domain alone in mid-traffic and access the port in the first cycle
+       after the release
+   * - 11
+     - A new M5 strap crosses the capture clock net of the worst hold path. Crossings were allowed and not charged, so
+       0.01 fF on a 5 kohm driver (0.05 ps) makes hold WNS worse. Back-out removed only shapes beside the failing
+       path, so every round failed, the last set that passed was the empty set, and no metal shipped. Crossings over
+       data nets of the worst setup path do the same.
+     - high
+     - Crossings are charged in the timing guard with their sign for data, launch clock and capture clock nets.
+       Back-out removes shapes by their estimated effect on the failing paths, crossings included, and a non-empty
+       clean-up set is timed before the empty set is shipped.
+     - ``test_timing_guard.py::test_capture_clock_crossing_is_charged_to_hold``,
+       ``test_timing_guard.py::test_data_crossing_is_charged_to_setup``; full-size timing comparison in every scene
+   * - 12
+     - Node a (1 ohm to its feed, 15 mA) feeds saturated cell m, 22 mV below it at 37 mV. Node c (2 ohm, 18 mA) is at
+       36 mV. A 1 ohm strap from a to c brings c to 25.5 mV but draws current through a, which rises to 20.25 mV, and
+       m to 42.25 mV. Saturated m is no longer counted, so the block's worst drop rises unnoticed.
+     - high
+     - Saturated hot spots stay in the model as limits. After each batch is solved exactly, a candidate that raises
+       the block's worst combined drop or any cell above 5% is rejected.
+     - ``test_selection.py::test_saturated_cell_limit_rejects_strap``
+   * - 13
+     - With a 35 mV limit, node a (1 ohm, 15 mA) feeds cell m 22 mV below it at 37 mV, and node c (2 ohm, 15 mA) is
+       at 30 mV. A 4 ohm feed to a alone brings m to 34 mV. Adding that and a 1 ohm strap from a to c puts m at
+       37.8 mV, so a saturation solve that adds every candidate lists a fixable cell as unfixable.
+     - high
+     - A cell is listed unfixable only with a lower bound that no subset of candidates can beat (anchors held at the
+       supply, or every subset of a small set). Otherwise the best subset found is reported and the cell is not
+       claimed unfixable.
+     - ``test_selection.py::test_fixable_cell_is_not_claimed_unfixable``
+   * - 14
+     - Two words of a four-word packet are in packet memory when the port domain alone is reset. The core still
+       waits for the end of that packet, so the next packet's words are added to it or its pages are never freed. A
+       core reset after two words have left an egress port leaves the receiver with a packet that never ends. The
+       RTL and the reference model could agree on a merged packet.
+     - high
+     - After a port-domain reset the core discards the unfinished ingress packet and frees its pages. After a
+       core-domain reset each egress port that had started a packet ends it with one word marked ``eop`` and
+       ``err``.
+     - smoke testbench runs with a reset of each domain in mid-packet
+
+Budgets
+-------
+
+The first review put an even load of 1.6 W/mm² at about 22 mV a net and 4.7% combined in the interior, and found the
+5% limit binding only where power is denser. The specification's section Sizes and margins replaces that figure. Its
+resistor model of the stock grid under the lattice gives 25 to 27 mV a net and up to 5.7% combined in the interior,
+and 14.5% at the packet buffer's die corner, where the nearest VSS bump is 71 um away. Both are estimates until the
+start is built, but they show the 5% limit binding over most of the die at that density.
