@@ -528,18 +528,18 @@ wide (about 0.086 um² on average). A mix of 15% flops, 20% inverters and buffer
 0.15 × 0.292 + 0.20 × 0.059 + 0.65 × 0.086 = 0.112 um² a cell.
 
 **Die size (estimate).** The packet buffer's 45,000 cells take 45,000 × 0.112 = 5,040 um². Its 12 SRAMs are eight
-fakeram7_256x34 (8.93 × 42.0 um, 375 um² each) and four fakeram7_64x21 (5.51 × 11.2 um, 62 um² each), 3,247 um² in
-all. At 65% utilization the core is (5,040 + 3,247) / 0.65 = 12,750 um², a square of 112.9 um, and the die with a
-1 um margin is about 115 um. The header parser's 25,000 cells take 2,800 um², so its core is 2,800 / 0.65 = 4,310 um²,
+fakeram7_256x32 (8.36 × 42.0 um, 351 um² each) and four fakeram7_64x21 (5.51 × 11.2 um, 62 um² each), 3,056 um² in
+all. At 65% utilization the core is (5,040 + 3,056) / 0.65 = 12,455 um², a square of 111.6 um, and the die with a
+1 um margin is about 114 um. The header parser's 25,000 cells take 2,800 um², so its core is 2,800 / 0.65 = 4,310 um²,
 a square of 65.6 um, and its die about 68 um.
 
-**Bumps (estimate).** On a 115 um die, VDD pads stand at 25 and 75 um on each axis and VSS pads at 50 and 100 um, so
-each net has four bumps. On a 68 um die, each net has one (VDD at 25 um, VSS at 50 um).
+**Bumps (estimate).** On a 114 um die, VDD bumps stand at 25 and 75 um on each axis and VSS bumps at 50 and 100 um,
+so each net has four. On a 68 um die, each net has one (VDD at 25 um, VSS at 50 um).
 
 **Grid nodes a net (estimate).** Rails run on M1 and M2 along every row edge, so each net has a rail every 0.54 um:
-112.9 / 0.54 = 209 rails. M5 and M6 straps stand at a 5.4 um pitch for each net, 21 of each. The stock grid joins
-every rail to every M5 strap of its net with a V2, V3 and V4 stack, so each net has 209 × 21 = 4,389 stacks with a
-node on each of M1 to M5 (21,945 nodes) and 21 × 21 = 441 M5 to M6 crossings with a node on M6 (441 nodes). One tap
+111.6 / 0.54 = 207 rails. M5 and M6 straps stand at a 5.4 um pitch for each net, 21 of each. The stock grid joins
+every rail to every M5 strap of its net with a V2, V3 and V4 stack, so each net has 207 × 21 = 4,347 stacks with a
+node on each of M1 to M5 (21,735 nodes) and 21 × 21 = 441 M5 to M6 crossings with a node on M6 (441 nodes). One tap
 node on the rail for each instance supply pin adds about 45,000 for the logic cells and about as many again for fill,
 decap and tap cells, since at 65% utilization about one gap of free row lies beside each cell. That is about 112,000
 nodes a net for the packet buffer, and about 60,000 for the header parser.
@@ -557,7 +557,7 @@ have 3, 2 and 2 cuts).
   VSS at the worst point of an interior bump cell, and a combined drop of 25 to 40 mV (3.6% to 5.7%) in the interior.
   The worst point of one net stands near the other net's bump, so the combined worst is less than the sum of the two.
 * Edges: VSS bumps start at 50 um, so along the left and bottom edges the nearest VSS bump is 50 um away, and at the
-  die's lower-left corner 71 um. The VSS rise there is about 78 mV on a 115 um die. The model gives a combined worst
+  die's lower-left corner 71 um. The VSS rise there is about 78 mV on a 114 um die. The model gives a combined worst
   of 102 mV (14.5%) at that corner for the packet buffer, and 123 mV (17.6%) for the header parser with its one bump a
   net. Nearly every strap crossing of both dies is above 5% at this density.
 
