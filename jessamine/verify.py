@@ -1,0 +1,305 @@
+import hashlib
+import json
+import os
+import subprocess
+from concurrent.futures import ThreadPoolExecutor
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+from .timing import (CHECKS, TCL, TimingError, extract, file_name, read_rows, run_openroad, scene_name,
+                     scene_settings, scenes_of, seconds, write_settings)
+
+FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
+ROLES = ("data", "launch", "capture")
+# Extraction of the same wires gives the same SPEF, and the timer keeps single-precision times: a figure that moves
+# by less than this (10 fs) is taken as unchanged.
+NOISE_S = 1e-14
+
+
+@dataclass
+class SceneTiming:
+    scene: str
+    figures: dict
+    endpoints: dict
+    paths: dict = field(default_factory=dict)
+
+    def as_json(self):
+        return {"scene": self.scene, "figures": self.figures, "endpoints": self.endpoints, "paths": self.paths}
+
+
+def parse_scene(scene, path):
+    figures, endpoints, paths = {}, {check: {} for check in CHECKS}, {check: {} for check in CHECKS}
+    for row in read_rows(path):
+        if row[0] == "end":
+            endpoints[row[1]][row[2]] = seconds(row[3])
+        elif row[0] == "figure":
+            figures[f"{row[1]}_wns"] = seconds(row[2])
+            figures[f"{row[1]}_tns"] = float(row[3])
+        elif row[0] == "path":
+            paths[row[1]].setdefault(row[2], {})[row[3]] = row[4:]
+    missing = [figure for figure in FIGURES if figure not in figures]
+    if missing:
+        raise TimingError(f"{path}: no figure for {', '.join(missing)}")
+    return SceneTiming(scene, figures, endpoints, paths)
+
+
+def time_database(config, database, folder, thresholds=None):
+    """Extracts the database and times every scene in parallel processes: {scene: SceneTiming}.
+
+    thresholds is {scene: {check: seconds}}: the nets of each worst path below it are read back for back-out.
+    """
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    spef = extract(config, database, folder / "parasitics.spef", folder / "extract.log")
+    jobs = []
+    for mode, corner in scenes_of(config):
+        scene = scene_name(mode, corner)
+        result = folder / f"{file_name(scene)}.tsv"
+        result.unlink(missing_ok=True)
+        limits = (thresholds or {}).get(scene, {})
+        settings = write_settings(folder / f"{file_name(scene)}.tcl", scene_settings(
+            config, mode, corner, database, spef, folder, step="time", result=result.resolve(),
+            thresholds={check: limits.get(check, "") for check in CHECKS}), TCL / "verify.tcl")
+        jobs.append((scene, settings, folder / f"{file_name(scene)}.log", result))
+    with ThreadPoolExecutor(max_workers=config.jobs) as pool:
+        list(pool.map(lambda job: run_openroad(job[1], job[2]), jobs))
+    return {scene: parse_scene(scene, result) for scene, _, _, result in jobs}
+
+
+def save_timing(path, results):
+    Path(path).write_text(json.dumps({scene: result.as_json() for scene, result in results.items()}))
+
+
+def load_timing(path):
+    stored = json.loads(Path(path).read_text())
+    return {scene: SceneTiming(**entry) for scene, entry in stored.items()}
+
+
+def digest_of(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def start_key(config):
+    """What the start's timing depends on: the database, the libraries, the constraints, the rules and the tools."""
+    version = subprocess.run(["openroad", "-version"], capture_output=True, text=True).stdout.strip()
+    files = [config.database, config.rcx_rules, *(path for corner in config.corners for path in config.liberty[corner]),
+             *(path for mode in config.modes for path in mode.sdc), TCL / "verify.tcl"]
+    described = {"files": {str(path): digest_of(path) for path in files},
+                 "modes": [(mode.name, sorted(mode.vars.items())) for mode in config.modes],
+                 "corners": list(config.corners), "derate": config.derate, "cuts": sorted(config.resistance.items()),
+                 "openroad": version, "root": str(Path.cwd())}
+    return hashlib.sha256(json.dumps(described, sort_keys=True).encode()).hexdigest()
+
+
+def start_timing(config, cache=None):
+    """The unedited start, timed as every edited copy is. The run is kept under the cache and reused."""
+    cache = Path(cache or os.environ.get("JESSAMINE_CACHE") or Path.home() / ".cache" / "jessamine")
+    folder = cache / "start-timing" / start_key(config)
+    stored = folder / "timing.json"
+    if stored.exists():
+        return load_timing(stored)
+    results = time_database(config, config.database, folder)
+    save_timing(stored, results)
+    return results
+
+
+def thresholds_of(start):
+    """Path nets are read below max(start WNS, 0): no other endpoint can make WNS or TNS worse."""
+    return {scene: {check: max(result.figures[f"{check}_wns"], 0.0) + NOISE_S for check in CHECKS}
+            for scene, result in start.items()}
+
+
+def compare(start, edited, noise=NOISE_S):
+    rows = []
+    for scene, result in edited.items():
+        for figure in FIGURES:
+            before, after = start[scene].figures[figure], result.figures[figure]
+            delta = after - before if np.isfinite(before) and np.isfinite(after) else 0.0 if before == after else -np.inf
+            rows.append({"scene": scene, "figure": figure, "start": before, "edited": after, "delta": delta,
+                         "worse": bool(delta < -noise)})
+    return rows
+
+
+def write_timing_tsv(path, rows):
+    def ps(value):
+        return "inf" if value == np.inf else "-inf" if value == -np.inf else f"{value * 1e12:.3f}"
+    lines = ["scene\tfigure\tstart_ps\tedited_ps\tdelta_ps"]
+    lines += [f"{row['scene']}\t{row['figure']}\t{ps(row['start'])}\t{ps(row['edited'])}\t{ps(row['delta'])}"
+              for row in rows]
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+# back-out
+
+@dataclass
+class Fallen:
+    scene: str
+    check: str
+    pin: str
+    start: float
+    edited: float
+    nets: dict
+
+    @property
+    def fall(self):
+        return self.start - self.edited
+
+
+def fallen_endpoints(start, edited, rows, noise=NOISE_S):
+    """Endpoints whose slack fell, in every scene and check whose WNS or TNS got worse."""
+    found = []
+    for scene, check in sorted({(row["scene"], row["figure"].split("_")[0]) for row in rows if row["worse"]}):
+        before, after = start[scene].endpoints[check], edited[scene].endpoints[check]
+        for pin, nets in edited[scene].paths.get(check, {}).items():
+            slack = after.get(pin, np.inf)
+            if slack < before.get(pin, np.inf) - noise:
+                found.append(Fallen(scene, check, pin, before.get(pin, np.inf), slack,
+                                    {role: list(nets.get(role, [])) for role in ROLES}))
+    return found
+
+
+def hurting(check):
+    """Added capacitance on these roles of a path makes its check worse."""
+    return ("data", "launch") if check == "setup" else ("capture",)
+
+
+def group_effects(groups, context, fallen, derate):
+    """{group id: [estimated delay on each fallen endpoint's path]} (seconds), and the same over all roles."""
+    index = {name: number for number, name in enumerate(context.nets)}
+    ohms = context.net_driver_res.max(axis=1) + 0.5 * context.net_wire_res
+    paths = []
+    for entry in fallen:
+        worse = {index[net] for role in hurting(entry.check) for net in entry.nets[role] if net in index}
+        every = {index[net] for role in ROLES for net in entry.nets[role] if net in index}
+        paths.append((worse, every))
+    effects, any_effect = {}, {}
+    for group in groups:
+        delays = {}
+        for net, _, _, _, farads in group.couplings:
+            delays[int(net)] = delays.get(int(net), 0.0) + farads * ohms[int(net)] * (1.0 + derate)
+        effects[group.id] = [sum(delays.get(net, 0.0) for net in worse) for worse, _ in paths]
+        any_effect[group.id] = sum(delays.get(net, 0.0) for _, every in paths for net in every)
+    return effects, any_effect
+
+
+def removals(groups, context, fallen, derate, guard_s):
+    """Groups to take out, largest estimated effect first, until each fallen endpoint is estimated to win back its
+    fall plus the guard band."""
+    effects, _ = group_effects(groups, context, fallen, derate)
+    need = np.array([entry.fall + guard_s for entry in fallen])
+    chosen = []
+    for group in sorted(groups, key=lambda group: -sum(effects[group.id])):
+        if not np.any(need > 0):
+            break
+        gain = np.array(effects[group.id])
+        if np.any(gain[need > 0] > 0):
+            chosen.append(group)
+            need -= gain
+    return chosen
+
+
+def locked_nets(context, fallen):
+    index = {name: number for number, name in enumerate(context.nets)}
+    return sorted({index[net] for entry in fallen for role in ROLES for net in entry.nets[role] if net in index})
+
+
+@dataclass
+class Round:
+    name: str
+    groups: list
+    worse: list
+    removed: list = field(default_factory=list)
+    locked: list = field(default_factory=list)
+    passed: bool = False
+
+
+@dataclass
+class Outcome:
+    groups: list
+    rows: list
+    rounds: list
+    timed: bool
+
+
+def least_effect_half(groups, any_effect):
+    ranked = sorted(groups, key=lambda group: any_effect[group.id])
+    return ranked[:max(1, len(ranked) // 2)]
+
+
+def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None, guard=None, start=None):
+    """Verification rounds over the chosen groups (candidates with id and couplings).
+
+    write_copy(groups, folder) returns the path of an edited copy of the start. refill(kept, removed, locked) returns
+    the next set after a back-out, from the remaining candidates. Returns the Outcome that ships.
+    """
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    start = start or start_timing(config)
+    thresholds = thresholds_of(start)
+    guard_s = config.guard_ps * 1e-12
+    rounds = []
+
+    def timed(groups, name):
+        database = write_copy(groups, folder / name)
+        edited = time_database(config, database, folder / name, thresholds)
+        rows = compare(start, edited)
+        record = Round(name, [group.id for group in groups], [f"{row['scene']} {row['figure']}"
+                                                               for row in rows if row["worse"]])
+        record.passed = not record.worse
+        rounds.append(record)
+        return edited, rows, record
+
+    def finish(groups, rows, was_timed):
+        write_timing_tsv(folder / "timing.tsv", rows)
+        write_rounds(folder / "rounds.tsv", rounds)
+        return Outcome(groups, rows, rounds, was_timed)
+
+    unchanged = compare(start, start)
+    current = list(chosen)
+    for number in range(1, config.rounds + 1):
+        if not current:
+            return finish([], unchanged, False)
+        edited, rows, record = timed(current, f"round{number}")
+        if record.passed:
+            return finish(current, rows, True)
+        fallen = fallen_endpoints(start, edited, rows)
+        if number < config.rounds:
+            removed = removals(current, context, fallen, config.derate, guard_s)
+            record.removed = [group.id for group in removed]
+            record.locked = locked_nets(context, fallen)
+            if guard is not None:
+                guard.lock(record.locked)
+                for group in removed:
+                    guard.release(group)
+            kept = [group for group in current if group not in removed]
+            current = refill(kept, removed, record.locked) if refill else kept
+            if not current:
+                _, any_effect = group_effects(kept + removed, context, fallen, config.derate)
+                current = least_effect_half(kept + removed, any_effect)
+            continue
+
+        # last round failed: drop every group that touches a net whose slack fell
+        _, any_effect = group_effects(current, context, fallen, config.derate)
+        reduced = [group for group in current if any_effect[group.id] == 0]
+        if not reduced:
+            reduced = least_effect_half(current, any_effect)
+        record.removed = [group.id for group in current if group not in reduced]
+        edited, rows, record = timed(reduced, "final")
+        if record.passed:
+            return finish(reduced, rows, True)
+    return finish([], unchanged, False)
+
+
+def write_rounds(path, rounds):
+    lines = ["round\tgroups\tpassed\tworse\tremoved\tlocked_nets"]
+    for record in rounds:
+        lines.append("\t".join([record.name, str(len(record.groups)), "yes" if record.passed else "no",
+                                ";".join(record.worse) or "-", ",".join(map(str, record.removed)) or "-",
+                                str(len(record.locked))]))
+    Path(path).write_text("\n".join(lines) + "\n")
