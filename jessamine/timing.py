@@ -1,6 +1,5 @@
-import gzip
+import fnmatch
 import json
-import os
 import queue
 import re
 import shutil
@@ -611,6 +610,14 @@ def worse_figures(start, now, tolerance):
 
 # endpoint budgets and the guard
 
+def protected_nets(context, patterns=()):
+    """Clock and dont-touch nets, and nets that match the configured patterns."""
+    mask = context.net_is_clock | context.net_dont_touch
+    for pattern in patterns:
+        mask |= np.array([fnmatch.fnmatchcase(name, pattern) for name in context.nets], bool)
+    return mask
+
+
 def endpoint_budgets(context, guard_s):
     """Setup and hold budgets [endpoints, scenes] in seconds.
 
@@ -648,7 +655,7 @@ class TimingGuard:
     """
 
     def __init__(self, context, guard_ps, derate=0.05, protected=None, protected_cap_ff=None, timer=None,
-                 tolerance_s=1e-14):
+                 tolerance_s=0.0):
         self.context = context
         self.guard_s = guard_ps * 1e-12
         self.derate = derate
@@ -717,6 +724,37 @@ class TimingGuard:
             if len(endpoints) and np.any(spent[endpoints] + delay > budget[endpoints]):
                 return "slack-budget"
         return None
+
+    def culprit(self, candidate, charge=None):
+        """The neighbour net that bars the candidate: locked, over its protected cap, or the largest charge into an
+        endpoint past its budget."""
+        charge = charge or self.charge(candidate)
+        for net, farads in charge.nets.items():
+            if self.locked[net] or (self.protected_cap_f is not None and self.protected[net]
+                                    and self.added_cap[net] + farads > self.protected_cap_f):
+                return self.context.nets[net]
+        over = set()
+        for endpoints, delay, spent, budget in ((charge.setup_endpoints, charge.setup_delay, self.setup_charge,
+                                                 self.setup_budget),
+                                                (charge.hold_endpoints, charge.hold_delay, self.hold_charge,
+                                                 self.hold_budget)):
+            if len(endpoints):
+                over.update(endpoints[np.any(spent[endpoints] + delay > budget[endpoints], axis=1)].tolist())
+        ranked = sorted(charge.nets, key=lambda net: -float(np.max(self.net_delay(net, charge.nets[net]))))
+        for net in ranked:
+            if over & set(self.context.cone(net).tolist()) or over & set(self.context.cone(net, "capture").tolist()):
+                return self.context.nets[net]
+        return None
+
+    def admit(self, candidate):
+        """For replay: (True, None), or (False, the net that bars it). Books nothing."""
+        charge = self.charge(candidate)
+        if self.reason(candidate, charge) is None:
+            return True, None
+        return False, self.culprit(candidate, charge)
+
+    def accept(self, candidate):
+        self.take(candidate)
 
     def allows(self, candidate):
         charge = self.charge(candidate)

@@ -2,6 +2,7 @@ import hashlib
 import json
 import os
 import subprocess
+import time
 from concurrent.futures import ThreadPoolExecutor
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -13,9 +14,9 @@ from .timing import (CHECKS, TCL, TimingError, extract, file_name, read_rows, ru
 
 FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 ROLES = ("data", "launch", "capture")
-# Extraction of the same wires gives the same SPEF, and the timer keeps single-precision times: a figure that moves
-# by less than this (10 fs) is taken as unchanged.
-NOISE_S = 1e-14
+# Extraction is deterministic: the start extracted twice, and a copy whose added shapes are beyond coupling reach of
+# every signal wire, give the same SPEF and the same figures to the last bit. So any fall at all counts as worse.
+NOISE_S = 0.0
 
 
 @dataclass
@@ -129,9 +130,14 @@ def compare(start, edited, noise=NOISE_S):
 def write_timing_tsv(path, rows):
     def ps(value):
         return "inf" if value == np.inf else "-inf" if value == -np.inf else f"{value * 1e12:.3f}"
-    lines = ["scene\tfigure\tstart_ps\tedited_ps\tdelta_ps"]
-    lines += [f"{row['scene']}\t{row['figure']}\t{ps(row['start'])}\t{ps(row['edited'])}\t{ps(row['delta'])}"
-              for row in rows]
+    found = {(row["scene"], row["figure"]): row for row in rows}
+    lines = ["scene\tcheck\twns_before_ps\twns_after_ps\ttns_before_ps\ttns_after_ps\tstatus"]
+    for scene in dict.fromkeys(row["scene"] for row in rows):
+        for check in CHECKS:
+            wns, tns = found[(scene, f"{check}_wns")], found[(scene, f"{check}_tns")]
+            status = "worse" if wns["worse"] or tns["worse"] else "held"
+            lines.append(f"{scene}\t{check}\t{ps(wns['start'])}\t{ps(wns['edited'])}\t{ps(tns['start'])}\t"
+                         f"{ps(tns['edited'])}\t{status}")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -188,11 +194,11 @@ def group_effects(groups, context, fallen, derate):
     return effects, any_effect
 
 
-def removals(groups, context, fallen, derate, guard_s):
-    """Groups to take out, largest estimated effect first, until each fallen endpoint is estimated to win back its
-    fall plus the guard band."""
+def removals(groups, context, fallen, derate):
+    """Groups to take out, largest estimated effect first, until each fallen endpoint is estimated to be back at its
+    start slack."""
     effects, _ = group_effects(groups, context, fallen, derate)
-    need = np.array([entry.fall + guard_s for entry in fallen])
+    need = np.array([entry.fall for entry in fallen])
     chosen = []
     for group in sorted(groups, key=lambda group: -sum(effects[group.id])):
         if not np.any(need > 0):
@@ -232,28 +238,35 @@ def least_effect_half(groups, any_effect):
     return ranked[:max(1, len(ranked) // 2)]
 
 
-def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None, guard=None, start=None):
+def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None, guard=None, start=None,
+                        deadline=None):
     """Verification rounds over the chosen groups (candidates with id and couplings).
 
     write_copy(groups, folder) returns the path of an edited copy of the start. refill(kept, removed, locked) returns
-    the next set after a back-out, from the remaining candidates. Returns the Outcome that ships.
+    the next set after a back-out, from the remaining candidates. deadline is a time.monotonic() value past which no
+    further set is timed. Returns the Outcome that ships.
     """
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     start = start or start_timing(config)
     thresholds = thresholds_of(start)
-    guard_s = config.guard_ps * 1e-12
     rounds = []
+    failed = []
 
     def timed(groups, name):
+        if deadline is not None and time.monotonic() > deadline:
+            write_rounds(folder / "rounds.tsv", rounds)
+            raise TimingError(f"the time limit ran out before {name} could be timed; no verified set to ship")
         database = write_copy(groups, folder / name)
         edited = time_database(config, database, folder / name, thresholds)
         rows = compare(start, edited)
-        record = Round(name, [group.id for group in groups], [f"{row['scene']} {row['figure']}"
-                                                               for row in rows if row["worse"]])
+        record = Round(name, [group.id for group in groups],
+                       [f"{row['scene']} {row['figure']}" for row in rows if row["worse"]])
         record.passed = not record.worse
         rounds.append(record)
-        return edited, rows, record
+        if not record.passed:
+            failed.extend(fallen_endpoints(start, edited, rows))
+        return rows, record
 
     def finish(groups, rows, was_timed):
         write_timing_tsv(folder / "timing.tsv", rows)
@@ -265,34 +278,35 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
     for number in range(1, config.rounds + 1):
         if not current:
             return finish([], unchanged, False)
-        edited, rows, record = timed(current, f"round{number}")
+        count = len(failed)
+        rows, record = timed(current, f"round{number}")
         if record.passed:
             return finish(current, rows, True)
-        fallen = fallen_endpoints(start, edited, rows)
-        if number < config.rounds:
-            removed = removals(current, context, fallen, config.derate, guard_s)
-            record.removed = [group.id for group in removed]
-            record.locked = locked_nets(context, fallen)
-            if guard is not None:
-                guard.lock(record.locked)
-                for group in removed:
-                    guard.release(group)
-            kept = [group for group in current if group not in removed]
-            current = refill(kept, removed, record.locked) if refill else kept
-            if not current:
-                _, any_effect = group_effects(kept + removed, context, fallen, config.derate)
-                current = least_effect_half(kept + removed, any_effect)
-            continue
+        if number == config.rounds:
+            break
+        fallen = failed[count:]
+        removed = removals(current, context, fallen, config.derate)
+        record.removed = [group.id for group in removed]
+        record.locked = locked_nets(context, fallen)
+        if guard is not None:
+            guard.lock(record.locked)
+            for group in removed:
+                guard.release(group)
+        kept = [group for group in current if group not in removed]
+        current = refill(kept, removed, record.locked) if refill else kept
+        if not current:
+            _, any_effect = group_effects(kept + removed, context, fallen, config.derate)
+            current = least_effect_half(kept + removed, any_effect)
 
-        # last round failed: drop every group that touches a net whose slack fell
-        _, any_effect = group_effects(current, context, fallen, config.derate)
-        reduced = [group for group in current if any_effect[group.id] == 0]
-        if not reduced:
-            reduced = least_effect_half(current, any_effect)
-        record.removed = [group.id for group in current if group not in reduced]
-        edited, rows, record = timed(reduced, "final")
-        if record.passed:
-            return finish(reduced, rows, True)
+    # clean-up: drop every group with any estimated effect on a path that failed in any round
+    _, any_effect = group_effects(current, context, failed, config.derate)
+    cleaned = [group for group in current if any_effect[group.id] == 0]
+    if not cleaned:
+        cleaned = least_effect_half(current, any_effect)
+    rounds[-1].removed = [group.id for group in current if group not in cleaned]
+    rows, record = timed(cleaned, "cleanup")
+    if record.passed:
+        return finish(cleaned, rows, True)
     return finish([], unchanged, False)
 
 

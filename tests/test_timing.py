@@ -363,3 +363,20 @@ def test_net_delay_is_elmore_with_the_late_derate():
     guard = TimingGuard(context, guard_ps=2.0, derate=0.05)
     assert guard.net_delay(0, 1e-15)[0] == pytest.approx(1e-15 * (DRIVE + 100.0) * 1.05)
     assert math.isinf(context.endpoint_setup_slack.max()) is False
+
+
+def test_replay_admit_names_the_net_that_bars_it():
+    context = chain_context(30 * PS, 20 * PS)
+    guard = TimingGuard(context, guard_ps=2.0)
+    ok, culprit = guard.admit(candidate(1, coupling(0, 1 * PS), coupling(4, 20 * PS)))
+    assert not ok and culprit == "s4"
+    assert np.all(guard.setup_charge == 0)
+    assert guard.admit(candidate(2, coupling(4, 5 * PS))) == (True, None)
+    guard.accept(candidate(2, coupling(4, 5 * PS)))
+    assert guard.admit(candidate(3, coupling(5, 5 * PS)))[0] is False
+
+
+def test_protected_nets_take_clocks_dont_touch_and_patterns():
+    context = clocked_context()
+    mask = timing.protected_nets(context, ["q*"])
+    assert [name for name, flag in zip(context.nets, mask) if flag] == ["clk", "q1", "q2"]

@@ -68,13 +68,16 @@ def test_compare_and_timing_tsv(tmp_path):
     assert worse == {("func/slow", "setup_wns"), ("func/fast", "setup_wns")}
     verify.write_timing_tsv(tmp_path / "timing.tsv", rows)
     lines = (tmp_path / "timing.tsv").read_text().splitlines()
-    assert lines[0] == "scene\tfigure\tstart_ps\tedited_ps\tdelta_ps"
-    assert "func/slow\tsetup_wns\t20.000\t19.000\t-1.000" in lines
+    assert lines[0] == "scene\tcheck\twns_before_ps\twns_after_ps\ttns_before_ps\ttns_after_ps\tstatus"
+    assert "func/slow\tsetup\t20.000\t19.000\t0.000\t0.000\tworse" in lines
+    assert "func/fast\thold\t20.000\t20.000\t0.000\t0.000\theld" in lines
+    assert len(lines) == 5
 
 
-def test_changes_inside_the_noise_figure_compare_equal():
-    rows = verify.compare(timing_of(20 * PS), timing_of(20 * PS - 0.5 * verify.NOISE_S))
-    assert not any(row["worse"] for row in rows)
+def test_any_fall_is_worse_and_no_change_is_equal():
+    assert not any(row["worse"] for row in verify.compare(timing_of(20 * PS), timing_of(20 * PS)))
+    rows = verify.compare(timing_of(20 * PS), timing_of(np.nextafter(20 * PS, 0)))
+    assert any(row["worse"] for row in rows)
 
 
 def test_tns_growth_alone_is_worse():
@@ -90,7 +93,7 @@ def test_removals_rank_by_effect_on_the_failing_path():
     fallen = verify.fallen_endpoints(start, edited, rows)
     assert {(entry.scene, entry.check) for entry in fallen} == {("func/slow", "setup"), ("func/fast", "setup")}
     groups = [group(1, "far"), group(2, "a", farads=3e-15), group(3, "b"), group(4, "clk", farads=0.1e-15)]
-    removed = verify.removals(groups, context(), fallen, 0.05, 2 * PS)
+    removed = verify.removals(groups, context(), fallen, 0.05)
     assert [item.id for item in removed][:1] == [2]
     assert 1 not in [item.id for item in removed]
     assert verify.locked_nets(context(), fallen) == sorted(NETS.index(net) for net in ("clk", "a", "b", "c"))
@@ -100,7 +103,7 @@ def test_hold_failure_ranks_capture_clock_shapes():
     start, edited = timing_of(20 * PS, hold=20 * PS), timing_of(20 * PS, hold=10 * PS, paths=PATH)
     fallen = verify.fallen_endpoints(start, edited, verify.compare(start, edited))
     groups = [group(1, "a", farads=5e-15), group(2, "clk")]
-    assert [item.id for item in verify.removals(groups, context(), fallen, 0.05, 2 * PS)] == [2]
+    assert [item.id for item in verify.removals(groups, context(), fallen, 0.05)] == [2]
 
 
 def test_first_round_that_passes_ships(monkeypatch, tmp_path):
@@ -131,8 +134,8 @@ def test_back_out_removes_the_shape_beside_the_failing_path(monkeypatch, tmp_pat
     assert rounds[2].split("\t")[:3] == ["round2", "2", "yes"]
 
 
-def test_final_step_drops_every_shape_on_a_fallen_net(monkeypatch, tmp_path):
-    # the estimate misses group 4, which the timer still charges, so each round fails until the last step
+def test_cleanup_drops_every_shape_on_a_failed_path(monkeypatch, tmp_path):
+    # the refill keeps offering group 4 back, so every round fails until the clean-up
     bench = Bench(monkeypatch, {4: 1 * PS})
     groups = [group(1, "far"), group(4, "b", farads=1e-18)]
 
@@ -143,7 +146,7 @@ def test_final_step_drops_every_shape_on_a_fallen_net(monkeypatch, tmp_path):
                                          refill=refill, start=timing_of(20 * PS))
     assert [item.id for item in outcome.groups] == [1]
     assert bench.timed == [[1, 4], [1, 4], [1]]
-    assert (tmp_path / "rounds.tsv").read_text().splitlines()[-1].startswith("final\t1\tyes")
+    assert (tmp_path / "rounds.tsv").read_text().splitlines()[-1].startswith("cleanup\t1\tyes")
 
 
 def test_ships_the_empty_set_only_after_a_non_empty_try(monkeypatch, tmp_path):
@@ -154,7 +157,8 @@ def test_ships_the_empty_set_only_after_a_non_empty_try(monkeypatch, tmp_path):
     assert outcome.groups == [] and not outcome.timed
     assert all(bench.timed)
     assert not any(row["worse"] for row in outcome.rows)
-    assert (tmp_path / "timing.tsv").read_text().count("\t0.000\n") == 8
+    assert (tmp_path / "timing.tsv").read_text().count("\theld\n") == 4
+    assert (tmp_path / "rounds.tsv").read_text().splitlines()[-1].startswith("cleanup\t1\tno")
 
 
 def test_scene_file_without_figures_fails(tmp_path):
@@ -176,6 +180,14 @@ def test_scene_file_is_read(tmp_path):
 
 def test_thresholds_follow_the_start():
     found = verify.thresholds_of(timing_of(-3 * PS, hold=7 * PS))
-    assert found["func/slow"]["setup"] == pytest.approx(verify.NOISE_S)
-    assert found["func/slow"]["hold"] == pytest.approx(7 * PS + verify.NOISE_S)
+    assert found["func/slow"]["setup"] == 0.0
+    assert found["func/slow"]["hold"] == pytest.approx(7 * PS)
     assert np.isfinite(found["func/fast"]["setup"])
+
+
+def test_no_set_is_timed_after_the_deadline(monkeypatch, tmp_path):
+    bench = Bench(monkeypatch, {})
+    with pytest.raises(TimingError, match="time limit"):
+        verify.verify_and_back_out(config(), context(), [group(1, "a")], bench.write_copy, tmp_path,
+                                   start=timing_of(20 * PS), deadline=0.0)
+    assert bench.timed == []
