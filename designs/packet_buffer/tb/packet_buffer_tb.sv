@@ -1,0 +1,607 @@
+module packet_buffer_tb;
+
+`ifdef REDUCED
+  localparam int NUM_PORTS = 2;
+  localparam int NUM_PAGES = 8;
+`else
+  localparam int NUM_PORTS = 8;
+  localparam int NUM_PAGES = 64;
+`endif
+  localparam int DATA_WIDTH  = 32;
+  localparam int NUM_CLASSES = 4;
+  localparam int PAGE_WORDS  = 32;
+  localparam int PORT_BITS   = $clog2(NUM_PORTS);
+  localparam int NUM_FLOWS   = NUM_PORTS * NUM_PORTS * NUM_CLASSES;
+  localparam int QUANTUM [NUM_CLASSES] = '{32, 24, 16, 8};
+
+  class packet_t;
+    int          src, dest, cls, seq;
+    logic [31:0] words [$];
+    logic [31:0] expect_words [$];
+    bit          expect_err;
+    bit          no_eop;
+    bit          started, resolved, may_drop;
+  endclass
+
+  class word_t;
+    logic [31:0] data;
+    bit          sop, eop;
+    packet_t     packet;
+    int          index;
+  endclass
+
+  // settings
+  string test;
+  int    seed, packets_per_port, stall_percent, ready_percent, max_length, min_length;
+  int    errors, delivered, lost, cut, strays_sent;
+  bit    drift, ordered;
+  real   port_period = 0.5, core_period = 0.5, bypass_period = 0.5, core_base = 0.5;
+
+  // dut
+  logic                            port_clk = 0, core_clk = 0, bypass_clk = 0;
+  logic                            port_rst_n, core_rst_n, clk_sel;
+  logic [NUM_PORTS-1:0]            in_valid = '0, in_ready, in_sop, in_eop;
+  logic [NUM_PORTS*DATA_WIDTH-1:0] in_data;
+  logic [NUM_PORTS-1:0]            out_valid, out_ready, out_sop, out_eop, out_err;
+  logic [NUM_PORTS*DATA_WIDTH-1:0] out_data;
+
+`ifdef REDUCED
+  packet_buffer_reduced dut (.*);
+`else
+  packet_buffer dut (.*);
+`endif
+
+  // model state
+  packet_t flows [NUM_FLOWS][$];
+  packet_t live [$];
+  packet_t order [NUM_PORTS][$];
+  word_t   stream [NUM_PORTS][$];
+  int      next_seq [NUM_PORTS];
+  int      generated [NUM_PORTS];
+  bit      sink_busy [NUM_PORTS];
+  packet_t sink_packet [NUM_PORTS];
+  int      sink_index [NUM_PORTS];
+  bit      sink_cut_allowed [NUM_PORTS];
+  int      sink_words_after_cut [NUM_PORTS];
+  longint  port_cycles, last_activity;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH ERROR at %0t: %s", $time, text);
+    if (errors > 20) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic int flow_of(int src, int dest, int cls);
+    return (src * NUM_PORTS + dest) * NUM_CLASSES + cls;
+  endfunction
+
+  // header: dest in the low PORT_BITS bits, class above it, then source and sequence
+  function automatic logic [31:0] header(int src, int dest, int cls, int seq);
+    return {16'(seq), 8'(src), 8'((cls << PORT_BITS) | dest)};
+  endfunction
+
+  function automatic packet_t new_packet(int src, int dest, int cls, int length, bit no_eop);
+    packet_t p = new();
+    p.src    = src;
+    p.dest   = dest;
+    p.cls    = cls;
+    p.seq    = next_seq[src]++;
+    p.no_eop = no_eop;
+    p.words.push_back(header(src, dest, cls, p.seq));
+    for (int w = 1; w < length; w++)
+      p.words.push_back($urandom);
+    for (int w = 0; w < length && w < PAGE_WORDS; w++)
+      p.expect_words.push_back(p.words[w]);
+    p.expect_err = no_eop || length > PAGE_WORDS;
+    return p;
+  endfunction
+
+  function automatic void queue_packet(int port, packet_t p);
+    for (int w = 0; w < p.words.size(); w++) begin
+      word_t x = new();
+      x.data   = p.words[w];
+      x.sop    = w == 0;
+      x.eop    = w == p.words.size() - 1 && !p.no_eop;
+      x.packet = p;
+      x.index  = w;
+      stream[port].push_back(x);
+    end
+    generated[port]++;
+  endfunction
+
+  function automatic void queue_stray(int port);
+    word_t x = new();
+    x.data   = $urandom;
+    x.sop    = 1'b0;
+    x.eop    = $urandom_range(0, 1);
+    x.packet = null;
+    stream[port].push_back(x);
+    strays_sent++;
+  endfunction
+
+  function automatic int pick_length();
+    return $urandom_range(min_length, max_length);
+  endfunction
+
+  // every packet not yet delivered whole may be lost in a reset
+  function automatic void mark_in_flight();
+    foreach (live[i])
+      if (!live[i].resolved)
+        live[i].may_drop = 1'b1;
+  endfunction
+
+  function automatic void resolve(packet_t p, bit was_delivered);
+    p.resolved = 1'b1;
+    if (was_delivered)
+      delivered++;
+    else
+      lost++;
+  endfunction
+
+  // clocks
+  initial begin
+    #1;
+    forever #(port_period / 2.0) port_clk = ~port_clk;
+  end
+
+  initial begin
+    #1;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #1;
+    forever #(bypass_period / 2.0) bypass_clk = ~bypass_clk;
+  end
+
+  initial begin : drift_core
+    real step;
+    step = 0.04;
+    wait (drift);
+    forever begin
+      #(200 * port_period);
+      core_period = core_period * (1.0 + step);
+      if (core_period > 1.8 * core_base || core_period < 0.55 * core_base)
+        step = -step;
+    end
+  end
+
+  always @(posedge port_clk)
+    port_cycles <= port_cycles + 1;
+
+  // ingress drivers
+  for (genvar i = 0; i < NUM_PORTS; i++) begin : source
+    always @(posedge port_clk) begin
+      bit    hold;
+      word_t x;
+      if (in_valid[i] && (!port_rst_n || !core_rst_n) && in_ready[i])
+        fail($sformatf("ingress %0d ready while in reset", i));
+      if (!port_rst_n && out_valid[i])
+        fail($sformatf("egress %0d valid while its port is in reset", i));
+
+      if (in_valid[i] && in_ready[i]) begin
+        x = stream[i].pop_front();
+        last_activity = port_cycles;
+        if (x.packet != null)
+          if (x.index == 0) begin
+            x.packet.started = 1'b1;
+            flows[flow_of(x.packet.src, x.packet.dest, x.packet.cls)].push_back(x.packet);
+            live.push_back(x.packet);
+          end
+      end
+
+      hold = in_valid[i] && !in_ready[i];
+      if (stream[i].size() == 0) begin
+        in_valid[i] <= 1'b0;
+      end else if (hold || $urandom_range(0, 99) >= stall_percent) begin
+        in_valid[i] <= 1'b1;
+        in_data[i*DATA_WIDTH +: DATA_WIDTH] <= stream[i][0].data;
+        in_sop[i] <= stream[i][0].sop;
+        in_eop[i] <= stream[i][0].eop;
+      end else begin
+        in_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  // egress checkers
+  function automatic void sink_word(int e, logic [31:0] data, bit sop, bit eop, bit err);
+    packet_t p;
+    int      key;
+    last_activity = port_cycles;
+    if (!sink_busy[e]) begin
+      if (!sop) begin
+        fail($sformatf("egress %0d word %h without sop", e, data));
+        return;
+      end
+      if (int'(data[PORT_BITS-1:0]) != e) begin
+        fail($sformatf("egress %0d got a packet for port %0d", e, data[PORT_BITS-1:0]));
+        return;
+      end
+      if (ordered) begin
+        if (order[e].size() == 0) begin
+          fail($sformatf("egress %0d packet %h not expected", e, data));
+          return;
+        end
+        p = order[e].pop_front();
+        if (p.words[0] != data) begin
+          fail($sformatf("egress %0d scheduled %h, expected %h", e, data, p.words[0]));
+          return;
+        end
+        key = flow_of(p.src, p.dest, p.cls);
+        if (flows[key].size() == 0 || flows[key][0] != p)
+          fail($sformatf("egress %0d packet %h was not first of its flow", e, data));
+        else
+          void'(flows[key].pop_front());
+      end else begin
+        key = flow_of(int'(data[15:8]), e, int'(data[PORT_BITS +: 2]));
+        if (int'(data[15:8]) >= NUM_PORTS || key >= NUM_FLOWS) begin
+          fail($sformatf("egress %0d header %h names no source", e, data));
+          return;
+        end
+        p = null;
+        while (flows[key].size() > 0) begin
+          packet_t head = flows[key].pop_front();
+          if (head.words[0] == data) begin
+            p = head;
+            break;
+          end
+          if (!head.may_drop)
+            fail($sformatf("egress %0d lost packet %h from port %0d", e, head.words[0], head.src));
+          resolve(head, 1'b0);
+        end
+        if (p == null) begin
+          fail($sformatf("egress %0d packet %h out of order or unknown", e, data));
+          return;
+        end
+      end
+      if (!p.may_drop)
+        sink_cut_allowed[e] = 1'b0;
+      sink_busy[e]   = 1'b1;
+      sink_packet[e] = p;
+      sink_index[e]  = 0;
+    end else begin
+      p = sink_packet[e];
+      if (sink_cut_allowed[e] && eop && err && !sop && data == '0 &&
+          !(sink_index[e] == p.expect_words.size() - 1 && p.expect_err && p.expect_words[sink_index[e]] == '0)) begin
+        cut++;
+        sink_busy[e]        = 1'b0;
+        sink_cut_allowed[e] = 1'b0;
+        resolve(p, 1'b0);
+        return;
+      end
+      if (sop)
+        fail($sformatf("egress %0d sop inside a packet", e));
+    end
+
+    // after a core reset only the word already in the output register may come before the closing word
+    if (sink_cut_allowed[e]) begin
+      sink_words_after_cut[e]++;
+      if (sink_words_after_cut[e] > 1)
+        fail($sformatf("egress %0d went on after a core reset without closing its packet", e));
+    end
+
+    if (data !== p.expect_words[sink_index[e]])
+      fail($sformatf("egress %0d packet %h word %0d is %h, expected %h", e, p.words[0], sink_index[e], data,
+                     p.expect_words[sink_index[e]]));
+    if (eop != (sink_index[e] == p.expect_words.size() - 1))
+      fail($sformatf("egress %0d packet %h eop %0b at word %0d of %0d", e, p.words[0], eop, sink_index[e],
+                     p.expect_words.size()));
+    if (err != (eop && p.expect_err))
+      fail($sformatf("egress %0d packet %h err %0b at word %0d", e, p.words[0], err, sink_index[e]));
+    sink_index[e]++;
+    if (eop) begin
+      sink_busy[e]        = 1'b0;
+      sink_cut_allowed[e] = 1'b0;
+      resolve(p, 1'b1);
+    end
+  endfunction
+
+  for (genvar e = 0; e < NUM_PORTS; e++) begin : sink
+    always @(posedge port_clk) begin
+      if (port_rst_n && out_valid[e] && out_ready[e])
+        sink_word(e, out_data[e*DATA_WIDTH +: DATA_WIDTH], out_sop[e], out_eop[e], out_err[e]);
+      out_ready[e] <= $urandom_range(0, 99) < ready_percent;
+    end
+  end
+
+  // resets
+  task automatic reset_port(int cycles);
+    int stalls = stall_percent;
+    #($urandom_range(0, int'(port_period * 1000)) * 1ps);
+    stall_percent = 0;
+    port_rst_n = 1'b0;
+    mark_in_flight();
+    foreach (sink_busy[e])
+      if (sink_busy[e]) begin
+        sink_busy[e] = 1'b0;
+        resolve(sink_packet[e], 1'b0);
+      end
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      // the upstream of each port drops its packet and offers a fresh one through the reset
+      while (stream[i].size() > 0 && stream[i][0].index != 0)
+        void'(stream[i].pop_front());
+      if (stream[i].size() == 0)
+        queue_packet(i, new_packet(i, $urandom_range(0, NUM_PORTS - 1), $urandom_range(0, NUM_CLASSES - 1), pick_length(), 0));
+    end
+    repeat (cycles) @(posedge port_clk);
+    #(port_period / 4.0);
+    port_rst_n = 1'b1;
+    repeat (10) @(posedge port_clk);
+    stall_percent = stalls;
+  endtask
+
+  task automatic reset_core(int cycles);
+    int stalls = stall_percent;
+    #($urandom_range(0, int'(core_period * 1000)) * 1ps);
+    stall_percent = 0;
+    core_rst_n = 1'b0;
+    mark_in_flight();
+    foreach (sink_busy[e]) begin
+      sink_cut_allowed[e]     = 1'b1;
+      sink_words_after_cut[e] = 0;
+    end
+    repeat (cycles) @(posedge core_clk);
+    #(core_period / 4.0);
+    core_rst_n = 1'b1;
+    repeat (10) @(posedge port_clk);
+    stall_percent = stalls;
+  endtask
+
+  // traffic
+  task automatic generate_traffic(int count, bit with_errors);
+    for (int n = 0; n < count; n++) begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        int kind = with_errors ? $urandom_range(0, 9) : 9;
+        int length = pick_length();
+        int dest = $urandom_range(0, NUM_PORTS - 1);
+        int cls = $urandom_range(0, NUM_CLASSES - 1);
+        while (stream[i].size() > 96)
+          @(posedge port_clk);
+        case (kind)
+          0: queue_stray(i);
+          1: queue_packet(i, new_packet(i, dest, cls, $urandom_range(PAGE_WORDS + 1, PAGE_WORDS + 12), 0));
+          2: queue_packet(i, new_packet(i, dest, cls, $urandom_range(1, PAGE_WORDS + 4), 1));
+          default: ;
+        endcase
+        queue_packet(i, new_packet(i, dest, cls, length, 0));
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int limit);
+    longint start = port_cycles;
+    last_activity = port_cycles;
+    forever begin
+      bit empty = 1'b1;
+      @(posedge port_clk);
+      foreach (stream[i])
+        if (stream[i].size() > 0)
+          empty = 1'b0;
+      if (empty && port_cycles - last_activity > 2000)
+        break;
+      if (port_cycles - start > limit) begin
+        fail("traffic did not drain");
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_all_resolved();
+    foreach (flows[k])
+      while (flows[k].size() > 0) begin
+        packet_t p = flows[k].pop_front();
+        if (!p.may_drop)
+          fail($sformatf("packet %h from port %0d to %0d never left", p.words[0], p.src, p.dest));
+        resolve(p, 1'b0);
+      end
+    foreach (order[e])
+      if (order[e].size() > 0)
+        fail($sformatf("egress %0d still owes %0d scheduled packets", e, order[e].size()));
+    foreach (sink_busy[e])
+      if (sink_busy[e])
+        fail($sformatf("egress %0d left a packet open", e));
+  endtask
+
+  // deficit round robin over the classes of one egress port, as the scheduler serves them
+  function automatic void schedule(int e, packet_t batch [$]);
+    packet_t queue [NUM_CLASSES][$];
+    int      deficit [NUM_CLASSES];
+    int      current = 0;
+    int      left = batch.size();
+    foreach (batch[k])
+      queue[batch[k].cls].push_back(batch[k]);
+    foreach (deficit[c])
+      deficit[c] = 0;
+    while (left > 0) begin
+      if (queue[current].size() > 0 && deficit[current] > 0) begin
+        packet_t p = queue[current].pop_front();
+        deficit[current] -= p.expect_words.size();
+        order[e].push_back(p);
+        left--;
+      end else begin
+        int next = (current + 1) % NUM_CLASSES;
+        if (queue[current].size() == 0)
+          deficit[current] = 0;
+        if (queue[next].size() > 0)
+          deficit[next] += QUANTUM[next];
+        current = next;
+      end
+    end
+  endfunction
+
+  task automatic scheduler_round(int batch_size);
+    packet_t batch [NUM_PORTS][$];
+    ordered = 1'b1;
+    ready_percent = 0;
+    repeat (20) @(posedge port_clk);
+
+    // a full page to each port keeps its reader busy until the egress opens again
+    for (int e = 0; e < NUM_PORTS; e++) begin
+      packet_t filler = new_packet(e, e, 0, PAGE_WORDS, 0);
+      order[e].push_back(filler);
+      queue_packet(e, filler);
+    end
+    repeat (400) @(posedge port_clk);
+
+    for (int e = 0; e < NUM_PORTS; e++) begin
+      for (int k = 0; k < batch_size; k++) begin
+        packet_t p = new_packet(e, e, $urandom_range(0, NUM_CLASSES - 1), $urandom_range(1, PAGE_WORDS), 0);
+        batch[e].push_back(p);
+        queue_packet(e, p);
+      end
+      schedule(e, batch[e]);
+    end
+    repeat (1500) @(posedge port_clk);
+    ready_percent = 70;
+    wait_quiet(40000);
+    ordered = 1'b0;
+  endtask
+
+  // watchdog
+  initial begin
+    #(400us);
+    $display("BENCH ERROR watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    real ns;
+    int  ps;
+    longint start;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "smoke";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+
+    port_period   = 0.5;
+    core_period   = 0.5;
+    bypass_period = 0.5;
+    if ($value$plusargs("period_ns=%f", ns))
+      port_period = ns;
+    if ($value$plusargs("port_ps=%d", ps))
+      port_period = ps / 1000.0;
+    if ($value$plusargs("core_ps=%d", ps))
+      core_period = ps / 1000.0;
+    if ($value$plusargs("bypass_ps=%d", ps))
+      bypass_period = ps / 1000.0;
+    core_base = core_period;
+
+    packets_per_port = 40;
+    stall_percent    = 0;
+    ready_percent    = 100;
+    min_length       = 1;
+    max_length       = 8;
+    clk_sel          = test == "bypass";
+    drift            = 1'b0;
+    ordered          = 1'b0;
+
+    in_valid   = '0;
+    in_data    = '0;
+    in_sop     = '0;
+    in_eop     = '0;
+    out_ready  = '0;
+    port_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    port_cycles = 0;
+    repeat (5) @(posedge port_clk);
+    port_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    repeat (5) @(posedge port_clk);
+
+    case (test)
+      "smoke": begin
+        generate_traffic(20, 0);
+        wait_quiet(20000);
+      end
+      "stalls": begin
+        stall_percent = 40;
+        ready_percent = 60;
+        max_length    = PAGE_WORDS;
+        generate_traffic(packets_per_port, 0);
+        wait_quiet(40000);
+      end
+      "errors": begin
+        stall_percent = 20;
+        ready_percent = 80;
+        max_length    = 12;
+        generate_traffic(packets_per_port, 1);
+        wait_quiet(40000);
+      end
+      "port_reset", "core_reset": begin
+        stall_percent = 20;
+        ready_percent = 80;
+        max_length    = 16;
+        fork
+          generate_traffic(packets_per_port * 2, 0);
+          for (int r = 0; r < 3; r++) begin
+            repeat ($urandom_range(300, 900)) @(posedge port_clk);
+            if (test == "port_reset")
+              reset_port($urandom_range(2, 12));
+            else
+              reset_core($urandom_range(2, 12));
+          end
+        join
+        wait_quiet(40000);
+      end
+      "sched": begin
+        for (int round = 0; round < 3; round++)
+          scheduler_round(NUM_PAGES / NUM_PORTS - 1);
+      end
+      "drift": begin
+        drift         = 1'b1;
+        stall_percent = 10;
+        ready_percent = 90;
+        max_length    = PAGE_WORDS;
+        generate_traffic(packets_per_port, 0);
+        wait_quiet(40000);
+      end
+      "bypass": begin
+        stall_percent = 10;
+        ready_percent = 90;
+        max_length    = 16;
+        generate_traffic(packets_per_port, 0);
+        wait_quiet(40000);
+      end
+      "congestion": begin
+        ready_percent = 15;
+        max_length    = PAGE_WORDS;
+        for (int n = 0; n < packets_per_port; n++)
+          for (int i = 0; i < NUM_PORTS; i++)
+            queue_packet(i, new_packet(i, n % 2, $urandom_range(0, NUM_CLASSES - 1), pick_length(), 0));
+        repeat (3000) @(posedge port_clk);
+        ready_percent = 100;
+        wait_quiet(60000);
+      end
+      "workload": begin
+        ready_percent = 95;
+        min_length    = 4;
+        max_length    = 24;
+        start         = port_cycles;
+        generate_traffic(packets_per_port * 2, 0);
+        wait_quiet(60000);
+        $display("FIGURE cycles %0d", port_cycles - start);
+      end
+      default:
+        fail({"unknown test ", test});
+    endcase
+
+    check_all_resolved();
+    $display("test %s: %0d delivered, %0d lost in resets, %0d closed by the core reset, %0d stray words sent",
+             test, delivered, lost, cut, strays_sent);
+    if (delivered == 0)
+      fail("nothing was delivered");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
