@@ -91,3 +91,50 @@ def run_python(script, arguments, log, timeout=1800, threads=1, cwd=None):
     argv = [executable(), "-python", "-no_splash", "-threads", str(threads), "-exit", str(Path(script).resolve())]
     text, _ = _run(argv, log, timeout, env, cwd or log.parent)
     return text
+
+
+def _liberty_text(path):
+    path = Path(path)
+    if path.suffix == ".gz":
+        import gzip
+
+        return gzip.decompress(path.read_bytes()).decode()
+    return path.read_text()
+
+
+def run_power(database, cell_libs, macro_libs, sdc, mode_vars, activity, scope, out, spef=None, rcx_rules=None,
+              cut_ohms=None, timeout=3600):
+    """Instance power at one corner from OpenSTA with the workload's activity, written to the TSV out.
+
+    As in the sign-off power check, only the ports' drivers and loads are taken from the SDC, and
+    the macros' clocked arcs are read as combinational, so that activity passes through them.
+    Returns (pins, unannotated pins).
+    """
+    out = Path(out).resolve()
+    folder = out.parent
+    folder.mkdir(parents=True, exist_ok=True)
+    libs = [str(Path(lib).resolve()) for lib in cell_libs]
+    for index, lib in enumerate(macro_libs):
+        copy = folder / f"macro{index}.lib"
+        copy.write_text(re.sub(r'timing_type\s*:\s*"?(rising|falling)_edge"?', "timing_type : combinational",
+                               _liberty_text(lib)))
+        libs.append(str(copy))
+    if not spef and not rcx_rules:
+        raise ToolError("power needs parasitics: a SPEF file or the extraction rules", status=2)
+    written, ports = folder / "mode.sdc", folder / "ports.sdc"
+    common = {"libs": libs, "odb": str(Path(database).resolve()), "vars": dict(mode_vars),
+              "sdc": [str(Path(file).resolve()) for file in sdc], "written": str(written)}
+    script = TCL / "power.tcl"
+    run_tcl(script, dict(common, stage="ports"), folder / "ports.log", timeout=timeout)
+    text = written.read_text().replace("\\\n", " ")
+    kept = re.findall(r"^set_(?:load|drive|driving_cell|input_transition) .*\[get_ports .*\n", text, re.M)
+    ports.write_text("".join(kept))
+    log = run_tcl(script, dict(common, stage="power", spef=str(Path(spef).resolve()) if spef else "",
+                               rcx_rules=str(rcx_rules or ""), cut_ohms=cut_ohms or {},
+                               extracted=str(folder / "extracted.spef"), ports=str(ports),
+                               activity=str(Path(activity).resolve()), scope=scope, out=str(out)),
+                  folder / "power.log", timeout=timeout)
+    counts = re.search(r"^PINS (\d+) UNANNOTATED (\d+)$", log, re.M)
+    if not counts:
+        raise ToolError(f"power.tcl gave no pin count; log {folder / 'power.log'}")
+    return int(counts[1]), int(counts[2])
