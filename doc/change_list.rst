@@ -98,15 +98,16 @@ fit, numbered afresh with their groups kept.
      - for a skipped row the rule that it breaks (``short``, ``spacing``, ``anchor``, ``macro``, ``protected``,
        ``reserve``, ``slack-budget`` or ``group``), else ``-``
    * - place
-     - ``LAYER@x,y`` in um where the rule is broken, else ``-``
+     - ``LAYER x,y`` in um where the rule is broken, else ``-``
    * - net
-     - the conflicting net (the new clock net beside the row, for example), else ``-``
+     - the conflicting net (the new clock net beside the row, for example); for ``group`` the row that was skipped
+       (``row 1``); else ``-``
 
 .. code-block:: text
 
    id	status	rule	place	net
-   1	skipped	protected	M5@10.012,4.200	clk_core_leaf_17
-   2	skipped	group	V4@10.012,2.160	-
+   1	skipped	protected	M5 9.996,4.992	clk_core_leaf_17
+   2	skipped	group	V4 9.996,2.172	row 1
    3	fits	-	-	-
 
 Hot spots
@@ -169,12 +170,12 @@ bound (see the specification's section Outputs). A cell above the limit without 
    * - best_possible_mv
      - the lower bound, above the drop limit
    * - method
-     - ``anchor-bound`` or ``exhaustive``
+     - ``anchors-at-feed`` or ``near-exhaustive``
 
 .. code-block:: text
 
    cell	x_um	y_um	after_mv	best_possible_mv	method
-   u_core/_18211_	2.31	1.35	57.0	36.2	anchor-bound
+   u_core/_18211_	2.31	1.35	57.0	36.2	anchors-at-feed
 
 Timing comparison
 -----------------

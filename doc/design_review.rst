@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work against the requirements alone, by working concrete cases through it.
 Each row below is a fault shown with its failing case, the fix now in the specification, and the test or run that
 covers it. Rows 1 to 10 come from the first review of the plan and rows 11 to 14 from a second one. Unit tests are
-under ``tests/unit/``.
+under ``tests/unit/`` and their cases under ``tests/cases/``.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,8 @@ under ``tests/unit/``.
      - Budgets on endpoints, charged through fan-out cones. No budget for an endpoint with negative start slack, and
        no passing endpoint may fall below zero. Batches timed incrementally with the estimated capacitance, and
        back-out ships the last set that passed.
-     - ``test_timing_guard.py::test_endpoint_budget_rejects_flanked_path``; full-size timing comparison in every
+     - ``test_guard_budgets.py::test_endpoint_budget_rejects_flanked_path``,
+       ``test_guard_budgets.py::test_negative_start_slack_leaves_no_budget``; full-size timing comparison in every
        scene
    * - 2
      - With the VDD lattice anchored at the die origin, one column of pads sits at x = 0 where no M6 strap runs. It
@@ -33,8 +34,8 @@ under ``tests/unit/``.
      - VDD bumps at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um. Each pad feeds every same-net strap
        that crosses it. A net with no feed is an input error, and the reduced die gives each supply at least two
        bumps.
-     - ``test_feeds.py::test_pad_at_die_edge``, ``test_feeds.py::test_net_without_feed_is_an_error``; picture of
-       the start's feed points
+     - ``test_feed_points.py::test_pad_at_die_edge``, ``test_feed_points.py::test_net_without_feed_is_an_error``,
+       ``test_feed_points.py::test_die_without_ground_bump_is_an_error``; picture of the start's feed points
    * - 3
      - After a netlist drop, a new clock leaf routes on M5 one track from a replayed VDD strap. The spacing is legal,
        so a replay that checks geometry only writes it, breaking the protected-neighbour rule and fast-corner hold,
@@ -42,7 +43,7 @@ under ``tests/unit/``.
      - high
      - Every replayed row passes the legality, protection, reserve and timing filters on the new database. Augment
        takes replayed rows as chosen candidates on the unedited new start.
-     - ``test_replay.py::test_row_beside_new_clock_wire_is_skipped``; netlist-drop run of the second release
+     - ``test_replay_filters.py::test_row_beside_new_clock_wire_is_skipped``; netlist-drop run of the second release
    * - 4
      - Hot spot A (6.1%) cannot move, held by rail resistance or protected tracks, while hot spot B (5.6%) has free
        M5 tracks. The worst drop stops improving after one batch, selection ends, and B stays above 5% without being
@@ -50,7 +51,7 @@ under ``tests/unit/``.
      - high
      - Hot spots saturate one by one and leave the objective, which counts the total excess above 5% as well as the
        worst drop. Selection ends only when every hot spot is below the threshold, saturated or out of candidates.
-     - ``test_selection.py::test_stop_rule_fixes_second_hot_spot``
+     - ``test_selection_limits.py::test_stop_rule_fixes_second_hot_spot``
    * - 5
      - Every fakeram7 view carries 1.345 pJ on each clock edge and 128.9 uW of leakage, which the sign-off analysis
        loads onto the macro, about 4 mA an SRAM at 1 GHz through straps shared with nearby cells. A model with no
@@ -59,8 +60,8 @@ under ``tests/unit/``.
      - Macros are loaded with their Liberty power at the workload's activity, spread over their supply pins as the
        sign-off analysis spreads it. Drop is still judged over standard cells only. The placeholder figures stay a
        known issue.
-     - ``test_model.py::test_macro_current_raises_nearby_cells``; instance currents against the sign-off power
-       report; full-size 2% model comparison near the SRAMs
+     - ``test_hand_network.py::test_macro_current_raises_nearby_cells``; instance currents against the sign-off
+       power report; full-size 2% model comparison near the SRAMs
    * - 6
      - A strap that ends 40 nm short of a signal wire ending on the 24 nm grid ends 8 nm off that grid (M5.AUX.1). An
        M4 landing pad sized by the LEF's enclosure alone has 0.0011 um², under the layer's 0.002 um². The router's
@@ -69,7 +70,7 @@ under ``tests/unit/``.
      - Line ends on the deck's grids, pads at minimum area and counted in occupancy, and the deck's rules checked on
        the changed region before the output is written. The deck's grid section is off as installed, so the tool
        checks those rules itself.
-     - ``test_legality.py::test_strap_end_off_grid_is_rejected``, ``test_legality.py::test_stack_pad_min_area``;
+     - ``test_deck_rules.py::test_strap_end_off_grid_is_rejected``, ``test_deck_rules.py::test_stack_pad_min_area``;
        signoff drc on every full-size result
    * - 7
      - Clocks route on M4 to M7, so a rule that barred metal over or under a clock wire left about 9% of 5.4 um
@@ -77,7 +78,8 @@ under ``tests/unit/``.
      - high
      - Protection bars new metal on the same layer within one track. Crossings are allowed, since each adds about
        0.01 fF, and the total that each protected net gains is capped and reported.
-     - ``test_legality.py::test_protection_bars_adjacent_track_allows_crossing``; count of candidates barred by
+     - ``test_replay_filters.py::test_protection_bars_adjacent_track_allows_crossing``,
+       ``test_guard_budgets.py::test_crossings_on_a_protected_net_are_capped``; count of candidates barred by
        protection in the run record; fast-corner hold comparison in both modes
    * - 8
      - The drop map repeats every 50 um under the bump lattice. With an even load, 81% of the die lies within 80% of
@@ -114,8 +116,10 @@ under ``tests/unit/``.
      - Crossings are charged in the timing guard with their sign for data, launch clock and capture clock nets.
        Back-out removes shapes by their estimated effect on the failing paths, crossings included, and a non-empty
        clean-up set is timed before the empty set is shipped.
-     - ``test_timing_guard.py::test_capture_clock_crossing_is_charged_to_hold``,
-       ``test_timing_guard.py::test_data_crossing_is_charged_to_setup``; full-size timing comparison in every scene
+     - ``test_guard_budgets.py::test_capture_clock_crossing_is_charged_to_hold``,
+       ``test_guard_budgets.py::test_data_crossing_is_charged_to_setup``,
+       ``test_guard_budgets.py::test_backout_removes_the_capture_clock_crossing``; full-size timing comparison in
+       every scene
    * - 12
      - Node a (1 ohm to its feed, 15 mA) feeds saturated cell m, 22 mV below it at 37 mV. Node c (2 ohm, 18 mA) is at
        36 mV. A 1 ohm strap from a to c brings c to 25.5 mV but draws current through a, which rises to 20.25 mV, and
@@ -123,7 +127,7 @@ under ``tests/unit/``.
      - high
      - Saturated hot spots stay in the model as limits. After each batch is solved exactly, a candidate that raises
        the block's worst combined drop or any cell above 5% is rejected.
-     - ``test_selection.py::test_saturated_cell_limit_rejects_strap``
+     - ``test_selection_limits.py::test_saturated_cell_limit_rejects_strap``
    * - 13
      - With a 35 mV limit, node a (1 ohm, 15 mA) feeds cell m 22 mV below it at 37 mV, and node c (2 ohm, 15 mA) is
        at 30 mV. A 4 ohm feed to a alone brings m to 34 mV. Adding that and a 1 ohm strap from a to c puts m at
@@ -132,7 +136,8 @@ under ``tests/unit/``.
      - A cell is listed unfixable only with a lower bound that no subset of candidates can beat (anchors held at the
        supply, or every subset of a small set). Otherwise the best subset found is reported and the cell is not
        claimed unfixable.
-     - ``test_selection.py::test_fixable_cell_is_not_claimed_unfixable``
+     - ``test_selection_limits.py::test_fixable_cell_is_not_claimed_unfixable``,
+       ``test_selection_limits.py::test_far_candidate_keeps_cell_fixable``
    * - 14
      - Two words of a four-word packet are in packet memory when the port domain alone is reset. The core still
        waits for the end of that packet, so the next packet's words are added to it or its pages are never freed. A

@@ -321,11 +321,11 @@ Power Grid Verification and Optimization, section 5.1.2.1. The model is factored
 
 **Limits after each batch.** After each batch is solved exactly, every cell is compared with its figure before the
 batch. A candidate is rejected if it raises the block's worst combined drop, or raises the combined drop of any cell
-that is above the drop limit, by more than 1 uV. The rejected candidates are removed and the batch is solved again
+that is above the drop limit, by more than 0.1 uV. The rejected candidates are removed and the batch is solved again
 until no such rise remains. Cells of saturated hot spots count here like all others.
 
 **Saturation.** A hot spot is saturated when no candidate left in its window lowers its worst cell's combined drop by
-0.05 mV or more on exact scoring. A saturated hot spot leaves the objective, but its cells stay in the model as limits
+0.01 mV or more on exact scoring. A saturated hot spot leaves the objective, but its cells stay in the model as limits
 (above). Selection ends when every hot spot is below the report threshold, saturated, or out of candidates. It does
 not end because the block's worst drop stops improving while another hot spot can still gain.
 
@@ -336,8 +336,8 @@ The guard works on endpoints. For each scene (mode and corner) and each endpoint
 
    budget = start slack - max(start WNS of the scene, 0) - guard band
 
-and the hold budget is formed the same way from hold slacks. An endpoint whose start slack is negative in a scene has
-no budget in that scene, and a budget is never below zero. With this rule no endpoint can pass the scene's WNS, and
+and the hold budget is formed the same way from hold slacks. An endpoint whose start setup or hold slack is negative
+in any scene has no budget at all, and a budget is never below zero. With this rule no endpoint can pass the scene's WNS, and
 no endpoint that met timing can fall below zero, so neither WNS nor TNS can grow within the estimate.
 
 A candidate's added delay on a neighbour net is
@@ -445,9 +445,12 @@ slack budget), ``below-tool-layers`` (the drop is held below M4, in rails and st
 only with a lower bound on its drop that no subset of candidates can beat, and that bound must be above the limit.
 Two methods give such a bound:
 
-* ``anchor-bound``: every anchor of every candidate that the run generated is held at the supply, and every candidate
-  edge is left out. Drops are never negative, so no subset of candidates can bring the cell below this figure.
-* ``exhaustive``: every subset of the candidates in the cell's window is solved exactly, for at most 12 candidates.
+* ``anchors-at-feed``: every anchor of every candidate that the run generated is held at the supply, and every
+  candidate edge is left out. Drops are never negative, so no subset of candidates can bring the cell below this
+  figure.
+* ``near-exhaustive``: every subset of a pool of at most 10 candidates is solved exactly, and the least drop is the
+  bound. It is a bound only when the pool holds every candidate that can lower the cell, so a candidate left out of
+  the pool must not be able to lower it (a pool of all the run's candidates always qualifies).
 
 The drop with every candidate added is not a bound, because a candidate can draw current through a node that feeds
 the cell and raise it. A cell above the limit without such a bound is not claimed unfixable. It is listed in
