@@ -1,0 +1,50 @@
+export PLATFORM = asap7
+export DESIGN_NAME ?= packet_buffer
+export DESIGN_NICKNAME ?= $(DESIGN_NAME)
+
+BLOCK_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+DESIGN_JSON ?= $(BLOCK_HOME)/design.json
+DESIGN_KEY = $(if $(1),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(DESIGN_JSON) $(1)))
+
+# sources
+export VERILOG_FILES = $(addprefix $(abspath $(BLOCK_HOME)/../..)/,$(call DESIGN_KEY,files))
+SRAM_VIEWS = $(call DESIGN_KEY,macros)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(BLOCK_HOME)/constraint.sdc
+export BLOCK_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(foreach view,$(SRAM_VIEWS),$(PLATFORM_DIR)/lef/$(view).lef)
+export ADDITIONAL_LIBS = $(foreach view,$(SRAM_VIEWS),$(PLATFORM_DIR)/lib/NLDM/$(view).lib)
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS := $(shell sed -n 's/^set core_period \([0-9.]*\).*/\1/p' $(SDC_FILE))
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(BLOCK_HOME)/parasitics.tcl
+
+# floorplan
+export CORE_UTILIZATION ?= 65
+export CORE_ASPECT_RATIO ?= 1
+export CORE_MARGIN ?= 1
+export MACRO_PLACEMENT_TCL = $(BLOCK_HOME)/macro_placement.tcl
+export MACRO_CHANNEL ?= 18
+
+# placement
+export PLACE_DENSITY ?= 0.70
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK_HOME)/pre_cts.tcl
+export POST_CTS_TCL = $(BLOCK_HOME)/post_cts.tcl
+export HOLD_SLACK_MARGIN ?= 10
+export SKIP_LAST_GASP ?= 0
+
+# final report
+export SKIP_REPORT_METRICS = 1
+export POST_FINAL_REPORT_TCL = $(BLOCK_HOME)/final_report.tcl

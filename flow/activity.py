@@ -1,0 +1,107 @@
+import argparse
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+STDCELL_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
+
+
+def periods(sdc):
+    found = dict(re.findall(r"^set (\w+)_period ([0-9.]+)", sdc.read_text(), re.M))
+    if not {"port", "core", "bypass"} <= found.keys():
+        sys.exit(f"{sdc}: expected port_period, core_period and bypass_period")
+    return {name: float(value) for name, value in found.items()}
+
+
+def workload_run(bench):
+    runs = [entry for entry in bench.get("plusargs") or [] if "workload" in entry]
+    if len(runs) != 1:
+        sys.exit(f"the bench needs exactly one run named workload, found {len(runs)}")
+    return runs[0].split()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Simulate the bench's workload on the routed netlist and write its SAIF.")
+    parser.add_argument("--design-json", required=True, type=Path)
+    parser.add_argument("--netlist", required=True, type=Path)
+    parser.add_argument("--sdc", required=True, type=Path)
+    parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--jobs", type=int, default=4)
+    args = parser.parse_args()
+
+    design = json.loads((ROOT / args.design_json).read_text())
+    bench = design["bench"]
+    netlist = (ROOT / args.netlist).resolve()
+    out = (ROOT / args.out).resolve()
+    clock = periods(ROOT / args.sdc)
+    plusargs = workload_run(bench) + [f"+port_ps={clock['port']:g}", f"+core_ps={clock['core']:g}",
+                                      f"+bypass_ps={clock['bypass']:g}", f"+period_ns={clock['port'] / 1000:g}"]
+    bench_files = [(ROOT / name).resolve() for name in bench["files"]]
+    if not netlist.is_file():
+        sys.exit(f"missing netlist {netlist}: run the start first")
+
+    # models of every threshold voltage, from the platform's RVT models
+    models = out / "models"
+    cell_models = []
+    for source in sorted(STDCELL_MODELS.glob("asap7sc7p5t_*_RVT_*.v")):
+        text = source.read_text()
+        for flavour in ("R", "L", "SL"):
+            target = models / source.name.replace("_RVT_", f"_{flavour}VT_")
+            cell_models.append(target)
+            if flavour == "R":
+                model = text
+            else:
+                model = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text)
+            if not target.is_file() or target.read_text() != model:
+                models.mkdir(parents=True, exist_ok=True)
+                target.write_text(model)
+
+    saif = out / "workload.saif"
+    top = out / "activity_top.sv"
+    top_text = (f"module activity_top;\n  {bench['top']} bench ();\n"
+                f"  initial begin\n    $dumpfile(\"{saif}\");\n    $dumpvars(0, bench.dut);\n  end\nendmodule\n")
+
+    inputs = [netlist, *bench_files, *cell_models]
+    key = hashlib.sha256()
+    for part in [top_text, *plusargs, *bench.get("inc", []), *[path.read_bytes() for path in inputs]]:
+        key.update(part if isinstance(part, bytes) else part.encode())
+        key.update(b"\0")
+    stamp = out / "stamp"
+    if saif.is_file() and stamp.is_file() and stamp.read_text() == key.hexdigest():
+        print(f"activity: inputs unchanged, kept {saif.relative_to(ROOT)}")
+        return
+    stamp.unlink(missing_ok=True)
+    saif.unlink(missing_ok=True)
+    out.mkdir(parents=True, exist_ok=True)
+    top.write_text(top_text)
+
+    objects = out / "obj"
+    shutil.rmtree(objects, ignore_errors=True)
+    includes = [f"-I{(ROOT / name).resolve()}" for name in bench.get("inc") or []]
+    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "--top-module", "activity_top", "--Mdir", str(objects), "-j", str(args.jobs),
+               "-o", "activity", *includes, *map(str, cell_models), str(netlist), *map(str, bench_files), str(top)]
+    subprocess.run(command, check=True, stdin=subprocess.DEVNULL)
+
+    log = out / "workload.log"
+    with log.open("w") as output:
+        result = subprocess.run([str(objects / "activity"), *plusargs], cwd=ROOT, stdout=output,
+                                stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
+    lines = log.read_text().splitlines()
+    passed = result.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS"
+    if not passed or any("BENCH FAIL" in line for line in lines):
+        sys.exit(f"the workload failed on the routed netlist (exit {result.returncode}), see {log}")
+    if not saif.is_file() or saif.stat().st_size == 0:
+        sys.exit(f"the workload wrote no SAIF at {saif}")
+    stamp.write_text(key.hexdigest())
+    print(f"activity: {saif.relative_to(ROOT)}")
+
+
+if __name__ == "__main__":
+    main()

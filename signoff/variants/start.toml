@@ -1,0 +1,1 @@
+# the start is the reference of the other variants and freezes nothing itself
