@@ -169,7 +169,8 @@ Clocks and modes
 
 The two modes are set by case analysis on ``clk_sel``: ``func`` holds it at 0 and ``bypass`` at 1, so one clock at a
 time reaches the core. The periods are set so that the start's setup WNS at the slow corner in ``func`` is between 5%
-and 10% of each period. Port and core clocks are asynchronous. Words and Gray pointers cross through two-stage
+and 10% of each period. The 600 ps in the table is the first setting, which the start's measured WNS confirms or
+changes. Port and core clocks are asynchronous. Words and Gray pointers cross through two-stage
 synchronizers, so the crossing paths are bounded to one period and have no hold check.
 
 Memories
@@ -187,7 +188,8 @@ Memories
      - packet memory banks, 256 rows of 32 bits
    * - fakeram7_64x21
      - 4
-     - descriptor queues of two egress ports each, 64 entries
+     - descriptor queues of two egress ports each, 64 entries of 21 bits in eight queues of eight (two ports,
+       four classes)
 
 The SRAMs stand in back-to-back pairs along the top and bottom edges of the core, with their pin edges facing a
 channel of logic. Their Liberty power is the kit's placeholder (1.345 pJ on each clock edge and 128.9 uW of leakage
@@ -212,7 +214,7 @@ either domain alone, and the reference model of the testbench follows them.
   pages. Packets that were received whole and not yet started stay queued and are sent whole after the release.
 * After a core-domain reset, the core's packets, pages and queues are lost. Each egress port that had started a
   packet ends it with one word marked ``eop`` and ``err`` (data zero), and sends nothing more until new packets
-  arrive. Each writer drops ingress words until the next ``sop``, so the tail of a packet cut by the reset is dropped.
+  arrive. Only a word already in the port's output register may go out before the closing word. Each writer drops ingress words until the next ``sop``, so the tail of a packet cut by the reset is dropped.
 
 .. reset rules end
 
@@ -233,18 +235,20 @@ Flow settings
        ``SYNTH_ARGS = -noabc``
    * - floorplan
      - ``CORE_UTILIZATION = 65``, aspect ratio 1, 1 um margin; SRAMs placed by script in back-to-back pairs along
-       the top and bottom edges, with 20 um channels
+       the top and bottom edges, with a channel of logic (``MACRO_CHANNEL``) in front of their pins
    * - grid
      - the stock grid: M1 and M2 rails on every row, M5 (0.12 um) and M6 (0.288 um) straps at a 5.4 um pitch for each
        net, M4 to M5 over the SRAMs
    * - placement
-     - ``PLACE_DENSITY = 0.70``
+     - ``PLACE_DENSITY`` above the utilization
    * - clock tree and repair
-     - repair after the tree by script (``SKIP_CTS_REPAIR_TIMING = 1``), ``HOLD_SLACK_MARGIN = 10`` ps
+     - repair after the tree by script (``SKIP_CTS_REPAIR_TIMING = 1``) with a hold margin (``HOLD_SLACK_MARGIN``)
    * - corners
      - ``CORNERS = slow fast``, with the SRAMs' views in both Liberty lists; the block's own layer parasitics
    * - final report
      - extraction and timing for each corner by script
+
+The values of the settings that the flow tunes are kept in the block's ``config.mk``.
 
 A reduced configuration (``packet_buffer_reduced``: two ports, a few thousand cells and two SRAMs) runs end to end in
 CI. Its die is 110 um square, sized for the feed lattice rather than for utilization, so that each supply has at least
