@@ -5,24 +5,7 @@ import numpy as np
 
 from jessamine.model import DropModel, NetGraph
 from jessamine.selection import Settings, hotspots_of
-from unit_cases import CASES
-
-
-@dataclass
-class Candidate:
-    """A candidate with the fields that the interface gives it; edges are (node_a, node_b, siemens)."""
-
-    id: int
-    net: str
-    edges: list
-    hotspot: int = 1
-    kind: str = "strap"
-    rows: list = field(default_factory=list)
-    anchors: list = field(default_factory=list)
-    new_nodes: list = field(default_factory=list)
-    track_use: dict = field(default_factory=dict)
-    couplings: list = field(default_factory=list)
-    layer: str = "M5"
+from unit_cases import CASES, Candidate
 
 
 @dataclass

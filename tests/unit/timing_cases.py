@@ -3,8 +3,7 @@ import tomllib
 import numpy as np
 
 from jessamine.timing import TimingContext
-from networks import Candidate
-from unit_cases import CASES
+from unit_cases import CASES, Candidate
 
 PS = 1e-12
 

@@ -1,3 +1,4 @@
+from dataclasses import dataclass, field
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -18,3 +19,20 @@ BLOCK_FILES = [
 
 def listing(folder):
     return sorted(str(path.relative_to(folder)) for path in Path(folder).rglob("*"))
+
+
+@dataclass
+class Candidate:
+    """A candidate with the fields that the interface gives it; edges are (node_a, node_b, siemens)."""
+
+    id: int
+    net: str
+    edges: list
+    hotspot: int = 1
+    kind: str = "strap"
+    rows: list = field(default_factory=list)
+    anchors: list = field(default_factory=list)
+    new_nodes: list = field(default_factory=list)
+    track_use: dict = field(default_factory=dict)
+    couplings: list = field(default_factory=list)
+    layer: str = "M5"
