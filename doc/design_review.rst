@@ -54,12 +54,12 @@ under ``tests/unit/`` and their cases under ``tests/cases/``.
      - ``test_selection_limits.py::test_stop_rule_fixes_second_hot_spot``
    * - 5
      - Every fakeram7 view carries 1.345 pJ on each clock edge and 128.9 uW of leakage, which the sign-off analysis
-       loads onto the macro, about 4 mA an SRAM at 1 GHz through straps shared with nearby cells. A model with no
+       loads onto the macro, about 4 mA an SRAM at 1 GHz through straps that nearby cells also use. A model with no
        macro current misses the 2% bar beside every SRAM.
      - high
      - Macros are loaded with their Liberty power at the workload's activity, spread over their supply pins as the
-       sign-off analysis spreads it. Drop is still judged over standard cells only. The placeholder figures stay a
-       known issue.
+       sign-off analysis spreads it. Drop is still judged over standard cells only. The placeholder figures stay on
+       the list of known limits.
      - ``test_hand_network.py::test_macro_current_raises_nearby_cells``; instance currents against the sign-off
        power report; full-size 2% model comparison near the SRAMs
    * - 6
