@@ -5,7 +5,7 @@ module packet_buffer #(
   parameter int NUM_DESC_MEMS = 4,
   parameter int NUM_CLASSES   = 4,
   parameter int PAGE_WORDS    = 32,
-  parameter int FIFO_DEPTH    = 16,
+  parameter int FIFO_DEPTH    = 8,
   parameter logic [NUM_CLASSES*8-1:0] QUANTA = {8'd8, 8'd16, 8'd24, 8'd32}
 ) (
   input  logic                            port_clk,
@@ -76,7 +76,7 @@ module packet_buffer #(
   // port side
   logic [NUM_PORTS-1:0]          ingress_valid, ingress_ready;
   logic [NUM_PORTS*IN_BITS-1:0]  ingress_word;
-  logic [NUM_PORTS-1:0]          egress_in_valid, egress_in_ready;
+  logic [NUM_PORTS-1:0]          egress_in_valid, egress_in_ready, egress_in_spare;
   logic [NUM_PORTS*OUT_BITS-1:0] egress_in_word;
   logic [NUM_PORTS-1:0]          egress_valid, egress_ready, egress_open;
   logic [NUM_PORTS*OUT_BITS-1:0] egress_word;
@@ -87,6 +87,7 @@ module packet_buffer #(
       .wr_rst_n(port_link_reset_n),
       .wr_valid(in_valid[i]),
       .wr_ready(in_ready[i]),
+      .wr_spare(),
       .wr_data ({in_sop[i], in_eop[i], in_data[i*DATA_WIDTH +: DATA_WIDTH]}),
       .rd_clk  (core_clock),
       .rd_rst_n(core_link_reset_n),
@@ -101,6 +102,7 @@ module packet_buffer #(
       .wr_rst_n(core_link_reset_n),
       .wr_valid(egress_in_valid[i]),
       .wr_ready(egress_in_ready[i]),
+      .wr_spare(egress_in_spare[i]),
       .wr_data (egress_in_word[i*OUT_BITS +: OUT_BITS]),
       .rd_clk  (port_clk),
       .rd_rst_n(port_link_reset_n),
@@ -219,6 +221,7 @@ module packet_buffer #(
       .free_page   (free_page[(NUM_PORTS+i)*PAGE_BITS +: PAGE_BITS]),
       .out_valid   (egress_in_valid[i]),
       .out_ready   (egress_in_ready[i]),
+      .out_spare   (egress_in_spare[i]),
       .out_word    (egress_in_word[i*OUT_BITS +: OUT_BITS])
     );
   end

@@ -6,6 +6,7 @@ module pb_async_fifo #(
   input  logic             wr_rst_n,
   input  logic             wr_valid,
   output logic             wr_ready,
+  output logic             wr_spare,
   input  logic [WIDTH-1:0] wr_data,
 
   input  logic             rd_clk,
@@ -23,18 +24,22 @@ module pb_async_fifo #(
   logic [AW:0] wr_bin, wr_gray, rd_bin, rd_gray;
   logic [AW:0] rd_gray_at_wr, wr_gray_at_rd;
   logic        wr_up, rd_up, rd_up_at_wr, wr_up_at_rd;
-  logic        wr_open, full, empty, push, pop;
-  logic [AW:0] wr_bin_next, rd_bin_next;
+  logic        wr_open, full, almost_full, empty, push, pop;
+  logic [AW:0] wr_bin_next, rd_bin_next, wr_gray_next, full_gray;
 
   // write side
   pb_sync #(.WIDTH(AW + 1)) sync_rd_gray (.clk(wr_clk), .rst_n(wr_rst_n), .d(rd_gray), .q(rd_gray_at_wr));
   pb_sync #(.WIDTH(1))      sync_rd_up   (.clk(wr_clk), .rst_n(wr_rst_n), .d(rd_up),   .q(rd_up_at_wr));
 
-  assign wr_open     = wr_up & rd_up_at_wr;
-  assign full        = wr_gray == {~rd_gray_at_wr[AW:AW-1], rd_gray_at_wr[AW-2:0]};
-  assign wr_ready    = wr_open & ~full;
-  assign push        = wr_valid & wr_ready;
-  assign wr_bin_next = wr_bin + 1'b1;
+  assign wr_bin_next  = wr_bin + 1'b1;
+  assign wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
+  assign full_gray    = {~rd_gray_at_wr[AW:AW-1], rd_gray_at_wr[AW-2:0]};
+  assign wr_open      = wr_up & rd_up_at_wr;
+  assign full         = wr_gray == full_gray;
+  assign almost_full  = wr_gray_next == full_gray;
+  assign wr_ready     = wr_open & ~full;
+  assign wr_spare     = wr_ready & ~almost_full;
+  assign push         = wr_valid & wr_ready;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n)
     if (!wr_rst_n) begin
@@ -45,7 +50,7 @@ module pb_async_fifo #(
       wr_up <= 1'b1;
       if (push) begin
         wr_bin  <= wr_bin_next;
-        wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+        wr_gray <= wr_gray_next;
       end
     end
 

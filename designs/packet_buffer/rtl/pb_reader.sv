@@ -28,77 +28,68 @@ module pb_reader #(
 
   output logic                            out_valid,
   input  logic                            out_ready,
+  input  logic                            out_spare,
   output logic [DATA_WIDTH+2:0]           out_word
 );
 
-  localparam int BANK_SHIFT = $clog2(NUM_BANKS);
+  localparam int BANK_SHIFT    = $clog2(NUM_BANKS);
   localparam int ROWS_PER_PAGE = PAGE_WORDS / NUM_BANKS;
 
   logic                  busy;
   logic [PAGE_BITS-1:0]  page;
-  logic [WORD_BITS-1:0]  last, head;
+  logic [WORD_BITS-1:0]  last, word;
   logic                  error;
-  logic [NUM_BANKS-1:0]  slot_full;
-  logic [DATA_WIDTH-1:0] slot_data [0:NUM_BANKS-1];
-  logic                  pending;
+  logic                  pending, pending_first, pending_last, pending_error;
   logic [BANK_BITS-1:0]  pending_bank;
+  logic                  aligned, room, last_word;
 
-  logic [BANK_BITS-1:0]  head_slot, offset;
-  logic [WORD_BITS:0]    word;
-  logic                  last_word, send;
+  assign desc_request = !abort && !busy;
 
-  assign desc_request = ~abort & ~busy;
-
-  // read issue at this port's slot
-  assign head_slot = BANK_BITS'(head % NUM_BANKS);
-  assign offset    = BANK_BITS'((32'(slot_bank) - 32'(head_slot)) % NUM_BANKS);
-  assign word      = {1'b0, head} + offset;
-  assign bank_read = ~abort & busy & slot_active & (word <= {1'b0, last}) & ~slot_full[slot_bank];
+  // word goes out of bank word mod NUM_BANKS, and only when the egress FIFO can take it a cycle later
+  assign aligned   = slot_active && 32'(slot_bank) == 32'(word) % NUM_BANKS;
+  assign room      = pending ? out_spare : out_ready;
+  assign bank_read = !abort && busy && aligned && room;
   assign bank_row  = ROW_BITS'(page * ROWS_PER_PAGE + (word >> BANK_SHIFT));
+  assign last_word = word == last;
 
-  // words leave in order
-  assign last_word = head == last;
-  assign out_valid = ~abort & busy & slot_full[head_slot];
-  assign out_word  = {error & last_word, last_word, head == '0, slot_data[head_slot]};
-  assign send      = out_valid & out_ready;
+  assign out_valid = !abort && pending;
+  assign out_word  = {pending_error, pending_last, pending_first, bank_rd_data[pending_bank*DATA_WIDTH +: DATA_WIDTH]};
 
-  assign free_valid = send & last_word | abort & (busy | desc_valid);
+  // the page is free once its last word has been read
+  assign free_valid = bank_read && last_word || abort && (busy || desc_valid);
   assign free_page  = busy ? page : desc[PAGE_BITS-1:0];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      busy         <= 1'b0;
-      page         <= '0;
-      last         <= '0;
-      head         <= '0;
-      error        <= 1'b0;
-      slot_full    <= '0;
-      pending      <= 1'b0;
-      pending_bank <= '0;
+      busy          <= 1'b0;
+      page          <= '0;
+      last          <= '0;
+      word          <= '0;
+      error         <= 1'b0;
+      pending       <= 1'b0;
+      pending_first <= 1'b0;
+      pending_last  <= 1'b0;
+      pending_error <= 1'b0;
+      pending_bank  <= '0;
     end else if (abort) begin
-      busy      <= 1'b0;
-      slot_full <= '0;
-      pending   <= 1'b0;
+      busy    <= 1'b0;
+      pending <= 1'b0;
     end else begin
-      pending      <= bank_read;
-      pending_bank <= slot_bank;
-      if (pending)
-        slot_full[pending_bank] <= 1'b1;
-      if (send) begin
-        slot_full[head_slot] <= 1'b0;
-        head                 <= head + 1'b1;
+      pending <= bank_read;
+      if (bank_read) begin
+        pending_first <= word == '0;
+        pending_last  <= last_word;
+        pending_error <= error && last_word;
+        pending_bank  <= slot_bank;
+        word          <= word + 1'b1;
         if (last_word)
           busy <= 1'b0;
       end
       if (desc_valid && !busy) begin
         busy  <= 1'b1;
         {error, last, page} <= desc;
-        head  <= '0;
+        word  <= '0;
       end
     end
-
-  always_ff @(posedge clk)
-    if (pending)
-      slot_data[pending_bank] <= bank_rd_data[pending_bank*DATA_WIDTH +: DATA_WIDTH];
 
 endmodule

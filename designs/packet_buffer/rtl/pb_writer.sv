@@ -40,73 +40,45 @@ module pb_writer #(
   output logic [DESC_BITS-1:0]  enq_desc
 );
 
-  localparam int BANK_SHIFT = $clog2(NUM_BANKS);
+  localparam int BANK_SHIFT    = $clog2(NUM_BANKS);
   localparam int ROWS_PER_PAGE = PAGE_WORDS / NUM_BANKS;
 
-  typedef enum logic [2:0] {IDLE, BODY, DRAIN, ENQUEUE, DISCARD} state_t;
+  typedef enum logic [1:0] {IDLE, BODY, ENQUEUE, DISCARD} state_t;
 
-  state_t                  state;
-  logic [WORD_BITS:0]      count;
-  logic [WORD_BITS-1:0]    last;
-  logic [PAGE_BITS-1:0]    page;
-  logic                    error, truncated;
-  logic [NUM_BANKS-1:0]    slot_full;
-  logic [DATA_WIDTH-1:0]   slot_data [0:NUM_BANKS-1];
+  state_t                state;
+  logic [WORD_BITS-1:0]  count, last;
+  logic [PAGE_BITS-1:0]  page;
+  logic                  error, truncated;
 
-  logic                    word_sop, word_eop;
-  logic [DATA_WIDTH-1:0]   word_data;
-  logic [BANK_BITS-1:0]    fill_slot;
-  logic                    store, start;
-  logic [WORD_BITS:0]      stripe;
+  logic                  word_sop, word_eop, aligned, store;
+  logic [DATA_WIDTH-1:0] word_data;
 
   assign word_sop  = in_word[DATA_WIDTH+1];
   assign word_eop  = in_word[DATA_WIDTH];
   assign word_data = in_word[DATA_WIDTH-1:0];
-  assign fill_slot = BANK_BITS'(count % NUM_BANKS);
 
-  // ingress word handling
-  always_comb begin
-    in_ready      = 1'b0;
-    store         = 1'b0;
-    start         = 1'b0;
-    alloc_request = 1'b0;
-    if (!abort && in_valid)
-      case (state)
-        IDLE:
-          if (!word_sop)
-            in_ready = 1'b1;
-          else begin
-            alloc_request = 1'b1;
-            start         = alloc_grant;
-            in_ready      = alloc_grant;
-            store         = alloc_grant;
-          end
-        BODY:
-          if (!word_sop && !slot_full[fill_slot]) begin
-            in_ready = 1'b1;
-            store    = 1'b1;
-          end
-        DISCARD:
-          in_ready = ~word_sop;
-        default: ;
-      endcase
-  end
+  // word count of the packet goes to bank count mod NUM_BANKS, so it waits for that bank's slot
+  assign aligned = slot_active && 32'(slot_bank) == 32'(count) % NUM_BANKS;
+  assign store   = !abort && in_valid && state == BODY && !(word_sop && count != '0) && aligned;
 
-  // bank write at this port's slot
-  always_comb begin
-    stripe = count >> BANK_SHIFT;
-    if (32'(slot_bank) >= 32'(count % NUM_BANKS))
-      stripe = stripe - 1'b1;
-  end
+  assign alloc_request = !abort && in_valid && state == IDLE && word_sop;
 
-  assign bank_write = slot_active & slot_full[slot_bank];
-  assign bank_row   = ROW_BITS'(page * ROWS_PER_PAGE + stripe);
-  assign bank_data  = slot_data[slot_bank];
+  always_comb
+    case (state)
+      IDLE:    in_ready = !abort && in_valid && !word_sop;
+      BODY:    in_ready = store;
+      DISCARD: in_ready = !abort && in_valid && !word_sop;
+      default: in_ready = 1'b0;
+    endcase
 
-  assign enq_valid = ~abort & (state == ENQUEUE);
+  assign bank_write = store;
+  assign bank_row   = ROW_BITS'(page * ROWS_PER_PAGE + (count >> BANK_SHIFT));
+  assign bank_data  = word_data;
+
+  assign enq_valid = !abort && state == ENQUEUE;
   assign enq_desc  = {error, last, page};
 
-  assign free_valid = abort & (state == BODY || state == DRAIN || state == ENQUEUE);
+  assign free_valid = abort && (state == BODY || state == ENQUEUE);
   assign free_page  = page;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -119,56 +91,40 @@ module pb_writer #(
       truncated <= 1'b0;
       enq_port  <= '0;
       enq_class <= '0;
-      slot_full <= '0;
     end else if (abort) begin
       state     <= IDLE;
-      count     <= '0;
       truncated <= 1'b0;
-      slot_full <= '0;
-    end else begin
-      if (bank_write)
-        slot_full[slot_bank] <= 1'b0;
-      if (store)
-        slot_full[fill_slot] <= 1'b1;
-
+    end else
       case (state)
         IDLE:
-          if (start) begin
+          if (alloc_grant) begin
             page      <= alloc_page;
             enq_port  <= word_data[PORT_BITS-1:0];
             enq_class <= word_data[PORT_BITS +: CLASS_BITS];
-            count     <= 1;
-            last      <= '0;
+            count     <= '0;
             error     <= 1'b0;
-            if (word_eop)
-              state <= DRAIN;
-            else
-              state <= BODY;
+            state     <= BODY;
           end
         BODY:
-          if (in_valid && word_sop) begin
+          if (in_valid && word_sop && count != '0) begin
             // a new packet began before this one ended: close it short, marked as an error
-            last  <= WORD_BITS'(count - 1'b1);
+            last  <= count - 1'b1;
             error <= 1'b1;
-            state <= DRAIN;
+            state <= ENQUEUE;
           end else if (store) begin
             count <= count + 1'b1;
-            last  <= count[WORD_BITS-1:0];
+            last  <= count;
             if (word_eop)
-              state <= DRAIN;
-            else if (count == PAGE_WORDS - 1) begin
+              state <= ENQUEUE;
+            else if (count == WORD_BITS'(PAGE_WORDS - 1)) begin
               error     <= 1'b1;
               truncated <= 1'b1;
-              state     <= DRAIN;
+              state     <= ENQUEUE;
             end
           end
-        DRAIN:
-          if (slot_full == '0)
-            state <= ENQUEUE;
         ENQUEUE:
           if (enq_ready) begin
             state     <= truncated ? DISCARD : IDLE;
-            count     <= '0;
             truncated <= 1'b0;
           end
         DISCARD:
@@ -177,10 +133,5 @@ module pb_writer #(
         default:
           state <= IDLE;
       endcase
-    end
-
-  always_ff @(posedge clk)
-    if (store)
-      slot_data[fill_slot] <= word_data;
 
 endmodule
