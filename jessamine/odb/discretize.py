@@ -142,8 +142,9 @@ def _components(rects):
 def _slice(rects, horizontal):
     """Rectangles of a connected union, as boost's get_rectangles gives them for PSM.
 
-    PSM slices a horizontal layer so that its pieces run as long as they can in x, and a vertical
-    layer so that they run in y. A piece ends wherever its cross-section changes.
+    With horizontal set, pieces run as long as they can in x and end where the cross-section
+    changes. PSM asks for that on vertical layers, and for pieces that run in y on horizontal
+    layers, so a rail of M1 stays whole under a bump while a strap of M6 is cut at one.
     """
     if len(rects) == 1:
         return [tuple(int(v) for v in rects[0])]
@@ -269,7 +270,7 @@ def slice_shapes(rects, metals):
         own = rects[rects[:, 0] == level, 1:]
         merged = _union_bands(_union_bands(own, True), False)
         for group in _components(merged):
-            pieces = _slice(merged[group], metals[level].horizontal)
+            pieces = _slice(merged[group], not metals[level].horizontal)
             shapes += [(level, *piece) for piece in pieces]
             # PSM seeds a node at the middle of what two slices of one polygon have in common
             for i, a in enumerate(pieces):

@@ -91,3 +91,12 @@ def test_feed_point_off_the_net_is_an_input_error():
     geometry.rects.append((6, 0, 0, 5000, 288))
     with pytest.raises(GridError):
         discretize.build_fed(geometry, metals(), DBU, [(6, 1200, 900)], [(6, (0, 0, 5000, 288))])
+
+
+def test_bumps_slice_a_vertical_layer_across_and_a_horizontal_layer_along():
+    # checked against PSM's node dump: an M1 rail stays whole under a bump, an M6 strap is cut at one
+    rail = discretize.slice_shapes([(1, 0, -9, 2000, 9), (1, 1000, -9, 1200, 60)], metals())[0]
+    assert sorted(map(tuple, rail.tolist())) == [(1, 0, -9, 2000, 9), (1, 1000, 9, 1200, 60)]
+    strap = discretize.slice_shapes([(6, 0, 0, 5000, 288), (6, 2000, 200, 2400, 500)], metals())[0]
+    assert sorted(map(tuple, strap.tolist())) == [(6, 0, 0, 2000, 288), (6, 2000, 0, 2400, 500),
+                                                  (6, 2400, 0, 5000, 288)]
