@@ -1,0 +1,560 @@
+from dataclasses import dataclass
+
+import numpy as np
+import scipy.sparse as sparse
+import scipy.sparse.csgraph as csgraph
+import scipy.sparse.linalg as sparse_linalg
+
+NETS = ("power", "ground")
+
+GRAPH_KEYS = ("node_x", "node_y", "node_layer", "edge_a", "edge_b", "edge_g", "edge_kind", "edge_layer",
+              "feed_node", "load_node", "load_inst", "load_share")
+
+# SuperLU solves a dozen right-hand sides at about half the cost per column of one, and slows again
+# past that as the block leaves the cache
+SOLVE_CHUNK = 12
+
+
+class ModelError(Exception):
+    pass
+
+
+@dataclass
+class NetGraph:
+    name: str
+    node_x: np.ndarray
+    node_y: np.ndarray
+    node_layer: np.ndarray
+    edge_a: np.ndarray
+    edge_b: np.ndarray
+    edge_g: np.ndarray
+    edge_kind: np.ndarray
+    edge_layer: np.ndarray
+    feed_node: np.ndarray
+    load_node: np.ndarray
+    load_inst: np.ndarray
+    load_share: np.ndarray
+
+    @classmethod
+    def from_arrays(cls, arrays, name):
+        values = {}
+        for key in GRAPH_KEYS:
+            full = f"{name}_{key}"
+            if full not in arrays:
+                raise ModelError(f"snapshot has no array {full}")
+            values[key] = np.asarray(arrays[full])
+        return cls(name=name, **values)
+
+    @property
+    def node_count(self):
+        return len(self.node_x)
+
+    def validate(self, instance_count):
+        n = self.node_count
+        for key in ("node_y", "node_layer"):
+            if len(getattr(self, key)) != n:
+                raise ModelError(f"{self.name}: {key} has {len(getattr(self, key))} entries for {n} nodes")
+        m = len(self.edge_a)
+        for key in ("edge_b", "edge_g", "edge_kind", "edge_layer"):
+            if len(getattr(self, key)) != m:
+                raise ModelError(f"{self.name}: {key} has {len(getattr(self, key))} entries for {m} edges")
+        k = len(self.load_node)
+        for key in ("load_inst", "load_share"):
+            if len(getattr(self, key)) != k:
+                raise ModelError(f"{self.name}: {key} has {len(getattr(self, key))} entries for {k} loads")
+        for key in ("edge_a", "edge_b", "feed_node", "load_node"):
+            ids = getattr(self, key)
+            if len(ids) and (ids.min() < 0 or ids.max() >= n):
+                raise ModelError(f"{self.name}: {key} refers to a node outside 0..{n - 1}")
+        if len(self.load_inst) and (self.load_inst.min() < 0 or self.load_inst.max() >= instance_count):
+            raise ModelError(f"{self.name}: load_inst refers to an instance outside 0..{instance_count - 1}")
+        if not np.all(np.isfinite(self.edge_g)) or np.any(self.edge_g <= 0):
+            raise ModelError(f"{self.name}: edge conductances must be finite and positive")
+        if not np.all(np.isfinite(self.load_share)) or np.any(self.load_share < 0):
+            raise ModelError(f"{self.name}: load shares must be finite and not negative")
+        if len(self.feed_node) == 0:
+            raise ModelError(f"{self.name}: the net has no feed node")
+
+    def refined(self, points):
+        """The graph with a node at each (x, y, metal level) point, and the node ids.
+
+        A point inside a straight wire edge splits it, with the conductance shared by length; a point
+        on an existing node takes that node; a point on no metal of the net gets -1.  New metal that
+        crosses an existing edge must land on such a node, since splitting an edge is not an added
+        conductance."""
+        points = np.asarray(points, dtype=np.int64).reshape(-1, 3)
+        ids = np.full(len(points), -1, dtype=np.int64)
+        existing = {}
+        for node, key in enumerate(zip(self.node_x.tolist(), self.node_y.tolist(), self.node_layer.tolist())):
+            existing.setdefault(key, node)
+
+        # straight wire edges indexed by level, direction and the coordinate they run along
+        runs = {}
+        wires = np.flatnonzero(self.edge_kind == 0)
+        ax, ay = self.node_x[self.edge_a[wires]], self.node_y[self.edge_a[wires]]
+        bx, by = self.node_x[self.edge_b[wires]], self.node_y[self.edge_b[wires]]
+        level = self.node_layer[self.edge_a[wires]]
+        for edge, x0, y0, x1, y1, lev in zip(wires.tolist(), ax.tolist(), ay.tolist(), bx.tolist(), by.tolist(),
+                                             level.tolist()):
+            if y0 == y1 and x0 != x1:
+                runs.setdefault((lev, "H", y0), []).append((min(x0, x1), max(x0, x1), edge))
+            elif x0 == x1 and y0 != y1:
+                runs.setdefault((lev, "V", x0), []).append((min(y0, y1), max(y0, y1), edge))
+        for items in runs.values():
+            items.sort()
+
+        splits = {}
+        for index, (x, y, lev) in enumerate(points.tolist()):
+            node = existing.get((x, y, lev))
+            if node is not None:
+                ids[index] = node
+                continue
+            for direction, along, across in (("H", x, y), ("V", y, x)):
+                for lo, hi, edge in runs.get((lev, direction, across), ()):
+                    if lo > along:
+                        break
+                    if lo < along < hi:
+                        splits.setdefault(edge, {}).setdefault(along, []).append(index)
+                        break
+                else:
+                    continue
+                break
+
+        node_x, node_y, node_layer = list(self.node_x), list(self.node_y), list(self.node_layer)
+        removed = []
+        extra = []
+        for edge, positions in splits.items():
+            a, b = int(self.edge_a[edge]), int(self.edge_b[edge])
+            horizontal = self.node_y[a] == self.node_y[b]
+            start = int(self.node_x[a] if horizontal else self.node_y[a])
+            end = int(self.node_x[b] if horizontal else self.node_y[b])
+            chain = [(0.0, a)]
+            for along in sorted(positions, key=lambda value: abs(value - start)):
+                node = len(node_x)
+                sample = points[positions[along][0]]
+                node_x.append(sample[0])
+                node_y.append(sample[1])
+                node_layer.append(sample[2])
+                ids[positions[along]] = node
+                chain.append((abs(along - start) / abs(end - start), node))
+            chain.append((1.0, b))
+            removed.append(edge)
+            for (t0, n0), (t1, n1) in zip(chain, chain[1:]):
+                extra.append((n0, n1, self.edge_g[edge] / (t1 - t0), self.edge_kind[edge], self.edge_layer[edge]))
+
+        keep = np.ones(len(self.edge_a), dtype=bool)
+        keep[removed] = False
+        extra = list(zip(*extra)) if extra else [[], [], [], [], []]
+        graph = NetGraph(
+            name=self.name,
+            node_x=np.array(node_x, dtype=self.node_x.dtype),
+            node_y=np.array(node_y, dtype=self.node_y.dtype),
+            node_layer=np.array(node_layer, dtype=self.node_layer.dtype),
+            edge_a=np.concatenate([self.edge_a[keep], np.array(extra[0], dtype=self.edge_a.dtype)]),
+            edge_b=np.concatenate([self.edge_b[keep], np.array(extra[1], dtype=self.edge_b.dtype)]),
+            edge_g=np.concatenate([self.edge_g[keep], np.array(extra[2], dtype=float)]),
+            edge_kind=np.concatenate([self.edge_kind[keep], np.array(extra[3], dtype=self.edge_kind.dtype)]),
+            edge_layer=np.concatenate([self.edge_layer[keep], np.array(extra[4], dtype=self.edge_layer.dtype)]),
+            feed_node=self.feed_node, load_node=self.load_node, load_inst=self.load_inst,
+            load_share=self.load_share)
+        return graph, ids
+
+
+@dataclass
+class Update:
+    """Conductance added among existing nodes of one net: a Laplacian block over `nodes`."""
+    net: str
+    nodes: np.ndarray
+    matrix: np.ndarray
+    key: object = None
+
+    @property
+    def empty(self):
+        return len(self.nodes) < 2
+
+    def edges(self):
+        k = len(self.nodes)
+        rows, cols = np.triu_indices(k, 1)
+        conductance = -self.matrix[rows, cols]
+        keep = conductance > 0
+        return self.nodes[rows[keep]], self.nodes[cols[keep]], conductance[keep]
+
+
+def laplacian_block(edges, nodes):
+    position = {node: i for i, node in enumerate(nodes)}
+    matrix = np.zeros((len(nodes), len(nodes)))
+    for a, b, g in edges:
+        i, j = position[a], position[b]
+        if i == j:
+            continue
+        matrix[i, i] += g
+        matrix[j, j] += g
+        matrix[i, j] -= g
+        matrix[j, i] -= g
+    return matrix
+
+
+def eliminate(nodes, matrix, inner):
+    """Schur complement of the Laplacian block onto the nodes not flagged inner.
+
+    Inner nodes carry no load, so node voltages outside them are unchanged.  An inner group that
+    touches no outer node floats and is dropped."""
+    inner = np.asarray(inner, dtype=bool)
+    if not inner.any():
+        return nodes, matrix
+    outer = ~inner
+    if not outer.any():
+        return nodes[:0], np.zeros((0, 0))
+    graph = sparse.csr_matrix(np.abs(matrix) > 0)
+    count, labels = csgraph.connected_components(graph, directed=False)
+    anchored = np.zeros(count, dtype=bool)
+    anchored[labels[outer]] = True
+    inner_kept = inner & anchored[labels]
+    outer_index = np.flatnonzero(outer)
+    inner_index = np.flatnonzero(inner_kept)
+    reduced = matrix[np.ix_(outer_index, outer_index)]
+    if len(inner_index):
+        coupling = matrix[np.ix_(outer_index, inner_index)]
+        block = matrix[np.ix_(inner_index, inner_index)]
+        reduced = reduced - coupling @ np.linalg.solve(block, coupling.T)
+    reduced = 0.5 * (reduced + reduced.T)
+    return nodes[outer_index], reduced
+
+
+def reduce_edges(net, edges, node_count, key=None):
+    """Equivalent conductance among existing nodes of a list of (node_a, node_b, siemens).
+
+    Node ids at or above node_count are new nodes with no load, and are eliminated."""
+    edges = [(int(a), int(b), float(g)) for a, b, g in edges]
+    for a, b, g in edges:
+        if a < 0 or b < 0:
+            raise ModelError(f"candidate {key}: negative node id in edge {a}-{b}")
+        if not np.isfinite(g) or g <= 0:
+            raise ModelError(f"candidate {key}: conductance {g} between {a} and {b} is not positive "
+                             f"(a crossing inside an existing edge needs a node from NetGraph.refined)")
+    nodes = np.array(sorted({a for a, _, _ in edges} | {b for _, b, _ in edges}), dtype=np.int64)
+    matrix = laplacian_block(edges, nodes.tolist())
+    nodes, matrix = eliminate(nodes, matrix, nodes >= node_count)
+    return Update(net=net, nodes=nodes, matrix=matrix, key=key)
+
+
+class NetSolver:
+    """G u = i for one supply net, with u the drop from the supply (VDD drop or VSS rise)."""
+
+    def __init__(self, graph, node_current, updates=(), held=None):
+        self.graph = graph
+        self.updates = list(updates)
+        n = graph.node_count
+        self.node_count = n
+        self.node_current = node_current
+
+        rows = [graph.edge_a, graph.edge_b]
+        cols = [graph.edge_b, graph.edge_a]
+        values = [graph.edge_g, graph.edge_g]
+        for update in self.updates:
+            a, b, g = update.edges()
+            rows += [a, b]
+            cols += [b, a]
+            values += [g, g]
+        rows = np.concatenate(rows).astype(np.int64)
+        cols = np.concatenate(cols).astype(np.int64)
+        values = np.concatenate(values).astype(float)
+        keep = rows != cols
+        rows, cols, values = rows[keep], cols[keep], values[keep]
+        adjacency = sparse.csr_matrix((values, (rows, cols)), shape=(n, n))
+
+        laplacian = sparse.diags(np.asarray(adjacency.sum(axis=1)).ravel()) - adjacency
+
+        fixed = np.zeros(n, dtype=bool)
+        fixed[graph.feed_node] = True
+        if held is not None:
+            fixed[np.asarray(held, dtype=np.int64)] = True
+
+        # nodes in a component with no feed float; they are left out when they carry no current
+        count, labels = csgraph.connected_components(adjacency, directed=False)
+        fed = np.zeros(count, dtype=bool)
+        fed[labels[fixed]] = True
+        floating = ~fed[labels]
+        if np.any(node_current[floating] != 0):
+            stranded = int(np.count_nonzero(node_current[floating] != 0))
+            raise ModelError(f"{graph.name}: {stranded} loaded nodes have no path to a feed node")
+        self.fixed = fixed
+        self.floating = floating
+
+        free = ~(fixed | floating)
+        self.free_nodes = np.flatnonzero(free)
+        self.row = np.full(n, -1, dtype=np.int64)
+        self.row[self.free_nodes] = np.arange(len(self.free_nodes))
+        self.laplacian = laplacian.tocsr()
+        reduced = self.laplacian[self.free_nodes][:, self.free_nodes].tocsc()
+        if reduced.shape[0]:
+            try:
+                self.lu = sparse_linalg.splu(reduced, permc_spec="COLAMD", diag_pivot_thresh=0.0,
+                                             options=dict(SymmetricMode=True))
+            except RuntimeError as error:
+                raise ModelError(f"{graph.name}: the grid matrix could not be factored ({error})") from error
+        else:
+            self.lu = None
+        self.drop = self.solve(node_current)
+
+    def solve(self, rhs):
+        """Full-length solution with zero at fixed and floating nodes."""
+        rhs = np.asarray(rhs, dtype=float)
+        out = np.zeros(rhs.shape)
+        if self.lu is not None:
+            out[self.free_nodes] = self.lu.solve(np.ascontiguousarray(rhs[self.free_nodes]))
+        return out
+
+    def solve_columns(self, nodes):
+        """L^-1 e_k for each node (zero columns for fixed or floating nodes)."""
+        nodes = np.asarray(nodes, dtype=np.int64)
+        out = np.zeros((self.node_count, len(nodes)))
+        rows = self.row[nodes]
+        live = np.flatnonzero(rows >= 0)
+        if len(live) and self.lu is not None:
+            rhs = np.zeros((len(self.free_nodes), len(live)), order="F")
+            rhs[rows[live], np.arange(len(live))] = 1.0
+            solved = self.lu.solve(rhs)
+            if len(live) == len(nodes):
+                out[self.free_nodes] = solved
+            else:
+                out[np.ix_(self.free_nodes, live)] = solved
+        return out
+
+    def active_block(self, update):
+        """The part of an update that acts on the free nodes of this system."""
+        nodes, matrix = update.nodes, update.matrix
+        if len(nodes) == 0:
+            return nodes, matrix
+        floating = self.floating[nodes]
+        if floating.any():
+            nodes, matrix = eliminate(nodes, matrix, floating)
+        live = self.row[nodes] >= 0
+        return nodes[live], matrix[np.ix_(live, live)]
+
+    def first_order(self, update, adjoint):
+        """First-order change of the objective, dPhi = -lambda^T dG u, for a gradient solve lambda."""
+        nodes, matrix = self.active_block(update)
+        if len(nodes) == 0:
+            return 0.0
+        return float(-adjoint[nodes] @ matrix @ self.drop[nodes])
+
+    def exact_delta(self, updates, columns=None):
+        """Exact change of the node drops for each update (Woodbury), yielded in order."""
+        blocks = [self.active_block(update) for update in updates]
+        start = 0
+        while start < len(blocks):
+            stop = start
+            width = 0
+            while stop < len(blocks) and (width == 0 or width + len(blocks[stop][0]) <= SOLVE_CHUNK):
+                width += len(blocks[stop][0])
+                stop += 1
+            nodes = np.concatenate([b[0] for b in blocks[start:stop]]) if width else np.zeros(0, np.int64)
+            solved = self.solve_columns(nodes)
+            offset = 0
+            for index in range(start, stop):
+                block_nodes, matrix = blocks[index]
+                k = len(block_nodes)
+                if k == 0:
+                    yield np.zeros(self.node_count)
+                    continue
+                z = solved[:, offset:offset + k]
+                offset += k
+                small = np.eye(k) + matrix @ z[block_nodes]
+                x = np.linalg.solve(small, matrix @ self.drop[block_nodes])
+                yield -(z @ x)
+            start = stop
+
+
+@dataclass
+class CellDrops:
+    """Drops at the load nodes of every instance, averaged over its load shares (volts)."""
+    vdd: np.ndarray
+    vss: np.ndarray
+
+    @property
+    def combined(self):
+        return self.vdd + self.vss
+
+
+def share_matrix(graph, instance_count):
+    total = np.bincount(graph.load_inst, weights=graph.load_share, minlength=instance_count)
+    scale = np.divide(1.0, total, out=np.zeros_like(total), where=total > 0)
+    weights = graph.load_share * scale[graph.load_inst]
+    return sparse.csr_matrix((weights, (graph.load_inst, graph.load_node)),
+                             shape=(instance_count, graph.node_count)), total > 0
+
+
+def node_current(graph, inst_current):
+    share = np.bincount(graph.load_inst, weights=graph.load_share, minlength=len(inst_current))
+    scale = np.divide(1.0, share, out=np.zeros_like(share), where=share > 0)
+    amps = inst_current[graph.load_inst] * graph.load_share * scale[graph.load_inst]
+    return np.bincount(graph.load_node, weights=amps, minlength=graph.node_count)
+
+
+def lookup(snapshot, key):
+    arrays = getattr(snapshot, "arrays", None)
+    if arrays is not None and key in arrays:
+        return np.asarray(arrays[key])
+    if hasattr(snapshot, key):
+        return np.asarray(getattr(snapshot, key))
+    raise ModelError(f"snapshot has no array {key}")
+
+
+class DropModel:
+    """Combined static drop of the standard cells on both supply nets."""
+
+    def __init__(self, power, ground, inst_current, inst_kind, volts, updates=(), held=None):
+        self.graphs = {"power": power, "ground": ground}
+        self.inst_current = np.asarray(inst_current, dtype=float)
+        self.inst_kind = np.asarray(inst_kind)
+        self.volts = float(volts)
+        count = len(self.inst_current)
+        if len(self.inst_kind) != count:
+            raise ModelError("inst_kind and inst_current differ in length")
+        if not np.all(np.isfinite(self.inst_current)) or np.any(self.inst_current < 0):
+            raise ModelError("instance currents must be finite and not negative")
+        self.cells = np.flatnonzero(self.inst_kind == 0)
+
+        self.updates = list(updates)
+        held = held or {}
+        self.held = held
+        self.solvers = {}
+        self.shares = {}
+        for net, graph in self.graphs.items():
+            graph.validate(count)
+            shares, present = share_matrix(graph, count)
+            missing = self.cells[~present[self.cells]]
+            if len(missing):
+                raise ModelError(f"{graph.name}: {len(missing)} standard cells have no load node "
+                                 f"(first instance {int(missing[0])})")
+            self.shares[net] = shares
+            solver = NetSolver(graph, node_current(graph, self.inst_current),
+                               [u for u in self.updates if u.net == net], held.get(net))
+            stranded = shares[self.cells][:, solver.floating].nnz
+            if stranded:
+                raise ModelError(f"{graph.name}: standard cells are attached to nodes with no path to a feed")
+            self.solvers[net] = solver
+        self.cell_shares = {net: self.shares[net][self.cells] for net in NETS}
+
+    @classmethod
+    def from_snapshot(cls, snapshot):
+        arrays = getattr(snapshot, "arrays", None)
+        if arrays is None:
+            arrays = {key: lookup(snapshot, key) for key in
+                      [f"{net}_{k}" for net in NETS for k in GRAPH_KEYS]}
+        power = NetGraph.from_arrays(arrays, "power")
+        ground = NetGraph.from_arrays(arrays, "ground")
+        meta = getattr(snapshot, "meta", None) or {}
+        volts = meta.get("supply", {}).get("volts") if isinstance(meta, dict) else None
+        if volts is None:
+            volts = getattr(snapshot, "volts", None)
+        if volts is None:
+            raise ModelError("snapshot gives no supply voltage")
+        return cls(power, ground, lookup(snapshot, "inst_current"), lookup(snapshot, "inst_kind"), volts)
+
+    def extended(self, updates):
+        """A new model with these updates added to the grid and refactored."""
+        return DropModel(self.graphs["power"], self.graphs["ground"], self.inst_current, self.inst_kind,
+                         self.volts, self.updates + list(updates), self.held)
+
+    def holding(self, held):
+        """A new model with these nodes of each net held at the supply, as feeds are."""
+        return DropModel(self.graphs["power"], self.graphs["ground"], self.inst_current, self.inst_kind,
+                         self.volts, self.updates, held)
+
+    def net_solver(self, net, held=None):
+        """A solver of one net of this model with extra nodes held at the supply."""
+        graph = self.graphs[net]
+        return NetSolver(graph, node_current(graph, self.inst_current),
+                         [u for u in self.updates if u.net == net], held)
+
+    def node_drop(self, net):
+        return self.solvers[net].drop
+
+    def instance_drops(self):
+        return CellDrops(self.shares["power"] @ self.solvers["power"].drop,
+                         self.shares["ground"] @ self.solvers["ground"].drop)
+
+    def cell_drops(self):
+        """Drops of the standard cells, in the order of self.cells."""
+        return CellDrops(self.cell_shares["power"] @ self.solvers["power"].drop,
+                         self.cell_shares["ground"] @ self.solvers["ground"].drop)
+
+    def reduce(self, candidate):
+        net = candidate.net
+        if net not in self.graphs:
+            raise ModelError(f"candidate {candidate.id}: unknown net {net!r}")
+        return reduce_edges(net, candidate.edges, self.graphs[net].node_count, key=candidate.id)
+
+    def adjoint(self, cell_weights):
+        """Solutions of G lambda = dPhi/du for a weight on each standard cell's combined drop."""
+        weights = np.asarray(cell_weights, dtype=float)
+        return {net: self.solvers[net].solve(self.cell_shares[net].T @ weights) for net in NETS}
+
+    def first_order(self, update, adjoint):
+        return self.solvers[update.net].first_order(update, adjoint[update.net])
+
+    def exact_cell_deltas(self, updates):
+        """Exact change of each standard cell's combined drop for each update taken alone."""
+        by_net = {net: [i for i, u in enumerate(updates) if u.net == net] for net in NETS}
+        out = [None] * len(updates)
+        for net, indices in by_net.items():
+            solver = self.solvers[net]
+            shares = self.cell_shares[net]
+            for index, delta in zip(indices, solver.exact_delta([updates[i] for i in indices])):
+                out[index] = shares @ delta
+        return out
+
+    def drop_breakdown(self, instance, below_metal, below_cut):
+        """Split of one instance's combined drop into the part across rails below the tool's layers.
+
+        Tellegen's theorem gives w^T u = sum over edges of g (lambda_a - lambda_b)(u_a - u_b) with
+        lambda = G^-1 w, so each edge's term is its share of the drop at the cell."""
+        total = 0.0
+        below = 0.0
+        for net in NETS:
+            graph = self.graphs[net]
+            solver = self.solvers[net]
+            weight = np.asarray(self.shares[net][instance].todense()).ravel()
+            adjoint = solver.solve(weight)
+            u = solver.drop
+            a, b = graph.edge_a, graph.edge_b
+            terms = graph.edge_g * (adjoint[a] - adjoint[b]) * (u[a] - u[b])
+            rail = ((graph.edge_kind == 0) & (graph.edge_layer < below_metal)) | \
+                   ((graph.edge_kind == 1) & (graph.edge_layer < below_cut))
+            total += float(terms.sum())
+            below += float(terms[rail].sum())
+            for update in solver.updates:
+                ua, ub, g = update.edges()
+                total += float((g * (adjoint[ua] - adjoint[ub]) * (u[ua] - u[ub])).sum())
+        return total, below
+
+
+@dataclass
+class Objective:
+    """Smooth maximum of the combined drop over a set of cells plus a weighted total excess."""
+    cells: np.ndarray
+    limit: float
+    temperature: float = 1e-3
+    excess_weight: float = 1.0
+
+    def value(self, combined):
+        c = np.asarray(combined)[self.cells]
+        if len(c) == 0:
+            return 0.0
+        t = self.temperature
+        top = c.max()
+        smooth = top + t * np.log(np.exp((c - top) / t).sum())
+        return float(smooth + self.excess_weight * np.clip(c - self.limit, 0, None).sum())
+
+    def gradient(self, combined):
+        combined = np.asarray(combined)
+        out = np.zeros(len(combined))
+        c = combined[self.cells]
+        if len(c) == 0:
+            return out
+        soft = np.exp((c - c.max()) / self.temperature)
+        soft /= soft.sum()
+        np.add.at(out, self.cells, soft + self.excess_weight * (c > self.limit))
+        return out

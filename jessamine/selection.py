@@ -1,0 +1,714 @@
+import inspect
+import itertools
+import logging
+from collections import Counter
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from jessamine.hotspots import find_hotspots
+from jessamine.model import NETS, DropModel, Objective, Update
+
+log = logging.getLogger(__name__)
+
+REASONS = ("no-free-track", "spare-reserve", "protected", "slack-budget", "below-tool-layers", "macro")
+
+# ties between blocking causes go to the first in this order
+CAUSE_ORDER = ("macro", "protected", "slack-budget", "spare-reserve", "no-free-track")
+CAUSE_ALIASES = {
+    "macro": "macro",
+    "protected": "protected",
+    "protection": "protected",
+    "slack-budget": "slack-budget",
+    "timing": "slack-budget",
+    "spare-reserve": "spare-reserve",
+    "reserve": "spare-reserve",
+    "no-free-track": "no-free-track",
+    "legality": "no-free-track",
+}
+
+
+class SelectionError(Exception):
+    pass
+
+
+@dataclass
+class Settings:
+    limit: float
+    threshold: float
+    batch: int = 40
+    link: int = 5400
+    temperature: float = 1e-3
+    excess_weight: float = 1.0
+    per_hotspot: int = 4
+    probe_rounds: int = 5
+    shortlist: int = 40
+    gain_floor: float = 1e-5
+    tolerance: float = 1e-7
+    track_floor: int = 500
+    max_batches: int = 200
+    rail_metal: int = 4
+    rail_cut: int = 2
+
+    @classmethod
+    def from_config(cls, config, dbu=1000, **overrides):
+        volts = config.volts
+        strap_levels = [int(name[1:]) for name in config.strap_layers]
+        stack_levels = [int(name[1:]) for name in config.stack_layers]
+        values = dict(limit=volts * config.drop_limit_pct / 100.0,
+                      threshold=volts * config.hotspot_pct / 100.0,
+                      batch=config.batch, shortlist=config.batch,
+                      rail_metal=min(strap_levels + [level + 1 for level in stack_levels]),
+                      rail_cut=min(stack_levels + strap_levels))
+        values.update(overrides)
+        return cls(**values)
+
+
+def normal_cause(cause):
+    try:
+        return CAUSE_ALIASES[cause]
+    except KeyError:
+        raise SelectionError(f"unknown cause {cause!r} for a barred candidate") from None
+
+
+def track_length(candidate, floor):
+    use = getattr(candidate, "track_use", None) or {}
+    return max(float(sum(use.values())), float(floor))
+
+
+def raises(before, after, limit, tolerance):
+    """True when after lifts the block's worst drop, or lifts any cell that ends above the limit."""
+    if after.max() > before.max() + tolerance:
+        return True
+    return bool(np.any((after > limit) & (after > before + tolerance)))
+
+
+def box_of(row):
+    box = getattr(row, "box", None)
+    if box is None:
+        box = (row.x0, row.y0, row.x1, row.y1)
+    return tuple(int(value) for value in box)
+
+
+def negated(update):
+    return Update(net=update.net, nodes=update.nodes, matrix=-update.matrix, key=update.key)
+
+
+@dataclass
+class LayerRule:
+    direction: str
+    pitch: int
+    spacing: int
+    eol_space: int = 0
+
+
+@dataclass
+class Rules:
+    metals: dict
+    cuts: dict
+
+    @classmethod
+    def from_meta(cls, meta):
+        metals = {layer["name"]: LayerRule(layer["direction"], int(layer["pitch"]), int(layer["spacing"]),
+                                           int(layer.get("eol_space", 0)))
+                  for layer in meta["layers"]}
+        cuts = {cut["name"]: (cut["below"], cut["above"]) for cut in meta["cuts"]}
+        return cls(metals, cuts)
+
+
+class Geometry:
+    """Spacing conflicts among candidates' shapes and neighbours on adjacent tracks.
+
+    Each candidate is checked only against existing metal when it is made, so two candidates can
+    still collide with each other.  Conflicts bar a pair for good; neighbours bar each other within
+    one batch only."""
+
+    def __init__(self, candidates, rules, bucket=4000):
+        self.rules = rules
+        shapes = {}
+        for index, candidate in enumerate(self.candidates_shapes(candidates, rules)):
+            for layer, box, wire in candidate:
+                shapes.setdefault(layer, []).append((index, box, wire))
+
+        self.conflicts = [set() for _ in candidates]
+        self.neighbours = [set() for _ in candidates]
+        for layer, items in shapes.items():
+            rule = self.rules.metals[layer]
+            reach = max(rule.pitch, rule.spacing, rule.eol_space)
+            buckets = {}
+            for item_index, (_, box, _) in enumerate(items):
+                for bx in range((box[0] - reach) // bucket, (box[2] + reach) // bucket + 1):
+                    for by in range((box[1] - reach) // bucket, (box[3] + reach) // bucket + 1):
+                        buckets.setdefault((bx, by), []).append(item_index)
+            seen = set()
+            for members in buckets.values():
+                for i, j in itertools.combinations(members, 2):
+                    first, second = items[i], items[j]
+                    if first[0] == second[0] or (i, j) in seen:
+                        continue
+                    seen.add((i, j))
+                    relation = self.relation(rule, first[1], second[1], first[2] and second[2])
+                    if relation == "conflict":
+                        self.conflicts[first[0]].add(second[0])
+                        self.conflicts[second[0]].add(first[0])
+                    elif relation == "neighbour":
+                        self.neighbours[first[0]].add(second[0])
+                        self.neighbours[second[0]].add(first[0])
+
+    @staticmethod
+    def candidates_shapes(candidates, rules):
+        """(metal layer, box, is wire) of every candidate, from its metal list where it has one."""
+        for candidate in candidates:
+            wires = [row for row in candidate.rows if row.kind == "wire"]
+            found = [(row.layer, box_of(row), True) for row in wires]
+            metal = getattr(candidate, "metal", None)
+            if metal:
+                wire_boxes = {(layer, box) for layer, box, _ in found}
+                found += [(layer, tuple(int(v) for v in box), False) for layer, box in metal
+                          if (layer, tuple(int(v) for v in box)) not in wire_boxes]
+            else:
+                for row in candidate.rows:
+                    if row.kind == "wire":
+                        continue
+                    if row.kind != "via":
+                        raise SelectionError(f"candidate {candidate.id}: unknown row kind {row.kind!r}")
+                    if row.layer not in rules.cuts:
+                        raise SelectionError(f"candidate {candidate.id}: unknown cut layer {row.layer}")
+                    for layer in rules.cuts[row.layer]:
+                        found.append((layer, box_of(row), False))
+            for layer, _, _ in found:
+                if layer not in rules.metals:
+                    raise SelectionError(f"candidate {candidate.id}: unknown metal layer {layer}")
+            yield found
+
+    @staticmethod
+    def relation(rule, a, b, both_wires):
+        gap_x = max(b[0] - a[2], a[0] - b[2])
+        gap_y = max(b[1] - a[3], a[1] - b[3])
+        end_space = max(rule.spacing, rule.eol_space)
+        side_gap, end_gap = (gap_x, gap_y) if rule.direction == "V" else (gap_y, gap_x)
+        if side_gap < 0 and end_gap < 0:
+            return "conflict"
+        if end_gap < 0 and side_gap < rule.spacing:
+            return "conflict"
+        if side_gap < 0 and end_gap < end_space:
+            return "conflict"
+        if side_gap >= 0 and end_gap >= 0 and side_gap ** 2 + end_gap ** 2 < rule.spacing ** 2:
+            return "conflict"
+        if both_wires and side_gap <= rule.pitch and end_gap <= rule.pitch:
+            return "neighbour"
+        return None
+
+
+@dataclass
+class HotspotState:
+    hotspot: object
+    positions: np.ndarray
+    own: list = field(default_factory=list)
+    status: str = "active"
+    taken: list = field(default_factory=list)
+    rejected: Counter = field(default_factory=Counter)
+    after: float = 0.0
+    reason: str = "-"
+    ending: str = ""
+
+    @property
+    def id(self):
+        return self.hotspot.id
+
+
+@dataclass
+class Result:
+    start: DropModel
+    model: DropModel
+    taken: list
+    batches: list
+    states: list
+    rejected: Counter
+
+
+class Selection:
+    """Batch selection of candidates against the drop model, worst hot spot first."""
+
+    def __init__(self, model, hotspots, candidates, settings, rules, gates=None, preselected=()):
+        self.start = model
+        self.settings = settings
+        self.candidates = list(candidates)
+        self.gates = dict(gates or {})
+        self.wants_chosen = {}
+        for cause, gate in self.gates.items():
+            normal_cause(cause)
+            self.wants_chosen[cause] = len(inspect.signature(gate.allows).parameters) >= 2
+        ids = [c.id for c in self.candidates]
+        if len(set(ids)) != len(ids):
+            raise SelectionError("candidate ids are not unique")
+        self.updates = [model.reduce(c) for c in self.candidates]
+        self.tracks = np.array([track_length(c, settings.track_floor) for c in self.candidates])
+        self.geometry = Geometry(self.candidates, rules)
+
+        position = np.full(len(model.inst_kind), -1, dtype=np.int64)
+        position[model.cells] = np.arange(len(model.cells))
+        self.position = position
+        self.states = []
+        by_id = {}
+        for hotspot in hotspots:
+            positions = position[np.asarray(hotspot.cells, dtype=np.int64)]
+            if np.any(positions < 0):
+                raise SelectionError(f"{hotspot.name}: lists an instance that is not a standard cell")
+            state = HotspotState(hotspot=hotspot, positions=positions)
+            self.states.append(state)
+            by_id[hotspot.id] = state
+        self.owner = []
+        for index, candidate in enumerate(self.candidates):
+            state = by_id.get(getattr(candidate, "hotspot", None))
+            self.owner.append(state)
+            if state is not None:
+                state.own.append(index)
+
+        self.unavailable = np.zeros(len(self.candidates), dtype=bool)
+        self.chosen = np.zeros(len(self.candidates), dtype=bool)
+        self.rejected = Counter()
+
+        # replayed rows enter as candidates already taken on the unedited start
+        index_of = {c.id: i for i, c in enumerate(self.candidates)}
+        missing = [key for key in preselected if key not in index_of]
+        if missing:
+            raise SelectionError(f"preselected candidates {missing[:5]} are not in the candidate list")
+        self.preselected = [index_of[key] for key in preselected]
+        for index in self.preselected:
+            self.chosen[index] = True
+            cause = self.admit(index, [])
+            if cause is not None:
+                raise SelectionError(f"preselected candidate {self.candidates[index].id} is refused ({cause})")
+            owner = self.owner[index]
+            if owner is not None:
+                owner.taken.append(self.candidates[index].id)
+
+    def objective(self, positions):
+        s = self.settings
+        return Objective(cells=positions, limit=s.limit, temperature=s.temperature,
+                         excess_weight=s.excess_weight)
+
+    def reject(self, index, cause):
+        self.unavailable[index] = True
+        self.rejected[cause] += 1
+        owner = self.owner[index]
+        if owner is not None:
+            owner.rejected[cause] += 1
+
+    def refresh(self, combined):
+        for state in self.states:
+            worst = float(combined[state.positions].max())
+            state.after = worst
+            if state.status in ("active", "fixed"):
+                state.status = "fixed" if worst <= self.settings.threshold else "active"
+
+    def score(self, model, combined, indices, objective):
+        """Exact effect of each candidate alone: (valid, gain on the objective, gain on its hot spot's worst cell)."""
+        scores = {}
+        deltas = model.exact_cell_deltas([self.updates[i] for i in indices])
+        before = objective.value(combined)
+        for index, delta in zip(indices, deltas):
+            after = combined + delta
+            valid = not raises(combined, after, self.settings.limit, self.settings.tolerance)
+            gain = before - objective.value(after)
+            owner = self.owner[index]
+            own_gain = 0.0
+            if owner is not None:
+                own_gain = float(combined[owner.positions].max() - after[owner.positions].max())
+            scores[index] = (valid, gain, own_gain)
+        return scores
+
+    def admit(self, index, batch):
+        """Offers the candidate to every gate; a gate that allows it may book it, and is released if a
+        later gate refuses.  A gate whose allows takes two arguments also gets the chosen candidates."""
+        candidate = self.candidates[index]
+        chosen = None
+        booked = []
+        for cause, gate in self.gates.items():
+            if self.wants_chosen[cause]:
+                if chosen is None:
+                    chosen = [self.candidates[i] for i in np.flatnonzero(self.chosen)] + \
+                             [self.candidates[i] for i in batch]
+                verdict = gate.allows(candidate, chosen)
+            else:
+                verdict = gate.allows(candidate)
+            if isinstance(verdict, tuple):
+                verdict = verdict[0]
+            if verdict:
+                booked.append(gate)
+                continue
+            for other in booked:
+                if hasattr(other, "release"):
+                    other.release(candidate)
+            found = gate.reason(candidate) if hasattr(gate, "reason") else None
+            return normal_cause(found or cause)
+        return None
+
+    def release(self, index):
+        for gate in self.gates.values():
+            if hasattr(gate, "release"):
+                gate.release(self.candidates[index])
+
+    def useful(self, order, scores):
+        floor = self.settings.gain_floor
+        return [i for i in order if i in scores and scores[i][0] and scores[i][2] >= floor]
+
+    def pick(self, order, batch, blocked):
+        for index in order:
+            if len(batch) >= self.settings.batch:
+                return
+            if index in batch or index in blocked or self.unavailable[index]:
+                continue
+            clashes = self.geometry.conflicts[index]
+            if any(self.chosen[j] for j in clashes):
+                self.reject(index, "conflict")
+                continue
+            if any(j in batch for j in clashes):
+                continue
+            cause = self.admit(index, batch)
+            if cause is not None:
+                self.reject(index, cause)
+                continue
+            batch.append(index)
+            # the move-and-fix rule for pads (Power Grid Verification and Optimization, section 5.1.2.1):
+            # neighbours of a taken candidate wait for the next batch, when the drop is solved again
+            blocked.update(self.geometry.neighbours[index])
+
+    def settle(self, model, combined, batch):
+        """Refactor with the batch and back out any candidate that lifts a cell it must not."""
+        s = self.settings
+        accepted = list(batch)
+        confirmed = False
+        while True:
+            trial = model.extended([self.updates[i] for i in accepted])
+            after = trial.cell_drops().combined
+            deltas = trial.exact_cell_deltas([negated(self.updates[i]) for i in accepted])
+            offenders = [i for i, delta in zip(accepted, deltas)
+                         if raises(after + delta, after, s.limit, s.tolerance)]
+            if not offenders and accepted and raises(combined, after, s.limit, s.tolerance):
+                worst = [float((after + delta).max()) for delta in deltas]
+                offenders = [accepted[int(np.argmin(worst))]]
+            if offenders:
+                for index in offenders:
+                    accepted.remove(index)
+                    self.release(index)
+                    self.reject(index, "limit")
+                continue
+            if not confirmed:
+                confirmed = True
+                dropped = self.confirm(accepted)
+                if dropped:
+                    for index in dropped:
+                        accepted.remove(index)
+                        self.release(index)
+                        self.reject(index, "slack-budget")
+                    continue
+            return trial, accepted
+
+    def confirm(self, accepted):
+        """Candidates that a gate's incremental check (the timer's, for the timing guard) refuses."""
+        dropped = []
+        for gate in self.gates.values():
+            if not hasattr(gate, "confirm"):
+                continue
+            kept = {c.id for c in gate.confirm([self.candidates[i] for i in accepted])}
+            dropped += [i for i in accepted if self.candidates[i].id not in kept and i not in dropped]
+        return dropped
+
+    def run(self):
+        s = self.settings
+        model = self.start.extended([self.updates[i] for i in self.preselected])
+        taken = list(self.preselected)
+        batches = []
+        for number in range(1, s.max_batches + 1):
+            combined = model.cell_drops().combined
+            self.refresh(combined)
+            active = [state for state in self.states if state.status == "active"]
+            if not active:
+                break
+            positions = np.unique(np.concatenate([state.positions for state in active]))
+            objective = self.objective(positions)
+            adjoint = model.adjoint(objective.gradient(combined))
+
+            open_indices = np.flatnonzero(~(self.unavailable | self.chosen))
+            gain = {i: -model.first_order(self.updates[i], adjoint) for i in open_indices}
+
+            # shortlist: each hot spot's own best for its worst cell, then the best for the whole objective
+            shortlist = set()
+            own_order = {}
+            for state in active:
+                own_open = [i for i in state.own if not (self.unavailable[i] or self.chosen[i])]
+                if not own_open:
+                    state.status = "exhausted"
+                    log.info("batch %d: %s out of candidates at %.2f mV", number, state.hotspot.name,
+                             state.after * 1e3)
+                    continue
+                weight = np.zeros(len(combined))
+                weight[state.positions[np.argmax(combined[state.positions])]] = 1.0
+                own_adjoint = model.adjoint(weight)
+                first = {i: -model.first_order(self.updates[i], own_adjoint) for i in own_open}
+
+                # a single added edge changes a node by less than its first-order estimate, so a
+                # candidate whose estimate is below the floor is not scored
+                order = sorted((i for i in own_open if first[i] >= s.gain_floor),
+                               key=lambda i: -first[i] / self.tracks[i])
+                own_order[id(state)] = order
+                shortlist.update(order[:s.per_hotspot])
+            ranked = sorted((i for i in open_indices if gain[i] > 0), key=lambda i: -gain[i] / self.tracks[i])
+            shortlist.update(ranked[:s.shortlist])
+            scores = self.score(model, combined, sorted(shortlist), objective)
+
+            # saturation: score further own candidates before a hot spot is given up
+            for state in active:
+                if state.status != "active":
+                    continue
+                order = own_order.get(id(state), [])
+                for _ in range(s.probe_rounds):
+                    if self.useful(order, scores):
+                        break
+                    rest = [i for i in order if i not in scores][:s.per_hotspot]
+                    if not rest:
+                        break
+                    scores.update(self.score(model, combined, rest, objective))
+                if not self.useful(order, scores):
+                    state.status = "saturated"
+                    unscored = len([i for i in order if i not in scores])
+                    log.info("batch %d: %s saturated at %.2f mV (%d candidates above the floor left unscored)",
+                             number, state.hotspot.name, state.after * 1e3, unscored)
+
+            unavailable = int(self.unavailable.sum())
+            for index, (valid, _, _) in scores.items():
+                if not valid:
+                    self.reject(index, "limit")
+
+            batch = []
+            blocked = set()
+            for state in active:
+                if state.status != "active":
+                    continue
+                useful = sorted((i for i in self.useful(own_order.get(id(state), []), scores) if scores[i][1] > 0),
+                                key=lambda i: -scores[i][2] / self.tracks[i])
+                before = len(batch)
+                for index in useful:
+                    self.pick([index], batch, blocked)
+                    if len(batch) > before:
+                        break
+            overall = sorted((i for i, (valid, g, _) in scores.items() if valid and g > s.gain_floor),
+                             key=lambda i: -scores[i][1] / self.tracks[i])
+            self.pick(overall, batch, blocked)
+
+            if not batch:
+                statuses = [state.status for state in active]
+                if statuses == ["active"] * len(active) and int(self.unavailable.sum()) == unavailable:
+                    for state in active:
+                        state.status = "saturated"
+                    log.info("batch %d: nothing left to take for %d hot spots", number, len(active))
+                continue
+
+            model, accepted = self.settle(model, combined, batch)
+            for index in accepted:
+                self.chosen[index] = True
+                owner = self.owner[index]
+                if owner is not None:
+                    owner.taken.append(self.candidates[index].id)
+            taken.extend(accepted)
+            batches.append([self.candidates[i].id for i in accepted])
+            worst = model.cell_drops().combined.max()
+            log.info("batch %d: %d taken, %d backed out, worst combined %.2f mV", number, len(accepted),
+                     len(batch) - len(accepted), worst * 1e3)
+        else:
+            for state in self.states:
+                if state.status == "active":
+                    state.status = "saturated"
+            log.warning("selection stopped at the batch cap of %d", s.max_batches)
+
+        self.refresh(model.cell_drops().combined)
+        return Result(start=self.start, model=model, taken=[self.candidates[i] for i in taken],
+                      batches=batches, states=self.states, rejected=self.rejected)
+
+
+def leftover_reason(total, below, barred):
+    """One reason for a hot spot left above the threshold.
+
+    total and below are the worst cell's drop and the part of it across rails under the tool's
+    layers; barred counts candidates in the hot spot's window refused for each cause."""
+    if total > 0 and below >= 0.5 * total:
+        return "below-tool-layers"
+    counts = Counter()
+    for cause, count in barred.items():
+        counts[normal_cause(cause)] += int(count)
+    best = max(CAUSE_ORDER, key=lambda cause: (counts[cause], -CAUSE_ORDER.index(cause)))
+    if counts[best] > 0:
+        return best
+    return "no-free-track"
+
+
+def assign_reasons(result, settings, barred=None):
+    """Status and reason of every hot spot after selection."""
+    barred = barred or {}
+    model = result.model
+    combined = model.cell_drops().combined
+    for state in result.states:
+        state.ending = state.ending or state.status
+        state.after = float(combined[state.positions].max())
+        if state.after <= settings.threshold:
+            state.status = "fixed"
+            state.reason = "-"
+            continue
+        worst = state.hotspot.cells[np.argmax(combined[state.positions])]
+        total, below = model.drop_breakdown(int(worst), settings.rail_metal, settings.rail_cut)
+        counts = Counter()
+        for cause, count in barred.get(state.id, {}).items():
+            counts[normal_cause(cause)] += int(count)
+        for cause, count in state.rejected.items():
+            if cause in CAUSE_ORDER:
+                counts[cause] += count
+        state.reason = leftover_reason(total, below, counts)
+        state.status = "left"
+    return result.states
+
+
+@dataclass
+class CellVerdict:
+    instance: int
+    after: float
+    bound: float
+    best: float
+    method: str
+    unfixable: bool
+
+
+class SubsetScorer:
+    """Exact drop at a few cells for any subset of a small pool of updates, on one net."""
+
+    def __init__(self, solver, shares, updates):
+        self.blocks = [solver.active_block(update) for update in updates]
+        nodes = [block[0] for block in self.blocks]
+        self.union = np.unique(np.concatenate(nodes)) if nodes else np.zeros(0, np.int64)
+        z = solver.solve_columns(self.union)
+        self.gram = z[self.union]
+        self.cell_z = np.asarray(shares @ z)
+        self.drop = solver.drop[self.union]
+        self.base = np.asarray(shares @ solver.drop).ravel()
+        self.where = {int(node): i for i, node in enumerate(self.union)}
+
+    def value(self, subset):
+        if not subset:
+            return self.base.copy()
+        k = len(self.union)
+        matrix = np.zeros((k, k))
+        for index in subset:
+            nodes, block = self.blocks[index]
+            at = [self.where[int(node)] for node in nodes]
+            matrix[np.ix_(at, at)] += block
+        live = np.flatnonzero(np.any(matrix != 0, axis=1))
+        if len(live) == 0:
+            return self.base.copy()
+        matrix = matrix[np.ix_(live, live)]
+        small = np.eye(len(live)) + matrix @ self.gram[np.ix_(live, live)]
+        x = np.linalg.solve(small, matrix @ self.drop[live])
+        return self.base - self.cell_z[:, live] @ x
+
+
+def greedy_subset(scorer, cell, count):
+    """Subset of the pool that lowers one cell's drop: best additions with removal passes."""
+    chosen = []
+    best = float(scorer.value(chosen)[cell])
+    for _ in range(4 * count + 4):
+        trials = [(float(scorer.value(chosen + [i])[cell]), i) for i in range(count) if i not in chosen]
+        if not trials:
+            break
+        value, index = min(trials)
+        if value >= best - 1e-12:
+            break
+        chosen.append(index)
+        best = value
+        improved = True
+        while improved and len(chosen) > 1:
+            improved = False
+            for i in list(chosen):
+                rest = [j for j in chosen if j != i]
+                value = float(scorer.value(rest)[cell])
+                if value < best - 1e-12:
+                    chosen, best, improved = rest, value, True
+                    break
+    return best, chosen
+
+
+def saturation_solve(result, candidates, instances, settings, near=10):
+    """Verdicts for cells above the limit after selection.
+
+    A cell is unfixable only when a lower bound that no subset of the legal candidates can beat is
+    above the limit.  Adding every candidate is not such a bound, since added metal can lift a cell
+    by pulling current from a neighbour.  Holding every candidate's anchor nodes at the supply is
+    one: a subset only adds conductance among those nodes, and with them held no other node can
+    see a lower drop.  The candidates nearest the cell are then enumerated exactly with the anchors
+    of all others still held, which is a bound of the same kind."""
+    start = result.start
+    final = result.model
+    instances = np.asarray(instances, dtype=np.int64)
+    if len(instances) == 0:
+        return []
+    updates = [start.reduce(c) for c in candidates]
+    taken = {c.id for c in result.taken}
+    pools = {net: [i for i, u in enumerate(updates) if u.net == net] for net in NETS}
+
+    def anchors_of(indices):
+        return np.unique(np.concatenate([updates[i].nodes for i in indices] or [np.zeros(0, np.int64)]))
+
+    held_all = {net: start.net_solver(net, anchors_of(pools[net])) for net in NETS}
+    bound_drops = sum(start.shares[net] @ held_all[net].drop for net in NETS)
+    after = final.instance_drops().combined
+
+    verdicts = []
+    for instance in instances:
+        instance = int(instance)
+        bound = float(bound_drops[instance])
+        if bound > settings.limit:
+            verdicts.append(CellVerdict(instance, float(after[instance]), bound, bound, "anchors-at-feed", True))
+            continue
+
+        exact_bound = 0.0
+        best = 0.0
+        for net in NETS:
+            shares = start.shares[net][[instance]]
+            weight = np.asarray(shares.todense()).ravel()
+            pool = pools[net]
+
+            # candidates nearest the cell by first-order effect in the start grid
+            solver = start.solvers[net]
+            adjoint = solver.solve(weight)
+            # a candidate that alone lifts the cell can still help in a subset, so the sign is ignored
+            effect = np.abs([solver.first_order(updates[i], adjoint) for i in pool])
+            order = [pool[k] for k in np.argsort(-effect, kind="stable")[:near] if effect[k] > 0]
+            far = [i for i in pool if i not in order]
+            scorer = SubsetScorer(start.net_solver(net, anchors_of(far)), shares, [updates[i] for i in order])
+            exact_bound += min(float(scorer.value(list(subset))[0])
+                               for size in range(len(order) + 1)
+                               for subset in itertools.combinations(range(len(order)), size))
+
+            # best subset found on the final grid: untaken candidates added, taken ones removed
+            solver = final.solvers[net]
+            adjoint = solver.solve(weight)
+            toggles = []
+            for i in pool:
+                update = negated(updates[i]) if candidates[i].id in taken else updates[i]
+                toggles.append((-solver.first_order(update, adjoint), i, update))
+            toggles.sort(key=lambda item: (-abs(item[0]), item[1]))
+            chosen = [update for gain, _, update in toggles[:near] if gain != 0]
+            value, _ = greedy_subset(SubsetScorer(solver, shares, chosen), 0, len(chosen))
+            best += value
+
+        bound = max(bound, exact_bound)
+        if bound > settings.limit:
+            verdicts.append(CellVerdict(instance, float(after[instance]), bound, bound, "near-exhaustive", True))
+        else:
+            verdicts.append(CellVerdict(instance, float(after[instance]), bound,
+                                        min(best, float(after[instance])), "greedy-subset", False))
+    return verdicts
+
+
+def hotspots_of(model, inst_x, inst_y, settings):
+    drops = model.instance_drops()
+    return find_hotspots(model.cells, inst_x, inst_y, drops.vdd, drops.vss, settings.threshold, settings.link)
