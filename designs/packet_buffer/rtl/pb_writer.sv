@@ -43,12 +43,12 @@ module pb_writer #(
   localparam int BANK_SHIFT    = $clog2(NUM_BANKS);
   localparam int ROWS_PER_PAGE = PAGE_WORDS / NUM_BANKS;
 
-  typedef enum logic [1:0] {IDLE, BODY, ENQUEUE, DISCARD} state_t;
+  typedef enum logic [1:0] {IDLE, BODY, ENQUEUE} state_t;
 
   state_t                state;
   logic [WORD_BITS-1:0]  count, last;
   logic [PAGE_BITS-1:0]  page;
-  logic                  error, truncated;
+  logic                  error;
 
   logic                  word_sop, word_eop, aligned, store;
   logic [DATA_WIDTH-1:0] word_data;
@@ -63,13 +63,8 @@ module pb_writer #(
 
   assign alloc_request = !abort && in_valid && state == IDLE && word_sop;
 
-  always_comb
-    case (state)
-      IDLE:    in_ready = !abort && in_valid && !word_sop;
-      BODY:    in_ready = store;
-      DISCARD: in_ready = !abort && in_valid && !word_sop;
-      default: in_ready = 1'b0;
-    endcase
+  // outside a packet, words without sop are dropped, which also takes the tail of a truncated packet
+  assign in_ready = state == IDLE ? !abort && in_valid && !word_sop : store;
 
   assign bank_write = store;
   assign bank_row   = ROW_BITS'(page * ROWS_PER_PAGE + (count >> BANK_SHIFT));
@@ -88,13 +83,11 @@ module pb_writer #(
       last      <= '0;
       page      <= '0;
       error     <= 1'b0;
-      truncated <= 1'b0;
       enq_port  <= '0;
       enq_class <= '0;
-    end else if (abort) begin
-      state     <= IDLE;
-      truncated <= 1'b0;
-    end else
+    end else if (abort)
+      state <= IDLE;
+    else
       case (state)
         IDLE:
           if (alloc_grant) begin
@@ -117,21 +110,13 @@ module pb_writer #(
             if (word_eop)
               state <= ENQUEUE;
             else if (count == WORD_BITS'(PAGE_WORDS - 1)) begin
-              error     <= 1'b1;
-              truncated <= 1'b1;
-              state     <= ENQUEUE;
+              error <= 1'b1;
+              state <= ENQUEUE;
             end
           end
         ENQUEUE:
-          if (enq_ready) begin
-            state     <= truncated ? DISCARD : IDLE;
-            truncated <= 1'b0;
-          end
-        DISCARD:
-          if (in_valid && (word_sop || word_eop))
+          if (enq_ready)
             state <= IDLE;
-        default:
-          state <= IDLE;
       endcase
 
 endmodule

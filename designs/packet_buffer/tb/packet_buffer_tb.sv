@@ -33,7 +33,7 @@ module packet_buffer_tb;
   // settings
   string test;
   int    seed, packets_per_port, stall_percent, ready_percent, max_length, min_length;
-  int    errors, delivered, lost, cut, strays_sent;
+  int    errors, delivered, lost, cut, strays_sent, completed;
   bit    drift, ordered;
   real   port_period = 0.5, core_period = 0.5, bypass_period = 0.5, core_base = 0.5;
 
@@ -185,12 +185,15 @@ module packet_buffer_tb;
       if (in_valid[i] && in_ready[i]) begin
         x = stream[i].pop_front();
         last_activity = port_cycles;
-        if (x.packet != null)
+        if (x.packet != null) begin
           if (x.index == 0) begin
             x.packet.started = 1'b1;
             flows[flow_of(x.packet.src, x.packet.dest, x.packet.cls)].push_back(x.packet);
             live.push_back(x.packet);
           end
+          if (x.eop)
+            completed++;
+        end
       end
 
       hold = in_valid[i] && !in_ready[i];
@@ -406,6 +409,22 @@ module packet_buffer_tb;
         fail($sformatf("egress %0d left a packet open", e));
   endtask
 
+  // with every egress stalled, exactly NUM_PAGES full-page packets fit, so a page lost in a reset shows here
+  task automatic check_capacity();
+    int start;
+    ready_percent = 0;
+    repeat (50) @(posedge port_clk);
+    start = completed;
+    for (int n = 0; n < NUM_PAGES / NUM_PORTS + 2; n++)
+      for (int i = 0; i < NUM_PORTS; i++)
+        queue_packet(i, new_packet(i, (i + n) % NUM_PORTS, n % NUM_CLASSES, PAGE_WORDS, 0));
+    repeat (4000) @(posedge port_clk);
+    if (completed - start != NUM_PAGES)
+      fail($sformatf("%0d full-page packets were taken in with the egress stalled, expected %0d", completed - start, NUM_PAGES));
+    ready_percent = 100;
+    wait_quiet(60000);
+  endtask
+
   // deficit round robin over the classes of one egress port, as the scheduler serves them
   function automatic void schedule(int e, packet_t batch [$]);
     packet_t queue [NUM_CLASSES][$];
@@ -493,7 +512,8 @@ module packet_buffer_tb;
       bypass_period = ps / 1000.0;
     core_base = core_period;
 
-    packets_per_port = 40;
+    if (!$value$plusargs("packets=%d", packets_per_port))
+      packets_per_port = 150;
     stall_percent    = 0;
     ready_percent    = 100;
     min_length       = 1;
@@ -519,6 +539,7 @@ module packet_buffer_tb;
       "smoke": begin
         generate_traffic(20, 0);
         wait_quiet(20000);
+        check_capacity();
       end
       "stalls": begin
         stall_percent = 40;
@@ -533,15 +554,16 @@ module packet_buffer_tb;
         max_length    = 12;
         generate_traffic(packets_per_port, 1);
         wait_quiet(40000);
+        check_capacity();
       end
       "port_reset", "core_reset": begin
         stall_percent = 20;
         ready_percent = 80;
         max_length    = 16;
         fork
-          generate_traffic(packets_per_port * 2, 0);
-          for (int r = 0; r < 3; r++) begin
-            repeat ($urandom_range(300, 900)) @(posedge port_clk);
+          generate_traffic(packets_per_port, 0);
+          for (int r = 0; r < 4; r++) begin
+            repeat ($urandom_range(300, 1500)) @(posedge port_clk);
             if (test == "port_reset")
               reset_port($urandom_range(2, 12));
             else
@@ -549,6 +571,7 @@ module packet_buffer_tb;
           end
         join
         wait_quiet(40000);
+        check_capacity();
       end
       "sched": begin
         for (int round = 0; round < 3; round++)
@@ -572,7 +595,7 @@ module packet_buffer_tb;
       "congestion": begin
         ready_percent = 15;
         max_length    = PAGE_WORDS;
-        for (int n = 0; n < packets_per_port; n++)
+        for (int n = 0; n < packets_per_port / 2; n++)
           for (int i = 0; i < NUM_PORTS; i++)
             queue_packet(i, new_packet(i, n % 2, $urandom_range(0, NUM_CLASSES - 1), pick_length(), 0));
         repeat (3000) @(posedge port_clk);
@@ -584,9 +607,9 @@ module packet_buffer_tb;
         min_length    = 4;
         max_length    = 24;
         start         = port_cycles;
-        generate_traffic(packets_per_port * 2, 0);
+        generate_traffic(packets_per_port, 0);
         wait_quiet(60000);
-        $display("FIGURE cycles %0d", port_cycles - start);
+        $display("FIGURE cycles %0d", last_activity - start);
       end
       default:
         fail({"unknown test ", test});
