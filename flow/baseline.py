@@ -1,0 +1,483 @@
+import argparse
+import bisect
+import json
+import sys
+import time
+from dataclasses import dataclass
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from combined_drop import read_rows  # noqa: E402
+
+# asap7 rules in dbu (1 nm), from the technology LEF and the flow's KLayout deck
+RULES = {
+    "M5": {"width": 24, "spacing": 24, "wide_spacing": 72, "end_space": 48, "corner_space": 40, "short_run": 44,
+           "end_grid": 24, "min_length": 96, "via_pad": 27},
+    "M6": {"width": 32, "spacing": 32, "wide_spacing": 72, "end_space": 48, "corner_space": 40, "short_run": 0,
+           "end_grid": 32, "min_length": 96, "via_pad": 23},
+}
+CUT_SPACING = 34
+CUT_ENCLOSURE = 11
+CUT_WIDTH = 24
+
+
+@dataclass
+class Strap:
+    layer: str
+    net: str
+    track: int
+    centre: int
+    start: int
+    end: int
+
+    def box(self, width):
+        half = width // 2
+        if self.layer == "M5":
+            return (self.centre - half, self.start, self.centre + half, self.end)
+        return (self.start, self.centre - half, self.end, self.centre + half)
+
+
+@dataclass
+class Via:
+    kind: str
+    x: int
+    y: int
+    net: str
+    m5: Strap
+    m6: Strap
+    height: int
+
+    def cut(self):
+        return (self.x - CUT_WIDTH // 2, self.y - self.height // 2, self.x + CUT_WIDTH // 2, self.y + self.height - self.height // 2)
+
+
+def grid_up(value, step):
+    return -(-value // step) * step
+
+
+def grid_down(value, step):
+    return value // step * step
+
+
+def merge(intervals):
+    merged = []
+    for low, high in sorted(intervals):
+        if merged and low <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], high)
+        else:
+            merged.append([low, high])
+    return merged
+
+
+def free_runs(low, high, blocked):
+    """Gaps of [low, high] outside the open blocked intervals."""
+    runs, cursor = [], low
+    for start, end in merge(blocked):
+        if end <= cursor:
+            continue
+        if start >= high:
+            break
+        if start > cursor:
+            runs.append((cursor, start))
+        cursor = max(cursor, end)
+    if cursor < high:
+        runs.append((cursor, high))
+    return runs
+
+
+def place_ends(run, start_zones, end_zones, rule):
+    """Strap ends on the line-end grid and outside the zones where an end would break a rule; None if too short."""
+    step = rule["end_grid"]
+    start_zones, end_zones = merge(start_zones), merge(end_zones)
+    start, end = grid_up(run[0], step), grid_down(run[1], step)
+
+    moved = True
+    while moved and start <= end:
+        moved = False
+        for low, high in start_zones:
+            if low < start < high:
+                start, moved = grid_up(high, step), True
+        for low, high in end_zones:
+            if low < end < high:
+                end, moved = grid_down(low, step), True
+    if end - start < rule["min_length"]:
+        return None
+    return start, end
+
+
+def track_limits(box, layer):
+    """Span across and span along the tracks of this layer."""
+    x0, y0, x1, y1 = box
+    if layer == "M5":
+        return (x0, x1), (y0, y1)
+    return (y0, y1), (x0, x1)
+
+
+def constraints(centre, shapes, rule, layer):
+    """Blocked intervals, and zones where the strap may not start or end, from the shapes near the track at centre."""
+    half = rule["width"] // 2
+    blocked, start_zones, end_zones = [], [], []
+    for box in shapes:
+        (across0, across1), (along0, along1) = track_limits(box, layer)
+        gap = max(across0 - (centre + half), (centre - half) - across1)
+        width = min(across1 - across0, along1 - along0)
+        spacing = rule["wide_spacing"] if width > rule["width"] else rule["spacing"]
+        short = along1 - along0 < rule["short_run"]
+        if gap < spacing or (short and gap < rule["corner_space"]):
+            reach = max(rule["end_space"], spacing)
+            blocked.append((along0 - reach, along1 + reach))
+        elif gap < rule["corner_space"]:
+            # an end beside a neighbour's opposite end keeps the corner space, or overlaps it by the short-run length
+            overlap = max(rule["short_run"], 1)
+            end_zones.append((along0 - rule["corner_space"], along0 + overlap))
+            start_zones.append((along1 - overlap, along1 + rule["corner_space"]))
+    return blocked, start_zones, end_zones
+
+
+class ShapeIndex:
+    """Shapes of one layer bucketed by the tracks they can affect."""
+
+    def __init__(self, tracks, rule, layer):
+        self.tracks, self.rule, self.layer = tracks, rule, layer
+        self.buckets = [[] for _ in tracks]
+        self.margin = rule["width"] // 2 + max(rule["wide_spacing"], rule["corner_space"])
+
+    def add(self, box):
+        (across0, across1), _ = track_limits(box, self.layer)
+        first = bisect.bisect_left(self.tracks, across0 - self.margin)
+        last = bisect.bisect_right(self.tracks, across1 + self.margin)
+        for index in range(first, last):
+            self.buckets[index].append(box)
+
+    def near(self, index):
+        return self.buckets[index]
+
+
+def fill_layer(layer, tracks, region_along, shapes, nets):
+    """Straps on every free run of every track, in track order so that each sees its placed neighbours."""
+    rule = RULES[layer]
+    index = ShapeIndex(tracks, rule, layer)
+    for box in shapes:
+        index.add(box)
+
+    straps = []
+    for position, centre in enumerate(tracks):
+        blocked, start_zones, end_zones = constraints(centre, index.near(position), rule, layer)
+        net = nets[position]
+        for run in free_runs(region_along[0], region_along[1], blocked):
+            ends = place_ends(run, start_zones, end_zones, rule)
+            if ends is None:
+                continue
+            strap = Strap(layer, net, position, centre, ends[0], ends[1])
+            straps.append(strap)
+            index.add(strap.box(rule["width"]))
+    return straps
+
+
+def covering(straps_by_track, track, point, margin):
+    for strap in straps_by_track.get(track, ()):
+        if strap.start + margin <= point <= strap.end - margin:
+            return strap
+    return None
+
+
+def plan_vias(m5_straps, m6_straps, m6_tracks, stock_m5, stock_m6, cuts):
+    """Vias at every same-net crossing that keeps the cut spacing; a stock strap is given as None."""
+    m6_by_track = {}
+    for strap in m6_straps:
+        m6_by_track.setdefault(strap.track, []).append(strap)
+    m5_rule, m6_rule = RULES["M5"], RULES["M6"]
+    vias = []
+
+    def add(via):
+        if cut_clear(via.cut(), cuts):
+            cuts.add(via.cut())
+            vias.append(via)
+
+    # new M5 under new M6
+    for strap in m5_straps:
+        first = bisect.bisect_left(m6_tracks, strap.start + m5_rule["via_pad"])
+        last = bisect.bisect_right(m6_tracks, strap.end - m5_rule["via_pad"])
+        for track in range(first, last):
+            other = covering(m6_by_track, track, strap.centre, m6_rule["via_pad"])
+            if other is not None and other.net == strap.net:
+                add(Via("new", strap.centre, m6_tracks[track], strap.net, strap, other, m6_rule["width"]))
+
+    # new M5 under a stock M6 strap of its net, with one cut as tall as the strap is wide
+    for strap in m5_straps:
+        for net, (x0, y0, x1, y1) in stock_m6:
+            if net == strap.net and x0 + CUT_WIDTH // 2 <= strap.centre <= x1 - CUT_WIDTH // 2 \
+                    and strap.start <= y0 - CUT_ENCLOSURE and y1 + CUT_ENCLOSURE <= strap.end:
+                add(Via("stock_m6", strap.centre, (y0 + y1) // 2, net, strap, None, y1 - y0))
+
+    # new M6 over a stock M5 strap of its net
+    for strap in m6_straps:
+        for net, (x0, y0, x1, y1) in stock_m5:
+            centre = (x0 + x1) // 2
+            if net == strap.net and strap.start + m6_rule["via_pad"] <= centre <= strap.end - m6_rule["via_pad"] \
+                    and y0 + m5_rule["via_pad"] <= strap.centre <= y1 - m5_rule["via_pad"]:
+                add(Via("stock_m5", centre, strap.centre, net, None, strap, m6_rule["width"]))
+
+    return vias
+
+
+def cut_clear(box, cuts):
+    x0, y0, x1, y1 = box
+    for c0, d0, c1, d1 in cuts.near(x0, y0, x1, y1):
+        dx = max(c0 - x1, x0 - c1, 0)
+        dy = max(d0 - y1, y0 - d1, 0)
+        if dx * dx + dy * dy < CUT_SPACING * CUT_SPACING:
+            return False
+    return True
+
+
+class CutIndex:
+    def __init__(self, boxes, step=2000):
+        self.step, self.cells = step, {}
+        for box in boxes:
+            self.add(box)
+
+    def add(self, box):
+        for key in self.keys(*box):
+            self.cells.setdefault(key, []).append(box)
+
+    def keys(self, x0, y0, x1, y1):
+        reach = CUT_SPACING
+        return [(i, j) for i in range((x0 - reach) // self.step, (x1 + reach) // self.step + 1)
+                for j in range((y0 - reach) // self.step, (y1 + reach) // self.step + 1)]
+
+    def near(self, x0, y0, x1, y1):
+        found = []
+        for key in self.keys(x0, y0, x1, y1):
+            found.extend(self.cells.get(key, ()))
+        return found
+
+
+def connected(m5_straps, m6_straps, vias):
+    """Straps joined to the stock grid through vias; the rest would float."""
+    parent = {}
+
+    def find(item):
+        while parent.get(item, item) != item:
+            parent[item] = parent.get(parent[item], parent[item])
+            item = parent[item]
+        return item
+
+    def union(a, b):
+        parent[find(a)] = find(b)
+
+    for via in vias:
+        union("stock" if via.m5 is None else id(via.m5), "stock" if via.m6 is None else id(via.m6))
+    root = find("stock")
+    keep = {id(strap) for strap in m5_straps + m6_straps if find(id(strap)) == root}
+    return keep
+
+
+def region_around(centre, size, core):
+    half = size // 2
+    x, y = centre
+    return (max(core[0], x - half), max(core[1], y - half), min(core[2], x + half), min(core[3], y + half))
+
+
+def tracks_inside(grid, low, high, width):
+    return [track for track in grid if low <= track - width // 2 and track + width - width // 2 <= high]
+
+
+def collect_shapes(odb, block, layers):
+    """Every shape on the given metal and cut layers, by layer name."""
+    shapes = {name: [] for name in layers}
+
+    def add(layer, box):
+        name = layer.getName()
+        if name in shapes:
+            shapes[name].append(box)
+
+    def via_boxes(via, x, y):
+        for box in via.getBoxes():
+            yield box.getTechLayer(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+
+    for net in block.getNets():
+        for wire in net.getSWires():
+            for box in wire.getWires():
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    x, y = box.getViaXY()
+                    for layer, rect in via_boxes(via, x, y):
+                        add(layer, rect)
+                else:
+                    add(box.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        wire = net.getWire()
+        if wire is None:
+            continue
+        paths, path = odb.dbWirePathItr(), odb.dbWirePath()
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            shape = odb.dbWirePathShape()
+            while paths.getNextShape(shape):
+                item = shape.shape
+                if item.isVia():
+                    via = item.getTechVia() or item.getVia()
+                    bound = via.getBBox()
+                    x, y = item.xMin() - bound.xMin(), item.yMin() - bound.yMin()
+                    for layer, rect in via_boxes(via, x, y):
+                        add(layer, rect)
+                else:
+                    add(item.getTechLayer(), (item.xMin(), item.yMin(), item.xMax(), item.yMax()))
+
+    for port in block.getBTerms():
+        for pin in port.getBPins():
+            for box in pin.getBoxes():
+                add(box.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+    master_shapes = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName() not in master_shapes:
+            found = []
+            boxes = [box for term in master.getMTerms() for pin in term.getMPins() for box in pin.getGeometry()]
+            for box in boxes + list(master.getObstructions()):
+                layer = box.getTechLayer()
+                if layer is not None and layer.getName() in shapes:
+                    found.append((layer, (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+            master_shapes[master.getName()] = found
+        if not master_shapes[master.getName()]:
+            continue
+        transform = inst.getTransform()
+        for layer, (x0, y0, x1, y1) in master_shapes[master.getName()]:
+            # the Python binding of dbTransform takes points only
+            corners = [odb.Point(x0, y0), odb.Point(x1, y1)]
+            for corner in corners:
+                transform.apply(corner)
+            xs, ys = sorted(corner.x() for corner in corners), sorted(corner.y() for corner in corners)
+            add(layer, (xs[0], ys[0], xs[1], ys[1]))
+
+    for fill in block.getFills():
+        rect = fill.getRect()
+        add(fill.getTechLayer(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        add(box.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return shapes
+
+
+def stock_straps(block, layer, power, ground):
+    straps = []
+    for name in (power, ground):
+        for wire in block.findNet(name).getSWires():
+            for box in wire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() == layer and box.getWireShapeType() == "STRIPE":
+                    straps.append((name, (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    return straps
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="baseline.py", description="Fills every free M5 and M6 track around the worst cell.")
+    parser.add_argument("--start", required=True, help="start database (read only)")
+    parser.add_argument("--drop", required=True, help="drop map of the start from combined_drop.py")
+    parser.add_argument("--out", required=True, help="database to write")
+    parser.add_argument("--summary", required=True, help="JSON summary to write")
+    parser.add_argument("--size-um", type=float, default=100.0)
+    parser.add_argument("--power", default="VDD")
+    parser.add_argument("--ground", default="VSS")
+    args = parser.parse_args(sys.argv[1:])
+
+    import odb
+
+    began = time.time()
+    if Path(args.out).resolve() == Path(args.start).resolve():
+        sys.exit("error: the output database must not be the start database")
+    worst = max(read_rows(args.drop), key=lambda row: row["combined_mv"])
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.start)
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    units = block.getDbUnitsPerMicron()
+    if units != 1000:
+        sys.exit(f"error: the rules here are in nm, and the database has {units} dbu per um")
+    for name in (args.power, args.ground):
+        if block.findNet(name) is None:
+            sys.exit(f"error: no net {name}")
+    core = block.getCoreArea()
+    region = region_around((round(worst["x_um"] * units), round(worst["y_um"] * units)), round(args.size_um * units),
+                           (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
+
+    # occupancy
+    shapes = collect_shapes(odb, block, ["M5", "M6", "V5"])
+    stock_m5 = [item for item in stock_straps(block, "M5", args.power, args.ground)]
+    stock_m6 = [item for item in stock_straps(block, "M6", args.power, args.ground)]
+
+    # tracks alternate by their index in the whole grid, so the pattern does not depend on the region
+    m5_grid = list(block.findTrackGrid(tech.findLayer("M5")).getGridX())
+    m6_grid = list(block.findTrackGrid(tech.findLayer("M6")).getGridY())
+    m5_tracks = tracks_inside(m5_grid, region[0], region[2], RULES["M5"]["width"])
+    m6_tracks = tracks_inside(m6_grid, region[1], region[3], RULES["M6"]["width"])
+    first5, first6 = m5_grid.index(m5_tracks[0]), m6_grid.index(m6_tracks[0])
+    m5_nets = [args.power if (first5 + i) % 2 == 0 else args.ground for i in range(len(m5_tracks))]
+    m6_nets = [args.power if (first6 + i) % 2 == 0 else args.ground for i in range(len(m6_tracks))]
+
+    # straps
+    m5_straps = fill_layer("M5", m5_tracks, (region[1], region[3]), shapes["M5"], m5_nets)
+    m6_straps = fill_layer("M6", m6_tracks, (region[0], region[2]), shapes["M6"], m6_nets)
+
+    # vias and floating straps
+    cuts = CutIndex(shapes["V5"])
+    vias = plan_vias(m5_straps, m6_straps, m6_tracks, stock_m5, stock_m6, cuts)
+    keep = connected(m5_straps, m6_straps, vias)
+    dropped = [strap for strap in m5_straps + m6_straps if id(strap) not in keep]
+    m5_straps = [strap for strap in m5_straps if id(strap) in keep]
+    m6_straps = [strap for strap in m6_straps if id(strap) in keep]
+    vias = [via for via in vias if (via.m5 is None or id(via.m5) in keep) and (via.m6 is None or id(via.m6) in keep)]
+
+    # write the copy
+    via56 = tech.findVia("VIA56")
+    layers = {name: tech.findLayer(name) for name in ("M5", "V5", "M6")}
+    tall_vias = {}
+    wires = {name: odb.dbSWire_create(block.findNet(name), "ROUTED") for name in (args.power, args.ground)}
+    for strap in m5_straps + m6_straps:
+        odb.dbSBox_create(wires[strap.net], layers[strap.layer], *strap.box(RULES[strap.layer]["width"]), "STRIPE")
+    for via in vias:
+        kind, x, y, net, height = via.kind, via.x, via.y, via.net, via.height
+        if kind == "stock_m6":
+            if height not in tall_vias:
+                tall = odb.dbVia_create(block, f"baseline_via56_24x{height}")
+                low, high = -(height // 2), height - height // 2
+                for name in ("M5", "V5", "M6"):
+                    odb.dbBox_create(tall, layers[name], -CUT_WIDTH // 2, low, CUT_WIDTH // 2, high)
+                tall_vias[height] = tall
+            odb.dbSBox_create(wires[net], tall_vias[height], x, y, "STRIPE")
+        else:
+            odb.dbSBox_create(wires[net], via56, x, y, "STRIPE")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    odb.write_db(db, args.out)
+
+    # summary
+    def count(items, layer, net):
+        return sum(1 for strap in items if strap.layer == layer and strap.net == net)
+
+    summary = {
+        "start": args.start,
+        "database": args.out,
+        "worst_cell": worst["cell"],
+        "worst_combined_mv": worst["combined_mv"],
+        "centre_um": [worst["x_um"], worst["y_um"]],
+        "region_um": [value / units for value in region],
+        "tracks": {"M5": len(m5_tracks), "M6": len(m6_tracks)},
+        "straps": {layer: {net: count(m5_straps + m6_straps, layer, net) for net in (args.power, args.ground)}
+                   for layer in ("M5", "M6")},
+        "strap_length_um": {layer: sum(strap.end - strap.start for strap in m5_straps + m6_straps if strap.layer == layer) / units
+                            for layer in ("M5", "M6")},
+        "floating_dropped": len(dropped),
+        "vias": {kind: sum(1 for via in vias if via.kind == kind) for kind in ("new", "stock_m6", "stock_m5")},
+        "seconds": round(time.time() - began, 1),
+    }
+    Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
+    total_straps = len(m5_straps) + len(m6_straps)
+    print(f"region {' '.join(f'{value / units:g}' for value in region)} um around {worst['cell']} "
+          f"({worst['combined_mv']:.2f} mV)")
+    print(f"added {total_straps} straps (M5 {len(m5_straps)}, M6 {len(m6_straps)}) and {len(vias)} vias; "
+          f"{len(dropped)} floating straps left out")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,65 @@
+VOLTS ?= 0.7
+SIGNOFF_ONLY ?=
+OPENROAD_PYTHON := openroad -no_init -no_splash -exit -python
+
+# feeds, start drop map, baseline and judgement of one block
+# $(1) target suffix, $(2) block name, $(3) ORFS configuration, $(4) design JSON
+define judge_block
+
+.PHONY: feeds$(1) drop-start$(1) baseline$(1) judge-start$(1) judge-baseline$(1) judge-tool$(1)
+
+feeds$(1): $(ROOT)/build/$(2)/start/feeds.tsv
+
+$(ROOT)/build/$(2)/start/feeds.tsv: $(ROOT)/build/$(2)/start/6_final.odb $(ROOT)/jessamine/feeds.py $(ROOT)/jessamine/odb/top_straps.py
+	cd $(ROOT) && $(PYTHON) -m jessamine.feeds --database build/$(2)/start/6_final.odb \
+		--feeds build/$(2)/start/feeds.tsv --sources signoff/$(2).sources.toml
+
+drop-start$(1): $(ROOT)/build/$(2)/judge/start-ir/drop.tsv
+
+$(ROOT)/build/$(2)/judge/start-ir/drop.tsv: $(ROOT)/build/$(2)/start/feeds.tsv
+	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=start -j $(NUM_CORES) --only ir --out build/$(2)/judge/start-ir
+	cd $(ROOT) && $(PYTHON) flow/combined_drop.py --signoff build/$(2)/judge/start-ir --database build/$(2)/start/6_final.odb \
+		--volts $(VOLTS) --out build/$(2)/judge/start-ir/drop.tsv --summary build/$(2)/judge/start-ir/drop.json
+
+baseline$(1): $(ROOT)/build/$(2)/baseline/6_final.gds
+
+$(ROOT)/build/$(2)/baseline/6_final.odb: $(ROOT)/build/$(2)/judge/start-ir/drop.tsv $(ROOT)/flow/baseline.py
+	cd $(ROOT) && $(OPENROAD_PYTHON) flow/baseline.py --start build/$(2)/start/6_final.odb \
+		--drop build/$(2)/judge/start-ir/drop.tsv --out build/$(2)/baseline/6_final.odb --summary build/$(2)/baseline/summary.json
+
+# the flow's own merge step streams the copy, with its results, logs and objects kept apart from the start's
+$(ROOT)/build/$(2)/baseline/6_final.gds: $(ROOT)/build/$(2)/baseline/6_final.odb
+	mkdir -p $(ROOT)/build/$(2)/baseline/orfs/results $(ROOT)/build/$(2)/baseline/orfs/logs \
+		$(ROOT)/build/$(2)/baseline/orfs/objects $(ROOT)/build/$(2)/baseline/orfs/reports
+	printf 'read_db %s\nwrite_def %s\n' $(ROOT)/build/$(2)/baseline/6_final.odb \
+		$(ROOT)/build/$(2)/baseline/orfs/results/6_final.def > $(ROOT)/build/$(2)/baseline/orfs/write_def.tcl
+	openroad -no_init -no_splash -exit $(ROOT)/build/$(2)/baseline/orfs/write_def.tcl
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/designs/packet_buffer/$(3) DESIGN_JSON=$(ROOT)/designs/packet_buffer/$(4) \
+		WORK_HOME=$(ROOT)/build/$(2)/baseline/orfs FLOW_VARIANT=baseline \
+		RESULTS_DIR=$(ROOT)/build/$(2)/baseline/orfs/results LOG_DIR=$(ROOT)/build/$(2)/baseline/orfs/logs \
+		OBJECTS_DIR=$(ROOT)/build/$(2)/baseline/orfs/objects REPORTS_DIR=$(ROOT)/build/$(2)/baseline/orfs/reports do-gds
+	cp $(ROOT)/build/$(2)/baseline/orfs/results/6_final.gds $(ROOT)/build/$(2)/baseline/6_final.gds
+
+judge-start$(1): $(ROOT)/build/$(2)/start/feeds.tsv
+	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=start -j $(NUM_CORES) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+		--out build/$(2)/judge/start
+	cd $(ROOT) && $(PYTHON) flow/combined_drop.py --signoff build/$(2)/judge/start --database build/$(2)/start/6_final.odb \
+		--volts $(VOLTS) --out build/$(2)/judge/start/drop.tsv --summary build/$(2)/judge/start/drop.json
+
+judge-baseline$(1): $(ROOT)/build/$(2)/baseline/6_final.gds
+	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=baseline -j $(NUM_CORES) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+		--out build/$(2)/judge/baseline
+	cd $(ROOT) && $(PYTHON) flow/combined_drop.py --signoff build/$(2)/judge/baseline --database build/$(2)/baseline/6_final.odb \
+		--volts $(VOLTS) --region-from build/$(2)/baseline/summary.json \
+		--out build/$(2)/judge/baseline/drop.tsv --summary build/$(2)/judge/baseline/drop.json
+
+judge-tool$(1):
+	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=tool -j $(NUM_CORES) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+		--out build/$(2)/judge/tool
+	cd $(ROOT) && $(PYTHON) flow/combined_drop.py --signoff build/$(2)/judge/tool --database build/$(2)/tool/6_final.odb \
+		--volts $(VOLTS) --out build/$(2)/judge/tool/drop.tsv --summary build/$(2)/judge/tool/drop.json
+
+endef
+
+$(eval $(call judge_block,,packet_buffer,config.mk,design.json))
+$(eval $(call judge_block,-reduced,packet_buffer_reduced,config_reduced.mk,design_reduced.json))

@@ -1,0 +1,142 @@
+import tomllib
+
+import pytest
+
+from jessamine.feeds import (Feed, FeedError, Strap, check_supplies, find_feeds, format_feeds, format_sources,
+                             main, merge_straps, read_feeds)
+
+DBU = 1000
+
+
+def horizontal(net, x0_um, x1_um, y_um, width_um=0.288):
+    half = round(width_um * DBU / 2)
+    y = round(y_um * DBU)
+    return Strap(net, "M6", (round(x0_um * DBU), y - half, round(x1_um * DBU), y + half))
+
+
+def vertical(net, y0_um, y1_um, x_um, width_um=0.288):
+    half = round(width_um * DBU / 2)
+    x = round(x_um * DBU)
+    return Strap(net, "M6", (x - half, round(y0_um * DBU), x + half, round(y1_um * DBU)))
+
+
+def die(width_um, height_um=None):
+    return (0, 0, round(width_um * DBU), round((height_um or width_um) * DBU))
+
+
+def sources_square(point, straps):
+    """The square that signoff builds around a power.sources point on the first wire holding it."""
+    x, y = (round(value * DBU) for value in point)
+    under = [strap.box for strap in straps if strap.box[0] <= x <= strap.box[2] and strap.box[1] <= y <= strap.box[3]]
+    assert under, f"{point} lies on no strap"
+    left, low, right, high = under[0]
+    width = min(right - left, high - low)
+    x, y = min(max(x - width // 2, left), right - width), min(max(y - width // 2, low), high - width)
+    return under[0], (x, y, x + width, y + width)
+
+
+def test_one_bump_each_feeds_every_crossing_strap():
+    # a 62 um die holds the VDD bump at (25, 25) um and the VSS bump at (50, 50) um and no other
+    straps = [horizontal("VDD", 1.08, 60.9, y) for y in (12.0, 18.2, 23.6, 29.0, 34.4)]
+    straps += [horizontal("VSS", 1.08, 60.9, y) for y in (39.0, 44.8, 50.2, 55.6)]
+    feeds = find_feeds(straps, die(62), DBU)
+    assert [(feed.net, feed.bump_x_um, feed.bump_y_um, feed.y_um) for feed in feeds] == [
+        ("VDD", 25.0, 25.0, 18.2), ("VDD", 25.0, 25.0, 23.6), ("VDD", 25.0, 25.0, 29.0),
+        ("VSS", 50.0, 50.0, 44.8), ("VSS", 50.0, 50.0, 50.2), ("VSS", 50.0, 50.0, 55.6),
+    ]
+    assert all(feed.x_um == feed.bump_x_um for feed in feeds)
+
+
+def test_pad_over_the_die_and_core_edge():
+    # the VSS pad at (50, 50) um spans 42 to 58 um, past the die (50.5 um) and the core (49.5 um), where the straps stop
+    straps = [horizontal("VDD", 1, 49.5, 25.0), horizontal("VSS", 1, 49.5, 47.0), horizontal("VSS", 1, 49.5, 40.0)]
+    feeds = [feed for feed in find_feeds(straps, die(50.5), DBU) if feed.net == "VSS"]
+    assert len(feeds) == 1
+    assert (feeds[0].bump_x_um, feeds[0].bump_y_um, feeds[0].y_um) == (50.0, 50.0, 47.0)
+    assert feeds[0].x_um == pytest.approx(49.5 - 0.144)
+    strap, square = sources_square((feeds[0].x_um, feeds[0].y_um), straps)
+    assert strap[0] <= square[0] and square[2] <= strap[2] and strap[1] <= square[1] and square[3] <= strap[3]
+
+
+def test_strap_just_grazing_the_pad_feeds_nothing():
+    # the strap's edge reaches into the pad but its centre line stays 0.1 um outside it
+    straps = [horizontal("VDD", 1, 59, 25.0), horizontal("VSS", 1, 59, 50.0), horizontal("VSS", 1, 59, 58.1)]
+    feeds = [feed for feed in find_feeds(straps, die(60), DBU) if feed.net == "VSS"]
+    assert [feed.y_um for feed in feeds] == [50.0]
+
+
+def test_net_with_no_feed_names_the_net():
+    straps = [horizontal("VDD", 1, 59, 25.0), horizontal("VSS", 1, 59, 30.0)]
+    with pytest.raises(FeedError, match=r"VSS has no feed point"):
+        find_feeds(straps, die(60), DBU)
+
+
+def test_pieces_of_one_strap_feed_once():
+    pieces = [horizontal("VDD", 1, 24, 25.0), horizontal("VDD", 24, 40, 25.0), horizontal("VDD", 38, 59, 25.0)]
+    assert len(merge_straps(pieces)) == 1
+    feeds = find_feeds(pieces + [horizontal("VSS", 1, 59, 50.0)], die(60), DBU)
+    assert [(feed.net, feed.x_um, feed.y_um) for feed in feeds] == [("VDD", 25.0, 25.0), ("VSS", 50.0, 50.0)]
+
+
+def test_vertical_straps_are_fed_on_their_centre_line():
+    straps = [vertical("VDD", 1, 59, 27.5), vertical("VSS", 1, 59, 44.0)]
+    feeds = find_feeds(straps, die(60), DBU)
+    assert [(feed.net, feed.x_um, feed.y_um) for feed in feeds] == [("VDD", 27.5, 25.0), ("VSS", 44.0, 50.0)]
+
+
+def test_points_lie_inside_their_strap_for_signoff():
+    straps = [horizontal("VDD", 1.08, 60.858, y) for y in (18.177, 23.577, 28.977)]
+    straps += [horizontal("VSS", 1.08, 60.858, y) for y in (44.793, 50.193, 55.593)]
+    for feed in find_feeds(straps, die(62), DBU):
+        strap, square = sources_square((feed.x_um, feed.y_um), straps)
+        x, y = feed.point_dbu(DBU)
+        assert strap[0] < x < strap[2] and strap[1] < y < strap[3]
+        assert strap[0] <= square[0] and square[2] <= strap[2] and strap[1] <= square[1] and square[3] <= strap[3]
+
+
+def test_feed_file_and_sources_round_trip(tmp_path):
+    feeds = [Feed("VDD", 25.0, 25.0, "M6", 25.0, 18.177), Feed("VSS", 50.0, 50.0, "M6", 50.0, 44.793)]
+    path = tmp_path / "feeds.tsv"
+    path.write_text(format_feeds(feeds, "build/x/6_final.odb", "ab12"))
+    text = path.read_text().splitlines()
+    assert text[0] == "#generated by jessamine.feeds from build/x/6_final.odb sha256 ab12"
+    assert text[1] == "net\tbump_x_um\tbump_y_um\tlayer\tx_um\ty_um"
+    assert text[2] == "VDD\t25.000\t25.000\tM6\t25.000\t18.177"
+    loaded = read_feeds(path)
+    assert loaded.feeds == feeds and loaded.database == "build/x/6_final.odb" and loaded.fingerprint == "ab12"
+    check_supplies(loaded, "VDD", "VSS")
+
+    sources = tomllib.loads(format_sources(feeds, "build/x/6_final.odb", "ab12"))
+    assert sources == {"power": {"sources": {"VDD": [["M6", 25.0, 18.177]], "VSS": [["M6", 50.0, 44.793]]}}}
+
+
+@pytest.mark.parametrize("body, message", [
+    ("net\tx\ty\n", "header"),
+    ("net\tbump_x_um\tbump_y_um\tlayer\tx_um\ty_um\nVDD\t25\t25\tM6\t25\n", "fields"),
+    ("net\tbump_x_um\tbump_y_um\tlayer\tx_um\ty_um\nVDD\t25\t25\tM6\t25\tabc\n", "numbers"),
+    ("net\tbump_x_um\tbump_y_um\tlayer\tx_um\ty_um\n", "no feed points"),
+    ("# only a comment\n", "no header"),
+])
+def test_bad_feed_files_are_refused(tmp_path, body, message):
+    path = tmp_path / "feeds.tsv"
+    path.write_text(body)
+    with pytest.raises(FeedError, match=message):
+        read_feeds(path)
+
+
+def test_missing_supply_is_refused(tmp_path):
+    path = tmp_path / "feeds.tsv"
+    path.write_text(format_feeds([Feed("VDD", 25.0, 25.0, "M6", 25.0, 18.0)], "db", "00"))
+    with pytest.raises(FeedError, match="VSS"):
+        check_supplies(read_feeds(path), "VDD", "VSS")
+
+
+def test_command_writes_nothing_for_a_net_without_feed(tmp_path, capsys):
+    dump = tmp_path / "straps.json"
+    dump.write_text('{"database": "db", "sha256": "00", "dbu": 1000, "die": [0, 0, 60000, 60000], "straps": ['
+                    '{"net": "VDD", "layer": "M6", "box": [1000, 24856, 59000, 25144]},'
+                    '{"net": "VSS", "layer": "M6", "box": [1000, 29856, 59000, 30144]}]}')
+    status = main(["--straps", str(dump), "--feeds", str(tmp_path / "feeds.tsv"), "--sources", str(tmp_path / "s.toml")])
+    assert status == 2
+    assert "VSS has no feed point" in capsys.readouterr().err
+    assert not (tmp_path / "feeds.tsv").exists() and not (tmp_path / "s.toml").exists()
