@@ -11,6 +11,7 @@ import concurrent.futures
 import csv
 import json
 import math
+import re
 import sys
 from pathlib import Path
 
@@ -96,8 +97,8 @@ def ohms_of(snapshot):
     return table
 
 
-def run_psm(snapshot, database, net, folder, timeout=3600):
-    """PSM's instance voltages for one net: {instance: volts}."""
+def run_psm(snapshot, database, net, folder, timeout=3600, dump=False):
+    """PSM's instance voltages for one net: {instance: volts}. With dump, PSM also writes its resistors."""
     folder.mkdir(parents=True, exist_ok=True)
     volts = snapshot.volts
     kinds, current = snapshot.arrays["inst_kind"], snapshot.arrays["inst_current"]
@@ -105,6 +106,9 @@ def run_psm(snapshot, database, net, folder, timeout=3600):
              zip(snapshot.instances, kinds, current) if kind != KIND_PHYSICAL and amps > 0}
     base = {"odb": str(database), "net": net, "volts": volts, "ohms": ohms_of(snapshot), "watts": watts,
             "stem": net, "dump": 0, "survey": 1, "sources": []}
+    if dump:
+        folder = folder / net
+        folder.mkdir(parents=True, exist_ok=True)
     openroad.run_tcl(PSM, base, folder / f"{net}.survey.log", timeout=timeout, cwd=folder)
     wires = read_wires(folder / f"{net}.wires.tsv")
     level_name = {layer["level"]: layer["name"] for layer in snapshot.meta["layers"]}
@@ -121,7 +125,7 @@ def run_psm(snapshot, database, net, folder, timeout=3600):
         sources.append((layer, box[1:]))
     log = ""
     for run in range(RUNS):
-        arguments = dict(base, survey=0, sources=[[layer, list(box)] for layer, box in sources])
+        arguments = dict(base, survey=0, dump=int(dump), sources=[[layer, list(box)] for layer, box in sources])
         log = openroad.run_tcl(PSM, arguments, folder / f"{net}.run{run}.log", timeout=timeout, cwd=folder)
         moved = onto_nodes(sources, wires, folder / f"{net}.current.csv")
         if moved == sources:
@@ -139,7 +143,37 @@ def run_psm(snapshot, database, net, folder, timeout=3600):
     return voltages
 
 
-def compare(snapshot, database, out, bar=2.0, jobs=2):
+_NODE = re.compile(r"^([\w ]+?): \(([-\d.]+), ([-\d.]+)\) on (\w+)")
+
+
+def resistors(path):
+    """PSM's wire and via resistors from its conductance dump: {((layer, x, y), (layer, x, y)): siemens}."""
+    found = {}
+    with open(path) as stream:
+        for line in stream:
+            left, rest = line.split(" -> ", 1)
+            right, value = rest.rsplit(": ", 1)
+            ends = [_NODE.match(text.strip()).groups() for text in (left, right)]
+            if any(kind != "Node" for kind, *_ in ends):
+                continue
+            key = tuple(sorted((layer, round(float(x) * 1000), round(float(y) * 1000)) for _, x, y, layer in ends))
+            found[key] = found.get(key, 0.0) + float(value)
+    return found
+
+
+def resistor_differences(grid, level_name, psm):
+    """Counts of resistors only PSM has, only the model has, and shared ones whose conductance differs."""
+    ours = {}
+    wires = grid.edge_kind != 2
+    for a, b, g in zip(grid.edge_a[wires], grid.edge_b[wires], grid.edge_g[wires]):
+        key = tuple(sorted((level_name[int(grid.node_layer[n])], int(grid.node_x[n]), int(grid.node_y[n])) for n in (a, b)))
+        ours[key] = ours.get(key, 0.0) + float(g)
+    both = ours.keys() & psm.keys()
+    return {"psm_only": len(psm.keys() - ours.keys()), "model_only": len(ours.keys() - psm.keys()),
+            "different": sum(abs(ours[key] - psm[key]) > 1e-9 * max(1.0, psm[key]) for key in both)}
+
+
+def compare(snapshot, database, out, bar=2.0, jobs=2, dump=False):
     out = Path(out)
     out.mkdir(parents=True, exist_ok=True)
     supply = snapshot.meta["supply"]
@@ -147,7 +181,8 @@ def compare(snapshot, database, out, bar=2.0, jobs=2):
     kinds = snapshot.arrays["inst_kind"]
     current = snapshot.arrays["inst_current"]
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = {role: pool.submit(run_psm, snapshot, database, supply[role], out / "psm") for role in ("power", "ground")}
+        futures = {role: pool.submit(run_psm, snapshot, database, supply[role], out / "psm", dump=dump)
+                   for role in ("power", "ground")}
         measured = {role: future.result() for role, future in futures.items()}
     rows, summary = [], {"database": str(database), "bar_pct": bar, "nets": {}}
     for role in ("power", "ground"):
@@ -175,6 +210,10 @@ def compare(snapshot, database, out, bar=2.0, jobs=2):
             "max_error_mv": float(error[at]) * 1e3, "max_error_pct_of_worst": 100 * float(error[at]) / worst,
             "at": names[at], "macro_max_error_mv": float(error[macro].max()) * 1e3 if macro.any() else None,
         }
+        if dump:
+            level_name = {layer["level"]: layer["name"] for layer in snapshot.meta["layers"]}
+            summary["nets"][net]["resistors"] = resistor_differences(
+                grid, level_name, resistors(out / "psm" / net / "psm_cond.txt"))
         for index in np.flatnonzero(np.isfinite(psm)):
             rows.append((names[index], int(kinds[index]), net, psm[index] * 1e3, model[index] * 1e3, error[index] * 1e3))
     with open(out / "compare.tsv", "w") as stream:
@@ -193,13 +232,15 @@ def main(argv=None):
     parser.add_argument("--database", help="the database to analyse (default: the snapshot's own)")
     parser.add_argument("--bar", type=float, default=2.0, help="largest error allowed, in %% of the worst drop")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--resistors", action="store_true",
+                        help="also dump PSM's resistors and count those that differ from the model's (large files)")
     args = parser.parse_args(argv)
     try:
         snapshot = Snapshot.load(args.snapshot)
         database = Path(args.database or snapshot.meta["database"])
         if not database.is_file():
             raise CompareError(f"{database} is missing")
-        summary = compare(snapshot, database.resolve(), args.out, args.bar, args.jobs)
+        summary = compare(snapshot, database.resolve(), args.out, args.bar, args.jobs, args.resistors)
     except (SnapshotError, CompareError) as error:
         print(f"error: {error}", file=sys.stderr)
         return 2
@@ -210,6 +251,8 @@ def main(argv=None):
     for net, entry in summary["nets"].items():
         print(f"{net}\t{entry['cells']}\t{entry['psm_worst_mv']:.3f}\t{entry['model_worst_mv']:.3f}\t"
               f"{entry['max_error_mv']:.4f}\t{entry['max_error_pct_of_worst']:.3f}\t{entry['at']}")
+        if "resistors" in entry:
+            print(f"{net} resistors: " + ", ".join(f"{key} {value}" for key, value in entry["resistors"].items()))
     print("pass" if summary["pass"] else f"FAIL: above {args.bar}% of the worst drop")
     return 0 if summary["pass"] else 1
 

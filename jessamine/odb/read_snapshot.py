@@ -422,8 +422,8 @@ def instance_kind(master):
     signals = any(term.getSigType() not in SUPPLY_USE for term in master.getMTerms())
     if kind.startswith("BLOCK"):
         return KIND_MACRO
-    # the sign-off analysis loads only cells in rows that have a signal pin
-    if not signals or not kind.startswith("CORE") or kind in ("CORE_WELLTAP", "CORE_SPACER"):
+    # the sign-off analysis loads only cells in rows that have a signal pin (taps, fill and decap have none)
+    if not signals or not kind.startswith("CORE"):
         return KIND_PHYSICAL
     return KIND_CELL
 

@@ -48,11 +48,12 @@ def test_snapshot_holds_both_grids_and_the_occupancy(snapshot):
 
 
 def test_model_agrees_with_psm_within_one_percent_of_the_worst_drop(snapshot, tmp_path):
-    summary = compare(snapshot, FIXTURE, tmp_path / "compare")
+    summary = compare(snapshot, FIXTURE, tmp_path / "compare", dump=True)
     for net in ("VDD", "VSS"):
         entry = summary["nets"][net]
         assert entry["cells"] > 300 and entry["psm_worst_mv"] > 1.0
         assert entry["max_error_pct_of_worst"] < 1.0, entry
+        assert entry["resistors"] == {"psm_only": 0, "model_only": 0, "different": 0}
 
 
 def test_comparison_fails_on_a_model_with_the_wrong_rail_resistance(snapshot, tmp_path):
