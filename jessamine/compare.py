@@ -56,7 +56,7 @@ def solve_drop(grid, inst_current):
     return drop
 
 
-def read_wires(path, dbu_per_um=None):
+def read_wires(path):
     wires = []
     with open(path) as stream:
         for line in stream:

@@ -49,7 +49,7 @@ def components(boxes, links):
 
 def check_net(block, net, added):
     """Rows of added (id, group, layer names and boxes) that do not reach the net's grid, with the reason."""
-    boxes, links, original = [], [], []
+    boxes, links = [], []
     for wire in net.getSWires():
         for box in wire.getWires():
             if box.isVia():

@@ -1,9 +1,6 @@
-"""Resistor network of one supply net, built the way OpenROAD's PSM builds it.
+"""Resistor network of one supply net, built as OpenROAD's PSM (IRNetwork) builds it, in database units.
 
-Pure numpy, so it runs inside `openroad -python` and in tests alike. Coordinates are
-integer database units. The steps follow PSM's IRNetwork::construct: merge the net's
-shapes layer by layer, slice them into rectangles, seed nodes, merge close nodes, then
-chain the nodes of each rectangle into resistors.
+Only numpy is used, since this runs inside `openroad -python` as well.
 """
 
 import bisect
@@ -11,7 +8,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-# PSM merges nodes closer than ten track pitches, and never farther apart than 10 um.
+# PSM's node pitch: ten tracks of the layer, at most 10 um
 NODE_PITCH_TRACKS = 10
 NODE_PITCH_LIMIT_UM = 10.0
 # terminal connections (instance pin to rail, source pin to strap) are 1 mohm in PSM
@@ -196,11 +193,13 @@ class _LevelIndex:
     def inside(self, box):
         x0, y0, x1, y1 = box
         if x1 - x0 >= y1 - y0:
-            first, last = np.searchsorted(self.sorted_y, [y0, y1], side="left")[0], np.searchsorted(self.sorted_y, y1, side="right")
+            first = np.searchsorted(self.sorted_y, y0, side="left")
+            last = np.searchsorted(self.sorted_y, y1, side="right")
             pick = self.by_y[first:last]
             pick = pick[(self.x[pick] >= x0) & (self.x[pick] <= x1)]
         else:
-            first, last = np.searchsorted(self.sorted_x, x0, side="left"), np.searchsorted(self.sorted_x, x1, side="right")
+            first = np.searchsorted(self.sorted_x, x0, side="left")
+            last = np.searchsorted(self.sorted_x, x1, side="right")
             pick = self.by_x[first:last]
             pick = pick[(self.y[pick] >= y0) & (self.y[pick] <= y1)]
         return self.ids[pick]
