@@ -6,7 +6,8 @@ OPENROAD_PYTHON := openroad -no_init -no_splash -exit -python
 # $(1) target suffix, $(2) block name, $(3) ORFS configuration, $(4) design JSON
 define judge_block
 
-.PHONY: feeds$(1) drop-start$(1) baseline$(1) judge-start$(1) judge-baseline$(1) judge-tool$(1)
+.PHONY: feeds$(1) drop-start$(1) baseline$(1) judge-start$(1) judge-baseline$(1) judge-tool$(1) \
+	drop-judged-start$(1) drop-judged-baseline$(1) drop-judged-tool$(1)
 
 feeds$(1): $(ROOT)/build/$(2)/start/feeds.tsv
 
@@ -43,12 +44,17 @@ $(ROOT)/build/$(2)/baseline/6_final.gds: $(ROOT)/build/$(2)/baseline/6_final.odb
 judge-start$(1): $(ROOT)/build/$(2)/start/feeds.tsv
 	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=start -j $(NUM_CORES) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
 		--out build/$(2)/judge/start
+
+# combined drop over the ir output of a judgement that ran ir
+drop-judged-start$(1):
 	cd $(ROOT) && $(PYTHON) flow/combined_drop.py --signoff build/$(2)/judge/start --database build/$(2)/start/6_final.odb \
 		--volts $(VOLTS) --out build/$(2)/judge/start/drop.tsv --summary build/$(2)/judge/start/drop.json
 
 judge-baseline$(1): $(ROOT)/build/$(2)/baseline/6_final.gds
 	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=baseline -j $(NUM_CORES) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
 		--out build/$(2)/judge/baseline
+
+drop-judged-baseline$(1):
 	cd $(ROOT) && $(PYTHON) flow/combined_drop.py --signoff build/$(2)/judge/baseline --database build/$(2)/baseline/6_final.odb \
 		--volts $(VOLTS) --region-from build/$(2)/baseline/summary.json \
 		--out build/$(2)/judge/baseline/drop.tsv --summary build/$(2)/judge/baseline/drop.json
@@ -56,6 +62,8 @@ judge-baseline$(1): $(ROOT)/build/$(2)/baseline/6_final.gds
 judge-tool$(1):
 	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=tool -j $(NUM_CORES) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
 		--out build/$(2)/judge/tool
+
+drop-judged-tool$(1):
 	cd $(ROOT) && $(PYTHON) flow/combined_drop.py --signoff build/$(2)/judge/tool --database build/$(2)/tool/6_final.odb \
 		--volts $(VOLTS) --out build/$(2)/judge/tool/drop.tsv --summary build/$(2)/judge/tool/drop.json
 
