@@ -19,6 +19,11 @@ def periods(sdc):
     return {name: float(value) for name, value in found.items()}
 
 
+def kit_cells_only(path):
+    modules = re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M)
+    return bool(modules) and all(re.fullmatch(r"\w+_ASAP7_75t_(R|L|SL)", name) for name in modules)
+
+
 def workload_run(bench):
     runs = [entry for entry in bench.get("plusargs") or [] if "workload" in entry]
     if len(runs) != 1:
@@ -42,7 +47,10 @@ def main():
     clock = periods(ROOT / args.sdc)
     plusargs = workload_run(bench) + [f"+port_ps={clock['port']:g}", f"+core_ps={clock['core']:g}",
                                       f"+bypass_ps={clock['bypass']:g}", f"+period_ns={clock['port'] / 1000:g}"]
+    # kit-cell models of the bench serve the RTL only; the netlist takes the platform's
     bench_files = [(ROOT / name).resolve() for name in bench["files"]]
+    bench_files = [path for path in bench_files if not kit_cells_only(path)]
+    defines = [f"-D{name}={value}" for name, value in (bench.get("defines") or {}).items()]
     if not netlist.is_file():
         sys.exit(f"missing netlist {netlist}: run the start first")
 
@@ -69,7 +77,7 @@ def main():
 
     inputs = [netlist, *bench_files, *cell_models]
     key = hashlib.sha256()
-    for part in [top_text, *plusargs, *bench.get("inc", []), *[path.read_bytes() for path in inputs]]:
+    for part in [top_text, *plusargs, *defines, *bench.get("inc", []), *[path.read_bytes() for path in inputs]]:
         key.update(part if isinstance(part, bytes) else part.encode())
         key.update(b"\0")
     stamp = out / "stamp"
@@ -86,14 +94,15 @@ def main():
     includes = [f"-I{(ROOT / name).resolve()}" for name in bench.get("inc") or []]
     command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--top-module", "activity_top", "--Mdir", str(objects), "-j", str(args.jobs),
-               "-o", "activity", *includes, *map(str, cell_models), str(netlist), *map(str, bench_files), str(top)]
+               "-o", "activity", *includes, *defines, *map(str, cell_models), str(netlist), *map(str, bench_files), str(top)]
     subprocess.run(command, check=True, stdin=subprocess.DEVNULL)
 
     log = out / "workload.log"
     with log.open("w") as output:
         result = subprocess.run([str(objects / "activity"), *plusargs], cwd=ROOT, stdout=output,
                                 stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
-    lines = log.read_text().splitlines()
+    # verilator appends its own report lines, each starting with '- '
+    lines = [line for line in log.read_text().splitlines() if not line.startswith("- ")]
     passed = result.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS"
     if not passed or any("BENCH FAIL" in line for line in lines):
         sys.exit(f"the workload failed on the routed netlist (exit {result.returncode}), see {log}")

@@ -22,7 +22,7 @@ sdc = ["designs/packet_buffer/constraint.sdc"]
 vars = { CLOCK_SELECT = "1" }
 
 [[macro]]
-name = "fakeram7_256x34"
+name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram7_64x21"

@@ -6,12 +6,18 @@ foreach corner $::env(CORNERS) {
 
 set report [open $::env(REPORTS_DIR)/6_corners.rpt w]
 foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
   foreach side {max min} {
-    set slack [sta::worst_slack_corner [sta::find_corner $corner] $side]
-    set total [sta::total_negative_slack_corner_cmd [sta::find_corner $corner] $side]
-    puts $report [format "%s %s wns %.1f tns %.1f" $corner $side [sta::time_sta_ui $slack] [sta::time_sta_ui $total]]
+    set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    puts $report [format "%s %s wns %.1f tns %.1f" $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst $total]
   }
 }
 close $report
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/6_setup_paths.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/6_hold_paths.rpt
+
+foreach corner $::env(CORNERS) {
+  report_checks -scenes $corner -path_delay max -format end -group_path_count 1 > $::env(REPORTS_DIR)/6_$corner.setup_groups.rpt
+  report_checks -scenes $corner -path_delay min -format end -group_path_count 1 > $::env(REPORTS_DIR)/6_$corner.hold_groups.rpt
+  report_checks -scenes $corner -path_delay max -group_path_count 3 -fields {slew cap fanout} > $::env(REPORTS_DIR)/6_$corner.setup_paths.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 3 -fields {slew cap fanout} > $::env(REPORTS_DIR)/6_$corner.hold_paths.rpt
+}
