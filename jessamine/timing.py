@@ -86,14 +86,14 @@ def timer_libraries(paths, folder):
     found = []
     for path in map(Path, paths):
         if path.suffix != ".lib":
-            found.append(path)
+            found.append(path.resolve())
             continue
         text = path.read_text(errors="replace")
         mended, count = re.subn(r'(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";', r"\1", text)
         if not count:
-            found.append(path)
+            found.append(path.resolve())
             continue
-        copy = Path(folder) / "liberty" / path.name
+        copy = (Path(folder) / "liberty" / path.name).resolve()
         copy.parent.mkdir(parents=True, exist_ok=True)
         copy.write_text(mended)
         found.append(copy)
@@ -540,6 +540,7 @@ class SceneServer:
             except (TimingError, subprocess.TimeoutExpired):
                 self.process.kill()
                 self.process.wait()
+        self.reader.join(timeout=60)
         self.log.close()
 
 
