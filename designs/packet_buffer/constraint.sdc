@@ -4,12 +4,6 @@ set bypass_period 600
 
 set sram_cells [get_lib_cells -quiet */fakeram7_*]
 set reset_ports [get_ports {port_rst_n core_rst_n}]
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {clk_sel port_rst_n core_rst_n}} {
-    lappend data_inputs $port
-  }
-}
 
 # clocks
 create_clock -name port_clk -period $port_period [get_ports port_clk]
@@ -39,6 +33,12 @@ if {[llength $sram_cells]} {
 }
 
 # port interface
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {clk_sel port_rst_n core_rst_n}} {
+    lappend data_inputs $port
+  }
+}
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
