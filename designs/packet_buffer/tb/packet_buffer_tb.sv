@@ -57,7 +57,6 @@ module packet_buffer_tb;
   packet_t order [NUM_PORTS][$];
   word_t   stream [NUM_PORTS][$];
   int      next_seq [NUM_PORTS];
-  int      generated [NUM_PORTS];
   bit      sink_busy [NUM_PORTS];
   packet_t sink_packet [NUM_PORTS];
   int      sink_index [NUM_PORTS];
@@ -109,7 +108,6 @@ module packet_buffer_tb;
       x.index  = w;
       stream[port].push_back(x);
     end
-    generated[port]++;
   endfunction
 
   function automatic void queue_stray(int port);
@@ -147,9 +145,13 @@ module packet_buffer_tb;
     forever #(port_period / 2.0) port_clk = ~port_clk;
   end
 
+  // in bypass mode the functional clock is held high, so only bypass_clk can move the core
   initial begin
     #1;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = clk_sel ? 1'b1 : ~core_clk;
+    end
   end
 
   initial begin
@@ -482,7 +484,7 @@ module packet_buffer_tb;
 
   // watchdog
   initial begin
-    #(400us);
+    #(150us);
     $display("BENCH ERROR watchdog expired");
     $display("BENCH FAIL");
     $finish;
