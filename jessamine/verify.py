@@ -141,6 +141,18 @@ def write_timing_tsv(path, rows):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+def shape_writer(config, meta):
+    """write_copy for verify_and_back_out: the start with the groups' change-list rows added, by the shape writer."""
+    from .odb import write_shapes
+
+    def write_copy(groups, folder):
+        folder = Path(folder)
+        folder.mkdir(parents=True, exist_ok=True)
+        rows = [row for group in groups for row in group.rows]
+        return write_shapes.write(config.database, folder / "edited.odb", rows, meta, folder / "write_shapes.log")
+    return write_copy
+
+
 # back-out
 
 @dataclass
