@@ -311,14 +311,15 @@ class NetSolver:
         out = np.zeros((self.node_count, len(nodes)))
         rows = self.row[nodes]
         live = np.flatnonzero(rows >= 0)
-        if len(live) and self.lu is not None:
-            rhs = np.zeros((len(self.free_nodes), len(live)), order="F")
-            rhs[rows[live], np.arange(len(live))] = 1.0
-            solved = self.lu.solve(rhs)
-            if len(live) == len(nodes):
-                out[self.free_nodes] = solved
-            else:
-                out[np.ix_(self.free_nodes, live)] = solved
+        if self.lu is None or len(live) == 0:
+            return out
+        reduced = np.zeros((len(self.free_nodes), len(nodes)))
+        for start in range(0, len(live), SOLVE_CHUNK):
+            part = live[start:start + SOLVE_CHUNK]
+            rhs = np.zeros((len(self.free_nodes), len(part)), order="F")
+            rhs[rows[part], np.arange(len(part))] = 1.0
+            reduced[:, part] = self.lu.solve(rhs)
+        out[self.free_nodes] = reduced
         return out
 
     def active_block(self, update):

@@ -84,6 +84,25 @@ class Summary:
     notes: list = field(default_factory=list)
 
 
+def barred_counts(barred, rejected):
+    """Candidates barred by cause for the report, from the generator's counts for each hot spot and the
+    selection's own rejections."""
+    made = {}
+    for counts in barred.values():
+        for cause, count in counts.items():
+            made[cause] = made.get(cause, 0) + int(count)
+    return {
+        "protection": made.get("protected", 0) + rejected.get("protected", 0),
+        "reserve": made.get("reserve", 0) + made.get("spare-reserve", 0) + rejected.get("spare-reserve", 0),
+        "timing": made.get("slack-budget", 0) + rejected.get("slack-budget", 0),
+        "legality": made.get("legality", 0),
+        "macro": made.get("macro", 0),
+        "no free track": made.get("no-free-track", 0),
+        "drop limit": rejected.get("limit", 0),
+        "spacing to a chosen candidate": rejected.get("conflict", 0),
+    }
+
+
 def hotspot_rows(states, names, dbu, before, after=None):
     """Rows of hotspots.tsv from the selection's hot-spot states and per-instance drops (volts).
 

@@ -46,6 +46,7 @@ class Settings:
     gain_floor: float = 1e-5
     tolerance: float = 1e-7
     track_floor: int = 500
+    window: int = 20000
     max_batches: int = 200
     rail_metal: int = 4
     rail_cut: int = 2
@@ -57,7 +58,7 @@ class Settings:
         stack_levels = [int(name[1:]) for name in config.stack_layers]
         values = dict(limit=volts * config.drop_limit_pct / 100.0,
                       threshold=volts * config.hotspot_pct / 100.0,
-                      batch=config.batch, shortlist=config.batch,
+                      batch=config.batch, shortlist=config.batch, window=int(round(config.window_um * dbu)),
                       rail_metal=min(strap_levels + [level + 1 for level in stack_levels]),
                       rail_cut=min(stack_levels + strap_levels))
         values.update(overrides)
@@ -580,7 +581,7 @@ class CellVerdict:
 
 
 class SubsetScorer:
-    """Exact drop at a few cells for any subset of a small pool of updates, on one net."""
+    """Exact drop at a set of cells for any subset of a small pool of updates, on one net."""
 
     def __init__(self, solver, shares, updates):
         self.blocks = [solver.active_block(update) for update in updates]
@@ -592,31 +593,47 @@ class SubsetScorer:
         self.drop = solver.drop[self.union]
         self.base = np.asarray(shares @ solver.drop).ravel()
         self.where = {int(node): i for i, node in enumerate(self.union)}
+        self.places = [np.array([self.where[int(node)] for node in block[0]], dtype=np.int64)
+                       for block in self.blocks]
+        self.solved = {}
 
-    def value(self, subset):
+    def value(self, subset, rows=slice(None)):
+        base = self.base[rows]
         if not subset:
-            return self.base.copy()
-        k = len(self.union)
-        matrix = np.zeros((k, k))
-        for index in subset:
-            nodes, block = self.blocks[index]
-            at = [self.where[int(node)] for node in nodes]
-            matrix[np.ix_(at, at)] += block
-        live = np.flatnonzero(np.any(matrix != 0, axis=1))
-        if len(live) == 0:
-            return self.base.copy()
-        matrix = matrix[np.ix_(live, live)]
-        small = np.eye(len(live)) + matrix @ self.gram[np.ix_(live, live)]
-        x = np.linalg.solve(small, matrix @ self.drop[live])
-        return self.base - self.cell_z[:, live] @ x
+            return base.copy()
+        key = frozenset(subset)
+        if key not in self.solved:
+            k = len(self.union)
+            matrix = np.zeros((k, k))
+            for index in key:
+                at = self.places[index]
+                matrix[np.ix_(at, at)] += self.blocks[index][1]
+            live = np.flatnonzero(np.any(matrix != 0, axis=1))
+            matrix = matrix[np.ix_(live, live)]
+            small = np.eye(len(live)) + matrix @ self.gram[np.ix_(live, live)]
+            self.solved[key] = (live, np.linalg.solve(small, matrix @ self.drop[live]) if len(live) else None)
+        live, x = self.solved[key]
+        if x is None:
+            return base.copy()
+        return base - self.cell_z[rows][..., live] @ x
+
+    def lowest(self):
+        """Each cell's lowest drop over every subset of the pool."""
+        lowest = self.base.copy()
+        count = len(self.blocks)
+        for size in range(1, count + 1):
+            for subset in itertools.combinations(range(count), size):
+                np.minimum(lowest, self.value(list(subset)), out=lowest)
+        return lowest
 
 
-def greedy_subset(scorer, cell, count):
+def greedy_subset(scorer, cell):
     """Subset of the pool that lowers one cell's drop: best additions with removal passes."""
+    count = len(scorer.blocks)
     chosen = []
-    best = float(scorer.value(chosen)[cell])
+    best = float(scorer.value(chosen, cell))
     for _ in range(4 * count + 4):
-        trials = [(float(scorer.value(chosen + [i])[cell]), i) for i in range(count) if i not in chosen]
+        trials = [(float(scorer.value(chosen + [i], cell)), i) for i in range(count) if i not in chosen]
         if not trials:
             break
         value, index = min(trials)
@@ -629,7 +646,7 @@ def greedy_subset(scorer, cell, count):
             improved = False
             for i in list(chosen):
                 rest = [j for j in chosen if j != i]
-                value = float(scorer.value(rest)[cell])
+                value = float(scorer.value(rest, cell))
                 if value < best - 1e-12:
                     chosen, best, improved = rest, value, True
                     break
@@ -643,8 +660,9 @@ def saturation_solve(result, candidates, instances, settings, near=10):
     above the limit.  Adding every candidate is not such a bound, since added metal can lift a cell
     by pulling current from a neighbour.  Holding every candidate's anchor nodes at the supply is
     one: a subset only adds conductance among those nodes, and with them held no other node can
-    see a lower drop.  The candidates nearest the cell are then enumerated exactly with the anchors
-    of all others still held, which is a bound of the same kind."""
+    see a lower drop.  The candidates with the largest effect on a tile's worst cell are then
+    enumerated exactly with the anchors of all others still held, which is a bound of the same kind
+    for every cell of the tile."""
     start = result.start
     final = result.model
     instances = np.asarray(instances, dtype=np.int64)
@@ -653,59 +671,86 @@ def saturation_solve(result, candidates, instances, settings, near=10):
     updates = [start.reduce(c) for c in candidates]
     taken = {c.id for c in result.taken}
     pools = {net: [i for i, u in enumerate(updates) if u.net == net] for net in NETS}
+    toggles = [negated(u) if c.id in taken else u for c, u in zip(candidates, updates)]
 
     def anchors_of(indices):
         return np.unique(np.concatenate([updates[i].nodes for i in indices] or [np.zeros(0, np.int64)]))
 
+    def strongest(model, net, instance, pool, changes):
+        # a candidate that alone lifts the cell can still help in a subset, so the sign is ignored
+        solver = model.solvers[net]
+        adjoint = solver.solve(np.asarray(model.shares[net][instance].todense()).ravel())
+        effect = np.abs([solver.first_order(changes[i], adjoint) for i in pool])
+        return [pool[k] for k in np.argsort(-effect, kind="stable")[:near] if effect[k] > 0]
+
     held_all = {net: start.net_solver(net, anchors_of(pools[net])) for net in NETS}
-    bound_drops = sum(start.shares[net] @ held_all[net].drop for net in NETS)
+    bound = sum(start.shares[net] @ held_all[net].drop for net in NETS)
     after = final.instance_drops().combined
+    method = {}
+    best = {int(i): float(after[i]) for i in instances}
+    for instance in instances:
+        if bound[instance] > settings.limit:
+            method[int(instance)] = "anchors-at-feed"
+
+    # tiles of one candidate window share a pool and a factorization
+    graph = start.graphs["power"]
+    sums = np.bincount(graph.load_inst, weights=graph.node_x[graph.load_node], minlength=len(after))
+    counts = np.maximum(np.bincount(graph.load_inst, minlength=len(after)), 1)
+    x = sums / counts
+    y = np.bincount(graph.load_inst, weights=graph.node_y[graph.load_node], minlength=len(after)) / counts
+    tiles = {}
+    for instance in instances:
+        if int(instance) not in method:
+            key = (int(x[instance] // settings.window), int(y[instance] // settings.window))
+            tiles.setdefault(key, []).append(int(instance))
+
+    for cells in tiles.values():
+        cells = np.array(sorted(cells, key=lambda i: -after[i]))
+        worst = int(cells[0])
+
+        # best subset found on the final grid: untaken candidates added, taken ones removed
+        found = np.zeros(len(cells))
+        scorers = {}
+        for net in NETS:
+            pool = strongest(final, net, worst, pools[net], toggles)
+            scorers[net] = SubsetScorer(final.solvers[net], final.shares[net][cells], [toggles[i] for i in pool])
+            _, subset = greedy_subset(scorers[net], 0)
+            found += scorers[net].value(subset)
+        for cell, value in zip(cells, found):
+            best[int(cell)] = min(best[int(cell)], float(value))
+        open_cells = cells[found > settings.limit]
+        if len(open_cells) == 0:
+            continue
+
+        lowest = np.zeros(len(open_cells))
+        for net in NETS:
+            order = strongest(start, net, int(open_cells[0]), pools[net], updates)
+            far = [i for i in pools[net] if i not in set(order)]
+            scorer = SubsetScorer(start.net_solver(net, anchors_of(far)), start.shares[net][open_cells],
+                                  [updates[i] for i in order])
+            lowest += scorer.lowest()
+        for cell, value in zip(open_cells, lowest):
+            cell = int(cell)
+            bound[cell] = max(bound[cell], value)
+            if value > settings.limit:
+                method[cell] = "near-exhaustive"
+            else:
+                # the search for this cell alone, since the tile's worst cell chose the subset above
+                total = 0.0
+                for net in NETS:
+                    row = int(np.flatnonzero(cells == cell)[0])
+                    total += greedy_subset(scorers[net], row)[0]
+                best[cell] = min(best[cell], total)
 
     verdicts = []
     for instance in instances:
         instance = int(instance)
-        bound = float(bound_drops[instance])
-        if bound > settings.limit:
-            verdicts.append(CellVerdict(instance, float(after[instance]), bound, bound, "anchors-at-feed", True))
-            continue
-
-        exact_bound = 0.0
-        best = 0.0
-        for net in NETS:
-            shares = start.shares[net][[instance]]
-            weight = np.asarray(shares.todense()).ravel()
-            pool = pools[net]
-
-            # candidates nearest the cell by first-order effect in the start grid
-            solver = start.solvers[net]
-            adjoint = solver.solve(weight)
-            # a candidate that alone lifts the cell can still help in a subset, so the sign is ignored
-            effect = np.abs([solver.first_order(updates[i], adjoint) for i in pool])
-            order = [pool[k] for k in np.argsort(-effect, kind="stable")[:near] if effect[k] > 0]
-            far = [i for i in pool if i not in order]
-            scorer = SubsetScorer(start.net_solver(net, anchors_of(far)), shares, [updates[i] for i in order])
-            exact_bound += min(float(scorer.value(list(subset))[0])
-                               for size in range(len(order) + 1)
-                               for subset in itertools.combinations(range(len(order)), size))
-
-            # best subset found on the final grid: untaken candidates added, taken ones removed
-            solver = final.solvers[net]
-            adjoint = solver.solve(weight)
-            toggles = []
-            for i in pool:
-                update = negated(updates[i]) if candidates[i].id in taken else updates[i]
-                toggles.append((-solver.first_order(update, adjoint), i, update))
-            toggles.sort(key=lambda item: (-abs(item[0]), item[1]))
-            chosen = [update for gain, _, update in toggles[:near] if gain != 0]
-            value, _ = greedy_subset(SubsetScorer(solver, shares, chosen), 0, len(chosen))
-            best += value
-
-        bound = max(bound, exact_bound)
-        if bound > settings.limit:
-            verdicts.append(CellVerdict(instance, float(after[instance]), bound, bound, "near-exhaustive", True))
+        if instance in method:
+            verdicts.append(CellVerdict(instance, float(after[instance]), float(bound[instance]),
+                                        float(bound[instance]), method[instance], True))
         else:
-            verdicts.append(CellVerdict(instance, float(after[instance]), bound,
-                                        min(best, float(after[instance])), "greedy-subset", False))
+            verdicts.append(CellVerdict(instance, float(after[instance]), float(bound[instance]), best[instance],
+                                        "greedy-subset", False))
     return verdicts
 
 

@@ -1,6 +1,6 @@
 import pytest
 
-from jessamine.report import (DropFigures, HotspotRow, ReportError, Summary, UnfixableRow, read_hotspots,
+from jessamine.report import (barred_counts, DropFigures, HotspotRow, ReportError, Summary, UnfixableRow, read_hotspots,
                               read_tsv, UNFIXABLE_COLUMNS, write_all, write_hotspots)
 
 
@@ -52,3 +52,11 @@ def test_hotspot_file_with_unknown_status_is_refused(tmp_path):
     (tmp_path / "hotspots.tsv").write_text(text)
     with pytest.raises(ReportError):
         read_hotspots(tmp_path / "hotspots.tsv")
+
+
+def test_barred_counts_join_generation_and_selection():
+    counts = barred_counts({1: {"protected": 3, "legality": 5}, 2: {"reserve": 2, "no-free-track": 1}},
+                           {"slack-budget": 4, "limit": 1, "spare-reserve": 1, "conflict": 2})
+    assert counts["protection"] == 3 and counts["reserve"] == 3 and counts["timing"] == 4
+    assert counts["legality"] == 5 and counts["no free track"] == 1 and counts["drop limit"] == 1
+    assert counts["spacing to a chosen candidate"] == 2

@@ -217,3 +217,22 @@ def test_hotspots_cluster_by_distance_worst_first():
     assert [h.name for h in hotspots] == ["H1", "H2"]
     assert list(hotspots[0].cells) == [3, 4] and hotspots[0].worst_cell == 3
     assert list(hotspots[1].cells) == [0, 1] and hotspots[1].box == (0, 0, 1000, 0)
+
+
+class OneTrackLeft:
+    """A reserve-like gate that sees the chosen candidates and leaves room for one."""
+
+    def allows(self, candidate, chosen):
+        others = [c for c in chosen if c is not candidate]
+        return (False, ("M5", 0, 0)) if others else (True, None)
+
+
+def test_gate_that_sees_the_chosen_candidates():
+    model = held_and_movable()
+    x, y = positions_of(model)
+    hotspots = hotspots_of(model, x, y, settings())
+    candidates = [Candidate(2, "power", [(0, 3, 0.5)], hotspot=2),
+                  Candidate(3, "power", [(0, 3, 0.25)], hotspot=2)]
+    result = Selection(model, hotspots, candidates, settings(), NO_RULES, gates={"reserve": OneTrackLeft()}).run()
+    assert len(result.taken) == 1
+    assert result.rejected["spare-reserve"] == 1
