@@ -688,23 +688,21 @@ class TimingGuard:
 
     def charge(self, candidate):
         nets = self.couplings(candidate)
+        count, scenes = len(self.context.endpoints), len(self.context.scenes)
         parts = {}
         for kind in ("fanout", "capture"):
-            members, delays = [], []
-            for net, farads in nets.items():
-                cone = self.context.cone(net, kind)
-                if len(cone):
-                    members.append(cone)
-                    delays.append(np.broadcast_to(self.net_delay(net, farads), (len(cone), len(self.context.scenes))))
-            if members:
-                members = np.concatenate(members)
-                delays = np.concatenate(delays)
-                unique, inverse = np.unique(members, return_inverse=True)
-                summed = np.zeros((len(unique), delays.shape[1]))
-                np.add.at(summed, inverse, delays)
-                parts[kind] = (unique, summed)
-            else:
-                parts[kind] = (np.zeros(0, np.int64), np.zeros((0, len(self.context.scenes))))
+            cones = [(self.context.cone(net, kind), net) for net in nets]
+            cones = [(cone, net) for cone, net in cones if len(cone)]
+            if not cones:
+                parts[kind] = (np.zeros(0, np.int64), np.zeros((0, scenes)))
+                continue
+            members = np.concatenate([cone for cone, _ in cones])
+            delays = np.concatenate([np.broadcast_to(self.net_delay(net, nets[net]), (len(cone), scenes))
+                                     for cone, net in cones])
+            dense = np.stack([np.bincount(members, weights=delays[:, scene], minlength=count)
+                              for scene in range(scenes)], axis=1)
+            touched = np.flatnonzero(np.bincount(members, minlength=count))
+            parts[kind] = (touched, dense[touched])
         return Charge(*parts["fanout"], *parts["capture"], nets)
 
     def reason(self, candidate, charge=None):
