@@ -555,6 +555,7 @@ class ScenePool:
         self.servers, self.start = {}, {}
         self.folder = Path(jobs[0][3]).parent
         self.spefs = {}
+        self.held = {}
         self.patches = 0
         pending = list(jobs)
         loading = []
@@ -574,17 +575,24 @@ class ScenePool:
             raise
 
     def check(self, changes):
-        """Patches {net name: farads above the start} into every scene; returns {scene: figures}."""
+        """Sets {net name: farads above the start} in every scene and returns {scene: figures}. Only nets whose
+        annotation differs from what the scenes hold are patched."""
         self.patches += 1
         for scene, server in self.servers.items():
             spef = self.spefs[scene]
-            known = {net: farads for net, farads in changes.items() if canonical(net) in spef.blocks}
-            missing = [net for net, farads in changes.items() if farads > 0 and net not in known]
+            held = self.held.setdefault(scene, {})
+            missing = [net for net, farads in changes.items() if farads > 0 and canonical(net) not in spef.blocks]
             if missing:
                 raise TimingError(f"{scene}: no parasitics for net {missing[0]} in {spef.path}")
+            known = {net: farads for net, farads in changes.items()
+                     if canonical(net) in spef.blocks and held.get(net, 0.0) != farads}
+            if not known:
+                server.send("figures")
+                continue
             path = self.folder / f"{file_name(scene)}.patch.spef"
             spef.patch_file(path, known)
             server.send(f"patch {path.resolve()} {spef.divider}")
+            held.update(known)
         found = {}
         for scene, server in self.servers.items():
             words = server.reply(CHECK_TIMEOUT_S)

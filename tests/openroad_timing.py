@@ -79,6 +79,9 @@ def main():
         restored = pool.check({name: 0.0})
         check("restore", restored == pool.start, "figures back to the start to the last bit" if restored == pool.start
               else f"{restored} against {pool.start}")
+        again = pool.check({name: 0.0})
+        check("unchanged", again == pool.start and pool.held["func/slow"] == {name: 0.0},
+              "a check with nothing new patches nothing and returns the start's figures")
     finally:
         pool.close()
 

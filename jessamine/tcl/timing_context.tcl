@@ -99,6 +99,7 @@ namespace eval jessamine {
                     } message]} { set reply "error [string map {\n { }} $message]" }
                     puts "#reply $reply"
                 }
+                figures { puts "#reply figures [join [figures] { }]" }
                 quit { puts "#reply bye"; flush stdout; return }
                 default { puts "#reply error unknown command [lindex $words 0]" }
             }
