@@ -133,14 +133,7 @@ def run_psm(snapshot, database, net, folder, timeout=3600, dump=False):
         sources = moved
     if any(f"PSM-007{digit}]" in log for digit in "123"):
         raise CompareError(f"PSM found no node under the feed points of {net} and made up its own sources")
-    voltages = {}
-    with open(folder / f"{net}.voltage.csv") as stream:
-        for row in csv.DictReader(stream):
-            name = row["Instance"].replace("\\", "")
-            voltages.setdefault(name, []).append(float(row["Voltage"]))
-    if not voltages:
-        raise CompareError(f"analyze_power_grid gave no voltages for {net}")
-    return voltages
+    return read_voltages(folder / f"{net}.voltage.csv")
 
 
 _NODE = re.compile(r"^([\w ]+?): \(([-\d.]+), ([-\d.]+)\) on (\w+)")
@@ -173,18 +166,44 @@ def resistor_differences(grid, level_name, psm):
             "different": sum(abs(ours[key] - psm[key]) > 1e-9 * max(1.0, psm[key]) for key in both)}
 
 
-def compare(snapshot, database, out, bar=2.0, jobs=2, dump=False):
+def read_voltages(path):
+    voltages = {}
+    with open(path) as stream:
+        for row in csv.DictReader(stream):
+            voltages.setdefault(row["Instance"].replace("\\", ""), []).append(float(row["Voltage"]))
+    if not voltages:
+        raise CompareError(f"{path} holds no voltage")
+    return voltages
+
+
+def signoff_voltages(folder, net):
+    """The voltages of a finished sign-off ir check, from its output folder."""
+    stem = re.sub(r"[^\w.!-]", "_", net)
+    path = Path(folder) / "ir" / f"{stem}.voltage.csv"
+    if not path.is_file():
+        raise CompareError(f"{path} is missing; the sign-off ir check has not run there")
+    return read_voltages(path)
+
+
+def compare(snapshot, database, out, bar=2.0, jobs=2, dump=False, signoff=None):
+    """Model against PSM; with signoff (an output folder of signoff), against its ir check's voltages instead."""
     out = Path(out)
     out.mkdir(parents=True, exist_ok=True)
     supply = snapshot.meta["supply"]
     names = [name.replace("\\", "") for name in snapshot.instances]
     kinds = snapshot.arrays["inst_kind"]
     current = snapshot.arrays["inst_current"]
-    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = {role: pool.submit(run_psm, snapshot, database, supply[role], out / "psm", dump=dump)
-                   for role in ("power", "ground")}
-        measured = {role: future.result() for role, future in futures.items()}
-    rows, summary = [], {"database": str(database), "bar_pct": bar, "nets": {}}
+    if signoff is not None:
+        measured = {role: signoff_voltages(signoff, supply[role]) for role in ("power", "ground")}
+        dump = False
+    else:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+            futures = {role: pool.submit(run_psm, snapshot, database, supply[role], out / "psm", dump=dump)
+                       for role in ("power", "ground")}
+            measured = {role: future.result() for role, future in futures.items()}
+    rows = []
+    summary = {"database": str(database), "against": str(signoff) if signoff else "analyze_power_grid", "bar_pct": bar,
+               "nets": {}}
     for role in ("power", "ground"):
         net = supply[role]
         grid = snapshot.grid(role)
@@ -232,6 +251,8 @@ def main(argv=None):
     parser.add_argument("--database", help="the database to analyse (default: the snapshot's own)")
     parser.add_argument("--bar", type=float, default=2.0, help="largest error allowed, in %% of the worst drop")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--signoff", help="output folder of a signoff run whose ir check to compare with, "
+                        "instead of running analyze_power_grid here")
     parser.add_argument("--resistors", action="store_true",
                         help="also dump PSM's resistors and count those that differ from the model's (large files)")
     args = parser.parse_args(argv)
@@ -240,7 +261,7 @@ def main(argv=None):
         database = Path(args.database or snapshot.meta["database"])
         if not database.is_file():
             raise CompareError(f"{database} is missing")
-        summary = compare(snapshot, database.resolve(), args.out, args.bar, args.jobs, args.resistors)
+        summary = compare(snapshot, database.resolve(), args.out, args.bar, args.jobs, args.resistors, args.signoff)
     except (SnapshotError, CompareError) as error:
         print(f"error: {error}", file=sys.stderr)
         return 2

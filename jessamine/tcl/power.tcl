@@ -5,6 +5,8 @@ set block [ord::get_db_block]
 if {$::jessamine::stage eq "ports"} {
     dict for {name value} $::jessamine::vars { set ::$name $value; set ::env($name) $value }
     foreach file $::jessamine::sdc { source $file }
+    # the power stage reads these back in the same units
+    set_cmd_units -time ns -capacitance pF -resistance kOhm
     write_sdc -digits 9 $::jessamine::written
     return
 }
