@@ -97,8 +97,12 @@ def test_power_table_has_every_instance(snapshot, tmp_path):
                    if "[" not in name)
     saif.write_text('(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(DIVIDER / )\n(TIMESCALE 1 ns)\n'
                     f"(DURATION 1000)\n(INSTANCE tb\n(INSTANCE dut\n(NET\n{nets})\n)\n)\n)\n")
-    pins, unannotated = openroad.run_power(FIXTURE, libs, [], [FIXTURE.with_suffix(".sdc")], {}, saif, "tb/dut",
+    loads = tmp_path / "loads.sdc"
+    loads.write_text("set_load 3 [all_outputs]\n")
+    pins, unannotated = openroad.run_power(FIXTURE, libs, [], [FIXTURE.with_suffix(".sdc"), loads], {}, saif, "tb/dut",
                                            tmp_path / "power.tsv", spef=FIXTURE.with_suffix(".spef"))
+    # 3 fF in the Liberty's units comes back as 0.003 pF
+    assert "set_load -pin_load 0.003000000" in (tmp_path / "ports.sdc").read_text()
     rows = (tmp_path / "power.tsv").read_text().splitlines()
     assert rows[0].split("\t")[-1] == "total_w"
     assert len(rows) - 1 == len(snapshot.instances)
