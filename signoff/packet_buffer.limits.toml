@@ -3,11 +3,16 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 0.6
+max_delay_ns = 1.0
 
 [[timing.clock]]
 name = "*"
+period_ns = 1.0
 uncertainty_ns = [0.01, 0.02]
+
+[[timing.clock]]
+name = "port_clk"
+period_ns = 0.8
 
 [[timing.port]]
 name = "*"

@@ -43,6 +43,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_HOME)/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_HOME)/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 10
+# Setup is repaired to 50 ps of slack rather than to zero, so that the start keeps 5 to 10% of each period.
+export SETUP_SLACK_MARGIN ?= 50
 export SKIP_LAST_GASP ?= 0
 
 # final report

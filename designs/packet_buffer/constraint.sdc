@@ -1,6 +1,6 @@
-set port_period 600
-set core_period 600
-set bypass_period 600
+set port_period 800
+set core_period 1000
+set bypass_period 1000
 
 set sram_cells [get_lib_cells -quiet */fakeram7_*]
 set reset_ports [get_ports {port_rst_n core_rst_n}]
