@@ -114,6 +114,8 @@ def run_psm(snapshot, database, net, folder, timeout=3600, dump=False):
     level_name = {layer["level"]: layer["name"] for layer in snapshot.meta["layers"]}
     name_level = {name: level for level, name in level_name.items()}
     dbu = snapshot.dbu
+    if "feeds" not in snapshot.meta:
+        raise CompareError("the snapshot does not record its feed points")
     sources = []
     for feed_net, layer, x_um, y_um in snapshot.meta["feeds"]:
         if feed_net != net:
