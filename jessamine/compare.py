@@ -1,9 +1,10 @@
 """Drop model of a snapshot against OpenROAD's analyze_power_grid, run as signoff runs it.
 
-    python3 -m jessamine.compare SNAPSHOT --out DIR [--database ODB] [--bar 2.0]
+    python3 -m jessamine.compare SNAPSHOT --out DIR [--database ODB] [--signoff RUN] [--resistors]
 
-Both nets are analysed with the snapshot's instance currents and feed points. The error at each
-standard cell is reported as a share of the worst drop that PSM finds over the standard cells.
+Both nets are analysed with the snapshot's instance currents and feed points, or taken from a
+finished signoff ir run. The error at each standard cell is reported as a share of the worst
+drop over the standard cells.
 """
 
 import argparse

@@ -270,7 +270,7 @@ class Reader:
             x, y = inst.getTransform().getOffset()
             boxes = boxes + np.array([0, x, y, x, y])
             owner = len(geometry.iterms)
-            found, avg_x, avg_y = term.getAvgXY()
+            _, avg_x, avg_y = term.getAvgXY()
             geometry.iterms.append((instance_index[inst.getName()], avg_x, avg_y))
             for level, x0, y0, x1, y1 in boxes.tolist():
                 geometry.rects.append((level, x0, y0, x1, y1))
