@@ -99,6 +99,47 @@ class GridIndex:
             boxes = np.column_stack([self.x[index], self.y[index], self.x[index], self.y[index]])
             self.nodes[int(level)] = ShapeSet(boxes, index)
 
+        # wire edges grouped by the line they run on, sorted along it
+        self.lines = {}
+        xa, xb = self.x[self.edge_a], self.x[self.edge_b]
+        ya, yb = self.y[self.edge_a], self.y[self.edge_b]
+        flat = ya == yb
+        upright = (xa == xb) & ~flat
+        for mask, across, low, high in ((flat, ya, np.minimum(xa, xb), np.maximum(xa, xb)),
+                                        (upright, xa, np.minimum(ya, yb), np.maximum(ya, yb))):
+            horizontal = mask is flat
+            picked = np.flatnonzero(mask)
+            order = np.lexsort((low[picked], across[picked], self.edge_level[picked]))
+            picked = picked[order]
+            keys = np.column_stack([self.edge_level[picked], across[picked]])
+            if len(picked) == 0:
+                continue
+            breaks = np.flatnonzero(np.any(keys[1:] != keys[:-1], axis=1)) + 1
+            for chunk in np.split(np.arange(len(picked)), breaks):
+                edges = picked[chunk]
+                key = (int(self.edge_level[edges[0]]), horizontal, int(across[edges[0]]))
+                self.lines[key] = (low[edges], high[edges], edges)
+
+    def on_line(self, level, x, y):
+        """Node and series ohms where (x, y) lies on a wire edge of the graph that runs through it."""
+        for horizontal, across, along in ((True, y, x), (False, x, y)):
+            found = self.lines.get((level, horizontal, across))
+            if found is None:
+                continue
+            low, high, edges = found
+            at = int(np.searchsorted(low, along, side="right")) - 1
+            for index in (at, at - 1):
+                if 0 <= index < len(edges) and low[index] <= along <= high[index]:
+                    edge = edges[index]
+                    a, b = self.edge_a[edge], self.edge_b[edge]
+                    length = high[index] - low[index]
+                    to_a = abs((self.x[a] if horizontal else self.y[a]) - along)
+                    to_b = length - to_a
+                    node, distance = (a, to_a) if to_a <= to_b else (b, to_b)
+                    ohms = distance / length / self.edge_g[edge] if length else 0.0
+                    return int(node), float(ohms)
+        return None
+
     def attach(self, level, x, y, shape):
         """Node of this net to join at (x, y) on a metal level, inside the existing shape `shape`, and the
         resistance (ohms) of the metal between the point and that node. None where no node is in reach."""
@@ -216,6 +257,10 @@ class Layout:
         key = (net, layer, x, y, box)
         if key in self.anchors:
             return self.anchors[key]
+        found = self.graphs[net].on_line(level, x, y)
+        if found is not None:
+            self.anchors[key] = found
+            return found
         existing = self.occupancy.metal(layer).near(box)
         inside = np.flatnonzero(contains(existing.boxes, box) & (existing.net == NETS[net]))
         found = None
@@ -440,7 +485,7 @@ class Generator:
     """Strap, stack and landing candidates inside windows around hot spots."""
 
     def __init__(self, layout, protection, reserve=None, strap_layers=("M4", "M5", "M6"),
-                 stack_layers=("V2", "V3", "V4", "V5"), wide=True, drop_pitch=540):
+                 stack_layers=("V2", "V3", "V4", "V5"), wide=True, drop_pitch=540, stack_stride=4):
         self.layout = layout
         self.rules = layout.rules
         self.occupancy = layout.occupancy
@@ -450,6 +495,7 @@ class Generator:
         self.stack_layers = set(stack_layers)
         self.wide = wide
         self.drop_pitch = drop_pitch
+        self.stack_stride = stack_stride
         self.next_id = 1
         self.seen = set()
         self.stack_cache = {}
@@ -772,6 +818,7 @@ class Generator:
             return 0
         m3 = self.rules.metal("M3")
         xs = m3.track_positions(max(box[0], int(rail[0])) + 100, min(box[2], int(rail[2])) - 100)
+        xs = xs[::max(1, self.drop_pitch // (4 * m3.pitch))]
         rail = tuple(int(v) for v in rail)
         stacks = self._stacks(xs, y_rail, 2, 4, net_id, y_high=y_strap, rail=rail)
         placed = 0
@@ -802,8 +849,10 @@ class Generator:
             y_top = (strap[1] + strap[3]) // 2
             for rail in self._rails_under(strap, window, net_id):
                 y_rail = (rail[1] + rail[3]) // 2
+                # stacks on neighbouring tracks collide at their M4 pads, so only every few tracks is tried
                 xs = m5.track_positions(max(window[0], strap[0], rail[0]) + 200,
                                         min(window[2], strap[2], rail[2]) - 200)
+                xs = xs[(xs - m5.tracks[0]["origin"]) // m5.pitch % self.stack_stride == 0]
                 fresh = [int(x) for x in xs if ("stack", net, int(x), y_rail) not in self.seen]
                 self.seen.update(("stack", net, x, y_rail) for x in fresh)
                 count["stacks"] += len(fresh)
@@ -841,10 +890,6 @@ class Generator:
                                  self.protection, self.reserve)
         except CandidateError:
             count["no-anchor"] += 1
-            return None
-        found = check_rows(self.layout, candidate.rows, database=False)
-        if found is not None:
-            count["macro" if found[1].kind in (OBSTRUCTION, MACRO_SUPPLY_PIN) else "legality"] += 1
             return None
         if self.protection is not None:
             ok, _ = self.protection.allows(candidate, [])
@@ -985,22 +1030,38 @@ def assemble(layout, rows, number, net, kind, hotspot, protection=None, reserve=
     edges = []
     anchors = []
     on_wire = {index: [] for index in range(len(wires))}
-    wires_on = {}
-    for index, wire in enumerate(wires):
-        wires_on.setdefault(wire.layer, []).append((index, wire.box))
-    for via in vias:
+
+    # the new wire that holds each end of each via, found in one pass per layer
+    shapes = [via_shapes(rules, via.layer, via.box, *via.cuts) for via in vias]
+    ends_on = {}
+    for number_of_via, (via, shape) in enumerate(zip(vias, shapes)):
+        cut = rules.cut(via.layer)
+        ends_on.setdefault(cut.below, []).append((number_of_via, 0, shape.below))
+        ends_on.setdefault(cut.above, []).append((number_of_via, 1, shape.above))
+    held = {}
+    for layer, items in ends_on.items():
+        members = [index for index, wire in enumerate(wires) if wire.layer == layer]
+        if not members:
+            continue
+        boxes = np.asarray([wires[index].box for index in members], dtype=np.int64)
+        ends = np.asarray([box for _, _, box in items], dtype=np.int64)
+        inside = ((boxes[None, :, 0] <= ends[:, None, 0]) & (boxes[None, :, 1] <= ends[:, None, 1]) &
+                  (boxes[None, :, 2] >= ends[:, None, 2]) & (boxes[None, :, 3] >= ends[:, None, 3]))
+        for (number_of_via, side, _), row, hit in zip(items, inside, inside.any(axis=1)):
+            if hit:
+                held[(number_of_via, side)] = members[int(np.argmax(row))]
+
+    for number_of_via, (via, shape) in enumerate(zip(vias, shapes)):
         cut = rules.cut(via.layer)
         rows_, cols_ = via.cuts
-        shapes = via_shapes(rules, via.layer, via.box, rows_, cols_)
         x, y = _center(via.box)
         ends = []
-        for layer, box in ((cut.below, shapes.below), (cut.above, shapes.above)):
+        for side, (layer, box) in enumerate(((cut.below, shape.below), (cut.above, shape.above))):
             level = layout.level_of(layer)
-            holder = [index for index, held in wires_on.get(layer, ())
-                      if held[0] <= box[0] and held[1] <= box[1] and held[2] >= box[2] and held[3] >= box[3]]
-            if holder:
+            wire = held.get((number_of_via, side))
+            if wire is not None:
                 node = new_node(level, x, y)
-                on_wire[holder[0]].append(node)
+                on_wire[wire].append(node)
                 ends.append((node, 0.0))
                 continue
             found = layout.anchor(net, layer, level, x, y, box)

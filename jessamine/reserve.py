@@ -126,13 +126,17 @@ class Reserve:
         for layer, boxes in by_layer.items():
             grid = self.grids[layer]
             track, along, used = grid.cells(boxes)
+            cross = grid.track_cell[track]
+            gx, gy = (along, cross) if grid.horizontal else (cross, along)
+            code = gx * (grid.cross_count + grid.along_count + 1) + gy
+            _, first, where = np.unique(code, return_index=True, return_inverse=True)
+            totals = np.bincount(where, weights=used)
+            for place, total in zip(first.tolist(), totals.tolist()):
+                length[(layer, int(gx[place]), int(gy[place]))] = int(total)
             keep = self.start_free[layer][track, along]
-            for t, a in set(zip(track[keep].tolist(), along[keep].tolist())):
-                key = (layer,) + grid.gcell_of(t, a)
-                cells.setdefault(key, set()).add(t)
-            for t, a, amount in zip(track.tolist(), along.tolist(), used.tolist()):
-                key = (layer,) + grid.gcell_of(t, a)
-                length[key] = length.get(key, 0) + amount
+            for index in np.flatnonzero(keep):
+                key = (layer, int(gx[index]), int(gy[index]))
+                cells.setdefault(key, set()).add(int(track[index]))
         return Usage({key: frozenset(value) for key, value in cells.items()}, length)
 
     def allows(self, candidate, chosen):

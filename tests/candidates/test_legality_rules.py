@@ -90,3 +90,21 @@ def test_via_rows_round_trip(rules):
 
     with pytest.raises(Exception):
         via_shapes(rules, "V4", (10000, 5000, 10003, 5003))
+
+
+def test_stack_pads_reach_minimum_area_on_grid(rules):
+    from jessamine.candidates import stack_rows
+
+    wires, vias = stack_rows(rules, 10020, 5130, 2, 6, y_high=5274, top_width=288)
+    pads = dict(wires)
+    assert set(pads) == {"M3", "M4", "M5"}
+    for layer, (x0, y0, x1, y1) in pads.items():
+        rule = rules.metal(layer)
+        assert (x1 - x0) * (y1 - y0) >= rule.min_area
+        if rule.grid:
+            ends = (x0, x1) if rule.direction == "H" else (y0, y1)
+            assert all(end % rule.grid == 0 for end in ends), (layer, ends)
+    # the M5 pad bridges the rail's V4 and the V5 bar under the 288 nm strap
+    assert [via[0] for via in vias] == ["V2", "V3", "V4", "V5"]
+    v5 = via_shapes(rules, "V5", vias[3][1])
+    assert pads["M5"][1] <= v5.below[1] and pads["M5"][3] >= v5.below[3]
