@@ -28,6 +28,22 @@ class ChangeRow:
     anchors: tuple
     hotspot: int | None
 
+    @property
+    def x0(self):
+        return self.box[0]
+
+    @property
+    def y0(self):
+        return self.box[1]
+
+    @property
+    def x1(self):
+        return self.box[2]
+
+    @property
+    def y1(self):
+        return self.box[3]
+
     def place(self, dbu=1000):
         x = (self.box[0] + self.box[2]) / 2 / dbu
         y = (self.box[1] + self.box[3]) / 2 / dbu
