@@ -1,0 +1,339 @@
+import gzip
+import json
+import logging
+import re
+import shutil
+import time
+from pathlib import Path
+
+import numpy as np
+
+from jessamine import candidates as build
+from jessamine import changes, feeds, openroad, report, selection, timing, verify
+from jessamine.config import ConfigError
+from jessamine.hotspots import Hotspot
+from jessamine.model import DropModel
+from jessamine.odb import connectivity, read_snapshot, write_shapes
+from jessamine.reserve import Reserve
+from jessamine.snapshot import Snapshot
+
+log = logging.getLogger("jessamine")
+
+
+class RunError(Exception):
+    pass
+
+
+def _is_macro_library(path):
+    opener = gzip.open if str(path).endswith(".gz") else open
+    with opener(path, "rt", errors="replace") as stream:
+        head = stream.read(400_000)
+    return re.search(r"\bmemory\s*\(", head) is not None
+
+
+def supply_of(config):
+    return {"power": config.power_net, "ground": config.ground_net, "volts": config.volts}
+
+
+def feed_points(config):
+    try:
+        feed_file = feeds.read_feeds(config.feeds)
+        feeds.check_supplies(feed_file, config.power_net, config.ground_net)
+    except feeds.FeedError as error:
+        raise ConfigError(str(error)) from None
+    return [(feed.net, feed.layer, feed.x_um, feed.y_um) for feed in feed_file.feeds]
+
+
+# snapshot and power
+
+def instance_power(config, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    out = folder / "power.tsv"
+    libraries = config.liberty["typical"]
+    macro_libs = [path for path in libraries if _is_macro_library(path)]
+    cell_libs = [path for path in libraries if path not in macro_libs]
+    mode = config.modes[0]
+    pins, unannotated = openroad.run_power(
+        config.database, cell_libs, macro_libs, mode.sdc, mode.vars, config.activity, config.activity_scope, out,
+        spef=config.spef.get("typical"), rcx_rules=config.rcx_rules,
+        cut_ohms={layer: ohms for layer, ohms in config.resistance.items() if layer.startswith("V")})
+    share = unannotated / pins if pins else 1.0
+    if share > 0.05:
+        raise RunError(f"the activity file annotates only {100 * (1 - share):.1f}% of the {pins} pins; check "
+                       f"activity.scope ({config.activity_scope!r}) and {folder / 'power.log'}")
+    return out, pins, unannotated
+
+
+def take_snapshot(config, folder):
+    folder = Path(folder)
+    power, pins, unannotated = instance_power(config, folder / "power")
+    snapshot = read_snapshot.run(config.database, folder / "snapshot", supply_of(config), config.resistance,
+                                 feed_points(config), power, folder / "snapshot.log")
+    snapshot.meta["activity_pins"] = [pins, unannotated]
+    return snapshot
+
+
+# drop map
+
+def settings_of(config, snapshot):
+    return selection.Settings.from_config(config, dbu=int(snapshot.meta["dbu"]))
+
+
+def drops_of(model):
+    drops = model.instance_drops()
+    return drops.vdd, drops.vss
+
+
+def figures(model, settings):
+    vdd, vss = drops_of(model)
+    cells = model.cells
+    return report.DropFigures.of(vdd[cells], vss[cells], settings.limit, settings.threshold)
+
+
+def write_drop_map(path, snapshot, model):
+    vdd, vss = drops_of(model)
+    names = snapshot.meta["instances"]
+    dbu = snapshot.meta["dbu"]
+    x, y = snapshot.arrays["inst_x"], snapshot.arrays["inst_y"]
+    lines = ["instance\tx_um\ty_um\tvdd_drop_mv\tvss_rise_mv\tcombined_mv"]
+    for index in model.cells:
+        lines.append(f"{names[index]}\t{x[index] / dbu:.3f}\t{y[index] / dbu:.3f}\t{vdd[index] * 1e3:.4f}\t"
+                     f"{vss[index] * 1e3:.4f}\t{(vdd[index] + vss[index]) * 1e3:.4f}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def analyze(config, out):
+    started = time.monotonic()
+    out = Path(out)
+    out.mkdir(parents=True, exist_ok=True)
+    snapshot = take_snapshot(config, out)
+    model = DropModel.from_snapshot(snapshot)
+    settings = settings_of(config, snapshot)
+    hotspots = selection.hotspots_of(model, snapshot.arrays["inst_x"], snapshot.arrays["inst_y"], settings)
+    write_drop_map(out / "drops.tsv", snapshot, model)
+    summary = report.Summary(design=snapshot.meta["design"], volts=config.volts, limit_pct=config.drop_limit_pct,
+                             threshold_pct=config.hotspot_pct, before=figures(model, settings))
+    drops = model.instance_drops()
+    dbu = snapshot.meta["dbu"]
+    lines = ["id\tx0_um\ty0_um\tx1_um\ty1_um\tcells\tworst_cell\tvdd_drop_mv\tvss_rise_mv\tcombined_mv"]
+    for hotspot in hotspots:
+        worst = hotspot.worst_cell
+        box = "\t".join(f"{value / dbu:.3f}" for value in hotspot.box)
+        lines.append(f"{hotspot.name}\t{box}\t{len(hotspot.cells)}\t{snapshot.meta['instances'][worst]}\t"
+                     f"{drops.vdd[worst] * 1e3:.3f}\t{drops.vss[worst] * 1e3:.3f}\t"
+                     f"{(drops.vdd[worst] + drops.vss[worst]) * 1e3:.3f}")
+    (out / "hotspots.tsv").write_text("\n".join(lines) + "\n")
+    summary.runtime_s = time.monotonic() - started
+    report.write_report(out / "report.txt", summary)
+    return summary
+
+
+# augment
+
+class Augment:
+    def __init__(self, config, out, replayed=()):
+        self.config = config
+        self.out = Path(out)
+        self.replayed = list(replayed)
+        self.started = time.monotonic()
+        self.deadline = self.started + config.time_limit_s
+
+    def stage(self, text):
+        log.info("%6.0f s  %s", time.monotonic() - self.started, text)
+
+    def run(self):
+        config, out = self.config, self.out
+        out.mkdir(parents=True, exist_ok=True)
+
+        self.stage("snapshot and instance power")
+        snapshot = take_snapshot(config, out)
+        self.snapshot = snapshot
+        meta = snapshot.meta
+        model = DropModel.from_snapshot(snapshot)
+        settings = settings_of(config, snapshot)
+        self.settings = settings
+        hotspots = selection.hotspots_of(model, snapshot.arrays["inst_x"], snapshot.arrays["inst_y"], settings)
+        write_drop_map(out / "drops_before.tsv", snapshot, model)
+        self.stage(f"{len(hotspots)} hot spots above {config.hotspot_pct}%")
+
+        self.stage("timing context of every scene")
+        context, servers = timing.build_context(config, out / "timing", nets=meta["nets"], serve=True)
+        try:
+            return self._select_and_verify(snapshot, model, settings, hotspots, context, servers)
+        finally:
+            if servers is not None:
+                servers.close()
+
+    def _select_and_verify(self, snapshot, model, settings, hotspots, context, servers):
+        config, out, meta = self.config, self.out, snapshot.meta
+        layout = build.Layout.from_snapshot(snapshot)
+        protected = build.protected_nets(layout, config.protect_nets, context.net_is_clock, context.net_dont_touch)
+        protection = build.Protection(layout, protected, config.crossing_cap_ff)
+        reserve = Reserve(layout, config.reserve)
+        flags = np.zeros(len(context.nets), bool)
+        flags[protected] = True
+        guard = timing.TimingGuard(context, config.guard_ps, config.derate, protected=flags,
+                                   protected_cap_ff=config.crossing_cap_ff, timer=servers)
+
+        self.stage("candidates")
+        generator = build.Generator(layout, protection, reserve, config.strap_layers, config.stack_layers)
+        generation = generator.generate(hotspots, config.window_um)
+        pool = list(generation.candidates)
+        preselected = []
+        if self.replayed:
+            fits, replayed = changes.replay(self.replayed, snapshot, guard, reserve, protection)
+            changes.write_fit(out / "fit.tsv", fits)
+            pool = replayed + pool
+            preselected = [candidate.id for candidate in replayed]
+        self.stage(f"{len(pool)} candidates")
+
+        gates = {"spare-reserve": reserve, "protected": protection, "slack-budget": guard}
+        rules = selection.Rules.from_meta(meta)
+        chooser = selection.Selection(model, hotspots, pool, settings, rules, gates, preselected=preselected)
+        result = chooser.run()
+        self.stage(f"selection took {len(result.taken)} candidates in {len(result.batches)} batches")
+
+        by_id = {candidate.id: candidate for candidate in pool}
+        available = [candidate for candidate in pool if candidate.id not in {c.id for c in result.taken}]
+
+        def write_copy(groups, folder):
+            folder = Path(folder)
+            folder.mkdir(parents=True, exist_ok=True)
+            rows = build.number_rows(groups)
+            return write_shapes.write(config.database, folder / "edited.odb", rows, meta, folder / "write.log")
+
+        def refill(kept, removed, locked):
+            # the freed budget goes to the next best candidates that keep clear of the locked nets
+            locked = set(int(net) for net in locked)
+            extra = []
+            budget = len(removed)
+            for candidate in available:
+                if len(extra) >= budget:
+                    break
+                if any(int(net) in locked for net, *_ in candidate.couplings):
+                    continue
+                if guard.allows(candidate):
+                    guard.take(candidate)
+                    extra.append(candidate)
+            return kept + extra
+
+        self.stage("verification: extraction and timing of every scene")
+        start_timing = verify.start_timing(self.config, cache=out / "verify" / "start")
+        outcome = verify.verify_and_back_out(config, context, result.taken, write_copy, out / "verify",
+                                             refill=refill, guard=guard, start=start_timing, deadline=self.deadline)
+        shipped = list(outcome.groups)
+        self.stage(f"verification shipped {len(shipped)} of {len(result.taken)} candidates")
+
+        shipped = self._rule_check(shipped, meta)
+        rows = build.number_rows(shipped)
+        change_list = changes.ChangeList(design=meta["design"], fingerprint=meta["fingerprint"],
+                                         dbu=int(meta["dbu"]), rows=rows)
+        changes.write(out / "changes.tsv", change_list)
+        augmented = out / "augmented.odb"
+        write_shapes.write(config.database, augmented, rows, meta, out / "augmented.log")
+        if rows:
+            broken = connectivity.check(augmented, write_shapes.plan(rows, meta), out / "connectivity.log")
+            if broken:
+                raise RunError(f"{len(broken)} added shapes are not connected to their net; see "
+                               f"{out / 'connectivity.log'}")
+
+        final = model.extended([model.reduce(candidate) for candidate in shipped])
+        write_drop_map(out / "drops_after.tsv", snapshot, final)
+        return self._report(snapshot, model, final, result, shipped, generation, outcome, guard, protection,
+                            reserve, settings)
+
+    def _rule_check(self, shipped, meta):
+        try:
+            from jessamine import drc
+        except ImportError:
+            raise RunError("the rule check of the changed region (jessamine.drc) is not installed") from None
+        if not shipped:
+            return shipped
+        self.stage("rule check of the changed region")
+        folder = self.out / "drc"
+        rows = build.number_rows(shipped)
+        edited = write_shapes.write(self.config.database, folder / "edited.odb", rows, meta, folder / "write.log")
+        flags = drc.check_region(self.config, self.config.database, edited, rows, meta, folder)
+        if not flags:
+            return shipped
+        kept_rows, removed = drc.remove_flagged(rows, flags)
+        kept_groups = {row.group for row in kept_rows}
+        (self.out / "drc_removed.tsv").write_text(
+            "group\trule\tplace\n" + "".join(f"{group}\t{rule}\t{place}\n" for group, rule, place in removed))
+        return [candidate for candidate in shipped if candidate.id in kept_groups]
+
+    def _report(self, snapshot, start, final, result, shipped, generation, outcome, guard, protection, reserve,
+                settings):
+        config, out, meta = self.config, self.out, snapshot.meta
+        shipped_ids = {candidate.id for candidate in shipped}
+        result.model = final
+        result.taken = shipped
+        for state in result.states:
+            state.taken = [cid for cid in state.taken if cid in shipped_ids]
+        selection.assign_reasons(result, settings, generation.barred)
+
+        before, after = start.instance_drops(), final.instance_drops()
+        summary = report.Summary(design=meta["design"], volts=config.volts, limit_pct=config.drop_limit_pct,
+                                 threshold_pct=config.hotspot_pct, before=figures(start, settings),
+                                 after=figures(final, settings))
+        summary.hotspots = report.hotspot_rows(result.states, meta["instances"], meta["dbu"], before, after)
+        shapes = {}
+        for candidate in shipped:
+            for row in candidate.rows:
+                shapes[row.layer] = shapes.get(row.layer, 0) + 1
+        summary.shapes = shapes
+        summary.barred = report.barred_counts(generation.barred, result.rejected)
+        summary.timing = outcome.rows
+
+        combined = after.combined
+        over = [int(i) for i in start.cells if combined[i] > settings.limit]
+        if over:
+            verdicts = selection.saturation_solve(result, generation.candidates, over, settings)
+            summary.unfixable = report.unfixable_rows([v for v in verdicts if v.unfixable], meta["instances"],
+                                                      snapshot.arrays["inst_x"], snapshot.arrays["inst_y"],
+                                                      meta["dbu"])
+            summary.undecided = [{"cell": meta["instances"][v.instance],
+                                  "x_um": snapshot.arrays["inst_x"][v.instance] / meta["dbu"],
+                                  "y_um": snapshot.arrays["inst_y"][v.instance] / meta["dbu"],
+                                  "after_mv": v.after * 1e3, "best_mv": v.best * 1e3, "bound_mv": v.bound * 1e3}
+                                 for v in verdicts if not v.unfixable]
+        summary.notes.append(f"protected nets: {len(protection.nets)}; crossing capacitance added to them: "
+                             f"{sum(protection.added(shipped).values()) * 1e15:.3f} fF in total")
+        summary.notes.append(f"spare tracks left (smallest share of a gcell's start-free tracks): "
+                             + ", ".join(f"{layer} {share:.2f}" for layer, share in reserve.remaining(shipped).items()))
+        summary.runtime_s = time.monotonic() - self.started
+        report.write_all(out, summary)
+        self.stage("report written")
+        return summary
+
+
+def augment(config, out, replayed=()):
+    return Augment(config, out, replayed).run()
+
+
+def apply(config, changes_path, out):
+    out = Path(out)
+    try:
+        change_list = changes.read(changes_path)
+    except changes.ChangeListError as error:
+        raise ConfigError(str(error)) from None
+    out.mkdir(parents=True, exist_ok=True)
+    snapshot = take_snapshot(config, out)
+    layout = build.Layout.from_snapshot(snapshot)
+    context, servers = timing.build_context(config, out / "timing", nets=snapshot.meta["nets"])
+    protected = build.protected_nets(layout, config.protect_nets, context.net_is_clock, context.net_dont_touch)
+    protection = build.Protection(layout, protected, config.crossing_cap_ff)
+    reserve = Reserve(layout, config.reserve)
+    flags = np.zeros(len(context.nets), bool)
+    flags[protected] = True
+    guard = timing.TimingGuard(context, config.guard_ps, config.derate, protected=flags,
+                               protected_cap_ff=config.crossing_cap_ff)
+    fits, fitting = changes.replay(change_list.rows, snapshot, guard, reserve, protection)
+    changes.write_fit(out / "fit.tsv", fits)
+    rows = build.number_rows(fitting)
+    meta = snapshot.meta
+    changes.write(out / "changes.tsv", changes.ChangeList(design=meta["design"], fingerprint=meta["fingerprint"],
+                                                          dbu=int(meta["dbu"]), rows=rows))
+    write_shapes.write(config.database, out / "augmented.odb", rows, meta, out / "augmented.log")
+    skipped = sum(1 for fit in fits if fit.status != "fits")
+    return len(fits) - skipped, skipped
