@@ -1,7 +1,9 @@
 import argparse
 import bisect
 import json
+import re
 import sys
+import tempfile
 import time
 from dataclasses import dataclass
 from pathlib import Path
@@ -232,7 +234,7 @@ def cut_clear(box, cuts):
 
 
 class CutIndex:
-    def __init__(self, boxes, step=2000):
+    def __init__(self, boxes, step=160):
         self.step, self.cells = step, {}
         for box in boxes:
             self.add(box)
@@ -351,6 +353,13 @@ def collect_shapes(odb, block, layers):
             xs, ys = sorted(corner.x() for corner in corners), sorted(corner.y() for corner in corners)
             add(layer, (xs[0], ys[0], xs[1], ys[1]))
 
+    # the path iterator of the Python binding skips the router's patches, and the decoder cannot return them
+    with tempfile.TemporaryDirectory() as folder:
+        odb.write_def(block, f"{folder}/nets.def")
+        text = open(f"{folder}/nets.def").read()
+    for name, boxes in patches(text, [name for name in shapes]).items():
+        shapes[name].extend(boxes)
+
     for fill in block.getFills():
         rect = fill.getRect()
         add(fill.getTechLayer(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
@@ -358,6 +367,24 @@ def collect_shapes(odb, block, layers):
         box = obstruction.getBBox()
         add(box.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     return shapes
+
+
+PATCH = re.compile(r"(?:NEW|ROUTED|FIXED|COVER)\s+(\w+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+"
+                   r"\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+
+
+def patches(def_text, layers):
+    """The router's patch rectangles of the NETS section, by layer."""
+    found = {name: [] for name in layers}
+    start, end = def_text.find("\nNETS "), def_text.find("\nEND NETS")
+    if start < 0 or end < 0:
+        return found
+    for match in PATCH.finditer(def_text, start, end):
+        layer = match.group(1)
+        if layer in found:
+            x, y, x0, y0, x1, y1 = (int(value) for value in match.groups()[1:])
+            found[layer].append((x + x0, y + y0, x + x1, y + y1))
+    return found
 
 
 def stock_straps(block, layer, power, ground):

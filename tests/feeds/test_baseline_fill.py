@@ -1,6 +1,6 @@
 import pytest
 
-from baseline import (RULES, Strap, connected, constraints, fill_layer, free_runs, place_ends, plan_vias,
+from baseline import (RULES, Strap, connected, constraints, fill_layer, free_runs, patches, place_ends, plan_vias,
                       region_around, tracks_inside, CutIndex, Via)
 
 M5, M6 = RULES["M5"], RULES["M6"]
@@ -129,3 +129,23 @@ def test_region_is_clipped_to_the_core():
     core = (1080, 1080, 108920, 108920)
     assert region_around((20000, 90000), 100000, core) == (1080, 40000, 70000, 108920)
     assert tracks_inside([12, 60, 1068, 1092, 1116], 1080, 1200, 24) == [1092, 1116]
+
+
+def test_router_patches_are_read_from_the_nets_section():
+    text = ("VIAS 1 ;\n    - v + RECT M5 ( -12 -144 ) ( 12 144 ) ;\nEND VIAS\n"
+            "NETS 1 ;\n    - n1 ( u1 A ) + USE SIGNAL\n      + ROUTED M5 ( 79260 101580 ) ( * 101584 )\n"
+            "      NEW M5 ( 79260 101584 ) RECT ( -12 0 12 57 ) \n      NEW M2 ( 79389 101565 ) RECT ( -23 -9 0 9 )  ;\n"
+            "END NETS\n")
+    assert patches(text, ["M5", "M6"]) == {"M5": [(79248, 101584, 79272, 101641)], "M6": []}
+    assert patches("no nets here", ["M5"]) == {"M5": []}
+
+
+def test_patch_beside_a_track_moves_the_strap_end():
+    # the router's 57 nm patch above a via pad on the next track reaches 101641; a strap that restarts after a
+    # wire on its own track may not start at 101664, 23 nm past the patch's end
+    patch = (79248, 101584, 79272, 101641)
+    pad = (79248, 101557, 79272, 101611)
+    own = (79200, 101500, 79224, 101600)
+    (first, second) = fill_layer("M5", [79212], (101000, 102400), [pad, patch, own], ["VDD"])
+    assert second.start == 101688
+    assert fill_layer("M5", [79212], (101000, 102400), [pad, own], ["VDD"])[1].start == 101664
