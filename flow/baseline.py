@@ -431,14 +431,16 @@ def main():
 
     # occupancy
     shapes = collect_shapes(odb, block, ["M5", "M6", "V5"])
-    stock_m5 = [item for item in stock_straps(block, "M5", args.power, args.ground)]
-    stock_m6 = [item for item in stock_straps(block, "M6", args.power, args.ground)]
+    stock_m5 = stock_straps(block, "M5", args.power, args.ground)
+    stock_m6 = stock_straps(block, "M6", args.power, args.ground)
 
     # tracks alternate by their index in the whole grid, so the pattern does not depend on the region
     m5_grid = list(block.findTrackGrid(tech.findLayer("M5")).getGridX())
     m6_grid = list(block.findTrackGrid(tech.findLayer("M6")).getGridY())
     m5_tracks = tracks_inside(m5_grid, region[0], region[2], RULES["M5"]["width"])
     m6_tracks = tracks_inside(m6_grid, region[1], region[3], RULES["M6"]["width"])
+    if not m5_tracks or not m6_tracks:
+        sys.exit(f"error: the region {region} holds no M5 or no M6 track")
     first5, first6 = m5_grid.index(m5_tracks[0]), m6_grid.index(m6_tracks[0])
     m5_nets = [args.power if (first5 + i) % 2 == 0 else args.ground for i in range(len(m5_tracks))]
     m6_nets = [args.power if (first6 + i) % 2 == 0 else args.ground for i in range(len(m6_tracks))]

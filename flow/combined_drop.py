@@ -28,7 +28,7 @@ def voltage_file(folder, net):
 
 
 def read_voltages(path):
-    """Voltage of each instance; the lowest of its rows for a power net, the highest for a ground net is chosen later."""
+    """Every voltage row of each instance, by its name without escapes."""
     with open(path, newline="") as stream:
         reader = csv.reader(stream)
         header = next(reader, None)
