@@ -232,10 +232,35 @@ def reduce_edges(net, edges, node_count, key=None):
         if not np.isfinite(g) or g <= 0:
             raise ModelError(f"candidate {key}: conductance {g} between {a} and {b} is not positive "
                              f"(a crossing inside an existing edge needs a node from NetGraph.refined)")
-    nodes = np.array(sorted({a for a, _, _ in edges} | {b for _, b, _ in edges}), dtype=np.int64)
-    matrix = laplacian_block(edges, nodes.tolist())
-    nodes, matrix = eliminate(nodes, matrix, nodes >= node_count)
-    return Update(net=net, nodes=nodes, matrix=matrix, key=key)
+    edges = [(a, b, g) for a, b, g in edges if a != b]
+    if not edges:
+        return Update(net=net, nodes=np.zeros(0, dtype=np.int64), matrix=np.zeros((0, 0)), key=key)
+    ends = np.array([(a, b) for a, b, _ in edges], dtype=np.int64)
+    conductance = np.array([g for _, _, g in edges])
+    nodes = np.unique(ends)
+    a, b = np.searchsorted(nodes, ends[:, 0]), np.searchsorted(nodes, ends[:, 1])
+    size = len(nodes)
+
+    # a strap is a long chain of new nodes, so the Schur complement is taken on sparse blocks
+    laplacian = sparse.coo_matrix((np.r_[conductance, conductance, -conductance, -conductance],
+                                   (np.r_[a, b, a, b], np.r_[a, b, b, a])), shape=(size, size)).tocsr()
+    inner = nodes >= node_count
+    outer = ~inner
+    if not outer.any():
+        return Update(net=net, nodes=nodes[:0], matrix=np.zeros((0, 0)), key=key)
+    count, labels = csgraph.connected_components(laplacian, directed=False)
+    anchored = np.zeros(count, dtype=bool)
+    anchored[labels[outer]] = True
+    outer_index = np.flatnonzero(outer)
+    inner_index = np.flatnonzero(inner & anchored[labels])
+    reduced = laplacian[outer_index][:, outer_index].toarray()
+    if len(inner_index):
+        coupling = laplacian[outer_index][:, inner_index]
+        block = laplacian[inner_index][:, inner_index].tocsc()
+        solved = sparse_linalg.splu(block).solve(coupling.T.toarray())
+        reduced = reduced - np.asarray(coupling @ solved)
+    reduced = 0.5 * (reduced + reduced.T)
+    return Update(net=net, nodes=nodes[outer_index], matrix=reduced, key=key)
 
 
 class NetSolver:
