@@ -1,9 +1,48 @@
 PYTHON ?= python3
+NUM_CORES ?= $(shell nproc)
 export PYTHONPATH := $(CURDIR)$(if $(PYTHONPATH),:$(PYTHONPATH))
 
-.PHONY: test ci
+.PHONY: test ci full tool tool-reduced judge-tool-reduced ci-flow
+
+include tests/faults/faults.mk
 
 test:
 	$(PYTHON) -m pytest -q tests
 
-ci: test
+# the tool on a block: augmented copy as the variant "tool", streamed by the flow's own merge step
+# $(1) target suffix, $(2) block name, $(3) ORFS configuration, $(4) design JSON, $(5) tool configuration
+define tool_block
+tool$(1):
+	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) start$(1) activity$(1) feeds$(1)
+	rm -rf build/$(2)/tool
+	mkdir -p build/$(2)/tool/orfs/results build/$(2)/tool/orfs/logs build/$(2)/tool/orfs/objects build/$(2)/tool/orfs/reports
+	/usr/bin/time -f "augment wall %e s" -o build/$(2)/tool/wall.txt \
+		bin/jessamine -v augment designs/packet_buffer/$(5) --out build/$(2)/tool/run
+	cp build/$(2)/tool/run/augmented.odb build/$(2)/tool/6_final.odb
+	printf 'read_db %s\nwrite_def %s\n' $(CURDIR)/build/$(2)/tool/6_final.odb \
+		$(CURDIR)/build/$(2)/tool/orfs/results/6_final.def > build/$(2)/tool/orfs/write_def.tcl
+	openroad -no_init -no_splash -exit build/$(2)/tool/orfs/write_def.tcl
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/designs/packet_buffer/$(3) \
+		DESIGN_JSON=$(CURDIR)/designs/packet_buffer/$(4) WORK_HOME=$(CURDIR)/build/$(2)/tool/orfs FLOW_VARIANT=tool \
+		RESULTS_DIR=$(CURDIR)/build/$(2)/tool/orfs/results LOG_DIR=$(CURDIR)/build/$(2)/tool/orfs/logs \
+		OBJECTS_DIR=$(CURDIR)/build/$(2)/tool/orfs/objects REPORTS_DIR=$(CURDIR)/build/$(2)/tool/orfs/reports do-gds
+	cp build/$(2)/tool/orfs/results/6_final.gds build/$(2)/tool/6_final.gds
+endef
+
+$(eval $(call tool_block,,packet_buffer,config.mk,design.json,jessamine.toml))
+$(eval $(call tool_block,-reduced,packet_buffer_reduced,config_reduced.mk,design_reduced.json,jessamine_reduced.toml))
+
+# reduced block end to end: flow, tool, and signoff's drop, timing, routing and grid checks on the tool's result
+ci-flow: tool-reduced
+	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) judge-start-reduced judge-tool-reduced \
+		SIGNOFF_ONLY=power,ir,slack,routing,grid,frozen
+	$(PYTHON) flow/compare_runs.py build/packet_buffer_reduced/judge/start build/packet_buffer_reduced/judge/tool
+
+ci: test faults ci-flow
+
+# full-size runs, outside CI
+full:
+	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) start activity feeds drop-start baseline
+	$(MAKE) NUM_CORES=$(NUM_CORES) tool
+	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) judge-start judge-baseline judge-tool \
+		drop-judged-start drop-judged-baseline drop-judged-tool

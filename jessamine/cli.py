@@ -1,5 +1,7 @@
 import argparse
+import faulthandler
 import logging
+import signal
 import shutil
 import sys
 from pathlib import Path
@@ -39,6 +41,7 @@ def _fresh(out, config):
 
 def main(argv=None):
     arguments = _parser().parse_args(argv)
+    faulthandler.register(signal.SIGUSR1)
     logging.basicConfig(level=logging.INFO if arguments.verbose else logging.WARNING,
                         format="%(message)s", stream=sys.stderr)
 
