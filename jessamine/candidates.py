@@ -6,6 +6,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from jessamine.changes import ChangeRow
+from jessamine.reserve import Reserve
 from jessamine.legality import (GROUND_NET, HORIZONTAL, MACRO_SUPPLY_PIN, OBSTRUCTION, OBSTRUCTION_NET, PIN,
                                 POWER_NET, SUPPLY_WIRE, VERTICAL, LegalityError, Occupancy, Rules, ShapeSet,
                                 Violation, along_cross, contains, cut_conflicts, inside_any, make_box,
@@ -500,6 +501,15 @@ class Generator:
         self.seen = set()
         self.stack_cache = {}
         self.m5_positions = np.zeros(0, dtype=np.int64)
+
+    @classmethod
+    def from_config(cls, layout, config, is_clock=None, dont_touch=None):
+        """Generator with the protection and reserve of a loaded configuration and the timer's clock and
+        dont-touch flags (one per snapshot net)."""
+        nets = protected_nets(layout, config.protect_nets, is_clock, dont_touch)
+        protection = Protection(layout, nets, config.crossing_cap_ff)
+        reserve = Reserve(layout, config.reserve)
+        return cls(layout, protection, reserve, config.strap_layers, config.stack_layers)
 
     # public
 
