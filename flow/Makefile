@@ -3,6 +3,8 @@ BLOCK := designs/packet_buffer
 PYTHON ?= python3
 NUM_CORES ?= 4
 
+include $(ROOT)/flow/judge.mk
+
 .PHONY: start start-reduced activity activity-reduced
 
 start:
