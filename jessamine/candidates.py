@@ -15,8 +15,8 @@ from jessamine.legality import (GROUND_NET, HORIZONTAL, MACRO_SUPPLY_PIN, OBSTRU
 NETS = {"power": POWER_NET, "ground": GROUND_NET}
 
 # Coupling to a parallel signal wire, in farads per um of parallel run, by edge-to-edge spacing in um.
-# Source: the platform's OpenRCX pattern rules (asap7 rcx_patterns.rules), tables "Metal N OVER N-1",
-# coupling column, for a minimum-width wire. Beyond the last spacing the rules give no coupling.
+# Source: the asap7 platform's OpenRCX pattern rules, tables "Metal N OVER N-1", coupling column, for a
+# minimum-width wire. Beyond the last spacing the rules give no coupling.
 COUPLING = {
     "M3": ((0.018, 8.9604e-17), (0.036, 5.0523e-17), (0.045, 4.13146e-17), (0.054, 3.51781e-17),
            (0.063, 3.07918e-17), (0.072, 2.4553e-17)),
@@ -28,8 +28,8 @@ COUPLING = {
            (0.084, 3.99595e-17), (0.096, 3.49079e-17), (0.108, 3.09775e-17), (0.120, 2.7833e-17),
            (0.144, 2.24311e-17), (0.192, 1.58099e-17)),
 }
-# A crossing on the layer above or below adds about 0.01 fF (architecture, "Selection" step 4); the
-# figure is kept as the upper estimate for every layer pair.
+# A crossing on the layer above or below adds about 0.01 fF, taken as the upper estimate for every layer
+# pair.
 CROSSING_F = 0.01e-15
 
 
