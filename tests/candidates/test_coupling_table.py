@@ -28,4 +28,4 @@ def test_table_matches_the_platform_rules():
                  pattern_table(text, f"Metal {level} OVER {level - 1}") if coupling > 0]
         assert len(table) == len(values), layer
         for (distance, farads), (spacing, expected) in zip(table, values):
-            assert spacing == pytest.approx(distance) and expected == pytest.approx(farads, rel=1e-5), layer
+            assert spacing == pytest.approx(distance) and expected == pytest.approx(farads, rel=1e-5, abs=0), layer

@@ -82,7 +82,7 @@ def test_crossing_clock_wire_is_counted(made):
     assert crossing
     for candidate in crossing:
         assert all(kind in ("parallel", "crossing") for _, _, _, kind, _ in candidate.couplings)
-        assert candidate.protected_cap[clock] == pytest.approx(0.01e-15)
+        assert candidate.protected_cap[clock] == pytest.approx(0.01e-15, rel=1e-9, abs=0)
 
 
 def test_parallel_coupling_to_a_signal_wire(made):
