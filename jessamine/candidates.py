@@ -1,5 +1,6 @@
 import fnmatch
 import math
+import multiprocessing
 from collections import Counter
 from dataclasses import dataclass, field
 
@@ -513,10 +514,13 @@ class Generator:
 
     # public
 
-    def generate(self, hotspots, window_um):
+    def generate(self, hotspots, window_um, jobs=1):
         """Candidates inside a square of window_um around each hot spot's box (the box grown by half the
         window on each side, clipped to the core). Hot spots are taken in the order given; a strap or stack
-        already made for an earlier one is not made again."""
+        already made for an earlier one is not made again. With jobs above one, hot spots are shared out
+        among that many forked processes."""
+        if jobs > 1 and len(hotspots) > 1:
+            return self._generate_forked(hotspots, window_um, jobs)
         margin = int(round(window_um * self.layout.dbu / 2))
         candidates = []
         barred = {}
@@ -537,6 +541,30 @@ class Generator:
             barred[hotspot.id]["no-free-track"] += count["no-anchor"] + count["stack-barred"]
             if not barred[hotspot.id]["no-free-track"]:
                 del barred[hotspot.id]["no-free-track"]
+        return Generation(candidates, barred, stats)
+
+    def _generate_forked(self, hotspots, window_um, jobs):
+        global _FORKED
+        _FORKED = (self, list(hotspots), window_um)
+        try:
+            with multiprocessing.get_context("fork").Pool(min(jobs, len(hotspots))) as pool:
+                parts = pool.map(_generate_one, range(len(hotspots)))
+        finally:
+            _FORKED = None
+        candidates = []
+        barred = {}
+        stats = {}
+        for hotspot, part in zip(hotspots, parts):
+            barred.update(part.barred)
+            stats.update(part.stats)
+            for candidate in part.candidates:
+                key = tuple((row.kind, row.layer, row.box) for row in candidate.rows)
+                if key in self.seen:
+                    stats[hotspot.id]["repeated"] += 1
+                    continue
+                self.seen.add(key)
+                candidate.id = self._new_id()
+                candidates.append(candidate)
         return Generation(candidates, barred, stats)
 
     def _window(self, box, margin):
@@ -913,6 +941,14 @@ class Generator:
                 return None
         count["candidates"] += 1
         return candidate
+
+
+_FORKED = None
+
+
+def _generate_one(index):
+    generator, hotspots, window_um = _FORKED
+    return generator.generate([hotspots[index]], window_um)
 
 
 # rows -> candidate

@@ -147,3 +147,19 @@ def test_rows_are_numbered_by_group(made):
     layout = made[0]
     metal, cuts = row_shapes(layout.rules, rows)
     assert len(cuts) == sum(np.prod(row.cuts) for row in rows if row.kind == "via")
+
+
+def test_forked_generation_makes_the_same_candidates():
+    layout = block().layout()
+    spots = [Spot(1, (3000, 3000, 3200, 3200)), Spot(2, (4200, 3000, 4400, 3200))]
+
+    def make():
+        protection = Protection(layout, protected_nets(layout, ["clk*"]), 0.5)
+        return Generator(layout, protection, Reserve(layout, {"M5": 0.25}), strap_layers=("M5",))
+
+    key = lambda candidate: tuple((row.kind, row.layer, row.box) for row in candidate.rows)  # noqa: E731
+    serial = make().generate(spots, 3.0)
+    forked = make().generate(spots, 3.0, jobs=2)
+    assert serial.candidates
+    assert sorted(map(key, serial.candidates)) == sorted(map(key, forked.candidates))
+    assert [c.id for c in forked.candidates] == list(range(1, len(forked.candidates) + 1))
