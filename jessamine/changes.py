@@ -268,6 +268,9 @@ def replay(rows, snapshot, timing_guard, reserve, protection):
         for row in members if failure is None else ():
             metal, _ = build.row_shapes(layout.rules, [row])
             for layer, box in metal:
+                # a via's landing inside existing metal of its net draws nothing new beside anyone
+                if layout.occupancy.covered(layer, box, net_id):
+                    continue
                 neighbour = protection.neighbour(layer, [box])[0]
                 if neighbour is not None:
                     failure = (row, "protected", row.place(dbu), layout.net_name(neighbour))

@@ -25,6 +25,8 @@ class Guard:
 def start():
     builder = Builder(size=10800)
     builder.wire("M4", "b", 85, 2000, 7000)
+    # a clock wire on M2 21 nm above the VDD rail at y = 4050, within one track of it
+    builder.shape(2, (1080, 4080, 9720, 4098), "clk")
     return builder
 
 
@@ -79,6 +81,7 @@ def test_replay_on_the_same_start_fits(chosen):
     rows = number_rows(chosen)
     guard = Guard()
     fits, candidates = judge(start(), rows, guard)
+    assert any(row.anchors == (("M2", row.anchors[0][1], 4050),) for row in rows if row.anchors)
     assert {fit.status for fit in fits} == {"fits"}
     assert [c.id for c in candidates] == [c.id for c in chosen]
     assert guard.accepted == [c.id for c in chosen]
