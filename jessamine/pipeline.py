@@ -177,7 +177,7 @@ class Augment:
 
         self.stage("candidates")
         generator = build.Generator(layout, protection, reserve, config.strap_layers, config.stack_layers)
-        generation = generator.generate(hotspots, config.window_um)
+        generation = generator.generate(hotspots, config.window_um, jobs=config.jobs)
         pool = list(generation.candidates)
         preselected = []
         if self.replayed:
@@ -187,7 +187,7 @@ class Augment:
             preselected = [candidate.id for candidate in replayed]
         self.stage(f"{len(pool)} candidates")
 
-        gates = {"spare-reserve": reserve, "protected": protection, "slack-budget": guard}
+        gates = dict(build.gates(layout, reserve, protection), **{"slack-budget": guard})
         rules = selection.Rules.from_meta(meta)
         chooser = selection.Selection(model, hotspots, pool, settings, rules, gates, preselected=preselected)
         result = chooser.run()

@@ -90,3 +90,11 @@ def test_command_exits_2_and_writes_nothing(block_folder):
     assert "M10" in result.stderr + result.stdout
     assert not out.exists()
     assert listing(block_folder) == before
+
+
+def test_activity_scope_may_be_left_out(block_folder):
+    text = (block_folder / "block.toml").read_text()
+    lines = [line for line in text.splitlines() if not line.startswith("scope")]
+    (block_folder / "block.toml").write_text("\n".join(lines) + "\n")
+    config = load(block_folder / "block.toml")
+    assert config.activity_scope == ""

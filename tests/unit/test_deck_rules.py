@@ -47,3 +47,11 @@ def test_stack_pad_min_area(rules):
     # 96 x 24 nm (0.0023 um2) with both ends on the grid is legal
     assert verdicts(rules, "M4", [[9960, 2160, 10056, 2184]]) == [""]
     assert verdicts(rules, "M5", [[9984, 2136, 10008, 2232]]) == [""]
+
+
+def test_m6_width_table(rules):
+    # the technology LEF's M6 width table: 32, 160, 288, 416 and 544 nm; widths between them are illegal
+    for width in (32, 160, 288, 416, 544):
+        assert verdicts(rules, "M6", [[1024, 1024, 6016, 1024 + width]]) == [""], width
+    (verdict,) = verdicts(rules, "M6", [[1024, 1024, 6016, 1024 + 352]])
+    assert verdict == "width"
