@@ -82,7 +82,7 @@ def main():
         key.update(b"\0")
     stamp = out / "stamp"
     if saif.is_file() and stamp.is_file() and stamp.read_text() == key.hexdigest():
-        print(f"activity: inputs unchanged, kept {saif.relative_to(ROOT)}")
+        print(f"activity: inputs unchanged, kept {args.out / saif.name}")
         return
     stamp.unlink(missing_ok=True)
     saif.unlink(missing_ok=True)
@@ -109,7 +109,7 @@ def main():
     if not saif.is_file() or saif.stat().st_size == 0:
         sys.exit(f"the workload wrote no SAIF at {saif}")
     stamp.write_text(key.hexdigest())
-    print(f"activity: {saif.relative_to(ROOT)}")
+    print(f"activity: {args.out / saif.name}")
 
 
 if __name__ == "__main__":

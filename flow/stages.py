@@ -103,7 +103,7 @@ def main():
         if not target.is_file() or target.read_bytes() != source.read_bytes():
             shutil.copyfile(source, target)
     (out / "stamp").write_text(key)
-    print(f"start database in {out.relative_to(ROOT)}")
+    print(f"start database in {args.out}")
 
 
 if __name__ == "__main__":
