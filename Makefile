@@ -2,11 +2,21 @@ PYTHON ?= python3
 NUM_CORES ?= $(shell nproc)
 export PYTHONPATH := $(CURDIR)$(if $(PYTHONPATH),:$(PYTHONPATH))
 
-.PHONY: test ci full tool tool-reduced judge-tool-reduced ci-flow
+.PHONY: test ci full tool tool-reduced judge-tool-reduced ci-flow fixtures
 
 include tests/faults/faults.mk
 
-test:
+# the OpenROAD-side tests run on ORFS's own gcd, routed on a die that holds one bump of each supply
+GCD60 := build/fixtures/gcd60/results/asap7/gcd60/base/6_final.odb
+
+fixtures: $(GCD60)
+
+$(GCD60): tests/cases/gcd60/config.mk
+	mkdir -p build/fixtures/gcd60
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/tests/cases/gcd60/config.mk \
+		WORK_HOME=$(CURDIR)/build/fixtures/gcd60 NUM_CORES=$(NUM_CORES) > build/fixtures/gcd60/flow.log 2>&1
+
+test: fixtures
 	$(PYTHON) -m pytest -q tests
 
 # the tool on a block: augmented copy as the variant "tool", streamed by the flow's own merge step

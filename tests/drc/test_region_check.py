@@ -24,7 +24,8 @@ FEEDS = [("VDD", "M6", 25.0, 18.177), ("VDD", "M6", 25.0, 23.577), ("VDD", "M6",
 LEGAL_GROUPS = 8
 SPACED, OFF_GRID = LEGAL_GROUPS + 1, LEGAL_GROUPS + 2
 
-pytestmark = pytest.mark.skipif(not FIXTURE.is_file(), reason=f"fixture database {FIXTURE} is not built")
+if not FIXTURE.is_file():
+    pytest.fail(f"fixture database {FIXTURE} is not built (make fixtures)", pytrace=False)
 
 
 def near(arrays, prefix, level, box, reach):

@@ -20,7 +20,8 @@ OHMS = {"M1": 1.268, "M2": 0.832, "M3": 0.654, "M4": 0.487, "M5": 0.463, "M6": 0
 FEEDS = [("VDD", "M6", 25.0, 18.177), ("VDD", "M6", 25.0, 23.577), ("VDD", "M6", 25.0, 28.977),
          ("VSS", "M6", 50.0, 44.793), ("VSS", "M6", 50.0, 50.193), ("VSS", "M6", 50.0, 55.593)]
 
-pytestmark = pytest.mark.skipif(not FIXTURE.is_file(), reason=f"fixture database {FIXTURE} is not built")
+if not FIXTURE.is_file():
+    pytest.fail(f"fixture database {FIXTURE} is not built (make fixtures)", pytrace=False)
 
 
 def digest(path):

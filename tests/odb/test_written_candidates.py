@@ -12,7 +12,8 @@ from jessamine.odb import connectivity, read_snapshot, write_shapes
 
 from test_gcd_fixture import FEEDS, FIXTURE, OHMS, SUPPLY
 
-pytestmark = pytest.mark.skipif(not FIXTURE.is_file(), reason=f"fixture database {FIXTURE} is not built")
+if not FIXTURE.is_file():
+    pytest.fail(f"fixture database {FIXTURE} is not built (make fixtures)", pytrace=False)
 
 CHECK_DRC = """
 read_db $::jessamine::odb
