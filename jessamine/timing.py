@@ -549,7 +549,11 @@ def figures_of(words):
 
 
 class ScenePool:
-    """One openroad process for each scene, kept alive after the context is read; each check patches the parasitics."""
+    """One openroad process for each scene, kept alive after the context is read; each check patches the parasitics.
+
+    read_spef invalidates every delay, so a check re-times the whole scene (about 10 s at 46,000 nets). set_load on
+    the net would be incremental, but it replaces the net's RC network with a lumped load and drops its wire delay.
+    """
 
     def __init__(self, jobs, parallel):
         self.servers, self.start = {}, {}
