@@ -777,8 +777,6 @@ class TimingGuard:
         return True
 
     def take(self, candidate, charge=None):
-        if candidate.id in self.taken:
-            return
         charge = charge or self.charge(candidate)
         self.setup_charge[charge.setup_endpoints] += charge.setup_delay
         self.hold_charge[charge.hold_endpoints] += charge.hold_delay

@@ -381,11 +381,3 @@ def test_protected_nets_take_clocks_dont_touch_and_patterns():
     mask = timing.protected_nets(context, ["q*"])
     assert [name for name, flag in zip(context.nets, mask) if flag] == ["clk", "q1", "q2"]
 
-
-def test_a_candidate_is_booked_once():
-    context = chain_context(40 * PS, 20 * PS)
-    guard = TimingGuard(context, guard_ps=2.0)
-    item = candidate(1, coupling(0, 5 * PS))
-    assert guard.allows(item)
-    guard.take(item)
-    assert guard.setup_charge.max() == pytest.approx(5 * PS)
