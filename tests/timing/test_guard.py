@@ -8,7 +8,7 @@ import pytest
 from jessamine import timing
 from jessamine.timing import Spef, TimingContext, TimingError, TimingGuard, assemble, endpoint_budgets, reach
 
-CASES = Path(__file__).parent / "cases" / "timing"
+CASES = Path(__file__).resolve().parents[1] / "cases" / "timing"
 PS = 1e-12
 DRIVE = 1000.0
 
