@@ -212,8 +212,8 @@ class Augment:
                     break
                 if any(int(net) in locked for net, *_ in candidate.couplings):
                     continue
+                # allows() books the candidate's charge when it passes
                 if guard.allows(candidate):
-                    guard.take(candidate)
                     extra.append(candidate)
             return kept + extra
 
