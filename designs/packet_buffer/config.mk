@@ -37,14 +37,17 @@ export MACRO_CHANNEL ?= 18
 
 # placement
 export PLACE_DENSITY ?= 0.70
+# Slews are repaired to 90% of the Liberty limit, since routed wires add a few percent to the global-route estimate.
+export SLEW_MARGIN ?= 10
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_HOME)/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_HOME)/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 10
-# Setup is repaired to 50 ps of slack rather than to zero, so that the start keeps 5 to 10% of each period.
-export SETUP_SLACK_MARGIN ?= 50
+# Setup is repaired to 75 ps of slack rather than to zero, so that the start keeps 5 to 10% of each period after
+# detailed routing, which costs the SRAM input paths about 20 ps against the global-route estimate.
+export SETUP_SLACK_MARGIN ?= 75
 export SKIP_LAST_GASP ?= 0
 
 # final report
