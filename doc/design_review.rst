@@ -126,7 +126,9 @@ under ``tests/unit/`` and their cases under ``tests/cases/``.
        m to 42.25 mV. Saturated m is no longer counted, so the block's worst drop rises unnoticed.
      - high
      - Saturated hot spots stay in the model as limits. After each batch is solved exactly, a candidate that raises
-       the block's worst combined drop or any cell above 5% is rejected.
+       the block's worst combined drop, lifts a cell across the 5% limit, or raises a cell of a saturated hot spot is
+       rejected. The first rule also rejected any rise of a cell above 5%, which barred nearly every strap on a block
+       whose cells are almost all above 5%; the objective's excess term weighs those rises instead.
      - ``test_selection_limits.py::test_saturated_cell_limit_rejects_strap``
    * - 13
      - With a 35 mV limit, node a (1 ohm, 15 mA) feeds cell m 22 mV below it at 37 mV, and node c (2 ohm, 15 mA) is

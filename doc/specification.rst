@@ -320,9 +320,11 @@ candidate excludes its neighbours on adjacent tracks until the next batch, as in
 Power Grid Verification and Optimization, section 5.1.2.1. The model is factored again after each batch.
 
 **Limits after each batch.** After each batch is solved exactly, every cell is compared with its figure before the
-batch. A candidate is rejected if it raises the block's worst combined drop, or raises the combined drop of any cell
-that is above the drop limit, by more than 0.1 uV. The rejected candidates are removed and the batch is solved again
-until no such rise remains. Cells of saturated hot spots count here like all others.
+batch. A candidate is rejected if it raises the block's worst combined drop, lifts a cell from below the drop limit
+to above it, or raises any cell of a saturated hot spot, by more than 0.1 uV. The rejected candidates are removed and
+the batch is solved again until no such rise remains. A cell above the limit in a hot spot that is still open may
+rise, since almost every strap draws some current past one of them where most cells are above the limit. The
+objective's total excess above the limit weighs those rises against the gains.
 
 **Saturation.** A hot spot is saturated when no candidate left in its window lowers its worst cell's combined drop by
 0.01 mV or more on exact scoring. A saturated hot spot leaves the objective, but its cells stay in the model as limits

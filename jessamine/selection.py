@@ -34,6 +34,8 @@ class SelectionError(Exception):
 
 @dataclass
 class Settings:
+    """Selection settings in volts and dbu.  Hot cells closer than link (the stock grid's 5.4 um strap
+    pitch) form one hot spot, and the unfixable search works in tiles of one candidate window."""
     limit: float
     threshold: float
     batch: int = 40
@@ -59,6 +61,7 @@ class Settings:
         values = dict(limit=volts * config.drop_limit_pct / 100.0,
                       threshold=volts * config.hotspot_pct / 100.0,
                       batch=config.batch, shortlist=config.batch, window=int(round(config.window_um * dbu)),
+                      link=int(round(5.4 * dbu)),
                       rail_metal=min(strap_levels + [level + 1 for level in stack_levels]),
                       rail_cut=min(stack_levels + strap_levels))
         values.update(overrides)
@@ -77,11 +80,18 @@ def track_length(candidate, floor):
     return max(float(sum(use.values())), float(floor))
 
 
-def raises(before, after, limit, tolerance):
-    """True when after lifts the block's worst drop, or lifts any cell that ends above the limit."""
+def raises(before, after, limit, tolerance, guarded=None):
+    """True when after lifts the block's worst drop, lifts a cell across the limit, or lifts a guarded
+    cell (one of a saturated hot spot).
+
+    Cells already above the limit in hot spots still open are left to the objective's excess term, since
+    almost every new strap draws some current past one of them."""
     if after.max() > before.max() + tolerance:
         return True
-    return bool(np.any((after > limit) & (after > before + tolerance)))
+    lifted = after > before + tolerance
+    if np.any(lifted & (after > limit) & (before <= limit)):
+        return True
+    return guarded is not None and bool(np.any(lifted & guarded))
 
 
 def box_of(row):
@@ -118,43 +128,52 @@ class Rules:
 
 
 class Geometry:
-    """Spacing conflicts among candidates' shapes and neighbours on adjacent tracks.
+    """Spacing conflicts of a candidate's shapes with chosen candidates, and neighbours on adjacent
+    tracks within a batch.
 
     Each candidate is checked only against existing metal when it is made, so two candidates can
-    still collide with each other.  Conflicts bar a pair for good; neighbours bar each other within
-    one batch only."""
+    still collide with each other.  A conflict with a chosen candidate bars a candidate for good; a
+    conflict or a neighbour within the batch holds it until the next batch."""
 
     def __init__(self, candidates, rules, bucket=4000):
         self.rules = rules
-        shapes = {}
-        for index, candidate in enumerate(self.candidates_shapes(candidates, rules)):
-            for layer, box, wire in candidate:
-                shapes.setdefault(layer, []).append((index, box, wire))
+        self.bucket = bucket
+        self.shapes = list(self.candidates_shapes(candidates, rules))
+        self.reach = {name: max(rule.pitch, rule.spacing, rule.eol_space) for name, rule in rules.metals.items()}
 
-        self.conflicts = [set() for _ in candidates]
-        self.neighbours = [set() for _ in candidates]
-        for layer, items in shapes.items():
+    def keys(self, layer, box):
+        reach = self.reach[layer]
+        for bx in range((box[0] - reach) // self.bucket, (box[2] + reach) // self.bucket + 1):
+            for by in range((box[1] - reach) // self.bucket, (box[3] + reach) // self.bucket + 1):
+                yield layer, bx, by
+
+    def index(self, indices=()):
+        found = {}
+        for index in indices:
+            self.add(found, index)
+        return found
+
+    def add(self, found, index):
+        for number, (layer, box, wire) in enumerate(self.shapes[index]):
+            for key in self.keys(layer, box):
+                found.setdefault(key, []).append((index, number, box, wire))
+
+    def against(self, found, index):
+        """The closest relation of the candidate to the shapes in an index: conflict, neighbour or None."""
+        closest = None
+        for layer, box, wire in self.shapes[index]:
             rule = self.rules.metals[layer]
-            reach = max(rule.pitch, rule.spacing, rule.eol_space)
-            buckets = {}
-            for item_index, (_, box, _) in enumerate(items):
-                for bx in range((box[0] - reach) // bucket, (box[2] + reach) // bucket + 1):
-                    for by in range((box[1] - reach) // bucket, (box[3] + reach) // bucket + 1):
-                        buckets.setdefault((bx, by), []).append(item_index)
             seen = set()
-            for members in buckets.values():
-                for i, j in itertools.combinations(members, 2):
-                    first, second = items[i], items[j]
-                    if first[0] == second[0] or (i, j) in seen:
+            for key in self.keys(layer, box):
+                for other, number, other_box, other_wire in found.get(key, ()):
+                    if other == index or (other, number) in seen:
                         continue
-                    seen.add((i, j))
-                    relation = self.relation(rule, first[1], second[1], first[2] and second[2])
+                    seen.add((other, number))
+                    relation = self.relation(rule, box, other_box, wire and other_wire)
                     if relation == "conflict":
-                        self.conflicts[first[0]].add(second[0])
-                        self.conflicts[second[0]].add(first[0])
-                    elif relation == "neighbour":
-                        self.neighbours[first[0]].add(second[0])
-                        self.neighbours[second[0]].add(first[0])
+                        return relation
+                    closest = closest or relation
+        return closest
 
     @staticmethod
     def candidates_shapes(candidates, rules):
@@ -276,8 +295,10 @@ class Selection:
         if missing:
             raise SelectionError(f"preselected candidates {missing[:5]} are not in the candidate list")
         self.preselected = [index_of[key] for key in preselected]
+        self.placed = {}
         for index in self.preselected:
             self.chosen[index] = True
+            self.geometry.add(self.placed, index)
             cause = self.admit(index, [])
             if cause is not None:
                 raise SelectionError(f"preselected candidate {self.candidates[index].id} is refused ({cause})")
@@ -305,20 +326,32 @@ class Selection:
                 state.status = "fixed" if worst <= self.settings.threshold else "active"
 
     def score(self, model, combined, indices, objective):
-        """Exact effect of each candidate alone: (valid, gain on the objective, gain on its hot spot's worst cell)."""
+        """Exact effect of each candidate alone: (valid, gain on the objective, gain at its hot spot's worst
+        cell).  The worst cell is the one before the candidate, so a candidate that lowers it counts even
+        where a neighbour of equal drop is left as the new worst."""
+        guarded = self.guarded()
         scores = {}
         deltas = model.exact_cell_deltas([self.updates[i] for i in indices])
         before = objective.value(combined)
         for index, delta in zip(indices, deltas):
             after = combined + delta
-            valid = not raises(combined, after, self.settings.limit, self.settings.tolerance)
+            valid = not raises(combined, after, self.settings.limit, self.settings.tolerance, guarded)
             gain = before - objective.value(after)
             owner = self.owner[index]
             own_gain = 0.0
             if owner is not None:
-                own_gain = float(combined[owner.positions].max() - after[owner.positions].max())
+                worst = owner.positions[np.argmax(combined[owner.positions])]
+                own_gain = float(combined[worst] - after[worst])
             scores[index] = (valid, gain, own_gain)
         return scores
+
+    def guarded(self):
+        """Cells of saturated hot spots, which stay in the model as limits."""
+        mask = np.zeros(len(self.start.cells), dtype=bool)
+        for state in self.states:
+            if state.status == "saturated":
+                mask[state.positions] = True
+        return mask
 
     def admit(self, index, batch):
         """Offers the candidate to every gate; a gate that allows it may book it, and is released if a
@@ -355,39 +388,59 @@ class Selection:
         floor = self.settings.gain_floor
         return [i for i in order if i in scores and scores[i][0] and scores[i][2] >= floor]
 
-    def pick(self, order, batch, blocked):
+    def spread(self, order, count, spread, members):
+        """Up to count candidates of the order that clash neither with a chosen candidate nor with one
+        already in the spread, so that the shortlist can fill a batch; the others stay open."""
+        found = []
+        for index in order:
+            if len(found) >= count:
+                break
+            if self.unavailable[index] or self.chosen[index] or index in members:
+                continue
+            if self.geometry.against(self.placed, index) == "conflict":
+                self.reject(index, "conflict")
+                continue
+            if self.geometry.against(spread, index) is not None:
+                continue
+            found.append(index)
+            members.add(index)
+            self.geometry.add(spread, index)
+        return found
+
+    def pick(self, order, batch, held):
         for index in order:
             if len(batch) >= self.settings.batch:
                 return
-            if index in batch or index in blocked or self.unavailable[index]:
+            if index in batch or self.unavailable[index]:
                 continue
-            clashes = self.geometry.conflicts[index]
-            if any(self.chosen[j] for j in clashes):
+            if self.geometry.against(self.placed, index) == "conflict":
                 self.reject(index, "conflict")
                 continue
-            if any(j in batch for j in clashes):
+
+            # the move-and-fix rule for pads (Power Grid Verification and Optimization, section 5.1.2.1):
+            # neighbours of a taken candidate wait for the next batch, when the drop is solved again
+            if self.geometry.against(held, index) is not None:
                 continue
             cause = self.admit(index, batch)
             if cause is not None:
                 self.reject(index, cause)
                 continue
             batch.append(index)
-            # the move-and-fix rule for pads (Power Grid Verification and Optimization, section 5.1.2.1):
-            # neighbours of a taken candidate wait for the next batch, when the drop is solved again
-            blocked.update(self.geometry.neighbours[index])
+            self.geometry.add(held, index)
 
     def settle(self, model, combined, batch):
         """Refactor with the batch and back out any candidate that lifts a cell it must not."""
         s = self.settings
         accepted = list(batch)
         confirmed = False
+        guarded = self.guarded()
         while True:
             trial = model.extended([self.updates[i] for i in accepted])
             after = trial.cell_drops().combined
             deltas = trial.exact_cell_deltas([negated(self.updates[i]) for i in accepted])
             offenders = [i for i, delta in zip(accepted, deltas)
-                         if raises(after + delta, after, s.limit, s.tolerance)]
-            if not offenders and accepted and raises(combined, after, s.limit, s.tolerance):
+                         if raises(after + delta, after, s.limit, s.tolerance, guarded)]
+            if not offenders and accepted and raises(combined, after, s.limit, s.tolerance, guarded):
                 worst = [float((after + delta).max()) for delta in deltas]
                 offenders = [accepted[int(np.argmin(worst))]]
             if offenders:
@@ -436,7 +489,9 @@ class Selection:
             gain = {i: -model.first_order(self.updates[i], adjoint) for i in open_indices}
 
             # shortlist: each hot spot's own best for its worst cell, then the best for the whole objective
-            shortlist = set()
+            shortlist = []
+            spread = {}
+            members = set()
             own_order = {}
             for state in active:
                 own_open = [i for i in state.own if not (self.unavailable[i] or self.chosen[i])]
@@ -455,10 +510,10 @@ class Selection:
                 order = sorted((i for i in own_open if first[i] >= s.gain_floor),
                                key=lambda i: -first[i] / self.tracks[i])
                 own_order[id(state)] = order
-                shortlist.update(order[:s.per_hotspot])
+                shortlist += self.spread(order, s.per_hotspot, spread, members)
             ranked = sorted((i for i in open_indices if gain[i] > 0), key=lambda i: -gain[i] / self.tracks[i])
-            shortlist.update(ranked[:s.shortlist])
-            scores = self.score(model, combined, sorted(shortlist), objective)
+            shortlist += self.spread(ranked, s.shortlist, spread, members)
+            scores = self.score(model, combined, shortlist, objective)
 
             # saturation: score further own candidates before a hot spot is given up
             for state in active:
@@ -484,20 +539,19 @@ class Selection:
                     self.reject(index, "limit")
 
             batch = []
-            blocked = set()
+            held = {}
+            queues = []
             for state in active:
-                if state.status != "active":
-                    continue
-                useful = sorted((i for i in self.useful(own_order.get(id(state), []), scores) if scores[i][1] > 0),
-                                key=lambda i: -scores[i][2] / self.tracks[i])
-                before = len(batch)
-                for index in useful:
-                    self.pick([index], batch, blocked)
-                    if len(batch) > before:
-                        break
+                if state.status == "active":
+                    useful = [i for i in self.useful(own_order.get(id(state), []), scores) if scores[i][1] > 0]
+                    queues.append(sorted(useful, key=lambda i: -scores[i][2] / self.tracks[i]))
+
+            # each hot spot's candidates in turn, worst hot spot first, then the rest by overall gain
+            for rank in range(max((len(queue) for queue in queues), default=0)):
+                self.pick([queue[rank] for queue in queues if rank < len(queue)], batch, held)
             overall = sorted((i for i, (valid, g, _) in scores.items() if valid and g > s.gain_floor),
                              key=lambda i: -scores[i][1] / self.tracks[i])
-            self.pick(overall, batch, blocked)
+            self.pick(overall, batch, held)
 
             if not batch:
                 statuses = [state.status for state in active]
@@ -510,14 +564,16 @@ class Selection:
             model, accepted = self.settle(model, combined, batch)
             for index in accepted:
                 self.chosen[index] = True
+                self.geometry.add(self.placed, index)
                 owner = self.owner[index]
                 if owner is not None:
                     owner.taken.append(self.candidates[index].id)
             taken.extend(accepted)
             batches.append([self.candidates[i].id for i in accepted])
             worst = model.cell_drops().combined.max()
-            log.info("batch %d: %d taken, %d backed out, worst combined %.2f mV", number, len(accepted),
-                     len(batch) - len(accepted), worst * 1e3)
+            valid = sum(1 for entry in scores.values() if entry[0])
+            log.info("batch %d: %d scored, %d within the limits, %d taken, %d backed out, worst combined %.2f mV",
+                     number, len(scores), valid, len(accepted), len(batch) - len(accepted), worst * 1e3)
         else:
             for state in self.states:
                 if state.status == "active":
