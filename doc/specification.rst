@@ -230,6 +230,10 @@ the kit does not have is an input error.
      - 40
      - candidates taken in one batch
    * - run
+     - batches
+     - 200
+     - most batches of one selection; selection stops there and marks every open hot spot saturated
+   * - run
      - time_limit_s
      - 3600
      - wall-time limit of a run, s; a run that reaches it fails with exit status 1

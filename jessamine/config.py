@@ -33,7 +33,7 @@ SCHEMA = {
     "limits": {"drop_limit_pct": (float, False, 5.0), "hotspot_pct": (float, False, 3.0), "guard_ps": (float, False, 2.0)},
     "timing": {"derate": (float, False, 0.05), "corners": (list, False, ["slow", "fast"])},
     "run": {"jobs": (int, False, 4), "rounds": (int, False, 3), "window_um": (float, False, 20.0),
-            "batch": (int, False, 40), "time_limit_s": (int, False, 3600)},
+            "batch": (int, False, 40), "batches": (int, False, 200), "time_limit_s": (int, False, 3600)},
     "mode": None,
 }
 MODE_KEYS = {"name": str, "sdc": list, "vars": dict}
@@ -77,6 +77,7 @@ class Config:
     rounds: int
     window_um: float
     batch: int
+    batches: int
     time_limit_s: int
 
     @property
@@ -262,8 +263,8 @@ def load(path):
         raise ConfigError("timing.derate must lie in [0, 0.5)")
     if not 0 < limits["hotspot_pct"] < 100 or not 0 < limits["drop_limit_pct"] < 100:
         raise ConfigError("limits: percentages must lie between 0 and 100")
-    if run["jobs"] < 1 or run["rounds"] < 1 or run["batch"] < 1 or run["window_um"] <= 0:
-        raise ConfigError("run: jobs, rounds, batch and window_um must be positive")
+    if run["jobs"] < 1 or run["rounds"] < 1 or run["batch"] < 1 or run["batches"] < 1 or run["window_um"] <= 0:
+        raise ConfigError("run: jobs, rounds, batch, batches and window_um must be positive")
 
     return Config(
         path=path.resolve(), database=database, netlist=netlist, power_net=supply["power"],
@@ -273,4 +274,5 @@ def load(path):
         protect_nets=protect["nets"], crossing_cap_ff=protect["crossing_cap_ff"],
         drop_limit_pct=limits["drop_limit_pct"], hotspot_pct=limits["hotspot_pct"], guard_ps=limits["guard_ps"],
         derate=timing["derate"], corners=timing["corners"], jobs=run["jobs"], rounds=run["rounds"],
-        window_um=run["window_um"], batch=run["batch"], time_limit_s=run["time_limit_s"])
+        window_um=run["window_um"], batch=run["batch"], batches=run["batches"],
+        time_limit_s=run["time_limit_s"])

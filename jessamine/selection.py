@@ -61,6 +61,7 @@ class Settings:
         values = dict(limit=volts * config.drop_limit_pct / 100.0,
                       threshold=volts * config.hotspot_pct / 100.0,
                       batch=config.batch, shortlist=config.batch, window=int(round(config.window_um * dbu)),
+                      max_batches=getattr(config, "batches", cls.max_batches),
                       link=int(round(5.4 * dbu)),
                       rail_metal=min(strap_levels + [level + 1 for level in stack_levels]),
                       rail_cut=min(stack_levels + strap_levels))
@@ -127,6 +128,25 @@ class Rules:
         return cls(metals, cuts)
 
 
+class ShapeIndex:
+    """Shapes of a set of candidates, by metal layer, as arrays."""
+
+    def __init__(self):
+        self.items = {}
+        self.cache = {}
+
+    def add(self, index, shapes):
+        for layer, box, wire in shapes:
+            self.items.setdefault(layer, []).append((index, wire) + box)
+            self.cache.pop(layer, None)
+
+    def arrays(self, layer):
+        if layer not in self.cache:
+            items = np.asarray(self.items.get(layer, []), dtype=np.int64).reshape(-1, 6)
+            self.cache[layer] = (items[:, 0], items[:, 1].astype(bool), items[:, 2:])
+        return self.cache[layer]
+
+
 class Geometry:
     """Spacing conflicts of a candidate's shapes with chosen candidates, and neighbours on adjacent
     tracks within a batch.
@@ -135,44 +155,47 @@ class Geometry:
     still collide with each other.  A conflict with a chosen candidate bars a candidate for good; a
     conflict or a neighbour within the batch holds it until the next batch."""
 
-    def __init__(self, candidates, rules, bucket=4000):
+    def __init__(self, candidates, rules):
         self.rules = rules
-        self.bucket = bucket
         self.shapes = list(self.candidates_shapes(candidates, rules))
-        self.reach = {name: max(rule.pitch, rule.spacing, rule.eol_space) for name, rule in rules.metals.items()}
-
-    def keys(self, layer, box):
-        reach = self.reach[layer]
-        for bx in range((box[0] - reach) // self.bucket, (box[2] + reach) // self.bucket + 1):
-            for by in range((box[1] - reach) // self.bucket, (box[3] + reach) // self.bucket + 1):
-                yield layer, bx, by
+        self.by_layer = []
+        for shapes in self.shapes:
+            grouped = {}
+            for layer, box, wire in shapes:
+                grouped.setdefault(layer, []).append(box + (wire,))
+            self.by_layer.append({layer: np.asarray(rows, dtype=np.int64) for layer, rows in grouped.items()})
 
     def index(self, indices=()):
-        found = {}
+        found = ShapeIndex()
         for index in indices:
             self.add(found, index)
         return found
 
     def add(self, found, index):
-        for number, (layer, box, wire) in enumerate(self.shapes[index]):
-            for key in self.keys(layer, box):
-                found.setdefault(key, []).append((index, number, box, wire))
+        found.add(index, self.shapes[index])
 
     def against(self, found, index):
         """The closest relation of the candidate to the shapes in an index: conflict, neighbour or None."""
         closest = None
-        for layer, box, wire in self.shapes[index]:
+        for layer, rows in self.by_layer[index].items():
+            owners, wires, boxes = found.arrays(layer)
+            if len(owners) == 0:
+                continue
             rule = self.rules.metals[layer]
-            seen = set()
-            for key in self.keys(layer, box):
-                for other, number, other_box, other_wire in found.get(key, ()):
-                    if other == index or (other, number) in seen:
-                        continue
-                    seen.add((other, number))
-                    relation = self.relation(rule, box, other_box, wire and other_wire)
-                    if relation == "conflict":
-                        return relation
-                    closest = closest or relation
+            mine = rows[:, :4]
+            gap_x = np.maximum(boxes[None, :, 0] - mine[:, None, 2], mine[:, None, 0] - boxes[None, :, 2])
+            gap_y = np.maximum(boxes[None, :, 1] - mine[:, None, 3], mine[:, None, 1] - boxes[None, :, 3])
+            side, end = (gap_x, gap_y) if rule.direction == "V" else (gap_y, gap_x)
+            end_space = max(rule.spacing, rule.eol_space)
+            other = (owners != index)[None, :]
+            conflict = ((side < 0) & (end < 0)) | ((end < 0) & (side < rule.spacing)) | \
+                       ((side < 0) & (end < end_space)) | \
+                       ((side >= 0) & (end >= 0) & (side ** 2 + end ** 2 < rule.spacing ** 2))
+            if np.any(conflict & other):
+                return "conflict"
+            both = rows[:, 4:5].astype(bool) & wires[None, :]
+            if np.any(both & other & (side <= rule.pitch) & (end <= rule.pitch)):
+                closest = "neighbour"
         return closest
 
     @staticmethod
@@ -200,25 +223,6 @@ class Geometry:
                 if layer not in rules.metals:
                     raise SelectionError(f"candidate {candidate.id}: unknown metal layer {layer}")
             yield found
-
-    @staticmethod
-    def relation(rule, a, b, both_wires):
-        gap_x = max(b[0] - a[2], a[0] - b[2])
-        gap_y = max(b[1] - a[3], a[1] - b[3])
-        end_space = max(rule.spacing, rule.eol_space)
-        side_gap, end_gap = (gap_x, gap_y) if rule.direction == "V" else (gap_y, gap_x)
-        if side_gap < 0 and end_gap < 0:
-            return "conflict"
-        if end_gap < 0 and side_gap < rule.spacing:
-            return "conflict"
-        if side_gap < 0 and end_gap < end_space:
-            return "conflict"
-        if side_gap >= 0 and end_gap >= 0 and side_gap ** 2 + end_gap ** 2 < rule.spacing ** 2:
-            return "conflict"
-        if both_wires and side_gap <= rule.pitch and end_gap <= rule.pitch:
-            return "neighbour"
-        return None
-
 
 @dataclass
 class HotspotState:
@@ -295,7 +299,7 @@ class Selection:
         if missing:
             raise SelectionError(f"preselected candidates {missing[:5]} are not in the candidate list")
         self.preselected = [index_of[key] for key in preselected]
-        self.placed = {}
+        self.placed = self.geometry.index()
         for index in self.preselected:
             self.chosen[index] = True
             self.geometry.add(self.placed, index)
@@ -490,7 +494,7 @@ class Selection:
 
             # shortlist: each hot spot's own best for its worst cell, then the best for the whole objective
             shortlist = []
-            spread = {}
+            spread = self.geometry.index()
             members = set()
             own_order = {}
             for state in active:
@@ -539,7 +543,7 @@ class Selection:
                     self.reject(index, "limit")
 
             batch = []
-            held = {}
+            held = self.geometry.index()
             queues = []
             for state in active:
                 if state.status == "active":
@@ -572,8 +576,9 @@ class Selection:
             batches.append([self.candidates[i].id for i in accepted])
             worst = model.cell_drops().combined.max()
             valid = sum(1 for entry in scores.values() if entry[0])
-            log.info("batch %d: %d scored, %d within the limits, %d taken, %d backed out, worst combined %.2f mV",
-                     number, len(scores), valid, len(accepted), len(batch) - len(accepted), worst * 1e3)
+            log.info("batch %d: %d scored, %d within the limits, %d taken, %d backed out, worst combined %.2f mV; "
+                     "refused so far: %s", number, len(scores), valid, len(accepted), len(batch) - len(accepted),
+                     worst * 1e3, ", ".join(f"{cause} {count}" for cause, count in sorted(self.rejected.items())))
         else:
             for state in self.states:
                 if state.status == "active":
