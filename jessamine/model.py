@@ -321,6 +321,7 @@ class NetSolver:
         else:
             self.lu = None
         self.drop = self.solve(node_current)
+        self.projection_key = None
 
     def solve(self, rhs):
         """Full-length solution with zero at fixed and floating nodes."""
@@ -365,8 +366,13 @@ class NetSolver:
             return 0.0
         return float(-adjoint[nodes] @ matrix @ self.drop[nodes])
 
-    def exact_delta(self, updates, columns=None):
-        """Exact change of the node drops for each update (Woodbury), yielded in order."""
+    def exact_cell_deltas(self, updates, shares):
+        """Exact change of shares @ drop for each update taken alone (Woodbury), yielded in order."""
+        key = id(shares)
+        if self.projection_key != key:
+            self.projection = shares[:, self.free_nodes].tocsc()
+            self.projection_key = key
+        shares_free = self.projection
         blocks = [self.active_block(update) for update in updates]
         start = 0
         while start < len(blocks):
@@ -375,20 +381,24 @@ class NetSolver:
             while stop < len(blocks) and (width == 0 or width + len(blocks[stop][0]) <= SOLVE_CHUNK):
                 width += len(blocks[stop][0])
                 stop += 1
-            nodes = np.concatenate([b[0] for b in blocks[start:stop]]) if width else np.zeros(0, np.int64)
-            solved = self.solve_columns(nodes)
+            if width:
+                rows = self.row[np.concatenate([block[0] for block in blocks[start:stop]])]
+                rhs = np.zeros((len(self.free_nodes), width), order="F")
+                rhs[rows, np.arange(width)] = 1.0
+                solved = self.lu.solve(rhs)
+                projected = np.asarray(shares_free @ solved)
             offset = 0
             for index in range(start, stop):
                 block_nodes, matrix = blocks[index]
                 k = len(block_nodes)
                 if k == 0:
-                    yield np.zeros(self.node_count)
+                    yield np.zeros(shares.shape[0])
                     continue
-                z = solved[:, offset:offset + k]
+                columns = slice(offset, offset + k)
                 offset += k
-                small = np.eye(k) + matrix @ z[block_nodes]
+                small = np.eye(k) + matrix @ solved[self.row[block_nodes], columns]
                 x = np.linalg.solve(small, matrix @ self.drop[block_nodes])
-                yield -(z @ x)
+                yield -(projected[:, columns] @ x)
             start = stop
 
 
@@ -528,8 +538,8 @@ class DropModel:
         for net, indices in by_net.items():
             solver = self.solvers[net]
             shares = self.cell_shares[net]
-            for index, delta in zip(indices, solver.exact_delta([updates[i] for i in indices])):
-                out[index] = shares @ delta
+            for index, delta in zip(indices, solver.exact_cell_deltas([updates[i] for i in indices], shares)):
+                out[index] = delta
         return out
 
     def drop_breakdown(self, instance, below_metal, below_cut):

@@ -433,7 +433,9 @@ class Selection:
             self.geometry.add(held, index)
 
     def settle(self, model, combined, batch):
-        """Refactor with the batch and back out any candidate that lifts a cell it must not."""
+        """Refactor with the batch and compare every cell with its figure before the batch.  Where a
+        cell rose that must not, the candidates that lift it, each against the batch without it, are
+        backed out and the batch is solved again."""
         s = self.settings
         accepted = list(batch)
         confirmed = False
@@ -441,13 +443,13 @@ class Selection:
         while True:
             trial = model.extended([self.updates[i] for i in accepted])
             after = trial.cell_drops().combined
-            deltas = trial.exact_cell_deltas([negated(self.updates[i]) for i in accepted])
-            offenders = [i for i, delta in zip(accepted, deltas)
-                         if raises(after + delta, after, s.limit, s.tolerance, guarded)]
-            if not offenders and accepted and raises(combined, after, s.limit, s.tolerance, guarded):
-                worst = [float((after + delta).max()) for delta in deltas]
-                offenders = [accepted[int(np.argmin(worst))]]
-            if offenders:
+            if accepted and raises(combined, after, s.limit, s.tolerance, guarded):
+                deltas = trial.exact_cell_deltas([negated(self.updates[i]) for i in accepted])
+                offenders = [i for i, delta in zip(accepted, deltas)
+                             if raises(after + delta, after, s.limit, s.tolerance, guarded)]
+                if not offenders:
+                    worst = [float((after + delta).max()) for delta in deltas]
+                    offenders = [accepted[int(np.argmin(worst))]]
                 for index in offenders:
                     accepted.remove(index)
                     self.release(index)

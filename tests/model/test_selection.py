@@ -194,12 +194,12 @@ def test_geometry_conflicts_and_neighbours():
         Candidate(6, "power", [], rows=[wire(990, 100, 1008, 4000)]),
     ]
     geometry = Geometry(candidates, NO_RULES)
-    # adjacent track: neighbours; same track 20 nm apart: under the 30 nm line-end space
-    assert geometry.neighbours[0] == {1}
-    assert geometry.conflicts[0] == {2, 5}
-    # 40 nm of line-end space is legal and farther than one pitch
-    assert 3 not in geometry.conflicts[0] and 3 not in geometry.neighbours[0]
-    assert geometry.neighbours[4] == {1}
+    first = geometry.index([0])
+    relations = [geometry.against(first, index) for index in range(1, 6)]
+    # adjacent track: neighbour; same track 20 nm apart: under the 30 nm line-end space; 40 nm apart is
+    # legal and farther than one pitch; two tracks over: nothing; half a track over: overlap
+    assert relations == ["neighbour", "conflict", None, None, "conflict"]
+    assert geometry.against(geometry.index([1]), 4) == "neighbour"
 
 
 def test_geometry_refuses_unknown_layers():
@@ -207,32 +207,36 @@ def test_geometry_refuses_unknown_layers():
         Geometry([Candidate(1, "power", [], rows=[Row("wire", "M7", 0, 0, 18, 100)])], NO_RULES)
 
 
-def test_hotspots_cluster_by_distance_worst_first():
-    cells = np.arange(6)
-    x = np.array([0, 1000, 2000, 50000, 51000, 90000])
-    y = np.zeros(6, dtype=np.int64)
-    vdd = np.array([0.022, 0.025, 0.010, 0.030, 0.024, 0.020])
-    vss = np.zeros(6)
-    hotspots = find_hotspots(cells, x, y, vdd, vss, threshold=0.021, link=1500)
-    assert [h.name for h in hotspots] == ["H1", "H2"]
-    assert list(hotspots[0].cells) == [3, 4] and hotspots[0].worst_cell == 3
-    assert list(hotspots[1].cells) == [0, 1] and hotspots[1].box == (0, 0, 1000, 0)
-
-
-class OneTrackLeft:
-    """A reserve-like gate that sees the chosen candidates and leaves room for one."""
-
-    def allows(self, candidate, chosen):
-        others = [c for c in chosen if c is not candidate]
-        return (False, ("M5", 0, 0)) if others else (True, None)
-
-
-def test_gate_that_sees_the_chosen_candidates():
+def test_chosen_conflict_bars_for_good_and_neighbour_waits():
     model = held_and_movable()
     x, y = positions_of(model)
     hotspots = hotspots_of(model, x, y, settings())
-    candidates = [Candidate(2, "power", [(0, 3, 0.5)], hotspot=2),
-                  Candidate(3, "power", [(0, 3, 0.25)], hotspot=2)]
-    result = Selection(model, hotspots, candidates, settings(), NO_RULES, gates={"reserve": OneTrackLeft()}).run()
-    assert len(result.taken) == 1
-    assert result.rejected["spare-reserve"] == 1
+    candidates = [Candidate(2, "power", [(0, 3, 0.1)], hotspot=2, rows=[wire(982, 0, 1000, 5000)]),
+                  Candidate(3, "power", [(0, 3, 0.05)], hotspot=2, rows=[wire(1018, 0, 1036, 5000)]),
+                  Candidate(4, "power", [(0, 3, 0.04)], hotspot=2, rows=[wire(982, 5020, 1000, 8000)])]
+    selection = Selection(model, hotspots, candidates, settings(), NO_RULES)
+
+    # the adjacent-track strap waits and the strap 20 nm beyond the end of the first is held too
+    batch = []
+    selection.pick([2, 1, 0], batch, selection.geometry.index())
+    assert batch == [2]
+    selection.chosen[2] = True
+    selection.geometry.add(selection.placed, 2)
+
+    # next batch: the neighbour is free, the line-end conflict with a chosen strap is barred for good
+    batch = []
+    selection.pick([1, 0], batch, selection.geometry.index())
+    assert batch == [1]
+    assert selection.unavailable[0] and selection.rejected["conflict"] == 1
+
+
+def test_settings_from_the_block_configuration(block_folder):
+    from jessamine.config import load
+
+    config = load(block_folder / "block.toml")
+    s = Settings.from_config(config)
+    assert s.limit == pytest.approx(config.volts * config.drop_limit_pct / 100)
+    assert s.threshold == pytest.approx(config.volts * config.hotspot_pct / 100)
+    assert s.batch == config.batch and s.window == round(config.window_um * 1000)
+    # straps on M4 and up and stacks from V2: M1 and M2 wires and V1 cuts are the rails
+    assert (s.rail_metal, s.rail_cut) == (3, 2)
