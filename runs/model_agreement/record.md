@@ -1,0 +1,28 @@
+# Drop model against the sign-off analysis
+
+The model's node voltages at every standard cell were compared with OpenROAD's analyze_power_grid, run the way
+signoff's ir check runs it (the kit's resistances, the feed points as the net's only pins, each instance loaded with
+its power). The snapshots were taken with jessamine/odb/read_snapshot.py at commit 6cee95b and compared with
+`python3 -m jessamine.compare`. The error is the largest difference over the standard cells, as a share of the worst
+drop that PSM finds over them. The bar is 2% of the worst drop.
+
+| database | compared with | net | cells | worst drop, PSM (mV) | worst drop, model (mV) | largest error (mV) | share of worst |
+|---|---|---|---|---|---|---|---|
+| gcd fixture, start | analyze_power_grid run as signoff drives it | VDD | 378 | 55.49 | 55.49 | 0.0005 | 0.0010% |
+| gcd fixture, start | analyze_power_grid run as signoff drives it | VSS | 378 | 56.29 | 56.29 | 0.0005 | 0.0009% |
+| gcd fixture with 230 candidates written | the same | VDD | 378 | 15.26 | 15.26 | 0.0005 | 0.0033% |
+| gcd fixture with 230 candidates written | the same | VSS | 378 | 32.18 | 32.18 | 0.0005 | 0.0016% |
+| reduced packet buffer, start, against a finished signoff ir run | signoff ir voltage files | VDD | 6079 | 92.83 | 92.83 | 0.0005 | 0.0006% |
+| reduced packet buffer, start, against a finished signoff ir run | signoff ir voltage files | VSS | 6079 | 14.19 | 14.19 | 0.0005 | 0.0038% |
+| reduced packet buffer with 1,030 rows written | analyze_power_grid | VDD | 6079 | 203.49 | 203.49 | 0.0005 | 0.0003% |
+| reduced packet buffer with 1,030 rows written | analyze_power_grid | VSS | 6079 | 60.21 | 60.21 | 0.0005 | 0.0009% |
+| full-size packet buffer, placed (42,296 cells, 12 SRAMs) | analyze_power_grid | VDD | 42296 | 569.47 | 569.47 | 0.0005 | 0.0001% |
+| full-size packet buffer, placed (42,296 cells, 12 SRAMs) | analyze_power_grid | VSS | 42296 | 878.89 | 878.89 | 0.0005 | 0.0001% |
+
+The gcd and placed-block rows use test currents (random or a fixed power a cell), so their drops are not those of a
+workload. The signoff row uses the instance powers of signoff's own power check on the reduced start. On the gcd
+and reduced rows with rows written, every resistor of the model equals a resistor of PSM's conductance dump
+(none missing on either side, none different).
+
+What was not run: the comparison on the full-size routed start and on the tool's full-size result, where the bar
+applies at release. The full-size row above is a placed database without routing.
