@@ -392,6 +392,22 @@ class Selection:
         floor = self.settings.gain_floor
         return [i for i in order if i in scores and scores[i][0] and scores[i][2] >= floor]
 
+    def feasible(self, index):
+        """Whether the candidate still fits beside the chosen ones and passes every gate.  A refusal
+        stands for good, since the chosen set only grows, so it is asked before the costly exact
+        scoring."""
+        if self.unavailable[index] or self.chosen[index]:
+            return False
+        if self.geometry.against(self.placed, index) == "conflict":
+            self.reject(index, "conflict")
+            return False
+        cause = self.admit(index, [])
+        if cause is not None:
+            self.reject(index, cause)
+            return False
+        self.release(index)
+        return True
+
     def spread(self, order, count, spread, members):
         """Up to count candidates of the order that clash neither with a chosen candidate nor with one
         already in the spread, so that the shortlist can fill a batch; the others stay open."""
@@ -401,10 +417,7 @@ class Selection:
                 break
             if self.unavailable[index] or self.chosen[index] or index in members:
                 continue
-            if self.geometry.against(self.placed, index) == "conflict":
-                self.reject(index, "conflict")
-                continue
-            if self.geometry.against(spread, index) is not None:
+            if self.geometry.against(spread, index) is not None or not self.feasible(index):
                 continue
             found.append(index)
             members.add(index)
@@ -529,7 +542,12 @@ class Selection:
                 for _ in range(s.probe_rounds):
                     if self.useful(order, scores):
                         break
-                    rest = [i for i in order if i not in scores][:s.per_hotspot]
+                    rest = []
+                    for index in order:
+                        if len(rest) >= s.per_hotspot:
+                            break
+                        if index not in scores and self.feasible(index):
+                            rest.append(index)
                     if not rest:
                         break
                     scores.update(self.score(model, combined, rest, objective))
