@@ -14,7 +14,8 @@ import sys
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
-NOISE_NS = 0.0005
+# signoff reports slack to 1 fs
+NOISE_NS = 1e-6
 LAYOUT_CHECKS = ("routing", "grid", "frozen", "drc", "lvs", "placement")
 
 

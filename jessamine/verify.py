@@ -14,9 +14,10 @@ from .timing import (CHECKS, TCL, TimingError, extract, file_name, read_rows, ru
 
 FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 ROLES = ("data", "launch", "capture")
-# Extraction is deterministic: the start extracted twice, and a copy whose added shapes are beyond coupling reach of
-# every signal wire, give the same SPEF and the same figures to the last bit. So any fall at all counts as worse.
-NOISE_S = 0.0
+# Extraction is deterministic, but new supply metal near a clock or data wire moves a slack by fractions of a
+# femtosecond (0.014 fs of hold on the reduced block). A fall counts as worse from 1 fs, the resolution at which
+# signoff reports slack.
+NOISE_S = 1e-15
 
 
 @dataclass

@@ -74,9 +74,11 @@ def test_compare_and_timing_tsv(tmp_path):
     assert len(lines) == 5
 
 
-def test_any_fall_is_worse_and_no_change_is_equal():
+def test_a_fall_of_one_femtosecond_is_worse_and_less_is_equal():
     assert not any(row["worse"] for row in verify.compare(timing_of(20 * PS), timing_of(20 * PS)))
     rows = verify.compare(timing_of(20 * PS), timing_of(np.nextafter(20 * PS, 0)))
+    assert not any(row["worse"] for row in rows)
+    rows = verify.compare(timing_of(20 * PS), timing_of(20 * PS - 1.0001e-15))
     assert any(row["worse"] for row in rows)
 
 
@@ -180,7 +182,7 @@ def test_scene_file_is_read(tmp_path):
 
 def test_thresholds_follow_the_start():
     found = verify.thresholds_of(timing_of(-3 * PS, hold=7 * PS))
-    assert found["func/slow"]["setup"] == 0.0
+    assert found["func/slow"]["setup"] == pytest.approx(0.0, abs=2e-15)
     assert found["func/slow"]["hold"] == pytest.approx(7 * PS)
     assert np.isfinite(found["func/fast"]["setup"])
 
