@@ -20,6 +20,9 @@ from jessamine.snapshot import Snapshot
 log = logging.getLogger("jessamine")
 
 
+UNFIXABLE_CELLS = 20
+
+
 class RunError(Exception):
     pass
 
@@ -286,9 +289,15 @@ class Augment:
         summary.timing = outcome.rows
 
         combined = after.combined
-        over = [int(i) for i in start.cells if combined[i] > settings.limit]
-        if over:
-            verdicts = selection.saturation_solve(result, generation.candidates, over, settings)
+        over = sorted((int(i) for i in start.cells if combined[i] > settings.limit), key=lambda i: -combined[i])
+        # the saturation solve costs a subset search a cell, so only the worst cells above the limit are examined
+        examined = over[:UNFIXABLE_CELLS]
+        if len(over) > len(examined):
+            summary.notes.append(f"{len(over)} standard cells are above the limit; the saturation solve examined the "
+                                 f"worst {len(examined)}, and the other {len(over) - len(examined)} are neither "
+                                 "shown unfixable nor fixed")
+        if examined:
+            verdicts = selection.saturation_solve(result, generation.candidates, examined, settings)
             summary.unfixable = report.unfixable_rows([v for v in verdicts if v.unfixable], meta["instances"],
                                                       snapshot.arrays["inst_x"], snapshot.arrays["inst_y"],
                                                       meta["dbu"])
