@@ -1,3 +1,4 @@
+import heapq
 from dataclasses import dataclass
 
 import numpy as np
@@ -13,6 +14,9 @@ GRAPH_KEYS = ("node_x", "node_y", "node_layer", "edge_a", "edge_b", "edge_g", "e
 # SuperLU solves a dozen right-hand sides at about half the cost per column of one, and slows again
 # past that as the block leaves the cache
 SOLVE_CHUNK = 12
+
+# candidates with more new nodes than this are reduced with a sparse factorization
+SMALL_REDUCTION = 48
 
 
 class ModelError(Exception):
@@ -232,22 +236,65 @@ def reduce_edges(net, edges, node_count, key=None):
         if not np.isfinite(g) or g <= 0:
             raise ModelError(f"candidate {key}: conductance {g} between {a} and {b} is not positive "
                              f"(a crossing inside an existing edge needs a node from NetGraph.refined)")
-    edges = [(a, b, g) for a, b, g in edges if a != b]
-    if not edges:
-        return Update(net=net, nodes=np.zeros(0, dtype=np.int64), matrix=np.zeros((0, 0)), key=key)
-    ends = np.array([(a, b) for a, b, _ in edges], dtype=np.int64)
-    conductance = np.array([g for _, _, g in edges])
+    adjacency = {}
+    for a, b, g in edges:
+        if a != b:
+            first, second = adjacency.setdefault(a, {}), adjacency.setdefault(b, {})
+            first[b] = first.get(b, 0.0) + g
+            second[a] = second.get(a, 0.0) + g
+
+    inner = [node for node in adjacency if node >= node_count]
+    if len(inner) > SMALL_REDUCTION:
+        return sparse_reduction(net, adjacency, node_count, key)
+
+    # new nodes go by star-mesh elimination, fewest neighbours first
+    queue = [(len(adjacency[node]), node) for node in inner]
+    heapq.heapify(queue)
+    while queue:
+        degree, node = heapq.heappop(queue)
+        if node not in adjacency or degree != len(adjacency[node]):
+            continue
+        around = adjacency.pop(node)
+        for other in around:
+            del adjacency[other][node]
+        total = sum(around.values())
+        items = list(around.items())
+        for i, (first, g_first) in enumerate(items):
+            for second, g_second in items[i + 1:]:
+                g = g_first * g_second / total
+                adjacency[first][second] = adjacency[first].get(second, 0.0) + g
+                adjacency[second][first] = adjacency[second].get(first, 0.0) + g
+        for other in around:
+            if other >= node_count:
+                heapq.heappush(queue, (len(adjacency[other]), other))
+
+    nodes = np.array(sorted(adjacency), dtype=np.int64)
+    where = {int(node): i for i, node in enumerate(nodes)}
+    matrix = np.zeros((len(nodes), len(nodes)))
+    for a, around in adjacency.items():
+        for b, g in around.items():
+            matrix[where[a], where[b]] -= g
+            matrix[where[a], where[a]] += g
+    return Update(net=net, nodes=nodes, matrix=matrix, key=key)
+
+
+def sparse_reduction(net, adjacency, node_count, key):
+    """Schur complement onto the existing nodes on sparse blocks, for candidates with many new nodes,
+    where elimination one node at a time in Python is slower."""
+    pairs = [(a, b, g) for a, around in adjacency.items() for b, g in around.items() if a < b]
+    ends = np.array([(a, b) for a, b, _ in pairs], dtype=np.int64)
+    conductance = np.array([g for _, _, g in pairs])
     nodes = np.unique(ends)
     a, b = np.searchsorted(nodes, ends[:, 0]), np.searchsorted(nodes, ends[:, 1])
     size = len(nodes)
-
-    # a strap is a long chain of new nodes, so the Schur complement is taken on sparse blocks
     laplacian = sparse.coo_matrix((np.r_[conductance, conductance, -conductance, -conductance],
                                    (np.r_[a, b, a, b], np.r_[a, b, b, a])), shape=(size, size)).tocsr()
     inner = nodes >= node_count
     outer = ~inner
     if not outer.any():
         return Update(net=net, nodes=nodes[:0], matrix=np.zeros((0, 0)), key=key)
+
+    # new nodes with no path to an existing node float and are dropped
     count, labels = csgraph.connected_components(laplacian, directed=False)
     anchored = np.zeros(count, dtype=bool)
     anchored[labels[outer]] = True
@@ -259,8 +306,7 @@ def reduce_edges(net, edges, node_count, key=None):
         block = laplacian[inner_index][:, inner_index].tocsc()
         solved = sparse_linalg.splu(block).solve(coupling.T.toarray())
         reduced = reduced - np.asarray(coupling @ solved)
-    reduced = 0.5 * (reduced + reduced.T)
-    return Update(net=net, nodes=nodes[outer_index], matrix=reduced, key=key)
+    return Update(net=net, nodes=nodes[outer_index], matrix=0.5 * (reduced + reduced.T), key=key)
 
 
 class NetSolver:

@@ -1,6 +1,8 @@
 import numpy as np
 import pytest
 
+import jessamine.model as model_module
+
 from jessamine.model import DropModel, ModelError, Objective, reduce_edges
 
 from drop_networks import Candidate, net_graph, quiet_ground, two_branch_model
@@ -132,3 +134,16 @@ def test_refined_graph_splits_an_edge_and_keeps_the_drops():
     assert refined.cell_drops().combined == pytest.approx(model.cell_drops().combined)
     # 25 mA across a quarter and a half of the 2 ohm edge
     assert refined.node_drop("power")[ids[:2]] == pytest.approx([0.035 + 0.025, 0.035 + 0.0125])
+
+
+def test_long_strap_reduces_the_same_either_way(monkeypatch):
+    # 60 new nodes in a chain with a via to an existing node every sixth one, and a dangling end
+    chain = [(100 + i, 101 + i, 2.0) for i in range(59)]
+    taps = [(100 + i, i % 5, 0.5) for i in range(0, 50, 6)]
+    monkeypatch.setattr(model_module, "SMALL_REDUCTION", 1000)
+    eliminated = reduce_edges("power", chain + taps, node_count=5)
+    monkeypatch.setattr(model_module, "SMALL_REDUCTION", 0)
+    factored = reduce_edges("power", chain + taps, node_count=5)
+    assert list(eliminated.nodes) == list(factored.nodes) == [0, 1, 2, 3, 4]
+    assert eliminated.matrix == pytest.approx(factored.matrix, rel=1e-12, abs=1e-15)
+    assert eliminated.matrix.sum(axis=1) == pytest.approx(np.zeros(5), abs=1e-12)
