@@ -184,20 +184,6 @@ class Update:
         return self.nodes[rows[keep]], self.nodes[cols[keep]], conductance[keep]
 
 
-def laplacian_block(edges, nodes):
-    position = {node: i for i, node in enumerate(nodes)}
-    matrix = np.zeros((len(nodes), len(nodes)))
-    for a, b, g in edges:
-        i, j = position[a], position[b]
-        if i == j:
-            continue
-        matrix[i, i] += g
-        matrix[j, j] += g
-        matrix[i, j] -= g
-        matrix[j, i] -= g
-    return matrix
-
-
 def eliminate(nodes, matrix, inner):
     """Schur complement of the Laplacian block onto the nodes not flagged inner.
 
@@ -486,7 +472,7 @@ def lookup(snapshot, key):
 class DropModel:
     """Combined static drop of the standard cells on both supply nets."""
 
-    def __init__(self, power, ground, inst_current, inst_kind, volts, updates=(), held=None):
+    def __init__(self, power, ground, inst_current, inst_kind, volts, updates=()):
         self.graphs = {"power": power, "ground": ground}
         self.inst_current = np.asarray(inst_current, dtype=float)
         self.inst_kind = np.asarray(inst_kind)
@@ -499,8 +485,6 @@ class DropModel:
         self.cells = np.flatnonzero(self.inst_kind == 0)
 
         self.updates = list(updates)
-        held = held or {}
-        self.held = held
         self.solvers = {}
         self.shares = {}
         for net, graph in self.graphs.items():
@@ -512,7 +496,7 @@ class DropModel:
                                  f"(first instance {int(missing[0])})")
             self.shares[net] = shares
             solver = NetSolver(graph, node_current(graph, self.inst_current),
-                               [u for u in self.updates if u.net == net], held.get(net))
+                               [u for u in self.updates if u.net == net])
             stranded = shares[self.cells][:, solver.floating].nnz
             if stranded:
                 raise ModelError(f"{graph.name}: standard cells are attached to nodes with no path to a feed")
@@ -538,12 +522,7 @@ class DropModel:
     def extended(self, updates):
         """A new model with these updates added to the grid and refactored."""
         return DropModel(self.graphs["power"], self.graphs["ground"], self.inst_current, self.inst_kind,
-                         self.volts, self.updates + list(updates), self.held)
-
-    def holding(self, held):
-        """A new model with these nodes of each net held at the supply, as feeds are."""
-        return DropModel(self.graphs["power"], self.graphs["ground"], self.inst_current, self.inst_kind,
-                         self.volts, self.updates, held)
+                         self.volts, self.updates + list(updates))
 
     def net_solver(self, net, held=None):
         """A solver of one net of this model with extra nodes held at the supply."""

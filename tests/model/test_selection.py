@@ -240,3 +240,34 @@ def test_settings_from_the_block_configuration(block_folder):
     assert s.batch == config.batch and s.window == round(config.window_um * 1000)
     # straps on M4 and up and stacks from V2: M1 and M2 wires and V1 cuts are the rails
     assert (s.rail_metal, s.rail_cut) == (3, 2)
+
+
+def test_hotspots_cluster_by_distance_worst_first():
+    cells = np.arange(6)
+    x = np.array([0, 1000, 2000, 50000, 51000, 90000])
+    y = np.zeros(6, dtype=np.int64)
+    vdd = np.array([0.022, 0.025, 0.010, 0.030, 0.024, 0.020])
+    vss = np.zeros(6)
+    hotspots = find_hotspots(cells, x, y, vdd, vss, threshold=0.021, link=1500)
+    assert [h.name for h in hotspots] == ["H1", "H2"]
+    assert list(hotspots[0].cells) == [3, 4] and hotspots[0].worst_cell == 3
+    assert list(hotspots[1].cells) == [0, 1] and hotspots[1].box == (0, 0, 1000, 0)
+
+
+class OneTrackLeft:
+    """A reserve-like gate that sees the chosen candidates and leaves room for one."""
+
+    def allows(self, candidate, chosen):
+        others = [c for c in chosen if c is not candidate]
+        return (False, ("M5", 0, 0)) if others else (True, None)
+
+
+def test_gate_that_sees_the_chosen_candidates():
+    model = held_and_movable()
+    x, y = positions_of(model)
+    hotspots = hotspots_of(model, x, y, settings())
+    candidates = [Candidate(2, "power", [(0, 3, 0.5)], hotspot=2),
+                  Candidate(3, "power", [(0, 3, 0.25)], hotspot=2)]
+    result = Selection(model, hotspots, candidates, settings(), NO_RULES, gates={"reserve": OneTrackLeft()}).run()
+    assert len(result.taken) == 1
+    assert result.rejected["spare-reserve"] == 1
