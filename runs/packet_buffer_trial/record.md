@@ -35,7 +35,7 @@ is more than the logic draws. The stock grid (M5 and M6 straps at 5.4 um) under 
 | figure | value |
 |---|---|
 | hot spots above 3% | one, covering the whole core |
-| candidates | 62,854, generated in 1,224 s on one process |
+| candidates | 62,854, generated in 1,224 to 1,320 s on one process (two runs) |
 | batch 1 | 70 taken, worst combined 204.77 mV |
 | batch 2 | 37 taken, worst combined 200.89 mV (4.4% below the start) |
 | refused after batch 2 | slack budget 96, conflict with a chosen candidate 66, no free track 3, protection 2 |
