@@ -44,4 +44,58 @@ The test command is `make ci`, which `.ci/run` calls after it installs the Pytho
 Full-size runs are one target outside CI: `make full` builds the full packet buffer's start, activity, feed points,
 drop map and baseline, runs the tool, and judges the start, the baseline and the tool's result with signoff.
 
-STATUS
+## Status
+
+The first release's bars are open. The tool runs end to end on the reduced packet buffer in CI; on the full-size
+block it has run through candidate generation and two selection batches on an early start only. Figures name their
+run record under runs/ and the commit they come from.
+
+| bar | status | figure | run |
+|---|---|---|---|
+| worst combined drop 20% below the start, and below the baseline, full-size block | open | the tool's model: 210.05 to 200.89 mV (4.4%) after two batches, on an early start that is not the frozen one; no signoff figure | runs/packet_buffer_trial, commit 157fa25 |
+| no standard cell above 5% of VDD, apart from listed unfixable cells | open | every one of the 45,452 standard cells is above 5% at the start (worst 30.0%) | runs/packet_buffer_trial |
+| setup and hold WNS and TNS no worse than the start, slow and fast, 5% derate, both modes | open at full size | reduced block: see CI's `ci-flow` output; full size not verified | CI |
+| no cell added or moved, no new DRC violation, open or short, every shape connected | open at full size | reduced block in CI (signoff frozen, routing, grid); full size not reached | CI |
+| model within 2% of the sign-off analysis at every standard cell | met on the databases tried | at most 0.004% of the worst drop, both nets, reduced start against a finished signoff ir run | runs/model_agreement, commit 6cee95b |
+| full-block run under 30 minutes | open | candidate generation alone took 20 to 22 minutes on the full block | runs/packet_buffer_trial |
+| spare-track reserve held, ECO route completes | open | the reserve is a selection gate; no ECO trial was run | none |
+
+## Known issues
+
+Missed targets, failing checks and parts not yet built, each with its reason.
+
+1. **Drop cut and baseline (full size).** Not measured. The full-size start was not frozen in time for the
+   baseline and the tool to be judged by signoff. The trial on an early start reached 4.4% in the tool's model
+   after two batches; each M5 strap moves the worst cell by 0.05 to 0.1 mV, so a 20% cut needs several hundred straps
+   near the worst region.
+2. **5% bar.** Every standard cell of the full block is above 5% at the start under the 50 um bump lattice, with the
+   12 SRAMs drawing 49 of 82 mA at the fakeram7 views' placeholder power. Straps on M4 to M6 cannot bring the block
+   under 5%. The saturation solve examines only the worst 20 cells above the limit, so the rest are neither shown
+   unfixable nor fixed.
+3. **Run time.** Candidate generation over a hot spot that covers the whole core runs in one process and took 20 to
+   22 minutes; each selection batch took 4 to 5 minutes on a loaded machine. The 30-minute bar is missed.
+4. **Timing guard is conservative.** Liberty drive resistance overestimates the added delay by 1.2 to 2.6 times on
+   the gcd fixture, a clock net shared by launch and capture is charged on both sides, and nets driven by ports take
+   the scene's median drive. Slack-budget refusals are the largest refusal cause on both blocks.
+5. **Reduced block in CI.** The tool runs two selection batches of 100 there, to keep CI short. On the first
+   rehearsal, verification backed out every shape because hold moved by 0.014 fs; a figure now counts as worse
+   from a fall of 1 fs, the resolution at which signoff reports slack.
+6. **Full-size activity.** The workload on the routed full-size netlist printed BENCH FAIL (every fourth word of some
+   packets differs), and its SAIF holds cell-model primitives that read_saif rejects. The trial used a copy without
+   them. The reduced block's workload passes.
+7. **signoff `ir` judges macros.** On the reduced start it reports VDD 10.8% at an SRAM, while the specification
+   judges standard cells only. flow/combined_drop.py gives the figure over standard cells from signoff's own voltage
+   files.
+8. **TNS.** signoff reports each scene's worst slack but no TNS. flow/scene_tns.py runs each of signoff's own timing
+   sessions again and asks for both.
+9. **Router markers on the reduced start.** The stock flow leaves 57 router-checker markers on the reduced start, so
+   signoff's routing check fails there before any edit; CI fails only on a check that passes on the start and fails on
+   the result.
+10. **Rule checks.** The region check does not see a supply wire inside an SRAM obstruction away from its pins, and
+    legality let a few Corner Spacing (M3, M4) and M4 tip-to-tip markers through on the reduced block; the region check
+    removes those groups. The snapshot does not read the router's patch rectangles, which gave 4 markers on gcd.
+11. **Constraint targets.** design.json still gives 0.5 ns periods, so signoff's early SDC run fails `sdc:target` on
+    the unmutated design; the fault runner judges only items that pass unmutated.
+12. **Not built.** The header parser and the netlist-drop replay of the second release, the ECO trial, the
+    saturation solve before tuning on the frozen start, and a full signoff (DRC, LVS) of any tool result.
+13. **LVS.** The flow's `make lvs` fails as installed, and signoff's lvs was not run on any tool result.
