@@ -286,7 +286,10 @@ class Augment:
                 shapes[row.layer] = shapes.get(row.layer, 0) + 1
         summary.shapes = shapes
         summary.barred = report.barred_counts(generation.barred, result.rejected)
-        summary.timing = outcome.rows
+        scenes = {}
+        for row in outcome.rows:
+            scenes.setdefault(row["scene"], {"scene": row["scene"]})[row["figure"]] = (row["start"], row["edited"])
+        summary.timing = list(scenes.values())
 
         combined = after.combined
         over = sorted((int(i) for i in start.cells if combined[i] > settings.limit), key=lambda i: -combined[i])
