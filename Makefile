@@ -46,6 +46,7 @@ $(eval $(call tool_block,-reduced,packet_buffer_reduced,config_reduced.mk,design
 ci-flow: tool-reduced
 	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) judge-start-reduced judge-tool-reduced \
 		SIGNOFF_ONLY=power,ir,slack,routing,grid,frozen
+	$(MAKE) -f flow/Makefile drop-judged-start-reduced drop-judged-tool-reduced
 	$(PYTHON) flow/compare_runs.py build/packet_buffer_reduced/judge/start build/packet_buffer_reduced/judge/tool
 
 ci: test faults ci-flow
