@@ -1,0 +1,47 @@
+# Reduced packet buffer: the tool end to end, as CI runs it
+
+The reduced packet buffer (5,628 standard cells, two SRAMs, a 110 um die with four bumps of each supply) was built by
+the stock flow from an empty build folder in a fresh clone at commit 3375451, and `make ci-flow` ran the tool on it
+with two selection batches of 100 (designs/packet_buffer/jessamine_reduced.toml). The augment run took 651 s of wall
+time on a machine that was running two other flows.
+
+## Tool report (excerpt)
+
+```
+-------------------  ----------------  ----------------
+worst VDD drop       57.41 mV (8.20%)  54.89 mV (7.84%)
+worst VSS rise       10.44 mV (1.49%)  10.39 mV (1.48%)
+worst combined drop  60.72 mV (8.67%)  58.16 mV (8.31%)
+cells above 5%                   3090              2743
+cells above 3%                   4643              4085
+worst combined cut                                 4.2%
+```
+
+| stage | time |
+|---|---|
+| snapshot, instance power | 42 s |
+| timing context of four scenes | 20 s |
+| candidates (19,899) | 202 s |
+| two batches, 200 candidates taken | 73 s |
+| verification: extraction and timing of four scenes | 35 s, every figure held, all 200 shipped |
+| rule check of the changed region and report | 273 s |
+
+Shapes added: M3 329, M4 258, M5 151, M6 37 (pads and straps), V2 329, V3 329, V4 286, V5 410. The rule check took
+out the groups whose markers it found (drc_removed.tsv: end-of-line keep-out and M5.S.2 on M5 straps that end next
+to a signal wire end). Candidates barred: 12,108 with no free track, 2,377 by the slack budget, 562 by protection,
+247 by the reserve, 324 by spacing to a chosen candidate.
+
+Setup and hold WNS and TNS in all four scenes (func and bypass, slow and fast) are equal to the start's in the tool's
+own verification (setup 96.9 / 260.1 ps, hold 37.0 / 11.3 ps, TNS 0).
+
+## Leftovers
+
+Both hot spots are left, with the reason no-free-track. 2,743 cells are above 5% after the run. Of the worst 20, none
+is shown unfixable: the best subset found leaves the worst cell at 39.4 mV, above the 35 mV limit, and the lower
+bound is far below it.
+
+## What failed first
+
+On the first rehearsal, verification backed out all 200 candidates: hold WNS at the slow corner fell by 0.014 fs,
+which counted as worse. A figure now counts as worse from a fall of 1 fs, the resolution of signoff's slack. The
+report's saturation solve over all 2,700 cells above the limit did not finish; it now examines the worst 20.
