@@ -34,6 +34,24 @@ to a signal wire end). Candidates barred: 12,108 with no free track, 2,377 by th
 Setup and hold WNS and TNS in all four scenes (func and bypass, slow and fast) are equal to the start's in the tool's
 own verification (setup 96.9 / 260.1 ps, hold 37.0 / 11.3 ps, TNS 0).
 
+## Signoff on the start and the result
+
+`make ci-flow` then ran signoff's power, ir, slack, routing, grid and frozen checks on both databases, the combined
+drop over standard cells from signoff's voltage files, and flow/compare_runs.py:
+
+| figure | start | tool |
+|---|---|---|
+| worst combined drop over standard cells (signoff ir) | 60.70 mV | 58.04 mV (4.4% lower) |
+| standard cells above 5% | 3,082 | 2,712 |
+| setup slack, slow / typical / fast, both modes | 96.9 / 200.7 / 260.1 ps | the same |
+| hold slack, slow / typical / fast, both modes | 37.0 / 22.8 / 11.3 ps | the same |
+| setup and hold TNS, every scene | 0 | 0 |
+| routing, grid | pass | pass |
+| frozen (cells, netlist, clock tree, placement, pins, outline) | not applicable | pass |
+
+signoff's ir check fails on both (VDD 10.8% at an SRAM on the start), which stands on the pending list; drc and lvs
+were not run.
+
 ## Leftovers
 
 Both hot spots are left, with the reason no-free-track. 2,743 cells are above 5% after the run. Of the worst 20, none
