@@ -5,6 +5,9 @@ the stock flow from an empty build folder in a fresh clone at commit 3375451, an
 with two selection batches of 100 (designs/packet_buffer/jessamine_reduced.toml). The augment run took 651 s of wall
 time on a machine that was running two other flows.
 
+placement_grid.png shows the result's placement (grey), its supply straps (VDD red, VSS blue, added straps
+included) and the feed pads with their feed points.
+
 ## Tool report (excerpt)
 
 ```
