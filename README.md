@@ -54,9 +54,9 @@ run record under runs/ and the commit they come from.
 |---|---|---|---|
 | worst combined drop 20% below the start, and below the baseline, full-size block | open | the tool's model: 210.05 to 200.89 mV (4.4%) after two batches, on an early start that is not the frozen one; no signoff figure | runs/packet_buffer_trial, commit 157fa25 |
 | no standard cell above 5% of VDD, apart from listed unfixable cells | open | every one of the 45,452 standard cells is above 5% at the start (worst 30.0%) | runs/packet_buffer_trial |
-| setup and hold WNS and TNS no worse than the start, slow and fast, 5% derate, both modes | open at full size | reduced block: every figure of the four scenes equal to the start's in the tool's verification; signoff's slack and scene TNS compared by `make ci-flow`; full size not verified | runs/packet_buffer_reduced_ci, commit 3375451 |
+| setup and hold WNS and TNS no worse than the start, slow and fast, 5% derate, both modes | open at full size | reduced block: every figure of the four scenes equal to the start's in the tool's verification; signoff's slack and scene TNS compared by `make ci-flow`; full size not verified | runs/packet_buffer_reduced_ci, commit ce50e09 |
 | no cell added or moved, no new DRC violation, open or short, every shape connected | open at full size | reduced block: connectivity proved by the tool, region rule check clean after removal, signoff frozen, routing and grid run by `make ci-flow`; full size not reached | runs/packet_buffer_reduced_ci |
-| drop cut on the reduced block (not a bar, CI's end-to-end run) | measured | signoff ir over standard cells: 60.70 to 58.04 mV (4.4%), 3,082 to 2,712 cells above 5%; the tool's model said 60.72 to 58.16 mV; every signoff slack and scene TNS equal; routing, grid and frozen pass | runs/packet_buffer_reduced_ci, commit 3375451 |
+| drop cut on the reduced block (not a bar, CI's end-to-end run) | measured | signoff ir over standard cells: 60.70 to 58.04 mV (4.4%), 3,082 to 2,712 cells above 5%; the tool's model said 60.72 to 58.16 mV; every signoff slack and scene TNS equal; routing, grid and frozen pass | runs/packet_buffer_reduced_ci, commit ce50e09 |
 | model within 2% of the sign-off analysis at every standard cell | met on the databases tried | at most 0.004% of the worst drop, both nets, reduced start against a finished signoff ir run | runs/model_agreement, commit 6cee95b |
 | full-block run under 30 minutes | open | candidate generation alone took 20 to 22 minutes on the full block | runs/packet_buffer_trial |
 | spare-track reserve held, ECO route completes | open | the reserve is a selection gate; no ECO trial was run | none |
