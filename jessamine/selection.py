@@ -350,10 +350,11 @@ class Selection:
         return scores
 
     def guarded(self):
-        """Cells of saturated hot spots, which stay in the model as limits."""
+        """Cells of hot spots that left the objective above the threshold (saturated or out of
+        candidates), which stay in the model as limits."""
         mask = np.zeros(len(self.start.cells), dtype=bool)
         for state in self.states:
-            if state.status == "saturated":
+            if state.status in ("saturated", "exhausted"):
                 mask[state.positions] = True
         return mask
 

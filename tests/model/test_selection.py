@@ -271,3 +271,22 @@ def test_gate_that_sees_the_chosen_candidates():
     result = Selection(model, hotspots, candidates, settings(), NO_RULES, gates={"reserve": OneTrackLeft()}).run()
     assert len(result.taken) == 1
     assert result.rejected["spare-reserve"] == 1
+
+
+def test_cells_of_a_hot_spot_out_of_candidates_are_limits():
+    # as the saturated case, but a fourth cell at 46 mV on its own feed is the block's worst, so only
+    # the guard on the hot spot that has left the objective keeps m from rising to 42.25 mV
+    positions = [(0, 0, 6), (1000, 0, 2), (1000, 1000, 1), (3000, 0, 2), (9000, 0, 6), (9000, 1000, 1)]
+    resistors = [(0, 1, 1.0), (1, 2, 2.0), (0, 3, 2.0), (4, 5, 4.0)]
+    loads = [(1, 0, 1.0), (2, 1, 1.0), (3, 2, 1.0), (5, 3, 1.0)]
+    power = net_graph("power", positions, resistors, [0, 4], loads)
+    currents = np.array([0.004, 0.011, 0.018, 0.0115])
+    model = DropModel(power, quiet_ground(4), currents, np.zeros(4, dtype=np.int8), 0.7)
+    assert model.cell_drops().combined * 1e3 == pytest.approx([15.0, 37.0, 36.0, 46.0])
+    x, y = positions_of(model)
+    hotspots = hotspots_of(model, x, y, settings())
+    assert [int(h.worst_cell) for h in hotspots] == [3, 1, 2]
+    strap = Candidate(1, "power", [(1, 3, 1.0)], hotspot=3)
+    result = Selection(model, hotspots, [strap], settings(), NO_RULES).run()
+    assert result.taken == []
+    assert result.rejected["limit"] == 1
