@@ -52,7 +52,7 @@ run record under runs/ and the commit they come from.
 
 | bar | status | figure | run |
 |---|---|---|---|
-| worst combined drop 20% below the start, and below the baseline, full-size block | open | the tool's model: 210.05 to 200.89 mV (4.4%) after two batches, on an early start that is not the frozen one; no signoff figure | runs/packet_buffer_trial, commit 157fa25 |
+| worst combined drop 20% below the start, and below the baseline, full-size block | open | the tool's model: 210.05 to 200.89 mV (4.4%) after two batches, on an early start that is not the frozen one; no signoff figure | runs/packet_buffer_trial, commits 157fa25 (drop map) and 2baa557 (selection), each with uncommitted changes of the selection module in the tree |
 | no standard cell above 5% of VDD, apart from listed unfixable cells | open | every one of the 45,452 standard cells is above 5% at the start (worst 30.0%) | runs/packet_buffer_trial |
 | setup and hold WNS and TNS no worse than the start, slow and fast, 5% derate, both modes | open at full size | reduced block: every figure of the four scenes equal to the start's in the tool's verification; signoff's slack and scene TNS compared by `make ci-flow`; full size not verified | runs/packet_buffer_reduced_ci, commit ce50e09 |
 | no cell added or moved, no new DRC violation, open or short, every shape connected | open at full size | reduced block: connectivity proved by the tool, region rule check clean after removal, signoff frozen, routing and grid run by `make ci-flow`; full size not reached | runs/packet_buffer_reduced_ci |

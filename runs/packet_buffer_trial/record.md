@@ -6,6 +6,9 @@ the flow record gives its timing (29 ps of setup slack after detailed routing ag
 19 pins 1% over the fast corner's slew limit), and the flow was run again. Nothing here is a signoff figure. The
 drops are the tool's own model, which agrees with the sign-off analysis as the model agreement record shows.
 
+The drop map ran at commit 157fa25 and the selection at commit 2baa557, each with uncommitted changes of the
+selection module in the working tree at the time.
+
 ## Inputs
 
 The activity came from the testbench's workload on this start's routed netlist (flow/activity.py). That run printed
