@@ -243,7 +243,7 @@ class Augment:
         final = model.extended([model.reduce(candidate) for candidate in shipped])
         write_drop_map(out / "drops_after.tsv", snapshot, final)
         return self._report(snapshot, model, final, result, shipped, generation, outcome, guard, protection,
-                            reserve, settings)
+                            reserve, settings, pool)
 
     def _rule_check(self, shipped, meta):
         try:
@@ -266,7 +266,7 @@ class Augment:
         return [candidate for candidate in shipped if candidate.id in kept_groups]
 
     def _report(self, snapshot, start, final, result, shipped, generation, outcome, guard, protection, reserve,
-                settings):
+                settings, pool):
         config, out, meta = self.config, self.out, snapshot.meta
         shipped_ids = {candidate.id for candidate in shipped}
         result.model = final
@@ -300,7 +300,8 @@ class Augment:
                                  f"worst {len(examined)}, and the other {len(over) - len(examined)} are neither "
                                  "shown unfixable nor fixed")
         if examined:
-            verdicts = selection.saturation_solve(result, generation.candidates, examined, settings)
+            # replayed rows are candidates too, so the bound covers their anchors
+            verdicts = selection.saturation_solve(result, pool, examined, settings)
             summary.unfixable = report.unfixable_rows([v for v in verdicts if v.unfixable], meta["instances"],
                                                       snapshot.arrays["inst_x"], snapshot.arrays["inst_y"],
                                                       meta["dbu"])

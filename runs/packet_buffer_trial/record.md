@@ -48,6 +48,13 @@ batch 4 to 5 minutes on a machine running two other flows. Verification, the rul
 report were not reached on this block. A second trial with a cap of four batches was stopped in its selection for
 the same reason.
 
+## Selection alone, without the timing guard
+
+A separate trial of the selection loop on the snapshot of this start, with the snapshot's own currents and without
+the timing guard, verification or rule check, took the worst combined drop from 210.05 to 124.09 mV (41%) in the
+tool's model after 40 batches in about 21 minutes, when it was cut off. It is a ceiling of what the model can reach
+with the candidates, not a result of the tool: the guard refused most candidates in the full runs above.
+
 ## What this shows
 
 - The 5% bar cannot be met by straps on M4 to M6 alone at this power: every standard cell is above it at the start.
