@@ -104,3 +104,8 @@ Missed targets, failing checks and parts not yet built, each with its reason.
 12. **Not built.** The header parser and the netlist-drop replay of the second release, the ECO trial, the
     saturation solve before tuning on the frozen start, and a full signoff (DRC, LVS) of any tool result.
 13. **LVS.** The flow's `make lvs` fails as installed, and signoff's lvs was not run on any tool result.
+14. **Selection.** A hot spot is declared saturated after 20 feasible candidates beyond the shortlist show no gain of
+    0.01 mV, where the specification says no candidate left. Late batches take 1 to 4 candidates each, and the loop has
+    no time cap of its own. Without the timing guard the loop reached 124.09 mV from 210.05 mV on the early full-size
+    start (runs/packet_buffer_trial), so the guard's pessimism, not the candidates, limits the cut. Small dense solves
+    ran up to 50 times slower under load with OpenBLAS's default thread count, which the tool does not set.
