@@ -19,6 +19,26 @@ def periods(sdc):
     return {name: float(value) for name, value in found.items()}
 
 
+# The platform's flops are UDPs, whose outputs change in the active region. Against the bench's SRAM models, which
+# sample with nonblocking assignments, that races at every shared edge, so the edge-triggered flops get plain models.
+FLOPS = {f"DFFHQNx{n}": ("QN", "posedge") for n in (1, 2, 3)} | {f"DFFLQNx{n}": ("QN", "negedge") for n in (1, 2, 3)}
+FLOPS |= {"DFFHQx4": ("Q", "posedge"), "DFFLQx4": ("Q", "negedge")}
+
+
+def flop_models(flavour):
+    text = ""
+    for name, (output, edge) in FLOPS.items():
+        value = "~D" if output == "QN" else "D"
+        text += (f"module {name}_ASAP7_75t_{flavour} ({output}, D, CLK);\n  output reg {output};\n  input D, CLK;\n"
+                 f"  always @({edge} CLK) {output} <= {value};\nendmodule\n")
+    # the output follows the asynchronous inputs at once, so a reset held from time zero is seen without an edge
+    text += (f"module DFFASRHQNx1_ASAP7_75t_{flavour} (QN, D, RESETN, SETN, CLK);\n  output QN;\n"
+             f"  input D, RESETN, SETN, CLK;\n  reg state;\n  always @(posedge CLK or negedge RESETN or negedge SETN)\n"
+             f"    if (!RESETN) state <= 1'b0;\n    else if (!SETN) state <= 1'b1;\n    else state <= D;\n"
+             f"  assign QN = !RESETN ? 1'b1 : !SETN ? 1'b0 : ~state;\nendmodule\n")
+    return text
+
+
 def kit_cells_only(path):
     modules = re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M)
     return bool(modules) and all(re.fullmatch(r"\w+_ASAP7_75t_(R|L|SL)", name) for name in modules)
@@ -62,10 +82,11 @@ def main():
         for flavour in ("R", "L", "SL"):
             target = models / source.name.replace("_RVT_", f"_{flavour}VT_")
             cell_models.append(target)
-            if flavour == "R":
-                model = text
-            else:
-                model = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text)
+            model = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text)
+            if "_SEQ_" in source.name:
+                for name in [*FLOPS, "DFFASRHQNx1"]:
+                    model = re.sub(rf"module {name}_ASAP7_75t_{flavour} .*?endmodule\n", "", model, flags=re.S)
+                model += flop_models(flavour)
             if not target.is_file() or target.read_text() != model:
                 models.mkdir(parents=True, exist_ok=True)
                 target.write_text(model)
@@ -92,7 +113,7 @@ def main():
     objects = out / "obj"
     shutil.rmtree(objects, ignore_errors=True)
     includes = [f"-I{(ROOT / name).resolve()}" for name in bench.get("inc") or []]
-    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint",
+    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "--x-initial-edge", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--top-module", "activity_top", "--Mdir", str(objects), "-j", str(args.jobs),
                "-o", "activity", *includes, *defines, *map(str, cell_models), str(netlist), *map(str, bench_files), str(top)]
     subprocess.run(command, check=True, stdin=subprocess.DEVNULL)

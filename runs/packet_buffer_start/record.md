@@ -99,11 +99,13 @@ list.
   does not reach them. The block's WNS, 54.6 ps, lies within 5 to 10% of both periods.
 - Timing `sdc`: `target/port_clk`, `target/core_clk` and `target/bypass_clk` fail because the design files still
   give 0.5 ns targets. They need 0.8, 1.0 and 1.0 ns.
-- Activity. `make activity` runs the workload on the routed netlist in Verilator with the platform's cell models,
-  and the bench fails there: every fourth word of a packet (banks 3 and 7) comes back wrong. The synthesized netlist
-  fails the same way, with Liberty-derived combinational models too, while signoff's own gate simulation of the same
-  netlist passes at the same periods. The cause is not found, so the full block has no SAIF that the flow vouches
-  for. The reduced block's activity passes (`build/packet_buffer_reduced/activity/workload.saif`).
+- Activity. The first `make activity` ran the workload on the routed netlist with the platform's cell models, and
+  the bench failed there: every fourth word of a packet (banks 3 and 7) came back wrong, on the synthesized netlist
+  too, while signoff's own gate simulation passed. The platform's flops are UDPs, whose outputs change in the active
+  region, and they raced the bench's SRAM models at shared clock edges. The activity run now gives the edge-triggered
+  flops plain nonblocking models, with the asynchronous reset and set applied at once. The workload then passes on
+  both netlists (7,390 cycles for the full block), and OpenROAD annotates all 155,917 pins of the full block from
+  `build/packet_buffer/activity/workload.saif`.
 - The 5% drop limit fails at the start on both nets, as expected for the stock grid under the bump lattice.
 - Not run on this start: function, logic (equivalence, structure, crossings), placement, macros, antenna. Crossings
   and structure passed on the reduced start and crossings on a global-route database of run B.
