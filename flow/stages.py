@@ -2,6 +2,7 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -64,7 +65,9 @@ def main():
     stamps = work / "stamps"
     stamps.mkdir(parents=True, exist_ok=True)
 
-    common = [file_digest(path) for path in sorted(block.glob("config*.mk"))]
+    # the configuration and the files it includes from its own folder
+    configs = [config] + [block / name for name in re.findall(r"^include \$\(BLOCK_HOME\)/(\S+)", config.read_text(), re.M)]
+    common = [file_digest(path) for path in configs]
     common += [file_digest(block / "constraint.sdc"), *sorted(args.settings), *tool_versions()]
     sources = [file_digest(design_json)] + [file_digest(ROOT / name) for name in design["files"]]
     sources += [file_digest(ROOT / name) for name in design.get("inc") or [] if (ROOT / name).is_file()]
