@@ -13,7 +13,7 @@ frozen from here on. A change to any of them makes a new start.
 | figure | value |
 |---|---|
 | synthesized cells (12 SRAMs included) | 43,800 |
-| placed cells after repair (no fill or taps) | 45,544 |
+| placed standard cells after repair (no fill, taps or SRAMs) | 45,532 |
 | die | 117.9 × 117.9 um |
 | core | 115.8 × 115.6 um (13,385 um²) |
 | utilization at floorplan, and final (cells, taps and SRAMs) | 65.2%, 67.8% |
@@ -80,6 +80,9 @@ pin of each instance other than the SRAMs.
 | routing, grid | pass, 221,580 um of signal wire | 634 s |
 | drc | pass | 590 s |
 | lvs | pass | 59 s |
+| placement, macros, structure, crossings | pass | 61 s |
+| antenna | not applicable (no rules in the kit) | |
+| design, bench (RTL), gatesim (synthesized and final netlists) | pass | 49 s, 126 s |
 
 Flow stages on 10 cores took 111 s (synthesis), 105 s (floorplan), 291 s (placement), 1107 s (clock tree and
 repair), 1976 s (global route and repair), 2796 s (detailed route and fill) and 267 s (final report and GDS).
@@ -104,8 +107,7 @@ list.
   too, while signoff's own gate simulation passed. The platform's flops are UDPs, whose outputs change in the active
   region, and they raced the bench's SRAM models at shared clock edges. The activity run now gives the edge-triggered
   flops plain nonblocking models, with the asynchronous reset and set applied at once. The workload then passes on
-  both netlists (7,390 cycles for the full block), and OpenROAD annotates all 155,917 pins of the full block from
+  the routed netlists of both configurations (7,390 cycles for the full block), and OpenROAD annotates all 155,917 pins of the full block from
   `build/packet_buffer/activity/workload.saif`.
 - The 5% drop limit fails at the start on both nets, as expected for the stock grid under the bump lattice.
-- Not run on this start: function, logic (equivalence, structure, crossings), placement, macros, antenna. Crossings
-  and structure passed on the reduced start and crossings on a global-route database of run B.
+- Not run on this start: coverage, mutants, equiv and rtl.
