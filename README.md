@@ -61,7 +61,7 @@ run record under runs/ and the commit they come from.
 | full-block run under 30 minutes | open | candidate generation alone took 20 to 22 minutes on the full block | runs/packet_buffer_trial |
 | spare-track reserve held, ECO route completes | open | the reserve is a selection gate; no ECO trial was run | none |
 
-CI's wall time was measured in a rehearsal in a fresh clone with an empty build folder, on a machine that ran two
+The reduced flow alone takes 18 to 24 minutes on 3 to 4 cores. CI's wall time was measured in a rehearsal in a fresh clone with an empty build folder, on a machine that ran two
 other flows: about 29 minutes for the unit tests, the gcd fixture, the reduced flow and the faults, and 20 minutes for
 `ci-flow`. That is above the twenty minutes that CI aims at.
 
@@ -69,8 +69,11 @@ other flows: about 29 minutes for the unit tests, the gcd fixture, the reduced f
 
 Missed targets, failing checks and parts not yet built, each with its reason.
 
-1. **Drop cut and baseline (full size).** Not measured. The full-size start was not frozen in time for the
-   baseline and the tool to be judged by signoff. The trial on an early start reached 4.4% in the tool's model
+1. **Drop cut and baseline (full size).** Not measured. The full-size start was frozen late (runs/packet_buffer_start:
+   800/1000 ps, setup WNS 54.6 ps at the slow corner in func, 5.5% of the core period; drc, lvs, routing and grid
+   clean; standard-cell combined drop 211 mV from signoff's voltage files), too late for the baseline and the tool to
+   be run on it and judged. signoff/packet_buffer.sources.toml must be regenerated from that start before they are.
+   The port clock's own WNS is 10.8% of its period, outside the 5 to 10% bracket. The trial on an early start reached 4.4% in the tool's model
    after two batches; each M5 strap moves the worst cell by 0.05 to 0.1 mV, so a 20% cut needs several hundred straps
    near the worst region.
 2. **5% bar.** Every standard cell of the full block is above 5% at the start under the 50 um bump lattice, with the
@@ -85,9 +88,9 @@ Missed targets, failing checks and parts not yet built, each with its reason.
 5. **Reduced block in CI.** The tool runs two selection batches of 100 there, to keep CI short. On the first
    rehearsal, verification backed out every shape because hold moved by 0.014 fs; a figure now counts as worse
    from a fall of 1 fs, the resolution at which signoff reports slack.
-6. **Full-size activity.** The workload on the routed full-size netlist printed BENCH FAIL (every fourth word of some
-   packets differs), and its SAIF holds cell-model primitives that read_saif rejects. The trial used a copy without
-   them. The reduced block's workload passes.
+6. **Full-size activity of the trial.** The trial's workload printed BENCH FAIL, because the platform's flop models
+   raced the bench's SRAM models; flow/activity.py now gives the flops plain models, and the frozen start's workload
+   passes with every pin annotated. The trial's currents came from the failing run and are indicative only.
 7. **signoff `ir` judges macros.** On the reduced start it reports VDD 10.8% at an SRAM, while the specification
    judges standard cells only. flow/combined_drop.py gives the figure over standard cells from signoff's own voltage
    files.
@@ -99,7 +102,7 @@ Missed targets, failing checks and parts not yet built, each with its reason.
 10. **Rule checks.** The region check does not see a supply wire inside an SRAM obstruction away from its pins, and
     legality let a few Corner Spacing (M3, M4) and M4 tip-to-tip markers through on the reduced block; the region check
     removes those groups. The snapshot does not read the router's patch rectangles, which gave 4 markers on gcd.
-11. **Constraint targets.** design.json still gives 0.5 ns periods, so signoff's early SDC run fails `sdc:target` on
+11. **Constraint targets.** design.json still gives 0.5 ns periods (0.8 / 1.0 / 1.0 ns are needed), so signoff's early SDC run fails `sdc:target` on
     the unmutated design; the fault runner judges only items that pass unmutated.
 12. **Not built.** The header parser and the netlist-drop replay of the second release, the ECO trial, the
     saturation solve before tuning on the frozen start, and a full signoff (DRC, LVS) of any tool result.
