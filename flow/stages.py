@@ -22,6 +22,9 @@ STAGES = [
     ("finish", ["do-finish", "do-gds"], ["final_report.tcl"]),
 ]
 
+# the design fields that the flow configuration reads; clock targets and the bench are signoff's alone
+FLOW_FIELDS = ("top", "files", "inc", "macros")
+
 RESULTS = ["6_final.odb", "6_final.gds", "6_final.sdc", "6_final.v", "6_final.def", "1_2_yosys.v",
            "6_final.slow.spef", "6_final.fast.spef"]
 
@@ -69,7 +72,8 @@ def main():
     configs = [config] + [block / name for name in re.findall(r"^include \$\(BLOCK_HOME\)/(\S+)", config.read_text(), re.M)]
     common = [file_digest(path) for path in configs]
     common += [file_digest(block / "constraint.sdc"), *sorted(args.settings), *tool_versions()]
-    sources = [file_digest(design_json)] + [file_digest(ROOT / name) for name in design["files"]]
+    sources = [json.dumps({field: design.get(field) for field in FLOW_FIELDS}, sort_keys=True)]
+    sources += [file_digest(ROOT / name) for name in design["files"]]
     sources += [file_digest(ROOT / name) for name in design.get("inc") or [] if (ROOT / name).is_file()]
 
     make = ["make", "-f", str(Path(os.environ["FLOW_HOME"]) / "Makefile"), f"DESIGN_CONFIG={config}",
