@@ -15,6 +15,9 @@ from jessamine.legality import (GROUND_NET, HORIZONTAL, MACRO_SUPPLY_PIN, OBSTRU
 
 NETS = {"power": POWER_NET, "ground": GROUND_NET}
 
+# tracks of a window are dealt out among this many pieces of work
+PARTS = 8
+
 # Coupling to a parallel signal wire, in farads per um of parallel run, by edge-to-edge spacing in um.
 # Source: the asap7 platform's OpenRCX pattern rules, tables "Metal N OVER N-1", coupling column, for a
 # minimum-width wire. Beyond the last spacing the rules give no coupling.
@@ -517,55 +520,64 @@ class Generator:
     def generate(self, hotspots, window_um, jobs=1):
         """Candidates inside a square of window_um around each hot spot's box (the box grown by half the
         window on each side, clipped to the core). Hot spots are taken in the order given; a strap or stack
-        already made for an earlier one is not made again. With jobs above one, hot spots are shared out
-        among that many forked processes."""
-        if jobs > 1 and len(hotspots) > 1:
-            return self._generate_forked(hotspots, window_um, jobs)
+        already made for an earlier one is not made again. The work is cut into a fixed set of pieces (each
+        hot spot, net and layer, with the tracks dealt out among PARTS pieces), so the candidates and their
+        order do not depend on jobs; with jobs above one, the pieces run in that many forked processes."""
         margin = int(round(window_um * self.layout.dbu / 2))
-        candidates = []
-        barred = {}
-        stats = {}
-        for hotspot in hotspots:
-            window = self._window(hotspot.box, margin)
-            self.stack_cache = {}
-            self.m5_positions = self.rules.metal("M5").track_positions(window[0], window[2])
-            count = Counter()
-            for net in NETS:
-                for layer in self.strap_layers:
-                    found = self._straps(window, layer, net, hotspot.id, count)
-                    candidates.extend(found)
-                if {"V2", "V3", "V4", "V5"} <= self.stack_layers:
-                    candidates.extend(self._plain_stacks(window, net, hotspot.id, count))
-            barred[hotspot.id] = Counter({cause: count[cause] for cause in CAUSES if count[cause]})
-            stats[hotspot.id] = Counter({key: value for key, value in count.items() if key not in CAUSES})
-            barred[hotspot.id]["no-free-track"] += count["no-anchor"] + count["stack-barred"]
-            if not barred[hotspot.id]["no-free-track"]:
-                del barred[hotspot.id]["no-free-track"]
-        return Generation(candidates, barred, stats)
+        pieces = [(index, net, layer, part) for index in range(len(hotspots)) for net in NETS
+                  for layer in [*self.strap_layers, "stacks"] for part in range(PARTS)]
+        if jobs > 1 and len(pieces) > 1:
+            global _FORKED
+            _FORKED = (self, list(hotspots), margin, pieces)
+            try:
+                with multiprocessing.get_context("fork").Pool(min(jobs, len(pieces))) as pool:
+                    found = pool.map(_generate_piece, range(len(pieces)), chunksize=1)
+            finally:
+                _FORKED = None
+        else:
+            first = self.next_id
+            found = [self._piece(hotspots, margin, piece) for piece in pieces]
+            self.next_id = first
 
-    def _generate_forked(self, hotspots, window_um, jobs):
-        global _FORKED
-        _FORKED = (self, list(hotspots), window_um)
-        try:
-            with multiprocessing.get_context("fork").Pool(min(jobs, len(hotspots))) as pool:
-                parts = pool.map(_generate_one, range(len(hotspots)))
-        finally:
-            _FORKED = None
         candidates = []
-        barred = {}
-        stats = {}
-        for hotspot, part in zip(hotspots, parts):
-            barred.update(part.barred)
-            stats.update(part.stats)
-            for candidate in part.candidates:
+        barred = {hotspot.id: Counter() for hotspot in hotspots}
+        stats = {hotspot.id: Counter() for hotspot in hotspots}
+        for (index, *_), (made, count) in zip(pieces, found):
+            hotspot = hotspots[index].id
+            barred[hotspot].update({cause: count[cause] for cause in CAUSES if count[cause]})
+            barred[hotspot]["no-free-track"] += count["no-anchor"] + count["stack-barred"]
+            stats[hotspot].update({key: value for key, value in count.items() if key not in CAUSES})
+            for candidate in made:
                 key = tuple((row.kind, row.layer, row.box) for row in candidate.rows)
                 if key in self.seen:
-                    stats[hotspot.id]["repeated"] += 1
+                    stats[hotspot]["repeated"] += 1
                     continue
                 self.seen.add(key)
                 candidate.id = self._new_id()
                 candidates.append(candidate)
+        for counts in barred.values():
+            if not counts["no-free-track"]:
+                del counts["no-free-track"]
         return Generation(candidates, barred, stats)
+
+    def _piece(self, hotspots, margin, piece):
+        """Candidates of one piece of the work, with their counts; nothing made here is remembered."""
+        index, net, layer, part = piece
+        hotspot = hotspots[index]
+        window = self._window(hotspot.box, margin)
+        self.stack_cache = {}
+        self.m5_positions = self.rules.metal("M5").track_positions(window[0], window[2])
+        seen, self.seen = self.seen, set()
+        count = Counter()
+        try:
+            if layer == "stacks":
+                made = (self._plain_stacks(window, net, hotspot.id, count, part)
+                        if {"V2", "V3", "V4", "V5"} <= self.stack_layers else [])
+            else:
+                made = self._straps(window, layer, net, hotspot.id, count, part)
+        finally:
+            self.seen = seen
+        return made, count
 
     def _window(self, box, margin):
         x0, y0, x1, y1 = box
@@ -646,12 +658,12 @@ class Generator:
 
     # straps
 
-    def _straps(self, window, layer, net, hotspot, count):
+    def _straps(self, window, layer, net, hotspot, count, part=0):
         rule = self.rules.metal(layer)
         x0, y0, x1, y1 = window
         along_low, along_high, cross_low, cross_high = (
             (x0, x1, y0, y1) if rule.direction == HORIZONTAL else (y0, y1, x0, x1))
-        positions = rule.track_positions(cross_low, cross_high)
+        positions = rule.track_positions(cross_low, cross_high)[part::PARTS]
         widths = [rule.width] + ([rule.widths[1]] if self.wide and layer in ("M5", "M6") and
                                   len(rule.widths) > 1 else [])
         shapes = self.occupancy.metal(layer).near(window, rule.wide_spacing + rule.widths[-1])
@@ -873,14 +885,15 @@ class Generator:
             placed += 1
         return placed
 
-    def _plain_stacks(self, window, net, hotspot, count):
+    def _plain_stacks(self, window, net, hotspot, count, part=0):
         """Stacks from an M2 rail straight up to the same-net M6 strap that runs over it."""
         net_id = NETS[net]
         found = []
         m6 = self.occupancy.metal("M6").near(window)
         mine = (m6.net == net_id) & (m6.kind == SUPPLY_WIRE)
         m5 = self.rules.metal("M5")
-        for strap in m6.boxes[mine]:
+        straps = sorted(tuple(int(v) for v in strap) for strap in m6.boxes[mine])
+        for strap in straps[part::PARTS]:
             if strap[2] - strap[0] <= strap[3] - strap[1]:
                 continue
             strap = tuple(int(v) for v in strap)
@@ -946,9 +959,9 @@ class Generator:
 _FORKED = None
 
 
-def _generate_one(index):
-    generator, hotspots, window_um = _FORKED
-    return generator.generate([hotspots[index]], window_um)
+def _generate_piece(index):
+    generator, hotspots, margin, pieces = _FORKED
+    return generator._piece(hotspots, margin, pieces[index])
 
 
 # rows -> candidate

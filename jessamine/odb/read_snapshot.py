@@ -6,7 +6,9 @@ Runs inside `openroad -python` (see run below for the arguments).
 import hashlib
 import json
 import os
+import re
 import sys
+import tempfile
 import time
 from pathlib import Path
 
@@ -320,6 +322,24 @@ class Reader:
 
     # occupancy
 
+    def patches(self, net_id):
+        """The router's patch rectangles, which the wire path iterator does not give: read back from a DEF
+        of the block, since the wire decoder's rectangle call is not usable from Python."""
+        levels = {layer.getName(): layer.getRoutingLevel() for layer in self.block.getDataBase().getTech().getLayers()
+                  if layer.getType() == "ROUTING"}
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "block.def")
+            self.odb.write_def(self.block, path)
+            rects = read_patches(path, levels)
+        shapes = []
+        for name, level, x0, y0, x1, y1 in rects:
+            net = self.block.findNet(name) or self.block.findNet(name.replace("\\", ""))
+            if net is None:
+                raise SnapshotError(f"patch rectangle of unknown net {name}")
+            shapes.append((level, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1), net_id(net), SHAPE_WIRE))
+        self.patch_count = len(shapes)
+        return shapes
+
     def occupancy(self, net_index, instances):
         odb = self.odb
         shapes, cuts = [], []
@@ -369,6 +389,8 @@ class Reader:
                         if layer.getType() == "ROUTING":
                             shapes.append((layer.getRoutingLevel(), *box_of(box), owner, SHAPE_PIN))
 
+        shapes.extend(self.patches(net_id))
+
         pin_rows, cut_rows = [], []
         for inst, kind in zip(self.block.getInsts(), instances):
             if not inst.isPlaced():
@@ -415,6 +437,34 @@ class Reader:
             "cut_level": cut_array[:, 0].astype(np.int8), "cut_x0": cut_array[:, 1], "cut_y0": cut_array[:, 2],
             "cut_x1": cut_array[:, 3], "cut_y1": cut_array[:, 4], "cut_net": cut_array[:, 5].astype(np.int32),
         }
+
+
+PATCH = re.compile(r"(?:ROUTED|FIXED|COVER|NEW)\s+(\S+)(?:\s+TAPER|\s+TAPERRULE\s+\S+|\s+STYLE\s+\d+|\s+MASK\s+\d+)*"
+                   r"\s+\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+
+
+def read_patches(path, levels):
+    """(net name, level, box) of each patch rectangle in the NETS section of a DEF."""
+    found = []
+    net = None
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            words = line.split(None, 2)
+            if words and words[0] == "-":
+                net = words[1]
+            if "RECT" not in line:
+                continue
+            for layer, x, y, dx0, dy0, dx1, dy1 in PATCH.findall(line):
+                if layer in levels:
+                    x, y = int(x), int(y)
+                    found.append((net, levels[layer], x + int(dx0), y + int(dy0), x + int(dx1), y + int(dy1)))
+    return found
 
 
 def instance_kind(master):
