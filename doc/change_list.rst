@@ -141,7 +141,7 @@ Hot spots
      - ``fixed`` when every cell of the hot spot is below the report threshold after the run, else ``left``
    * - reason
      - for ``left`` one of ``no-free-track``, ``spare-reserve``, ``protected``, ``slack-budget``,
-       ``below-tool-layers``, ``macro``; for ``fixed`` ``-``
+       ``below-tool-layers``, ``macro``, ``time-limit``; for ``fixed`` ``-``
 
 .. code-block:: text
 

@@ -234,6 +234,11 @@ the kit does not have is an input error.
      - 200
      - most batches of one selection; selection stops there and marks every open hot spot saturated
    * - run
+     - selection_s
+     - 1800
+     - wall-time limit of selection, s; selection then stops and leaves every open hot spot with the reason
+       ``time-limit``
+   * - run
      - time_limit_s
      - 3600
      - wall-time limit of a run, s; a run that reaches it fails with exit status 1
@@ -371,8 +376,17 @@ coupling counts as capacitance to ground. The delay is charged with its sign for
      - endpoints at the registers it clocks
 
 A clock net that clocks both the launch and the capture register of a path is charged in both columns. A delay that
-helps is never credited against a budget. A candidate is allowed only while every endpoint's charged delay stays
-within its budget in every scene.
+helps is never credited against a budget.
+
+An endpoint's setup budget is set by its worst path, but a charged net may lie only on paths with more slack. Every
+path through a net has at least the net's start slack (the worst slack of the paths through it), so a setup charge
+may grow to
+
+   allowed = max(budget, smallest slack of the charged nets that reach the endpoint - max(start WNS of the scene, 0) - guard band)
+
+A net with no slack known to the timer gives no relief, and an endpoint with no budget gets none. Hold budgets are not
+relieved. A candidate is allowed only while every endpoint's charged delay stays within what is allowed in every
+scene.
 
 Before a batch is accepted, the estimated capacitance of all chosen candidates is annotated on the neighbour nets and
 the scenes are timed incrementally. A batch that makes any scene's setup or hold WNS or TNS worse than the start is
@@ -445,8 +459,9 @@ are given in the document Change list and report formats.
 Every hot spot above the report threshold before or after the run is reported. Each hot spot left above the
 threshold gets one reason from a fixed list: ``no-free-track`` (no free track in reach), ``spare-reserve`` (the free
 tracks are held as spare), ``protected`` (the neighbours are protected), ``slack-budget`` (the neighbours are out of
-slack budget), ``below-tool-layers`` (the drop is held below M4, in rails and stacks that the tool cannot change), or
-``macro`` (a macro is in the way).
+slack budget), ``below-tool-layers`` (the drop is held below M4, in rails and stacks that the tool cannot change),
+``macro`` (a macro is in the way), or ``time-limit`` (selection reached ``selection_s`` while the hot spot could still
+gain).
 
 **Unfixable cells.** A standard cell whose combined drop stays above the drop limit is listed in ``unfixable.tsv``
 only with a lower bound on its drop that no subset of candidates can beat, and that bound must be above the limit.

@@ -33,7 +33,8 @@ SCHEMA = {
     "limits": {"drop_limit_pct": (float, False, 5.0), "hotspot_pct": (float, False, 3.0), "guard_ps": (float, False, 2.0)},
     "timing": {"derate": (float, False, 0.05), "corners": (list, False, ["slow", "fast"])},
     "run": {"jobs": (int, False, 4), "rounds": (int, False, 3), "window_um": (float, False, 20.0),
-            "batch": (int, False, 40), "batches": (int, False, 200), "time_limit_s": (int, False, 3600)},
+            "batch": (int, False, 40), "batches": (int, False, 200), "time_limit_s": (int, False, 3600),
+            "selection_s": (int, False, 1800)},
     "mode": None,
 }
 MODE_KEYS = {"name": str, "sdc": list, "vars": dict}
@@ -79,6 +80,7 @@ class Config:
     batch: int
     batches: int
     time_limit_s: int
+    selection_s: int
 
     @property
     def scenes(self):
@@ -265,6 +267,8 @@ def load(path):
         raise ConfigError("limits: percentages must lie between 0 and 100")
     if run["jobs"] < 1 or run["rounds"] < 1 or run["batch"] < 1 or run["batches"] < 1 or run["window_um"] <= 0:
         raise ConfigError("run: jobs, rounds, batch, batches and window_um must be positive")
+    if run["selection_s"] < 1 or run["time_limit_s"] < 1:
+        raise ConfigError("run: selection_s and time_limit_s must be positive")
 
     return Config(
         path=path.resolve(), database=database, netlist=netlist, power_net=supply["power"],
@@ -275,4 +279,4 @@ def load(path):
         drop_limit_pct=limits["drop_limit_pct"], hotspot_pct=limits["hotspot_pct"], guard_ps=limits["guard_ps"],
         derate=timing["derate"], corners=timing["corners"], jobs=run["jobs"], rounds=run["rounds"],
         window_um=run["window_um"], batch=run["batch"], batches=run["batches"],
-        time_limit_s=run["time_limit_s"])
+        time_limit_s=run["time_limit_s"], selection_s=run["selection_s"])

@@ -192,6 +192,7 @@ class Augment:
 
         gates = dict(build.gates(layout, reserve, protection), **{"slack-budget": guard})
         rules = selection.Rules.from_meta(meta)
+        settings.deadline = time.monotonic() + config.selection_s
         chooser = selection.Selection(model, hotspots, pool, settings, rules, gates, preselected=preselected)
         result = chooser.run()
         self.stage(f"selection took {len(result.taken)} candidates in {len(result.batches)} batches")

@@ -7,7 +7,7 @@ HOTSPOT_COLUMNS = ("id", "x0_um", "y0_um", "x1_um", "y1_um", "cells", "worst_cel
                    "combined_mv", "after_combined_mv", "groups", "status", "reason")
 UNFIXABLE_COLUMNS = ("cell", "x_um", "y_um", "after_mv", "best_possible_mv", "method")
 STATUSES = ("fixed", "left")
-REASONS = ("no-free-track", "spare-reserve", "protected", "slack-budget", "below-tool-layers", "macro")
+REASONS = ("no-free-track", "spare-reserve", "protected", "slack-budget", "below-tool-layers", "macro", "time-limit")
 BARRED_CAUSES = ("protection", "reserve", "timing", "legality")
 TIMING_FIGURES = {"setup_wns": "setup WNS", "setup_tns": "setup TNS", "hold_wns": "hold WNS", "hold_tns": "hold TNS"}
 

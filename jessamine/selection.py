@@ -1,6 +1,7 @@
 import inspect
 import itertools
 import logging
+import time
 from collections import Counter
 from dataclasses import dataclass, field
 
@@ -11,7 +12,7 @@ from jessamine.model import NETS, DropModel, Objective, Update
 
 log = logging.getLogger(__name__)
 
-REASONS = ("no-free-track", "spare-reserve", "protected", "slack-budget", "below-tool-layers", "macro")
+REASONS = ("no-free-track", "spare-reserve", "protected", "slack-budget", "below-tool-layers", "macro", "time-limit")
 
 # ties between blocking causes go to the first in this order
 CAUSE_ORDER = ("macro", "protected", "slack-budget", "spare-reserve", "no-free-track")
@@ -52,6 +53,7 @@ class Settings:
     max_batches: int = 200
     rail_metal: int = 4
     rail_cut: int = 2
+    deadline: float = None
 
     @classmethod
     def from_config(cls, config, dbu=1000, **overrides):
@@ -501,6 +503,11 @@ class Selection:
             active = [state for state in self.states if state.status == "active"]
             if not active:
                 break
+            if s.deadline is not None and time.monotonic() > s.deadline:
+                for state in active:
+                    state.status = "stopped"
+                log.warning("selection stopped at its time limit after %d batches", number - 1)
+                break
             positions = np.unique(np.concatenate([state.positions for state in active]))
             objective = self.objective(positions)
             adjoint = model.adjoint(objective.gradient(combined))
@@ -647,7 +654,7 @@ def assign_reasons(result, settings, barred=None):
         for cause, count in state.rejected.items():
             if cause in CAUSE_ORDER:
                 counts[cause] += count
-        state.reason = leftover_reason(total, below, counts)
+        state.reason = "time-limit" if state.ending == "stopped" else leftover_reason(total, below, counts)
         state.status = "left"
     return result.states
 

@@ -656,6 +656,7 @@ class Charge:
     hold_endpoints: np.ndarray
     hold_delay: np.ndarray
     nets: dict
+    setup_relief: np.ndarray = None
 
 
 class TimingGuard:
@@ -673,6 +674,15 @@ class TimingGuard:
         self.guard_s = guard_ps * 1e-12
         self.derate = derate
         self.setup_budget, self.hold_budget = endpoint_budgets(context, self.guard_s)
+
+        # a path through a charged net has at least that net's slack, so an endpoint reached only through
+        # nets of larger slack than its own may spend down to the smallest of those; unknown slack gives nothing
+        setup = context.endpoint_setup_slack
+        self.setup_floor = np.where(np.isfinite(context.scene_setup_wns), np.maximum(context.scene_setup_wns, 0.0), 0.0)
+        self.setup_failing = np.any(setup < 0, axis=1) | np.any(context.endpoint_hold_slack < 0, axis=1)
+        self.net_relief = np.where(np.isfinite(context.net_setup_slack), context.net_setup_slack, -np.inf)
+        self.setup_relief = np.full_like(self.setup_budget, np.inf)
+        self.relief_saved = []
         self.setup_charge = np.zeros_like(self.setup_budget)
         self.hold_charge = np.zeros_like(self.hold_budget)
         count = len(context.nets)
@@ -715,7 +725,21 @@ class TimingGuard:
                               for scene in range(scenes)], axis=1)
             touched = np.flatnonzero(np.bincount(members, minlength=count))
             parts[kind] = (touched, dense[touched])
-        return Charge(*parts["fanout"], *parts["capture"], nets)
+            if kind == "fanout":
+                lowest = np.full((count, scenes), np.inf)
+                slacks = np.concatenate([np.broadcast_to(self.net_relief[net], (len(cone), scenes)) for cone, net in cones])
+                np.minimum.at(lowest, members, slacks)
+                relief = lowest[touched]
+        if not len(parts["fanout"][0]):
+            relief = np.zeros((0, scenes))
+        return Charge(*parts["fanout"], *parts["capture"], nets, relief)
+
+    def setup_allowed(self, endpoints, relief):
+        """Setup delay that each endpoint may carry once nets of the given smallest slack are charged."""
+        reach = np.minimum(self.setup_relief[endpoints], relief)
+        allowed = np.maximum(self.setup_budget[endpoints], reach - self.setup_floor[None, :] - self.guard_s)
+        allowed[self.setup_failing[endpoints]] = 0.0
+        return allowed
 
     def reason(self, candidate, charge=None):
         """None where the candidate fits, else the report's reason: 'protected' or 'slack-budget'."""
@@ -728,13 +752,15 @@ class TimingGuard:
                 return "protected"
         if len(nets) and np.any(self.locked[nets]):
             return "slack-budget"
-        for endpoints, delay, spent, budget in ((charge.setup_endpoints, charge.setup_delay, self.setup_charge,
-                                                 self.setup_budget),
-                                                (charge.hold_endpoints, charge.hold_delay, self.hold_charge,
-                                                 self.hold_budget)):
-            if len(endpoints) and np.any(spent[endpoints] + delay > budget[endpoints]):
+        for endpoints, delay, spent, allowed in self._limits(charge):
+            if len(endpoints) and np.any(spent[endpoints] + delay > allowed):
                 return "slack-budget"
         return None
+
+    def _limits(self, charge):
+        return ((charge.setup_endpoints, charge.setup_delay, self.setup_charge,
+                 self.setup_allowed(charge.setup_endpoints, charge.setup_relief)),
+                (charge.hold_endpoints, charge.hold_delay, self.hold_charge, self.hold_budget[charge.hold_endpoints]))
 
     def culprit(self, candidate, charge=None):
         """The neighbour net that bars the candidate: locked, over its protected cap, or the largest charge into an
@@ -745,12 +771,9 @@ class TimingGuard:
                                     and self.added_cap[net] + farads > self.protected_cap_f):
                 return self.context.nets[net]
         over = set()
-        for endpoints, delay, spent, budget in ((charge.setup_endpoints, charge.setup_delay, self.setup_charge,
-                                                 self.setup_budget),
-                                                (charge.hold_endpoints, charge.hold_delay, self.hold_charge,
-                                                 self.hold_budget)):
+        for endpoints, delay, spent, allowed in self._limits(charge):
             if len(endpoints):
-                over.update(endpoints[np.any(spent[endpoints] + delay > budget[endpoints], axis=1)].tolist())
+                over.update(endpoints[np.any(spent[endpoints] + delay > allowed, axis=1)].tolist())
         ranked = sorted(charge.nets, key=lambda net: -float(np.max(self.net_delay(net, charge.nets[net]))))
         for net in ranked:
             if over & set(self.context.cone(net).tolist()) or over & set(self.context.cone(net, "capture").tolist()):
@@ -783,6 +806,9 @@ class TimingGuard:
         for net, farads in charge.nets.items():
             self.added_cap[net] += farads
         self.taken[candidate.id] = charge
+        endpoints = charge.setup_endpoints
+        self.relief_saved.append((candidate.id, endpoints, self.setup_relief[endpoints].copy()))
+        self.setup_relief[endpoints] = np.minimum(self.setup_relief[endpoints], charge.setup_relief)
 
     def release(self, candidate):
         charge = self.taken.pop(candidate.id, None)
@@ -792,6 +818,16 @@ class TimingGuard:
         self.hold_charge[charge.hold_endpoints] -= charge.hold_delay
         for net, farads in charge.nets.items():
             self.added_cap[net] -= farads
+
+        # the smallest charged slack is undone exactly in reverse order of taking, else formed again
+        if self.relief_saved and self.relief_saved[-1][0] == candidate.id:
+            _, endpoints, saved = self.relief_saved.pop()
+            self.setup_relief[endpoints] = saved
+            return
+        self.setup_relief[:] = np.inf
+        for kept in self.taken.values():
+            np.minimum.at(self.setup_relief, kept.setup_endpoints, kept.setup_relief)
+        self.relief_saved = []
 
     def lock(self, nets):
         self.locked[np.asarray(list(nets), np.int64)] = True
@@ -814,7 +850,7 @@ class TimingGuard:
         changed = {self.context.nets[net] for candidate in batch for net in self.taken[candidate.id].nets}
         if self.passes(changed):
             return batch
-        for candidate in batch:
+        for candidate in reversed(batch):
             self.release(candidate)
         low, high = 0, len(batch) - 1
         while low < high:
@@ -822,7 +858,7 @@ class TimingGuard:
             for candidate in batch[:middle]:
                 self.take(candidate)
             fits = self.passes(changed)
-            for candidate in batch[:middle]:
+            for candidate in reversed(batch[:middle]):
                 self.release(candidate)
             if fits:
                 low = middle
