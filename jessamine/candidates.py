@@ -566,7 +566,8 @@ class Generator:
         hotspot = hotspots[index]
         window = self._window(hotspot.box, margin)
         self.stack_cache = {}
-        self.m5_positions = self.rules.metal("M5").track_positions(window[0], window[2])
+        # rail stacks are laid out for every M5 track of the piece at once
+        self.m5_positions = self.rules.metal("M5").track_positions(window[0], window[2])[part::PARTS]
         seen, self.seen = self.seen, set()
         count = Counter()
         try:
