@@ -185,6 +185,14 @@ class Geometry:
                 continue
             rule = self.rules.metals[layer]
             mine = rows[:, :4]
+
+            # only shapes within a pitch of the candidate's extent can conflict or neighbour it
+            reach = max(rule.pitch, rule.spacing, rule.eol_space)
+            near = np.flatnonzero((boxes[:, 0] <= mine[:, 2].max() + reach) & (boxes[:, 2] >= mine[:, 0].min() - reach) &
+                                  (boxes[:, 1] <= mine[:, 3].max() + reach) & (boxes[:, 3] >= mine[:, 1].min() - reach))
+            if len(near) == 0:
+                continue
+            owners, wires, boxes = owners[near], wires[near], boxes[near]
             gap_x = np.maximum(boxes[None, :, 0] - mine[:, None, 2], mine[:, None, 0] - boxes[None, :, 2])
             gap_y = np.maximum(boxes[None, :, 1] - mine[:, None, 3], mine[:, None, 1] - boxes[None, :, 3])
             side, end = (gap_x, gap_y) if rule.direction == "V" else (gap_y, gap_x)

@@ -710,7 +710,7 @@ class TimingGuard:
 
     def charge(self, candidate):
         nets = self.couplings(candidate)
-        count, scenes = len(self.context.endpoints), len(self.context.scenes)
+        scenes = len(self.context.scenes)
         parts = {}
         for kind in ("fanout", "capture"):
             cones = [(self.context.cone(net, kind), net) for net in nets]
@@ -719,17 +719,14 @@ class TimingGuard:
                 parts[kind] = (np.zeros(0, np.int64), np.zeros((0, scenes)))
                 continue
             members = np.concatenate([cone for cone, _ in cones])
+            order = np.argsort(members, kind="stable")
+            touched, starts = np.unique(members[order], return_index=True)
             delays = np.concatenate([np.broadcast_to(self.net_delay(net, nets[net]), (len(cone), scenes))
                                      for cone, net in cones])
-            dense = np.stack([np.bincount(members, weights=delays[:, scene], minlength=count)
-                              for scene in range(scenes)], axis=1)
-            touched = np.flatnonzero(np.bincount(members, minlength=count))
-            parts[kind] = (touched, dense[touched])
+            parts[kind] = (touched, np.add.reduceat(delays[order], starts, axis=0))
             if kind == "fanout":
-                lowest = np.full((count, scenes), np.inf)
                 slacks = np.concatenate([np.broadcast_to(self.net_relief[net], (len(cone), scenes)) for cone, net in cones])
-                np.minimum.at(lowest, members, slacks)
-                relief = lowest[touched]
+                relief = np.minimum.reduceat(slacks[order], starts, axis=0)
         if not len(parts["fanout"][0]):
             relief = np.zeros((0, scenes))
         return Charge(*parts["fanout"], *parts["capture"], nets, relief)
