@@ -384,7 +384,13 @@ may grow to
 
    allowed = max(budget, smallest slack of the charged nets that reach the endpoint - max(start WNS of the scene, 0) - guard band)
 
-A net with no slack known to the timer gives no relief, and an endpoint with no budget gets none. Hold budgets are not
+A net with no slack known to the timer gives no relief, and an endpoint with no budget gets none.
+
+Charges summed over fan-out cones count every branch of a cone, while a path runs through one branch. Once a batch
+is settled, each endpoint's setup charge is therefore replaced by the largest sum of added delays along any single
+path that ends at it, where that is smaller. The sum is taken over the net graph in topological order, with the nets
+of a loop counted together. Candidates of the next batch are charged on top of it by their cones. A rebased candidate
+that is later removed makes the charges be formed again from the remaining capacitance. Hold budgets are not
 relieved. A candidate is allowed only while every endpoint's charged delay stays within what is allowed in every
 scene.
 

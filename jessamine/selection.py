@@ -602,6 +602,9 @@ class Selection:
                 continue
 
             model, accepted = self.settle(model, combined, batch)
+            for gate in self.gates.values():
+                if hasattr(gate, "rebase"):
+                    gate.rebase()
             for index in accepted:
                 self.chosen[index] = True
                 self.geometry.add(self.placed, index)

@@ -435,6 +435,8 @@ def assemble(scenes, scene_rows, nets=None, wire_res=None):
 
     if wire_res:
         arrays["net_wire_res"] = np.array([wire_res.get(canonical(name), 0.0) for name in nets])
+    arrays["arc_from"] = np.asarray(arc_from, np.int32)
+    arrays["arc_to"] = np.asarray(arc_to, np.int32)
     data = [(net, index) for index, net in enumerate(endpoint_net) if net >= 0]
     arrays["fanout_ptr"], arrays["fanout_endpoint"] = reach(
         count, arc_from, arc_to, [net for net, _ in data], [index for _, index in data], len(endpoints))
@@ -621,6 +623,65 @@ def worse_figures(start, now, tolerance):
     return found
 
 
+class PathGraph:
+    """Longest added delay along any path of the net graph, by levels of its condensation.
+
+    Nets of one strongly connected set are taken as one node carrying the sum of their delays, which can only
+    overstate a path."""
+
+    def __init__(self, net_count, arc_from, arc_to):
+        from scipy.sparse import coo_matrix
+        from scipy.sparse.csgraph import connected_components
+
+        arc_from, arc_to = np.asarray(arc_from, np.int64), np.asarray(arc_to, np.int64)
+        graph = coo_matrix((np.ones(len(arc_from)), (arc_from, arc_to)), shape=(net_count, net_count)).tocsr()
+        self.count, self.label = connected_components(graph, directed=True, connection="strong")
+        upper, lower = self.label[arc_from], self.label[arc_to]
+        keep = upper != lower
+        pairs = np.unique(np.stack([upper[keep], lower[keep]], axis=1), axis=0) if keep.any() else np.zeros((0, 2), np.int64)
+
+        # level of a node: one more than the deepest of its fan-in
+        level = np.zeros(self.count, np.int64)
+        indegree = np.bincount(pairs[:, 1], minlength=self.count)
+        order = np.argsort(pairs[:, 0], kind="stable")
+        sources, targets = pairs[order, 0], pairs[order, 1]
+        pointer = np.searchsorted(sources, np.arange(self.count + 1))
+        frontier = np.flatnonzero(indegree == 0)
+        done = 0
+        while len(frontier):
+            done += len(frontier)
+            starts, stops = pointer[frontier], pointer[frontier + 1]
+            spans = stops - starts
+            if not spans.sum():
+                break
+            arcs = np.repeat(stops - np.cumsum(spans), spans) + np.arange(spans.sum())
+            children = targets[arcs]
+            level[children] = np.maximum(level[children], level[sources[arcs]] + 1)
+            np.subtract.at(indegree, children, 1)
+            frontier = np.unique(children[indegree[children] == 0])
+        if done != self.count:
+            raise TimingError("the net graph kept a cycle after condensation")
+
+        # arcs by the level of their target, sorted by target for reduceat
+        self.steps = []
+        arc_level = level[pairs[:, 1]]
+        for depth in range(1, int(level.max(initial=0)) + 1):
+            chosen = pairs[arc_level == depth]
+            chosen = chosen[np.argsort(chosen[:, 1], kind="stable")]
+            targets_here, starts = np.unique(chosen[:, 1], return_index=True)
+            self.steps.append((chosen[:, 0], targets_here, starts))
+
+    def longest(self, weights):
+        """Largest sum of weights [nets, scenes] along a path ending at each net."""
+        weights = np.asarray(weights, float)
+        total = np.zeros((self.count, weights.shape[1]))
+        for scene in range(weights.shape[1]):
+            total[:, scene] = np.bincount(self.label, weights=weights[:, scene], minlength=self.count)
+        for sources, targets, starts in self.steps:
+            total[targets] += np.maximum.reduceat(total[sources], starts, axis=0)
+        return total[self.label]
+
+
 # endpoint budgets and the guard
 
 def protected_nets(context, patterns=()):
@@ -683,6 +744,12 @@ class TimingGuard:
         self.net_relief = np.where(np.isfinite(context.net_setup_slack), context.net_setup_slack, -np.inf)
         self.setup_relief = np.full_like(self.setup_budget, np.inf)
         self.relief_saved = []
+
+        # charges summed over a cone count every branch; a rebase takes the longest path instead
+        arrays = context.arrays
+        self.paths = (PathGraph(len(context.nets), arrays["arc_from"], arrays["arc_to"])
+                      if "arc_from" in arrays and "arc_to" in arrays else None)
+        self.rebased = set()
         self.setup_charge = np.zeros_like(self.setup_budget)
         self.hold_charge = np.zeros_like(self.hold_budget)
         count = len(context.nets)
@@ -815,6 +882,10 @@ class TimingGuard:
         self.hold_charge[charge.hold_endpoints] -= charge.hold_delay
         for net, farads in charge.nets.items():
             self.added_cap[net] -= farads
+        if candidate.id in self.rebased:
+            # a rebased charge is no longer a sum of parts, so the rest is formed again
+            self.rebased.discard(candidate.id)
+            self.rebase(replace=True)
 
         # the smallest charged slack is undone exactly in reverse order of taking, else formed again
         if self.relief_saved and self.relief_saved[-1][0] == candidate.id:
@@ -824,6 +895,22 @@ class TimingGuard:
         self.setup_relief[:] = np.inf
         for kept in self.taken.values():
             np.minimum.at(self.setup_relief, kept.setup_endpoints, kept.setup_relief)
+        self.relief_saved = []
+
+    def rebase(self, replace=False):
+        """Setup charges as the longest path of added delay to each endpoint, where that is below the cone sums
+        (or in their place, after a release). Called once a batch is settled; every candidate then taken is charged
+        on top by its cone."""
+        if self.paths is None:
+            return
+        context = self.context
+        ohms = context.net_driver_res + 0.5 * context.net_wire_res[:, None]
+        added = self.paths.longest(ohms * np.maximum(self.added_cap, 0.0)[:, None] * (1.0 + self.derate))
+        nets = context.endpoint_net
+        longest = np.zeros_like(self.setup_charge)
+        longest[nets >= 0] = added[nets[nets >= 0]]
+        self.setup_charge = longest if replace else np.minimum(self.setup_charge, longest)
+        self.rebased = set(self.taken)
         self.relief_saved = []
 
     def lock(self, nets):
