@@ -26,6 +26,7 @@ DECK = f"{PLATFORM}/drc/asap7.lydrc"
 TECHNOLOGY = f"{PLATFORM}/KLayout/asap7.lyt"
 CELL_GDS = f"{PLATFORM}/gds/*.gds"
 MARGIN_UM = 1.0
+LARGE_REGION_UM2 = 2500.0
 # how far a change on one layer is followed onto the layers above and below it (a deck rule reaches 0.05 um)
 REACH_UM = 0.2
 # A new marker belongs to the added shapes that it touches, or failing those to the added shapes within this
@@ -398,7 +399,9 @@ def check_region(config, start_database, edited_database, rows, meta, folder, ma
         streamed["seconds"] = dict(zip(("router", "stream", "deck"), np.diff(clock).round(1).tolist()))
         return router, deck, streamed
 
-    with ThreadPoolExecutor(max_workers=2) as pool:
+    # the router's checker took 12.5 GB over the whole packet buffer, so large regions check one side at a time
+    area_um2 = sum((box[2] - box[0]) * (box[3] - box[1]) for box in router_boxes) / dbu ** 2
+    with ThreadPoolExecutor(max_workers=1 if area_um2 > LARGE_REGION_UM2 else 2) as pool:
         start, edited = pool.map(lambda pair: side(*pair), [("start", start_database), ("edited", edited_database)])
 
     flags, verdicts = compare(start[0] | start[1], edited[0] | edited[1], shapes, dbu)
