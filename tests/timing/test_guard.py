@@ -60,7 +60,7 @@ def test_twelve_stage_path_endpoint_budget_rejects_what_per_net_budgets_pass():
     endpoint = context.endpoints.index("capture/D")
     assert len(taken) == 5
     assert guard.setup_charge[endpoint, 0] <= guard.setup_budget[endpoint, 0] + 1e-18
-    assert guard.setup_budget[endpoint, 0] == pytest.approx(8 * PS)
+    assert guard.setup_budget[endpoint, 0] == pytest.approx(8 * PS, abs=1e-18)
     assert guard.barred["slack-budget"] == 7
     assert (wns + 10 * PS) - guard.setup_charge[endpoint, 0] >= wns + 2 * PS - 1e-18
 
@@ -79,8 +79,8 @@ def test_negative_scene_keeps_tns_but_lets_positive_endpoints_spend_above_zero()
     setup, _ = endpoint_budgets(context, 2 * PS)
     budget = dict(zip(context.endpoints, setup[:, 0]))
     assert budget["fail/D"] == 0
-    assert budget["good/D"] == pytest.approx(3 * PS)
-    assert budget["free/D"] == pytest.approx(48 * PS)
+    assert budget["good/D"] == pytest.approx(3 * PS, abs=1e-18)
+    assert budget["free/D"] == pytest.approx(48 * PS, abs=1e-18)
 
 
 def test_endpoint_failing_in_another_scene_has_no_budget_anywhere():
@@ -92,7 +92,7 @@ def test_endpoint_failing_in_another_scene_has_no_budget_anywhere():
     row = context.endpoints.index("x/D")
     assert np.all(setup[row] == 0) and np.all(hold[row] == 0)
     assert np.all(setup[context.endpoints.index("y/D")] == 0)
-    assert hold[context.endpoints.index("y/D"), 0] == pytest.approx(8 * PS)
+    assert hold[context.endpoints.index("y/D"), 0] == pytest.approx(8 * PS, abs=1e-18)
 
 
 def test_estimated_wns_and_tns_never_worsen():
@@ -144,7 +144,7 @@ def test_clock_net_charges_launch_to_setup_and_capture_to_hold():
     charge = guard.charge(candidate(1, coupling(context.nets.index("clk"), 1 * PS)))
     assert sorted(context.endpoints[index] for index in charge.setup_endpoints) == ["reg1/D", "reg2/D"]
     assert sorted(context.endpoints[index] for index in charge.hold_endpoints) == ["reg1/D", "reg2/D"]
-    assert charge.hold_delay.max() == pytest.approx(1 * PS)
+    assert charge.hold_delay.max() == pytest.approx(1 * PS, abs=1e-18)
 
 
 def test_hold_budget_bars_capture_clock_load():
@@ -213,7 +213,7 @@ def test_confirm_keeps_the_longest_prefix_that_times_clean():
     kept = guard.confirm(batch)
     assert len(kept) == 3
     assert set(guard.taken) == {item.id for item in kept}
-    assert sum(timer.state.values()) == pytest.approx(3e-15)
+    assert sum(timer.state.values()) == pytest.approx(3e-15, abs=1e-21)
 
 
 def test_confirm_without_a_timer_fails():
@@ -361,7 +361,7 @@ def test_net_delay_is_elmore_with_the_late_derate():
     context = chain_context(40 * PS, 20 * PS)
     context.arrays["net_wire_res"][0] = 200.0
     guard = TimingGuard(context, guard_ps=2.0, derate=0.05)
-    assert guard.net_delay(0, 1e-15)[0] == pytest.approx(1e-15 * (DRIVE + 100.0) * 1.05)
+    assert guard.net_delay(0, 1e-15)[0] == pytest.approx(1e-15 * (DRIVE + 100.0) * 1.05, abs=1e-21)
     assert math.isinf(context.endpoint_setup_slack.max()) is False
 
 

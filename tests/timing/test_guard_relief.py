@@ -74,12 +74,12 @@ def test_side_branch_budget_and_relief_figures():
     guard = new_guard(context)
     endpoint = context.endpoints.index("capture/D")
     side, = ids(context, "side")
-    assert guard.setup_budget[endpoint, 0] == pytest.approx(4 * PS)
+    assert guard.setup_budget[endpoint, 0] == pytest.approx(4 * PS, abs=1e-18)
     assert guard.charge(candidate(1, coupling(side, 1 * PS))).setup_endpoints.tolist() == [endpoint]
     allowed = guard.setup_allowed(np.array([endpoint]), np.array([[60 * PS]]))
-    assert allowed[0, 0] == pytest.approx(54 * PS)
+    assert allowed[0, 0] == pytest.approx(54 * PS, abs=1e-18)
     allowed = guard.setup_allowed(np.array([endpoint]), np.array([[10 * PS]]))
-    assert allowed[0, 0] == pytest.approx(4 * PS)
+    assert allowed[0, 0] == pytest.approx(4 * PS, abs=1e-18)
 
 
 def test_side_branch_charge_above_the_budget_within_the_relief():
@@ -98,7 +98,7 @@ def test_side_branch_relief_is_shared_by_every_charge_on_the_endpoint():
     assert guard.allows(candidate(2, coupling(side, 23.9 * PS)))
     assert not guard.allows(candidate(3, coupling(side, 0.2 * PS)))
     endpoint = context.endpoints.index("capture/D")
-    assert guard.setup_charge[endpoint, 0] == pytest.approx(53.9 * PS)
+    assert guard.setup_charge[endpoint, 0] == pytest.approx(53.9 * PS, abs=1e-18)
 
 
 def test_charge_on_the_tight_path_takes_back_the_relief():

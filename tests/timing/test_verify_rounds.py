@@ -183,7 +183,7 @@ def test_scene_file_is_read(tmp_path):
 def test_thresholds_follow_the_start():
     found = verify.thresholds_of(timing_of(-3 * PS, hold=7 * PS))
     assert found["func/slow"]["setup"] == pytest.approx(0.0, abs=2e-15)
-    assert found["func/slow"]["hold"] == pytest.approx(7 * PS)
+    assert found["func/slow"]["hold"] == pytest.approx(7 * PS + verify.NOISE_S, abs=1e-18)
     assert np.isfinite(found["func/fast"]["setup"])
 
 
