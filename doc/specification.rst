@@ -319,9 +319,7 @@ Selection
 ---------
 
 Candidates are ranked by their first-order benefit from one adjoint solve. The objective Φ over the hot cells is a
-smooth maximum of the combined drop plus the total excess of combined drop above the drop limit, divided by the
-number of hot cells. Without that division the excess of a block whose cells all lie above the limit outweighs the
-worst cell by the cell count, and selection lowers the average drop rather than the worst. The gradient of Φ
+smooth maximum of the combined drop plus the total excess of combined drop above the drop limit. The gradient of Φ
 with respect to the conductance g of an edge between nodes a and b is -(λa - λb)(va - vb), where λ solves the
 transposed system with dΦ/dv on the right. A strap has no load, so it reduces to conductances between its anchors.
 The best candidates are then scored exactly with a low-rank update of the factorization.

@@ -322,9 +322,8 @@ class Selection:
 
     def objective(self, positions):
         s = self.settings
-        # the excess is a mean, else a block with every cell above the limit would chase its average drop
         return Objective(cells=positions, limit=s.limit, temperature=s.temperature,
-                         excess_weight=s.excess_weight / max(1, len(positions)))
+                         excess_weight=s.excess_weight)
 
     def reject(self, index, cause):
         self.unavailable[index] = True
