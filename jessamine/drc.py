@@ -26,7 +26,6 @@ DECK = f"{PLATFORM}/drc/asap7.lydrc"
 TECHNOLOGY = f"{PLATFORM}/KLayout/asap7.lyt"
 CELL_GDS = f"{PLATFORM}/gds/*.gds"
 MARGIN_UM = 1.0
-LARGE_REGION_UM2 = 2500.0
 # how far a change on one layer is followed onto the layers above and below it (a deck rule reaches 0.05 um)
 REACH_UM = 0.2
 # A new marker belongs to the added shapes that it touches, or failing those to the added shapes within this
@@ -37,6 +36,9 @@ ATTRIBUTION_UM = 0.1
 TILE_GCELLS, CHECKER_REACH = 7, 500
 # one more call of the checker costs about as much as this many tiles (its design setup)
 CALL_TILES = 4
+# The checker's memory grows with its box: 13 GB over the whole packet buffer, 2.4 GB over 30 um square.
+# Boxes are cut to at most this many tiles a side, and the calls in one process free their memory.
+MAX_BOX_TILES = 8
 # tile size of the second look at the router's new markers, against the flow's 4 um tiles
 CONFIRM_TILE_UM = 5.3
 # A via narrower than the strap that it lands on breaks these, and the stock grid's own via arrays break them
@@ -172,7 +174,17 @@ def checker_boxes(boxes, meta):
         keep = np.ones(len(merged), dtype=bool)
         keep[[first, second]] = False
         merged = np.vstack([merged[keep], both[first, second]])
-    return [tuple(int(value) for value in box) for box in merged]
+
+    # cuts on tile edges, so that no tile is checked twice
+    found = []
+    span = tile * MAX_BOX_TILES
+    for x0, y0, x1, y1 in merged.tolist():
+        xs = [x0] + [int(origin[0] + k * span[0]) for k in range((x0 - origin[0]) // span[0] + 1, (x1 - origin[0]) // span[0] + 1)
+                     if origin[0] + k * span[0] < x1] + [x1]
+        ys = [y0] + [int(origin[1] + k * span[1]) for k in range((y0 - origin[1]) // span[1] + 1, (y1 - origin[1]) // span[1] + 1)
+                     if origin[1] + k * span[1] < y1] + [y1]
+        found += [(xs[i], ys[j], xs[i + 1], ys[j + 1]) for i in range(len(xs) - 1) for j in range(len(ys) - 1)]
+    return [tuple(int(value) for value in box) for box in found]
 
 
 # router's checker
@@ -399,9 +411,7 @@ def check_region(config, start_database, edited_database, rows, meta, folder, ma
         streamed["seconds"] = dict(zip(("router", "stream", "deck"), np.diff(clock).round(1).tolist()))
         return router, deck, streamed
 
-    # the router's checker took 12.5 GB over the whole packet buffer, so large regions check one side at a time
-    area_um2 = sum((box[2] - box[0]) * (box[3] - box[1]) for box in router_boxes) / dbu ** 2
-    with ThreadPoolExecutor(max_workers=1 if area_um2 > LARGE_REGION_UM2 else 2) as pool:
+    with ThreadPoolExecutor(max_workers=2) as pool:
         start, edited = pool.map(lambda pair: side(*pair), [("start", start_database), ("edited", edited_database)])
 
     flags, verdicts = compare(start[0] | start[1], edited[0] | edited[1], shapes, dbu)
