@@ -19,10 +19,21 @@ drop that PSM finds over them. The bar is 2% of the worst drop.
 | full-size packet buffer, placed (42,296 cells, 12 SRAMs) | analyze_power_grid | VDD | 42296 | 569.47 | 569.47 | 0.0005 | 0.0001% |
 | full-size packet buffer, placed (42,296 cells, 12 SRAMs) | analyze_power_grid | VSS | 42296 | 878.89 | 878.89 | 0.0005 | 0.0001% |
 
+| full-size packet buffer, frozen start | signoff ir voltage files (judge of the start) | VDD | 45532 | 78.56 | 78.61 | 0.226 | 0.29% |
+| full-size packet buffer, frozen start | the same | VSS | 45532 | 136.22 | 136.16 | 0.216 | 0.16% |
+| full-size packet buffer, baseline | signoff ir voltage files (judge of the baseline) | VDD | 45532 | 75.95 | 76.00 | 0.218 | 0.29% |
+| full-size packet buffer, baseline | the same | VSS | 45532 | 69.85 | 69.80 | 0.212 | 0.30% |
+
+The full-size rows compare the tool's own snapshot (`jessamine analyze` at commit 9513938, with its own instance
+power from OpenSTA and the workload's activity) with the voltages of signoff's ir run in a fresh process (commit
+33b083c). The block's power is 57.57 mW in the tool's analysis and 57.54 mW in signoff's power check. The largest
+error sits at the same two cells on both databases (_59320_, an OR2x2, on VDD and _59321_, an OA21x2, on VSS); the
+instance currents behind it were not compared one by one.
+
 The gcd and placed-block rows use test currents (random or a fixed power a cell), so their drops are not those of a
 workload. The signoff row uses the instance powers of signoff's own power check on the reduced start. On the gcd
 and reduced rows with rows written, every resistor of the model equals a resistor of PSM's conductance dump
 (none missing on either side, none different).
 
-What was not run: the comparison on the full-size routed start and on the tool's full-size result, where the bar
-applies at release. The full-size row above is a placed database without routing.
+What was not run: the comparison on the tool's full-size result. The placed full-size rows are a database without
+routing.
