@@ -67,6 +67,15 @@ drop-judged-tool$(1):
 	cd $(ROOT) && $(PYTHON) flow/combined_drop.py --signoff build/$(2)/judge/tool --database build/$(2)/tool/6_final.odb \
 		--volts $(VOLTS) --out build/$(2)/judge/tool/drop.tsv --summary build/$(2)/judge/tool/drop.json
 
+# incremental reroute of the signal nets nearest the tool's metal, then signoff's routing check on the rerouted copy
+.PHONY: eco-trial$(1)
+
+eco-trial$(1):
+	cd $(ROOT) && $(OPENROAD_PYTHON) flow/eco_trial.py --database build/$(2)/tool/6_final.odb \
+		--changes build/$(2)/tool/run/changes.tsv --config designs/packet_buffer/$(patsubst config%.mk,jessamine%.toml,$(3)) \
+		--out build/$(2)/eco --threads $(NUM_CORES)
+	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=eco -j $(NUM_CORES) --only routing,frozen --out build/$(2)/eco/signoff
+
 endef
 
 $(eval $(call judge_block,,packet_buffer,config.mk,design.json))
