@@ -2,7 +2,7 @@ PYTHON ?= python3
 NUM_CORES ?= $(shell nproc)
 export PYTHONPATH := $(CURDIR)$(if $(PYTHONPATH),:$(PYTHONPATH))
 
-.PHONY: test ci full tool tool-reduced judge-tool-reduced ci-flow fixtures
+.PHONY: test ci full tool tool-reduced tool-views tool-views-reduced judge-tool-reduced ci-flow fixtures
 
 include tests/faults/faults.mk
 
@@ -25,9 +25,15 @@ define tool_block
 tool$(1):
 	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) start$(1) activity$(1) feeds$(1)
 	rm -rf build/$(2)/tool
-	mkdir -p build/$(2)/tool/orfs/results build/$(2)/tool/orfs/logs build/$(2)/tool/orfs/objects build/$(2)/tool/orfs/reports
+	mkdir -p build/$(2)/tool
 	/usr/bin/time -f "augment wall %e s" -o build/$(2)/tool/wall.txt \
 		bin/jessamine -v augment designs/packet_buffer/$(5) --out build/$(2)/tool/run
+	$(MAKE) NUM_CORES=$(NUM_CORES) tool-views$(1)
+
+# database, DEF and GDS of the run in build/$(2)/tool/run
+tool-views$(1):
+	rm -rf build/$(2)/tool/orfs
+	mkdir -p build/$(2)/tool/orfs/results build/$(2)/tool/orfs/logs build/$(2)/tool/orfs/objects build/$(2)/tool/orfs/reports
 	cp build/$(2)/tool/run/augmented.odb build/$(2)/tool/6_final.odb
 	printf 'read_db %s\nwrite_def %s\n' $(CURDIR)/build/$(2)/tool/6_final.odb \
 		$(CURDIR)/build/$(2)/tool/orfs/results/6_final.def > build/$(2)/tool/orfs/write_def.tcl
