@@ -409,12 +409,14 @@ fractions of a femtosecond (0.014 fs of hold on the reduced block), which is bel
 
 Where a scene is worse, every chosen group gets an estimated effect on the failing paths: the charge of the table
 above, taken for every net of those paths, parallel runs and crossings alike. Groups are removed in order of that
-effect, largest first, until the estimated slack of every failing endpoint is back to its start figure. The nets of
-the failing paths are then locked against new metal, and selection refills from the remaining candidates. At most
-``rounds`` rounds are run.
+effect, largest first, until the estimated slack of every failing endpoint is back to its start figure. Where no
+group has an estimated effect, because extraction coupled the new metal to wires beyond the estimate's reach (a few
+tracks away, or across layers), every group with a shape within 1 um in plan of a wire of a failing path is removed
+instead. The nets of the failing paths are then locked against new metal, and selection refills from the remaining
+candidates, none of which may lie within 1 um of a locked net. At most ``rounds`` rounds are run.
 
 If the last round still fails, a clean-up set is formed from it by removing every group with any estimated effect on
-a path that failed in any round. If that leaves no group, the clean-up set is the half of the last round's groups with
+a path that failed in any round, or with a shape within 1 um of such a path's wires. If that leaves no group, the clean-up set is the half of the last round's groups with
 the least estimated effect. The clean-up set is timed and shipped if it passes. Only if it fails too is the last set
 that passed shipped, and that is the empty set only when no round passed. A non-empty set is therefore always timed
 before the empty set is shipped.

@@ -21,6 +21,8 @@ log = logging.getLogger("jessamine")
 
 
 UNFIXABLE_CELLS = 20
+# extraction couples a new strap to signal wires a few tracks away and across layers, beyond the estimate's reach
+NEAR_UM = 1.0
 
 
 class RunError(Exception):
@@ -131,6 +133,33 @@ def analyze(config, out):
     return summary
 
 
+def near_groups(snapshot, reach):
+    """nearby(groups, nets) for the back-out: the groups with a shape within reach (dbu, in plan, on any layer) of a
+    wire or via of those signal nets, nearest first."""
+    arrays = snapshot.arrays
+    boxes = np.stack([arrays["shape_x0"], arrays["shape_y0"], arrays["shape_x1"], arrays["shape_y1"]], axis=1)
+    owners = arrays["shape_net"]
+
+    def nearby(groups, nets):
+        wires = boxes[np.isin(owners, np.asarray(list(nets), dtype=owners.dtype)) & (owners >= 0)]
+        if not len(wires) or not groups:
+            return []
+        low, high = wires[:, :2].min(axis=0) - reach, wires[:, 2:].max(axis=0) + reach
+        found = []
+        for group in groups:
+            own = np.array([row.box for row in group.rows], dtype=np.int64).reshape(-1, 4)
+            own = own[(own[:, 0] <= high[0]) & (own[:, 2] >= low[0]) & (own[:, 1] <= high[1]) & (own[:, 3] >= low[1])]
+            if not len(own):
+                continue
+            gap_x = np.maximum(wires[None, :, 0] - own[:, None, 2], own[:, None, 0] - wires[None, :, 2])
+            gap_y = np.maximum(wires[None, :, 1] - own[:, None, 3], own[:, None, 1] - wires[None, :, 3])
+            gap = float(np.hypot(np.maximum(gap_x, 0), np.maximum(gap_y, 0)).min())
+            if gap <= reach:
+                found.append((gap, group))
+        return [group for _, group in sorted(found, key=lambda pair: pair[0])]
+    return nearby
+
+
 # augment
 
 class Augment:
@@ -211,20 +240,24 @@ class Augment:
             locked = set(int(net) for net in locked)
             extra = []
             budget = len(removed)
+            near_locked = {candidate.id for candidate in nearby(available, sorted(locked))} if locked else set()
             for candidate in available:
                 if len(extra) >= budget:
                     break
-                if any(int(net) in locked for net, *_ in candidate.couplings):
+                if candidate.id in near_locked or any(int(net) in locked for net, *_ in candidate.couplings):
                     continue
                 # allows() books the candidate's charge when it passes
                 if guard.allows(candidate):
                     extra.append(candidate)
             return kept + extra
 
+        nearby = near_groups(snapshot, round(NEAR_UM * int(meta["dbu"])))
+
         self.stage("verification: extraction and timing of every scene")
         start_timing = verify.start_timing(self.config, cache=out / "verify" / "start")
         outcome = verify.verify_and_back_out(config, context, result.taken, write_copy, out / "verify",
-                                             refill=refill, guard=guard, start=start_timing, deadline=self.deadline)
+                                             refill=refill, guard=guard, start=start_timing, deadline=self.deadline,
+                                             nearby=nearby)
         shipped = list(outcome.groups)
         self.stage(f"verification shipped {len(shipped)} of {len(result.taken)} candidates")
 

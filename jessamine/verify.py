@@ -252,12 +252,13 @@ def least_effect_half(groups, any_effect):
 
 
 def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None, guard=None, start=None,
-                        deadline=None):
+                        deadline=None, nearby=None):
     """Verification rounds over the chosen groups (candidates with id and couplings).
 
     write_copy(groups, folder) returns the path of an edited copy of the start. refill(kept, removed, locked) returns
     the next set after a back-out, from the remaining candidates. deadline is a time.monotonic() value past which no
-    further set is timed. Returns the Outcome that ships.
+    further set is timed. nearby(groups, nets) gives the groups whose metal lies near the wires of those nets, for
+    falls that no estimated coupling explains. Returns the Outcome that ships.
     """
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -299,6 +300,9 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
             break
         fallen = failed[count:]
         removed = removals(current, context, fallen, config.derate)
+        if not removed and nearby is not None:
+            # extraction moved the paths where no estimated coupling reaches, so what lies near their wires goes
+            removed = nearby(current, locked_nets(context, fallen))
         record.removed = [group.id for group in removed]
         record.locked = locked_nets(context, fallen)
         if guard is not None:
@@ -314,6 +318,9 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
     # clean-up: drop every group with any estimated effect on a path that failed in any round
     _, any_effect = group_effects(current, context, failed, config.derate)
     cleaned = [group for group in current if any_effect[group.id] == 0]
+    if nearby is not None and failed:
+        near = {group.id for group in nearby(cleaned, locked_nets(context, failed))}
+        cleaned = [group for group in cleaned if group.id not in near]
     if not cleaned:
         cleaned = least_effect_half(current, any_effect)
     rounds[-1].removed = [group.id for group in current if group not in cleaned]
