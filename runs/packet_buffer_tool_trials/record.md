@@ -1,0 +1,44 @@
+# Tool runs on the frozen start that decided something
+
+Four runs of `bin/jessamine -v augment designs/packet_buffer/jessamine.toml` on the frozen start came before the
+judged run. Each ran in a fresh process while other jobs shared the machine. The drops are the tool's model, and the
+timing figures come from the tool's own verification (OpenRCX and OpenSTA in the four scenes). None of these runs
+shipped a database that signoff judged.
+
+| run | commit | settings | selection | model, worst combined | verification | ended |
+|---|---|---|---|---|---|---|
+| 1 | c749958 | hot spot at 3% (whole core), batch 40, 15 min, guard by cone sums with net-slack relief | 11 batches, 421 taken, 7,305 refused for slack budget | 211.30 to 184.91 mV | 421 shipped, setup WNS 54.629 to 54.736 ps, hold equal | router's checker killed for memory (13 GB) |
+| 2 | 0c86313 + b4cffdd | as run 1, path rebase after each batch, objective with the mean excess | saturated after 10 batches, 214 taken | 211.30 to 155.71 mV | 214 shipped, setup 54.629 to 54.697 ps, hold equal | router's checker killed for memory |
+| 3 | d16a9f7 | total excess again, batch 80, 25 min | 25 batches, 990 taken, 6,643 refused for slack budget | 211.30 to 141.93 mV | every round failed, nothing shipped | report of the empty set |
+| 4 | f3b2bd0 | as run 3, hot spots at 15% of VDD (four regions) | 17 batches, flat at 143.0 mV | 211.30 to 143.04 mV | not reached | stopped by hand |
+
+## What each run decided
+
+Run 1. Generation took 261 s over 12 jobs, where one process had taken 22 minutes. Slack-budget refusals grew from 6
+after the first batch to 7,305, and the worst drop stopped near 185 mV, yet the edited block's worst setup slack rose.
+The guard summed every candidate's delay over whole fan-out cones. On the start's context, 1 fF on 3,000 random nets
+charged 2,226 ps at the worst endpoint by cone sums and 116 ps by the longest path, so the guard now rebases its
+setup charges on the longest path through the net graph after each batch (0c86313). The router's checker ran over the
+whole core, took 13 GB, and was killed while the ceiling run and a second tool run held the rest of the memory. It now
+runs on boxes of at most 32 um a side in one process, 3.1 GB for four of them (a84d525).
+
+Run 2. With the objective's excess taken as a mean, the worst cell dominated the objective, no single candidate moved
+it by 0.01 mV after 10 batches, and selection declared the hot spot saturated at 155.7 mV. The unguarded ceiling run,
+on the total excess, reached 122.8 mV by filling the region around the worst cell, so the total excess was restored
+(106be09).
+
+Run 3. With the rebase the guard refused less, and the model reached 141.93 mV in 25 batches. Verification found
+fast-corner setup WNS 26 fs and slow-corner hold WNS 27 fs below the start in round 1, on paths that no candidate's
+estimated coupling named. The back-out therefore removed nothing in rounds 1 and 2, 14 groups in round 3, and the
+clean-up set of 976 groups failed as well, so the empty set shipped. Back-out now removes the groups within 1 um of a
+failing path's wires when the estimate explains nothing, and refill keeps that distance from locked nets (18f2273).
+
+    round   groups  passed  worse
+    round1  990     no      func/slow hold_wns;func/fast setup_wns;bypass/slow hold_wns;bypass/fast setup_wns
+    cleanup 976     no      func/slow hold_wns;func/fast setup_wns;bypass/slow hold_wns;bypass/fast setup_wns
+
+Run 4. Hot spots drawn at 15% of VDD gave four regions (4,226, 4,165, 5,503 and 283 cells) and 39,129 candidates in
+67 s, and the model reached 150.6 mV after 5 batches against 165.6 mV in run 3. It flattened at 143 mV as run 3 did,
+and was stopped to free the machine for the run with the new back-out. Both guarded runs flatten near 142 mV, and the
+unguarded ceiling near 121 mV (runs/packet_buffer_ceiling), so the timing guard is what holds the cut there, on paths
+whose budgets are a few picoseconds.
