@@ -24,8 +24,9 @@ under ``tests/unit/`` and their cases under ``tests/cases/``.
        no passing endpoint may fall below zero. Batches timed incrementally with the estimated capacitance, and
        back-out ships the last set that passed.
      - ``test_guard_budgets.py::test_endpoint_budget_rejects_flanked_path``,
-       ``test_guard_budgets.py::test_negative_start_slack_leaves_no_budget``; full-size timing comparison in every
-       scene
+       ``test_guard_budgets.py::test_negative_start_slack_leaves_no_budget``, the path-soundness checks of
+       ``tests/timing/test_guard_relief.py`` and ``tests/timing/test_guard_rebase.py``; full-size timing comparison
+       in every scene
    * - 2
      - With the VDD lattice anchored at the die origin, one column of pads sits at x = 0 where no M6 strap runs. It
        feeds nothing, the left edge becomes an artificial hot spot, and a small die gets no VDD feed, so the matrix
@@ -89,7 +90,8 @@ under ``tests/unit/`` and their cases under ``tests/cases/``.
      - The baseline's region is the square of two bump pitches (100 um) centred on the worst cell, clipped to the
        core. Its worst drop is reported over the whole block and inside the region, and the tool must beat it over
        the whole block.
-     - baseline run record; saturation solve under the tool's own rules on the start, recorded before tuning
+     - baseline run record (runs/packet_buffer_baseline); saturation solve under the tool's own rules on the
+       frozen start, recorded before tuning (runs/packet_buffer_ceiling)
    * - 9
      - The reduced flow, workload, tool and sign-off checks come to 13 to 21 minutes in CI, and each planted bug that
        needs another flow run adds 3 to 8 minutes.
