@@ -227,7 +227,18 @@ class Augment:
         self.stage(f"selection took {len(result.taken)} candidates in {len(result.batches)} batches")
 
         by_id = {candidate.id: candidate for candidate in pool}
-        available = [candidate for candidate in pool if candidate.id not in {c.id for c in result.taken}]
+        index_of = {candidate.id: index for index, candidate in enumerate(chooser.candidates)}
+        taken_ids = {c.id for c in result.taken}
+
+        # refill ranks what selection left open by first-order gain for each unit of track on the final model
+        cells = np.unique(np.concatenate([state.positions for state in chooser.states] or [np.zeros(0, np.int64)]))
+        final_drops = result.model.cell_drops().combined
+        adjoint = result.model.adjoint(chooser.objective(cells).gradient(final_drops))
+        open_ids = [candidate.id for candidate in pool
+                    if candidate.id not in taken_ids and not chooser.unavailable[index_of[candidate.id]]]
+        gain_of = {key: -result.model.first_order(chooser.updates[index_of[key]], adjoint) for key in open_ids}
+        available = sorted((by_id[key] for key in open_ids if gain_of[key] > 0),
+                           key=lambda candidate: -gain_of[candidate.id] / chooser.tracks[index_of[candidate.id]])
 
         def write_copy(groups, folder):
             folder = Path(folder)
@@ -236,19 +247,35 @@ class Augment:
             return write_shapes.write(config.database, folder / "edited.odb", rows, meta, folder / "write.log")
 
         def refill(kept, removed, locked):
-            # the freed budget goes to the next best candidates that keep clear of the locked nets
+            # the freed budget goes to the next best candidates that keep clear of the locked nets and of the
+            # kept ones, through the same gates as in selection, and no two of them on adjacent tracks
             locked = set(int(net) for net in locked)
             extra = []
             budget = len(removed)
             near_locked = {candidate.id for candidate in nearby(available, sorted(locked))} if locked else set()
+            fresh = build.gates(layout, reserve, protection)
+            for gate in fresh.values():
+                gate.taken.update({candidate.id: candidate for candidate in kept})
+            placed = chooser.geometry.index(index_of[candidate.id] for candidate in kept)
             for candidate in available:
                 if len(extra) >= budget:
                     break
                 if candidate.id in near_locked or any(int(net) in locked for net, *_ in candidate.couplings):
                     continue
+                if chooser.geometry.against(placed, index_of[candidate.id]) is not None:
+                    continue
+                booked = []
+                for gate in fresh.values():
+                    if not gate.allows(candidate):
+                        break
+                    booked.append(gate)
                 # allows() books the candidate's charge when it passes
-                if guard.allows(candidate):
-                    extra.append(candidate)
+                if len(booked) < len(fresh) or not guard.allows(candidate):
+                    for gate in booked:
+                        gate.release(candidate)
+                    continue
+                extra.append(candidate)
+                chooser.geometry.add(placed, index_of[candidate.id])
             return kept + extra
 
         nearby = near_groups(snapshot, round(NEAR_UM * int(meta["dbu"])))
