@@ -57,9 +57,16 @@ ci-flow: tool-reduced
 
 ci: test faults ci-flow
 
-# full-size runs, outside CI
+# full-size runs, outside CI; the ceiling is selection without the timing guard, at the settings it was recorded with
+JUDGED := power,ir,timing,routing,grid,drc,lvs,frozen,placement
+
 full:
 	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) start activity feeds drop-start baseline
+	$(PYTHON) flow/ceiling.py --config designs/packet_buffer/jessamine.toml --out build/packet_buffer/ceiling \
+		--minutes 40 --batch 40 --hotspot-pct 3
 	$(MAKE) NUM_CORES=$(NUM_CORES) tool
-	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) judge-start judge-baseline judge-tool \
-		drop-judged-start drop-judged-baseline drop-judged-tool
+	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) SIGNOFF_ONLY=$(JUDGED) judge-start judge-baseline judge-tool
+	$(MAKE) -f flow/Makefile drop-judged-start drop-judged-baseline drop-judged-tool
+	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) eco-trial
+	$(PYTHON) flow/compare_runs.py build/packet_buffer/judge/start build/packet_buffer/judge/tool \
+		--drop-cut 20 --baseline build/packet_buffer/judge/baseline

@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--minutes", type=float, default=60.0)
     parser.add_argument("--batches", type=int, default=1000)
+    parser.add_argument("--batch", type=int, default=None, help="candidates a batch, in place of the configuration's")
+    parser.add_argument("--hotspot-pct", type=float, default=None, help="hot-spot threshold, % of the supply")
     args = parser.parse_args()
 
     logging.basicConfig(level=logging.INFO, format="%(asctime)s %(message)s")
@@ -55,7 +57,12 @@ def main():
 
     snapshot = pipeline.take_snapshot(config, out)
     model = DropModel.from_snapshot(snapshot)
-    settings = selection.Settings.from_config(config, dbu=int(snapshot.meta["dbu"]), max_batches=args.batches)
+    overrides = {"max_batches": args.batches}
+    if args.batch:
+        overrides.update(batch=args.batch, shortlist=args.batch)
+    if args.hotspot_pct:
+        overrides["threshold"] = config.volts * args.hotspot_pct / 100.0
+    settings = selection.Settings.from_config(config, dbu=int(snapshot.meta["dbu"]), **overrides)
     arrays = snapshot.arrays
     hotspots = selection.hotspots_of(model, arrays["inst_x"], arrays["inst_y"], settings)
 
