@@ -140,7 +140,7 @@ def near_groups(snapshot, reach):
     boxes = np.stack([arrays["shape_x0"], arrays["shape_y0"], arrays["shape_x1"], arrays["shape_y1"]], axis=1)
     owners = arrays["shape_net"]
 
-    def nearby(groups, nets):
+    def nearby(groups, nets, at_least=0):
         wires = boxes[np.isin(owners, np.asarray(list(nets), dtype=owners.dtype)) & (owners >= 0)]
         if not len(wires) or not groups:
             return []
@@ -148,15 +148,15 @@ def near_groups(snapshot, reach):
         found = []
         for group in groups:
             own = np.array([row.box for row in group.rows], dtype=np.int64).reshape(-1, 4)
-            own = own[(own[:, 0] <= high[0]) & (own[:, 2] >= low[0]) & (own[:, 1] <= high[1]) & (own[:, 3] >= low[1])]
+            if not at_least:
+                own = own[(own[:, 0] <= high[0]) & (own[:, 2] >= low[0]) & (own[:, 1] <= high[1]) & (own[:, 3] >= low[1])]
             if not len(own):
                 continue
             gap_x = np.maximum(wires[None, :, 0] - own[:, None, 2], own[:, None, 0] - wires[None, :, 2])
             gap_y = np.maximum(wires[None, :, 1] - own[:, None, 3], own[:, None, 1] - wires[None, :, 3])
-            gap = float(np.hypot(np.maximum(gap_x, 0), np.maximum(gap_y, 0)).min())
-            if gap <= reach:
-                found.append((gap, group))
-        return [group for _, group in sorted(found, key=lambda pair: pair[0])]
+            found.append((float(np.hypot(np.maximum(gap_x, 0), np.maximum(gap_y, 0)).min()), group))
+        found.sort(key=lambda pair: pair[0])
+        return [group for rank, (gap, group) in enumerate(found) if gap <= reach or rank < at_least]
     return nearby
 
 

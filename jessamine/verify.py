@@ -301,8 +301,10 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
         fallen = failed[count:]
         removed = removals(current, context, fallen, config.derate)
         if not removed and nearby is not None:
-            # extraction moved the paths where no estimated coupling reaches, so what lies near their wires goes
-            removed = nearby(current, locked_nets(context, fallen))
+            # extraction moved the paths where no estimated coupling reaches, so what lies near their wires goes,
+            # and failing that the tenth of the set nearest to them, so that the next round times another set
+            nets = locked_nets(context, fallen)
+            removed = nearby(current, nets) or nearby(current, nets, at_least=max(1, len(current) // 10))
         record.removed = [group.id for group in removed]
         record.locked = locked_nets(context, fallen)
         if guard is not None:
