@@ -412,7 +412,8 @@ above, taken for every net of those paths, parallel runs and crossings alike. Gr
 effect, largest first, until the estimated slack of every failing endpoint is back to its start figure. Where no
 group has an estimated effect, because extraction coupled the new metal to wires beyond the estimate's reach (a few
 tracks away, or across layers), every group with a shape within 1 um in plan of a wire of a failing path is removed
-instead. The nets of the failing paths are then locked against new metal, and the freed number of groups is refilled
+instead, and where none lies that close, the tenth of the groups nearest to those wires, so that no round times the
+same set twice. The nets of the failing paths are then locked against new metal, and the freed number of groups is refilled
 from the candidates that selection left open, best first by first-order gain for each unit of track on the final
 model. A refilled candidate passes the same gates as in selection against the kept groups and the other refills, keeps
 off their tracks and their neighbours, and may not lie within 1 um of a locked net. At most ``rounds`` rounds are
