@@ -66,3 +66,23 @@ bound is far below it.
 On the first rehearsal, verification backed out all 200 candidates: hold WNS at the slow corner fell by 0.014 fs,
 which counted as worse. A figure now counts as worse from a fall of 1 fs, the resolution of signoff's slack. The
 report's saturation solve over all 2,700 cells above the limit did not finish; it now examines the worst 20.
+
+## Rehearsal at commit e18d1bb
+
+`.ci/run` ran again in a fresh clone of commit e18d1bb with an empty build folder and an empty HOME, on a machine
+that was running a full-size tool run and the ECO trial at the same time. It passed in 2,751 s. The unit tests (298)
+took 246 s, and the planted faults were all caught (six built, six caught). The tool's augment run took 522 s, with
+two batches taking 198 candidates, and signoff judged the result in a fresh process:
+
+| figure | start | tool |
+|---|---|---|
+| worst combined drop over standard cells (signoff ir) | 60.70 mV | 58.65 mV (3.4% lower) |
+| standard cells above 5% | 3,082 | 2,697 |
+| setup WNS, slow / typical / fast (both modes) | 96.9 / 200.7 / 260.1 ps | equal |
+| hold WNS, slow / typical / fast (both modes) | 37.0 / 22.8 / 11.3 ps | equal |
+| TNS, every scene | 0 | 0 |
+| routing, grid, frozen | pass | pass |
+
+The model's figures were 60.71 and 59.27 mV. The cut is smaller than at ce50e09 (4.2% in the model), since the
+snapshot now reads the router's patch rectangles and the rebased guard and its relief change which candidates the two
+batches take; CI's run is a check of the flow end to end, not a bar.
