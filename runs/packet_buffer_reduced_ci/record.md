@@ -83,6 +83,6 @@ two batches taking 198 candidates, and signoff judged the result in a fresh proc
 | TNS, every scene | 0 | 0 |
 | routing, grid, frozen | pass | pass |
 
-The model's figures were 60.71 and 59.27 mV. The cut is smaller than at ce50e09 (4.2% in the model), since the
-snapshot now reads the router's patch rectangles and the rebased guard and its relief change which candidates the two
-batches take; CI's run is a check of the flow end to end, not a bar.
+The model's figures were 60.71 and 59.27 mV. The cut is smaller than at ce50e09 (4.2% in the model). The snapshot
+now reads the router's patch rectangles, and the guard and candidate generation changed since; which of these made
+the difference was not measured. CI's run is a check of the flow end to end, not a bar.
