@@ -411,16 +411,18 @@ Where a scene is worse, every chosen group gets an estimated effect on the faili
 above, taken for every net of those paths, parallel runs and crossings alike. Groups are removed in order of that
 effect, largest first, until the estimated slack of every failing endpoint is back to its start figure. Where no
 group has an estimated effect, because extraction coupled the new metal to wires beyond the estimate's reach (a few
-tracks away, or across layers), every group with a shape within 1 um in plan of a wire of a failing path is removed
-instead, and where none lies that close, the tenth of the groups nearest to those wires, so that no round times the
-same set twice. The nets of the failing paths are then locked against new metal, and the freed number of groups is refilled
+tracks away, or across layers) or because a load on a clock net moved that clock's arrivals and with them the port
+budgets that the SDC takes from its mean arrival, every group that crosses a clock net and every group with a shape
+within 1 um in plan of a wire of a failing path is removed instead. Where there are none, the tenth of the groups
+nearest to those wires is removed, so that no round times the same set twice. The nets of the failing paths are then locked against new metal, and the freed number of groups is refilled
 from the candidates that selection left open, best first by first-order gain for each unit of track on the final
 model. A refilled candidate passes the same gates as in selection against the kept groups and the other refills, keeps
 off their tracks and their neighbours, and may not lie within 1 um of a locked net. At most ``rounds`` rounds are
 run.
 
 If the last round still fails, a clean-up set is formed from it by removing every group with any estimated effect on
-a path that failed in any round, or with a shape within 1 um of such a path's wires. If that leaves no group, the clean-up set is the half of the last round's groups with
+a path that failed in any round, every group that crosses a clock net, and every group with a shape within 1 um of
+such a path's wires. If that leaves no group, the clean-up set is the half of the last round's groups with
 the least estimated effect. The clean-up set is timed and shipped if it passes. Only if it fails too is the last set
 that passed shipped, and that is the empty set only when no round passed. A non-empty set is therefore always timed
 before the empty set is shipped.

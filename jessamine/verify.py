@@ -223,6 +223,13 @@ def removals(groups, context, fallen, derate):
     return chosen
 
 
+def on_clock_nets(groups, context):
+    """Groups with any estimated coupling onto a clock net."""
+    clock = context.net_is_clock
+    return [group for group in groups
+            if any(0 <= int(net) < len(clock) and clock[int(net)] for net, *_ in group.couplings)]
+
+
 def locked_nets(context, fallen):
     index = {name: number for number, name in enumerate(context.nets)}
     return sorted({index[net] for entry in fallen for role in ROLES for net in entry.nets[role] if net in index})
@@ -300,11 +307,17 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
             break
         fallen = failed[count:]
         removed = removals(current, context, fallen, config.derate)
-        if not removed and nearby is not None:
-            # extraction moved the paths where no estimated coupling reaches, so what lies near their wires goes,
-            # and failing that the tenth of the set nearest to them, so that the next round times another set
-            nets = locked_nets(context, fallen)
-            removed = nearby(current, nets) or nearby(current, nets, at_least=max(1, len(current) // 10))
+        if not removed:
+            # Extraction moved the paths where no estimated coupling reaches. A load on any clock net shifts that
+            # clock's arrivals, and with them the port budgets that follow its mean arrival, so groups on clock nets
+            # go first, with what lies near the paths' wires; failing both, the tenth of the set nearest to them.
+            removed = on_clock_nets(current, context)
+            if nearby is not None:
+                nets = locked_nets(context, fallen)
+                near = nearby(current, nets)
+                removed += [group for group in near if group not in removed]
+                if not removed:
+                    removed = nearby(current, nets, at_least=max(1, len(current) // 10))
         record.removed = [group.id for group in removed]
         record.locked = locked_nets(context, fallen)
         if guard is not None:
@@ -320,6 +333,8 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
     # clean-up: drop every group with any estimated effect on a path that failed in any round
     _, any_effect = group_effects(current, context, failed, config.derate)
     cleaned = [group for group in current if any_effect[group.id] == 0]
+    clocked = {group.id for group in on_clock_nets(cleaned, context)}
+    cleaned = [group for group in cleaned if group.id not in clocked]
     if nearby is not None and failed:
         near = {group.id for group in nearby(cleaned, locked_nets(context, failed))}
         cleaned = [group for group in cleaned if group.id not in near]
