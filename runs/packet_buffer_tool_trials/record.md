@@ -1,6 +1,6 @@
 # Tool runs on the frozen start that decided something
 
-Four runs of `bin/jessamine -v augment designs/packet_buffer/jessamine.toml` on the frozen start came before the
+Seven runs of `bin/jessamine -v augment designs/packet_buffer/jessamine.toml` on the frozen start came before the
 judged run. Each ran in a fresh process while other jobs shared the machine. The drops are the tool's model, and the
 timing figures come from the tool's own verification (OpenRCX and OpenSTA in the four scenes). None of these runs
 shipped a database that signoff judged.
@@ -11,6 +11,9 @@ shipped a database that signoff judged.
 | 2 | 0c86313 + b4cffdd | as run 1, path rebase after each batch, objective with the mean excess | saturated after 10 batches, 214 taken | 211.30 to 155.71 mV | 214 shipped, setup 54.629 to 54.697 ps, hold equal | router's checker killed for memory |
 | 3 | d16a9f7 | total excess again, batch 80, 25 min | 25 batches, 990 taken, 6,643 refused for slack budget | 211.30 to 141.93 mV | every round failed, nothing shipped | report of the empty set |
 | 4 | f3b2bd0 | as run 3, hot spots at 15% of VDD (four regions) | 17 batches, flat at 143.0 mV | 211.30 to 143.04 mV | not reached | stopped by hand |
+| 5 | e561ea9 | as run 4, 10 min | 13 batches, 511 taken | 211.22 to 143.49 mV | round 1 setup 0.2 ps worse, 100 removed and 100 refilled, round 2 passed | rule check removed 20 groups, 186.38 mV shipped in 1,745 s |
+| 6 | 2695beb | as run 5, refill through the gates | 14 batches, 557 taken | 211.22 to 143.28 mV | round 2 slow hold 7 fs worse, nothing removed after | nothing shipped |
+| 7 | bab240a | as run 6, no crossing of protected nets | 9,273 candidates, 13 batches | 211.22 to 179.66 mV | not reached | stopped by hand |
 
 ## What each run decided
 
@@ -42,3 +45,38 @@ Run 4. Hot spots drawn at 15% of VDD gave four regions (4,226, 4,165, 5,503 and 
 and was stopped to free the machine for the run with the new back-out. Both guarded runs flatten near 142 mV, and the
 unguarded ceiling near 121 mV (runs/packet_buffer_ceiling), so the timing guard is what holds the cut there, on paths
 whose budgets are a few picoseconds.
+
+Run 5. Round 1 of verification found setup WNS 0.2 ps worse at the slow corner, the estimate named 100 groups, and
+the refill took 100 others. The refill took them in generation order and checked them only against the timing guard,
+so their M4 pads overlapped kept straps: every one of the 54 markers that the region check flagged involved a
+refilled group, and removing the groups at each marker took out 20, among them the straps that carried most of the
+cut. The run shipped 491 groups at 186.38 mV (11.8%) in 1,745 s. Refill now goes through the selection's gates and
+geometry and takes the open candidates best first (2695beb). The ECO trial ran on this result (below).
+
+Run 6. Round 2 found the slow-corner hold WNS 7 fs below the start at an input port path (in_data[237] to an ingress
+FIFO word), where no group lay within 1.15 um of the path's wires. The SDC takes the port budgets from the port clock's
+mean arrival at the registers, so a load on any net of that clock tree moves every port path. The back-out removed
+nothing, timed the same set twice more, and shipped nothing. It now falls back on the nearest tenth of the set (bab240a)
+and takes out the groups that cross clock nets first (626521a).
+
+Run 7. With no crossing of a protected net allowed, generation kept 9,273 of 39,129 candidates, since nearly every
+long strap crosses a clock net, and selection stopped near 180 mV. Crossings are allowed again at 0.5 fF a protected
+net.
+
+## ECO trial on run 5's result
+
+`flow/eco_trial.py` rerouted the 200 signal nets nearest the added wires on run 5's augmented database (4 threads):
+
+    status                     pass
+    signal nets in reach       1912
+    nets rerouted              200
+    nets failed to route       0
+    router violations after    0
+    checker markers after      0 (0 new)
+    wire length before (um)    3280.873
+    wire length after (um)     3277.87
+    other signal nets changed  25
+    of them clock nets         11
+    run time (s)               2372.4
+
+The detailed router touched 25 nets that were not on its list, 11 of them clock nets, and took 14.8 GB.
