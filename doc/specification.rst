@@ -409,8 +409,10 @@ fractions of a femtosecond (0.014 fs of hold on the reduced block), which is bel
 
 Where a scene is worse, every chosen group gets an estimated effect on the failing paths: the charge of the table
 above, taken for every net of those paths, parallel runs and crossings alike. Groups are removed in order of that
-effect, largest first, until the estimated slack of every failing endpoint is back to its start figure. Where no
-group has an estimated effect, because extraction coupled the new metal to wires beyond the estimate's reach (a few
+effect, largest first, until the estimated slack of every failing endpoint that some group's estimate reaches is back
+to its start figure. A failing endpoint that no estimate reaches is left to the rules below, since covering it by
+estimate would take out every group. Where no
+group has an estimated effect on a failing path, because extraction coupled the new metal to wires beyond the estimate's reach (a few
 tracks away, or across layers) or because a load on a clock net moved that clock's arrivals and with them the port
 budgets that the SDC takes from its mean arrival, every group that crosses a clock net and every group with a shape
 within 1 um in plan of a wire of a failing path is removed instead. Where there are none, the tenth of the groups

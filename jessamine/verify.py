@@ -209,9 +209,14 @@ def group_effects(groups, context, fallen, derate):
 
 def removals(groups, context, fallen, derate):
     """Groups to take out, largest estimated effect first, until each fallen endpoint is estimated to be back at its
-    start slack."""
+    start slack. An endpoint that no group's estimate reaches is left to the caller's other rules, since covering it
+    would take out every group."""
     effects, _ = group_effects(groups, context, fallen, derate)
     need = np.array([entry.fall for entry in fallen])
+    reached = np.zeros(len(fallen), bool)
+    for values in effects.values():
+        reached |= np.asarray(values) > 0
+    need[~reached] = 0.0
     chosen = []
     for group in sorted(groups, key=lambda group: -sum(effects[group.id])):
         if not np.any(need > 0):
@@ -307,6 +312,12 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
             break
         fallen = failed[count:]
         removed = removals(current, context, fallen, config.derate)
+        effects, _ = group_effects(current, context, fallen, config.derate)
+        unexplained = [entry for number, entry in enumerate(fallen)
+                       if not any(values[number] > 0 for values in effects.values())]
+        if unexplained and nearby is not None:
+            # falls that no estimate reaches take out what lies near their paths as well
+            removed += [group for group in nearby(current, locked_nets(context, unexplained)) if group not in removed]
         if not removed:
             # Extraction moved the paths where no estimated coupling reaches. A load on any clock net shifts that
             # clock's arrivals, and with them the port budgets that follow its mean arrival, so groups on clock nets
