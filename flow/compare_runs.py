@@ -14,8 +14,8 @@ import sys
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
-# signoff reports slack to 1 fs
-NOISE_NS = 1e-6
+# signoff reports slack to 1 fs, so a figure 1 fs lower is worse; the margin absorbs the rounding of the text
+NOISE_NS = 1e-6 - 1e-9
 LAYOUT_CHECKS = ("routing", "grid", "frozen", "drc", "lvs", "placement")
 
 
@@ -49,10 +49,10 @@ def main(argv=None):
     start_report, start_drop, start_tns = load(arguments.start)
     report, drop, tns = load(arguments.edited)
     missed = []
-    lines = [f"{'figure':34} {'start':>10} {'edited':>10}"]
+    lines = [f"{'figure':34} {'start':>12} {'edited':>12}"]
 
     def row(name, before, after, worse):
-        lines.append(f"{name:34} {before:10.4f} {after:10.4f}" + ("  WORSE" if worse else ""))
+        lines.append(f"{name:34} {before:12.6f} {after:12.6f}" + ("  WORSE" if worse else ""))
         if worse:
             missed.append(name)
 
