@@ -403,9 +403,10 @@ Verification and back-out
 
 The chosen shapes are written to a copy of the database, extracted with OpenRCX, and timed with OpenSTA in every mode
 at the slow and fast corners with the derate, with the scenes in parallel processes. Setup WNS and TNS and hold WNS
-and TNS in each scene are compared with the same run on the unedited start. A figure is worse when it is lower than
-the start's by 1 fs or more, the resolution at which signoff reports slack. Supply metal near a wire moves a slack by
-fractions of a femtosecond (0.014 fs of hold on the reduced block), which is below what the judge can see.
+and TNS in each scene are compared with the same run on the unedited start. A figure is worse when, rounded to
+1 fs as signoff reports slack, it is lower than the start's rounded the same way. Supply metal near a wire moves a
+slack by fractions of a femtosecond (0.014 fs of hold on the reduced block), which the judge sees only where the move
+crosses a rounding step: a fall of 0.999 fs on the packet buffer showed as 22.419 ps against 22.420 ps.
 
 Where a scene is worse, every chosen group gets an estimated effect on the failing paths: the charge of the table
 above, taken for every net of those paths, parallel runs and crossings alike. Groups are removed in order of that

@@ -123,8 +123,13 @@ def compare(start, edited, noise=NOISE_S):
         for figure in FIGURES:
             before, after = start[scene].figures[figure], result.figures[figure]
             delta = after - before if np.isfinite(before) and np.isfinite(after) else 0.0 if before == after else -np.inf
+            # the judge prints slack to the noise step, so a fall of less than a step can still show as one
+            if np.isfinite(delta):
+                worse = round(after / noise) < round(before / noise)
+            else:
+                worse = delta < 0
             rows.append({"scene": scene, "figure": figure, "start": before, "edited": after, "delta": delta,
-                         "worse": bool(delta < -noise)})
+                         "worse": bool(worse)})
     return rows
 
 
