@@ -1,9 +1,9 @@
 # Tool runs on the frozen start that decided something
 
-Seven runs of `bin/jessamine -v augment designs/packet_buffer/jessamine.toml` on the frozen start came before the
+Nine runs of `bin/jessamine -v augment designs/packet_buffer/jessamine.toml` on the frozen start came before the
 judged run. Each ran in a fresh process while other jobs shared the machine. The drops are the tool's model, and the
-timing figures come from the tool's own verification (OpenRCX and OpenSTA in the four scenes). None of these runs
-shipped a database that signoff judged.
+timing figures come from the tool's own verification (OpenRCX and OpenSTA in the four scenes). Only run 8 was
+judged by signoff.
 
 | run | commit | settings | selection | model, worst combined | verification | ended |
 |---|---|---|---|---|---|---|
@@ -14,6 +14,8 @@ shipped a database that signoff judged.
 | 5 | e561ea9 | as run 4, 10 min | 13 batches, 511 taken | 211.22 to 143.49 mV | round 1 setup 0.2 ps worse, 100 removed and 100 refilled, round 2 passed | rule check removed 20 groups, 186.38 mV shipped in 1,745 s |
 | 6 | 2695beb | as run 5, refill through the gates | 14 batches, 557 taken | 211.22 to 143.28 mV | round 2 slow hold 7 fs worse, nothing removed after | nothing shipped |
 | 7 | bab240a | as run 6, no crossing of protected nets | 9,273 candidates, 13 batches | 211.22 to 179.66 mV | not reached | stopped by hand |
+| 8 | 626521a | as run 6, groups on clock nets backed out first | 14 batches, 557 taken, 143.28 mV | 211.22 to 192.59 mV shipped | round 1 setup 0.2 ps worse, 313 removed, round 2 passed | judged by signoff (below), 1,531 s |
+| 9 | 9849c7f | as run 8, cover by estimate only where an estimate reaches | | | | stopped by hand for run 10 |
 
 ## What each run decided
 
@@ -80,3 +82,29 @@ net.
     run time (s)               2372.4
 
 The detailed router touched 25 nets that were not on its list, 11 of them clock nets, and took 14.8 GB.
+
+## Run 8, judged
+
+Run 8's result was streamed with `make tool-views` and judged with `make -f flow/Makefile judge-tool
+SIGNOFF_ONLY=power,ir,timing,routing,grid,drc,lvs,frozen,placement` in a fresh process.
+
+| figure | start | run 8 |
+|---|---|---|
+| worst combined drop over standard cells | 211.30 mV | 189.21 mV (10.45% lower) |
+| hold WNS, slow corner, both modes | 22.420 ps | 22.419 ps |
+| every other setup and hold WNS, and TNS | | equal or higher |
+| routing, grid, frozen, drc, lvs | pass | pass |
+| placement | pass | fail: 162 cells under the tool's M3 pads fail check_placement's blocked-layers test |
+
+Verification's first round lost 0.2 ps of setup at the slow corner on the path to bank[7].memory/wd_in[31]. No
+group's estimate reached that endpoint, and the cover loop, which ran until every failing endpoint was covered, took
+out every group with any estimated effect on the others: 313 of 557, the most valuable among them. The model went from
+143.28 to 192.59 mV. Endpoints that no estimate reaches are now left to the geometric rules (9849c7f).
+
+The hold figure fell by 0.999 fs in the tool's own timing, under its 1 fs threshold, and signoff printed it 1 fs
+lower. Verification now compares figures rounded to 1 fs as signoff prints them (0a0636e), and
+flow/compare_runs.py counts a 1 fs fall as worse.
+
+check_placement marks vertical M2 and M3 supply wires as blocking the pin layers of the cells beneath, and the
+DFFASRHQNx1 cells have pins on M2. The tool writes each stack's M3 landing pad (18 by 37 nm) as a supply wire across the
+row edge, so the cells on either side fail. The stock grid's VIA23 arrays carry their M3 inside the via and pass.
