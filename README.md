@@ -42,73 +42,86 @@ The test command is `make ci`, which `.ci/run` calls after it installs the Pytho
 | `make ci-flow` | the reduced packet buffer through the stock flow, its activity and feed points, the tool on it, signoff's power, drop, slack, routing, grid and frozen checks on the start and the result, and flow/compare_runs.py over both |
 
 Full-size runs are one target outside CI: `make full` builds the full packet buffer's start, activity, feed points,
-drop map and baseline, runs the tool, and judges the start, the baseline and the tool's result with signoff.
+drop map and baseline, runs the ceiling (selection without the timing guard) and the tool, judges the start, the
+baseline and the tool's result with signoff, runs the ECO trial on the tool's result, and compares the three.
 
 ## Status
 
-The first release's bars are open. The tool runs end to end on the reduced packet buffer in CI; on the full-size
-block it has run through candidate generation and two selection batches on an early start only. Figures name their
-run record under runs/ and the commit they come from.
+The first release's bars are open. The tool has run end to end on the frozen full-size packet buffer and its result
+was judged by signoff in a fresh process (runs/packet_buffer_tool). Figures name their run record under runs/ and the
+commit they come from.
 
 | bar | status | figure | run |
 |---|---|---|---|
-| worst combined drop 20% below the start, and below the baseline, full-size block | open | the tool's model: 210.05 to 200.89 mV (4.4%) after two batches, on an early start that is not the frozen one; no signoff figure | runs/packet_buffer_trial, commits 157fa25 (drop map) and 2baa557 (selection), each with uncommitted changes of the selection module in the tree |
-| no standard cell above 5% of VDD, apart from listed unfixable cells | open | every one of the 45,452 standard cells is above 5% at the start (worst 30.0%) | runs/packet_buffer_trial |
-| setup and hold WNS and TNS no worse than the start, slow and fast, 5% derate, both modes | open at full size | reduced block: every figure of the four scenes equal to the start's in the tool's verification; signoff's slack and scene TNS compared by `make ci-flow`; full size not verified | runs/packet_buffer_reduced_ci, commit ce50e09 |
-| no cell added or moved, no new DRC violation, open or short, every shape connected | open at full size | reduced block: connectivity proved by the tool, region rule check clean after removal, signoff frozen, routing and grid run by `make ci-flow`; full size not reached | runs/packet_buffer_reduced_ci |
-| drop cut on the reduced block (not a bar, CI's end-to-end run) | measured | signoff ir over standard cells: 60.70 to 58.04 mV (4.4%), 3,082 to 2,712 cells above 5%; the tool's model said 60.72 to 58.16 mV; every signoff slack and scene TNS equal; routing, grid and frozen pass | runs/packet_buffer_reduced_ci, commit ce50e09 |
-| model within 2% of the sign-off analysis at every standard cell | met on the databases tried | at most 0.004% of the worst drop, both nets, reduced start against a finished signoff ir run | runs/model_agreement, commit 6cee95b |
-| full-block run under 30 minutes | open | candidate generation alone took 20 to 22 minutes on the full block | runs/packet_buffer_trial |
-| spare-track reserve held, ECO route completes | open | the reserve is a selection gate; no ECO trial was run | none |
+| start: setup WNS within 5 to 10% of the clock period | met for the block, open for the port clock's own group | block WNS 54.6 ps, 5.5% of the core period and 6.8% of the port period; the port clock's own group at 86.8 ps, 10.8% | runs/packet_buffer_start, commit 250e2b2 |
+| worst combined drop 20% below the start, full-size block | open | signoff over standard cells: 211.30 to 178.20 mV (15.7%); the tool's selection reached 142.92 mV in its model before verification backed out 116 groups | runs/packet_buffer_tool, commit 0a0636e |
+| worst combined drop below the baseline's, with timing kept | open | baseline 115.18 mV (45.5% below the start), which itself loses 0.75 ps of setup WNS; the tool's best is 178.20 mV; its ceiling without the timing guard is 121.29 mV | runs/packet_buffer_baseline, runs/packet_buffer_ceiling, commits 33b083c and c749958 |
+| no standard cell above 5% of VDD, apart from listed unfixable cells | open | every one of the 45,532 standard cells is above 5% at the start (worst 30.2%) and 45,510 after the tool; the saturation solve examines the worst 20 and shows none unfixable | runs/packet_buffer_start, runs/packet_buffer_tool, commit 0a0636e |
+| setup and hold WNS and TNS no worse than the start, slow and fast, 5% derate, both modes | met at full size | signoff, both modes, slow, typical and fast: every setup and hold WNS equal to or above the start's at 1 fs (slow setup 54.631 against 54.629 ps, slow hold 22.428 against 22.420 ps), TNS 0 everywhere | runs/packet_buffer_tool, commit 0a0636e |
+| no cell added or moved, no new DRC violation, open or short, every shape connected | open | signoff routing, grid, drc, lvs and frozen (no cell added, removed, resized or moved) pass; every added shape proved connected by the tool; signoff's placement check fails its blocked-layers test at 272 cells beside the tool's M3 pads | runs/packet_buffer_tool, commit 0a0636e |
+| model within 2% of the sign-off analysis at every standard cell | met on the databases tried | full-size start 0.29% (VDD) and 0.16% (VSS) of the worst drop, baseline 0.29% and 0.30%, the tool's result 0.28% and 0.19% | runs/model_agreement, commits 9513938, 33b083c and 0a0636e |
+| full-block run under 30 minutes | met once | 1,513 s (25.2 minutes) on 12 jobs, with other jobs on the machine; selection is capped at 10 minutes | runs/packet_buffer_tool, commit 0a0636e |
+| spare-track reserve held, ECO route completes | met on the runs tried | reduced block: 200 nets nearest the added metal rerouted with no violation or open, signoff routing and frozen pass; full block (the tool's run 5): 200 nets rerouted, no violation, 40 minutes; the router also moved 11 clock nets that were not on its list | runs/packet_buffer_tool_trials, commit 6708d5e |
+| reduced block in CI (not a bar, CI's end-to-end run) | measured | signoff ir over standard cells 60.70 to 58.65 mV (3.4%); every signoff slack and scene TNS equal; routing, grid and frozen pass | runs/packet_buffer_reduced_ci, commit e18d1bb |
+| second release: header parser, netlist drop with replay | not built | | |
 
-The reduced flow alone takes 18 to 24 minutes on 3 to 4 cores. CI's wall time was measured in a rehearsal in a fresh clone with an empty build folder, on a machine that ran two
-other flows: about 29 minutes for the unit tests, the gcd fixture, the reduced flow and the faults, and 20 minutes for
-`ci-flow`. That is above the twenty minutes that CI aims at.
+CI's wall time was 2,751 s (46 minutes) in a rehearsal in a fresh clone of commit e18d1bb with an empty build folder
+and an empty HOME, on a machine that was running a full-size tool run and the ECO trial. The reduced flow alone takes
+18 to 24 minutes on 3 to 4 cores. That is above the twenty minutes that CI aims at.
 
 ## Known issues
 
 Missed targets, failing checks and parts not yet built, each with its reason.
 
-1. **Drop cut and baseline (full size).** Not measured. The full-size start was frozen late (runs/packet_buffer_start:
-   800/1000 ps, setup WNS 54.6 ps at the slow corner in func, 5.5% of the core period; drc, lvs, routing and grid
-   clean; standard-cell combined drop 211 mV from signoff's voltage files), too late for the baseline and the tool to
-   be run on it and judged. signoff/packet_buffer.sources.toml must be regenerated from that start before they are.
-   The port clock's own WNS is 10.8% of its period, outside the 5 to 10% bracket. The trial on an early start reached 4.4% in the tool's model
-   after two batches; each M5 strap moves the worst cell by 0.05 to 0.1 mV, so a 20% cut needs several hundred straps
-   near the worst region.
-2. **5% bar.** Every standard cell of the full block is above 5% at the start under the 50 um bump lattice, with the
+1. **Drop cut (full size).** The judged run cuts the worst combined drop by 15.7% (signoff, 178.20 mV), short of 20%. Selection reached 142.92 mV (32%) in the model, and verification then lost most of it (item 3). Attempts: the cone-sum guard (run 1), the path rebase with batches of 80 (run 3), hot spots at 15% (runs 4 and 5), a refill through the selection's gates (run 6), a back-out that takes clock-net groups first (run 8) and covers only the endpoints that an estimate reaches (run 10); runs/packet_buffer_tool_trials gives each.
+2. **Baseline not beaten.** The owner's fill reaches 115.18 mV by filling every free M5 and M6 track of a 100 um
+   square (88 mm of strap, 309,698 vias), and loses 0.75 ps of setup WNS doing so. Attempts: the cone-sum guard (run
+   1, 184.9 mV in the model), the path rebase with batches of 80 (run 3, 141.9 mV in the model, nothing shipped),
+   hot spots at 15% (runs 4 and 5, 143.0 and 143.5 mV in the model), and selection without the timing guard (the
+   ceiling, 121.29 mV after 40 minutes, flattening). The limits are the timing guard, which holds the guarded runs
+   near 142 mV on paths whose budgets are a few picoseconds, the tool's straps being tied only to the start's metal
+   (new straps are not joined to each other), and the quarter of every gcell's free tracks kept as spare.
+3. **Verification costs most of the cut.** Extraction moves the worst setup path by about 0.2 ps and port paths by
+   a few femtoseconds through couplings that the estimate does not see: weak drivers (7 to 14 kOhm) beside new metal
+   beyond one track, and loads on clock nets, which shift the port budgets that the SDC takes from the clock's mean
+   arrival. signoff reports slack to 1 fs, so the bar sees them. The back-out then removes the groups near the
+   failing paths and refills; in the judged run this took the model from 142.92 to 181.12 mV (178.20 mV in signoff).
+   The tool's own after-figure comes from the start's factorization with the shipped updates; a snapshot of the
+   written database gave 178.17 mV against the report's 181.12 mV (1.4% of the worst drop).
+4. **5% bar.** Every standard cell of the full block is above 5% at the start under the 50 um bump lattice, with the
    12 SRAMs drawing 49 of 82 mA at the fakeram7 views' placeholder power. Straps on M4 to M6 cannot bring the block
-   under 5%. The saturation solve examines only the worst 20 cells above the limit, so the rest are neither shown
-   unfixable nor fixed.
-3. **Run time.** Candidate generation over a hot spot that covers the whole core runs in one process and took 20 to
-   22 minutes; each selection batch took 4 to 5 minutes on a loaded machine. The 30-minute bar is missed.
-4. **Timing guard is conservative.** Liberty drive resistance overestimates the added delay by 1.2 to 2.6 times on
-   the gcd fixture, a clock net shared by launch and capture is charged on both sides, and nets driven by ports take
-   the scene's median drive. Slack-budget refusals are the largest refusal cause on both blocks.
-5. **Reduced block in CI.** The tool runs two selection batches of 100 there, to keep CI short. On the first
-   rehearsal, verification backed out every shape because hold moved by 0.014 fs; a figure now counts as worse
-   from a fall of 1 fs, the resolution at which signoff reports slack.
-6. **Full-size activity of the trial.** The trial's workload printed BENCH FAIL, because the platform's flop models
-   raced the bench's SRAM models; flow/activity.py now gives the flops plain models, and the frozen start's workload
-   passes with every pin annotated. The trial's currents came from the failing run and are indicative only.
-7. **signoff `ir` judges macros.** On the reduced start it reports VDD 10.8% at an SRAM, while the specification
+   under 5%. The saturation solve examines only the worst 20 cells above the limit, and its lower bound was 0 mV for
+   every one of them, so none is shown unfixable and the rest are neither shown unfixable nor fixed.
+5. **Port clock period.** The port clock's own setup group ends at 86.8 ps, 10.8% of its 800 ps period; the block's
+   WNS (54.6 ps) lies within 5 to 10% of both periods. A period near 760 ps would bring the group inside, which means
+   a new start.
+6. **Timing guard.** Liberty drive resistance and Elmore delay make the estimate of one net's added delay
+   conservative (1.2 to 2.6 times on the gcd fixture), yet the estimate misses couplings beyond one track and the
+   slew that a clock net's load passes down its tree. Nets driven by ports take the scene's median drive. The charge
+   of a candidate inside a batch is still a cone sum until the batch is settled.
+7. **Reduced block in CI.** The tool runs two selection batches of 100 there, to keep CI short, and cut the worst drop
+   by 3.4% (signoff) at e18d1bb against 4.4% at ce50e09; the cause of the difference was not measured.
+8. **signoff `ir` judges macros.** It names SRAMs and clock buffers as the worst instances, while the specification
    judges standard cells only. flow/combined_drop.py gives the figure over standard cells from signoff's own voltage
    files.
-8. **TNS.** signoff reports each scene's worst slack but no TNS. flow/scene_tns.py runs each of signoff's own timing
+9. **TNS.** signoff reports each scene's worst slack but no TNS. flow/scene_tns.py runs each of signoff's own timing
    sessions again and asks for both.
-9. **Router markers on the reduced start.** The stock flow leaves 57 router-checker markers on the reduced start, so
-   signoff's routing check fails there before any edit; CI fails only on a check that passes on the start and fails on
-   the result.
-10. **Rule checks.** The region check does not see a supply wire inside an SRAM obstruction away from its pins, and
-    legality let a few Corner Spacing (M3, M4) and M4 tip-to-tip markers through on the reduced block; the region check
-    removes those groups. The snapshot does not read the router's patch rectangles, which gave 4 markers on gcd.
-11. **Constraint targets.** design.json still gives 0.5 ns periods (0.8 / 1.0 / 1.0 ns are needed), so signoff's early SDC run fails `sdc:target` on
-    the unmutated design; the fault runner judges only items that pass unmutated.
-12. **Not built.** The header parser and the netlist-drop replay of the second release, the ECO trial, the
-    saturation solve before tuning on the frozen start, and a full signoff (DRC, LVS) of any tool result.
-13. **LVS.** The flow's `make lvs` fails as installed, and signoff's lvs was not run on any tool result.
-14. **Selection.** A hot spot is declared saturated after 20 feasible candidates beyond the shortlist show no gain of
-    0.01 mV, where the specification says no candidate left. Late batches take 1 to 4 candidates each, and the loop has
-    no time cap of its own. Without the timing guard the loop reached 124.09 mV from 210.05 mV on the early full-size
-    start (runs/packet_buffer_trial), so the guard's pessimism, not the candidates, limits the cut. Small dense solves
-    ran up to 50 times slower under load with OpenBLAS's default thread count, which the tool does not set.
+10. **Router markers on the reduced start.** The stock flow leaves 57 router-checker markers on the reduced start, so
+    signoff's routing check fails there before any edit; CI fails only on a check that passes on the start and fails
+    on the result.
+11. **Rule checks.** The region check does not see a supply wire inside an SRAM obstruction away from its pins. It
+    removes every group that touches a flagged marker, even where one of two groups would do. The snapshot reads the
+    router's patch rectangles from a DEF of the block; the forms `MASK n RECT` and a RECT after a point other than the
+    first are not read (neither occurs in the flow's DEF).
+12. **ECO trial.** The detailed router moved nets that were not on its list, 11 clock nets among them on the full
+    block, and took 40 minutes and 14.8 GB there. 153 of the 200 nets on the reduced block lay beside the tool's M3
+    pads, so the M4 to M6 reserve was exercised by 47 nets there. The trial has no test in CI.
+13. **Run time.** Every full-size figure was measured while other jobs shared the machine (flows, signoff runs and a
+    second tool run), so the times are upper figures of a loaded 15-core machine.
+14. **Placement check.** check_placement marks vertical M2 and M3 supply wires as blocking the pin layers of the
+    cells beneath them. The tool writes each stack's M3 landing pad (18 by 37 nm, across the rail) as a supply wire,
+    so cells with M2 pins on either side of it (DFFASRHQNx1) fail signoff's placement check (162 cells in run 8).
+    Candidate legality does not know this rule yet; the pad would have to be drawn as part of the via or kept off
+    such cells.
+15. **Not built.** The header parser and the netlist-drop replay of the second release.
+16. **LVS.** The flow's `make lvs` fails as installed; signoff's lvs is used instead.
