@@ -49,9 +49,11 @@ The machine ran the ECO trial and other jobs during parts of the run.
 | TNS, every scene of both modes | 0 | 0 | 0 |
 | routing, grid, drc, lvs | pass | pass | pass |
 | frozen (no cell added, removed, resized or moved) | | pass | pass |
+| nets that signoff counts as rerouted | | 2 | 2 |
 | placement | pass | pass | fail, blocked layers at 272 cells |
 
-The bypass mode gives the same figures as func in every run. The tool's model of the written database agrees with
+The bypass mode gives the same figures as func in every run. signoff counts two nets rerouted for both the baseline
+and the tool's result; which two was not read from its output, and the tool writes only to the two supply nets. The tool's model of the written database agrees with
 signoff's voltages within 0.28% (VDD) and 0.19% (VSS) of the worst drop (runs/model_agreement).
 
     missed: drop cut 15.7% < 20.0%; not below the baseline; placement fail
