@@ -100,8 +100,9 @@ list.
 - Port clock. The port group's own WNS is 86.8 ps, 10.8% of its 800 ps period. Port paths run from the input
   budget (40% of the period) into the ingress FIFOs, so their slack grows with the period and the repair margin
   does not reach them. The block's WNS, 54.6 ps, lies within 5 to 10% of both periods.
-- Timing `sdc`: `target/port_clk`, `target/core_clk` and `target/bypass_clk` fail because the design files still
-  give 0.5 ns targets. They need 0.8, 1.0 and 1.0 ns.
+- Timing `sdc`: `target/port_clk`, `target/core_clk` and `target/bypass_clk` failed because the design files still
+  gave 0.5 ns targets. They were set to 0.8, 1.0 and 1.0 ns at 33b083c, which keeps this start (the stage key covers
+  only the design fields that the flow reads), and the start judged again at that commit passes `sdc` (24 of 24).
 - Activity. The first `make activity` ran the workload on the routed netlist with the platform's cell models, and
   the bench failed there: every fourth word of a packet (banks 3 and 7) came back wrong, on the synthesized netlist
   too, while signoff's own gate simulation passed. The platform's flops are UDPs, whose outputs change in the active
