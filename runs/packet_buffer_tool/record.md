@@ -70,4 +70,24 @@ signoff's voltages within 0.28% (VDD) and 0.19% (VSS) of the worst drop (runs/mo
 - **Placement.** check_placement marks vertical M2 and M3 supply wires as blocking the pin layers of the cells beneath.
   Each stack's M3 landing pad is such a wire, and the cells with M2 pins on either side of it fail.
 - **Not run on this result.** signoff's other groups (design, bench, gatesim, equiv, rtl, structure, crossings,
-  macros, antenna). The ECO trial ran on run 5's result (runs/packet_buffer_tool_trials); the same trial on this result had not finished when this record was written.
+  macros, antenna). signoff's routing and frozen checks on the rerouted copy below.
+
+## ECO trial
+
+`openroad -python flow/eco_trial.py --database build/packet_buffer/tool/run/augmented.odb --changes
+build/packet_buffer/tool/run/changes.tsv --config designs/packet_buffer/jessamine.toml --threads 6` rerouted the 200
+signal nets nearest the added wires of this result:
+
+    status                     pass
+    signal nets in reach       2335
+    nets rerouted              200
+    nets failed to route       0
+    router violations after    0
+    checker markers after      0 (0 new)
+    wire length before (um)    3811.932
+    wire length after (um)     3810.741
+    other signal nets changed  36
+    of them clock nets         12
+    run time (s)               1659.1
+
+The router took 15.7 GB. It also changed 36 nets that were not on its list, 12 of them clock nets.
