@@ -61,7 +61,7 @@ commit they come from.
 | no cell added or moved, no new DRC violation, open or short, every shape connected | open | signoff routing, grid, drc, lvs and frozen (no cell added, removed, resized or moved) pass; every added shape proved connected by the tool; signoff's placement check fails its blocked-layers test at 272 cells beside the tool's M3 pads | runs/packet_buffer_tool, commit 0a0636e |
 | model within 2% of the sign-off analysis at every standard cell | met on the databases tried | full-size start 0.29% (VDD) and 0.16% (VSS) of the worst drop, baseline 0.29% and 0.30%, the tool's result 0.28% and 0.19% | runs/model_agreement, commits 9513938, 33b083c and 0a0636e |
 | full-block run under 30 minutes | met once | 1,513 s (25.2 minutes) on 12 jobs, with other jobs on the machine; selection is capped at 10 minutes | runs/packet_buffer_tool, commit 0a0636e |
-| spare-track reserve held, ECO route completes | met on the runs tried | reduced block: 200 nets nearest the added metal rerouted with no violation or open, signoff routing and frozen pass; full block, the judged result: 200 nets rerouted, no violation, open or new checker marker, 28 minutes; the router also moved 36 nets that were not on its list, 12 of them clock nets; signoff was not run on the rerouted full block | runs/packet_buffer_tool, commits 6708d5e and 0a0636e |
+| spare-track reserve held, ECO route completes | met on the runs tried | reduced block: 200 nets nearest the added metal rerouted with no violation or open, signoff routing and frozen pass; full block, the judged result: 200 nets rerouted, no violation, open or new checker marker, 28 minutes; the router also moved 36 nets that were not on its list, 12 of them clock nets; signoff's routing and frozen checks pass on the rerouted copy | runs/packet_buffer_tool, commits 6708d5e and 0a0636e |
 | reduced block in CI (not a bar, CI's end-to-end run) | measured | signoff ir over standard cells 60.70 to 58.65 mV (3.4%); every signoff slack and scene TNS equal; routing, grid and frozen pass | runs/packet_buffer_reduced_ci, commit e18d1bb |
 | second release: header parser, netlist drop with replay | not built | | |
 
@@ -114,7 +114,7 @@ Missed targets, failing checks and parts not yet built, each with its reason.
     router's patch rectangles from a DEF of the block; the forms `MASK n RECT` and a RECT after a point other than the
     first are not read (neither occurs in the flow's DEF).
 12. **ECO trial.** The detailed router moved nets that were not on its list, 12 clock nets among them on the full
-    block, and took 28 minutes and 15.7 GB there; signoff's routing check was run on the rerouted reduced block only. 153 of the 200 nets on the reduced block lay beside the tool's M3
+    block, and took 28 minutes and 15.7 GB there. On the rerouted copies signoff ran routing and frozen only. 153 of the 200 nets on the reduced block lay beside the tool's M3
     pads, so the M4 to M6 reserve was exercised by 47 nets there. The trial has no test in CI.
 13. **Run time.** Every full-size figure was measured while other jobs shared the machine (flows, signoff runs and a
     second tool run), so the times are upper figures of a loaded 15-core machine.

@@ -90,4 +90,6 @@ signal nets nearest the added wires of this result:
     of them clock nets         12
     run time (s)               1659.1
 
-The router took 15.7 GB. It also changed 36 nets that were not on its list, 12 of them clock nets.
+The router took 15.7 GB. It also changed 36 nets that were not on its list, 12 of them clock nets. signoff's routing
+(6 of 6) and frozen (6 of 6) checks pass on the rerouted copy (`signoff run signoff/packet_buffer.toml -D variant=eco
+--only routing,frozen`); the other checks were not run on it.
