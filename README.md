@@ -62,11 +62,12 @@ commit they come from.
 | model within 2% of the sign-off analysis at every standard cell | met on the databases tried | full-size start 0.29% (VDD) and 0.16% (VSS) of the worst drop, baseline 0.29% and 0.30%, the tool's result 0.28% and 0.19% | runs/model_agreement, commits 9513938, 33b083c and 0a0636e |
 | full-block run under 30 minutes | met once | 1,513 s (25.2 minutes) on 12 jobs, with other jobs on the machine; selection is capped at 10 minutes | runs/packet_buffer_tool, commit 0a0636e |
 | spare-track reserve held, ECO route completes | met on the runs tried | reduced block: 200 nets nearest the added metal rerouted with no violation or open, signoff routing and frozen pass; full block, the judged result: 200 nets rerouted, no violation, open or new checker marker, 28 minutes; the router also moved 36 nets that were not on its list, 12 of them clock nets; signoff's routing and frozen checks pass on the rerouted copy | runs/packet_buffer_tool, commits 6708d5e and 0a0636e |
-| reduced block in CI (not a bar, CI's end-to-end run) | measured | signoff ir over standard cells 60.70 to 58.65 mV (3.4%); every signoff slack and scene TNS equal; routing, grid and frozen pass | runs/packet_buffer_reduced_ci, commit e18d1bb |
+| reduced block in CI (not a bar, CI's end-to-end run) | measured | signoff ir over standard cells 60.70 to 58.65 mV (3.4%); every signoff slack and scene TNS equal; routing, grid and frozen pass | runs/packet_buffer_reduced_ci, commits e18d1bb and a5ab409 |
 | second release: header parser, netlist drop with replay | not built | | |
 
-CI's wall time was 2,751 s (46 minutes) in a rehearsal in a fresh clone of commit e18d1bb with an empty build folder
-and an empty HOME, on a machine that was running a full-size tool run and the ECO trial. The reduced flow alone takes
+CI's wall time was 2,533 s (42 minutes) in a rehearsal in a fresh clone of commit a5ab409 with an empty build folder
+and an empty HOME, on a machine that was running the full-size ECO trial and signoff (2,751 s at e18d1bb). The commits
+after a5ab409 change records and documents only. The reduced flow alone takes
 18 to 24 minutes on 3 to 4 cores. That is above the twenty minutes that CI aims at.
 
 ## Known issues

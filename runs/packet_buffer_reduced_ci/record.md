@@ -86,3 +86,6 @@ two batches taking 198 candidates, and signoff judged the result in a fresh proc
 The model's figures were 60.71 and 59.27 mV. The cut is smaller than at ce50e09 (4.2% in the model). The snapshot
 now reads the router's patch rectangles, and the guard and candidate generation changed since; which of these made
 the difference was not measured. CI's run is a check of the flow end to end, not a bar.
+
+A second rehearsal at a5ab409, with the back-out and verification changes of the full-size runs, passed in 2,533 s
+with the same figures (60.70 to 58.65 mV, every slack equal).
