@@ -1,4 +1,4 @@
-set port_period 800
+set port_period 760
 set core_period 1000
 set bypass_period 1000
 
