@@ -29,7 +29,7 @@ name = "fakeram7_64x21"
 
 [power]
 mode = "func"
-workload = "+test=workload +seed=10 +port_ps=800 +core_ps=1000 +bypass_ps=1000"
+workload = "+test=workload +seed=10 +port_ps=760 +core_ps=1000 +bypass_ps=1000"
 
 [routing]
 top_layer = "M7"
