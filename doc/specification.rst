@@ -57,8 +57,8 @@ Inputs
      - the OpenRCX rules, or the start's own SPEF for each corner
    * - activity
      - SAIF or VCD from the block's own workload on the routed netlist
-   * - feed points
-     - the feed file written from the start database (see `Feed model`_)
+   * - feeds
+     - the block's own supply pins (default), or an explicit list of feed points (see `Feed model`_)
    * - resistance table
      - ohms a square for each metal and ohms a cut for each via layer, with the title and section of their source
    * - configuration
@@ -167,8 +167,8 @@ the kit does not have is an input error.
      - SAIF or VCD and the block's instance path inside it
    * - feeds
      - file
-     - required
-     - feed file
+     - none
+     - explicit feed points, held instead of the supply pins and passed unchanged to signoff as its sources
    * - resistance
      - source, M1 to M9, V1 to V9
      - required
@@ -250,16 +250,24 @@ within the chip's budget.
 Feed model
 ----------
 
-The package's microbumps stand on a square lattice with a pitch of 50 um for each supply. VDD bumps are centred at
-(25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the die origin, for whole i and j of zero or
-more, and every bump whose centre lies on the die is placed. Each bump has a 16 um square landing pad. A pad feeds every strap of its own net on the top grid layer (M6) that crosses its footprint, at the point of the
-strap nearest the pad's centre. A pad that crosses no strap of its net feeds nothing. A net with no feed point at all
-is an input error.
+The block is fed over its own supply pins. Every node of the VDD and VSS pin shapes on the pins' highest layer is
+held at the supply voltage (VDD) or at zero (VSS). The stock asap7 grid makes its M6 straps the pins
+(``define_pdn_grid -pins M6``), so every M6 strap of each net is held. The sign-off analysis does the same when it is
+given no feed points, so the tool and the judge hold the same nodes. The drop that the tool and the bars measure is
+therefore the block's own share, from its pins down to the cells. M6 straps that the tool adds are not pins and are
+not held.
 
-``python3 -m jessamine.feeds`` writes the feed file from the start database, and with it the ``[power.sources]``
-include for signoff, so the tool and the sign-off analysis use the same points. Feed points are fixed by the start
-database. The tool adds none, so the start, the baseline and the tool's result are judged against the same sources.
-The drop above the feed points belongs to the package and the top level.
+A block that is fed directly by bumps can give an explicit list of feed points (net, layer, x, y) with
+``[feeds] file``. The tool then holds those points instead of the pins, and the same list is passed unchanged to the
+sign-off analysis as its sources (``power.sources``). A supply net with neither pin shapes nor feed points is an
+input error, because its network has no fixed node. The tool adds no feed, so the start, the baseline and the tool's
+result are judged against the same held nodes.
+
+The first plan fed each net from a 50 um bump lattice with 16 um pads on M6. On the earlier full-size start of the
+packet buffer (118 um die) that gave four pads a net, each reaching three M6 straps of its net, and signoff read
+211 mV of combined drop (30.2% of VDD) with every standard cell above 5%. Most of it was lateral spreading from four
+points a net through M5 and M6. That belongs to the top level's share of the budget, not the block's, so the lattice
+is no longer the default. The runs under the lattice are kept in ``runs/lattice/``.
 
 Drop model
 ----------
@@ -274,8 +282,9 @@ The snapshot is read once from the database into arrays.
   activity, divided by the supply voltage. Physical-only cells (taps, fill, decap) draw nothing. Macros draw their
   Liberty power at the workload's activity, spread over their supply pins as the sign-off analysis spreads it.
   Current enters at the nodes where the sign-off analysis places it.
-* **Solution.** Each net is solved as a resistive network, G v = i, with its feed nodes held at the supply (VDD at
-  the supply voltage, VSS at zero). The matrix is factored once and reused for every right-hand side.
+* **Solution.** Each net is solved as a resistive network, G v = i, with its pin nodes (or its feed points) held at
+  the supply (VDD at the supply voltage, VSS at zero). The matrix is factored once and reused for every right-hand
+  side.
 * **Combined drop.** A cell's combined drop is its VDD drop plus its VSS rise. Drop is judged over standard cells
   only. No drop is judged at a macro, and a strap over a macro is judged by its connectivity.
 
@@ -343,20 +352,24 @@ not end because the block's worst drop stops improving while another hot spot ca
 Timing guard
 ------------
 
-The guard works on endpoints. For each scene (mode and corner) and each endpoint, the setup budget is
+The guard works on endpoints. Setup and hold each have their own budget at every endpoint in every scene (mode and
+corner):
 
    budget = start slack - max(start WNS of the scene, 0) - guard band
 
-and the hold budget is formed the same way from hold slacks. An endpoint whose start setup or hold slack is negative
-in any scene has no budget at all, and a budget is never below zero. With this rule no endpoint can pass the scene's WNS, and
-no endpoint that met timing can fall below zero, so neither WNS nor TNS can grow within the estimate.
+with the endpoint's setup slack and the scene's setup WNS for the setup budget, and its hold slack and the scene's
+hold WNS for the hold budget. An endpoint whose start setup or hold slack is negative in any scene has no budget at
+all, and a budget is never below zero. With this rule no endpoint can pass the scene's WNS, and no endpoint that met
+timing can fall below zero, so neither WNS nor TNS can grow within the estimate.
 
 A candidate's added delay on a neighbour net is
 
-   delay = (driver resistance + wire resistance) × added capacitance × (1 + derate)
+   delay = added capacitance × (driver resistance + wire resistance / 2) × (1 + derate)
 
-where the added capacitance is the coupling of its parallel runs and of its crossings. The strap is a supply, so its
-coupling counts as capacitance to ground. The delay is charged with its sign for the role of the net:
+where the added capacitance is the coupling of its parallel runs and of its crossings, the driver resistance is that
+of the net's driver in the scene, and the wire resistance is the sum of the net's resistors in the start's
+parasitics (the larger of the two corners). The strap is a supply, so its coupling counts as capacitance to ground.
+The delay is charged with its sign for the role of the net:
 
 .. list-table::
    :header-rows: 1
@@ -502,8 +515,9 @@ Each of these stops the run with exit status 2, a message that names the file, k
 
 * a configuration file that is missing or not TOML, an unknown section or key, a wrong type, a missing input file,
   an unknown layer, or a strap or stack layer outside M4 to M6 or V2 to V5;
-* a supply net that is not in the database, or a piece of a supply net that no feed point reaches;
-* a net with no feed point, or a feed file whose fingerprint does not match the database;
+* a supply net that is not in the database, a supply net with neither pin shapes nor feed points, or a loaded piece
+  of a supply net that reaches no held node;
+* a feed list that cannot be parsed, or a feed point that lies on no wire of its net;
 * a change list with another version, an unknown column, a line that cannot be parsed, or a design that does not
   match.
 
@@ -543,8 +557,8 @@ over its output.
 The first release meets the bars on the packet buffer. The second release meets them on the header parser and on
 the packet buffer after a netlist drop that widens its scheduler, with the first change list replayed.
 
-The baseline is the script that a block owner would write. It takes the square of two bump pitches (100 um) centred
-on the start's worst standard cell, clipped to the core, and fills every free track of M5 and M6 in it with
+The baseline is the script that a block owner would write. It takes a 100 um square centred on the start's worst
+standard cell, clipped to the core, and fills every free track of M5 and M6 in it with
 minimum-width straps, alternating VDD and VSS, joined by vias at every same-net crossing. Its worst drop is reported
 over the whole block and inside its region.
 
@@ -575,50 +589,96 @@ all. At 65% utilization the core is (5,040 + 3,056) / 0.65 = 12,455 um², a squa
 1 um margin is about 114 um. The header parser's 25,000 cells take 2,800 um², so its core is 2,800 / 0.65 = 4,310 um²,
 a square of 65.6 um, and its die about 68 um.
 
-**Bumps (estimate).** On a 114 um die, VDD bumps stand at 25 and 75 um on each axis and VSS bumps at 50 and 100 um,
-so each net has four. On a 68 um die, each net has one (VDD at 25 um, VSS at 50 um).
-
 **Grid nodes a net (estimate).** Rails run on M1 and M2 along every row edge, so each net has a rail every 0.54 um:
 111.6 / 0.54 = 207 rails. M5 and M6 straps stand at a 5.4 um pitch for each net, 21 of each. The stock grid joins
-every rail to every M5 strap of its net with a V2, V3 and V4 stack, so each net has 207 × 21 = 4,347 stacks with a
-node on each of M1 to M5 (21,735 nodes) and 21 × 21 = 441 M5 to M6 crossings with a node on M6 (441 nodes). One tap
-node on the rail for each instance supply pin adds about 45,000 for the logic cells and about as many again for fill,
-decap and tap cells, since at 65% utilization about one gap of free row lies beside each cell. That is about 112,000
-nodes a net for the packet buffer, and about 60,000 for the header parser.
+every rail to every M5 strap of its net with a V2, V3 and V4 stack outside the macros and their halos, so each net
+has up to 207 × 21 = 4,347 stacks with a node on each of M1 to M5 (21,735 nodes) and 21 × 21 = 441 M5 to M6
+crossings with a node on M6 (441 nodes). One tap node on the rail for each instance supply pin adds about 45,000 for
+the logic cells and about as many again for fill, decap and tap cells, since at 65% utilization about one gap of
+free row lies beside each cell. That is about 112,000 nodes a net for the packet buffer, and about 60,000 for the
+header parser.
 
-**Expected drop of the start (estimate).** At the assumed 1.6 W/mm² and 0.7 V, the current density is 2.29 uA/um²,
-so each bump feeds a 50 × 50 um cell of 5.71 mA. In one 5.4 um strap pitch, an M5 strap has
-0.463 × 5.4 / 0.12 = 20.8 ohm and an M6 strap 0.380 × 5.4 / 0.288 = 7.1 ohm. The M1 and M2 rails in parallel have
-27.9 ohm/um, and each joins an M5 strap through a stack of 17.2 / 3 + 17.2 / 2 + 11.8 / 2 = 20.2 ohm (the stock vias
-have 3, 2 and 2 cuts).
+**Expected drop of the start (estimate).** The earlier full-size start drew 57.5 mW at the typical corner with the
+workload's activity, 34.4 mW of it in the SRAMs at their placeholder power. The other 23.1 mW is drawn by the
+standard cells over the core less the SRAMs, 13,385 - 3,056 = 10,329 um², which is 2.24 uW/um² or 3.19 uA/um² at
+0.7 V. With the M6 straps held, a cell's current runs along its M1 and M2 rail to the nearest stack, up the V2 to V4
+stack to an M5 strap, along the strap to the nearest M6 strap of its net, and up through the M5-M6 via. Each M5-M6
+crossing serves 5.4 × 5.4 um of logic and each stack 0.54 × 5.4 um, and a piece that is held at both ends and loaded
+evenly drops I × R / 8 at its middle. For one net:
 
-* Rail: a rail between two straps of its net carries 0.54 × 2.29 = 1.23 uA/um and drops
-  27.9 × 1.23 uA × 5.4² / 8 = 0.13 mV at its middle. Its stack carries 6.7 uA and drops 0.14 mV. The grid below M5
-  therefore adds under 0.3 mV at this density.
-* Mesh: a resistor model of the M5 and M6 straps with the rails lumped between them gives 25 mV on VDD and 27 mV on
-  VSS at the worst point of an interior bump cell, and a combined drop of 25 to 40 mV (3.6% to 5.7%) in the interior.
-  The worst point of one net stands near the other net's bump, so the combined worst is less than the sum of the two.
-* Edges: VSS bumps start at 50 um, so along the left and bottom edges the nearest VSS bump is 50 um away, and at the
-  die's lower-left corner 71 um. The VSS rise there is about 78 mV on a 114 um die. The model gives a combined worst
-  of 102 mV (14.5%) at that corner for the packet buffer, and 123 mV (17.6%) for the header parser with its one bump a
-  net. Nearly every strap crossing of both dies is above 5% at this density.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 12 12 12
 
-The SRAMs' placeholder power (1.345 pJ on each clock edge and 128.9 uW of leakage) adds
-(2 × 1.345 pJ / 600 ps + 128.9 uW) / 0.7 V = 6.6 mA for each SRAM at a 600 ps period, 79 mA for twelve, against about
-30 mA for the logic at 1.6 W/mm². That current enters the M5 straps over the macros, along the die's top and bottom
-edges, so the start's drop near the SRAMs will be higher than the figures above.
+   * - piece
+     - geometry of the stock grid
+     - resistance
+     - current
+     - drop
+   * - M5-M6 via
+     - via5_6, 2 cuts of 11.8 ohm
+     - 5.9 ohm
+     - 93.2 uA
+     - 0.55 mV
+   * - M5 between M6 straps
+     - 0.12 um wide, 5.4 um long
+     - 20.8 ohm
+     - 93.2 uA
+     - 0.24 mV
+   * - V2 to V4 stack
+     - 3, 2 and 2 cuts (17.2, 17.2 and 11.8 ohm a cut)
+     - 20.2 ohm
+     - 9.3 uA
+     - 0.19 mV
+   * - M1 and M2 rails between stacks
+     - 0.018 um wide each, 27.9 ohm/um together, 5.4 um long
+     - 150.7 ohm
+     - 9.3 uA
+     - 0.18 mV
 
-At the assumed density, the 5% limit is therefore not met by the start over most of either die, and the mesh drop
-under a 50 um lattice, not the rails, sets it. The bars stand as the requirements give them. The start's measured
-drop decides how many cells the tool can bring under the limit, and cells that it cannot must be shown unfixable by a
-bound (see `Outputs`_) or counted against the bar.
+Under an even load these add to about 1.2 mV a net. A resistor patch of the grid with every M6 node held gives
+1.31 mV, or 2.6 mV combined (0.37% of VDD), since VSS mirrors VDD. The drop is set instead by local currents. The
+clock trees' 421 BUFx24 buffers draw 9.1 of the 23.1 mW, and the heaviest of them draws 50.5 uW (72.1 uA) over its
+1.62 um width. Midway between two stacks it reaches each through half a span and a stack,
+(75.3 + 20.2) / 2 = 47.8 ohm, so it drops 3.45 mV of its own, and the patch gives 7.8 mV combined (1.1%). The stock
+grid leaves out the stacks of an M5 strap inside a macro's halo, so a rail that ends at the halo runs up to one strap
+pitch beyond its last stack (5.12 um on VDD and 5.38 um on VSS in the earlier start). The heaviest buffer at the end
+of a 5.4 um stub reaches its stack through 27.9 × 4.59 + 20.2 = 148 ohm, 10.7 mV of its own, and the patch gives
+22.5 mV combined (3.2%).
 
-**Timing guard (estimate).** A crossing adds about 0.01 fF, so on a net with a 5 kohm driver it costs
-5 kohm × 0.01 fF = 0.05 ps. The kit's extraction rules give 0.10 fF/um of coupling between two minimum-width M5 wires
-at minimum spacing (24 nm, one track apart). A strap beside a signal wire on the adjacent track for 10 um adds 1.0 fF,
-which costs 5 ps on the same driver, a hundred times a crossing and more than twice the 2 ps guard band. A strap two
-tracks away (72 nm) has about 0.037 fF/um, or 1.9 ps over 10 um. The 0.5 fF cap on crossings is 50 crossings, or
-2.5 ps on a 5 kohm clock driver.
+The tool's model of the earlier start with every M6 node held (``python3 doc/drop_estimate.py --snapshot FOLDER``,
+with the snapshot that ``jessamine analyze`` wrote for that start) gives a worst combined drop of 12.23 mV (1.75%)
+and a mean over standard cells of 1.17 mV. The worst cell is a clock buffer of 43.2 uA whose centre lies 4.2 um out
+on a 5.12 um stub beside a descriptor SRAM, for which the patch gives 14.0 mV, so the patch reads about 15% high.
+With the macros' current set to zero the model's worst cell does not move, so the SRAMs' placeholder power does not
+set the standard cells' drop under pin feeds. The new start runs the port clock at 760 ps rather than 800 ps, so its
+logic draws a few percent more, and its drop scales with that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, combined over standard cells
+     - estimate
+     - new start, signoff ``ir``
+   * - worst drop
+     - 12 to 23 mV (1.8% to 3.2%)
+     - not yet measured
+   * - cells above 5% of VDD (35 mV)
+     - none
+     - not yet measured
+
+The 5% limit is therefore expected to hold at the start, and the 20% cut and the baseline are the binding drop bars.
+Nearly all of the worst cells' drop lies in their own rail and stack, so the cut has to come from metal below M5
+(M4 straps over the rails and new stacks down to them). The M5 and M6 paths above carry under a millivolt a net.
+
+**Timing guard (estimate).** The guard's estimate of a net's added delay is the added capacitance times the driver
+resistance plus half the wire resistance, times 1.05 for the derate. A crossing adds about 0.01 fF, so on a short net
+with a 5 kohm driver it costs 0.01 fF × 5 kohm × 1.05 = 0.053 ps. The kit's extraction rules give 0.10 fF/um of
+coupling between two minimum-width M5 wires at minimum spacing (24 nm, one track apart). A strap beside a signal wire
+on the adjacent track for 10 um adds 1.0 fF, which costs 5.3 ps on the same driver, a hundred times a crossing and
+more than twice the 2 ps guard band. A strap two tracks away (72 nm) has about 0.037 fF/um, or 1.9 ps over 10 um. The
+0.5 fF cap on crossings is 50 crossings, or 2.6 ps on a 5 kohm clock driver.
 
 **Run time (estimate).** One factorization of a net of about 112,000 nodes takes seconds, and the adjoint ranking of
 all candidates well under a minute. The 30 minutes of a full-block run go mainly to reading and timing the database
