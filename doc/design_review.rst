@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before any design work against the requirements alone, by working concrete cases through it.
 Each row below is a fault shown with its failing case, the fix now in the specification, and the test or run that
-covers it. Rows 1 to 10 come from the first review of the plan and rows 11 to 14 from a second one. Unit tests are
-under ``tests/unit/`` and their cases under ``tests/cases/``.
+covers it. Rows 1 to 10 come from the first review of the plan and rows 11 to 14 from a second one. Row 15 records
+the change of feed model after the first full-size start, and rows 16 to 20 come from the review of the plan revised
+after it. Unit tests named without a folder are under ``tests/unit/``, and their cases under ``tests/cases/``. "Open"
+means that no test or run covers the row yet, and names what will.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +92,8 @@ under ``tests/unit/`` and their cases under ``tests/cases/``.
      - The baseline's region is the square of two bump pitches (100 um) centred on the worst cell, clipped to the
        core. Its worst drop is reported over the whole block and inside the region, and the tool must beat it over
        the whole block.
-     - baseline run record (runs/packet_buffer_baseline); saturation solve under the tool's own rules on the
-       frozen start, recorded before tuning (runs/packet_buffer_ceiling)
+     - baseline run record (runs/lattice/packet_buffer_baseline); saturation solve under the tool's own rules on
+       the frozen start, recorded before tuning (runs/lattice/packet_buffer_ceiling)
    * - 9
      - The reduced flow, workload, tool and sign-off checks come to 13 to 21 minutes in CI, and each planted bug that
        needs another flow run adds 3 to 8 minutes.
@@ -152,12 +154,86 @@ under ``tests/unit/`` and their cases under ``tests/cases/``.
        core-domain reset each egress port that had started a packet ends it with one word marked ``eop`` and
        ``err``.
      - smoke testbench runs with a reset of each domain in mid-packet
+   * - 15
+     - Each net was fed from a 50 um bump lattice with 16 um pads on M6. On the 118 um die of the packet buffer that
+       gave four pads a net, each reaching three M6 straps of its net. The start read 211 mV combined (30.2% of
+       VDD), worst at a corner 47 um from the nearest VSS pad, with every standard cell above 5%. Most of it was
+       lateral spreading through M5 and M6 from four points a net, which is the top level's share of the budget,
+       so straps inside the block could not meet the 5% bar.
+     - high
+     - The block is fed over its own supply pins. Every node of the pin shapes on their highest layer (M6 on the
+       stock grid) is held at the supply or at zero, as the sign-off analysis holds them when it is given no feed
+       points. An explicit feed list stays as a configuration option and goes unchanged to signoff as its sources.
+       A net with neither pins nor feed points is an input error.
+     - lattice-fed start record (runs/lattice/packet_buffer_start). Open: a unit case for a net with neither pins
+       nor feed points, the model against signoff ``ir`` with no sources on the gcd fixture, and the new start's
+       judged drop
+   * - 16
+     - A clock buffer of 43 uA sits midway between two stock stacks 5.4 um apart on its VDD rail (M1 and M2
+       together 27.9 ohm/um, a stack 20.2 ohm), so it reaches them through 47.8 ohm and drops 2.1 mV of its own.
+       An M4 strap over the rail joins only the two stacks' M4 pads, which are at one voltage by symmetry, so its
+       gradient and exact score are zero. A stack from the rail to M4 is offered only once such a strap is taken,
+       so the hot spot saturates, though the strap with a V2-V3 stack at its middle gives 24.6 ohm, a 49% cut.
+     - high
+     - A strap's joins include the V2 to V4 stacks down to every same-net rail that it overlaps or crosses where
+       the landing room is legal, and the strap with its stacks is scored as one low-rank update.
+     - open: a unit case of this rail with its figures, and the count of compound candidates taken in the
+       full-size run
+   * - 17
+     - The fast-corner hold-worst endpoint sits at +1.000 ps after repair. New straps at a clock-buffer hot spot
+       cross its capture clock branch three times, about 5 fs each behind a 500 ohm driver, and its launch branch
+       not at all. Hold WNS becomes 0.985 ps, which signoff prints as worse, while a guard that charges crossings
+       only as setup delay sees nothing.
+     - high
+     - Hold has its own endpoint budgets, slack less max(hold WNS, 0) less the guard in every scene. Delay on a
+       clock net costs setup at the endpoints that it launches and hold at the endpoints that it captures.
+     - ``tests/timing/test_review_hold.py``: ``test_hold_worst_endpoint_has_hold_budgets_of_its_own``,
+       ``test_capture_branch_crossing_is_charged_to_hold_and_refused``,
+       ``test_three_capture_crossings_are_refused_one_by_one_and_together``,
+       ``test_launch_branch_and_data_crossings_are_charged_to_setup_only``,
+       ``test_clock_net_charges_setup_where_it_launches_and_hold_where_it_captures``,
+       ``test_each_direction_is_held_to_its_own_budget``; open: the full-size hold comparison in every scene on
+       the new start
+   * - 18
+     - Net N gains 0.3 fF from an M4 strap above its M2 segment and a V3 pad one track away. OpenRCX lumps
+       coupling to supply metal into N's ground capacitance, so the extraction gives only N +0.3 fF and cannot
+       split it between the two groups. Back-out falls back on the estimate, which missed 0.2 ps in the first
+       full-size run, and can remove the wrong shape.
+     - medium
+     - A scratch copy in which each added group is a signal net of its own is extracted beside the edited copy, and
+       gives each group's coupling to each neighbour. Failing paths are traced through the nets whose extracted
+       figures moved, and the groups with the largest extracted charge on them are removed first.
+     - open: a unit case on the gcd fixture with two groups beside one net, each group's charge checked against an
+       extraction of that group alone
+   * - 19
+     - Snapshot 1.5, timing context 2, candidates 1, selection 10, one round of extraction and timing 5 and the
+       rule check 6 minutes come to 25.5, near the 25.2 measured (runs/lattice/packet_buffer_tool). The first
+       full-size run failed its first round, so a second round is the ordinary case, and it takes the run to
+       30.5 minutes before its refill. If round 1 fails and no later round passes, the empty set ships and the 20%
+       bar is missed.
+     - medium
+     - Selection and refill are capped, the rule check runs beside the timing of the same set, and a conservative
+       fallback set (the chosen set less every group within coupling distance of a net on a path near the setup
+       or hold WNS) is timed beside round 1, so that a non-empty set that passed exists at the deadline.
+     - open: the full-size run time in the release run, with each stage's time
+   * - 20
+     - A scene starts at WNS -20 ps. A budget of slack less WNS less a 2 ps guard gives an endpoint at +3 ps
+       3 + 20 - 2 = 21 ps, and a 15 ps charge takes it to -12 ps. WNS holds, TNS grows by 12 ps and the bar fails.
+     - medium
+     - The budget is slack less max(WNS, 0) less the guard in each scene. The guard already formed it so (row 1),
+       and only the plan's text was wrong.
+     - ``tests/timing/test_review_budgets.py``: ``test_budgets_in_a_scene_that_starts_at_negative_wns``,
+       ``test_charge_past_the_floor_of_zero_is_refused``, ``test_endpoint_failing_in_any_scene_takes_no_charge``,
+       ``test_passing_endpoint_beside_a_failing_one_keeps_its_budget``,
+       ``test_budget_in_a_scene_with_positive_wns_is_slack_less_wns_less_guard``,
+       ``test_flanked_path_in_a_failing_scene_takes_nothing_and_its_neighbour_its_budget``
 
 Budgets
 -------
 
-The first review put an even load of 1.6 W/mm² at about 22 mV a net and 4.7% combined in the interior, and found the
-5% limit binding only where power is denser. The specification's section Sizes and margins replaces that figure. Its
-resistor model of the stock grid under the lattice gives 25 to 27 mV a net and up to 5.7% combined in the interior,
-and 14.5% at the packet buffer's die corner, where the nearest VSS bump is 71 um away. Both are estimates until the
-start is built, but they show the 5% limit binding over most of the die at that density.
+The first review put an even load of 1.6 W/mm² at about 22 mV a net and 4.7% combined in the interior under the bump
+lattice, and found the 5% limit binding only where power is denser. The first full-size start read 211 mV combined
+(30.2%) under the lattice, with the SRAMs drawing 34.4 of 57.5 mW at their placeholder power, which led to row 15.
+Under pin feeds the specification's section Sizes and margins derives an expected worst of 12 to 23 mV combined
+(1.8% to 3.2%), set by clock buffers on rail stubs beside the macros, so the 20% cut and the baseline are the binding
+drop bars. That figure is an estimate until the new start is judged.
