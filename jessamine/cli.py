@@ -56,7 +56,7 @@ def main(argv=None):
             if source:
                 replayed = changes.read(source).rows
         from jessamine import pipeline
-        pipeline.feed_points(config)
+        pipeline.feed_points(config, check=True)
     except configuration.ConfigError as error:
         print(f"jessamine: error: {error}", file=sys.stderr)
         return BAD_INPUT

@@ -2,7 +2,7 @@
 
     python3 -m jessamine.compare SNAPSHOT --out DIR [--database ODB] [--signoff RUN] [--resistors]
 
-Both nets are analysed with the snapshot's instance currents and feed points, or taken from a
+Both nets are analysed with the snapshot's instance currents and feeds, or taken from a
 finished signoff ir run. The error at each standard cell is reported as a share of the worst
 drop over the standard cells.
 """
@@ -22,6 +22,7 @@ import scipy.sparse.csgraph
 import scipy.sparse.linalg
 
 from jessamine import openroad
+from jessamine.feeds import FeedError, pin_sources
 from jessamine.odb.discretize import source_box
 from jessamine.snapshot import KIND_CELL, KIND_MACRO, KIND_PHYSICAL, Snapshot, SnapshotError
 
@@ -57,11 +58,12 @@ def solve_drop(grid, inst_current):
     return drop
 
 
-def read_wires(path):
+def read_wires(path, layered=True):
     wires = []
     with open(path) as stream:
         for line in stream:
-            layer, *box = line.split("\t")
+            fields = line.split("\t")
+            layer, box = (fields[0], fields[1:]) if layered else (None, fields)
             wires.append((layer, tuple(int(value) for value in box)))
     return wires
 
@@ -118,6 +120,13 @@ def run_psm(snapshot, database, net, folder, timeout=3600, dump=False):
     if "feeds" not in snapshot.meta:
         raise CompareError("the snapshot does not record its feed points")
     sources = []
+    if snapshot.meta.get("feed_source") == "pins":
+        # with no feed point, the sign-off check holds the net on its top-layer pin shapes
+        pads = [box for _, box in read_wires(folder / f"{net}.pads.tsv", layered=False)]
+        try:
+            sources = pin_sources(net, read_wires(folder / f"{net}.pins.tsv"), name_level, pads)
+        except FeedError as error:
+            raise CompareError(str(error)) from None
     for feed_net, layer, x_um, y_um in snapshot.meta["feeds"]:
         if feed_net != net:
             continue
@@ -126,6 +135,8 @@ def run_psm(snapshot, database, net, folder, timeout=3600, dump=False):
         if box is None:
             raise CompareError(f"feed point ({x_um}, {y_um}) of {net} lies on no wire of the net")
         sources.append((layer, box[1:]))
+    if not sources:
+        raise CompareError(f"{net} has no feed point in the snapshot")
     log = ""
     for run in range(RUNS):
         arguments = dict(base, survey=0, dump=int(dump), sources=[[layer, list(box)] for layer, box in sources])
@@ -136,7 +147,10 @@ def run_psm(snapshot, database, net, folder, timeout=3600, dump=False):
         sources = moved
     if any(f"PSM-007{digit}]" in log for digit in "123"):
         raise CompareError(f"PSM found no node under the feed points of {net} and made up its own sources")
-    return read_voltages(folder / f"{net}.voltage.csv")
+    held = re.search(r"^Source nodes: (\d+)$", log, re.M)
+    if not held:
+        raise CompareError(f"PSM printed no count of source nodes for {net}; see {folder / net}.run{run}.log")
+    return read_voltages(folder / f"{net}.voltage.csv"), int(held[1])
 
 
 _NODE = re.compile(r"^([\w ]+?): \(([-\d.]+), ([-\d.]+)\) on (\w+)")
@@ -196,6 +210,7 @@ def compare(snapshot, database, out, bar=2.0, jobs=2, dump=False, signoff=None):
     names = [name.replace("\\", "") for name in snapshot.instances]
     kinds = snapshot.arrays["inst_kind"]
     current = snapshot.arrays["inst_current"]
+    held = {}
     if signoff is not None:
         measured = {role: signoff_voltages(signoff, supply[role]) for role in ("power", "ground")}
         dump = False
@@ -203,7 +218,9 @@ def compare(snapshot, database, out, bar=2.0, jobs=2, dump=False, signoff=None):
         with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
             futures = {role: pool.submit(run_psm, snapshot, database, supply[role], out / "psm", dump=dump)
                        for role in ("power", "ground")}
-            measured = {role: future.result() for role, future in futures.items()}
+            measured = {}
+            for role, future in futures.items():
+                measured[role], held[role] = future.result()
     rows = []
     summary = {"database": str(database), "against": str(signoff) if signoff else "analyze_power_grid", "bar_pct": bar,
                "nets": {}}
@@ -231,6 +248,7 @@ def compare(snapshot, database, out, bar=2.0, jobs=2, dump=False, signoff=None):
             "cells": int(judged.sum()), "psm_worst_mv": worst * 1e3, "model_worst_mv": float(np.nanmax(model[judged])) * 1e3,
             "max_error_mv": float(error[at]) * 1e3, "max_error_pct_of_worst": 100 * float(error[at]) / worst,
             "at": names[at], "macro_max_error_mv": float(error[macro].max()) * 1e3 if macro.any() else None,
+            "feed_nodes": len(grid.feed_node), "psm_source_nodes": held.get(role),
         }
         if dump:
             level_name = {layer["level"]: layer["name"] for layer in snapshot.meta["layers"]}
@@ -242,7 +260,9 @@ def compare(snapshot, database, out, bar=2.0, jobs=2, dump=False, signoff=None):
         stream.write("instance\tkind\tnet\tpsm_mv\tmodel_mv\terror_mv\n")
         for row in rows:
             stream.write("%s\t%d\t%s\t%.6f\t%.6f\t%.6f\n" % row)
-    summary["pass"] = all(entry["max_error_pct_of_worst"] <= bar for entry in summary["nets"].values())
+    # the model must hold exactly as many nodes as PSM takes for sources, where PSM was run here
+    summary["pass"] = all(entry["max_error_pct_of_worst"] <= bar and entry["psm_source_nodes"] in (None, entry["feed_nodes"])
+                          for entry in summary["nets"].values())
     (out / "compare.json").write_text(json.dumps(summary, indent=1) + "\n")
     return summary
 
@@ -271,13 +291,17 @@ def main(argv=None):
     except openroad.ToolError as error:
         print(f"error: {error}", file=sys.stderr)
         return 1
-    print("net\tcells\tpsm worst mV\tmodel worst mV\tmax error mV\t% of worst\tat")
+    print("net\tcells\tpsm worst mV\tmodel worst mV\tmax error mV\t% of worst\tat\tfeed nodes\tpsm sources")
     for net, entry in summary["nets"].items():
         print(f"{net}\t{entry['cells']}\t{entry['psm_worst_mv']:.3f}\t{entry['model_worst_mv']:.3f}\t"
-              f"{entry['max_error_mv']:.4f}\t{entry['max_error_pct_of_worst']:.3f}\t{entry['at']}")
+              f"{entry['max_error_mv']:.4f}\t{entry['max_error_pct_of_worst']:.3f}\t{entry['at']}\t"
+              f"{entry['feed_nodes']}\t{entry['psm_source_nodes'] if entry['psm_source_nodes'] is not None else '-'}")
         if "resistors" in entry:
             print(f"{net} resistors: " + ", ".join(f"{key} {value}" for key, value in entry["resistors"].items()))
-    print("pass" if summary["pass"] else f"FAIL: above {args.bar}% of the worst drop")
+    if summary["pass"]:
+        print("pass")
+    else:
+        print(f"FAIL: above {args.bar}% of the worst drop, or a count of held nodes other than PSM's")
     return 0 if summary["pass"] else 1
 
 

@@ -25,7 +25,7 @@ SCHEMA = {
     "liberty": {role: (list, True, None) for role in ROLES},
     "parasitics": {"rcx_rules": (str, False, None), "spef": (dict, False, None)},
     "activity": {"file": (str, True, None), "scope": (str, False, "")},
-    "feeds": {"file": (str, True, None)},
+    "feeds": {"source": (str, False, None), "file": (str, False, None)},
     "resistance": None,
     "layers": {"straps": (list, False, ["M4", "M5", "M6"]), "stacks": (list, False, ["V2", "V3", "V4", "V5"])},
     "reserve": None,
@@ -61,7 +61,8 @@ class Config:
     spef: dict
     activity: Path
     activity_scope: str
-    feeds: Path
+    feed_source: str
+    feeds: Path | None
     resistance: dict
     resistance_source: str
     strap_layers: list
@@ -145,6 +146,24 @@ def _section(raw, name):
     return values
 
 
+def _feeds(feeds, base):
+    """(source, file): the block's own pins by default, or the points of a feed file."""
+    source = feeds["source"]
+    if source is None:
+        source = "points" if feeds["file"] is not None else "pins"
+    if source not in ("pins", "points"):
+        raise ConfigError(f'feeds.source: unknown value "{source}"; give "pins" (the block\'s own supply pins, '
+                          'the default) or "points" (with file = the feed file)')
+    if source == "pins":
+        if feeds["file"] is not None:
+            raise ConfigError('feeds: source = "pins" takes no file; give source = "points" to feed the grid at the '
+                              "points of the file, or drop the file")
+        return source, None
+    if not feeds["file"]:
+        raise ConfigError('feeds: source = "points" needs file = the feed file (net, bump, layer and point a row)')
+    return source, _file(feeds["file"], base, "feeds.file")
+
+
 def load(path):
     path = Path(path)
     if not path.is_file():
@@ -179,7 +198,7 @@ def load(path):
     activity_file = _file(activity["file"], base, "activity.file")
     if activity_file.suffix not in (".saif", ".vcd"):
         raise ConfigError(f"activity.file: expected a .saif or .vcd file, got {activity_file.name}")
-    feeds_file = _file(feeds["file"], base, "feeds.file")
+    feed_source, feeds_file = _feeds(feeds, base)
     rcx = _file(parasitics["rcx_rules"], base, "parasitics.rcx_rules") if parasitics["rcx_rules"] else None
     spef = {}
     for role, item in (parasitics["spef"] or {}).items():
@@ -273,7 +292,8 @@ def load(path):
     return Config(
         path=path.resolve(), database=database, netlist=netlist, power_net=supply["power"],
         ground_net=supply["ground"], volts=supply["volts"], liberty=liberty, modes=modes, rcx_rules=rcx, spef=spef,
-        activity=activity_file, activity_scope=activity["scope"], feeds=feeds_file, resistance=resistance,
+        activity=activity_file, activity_scope=activity["scope"],
+        feed_source=feed_source, feeds=feeds_file, resistance=resistance,
         resistance_source=source, strap_layers=layers["straps"], stack_layers=layers["stacks"], reserve=reserve,
         protect_nets=protect["nets"], crossing_cap_ff=protect["crossing_cap_ff"],
         drop_limit_pct=limits["drop_limit_pct"], hotspot_pct=limits["hotspot_pct"], guard_ps=limits["guard_ps"],

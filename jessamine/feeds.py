@@ -11,6 +11,8 @@ BUMP_PITCH_UM = 50.0
 PAD_UM = 16.0
 LATTICE_ORIGIN_UM = {"power": 25.0, "ground": 50.0}
 HEADER = ["net", "bump_x_um", "bump_y_um", "layer", "x_um", "y_um"]
+SOURCES = ("pins", "points")
+PAD_CLASSES = ("PAD", "COVER")
 
 
 class FeedError(Exception):
@@ -208,6 +210,25 @@ def read_feeds(path):
     if not feeds:
         raise FeedError(f"{path}: no feed points")
     return FeedFile(database, fingerprint, feeds)
+
+
+def _inside(inner, outer):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
+
+
+def pin_sources(net, pins, levels, pads=()):
+    """The pin shapes (layer, box) that hold a net at its supply: those on its highest pin layer.
+
+    Where some pin shapes lie inside a pad cell, only those count, as in the sign-off analysis.
+    """
+    pins = [(layer, tuple(box)) for layer, box in pins if layer in levels]
+    if not pins:
+        raise FeedError(f"{net} has no block pin and no feed point: promote its top straps to pins "
+                        f"(define_pdn_grid -pins), or give [feeds] source = \"points\" with a feed file")
+    bonded = [pin for pin in pins if any(_inside(pin[1], pad) for pad in pads)]
+    chosen = bonded or pins
+    top = max((layer for layer, _ in chosen), key=lambda layer: levels[layer])
+    return [pin for pin in chosen if pin[0] == top]
 
 
 def check_supplies(feed_file, power, ground):

@@ -3,6 +3,7 @@ import json
 import logging
 import re
 import shutil
+import tempfile
 import time
 from pathlib import Path
 
@@ -40,7 +41,25 @@ def supply_of(config):
     return {"power": config.power_net, "ground": config.ground_net, "volts": config.volts}
 
 
-def feed_points(config):
+def feed_points(config, check=False):
+    """The snapshot's feeds: "pins", or the points of the feed file.
+
+    With check, a pin feed is checked on the database in a short OpenROAD run, so that a net with
+    no block pin stops the run before anything is written.
+    """
+    if config.feed_source == "pins":
+        if check:
+            with tempfile.TemporaryDirectory() as folder:
+                log = Path(folder) / "feeds.log"
+                try:
+                    read_snapshot.check_feeds(config.database, supply_of(config), "pins", log)
+                except openroad.ToolError as error:
+                    if error.status != 2:
+                        raise
+                    lines = [line[len("Error: "):] for line in log.read_text(errors="replace").splitlines()
+                             if line.startswith("Error: ")]
+                    raise ConfigError(lines[-1] if lines else str(error)) from None
+        return "pins"
     try:
         feed_file = feeds.read_feeds(config.feeds)
         feeds.check_supplies(feed_file, config.power_net, config.ground_net)

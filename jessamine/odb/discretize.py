@@ -56,6 +56,7 @@ class Network:
     load_share: np.ndarray
     wired: np.ndarray  # nodes that carry a wire or via resistor (PSM's current file lists only these)
     shapes: list  # (level, x0, y0, x1, y1) after slicing
+    sources: list = field(default_factory=list)  # the source pins that hold the feed nodes
 
 
 class GridError(Exception):
@@ -468,7 +469,7 @@ def build(geometry, metals, dbu, sliced=None):
         feed_node=np.array(sorted(feeds), dtype=np.int32),
         load_node=load_node.astype(np.int32), load_inst=iterms[owners, 0].astype(np.int32) if len(owners) else
         np.zeros(0, dtype=np.int32),
-        load_share=np.ones(len(owners)), wired=wired, shapes=shapes)
+        load_share=np.ones(len(owners)), wired=wired, shapes=shapes, sources=list(geometry.sources))
 
 
 def source_box(level, x, y, wires):
@@ -516,9 +517,7 @@ def stretch(sources, wires, network):
 def build_fed(geometry, metals, dbu, points, wires, runs=4):
     """The network with its feed points placed as the sign-off analysis places them.
 
-    points are (level, x, y) on the net's wires. Each becomes a source pin whose centre is one
-    more terminal node, so the pins change the network; the stretch and rebuild repeat as in
-    the sign-off script, up to four runs.
+    points are (level, x, y) on the net's wires. Each becomes a source pin one wire width square.
     """
     boxes = []
     for level, x, y in points:
@@ -526,9 +525,19 @@ def build_fed(geometry, metals, dbu, points, wires, runs=4):
         if box is None:
             raise GridError(f"feed point ({x}, {y}) on level {level} lies on no wire of the net")
         boxes.append(box)
+    return build_held(geometry, metals, dbu, boxes, wires, runs)
+
+
+def build_held(geometry, metals, dbu, boxes, wires, runs=4):
+    """The network with every node on the source pins (level, x0, y0, x1, y1) held at the supply.
+
+    The pins are the feed points' squares, or the block's own pin shapes. Each pin's centre is one
+    more terminal node, so the pins change the network; the stretch and rebuild repeat as in the
+    sign-off script, up to four runs.
+    """
     plain = list(geometry.terminals)
     # stretched pins stay inside their wires, so the sliced shapes hold for every run
-    sliced = slice_shapes(list(geometry.rects) + boxes, metals)
+    sliced = slice_shapes(list(geometry.rects) + list(boxes), metals)
     network = None
     for _ in range(runs):
         geometry.sources = boxes
@@ -540,5 +549,5 @@ def build_fed(geometry, metals, dbu, points, wires, runs=4):
             break
         boxes = moved
     if len(network.feed_node) == 0:
-        raise GridError("no grid node lies under any feed point, so the analysis would invent its own sources")
+        raise GridError("no grid node lies under any source pin, so the analysis would invent its own sources")
     return network

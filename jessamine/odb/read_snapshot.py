@@ -16,6 +16,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
+from jessamine import feeds as feed_model  # noqa: E402
 from jessamine import openroad  # noqa: E402
 from jessamine.odb import discretize  # noqa: E402
 from jessamine.snapshot import Snapshot  # noqa: E402
@@ -252,7 +253,7 @@ class Reader:
                 if layer.getType() == "ROUTING":
                     geometry.rects.append((layer.getRoutingLevel(), *box_of(box)))
                     wires.append((layer.getRoutingLevel(), box_of(box)))
-        # the sign-off analysis turns the net's own pins into plain wires and feeds it elsewhere
+        # the sign-off analysis turns the net's own pins into plain wires, then holds its sources
         for port in net.getBTerms():
             for pin in port.getBPins():
                 for box in pin.getBoxes():
@@ -291,12 +292,50 @@ class Reader:
                                             self.ohms.get(above.getName()) or 0.0 if above is not None else 0.0)
         return found
 
-    def grid(self, net_name, feeds, instance_index):
+    def pin_shapes(self, net):
+        """(layer, box) of each routing shape of the net's block pins."""
+        shapes = []
+        for port in net.getBTerms():
+            for pin in port.getBPins():
+                for box in pin.getBoxes():
+                    layer = box.getTechLayer()
+                    if not box.isVia() and layer is not None and layer.getType() == "ROUTING":
+                        shapes.append((layer.getName(), box_of(box)))
+        return shapes
+
+    def pads(self):
+        return [box_of(inst.getBBox()) for inst in self.block.getInsts()
+                if inst.getMaster().getType().startswith(feed_model.PAD_CLASSES)]
+
+    def supply_net(self, net_name):
         net = self.block.findNet(net_name)
         if net is None:
             raise SnapshotError(f"the database has no net {net_name}")
         if net.getSigType() not in SUPPLY_USE:
             raise SnapshotError(f"{net_name} is not a supply net of the database")
+        return net
+
+    def sources(self, net_name, feeds, pads):
+        """The source pins (level, box) that hold a net: its top-layer block pins, or its feed points' squares
+        (as (level, x, y) still to be placed on a wire)."""
+        if feeds is None:
+            try:
+                pins = feed_model.pin_sources(net_name, self.pin_shapes(self.supply_net(net_name)), self.metal_level, pads)
+            except feed_model.FeedError as error:
+                raise SnapshotError(str(error)) from None
+            return [(self.metal_level[layer], *box) for layer, box in pins]
+        points = []
+        for layer, x_um, y_um in feeds:
+            if layer not in self.metal_level:
+                raise SnapshotError(f"feed point of {net_name} on unknown layer {layer}")
+            points.append((self.metal_level[layer], round(x_um * self.dbu), round(y_um * self.dbu)))
+        if not points:
+            raise SnapshotError(f"{net_name} has no feed point: the feed file gives none for it")
+        return points
+
+    def grid(self, net_name, sources, pins, instance_index):
+        """The net's network, held at its source pins (pins set) or at its feed points."""
+        net = self.supply_net(net_name)
         geometry, wires = self.supply_geometry(net, instance_index)
         if not geometry.rects:
             raise SnapshotError(f"{net_name} has no shapes")
@@ -308,15 +347,11 @@ class Reader:
         for bottom, top, *_ in geometry.vias:
             if not metals[bottom].cut_ohms:
                 raise SnapshotError(f"no resistance is given for the cut layer above {metals[bottom].name}")
-        points = []
-        for layer, x_um, y_um in feeds:
-            if layer not in self.metal_level:
-                raise SnapshotError(f"feed point of {net_name} on unknown layer {layer}")
-            points.append((self.metal_level[layer], round(x_um * self.dbu), round(y_um * self.dbu)))
-        if not points:
-            raise SnapshotError(f"{net_name} has no feed point")
+        runs = self.arguments.get("runs", 4)
         try:
-            return discretize.build_fed(geometry, metals, self.dbu, points, wires, self.arguments.get("runs", 4))
+            if pins:
+                return discretize.build_held(geometry, metals, self.dbu, list(sources), wires, runs)
+            return discretize.build_fed(geometry, metals, self.dbu, sources, wires, runs)
         except discretize.GridError as error:
             raise SnapshotError(f"{net_name}: {error}") from error
 
@@ -494,12 +529,33 @@ def read_power(path):
     return watts
 
 
+def feed_sources(reader, arguments):
+    """Each supply net's source pins, or its feed points; a net with neither stops the run here."""
+    power_net, ground_net = arguments["supply"]["power"], arguments["supply"]["ground"]
+    pins = arguments.get("feed_source", "points") == "pins"
+    sources = {}
+    if pins:
+        pads = reader.pads()
+        for net in (power_net, ground_net):
+            sources[net] = reader.sources(net, None, pads)
+        return pins, sources
+    points = {power_net: [], ground_net: []}
+    for net, layer, x_um, y_um in arguments["feeds"]:
+        if net not in points:
+            raise SnapshotError(f"feed point on {net}, which is neither {power_net} nor {ground_net}")
+        points[net].append((layer, x_um, y_um))
+    for net in (power_net, ground_net):
+        sources[net] = reader.sources(net, points[net], ())
+    return pins, sources
+
+
 def take(db, arguments):
     started = time.time()
     reader = Reader(db, arguments)
     block = reader.block
     supply = arguments["supply"]
     power_net, ground_net = supply["power"], supply["ground"]
+    pins, sources = feed_sources(reader, arguments)
 
     nets = [net.getName() for net in block.getNets() if net.getSigType() not in SUPPLY_USE]
     net_index = {name: index for index, name in enumerate(nets)}
@@ -523,13 +579,11 @@ def take(db, arguments):
                             for name, kind in zip(names, kinds)]) / supply["volts"]
     arrays["inst_current"] = current
 
-    feeds = {power_net: [], ground_net: []}
-    for net, layer, x_um, y_um in arguments["feeds"]:
-        if net not in feeds:
-            raise SnapshotError(f"feed point on {net}, which is neither {power_net} nor {ground_net}")
-        feeds[net].append((layer, x_um, y_um))
+    feed_nodes, feed_shapes = {}, {}
     for prefix, net in (("power_", power_net), ("ground_", ground_net)):
-        network = reader.grid(net, feeds[net], instance_index)
+        network = reader.grid(net, sources[net], pins, instance_index)
+        feed_nodes[net] = int(len(network.feed_node))
+        feed_shapes[net] = [[reader.level_name[level], *box] for level, *box in network.sources]
         share = np.ones(len(network.load_inst))
         counts = np.bincount(network.load_inst, minlength=len(insts))
         share = share / counts[network.load_inst]
@@ -554,7 +608,9 @@ def take(db, arguments):
         "nets": nets, "instances": names,
         "masters": [inst.getMaster().getName() for inst in insts],
         "macros": [name for name, kind in zip(names, kinds) if kind == KIND_MACRO],
+        "feed_source": "pins" if pins else "points",
         "feeds": [list(feed) for feed in arguments["feeds"]],
+        "feed_nodes": feed_nodes, "feed_shapes": feed_shapes,
         "seconds": round(time.time() - started, 1),
     }
     return meta, arrays
@@ -568,17 +624,32 @@ def fingerprint(path):
     return digest.hexdigest()
 
 
+def _feed_arguments(feeds):
+    if feeds == "pins":
+        return {"feed_source": "pins", "feeds": []}
+    return {"feed_source": "points", "feeds": [list(feed) for feed in feeds]}
+
+
 def run(database, folder, supply, ohms, feeds, power, log, timeout=1800):
     """Take a snapshot in a fresh openroad process (from python3).
 
-    supply is {power, ground, volts}, ohms maps layer names to ohms a square or a cut, feeds
-    lists (net, layer, x_um, y_um) and power is an instance power TSV (instance, ..., total_w).
+    supply is {power, ground, volts}, ohms maps layer names to ohms a square or a cut, feeds is
+    "pins" (each net held on its top-layer block pins) or a list of (net, layer, x_um, y_um), and
+    power is an instance power TSV (instance, ..., total_w).
     """
     arguments = {"database": str(Path(database).resolve()), "folder": str(Path(folder).resolve()),
-                 "supply": supply, "ohms": ohms, "feeds": [list(feed) for feed in feeds],
+                 "supply": supply, "ohms": ohms, **_feed_arguments(feeds),
                  "power": str(Path(power).resolve()) if power else None, "fingerprint": fingerprint(database)}
     openroad.run_python(__file__, arguments, log, timeout=timeout)
     return Snapshot.load(folder)
+
+
+def check_feeds(database, supply, feeds, log, timeout=600):
+    """Only the feed check of a snapshot: raises openroad.ToolError (status 2) for a net with no pin or point."""
+    arguments = {"database": str(Path(database).resolve()), "supply": supply, "ohms": {}, **_feed_arguments(feeds),
+                 "check_feeds": True}
+    text = openroad.run_python(__file__, arguments, log, timeout=timeout)
+    return dict(re.findall(r"^FEED (\S+) (\d+)$", text, re.M))
 
 
 def main():
@@ -590,6 +661,12 @@ def main():
     odb.read_db(db, arguments["database"])
     if db.getChip() is None or db.getChip().getBlock() is None:
         raise SnapshotError(f"{arguments['database']} holds no block")
+    if arguments.get("check_feeds"):
+        _, sources = feed_sources(Reader(db, arguments), arguments)
+        for net, shapes in sources.items():
+            print(f"FEED {net} {len(shapes)}")
+        print(openroad.FINISHED)
+        return
     meta, arrays = take(db, arguments)
     Snapshot(meta, arrays).save(arguments["folder"])
     print(f"snapshot written to {arguments['folder']} in {meta['seconds']} s")

@@ -14,6 +14,22 @@ foreach port [$net getBTerms] { foreach pin [$port getBPins] { foreach box [$pin
     puts $out [join [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
 } } }
 close $out
+
+# block pins and pad cells, from which the sources are taken when no feed point is given
+set out [open $::jessamine::stem.pins.tsv w]
+foreach port [$net getBTerms] { foreach pin [$port getBPins] { foreach box [$pin getBoxes] {
+    if {[$box isVia] || [$box getTechLayer] eq "NULL"} continue
+    puts $out [join [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+} } }
+close $out
+set out [open $::jessamine::stem.pads.tsv w]
+foreach inst [$block getInsts] {
+    if {[string match PAD* [[$inst getMaster] getType]] || [string match COVER* [[$inst getMaster] getType]]} {
+        set box [$inst getBBox]
+        puts $out [join [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+    }
+}
+close $out
 if {$::jessamine::survey} { return }
 
 dict for {layer ohms} $::jessamine::ohms { [$tech findLayer $layer] setResistance $ohms }
@@ -41,5 +57,7 @@ foreach source $::jessamine::sources { odb::dbBox_create $pin [$tech findLayer [
 $pin setPlacementStatus FIRM
 
 if {$::jessamine::dump} { set_debug_level PSM dump 2 }
+# the solver reports its count of source nodes only at this level
+set_debug_level PSM solve 3
 analyze_power_grid -net $::jessamine::net -voltage_file $::jessamine::stem.voltage.csv \
     -enable_em -em_outfile $::jessamine::stem.current.csv
