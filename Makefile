@@ -23,7 +23,7 @@ test: fixtures
 # $(1) target suffix, $(2) block name, $(3) ORFS configuration, $(4) design JSON, $(5) tool configuration
 define tool_block
 tool$(1):
-	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) start$(1) activity$(1) feeds$(1)
+	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) start$(1) activity$(1)
 	rm -rf build/$(2)/tool
 	mkdir -p build/$(2)/tool
 	/usr/bin/time -f "augment wall %e s" -o build/$(2)/tool/wall.txt \
@@ -61,7 +61,7 @@ ci: test faults ci-flow
 JUDGED := power,ir,timing,routing,grid,drc,lvs,frozen,placement
 
 full:
-	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) start activity feeds drop-start baseline
+	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) start activity drop-start baseline
 	$(PYTHON) flow/ceiling.py --config designs/packet_buffer/jessamine.toml --out build/packet_buffer/ceiling \
 		--minutes 40 --batch 40 --hotspot-pct 3
 	$(MAKE) NUM_CORES=$(NUM_CORES) tool

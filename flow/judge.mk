@@ -2,22 +2,24 @@ VOLTS ?= 0.7
 SIGNOFF_ONLY ?=
 OPENROAD_PYTHON := openroad -no_init -no_splash -exit -python
 
-# feeds, start drop map, baseline and judgement of one block
+# start drop map, baseline and judgement of one block
 # $(1) target suffix, $(2) block name, $(3) ORFS configuration, $(4) design JSON
 define judge_block
 
 .PHONY: feeds$(1) drop-start$(1) baseline$(1) judge-start$(1) judge-baseline$(1) judge-tool$(1) \
 	drop-judged-start$(1) drop-judged-baseline$(1) drop-judged-tool$(1)
 
+# The blocks are fed over their own M6 pins. The bump lattice's feed file and its power.sources include are
+# made only on request, for a configuration that gives [feeds] source = "points".
 feeds$(1): $(ROOT)/build/$(2)/start/feeds.tsv
 
 $(ROOT)/build/$(2)/start/feeds.tsv: $(ROOT)/build/$(2)/start/6_final.odb $(ROOT)/jessamine/feeds.py $(ROOT)/jessamine/odb/top_straps.py
 	cd $(ROOT) && $(PYTHON) -m jessamine.feeds --database build/$(2)/start/6_final.odb \
-		--feeds build/$(2)/start/feeds.tsv --sources signoff/$(2).sources.toml
+		--feeds build/$(2)/start/feeds.tsv --sources build/$(2)/start/sources.toml
 
 drop-start$(1): $(ROOT)/build/$(2)/judge/start-ir/drop.tsv
 
-$(ROOT)/build/$(2)/judge/start-ir/drop.tsv: $(ROOT)/build/$(2)/start/feeds.tsv
+$(ROOT)/build/$(2)/judge/start-ir/drop.tsv: $(ROOT)/build/$(2)/start/6_final.odb
 	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=start -j $(NUM_CORES) --only ir --out build/$(2)/judge/start-ir
 	cd $(ROOT) && $(PYTHON) flow/combined_drop.py --signoff build/$(2)/judge/start-ir --database build/$(2)/start/6_final.odb \
 		--volts $(VOLTS) --out build/$(2)/judge/start-ir/drop.tsv --summary build/$(2)/judge/start-ir/drop.json
@@ -41,7 +43,7 @@ $(ROOT)/build/$(2)/baseline/6_final.gds: $(ROOT)/build/$(2)/baseline/6_final.odb
 		OBJECTS_DIR=$(ROOT)/build/$(2)/baseline/orfs/objects REPORTS_DIR=$(ROOT)/build/$(2)/baseline/orfs/reports do-gds
 	cp $(ROOT)/build/$(2)/baseline/orfs/results/6_final.gds $(ROOT)/build/$(2)/baseline/6_final.gds
 
-judge-start$(1): $(ROOT)/build/$(2)/start/feeds.tsv
+judge-start$(1): $(ROOT)/build/$(2)/start/6_final.odb
 	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=start -j $(NUM_CORES) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
 		--out build/$(2)/judge/start
 

@@ -69,7 +69,7 @@ class Canvas:
 def main():
     parser = argparse.ArgumentParser(prog="plot_grid.py", description="PNG of a block's placement, supply straps and feed points.")
     parser.add_argument("database")
-    parser.add_argument("--feeds", required=True)
+    parser.add_argument("--feeds", help="feed file of a block fed at points; a block fed over its pins has none")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pixels", type=int, default=900)
     parser.add_argument("--region-from", help="baseline summary whose region_um is outlined")
@@ -107,7 +107,7 @@ def main():
                         canvas.fill((box.xMin(), box.yMin(), box.xMax(), box.yMax()), SUPPLY[kind][layer])
 
     # pads and feed points
-    feeds = read_feeds(args.feeds).feeds
+    feeds = read_feeds(args.feeds).feeds if args.feeds else []
     half = PAD_UM / 2 * units
     for feed in feeds:
         x, y = feed.bump_x_um * units, feed.bump_y_um * units

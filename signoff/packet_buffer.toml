@@ -1,4 +1,4 @@
-include = ["signoff/packet_buffer.limits.toml", "signoff/variants/$variant.toml", "signoff/packet_buffer.sources.toml"]
+include = ["signoff/packet_buffer.limits.toml", "signoff/variants/$variant.toml"]
 name = "packet_buffer-$variant"
 design = "designs/packet_buffer/design.json"
 
