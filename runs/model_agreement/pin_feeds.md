@@ -51,7 +51,10 @@ signoff's. _59320_ carried the largest VDD error under the bump lattice as well 
 Under pin feeds the worst drop is about 6 mV, so errors of the same size now break the 2% bar.
 
 The miss is therefore in the tool's instance power (its own activity file and OpenSTA run) against signoff's power
-check, and not in the feed model. It stays open. The tool's per-instance power has not been checked against
+check, and not in the feed model. The two simulations differ on single nets: input B of _59320_ (net _23396_)
+toggles 5.59e8 times a second at a duty of 0.57 in the tool's activity file (7,521 ns long) and 3.18e8 times at
+0.74 in signoff's workload run (7,873 ns), while input A agrees (5.00e8 in both). Why they differ was not traced.
+The miss stays open. The tool's per-instance power has not been checked against
 signoff's power table by any test.
 
 ## Figures under pin feeds
