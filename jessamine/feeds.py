@@ -11,7 +11,6 @@ BUMP_PITCH_UM = 50.0
 PAD_UM = 16.0
 LATTICE_ORIGIN_UM = {"power": 25.0, "ground": 50.0}
 HEADER = ["net", "bump_x_um", "bump_y_um", "layer", "x_um", "y_um"]
-SOURCES = ("pins", "points")
 PAD_CLASSES = ("PAD", "COVER")
 
 

@@ -649,7 +649,7 @@ def check_feeds(database, supply, feeds, log, timeout=600):
     arguments = {"database": str(Path(database).resolve()), "supply": supply, "ohms": {}, **_feed_arguments(feeds),
                  "check_feeds": True}
     text = openroad.run_python(__file__, arguments, log, timeout=timeout)
-    return dict(re.findall(r"^FEED (\S+) (\d+)$", text, re.M))
+    return {net: int(count) for net, count in re.findall(r"^FEED (\S+) (\d+)$", text, re.M)}
 
 
 def main():

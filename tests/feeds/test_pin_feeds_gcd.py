@@ -1,4 +1,5 @@
 import hashlib
+import subprocess
 from pathlib import Path
 from types import SimpleNamespace
 
@@ -100,6 +101,8 @@ def test_net_without_pins_is_an_input_error_before_the_run(unpinned):
     with pytest.raises(ConfigError, match=r"^VSS has no block pin and no feed point"):
         pipeline.feed_points(config, check=True)
     assert pipeline.feed_points(SimpleNamespace(**(vars(config) | {"database": FIXTURE})), check=True) == "pins"
+    assert read_snapshot.check_feeds(FIXTURE, SUPPLY, "pins", unpinned.with_name("check.log")) == {
+        "VDD": PIN_STRAPS, "VSS": PIN_STRAPS}
 
 
 def test_net_without_points_stops_the_snapshot_before_it_is_written(tmp_path):
@@ -110,3 +113,21 @@ def test_net_without_points_stops_the_snapshot_before_it_is_written(tmp_path):
     assert raised.value.status == 2
     assert "VSS has no feed point" in (tmp_path / "snapshot.log").read_text()
     assert not folder.exists() and digest(FIXTURE) == before
+
+
+def test_command_refuses_a_net_without_pins_and_writes_nothing(unpinned, tmp_path):
+    block = tmp_path / "block"
+    (block / "start").mkdir(parents=True)
+    text = (ROOT / "tests/cases/config/block.toml").read_text().replace('[feeds]\nfile = "start/feeds.tsv"\n', "")
+    text = text.replace('database = "start/6_final.odb"', f'database = "{unpinned}"')
+    (block / "block.toml").write_text(text)
+    for name in ("start/6_final.v", "start/workload.saif", "lib/cells_slow.lib", "lib/cells_typical.lib",
+                 "lib/cells_fast.lib", "constraint.sdc", "rcx.rules"):
+        (block / name).parent.mkdir(parents=True, exist_ok=True)
+        (block / name).write_text("")
+    out = tmp_path / "out"
+    done = subprocess.run([str(ROOT / "bin/jessamine"), "analyze", str(block / "block.toml"), "--out", str(out)],
+                          capture_output=True, text=True, timeout=600)
+    assert done.returncode == 2, done.stderr
+    assert "VSS has no block pin and no feed point" in done.stderr
+    assert not out.exists()
