@@ -17,7 +17,9 @@ GRID_KEYS = {
     "edge_a": np.int32, "edge_b": np.int32, "edge_g": np.float64, "edge_kind": np.int8, "edge_layer": np.int8,
     "feed_node": np.int32, "load_node": np.int32, "load_inst": np.int32, "load_share": np.float64,
 }
-INSTANCE_KEYS = {"inst_x": np.int64, "inst_y": np.int64, "inst_kind": np.int8, "inst_current": np.float64}
+INSTANCE_KEYS = {"inst_x": np.int64, "inst_y": np.int64, "inst_kind": np.int8, "inst_current": np.float64,
+                 "inst_x0": np.int64, "inst_y0": np.int64, "inst_x1": np.int64, "inst_y1": np.int64,
+                 "inst_pin_levels": np.int16}
 SHAPE_KEYS = {
     "shape_layer": np.int8, "shape_x0": np.int64, "shape_y0": np.int64, "shape_x1": np.int64, "shape_y1": np.int64,
     "shape_net": np.int32, "shape_kind": np.int8,
@@ -120,6 +122,8 @@ class Snapshot:
         kinds = arrays["inst_kind"]
         if len(kinds) and (kinds.min() < KIND_CELL or kinds.max() > KIND_PHYSICAL):
             raise SnapshotError("inst_kind holds a kind other than 0, 1 and 2")
+        if ((arrays["inst_x1"] < arrays["inst_x0"]) | (arrays["inst_y1"] < arrays["inst_y0"])).any():
+            raise SnapshotError("an instance box has its upper corner below its lower one")
         if (arrays["inst_current"] < 0).any() or not np.isfinite(arrays["inst_current"]).all():
             raise SnapshotError("inst_current holds a negative or non-finite current")
         nets = arrays["shape_net"]

@@ -478,6 +478,33 @@ def instance_kind(master):
     return KIND_CELL
 
 
+def pin_levels(insts):
+    """For each instance, a bit mask of the routing levels that hold the pins it has on signal nets."""
+    by_master = {}
+    found = []
+    for inst in insts:
+        master = inst.getMaster()
+        levels = by_master.get(master.getName())
+        if levels is None:
+            levels = {}
+            for term in master.getMTerms():
+                mask = 0
+                for pin in term.getMPins():
+                    for box in pin.getGeometry():
+                        layer = box.getTechLayer()
+                        if layer is not None and layer.getType() == "ROUTING":
+                            mask |= 1 << layer.getRoutingLevel()
+                levels[term.getName()] = mask
+            by_master[master.getName()] = levels
+        mask = 0
+        for term in inst.getITerms():
+            net = term.getNet()
+            if net is not None and net.getSigType() not in SUPPLY_USE:
+                mask |= levels[term.getMTerm().getName()]
+        found.append(mask)
+    return np.array(found, dtype=np.int16)
+
+
 def read_power(path):
     watts = {}
     with open(path) as stream:
@@ -513,6 +540,10 @@ def take(db, arguments):
                         for b in (inst.getBBox() for inst in insts)], dtype=np.int64).reshape(-1, 2)
     arrays["inst_x"], arrays["inst_y"] = centres[:, 0], centres[:, 1]
     arrays["inst_kind"] = np.array(kinds, dtype=np.int8)
+    boxes = np.array([box_of(inst.getBBox()) for inst in insts], dtype=np.int64).reshape(-1, 4)
+    for column, key in enumerate(("inst_x0", "inst_y0", "inst_x1", "inst_y1")):
+        arrays[key] = boxes[:, column]
+    arrays["inst_pin_levels"] = pin_levels(insts)
     current = np.zeros(len(insts))
     if arguments.get("power"):
         watts = read_power(arguments["power"])

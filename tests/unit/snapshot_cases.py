@@ -50,6 +50,12 @@ def build_snapshot(name, folder, drop_shapes=()):
     arrays["inst_y"] = np.array([inst[1] for inst in instances], dtype=np.int64)
     arrays["inst_kind"] = np.array([inst[2] for inst in instances], dtype=np.int8)
     arrays["inst_current"] = np.array([inst[3] for inst in instances], dtype=np.float64)
+    # a case may give each instance's box and pin levels after its current; a bare point has no pins
+    boxes = np.array([inst[4] if len(inst) > 4 else [inst[0], inst[1], inst[0], inst[1]] for inst in instances],
+                     dtype=np.int64).reshape(-1, 4)
+    for column, key in enumerate(("inst_x0", "inst_y0", "inst_x1", "inst_y1")):
+        arrays[key] = boxes[:, column]
+    arrays["inst_pin_levels"] = np.array([inst[5] if len(inst) > 5 else 0 for inst in instances], dtype=np.int16)
 
     shapes = [shape for index, shape in enumerate(case["shapes"]) if index not in drop_shapes]
     arrays["shape_layer"] = np.array([levels[shape[0]] for shape in shapes], dtype=np.int8)
