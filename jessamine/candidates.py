@@ -7,6 +7,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from jessamine.changes import ChangeRow
+from jessamine.pin_access import PinAccess
 from jessamine.reserve import Reserve
 from jessamine.legality import (GROUND_NET, HORIZONTAL, MACRO_SUPPLY_PIN, OBSTRUCTION, OBSTRUCTION_NET, PIN,
                                 POWER_NET, SUPPLY_WIRE, VERTICAL, LegalityError, Occupancy, Rules, ShapeSet,
@@ -198,7 +199,8 @@ def _array(snapshot, key):
 
 
 ARRAY_KEYS = ["shape_layer", "shape_x0", "shape_y0", "shape_x1", "shape_y1", "shape_net", "shape_kind",
-              "cut_level", "cut_x0", "cut_y0", "cut_x1", "cut_y1", "cut_net", "inst_x", "inst_y", "inst_kind"]
+              "cut_level", "cut_x0", "cut_y0", "cut_x1", "cut_y1", "cut_net", "inst_x", "inst_y", "inst_kind",
+              "inst_x0", "inst_y0", "inst_x1", "inst_y1", "inst_pin_levels"]
 GRAPH_KEYS = ["node_x", "node_y", "node_layer", "edge_a", "edge_b", "edge_g", "edge_kind", "edge_layer"]
 
 
@@ -233,7 +235,9 @@ class Layout:
         for number, name in self.cut_name.items():
             mask = cut_level == number
             cuts[name] = ShapeSet(cut_boxes[mask], cut_net[mask])
-        self.occupancy = Occupancy(self.rules, metals, cuts)
+        inst_boxes = np.column_stack([arrays[f"inst_{k}"] for k in ("x0", "y0", "x1", "y1")])
+        pin_access = PinAccess(inst_boxes, arrays["inst_pin_levels"])
+        self.occupancy = Occupancy(self.rules, metals, cuts, pin_access=pin_access)
         self.anchors = {}
         self.graphs = {name: GridIndex(arrays, name, self) for name in NETS}
         self.inst_x = np.asarray(arrays.get("inst_x", np.zeros(0)), dtype=np.int64)
@@ -473,7 +477,7 @@ def stack_rows(rules, x, y_low, low, high, y_high=None, top_width=None):
 # generation
 
 # causes under which the generator counts what it bars, as the selection reads them
-CAUSES = ("no-free-track", "legality", "protected", "reserve", "macro")
+CAUSES = ("no-free-track", "legality", "protected", "reserve", "macro", "pin-access")
 
 
 @dataclass
@@ -570,6 +574,7 @@ class Generator:
         self.m5_positions = self.rules.metal("M5").track_positions(window[0], window[2])[part::PARTS]
         seen, self.seen = self.seen, set()
         count = Counter()
+        blocked = self.occupancy.refused["pin-access"]
         try:
             if layer == "stacks":
                 made = (self._plain_stacks(window, net, hotspot.id, count, part)
@@ -578,6 +583,7 @@ class Generator:
                 made = self._straps(window, layer, net, hotspot.id, count, part)
         finally:
             self.seen = seen
+        count["pin-access"] += self.occupancy.refused["pin-access"] - blocked
         return made, count
 
     def _window(self, box, margin):
@@ -1027,7 +1033,8 @@ def check_rows(layout, rows, extra_metal=None, extra_cut=None, database=True, oc
             if own:
                 shapes = ShapeSet(np.asarray(own), np.full(len(own), net_id), np.full(len(own), SUPPLY_WIRE))
                 extra = shapes if extra is None else extra.extended(shapes.boxes, shapes.net, shapes.kind)
-            problems = occupancy.check_metal(layer, boxes, net_id, extra, skip_same=True)
+            problems = occupancy.check_metal(layer, boxes, net_id, extra, skip_same=True,
+                                             drawn=[row.kind == "wire" for row, _ in items])
         else:
             problems = _among(rules.metal(layer), boxes, np.asarray(own, dtype=np.int64).reshape(-1, 4), net_id)
         for (row, _), problem in zip(items, problems):

@@ -1,6 +1,9 @@
+from collections import Counter
 from dataclasses import dataclass, field
 
 import numpy as np
+
+from jessamine.pin_access import PinAccess
 
 HORIZONTAL = "H"
 VERTICAL = "V"
@@ -313,6 +316,7 @@ class Violation:
     box: tuple
     net: int = OBSTRUCTION_NET
     kind: int = -1
+    instance: int = -1
 
     def place(self, dbu=1000):
         x = (self.box[0] + self.box[2]) / 2 / dbu
@@ -552,13 +556,17 @@ def _via_shapes(rules, cut_name, box, rows, cols):
 
 @dataclass
 class Occupancy:
-    """Shapes of the database by metal and cut layer name, with the rules to judge new shapes."""
+    """Shapes of the database by metal and cut layer name, with the rules to judge new shapes. With
+    pin_access (the placed cells), new wires are also held to the placement check's pin-access rule;
+    refused counts the boxes refused under each rule."""
 
     rules: Rules
     metals: dict
     cuts: dict
     added_metal: dict = field(default_factory=dict)
     added_cut: dict = field(default_factory=dict)
+    pin_access: PinAccess = None
+    refused: Counter = field(default_factory=Counter, compare=False, repr=False)
 
     def metal(self, name):
         shapes = self.metals.get(name)
@@ -579,12 +587,29 @@ class Occupancy:
         shapes = self.metal(layer).near(box)
         return bool((contains(shapes.boxes, box) & (shapes.net == net)).any())
 
-    def check_metal(self, layer, boxes, net, extra=None, skip_same=False):
+    def check_metal(self, layer, boxes, net, extra=None, skip_same=False, drawn=None):
         """Conflicts of new metal boxes of `net` on `layer` against the database and `extra`
         (a ShapeSet of other new shapes). Returns a list of Violation or None, one per box. With skip_same,
-        a box is not taken as covered by an equal box in `extra` (itself)."""
-        rule = self.rules.metal(layer)
+        a box is not taken as covered by an equal box in `extra` (itself). drawn marks the boxes that are
+        written as wires (all of them by default); via metal is not held to the pin-access rule."""
         boxes = np.asarray(boxes, dtype=np.int64).reshape(-1, 4)
+        results = self._metal_conflicts(layer, boxes, net, extra, skip_same)
+        if self.pin_access is not None and len(boxes):
+            level = self.rules.metal(layer).level
+            wires = np.ones(len(boxes), dtype=bool) if drawn is None else np.asarray(drawn, dtype=bool)
+            wires &= np.array([result is None for result in results])
+            index = np.flatnonzero(wires)
+            for row, cell in zip(index, self.pin_access.first_blocked(level, boxes[index])):
+                if cell >= 0:
+                    results[row] = Violation("pin-access", layer, tuple(int(v) for v in boxes[row]),
+                                             instance=int(cell))
+        for result in results:
+            if result is not None:
+                self.refused[result.rule] += 1
+        return results
+
+    def _metal_conflicts(self, layer, boxes, net, extra, skip_same):
+        rule = self.rules.metal(layer)
         results = [None] * len(boxes)
         if len(boxes) == 0:
             return results

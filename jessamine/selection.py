@@ -26,6 +26,7 @@ CAUSE_ALIASES = {
     "reserve": "spare-reserve",
     "no-free-track": "no-free-track",
     "legality": "no-free-track",
+    "pin-access": "no-free-track",
 }
 
 

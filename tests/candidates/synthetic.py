@@ -37,6 +37,7 @@ class Builder:
         self.nodes = {"power": [], "ground": []}
         self.edges = {"power": [], "ground": []}
         self.node_at = {"power": {}, "ground": {}}
+        self.cells = []
         self._grid()
 
     # grid
@@ -127,6 +128,11 @@ class Builder:
             net = self.nets.index(net)
         self.cuts.append((level, *box, net))
 
+    def cell(self, box, pin_levels):
+        """A placed cell with its box and the routing levels of its signal pins (for example {1} or {1, 2})."""
+        self.cells.append((tuple(box), sum(1 << level for level in pin_levels)))
+        return len(self.cells) - 1
+
     def wire(self, layer, net, track, low, high):
         """A minimum-width signal wire on a routing track (track index from the layer's first track)."""
         name, level, direction, pitch, width, _, _, (origin, step) = LAYERS[int(layer[1:]) - 1]
@@ -155,7 +161,7 @@ class Builder:
                 "die": list(self.die), "core": list(self.core),
                 "supply": {"power": "VDD", "ground": "VSS", "volts": 0.7}, "layers": layers, "cuts": cuts,
                 "gcell": {"x0": 0, "y0": 0, "step_x": 570, "step_y": 570, "nx": -(-x1 // 570), "ny": -(-y1 // 570)},
-                "nets": self.nets, "instances": [], "macros": []}
+                "nets": self.nets, "instances": [f"cell{index}" for index in range(len(self.cells))], "macros": []}
 
     def arrays(self):
         shapes = np.asarray(self.shapes, dtype=np.int64).reshape(-1, 7)
@@ -164,8 +170,12 @@ class Builder:
                   "shape_x1": shapes[:, 3], "shape_y1": shapes[:, 4], "shape_net": shapes[:, 5].astype(np.int32),
                   "shape_kind": shapes[:, 6].astype(np.int8), "cut_level": cuts[:, 0].astype(np.int8),
                   "cut_x0": cuts[:, 1], "cut_y0": cuts[:, 2], "cut_x1": cuts[:, 3], "cut_y1": cuts[:, 4],
-                  "cut_net": cuts[:, 5].astype(np.int32), "inst_x": np.zeros(0, dtype=np.int64),
-                  "inst_y": np.zeros(0, dtype=np.int64), "inst_kind": np.zeros(0, dtype=np.int8)}
+                  "cut_net": cuts[:, 5].astype(np.int32)}
+        boxes = np.asarray([box for box, _ in self.cells], dtype=np.int64).reshape(-1, 4)
+        arrays.update({"inst_x": (boxes[:, 0] + boxes[:, 2]) // 2, "inst_y": (boxes[:, 1] + boxes[:, 3]) // 2,
+                       "inst_kind": np.zeros(len(boxes), dtype=np.int8),
+                       "inst_x0": boxes[:, 0], "inst_y0": boxes[:, 1], "inst_x1": boxes[:, 2], "inst_y1": boxes[:, 3],
+                       "inst_pin_levels": np.asarray([levels for _, levels in self.cells], dtype=np.int16)})
         for net in ("power", "ground"):
             nodes = np.asarray(self.nodes[net], dtype=np.int64).reshape(-1, 3)
             edges = self.edges[net]

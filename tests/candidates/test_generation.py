@@ -37,7 +37,7 @@ def test_every_kind_is_made(made):
     kinds = Counter((c.kind, c.layer) for c in generation.candidates)
     assert kinds[("strap", "M5")] > 20 and kinds[("strap", "M6")] > 10
     assert kinds[("strap", "M4")] > 5 and kinds[("stack", "M5")] > 20
-    assert set(generation.barred[1]) <= {"no-free-track", "legality", "protected", "reserve", "macro"}
+    assert set(generation.barred[1]) <= {"no-free-track", "legality", "protected", "reserve", "macro", "pin-access"}
     assert generation.barred[1]["protected"] > 0
 
 
