@@ -97,7 +97,7 @@ def barred_counts(barred, rejected):
         "timing": made.get("slack-budget", 0) + rejected.get("slack-budget", 0),
         "legality": made.get("legality", 0),
         "macro": made.get("macro", 0),
-        "pin access (pads)": made.get("pin-access", 0),
+        "pin access (pad checks)": made.get("pin-access", 0),
         "no free track": made.get("no-free-track", 0),
         "drop limit": rejected.get("limit", 0),
         "spacing to a chosen candidate": rejected.get("conflict", 0),

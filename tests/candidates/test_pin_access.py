@@ -7,6 +7,8 @@ import pytest
 from jessamine.candidates import Generator, Protection
 from jessamine.legality import GROUND_NET
 from jessamine.pin_access import PinAccess, blocked_cells, blocking, used_levels
+from jessamine.report import barred_counts
+from jessamine.selection import normal_cause
 from synthetic import Builder, Spot
 
 CASE = json.loads((Path(__file__).resolve().parents[1] / "cases/pin_access/flop_beside_pad.json").read_text())
@@ -119,3 +121,8 @@ def test_generation_bars_pads_over_cells_with_m2_pins_under_its_own_cause():
     assert blocked_cells(cells, [0b110] * len(cells), [3] * len(m3_wires(free.candidates)),
                          m3_wires(free.candidates)).any()
     assert len(m3_wires(free.candidates)) > len(wires)
+
+
+def test_the_report_and_the_leftover_reasons_read_the_cause():
+    assert barred_counts({1: {"pin-access": 3}, 2: {"pin-access": 4}}, {})["pin access (pad checks)"] == 7
+    assert normal_cause("pin-access") == "no-free-track"
