@@ -13,7 +13,7 @@ states the rule, and legality now refuses such wires under the cause pin-access.
 |---|---|---|---|
 | judged full-size tool result | 272 | 272 | yes |
 | earlier reduced tool result | 25 | 25 | yes |
-| gcd fixture with 13 planted pads and pieces | as listed in the unit test | as listed | yes |
+| gcd fixture with four planted pieces (tests/odb/test_pin_access_fixture.py) | 2 | 2 | yes |
 
 ## Runs on the reduced start
 
