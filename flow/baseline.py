@@ -5,11 +5,22 @@ import re
 import sys
 import tempfile
 import time
+from collections import Counter
 from dataclasses import dataclass
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parent))
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "flow"))
+sys.path.insert(0, str(ROOT))
 from combined_drop import read_rows  # noqa: E402
+from jessamine import openroad  # noqa: E402
+from jessamine.candidates import CandidateError, stack_rows  # noqa: E402
+from jessamine.changes import ChangeRow  # noqa: E402
+from jessamine.legality import (GROUND_NET, MACRO_SUPPLY_PIN, POWER_NET, SUPPLY_WIRE, LegalityError,  # noqa: E402
+                                Occupancy, Rules, ShapeSet, contains, cut_conflicts, metal_conflicts, shape_rules,
+                                via_box, via_shapes)
 
 # asap7 rules in dbu (1 nm), from the technology LEF and the flow's KLayout deck
 RULES = {
@@ -255,8 +266,9 @@ class CutIndex:
         return found
 
 
-def connected(m5_straps, m6_straps, vias):
-    """Straps joined to the stock grid through vias; the rest would float."""
+def connected(m5_straps, m6_straps, vias, anchored=()):
+    """Straps joined to the stock grid through vias, or anchored below it by a stack or a macro pin; the rest
+    would float."""
     parent = {}
 
     def find(item):
@@ -270,9 +282,199 @@ def connected(m5_straps, m6_straps, vias):
 
     for via in vias:
         union("stock" if via.m5 is None else id(via.m5), "stock" if via.m6 is None else id(via.m6))
+    for strap in anchored:
+        union(id(strap), "stock")
     root = find("stock")
     keep = {id(strap) for strap in m5_straps + m6_straps if find(id(strap)) == root}
     return keep
+
+
+def track_nets(first, count, power, ground):
+    """Nets of consecutive tracks, by their index in the whole grid so that the pattern does not depend on the
+    region."""
+    return [power if (first + index) % 2 == 0 else ground for index in range(count)]
+
+
+# stacks and macro pin vias below the new M5 straps
+
+@dataclass
+class Stack:
+    kind: str
+    net: str
+    strap: Strap
+    x: int
+    y: int
+    wires: list
+    vias: list
+
+    def metals(self, rules):
+        """(layer, box) of every metal shape, pads and via enclosures alike."""
+        found = list(self.wires)
+        for cut, landing, rows, cols in self.vias:
+            shapes = via_shapes(rules, cut, landing, rows, cols)
+            found += [(shapes.below_layer, shapes.below), (shapes.above_layer, shapes.above)]
+        return found
+
+    def cuts(self, rules):
+        return [(cut, box) for cut, landing, rows, cols in self.vias
+                for box in via_shapes(rules, cut, landing, rows, cols).cuts]
+
+
+def overlaps(a, b, touching=False):
+    if touching:
+        return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def rail_crossings(strap_box, shapes, net_id):
+    """Centre lines of the same-net horizontal rails that a vertical strap crosses, with each rail's box."""
+    found = []
+    for box, net, kind in zip(shapes.boxes.tolist(), shapes.net.tolist(), shapes.kind.tolist()):
+        if net != net_id or kind != SUPPLY_WIRE or box[2] - box[0] <= box[3] - box[1]:
+            continue
+        if box[0] <= strap_box[0] and box[2] >= strap_box[2] and strap_box[1] < box[1] and box[3] < strap_box[3]:
+            found.append(((box[1] + box[3]) // 2, tuple(box)))
+    return sorted(set(found))
+
+
+def pin_crossings(strap_box, shapes, net_id):
+    """Centre lines of the same-net macro supply pins on the layer below that a vertical strap crosses."""
+    found = []
+    for box, net, kind in zip(shapes.boxes.tolist(), shapes.net.tolist(), shapes.kind.tolist()):
+        if net != net_id or kind != MACRO_SUPPLY_PIN or box[2] - box[0] <= box[3] - box[1]:
+            continue
+        if box[0] <= strap_box[0] and box[2] >= strap_box[2] and strap_box[1] < box[1] and box[3] < strap_box[3]:
+            found.append(((box[1] + box[3]) // 2, tuple(box)))
+    return sorted(set(found))
+
+
+class Placed:
+    """New metal and cuts of the stacks taken so far, by layer and by the strap track they hang from."""
+
+    REACH = 5
+
+    def __init__(self):
+        self.shapes = {}
+
+    def add(self, layer, track, box, net_id):
+        self.shapes.setdefault(layer, {}).setdefault(track, []).append((box, net_id))
+
+    def near(self, layer, track):
+        rows = [row for other in range(track - self.REACH, track + self.REACH + 1)
+                for row in self.shapes.get(layer, {}).get(other, ())]
+        return ShapeSet([box for box, _ in rows], [net for _, net in rows])
+
+
+def plan_stacks(rules, occupancy, straps, net_ids, width):
+    """V2 to V4 stacks from each new M5 strap down to every same-net M2 rail it crosses, and V4 vias to every
+    same-net macro supply pin on M4 beneath it, where the landing room is legal against the database and
+    against the stacks already taken. Returns the stacks and the count of those skipped by reason."""
+    stacks, skipped, placed = [], Counter(), Placed()
+    for strap in straps:
+        net_id = net_ids[strap.net]
+        box = strap.box(width)
+        options = []
+        for y, rail in rail_crossings(box, occupancy.metal("M2").near(box), net_id):
+            try:
+                wires, vias = stack_rows(rules, strap.centre, y, 2, 5, top_width=width)
+            except (CandidateError, LegalityError):
+                skipped["no stack fits"] += 1
+                continue
+            options.append((Stack("rail", strap.net, strap, strap.centre, y, wires, vias), rail))
+        for y, pin in pin_crossings(box, occupancy.metal("M4").near(box), net_id):
+            landing = via_box(rules, "V4", (strap.centre, y), width)
+            options.append((Stack("pin", strap.net, strap, strap.centre, y, [], [("V4", landing, 1, 1)]), pin))
+        if not options:
+            continue
+
+        # each option's own ends, then every metal and cut against the database and the stacks taken
+        reasons = [None] * len(options)
+        for index, (stack, landing) in enumerate(options):
+            bottom = via_shapes(rules, *stack.vias[0])
+            top = via_shapes(rules, *stack.vias[-1])
+            if not contains(np.asarray([landing]), bottom.below)[0]:
+                reasons[index] = "rail end" if stack.kind == "rail" else "macro pin end"
+            elif not contains(np.asarray([box]), top.above)[0]:
+                reasons[index] = "strap end"
+            else:
+                bad = [f"{layer} {verdict}" for layer, pad in stack.wires
+                       for verdict in shape_rules(rules.metal(layer), [pad]) if verdict]
+                reasons[index] = bad[0] if bad else None
+        by_layer = {}
+        for index, (stack, _) in enumerate(options):
+            if reasons[index] is None:
+                for layer, shape in stack.metals(rules):
+                    if layer in ("M3", "M4"):
+                        by_layer.setdefault(("metal", layer), []).append((index, shape))
+                for layer, shape in stack.cuts(rules):
+                    by_layer.setdefault(("cut", layer), []).append((index, shape))
+        for (kind, layer), rows in sorted(by_layer.items()):
+            index = [row[0] for row in rows]
+            boxes = np.asarray([row[1] for row in rows], dtype=np.int64)
+            if kind == "metal":
+                found = occupancy.check_metal(layer, boxes, net_id)
+                near = placed.near(layer, strap.track)
+                mutual = metal_conflicts(rules.metal(layer), boxes, net_id, near)[0] if len(near) else None
+            else:
+                found = occupancy.check_cut(layer, boxes, net_id)
+                near = placed.near(layer, strap.track)
+                mutual = cut_conflicts(rules.cut(layer), boxes, net_id, near)[0] if len(near) else None
+            for row, option in enumerate(index):
+                if reasons[option] is not None:
+                    continue
+                if found[row] is not None:
+                    reasons[option] = f"{layer} {found[row].rule}"
+                elif mutual is not None and mutual[row]:
+                    reasons[option] = f"{layer} {mutual[row]} with a new stack"
+
+        for (stack, _), reason in zip(options, reasons):
+            if reason is not None:
+                skipped[reason] += 1
+                continue
+            stacks.append(stack)
+            for layer, shape in stack.metals(rules):
+                if layer in ("M3", "M4"):
+                    placed.add(layer, strap.track, shape, net_id)
+            for layer, shape in stack.cuts(rules):
+                placed.add(layer, strap.track, shape, net_id)
+    return stacks, skipped
+
+
+def blocking_stacks(stacks, rules, cells):
+    """Stacks whose M2 or M3 metal lies over any of the cell boxes, and the cells that none of them covers."""
+    hit, alone = set(), []
+    for cell in cells:
+        found = [index for index, stack in enumerate(stacks)
+                 if any(layer in ("M2", "M3") and overlaps(shape, cell) for layer, shape in stack.metals(rules))]
+        if not found:
+            alone.append(cell)
+        hit.update(found)
+    return hit, alone
+
+
+def stack_change_rows(stacks):
+    rows = []
+    for stack in stacks:
+        for layer, box in stack.wires:
+            rows.append(ChangeRow(len(rows), 0, stack.net, "wire", layer, tuple(box), None, (), None))
+        for cut, landing, count_rows, count_cols in stack.vias:
+            rows.append(ChangeRow(len(rows), 0, stack.net, "via", cut, tuple(landing), (count_rows, count_cols), (),
+                                  None))
+    return rows
+
+
+PLACEMENT_FAULT = re.compile(r"^\[WARNING DPL-\d+\] (.+) check failed \((\d+)\)\.\n((?: .*\n)*)", re.M)
+
+
+def placement_faults(log):
+    """Failed checks of check_placement -verbose, each with the cells it names."""
+    text = log.replace("\\", "")
+    faults = {name: [line.strip() for line in names.splitlines() if line.strip()]
+              for name, _, names in PLACEMENT_FAULT.findall(text)}
+    verdict = re.search(r"^RESULT (\d)", text, re.M)
+    if verdict is None or (verdict[1] != "0" and not faults):
+        raise RuntimeError("check_placement gave no verdict")
+    return faults
 
 
 def region_around(centre, size, core):
@@ -397,8 +599,83 @@ def stock_straps(block, layer, power, ground):
     return straps
 
 
+def region_occupancy(reader, block, region, rules, margin):
+    """Occupancy of M2 to M5 and V2 to V4 within margin of the region, every net, pin and obstruction."""
+    from jessamine.odb.read_snapshot import instance_kind
+
+    nets = [net.getName() for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")]
+    kinds = [instance_kind(inst.getMaster()) for inst in block.getInsts()]
+    arrays = reader.occupancy({name: index for index, name in enumerate(nets)}, kinds)
+    x0, y0, x1, y1 = region[0] - margin, region[1] - margin, region[2] + margin, region[3] + margin
+
+    def window(prefix):
+        return ((arrays[f"{prefix}_x1"] >= x0) & (arrays[f"{prefix}_x0"] <= x1) &
+                (arrays[f"{prefix}_y1"] >= y0) & (arrays[f"{prefix}_y0"] <= y1))
+
+    def boxes(prefix, mask):
+        return np.column_stack([arrays[f"{prefix}_{key}"][mask] for key in ("x0", "y0", "x1", "y1")])
+
+    metals, cuts = {}, {}
+    inside = window("shape")
+    for name in ("M2", "M3", "M4", "M5"):
+        mask = inside & (arrays["shape_layer"] == reader.metal_level[name])
+        metals[name] = ShapeSet(boxes("shape", mask), arrays["shape_net"][mask], arrays["shape_kind"][mask])
+    inside = window("cut")
+    for name in ("V2", "V3", "V4"):
+        mask = inside & (arrays["cut_level"] == reader.cut_level[name])
+        cuts[name] = ShapeSet(boxes("cut", mask), arrays["cut_net"][mask])
+    return Occupancy(rules, metals, cuts)
+
+
+def draw(odb, start, out, m5_straps, m6_straps, vias, stacks, meta):
+    """A fresh copy of the start with the straps, their vias and the stacks added, written to out."""
+    from jessamine.odb.write_shapes import add_shapes, plan
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, start)
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    via56 = tech.findVia("VIA56")
+    layers = {name: tech.findLayer(name) for name in ("M5", "V5", "M6")}
+    tall_vias = {}
+    wires = {name: odb.dbSWire_create(block.findNet(name), "ROUTED")
+             for name in (meta["supply"]["power"], meta["supply"]["ground"])}
+    for strap in m5_straps + m6_straps:
+        odb.dbSBox_create(wires[strap.net], layers[strap.layer], *strap.box(RULES[strap.layer]["width"]), "STRIPE")
+    for via in vias:
+        kind, x, y, net, height = via.kind, via.x, via.y, via.net, via.height
+        if kind == "stock_m6":
+            if height not in tall_vias:
+                tall = odb.dbVia_create(block, f"baseline_via56_24x{height}")
+                low, high = -(height // 2), height - height // 2
+                for name in ("M5", "V5", "M6"):
+                    odb.dbBox_create(tall, layers[name], -CUT_WIDTH // 2, low, CUT_WIDTH // 2, high)
+                tall_vias[height] = tall
+            odb.dbSBox_create(wires[net], tall_vias[height], x, y, "STRIPE")
+        else:
+            odb.dbSBox_create(wires[net], via56, x, y, "STRIPE")
+    add_shapes(block, plan(stack_change_rows(stacks), meta))
+    Path(out).parent.mkdir(parents=True, exist_ok=True)
+    odb.write_db(db, out)
+    return db
+
+
+CHECK_PLACEMENT = """read_db $::jessamine::database
+if {[catch {check_placement -verbose} why]} { puts "RESULT 1 $why" } else { puts "RESULT 0" }
+"""
+
+
+def check_placement(database, folder, label):
+    folder.mkdir(parents=True, exist_ok=True)
+    script = folder / "check_placement.tcl"
+    script.write_text(CHECK_PLACEMENT)
+    log = openroad.run_tcl(script, {"database": str(Path(database).resolve())}, folder / f"{label}.log")
+    return placement_faults(log)
+
+
 def main():
-    parser = argparse.ArgumentParser(prog="baseline.py", description="Fills every free M5 and M6 track around the worst cell.")
+    parser = argparse.ArgumentParser(prog="baseline.py", description="Fills every free M5 and M6 track around the worst "
+                                     "cell and joins the new straps to the grid down to the rails.")
     parser.add_argument("--start", required=True, help="start database (read only)")
     parser.add_argument("--drop", required=True, help="drop map of the start from combined_drop.py")
     parser.add_argument("--out", required=True, help="database to write")
@@ -406,13 +683,17 @@ def main():
     parser.add_argument("--size-um", type=float, default=100.0)
     parser.add_argument("--power", default="VDD")
     parser.add_argument("--ground", default="VSS")
+    parser.add_argument("--rounds", type=int, default=4, help="placement checks before giving up")
     args = parser.parse_args(sys.argv[1:])
 
     import odb
+    from jessamine.odb.read_snapshot import Reader
 
     began = time.time()
-    if Path(args.out).resolve() == Path(args.start).resolve():
+    out = Path(args.out)
+    if out.resolve() == Path(args.start).resolve():
         sys.exit("error: the output database must not be the start database")
+    out.unlink(missing_ok=True)
     worst = max(read_rows(args.drop), key=lambda row: row["combined_mv"])
 
     db = odb.dbDatabase.create()
@@ -429,61 +710,80 @@ def main():
     region = region_around((round(worst["x_um"] * units), round(worst["y_um"] * units)), round(args.size_um * units),
                            (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
 
-    # occupancy
+    # occupancy of the strap layers
     shapes = collect_shapes(odb, block, ["M5", "M6", "V5"])
     stock_m5 = stock_straps(block, "M5", args.power, args.ground)
     stock_m6 = stock_straps(block, "M6", args.power, args.ground)
 
-    # tracks alternate by their index in the whole grid, so the pattern does not depend on the region
     m5_grid = list(block.findTrackGrid(tech.findLayer("M5")).getGridX())
     m6_grid = list(block.findTrackGrid(tech.findLayer("M6")).getGridY())
     m5_tracks = tracks_inside(m5_grid, region[0], region[2], RULES["M5"]["width"])
     m6_tracks = tracks_inside(m6_grid, region[1], region[3], RULES["M6"]["width"])
     if not m5_tracks or not m6_tracks:
         sys.exit(f"error: the region {region} holds no M5 or no M6 track")
-    first5, first6 = m5_grid.index(m5_tracks[0]), m6_grid.index(m6_tracks[0])
-    m5_nets = [args.power if (first5 + i) % 2 == 0 else args.ground for i in range(len(m5_tracks))]
-    m6_nets = [args.power if (first6 + i) % 2 == 0 else args.ground for i in range(len(m6_tracks))]
+    m5_nets = track_nets(m5_grid.index(m5_tracks[0]), len(m5_tracks), args.power, args.ground)
+    m6_nets = track_nets(m6_grid.index(m6_tracks[0]), len(m6_tracks), args.power, args.ground)
 
-    # straps
+    # straps and their M5-M6 vias
     m5_straps = fill_layer("M5", m5_tracks, (region[1], region[3]), shapes["M5"], m5_nets)
     m6_straps = fill_layer("M6", m6_tracks, (region[0], region[2]), shapes["M6"], m6_nets)
+    vias = plan_vias(m5_straps, m6_straps, m6_tracks, stock_m5, stock_m6, CutIndex(shapes["V5"]))
 
-    # vias and floating straps
-    cuts = CutIndex(shapes["V5"])
-    vias = plan_vias(m5_straps, m6_straps, m6_tracks, stock_m5, stock_m6, cuts)
-    keep = connected(m5_straps, m6_straps, vias)
-    dropped = [strap for strap in m5_straps + m6_straps if id(strap) not in keep]
-    m5_straps = [strap for strap in m5_straps if id(strap) in keep]
-    m6_straps = [strap for strap in m6_straps if id(strap) in keep]
-    vias = [via for via in vias if (via.m5 is None or id(via.m5) in keep) and (via.m6 is None or id(via.m6) in keep)]
+    # stacks to the rails and vias to the macro pins, under the straps that the M5-M6 vias alone would not keep
+    supply = {"power": args.power, "ground": args.ground}
+    reader = Reader(db, {"supply": supply, "ohms": {}})
+    # resistance plays no part here
+    meta = {"supply": supply, "layers": [dict(layer, ohms_sq=0.0) for layer in reader.layers()],
+            "cuts": [dict(cut, ohms=0.0) for cut in reader.cuts()]}
+    rules = Rules.from_meta(meta)
+    occupancy = region_occupancy(reader, block, region, rules, 2 * units)
+    net_ids = {args.power: POWER_NET, args.ground: GROUND_NET}
+    stacks, skipped = plan_stacks(rules, occupancy, m5_straps, net_ids, RULES["M5"]["width"])
+    planned = len(stacks)
+    odb.dbDatabase.destroy(db)
 
-    # write the copy
-    via56 = tech.findVia("VIA56")
-    layers = {name: tech.findLayer(name) for name in ("M5", "V5", "M6")}
-    tall_vias = {}
-    wires = {name: odb.dbSWire_create(block.findNet(name), "ROUTED") for name in (args.power, args.ground)}
-    for strap in m5_straps + m6_straps:
-        odb.dbSBox_create(wires[strap.net], layers[strap.layer], *strap.box(RULES[strap.layer]["width"]), "STRIPE")
-    for via in vias:
-        kind, x, y, net, height = via.kind, via.x, via.y, via.net, via.height
-        if kind == "stock_m6":
-            if height not in tall_vias:
-                tall = odb.dbVia_create(block, f"baseline_via56_24x{height}")
-                low, high = -(height // 2), height - height // 2
-                for name in ("M5", "V5", "M6"):
-                    odb.dbBox_create(tall, layers[name], -CUT_WIDTH // 2, low, CUT_WIDTH // 2, high)
-                tall_vias[height] = tall
-            odb.dbSBox_create(wires[net], tall_vias[height], x, y, "STRIPE")
-        else:
-            odb.dbSBox_create(wires[net], via56, x, y, "STRIPE")
-    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-    odb.write_db(db, args.out)
+    # draw, then take out every stack that check_placement finds over a cell's pins, until it passes
+    checks = []
+    for attempt in range(1, args.rounds + 1):
+        keep = connected(m5_straps, m6_straps, vias, [stack.strap for stack in stacks])
+        kept_m5 = [strap for strap in m5_straps if id(strap) in keep]
+        kept_m6 = [strap for strap in m6_straps if id(strap) in keep]
+        kept_vias = [via for via in vias
+                     if (via.m5 is None or id(via.m5) in keep) and (via.m6 is None or id(via.m6) in keep)]
+        db = draw(odb, args.start, str(out), kept_m5, kept_m6, kept_vias, stacks, meta)
+        faults = check_placement(out, out.parent / "placement", f"check{attempt}")
+        checks.append({name: len(cells) for name, cells in faults.items()})
+        if not faults:
+            break
+        other = set(faults) - {"Blocked layers"}
+        if other:
+            out.unlink()
+            sys.exit(f"error: check_placement fails {', '.join(sorted(other))}, which no stack explains")
+        insts = {inst.getName().replace("\\", ""): inst for inst in db.getChip().getBlock().getInsts()}
+        cells = []
+        for name in faults["Blocked layers"]:
+            inst = insts.get(name)
+            if inst is None:
+                out.unlink()
+                sys.exit(f"error: check_placement names {name}, which the database does not hold")
+            box = inst.getBBox()
+            cells.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        odb.dbDatabase.destroy(db)
+        hit, alone = blocking_stacks(stacks, rules, cells)
+        if alone:
+            out.unlink()
+            sys.exit(f"error: {len(alone)} cells fail the blocked-layers test with no new stack over them")
+        skipped["pin access"] += len(hit)
+        stacks = [stack for index, stack in enumerate(stacks) if index not in hit]
+    else:
+        out.unlink()
+        sys.exit(f"error: check_placement still fails after {args.rounds} rounds")
 
     # summary
-    def count(items, layer, net):
-        return sum(1 for strap in items if strap.layer == layer and strap.net == net)
-
+    new_straps = kept_m5 + kept_m6
+    dropped = len(m5_straps) + len(m6_straps) - len(new_straps)
+    cut_counts = Counter(cut for stack in stacks for cut, *_ in stack.vias)
+    cut_counts["V5"] = len(kept_vias)
     summary = {
         "start": args.start,
         "database": args.out,
@@ -492,20 +792,27 @@ def main():
         "centre_um": [worst["x_um"], worst["y_um"]],
         "region_um": [value / units for value in region],
         "tracks": {"M5": len(m5_tracks), "M6": len(m6_tracks)},
-        "straps": {layer: {net: count(m5_straps + m6_straps, layer, net) for net in (args.power, args.ground)}
-                   for layer in ("M5", "M6")},
-        "strap_length_um": {layer: sum(strap.end - strap.start for strap in m5_straps + m6_straps if strap.layer == layer) / units
+        "straps": {layer: {net: sum(1 for strap in new_straps if strap.layer == layer and strap.net == net)
+                           for net in (args.power, args.ground)} for layer in ("M5", "M6")},
+        "strap_count": {layer: sum(1 for strap in new_straps if strap.layer == layer) for layer in ("M5", "M6")},
+        "strap_length_um": {layer: sum(strap.end - strap.start for strap in new_straps if strap.layer == layer) / units
                             for layer in ("M5", "M6")},
-        "floating_dropped": len(dropped),
-        "vias": {kind: sum(1 for via in vias if via.kind == kind) for kind in ("new", "stock_m6", "stock_m5")},
+        "vias": {layer: cut_counts.get(layer, 0) for layer in ("V2", "V3", "V4", "V5")},
+        "v5_joins": {kind: sum(1 for via in kept_vias if via.kind == kind) for kind in ("new", "stock_m6", "stock_m5")},
+        "rail_stacks": sum(1 for stack in stacks if stack.kind == "rail"),
+        "macro_pin_vias": sum(1 for stack in stacks if stack.kind == "pin"),
+        "stacks_planned": planned,
+        "skipped": dict(sorted(skipped.items(), key=lambda item: -item[1])),
+        "floating_dropped": dropped,
+        "placement_checks": checks,
         "seconds": round(time.time() - began, 1),
     }
     Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
-    total_straps = len(m5_straps) + len(m6_straps)
     print(f"region {' '.join(f'{value / units:g}' for value in region)} um around {worst['cell']} "
           f"({worst['combined_mv']:.2f} mV)")
-    print(f"added {total_straps} straps (M5 {len(m5_straps)}, M6 {len(m6_straps)}) and {len(vias)} vias; "
-          f"{len(dropped)} floating straps left out")
+    print(f"added {len(new_straps)} straps (M5 {len(kept_m5)}, M6 {len(kept_m6)}), {summary['rail_stacks']} rail stacks, "
+          f"{summary['macro_pin_vias']} macro pin vias and {len(kept_vias)} M5-M6 vias; {dropped} floating straps left out; "
+          f"{sum(skipped.values())} stacks skipped; check_placement passed after {len(checks)} rounds")
 
 
 if __name__ == "__main__":
