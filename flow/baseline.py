@@ -674,8 +674,8 @@ def check_placement(database, folder, label):
 
 
 def main():
-    parser = argparse.ArgumentParser(prog="baseline.py", description="Fills every free M5 and M6 track around the worst "
-                                     "cell and joins the new straps to the grid down to the rails.")
+    parser = argparse.ArgumentParser(prog="baseline.py", description="Fills every free M5 and M6 track around the "
+                                     "worst cell and joins the new straps to the grid down to the rails.")
     parser.add_argument("--start", required=True, help="start database (read only)")
     parser.add_argument("--drop", required=True, help="drop map of the start from combined_drop.py")
     parser.add_argument("--out", required=True, help="database to write")
@@ -743,6 +743,10 @@ def main():
     odb.dbDatabase.destroy(db)
 
     # draw, then take out every stack that check_placement finds over a cell's pins, until it passes
+    def fail(message):
+        out.unlink(missing_ok=True)
+        sys.exit(f"error: {message}")
+
     checks = []
     for attempt in range(1, args.rounds + 1):
         keep = connected(m5_straps, m6_straps, vias, [stack.strap for stack in stacks])
@@ -751,33 +755,31 @@ def main():
         kept_vias = [via for via in vias
                      if (via.m5 is None or id(via.m5) in keep) and (via.m6 is None or id(via.m6) in keep)]
         db = draw(odb, args.start, str(out), kept_m5, kept_m6, kept_vias, stacks, meta)
-        faults = check_placement(out, out.parent / "placement", f"check{attempt}")
+        try:
+            faults = check_placement(out, out.parent / "placement", f"check{attempt}")
+        except (openroad.ToolError, RuntimeError) as error:
+            fail(f"check_placement did not run to a verdict: {error}")
         checks.append({name: len(cells) for name, cells in faults.items()})
         if not faults:
             break
         other = set(faults) - {"Blocked layers"}
         if other:
-            out.unlink()
-            sys.exit(f"error: check_placement fails {', '.join(sorted(other))}, which no stack explains")
+            fail(f"check_placement fails {', '.join(sorted(other))}, which no stack explains")
         insts = {inst.getName().replace("\\", ""): inst for inst in db.getChip().getBlock().getInsts()}
         cells = []
         for name in faults["Blocked layers"]:
-            inst = insts.get(name)
-            if inst is None:
-                out.unlink()
-                sys.exit(f"error: check_placement names {name}, which the database does not hold")
-            box = inst.getBBox()
+            if name not in insts:
+                fail(f"check_placement names {name}, which the database does not hold")
+            box = insts[name].getBBox()
             cells.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
         odb.dbDatabase.destroy(db)
         hit, alone = blocking_stacks(stacks, rules, cells)
         if alone:
-            out.unlink()
-            sys.exit(f"error: {len(alone)} cells fail the blocked-layers test with no new stack over them")
+            fail(f"{len(alone)} cells fail the blocked-layers test with no new stack over them")
         skipped["pin access"] += len(hit)
         stacks = [stack for index, stack in enumerate(stacks) if index not in hit]
     else:
-        out.unlink()
-        sys.exit(f"error: check_placement still fails after {args.rounds} rounds")
+        fail(f"check_placement still fails after {args.rounds} rounds")
 
     # summary
     new_straps = kept_m5 + kept_m6
@@ -810,9 +812,9 @@ def main():
     Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
     print(f"region {' '.join(f'{value / units:g}' for value in region)} um around {worst['cell']} "
           f"({worst['combined_mv']:.2f} mV)")
-    print(f"added {len(new_straps)} straps (M5 {len(kept_m5)}, M6 {len(kept_m6)}), {summary['rail_stacks']} rail stacks, "
-          f"{summary['macro_pin_vias']} macro pin vias and {len(kept_vias)} M5-M6 vias; {dropped} floating straps left out; "
-          f"{sum(skipped.values())} stacks skipped; check_placement passed after {len(checks)} rounds")
+    print(f"added {len(new_straps)} straps (M5 {len(kept_m5)}, M6 {len(kept_m6)}), {summary['rail_stacks']} rail "
+          f"stacks, {summary['macro_pin_vias']} macro pin vias and {len(kept_vias)} M5-M6 vias; {dropped} floating "
+          f"straps left out; {sum(skipped.values())} stacks skipped; check_placement passed after {len(checks)} rounds")
 
 
 if __name__ == "__main__":

@@ -24,7 +24,10 @@ $(ROOT)/build/$(2)/judge/start-ir/drop.tsv: $(ROOT)/build/$(2)/start/feeds.tsv
 
 baseline$(1): $(ROOT)/build/$(2)/baseline/6_final.gds
 
-$(ROOT)/build/$(2)/baseline/6_final.odb: $(ROOT)/build/$(2)/judge/start-ir/drop.tsv $(ROOT)/flow/baseline.py
+# the script's rules and writer come from the tool's own legality, stack and snapshot modules; check_placement's
+# logs go to build/$(2)/baseline/placement
+$(ROOT)/build/$(2)/baseline/6_final.odb: $(ROOT)/build/$(2)/judge/start-ir/drop.tsv $(ROOT)/flow/baseline.py \
+		$(addprefix $(ROOT)/jessamine/,legality.py candidates.py odb/read_snapshot.py odb/write_shapes.py)
 	cd $(ROOT) && $(OPENROAD_PYTHON) flow/baseline.py --start build/$(2)/start/6_final.odb \
 		--drop build/$(2)/judge/start-ir/drop.tsv --out build/$(2)/baseline/6_final.odb --summary build/$(2)/baseline/summary.json
 
