@@ -320,9 +320,7 @@ class Stack:
                 for box in via_shapes(rules, cut, landing, rows, cols).cuts]
 
 
-def overlaps(a, b, touching=False):
-    if touching:
-        return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
@@ -729,7 +727,7 @@ def main():
     m6_straps = fill_layer("M6", m6_tracks, (region[0], region[2]), shapes["M6"], m6_nets)
     vias = plan_vias(m5_straps, m6_straps, m6_tracks, stock_m5, stock_m6, CutIndex(shapes["V5"]))
 
-    # stacks to the rails and vias to the macro pins, under the straps that the M5-M6 vias alone would not keep
+    # stacks to the rails and vias to the macro pins under every new M5 strap
     supply = {"power": args.power, "ground": args.ground}
     reader = Reader(db, {"supply": supply, "ohms": {}})
     # resistance plays no part here
