@@ -3,8 +3,11 @@ BLOCK_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 DESIGN_JSON ?= $(BLOCK_HOME)/design_reduced.json
 include $(BLOCK_HOME)/config.mk
 
-# The die is sized for the feed lattice, so that each supply meets at least two bumps, and not for utilisation.
-undefine CORE_UTILIZATION
-export DIE_AREA = 0 0 110 110
-export CORE_AREA = 1.08 1.08 108.92 108.92
-export PLACE_DENSITY = 0.60
+# floorplan
+# At 65% utilization a square core is 42 um wide, no taller than the 256x32 SRAM. The core is made taller than wide
+# so that rows of logic pass below that SRAM, which leaves channels of about 10 um in front of the two pin edges.
+export CORE_ASPECT_RATIO = 1.44
+export MACRO_CHANNEL = 10
+# The automatic macro placer only meets the two SRAMs fixed by script, but it refuses one whose halo does not fit in
+# the core, so its halo is the 2 um that rows and the grid keep around each SRAM anyway.
+export MACRO_PLACE_HALO = 2 2
