@@ -1,4 +1,4 @@
-include = ["signoff/packet_buffer_reduced.limits.toml", "signoff/variants/$variant.toml", "signoff/packet_buffer_reduced.sources.toml"]
+include = ["signoff/packet_buffer_reduced.limits.toml", "signoff/variants/$variant.toml"]
 name = "packet_buffer_reduced-$variant"
 design = "designs/packet_buffer/design_reduced.json"
 
