@@ -2,7 +2,7 @@ PYTHON ?= python3
 NUM_CORES ?= $(shell nproc)
 export PYTHONPATH := $(CURDIR)$(if $(PYTHONPATH),:$(PYTHONPATH))
 
-.PHONY: test ci full tool tool-reduced tool-views tool-views-reduced judge-tool-reduced ci-flow fixtures
+.PHONY: test ci full tool tool-reduced tool-views tool-views-reduced judge-tool-reduced ci-flow ci-start ci-judge-start fixtures
 
 include tests/faults/faults.mk
 
@@ -48,14 +48,34 @@ endef
 $(eval $(call tool_block,,packet_buffer,config.mk,design.json,jessamine.toml))
 $(eval $(call tool_block,-reduced,packet_buffer_reduced,config_reduced.mk,design_reduced.json,jessamine_reduced.toml))
 
-# reduced block end to end: flow, tool, and signoff's drop, timing, routing and grid checks on the tool's result
-ci-flow: tool-reduced
-	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) judge-start-reduced judge-tool-reduced \
-		SIGNOFF_ONLY=power,ir,slack,routing,grid,frozen
-	$(MAKE) -f flow/Makefile drop-judged-start-reduced drop-judged-tool-reduced
+# reduced block end to end: the start is judged while the tool runs on it, then the tool's result
+CI_SIGNOFF := power,ir,slack,routing,placement,grid,frozen
+
+ci-start:
+	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) start-reduced activity-reduced
+
+# the start that ci-start built, with its combined drop and scene TNS; signoff reads no feed file for it
+ci-judge-start:
+	signoff run signoff/packet_buffer_reduced.toml -D variant=start -j $(NUM_CORES) --only $(CI_SIGNOFF) \
+		--out build/packet_buffer_reduced/judge/start
+	$(MAKE) -f flow/Makefile drop-judged-start-reduced
+	$(PYTHON) flow/scene_tns.py build/packet_buffer_reduced/judge/start
+
+ci-flow: ci-start
+	$(MAKE) -j 2 --output-sync=recurse serial-tool-reduced serial-ci-judge-start
+	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) judge-tool-reduced SIGNOFF_ONLY=$(CI_SIGNOFF)
+	$(MAKE) -f flow/Makefile drop-judged-tool-reduced
 	$(PYTHON) flow/compare_runs.py build/packet_buffer_reduced/judge/start build/packet_buffer_reduced/judge/tool
 
-ci: test faults ci-flow
+# the unit tests run beside the reduced flow, and the planted faults, which need its netlist, beside the tool
+ci:
+	$(MAKE) -j 2 --output-sync=recurse serial-test serial-ci-start
+	$(MAKE) -j 2 --output-sync=recurse serial-faults serial-ci-flow
+
+# one branch of a parallel step, made serially: the flow's stage runner hands its targets to a make that would
+# otherwise build them side by side
+serial-%:
+	$(MAKE) -j1 $*
 
 # full-size runs, outside CI; the ceiling is selection without the timing guard, at the settings it was recorded with
 JUDGED := power,ir,timing,routing,grid,drc,lvs,frozen,placement
