@@ -144,8 +144,8 @@ make ci-judge-start NUM_CORES=4
 python3 flow/scene_tns.py build/packet_buffer_reduced/judge/start --jobs 4
 ```
 
-Each stage of the flow was run twice from an empty build folder, at 7dcc9eb and at 0eafffe. The stage times are
-from flow/stages.py. The overhead is the stage time less the elapsed time of its own steps in the flow's logs.
+The flow was run at 7dcc9eb from an empty build folder, and again at 0eafffe, where the configuration's new digest
+made every stage run again. The stage times are from flow/stages.py. The overhead is the stage time less the elapsed time of its own steps in the flow's logs.
 
 | stage | 7dcc9eb | 0eafffe | overhead at 7dcc9eb | overhead at 0eafffe |
 |---|---|---|---|---|
