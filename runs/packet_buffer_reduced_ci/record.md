@@ -162,7 +162,8 @@ made every stage run again. The stage times are from flow/stages.py. The overhea
 The overhead was the flow's make. config.mk reads the source list and the SRAM views from the design file through
 recursive variables, so each reference started Python through its version shim: 135 times for a make call that
 only prints a variable, 63 s of wall time on this machine. The reduced configuration now reads both lists once
-(2.7 s for the same call, with the same values of every file variable). The second run saved 190 s of overhead, and
+(2.7 s for the same call, with the same values of every file variable), and the second run's results were
+byte for byte those of the first. The second run saved 190 s of overhead, and
 the busier machine took 98 s more for the detailed route and 30 s more for global route. config.mk has the same
 overhead for the full block, and was left alone because its digest is part of the full-size start's key.
 
