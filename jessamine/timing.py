@@ -9,6 +9,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from dataclasses import dataclass, field
 from pathlib import Path
+from types import SimpleNamespace
 
 import numpy as np
 
@@ -684,6 +685,11 @@ class PathGraph:
 
 # endpoint budgets and the guard
 
+def _stand_in(key, nets):
+    """A candidate with only an id and its coupling to each net, for charges that the guard forms again."""
+    return SimpleNamespace(id=key, couplings=[(net, 0, 0, "", farads) for net, farads in nets.items()])
+
+
 def protected_nets(context, patterns=()):
     """Clock and dont-touch nets, and nets that match the configured patterns."""
     mask = context.net_is_clock | context.net_dont_touch
@@ -761,6 +767,7 @@ class TimingGuard:
         self.timer = timer
         self.tolerance_s = tolerance_s
         self.taken = {}
+        self.measured_caps = {}
         self.barred = {"slack-budget": 0, "protected": 0}
 
     def net_delay(self, net, farads):
@@ -912,6 +919,25 @@ class TimingGuard:
         self.setup_charge = longest if replace else np.minimum(self.setup_charge, longest)
         self.rebased = set(self.taken)
         self.relief_saved = []
+
+    def measured(self, net_caps):
+        """Sets the added capacitance of nets ({index: farads}) to a measured figure, in place of the estimates of
+        the candidates taken so far, and charges every endpoint again. A candidate taken later adds its own estimate
+        on top."""
+        self.measured_caps.update({int(net): float(farads) for net, farads in net_caps.items()})
+        taken, self.taken = self.taken, {}
+        self.setup_charge[:] = 0.0
+        self.hold_charge[:] = 0.0
+        self.added_cap[:] = 0.0
+        self.setup_relief[:] = np.inf
+        self.relief_saved = []
+        self.take(_stand_in("measured", self.measured_caps))
+        for key, charge in taken.items():
+            if key != "measured":
+                self.take(_stand_in(key, {net: farads for net, farads in charge.nets.items()
+                                          if net not in self.measured_caps}))
+        if self.rebased:
+            self.rebase()
 
     def lock(self, nets):
         self.locked[np.asarray(list(nets), np.int64)] = True

@@ -1,7 +1,12 @@
+import contextlib
 import hashlib
+import heapq
+import itertools
 import json
+import logging
 import os
 import subprocess
+import threading
 import time
 from concurrent.futures import ThreadPoolExecutor
 from dataclasses import dataclass, field
@@ -9,8 +14,11 @@ from pathlib import Path
 
 import numpy as np
 
-from .timing import (CHECKS, TCL, TimingError, extract, file_name, read_rows, run_openroad, scene_name,
-                     scene_settings, scenes_of, seconds, write_settings)
+from . import group_extraction
+from .timing import (CHECKS, TCL, TimingError, canonical, extract, file_name, mend_divider, openroad_command,
+                     read_rows, run_openroad, scene_name, scene_settings, scenes_of, seconds, write_settings)
+
+log = logging.getLogger("jessamine")
 
 FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 ROLES = ("data", "launch", "capture")
@@ -26,9 +34,81 @@ class SceneTiming:
     figures: dict
     endpoints: dict
     paths: dict = field(default_factory=dict)
+    spef: str = ""
 
     def as_json(self):
-        return {"scene": self.scene, "figures": self.figures, "endpoints": self.endpoints, "paths": self.paths}
+        return {"scene": self.scene, "figures": self.figures, "endpoints": self.endpoints, "paths": self.paths,
+                "spef": self.spef}
+
+
+class Slots:
+    """OpenROAD processes allowed at once. A waiting run starts by priority (lower first), then in order. Each
+    thread may carry its own priority and an event that ends its runs early."""
+
+    def __init__(self, count):
+        self.free = max(1, int(count))
+        self.waiting = []
+        self.order = itertools.count()
+        self.condition = threading.Condition()
+        self.local = threading.local()
+
+    def mark(self, priority=0, cancel=None):
+        self.local.priority, self.local.cancel = priority, cancel
+
+    @property
+    def priority(self):
+        return getattr(self.local, "priority", 0)
+
+    @property
+    def cancel(self):
+        return getattr(self.local, "cancel", None)
+
+    @contextlib.contextmanager
+    def held(self, priority=0):
+        with self.condition:
+            ticket = (priority, next(self.order))
+            heapq.heappush(self.waiting, ticket)
+            while self.free == 0 or self.waiting[0] != ticket:
+                self.condition.wait()
+            heapq.heappop(self.waiting)
+            self.free -= 1
+            self.condition.notify_all()
+        try:
+            yield
+        finally:
+            with self.condition:
+                self.free += 1
+                self.condition.notify_all()
+
+
+# set while verification times sets side by side, so that their processes share config.jobs
+_slots = None
+
+
+def _held(priority):
+    return _slots.held(priority) if _slots is not None else contextlib.nullcontext()
+
+
+def _extract(config, database, spef, log_path, cancel):
+    if cancel is None:
+        return extract(config, database, spef, log_path)
+    try:
+        group_extraction.extract(config, database, spef, log_path, cancel)
+    except group_extraction.ExtractionError as error:
+        raise TimingError(str(error)) from None
+    if "*D_NET" not in Path(spef).read_text(errors="replace")[:10_000_000]:
+        raise TimingError(f"extraction wrote no routed net; see {log_path}")
+    mend_divider(Path(spef))
+    return Path(spef)
+
+
+def _run(settings, log_path, cancel):
+    if cancel is None:
+        return run_openroad(settings, log_path)
+    try:
+        group_extraction.run_cancellable(openroad_command(settings), log_path, cancel)
+    except group_extraction.ExtractionError as error:
+        raise TimingError(str(error)) from None
 
 
 def parse_scene(scene, path):
@@ -54,7 +134,11 @@ def time_database(config, database, folder, thresholds=None):
     """
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
-    spef = extract(config, database, folder / "parasitics.spef", folder / "extract.log")
+    priority, cancel = (_slots.priority, _slots.cancel) if _slots is not None else (0, None)
+    started = time.monotonic()
+    with _held(priority):
+        spef = _extract(config, database, folder / "parasitics.spef", folder / "extract.log", cancel)
+    log.info("extraction of %s took %.0f s", folder.name, time.monotonic() - started)
     jobs = []
     for mode, corner in scenes_of(config):
         scene = scene_name(mode, corner)
@@ -65,9 +149,17 @@ def time_database(config, database, folder, thresholds=None):
             config, mode, corner, database, spef, folder, step="time", result=result.resolve(),
             thresholds={check: limits.get(check, "") for check in CHECKS}), TCL / "verify.tcl")
         jobs.append((scene, settings, folder / f"{file_name(scene)}.log", result))
+
+    def run(job):
+        with _held(priority):
+            _run(job[1], job[2], cancel)
+
     with ThreadPoolExecutor(max_workers=config.jobs) as pool:
-        list(pool.map(lambda job: run_openroad(job[1], job[2]), jobs))
-    return {scene: parse_scene(scene, result) for scene, _, _, result in jobs}
+        list(pool.map(run, jobs))
+    results = {scene: parse_scene(scene, result) for scene, _, _, result in jobs}
+    for result in results.values():
+        result.spef = str(Path(spef).resolve())
+    return results
 
 
 def save_timing(path, results):
@@ -245,6 +337,187 @@ def locked_nets(context, fallen):
     return sorted({index[net] for entry in fallen for role in ROLES for net in entry.nets[role] if net in index})
 
 
+def estimate_removals(groups, context, fallen, derate, nearby):
+    """The estimate's choice for falls that the extraction does not explain."""
+    removed = removals(groups, context, fallen, derate)
+    effects, _ = group_effects(groups, context, fallen, derate)
+    unexplained = [entry for number, entry in enumerate(fallen)
+                   if not any(values[number] > 0 for values in effects.values())]
+    if unexplained and nearby is not None:
+        # falls that no estimate reaches take out what lies near their paths as well
+        removed += [group for group in nearby(groups, locked_nets(context, unexplained)) if group not in removed]
+    if not removed:
+        # Extraction moved the paths where no estimated coupling reaches. A load on any clock net shifts that
+        # clock's arrivals, and with them the port budgets that follow its mean arrival, so groups on clock nets
+        # go first, with what lies near the paths' wires; failing both, the tenth of the set nearest to them.
+        removed = on_clock_nets(groups, context)
+        if nearby is not None:
+            nets = locked_nets(context, fallen)
+            removed += [group for group in nearby(groups, nets) if group not in removed]
+            if not removed:
+                removed = nearby(groups, nets, at_least=max(1, len(groups) // 10))
+    return removed
+
+
+# back-out from the per-group extraction
+
+# A net whose total capacitance grew by less than this is taken as unchanged: an untouched net extracts exactly as
+# in the start, and SPEF prints six digits.
+MOVED_F = 1e-20
+# The groups taken out for a failing endpoint must carry its shortfall and half as much again, and 1 fs more, of
+# its measured fall (or the whole fall). The split of a net's gain by coupling can be off by the share of the net's
+# other coupling that each group shields, a few percent of the gain on the test fixture.
+MARGIN = 0.5
+MARGIN_S = 1e-15
+
+
+def moved_nets(start_spef, edited_spef):
+    """{net: farads gained} of every net whose total capacitance grew from the start's extraction to the edited."""
+    before = group_extraction.net_totals(start_spef)
+    after = group_extraction.net_totals(edited_spef)
+    return {net: after[net] - before[net] for net in after if net in before and after[net] - before[net] > MOVED_F}
+
+
+def coupled_groups(coupling):
+    """{net: {group: farads}} from a per-group table {group: {net: farads}}."""
+    found = {}
+    for group, nets in coupling.items():
+        for net, farads in nets.items():
+            if farads > 0:
+                found.setdefault(canonical(net), {})[group] = farads
+    return found
+
+
+def net_charges(moved, coupling):
+    """{net: {group: farads}}: the measured gain of each moved net, shared among the groups by their own extracted
+    coupling to it."""
+    found = {}
+    for net, groups in coupled_groups(coupling).items():
+        gain = moved.get(net, 0.0)
+        total = sum(groups.values())
+        if gain > 0 and total > 0:
+            found[net] = {group: gain * farads / total for group, farads in groups.items()}
+    return found
+
+
+@dataclass
+class PathCharge:
+    """A fallen endpoint, with its measured fall shared out over the groups (seconds)."""
+    endpoint: Fallen
+    shortfall: float
+    need: float
+    shares: dict
+    nets: dict
+    through: str
+
+    @property
+    def failing(self):
+        return self.shortfall > 0
+
+    @property
+    def explained(self):
+        return bool(self.shares)
+
+
+def target_slack(start, entry):
+    """Slack that keeps the scene's WNS and TNS: the endpoint's own start slack, or the start WNS where that is
+    lower, and not below zero unless the endpoint started there."""
+    wns = start[entry.scene].figures[f"{entry.check}_wns"]
+    return min(entry.start, max(wns, 0.0))
+
+
+def net_ohms(context, scene):
+    drivers = context.net_driver_res
+    column = drivers[:, context.scenes.index(scene)] if scene in context.scenes else drivers.max(axis=1)
+    return column + 0.5 * context.net_wire_res
+
+
+def path_charges(fallen, start, moved, coupling, context, derate):
+    """Each fallen endpoint's measured fall, split over the groups through the nets of its path that gained
+    capacitance.
+
+    A net's gain is shared among the groups by their own extracted coupling to it and turned into delay through the
+    net's driver and half its wire (setup: data and launch clock nets; hold: capture clock nets). Where no net of
+    the path gained, the clock nets that gained are charged instead, because a clock load also moves the input and
+    output budgets that the constraints derive from the clock's arrival.
+    """
+    index = {canonical(name): number for number, name in enumerate(context.nets)}
+    clocks = {canonical(name) for name, clock in zip(context.nets, context.net_is_clock) if clock}
+    charged = {net: groups for net, groups in net_charges(moved, coupling).items() if net in index}
+    charges = []
+    for entry in fallen:
+        ohms = net_ohms(context, entry.scene)
+        shortfall = target_slack(start, entry) - entry.edited
+        on_path = {canonical(net) for role in hurting(entry.check) for net in entry.nets[role]}
+        through = "path"
+        nets = {net: moved[net] for net in sorted(on_path) if net in charged}
+        if not nets:
+            through = "clock"
+            nets = {net: moved[net] for net in sorted(charged) if net in clocks}
+        weights = {}
+        for net in nets:
+            resistance = float(ohms[index[net]]) * (1.0 + derate)
+            for group, farads in charged[net].items():
+                weights[group] = weights.get(group, 0.0) + farads * resistance
+        total = sum(weights.values())
+        if total <= 0:
+            charges.append(PathCharge(entry, shortfall, 0.0, {}, {}, ""))
+            continue
+        shares = {group: entry.fall * weight / total for group, weight in weights.items()}
+        need = min(entry.fall, shortfall * (1.0 + MARGIN) + MARGIN_S) if shortfall > 0 else 0.0
+        charges.append(PathCharge(entry, shortfall, need, shares, nets, through))
+    return charges
+
+
+def cover(charges):
+    """Group ids to take out, the largest charge on the endpoints still open first, until each failing endpoint
+    that the extraction explains has its need."""
+    left = [charge.need if charge.failing and charge.explained else 0.0 for charge in charges]
+    chosen = []
+    while any(value > 0 for value in left):
+        score = {}
+        for charge, value in zip(charges, left):
+            if value > 0:
+                for group, share in charge.shares.items():
+                    if group not in chosen:
+                        score[group] = score.get(group, 0.0) + share
+        if not score:
+            break
+        best = min(score, key=lambda group: (-score[group], str(group)))
+        chosen.append(best)
+        left = [value - charge.shares.get(best, 0.0) if value > 0 else value for charge, value in zip(charges, left)]
+        left = [value if value > 1e-21 else 0.0 for value in left]
+    return chosen
+
+
+def measured_caps(charges, coupling, removed, context):
+    """{net index: farads} of each charged net's measured gain that the kept groups carry, split by coupling."""
+    index = {canonical(name): number for number, name in enumerate(context.nets)}
+    found = {}
+    for charge in charges:
+        for net, groups in net_charges(charge.nets, coupling).items():
+            if net in index:
+                found[index[net]] = sum(farads for group, farads in groups.items() if group not in removed)
+    return found
+
+
+def write_charges(path, charges, coupling):
+    coupled = coupled_groups(coupling)
+    lines = ["scene\tcheck\tendpoint\tfall_ps\tshortfall_ps\tneed_ps\tthrough\tnet\tgain_ff\tgroup\tcoupling_ff\t"
+             "share_ps"]
+    for charge in charges:
+        entry = charge.endpoint
+        head = (f"{entry.scene}\t{entry.check}\t{entry.pin}\t{entry.fall * 1e12:.4f}\t{charge.shortfall * 1e12:.4f}\t"
+                f"{charge.need * 1e12:.4f}\t{charge.through or 'unexplained'}")
+        if not charge.nets:
+            lines.append(f"{head}\t-\t-\t-\t-\t-")
+        for net, gain in charge.nets.items():
+            for group, farads in sorted(coupled.get(net, {}).items(), key=lambda item: -item[1]):
+                lines.append(f"{head}\t{net}\t{gain * 1e15:.5f}\t{group}\t{farads * 1e15:.5f}\t"
+                             f"{charge.shares.get(group, 0.0) * 1e12:.4f}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 @dataclass
 class Round:
     name: str
@@ -253,14 +526,21 @@ class Round:
     removed: list = field(default_factory=list)
     locked: list = field(default_factory=list)
     passed: bool = False
+    cause: str = "-"
+    seconds: dict = field(default_factory=dict)
+    shipped: bool = False
 
 
 @dataclass
 class Outcome:
+    """The set that ships. shipped_from names the timed set it is: round1, round2, ..., cleanup or fallback, or
+    empty when no set passed."""
     groups: list
     rows: list
     rounds: list
     timed: bool
+    shipped_from: str = "empty"
+    reason: str = ""
 
 
 def least_effect_half(groups, any_effect):
@@ -268,105 +548,264 @@ def least_effect_half(groups, any_effect):
     return ranked[:max(1, len(ranked) // 2)]
 
 
+def extraction_coupling(config):
+    """couplings(groups, database, folder, cancel) for verify_and_back_out: the per-group extraction by OpenRCX."""
+    def measure(groups, database, folder, cancel=None):
+        return group_extraction.group_coupling(config, database, groups, folder, cancel)
+    return measure
+
+
+class _Job:
+    """Work in its own thread, with its own priority for OpenROAD runs and an event that ends them early."""
+
+    def __init__(self, work, priority):
+        self.cancel = threading.Event()
+        self.result, self.error = None, None
+        self.started = time.monotonic()
+        self.seconds = 0.0
+        self.thread = threading.Thread(target=self._run, args=(work, priority), daemon=True)
+        self.thread.start()
+
+    def _run(self, work, priority):
+        if _slots is not None:
+            _slots.mark(priority, self.cancel)
+        try:
+            self.result = work(self.cancel)
+        except group_extraction.Cancelled:
+            self.error = "cancelled"
+        except Exception as error:  # reported by the caller, which never takes a failed job for a pass
+            self.error = f"{type(error).__name__}: {error}"
+        self.seconds = time.monotonic() - self.started
+
+    def wait(self):
+        self.thread.join()
+        return self.result
+
+    def stop(self):
+        self.cancel.set()
+        self.thread.join()
+
+
 def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None, guard=None, start=None,
-                        deadline=None, nearby=None):
-    """Verification rounds over the chosen groups (candidates with id and couplings).
+                        deadline=None, nearby=None, fallback=None, couplings=None):
+    """Verification rounds over the chosen groups (candidates with id, couplings and change rows).
 
     write_copy(groups, folder) returns the path of an edited copy of the start. refill(kept, removed, locked) returns
     the next set after a back-out, from the remaining candidates. deadline is a time.monotonic() value past which no
     further set is timed. nearby(groups, nets) gives the groups whose metal lies near the wires of those nets, for
-    falls that no estimated coupling explains. Returns the Outcome that ships.
+    falls that neither extraction nor estimate explains. fallback is a subset of the chosen groups, timed beside
+    round 1, which ships when round 1 fails and no later round passes. couplings(groups, database, folder, cancel)
+    returns the per-group coupling table of an edited copy (default: extraction_coupling(config)). Returns the
+    Outcome that ships.
     """
+    global _slots
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     start = start or start_timing(config)
     thresholds = thresholds_of(start)
+    measure = couplings or extraction_coupling(config)
+    unchanged = compare(start, start)
     rounds = []
     failed = []
+    charged = set()
+    unexplained = []
+    fallback_job = None
 
-    def timed(groups, name):
-        if deadline is not None and time.monotonic() > deadline:
-            write_rounds(folder / "rounds.tsv", rounds)
-            raise TimingError(f"the time limit ran out before {name} could be timed; no verified set to ship")
+    def timed(groups, name, per_group=True):
+        started = time.monotonic()
         database = write_copy(groups, folder / name)
-        edited = time_database(config, database, folder / name, thresholds)
+        written = time.monotonic()
+        extraction = None
+        if per_group:
+            def work(stop):
+                with _held(1):
+                    if stop.is_set():
+                        raise group_extraction.Cancelled()
+                    return measure(groups, database, folder / name / "groups", stop)
+            extraction = _Job(work, 1)
+        try:
+            edited = time_database(config, database, folder / name, thresholds)
+        except BaseException:
+            if extraction is not None:
+                extraction.stop()
+            raise
         rows = compare(start, edited)
         record = Round(name, [group.id for group in groups],
                        [f"{row['scene']} {row['figure']}" for row in rows if row["worse"]])
         record.passed = not record.worse
-        rounds.append(record)
-        if not record.passed:
-            failed.extend(fallen_endpoints(start, edited, rows))
-        return rows, record
+        record.seconds = {"write": written - started, "timing": time.monotonic() - written}
+        return rows, record, edited, extraction
 
-    def finish(groups, rows, was_timed):
+    def ship(groups, rows, source, reason):
+        if fallback_job is not None:
+            fallback_job.stop()
+            _fallback_record()
+        for record in rounds:
+            record.shipped = record.name == source
+        if source == "empty":
+            rounds.append(Round("empty", [], [], passed=True, cause=reason, shipped=True))
         write_timing_tsv(folder / "timing.tsv", rows)
         write_rounds(folder / "rounds.tsv", rounds)
-        return Outcome(groups, rows, rounds, was_timed)
+        log.info("verification ships %s (%d groups): %s", source, len(groups), reason)
+        return Outcome(list(groups), rows, rounds, source != "empty", source, reason)
 
-    unchanged = compare(start, start)
+    def _fallback_record():
+        job = fallback_job
+        if job is None or getattr(job, "recorded", False):
+            return
+        job.recorded = True
+        if job.result is not None:
+            record = job.result[1]
+        else:
+            record = Round("fallback", [group.id for group in fallback], [job.error or "not timed"],
+                           cause=f"not timed: {job.error}")
+        at = next((number + 1 for number, entry in enumerate(rounds) if entry.name == "round1"), len(rounds))
+        rounds.insert(at, record)
+
+    def fallback_passed():
+        if fallback_job is None:
+            return None
+        fallback_job.wait()
+        _fallback_record()
+        if fallback_job.result is not None and fallback_job.result[1].passed:
+            return fallback_job.result
+        return None
+
+    def ship_without_a_round(reason):
+        found = fallback_passed()
+        if found is not None:
+            return ship(fallback, found[0], "fallback", f"{reason}; the fallback passed")
+        return ship([], unchanged, "empty", reason)
+
     current = list(chosen)
-    for number in range(1, config.rounds + 1):
-        if not current:
-            return finish([], unchanged, False)
-        count = len(failed)
-        rows, record = timed(current, f"round{number}")
-        if record.passed:
-            return finish(current, rows, True)
-        if number == config.rounds:
-            break
-        fallen = failed[count:]
-        removed = removals(current, context, fallen, config.derate)
-        effects, _ = group_effects(current, context, fallen, config.derate)
-        unexplained = [entry for number, entry in enumerate(fallen)
-                       if not any(values[number] > 0 for values in effects.values())]
-        if unexplained and nearby is not None:
-            # falls that no estimate reaches take out what lies near their paths as well
-            removed += [group for group in nearby(current, locked_nets(context, unexplained)) if group not in removed]
-        if not removed:
-            # Extraction moved the paths where no estimated coupling reaches. A load on any clock net shifts that
-            # clock's arrivals, and with them the port budgets that follow its mean arrival, so groups on clock nets
-            # go first, with what lies near the paths' wires; failing both, the tenth of the set nearest to them.
-            removed = on_clock_nets(current, context)
-            if nearby is not None:
-                nets = locked_nets(context, fallen)
-                near = nearby(current, nets)
-                removed += [group for group in near if group not in removed]
-                if not removed:
-                    removed = nearby(current, nets, at_least=max(1, len(current) // 10))
-        record.removed = [group.id for group in removed]
-        record.locked = locked_nets(context, fallen)
-        if guard is not None:
-            guard.lock(record.locked)
-            for group in removed:
-                guard.release(group)
-        kept = [group for group in current if group not in removed]
-        current = refill(kept, removed, record.locked) if refill else kept
-        if not current:
-            _, any_effect = group_effects(kept + removed, context, fallen, config.derate)
-            current = least_effect_half(kept + removed, any_effect)
+    if not current:
+        return ship([], unchanged, "empty", "no group was chosen")
+    if deadline is not None and time.monotonic() > deadline:
+        write_rounds(folder / "rounds.tsv", rounds)
+        raise TimingError("the time limit ran out before round1 could be timed; no verified set to ship")
 
-    # clean-up: drop every group with any estimated effect on a path that failed in any round
-    _, any_effect = group_effects(current, context, failed, config.derate)
-    cleaned = [group for group in current if any_effect[group.id] == 0]
-    clocked = {group.id for group in on_clock_nets(cleaned, context)}
-    cleaned = [group for group in cleaned if group.id not in clocked]
-    if nearby is not None and failed:
-        near = {group.id for group in nearby(cleaned, locked_nets(context, failed))}
-        cleaned = [group for group in cleaned if group.id not in near]
-    if not cleaned:
-        cleaned = least_effect_half(current, any_effect)
-    rounds[-1].removed = [group.id for group in current if group not in cleaned]
-    rows, record = timed(cleaned, "cleanup")
-    if record.passed:
-        return finish(cleaned, rows, True)
-    return finish([], unchanged, False)
+    _slots = Slots(config.jobs)
+    try:
+        chosen_ids = {group.id for group in current}
+        fallback = list(fallback or [])
+        if fallback and {group.id for group in fallback} != chosen_ids:
+            def time_fallback(stop):
+                rows, record, _, _ = timed(fallback, "fallback", per_group=False)
+                record.cause = "fallback"
+                return rows, record
+            fallback_job = _Job(time_fallback, 2)
+
+        for number in range(1, config.rounds + 1):
+            name = f"round{number}"
+            if number > 1 and deadline is not None and time.monotonic() > deadline:
+                return ship_without_a_round(f"the time limit ran out before {name}")
+            rows, record, edited, extraction = timed(current, name)
+            rounds.append(record)
+            if record.passed:
+                extraction.stop()
+                return ship(current, rows, name, f"{name} passed")
+            fallen = fallen_endpoints(start, edited, rows)
+            failed.extend(fallen)
+
+            # cause from the extraction where it can be had, else from the estimate
+            extraction.wait()
+            record.seconds["groups"] = extraction.seconds
+            if extraction.result is not None:
+                log.info("%s: per-group extraction %s", name, ", ".join(
+                    f"{step} {seconds:.0f} s" for step, seconds in extraction.result.seconds.items()))
+            began = time.monotonic()
+            charges, missing = [], None
+            spef = next((result.spef for result in edited.values() if result.spef), "")
+            start_spef = next((result.spef for result in start.values() if result.spef), "")
+            if extraction.result is None:
+                missing = f"per-group extraction failed ({extraction.error})"
+            elif not spef or not start_spef:
+                missing = "no parasitics of the start or the edited copy to compare"
+            else:
+                moved = moved_nets(start_spef, spef)
+                charges = path_charges(fallen, start, moved, extraction.result.coupling, context, config.derate)
+                write_charges(folder / name / "charges.tsv", charges, extraction.result.coupling)
+            if missing:
+                log.warning("%s: %s; the back-out uses the estimate", name, missing)
+                left = fallen
+            else:
+                left = [charge.endpoint for charge in charges if charge.failing and not charge.explained]
+                charged.update(group for charge in charges if charge.failing for group in charge.shares)
+            unexplained.extend(left)
+            through = [charge.through for charge in charges if charge.failing and charge.explained]
+            record.cause = (f"estimate: {missing}" if missing else
+                            f"extraction: {through.count('path')} endpoints by their path, {through.count('clock')} "
+                            f"by clock nets" + (f"; estimate: {len(left)} unexplained" if left else ""))
+            if number == config.rounds:
+                record.seconds["backout"] = time.monotonic() - began
+                break
+
+            removed_ids = set(cover(charges))
+            removed = [group for group in current if group.id in removed_ids]
+            if left:
+                removed += [group for group in estimate_removals(current, context, left, config.derate, nearby)
+                            if group not in removed]
+            if not removed:
+                removed = estimate_removals(current, context, fallen, config.derate, nearby)
+                record.cause += "; nothing charged, so the estimate's rules"
+            record.removed = [group.id for group in removed]
+            record.locked = locked_nets(context, fallen)
+            if guard is not None:
+                guard.lock(record.locked)
+                for group in removed:
+                    guard.release(group)
+                if charges:
+                    caps = measured_caps(charges, extraction.result.coupling, {group.id for group in removed},
+                                         context)
+                    if caps:
+                        guard.measured(caps)
+            kept = [group for group in current if group not in removed]
+            current = refill(kept, removed, record.locked) if refill else kept
+            if not current:
+                _, any_effect = group_effects(kept + removed, context, fallen, config.derate)
+                current = least_effect_half(kept + removed, any_effect)
+            record.seconds["backout"] = time.monotonic() - began
+
+        # the rounds ran out: the fallback, else every group charged on a failing path out
+        found = fallback_passed()
+        if found is not None:
+            return ship(fallback, found[0], "fallback", f"{rounds[-1].name} failed; the fallback passed")
+        cleaned = [group for group in current if group.id not in charged]
+        if unexplained:
+            _, any_effect = group_effects(cleaned, context, unexplained, config.derate)
+            cleaned = [group for group in cleaned if any_effect[group.id] == 0]
+            clocked = {group.id for group in on_clock_nets(cleaned, context)}
+            cleaned = [group for group in cleaned if group.id not in clocked]
+            if nearby is not None:
+                near = {group.id for group in nearby(cleaned, locked_nets(context, unexplained))}
+                cleaned = [group for group in cleaned if group.id not in near]
+        if not cleaned:
+            _, any_effect = group_effects(current, context, failed, config.derate)
+            cleaned = least_effect_half(current, any_effect)
+        rounds[-1].removed = [group.id for group in current if group not in cleaned]
+        if deadline is not None and time.monotonic() > deadline:
+            return ship_without_a_round("the time limit ran out before the clean-up")
+        rows, record, _, _ = timed(cleaned, "cleanup", per_group=False)
+        record.cause = "every group charged on a failing path removed" + (
+            "; the estimate's rules for the unexplained endpoints" if unexplained else "")
+        rounds.append(record)
+        if record.passed:
+            return ship(cleaned, rows, "cleanup", "the clean-up passed")
+        return ship([], unchanged, "empty", "no timed set passed")
+    finally:
+        if fallback_job is not None:
+            fallback_job.stop()
+        _slots = None
 
 
 def write_rounds(path, rounds):
-    lines = ["round\tgroups\tpassed\tworse\tremoved\tlocked_nets"]
+    lines = ["round\tgroups\tpassed\tworse\tremoved\tlocked_nets\tcause\twrite_s\ttiming_s\tgroups_s\tbackout_s\t"
+             "shipped"]
     for record in rounds:
+        times = [f"{record.seconds[key]:.1f}" if key in record.seconds else "-"
+                 for key in ("write", "timing", "groups", "backout")]
         lines.append("\t".join([record.name, str(len(record.groups)), "yes" if record.passed else "no",
                                 ";".join(record.worse) or "-", ",".join(map(str, record.removed)) or "-",
-                                str(len(record.locked))]))
+                                str(len(record.locked)), record.cause or "-", *times,
+                                "yes" if record.shipped else "no"]))
     Path(path).write_text("\n".join(lines) + "\n")

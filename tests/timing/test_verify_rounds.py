@@ -160,7 +160,10 @@ def test_ships_the_empty_set_only_after_a_non_empty_try(monkeypatch, tmp_path):
     assert all(bench.timed)
     assert not any(row["worse"] for row in outcome.rows)
     assert (tmp_path / "timing.tsv").read_text().count("\theld\n") == 4
-    assert (tmp_path / "rounds.tsv").read_text().splitlines()[-1].startswith("cleanup\t1\tno")
+    lines = (tmp_path / "rounds.tsv").read_text().splitlines()
+    assert lines[-2].startswith("cleanup\t1\tno")
+    assert lines[-1].startswith("empty\t0\tyes") and lines[-1].endswith("\tyes")
+    assert outcome.shipped_from == "empty"
 
 
 def test_scene_file_without_figures_fails(tmp_path):
