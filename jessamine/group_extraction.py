@@ -7,6 +7,9 @@ from pathlib import Path
 from .odb import group_nets
 from .timing import TCL, TimingError, canonical, cut_resistances, openroad_command, tail, write_settings
 
+# OpenRCX grounds a pair of segments whose coupling is below its threshold (0.1 fF by default) on one side only, and
+# most of a group's pairs are smaller than that, so the scratch copy keeps every pair.
+COUPLING_THRESHOLD_FF = 1e-6
 EXTRACT_TIMEOUT_S = 3600
 
 
@@ -67,14 +70,16 @@ def run_cancellable(argv, log, cancel=None, timeout=EXTRACT_TIMEOUT_S):
         raise ExtractionError(f"openroad failed (exit {process.returncode}); see {log}: {tail(log)}")
 
 
-def extract(config, database, spef, log, cancel=None):
-    """OpenRCX with the verification's rules and settings, which keep every coupling pair."""
+def extract(config, database, spef, log, cancel=None, threshold_ff=None):
+    """OpenRCX with the verification's rules and settings; threshold_ff replaces its coupling threshold."""
     if config.rcx_rules is None:
         raise ExtractionError("parasitics.rcx_rules is needed to extract the database")
     spef = Path(spef)
-    settings = write_settings(spef.with_suffix(".extract.tcl"), {
-        "step": "extract", "odb": Path(database).resolve(), "rules": config.rcx_rules, "spef": spef.resolve(),
-        "cut_ohms": cut_resistances(config)}, TCL / "verify.tcl")
+    values = {"step": "extract", "odb": Path(database).resolve(), "rules": config.rcx_rules, "spef": spef.resolve(),
+              "cut_ohms": cut_resistances(config)}
+    if threshold_ff is not None:
+        values["coupling_threshold"] = threshold_ff
+    settings = write_settings(spef.with_suffix(".extract.tcl"), values, TCL / "verify.tcl")
     spef.unlink(missing_ok=True)
     try:
         command = openroad_command(settings)
@@ -179,7 +184,8 @@ def group_coupling(config, edited, groups, folder, cancel=None):
     if cancel is not None and cancel.is_set():
         raise Cancelled()
     started = time.monotonic()
-    spef = extract(config, scratch, folder / "groups.spef", folder / "groups_extract.log", cancel)
+    spef = extract(config, scratch, folder / "groups.spef", folder / "groups_extract.log", cancel,
+                   COUPLING_THRESHOLD_FF)
     seconds["extract"] = time.monotonic() - started
     started = time.monotonic()
     table = read_coupling(spef)

@@ -409,6 +409,8 @@ class PathCharge:
     shares: dict
     nets: dict
     through: str
+    unattributed: float = 0.0
+    nearness: list = field(default_factory=list)
 
     @property
     def failing(self):
@@ -417,6 +419,9 @@ class PathCharge:
     @property
     def explained(self):
         return bool(self.shares)
+
+    def covered(self, removed):
+        return sum(share for group, share in self.shares.items() if group in removed) >= self.need - 1e-21
 
 
 def target_slack(start, entry):
@@ -432,17 +437,37 @@ def net_ohms(context, scene):
     return column + 0.5 * context.net_wire_res
 
 
-def path_charges(fallen, start, moved, coupling, context, derate):
+def clock_tree(context, names):
+    """The clock nets joined to any of the named nets through timing arcs between clock nets."""
+    clock = np.asarray(context.net_is_clock, bool)
+    index = {canonical(name): number for number, name in enumerate(context.nets)}
+    found = {index[name] for name in map(canonical, names) if name in index and clock[index[name]]}
+    arcs = np.stack([np.asarray(context.arrays.get("arc_from", []), np.int64),
+                     np.asarray(context.arrays.get("arc_to", []), np.int64)], axis=1)
+    arcs = arcs[clock[arcs[:, 0]] & clock[arcs[:, 1]]] if len(arcs) else arcs
+    neighbours = {}
+    for one, other in arcs.tolist():
+        neighbours.setdefault(one, []).append(other)
+        neighbours.setdefault(other, []).append(one)
+    frontier = list(found)
+    while frontier:
+        frontier = [net for node in frontier for net in neighbours.get(node, []) if net not in found]
+        found.update(frontier)
+    return {canonical(context.nets[net]) for net in found}
+
+
+def path_charges(fallen, start, moved, coupling, context, derate, near=None):
     """Each fallen endpoint's measured fall, split over the groups through the nets of its path that gained
     capacitance.
 
     A net's gain is shared among the groups by their own extracted coupling to it and turned into delay through the
-    net's driver and half its wire (setup: data and launch clock nets; hold: capture clock nets). Where no net of
-    the path gained, the clock nets that gained are charged instead, because a clock load also moves the input and
-    output budgets that the constraints derive from the clock's arrival.
+    net's driver and half its wire (setup: data and launch clock nets; hold: capture clock nets). A net that gained
+    with no group coupled to it (the extraction moves a wire's coupling to its other neighbours when metal appears
+    above or below it) is split evenly over near(net), the groups close to its wires, or else left unattributed.
+    Where no net of the path gained, the gain of its clock tree is charged instead, because a clock load also
+    moves the input and output budgets that the constraints derive from the clock's arrival.
     """
     index = {canonical(name): number for number, name in enumerate(context.nets)}
-    clocks = {canonical(name) for name, clock in zip(context.nets, context.net_is_clock) if clock}
     charged = {net: groups for net, groups in net_charges(moved, coupling).items() if net in index}
     charges = []
     for entry in fallen:
@@ -450,22 +475,33 @@ def path_charges(fallen, start, moved, coupling, context, derate):
         shortfall = target_slack(start, entry) - entry.edited
         on_path = {canonical(net) for role in hurting(entry.check) for net in entry.nets[role]}
         through = "path"
-        nets = {net: moved[net] for net in sorted(on_path) if net in charged}
+        nets = {net: moved[net] for net in sorted(on_path) if net in moved and net in index}
         if not nets:
             through = "clock"
-            nets = {net: moved[net] for net in sorted(charged) if net in clocks}
-        weights = {}
-        for net in nets:
+            tree = clock_tree(context, [net for role in ROLES for net in entry.nets[role]])
+            nets = {net: moved[net] for net in sorted(tree) if net in moved}
+        weights, residual, nearness = {}, 0.0, []
+        for net, gain in nets.items():
             resistance = float(ohms[index[net]]) * (1.0 + derate)
-            for group, farads in charged[net].items():
-                weights[group] = weights.get(group, 0.0) + farads * resistance
-        total = sum(weights.values())
-        if total <= 0:
-            charges.append(PathCharge(entry, shortfall, 0.0, {}, {}, ""))
+            if net in charged:
+                for group, farads in charged[net].items():
+                    weights[group] = weights.get(group, 0.0) + farads * resistance
+                continue
+            groups = list(near(net)) if near is not None else []
+            for group in groups:
+                weights[group] = weights.get(group, 0.0) + gain * resistance / len(groups)
+            if groups:
+                nearness.append(net)
+            else:
+                residual += gain * resistance
+        total = sum(weights.values()) + residual
+        if not weights or total <= 0:
+            charges.append(PathCharge(entry, shortfall, 0.0, {}, nets, ""))
             continue
         shares = {group: entry.fall * weight / total for group, weight in weights.items()}
         need = min(entry.fall, shortfall * (1.0 + MARGIN) + MARGIN_S) if shortfall > 0 else 0.0
-        charges.append(PathCharge(entry, shortfall, need, shares, nets, through))
+        charges.append(PathCharge(entry, shortfall, need, shares, nets, through, entry.fall * residual / total,
+                                  nearness))
     return charges
 
 
@@ -501,6 +537,12 @@ def measured_caps(charges, coupling, removed, context):
     return found
 
 
+def charged_nets(charges, context):
+    """Indices of the nets that carried a failing endpoint's charge, so that the refill keeps off them too."""
+    index = {canonical(name): number for number, name in enumerate(context.nets)}
+    return {index[net] for charge in charges if charge.failing for net in charge.nets if net in index}
+
+
 def write_charges(path, charges, coupling):
     coupled = coupled_groups(coupling)
     lines = ["scene\tcheck\tendpoint\tfall_ps\tshortfall_ps\tneed_ps\tthrough\tnet\tgain_ff\tgroup\tcoupling_ff\t"
@@ -512,6 +554,8 @@ def write_charges(path, charges, coupling):
         if not charge.nets:
             lines.append(f"{head}\t-\t-\t-\t-\t-")
         for net, gain in charge.nets.items():
+            if net not in coupled:
+                lines.append(f"{head}\t{net}\t{gain * 1e15:.5f}\t{'near' if net in charge.nearness else '-'}\t-\t-")
             for group, farads in sorted(coupled.get(net, {}).items(), key=lambda item: -item[1]):
                 lines.append(f"{head}\t{net}\t{gain * 1e15:.5f}\t{group}\t{farads * 1e15:.5f}\t"
                              f"{charge.shares.get(group, 0.0) * 1e12:.4f}")
@@ -723,24 +767,34 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
                 missing = "no parasitics of the start or the edited copy to compare"
             else:
                 moved = moved_nets(start_spef, spef)
-                charges = path_charges(fallen, start, moved, extraction.result.coupling, context, config.derate)
+                near = None
+                if nearby is not None:
+                    index = {canonical(net): number for number, net in enumerate(context.nets)}
+                    near = lambda net: [group.id for group in nearby(current, [index[net]])]  # noqa: E731
+                charges = path_charges(fallen, start, moved, extraction.result.coupling, context, config.derate,
+                                       near)
                 write_charges(folder / name / "charges.tsv", charges, extraction.result.coupling)
+            removed_ids = set(cover(charges))
             if missing:
                 log.warning("%s: %s; the back-out uses the estimate", name, missing)
                 left = fallen
             else:
-                left = [charge.endpoint for charge in charges if charge.failing and not charge.explained]
+                # endpoints that no charge reaches, or whose charged groups cannot win back their need
+                left = [charge.endpoint for charge in charges
+                        if charge.failing and (not charge.explained or not charge.covered(removed_ids))]
                 charged.update(group for charge in charges if charge.failing for group in charge.shares)
             unexplained.extend(left)
-            through = [charge.through for charge in charges if charge.failing and charge.explained]
+            counted = [charge for charge in charges if charge.failing and charge.explained]
+            through = [charge.through for charge in counted]
+            nearness = len({net for charge in counted for net in charge.nearness})
             record.cause = (f"estimate: {missing}" if missing else
                             f"extraction: {through.count('path')} endpoints by their path, {through.count('clock')} "
-                            f"by clock nets" + (f"; estimate: {len(left)} unexplained" if left else ""))
+                            f"by their clock tree" + (f", {nearness} uncoupled nets split by nearness" if nearness
+                                                      else "") + (f"; estimate: {len(left)} endpoints" if left else ""))
             if number == config.rounds:
                 record.seconds["backout"] = time.monotonic() - began
                 break
 
-            removed_ids = set(cover(charges))
             removed = [group for group in current if group.id in removed_ids]
             if left:
                 removed += [group for group in estimate_removals(current, context, left, config.derate, nearby)
@@ -749,7 +803,7 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
                 removed = estimate_removals(current, context, fallen, config.derate, nearby)
                 record.cause += "; nothing charged, so the estimate's rules"
             record.removed = [group.id for group in removed]
-            record.locked = locked_nets(context, fallen)
+            record.locked = sorted(set(locked_nets(context, fallen)) | charged_nets(charges, context))
             if guard is not None:
                 guard.lock(record.locked)
                 for group in removed:
@@ -760,7 +814,8 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
                     if caps:
                         guard.measured(caps)
             kept = [group for group in current if group not in removed]
-            current = refill(kept, removed, record.locked) if refill else kept
+            current = list({group.id: group for group in (refill(kept, removed, record.locked) if refill
+                                                          else kept)}.values())
             if not current:
                 _, any_effect = group_effects(kept + removed, context, fallen, config.derate)
                 current = least_effect_half(kept + removed, any_effect)

@@ -25,7 +25,11 @@ namespace eval jessamine {
             if {$found ne "NULL"} { $found setResistance $ohms }
         }
         define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::jessamine::rules
+        set options {}
+        if {[info exists ::jessamine::coupling_threshold]} {
+            lappend options -coupling_threshold $::jessamine::coupling_threshold
+        }
+        extract_parasitics -ext_model_file $::jessamine::rules {*}$options
         write_spef $::jessamine::spef
     }
 

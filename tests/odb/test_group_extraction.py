@@ -26,6 +26,10 @@ APART = 300
 # other coupling that group shields than the other does. Four pairs on this net and two others missed by 0.6% to 8.3%
 # of the gain.
 TOLERANCE = 0.15
+# Metal above or below a wire also moves that wire's coupling to its other neighbours, which no group's coupling
+# shows. With every pair kept, nets coupled to a group carry 78% of this pair's total gain, and 63% at OpenRCX's
+# default threshold.
+COUPLED_SHARE = 0.7
 
 
 def candidates(folder):
@@ -75,6 +79,8 @@ def test_each_group_is_charged_its_own_change_of_a_shared_net(tmp_path):
     assert re.search(rf"^2 groups made signal nets from {len(first.rows) + len(second.rows)} shapes", written, re.M)
 
     gain = verify.moved_nets(spefs["start"], spefs["both"])
+    coupled = verify.coupled_groups(table.coupling)
+    assert sum(farads for net, farads in gain.items() if net in coupled) >= COUPLED_SHARE * sum(gain.values())
     charges = verify.net_charges(gain, table.coupling)[SHARED_NET]
     assert sum(charges.values()) == pytest.approx(gain[SHARED_NET], rel=1e-9, abs=0)
     for group, name in ((first, "first"), (second, "second")):

@@ -7,9 +7,9 @@ import pytest
 
 from jessamine import verify
 from jessamine.group_extraction import ExtractionError, GroupCoupling
-from jessamine.timing import TimingGuard
+from jessamine.timing import TimingGuard, assemble
 from jessamine.verify import Fallen
-from test_verify_rounds import NETS, PATH, PS, config, context, timing_of
+from test_verify_rounds import NETS, PATH, PS, SCENES, config, context, timing_of
 
 FF = 1e-15
 BASE_FF = 1.0
@@ -151,12 +151,41 @@ def test_hold_is_charged_on_the_capture_clock_only():
     assert charge.through == "path" and set(charge.shares) == {2}
 
 
-def test_clock_nets_off_the_path_are_charged_when_no_path_net_moved():
+def clock_context():
+    nets = ["root", "leaf", "other", "a"]
+    rows = []
+    for scene in SCENES:
+        rows.append([["net", net, "inf", "inf", "1000", "0" if net == "a" else "1"] for net in nets]
+                    + [["arc", "root", "leaf"], ["end", "setup", "r/D", repr(20 * PS), "a"],
+                       ["end", "hold", "r/D", repr(20 * PS), "a"], ["figure", "setup", repr(20 * PS), "0.0"],
+                       ["figure", "hold", repr(20 * PS), "0.0"], ["done"]])
+    return assemble(SCENES, rows)
+
+
+def test_the_clock_tree_is_charged_when_no_path_net_moved():
+    # an input path: its budget follows the capture clock's arrival, which the root's load moves
     start = timing_of(20 * PS)
-    entry = Fallen("func/slow", "setup", "r/D", 20 * PS, 19 * PS, {"data": ["a"], "launch": [], "capture": []})
-    [charge] = verify.path_charges([entry], start, {"clk": 0.1 * FF, "far": 1 * FF},
-                                   {1: {"clk": 1 * FF}, 2: {"far": 1 * FF}}, context(), 0.05)
+    entry = Fallen("func/slow", "setup", "r/D", 20 * PS, 19 * PS, {"data": ["a"], "launch": [], "capture": ["leaf"]})
+    moved = {"root": 0.1 * FF, "other": 1 * FF}
+    [charge] = verify.path_charges([entry], start, moved, {1: {"root": 1 * FF}, 2: {"other": 1 * FF}},
+                                   clock_context(), 0.05)
     assert charge.through == "clock" and set(charge.shares) == {1}
+    assert verify.clock_tree(clock_context(), ["leaf"]) == {"root", "leaf"}
+
+
+def test_an_uncoupled_gain_goes_to_the_groups_near_it_or_stays_unattributed():
+    start = timing_of(20 * PS)
+    moved = {"a": 0.2 * FF, "b": 0.2 * FF}
+    coupling = {1: {"a": 1 * FF}, 2: {"far": 1 * FF}, 3: {"far": 1 * FF}}
+    [alone] = verify.path_charges([fallen()], start, moved, coupling, context(), 0.05)
+    assert alone.shares == pytest.approx({1: 1.5 * PS}, abs=1e-18)
+    assert alone.unattributed == pytest.approx(1.5 * PS, abs=1e-18)
+    assert not alone.covered({1})
+    [near] = verify.path_charges([fallen()], start, moved, coupling, context(), 0.05,
+                                 near=lambda net: [2, 3] if net == "b" else [])
+    assert near.shares == pytest.approx({1: 1.5 * PS, 2: 0.75 * PS, 3: 0.75 * PS}, abs=1e-18)
+    assert near.nearness == ["b"] and near.unattributed == 0.0
+    assert verify.cover([near]) == [1, 2, 3] and near.covered({1, 2, 3})
 
 
 def test_a_fall_without_a_charged_net_is_unexplained():
