@@ -408,27 +408,76 @@ and TNS in each scene are compared with the same run on the unedited start. A fi
 slack by fractions of a femtosecond (0.014 fs of hold on the reduced block), which the judge sees only where the move
 crosses a rounding step: a fall of 0.999 fs on the packet buffer showed as 22.419 ps against 22.420 ps.
 
-Where a scene is worse, every chosen group gets an estimated effect on the failing paths: the charge of the table
-above, taken for every net of those paths, parallel runs and crossings alike. Groups are removed in order of that
-effect, largest first, until the estimated slack of every failing endpoint that some group's estimate reaches is back
-to its start figure. A failing endpoint that no estimate reaches is left to the rules below, since covering it by
-estimate would take out every group. Where no
-group has an estimated effect on a failing path, because extraction coupled the new metal to wires beyond the estimate's reach (a few
-tracks away, or across layers) or because a load on a clock net moved that clock's arrivals and with them the port
-budgets that the SDC takes from its mean arrival, every group that crosses a clock net and every group with a shape
-within 1 um in plan of a wire of a failing path is removed instead. Where there are none, the tenth of the groups
-nearest to those wires is removed, so that no round times the same set twice. The nets of the failing paths are then locked against new metal, and the freed number of groups is refilled
-from the candidates that selection left open, best first by first-order gain for each unit of track on the final
-model. A refilled candidate passes the same gates as in selection against the kept groups and the other refills, keeps
-off their tracks and their neighbours, and may not lie within 1 um of a locked net. At most ``rounds`` rounds are
-run.
+The cause of a worse figure is read from the extraction. Beside the timing of each round, a scratch copy of the
+edited database is written in which every added group (its strap, stacks and pads) is a signal net of its own,
+``jessamine_group_ID``, with its wires as regular routing and its vias as the via definitions of the edited copy. It
+is extracted with the same rules and cut resistances, with OpenRCX's coupling threshold lowered from 0.1 fF to
+1e-6 fF, because OpenRCX grounds coupling to supply metal and grounds a pair of segments below its threshold on one
+side only. The SPEF of the scratch copy gives each group's coupling to each signal net. OpenRCX gives via metal no
+capacitance, in this copy and in the edited one alike. The scratch extraction is stopped when its round passes.
 
-If the last round still fails, a clean-up set is formed from it by removing every group with any estimated effect on
-a path that failed in any round, every group that crosses a clock net, and every group with a shape within 1 um of
-such a path's wires. If that leaves no group, the clean-up set is the half of the last round's groups with
-the least estimated effect. The clean-up set is timed and shipped if it passes. Only if it fails too is the last set
-that passed shipped, and that is the empty set only when no round passed. A non-empty set is therefore always timed
-before the empty set is shipped.
+Each net's total capacitance in the edited extraction is compared with the start's. An endpoint has fallen when its
+slack, rounded to 1 fs, is lower than at the start in a worse scene and check. Each net that gained gives a delay
+through its driver resistance in that scene and half its wire resistance, with the derate. The nets of the endpoint's
+worst path that hurt its check (data and launch clock nets for setup, capture clock nets for hold) are charged up to
+that delay. What they cannot explain of the measured fall goes to the nets that gained in the path's clock tree (the
+clock nets joined to its clock nets through timing arcs), in proportion to their delay, because the SDC takes the
+port budgets from the clock's mean arrival. A charged net's part is shared among the groups by their own extracted
+coupling to it. Metal above or below a wire also moves that wire's coupling to its other neighbours, which no
+group's coupling shows, so the part of a net that gained with no group coupled to it is shared evenly among the
+groups within 1 um of its wires, or left unattributed.
+
+An endpoint must end at or above its target, which is its own start slack or the start WNS of its scene, whichever
+is lower, and not below zero unless it started there. Groups are removed in order of their summed share on the
+endpoints still short, largest first, until the removed share of each endpoint reaches its shortfall and half as much
+again, and 1 fs more, or its whole fall. The margin covers the split by coupling, which misses by the share of the
+net's other coupling that each group shields (up to 8.3% of the net's gain on the test fixture).
+
+The estimate's rules remain for what the extraction cannot explain: an endpoint that no share reaches, one whose
+shares cannot make up its need, and every endpoint of a round whose scratch extraction failed. For these endpoints,
+groups are removed by their estimated effect, the charge of the table above taken for every net of the paths,
+largest first. A failing endpoint that no estimate reaches takes out every group with a shape within 1 um in plan of
+its path's wires. Where none of this removes a group, every group that crosses a clock net and every group within
+1 um of a failing path's wires is removed, and failing those, the tenth of the groups nearest to those wires, so that
+no round times the same set twice. The ``cause`` column of ``rounds.tsv`` says which rule each round used.
+
+Before the refill, the timing guard takes the measured gain of every charged net that the kept groups still carry
+(split by their coupling) as that net's added capacitance, in place of the estimates of the groups taken so far, and
+every endpoint is charged again. The nets of the failing paths and the charged nets are locked against new metal,
+and the freed number of groups is refilled from the candidates that selection left open, best first by first-order
+gain for each unit of track on the final model. A refilled candidate passes the same gates as in selection against
+the kept groups and the other refills, keeps off their tracks and their neighbours, and may not lie within 1 um of a
+locked net. At most ``rounds`` rounds are run.
+
+A fallback set, a subset of the chosen groups that the run computes, is timed beside round 1 in its own processes.
+The timing processes of every set timed at once share ``jobs``, round 1 first, then the scratch extraction, then the
+fallback. The set that ships is chosen as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``shipped_from``
+     - when
+   * - ``roundN``
+     - round N passed (round 1, or a later round after a back-out)
+   * - ``fallback``
+     - round 1 failed, no later round passed before the rounds ran out or the time limit came, and the fallback
+       passed
+   * - ``cleanup``
+     - the rounds ran out with no passing fallback, and the clean-up set passed. The clean-up set is the last round's
+       set less every group charged on a failing path in any round and, for endpoints left to the estimate, less
+       every group with an estimated effect on them, every group that crosses a clock net and every group within
+       1 um of their paths' wires. Where that leaves no group, it is the half of the last round's groups with the
+       least estimated effect.
+   * - ``empty``
+     - nothing was chosen, no timed set passed, or the time limit came after round 1 with no passing fallback
+
+A run whose time limit comes before round 1 is timed stops with an error. ``rounds.tsv`` has one row for each timed
+set (and a row ``empty`` when the empty set ships), with the set's size, whether it passed, the worse figures, the
+groups removed after it, the number of locked nets, the cause, the seconds taken to write the copy, to extract and
+time it, to extract the scratch copy beside it, and to back out, and whether it shipped. ``charges.tsv`` in each
+failed round's folder lists every charged endpoint, net, group, coupling and share.
 
 The router's checker and the tool's own deck rules then run on the changed region. A shape that they flag is removed
 with every shape that depends on it. Every remaining shape must connect to its net through the graph.

@@ -273,10 +273,14 @@ def fallen_endpoints(start, edited, rows, noise=NOISE_S):
     for scene, check in sorted({(row["scene"], row["figure"].split("_")[0]) for row in rows if row["worse"]}):
         before, after = start[scene].endpoints[check], edited[scene].endpoints[check]
         for pin, nets in edited[scene].paths.get(check, {}).items():
-            slack = after.get(pin, np.inf)
-            if slack < before.get(pin, np.inf) - noise:
-                found.append(Fallen(scene, check, pin, before.get(pin, np.inf), slack,
-                                    {role: list(nets.get(role, [])) for role in ROLES}))
+            slack, was = after.get(pin, np.inf), before.get(pin, np.inf)
+            # as in compare: a fall counts once it crosses a step of the judge's resolution
+            if np.isfinite(slack) and np.isfinite(was):
+                fell = round(slack / noise) < round(was / noise)
+            else:
+                fell = slack < was
+            if fell:
+                found.append(Fallen(scene, check, pin, was, slack, {role: list(nets.get(role, [])) for role in ROLES}))
     return found
 
 
@@ -457,15 +461,17 @@ def clock_tree(context, names):
 
 
 def path_charges(fallen, start, moved, coupling, context, derate, near=None):
-    """Each fallen endpoint's measured fall, split over the groups through the nets of its path that gained
-    capacitance.
+    """Each fallen endpoint's measured fall, split over the groups through the nets of its path and of its clock
+    tree that gained capacitance.
 
-    A net's gain is shared among the groups by their own extracted coupling to it and turned into delay through the
-    net's driver and half its wire (setup: data and launch clock nets; hold: capture clock nets). A net that gained
-    with no group coupled to it (the extraction moves a wire's coupling to its other neighbours when metal appears
-    above or below it) is split evenly over near(net), the groups close to its wires, or else left unattributed.
-    Where no net of the path gained, the gain of its clock tree is charged instead, because a clock load also
-    moves the input and output budgets that the constraints derive from the clock's arrival.
+    Each net's gain gives a delay through the net's driver resistance in the scene and half its wire, with the
+    derate. The nets of the path that hurt its check (data and launch clock for setup, capture clock for hold) are
+    charged up to that delay. What the path's own gains cannot explain goes to the clock nets joined to the path's
+    clock nets through timing arcs, because a clock load also moves the port budgets that the constraints take from
+    the clock's arrival. A net's part is shared among the groups by their own extracted coupling to it. Metal above
+    or below a wire also moves that wire's coupling to its other neighbours, which no group's coupling shows, so a net
+    that gained with no group coupled to it is shared evenly over near(net), the groups close to its wires, or else
+    left unattributed.
     """
     index = {canonical(name): number for number, name in enumerate(context.nets)}
     charged = {net: groups for net, groups in net_charges(moved, coupling).items() if net in index}
@@ -474,34 +480,38 @@ def path_charges(fallen, start, moved, coupling, context, derate, near=None):
         ohms = net_ohms(context, entry.scene)
         shortfall = target_slack(start, entry) - entry.edited
         on_path = {canonical(net) for role in hurting(entry.check) for net in entry.nets[role]}
-        through = "path"
-        nets = {net: moved[net] for net in sorted(on_path) if net in moved and net in index}
-        if not nets:
-            through = "clock"
-            tree = clock_tree(context, [net for role in ROLES for net in entry.nets[role]])
-            nets = {net: moved[net] for net in sorted(tree) if net in moved}
-        weights, residual, nearness = {}, 0.0, []
-        for net, gain in nets.items():
-            resistance = float(ohms[index[net]]) * (1.0 + derate)
+        path = [net for net in sorted(on_path) if net in moved and net in index]
+        tree = [net for net in sorted(clock_tree(context, [net for role in ROLES for net in entry.nets[role]]))
+                if net in moved and net in index and net not in path]
+        delay = {net: moved[net] * float(ohms[index[net]]) * (1.0 + derate) for net in path + tree}
+        path_delay = sum(delay[net] for net in path)
+        if path_delay >= entry.fall or not tree:
+            parts = {net: delay[net] * entry.fall / path_delay for net in path} if path_delay > 0 else {}
+            through = "path"
+        else:
+            rest = (entry.fall - path_delay) / sum(delay[net] for net in tree)
+            parts = {net: delay[net] for net in path} | {net: delay[net] * rest for net in tree}
+            through = "path and clock tree" if path else "clock tree"
+
+        shares, residual, nearness = {}, 0.0, []
+        for net, part in parts.items():
             if net in charged:
                 for group, farads in charged[net].items():
-                    weights[group] = weights.get(group, 0.0) + farads * resistance
+                    shares[group] = shares.get(group, 0.0) + part * farads / moved[net]
                 continue
             groups = list(near(net)) if near is not None else []
             for group in groups:
-                weights[group] = weights.get(group, 0.0) + gain * resistance / len(groups)
+                shares[group] = shares.get(group, 0.0) + part / len(groups)
             if groups:
                 nearness.append(net)
             else:
-                residual += gain * resistance
-        total = sum(weights.values()) + residual
-        if not weights or total <= 0:
+                residual += part
+        nets = {net: moved[net] for net in parts}
+        if not shares:
             charges.append(PathCharge(entry, shortfall, 0.0, {}, nets, ""))
             continue
-        shares = {group: entry.fall * weight / total for group, weight in weights.items()}
         need = min(entry.fall, shortfall * (1.0 + MARGIN) + MARGIN_S) if shortfall > 0 else 0.0
-        charges.append(PathCharge(entry, shortfall, need, shares, nets, through, entry.fall * residual / total,
-                                  nearness))
+        charges.append(PathCharge(entry, shortfall, need, shares, nets, through, residual, nearness))
     return charges
 
 
@@ -788,9 +798,9 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
             through = [charge.through for charge in counted]
             nearness = len({net for charge in counted for net in charge.nearness})
             record.cause = (f"estimate: {missing}" if missing else
-                            f"extraction: {through.count('path')} endpoints by their path, {through.count('clock')} "
-                            f"by their clock tree" + (f", {nearness} uncoupled nets split by nearness" if nearness
-                                                      else "") + (f"; estimate: {len(left)} endpoints" if left else ""))
+                            f"extraction: {len(counted)} endpoints ({through.count('path')} by their path alone)"
+                            + (f", {nearness} uncoupled nets split by nearness" if nearness else "")
+                            + (f"; estimate: {len(left)} endpoints" if left else ""))
             if number == config.rounds:
                 record.seconds["backout"] = time.monotonic() - began
                 break

@@ -169,8 +169,33 @@ def test_the_clock_tree_is_charged_when_no_path_net_moved():
     moved = {"root": 0.1 * FF, "other": 1 * FF}
     [charge] = verify.path_charges([entry], start, moved, {1: {"root": 1 * FF}, 2: {"other": 1 * FF}},
                                    clock_context(), 0.05)
-    assert charge.through == "clock" and set(charge.shares) == {1}
+    assert charge.through == "clock tree" and set(charge.shares) == {1}
     assert verify.clock_tree(clock_context(), ["leaf"]) == {"root", "leaf"}
+
+
+def test_what_the_path_cannot_explain_goes_to_its_clock_tree():
+    start = timing_of(20 * PS)
+    entry = Fallen("func/slow", "setup", "r/D", 20 * PS, 19 * PS, {"data": ["a"], "launch": [], "capture": ["leaf"]})
+    # a's own gain explains 0.21 ps of the 1 ps fall, and the root takes the rest
+    moved = {"a": 0.2 * FF, "root": 0.1 * FF}
+    [charge] = verify.path_charges([entry], start, moved, {1: {"a": 1 * FF}, 2: {"root": 1 * FF}}, clock_context(),
+                                   0.05)
+    assert charge.through == "path and clock tree"
+    assert charge.shares == pytest.approx({1: 0.21 * PS, 2: 0.79 * PS}, abs=1e-18)
+    # a path whose gains explain the whole fall leaves its clock tree alone
+    moved = {"a": 2 * FF, "root": 0.1 * FF}
+    [charge] = verify.path_charges([entry], start, moved, {1: {"a": 1 * FF}, 2: {"root": 1 * FF}}, clock_context(),
+                                   0.05)
+    assert charge.through == "path" and charge.shares == pytest.approx({1: 1 * PS}, abs=1e-18)
+
+
+def test_a_sub_femtosecond_fall_that_crosses_a_step_is_found():
+    start, edited = timing_of(20 * PS), timing_of(20 * PS - 0.6e-15, paths=PATH)
+    for result in start.values():
+        result.endpoints["setup"]["r/D"] = 20 * PS - 0.2e-15
+    rows = verify.compare(start, edited)
+    assert any(row["worse"] for row in rows)
+    assert {entry.scene for entry in verify.fallen_endpoints(start, edited, rows)} == set(SCENES)
 
 
 def test_an_uncoupled_gain_goes_to_the_groups_near_it_or_stays_unattributed():
@@ -209,7 +234,7 @@ def test_the_extraction_names_the_culprit_that_the_estimate_misses(monkeypatch, 
     assert bench.sets("round2") == [[1, 3]]
     assert outcome.shipped_from == "round2" and [item.id for item in outcome.groups] == [1, 3]
     rows = rounds_of(tmp_path)
-    assert rows[0]["cause"].startswith("extraction: 2 endpoints by their path")
+    assert rows[0]["cause"].startswith("extraction: 2 endpoints (2 by their path alone)")
     assert rows[1]["shipped"] == "yes" and rows[0]["shipped"] == "no"
     assert all(rows[0][key] != "-" for key in ("write_s", "timing_s", "groups_s", "backout_s"))
     charges = (tmp_path / "round1" / "charges.tsv").read_text()
