@@ -476,7 +476,7 @@ fallback. The set that ships is chosen as follows.
 A run whose time limit comes before round 1 is timed stops with an error. ``rounds.tsv`` has one row for each timed
 set (and a row ``empty`` when the empty set ships), with the set's size, whether it passed, the worse figures, the
 groups removed after it, the number of locked nets, the cause, the seconds taken to write the copy, to extract and
-time it, to extract the scratch copy beside it, and to back out, and whether it shipped. ``charges.tsv`` in each
+time it, to extract the scratch copy beside it, to back out and to refill, and whether it shipped. ``charges.tsv`` in each
 failed round's folder lists every charged endpoint, net, group, coupling and share.
 
 The router's checker and the tool's own deck rules then run on the changed region. A shape that they flag is removed

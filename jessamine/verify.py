@@ -824,12 +824,14 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
                     if caps:
                         guard.measured(caps)
             kept = [group for group in current if group not in removed]
+            record.seconds["backout"] = time.monotonic() - began
+            began = time.monotonic()
             current = list({group.id: group for group in (refill(kept, removed, record.locked) if refill
                                                           else kept)}.values())
             if not current:
                 _, any_effect = group_effects(kept + removed, context, fallen, config.derate)
                 current = least_effect_half(kept + removed, any_effect)
-            record.seconds["backout"] = time.monotonic() - began
+            record.seconds["refill"] = time.monotonic() - began
 
         # the rounds ran out: the fallback, else every group charged on a failing path out
         found = fallback_passed()
@@ -865,10 +867,10 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
 
 def write_rounds(path, rounds):
     lines = ["round\tgroups\tpassed\tworse\tremoved\tlocked_nets\tcause\twrite_s\ttiming_s\tgroups_s\tbackout_s\t"
-             "shipped"]
+             "refill_s\tshipped"]
     for record in rounds:
         times = [f"{record.seconds[key]:.1f}" if key in record.seconds else "-"
-                 for key in ("write", "timing", "groups", "backout")]
+                 for key in ("write", "timing", "groups", "backout", "refill")]
         lines.append("\t".join([record.name, str(len(record.groups)), "yes" if record.passed else "no",
                                 ";".join(record.worse) or "-", ",".join(map(str, record.removed)) or "-",
                                 str(len(record.locked)), record.cause or "-", *times,

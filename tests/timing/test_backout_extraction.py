@@ -236,7 +236,7 @@ def test_the_extraction_names_the_culprit_that_the_estimate_misses(monkeypatch, 
     rows = rounds_of(tmp_path)
     assert rows[0]["cause"].startswith("extraction: 2 endpoints (2 by their path alone)")
     assert rows[1]["shipped"] == "yes" and rows[0]["shipped"] == "no"
-    assert all(rows[0][key] != "-" for key in ("write_s", "timing_s", "groups_s", "backout_s"))
+    assert all(rows[0][key] != "-" for key in ("write_s", "timing_s", "groups_s", "backout_s", "refill_s"))
     charges = (tmp_path / "round1" / "charges.tsv").read_text()
     assert "\tb\t0.30000\t2\t0.50000\t" in charges
 
