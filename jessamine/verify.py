@@ -711,8 +711,7 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
         if job.result is not None:
             record = job.result[1]
         else:
-            record = Round("fallback", [group.id for group in fallback], [job.error or "not timed"],
-                           cause=f"not timed: {job.error}")
+            record = Round("fallback", [group.id for group in fallback], [], cause=f"not timed ({job.error})")
         at = next((number + 1 for number, entry in enumerate(rounds) if entry.name == "round1"), len(rounds))
         rounds.insert(at, record)
 
