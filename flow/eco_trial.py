@@ -3,6 +3,7 @@ import json
 import math
 import os
 import re
+import resource
 import shutil
 import subprocess
 import sys
@@ -83,24 +84,94 @@ def via_shapes(via, x, y):
             yield layer.getName(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
 
 
-def wire_shapes(odb, wire):
-    """[(node, layer, box)] of a routed wire. The shapes of one via share a node."""
-    shapes, node = [], 0
+def wire_items(odb, wire):
+    """[(via, x, y) or (layer, box)] of a routed wire, in path order."""
+    items = []
     paths, path = odb.dbWirePathItr(), odb.dbWirePath()
     paths.begin(wire)
     while paths.getNextPath(path):
         shape = odb.dbWirePathShape()
         while paths.getNextShape(shape):
             item = shape.shape
-            node += 1
             if item.isVia():
                 via = item.getTechVia() or item.getVia()
                 bound = via.getBBox()
-                x, y = item.xMin() - bound.xMin(), item.yMin() - bound.yMin()
-                shapes.extend((node, layer, box) for layer, box in via_shapes(via, x, y))
+                items.append((via, item.xMin() - bound.xMin(), item.yMin() - bound.yMin()))
             else:
-                shapes.append((node, item.getTechLayer().getName(), (item.xMin(), item.yMin(), item.xMax(), item.yMax())))
+                items.append((item.getTechLayer(), (item.xMin(), item.yMin(), item.xMax(), item.yMax())))
+    return items
+
+
+def wire_shapes(odb, wire):
+    """[(node, layer, box)] of a routed wire. The shapes of one via share a node."""
+    shapes = []
+    for node, item in enumerate(wire_items(odb, wire), 1):
+        if len(item) == 3:
+            shapes.extend((node, layer, box) for layer, box in via_shapes(*item))
+        else:
+            shapes.append((node, item[0].getName(), item[1]))
     return shapes
+
+
+def special_pieces(box):
+    """Boxes whose union is box, each with one even side. The router reads a special wire as a path along its longer
+    even side and stops on a box whose sides are both odd."""
+    x0, y0, x1, y1 = box
+    if (x1 - x0) % 2 == 0 or (y1 - y0) % 2 == 0:
+        return [box]
+    if x1 - x0 > 1:
+        return [(x0, y0, x1 - 1, y1), (x0 + 1, y0, x1, y1)]
+    if y1 - y0 > 1:
+        return [(x0, y0, x1, y1 - 1), (x0, y0 + 1, x1, y1)]
+    raise TrialError(f"a wire shape of one database unit at ({x0}, {y0}) cannot be held as a special wire")
+
+
+def hold_nets(odb, block, listed):
+    """Makes every net that is neither listed nor special a special net, with its wire's shapes as special wires, so
+    that the router takes them as fixed. The net's own wire is detached and its guides are kept aside: the router
+    rewrites the wires of special nets as it writes back, and stops on a guide of a special net (DRT-0218).
+    Returns what release_nets needs to undo it."""
+    held = []
+    for net in block.getNets():
+        if net.getName() in listed or net.isSpecial():
+            continue
+        special = odb.dbSWire_create(net, "ROUTED")
+        for item in wire_items(odb, net.getWire()) if net.getWire() is not None else []:
+            if len(item) == 3:
+                odb.dbSBox_create(special, *item, "NONE")
+            else:
+                for box in special_pieces(item[1]):
+                    odb.dbSBox_create(special, item[0], *box, "NONE")
+        guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(), guide.isJumper(),
+                   guide.isConnectedToTerm()) for guide in net.getGuides()]
+        net.clearGuides()
+        wire = net.getWire()
+        if wire is not None:
+            wire.detach()
+        net.setSpecial()
+        held.append((special, wire, guides))
+    return held
+
+
+def release_nets(odb, held):
+    for special, wire, guides in held:
+        net = special.getNet()
+        odb.dbSWire_destroy(special)
+        net.clearSpecial()
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        if wire is not None:
+            wire.attach(net)
+        for layer, via_layer, box, congested, jumper, to_term in guides:
+            guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
+            guide.setIsJumper(jumper)
+            guide.setIsConnectedToTerm(to_term)
+
+
+def guide_list(net):
+    return sorted((guide.getLayer().getName(), guide.getViaLayer().getName() if guide.getViaLayer() else "",
+                   guide.getBox().xMin(), guide.getBox().yMin(), guide.getBox().xMax(), guide.getBox().yMax(),
+                   guide.isCongested(), guide.isJumper(), guide.isConnectedToTerm()) for guide in net.getGuides())
 
 
 def supply_shapes(net):
@@ -363,19 +434,35 @@ def run(args, summary, timings):
     markers_before = checked_markers(database, region, args.check_tiles_um, out / "check_before", args.threads)
     lap("before")
 
-    # reroute
-    session.tcl("global_route -start_incremental")
-    router = design.getGlobalRouter()
-    for net in nets.values():
-        odb.dbWire_destroy(net.getWire())
-        router.addDirtyNet(net)
-    session.tcl(f"global_route -end_incremental -congestion_report_file {{{out / 'congestion.rpt'}}}")
+    # reroute, with every other net held as fixed special wiring unless the router is let free
+    congestion = out / "congestion.rpt"
+    held = []
+    if args.free:
+        session.tcl("global_route -start_incremental")
+        router = design.getGlobalRouter()
+        for net in nets.values():
+            odb.dbWire_destroy(net.getWire())
+            router.addDirtyNet(net)
+        session.tcl(f"global_route -end_incremental -congestion_report_file {{{congestion}}}")
+    else:
+        for net in nets.values():
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+        held = hold_nets(odb, block, set(nets))
+        lap("hold")
+        session.tcl(f"global_route -congestion_report_file {{{congestion}}}")
+    summary["nets_held"] = len(held)
     lap("global_route")
     options = [f"-output_drc {{{out / 'route_drc.rpt'}}}", f"-output_maze {{{out / 'maze.log'}}}",
                f"-droute_end_iter {args.droute_end_iter}", "-verbose 1", "-drc_report_iter_step 5"]
     options += [f"{flag} {settings[name]}" for name, flag in ROUTE_OPTIONS.items() if settings.get(name)]
+    # held nets keep the access points stored in the database, since the router crashes writing its own back onto
+    # the pins of special nets (dbITerm::setAccessPoint)
+    if held:
+        options.append("-no_pin_access")
     session.tcl("detailed_route " + " ".join(options))
     router_violations = int(session.tcl("drt::detailed_route_num_drvs"))
+    release_nets(odb, held)
     lap("detailed_route")
 
     # state after
@@ -424,19 +511,27 @@ def run(args, summary, timings):
         "clock_nets_changed": len(clock_names & set(disturbed)),
         "supply_nets_changed": supply_changed,
     })
-    problems = []
-    if router_violations:
-        problems.append(f"the router left {router_violations} violations")
-    if new_markers:
-        problems.append(f"the router's checker finds {len(new_markers)} markers that were not there before")
-    if failed:
-        problems.append(f"{len(failed)} nets are not routed to all their pins")
-    if supply_changed:
-        problems.append(f"the router changed the wiring of {', '.join(supply_changed)}")
-    if opens_before:
-        problems.append(f"{len(opens_before)} nets read as open before the reroute, so the trace is not to be trusted")
+    problems = failures(summary)
     if problems:
         raise TrialError("; ".join(problems))
+
+
+def failures(summary):
+    problems = []
+    if summary["router_violations_after"]:
+        problems.append(f"the router left {summary['router_violations_after']} violations")
+    if summary["checker_markers_new"]:
+        problems.append(f"the router's checker finds {summary['checker_markers_new']} markers that were not there before")
+    if summary["nets_failed"]:
+        problems.append(f"{summary['nets_failed']} listed nets are not routed to all their pins")
+    if summary["other_nets_changed"]:
+        problems.append(f"the router changed {summary['other_nets_changed']} nets that are not on its list "
+                        f"({summary['clock_nets_changed']} of them clock nets)")
+    if summary["supply_nets_changed"]:
+        problems.append(f"the router changed the wiring of {', '.join(summary['supply_nets_changed'])}")
+    if summary["nets_open_before"]:
+        problems.append(f"{summary['nets_open_before']} nets read as open before the reroute, so the trace is not to be trusted")
+    return problems
 
 
 def write_summary(out, summary):
@@ -454,9 +549,11 @@ def write_summary(out, summary):
         ("of them new", summary.get("checker_markers_new")),
         ("wire length before (um)", summary.get("wire_length_before_um")),
         ("wire length after (um)", summary.get("wire_length_after_um")),
-        ("other signal nets changed", summary.get("other_nets_changed")),
+        ("nets held as fixed", summary.get("nets_held")),
+        ("other nets changed", summary.get("other_nets_changed")),
         ("of them clock nets", summary.get("clock_nets_changed")),
         ("run time (s)", summary.get("run_time_s")),
+        ("peak memory (GB)", summary.get("peak_memory_gb")),
     ]
     width = max(len(label) for label, _ in rows)
     lines = [f"{label:<{width}}  {'-' if value is None else value}" for label, value in rows]
@@ -480,6 +577,8 @@ def main():
     parser.add_argument("--droute-end-iter", type=int, default=64, help="detailed route iterations (the flow's default)")
     parser.add_argument("--check-tiles-um", type=float, nargs="+", default=[17.0, 21.3, 13.1],
                         help="tile sizes at which the router's checker must see a marker, um")
+    parser.add_argument("--free", action="store_true",
+                        help="let the router move other nets too, as a plain incremental route does; the trial then fails if it does")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args(sys.argv[1:])
 
@@ -507,6 +606,9 @@ def main():
         status = 1
         traceback.print_exc()
     summary["run_time_s"] = round(time.monotonic() - began, 1)
+    # the router runs in this process and the checker in children, so the larger of the two peaks is the trial's
+    peak = max(resource.getrusage(who).ru_maxrss for who in (resource.RUSAGE_SELF, resource.RUSAGE_CHILDREN))
+    summary["peak_memory_gb"] = round(peak / 2**20, 2)
     write_summary(out, summary)
     if status:
         print(f"error: {summary['error']}", file=sys.stderr)
