@@ -72,7 +72,8 @@ drop-judged-tool$(1):
 	cd $(ROOT) && $(PYTHON) flow/combined_drop.py --signoff build/$(2)/judge/tool --database build/$(2)/tool/6_final.odb \
 		--volts $(VOLTS) --out build/$(2)/judge/tool/drop.tsv --summary build/$(2)/judge/tool/drop.json
 
-# incremental reroute of the signal nets nearest the tool's metal, then signoff's routing check on the rerouted copy
+# reroute of the signal nets nearest the tool's metal with every other net held, then signoff's routing and frozen
+# checks on the rerouted copy
 .PHONY: eco-trial$(1)
 
 eco-trial$(1):
