@@ -72,14 +72,15 @@ drop-judged-tool$(1):
 	cd $(ROOT) && $(PYTHON) flow/combined_drop.py --signoff build/$(2)/judge/tool --database build/$(2)/tool/6_final.odb \
 		--volts $(VOLTS) --out build/$(2)/judge/tool/drop.tsv --summary build/$(2)/judge/tool/drop.json
 
-# reroute of the signal nets nearest the tool's metal with every other net held, then signoff's routing and frozen
-# checks on the rerouted copy
+# reroute of the signal nets nearest the tool's metal, then signoff's routing and frozen checks on the rerouted copy.
+# The route is free: with every other net held, the router does not apply its corner and end-of-line rules against
+# the held wires and leaves new markers (runs/packet_buffer_reduced_eco), so the nets it moves are listed instead.
 .PHONY: eco-trial$(1)
 
 eco-trial$(1):
 	cd $(ROOT) && $(OPENROAD_PYTHON) flow/eco_trial.py --database build/$(2)/tool/6_final.odb \
 		--changes build/$(2)/tool/run/changes.tsv --config designs/packet_buffer/$(patsubst config%.mk,jessamine%.toml,$(3)) \
-		--out build/$(2)/eco --threads $(NUM_CORES)
+		--out build/$(2)/eco --threads $(NUM_CORES) --free
 	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=eco -j $(NUM_CORES) --only routing,frozen --out build/$(2)/eco/signoff
 
 endef

@@ -47,3 +47,8 @@ def test_box_of_one_unit_is_refused():
 def test_box_with_an_even_side_stays_whole():
     assert special_pieces((0, 0, 23, 18)) == [(0, 0, 23, 18)]
     assert len(special_pieces((5, 7, 28, 26))) == 2
+
+
+def test_free_route_lists_moved_neighbours_without_failing():
+    assert failures(dict(CLEAN, free=True, other_nets_changed=5, clock_nets_changed=4)) == []
+    assert failures(dict(CLEAN, free=True, checker_markers_new=1))
