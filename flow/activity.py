@@ -51,22 +51,31 @@ def workload_run(bench):
     return runs[0].split()
 
 
-def main():
+CLOCK_PLUSARGS = ("+port_ps=", "+core_ps=", "+bypass_ps=", "+period_ns=")
+
+
+def workload_plusargs(bench, clock):
+    # a plusarg is read from its first match, so the bench's own periods are dropped and the SDC's given once
+    kept = [word for word in workload_run(bench) if not word.startswith(CLOCK_PLUSARGS)]
+    return kept + [f"+port_ps={clock['port']:g}", f"+core_ps={clock['core']:g}", f"+bypass_ps={clock['bypass']:g}",
+                   f"+period_ns={clock['port'] / 1000:g}"]
+
+
+def main(argv=None):
     parser = argparse.ArgumentParser(description="Simulate the bench's workload on the routed netlist and write its SAIF.")
     parser.add_argument("--design-json", required=True, type=Path)
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--sdc", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--jobs", type=int, default=4)
-    args = parser.parse_args()
+    args = parser.parse_args(argv)
 
     design = json.loads((ROOT / args.design_json).read_text())
     bench = design["bench"]
     netlist = (ROOT / args.netlist).resolve()
     out = (ROOT / args.out).resolve()
     clock = periods(ROOT / args.sdc)
-    plusargs = workload_run(bench) + [f"+port_ps={clock['port']:g}", f"+core_ps={clock['core']:g}",
-                                      f"+bypass_ps={clock['bypass']:g}", f"+period_ns={clock['port'] / 1000:g}"]
+    plusargs = workload_plusargs(bench, clock)
     # kit-cell models of the bench serve the RTL only; the netlist takes the platform's
     bench_files = [(ROOT / name).resolve() for name in bench["files"]]
     bench_files = [path for path in bench_files if not kit_cells_only(path)]
@@ -96,9 +105,16 @@ def main():
     top_text = (f"module activity_top;\n  {bench['top']} bench ();\n"
                 f"  initial begin\n    $dumpfile(\"{saif}\");\n    $dumpvars(0, bench.dut);\n  end\nendmodule\n")
 
+    # No --x-initial-edge. With it the clock tree starts with a rising edge at time zero, where the bench's SRAM models
+    # draw from the random sequence that the whole bench shares, and the traffic then differs from sign-off's run.
+    options = ["--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style"]
+    # a fixed simulator seed, since Verilator otherwise takes one from the system
+    seed = ["+verilator+seed+1"]
+
     inputs = [netlist, *bench_files, *cell_models]
     key = hashlib.sha256()
-    for part in [top_text, *plusargs, *defines, *bench.get("inc", []), *[path.read_bytes() for path in inputs]]:
+    for part in [top_text, *options, *plusargs, *seed, *defines, *bench.get("inc", []),
+                 *[path.read_bytes() for path in inputs]]:
         key.update(part if isinstance(part, bytes) else part.encode())
         key.update(b"\0")
     stamp = out / "stamp"
@@ -113,14 +129,13 @@ def main():
     objects = out / "obj"
     shutil.rmtree(objects, ignore_errors=True)
     includes = [f"-I{(ROOT / name).resolve()}" for name in bench.get("inc") or []]
-    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "--x-initial-edge", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "--top-module", "activity_top", "--Mdir", str(objects), "-j", str(args.jobs),
+    command = ["verilator", *options, "--top-module", "activity_top", "--Mdir", str(objects), "-j", str(args.jobs),
                "-o", "activity", *includes, *defines, *map(str, cell_models), str(netlist), *map(str, bench_files), str(top)]
     subprocess.run(command, check=True, stdin=subprocess.DEVNULL)
 
     log = out / "workload.log"
     with log.open("w") as output:
-        result = subprocess.run([str(objects / "activity"), *plusargs], cwd=ROOT, stdout=output,
+        result = subprocess.run([str(objects / "activity"), *plusargs, *seed], cwd=ROOT, stdout=output,
                                 stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
     # verilator appends its own report lines, each starting with '- '
     lines = [line for line in log.read_text().splitlines() if not line.startswith("- ")]
