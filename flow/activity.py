@@ -105,8 +105,8 @@ def main(argv=None):
     top_text = (f"module activity_top;\n  {bench['top']} bench ();\n"
                 f"  initial begin\n    $dumpfile(\"{saif}\");\n    $dumpvars(0, bench.dut);\n  end\nendmodule\n")
 
-    # No --x-initial-edge. With it the clock tree starts with a rising edge at time zero, where the bench's SRAM models
-    # draw from the random sequence that the whole bench shares, and the traffic then differs from sign-off's run.
+    # No --x-initial-edge. With it the core clock's tree rises at time zero and clocks its flops and the bench's SRAM
+    # models once before the bench starts, which changes the bench's random draws and so the workload's traffic.
     options = ["--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style"]
     # a fixed simulator seed, since Verilator otherwise takes one from the system
     seed = ["+verilator+seed+1"]

@@ -90,3 +90,99 @@ The 800 ps runs and the full-size runs used scratch copies of the signoff and to
 start the database, netlist and activity file of the earlier start). The snapshots with signoff's instance power
 were taken by `read_snapshot.run` with signoff's power/instances.tsv as the power table. The full-size comparison
 ran no analyze_power_grid of its own, so PSM's source count there was not read.
+
+## Activity of the tool's power against signoff's power check
+
+The per-cell misses above came from the workload simulation, not from the power step. The tool's activity run
+(flow/activity.py) compiled the routed netlist with Verilator's `--x-initial-edge`. With that option the core
+clock's tree rises once at time zero, which clocks its flops and the testbench's SRAM models before the testbench
+starts. The bench draws every stall, length and ready decision from one shared random sequence, and an idle SRAM
+model draws its read value from it too. The extra edge changes those draws, and the whole workload follows another
+path. The earlier full-size SAIF ran 7,390 workload cycles
+over 7,521.4 ns, while signoff's run of the same bench, seed and periods ran 7,830 cycles over 7,873.4 ns. Only the
+totals agreed. Net by net, 40,576 of the 45,791 nets in the SAIF had a toggle rate more than 1% off signoff's, and
+16,543 of the 42,380 nets that toggle more than 1e6 times a second were more than 10% off.
+
+The other candidates were checked on the reduced start and do not move the activity:
+
+| candidate | finding |
+|---|---|
+| `--x-initial-edge` | the cause: 12,779 workload cycles with it, 12,951 without it, as in signoff's run |
+| X initialization and X assignment (`--x-initial unique --x-assign unique`) | same result as Verilator's defaults, since no variable is randomized without `+verilator+rand+reset+2` |
+| simulator seed | no effect: seeds 1, 7 and none give the same 12,779 cycles, because the bench seeds its own sequence at time zero |
+| flop models of the activity run | same activity as signoff's own netlist models once the traffic is the same |
+| clock plusargs | same values; the SDC's periods now replace those of the bench's workload run instead of following them |
+| simulated window and rate | both count the whole run, reset and idle tail included, and divide toggles by the run's length |
+| glitches | neither side counts any: the SAIF is sampled once a time step, and signoff settles each time step |
+
+Without `--x-initial-edge` the tool's run and signoff's run have the same traffic, cycle count and length on both
+starts. On the full-size start 41,682 of 45,791 nets then agree to within one toggle. Net _23396_ (input B of
+_59320_) reads 2,501 toggles at a duty of 0.7427, against 2,500 at 0.7427 in signoff's run (5.59e8/s before). The
+one-toggle offset is Verilator's SAIF writer, which counts a net that settles high at time zero as a toggle, and it
+is worth 1.3e5/s on a 7.9 us run. The remaining 4,109 nets (110 on the reduced start) all lie in the combinational
+fan-out of the SRAMs' read ports, short of any flop, and differ by a few percent (4.91e8/s against 5.05e8/s on
+bank_rd_data[86], for example). Every flop captures the same data, so only the idle read values differ. The likely
+cause is the order in which the two simulations run the SRAM models at a shared clock edge, which hands each idle
+port another value from the sequence. That was not traced further.
+
+## Instance power and drop with the new activity
+
+Instance power comes from the tool's power step (jessamine/tcl/power.tcl), unchanged, against signoff's
+power/instances.tsv of the same start and workload. A window is the summed power of the standard cells within
+3 um of a cell, over the 20 cells with the worst combined drop in signoff's ir check. The reduced start runs the
+workload at 760 ps as signoff/packet_buffer_reduced.toml gives it. The full-size start runs at the 800 ps that it was
+built with, against signoff's judged run of that start with the same workload (+test=workload +seed=10
++port_ps=800 +core_ps=1000 +bypass_ps=1000), whose power table is also that of the pin-feed ir run above.
+
+| start | activity | total (mW), tool / signoff | largest instance difference | largest window difference, 20 worst cells | window of _59320_ (uW), tool / signoff |
+|---|---|---|---|---|---|
+| reduced | `--x-initial-edge` | 8.938 / 8.931 | 0.706 uW (place891) | 0.585 uW (clkbuf_leaf_14_port_clk) | not among them |
+| reduced | without it | 8.931 / 8.931 | 0.011 uW (_6595_) | 0.007 uW (_7148_) | not among them |
+| full-size | `--x-initial-edge` (earlier SAIF) | 57.569 / 57.537 | 0.998 uW (place7955) | 1.248 uW (_65988_) | 86.50 / 82.00 |
+| full-size | without it | 57.540 / 57.537 | 0.041 uW (_52580_) | 0.171 uW (_65988_) | 82.02 / 82.00 |
+
+On the full-size start the largest window difference among the 20 worst cells by VDD drop alone falls from 1.070 to
+0.254 uW (_65986_), and by VSS rise alone from 0.443 to 0.129 uW. What is left comes from cells on the SRAMs'
+read data, each within 40 nW (_60211_, an inverter on bank_rd_data[86], is 39.6 nW low).
+
+| start | activity | net | signoff worst (mV) | largest error (mV) | share of worst |
+|---|---|---|---|---|---|
+| reduced | `--x-initial-edge` | VDD | 4.010 | 0.062 | 1.545% |
+| reduced | the same | VSS | 4.467 | 0.049 | 1.088% |
+| reduced | without it | VDD | 4.010 | 0.0011 | 0.028% |
+| reduced | the same | VSS | 4.467 | 0.0013 | 0.029% |
+| full-size | `--x-initial-edge` (earlier SAIF) | VDD | 6.104 | 0.175 | 2.87% |
+| full-size | the same | VSS | 6.121 | 0.190 | 3.11% |
+| full-size | without it | VDD | 6.104 | 0.0090 | 0.147% |
+| full-size | the same | VSS | 6.121 | 0.0139 | 0.226% |
+
+Both starts now meet the 2% bar at every standard cell on both nets with the tool's own activity and power. The
+full-size comparison is against the earlier pin-feed ir run of that start at 800 ps. The reduced comparison is
+against the pin-feed ir run at 760 ps, whose power table is the same, file for file, as a fresh `--only power` run.
+
+Not done: the SRAM read-port residue stays. It can only go if the bench's idle read value stops depending on the
+order in which the simulator visits the SRAMs, which is a change to the testbench's SRAM models. The new full-size
+start was not simulated. The activity tests run a two-cell netlist through flow/activity.py and check exact toggle
+counts (a flop on an inverted clock must move once a cycle, not once more at time zero) and the clock plusargs.
+
+## Commands of the activity check
+
+    python3 flow/activity.py --design-json designs/packet_buffer/design_reduced.json \
+        --sdc designs/packet_buffer/constraint.sdc --netlist build/packet_buffer_reduced/start/6_final.v \
+        --out build/act_reduced --jobs 3
+    signoff run signoff/packet_buffer_reduced.toml -D variant=start --only power --out build/so_power_reduced -j 3
+    python3 flow/activity.py --design-json designs/packet_buffer/design.json --sdc build/scratch/constraint_800.sdc \
+        --netlist EARLIER_START/6_final.v --out build/act_full --jobs 3
+    bin/jessamine analyze build/scratch/full.toml --out build/agree_full_tool
+    python3 -m jessamine.compare build/agree_full_tool/snapshot --out build/agree_full_cmp \
+        --signoff build/agree_full/signoff
+    bin/jessamine analyze build/scratch/reduced_analyze.toml --out build/agree_reduced_tool
+    python3 -m jessamine.compare build/agree_reduced_tool/snapshot --out build/agree_reduced_cmp \
+        --signoff build/agree_reduced
+
+EARLIER_START is the folder of the earlier full-size start. The two signoff folders are the pin-feed ir runs of
+the record above, read in place. The scratch SDC is the block's with port_period 800, and the scratch
+configurations are copies of the tool's configurations with absolute paths, that SDC for the full-size start and
+the new SAIF. The net and window figures came from short scripts under build/scratch that read both activity files,
+the netlist, both power tables and the drop tables. The full-size figures of the earlier SAIF are those of the
+pin-feed record above.
