@@ -82,6 +82,65 @@ class Summary:
     unfixable: list = field(default_factory=list)
     undecided: list = field(default_factory=list)
     notes: list = field(default_factory=list)
+    critical: "CriticalFigures" = None
+    stages: list = field(default_factory=list)
+
+
+@dataclass
+class CriticalFigures:
+    """Added groups and shapes within coupling distance of nets near the setup or hold WNS."""
+    setup_nets: int
+    hold_nets: int
+    slow_scenes: list
+    periods: dict
+    mapped: list
+    default_ps: float
+    counts: dict
+    timed: bool
+
+    @classmethod
+    def of(cls, critical, counts, timed):
+        return cls(len(critical.setup), len(critical.hold), list(critical.slow_scenes),
+                   {clock.name: clock.period_s * 1e12 for clock in critical.clocks}, list(critical.mapped),
+                   critical.default_s * 1e12, counts, timed)
+
+
+CRITICAL_SETS = {"chosen": "chosen by selection", "timed": "timed in any round",
+                 "shipped": "shipped with timing kept"}
+
+
+def critical_lines(figures):
+    periods = ", ".join(f"{name} {period:.0f} ps" for name, period in figures.periods.items())
+    unmapped = [name for name in figures.periods if name not in figures.mapped]
+    lines = [f"Straps beside critical nets. A net is near the setup WNS when its setup slack at the slow corner "
+             f"({', '.join(figures.slow_scenes)}) is under 10% of the period of the clock that captures its worst "
+             f"path, and near the hold WNS when its hold slack in any scene is within 5 ps of that scene's hold WNS. "
+             f"Periods come from the SDC as the timer read it ({periods}); an endpoint that no clock source reaches "
+             f"takes {figures.default_ps:.0f} ps. Coupling distance is the candidates' own: a parallel run within "
+             f"the layer's coupling table, or a crossing on the next layer. Of the nets that candidates couple to, "
+             f"{figures.setup_nets} are near the setup WNS and {figures.hold_nets} near the hold WNS."]
+    if unmapped:
+        lines.append(f"No net carries the source of {', '.join(unmapped)}, so its endpoints took the longest period.")
+    if not figures.timed:
+        lines.append("No set passed verification, so none shipped with timing kept.")
+    rows = []
+    for name, label in CRITICAL_SETS.items():
+        counts = figures.counts.get(name)
+        if counts is None:
+            continue
+        rows.append([label] + [str(value) for check in ("setup", "hold", "either") for value in counts[check]])
+    lines += table(("set", "setup groups", "setup shapes", "hold groups", "hold shapes", "either groups",
+                    "either shapes"), rows)
+    return lines
+
+
+def stage_lines(stages, runtime_s=None):
+    rows = [(name, f"{began:.0f}", f"{seconds:.0f}", note or "") for name, began, seconds, note in stages]
+    lines = ["Stage times (s; stages that start before the one above ends ran beside it):"]
+    lines += table(("stage", "start", "seconds", "note"), rows, ["<", ">", ">", "<"])
+    if runtime_s is not None:
+        lines.append(f"Wall time of the run {runtime_s:.0f} s.")
+    return lines
 
 
 def barred_counts(barred, rejected):
@@ -251,7 +310,14 @@ def report_text(summary):
         lines.append("Timing was not run.")
     lines.append("")
 
-    if summary.runtime_s is not None:
+    if summary.critical is not None:
+        lines += critical_lines(summary.critical)
+        lines.append("")
+
+    if summary.stages:
+        lines += stage_lines(summary.stages, summary.runtime_s)
+        lines.append("")
+    elif summary.runtime_s is not None:
         lines += [f"Run time {summary.runtime_s:.0f} s.", ""]
 
     if summary.hotspots:
