@@ -34,7 +34,8 @@ SCHEMA = {
     "timing": {"derate": (float, False, 0.05), "corners": (list, False, ["slow", "fast"])},
     "run": {"jobs": (int, False, 4), "rounds": (int, False, 3), "window_um": (float, False, 20.0),
             "batch": (int, False, 40), "batches": (int, False, 200), "time_limit_s": (int, False, 3600),
-            "selection_s": (int, False, 1800)},
+            "selection_s": (int, False, 1800), "refill_s": (int, False, 120), "round_s": (int, False, 300),
+            "finish_s": (int, False, 300), "overlap_rule_check": (bool, False, True)},
     "mode": None,
 }
 MODE_KEYS = {"name": str, "sdc": list, "vars": dict}
@@ -81,6 +82,10 @@ class Config:
     batches: int
     time_limit_s: int
     selection_s: int
+    refill_s: int = 120
+    round_s: int = 300
+    finish_s: int = 300
+    overlap_rule_check: bool = True
 
     @property
     def scenes(self):
@@ -267,8 +272,13 @@ def load(path):
         raise ConfigError("limits: percentages must lie between 0 and 100")
     if run["jobs"] < 1 or run["rounds"] < 1 or run["batch"] < 1 or run["batches"] < 1 or run["window_um"] <= 0:
         raise ConfigError("run: jobs, rounds, batch, batches and window_um must be positive")
-    if run["selection_s"] < 1 or run["time_limit_s"] < 1:
-        raise ConfigError("run: selection_s and time_limit_s must be positive")
+    if run["selection_s"] < 1 or run["time_limit_s"] < 1 or run["round_s"] < 1 or run["finish_s"] < 1:
+        raise ConfigError("run: selection_s, time_limit_s, round_s and finish_s must be positive")
+    if run["refill_s"] < 0:
+        raise ConfigError("run.refill_s must not be negative (0 turns the refill off)")
+    if run["round_s"] + run["finish_s"] >= run["time_limit_s"]:
+        raise ConfigError(f"run: round_s ({run['round_s']} s) and finish_s ({run['finish_s']} s) leave no time for "
+                          f"selection within time_limit_s ({run['time_limit_s']} s)")
 
     return Config(
         path=path.resolve(), database=database, netlist=netlist, power_net=supply["power"],
@@ -279,4 +289,5 @@ def load(path):
         drop_limit_pct=limits["drop_limit_pct"], hotspot_pct=limits["hotspot_pct"], guard_ps=limits["guard_ps"],
         derate=timing["derate"], corners=timing["corners"], jobs=run["jobs"], rounds=run["rounds"],
         window_um=run["window_um"], batch=run["batch"], batches=run["batches"],
-        time_limit_s=run["time_limit_s"], selection_s=run["selection_s"])
+        time_limit_s=run["time_limit_s"], selection_s=run["selection_s"], refill_s=run["refill_s"],
+        round_s=run["round_s"], finish_s=run["finish_s"], overlap_rule_check=run["overlap_rule_check"])

@@ -4,12 +4,15 @@ import logging
 import re
 import shutil
 import time
+from concurrent.futures import ThreadPoolExecutor
+from contextlib import contextmanager
+from dataclasses import dataclass
 from pathlib import Path
 
 import numpy as np
 
 from jessamine import candidates as build
-from jessamine import changes, feeds, openroad, report, selection, timing, verify
+from jessamine import changes, critical, feeds, openroad, report, selection, timing, verify
 from jessamine.config import ConfigError
 from jessamine.hotspots import Hotspot
 from jessamine.model import DropModel
@@ -160,44 +163,177 @@ def near_groups(snapshot, reach):
     return nearby
 
 
+# run time
+
+@dataclass
+class StageTime:
+    name: str
+    began_s: float
+    seconds: float
+    note: str = ""
+
+
+class RunClock:
+    """The run's wall time against run.time_limit_s, and the time of each stage."""
+
+    def __init__(self, config, clock=time.monotonic):
+        self.clock = clock
+        self.started = clock()
+        self.deadline = self.started + config.time_limit_s
+        self.round_s = float(config.round_s)
+        self.finish_s = float(config.finish_s)
+        self.rounds = {}
+        self.begun = {}
+        self.stages = []
+
+    def elapsed(self):
+        return self.clock() - self.started
+
+    def left(self):
+        return self.deadline - self.clock()
+
+    def record(self, name, began, seconds, note=""):
+        self.stages.append(StageTime(name, began - self.started, seconds, note))
+
+    @contextmanager
+    def stage(self, name):
+        began = self.clock()
+        notes = []
+        try:
+            yield notes
+        finally:
+            self.record(name, began, self.clock() - began, "; ".join(notes))
+
+    @property
+    def round_estimate(self):
+        measured = [seconds for seconds in self.rounds.values() if seconds is not None]
+        return max(measured) if measured else self.round_s
+
+    def last_round_start(self):
+        """The latest start of a verification round that still leaves the finish its time."""
+        return self.deadline - self.finish_s - self.round_estimate
+
+    def room_for_round(self):
+        return self.clock() <= self.last_round_start()
+
+    def selection_deadline(self, selection_s):
+        return min(self.clock() + selection_s, self.last_round_start())
+
+    def refill_until(self, refill_s):
+        """End of the refill's search, or None when it is off or no other round could follow it in time."""
+        if refill_s == 0 or not self.room_for_round():
+            return None
+        return min(self.clock() + refill_s, self.last_round_start())
+
+    def round_begun(self, folder):
+        self.rounds[Path(folder)] = None
+        self.begun[Path(folder)] = (self.clock(), time.time())
+
+    def measure_rounds(self):
+        """(name, start, seconds) of each round. A round runs from the call that writes its copy to the last file
+        that its timing wrote, so that sets timed side by side are each measured whole."""
+        for folder, (_, wall) in self.begun.items():
+            files = [entry for entry in folder.rglob("*") if entry.is_file()] if folder.is_dir() else []
+            if files:
+                self.rounds[folder] = max(entry.stat().st_mtime for entry in files) - wall
+        return [(folder.name, began, self.rounds[folder])
+                for folder, (began, _) in sorted(self.begun.items(), key=lambda item: item[1][0])]
+
+    def ordered(self):
+        return sorted(self.stages, key=lambda entry: entry.began_s)
+
+    def write(self, path):
+        lines = ["stage\tstart_s\tseconds\tnote"]
+        for entry in self.ordered():
+            lines.append(f"{entry.name}\t{entry.began_s:.1f}\t{entry.seconds:.1f}\t{entry.note or '-'}")
+        Path(path).write_text("\n".join(lines) + "\n")
+
+
+def pick(available, count, admits, clock, stop_at):
+    """Up to count candidates of available, in order, that admits() takes, until the clock passes stop_at.
+    Returns the picks and whether the time ran out first."""
+    extra = []
+    for candidate in available:
+        if len(extra) >= count:
+            break
+        if clock() > stop_at:
+            return extra, True
+        if admits(candidate):
+            extra.append(candidate)
+    return extra, False
+
+
+@dataclass
+class RuleCheck:
+    checked: set
+    removed: list
+    seconds: float = 0.0
+
+
+def screen(groups, checks):
+    """The groups that a rule check cleared, the (group, rule, place) of every flagged one, and the groups that
+    no check covered. A group flagged by any check is removed, whatever set it ships in."""
+    flagged, covered = {}, set()
+    for check in checks:
+        covered |= set(check.checked)
+        for group, rule, place in check.removed:
+            flagged.setdefault(group, []).append((rule, place))
+    kept, removed, unchecked = [], [], []
+    for group in groups:
+        if group.id in flagged:
+            removed += [(group.id, rule, place) for rule, place in flagged[group.id]]
+        elif group.id in covered:
+            kept.append(group)
+        else:
+            unchecked.append(group)
+    return kept, removed, unchecked
+
+
 # augment
 
 class Augment:
-    def __init__(self, config, out, replayed=()):
+    def __init__(self, config, out, replayed=(), clock=time.monotonic):
         self.config = config
         self.out = Path(out)
         self.replayed = list(replayed)
-        self.started = time.monotonic()
-        self.deadline = self.started + config.time_limit_s
+        self.clock = RunClock(config, clock)
+        self.started = self.clock.started
+        self.deadline = self.clock.deadline
+        self.notes = []
 
     def stage(self, text):
-        log.info("%6.0f s  %s", time.monotonic() - self.started, text)
+        log.info("%6.0f s  %s", self.clock.elapsed(), text)
 
     def run(self):
         config, out = self.config, self.out
         out.mkdir(parents=True, exist_ok=True)
 
         self.stage("snapshot and instance power")
-        snapshot = take_snapshot(config, out)
-        self.snapshot = snapshot
-        meta = snapshot.meta
-        model = DropModel.from_snapshot(snapshot)
-        settings = settings_of(config, snapshot)
-        self.settings = settings
-        hotspots = selection.hotspots_of(model, snapshot.arrays["inst_x"], snapshot.arrays["inst_y"], settings)
-        write_drop_map(out / "drops_before.tsv", snapshot, model)
+        with self.clock.stage("snapshot and power"):
+            snapshot = take_snapshot(config, out)
+            self.snapshot = snapshot
+            meta = snapshot.meta
+            model = DropModel.from_snapshot(snapshot)
+            settings = settings_of(config, snapshot)
+            self.settings = settings
+            hotspots = selection.hotspots_of(model, snapshot.arrays["inst_x"], snapshot.arrays["inst_y"], settings)
+            write_drop_map(out / "drops_before.tsv", snapshot, model)
         self.stage(f"{len(hotspots)} hot spots above {config.hotspot_pct}%")
 
         self.stage("timing context of every scene")
-        context, servers = timing.build_context(config, out / "timing", nets=meta["nets"], serve=True)
+        with self.clock.stage("timing context"):
+            context, servers = timing.build_context(config, out / "timing", nets=meta["nets"], serve=True)
+        background = ThreadPoolExecutor(max_workers=2)
         try:
-            return self._select_and_verify(snapshot, model, settings, hotspots, context, servers)
+            return self._select_and_verify(snapshot, model, settings, hotspots, context, servers, background)
         finally:
+            # a failed run does not wait for a rule check still running beside it
+            background.shutdown(wait=False, cancel_futures=True)
             if servers is not None:
                 servers.close()
 
-    def _select_and_verify(self, snapshot, model, settings, hotspots, context, servers):
-        config, out, meta = self.config, self.out, snapshot.meta
+    def _select_and_verify(self, snapshot, model, settings, hotspots, context, servers, background):
+        config, out, meta, clock = self.config, self.out, snapshot.meta, self.clock
         layout = build.Layout.from_snapshot(snapshot)
         protected = build.protected_nets(layout, config.protect_nets, context.net_is_clock, context.net_dont_touch)
         protection = build.Protection(layout, protected, config.crossing_cap_ff)
@@ -208,23 +344,48 @@ class Augment:
                                    protected_cap_ff=config.crossing_cap_ff, timer=servers)
 
         self.stage("candidates")
-        generator = build.Generator(layout, protection, reserve, config.strap_layers, config.stack_layers)
-        generation = generator.generate(hotspots, config.window_um, jobs=config.jobs)
-        pool = list(generation.candidates)
-        preselected = []
-        if self.replayed:
-            fits, replayed = changes.replay(self.replayed, snapshot, guard, reserve, protection)
-            changes.write_fit(out / "fit.tsv", fits)
-            pool = replayed + pool
-            preselected = [candidate.id for candidate in replayed]
+        with clock.stage("candidates"):
+            generator = build.Generator(layout, protection, reserve, config.strap_layers, config.stack_layers)
+            generation = generator.generate(hotspots, config.window_um, jobs=config.jobs)
+            pool = list(generation.candidates)
+            preselected = []
+            if self.replayed:
+                fits, replayed = changes.replay(self.replayed, snapshot, guard, reserve, protection)
+                changes.write_fit(out / "fit.tsv", fits)
+                pool = replayed + pool
+                preselected = [candidate.id for candidate in replayed]
         self.stage(f"{len(pool)} candidates")
+
+        # the unedited start is timed beside selection
+        cache = out / "verify" / "start"
+        cached = any(cache.glob("start-timing/*/timing.json"))
+
+        def time_start():
+            began = clock.clock()
+            found = verify.start_timing(config, cache=cache)
+            seconds = clock.clock() - began
+            clock.record("start timing, beside selection", began, seconds, "cached" if cached else "")
+            if not cached:
+                # one round of the start is the best estimate of a round
+                clock.rounds[cache] = seconds
+            return found
+        start_pending = background.submit(time_start)
 
         gates = dict(build.gates(layout, reserve, protection), **{"slack-budget": guard})
         rules = selection.Rules.from_meta(meta)
-        settings.deadline = time.monotonic() + config.selection_s
-        chooser = selection.Selection(model, hotspots, pool, settings, rules, gates, preselected=preselected)
-        result = chooser.run()
+        with clock.stage("selection") as notes:
+            settings.deadline = clock.selection_deadline(config.selection_s)
+            if settings.deadline < clock.clock() + config.selection_s:
+                notes.append(f"cut to {max(settings.deadline - clock.clock(), 0):.0f} s to leave a round and the finish")
+            chooser = selection.Selection(model, hotspots, pool, settings, rules, gates, preselected=preselected)
+            result = chooser.run()
+            notes.append(f"{len(result.taken)} taken in {len(result.batches)} batches")
         self.stage(f"selection took {len(result.taken)} candidates in {len(result.batches)} batches")
+
+        # the scene servers serve selection only; closing them frees their memory for verification
+        if servers is not None:
+            servers.close()
+            guard.timer = None
 
         by_id = {candidate.id: candidate for candidate in pool}
         index_of = {candidate.id: index for index, candidate in enumerate(chooser.candidates)}
@@ -240,94 +401,176 @@ class Augment:
         available = sorted((by_id[key] for key in open_ids if gain_of[key] > 0),
                            key=lambda candidate: -gain_of[candidate.id] / chooser.tracks[index_of[candidate.id]])
 
+        with clock.stage("fallback set") as notes:
+            critical_nets = self.critical_nets(context, list(result.taken) + available)
+            fallback = critical.conservative(result.taken, critical_nets)
+            notes.append(f"{len(fallback)} of {len(result.taken)} groups clear of {len(critical_nets.either)} "
+                         "critical nets")
+        self.critical = critical_nets
+        self.stage(f"fallback set: {len(fallback)} of {len(result.taken)} candidates")
+
+        timed_groups = {}
+
         def write_copy(groups, folder):
             folder = Path(folder)
             folder.mkdir(parents=True, exist_ok=True)
+            clock.round_begun(folder)
+            timed_groups.update({group.id: group for group in groups})
             rows = build.number_rows(groups)
             return write_shapes.write(config.database, folder / "edited.odb", rows, meta, folder / "write.log")
 
         def refill(kept, removed, locked):
             # the freed budget goes to the next best candidates that keep clear of the locked nets and of the
             # kept ones, through the same gates as in selection, and no two of them on adjacent tracks
-            locked = set(int(net) for net in locked)
-            extra = []
-            budget = len(removed)
-            near_locked = {candidate.id for candidate in nearby(available, sorted(locked))} if locked else set()
-            fresh = build.gates(layout, reserve, protection)
-            for gate in fresh.values():
-                gate.taken.update({candidate.id: candidate for candidate in kept})
-            placed = chooser.geometry.index(index_of[candidate.id] for candidate in kept)
-            for candidate in available:
-                if len(extra) >= budget:
-                    break
-                if candidate.id in near_locked or any(int(net) in locked for net, *_ in candidate.couplings):
-                    continue
-                if chooser.geometry.against(placed, index_of[candidate.id]) is not None:
-                    continue
-                booked = []
+            with clock.stage("refill") as notes:
+                clock.measure_rounds()
+                stop_at = clock.refill_until(config.refill_s)
+                if stop_at is None:
+                    notes.append("off" if config.refill_s == 0 else
+                                 f"no room for another round of {clock.round_estimate:.0f} s before the limit")
+                    return kept
+                locked = set(int(net) for net in locked)
+                near_locked = {candidate.id for candidate in nearby(available, sorted(locked))} if locked else set()
+                fresh = build.gates(layout, reserve, protection)
                 for gate in fresh.values():
-                    if not gate.allows(candidate):
-                        break
-                    booked.append(gate)
-                # allows() books the candidate's charge when it passes
-                if len(booked) < len(fresh) or not guard.allows(candidate):
-                    for gate in booked:
-                        gate.release(candidate)
-                    continue
-                extra.append(candidate)
-                chooser.geometry.add(placed, index_of[candidate.id])
-            return kept + extra
+                    gate.taken.update({candidate.id: candidate for candidate in kept})
+                placed = chooser.geometry.index(index_of[candidate.id] for candidate in kept)
+
+                def admits(candidate):
+                    if candidate.id in near_locked or any(int(net) in locked for net, *_ in candidate.couplings):
+                        return False
+                    if chooser.geometry.against(placed, index_of[candidate.id]) is not None:
+                        return False
+                    booked = []
+                    for gate in fresh.values():
+                        if not gate.allows(candidate):
+                            break
+                        booked.append(gate)
+                    # allows() books the candidate's charge when it passes
+                    if len(booked) < len(fresh) or not guard.allows(candidate):
+                        for gate in booked:
+                            gate.release(candidate)
+                        return False
+                    chooser.geometry.add(placed, index_of[candidate.id])
+                    return True
+
+                extra, cut = pick(available, len(removed), admits, clock.clock, stop_at)
+                notes.append(f"{len(extra)} of {len(removed)} refilled" + (", stopped at its time cap" if cut else ""))
+                return kept + extra
 
         nearby = near_groups(snapshot, round(NEAR_UM * int(meta["dbu"])))
 
+        checks, pending = [], None
+        if result.taken and config.overlap_rule_check:
+            self.stage("rule check of round 1's set, beside its timing")
+            pending = background.submit(self.rule_check, result.taken, result.taken, out / "drc" / "round1", meta,
+                                        "rule check of round 1's set, beside verification")
+
         self.stage("verification: extraction and timing of every scene")
-        start_timing = verify.start_timing(self.config, cache=out / "verify" / "start")
-        outcome = verify.verify_and_back_out(config, context, result.taken, write_copy, out / "verify",
-                                             refill=refill, guard=guard, start=start_timing, deadline=self.deadline,
-                                             nearby=nearby)
+        with clock.stage("waiting for the start's timing"):
+            start_timing = start_pending.result()
+        if not result.taken:
+            outcome = verify.Outcome([], [], [], False)
+        else:
+            try:
+                outcome = verify.verify_and_back_out(config, context, result.taken, write_copy, out / "verify",
+                                                     refill=refill, guard=guard, start=start_timing,
+                                                     deadline=clock.last_round_start(), nearby=nearby,
+                                                     fallback=fallback)
+            finally:
+                for name, began, seconds in clock.measure_rounds():
+                    clock.record(f"verification {name}", began, seconds if seconds is not None else 0.0,
+                                 "" if seconds is not None else "no file written")
         shipped = list(outcome.groups)
         self.stage(f"verification shipped {len(shipped)} of {len(result.taken)} candidates")
 
-        shipped = self._rule_check(shipped, meta)
-        rows = build.number_rows(shipped)
-        change_list = changes.ChangeList(design=meta["design"], fingerprint=meta["fingerprint"],
-                                         dbu=int(meta["dbu"]), rows=rows)
-        changes.write(out / "changes.tsv", change_list)
-        augmented = out / "augmented.odb"
-        write_shapes.write(config.database, augmented, rows, meta, out / "augmented.log")
-        if rows:
-            broken = connectivity.check(augmented, write_shapes.plan(rows, meta), out / "connectivity.log")
-            if broken:
-                raise RunError(f"{len(broken)} added shapes are not connected to their net; see "
-                               f"{out / 'connectivity.log'}")
+        if pending is not None:
+            with clock.stage("waiting for the rule check"):
+                checks.append(pending.result())
+        shipped = self.screen_rules(shipped, checks, meta)
 
-        final = model.extended([model.reduce(candidate) for candidate in shipped])
-        write_drop_map(out / "drops_after.tsv", snapshot, final)
+        self.shipped_timed = shipped if outcome.timed else []
+        self.beside = critical.beside_critical(
+            {"chosen": result.taken, "timed": list(timed_groups.values()), "shipped": self.shipped_timed},
+            critical_nets, row_nets_of(layout))
+        critical.write_counts(out / "critical.tsv", self.beside)
+
+        self.stage("change list, augmented copy and connectivity")
+        with clock.stage("output"):
+            rows = build.number_rows(shipped)
+            change_list = changes.ChangeList(design=meta["design"], fingerprint=meta["fingerprint"],
+                                             dbu=int(meta["dbu"]), rows=rows)
+            changes.write(out / "changes.tsv", change_list)
+            augmented = out / "augmented.odb"
+            write_shapes.write(config.database, augmented, rows, meta, out / "augmented.log")
+            if rows:
+                broken = connectivity.check(augmented, write_shapes.plan(rows, meta), out / "connectivity.log")
+                if broken:
+                    raise RunError(f"{len(broken)} added shapes are not connected to their net; see "
+                                   f"{out / 'connectivity.log'}")
+
+            final = model.extended([model.reduce(candidate) for candidate in shipped])
+            write_drop_map(out / "drops_after.tsv", snapshot, final)
         return self._report(snapshot, model, final, result, shipped, generation, outcome, guard, protection,
                             reserve, settings, pool)
 
-    def _rule_check(self, shipped, meta):
+    def critical_nets(self, context, groups):
+        """Nets near the setup or hold WNS among those that the groups couple to. Periods come from the SDC that
+        the timer wrote for the power step (the first mode)."""
+        path = self.out / "power" / "mode.sdc"
+        try:
+            clocks = critical.sdc_clocks(path)
+            nets = {net for group in groups for net in critical.coupled_nets(group)}
+            return critical.critical_nets(context, nets, clocks)
+        except (OSError, critical.PeriodError) as error:
+            raise RunError(f"no clock period for the critical-net rule: {error}") from None
+
+    def rule_check(self, written, checked, folder, meta, stage):
+        """Rule check of the changed region of the checked groups, on a copy of the start that holds every
+        written group."""
         try:
             from jessamine import drc
         except ImportError:
             raise RunError("the rule check of the changed region (jessamine.drc) is not installed") from None
-        if not shipped:
-            return shipped
-        self.stage("rule check of the changed region")
-        folder = self.out / "drc"
-        rows = build.number_rows(shipped)
+        began = self.clock.clock()
+        folder = Path(folder)
+        folder.mkdir(parents=True, exist_ok=True)
+        rows = build.number_rows(written)
+        ids = {group.id for group in checked}
         edited = write_shapes.write(self.config.database, folder / "edited.odb", rows, meta, folder / "write.log")
-        flags = drc.check_region(self.config, self.config.database, edited, rows, meta, folder)
-        if not flags:
-            return shipped
-        kept_rows, removed = drc.remove_flagged(rows, flags)
-        kept_groups = {row.group for row in kept_rows}
-        (self.out / "drc_removed.tsv").write_text(
-            "group\trule\tplace\n" + "".join(f"{group}\t{rule}\t{place}\n" for group, rule, place in removed))
-        return [candidate for candidate in shipped if candidate.id in kept_groups]
+        mine = [row for row in rows if row.group in ids]
+        flags = drc.check_region(self.config, self.config.database, edited, mine, meta, folder)
+        _, removed = drc.remove_flagged(mine, flags, int(meta["dbu"]))
+        seconds = self.clock.clock() - began
+        self.clock.record(stage, began, seconds, f"{len(removed)} flagged groups of {len(ids)}")
+        return RuleCheck(ids, removed, seconds)
+
+    def screen_rules(self, shipped, checks, meta):
+        """The shipped set less every flagged group. Groups that no check covered (the refill's, or every group
+        when the check did not run beside round 1) are checked now, or left out when the limit leaves no time."""
+        kept, removed, unchecked = screen(shipped, checks)
+        if unchecked:
+            estimate = max((check.seconds for check in checks), default=0.0)
+            if self.clock.left() < estimate:
+                self.notes.append(f"{len(unchecked)} refilled groups were left out unchecked: the rule check took "
+                                  f"{estimate:.0f} s and {max(self.clock.left(), 0):.0f} s were left")
+            else:
+                name = "refill" if checks else "shipped"
+                self.stage(f"rule check of the {len(unchecked)} groups that no check covered")
+                check = self.rule_check(kept + unchecked, unchecked, self.out / "drc" / name, meta,
+                                        f"rule check of the {name} groups")
+                more, flagged, _ = screen(unchecked, [check])
+                removed += flagged
+                order = {group.id: number for number, group in enumerate(shipped)}
+                kept = sorted(kept + more, key=lambda group: order[group.id])
+        if removed:
+            (self.out / "drc_removed.tsv").write_text(
+                "group\trule\tplace\n" + "".join(f"{group}\t{rule}\t{place}\n" for group, rule, place in removed))
+        return kept
 
     def _report(self, snapshot, start, final, result, shipped, generation, outcome, guard, protection, reserve,
                 settings, pool):
+        report_began = self.clock.clock()
         config, out, meta = self.config, self.out, snapshot.meta
         shipped_ids = {candidate.id for candidate in shipped}
         result.model = final
@@ -375,10 +618,29 @@ class Augment:
                              f"{sum(protection.added(shipped).values()) * 1e15:.3f} fF in total")
         summary.notes.append(f"spare tracks left (smallest share of a gcell's start-free tracks): "
                              + ", ".join(f"{layer} {share:.2f}" for layer, share in reserve.remaining(shipped).items()))
-        summary.runtime_s = time.monotonic() - self.started
+        summary.notes += self.notes
+        summary.critical = report.CriticalFigures.of(self.critical, self.beside, outcome.timed)
+        self.clock.record("report", report_began, self.clock.clock() - report_began)
+        summary.stages = [(entry.name, entry.began_s, entry.seconds, entry.note) for entry in self.clock.ordered()]
+        summary.runtime_s = self.clock.elapsed()
         report.write_all(out, summary)
+        self.clock.write(out / "stages.tsv")
         self.stage("report written")
         return summary
+
+
+def row_nets_of(layout):
+    """Nets within coupling distance of one added shape, by the candidates' own coupling model."""
+    found = {}
+
+    def row_nets(row):
+        if row.kind != "wire":
+            return set()
+        key = (row.layer, tuple(row.box))
+        if key not in found:
+            found[key] = {int(net) for net, *_ in build.couplings(layout, [key])}
+        return found[key]
+    return row_nets
 
 
 def augment(config, out, replayed=()):
