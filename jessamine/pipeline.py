@@ -374,9 +374,10 @@ class Augment:
         gates = dict(build.gates(layout, reserve, protection), **{"slack-budget": guard})
         rules = selection.Rules.from_meta(meta)
         with clock.stage("selection") as notes:
+            began = clock.clock()
             settings.deadline = clock.selection_deadline(config.selection_s)
-            if settings.deadline < clock.clock() + config.selection_s:
-                notes.append(f"cut to {max(settings.deadline - clock.clock(), 0):.0f} s to leave a round and the finish")
+            if settings.deadline < began + config.selection_s:
+                notes.append(f"cut to {max(settings.deadline - began, 0):.0f} s to leave a round and the finish")
             chooser = selection.Selection(model, hotspots, pool, settings, rules, gates, preselected=preselected)
             result = chooser.run()
             notes.append(f"{len(result.taken)} taken in {len(result.batches)} batches")
