@@ -219,6 +219,15 @@ class RunClock:
     def selection_deadline(self, selection_s):
         return min(self.clock() + selection_s, self.last_round_start())
 
+    def verification_deadline(self):
+        """Deadline for the start of a verification round, or None when even round 1 would end past the limit.
+        Selection checks its deadline before each batch, so its last batch can end past the last round start. Round 1
+        is then timed at once and no round follows it."""
+        now = self.clock()
+        if now + self.round_estimate > self.deadline:
+            return None
+        return max(self.last_round_start(), now + 1.0)
+
     def refill_until(self, refill_s):
         """End of the refill's search, or None when it is off or no other round could follow it in time."""
         if refill_s == 0 or not self.room_for_round():
@@ -461,8 +470,12 @@ class Augment:
 
         nearby = near_groups(snapshot, round(NEAR_UM * int(meta["dbu"])))
 
+        deadline = clock.verification_deadline() if result.taken else None
+        if result.taken and deadline is None:
+            self.notes.append(f"the time limit left no room for round 1 after selection ({clock.left():.0f} s left, "
+                              f"a round takes about {clock.round_estimate:.0f} s), so no group shipped")
         checks, pending = [], None
-        if result.taken and config.overlap_rule_check:
+        if deadline is not None and config.overlap_rule_check:
             self.stage("rule check of round 1's set, beside its timing")
             pending = background.submit(self.rule_check, result.taken, result.taken, out / "drc" / "round1", meta,
                                         "rule check of round 1's set, beside verification")
@@ -470,13 +483,13 @@ class Augment:
         self.stage("verification: extraction and timing of every scene")
         with clock.stage("waiting for the start's timing"):
             start_timing = start_pending.result()
-        if not result.taken:
+        if deadline is None:
             outcome = verify.Outcome([], [], [], False)
         else:
             try:
                 outcome = verify.verify_and_back_out(config, context, result.taken, write_copy, out / "verify",
                                                      refill=refill, guard=guard, start=start_timing,
-                                                     deadline=clock.last_round_start(), nearby=nearby,
+                                                     deadline=deadline, nearby=nearby,
                                                      fallback=fallback)
             finally:
                 for name, began, seconds in clock.measure_rounds():

@@ -63,6 +63,27 @@ def test_a_round_that_wrote_nothing_keeps_the_estimate(tmp_path):
     assert run.round_estimate == 100
 
 
+def test_verification_may_start_rounds_until_the_last_round_start():
+    clock = FakeClock(300)
+    run = RunClock(settings(), clock)
+    clock.now = 500
+    assert run.verification_deadline() == 1000
+
+
+def test_a_selection_batch_past_the_last_round_start_still_gets_round_1_alone():
+    clock = FakeClock()
+    run = RunClock(settings(), clock)
+    clock.now = 730
+    assert run.verification_deadline() == 731
+
+
+def test_no_round_when_round_1_would_end_past_the_limit():
+    clock = FakeClock()
+    run = RunClock(settings(), clock)
+    clock.now = 900.5
+    assert run.verification_deadline() is None
+
+
 def test_refill_searches_until_its_cap_or_the_last_round_start():
     clock = FakeClock()
     run = RunClock(settings(), clock)
