@@ -98,9 +98,22 @@ class CriticalNets:
         return self.setup | self.hold
 
 
+def near_endpoints(context, periods, default_s, slow):
+    """Endpoints near the setup WNS (slow corner) and near the hold WNS (any scene)."""
+    setup = context.endpoint_setup_slack[:, slow]
+    limits = SETUP_SHARE * np.where(np.isfinite(periods), periods, default_s)
+    near_setup = np.any(np.isfinite(setup) & (setup < limits[:, None]), axis=1)
+    hold, wns = context.endpoint_hold_slack, context.scene_hold_wns
+    near_hold = np.any(np.isfinite(hold) & np.isfinite(wns)[None, :] & (hold <= wns[None, :] + HOLD_WINDOW_S), axis=1)
+    return near_setup, near_hold
+
+
 def critical_nets(context, nets, clocks):
     """Among the given nets, those on a path near the setup WNS (slow-corner setup slack under a tenth of the
-    period, in any mode) and those near the hold WNS (hold slack within 5 ps of the scene's hold WNS, any scene)."""
+    period, in any mode) and those near the hold WNS (hold slack within 5 ps of the scene's hold WNS, any scene).
+
+    A clock net's own pin slack does not follow the paths that it launches or captures, so a clock net counts
+    when any endpoint that it captures or launches to is near either WNS."""
     nets = np.unique(np.asarray(list(nets), np.int64))
     nets = nets[(nets >= 0) & (nets < len(context.nets))]
     if not clocks:
@@ -123,6 +136,14 @@ def critical_nets(context, nets, clocks):
         slack = context.net_hold_slack[nets]
         near = np.isfinite(slack) & np.isfinite(wns)[None, :] & (slack <= wns[None, :] + HOLD_WINDOW_S)
         hold = set(nets[np.any(near, axis=1)].tolist())
+
+    near_setup, near_hold = near_endpoints(context, periods, default_s, slow)
+    for net in nets[context.net_is_clock[nets]].tolist():
+        reached = np.union1d(context.cone(net, "capture"), context.cone(net))
+        if near_setup[reached].any():
+            setup.add(net)
+        if near_hold[reached].any():
+            hold.add(net)
     return CriticalNets(setup, hold, [context.scenes[number] for number in slow], clocks, mapped, default_s)
 
 

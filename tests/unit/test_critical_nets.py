@@ -13,12 +13,15 @@ CLOCKS = [Clock("port_clk", 760 * PS, ["port_clk"]), Clock("core_clk", 1000 * PS
 # net: (capturing clock net, endpoint, setup slack and hold slack in ps for each scene)
 NETS = {
     "a": ("port_clk", "r1/D", (80, 200, 80, 200), (30, 20, 30, 20)),
-    "b": ("core_clk", "r2/D", (90, 200, 120, 200), (30, 20, 30, 20)),
-    "c": ("port_clk", "r3/D", (300, 20, 300, 20), (30, 20, 30, 20)),
+    "b": ("core_leaf", "r2/D", (90, 200, 120, 200), (30, 20, 30, 20)),
+    "c": ("quiet_leaf", "r3/D", (300, 20, 300, 20), (30, 20, 30, 20)),
     "d": ("port_clk", "r4/D", (200, 200, 70, 200), (30, 20, 30, 20)),
-    "h": ("core_clk", "r5/D", (400, 400, 400, 400), (30, 11.5, 30, 12.5)),
+    "h": ("hold_leaf", "r5/D", (400, 400, 400, 400), (30, 11.5, 30, 12.5)),
 }
-NAMES = ["port_clk", "core_clk", *NETS]
+# clock nets: (driver, setup slack in ps of their own pins); launch_leaf clocks the register that drives d
+CLOCK_NETS = {"port_clk": (None, 150), "core_clk": (None, 150), "core_leaf": ("core_clk", 150),
+              "quiet_leaf": ("port_clk", 150), "hold_leaf": ("core_clk", 150), "launch_leaf": ("port_clk", 150)}
+NAMES = [*CLOCK_NETS, *NETS]
 
 
 def context():
@@ -26,7 +29,12 @@ def context():
     a sits at 10.5% of its period, b at 9%: a tenth of one period for both would get one of them wrong."""
     scene_rows = []
     for column, scene in enumerate(SCENES):
-        rows = [["net", "port_clk", "inf", "inf", "500", "1"], ["net", "core_clk", "inf", "inf", "500", "1"]]
+        rows = []
+        for name, (driver, slack) in CLOCK_NETS.items():
+            rows.append(["net", name, repr(slack * PS), repr(slack * PS), "500", "1"])
+            if driver:
+                rows.append(["arc", driver, name])
+        rows.append(["arc", "launch_leaf", "d"])
         for net, (clock, pin, setup, hold) in NETS.items():
             rows.append(["net", net, repr(setup[column] * PS), repr(hold[column] * PS), "1000", "0"])
             rows.append(["end", "setup", pin, repr(setup[column] * PS), net])
@@ -65,13 +73,22 @@ def test_setup_counts_the_slow_corner_of_every_mode_and_no_fast_corner():
     nets = found()
     assert net("d") in nets.setup
     assert net("c") not in nets.setup
-    assert nets.setup == {net("b"), net("d")}
+    assert {NAMES[number] for number in nets.setup} >= {"b", "d"} and net("a") not in nets.setup
     assert nets.slow_scenes == ["func/slow", "bypass/slow"]
 
 
 def test_hold_is_near_within_five_picoseconds_of_the_scene_hold_wns():
     nets = found()
-    assert nets.hold == {net("h")}
+    assert net("h") in nets.hold
+    assert not {net(name) for name in NETS if name != "h"} & nets.hold
+
+
+def test_a_clock_net_counts_by_the_endpoints_that_it_captures_or_launches_to():
+    nets = found()
+    assert {NAMES[number] for number in nets.setup if number < len(CLOCK_NETS)} == {
+        "core_leaf", "launch_leaf", "core_clk", "port_clk"}
+    assert {NAMES[number] for number in nets.hold if number < len(CLOCK_NETS)} == {"hold_leaf", "core_clk"}
+    assert net("quiet_leaf") not in nets.either
 
 
 def test_clock_source_found_by_its_port_net():
@@ -82,7 +99,7 @@ def test_clock_source_found_by_its_port_net():
 
 def test_an_unmapped_clock_leaves_its_endpoints_at_the_longest_period():
     clocks = [Clock("port_clk", 760 * PS, ["port_clk_pad"]), CLOCKS[1]]
-    nets = critical.critical_nets(context(), range(len(NAMES)), clocks)
+    nets = critical.critical_nets(context(), [net("a")], clocks)
     assert nets.mapped == ["core_clk"]
     assert net("a") in nets.setup
 
@@ -103,9 +120,9 @@ def test_no_clock_or_no_slow_scene_is_an_error():
 
 def test_fallback_is_the_chosen_set_less_groups_near_any_critical_net():
     chosen = [group(1, ["a"]), group(2, ["b"]), group(3, ["h"]), group(4, ["c"]), group(5, ["d", "a"]),
-              group(6, [])]
+              group(6, []), group(7, ["quiet_leaf"]), group(8, ["hold_leaf"])]
     kept = critical.conservative(chosen, found())
-    assert [item.id for item in kept] == [1, 4, 6]
+    assert [item.id for item in kept] == [1, 4, 6, 7]
 
 
 def test_counts_of_groups_and_shapes_beside_critical_nets():
@@ -179,6 +196,6 @@ def test_report_section_of_straps_beside_critical_nets():
                              critical=report.CriticalFigures.of(found(), counts, True))
     text = report.report_text(summary)
     assert "port_clk 760 ps, core_clk 1000 ps" in text
-    assert "2 are near the setup WNS and 1 near the hold WNS" in text
+    assert "6 are near the setup WNS and 3 near the hold WNS" in text
     shipped = [line for line in text.splitlines() if line.startswith("shipped with timing kept")]
     assert shipped and shipped[0].split()[-6:] == ["1", "1", "0", "0", "1", "1"]
