@@ -151,10 +151,13 @@ def coupled_nets(group):
     return {int(net) for net, *_ in group.couplings}
 
 
-def conservative(chosen, critical):
-    """The chosen groups less every one within coupling distance of a critical net."""
-    either = critical.either
-    return [group for group in chosen if not coupled_nets(group) & either]
+def conservative(chosen, critical, clock_nets=()):
+    """The chosen groups less every one within coupling distance of a critical net or of any clock net.
+
+    Every clock net is left bare, because input and output delays that follow a clock's mean arrival tie a port
+    path to loads anywhere on that clock's tree, which no fan-out cone shows."""
+    barred = critical.either | {int(net) for net in clock_nets}
+    return [group for group in chosen if not coupled_nets(group) & barred]
 
 
 def beside_critical(sets, critical, row_nets):

@@ -413,9 +413,9 @@ class Augment:
 
         with clock.stage("fallback set") as notes:
             critical_nets = self.critical_nets(context, list(result.taken) + available)
-            fallback = critical.conservative(result.taken, critical_nets)
+            fallback = critical.conservative(result.taken, critical_nets, np.flatnonzero(context.net_is_clock))
             notes.append(f"{len(fallback)} of {len(result.taken)} groups clear of {len(critical_nets.either)} "
-                         "critical nets")
+                         "critical nets and of every clock net")
         self.critical = critical_nets
         self.stage(f"fallback set: {len(fallback)} of {len(result.taken)} candidates")
 

@@ -125,6 +125,12 @@ def test_fallback_is_the_chosen_set_less_groups_near_any_critical_net():
     assert [item.id for item in kept] == [1, 4, 6, 7]
 
 
+def test_fallback_leaves_every_clock_net_bare():
+    chosen = [group(1, ["a"]), group(7, ["quiet_leaf"]), group(9, ["c", "port_clk"])]
+    clocks = [net(name) for name in CLOCK_NETS]
+    assert [item.id for item in critical.conservative(chosen, found(), clocks)] == [1]
+
+
 def test_counts_of_groups_and_shapes_beside_critical_nets():
     near = group(2, ["b", "c"], [row("wire", "b"), row("wire", "c"), row("via")])
     chosen = [group(1, ["a"]), near, group(3, ["h"]), group(5, ["d"])]
