@@ -151,13 +151,19 @@ def coupled_nets(group):
     return {int(net) for net, *_ in group.couplings}
 
 
-def conservative(chosen, critical, clock_nets=()):
-    """The chosen groups less every one within coupling distance of a critical net or of any clock net.
+def conservative(chosen, critical, clock_nets=(), nearby=None):
+    """The chosen groups less every one within coupling distance of a critical net or of any clock net, and, with
+    nearby(groups, nets), less those that it finds near the wires of those nets.
 
     Every clock net is left bare, because input and output delays that follow a clock's mean arrival tie a port
-    path to loads anywhere on that clock's tree, which no fan-out cone shows."""
+    path to loads anywhere on that clock's tree, which no fan-out cone shows. Extraction also couples a strap to
+    wires beyond the coupling table's reach, which nearby covers."""
     barred = critical.either | {int(net) for net in clock_nets}
-    return [group for group in chosen if not coupled_nets(group) & barred]
+    kept = [group for group in chosen if not coupled_nets(group) & barred]
+    if nearby is not None and kept and barred:
+        near = {group.id for group in nearby(kept, sorted(barred))}
+        kept = [group for group in kept if group.id not in near]
+    return kept
 
 
 def beside_critical(sets, critical, row_nets):

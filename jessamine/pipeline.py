@@ -411,11 +411,14 @@ class Augment:
         available = sorted((by_id[key] for key in open_ids if gain_of[key] > 0),
                            key=lambda candidate: -gain_of[candidate.id] / chooser.tracks[index_of[candidate.id]])
 
+        nearby = near_groups(snapshot, round(NEAR_UM * int(meta["dbu"])))
+
         with clock.stage("fallback set") as notes:
             critical_nets = self.critical_nets(context, list(result.taken) + available)
-            fallback = critical.conservative(result.taken, critical_nets, np.flatnonzero(context.net_is_clock))
-            notes.append(f"{len(fallback)} of {len(result.taken)} groups clear of {len(critical_nets.either)} "
-                         "critical nets and of every clock net")
+            fallback = critical.conservative(result.taken, critical_nets, np.flatnonzero(context.net_is_clock),
+                                             nearby)
+            notes.append(f"{len(fallback)} of {len(result.taken)} groups more than {NEAR_UM:g} um from "
+                         f"{len(critical_nets.either)} critical nets and every clock net")
         self.critical = critical_nets
         self.stage(f"fallback set: {len(fallback)} of {len(result.taken)} candidates")
 
@@ -467,8 +470,6 @@ class Augment:
                 extra, cut = pick(available, len(removed), admits, clock.clock, stop_at)
                 notes.append(f"{len(extra)} of {len(removed)} refilled" + (", stopped at its time cap" if cut else ""))
                 return kept + extra
-
-        nearby = near_groups(snapshot, round(NEAR_UM * int(meta["dbu"])))
 
         deadline = clock.verification_deadline() if result.taken else None
         if result.taken and deadline is None:

@@ -125,6 +125,19 @@ def test_fallback_is_the_chosen_set_less_groups_near_any_critical_net():
     assert [item.id for item in kept] == [1, 4, 6, 7]
 
 
+def test_fallback_leaves_out_groups_near_the_wires_of_critical_and_clock_nets():
+    chosen = [group(1, ["a"]), group(4, ["c"]), group(6, [])]
+    asked = []
+
+    def nearby(groups, nets):
+        asked.append(set(nets))
+        return [item for item in groups if item.id == 4]
+    clocks = [net(name) for name in CLOCK_NETS]
+    kept = critical.conservative(chosen, found(), clocks, nearby)
+    assert [item.id for item in kept] == [1, 6]
+    assert asked == [found().either | set(clocks)]
+
+
 def test_fallback_leaves_every_clock_net_bare():
     chosen = [group(1, ["a"]), group(7, ["quiet_leaf"]), group(9, ["c", "port_clk"])]
     clocks = [net(name) for name in CLOCK_NETS]
