@@ -115,7 +115,7 @@ def critical_lines(figures):
     lines = [f"Straps beside critical nets. A net is near the setup WNS when its setup slack at the slow corner "
              f"({', '.join(figures.slow_scenes)}) is under 10% of the period of the clock that captures its worst "
              f"path, and near the hold WNS when its hold slack in any scene is within 5 ps of that scene's hold WNS. "
-             f"Periods come from the SDC as the timer read it ({periods}); an endpoint that no clock source reaches "
+             f"A clock net counts by the endpoints that it captures or launches to. Periods come from the SDC as the timer read it ({periods}); an endpoint that no clock source reaches "
              f"takes {figures.default_ps:.0f} ps. Coupling distance is the candidates' own: a parallel run within "
              f"the layer's coupling table, or a crossing on the next layer. Of the nets that candidates couple to, "
              f"{figures.setup_nets} are near the setup WNS and {figures.hold_nets} near the hold WNS."]
