@@ -9,7 +9,8 @@ import numpy as np
 from jessamine.changes import ChangeRow
 from jessamine.reserve import Reserve
 from jessamine.legality import (GROUND_NET, HORIZONTAL, MACRO_SUPPLY_PIN, OBSTRUCTION, OBSTRUCTION_NET, PIN,
-                                POWER_NET, SUPPLY_WIRE, VERTICAL, LegalityError, Occupancy, Rules, ShapeSet,
+                                POWER_NET, SUPPLY_WIRE, VERTICAL, VIA_METAL, LegalityError, Occupancy, Rules,
+                                ShapeSet,
                                 Violation, along_cross, contains, cut_conflicts, inside_any, make_box,
                                 metal_conflicts, shape_rules, via_box, via_shapes)
 
@@ -67,6 +68,14 @@ class Candidate:
     cuts: list = field(default_factory=list)
     usage: object = None
     protected_cap: dict = field(default_factory=dict)
+    base: int = None
+    joins: tuple = ()
+    stacks: int = 0
+
+    @property
+    def compound(self):
+        """A strap that carries its own stacks down to the rails."""
+        return self.stacks > 0 and self.kind in ("strap", "landing")
 
     def track_length(self):
         return sum(self.track_use.values())
@@ -89,6 +98,25 @@ class GridIndex:
         kind = np.asarray(arrays[f"{prefix}_edge_kind"], dtype=np.int64)
         wire = (kind == 0) & (self.level[a] == self.level[b])
         self.edge_a, self.edge_b, self.edge_g = a[wire], b[wire], g[wire]
+        self._index()
+
+    def append(self, nodes, edges):
+        """Adds new nodes (x, y, level), numbered on from node_count, and the wire edges among them
+        (a, b, siemens) of metal chosen in a batch, so that later metal can land on it."""
+        nodes = np.asarray(nodes, dtype=np.int64).reshape(-1, 3)
+        self.x = np.concatenate([self.x, nodes[:, 0]])
+        self.y = np.concatenate([self.y, nodes[:, 1]])
+        self.level = np.concatenate([self.level, nodes[:, 2]])
+        self.node_count = len(self.x)
+        edges = [(int(a), int(b), float(g)) for a, b, g in edges]
+        wires = [edge for edge in edges if self.level[edge[0]] == self.level[edge[1]]]
+        if wires:
+            self.edge_a = np.concatenate([self.edge_a, [edge[0] for edge in wires]]).astype(np.int64)
+            self.edge_b = np.concatenate([self.edge_b, [edge[1] for edge in wires]]).astype(np.int64)
+            self.edge_g = np.concatenate([self.edge_g, [edge[2] for edge in wires]])
+        self._index()
+
+    def _index(self):
         self.edge_level = self.level[self.edge_a]
         boxes = np.column_stack([np.minimum(self.x[self.edge_a], self.x[self.edge_b]),
                                  np.minimum(self.y[self.edge_a], self.y[self.edge_b]),
@@ -236,6 +264,9 @@ class Layout:
         self.occupancy = Occupancy(self.rules, metals, cuts)
         self.anchors = {}
         self.graphs = {name: GridIndex(arrays, name, self) for name in NETS}
+        self.start_count = {name: graph.node_count for name, graph in self.graphs.items()}
+        self.owners = {name: [] for name in NETS}
+        self.committed = []
         self.inst_x = np.asarray(arrays.get("inst_x", np.zeros(0)), dtype=np.int64)
         self.inst_y = np.asarray(arrays.get("inst_y", np.zeros(0)), dtype=np.int64)
         self.inst_kind = np.asarray(arrays.get("inst_kind", np.zeros(0)), dtype=np.int64)
@@ -275,6 +306,50 @@ class Layout:
         self.anchors[key] = found
         return found
 
+    def commit(self, candidates):
+        """Metal chosen in a batch becomes part of the layout: occupancy for the metal that follows, and
+        same-net metal with grid nodes to land on. Each candidate's new nodes must already be numbered on
+        from the net's node count (see renumber), in the order given."""
+        metal = {}
+        cuts = {}
+        by_net = {name: ([], []) for name in NETS}
+        for candidate in candidates:
+            graph = self.graphs[candidate.net]
+            nodes, edges = by_net[candidate.net]
+            expected = graph.node_count + len(nodes)
+            if candidate.base != expected:
+                raise CandidateError(f"candidate {candidate.id}: its nodes start at {candidate.base}, the "
+                                     f"{candidate.net} grid continues at {expected}")
+            nodes.extend(candidate.new_nodes)
+            edges.extend(candidate.edges)
+            self.owners[candidate.net].append((candidate.base, candidate.base + len(candidate.new_nodes),
+                                               candidate.id))
+            net_id = NETS[candidate.net]
+            wires = {(row.layer, tuple(row.box)) for row in candidate.rows if row.kind == "wire"}
+            for layer, box in candidate.metal:
+                kind = SUPPLY_WIRE if (layer, tuple(box)) in wires else VIA_METAL
+                metal.setdefault(layer, []).append((tuple(box), net_id, kind))
+            for layer, box in candidate.cuts:
+                cuts.setdefault(layer, []).append((tuple(box), net_id, 0))
+            self.committed.append(candidate.id)
+        for name, (nodes, edges) in by_net.items():
+            if nodes:
+                self.graphs[name].append(nodes, edges)
+        for layer, items in metal.items():
+            old = self.occupancy.metal(layer)
+            self.occupancy.metals[layer] = old.extended(*_columns(items))
+        for layer, items in cuts.items():
+            old = self.occupancy.cut(layer)
+            self.occupancy.cuts[layer] = old.extended(*_columns(items))
+        self.anchors = {}
+
+    def owner_of(self, net, node):
+        """Id of the chosen candidate whose new node this is, or None for a node of the start."""
+        for low, high, number in self.owners[net]:
+            if low <= node < high:
+                return number
+        return None
+
     def supply_name(self, net):
         return self.supply["power"] if net == "power" else self.supply["ground"]
 
@@ -301,6 +376,37 @@ class Layout:
             return self.levels[layer]
         except KeyError:
             raise CandidateError(f"unknown metal layer {layer}") from None
+
+
+def _columns(items):
+    return (np.asarray([box for box, _, _ in items], dtype=np.int64).reshape(-1, 4),
+            np.asarray([net for _, net, _ in items], dtype=np.int64),
+            np.asarray([kind for _, _, kind in items], dtype=np.int64))
+
+
+def renumber(candidate, base):
+    """Moves the candidate's new nodes to ids from base on, as they are numbered once it is chosen."""
+    old = candidate.base
+    if old is None:
+        raise CandidateError(f"candidate {candidate.id} has no node base")
+    shift = base - old
+    if shift:
+        candidate.edges = [(a + shift if a >= old else a, b + shift if b >= old else b, g)
+                           for a, b, g in candidate.edges]
+        candidate.base = base
+
+
+def closure(candidates):
+    """The candidates whose landings on metal of other candidates are all in the set, repeated until none
+    is left without its metal."""
+    kept = list(candidates)
+    while True:
+        present = {candidate.id for candidate in kept}
+        remaining = [candidate for candidate in kept
+                     if all(number in present for number in getattr(candidate, "joins", ()))]
+        if len(remaining) == len(kept):
+            return kept
+        kept = remaining
 
 
 # protection
@@ -448,6 +554,25 @@ class Stack:
     ok: bool = True
 
 
+@dataclass
+class Placed:
+    """A stack placed at (x, y) on a rail, anchored there."""
+
+    stack: Stack
+    x: int
+    y: int
+    top: tuple = None
+
+    def add(self, build):
+        for layer, pad in self.stack.wires:
+            build.wire(layer, pad)
+        last = len(self.stack.vias) - 1
+        for index, (cut, landing, rows_, cols_) in enumerate(self.stack.vias):
+            anchors = ((("M2", self.x, self.y),) if index == 0 else
+                       (self.top,) if index == last and self.top is not None else ())
+            build.via(cut, landing, rows_, cols_, anchors=anchors)
+
+
 def stack_rows(rules, x, y_low, low, high, y_high=None, top_width=None):
     """Shapes of a via stack at x from metal level `low` (at y_low) to metal level `high`.
 
@@ -490,7 +615,8 @@ class Generator:
     """Strap, stack and landing candidates inside windows around hot spots."""
 
     def __init__(self, layout, protection, reserve=None, strap_layers=("M4", "M5", "M6"),
-                 stack_layers=("V2", "V3", "V4", "V5"), wide=True, drop_pitch=540, stack_stride=4):
+                 stack_layers=("V2", "V3", "V4", "V5"), wide=True, drop_pitch=540, stack_stride=4, near=2700,
+                 near_stacks=2, variants=True):
         self.layout = layout
         self.rules = layout.rules
         self.occupancy = layout.occupancy
@@ -501,6 +627,11 @@ class Generator:
         self.wide = wide
         self.drop_pitch = drop_pitch
         self.stack_stride = stack_stride
+        self.near = near
+        self.near_stacks = near_stacks
+        self.variants = variants
+        self.focus = None
+        self.chosen_straps = ()
         self.next_id = 1
         self.seen = set()
         self.stack_cache = {}
@@ -526,19 +657,7 @@ class Generator:
         margin = int(round(window_um * self.layout.dbu / 2))
         pieces = [(index, net, layer, part) for index in range(len(hotspots)) for net in NETS
                   for layer in [*self.strap_layers, "stacks"] for part in range(PARTS)]
-        if jobs > 1 and len(pieces) > 1:
-            global _FORKED
-            _FORKED = (self, list(hotspots), margin, pieces)
-            try:
-                with multiprocessing.get_context("fork").Pool(min(jobs, len(pieces))) as pool:
-                    found = pool.map(_generate_piece, range(len(pieces)), chunksize=1)
-            finally:
-                _FORKED = None
-        else:
-            first = self.next_id
-            found = [self._piece(hotspots, margin, piece) for piece in pieces]
-            self.next_id = first
-
+        found = self._run(lambda piece: self._piece(hotspots, margin, piece), pieces, jobs)
         candidates = []
         barred = {hotspot.id: Counter() for hotspot in hotspots}
         stats = {hotspot.id: Counter() for hotspot in hotspots}
@@ -560,11 +679,92 @@ class Generator:
                 del counts["no-free-track"]
         return Generation(candidates, barred, stats)
 
+    def _run(self, work, pieces, jobs):
+        if jobs > 1 and len(pieces) > 1:
+            global _FORKED
+            _FORKED = (work, pieces)
+            try:
+                with multiprocessing.get_context("fork").Pool(min(jobs, len(pieces))) as pool:
+                    return pool.map(_generate_piece, range(len(pieces)), chunksize=1)
+            finally:
+                _FORKED = None
+        first = self.next_id
+        found = [work(piece) for piece in pieces]
+        self.next_id = first
+        return found
+
+    def regenerate(self, chosen, hotspots, focus, window_um, margin_um=2.7, jobs=1):
+        """Candidates that land on metal chosen in the last batch, which becomes part of the layout first.
+
+        chosen are the batch's candidates with their nodes numbered as the drop model numbers them (see
+        renumber). focus maps the id of each hot spot still open to the (x, y) of its worst cell; around a
+        square of window_um there, straps that cross each chosen strap within margin_um of it, and stacks
+        from the rails up to it, are made again against the new metal. Only those that land on chosen metal
+        are kept, and none that repeats an earlier candidate. Ids go on from the last ones given."""
+        self.layout.commit(chosen)
+        dbu = self.layout.dbu
+        half = int(round(window_um * dbu / 2))
+        margin = int(round(margin_um * dbu))
+        by_id = {hotspot.id: hotspot for hotspot in hotspots}
+        pieces = []
+        for candidate in chosen:
+            point = focus.get(candidate.hotspot)
+            if point is None:
+                continue
+            square = (point[0] - half, point[1] - half, point[0] + half, point[1] + half)
+            for row in candidate.rows:
+                if row.kind != "wire" or row.layer not in ("M4", "M5", "M6"):
+                    continue
+                rule = self.rules.metal(row.layer)
+                a0, a1, _, _ = (int(v[0]) for v in along_cross(np.asarray([row.box]), rule.direction))
+                if a1 - a0 < 1000:
+                    continue
+                grown = (row.box[0] - margin, row.box[1] - margin, row.box[2] + margin, row.box[3] + margin)
+                window = _overlap(_overlap(grown, square), self.layout.core)
+                if window is None:
+                    continue
+                level = int(row.layer[1:])
+                layers = [layer for layer in self.strap_layers if abs(int(layer[1:]) - level) == 1]
+                for layer in [*layers, "stacks"]:
+                    for part in range(PARTS if layer != "stacks" else 1):
+                        pieces.append((candidate.hotspot, candidate.net, layer, part, window, (row.layer, row.box)))
+        found = self._run(lambda piece: self._again(piece), pieces, jobs)
+        made = []
+        stats = Counter()
+        for (hotspot, *_), (items, count) in zip(pieces, found):
+            stats.update(count)
+            for candidate in items:
+                key = tuple((row.kind, row.layer, row.box) for row in candidate.rows)
+                if not candidate.joins or key in self.seen:
+                    stats["repeated" if key in self.seen else "not-joined"] += 1
+                    continue
+                self.seen.add(key)
+                candidate.id = self._new_id()
+                made.append(candidate)
+        return Generation(made, {}, {"regenerated": stats})
+
+    def _again(self, piece):
+        hotspot, net, layer, part, window, strap = piece
+        self.focus = window
+        self.stack_cache = {}
+        self.m5_positions = self.rules.metal("M5").track_positions(window[0], window[2])
+        seen, self.seen = self.seen, set()
+        count = Counter()
+        try:
+            if layer == "stacks":
+                made = self._stacks_to(strap, window, net, hotspot, count)
+            else:
+                made = self._straps(window, layer, net, hotspot, count, part)
+        finally:
+            self.seen = seen
+        return made, count
+
     def _piece(self, hotspots, margin, piece):
         """Candidates of one piece of the work, with their counts; nothing made here is remembered."""
         index, net, layer, part = piece
         hotspot = hotspots[index]
         window = self._window(hotspot.box, margin)
+        self.focus = hotspot.box
         self.stack_cache = {}
         # rail stacks are laid out for every M5 track of the piece at once
         self.m5_positions = self.rules.metal("M5").track_positions(window[0], window[2])[part::PARTS]
@@ -685,28 +885,28 @@ class Generator:
                     continue
                 self.seen.add(key)
                 box = make_box(rule.direction, start, stop, position - width // 2, position + width // 2)
-                candidate = self._strap(layer, box, net, hotspot, count)
-                if candidate is not None:
-                    found.append(candidate)
+                found += self._strap(layer, box, net, hotspot, count)
         if free_tracks < len(positions):
             count["no-free-track"] += len(positions) - free_tracks
         return found
 
     def _strap(self, layer, box, net, hotspot, count):
+        """Candidates of one strap: joined to same-net metal where it crosses it, and with its own stacks
+        down to the rails (all of them, and only those nearest the hot spot), each where the joins allow."""
         rule = self.rules.metal(layer)
         net_id = NETS[net]
         build = Shapes(self.layout.supply_name(net), hotspot)
         verdict = shape_rules(rule, [box])[0]
         if verdict:
             count["legality"] += 1
-            return None
+            return []
         problem = self.occupancy.check_metal(layer, [box], net_id)[0]
         if problem is not None:
             count["macro" if problem.kind in (OBSTRUCTION, MACRO_SUPPLY_PIN) else "legality"] += 1
-            return None
+            return []
         if self.protection.neighbour(layer, [box])[0] is not None:
             count["protected"] += 1
-            return None
+            return []
         build.wire(layer, box)
         width = min(box[2] - box[0], box[3] - box[1])
 
@@ -719,16 +919,48 @@ class Generator:
             ups += self._crossing_vias(build, layer, box, above, net_id, upper_is_new=False)
         if f"V{level - 1}" in self.stack_layers and below in self.rules.metals:
             downs += self._crossing_vias(build, layer, box, below, net_id, upper_is_new=True)
+        stacks = []
         if layer == "M5":
-            downs += self._rail_stacks(build, box, net_id, width)
+            stacks = self._rail_stacks(box, net_id, width)
         if layer == "M4":
-            downs += self._rail_drops(build, box, net_id)
-        if ups + downs < 2 or (layer in ("M4", "M5") and downs == 0):
+            stacks = self._rail_drops(box, net_id)
+
+        choices = [stacks]
+        if self.variants and stacks:
+            near = self._nearest(stacks)
+            if len(near) < len(stacks):
+                choices.append(near)
+            choices.append([])
+        made = []
+        for chosen in choices:
+            total = downs + len(chosen)
+            if ups + total < 2 or (layer in ("M4", "M5") and total == 0):
+                continue
+            variant = Shapes(build.net, hotspot)
+            variant.rows = list(build.rows)
+            for stack in chosen:
+                stack.add(variant)
+            kind = "landing" if any(row.kind == "via" and row.anchors and row.anchors[0][0] == "M4"
+                                    for row in variant.rows) else "strap"
+            candidate = self._finish(variant, net, kind, layer, hotspot, count)
+            if candidate is not None:
+                candidate.stacks = len(chosen)
+                made.append(candidate)
+        if not made and not any(ups + downs + len(chosen) >= 2 for chosen in choices):
             count["no-anchor"] += 1
-            return None
-        kind = "landing" if any(row.kind == "via" and row.anchors and row.anchors[0][0] == "M4"
-                                for row in build.rows) else "strap"
-        return self._finish(build, net, kind, layer, hotspot, count)
+        return made
+
+    def _nearest(self, stacks):
+        """The stacks that lie nearest the hot spot: those within reach of its box, or failing that the
+        closest, at most near_stacks of them."""
+        if self.focus is None:
+            return stacks[:self.near_stacks]
+        x0, y0, x1, y1 = self.focus
+        def distance(stack):
+            return (max(x0 - stack.x, 0, stack.x - x1) ** 2 + max(y0 - stack.y, 0, stack.y - y1) ** 2) ** 0.5
+        ranked = sorted(stacks, key=lambda stack: (distance(stack), stack.x, stack.y))
+        inside = [stack for stack in ranked if distance(stack) <= self.near]
+        return sorted((inside or ranked)[:self.near_stacks], key=lambda stack: (stack.x, stack.y))
 
     def _crossing_vias(self, build, layer, box, other, net_id, upper_is_new):
         """Vias between the strap and same-net metal on the level above or below where it crosses."""
@@ -779,22 +1011,17 @@ class Generator:
             placed += 1
         return placed
 
-    def _rail_stacks(self, build, box, net_id, width):
+    def _rail_stacks(self, box, net_id, width):
         """Stacks from an M5 strap down to each same-net M2 rail that it crosses."""
         if not {"V2", "V3", "V4"} <= self.stack_layers:
-            return 0
+            return []
         x = (box[0] + box[2]) // 2
-        placed = 0
+        placed = []
         for y, rail in self._rails(box, net_id):
             stacks = self._stacks(self.m5_positions, y, 2, 5, net_id, top_width=width, rail=rail, tag="m5")
             stack = stacks.get(x)
-            if stack is None:
-                continue
-            for layer, pad in stack.wires:
-                build.wire(layer, pad)
-            for index, (cut, landing, rows_, cols_) in enumerate(stack.vias):
-                build.via(cut, landing, rows_, cols_, anchors=(("M2", x, y),) if index == 0 else ())
-            placed += 1
+            if stack is not None:
+                placed.append(Placed(stack, x, y))
         return placed
 
     def _rails(self, box, net_id):
@@ -853,37 +1080,32 @@ class Generator:
         self.stack_cache[key] = found
         return found
 
-    def _rail_drops(self, build, box, net_id):
+    def _rail_drops(self, box, net_id):
         """Drops from an M4 strap to the nearest same-net M2 rail through a bridging M3 pad."""
         if not {"V2", "V3"} <= self.stack_layers:
-            return 0
+            return []
         y_strap = (box[1] + box[3]) // 2
         shapes = self.occupancy.metal("M2").near((box[0], box[1] - 300, box[2], box[3] + 300))
         mine = (shapes.net == net_id) & (shapes.kind == SUPPLY_WIRE)
         rails = [r for r in shapes.boxes[mine] if r[2] - r[0] > r[3] - r[1]]
         if not rails:
-            return 0
+            return []
         rail = min(rails, key=lambda r: abs((r[1] + r[3]) // 2 - y_strap))
         y_rail = (int(rail[1]) + int(rail[3])) // 2
         if abs(y_rail - y_strap) > 2 * self.rules.metal("M4").pitch:
-            return 0
+            return []
         m3 = self.rules.metal("M3")
         xs = m3.track_positions(max(box[0], int(rail[0])) + 100, min(box[2], int(rail[2])) - 100)
         xs = xs[::max(1, self.drop_pitch // (4 * m3.pitch))]
         rail = tuple(int(v) for v in rail)
         stacks = self._stacks(xs, y_rail, 2, 4, net_id, y_high=y_strap, rail=rail)
-        placed = 0
+        placed = []
         last = None
         for x in sorted(stacks):
             if last is not None and x - last < self.drop_pitch:
                 continue
-            stack = stacks[x]
-            for layer, pad in stack.wires:
-                build.wire(layer, pad)
-            for index, (cut, landing, rows_, cols_) in enumerate(stack.vias):
-                build.via(cut, landing, rows_, cols_, anchors=(("M2", x, y_rail),) if index == 0 else ())
+            placed.append(Placed(stacks[x], x, y_rail))
             last = x
-            placed += 1
         return placed
 
     def _plain_stacks(self, window, net, hotspot, count, part=0):
@@ -926,6 +1148,48 @@ class Generator:
                         found.append(candidate)
         return found
 
+    def _stacks_to(self, strap, window, net, hotspot, count):
+        """Stacks from the rails up to a strap chosen in an earlier batch, inside the window, each its own
+        candidate: at every rail crossing of an M5 strap, every drop pitch along an M4 strap over a rail,
+        and every few tracks along an M6 strap."""
+        layer, box = strap
+        net_id = NETS[net]
+        if not {"V2", "V3"} <= self.stack_layers:
+            return []
+        clipped = _overlap(box, window)
+        if clipped is None:
+            return []
+        placed = []
+        if layer == "M4":
+            y_top = (box[1] + box[3]) // 2
+            for stack in self._rail_drops(clipped, net_id):
+                stack.top = ("M4", stack.x, y_top)
+                placed.append(stack)
+        elif layer == "M5" and "V4" in self.stack_layers:
+            x_top = (box[0] + box[2]) // 2
+            for stack in self._rail_stacks(clipped, net_id, box[2] - box[0]):
+                stack.top = ("M5", x_top, stack.y)
+                placed.append(stack)
+        elif layer == "M6" and {"V4", "V5"} <= self.stack_layers:
+            m5 = self.rules.metal("M5")
+            y_top = (box[1] + box[3]) // 2
+            for rail in self._rails_under(box, window, net_id):
+                y_rail = (rail[1] + rail[3]) // 2
+                xs = m5.track_positions(max(window[0], box[0], rail[0]) + 200, min(window[2], box[2], rail[2]) - 200)
+                xs = xs[(xs - m5.tracks[0]["origin"]) // m5.pitch % self.stack_stride == 0]
+                stacks = self._stacks([int(x) for x in xs], y_rail, 2, 6, net_id, top_width=box[3] - box[1],
+                                      y_high=y_top, rail=rail)
+                placed += [Placed(stacks[x], x, y_rail, ("M6", x, y_top)) for x in sorted(stacks)]
+        count["stacks"] += len(placed)
+        found = []
+        for stack in placed:
+            build = Shapes(self.layout.supply_name(net), hotspot)
+            stack.add(build)
+            candidate = self._finish(build, net, "stack", layer, hotspot, count)
+            if candidate is not None:
+                found.append(candidate)
+        return found
+
     def _rails_under(self, strap, window, net_id):
         shapes = self.occupancy.metal("M2").near(strap)
         mine = (shapes.net == net_id) & (shapes.kind == SUPPLY_WIRE)
@@ -961,8 +1225,13 @@ _FORKED = None
 
 
 def _generate_piece(index):
-    generator, hotspots, margin, pieces = _FORKED
-    return generator._piece(hotspots, margin, pieces[index])
+    work, pieces = _FORKED
+    return work(pieces[index])
+
+
+def _overlap(first, second):
+    box = (max(first[0], second[0]), max(first[1], second[1]), min(first[2], second[2]), min(first[3], second[3]))
+    return box if box[0] < box[2] and box[1] < box[3] else None
 
 
 # rows -> candidate
@@ -1150,9 +1419,12 @@ def assemble(layout, rows, number, net, kind, hotspot, protection=None, reserve=
     strap = max(wires, key=lambda row: abs(row.box[2] - row.box[0]) + abs(row.box[3] - row.box[1]),
                 default=None)
     layer = strap.layer if strap is not None else rows[0].layer
+    start = layout.start_count[net]
+    joins = sorted({layout.owner_of(net, node) for node in anchors if node >= start} - {None})
     candidate = Candidate(id=number, net=net, kind=kind, rows=list(rows), anchors=sorted(set(anchors)),
                           edges=edges, new_nodes=new_nodes, track_use={}, couplings=[], hotspot=hotspot,
-                          layer=layer, metal=[(row.layer, row.box) for row in wires] + metal, cuts=cuts)
+                          layer=layer, metal=[(row.layer, row.box) for row in wires] + metal, cuts=cuts,
+                          base=graph.node_count, joins=tuple(joins))
     candidate.couplings = couplings(layout, [(row.layer, row.box) for row in wires])
     if protection is not None:
         candidate.protected_cap = protection.crossing_cap(candidate.couplings)

@@ -211,10 +211,11 @@ def eliminate(nodes, matrix, inner):
     return nodes[outer_index], reduced
 
 
-def reduce_edges(net, edges, node_count, key=None):
+def reduce_edges(net, edges, node_count, key=None, keep=()):
     """Equivalent conductance among existing nodes of a list of (node_a, node_b, siemens).
 
-    Node ids at or above node_count are new nodes with no load, and are eliminated."""
+    Node ids at or above node_count are new nodes with no load, and are eliminated, apart from those in
+    keep, which stay as nodes of the update."""
     edges = [(int(a), int(b), float(g)) for a, b, g in edges]
     for a, b, g in edges:
         if a < 0 or b < 0:
@@ -229,9 +230,10 @@ def reduce_edges(net, edges, node_count, key=None):
             first[b] = first.get(b, 0.0) + g
             second[a] = second.get(a, 0.0) + g
 
-    inner = [node for node in adjacency if node >= node_count]
+    keep = set(int(node) for node in keep)
+    inner = [node for node in adjacency if node >= node_count and node not in keep]
     if len(inner) > SMALL_REDUCTION:
-        return sparse_reduction(net, adjacency, node_count, key)
+        return sparse_reduction(net, adjacency, node_count, key, keep)
 
     # new nodes go by star-mesh elimination, fewest neighbours first
     queue = [(len(adjacency[node]), node) for node in inner]
@@ -251,7 +253,7 @@ def reduce_edges(net, edges, node_count, key=None):
                 adjacency[first][second] = adjacency[first].get(second, 0.0) + g
                 adjacency[second][first] = adjacency[second].get(first, 0.0) + g
         for other in around:
-            if other >= node_count:
+            if other >= node_count and other not in keep:
                 heapq.heappush(queue, (len(adjacency[other]), other))
 
     nodes = np.array(sorted(adjacency), dtype=np.int64)
@@ -264,7 +266,7 @@ def reduce_edges(net, edges, node_count, key=None):
     return Update(net=net, nodes=nodes, matrix=matrix, key=key)
 
 
-def sparse_reduction(net, adjacency, node_count, key):
+def sparse_reduction(net, adjacency, node_count, key, keep=frozenset()):
     """Schur complement onto the existing nodes on sparse blocks, for candidates with many new nodes,
     where elimination one node at a time in Python is slower."""
     pairs = [(a, b, g) for a, around in adjacency.items() for b, g in around.items() if a < b]
@@ -275,7 +277,7 @@ def sparse_reduction(net, adjacency, node_count, key):
     size = len(nodes)
     laplacian = sparse.coo_matrix((np.r_[conductance, conductance, -conductance, -conductance],
                                    (np.r_[a, b, a, b], np.r_[a, b, b, a])), shape=(size, size)).tocsr()
-    inner = nodes >= node_count
+    inner = (nodes >= node_count) & ~np.isin(nodes, np.asarray(sorted(keep), dtype=np.int64))
     outer = ~inner
     if not outer.any():
         return Update(net=net, nodes=nodes[:0], matrix=np.zeros((0, 0)), key=key)
@@ -301,8 +303,9 @@ class NetSolver:
     def __init__(self, graph, node_current, updates=(), held=None):
         self.graph = graph
         self.updates = list(updates)
-        n = graph.node_count
+        n = node_extent(graph, self.updates)
         self.node_count = n
+        node_current = np.concatenate([node_current, np.zeros(n - len(node_current))])
         self.node_current = node_current
 
         rows = [graph.edge_a, graph.edge_b]
@@ -434,6 +437,34 @@ class NetSolver:
             start = stop
 
 
+def node_extent(graph, updates):
+    """Node count of a net with its updates: metal chosen in earlier batches adds nodes of its own, numbered
+    after the graph's."""
+    return max([graph.node_count] + [int(update.nodes.max()) + 1 for update in updates if len(update.nodes)])
+
+
+def full_update(net, edges, key=None):
+    """Conductance of a list of (node_a, node_b, siemens) with every node kept, new ones included."""
+    adjacency = {}
+    for a, b, g in edges:
+        a, b, g = int(a), int(b), float(g)
+        if a == b:
+            continue
+        if not np.isfinite(g) or g <= 0:
+            raise ModelError(f"candidate {key}: conductance {g} between {a} and {b} is not positive")
+        adjacency[(min(a, b), max(a, b))] = adjacency.get((min(a, b), max(a, b)), 0.0) + g
+    nodes = np.array(sorted({node for pair in adjacency for node in pair}), dtype=np.int64)
+    where = {int(node): i for i, node in enumerate(nodes)}
+    matrix = np.zeros((len(nodes), len(nodes)))
+    for (a, b), g in adjacency.items():
+        i, j = where[a], where[b]
+        matrix[i, j] -= g
+        matrix[j, i] -= g
+        matrix[i, i] += g
+        matrix[j, j] += g
+    return Update(net=net, nodes=nodes, matrix=matrix, key=key)
+
+
 @dataclass
 class CellDrops:
     """Drops at the load nodes of every instance, averaged over its load shares (volts)."""
@@ -445,12 +476,12 @@ class CellDrops:
         return self.vdd + self.vss
 
 
-def share_matrix(graph, instance_count):
+def share_matrix(graph, instance_count, node_count=None):
     total = np.bincount(graph.load_inst, weights=graph.load_share, minlength=instance_count)
     scale = np.divide(1.0, total, out=np.zeros_like(total), where=total > 0)
     weights = graph.load_share * scale[graph.load_inst]
     return sparse.csr_matrix((weights, (graph.load_inst, graph.load_node)),
-                             shape=(instance_count, graph.node_count)), total > 0
+                             shape=(instance_count, node_count or graph.node_count)), total > 0
 
 
 def node_current(graph, inst_current):
@@ -489,14 +520,14 @@ class DropModel:
         self.shares = {}
         for net, graph in self.graphs.items():
             graph.validate(count)
-            shares, present = share_matrix(graph, count)
+            own = [u for u in self.updates if u.net == net]
+            shares, present = share_matrix(graph, count, node_extent(graph, own))
             missing = self.cells[~present[self.cells]]
             if len(missing):
                 raise ModelError(f"{graph.name}: {len(missing)} standard cells have no load node "
                                  f"(first instance {int(missing[0])})")
             self.shares[net] = shares
-            solver = NetSolver(graph, node_current(graph, self.inst_current),
-                               [u for u in self.updates if u.net == net])
+            solver = NetSolver(graph, node_current(graph, self.inst_current), own)
             stranded = shares[self.cells][:, solver.floating].nnz
             if stranded:
                 raise ModelError(f"{graph.name}: standard cells are attached to nodes with no path to a feed")
@@ -542,11 +573,28 @@ class DropModel:
         return CellDrops(self.cell_shares["power"] @ self.solvers["power"].drop,
                          self.cell_shares["ground"] @ self.solvers["ground"].drop)
 
-    def reduce(self, candidate):
+    def reduce(self, candidate, keep=()):
+        """Update of a candidate onto the nodes that it lands on.  Its own new nodes are numbered from its
+        base (the graph's node count for metal on the start alone) and are eliminated, apart from keep."""
         net = candidate.net
         if net not in self.graphs:
             raise ModelError(f"candidate {candidate.id}: unknown net {net!r}")
-        return reduce_edges(net, candidate.edges, self.graphs[net].node_count, key=candidate.id)
+        base = getattr(candidate, "base", None)
+        if base is None:
+            base = self.graphs[net].node_count
+        return reduce_edges(net, candidate.edges, base, key=candidate.id, keep=keep)
+
+    def with_candidates(self, candidates):
+        """The model with a set of candidates added, where a candidate may land on the new nodes of another
+        of the set (metal chosen in an earlier batch).  Nodes that another member lands on are kept."""
+        candidates = list(candidates)
+        landed = set()
+        for candidate in candidates:
+            base = getattr(candidate, "base", None)
+            if base is None:
+                continue
+            landed.update(int(node) for a, b, _ in candidate.edges for node in (a, b) if node < base)
+        return self.extended([self.reduce(candidate, keep=landed) for candidate in candidates])
 
     def adjoint(self, cell_weights):
         """Solutions of G lambda = dPhi/du for a weight on each standard cell's combined drop."""

@@ -222,9 +222,16 @@ class Augment:
         gates = dict(build.gates(layout, reserve, protection), **{"slack-budget": guard})
         rules = selection.Rules.from_meta(meta)
         settings.deadline = time.monotonic() + config.selection_s
-        chooser = selection.Selection(model, hotspots, pool, settings, rules, gates, preselected=preselected)
+        def regenerate(batch, focus):
+            return generator.regenerate(batch, hotspots, focus, jobs=config.jobs).candidates
+
+        chooser = selection.Selection(model, hotspots, pool, settings, rules, gates, preselected=preselected,
+                                      regenerate=regenerate)
         result = chooser.run()
-        self.stage(f"selection took {len(result.taken)} candidates in {len(result.batches)} batches")
+        pool = chooser.candidates
+        self.stage(f"selection took {len(result.taken)} candidates in {len(result.batches)} batches "
+                   f"({len(result.compound_taken())} compound, {len(result.joining_taken())} on earlier batches' "
+                   f"metal, {len(result.regenerated)} made again during selection)")
 
         by_id = {candidate.id: candidate for candidate in pool}
         index_of = {candidate.id: index for index, candidate in enumerate(chooser.candidates)}
@@ -243,7 +250,8 @@ class Augment:
         def write_copy(groups, folder):
             folder = Path(folder)
             folder.mkdir(parents=True, exist_ok=True)
-            rows = build.number_rows(groups)
+            # a group that lands on a removed group's metal goes with it
+            rows = build.number_rows(build.closure(groups))
             return write_shapes.write(config.database, folder / "edited.odb", rows, meta, folder / "write.log")
 
         def refill(kept, removed, locked):
@@ -257,9 +265,12 @@ class Augment:
             for gate in fresh.values():
                 gate.taken.update({candidate.id: candidate for candidate in kept})
             placed = chooser.geometry.index(index_of[candidate.id] for candidate in kept)
+            kept_ids = {candidate.id for candidate in kept}
             for candidate in available:
                 if len(extra) >= budget:
                     break
+                if any(number not in kept_ids for number in candidate.joins):
+                    continue
                 if candidate.id in near_locked or any(int(net) in locked for net, *_ in candidate.couplings):
                     continue
                 if chooser.geometry.against(placed, index_of[candidate.id]) is not None:
@@ -285,10 +296,10 @@ class Augment:
         outcome = verify.verify_and_back_out(config, context, result.taken, write_copy, out / "verify",
                                              refill=refill, guard=guard, start=start_timing, deadline=self.deadline,
                                              nearby=nearby)
-        shipped = list(outcome.groups)
+        shipped = build.closure(outcome.groups)
         self.stage(f"verification shipped {len(shipped)} of {len(result.taken)} candidates")
 
-        shipped = self._rule_check(shipped, meta)
+        shipped = build.closure(self._rule_check(shipped, meta))
         rows = build.number_rows(shipped)
         change_list = changes.ChangeList(design=meta["design"], fingerprint=meta["fingerprint"],
                                          dbu=int(meta["dbu"]), rows=rows)
@@ -301,7 +312,7 @@ class Augment:
                 raise RunError(f"{len(broken)} added shapes are not connected to their net; see "
                                f"{out / 'connectivity.log'}")
 
-        final = model.extended([model.reduce(candidate) for candidate in shipped])
+        final = model.with_candidates(shipped)
         write_drop_map(out / "drops_after.tsv", snapshot, final)
         return self._report(snapshot, model, final, result, shipped, generation, outcome, guard, protection,
                             reserve, settings, pool)
@@ -330,6 +341,7 @@ class Augment:
                 settings, pool):
         config, out, meta = self.config, self.out, snapshot.meta
         shipped_ids = {candidate.id for candidate in shipped}
+        selected = result.taken
         result.model = final
         result.taken = shipped
         for state in result.states:
@@ -347,6 +359,7 @@ class Augment:
                 shapes[row.layer] = shapes.get(row.layer, 0) + 1
         summary.shapes = shapes
         summary.barred = report.barred_counts(generation.barred, result.rejected)
+        summary.moves = report.move_counts(selected, shipped, result.regenerated)
         scenes = {}
         for row in outcome.rows:
             scenes.setdefault(row["scene"], {"scene": row["scene"]})[row["figure"]] = (row["start"], row["edited"])

@@ -82,6 +82,7 @@ class Summary:
     unfixable: list = field(default_factory=list)
     undecided: list = field(default_factory=list)
     notes: list = field(default_factory=list)
+    moves: dict = field(default_factory=dict)
 
 
 def barred_counts(barred, rejected):
@@ -101,6 +102,16 @@ def barred_counts(barred, rejected):
         "drop limit": rejected.get("limit", 0),
         "spacing to a chosen candidate": rejected.get("conflict", 0),
     }
+
+
+def move_counts(taken, shipped, regenerated=()):
+    """Candidates taken by selection and shipped: all, compound straps (with their own stacks down to the
+    rails), and those that land on metal chosen in an earlier batch."""
+    def counts(candidates):
+        candidates = list(candidates)
+        return (len(candidates), sum(1 for c in candidates if getattr(c, "compound", False)),
+                sum(1 for c in candidates if getattr(c, "joins", ())))
+    return {"taken": counts(taken), "shipped": counts(shipped), "made again": len(list(regenerated))}
 
 
 def hotspot_rows(states, names, dbu, before, after=None):
@@ -228,6 +239,13 @@ def report_text(summary):
     else:
         lines.append("No shapes were added.")
     lines.append("")
+
+    if summary.moves:
+        rows = [(stage, str(total), str(compound), str(joining))
+                for stage, (total, compound, joining) in ((key, summary.moves[key]) for key in ("taken", "shipped"))]
+        lines += table(("candidates", "all", "compound", "on earlier batches"), rows)
+        lines.append(f"Candidates made again against chosen metal during selection: {summary.moves['made again']}.")
+        lines.append("")
 
     if summary.barred:
         lines += table(("candidates barred by", "count"),

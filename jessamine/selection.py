@@ -149,6 +149,20 @@ class ShapeIndex:
         return self.cache[layer]
 
 
+def renumbered(candidate, base):
+    """Moves a chosen candidate's new nodes to ids from base on, after the nodes of the metal chosen
+    before it, so that later metal can land on them."""
+    old = getattr(candidate, "base", None)
+    if old is None or not getattr(candidate, "new_nodes", None):
+        return 0
+    shift = base - old
+    if shift:
+        candidate.edges = [(a + shift if a >= old else a, b + shift if b >= old else b, g)
+                           for a, b, g in candidate.edges]
+        candidate.base = base
+    return len(candidate.new_nodes)
+
+
 class Geometry:
     """Spacing conflicts of a candidate's shapes with chosen candidates, and neighbours on adjacent
     tracks within a batch.
@@ -159,9 +173,14 @@ class Geometry:
 
     def __init__(self, candidates, rules):
         self.rules = rules
-        self.shapes = list(self.candidates_shapes(candidates, rules))
+        self.shapes = []
         self.by_layer = []
-        for shapes in self.shapes:
+        self.extend(candidates)
+
+    def extend(self, candidates):
+        fresh = list(self.candidates_shapes(candidates, rules=self.rules))
+        self.shapes += fresh
+        for shapes in fresh:
             grouped = {}
             for layer, box, wire in shapes:
                 grouped.setdefault(layer, []).append(box + (wire,))
@@ -259,14 +278,27 @@ class Result:
     batches: list
     states: list
     rejected: Counter
+    regenerated: list = field(default_factory=list)
+
+    def compound_taken(self):
+        """Taken straps that carry their own stacks down to the rails."""
+        return [c for c in self.taken if getattr(c, "compound", False)]
+
+    def joining_taken(self):
+        """Taken candidates that land on metal chosen in an earlier batch."""
+        return [c for c in self.taken if getattr(c, "joins", ())]
 
 
 class Selection:
     """Batch selection of candidates against the drop model, worst hot spot first."""
 
-    def __init__(self, model, hotspots, candidates, settings, rules, gates=None, preselected=()):
+    def __init__(self, model, hotspots, candidates, settings, rules, gates=None, preselected=(), regenerate=None):
         self.start = model
         self.settings = settings
+        self.regenerate = regenerate
+        self.node_count = {net: graph.node_count for net, graph in model.graphs.items()}
+        self.committed = []
+        self.regenerated = []
         self.candidates = list(candidates)
         self.gates = dict(gates or {})
         self.wants_chosen = {}
@@ -310,6 +342,7 @@ class Selection:
             raise SelectionError(f"preselected candidates {missing[:5]} are not in the candidate list")
         self.preselected = [index_of[key] for key in preselected]
         self.placed = self.geometry.index()
+        self.commit(self.preselected)
         for index in self.preselected:
             self.chosen[index] = True
             self.geometry.add(self.placed, index)
@@ -319,6 +352,60 @@ class Selection:
             owner = self.owner[index]
             if owner is not None:
                 owner.taken.append(self.candidates[index].id)
+
+    def commit(self, indices):
+        """Numbers the new nodes of chosen candidates after those of the grid and of earlier choices."""
+        for index in indices:
+            candidate = self.candidates[index]
+            self.node_count[candidate.net] += renumbered(candidate, self.node_count[candidate.net])
+            self.committed.append(index)
+
+    def add(self, fresh):
+        """Adds candidates made during selection to the pool, with their updates, shapes and hot spots."""
+        fresh = list(fresh)
+        if not fresh:
+            return
+        known = {c.id for c in self.candidates}
+        ids = [c.id for c in fresh]
+        if len(set(ids)) != len(ids) or known & set(ids):
+            raise SelectionError("regenerated candidate ids are not unique")
+        first = len(self.candidates)
+        self.candidates += fresh
+        self.updates += [self.start.reduce(c) for c in fresh]
+        self.tracks = np.concatenate([self.tracks, [track_length(c, self.settings.track_floor) for c in fresh]])
+        self.geometry.extend(fresh)
+        by_id = {state.id: state for state in self.states}
+        for index, candidate in enumerate(fresh, start=first):
+            state = by_id.get(getattr(candidate, "hotspot", None))
+            self.owner.append(state)
+            if state is not None:
+                state.own.append(index)
+        self.unavailable = np.concatenate([self.unavailable, np.zeros(len(fresh), dtype=bool)])
+        self.chosen = np.concatenate([self.chosen, np.zeros(len(fresh), dtype=bool)])
+        self.regenerated += ids
+
+    def focus(self, combined):
+        """(x, y) in dbu of each open hot spot's worst cell, from the load nodes of the VDD grid."""
+        graph = self.start.graphs["power"]
+        found = {}
+        for state in self.states:
+            if state.status != "active":
+                continue
+            cell = int(self.start.cells[state.positions[np.argmax(combined[state.positions])]])
+            nodes = graph.load_node[graph.load_inst == cell]
+            if len(nodes):
+                found[state.id] = (int(np.mean(graph.node_x[nodes])), int(np.mean(graph.node_y[nodes])))
+        return found
+
+    def grown(self):
+        """The start with every chosen candidate, keeping the new nodes that a candidate of the pool lands
+        on, so that the pool's updates act on nodes of the model."""
+        start_count = {net: graph.node_count for net, graph in self.start.graphs.items()}
+        landed = set()
+        for candidate, update in zip(self.candidates, self.updates):
+            landed.update(int(node) for node in update.nodes if node >= start_count[update.net])
+        chosen = [self.candidates[i] for i in self.committed]
+        return self.start.extended([self.start.reduce(c, keep=landed) for c in chosen])
 
     def objective(self, positions):
         s = self.settings
@@ -503,6 +590,10 @@ class Selection:
     def run(self):
         s = self.settings
         model = self.start.extended([self.updates[i] for i in self.preselected])
+        if self.regenerate is not None and self.preselected:
+            self.add(self.regenerate([self.candidates[i] for i in self.preselected],
+                                     self.focus(model.cell_drops().combined)) or [])
+            model = self.grown()
         taken = list(self.preselected)
         batches = []
         for number in range(1, s.max_batches + 1):
@@ -613,6 +704,16 @@ class Selection:
                     owner.taken.append(self.candidates[index].id)
             taken.extend(accepted)
             batches.append([self.candidates[i].id for i in accepted])
+            self.commit(accepted)
+            if self.regenerate is not None and accepted:
+                combined_after = model.cell_drops().combined
+                self.refresh(combined_after)
+                count = len(self.candidates)
+                self.add(self.regenerate([self.candidates[i] for i in accepted], self.focus(combined_after)) or [])
+                if any(getattr(c, "joins", ()) for c in self.candidates[count:]):
+                    model = self.grown()
+                log.info("batch %d: %d candidates made again against the chosen metal", number,
+                         len(self.candidates) - count)
             worst = model.cell_drops().combined.max()
             valid = sum(1 for entry in scores.values() if entry[0])
             log.info("batch %d: %d scored, %d within the limits, %d taken, %d backed out, worst combined %.2f mV; "
@@ -626,7 +727,7 @@ class Selection:
 
         self.refresh(model.cell_drops().combined)
         return Result(start=self.start, model=model, taken=[self.candidates[i] for i in taken],
-                      batches=batches, states=self.states, rejected=self.rejected)
+                      batches=batches, states=self.states, rejected=self.rejected, regenerated=self.regenerated)
 
 
 def leftover_reason(total, below, barred):
@@ -770,11 +871,20 @@ def saturation_solve(result, candidates, instances, settings, near=10):
         return []
     updates = [start.reduce(c) for c in candidates]
     taken = {c.id for c in result.taken}
-    pools = {net: [i for i, u in enumerate(updates) if u.net == net] for net in NETS}
+
+    # Candidates that land on chosen metal, and chosen ones that others land on, are left out of the subset
+    # search; their anchors on the start's grid are still held for the bound.
+    count = {net: graph.node_count for net, graph in start.graphs.items()}
+    landed = {number for c in result.taken for number in getattr(c, "joins", ())}
+    alone = [bool(np.all(u.nodes < count[u.net])) and c.id not in landed for c, u in zip(candidates, updates)]
+    pools = {net: [i for i, u in enumerate(updates) if u.net == net and alone[i]] for net in NETS}
     toggles = [negated(u) if c.id in taken else u for c, u in zip(candidates, updates)]
 
     def anchors_of(indices):
-        return np.unique(np.concatenate([updates[i].nodes for i in indices] or [np.zeros(0, np.int64)]))
+        nodes = np.unique(np.concatenate([updates[i].nodes for i in indices] or [np.zeros(0, np.int64)]))
+        return nodes[nodes < count[updates[indices[0]].net]] if len(indices) else nodes
+
+    every = {net: [i for i, u in enumerate(updates) if u.net == net] for net in NETS}
 
     def strongest(model, net, instance, pool, changes):
         # a candidate that alone lifts the cell can still help in a subset, so the sign is ignored
@@ -783,7 +893,7 @@ def saturation_solve(result, candidates, instances, settings, near=10):
         effect = np.abs([solver.first_order(changes[i], adjoint) for i in pool])
         return [pool[k] for k in np.argsort(-effect, kind="stable")[:near] if effect[k] > 0]
 
-    held_all = {net: start.net_solver(net, anchors_of(pools[net])) for net in NETS}
+    held_all = {net: start.net_solver(net, anchors_of(every[net])) for net in NETS}
     bound = sum(start.shares[net] @ held_all[net].drop for net in NETS)
     after = final.instance_drops().combined
     method = {}
@@ -825,7 +935,7 @@ def saturation_solve(result, candidates, instances, settings, near=10):
         lowest = np.zeros(len(open_cells))
         for net in NETS:
             order = strongest(start, net, int(open_cells[0]), pools[net], updates)
-            far = [i for i in pools[net] if i not in set(order)]
+            far = [i for i in every[net] if i not in set(order)]
             scorer = SubsetScorer(start.net_solver(net, anchors_of(far)), start.shares[net][open_cells],
                                   [updates[i] for i in order])
             lowest += scorer.lowest()

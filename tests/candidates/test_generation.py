@@ -112,8 +112,9 @@ def test_gates_book_and_release(made):
     layout, protection, reserve, generation = made
     gate = gates(layout, reserve, protection)["legality"]
     strap = next(c for c in generation.candidates if c.kind == "strap" and c.layer == "M5")
+    # variants of one strap share its metal, so the one beside it on the track is another strap
     same_track = [c for c in generation.candidates if c is not strap and c.layer == "M5" and c.kind == "strap"
-                  and c.metal[0][1][0] == strap.metal[0][1][0]]
+                  and c.metal[0][1][0] == strap.metal[0][1][0] and c.rows[0].box != strap.rows[0].box]
     assert gate.allows(strap)
     assert not gate.allows(same_track[0])
     gate.release(strap)

@@ -1,0 +1,197 @@
+import tomllib
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+from jessamine.candidates import closure
+from jessamine.model import DropModel
+from jessamine.report import move_counts
+from jessamine.selection import LayerRule, Rules, Selection, Settings, hotspots_of
+
+from drop_networks import net_graph, quiet_ground
+
+CASES = Path(__file__).resolve().parents[1] / "cases" / "compound"
+NO_RULES = Rules(metals={"M5": LayerRule("V", 36, 18, 30)}, cuts={})
+
+
+@dataclass
+class Move:
+    """A candidate as the generator makes it: new nodes numbered from base, edges in ohms turned to siemens."""
+    id: int
+    net: str
+    edges: list
+    new_nodes: list
+    base: int
+    hotspot: int = 1
+    kind: str = "strap"
+    stacks: int = 0
+    joins: tuple = ()
+    rows: list = field(default_factory=list)
+    track_use: dict = field(default_factory=dict)
+    couplings: list = field(default_factory=list)
+
+    @property
+    def compound(self):
+        return self.stacks > 0
+
+
+def case(name):
+    return tomllib.loads((CASES / f"{name}.toml").read_text())
+
+
+def network(data):
+    power = net_graph("power", data["nodes"], data["resistors"], data["feeds"], [(data["cell"], 0, 1.0)])
+    return DropModel(power, quiet_ground(1), np.array([data["current_a"]]), np.zeros(1, np.int8), 0.7)
+
+
+def move(entry, base, stacks=0, ids=None):
+    ids = ids or {}
+
+    def node(value):
+        if isinstance(value, str):
+            owner, offset = value.split("+")
+            return ids[owner] + int(offset)
+        return int(value)
+
+    edges = [(node(a), node(b), 1.0 / ohms) for a, b, ohms in entry["edges"]]
+    return Move(entry["id"], "power", edges, [tuple(point) for point in entry["new_nodes"]], base, stacks=stacks)
+
+
+def dense_drop(data, extra):
+    """Drop at the cell by a dense solve, with extra (a, b, ohms) resistors among numbered nodes."""
+    resistors = list(data["resistors"]) + list(extra)
+    count = max(max(a, b) for a, b, _ in resistors) + 1
+    matrix = np.zeros((count, count))
+    for a, b, ohms in resistors:
+        matrix[[a, b], [a, b]] += 1 / ohms
+        matrix[a, b] -= 1 / ohms
+        matrix[b, a] -= 1 / ohms
+    free = [node for node in range(count) if node not in data["feeds"]]
+    current = np.zeros(count)
+    current[data["cell"]] = data["current_a"]
+    volts = np.zeros(count)
+    volts[free] = np.linalg.solve(matrix[np.ix_(free, free)], current[free])
+    return volts[data["cell"]]
+
+
+def settings(**extra):
+    return Settings(limit=0.035, threshold=0.001, link=1500, **extra)
+
+
+def hotspots(model):
+    graph = model.graphs["power"]
+    return hotspots_of(model, graph.node_x[graph.load_node], graph.node_y[graph.load_node], settings())
+
+
+# the clock buffer between two stock stacks
+
+@pytest.fixture
+def rail():
+    data = case("rail_midpoint")
+    model = network(data)
+    count = model.graphs["power"].node_count
+    moves = {entry["name"]: move(entry, count, stacks=len(entry["new_nodes"])) for entry in data["candidate"]}
+    return data, model, moves
+
+
+def test_start_figures(rail):
+    data, model, _ = rail
+    drop = model.cell_drops().combined[0]
+    assert drop * 1e3 == pytest.approx(data["start_mv"], abs=5e-4)
+    assert drop / data["current_a"] == pytest.approx(data["start_ohms"], abs=0.01)
+
+
+def test_strap_over_the_stock_pads_alone_scores_zero(rail):
+    _, model, moves = rail
+    update = model.reduce(moves["strap"])
+    weight = np.ones(1)
+    assert model.first_order(update, model.adjoint(weight)) == pytest.approx(0.0, abs=1e-15)
+    assert model.exact_cell_deltas([update])[0][0] == pytest.approx(0.0, abs=1e-12)
+
+
+def test_strap_with_its_stack_is_one_update_that_cuts_the_drop(rail):
+    data, model, moves = rail
+    compound = moves["compound"]
+    update = model.reduce(compound)
+    # the new node is eliminated: one update over the pads and the rail node at the buffer
+    assert sorted(update.nodes.tolist()) == [3, 5, 6]
+    delta = model.exact_cell_deltas([update])[0][0]
+    after = model.cell_drops().combined[0] + delta
+    expected = next(entry["after_mv"] for entry in data["candidate"] if entry["name"] == "compound")
+    assert after * 1e3 == pytest.approx(expected, abs=5e-4)
+    assert after == pytest.approx(dense_drop(data, [(5, 7, 54.7875), (7, 6, 54.7875), (3, 7, 34.4)]), rel=1e-9)
+    assert 1 - after / model.cell_drops().combined[0] == pytest.approx(0.425, abs=0.005)
+
+
+def test_selection_takes_the_compound_candidate(rail):
+    data, model, moves = rail
+    result = Selection(model, hotspots(model), [moves["strap"], moves["compound"]], settings(), NO_RULES).run()
+    assert [c.id for c in result.taken] == [2]
+    assert [c.id for c in result.compound_taken()] == [2]
+    assert result.model.cell_drops().combined[0] * 1e3 == pytest.approx(1.503, abs=5e-4)
+    assert move_counts(result.taken, result.taken)["taken"] == (1, 1, 0)
+
+
+def test_without_compound_joins_the_hot_spot_saturates(rail):
+    _, model, moves = rail
+    result = Selection(model, hotspots(model), [moves["strap"]], settings(), NO_RULES).run()
+    assert result.taken == []
+    assert [state.status for state in result.states] == ["saturated"]
+    assert result.model.cell_drops().combined[0] * 1e3 == pytest.approx(2.613, abs=5e-4)
+
+
+# a second-batch strap that lands on a first-batch strap
+
+@pytest.fixture
+def batches():
+    data = case("second_batch")
+    model = network(data)
+    first = move(data["first"], model.graphs["power"].node_count, stacks=1)
+    made = []
+
+    def regenerate(batch, focus):
+        # the selection has numbered the first strap's nodes by now; the second lands on them
+        if [c.id for c in batch] != [first.id]:
+            return []
+        assert focus == {1: (3000, 0)}
+        base = first.base + len(first.new_nodes)
+        second = move(data["second"], base, stacks=1, ids={"first": first.base, "own": base})
+        second.joins = (first.id,)
+        made.append(second)
+        return [second]
+
+    return data, model, first, made, regenerate
+
+
+def test_second_batch_strap_lands_on_the_first(batches):
+    data, model, first, made, regenerate = batches
+    assert model.cell_drops().combined[0] * 1e3 == pytest.approx(data["start_mv"])
+    result = Selection(model, hotspots(model), [first], settings(batch=1), NO_RULES, regenerate=regenerate).run()
+    assert result.batches == [[10], [11]]
+    assert [c.id for c in result.joining_taken()] == [11]
+    assert result.regenerated == [11]
+
+    # the first strap's new node is node 4, the second's node 5
+    assert first.base == 4 and made[0].base == 5
+    expected = dense_drop(data, [(0, 4, 4.0), (4, 3, 6.0), (4, 5, 3.0), (5, 2, 6.0)])
+    assert result.model.cell_drops().combined[0] == pytest.approx(expected, rel=1e-9)
+    assert model.with_candidates(result.taken).cell_drops().combined[0] == pytest.approx(expected, rel=1e-9)
+    assert move_counts(result.taken, result.taken)["taken"] == (2, 2, 1)
+
+
+def test_without_the_hook_only_the_first_strap_is_taken(batches):
+    data, model, first, made, _ = batches
+    result = Selection(model, hotspots(model), [first], settings(batch=1), NO_RULES).run()
+    assert result.batches == [[10]]
+    expected = dense_drop(data, [(0, 4, 4.0), (4, 3, 6.0)])
+    assert result.model.cell_drops().combined[0] == pytest.approx(expected, rel=1e-9)
+
+
+def test_a_strap_without_the_metal_it_lands_on_is_dropped(batches):
+    data, model, first, made, regenerate = batches
+    result = Selection(model, hotspots(model), [first], settings(batch=1), NO_RULES, regenerate=regenerate).run()
+    second = made[0]
+    assert [c.id for c in closure([second])] == []
+    assert [c.id for c in closure([second, first])] == [11, 10]
