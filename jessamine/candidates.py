@@ -1072,13 +1072,21 @@ class Generator:
                     boxes = np.asarray(piece, dtype=np.int64)[None, :] + shift[:, None] * np.array([1, 0, 1, 0])
                     index = np.flatnonzero(ok)
                     problems = self.occupancy.check_cut(cut, boxes[ok], net_id)
-                    ok[index] = [problem is None for problem in problems]
+                    # a cut that repeats one of the net's own is legal, but the stack would repeat metal
+                    existing = self.occupancy.cut(cut)
+                    ok[index] = [problem is None and not self._repeats(existing, box, net_id)
+                                 for problem, box in zip(problems, boxes[ok])]
             for x, dx, fits in zip(group, shift.tolist(), ok.tolist()):
                 if fits:
                     found[x] = Stack([(layer, _moved(pad, dx)) for layer, pad in wires],
                                      [(cut, _moved(landing, dx), rows_, cols_) for cut, landing, rows_, cols_ in vias])
         self.stack_cache[key] = found
         return found
+
+    @staticmethod
+    def _repeats(shapes, box, net_id):
+        near = shapes.near(tuple(int(v) for v in box))
+        return bool(((near.net == net_id) & (near.boxes == np.asarray(box)).all(axis=1)).any())
 
     def _rail_drops(self, box, net_id):
         """Drops from an M4 strap to the nearest same-net M2 rail through a bridging M3 pad."""

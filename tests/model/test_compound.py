@@ -148,50 +148,55 @@ def test_without_compound_joins_the_hot_spot_saturates(rail):
 def batches():
     data = case("second_batch")
     model = network(data)
-    first = move(data["first"], model.graphs["power"].node_count, stacks=1)
+    count = model.graphs["power"].node_count
+    first = move(data["first"], count, stacks=1)
+    twin = move(data["twin"], count, stacks=1)
     made = []
 
     def regenerate(batch, focus):
-        # the selection has numbered the first strap's nodes by now; the second lands on them
-        if [c.id for c in batch] != [first.id]:
+        # the selection has numbered the chosen straps' nodes by now; the second lands on the first's
+        if first not in batch:
             return []
         assert focus == {1: (3000, 0)}
-        base = first.base + len(first.new_nodes)
+        base = max(c.base + len(c.new_nodes) for c in batch)
         second = move(data["second"], base, stacks=1, ids={"first": first.base, "own": base})
         second.joins = (first.id,)
         made.append(second)
         return [second]
 
-    return data, model, first, made, regenerate
+    return data, model, first, twin, made, regenerate
 
 
 def test_second_batch_strap_lands_on_the_first(batches):
-    data, model, first, made, regenerate = batches
+    data, model, first, twin, made, regenerate = batches
     assert model.cell_drops().combined[0] * 1e3 == pytest.approx(data["start_mv"])
-    result = Selection(model, hotspots(model), [first], settings(batch=1), NO_RULES, regenerate=regenerate).run()
-    assert result.batches == [[10], [11]]
+    result = Selection(model, hotspots(model), [first, twin], settings(batch=2), NO_RULES,
+                       regenerate=regenerate).run()
+    assert sorted(result.batches[0]) == [10, 12] and result.batches[1:] == [[11]]
     assert [c.id for c in result.joining_taken()] == [11]
     assert result.regenerated == [11]
 
-    # the first strap's new node is node 4, the second's node 5
-    assert first.base == 4 and made[0].base == 5
-    expected = dense_drop(data, [(0, 4, 4.0), (4, 3, 6.0), (4, 5, 3.0), (5, 2, 6.0)])
+    # the two straps of batch one hold nodes 4 and 5 in the order taken, the second strap node 6
+    assert sorted([first.base, twin.base]) == [4, 5] and made[0].base == 6
+    own = {first.id: first.base, twin.id: twin.base}
+    expected = dense_drop(data, [(0, own[10], 4.0), (own[10], 3, 6.0), (0, own[12], 8.0), (own[12], 3, 12.0),
+                                 (own[10], 6, 3.0), (6, 2, 6.0)])
     assert result.model.cell_drops().combined[0] == pytest.approx(expected, rel=1e-9)
     assert model.with_candidates(result.taken).cell_drops().combined[0] == pytest.approx(expected, rel=1e-9)
-    assert move_counts(result.taken, result.taken)["taken"] == (2, 2, 1)
+    assert move_counts(result.taken, result.taken)["taken"] == (3, 3, 1)
 
 
-def test_without_the_hook_only_the_first_strap_is_taken(batches):
-    data, model, first, made, _ = batches
-    result = Selection(model, hotspots(model), [first], settings(batch=1), NO_RULES).run()
-    assert result.batches == [[10]]
-    expected = dense_drop(data, [(0, 4, 4.0), (4, 3, 6.0)])
+def test_without_the_hook_only_the_first_batch_is_taken(batches):
+    data, model, first, twin, made, _ = batches
+    result = Selection(model, hotspots(model), [first, twin], settings(batch=2), NO_RULES).run()
+    assert [sorted(batch) for batch in result.batches] == [[10, 12]]
+    expected = dense_drop(data, [(0, 4, 4.0), (4, 3, 6.0), (0, 5, 8.0), (5, 3, 12.0)])
     assert result.model.cell_drops().combined[0] == pytest.approx(expected, rel=1e-9)
 
 
 def test_a_strap_without_the_metal_it_lands_on_is_dropped(batches):
-    data, model, first, made, regenerate = batches
-    result = Selection(model, hotspots(model), [first], settings(batch=1), NO_RULES, regenerate=regenerate).run()
+    data, model, first, twin, made, regenerate = batches
+    Selection(model, hotspots(model), [first, twin], settings(batch=2), NO_RULES, regenerate=regenerate).run()
     second = made[0]
-    assert [c.id for c in closure([second])] == []
+    assert [c.id for c in closure([second, twin])] == [12]
     assert [c.id for c in closure([second, first])] == [11, 10]
