@@ -693,7 +693,7 @@ class Generator:
         self.next_id = first
         return found
 
-    def regenerate(self, chosen, hotspots, focus, window_um, margin_um=2.7, jobs=1):
+    def regenerate(self, chosen, hotspots, focus, window_um=10.8, margin_um=2.7, jobs=1):
         """Candidates that land on metal chosen in the last batch, which becomes part of the layout first.
 
         chosen are the batch's candidates with their nodes numbered as the drop model numbers them (see

@@ -303,6 +303,8 @@ def replay(rows, snapshot, timing_guard, reserve, protection):
         if failure is None:
             accepted.append(candidate)
             timing_guard.accept(candidate)
+            # later groups may land on this one's metal
+            layout.commit([candidate])
             metal, cuts = build.row_shapes(layout.rules, members)
             for layer, box in metal:
                 added_metal.setdefault(layer, []).append((box, net_id))

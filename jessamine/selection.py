@@ -589,7 +589,7 @@ class Selection:
 
     def run(self):
         s = self.settings
-        model = self.start.extended([self.updates[i] for i in self.preselected])
+        model = self.grown()
         if self.regenerate is not None and self.preselected:
             self.add(self.regenerate([self.candidates[i] for i in self.preselected],
                                      self.focus(model.cell_drops().combined)) or [])

@@ -131,3 +131,40 @@ def test_made_again_the_same_on_three_jobs(again):
     assert [c.id for c in one.candidates] == [c.id for c in three.candidates]
     for first, second in zip(one.candidates, three.candidates):
         assert vars(first) == vars(second)
+
+
+class Guard:
+    def admit(self, candidate):
+        return True, None
+
+    def accept(self, candidate):
+        pass
+
+
+def replayed(rows):
+    from jessamine.candidates import Layout, number_rows
+    from jessamine.changes import replay
+
+    builder = Builder(size=10800)
+    layout = Layout(builder.meta(), builder.arrays())
+    protection = Protection(layout, protected_nets(layout, []), 0.5)
+    reserve = Reserve(layout, {"M4": 0.25, "M5": 0.25, "M6": 0.25})
+    return replay(rows, layout, Guard(), reserve, protection)
+
+
+def test_replay_lands_a_group_on_an_earlier_group(again):
+    from jessamine.candidates import number_rows
+
+    _, _, strap, made = again[1]
+    second = next(c for c in made.candidates if c.layer == "M4" and c.kind == "strap")
+    rows = number_rows([strap, second])
+    fits, candidates = replayed(rows)
+    assert {fit.status for fit in fits} == {"fits"}
+    assert [c.id for c in candidates] == [strap.id, second.id]
+    assert candidates[1].joins == (strap.id,)
+    assert candidates[1].edges == second.edges
+
+    # without the strap that it lands on, the group has no anchor
+    fits, candidates = replayed([row for row in rows if row.group == second.id])
+    assert candidates == [] and {fit.status for fit in fits} == {"skipped"}
+    assert "anchor" in {fit.rule for fit in fits}
