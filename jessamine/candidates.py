@@ -932,10 +932,12 @@ class Generator:
                 choices.append(near)
             choices.append([])
         made = []
+        joined = False
         for chosen in choices:
             total = downs + len(chosen)
             if ups + total < 2 or (layer in ("M4", "M5") and total == 0):
                 continue
+            joined = True
             variant = Shapes(build.net, hotspot)
             variant.rows = list(build.rows)
             for stack in chosen:
@@ -946,7 +948,7 @@ class Generator:
             if candidate is not None:
                 candidate.stacks = len(chosen)
                 made.append(candidate)
-        if not made and not any(ups + downs + len(chosen) >= 2 for chosen in choices):
+        if not joined:
             count["no-anchor"] += 1
         return made
 

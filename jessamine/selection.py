@@ -175,9 +175,14 @@ class Geometry:
         self.rules = rules
         self.shapes = []
         self.by_layer = []
+        self.ids = []
+        self.joins = []
         self.extend(candidates)
 
     def extend(self, candidates):
+        candidates = list(candidates)
+        self.ids += [getattr(c, "id", None) for c in candidates]
+        self.joins += [set(getattr(c, "joins", ())) for c in candidates]
         fresh = list(self.candidates_shapes(candidates, rules=self.rules))
         self.shapes += fresh
         for shapes in fresh:
@@ -212,6 +217,13 @@ class Geometry:
             if len(near) == 0:
                 continue
             owners, wires, boxes = owners[near], wires[near], boxes[near]
+
+            # metal that the candidate lands on is judged by the legality gate, which knows nets
+            if self.joins[index]:
+                keep = np.array([self.ids[owner] not in self.joins[index] for owner in owners.tolist()], dtype=bool)
+                owners, wires, boxes = owners[keep], wires[keep], boxes[keep]
+                if len(owners) == 0:
+                    continue
             gap_x = np.maximum(boxes[None, :, 0] - mine[:, None, 2], mine[:, None, 0] - boxes[None, :, 2])
             gap_y = np.maximum(boxes[None, :, 1] - mine[:, None, 3], mine[:, None, 1] - boxes[None, :, 3])
             side, end = (gap_x, gap_y) if rule.direction == "V" else (gap_y, gap_x)

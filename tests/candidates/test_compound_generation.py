@@ -168,3 +168,25 @@ def test_replay_lands_a_group_on_an_earlier_group(again):
     fits, candidates = replayed([row for row in rows if row.group == second.id])
     assert candidates == [] and {fit.status for fit in fits} == {"skipped"}
     assert "anchor" in {fit.rule for fit in fits}
+
+
+def test_selection_lets_metal_land_on_the_chosen_strap(again):
+    from jessamine.candidates import Crowding
+    from jessamine.selection import Geometry, Rules
+
+    maker, generation, strap, made = again[1]
+    rules = Rules.from_meta(maker.layout.meta)
+    landing = [c for c in made.candidates if c.layer == "M4" and c.kind == "strap"]
+    geometry = Geometry([strap] + landing, rules)
+    placed = geometry.index([0])
+    assert all(geometry.against(placed, index) != "conflict" for index in range(1, len(landing) + 1))
+    crowding = Crowding(maker.layout)
+    assert all(crowding(candidate, [strap])[0] for candidate in landing)
+
+    # the same metal from a candidate that does not land on the strap is a conflict
+    twin = landing[0]
+    twin.joins, kept = (), twin.joins
+    try:
+        assert Geometry([strap, twin], rules).against(geometry.index([0]), 1) == "conflict"
+    finally:
+        twin.joins = kept
