@@ -586,15 +586,20 @@ class DropModel:
 
     def with_candidates(self, candidates):
         """The model with a set of candidates added, where a candidate may land on the new nodes of another
-        of the set (metal chosen in an earlier batch).  Nodes that another member lands on are kept."""
+        of the set (metal chosen in an earlier batch, named in its joins).  The nodes landed on are kept.
+        A candidate that nobody lands on may share node numbers with one chosen before it (one taken after
+        selection, made against the start), since its own nodes are eliminated."""
         candidates = list(candidates)
-        landed = set()
+        by_id = {candidate.id: candidate for candidate in candidates}
+        keep = {candidate.id: set() for candidate in candidates}
         for candidate in candidates:
-            base = getattr(candidate, "base", None)
-            if base is None:
-                continue
-            landed.update(int(node) for a, b, _ in candidate.edges for node in (a, b) if node < base)
-        return self.extended([self.reduce(candidate, keep=landed) for candidate in candidates])
+            for number in getattr(candidate, "joins", ()):
+                owner = by_id.get(number)
+                if owner is None:
+                    raise ModelError(f"candidate {candidate.id} lands on candidate {number}, which is not in the set")
+                low, high = owner.base, owner.base + len(owner.new_nodes)
+                keep[number].update(int(node) for a, b, _ in candidate.edges for node in (a, b) if low <= node < high)
+        return self.extended([self.reduce(candidate, keep=keep[candidate.id]) for candidate in candidates])
 
     def adjoint(self, cell_weights):
         """Solutions of G lambda = dPhi/du for a weight on each standard cell's combined drop."""

@@ -200,3 +200,17 @@ def test_a_strap_without_the_metal_it_lands_on_is_dropped(batches):
     second = made[0]
     assert [c.id for c in closure([second, twin])] == [12]
     assert [c.id for c in closure([second, first])] == [11, 10]
+
+
+def test_a_candidate_taken_after_selection_keeps_its_own_nodes(batches):
+    data, model, first, twin, made, regenerate = batches
+    Selection(model, hotspots(model), [first, twin], settings(batch=2), NO_RULES, regenerate=regenerate).run()
+    second = made[0]
+
+    # made against the start and taken by a refill, its new node carries the number of the first strap's
+    late = move(data["twin"], first.base)
+    late.id = 13
+    expected = dense_drop(data, [(0, 4, 4.0), (4, 3, 6.0), (4, 5, 3.0), (5, 2, 6.0), (0, 6, 8.0), (6, 3, 12.0)])
+    assert model.with_candidates([first, second, late]).cell_drops().combined[0] == pytest.approx(expected, rel=1e-9)
+    with pytest.raises(Exception, match="lands on candidate 10"):
+        model.with_candidates([second, late])
