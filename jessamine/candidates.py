@@ -266,7 +266,6 @@ class Layout:
         self.graphs = {name: GridIndex(arrays, name, self) for name in NETS}
         self.start_count = {name: graph.node_count for name, graph in self.graphs.items()}
         self.owners = {name: [] for name in NETS}
-        self.committed = []
         self.inst_x = np.asarray(arrays.get("inst_x", np.zeros(0)), dtype=np.int64)
         self.inst_y = np.asarray(arrays.get("inst_y", np.zeros(0)), dtype=np.int64)
         self.inst_kind = np.asarray(arrays.get("inst_kind", np.zeros(0)), dtype=np.int64)
@@ -309,7 +308,7 @@ class Layout:
     def commit(self, candidates):
         """Metal chosen in a batch becomes part of the layout: occupancy for the metal that follows, and
         same-net metal with grid nodes to land on. Each candidate's new nodes must already be numbered on
-        from the net's node count (see renumber), in the order given."""
+        from the net's node count, in the order given, as the selection numbers them once chosen."""
         metal = {}
         cuts = {}
         by_net = {name: ([], []) for name in NETS}
@@ -331,7 +330,6 @@ class Layout:
                 metal.setdefault(layer, []).append((tuple(box), net_id, kind))
             for layer, box in candidate.cuts:
                 cuts.setdefault(layer, []).append((tuple(box), net_id, 0))
-            self.committed.append(candidate.id)
         for name, (nodes, edges) in by_net.items():
             if nodes:
                 self.graphs[name].append(nodes, edges)
@@ -382,18 +380,6 @@ def _columns(items):
     return (np.asarray([box for box, _, _ in items], dtype=np.int64).reshape(-1, 4),
             np.asarray([net for _, net, _ in items], dtype=np.int64),
             np.asarray([kind for _, _, kind in items], dtype=np.int64))
-
-
-def renumber(candidate, base):
-    """Moves the candidate's new nodes to ids from base on, as they are numbered once it is chosen."""
-    old = candidate.base
-    if old is None:
-        raise CandidateError(f"candidate {candidate.id} has no node base")
-    shift = base - old
-    if shift:
-        candidate.edges = [(a + shift if a >= old else a, b + shift if b >= old else b, g)
-                           for a, b, g in candidate.edges]
-        candidate.base = base
 
 
 def closure(candidates):
@@ -631,7 +617,6 @@ class Generator:
         self.near_stacks = near_stacks
         self.variants = variants
         self.focus = None
-        self.chosen_straps = ()
         self.next_id = 1
         self.seen = set()
         self.stack_cache = {}
@@ -697,7 +682,7 @@ class Generator:
         """Candidates that land on metal chosen in the last batch, which becomes part of the layout first.
 
         chosen are the batch's candidates with their nodes numbered as the drop model numbers them (see
-        renumber). focus maps the id of each hot spot still open to the (x, y) of its worst cell; around a
+        selection.renumbered). focus maps the id of each hot spot still open to the (x, y) of its worst cell; around a
         square of window_um there, straps that cross each chosen strap within margin_um of it, and stacks
         from the rails up to it, are made again against the new metal. Only those that land on chosen metal
         are kept, and none that repeats an earlier candidate. Ids go on from the last ones given."""
