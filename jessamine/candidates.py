@@ -749,7 +749,7 @@ class Generator:
         index, net, layer, part = piece
         hotspot = hotspots[index]
         window = self._window(hotspot.box, margin)
-        self.focus = hotspot.box
+        self.focus = self._focus(hotspot)
         self.stack_cache = {}
         # rail stacks are laid out for every M5 track of the piece at once
         self.m5_positions = self.rules.metal("M5").track_positions(window[0], window[2])[part::PARTS]
@@ -764,6 +764,15 @@ class Generator:
         finally:
             self.seen = seen
         return made, count
+
+    def _focus(self, hotspot):
+        """Box that the nearest stacks are picked around: the hot spot's worst cell where the layout has its
+        place, else the hot spot's box."""
+        worst = getattr(hotspot, "worst_cell", None)
+        if worst is not None and 0 <= int(worst) < len(self.layout.inst_x):
+            x, y = int(self.layout.inst_x[worst]), int(self.layout.inst_y[worst])
+            return (x, y, x, y)
+        return tuple(hotspot.box)
 
     def _window(self, box, margin):
         x0, y0, x1, y1 = box
@@ -938,8 +947,8 @@ class Generator:
         return made
 
     def _nearest(self, stacks):
-        """The stacks that lie nearest the hot spot: those within reach of its box, or failing that the
-        closest, at most near_stacks of them."""
+        """The stacks that lie nearest the hot spot's worst cell: at most near_stacks of them, those within
+        reach of it where there are any."""
         if self.focus is None:
             return stacks[:self.near_stacks]
         x0, y0, x1, y1 = self.focus
