@@ -678,7 +678,7 @@ class Generator:
         self.next_id = first
         return found
 
-    def regenerate(self, chosen, hotspots, focus, window_um=10.8, margin_um=2.7, jobs=1):
+    def regenerate(self, chosen, focus, window_um=10.8, margin_um=2.7, jobs=1):
         """Candidates that land on metal chosen in the last batch, which becomes part of the layout first.
 
         chosen are the batch's candidates with their nodes numbered as the drop model numbers them (see
@@ -690,7 +690,6 @@ class Generator:
         dbu = self.layout.dbu
         half = int(round(window_um * dbu / 2))
         margin = int(round(margin_um * dbu))
-        by_id = {hotspot.id: hotspot for hotspot in hotspots}
         pieces = []
         for candidate in chosen:
             point = focus.get(candidate.hotspot)

@@ -223,7 +223,7 @@ class Augment:
         rules = selection.Rules.from_meta(meta)
         settings.deadline = time.monotonic() + config.selection_s
         def regenerate(batch, focus):
-            return generator.regenerate(batch, hotspots, focus, jobs=config.jobs).candidates
+            return generator.regenerate(batch, focus, jobs=config.jobs).candidates
 
         chooser = selection.Selection(model, hotspots, pool, settings, rules, gates, preselected=preselected,
                                       regenerate=regenerate)

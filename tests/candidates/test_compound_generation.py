@@ -77,7 +77,7 @@ def regenerate(jobs):
     strap = chosen_strap(generation)
     renumbered(strap, maker.layout.graphs["power"].node_count)
     x = (strap_box(strap)[0] + strap_box(strap)[2]) // 2
-    again = maker.regenerate([strap], [Spot(1, SPOT)], {1: (x, 4200)}, 5.4, jobs=jobs)
+    again = maker.regenerate([strap], {1: (x, 4200)}, 5.4, jobs=jobs)
     return maker, generation, strap, again
 
 
@@ -142,7 +142,7 @@ class Guard:
 
 
 def replayed(rows):
-    from jessamine.candidates import Layout, number_rows
+    from jessamine.candidates import Layout
     from jessamine.changes import replay
 
     builder = Builder(size=10800)
