@@ -704,7 +704,8 @@ class Generator:
                 if a1 - a0 < 1000:
                     continue
                 grown = (row.box[0] - margin, row.box[1] - margin, row.box[2] + margin, row.box[3] + margin)
-                window = _overlap(_overlap(grown, square), self.layout.core)
+                window = _overlap(grown, square)
+                window = window and _overlap(window, self.layout.core)
                 if window is None:
                     continue
                 level = int(row.layer[1:])

@@ -190,3 +190,14 @@ def test_selection_lets_metal_land_on_the_chosen_strap(again):
         assert Geometry([strap, twin], rules).against(geometry.index([0]), 1) == "conflict"
     finally:
         twin.joins = kept
+
+
+def test_nothing_is_made_again_away_from_the_worst_cell():
+    maker = generator()
+    generation = maker.generate([Spot(1, SPOT)], 7.0)
+    strap = chosen_strap(generation)
+    renumbered(strap, maker.layout.graphs["power"].node_count)
+    made = maker.regenerate([strap], {1: (9000, 9000)}, 2.0)
+    assert made.candidates == []
+    # the strap is part of the layout all the same
+    assert maker.layout.graphs["power"].node_count == strap.base + len(strap.new_nodes)
