@@ -71,6 +71,7 @@ class Candidate:
     base: int = None
     joins: tuple = ()
     stacks: int = 0
+    family: tuple = None
 
     @property
     def compound(self):
@@ -941,6 +942,7 @@ class Generator:
             candidate = self._finish(variant, net, kind, layer, hotspot, count)
             if candidate is not None:
                 candidate.stacks = len(chosen)
+                candidate.family = (net, layer, tuple(int(v) for v in box))
                 made.append(candidate)
         if not joined:
             count["no-anchor"] += 1

@@ -323,6 +323,9 @@ class Selection:
         self.updates = [model.reduce(c) for c in self.candidates]
         self.tracks = np.array([track_length(c, settings.track_floor) for c in self.candidates])
         self.geometry = Geometry(self.candidates, rules)
+        self.family = []
+        self.siblings = {}
+        self.group(self.candidates)
 
         position = np.full(len(model.inst_kind), -1, dtype=np.int64)
         position[model.cells] = np.arange(len(model.cells))
@@ -365,6 +368,44 @@ class Selection:
             if owner is not None:
                 owner.taken.append(self.candidates[index].id)
 
+    def group(self, fresh):
+        """Variants of one strap (with all its stacks, the nearest only, none) form a family."""
+        for candidate in fresh:
+            key = getattr(candidate, "family", None)
+            self.family.append(key)
+            if key is not None:
+                self.siblings.setdefault(key, []).append(len(self.family) - 1)
+
+    def relatives(self, indices):
+        """Open variants of the given candidates' straps that are not among them."""
+        present = set(indices)
+        found = []
+        for index in indices:
+            key = self.family[index]
+            for other in self.siblings.get(key, ()) if key is not None else ():
+                if other not in present and not (self.unavailable[other] or self.chosen[other]):
+                    present.add(other)
+                    found.append(other)
+        return [index for index in found if self.feasible(index)]
+
+    def by_family(self, order, scores):
+        """The order with each strap's variants together at the place of its first, the variant of the
+        largest overall gain first; the others follow as fallbacks when a gate refuses it."""
+        result = []
+        seen = set()
+        for index in order:
+            key = self.family[index]
+            if key is None:
+                result.append(index)
+                continue
+            if key in seen:
+                continue
+            seen.add(key)
+            members = [other for other in self.siblings[key] if other in scores and scores[other][0]
+                       and scores[other][1] > 0]
+            result += sorted(members, key=lambda other: -scores[other][1]) or [index]
+        return result
+
     def commit(self, indices):
         """Numbers the new nodes of chosen candidates after those of the grid and of earlier choices."""
         for index in indices:
@@ -386,6 +427,7 @@ class Selection:
         self.updates += [self.start.reduce(c) for c in fresh]
         self.tracks = np.concatenate([self.tracks, [track_length(c, self.settings.track_floor) for c in fresh]])
         self.geometry.extend(fresh)
+        self.group(fresh)
         by_id = {state.id: state for state in self.states}
         for index, candidate in enumerate(fresh, start=first):
             state = by_id.get(getattr(candidate, "hotspot", None))
@@ -651,6 +693,7 @@ class Selection:
                 shortlist += self.spread(order, s.per_hotspot, spread, members)
             ranked = sorted((i for i in open_indices if gain[i] > 0), key=lambda i: -gain[i] / self.tracks[i])
             shortlist += self.spread(ranked, s.shortlist, spread, members)
+            shortlist += self.relatives(shortlist)
             scores = self.score(model, combined, shortlist, objective)
 
             # saturation: score further own candidates before a hot spot is given up
@@ -687,14 +730,15 @@ class Selection:
             for state in active:
                 if state.status == "active":
                     useful = [i for i in self.useful(own_order.get(id(state), []), scores) if scores[i][1] > 0]
-                    queues.append(sorted(useful, key=lambda i: -scores[i][2] / self.tracks[i]))
+                    queues.append(self.by_family(sorted(useful, key=lambda i: -scores[i][2] / self.tracks[i]),
+                                                 scores))
 
             # each hot spot's candidates in turn, worst hot spot first, then the rest by overall gain
             for rank in range(max((len(queue) for queue in queues), default=0)):
                 self.pick([queue[rank] for queue in queues if rank < len(queue)], batch, held)
             overall = sorted((i for i, (valid, g, _) in scores.items() if valid and g > s.gain_floor),
                              key=lambda i: -scores[i][1] / self.tracks[i])
-            self.pick(overall, batch, held)
+            self.pick(self.by_family(overall, scores), batch, held)
 
             if not batch:
                 statuses = [state.status for state in active]

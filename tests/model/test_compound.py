@@ -28,6 +28,7 @@ class Move:
     kind: str = "strap"
     stacks: int = 0
     joins: tuple = ()
+    family: tuple = None
     rows: list = field(default_factory=list)
     track_use: dict = field(default_factory=dict)
     couplings: list = field(default_factory=list)
@@ -214,3 +215,53 @@ def test_a_candidate_taken_after_selection_keeps_its_own_nodes(batches):
     assert model.with_candidates([first, second, late]).cell_drops().combined[0] == pytest.approx(expected, rel=1e-9)
     with pytest.raises(Exception, match="lands on candidate 10"):
         model.with_candidates([second, late])
+
+
+# variants of one strap
+
+@pytest.fixture
+def family():
+    data = case("variants")
+    power = net_graph("power", data["nodes"], data["resistors"], data["feeds"],
+                      [(node, index, 1.0) for index, node in enumerate(data["cells"])])
+    model = DropModel(power, quiet_ground(2), np.array(data["currents_a"]), np.zeros(2, np.int8), 0.7)
+    count = power.node_count
+    variants = {name: move(data[name], count, stacks=data[name]["stacks"]) for name in ("near", "full")}
+    for variant in variants.values():
+        variant.family = ("power", "M5", (500, 0, 524, 3000))
+    chosen = Settings(limit=data["limit_mv"] * 1e-3, threshold=data["threshold_mv"] * 1e-3, link=1500, batch=1,
+                      max_batches=1)
+    return model, variants, chosen
+
+
+def test_near_variant_is_better_for_the_worst_cell_alone(family):
+    model, variants, _ = family
+    deltas = model.exact_cell_deltas([model.reduce(variants[name]) for name in ("near", "full")])
+    near, full = (delta for delta in deltas)
+    assert near[0] < full[0] < 0
+    assert full.sum() < near.sum()
+
+
+def test_selection_takes_the_variant_of_largest_overall_gain(family):
+    model, variants, chosen = family
+    graph = model.graphs["power"]
+    spots = hotspots_of(model, graph.node_x[graph.load_node], graph.node_y[graph.load_node], chosen)
+    result = Selection(model, spots, [variants["near"], variants["full"]], chosen, NO_RULES).run()
+    assert [c.id for c in result.taken] == [2]
+
+
+class Refuse:
+    def __init__(self, refused):
+        self.refused = refused
+
+    def allows(self, candidate):
+        return candidate.id != self.refused
+
+
+def test_a_refused_variant_falls_back_on_its_sibling(family):
+    model, variants, chosen = family
+    graph = model.graphs["power"]
+    spots = hotspots_of(model, graph.node_x[graph.load_node], graph.node_y[graph.load_node], chosen)
+    result = Selection(model, spots, [variants["near"], variants["full"]], chosen, NO_RULES,
+                       gates={"slack-budget": Refuse(2)}).run()
+    assert [c.id for c in result.taken] == [1]
