@@ -618,6 +618,7 @@ class Generator:
         self.near_stacks = near_stacks
         self.variants = variants
         self.focus = None
+        self.again = False
         self.next_id = 1
         self.seen = set()
         self.stack_cache = {}
@@ -691,7 +692,8 @@ class Generator:
         dbu = self.layout.dbu
         half = int(round(window_um * dbu / 2))
         margin = int(round(margin_um * dbu))
-        pieces = []
+        windows = {}
+        stacks = []
         for candidate in chosen:
             point = focus.get(candidate.hotspot)
             if point is None:
@@ -709,11 +711,20 @@ class Generator:
                 window = window and _overlap(window, self.layout.core)
                 if window is None:
                     continue
+                stacks.append((candidate.hotspot, candidate.net, "stacks", 0, window, (row.layer, row.box)))
                 level = int(row.layer[1:])
-                layers = [layer for layer in self.strap_layers if abs(int(layer[1:]) - level) == 1]
-                for layer in [*layers, "stacks"]:
-                    for part in range(PARTS if layer != "stacks" else 1):
-                        pieces.append((candidate.hotspot, candidate.net, layer, part, window, (row.layer, row.box)))
+                for layer in self.strap_layers:
+                    if abs(int(layer[1:]) - level) == 1:
+                        windows.setdefault((candidate.hotspot, candidate.net, layer), []).append(window)
+
+        # Straps are made once over each union of overlapping windows, so that one strap crosses every
+        # chosen strap in reach and lands on each, where a window for each chosen strap would make the
+        # same strap again cut to each window.
+        pieces = []
+        for (hotspot, net, layer), boxes in windows.items():
+            for window in _merged(boxes):
+                pieces += [(hotspot, net, layer, part, window, None) for part in range(PARTS)]
+        pieces += stacks
         found = self._run(lambda piece: self._again(piece), pieces, jobs)
         made = []
         stats = Counter()
@@ -732,6 +743,7 @@ class Generator:
     def _again(self, piece):
         hotspot, net, layer, part, window, strap = piece
         self.focus = window
+        self.again = True
         self.stack_cache = {}
         self.m5_positions = self.rules.metal("M5").track_positions(window[0], window[2])
         seen, self.seen = self.seen, set()
@@ -743,6 +755,7 @@ class Generator:
                 made = self._straps(window, layer, net, hotspot, count, part)
         finally:
             self.seen = seen
+            self.again = False
         return made, count
 
     def _piece(self, hotspots, margin, piece):
@@ -920,12 +933,16 @@ class Generator:
         if layer == "M4":
             stacks = self._rail_drops(box, net_id)
 
+        # Without its stacks a strap is offered only against chosen metal, where it joins new straps at
+        # their crossings. On the start it would sit beside its compound variant, and on the reduced block
+        # such straps over the SRAMs took a fifth of the first batch for less gain.
         choices = [stacks]
         if self.variants and stacks:
             near = self._nearest(stacks)
             if len(near) < len(stacks):
                 choices.append(near)
-            choices.append([])
+            if self.again:
+                choices.append([])
         made = []
         joined = False
         for chosen in choices:
@@ -1233,6 +1250,25 @@ _FORKED = None
 def _generate_piece(index):
     work, pieces = _FORKED
     return work(pieces[index])
+
+
+def _merged(boxes):
+    """Bounding boxes of the groups of boxes that overlap, in the order of each group's first box."""
+    groups = [list(box) for box in boxes]
+    merged = True
+    while merged:
+        merged = False
+        for first in range(len(groups)):
+            for second in range(first + 1, len(groups)):
+                a, b = groups[first], groups[second]
+                if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]:
+                    groups[first] = [min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3])]
+                    del groups[second]
+                    merged = True
+                    break
+            if merged:
+                break
+    return [tuple(group) for group in groups]
 
 
 def _overlap(first, second):

@@ -325,6 +325,7 @@ class Selection:
         self.geometry = Geometry(self.candidates, rules)
         self.family = []
         self.siblings = {}
+        self.primary = {}
         self.group(self.candidates)
 
         position = np.full(len(model.inst_kind), -1, dtype=np.int64)
@@ -374,7 +375,22 @@ class Selection:
             key = getattr(candidate, "family", None)
             self.family.append(key)
             if key is not None:
-                self.siblings.setdefault(key, []).append(len(self.family) - 1)
+                index = len(self.family) - 1
+                self.siblings.setdefault(key, []).append(index)
+                lead = self.primary.get(key)
+                if lead is None or getattr(candidate, "stacks", 0) > getattr(self.candidates[lead], "stacks", 0):
+                    self.primary[key] = index
+
+    def leads(self, index):
+        """Whether the candidate is ranked on its own: the variant of a strap with the most stacks, or any
+        variant once that one is out. The others are scored beside it and taken in its place only where
+        they gain more or it is refused, so that a cheap variant never pushes another strap off the
+        shortlist."""
+        key = self.family[index]
+        if key is None:
+            return True
+        lead = self.primary[key]
+        return index == lead or bool(self.unavailable[lead] or self.chosen[lead])
 
     def relatives(self, indices):
         """Open variants of the given candidates' straps that are not among them."""
@@ -674,7 +690,7 @@ class Selection:
             members = set()
             own_order = {}
             for state in active:
-                own_open = [i for i in state.own if not (self.unavailable[i] or self.chosen[i])]
+                own_open = [i for i in state.own if not (self.unavailable[i] or self.chosen[i]) and self.leads(i)]
                 if not own_open:
                     state.status = "exhausted"
                     log.info("batch %d: %s out of candidates at %.2f mV", number, state.hotspot.name,
@@ -691,7 +707,8 @@ class Selection:
                                key=lambda i: -first[i] / self.tracks[i])
                 own_order[id(state)] = order
                 shortlist += self.spread(order, s.per_hotspot, spread, members)
-            ranked = sorted((i for i in open_indices if gain[i] > 0), key=lambda i: -gain[i] / self.tracks[i])
+            ranked = sorted((i for i in open_indices if gain[i] > 0 and self.leads(i)),
+                            key=lambda i: -gain[i] / self.tracks[i])
             shortlist += self.spread(ranked, s.shortlist, spread, members)
             shortlist += self.relatives(shortlist)
             scores = self.score(model, combined, shortlist, objective)
