@@ -778,7 +778,7 @@ class Selection:
             taken.extend(accepted)
             batches.append([self.candidates[i].id for i in accepted])
             self.commit(accepted)
-            if self.regenerate is not None and accepted:
+            if self.regenerate is not None and accepted and number < s.max_batches:
                 combined_after = model.cell_drops().combined
                 self.refresh(combined_after)
                 count = len(self.candidates)

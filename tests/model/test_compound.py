@@ -265,3 +265,16 @@ def test_a_refused_variant_falls_back_on_its_sibling(family):
     result = Selection(model, spots, [variants["near"], variants["full"]], chosen, NO_RULES,
                        gates={"slack-budget": Refuse(2)}).run()
     assert [c.id for c in result.taken] == [1]
+
+
+def test_report_lists_the_compound_and_joining_counts():
+    from jessamine.report import DropFigures, Summary, report_text
+
+    summary = Summary(design="block", volts=0.7, limit_pct=5.0, threshold_pct=3.0,
+                      before=DropFigures(0.05, 0.01, 0.06, 10, 20))
+    summary.moves = {"taken": (286, 120, 35), "shipped": (250, 100, 30), "made again": 2044}
+    lines = report_text(summary).splitlines()
+    header = lines.index("candidates  all  compound  on earlier batches")
+    assert lines[header + 2].split() == ["taken", "286", "120", "35"]
+    assert lines[header + 3].split() == ["shipped", "250", "100", "30"]
+    assert "Candidates made again against chosen metal during selection: 2044." in lines
