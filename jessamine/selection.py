@@ -405,21 +405,23 @@ class Selection:
         return [index for index in found if self.feasible(index)]
 
     def by_family(self, order, scores):
-        """The order with each strap's variants together at the place of its first, the variant of the
-        largest overall gain first; the others follow as fallbacks when a gate refuses it."""
+        """The order with each strap's variant of the largest overall gain at the place of the strap's
+        first variant. The other variants stay at their own places, where they are tried only if that one
+        was refused, since taking it holds them off."""
         result = []
-        seen = set()
+        best = {}
         for index in order:
             key = self.family[index]
             if key is None:
                 result.append(index)
                 continue
-            if key in seen:
-                continue
-            seen.add(key)
-            members = [other for other in self.siblings[key] if other in scores and scores[other][0]
-                       and scores[other][1] > 0]
-            result += sorted(members, key=lambda other: -scores[other][1]) or [index]
+            if key not in best:
+                members = [other for other in self.siblings[key] if other in scores and scores[other][0]
+                           and scores[other][1] > 0]
+                best[key] = max(members, key=lambda other: scores[other][1]) if members else index
+                result.append(best[key])
+            if index != best[key]:
+                result.append(index)
         return result
 
     def commit(self, indices):
