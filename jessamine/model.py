@@ -443,28 +443,6 @@ def node_extent(graph, updates):
     return max([graph.node_count] + [int(update.nodes.max()) + 1 for update in updates if len(update.nodes)])
 
 
-def full_update(net, edges, key=None):
-    """Conductance of a list of (node_a, node_b, siemens) with every node kept, new ones included."""
-    adjacency = {}
-    for a, b, g in edges:
-        a, b, g = int(a), int(b), float(g)
-        if a == b:
-            continue
-        if not np.isfinite(g) or g <= 0:
-            raise ModelError(f"candidate {key}: conductance {g} between {a} and {b} is not positive")
-        adjacency[(min(a, b), max(a, b))] = adjacency.get((min(a, b), max(a, b)), 0.0) + g
-    nodes = np.array(sorted({node for pair in adjacency for node in pair}), dtype=np.int64)
-    where = {int(node): i for i, node in enumerate(nodes)}
-    matrix = np.zeros((len(nodes), len(nodes)))
-    for (a, b), g in adjacency.items():
-        i, j = where[a], where[b]
-        matrix[i, j] -= g
-        matrix[j, i] -= g
-        matrix[i, i] += g
-        matrix[j, j] += g
-    return Update(net=net, nodes=nodes, matrix=matrix, key=key)
-
-
 @dataclass
 class CellDrops:
     """Drops at the load nodes of every instance, averaged over its load shares (volts)."""
