@@ -406,10 +406,20 @@ class Augment:
             settings.deadline = clock.selection_deadline(config.selection_s)
             if settings.deadline < began + config.selection_s:
                 notes.append(f"cut to {max(settings.deadline - began, 0):.0f} s to leave a round and the finish")
-            chooser = selection.Selection(model, hotspots, pool, settings, rules, gates, preselected=preselected)
+
+            def regenerate(batch, focus):
+                return generator.regenerate(batch, focus, jobs=config.jobs).candidates
+
+            chooser = selection.Selection(model, hotspots, pool, settings, rules, gates, preselected=preselected,
+                                          regenerate=regenerate)
             result = chooser.run()
-            notes.append(f"{len(result.taken)} taken in {len(result.batches)} batches")
-        self.stage(f"selection took {len(result.taken)} candidates in {len(result.batches)} batches")
+            pool = chooser.candidates
+            notes.append(f"{len(result.taken)} taken in {len(result.batches)} batches, {len(result.compound_taken())} "
+                         f"compound, {len(result.joining_taken())} on earlier batches' metal, "
+                         f"{len(result.regenerated)} made again")
+        self.stage(f"selection took {len(result.taken)} candidates in {len(result.batches)} batches "
+                   f"({len(result.compound_taken())} compound, {len(result.joining_taken())} on earlier batches' "
+                   f"metal, {len(result.regenerated)} made again during selection)")
 
         # the scene servers serve selection only; closing them frees their memory for verification
         if servers is not None:
@@ -448,7 +458,8 @@ class Augment:
             folder.mkdir(parents=True, exist_ok=True)
             clock.round_begun(folder)
             timed_groups.update({group.id: group for group in groups})
-            rows = build.number_rows(groups)
+            # a group that lands on a removed group's metal goes with it
+            rows = build.number_rows(build.closure(groups))
             return write_shapes.write(config.database, folder / "edited.odb", rows, meta, folder / "write.log")
 
         def refill(kept, removed, locked):
@@ -467,8 +478,12 @@ class Augment:
                 for gate in fresh.values():
                     gate.taken.update({candidate.id: candidate for candidate in kept})
                 placed = chooser.geometry.index(index_of[candidate.id] for candidate in kept)
+                kept_ids = {candidate.id for candidate in kept}
 
                 def admits(candidate):
+                    # a candidate already kept, or one that lands on metal no longer kept, is not refilled
+                    if candidate.id in kept_ids or any(number not in kept_ids for number in candidate.joins):
+                        return False
                     if candidate.id in near_locked or any(int(net) in locked for net, *_ in candidate.couplings):
                         return False
                     if chooser.geometry.against(placed, index_of[candidate.id]) is not None:
@@ -515,13 +530,13 @@ class Augment:
                 for name, began, seconds in clock.measure_rounds():
                     clock.record(f"verification {name}", began, seconds if seconds is not None else 0.0,
                                  "" if seconds is not None else "no file written")
-        shipped = list(outcome.groups)
+        shipped = build.closure(outcome.groups)
         self.stage(f"verification shipped {len(shipped)} of {len(result.taken)} candidates")
 
         if pending is not None:
             with clock.stage("waiting for the rule check"):
                 checks.append(pending.result())
-        shipped = self.screen_rules(shipped, checks, meta)
+        shipped = build.closure(self.screen_rules(shipped, checks, meta))
 
         self.shipped_timed = shipped if outcome.timed else []
         self.beside = critical.beside_critical(
@@ -543,7 +558,7 @@ class Augment:
                     raise RunError(f"{len(broken)} added shapes are not connected to their net; see "
                                    f"{out / 'connectivity.log'}")
 
-            final = model.extended([model.reduce(candidate) for candidate in shipped])
+            final = model.with_candidates(shipped)
             write_drop_map(out / "drops_after.tsv", snapshot, final)
         return self._report(snapshot, model, final, result, shipped, generation, outcome, guard, protection,
                             reserve, settings, pool)
@@ -607,6 +622,7 @@ class Augment:
         report_began = self.clock.clock()
         config, out, meta = self.config, self.out, snapshot.meta
         shipped_ids = {candidate.id for candidate in shipped}
+        selected = result.taken
         result.model = final
         result.taken = shipped
         for state in result.states:
@@ -624,6 +640,7 @@ class Augment:
                 shapes[row.layer] = shapes.get(row.layer, 0) + 1
         summary.shapes = shapes
         summary.barred = report.barred_counts(generation.barred, result.rejected)
+        summary.moves = report.move_counts(selected, shipped, result.regenerated)
         scenes = {}
         for row in outcome.rows:
             scenes.setdefault(row["scene"], {"scene": row["scene"]})[row["figure"]] = (row["start"], row["edited"])

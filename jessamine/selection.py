@@ -150,6 +150,20 @@ class ShapeIndex:
         return self.cache[layer]
 
 
+def renumbered(candidate, base):
+    """Moves a chosen candidate's new nodes to ids from base on, after the nodes of the metal chosen
+    before it, so that later metal can land on them."""
+    old = getattr(candidate, "base", None)
+    if old is None or not getattr(candidate, "new_nodes", None):
+        return 0
+    shift = base - old
+    if shift:
+        candidate.edges = [(a + shift if a >= old else a, b + shift if b >= old else b, g)
+                           for a, b, g in candidate.edges]
+        candidate.base = base
+    return len(candidate.new_nodes)
+
+
 class Geometry:
     """Spacing conflicts of a candidate's shapes with chosen candidates, and neighbours on adjacent
     tracks within a batch.
@@ -160,9 +174,19 @@ class Geometry:
 
     def __init__(self, candidates, rules):
         self.rules = rules
-        self.shapes = list(self.candidates_shapes(candidates, rules))
+        self.shapes = []
         self.by_layer = []
-        for shapes in self.shapes:
+        self.ids = []
+        self.joins = []
+        self.extend(candidates)
+
+    def extend(self, candidates):
+        candidates = list(candidates)
+        self.ids += [getattr(c, "id", None) for c in candidates]
+        self.joins += [set(getattr(c, "joins", ())) for c in candidates]
+        fresh = list(self.candidates_shapes(candidates, rules=self.rules))
+        self.shapes += fresh
+        for shapes in fresh:
             grouped = {}
             for layer, box, wire in shapes:
                 grouped.setdefault(layer, []).append(box + (wire,))
@@ -194,6 +218,13 @@ class Geometry:
             if len(near) == 0:
                 continue
             owners, wires, boxes = owners[near], wires[near], boxes[near]
+
+            # metal that the candidate lands on is judged by the legality gate, which knows nets
+            if self.joins[index]:
+                keep = np.array([self.ids[owner] not in self.joins[index] for owner in owners.tolist()], dtype=bool)
+                owners, wires, boxes = owners[keep], wires[keep], boxes[keep]
+                if len(owners) == 0:
+                    continue
             gap_x = np.maximum(boxes[None, :, 0] - mine[:, None, 2], mine[:, None, 0] - boxes[None, :, 2])
             gap_y = np.maximum(boxes[None, :, 1] - mine[:, None, 3], mine[:, None, 1] - boxes[None, :, 3])
             side, end = (gap_x, gap_y) if rule.direction == "V" else (gap_y, gap_x)
@@ -260,14 +291,27 @@ class Result:
     batches: list
     states: list
     rejected: Counter
+    regenerated: list = field(default_factory=list)
+
+    def compound_taken(self):
+        """Taken straps that carry their own stacks down to the rails."""
+        return [c for c in self.taken if getattr(c, "compound", False)]
+
+    def joining_taken(self):
+        """Taken candidates that land on metal chosen in an earlier batch."""
+        return [c for c in self.taken if getattr(c, "joins", ())]
 
 
 class Selection:
     """Batch selection of candidates against the drop model, worst hot spot first."""
 
-    def __init__(self, model, hotspots, candidates, settings, rules, gates=None, preselected=()):
+    def __init__(self, model, hotspots, candidates, settings, rules, gates=None, preselected=(), regenerate=None):
         self.start = model
         self.settings = settings
+        self.regenerate = regenerate
+        self.node_count = {net: graph.node_count for net, graph in model.graphs.items()}
+        self.committed = []
+        self.regenerated = []
         self.candidates = list(candidates)
         self.gates = dict(gates or {})
         self.wants_chosen = {}
@@ -280,6 +324,10 @@ class Selection:
         self.updates = [model.reduce(c) for c in self.candidates]
         self.tracks = np.array([track_length(c, settings.track_floor) for c in self.candidates])
         self.geometry = Geometry(self.candidates, rules)
+        self.family = []
+        self.siblings = {}
+        self.primary = {}
+        self.group(self.candidates)
 
         position = np.full(len(model.inst_kind), -1, dtype=np.int64)
         position[model.cells] = np.arange(len(model.cells))
@@ -311,6 +359,7 @@ class Selection:
             raise SelectionError(f"preselected candidates {missing[:5]} are not in the candidate list")
         self.preselected = [index_of[key] for key in preselected]
         self.placed = self.geometry.index()
+        self.commit(self.preselected)
         for index in self.preselected:
             self.chosen[index] = True
             self.geometry.add(self.placed, index)
@@ -320,6 +369,116 @@ class Selection:
             owner = self.owner[index]
             if owner is not None:
                 owner.taken.append(self.candidates[index].id)
+
+    def group(self, fresh):
+        """Variants of one strap (with all its stacks, the nearest only, none) form a family."""
+        for candidate in fresh:
+            key = getattr(candidate, "family", None)
+            self.family.append(key)
+            if key is not None:
+                index = len(self.family) - 1
+                self.siblings.setdefault(key, []).append(index)
+                lead = self.primary.get(key)
+                if lead is None or getattr(candidate, "stacks", 0) > getattr(self.candidates[lead], "stacks", 0):
+                    self.primary[key] = index
+
+    def leads(self, index):
+        """Whether the candidate is ranked on its own: the variant of a strap with the most stacks, or any
+        variant once that one is out. The others are scored beside it and taken in its place only where
+        they gain more or it is refused, so that a cheap variant never pushes another strap off the
+        shortlist."""
+        key = self.family[index]
+        if key is None:
+            return True
+        lead = self.primary[key]
+        return index == lead or bool(self.unavailable[lead] or self.chosen[lead])
+
+    def relatives(self, indices):
+        """Open variants of the given candidates' straps that are not among them."""
+        present = set(indices)
+        found = []
+        for index in indices:
+            key = self.family[index]
+            for other in self.siblings.get(key, ()) if key is not None else ():
+                if other not in present and not (self.unavailable[other] or self.chosen[other]):
+                    present.add(other)
+                    found.append(other)
+        return [index for index in found if self.feasible(index)]
+
+    def by_family(self, order, scores):
+        """The order with each strap's variant of the largest overall gain at the place of the strap's
+        first variant. The other variants stay at their own places, where they are tried only if that one
+        was refused, since taking it holds them off."""
+        result = []
+        best = {}
+        for index in order:
+            key = self.family[index]
+            if key is None:
+                result.append(index)
+                continue
+            if key not in best:
+                members = [other for other in self.siblings[key] if other in scores and scores[other][0]
+                           and scores[other][1] > 0]
+                best[key] = max(members, key=lambda other: scores[other][1]) if members else index
+                result.append(best[key])
+            if index != best[key]:
+                result.append(index)
+        return result
+
+    def commit(self, indices):
+        """Numbers the new nodes of chosen candidates after those of the grid and of earlier choices."""
+        for index in indices:
+            candidate = self.candidates[index]
+            self.node_count[candidate.net] += renumbered(candidate, self.node_count[candidate.net])
+            self.committed.append(index)
+
+    def add(self, fresh):
+        """Adds candidates made during selection to the pool, with their updates, shapes and hot spots."""
+        fresh = list(fresh)
+        if not fresh:
+            return
+        known = {c.id for c in self.candidates}
+        ids = [c.id for c in fresh]
+        if len(set(ids)) != len(ids) or known & set(ids):
+            raise SelectionError("regenerated candidate ids are not unique")
+        first = len(self.candidates)
+        self.candidates += fresh
+        self.updates += [self.start.reduce(c) for c in fresh]
+        self.tracks = np.concatenate([self.tracks, [track_length(c, self.settings.track_floor) for c in fresh]])
+        self.geometry.extend(fresh)
+        self.group(fresh)
+        by_id = {state.id: state for state in self.states}
+        for index, candidate in enumerate(fresh, start=first):
+            state = by_id.get(getattr(candidate, "hotspot", None))
+            self.owner.append(state)
+            if state is not None:
+                state.own.append(index)
+        self.unavailable = np.concatenate([self.unavailable, np.zeros(len(fresh), dtype=bool)])
+        self.chosen = np.concatenate([self.chosen, np.zeros(len(fresh), dtype=bool)])
+        self.regenerated += ids
+
+    def focus(self, combined):
+        """(x, y) in dbu of each open hot spot's worst cell, from the load nodes of the VDD grid."""
+        graph = self.start.graphs["power"]
+        found = {}
+        for state in self.states:
+            if state.status != "active":
+                continue
+            cell = int(self.start.cells[state.positions[np.argmax(combined[state.positions])]])
+            nodes = graph.load_node[graph.load_inst == cell]
+            if len(nodes):
+                found[state.id] = (int(np.mean(graph.node_x[nodes])), int(np.mean(graph.node_y[nodes])))
+        return found
+
+    def grown(self):
+        """The start with every chosen candidate, keeping the new nodes that a candidate of the pool lands
+        on, so that the pool's updates act on nodes of the model."""
+        start_count = {net: graph.node_count for net, graph in self.start.graphs.items()}
+        landed = set()
+        for candidate, update in zip(self.candidates, self.updates):
+            landed.update(int(node) for node in update.nodes if node >= start_count[update.net])
+        chosen = [self.candidates[i] for i in self.committed]
+        return self.start.extended([self.start.reduce(c, keep=landed) for c in chosen])
 
     def objective(self, positions):
         s = self.settings
@@ -503,7 +662,11 @@ class Selection:
 
     def run(self):
         s = self.settings
-        model = self.start.extended([self.updates[i] for i in self.preselected])
+        model = self.grown()
+        if self.regenerate is not None and self.preselected:
+            self.add(self.regenerate([self.candidates[i] for i in self.preselected],
+                                     self.focus(model.cell_drops().combined)) or [])
+            model = self.grown()
         taken = list(self.preselected)
         batches = []
         for number in range(1, s.max_batches + 1):
@@ -530,7 +693,7 @@ class Selection:
             members = set()
             own_order = {}
             for state in active:
-                own_open = [i for i in state.own if not (self.unavailable[i] or self.chosen[i])]
+                own_open = [i for i in state.own if not (self.unavailable[i] or self.chosen[i]) and self.leads(i)]
                 if not own_open:
                     state.status = "exhausted"
                     log.info("batch %d: %s out of candidates at %.2f mV", number, state.hotspot.name,
@@ -547,8 +710,10 @@ class Selection:
                                key=lambda i: -first[i] / self.tracks[i])
                 own_order[id(state)] = order
                 shortlist += self.spread(order, s.per_hotspot, spread, members)
-            ranked = sorted((i for i in open_indices if gain[i] > 0), key=lambda i: -gain[i] / self.tracks[i])
+            ranked = sorted((i for i in open_indices if gain[i] > 0 and self.leads(i)),
+                            key=lambda i: -gain[i] / self.tracks[i])
             shortlist += self.spread(ranked, s.shortlist, spread, members)
+            shortlist += self.relatives(shortlist)
             scores = self.score(model, combined, shortlist, objective)
 
             # saturation: score further own candidates before a hot spot is given up
@@ -585,14 +750,15 @@ class Selection:
             for state in active:
                 if state.status == "active":
                     useful = [i for i in self.useful(own_order.get(id(state), []), scores) if scores[i][1] > 0]
-                    queues.append(sorted(useful, key=lambda i: -scores[i][2] / self.tracks[i]))
+                    queues.append(self.by_family(sorted(useful, key=lambda i: -scores[i][2] / self.tracks[i]),
+                                                 scores))
 
             # each hot spot's candidates in turn, worst hot spot first, then the rest by overall gain
             for rank in range(max((len(queue) for queue in queues), default=0)):
                 self.pick([queue[rank] for queue in queues if rank < len(queue)], batch, held)
             overall = sorted((i for i, (valid, g, _) in scores.items() if valid and g > s.gain_floor),
                              key=lambda i: -scores[i][1] / self.tracks[i])
-            self.pick(overall, batch, held)
+            self.pick(self.by_family(overall, scores), batch, held)
 
             if not batch:
                 statuses = [state.status for state in active]
@@ -614,6 +780,16 @@ class Selection:
                     owner.taken.append(self.candidates[index].id)
             taken.extend(accepted)
             batches.append([self.candidates[i].id for i in accepted])
+            self.commit(accepted)
+            if self.regenerate is not None and accepted and number < s.max_batches:
+                combined_after = model.cell_drops().combined
+                self.refresh(combined_after)
+                count = len(self.candidates)
+                self.add(self.regenerate([self.candidates[i] for i in accepted], self.focus(combined_after)) or [])
+                if any(getattr(c, "joins", ()) for c in self.candidates[count:]):
+                    model = self.grown()
+                log.info("batch %d: %d candidates made again against the chosen metal", number,
+                         len(self.candidates) - count)
             worst = model.cell_drops().combined.max()
             valid = sum(1 for entry in scores.values() if entry[0])
             log.info("batch %d: %d scored, %d within the limits, %d taken, %d backed out, worst combined %.2f mV; "
@@ -627,7 +803,7 @@ class Selection:
 
         self.refresh(model.cell_drops().combined)
         return Result(start=self.start, model=model, taken=[self.candidates[i] for i in taken],
-                      batches=batches, states=self.states, rejected=self.rejected)
+                      batches=batches, states=self.states, rejected=self.rejected, regenerated=self.regenerated)
 
 
 def leftover_reason(total, below, barred):
@@ -771,11 +947,20 @@ def saturation_solve(result, candidates, instances, settings, near=10):
         return []
     updates = [start.reduce(c) for c in candidates]
     taken = {c.id for c in result.taken}
-    pools = {net: [i for i, u in enumerate(updates) if u.net == net] for net in NETS}
+
+    # Candidates that land on chosen metal, and chosen ones that others land on, are left out of the subset
+    # search; their anchors on the start's grid are still held for the bound.
+    count = {net: graph.node_count for net, graph in start.graphs.items()}
+    landed = {number for c in result.taken for number in getattr(c, "joins", ())}
+    alone = [bool(np.all(u.nodes < count[u.net])) and c.id not in landed for c, u in zip(candidates, updates)]
+    pools = {net: [i for i, u in enumerate(updates) if u.net == net and alone[i]] for net in NETS}
     toggles = [negated(u) if c.id in taken else u for c, u in zip(candidates, updates)]
 
     def anchors_of(indices):
-        return np.unique(np.concatenate([updates[i].nodes for i in indices] or [np.zeros(0, np.int64)]))
+        nodes = np.unique(np.concatenate([updates[i].nodes for i in indices] or [np.zeros(0, np.int64)]))
+        return nodes[nodes < count[updates[indices[0]].net]] if len(indices) else nodes
+
+    every = {net: [i for i, u in enumerate(updates) if u.net == net] for net in NETS}
 
     def strongest(model, net, instance, pool, changes):
         # a candidate that alone lifts the cell can still help in a subset, so the sign is ignored
@@ -784,7 +969,7 @@ def saturation_solve(result, candidates, instances, settings, near=10):
         effect = np.abs([solver.first_order(changes[i], adjoint) for i in pool])
         return [pool[k] for k in np.argsort(-effect, kind="stable")[:near] if effect[k] > 0]
 
-    held_all = {net: start.net_solver(net, anchors_of(pools[net])) for net in NETS}
+    held_all = {net: start.net_solver(net, anchors_of(every[net])) for net in NETS}
     bound = sum(start.shares[net] @ held_all[net].drop for net in NETS)
     after = final.instance_drops().combined
     method = {}
@@ -826,7 +1011,7 @@ def saturation_solve(result, candidates, instances, settings, near=10):
         lowest = np.zeros(len(open_cells))
         for net in NETS:
             order = strongest(start, net, int(open_cells[0]), pools[net], updates)
-            far = [i for i in pools[net] if i not in set(order)]
+            far = [i for i in every[net] if i not in set(order)]
             scorer = SubsetScorer(start.net_solver(net, anchors_of(far)), start.shares[net][open_cells],
                                   [updates[i] for i in order])
             lowest += scorer.lowest()
