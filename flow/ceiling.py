@@ -57,6 +57,7 @@ def main():
 
     snapshot = pipeline.take_snapshot(config, out)
     model = DropModel.from_snapshot(snapshot)
+    config = configuration.resolved(config, model.cell_drops().combined.max())
     overrides = {"max_batches": args.batches}
     if args.batch:
         overrides.update(batch=args.batch, shortlist=args.batch)
@@ -79,8 +80,13 @@ def main():
     batches = BatchLog()
     logging.getLogger("jessamine.selection").addHandler(batches)
     settings.deadline = time.monotonic() + 60.0 * args.minutes
+
+    def regenerate(batch, focus):
+        return generator.regenerate(batch, focus, jobs=config.jobs).candidates
+
     chooser = selection.Selection(model, hotspots, generation.candidates, settings,
-                                  selection.Rules.from_meta(snapshot.meta), build.gates(layout, reserve, protection))
+                                  selection.Rules.from_meta(snapshot.meta), build.gates(layout, reserve, protection),
+                                  regenerate=regenerate)
     result = chooser.run()
 
     before = model.cell_drops().combined

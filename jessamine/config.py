@@ -1,3 +1,4 @@
+import dataclasses
 import fnmatch
 import glob
 import os
@@ -30,7 +31,8 @@ SCHEMA = {
     "layers": {"straps": (list, False, ["M4", "M5", "M6"]), "stacks": (list, False, ["V2", "V3", "V4", "V5"])},
     "reserve": None,
     "protect": {"nets": (list, False, []), "crossing_cap_ff": (float, False, 0.5)},
-    "limits": {"drop_limit_pct": (float, False, 5.0), "hotspot_pct": (float, False, 3.0), "guard_ps": (float, False, 2.0)},
+    "limits": {"drop_limit_pct": (float, False, 5.0), "hotspot_pct": (float, False, None),
+               "hotspot_share": (float, False, None), "guard_ps": (float, False, 2.0)},
     "timing": {"derate": (float, False, 0.05), "corners": (list, False, ["slow", "fast"])},
     "run": {"jobs": (int, False, 4), "rounds": (int, False, 3), "window_um": (float, False, 20.0),
             "batch": (int, False, 40), "batches": (int, False, 200), "time_limit_s": (int, False, 3600),
@@ -73,6 +75,7 @@ class Config:
     crossing_cap_ff: float
     drop_limit_pct: float
     hotspot_pct: float
+    hotspot_share: float | None
     guard_ps: float
     derate: float
     corners: list
@@ -287,7 +290,14 @@ def load(path):
         raise ConfigError("timing.corners must hold the slow and the fast corner")
     if not 0 <= timing["derate"] < 0.5:
         raise ConfigError("timing.derate must lie in [0, 0.5)")
-    if not 0 < limits["hotspot_pct"] < 100 or not 0 < limits["drop_limit_pct"] < 100:
+    if limits["hotspot_pct"] is not None and limits["hotspot_share"] is not None:
+        raise ConfigError("limits: give hotspot_pct (a share of the supply) or hotspot_share (a share of the start's "
+                          "worst combined drop), not both")
+    if limits["hotspot_share"] is not None and not 0 < limits["hotspot_share"] < 1:
+        raise ConfigError("limits.hotspot_share must lie between 0 and 1")
+    if limits["hotspot_pct"] is None and limits["hotspot_share"] is None:
+        limits["hotspot_pct"] = 3.0
+    if (limits["hotspot_pct"] is not None and not 0 < limits["hotspot_pct"] < 100) or not 0 < limits["drop_limit_pct"] < 100:
         raise ConfigError("limits: percentages must lie between 0 and 100")
     if run["jobs"] < 1 or run["rounds"] < 1 or run["batch"] < 1 or run["batches"] < 1 or run["window_um"] <= 0:
         raise ConfigError("run: jobs, rounds, batch, batches and window_um must be positive")
@@ -306,8 +316,17 @@ def load(path):
         feed_source=feed_source, feeds=feeds_file, resistance=resistance,
         resistance_source=source, strap_layers=layers["straps"], stack_layers=layers["stacks"], reserve=reserve,
         protect_nets=protect["nets"], crossing_cap_ff=protect["crossing_cap_ff"],
-        drop_limit_pct=limits["drop_limit_pct"], hotspot_pct=limits["hotspot_pct"], guard_ps=limits["guard_ps"],
+        drop_limit_pct=limits["drop_limit_pct"], hotspot_pct=limits["hotspot_pct"],
+        hotspot_share=limits["hotspot_share"], guard_ps=limits["guard_ps"],
         derate=timing["derate"], corners=timing["corners"], jobs=run["jobs"], rounds=run["rounds"],
         window_um=run["window_um"], batch=run["batch"], batches=run["batches"],
         time_limit_s=run["time_limit_s"], selection_s=run["selection_s"], refill_s=run["refill_s"],
         round_s=run["round_s"], finish_s=run["finish_s"], overlap_rule_check=run["overlap_rule_check"])
+
+
+def resolved(config, worst_volts):
+    """The configuration with a hot-spot threshold given as a share of the start's worst combined drop turned into a
+    share of the supply."""
+    if config.hotspot_share is None:
+        return config
+    return dataclasses.replace(config, hotspot_pct=100.0 * config.hotspot_share * worst_volts / config.volts)

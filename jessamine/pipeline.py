@@ -14,7 +14,7 @@ import numpy as np
 
 from jessamine import candidates as build
 from jessamine import changes, critical, feeds, openroad, report, selection, timing, verify
-from jessamine.config import ConfigError
+from jessamine.config import ConfigError, resolved
 from jessamine.hotspots import Hotspot
 from jessamine.model import DropModel
 from jessamine.odb import connectivity, read_snapshot, write_shapes
@@ -135,6 +135,7 @@ def analyze(config, out):
     out.mkdir(parents=True, exist_ok=True)
     snapshot = take_snapshot(config, out)
     model = DropModel.from_snapshot(snapshot)
+    config = resolved(config, model.cell_drops().combined.max())
     settings = settings_of(config, snapshot)
     hotspots = selection.hotspots_of(model, snapshot.arrays["inst_x"], snapshot.arrays["inst_y"], settings)
     write_drop_map(out / "drops.tsv", snapshot, model)
@@ -342,6 +343,7 @@ class Augment:
             self.snapshot = snapshot
             meta = snapshot.meta
             model = DropModel.from_snapshot(snapshot)
+            config = self.config = resolved(config, model.cell_drops().combined.max())
             settings = settings_of(config, snapshot)
             self.settings = settings
             hotspots = selection.hotspots_of(model, snapshot.arrays["inst_x"], snapshot.arrays["inst_y"], settings)

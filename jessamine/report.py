@@ -350,6 +350,9 @@ def report_text(summary):
         lines.append("Hot spots (mV, box in um):")
         lines += table(("id", "box", "cells", "worst cell", "VDD", "VSS", "combined", "after", "groups", "status",
                         "reason"), rows, ["<", "<", ">", "<", ">", ">", ">", ">", ">", "<", "<"])
+    elif summary.before is not None and summary.before.above_threshold:
+        lines.append(f"{summary.before.above_threshold} standard cells are above the {summary.threshold_pct:g}% "
+                     "threshold; hotspots.tsv lists their hot spots.")
     else:
         lines.append(f"No standard cell is above the {summary.threshold_pct:g}% threshold.")
     lines.append("")

@@ -5,7 +5,7 @@ import sys
 import pytest
 
 from unit_cases import ROOT, listing
-from jessamine.config import ConfigError, load
+from jessamine.config import ConfigError, load, resolved
 
 
 def edit(folder, old, new):
@@ -98,3 +98,26 @@ def test_activity_scope_may_be_left_out(block_folder):
     (block_folder / "block.toml").write_text("\n".join(lines) + "\n")
     config = load(block_folder / "block.toml")
     assert config.activity_scope == ""
+
+
+def test_hot_spot_threshold_as_share_of_the_worst_drop(block_folder):
+    config = load(edit(block_folder, "hotspot_pct = 3.0", "hotspot_share = 0.8"))
+    assert config.hotspot_share == 0.8
+    # a worst combined drop of 14 mV at 0.7 V puts the threshold at 80% of 2%
+    assert resolved(config, 0.014).hotspot_pct == pytest.approx(1.6, abs=1e-12)
+
+
+def test_hot_spot_threshold_in_percent_is_kept(block_folder):
+    config = load(block_folder / "block.toml")
+    assert resolved(config, 0.014).hotspot_pct == 3.0
+
+
+def test_hot_spot_threshold_given_twice_is_refused(block_folder):
+    with pytest.raises(ConfigError, match="not both"):
+        load(edit(block_folder, "hotspot_pct = 3.0", "hotspot_pct = 3.0\nhotspot_share = 0.8"))
+
+
+@pytest.mark.parametrize("share", ["0.0", "1.0", "1.5"])
+def test_hot_spot_share_out_of_range_is_refused(block_folder, share):
+    with pytest.raises(ConfigError, match="hotspot_share"):
+        load(edit(block_folder, "hotspot_pct = 3.0", f"hotspot_share = {share}"))
