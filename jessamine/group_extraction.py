@@ -1,6 +1,9 @@
+import contextlib
 import re
 import subprocess
+import threading
 import time
+from concurrent.futures import ThreadPoolExecutor
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -11,6 +14,13 @@ from .timing import TCL, TimingError, canonical, cut_resistances, openroad_comma
 # most of a group's pairs are smaller than that, so the scratch copy keeps every pair.
 COUPLING_THRESHOLD_FF = 1e-6
 EXTRACT_TIMEOUT_S = 3600
+# A net whose total capacitance grew by less than this is taken as unchanged: an untouched net extracts exactly as
+# in the start, and SPEF prints six digits.
+MOVED_F = 1e-20
+# Groups extracted alone in one round: two waves of config.jobs processes, each about 20 s on the full-size start
+# (write, extraction and read in one thread). Copies not done within the time limit keep the split.
+ALONE_WAVES = 2
+ALONE_TIMEOUT_S = 180
 
 
 class ExtractionError(Exception):
@@ -19,10 +29,13 @@ class ExtractionError(Exception):
 
 @dataclass
 class GroupCoupling:
-    """Coupling of each added group to each signal net, from an extraction of the scratch copy (farads)."""
+    """Each added group's capacitance onto each signal net (farads): its coupling in the scratch copy, or for the
+    groups in refined, the net's own gain in a copy of the start with that group alone added as supply metal."""
     coupling: dict
     totals: dict = field(default_factory=dict)
     seconds: dict = field(default_factory=dict)
+    refined: set = field(default_factory=set)
+    missing: dict = field(default_factory=dict)
 
     def on(self, net):
         """{group: farads} of the groups coupled to one net."""
@@ -163,11 +176,13 @@ def net_totals(spef):
     return totals
 
 
-def group_coupling(config, edited, groups, folder, cancel=None):
+def group_coupling(config, edited, groups, folder, cancel=None, alone=None, start_spef=None):
     """Per-group extraction of an edited copy: the scratch copy, its extraction and its coupling table.
 
-    edited is the database that the shape writer made from these groups. Raises ExtractionError when the groups
-    carry no change rows or any step fails, and Cancelled when cancel is set first.
+    edited is the database that the shape writer made from these groups. alone lists the groups to extract alone
+    as well (see alone_gains); by default every group is, when there are no more than alone_limit(config) of them.
+    Raises ExtractionError when the groups carry no change rows or any step fails, and Cancelled when cancel is set
+    first.
     """
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -195,5 +210,105 @@ def group_coupling(config, edited, groups, folder, cancel=None):
                               f"{folder / 'groups_extract.log'}")
     seconds["read"] = time.monotonic() - started
     table.seconds = seconds
+    if alone is None:
+        alone = [group for group, _ in found] if len(found) <= alone_limit(config) else []
+    if alone:
+        if cancel is not None and cancel.is_set():
+            raise Cancelled()
+        table = refined(table, alone_gains(config, edited, groups, alone, folder / "alone", start_spef))
     return table
 
+
+
+def alone_limit(config):
+    return ALONE_WAVES * max(1, int(getattr(config, "jobs", 1) or 1))
+
+
+def gains_between(before, after):
+    """{net: farads gained} of every net whose total grew from one {net: farads} to the other."""
+    return {net: after[net] - before[net] for net in after if net in before and after[net] - before[net] > MOVED_F}
+
+
+@dataclass
+class AloneGains:
+    """Each group's own gain on every net, {group: {net: farads}}, and the groups left out with the reason."""
+    gains: dict
+    missing: dict
+    seconds: float = 0.0
+
+
+def alone_gains(config, edited, groups, chosen, folder, start_spef=None, held=None, timeout=ALONE_TIMEOUT_S):
+    """Extracts, for each chosen group, a copy of the start with that group alone added as supply metal.
+
+    The copies are made from the edited database by taking the other groups out, and each gain is taken against
+    start_spef, or against a copy with every group taken out when there is none. At most config.jobs copies are
+    made and extracted at once, each inside held() when given. Copies not done within timeout are left out.
+    """
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    found = rows_of(groups)
+    if found is None:
+        raise ExtractionError("the groups carry no change rows")
+    known = {group for group, _ in found}
+    chosen = list(dict.fromkeys(chosen))
+    unknown = [group for group in chosen if group not in known]
+    if unknown:
+        raise ExtractionError(f"group {unknown[0]} is not in the edited copy")
+    held = held or contextlib.nullcontext
+    stop = threading.Event()
+    timer = threading.Timer(timeout, stop.set)
+    timer.daemon = True
+    started = time.monotonic()
+
+    def totals_of(keep):
+        name = "bare" if keep is None else f"group_{keep}"
+        with held():
+            if stop.is_set():
+                raise Cancelled()
+            try:
+                database = group_nets.write(edited, folder / f"{name}.odb", found, folder / f"{name}.log",
+                                            alone=True, keep=keep)
+            except Exception as error:
+                raise ExtractionError(f"copy with {name}: {error}") from None
+            if stop.is_set():
+                raise Cancelled()
+            spef = extract(config, database, folder / f"{name}.spef", folder / f"{name}_extract.log", stop)
+        totals = net_totals(spef)
+        Path(database).unlink(missing_ok=True)
+        spef.unlink(missing_ok=True)
+        return totals
+
+    gains, missing = {}, {}
+    timer.start()
+    try:
+        with ThreadPoolExecutor(max_workers=max(1, int(getattr(config, "jobs", 1) or 1))) as pool:
+            base = pool.submit(net_totals, start_spef) if start_spef else pool.submit(totals_of, None)
+            copies = {group: pool.submit(totals_of, group) for group in chosen}
+            try:
+                before = base.result()
+            except Cancelled:
+                raise ExtractionError(f"the copy without groups was not extracted within {timeout} s") from None
+            except BaseException:
+                stop.set()
+                raise
+            for group, future in copies.items():
+                try:
+                    gains[group] = gains_between(before, future.result())
+                except Cancelled:
+                    missing[group] = f"not done within {timeout} s"
+                except ExtractionError as error:
+                    missing[group] = str(error)
+    finally:
+        timer.cancel()
+    return AloneGains(gains, missing, time.monotonic() - started)
+
+
+def refined(table, alone):
+    """The table with each group of alone described by its own gain on every net instead of its coupling."""
+    coupling = {group: dict(nets) for group, nets in table.coupling.items()}
+    for group, nets in alone.gains.items():
+        coupling[group] = dict(nets)
+    seconds = dict(table.seconds)
+    seconds["alone"] = seconds.get("alone", 0.0) + alone.seconds
+    return GroupCoupling(coupling, table.totals, seconds, set(table.refined) | set(alone.gains),
+                         {**table.missing, **alone.missing})

@@ -365,9 +365,6 @@ def estimate_removals(groups, context, fallen, derate, nearby):
 
 # back-out from the per-group extraction
 
-# A net whose total capacitance grew by less than this is taken as unchanged: an untouched net extracts exactly as
-# in the start, and SPEF prints six digits.
-MOVED_F = 1e-20
 # The groups taken out for a failing endpoint must carry its shortfall and half as much again, and 1 fs more, of
 # its measured fall (or the whole fall). The split of a net's gain by coupling can be off by the share of the net's
 # other coupling that each group shields, a few percent of the gain on the test fixture.
@@ -377,9 +374,8 @@ MARGIN_S = 1e-15
 
 def moved_nets(start_spef, edited_spef):
     """{net: farads gained} of every net whose total capacitance grew from the start's extraction to the edited."""
-    before = group_extraction.net_totals(start_spef)
-    after = group_extraction.net_totals(edited_spef)
-    return {net: after[net] - before[net] for net in after if net in before and after[net] - before[net] > MOVED_F}
+    return group_extraction.gains_between(group_extraction.net_totals(start_spef),
+                                          group_extraction.net_totals(edited_spef))
 
 
 def coupled_groups(coupling):
@@ -392,15 +388,29 @@ def coupled_groups(coupling):
     return found
 
 
-def net_charges(moved, coupling):
+def net_charges(moved, coupling, refined=()):
     """{net: {group: farads}}: the measured gain of each moved net, shared among the groups by their own extracted
-    coupling to it."""
+    coupling to it.
+
+    A group in refined was extracted alone, and its entry is the net's own gain then. It takes that gain, and the
+    other groups share what is left by their coupling. Where the groups extracted alone already make up the gain, or
+    no other group is coupled, the gain is shared among them in proportion to their own gains instead.
+    """
+    refined = set(refined)
     found = {}
     for net, groups in coupled_groups(coupling).items():
         gain = moved.get(net, 0.0)
-        total = sum(groups.values())
-        if gain > 0 and total > 0:
-            found[net] = {group: gain * farads / total for group, farads in groups.items()}
+        alone = {group: farads for group, farads in groups.items() if group in refined}
+        split = {group: farads for group, farads in groups.items() if group not in refined}
+        measured, total = sum(alone.values()), sum(split.values())
+        if gain <= 0 or measured + total <= 0:
+            continue
+        if not alone:
+            found[net] = {group: gain * farads / total for group, farads in split.items()}
+        elif measured >= gain or total <= 0:
+            found[net] = {group: gain * farads / measured for group, farads in alone.items()}
+        else:
+            found[net] = alone | {group: (gain - measured) * farads / total for group, farads in split.items()}
     return found
 
 
@@ -460,7 +470,7 @@ def clock_tree(context, names):
     return {canonical(context.nets[net]) for net in found}
 
 
-def path_charges(fallen, start, moved, coupling, context, derate, near=None):
+def path_charges(fallen, start, moved, coupling, context, derate, near=None, refined=()):
     """Each fallen endpoint's measured fall, split over the groups through the nets of its path and of its clock
     tree that gained capacitance.
 
@@ -471,10 +481,10 @@ def path_charges(fallen, start, moved, coupling, context, derate, near=None):
     the clock's arrival. A net's part is shared among the groups by their own extracted coupling to it. Metal above
     or below a wire also moves that wire's coupling to its other neighbours, which no group's coupling shows, so a net
     that gained with no group coupled to it is shared evenly over near(net), the groups close to its wires, or else
-    left unattributed.
+    left unattributed. The groups in refined were extracted alone (see net_charges).
     """
     index = {canonical(name): number for number, name in enumerate(context.nets)}
-    charged = {net: groups for net, groups in net_charges(moved, coupling).items() if net in index}
+    charged = {net: groups for net, groups in net_charges(moved, coupling, refined).items() if net in index}
     charges = []
     for entry in fallen:
         ohms = net_ohms(context, entry.scene)
@@ -515,6 +525,32 @@ def path_charges(fallen, start, moved, coupling, context, derate, near=None):
     return charges
 
 
+# A group whose share of an endpoint is under this part of that endpoint's largest share is not extracted alone.
+# On the test fixture the split understated a strap 3.1 times and overstated a pad 1.5 times, 4.6 between them.
+ALONE_FLOOR = 0.1
+
+
+def alone_choice(charges, limit, done=()):
+    """Groups to extract alone, at most limit: each failing endpoint's groups by share, largest first and down to
+    ALONE_FLOOR of its largest, taken in turn across the endpoints (largest need first). Groups in done are
+    skipped."""
+    ranked = []
+    for charge in sorted((charge for charge in charges if charge.failing and charge.explained),
+                         key=lambda charge: -charge.need):
+        top = max(charge.shares.values())
+        ranked.append([group for group, share in sorted(charge.shares.items(), key=lambda item: (-item[1], str(item[0])))
+                       if share > 0 and share >= ALONE_FLOOR * top])
+    chosen = []
+    for level in itertools.zip_longest(*ranked):
+        for group in level:
+            if group is None or group in done or group in chosen:
+                continue
+            if len(chosen) >= limit:
+                return chosen
+            chosen.append(group)
+    return chosen
+
+
 def cover(charges):
     """Group ids to take out, the largest charge on the endpoints still open first, until each failing endpoint
     that the extraction explains has its need."""
@@ -536,12 +572,12 @@ def cover(charges):
     return chosen
 
 
-def measured_caps(charges, coupling, removed, context):
+def measured_caps(charges, coupling, removed, context, refined=()):
     """{net index: farads} of each charged net's measured gain that the kept groups carry, split by coupling."""
     index = {canonical(name): number for number, name in enumerate(context.nets)}
     found = {}
     for charge in charges:
-        for net, groups in net_charges(charge.nets, coupling).items():
+        for net, groups in net_charges(charge.nets, coupling, refined).items():
             if net in index:
                 found[index[net]] = sum(farads for group, farads in groups.items() if group not in removed)
     return found
@@ -553,22 +589,26 @@ def charged_nets(charges, context):
     return {index[net] for charge in charges if charge.failing for net in charge.nets if net in index}
 
 
-def write_charges(path, charges, coupling):
+def write_charges(path, charges, coupling, refined=()):
+    """One row for each group charged on a net of a fallen endpoint. coupling_ff is the group's coupling to the
+    net in the scratch copy, or where source is alone, the net's gain with that group alone added."""
     coupled = coupled_groups(coupling)
     lines = ["scene\tcheck\tendpoint\tfall_ps\tshortfall_ps\tneed_ps\tthrough\tnet\tgain_ff\tgroup\tcoupling_ff\t"
-             "share_ps"]
+             "share_ps\tsource"]
     for charge in charges:
         entry = charge.endpoint
         head = (f"{entry.scene}\t{entry.check}\t{entry.pin}\t{entry.fall * 1e12:.4f}\t{charge.shortfall * 1e12:.4f}\t"
                 f"{charge.need * 1e12:.4f}\t{charge.through or 'unexplained'}")
         if not charge.nets:
-            lines.append(f"{head}\t-\t-\t-\t-\t-")
+            lines.append(f"{head}\t-\t-\t-\t-\t-\t-")
         for net, gain in charge.nets.items():
             if net not in coupled:
-                lines.append(f"{head}\t{net}\t{gain * 1e15:.5f}\t{'near' if net in charge.nearness else '-'}\t-\t-")
+                near = net in charge.nearness
+                lines.append(f"{head}\t{net}\t{gain * 1e15:.5f}\t{'near' if near else '-'}\t-\t-\t"
+                             f"{'nearness' if near else '-'}")
             for group, farads in sorted(coupled.get(net, {}).items(), key=lambda item: -item[1]):
                 lines.append(f"{head}\t{net}\t{gain * 1e15:.5f}\t{group}\t{farads * 1e15:.5f}\t"
-                             f"{charge.shares.get(group, 0.0) * 1e12:.4f}")
+                             f"{charge.shares.get(group, 0.0) * 1e12:.4f}\t{'alone' if group in refined else 'split'}")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -583,6 +623,7 @@ class Round:
     cause: str = "-"
     seconds: dict = field(default_factory=dict)
     shipped: bool = False
+    alone: str = "-"
 
 
 @dataclass
@@ -603,9 +644,19 @@ def least_effect_half(groups, any_effect):
 
 
 def extraction_coupling(config):
-    """couplings(groups, database, folder, cancel) for verify_and_back_out: the per-group extraction by OpenRCX."""
+    """couplings(groups, database, folder, cancel) for verify_and_back_out: the per-group extraction by OpenRCX.
+    Groups are extracted alone only once the failing paths are known."""
     def measure(groups, database, folder, cancel=None):
-        return group_extraction.group_coupling(config, database, groups, folder, cancel)
+        return group_extraction.group_coupling(config, database, groups, folder, cancel, alone=())
+    return measure
+
+
+def extraction_alone(config):
+    """alone(groups, database, chosen, folder, start_spef, timeout) for verify_and_back_out: copies of the start with one
+    group each, extracted by OpenRCX in the processes that verification shares out."""
+    def measure(groups, database, chosen, folder, start_spef, timeout=group_extraction.ALONE_TIMEOUT_S):
+        return group_extraction.alone_gains(config, database, groups, chosen, folder, start_spef,
+                                            held=lambda: _held(1), timeout=timeout)
     return measure
 
 
@@ -641,7 +692,7 @@ class _Job:
 
 
 def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None, guard=None, start=None,
-                        deadline=None, nearby=None, fallback=None, couplings=None):
+                        deadline=None, nearby=None, fallback=None, couplings=None, alone=None):
     """Verification rounds over the chosen groups (candidates with id, couplings and change rows).
 
     write_copy(groups, folder) returns the path of an edited copy of the start. refill(kept, removed, locked) returns
@@ -649,8 +700,9 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
     further set is timed. nearby(groups, nets) gives the groups whose metal lies near the wires of those nets, for
     falls that neither extraction nor estimate explains. fallback is a subset of the chosen groups, timed beside
     round 1, which ships when round 1 fails and no later round passes. couplings(groups, database, folder, cancel)
-    returns the per-group coupling table of an edited copy (default: extraction_coupling(config)). Returns the
-    Outcome that ships.
+    returns the per-group coupling table of an edited copy (default: extraction_coupling(config)).
+    alone(groups, database, chosen, folder, start_spef, timeout) returns the AloneGains of the chosen groups, each extracted
+    alone (default: extraction_alone(config)). Returns the Outcome that ships.
     """
     global _slots
     folder = Path(folder)
@@ -658,6 +710,7 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
     start = start or start_timing(config)
     thresholds = thresholds_of(start)
     measure = couplings or extraction_coupling(config)
+    measure_alone = alone or extraction_alone(config)
     unchanged = compare(start, start)
     rounds = []
     failed = []
@@ -688,7 +741,7 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
                        [f"{row['scene']} {row['figure']}" for row in rows if row["worse"]])
         record.passed = not record.worse
         record.seconds = {"write": written - started, "timing": time.monotonic() - written}
-        return rows, record, edited, extraction
+        return rows, record, edited, extraction, database
 
     def ship(groups, rows, source, reason):
         if fallback_job is not None:
@@ -743,7 +796,7 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
         fallback = list(fallback or [])
         if fallback and {group.id for group in fallback} != chosen_ids:
             def time_fallback(stop):
-                rows, record, _, _ = timed(fallback, "fallback", per_group=False)
+                rows, record, *_ = timed(fallback, "fallback", per_group=False)
                 record.cause = "fallback"
                 return rows, record
             fallback_job = _Job(time_fallback, 2)
@@ -752,7 +805,7 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
             name = f"round{number}"
             if number > 1 and deadline is not None and time.monotonic() > deadline:
                 return ship_without_a_round(f"the time limit ran out before {name}")
-            rows, record, edited, extraction = timed(current, name)
+            rows, record, edited, extraction, database = timed(current, name)
             rounds.append(record)
             if record.passed:
                 extraction.stop()
@@ -767,7 +820,7 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
                 log.info("%s: per-group extraction %s", name, ", ".join(
                     f"{step} {seconds:.0f} s" for step, seconds in extraction.result.seconds.items()))
             began = time.monotonic()
-            charges, missing = [], None
+            charges, missing, table = [], None, None
             spef = next((result.spef for result in edited.values() if result.spef), "")
             start_spef = next((result.spef for result in start.values() if result.spef), "")
             if extraction.result is None:
@@ -780,9 +833,33 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
                 if nearby is not None:
                     index = {canonical(net): number for number, net in enumerate(context.nets)}
                     near = lambda net: [group.id for group in nearby(current, [index[net]])]  # noqa: E731
-                charges = path_charges(fallen, start, moved, extraction.result.coupling, context, config.derate,
-                                       near)
-                write_charges(folder / name / "charges.tsv", charges, extraction.result.coupling)
+                table = extraction.result
+                charges = path_charges(fallen, start, moved, table.coupling, context, config.derate, near)
+
+                # the split ranks metal above or below a wire low, so the top groups are extracted alone
+                picked = alone_choice(charges, group_extraction.alone_limit(config), table.refined)
+                limit = group_extraction.ALONE_TIMEOUT_S
+                if deadline is not None:
+                    limit = min(limit, max(1.0, deadline - time.monotonic()))
+                if picked:
+                    alone_started = time.monotonic()
+                    try:
+                        found = measure_alone(current, database, picked, folder / name / "alone", start_spef,
+                                              timeout=limit)
+                    except (group_extraction.ExtractionError, TimingError) as error:
+                        record.alone = f"failed: {error}"
+                        log.warning("%s: extraction of groups alone failed (%s); the split stands", name, error)
+                    else:
+                        table = group_extraction.refined(table, found)
+                        record.alone = f"{len(found.gains)} of {len(picked)}"
+                        for group, reason in found.missing.items():
+                            log.warning("%s: group %s not extracted alone (%s); its split stands", name, group,
+                                        reason)
+                        charges = path_charges(fallen, start, moved, table.coupling, context, config.derate, near,
+                                               table.refined)
+                    record.seconds["alone"] = time.monotonic() - alone_started
+                    began += record.seconds["alone"]
+                write_charges(folder / name / "charges.tsv", charges, table.coupling, table.refined)
             removed_ids = set(cover(charges))
             if missing:
                 log.warning("%s: %s; the back-out uses the estimate", name, missing)
@@ -818,8 +895,8 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
                 for group in removed:
                     guard.release(group)
                 if charges:
-                    caps = measured_caps(charges, extraction.result.coupling, {group.id for group in removed},
-                                         context)
+                    caps = measured_caps(charges, table.coupling, {group.id for group in removed}, context,
+                                         table.refined)
                     if caps:
                         guard.measured(caps)
             kept = [group for group in current if group not in removed]
@@ -851,7 +928,7 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
         rounds[-1].removed = [group.id for group in current if group not in cleaned]
         if deadline is not None and time.monotonic() > deadline:
             return ship_without_a_round("the time limit ran out before the clean-up")
-        rows, record, _, _ = timed(cleaned, "cleanup", per_group=False)
+        rows, record, *_ = timed(cleaned, "cleanup", per_group=False)
         record.cause = "every group charged on a failing path removed" + (
             "; the estimate's rules for the unexplained endpoints" if unexplained else "")
         rounds.append(record)
@@ -865,13 +942,13 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
 
 
 def write_rounds(path, rounds):
-    lines = ["round\tgroups\tpassed\tworse\tremoved\tlocked_nets\tcause\twrite_s\ttiming_s\tgroups_s\tbackout_s\t"
-             "refill_s\tshipped"]
+    lines = ["round\tgroups\tpassed\tworse\tremoved\tlocked_nets\tcause\talone\twrite_s\ttiming_s\tgroups_s\t"
+             "alone_s\tbackout_s\trefill_s\tshipped"]
     for record in rounds:
         times = [f"{record.seconds[key]:.1f}" if key in record.seconds else "-"
-                 for key in ("write", "timing", "groups", "backout", "refill")]
+                 for key in ("write", "timing", "groups", "alone", "backout", "refill")]
         lines.append("\t".join([record.name, str(len(record.groups)), "yes" if record.passed else "no",
                                 ";".join(record.worse) or "-", ",".join(map(str, record.removed)) or "-",
-                                str(len(record.locked)), record.cause or "-", *times,
+                                str(len(record.locked)), record.cause or "-", record.alone, *times,
                                 "yes" if record.shipped else "no"]))
     Path(path).write_text("\n".join(lines) + "\n")

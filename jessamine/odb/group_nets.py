@@ -36,16 +36,21 @@ def group_of(name):
         return None
 
 
-def write(database, out, groups, log, timeout=1800):
-    """Write out from the edited database: groups is [(id, rows)], the rows as written by the shape writer."""
+def write(database, out, groups, log, timeout=1800, alone=False, keep=None):
+    """Write out from the edited database: groups is [(id, rows)], the rows as written by the shape writer.
+
+    With alone set, the groups stay supply metal and every group but keep (None for none) is taken out, which gives
+    the start with that one group added.
+    """
     database, out = Path(database).resolve(), Path(out).resolve()
     if database == out:
         raise GroupNetError("the scratch copy would overwrite the edited database")
     shapes = [{"group": int(group), "net": row.net, "kind": row.kind, "layer": row.layer,
                "box": [int(value) for value in row.box]} for group, rows in groups for row in rows]
     out.unlink(missing_ok=True)
-    openroad.run_python(__file__, {"database": str(database), "out": str(out), "shapes": shapes}, log,
-                        timeout=timeout)
+    arguments = {"database": str(database), "out": str(out), "shapes": shapes, "alone": bool(alone),
+                 "keep": None if keep is None else int(keep)}
+    openroad.run_python(__file__, arguments, log, timeout=timeout)
     return out
 
 
@@ -128,14 +133,47 @@ def encode_via(encoder, sbox):
         encoder.addTechVia(sbox.getTechVia())
 
 
+def take_shape(supply, group, entry):
+    key = (entry["net"], entry["kind"], entry["layer"], *entry["box"])
+    sbox = supply[key].pop() if supply.get(key) else None
+    if sbox is None:
+        raise GroupNetError(f"group {group}: no {entry['kind']} on {entry['layer']} at {entry['box']} in "
+                            f"{entry['net']}'s special wiring; the database is not the edited copy of these groups")
+    return sbox
+
+
+def grouped_shapes(shapes):
+    grouped = {}
+    for entry in shapes:
+        grouped.setdefault(entry["group"], []).append(entry)
+    return grouped
+
+
+def remove_groups(block, shapes, keep):
+    """Takes every group's shapes but keep's out of the supply nets' special wiring."""
+    import odb
+
+    supply = supply_shapes(block, sorted({entry["net"] for entry in shapes}))
+    grouped = grouped_shapes(shapes)
+    if keep is not None and keep not in grouped:
+        raise GroupNetError(f"group {keep} has no shapes to keep")
+    removed = 0
+    for group, entries in sorted(grouped.items()):
+        taken = [take_shape(supply, group, entry) for entry in entries]
+        if group == keep:
+            continue
+        for sbox in taken:
+            odb.dbSBox_destroy(sbox)
+        removed += len(taken)
+    return len(grouped) - (keep is not None), removed
+
+
 def move_groups(block, shapes):
     import odb
 
     tech = block.getTech()
     supply = supply_shapes(block, sorted({entry["net"] for entry in shapes}))
-    grouped = {}
-    for entry in shapes:
-        grouped.setdefault(entry["group"], []).append(entry)
+    grouped = grouped_shapes(shapes)
     rules = {}
     moved = 0
     for group, entries in sorted(grouped.items()):
@@ -153,13 +191,7 @@ def move_groups(block, shapes):
                 layer = tech.findLayer(layer_name)
                 if layer is None or layer.getType() != "ROUTING":
                     raise GroupNetError(f"group {group}: {layer_name} is not a routing layer")
-                key = (entry["net"], "wire", layer_name, *box)
-            else:
-                key = (entry["net"], "via", layer_name, *box)
-            sbox = supply[key].pop() if supply.get(key) else None
-            if sbox is None:
-                raise GroupNetError(f"group {group}: no {kind} on {layer_name} at {box} in {entry['net']}'s special "
-                                    "wiring; the database is not the edited copy of these groups")
+            sbox = take_shape(supply, group, entry)
             if kind == "wire":
                 encode_wire(encoder, block, layer, box, rules)
             else:
@@ -183,10 +215,17 @@ def main():
     db = tool.get_db()
     odb.read_db(db, str(database))
     block = db.getChip().getBlock()
-    groups, moved, rules = move_groups(block, arguments["shapes"])
+    if arguments.get("alone"):
+        keep = arguments.get("keep")
+        groups, removed = remove_groups(block, arguments["shapes"], keep)
+        kept = "no group kept" if keep is None else f"group {keep} kept as supply metal"
+        summary = f"{groups} groups taken out ({removed} shapes), {kept}"
+    else:
+        groups, moved, rules = move_groups(block, arguments["shapes"])
+        summary = f"{groups} groups made signal nets from {moved} shapes, {rules} width rules"
     out.parent.mkdir(parents=True, exist_ok=True)
     odb.write_db(db, str(out))
-    print(f"{groups} groups made signal nets from {moved} shapes, {rules} width rules, written to {out}")
+    print(f"{summary}, written to {out}")
     print(openroad.FINISHED)
 
 

@@ -108,8 +108,6 @@ def test_the_measured_gain_is_shared_by_each_group_coupling(extracted):
     assert shares[STRAP] / shares[PAD] == pytest.approx(coupling[STRAP][NET] / coupling[PAD][NET], rel=1e-9, abs=0)
 
 
-@pytest.mark.xfail(strict=True, reason="OpenRCX gives the M4 strap a third of its supply-net gain as a signal net, "
-                                       "so the split ranks the pad first")
 def test_each_group_charge_matches_an_extraction_of_that_group_alone(extracted):
     moved = verify.moved_nets(extracted.spefs["start"], extracted.spefs["both"])
     shares = verify.net_charges(moved, extracted.scratch.coupling)[NET]
