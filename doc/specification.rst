@@ -440,6 +440,22 @@ coupling to it. Metal above or below a wire also moves that wire's coupling to i
 group's coupling shows, so the part of a net that gained with no group coupled to it is shared evenly among the
 groups within 1 um of its wires, or left unattributed.
 
+The split ranks metal above or below a wire too low. OpenRCX computes the coupling of two signal wires on different
+layers from one side only, and does not change the lower wire's ground and lateral capacitance, whereas supply metal
+above a wire changes both. On the test fixture an M4 strap over an M2 run, with M3 wires of other nets between them,
+adds 0.090 fF to the net as supply metal but couples only 0.029 fF as a signal net, and an M3 pad one track away adds
+0.042 fF either way. No setting of OpenRCX (coupling model tracks, context depth) changes this. The groups that the
+split charges most on each failing endpoint are therefore extracted alone. For each, a copy of the start with that
+group added as supply metal is written (the edited copy with every other group taken out) and extracted with the
+verification's settings, and its gain on each net against the start replaces the group's coupling. Such a group is
+charged its own gain on the net, and the other groups share the rest of the net's gain by their coupling. Where the
+groups extracted alone already make up the net's gain, or no other group is coupled to it, the gain is shared among
+them in proportion to their own gains. The groups are taken in turn across the failing endpoints, largest need
+first, down to a tenth of the endpoint's largest share, and at most two for each of ``jobs`` (two waves of
+extractions) are taken in a round. The copies run in the processes shared out to verification, beside the fallback's
+timing, and a copy not done within 180 s keeps its group's split. ``rounds.tsv`` gives the number extracted alone in
+its ``alone`` column, and ``charges.tsv`` marks each charge ``alone`` or ``split`` in its ``source`` column.
+
 An endpoint must end at or above its target, which is its own start slack or the start WNS of its scene, whichever
 is lower, and not below zero unless it started there. Groups are removed in order of their summed share on the
 endpoints still short, largest first, until the removed share of each endpoint reaches its shortfall and half as much
