@@ -17,7 +17,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from jessamine import config as settings  # noqa: E402
-from jessamine import pipeline, timing, verify  # noqa: E402
+from jessamine import group_extraction, pipeline, timing, verify  # noqa: E402
 
 
 def near_critical(context, margin_s):
@@ -40,8 +40,13 @@ def main():
     parser.add_argument("config")
     parser.add_argument("--out", required=True)
     parser.add_argument("--margin-ps", type=float, default=20.0, help="slack above the WNS that marks a net critical")
+    parser.add_argument("--split-only", action="store_true", help="charge by the split alone, with no group "
+                        "extracted alone, for comparison")
     arguments = parser.parse_args()
     logging.basicConfig(level=logging.INFO, format="%(message)s")
+
+    if arguments.split_only:
+        group_extraction.ALONE_WAVES = 0
 
     timing.TimingGuard.confirm = lambda guard, batch: list(batch)
     original = verify.verify_and_back_out
