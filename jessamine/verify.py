@@ -538,8 +538,8 @@ def alone_choice(charges, limit, done=()):
     for charge in sorted((charge for charge in charges if charge.failing and charge.explained),
                          key=lambda charge: -charge.need):
         top = max(charge.shares.values())
-        ranked.append([group for group, share in sorted(charge.shares.items(), key=lambda item: (-item[1], str(item[0])))
-                       if share > 0 and share >= ALONE_FLOOR * top])
+        ordered = sorted(charge.shares.items(), key=lambda item: (-item[1], str(item[0])))
+        ranked.append([group for group, share in ordered if share > 0 and share >= ALONE_FLOOR * top])
     chosen = []
     for level in itertools.zip_longest(*ranked):
         for group in level:
@@ -652,8 +652,8 @@ def extraction_coupling(config):
 
 
 def extraction_alone(config):
-    """alone(groups, database, chosen, folder, start_spef, timeout) for verify_and_back_out: copies of the start with one
-    group each, extracted by OpenRCX in the processes that verification shares out."""
+    """alone(groups, database, chosen, folder, start_spef, timeout) for verify_and_back_out: copies of the start
+    with one group each, extracted by OpenRCX in the processes that verification shares out."""
     def measure(groups, database, chosen, folder, start_spef, timeout=group_extraction.ALONE_TIMEOUT_S):
         return group_extraction.alone_gains(config, database, groups, chosen, folder, start_spef,
                                             held=lambda: _held(1), timeout=timeout)
@@ -701,8 +701,8 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
     falls that neither extraction nor estimate explains. fallback is a subset of the chosen groups, timed beside
     round 1, which ships when round 1 fails and no later round passes. couplings(groups, database, folder, cancel)
     returns the per-group coupling table of an edited copy (default: extraction_coupling(config)).
-    alone(groups, database, chosen, folder, start_spef, timeout) returns the AloneGains of the chosen groups, each extracted
-    alone (default: extraction_alone(config)). Returns the Outcome that ships.
+    alone(groups, database, chosen, folder, start_spef, timeout) returns the AloneGains of the chosen groups, each
+    extracted alone (default: extraction_alone(config)). Returns the Outcome that ships.
     """
     global _slots
     folder = Path(folder)
