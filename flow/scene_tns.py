@@ -19,6 +19,12 @@ REPORT = ("    foreach ::so::check {max min} {\n"
           "        puts \"SCENE_SLACK $::so::check [sta::worst_slack_cmd $::so::check] "
           "[sta::total_negative_slack_cmd $::so::check]\"\n"
           "    }\n"
+          "    foreach ::so::clock [all_clocks] {\n"
+          "        set ::so::ends [find_timing_paths -path_group [get_name $::so::clock] -path_delay max]\n"
+          "        if {[llength $::so::ends]} {\n"
+          "            puts \"CLOCK_SLACK [get_name $::so::clock] [[lindex $::so::ends 0] slack]\"\n"
+          "        }\n"
+          "    }\n"
           "    puts \"SCRIPT FINISHED\"\n"
           "    exit 0\n")
 
@@ -45,6 +51,7 @@ def run(script, scratch):
                  re.findall(r"^SCENE_SLACK (max|min) (\S+) (\S+)$", text, re.M))
     if done.returncode != 0 or set(found) != {"max", "min"}:
         raise SystemExit(f"{script}: no slack figures; see {log}")
+    found["clocks"] = {name: float(slack) for name, slack in re.findall(r"^CLOCK_SLACK (\S+) (\S+)$", text, re.M)}
     return found
 
 
@@ -68,11 +75,13 @@ def main(argv=None):
     table = {}
     for (scene, _, _), found in zip(jobs, results):
         table[scene] = {"setup_wns_ns": found["max"][0] * 1e9, "setup_tns_ns": found["max"][1] * 1e9,
-                        "hold_wns_ns": found["min"][0] * 1e9, "hold_tns_ns": found["min"][1] * 1e9}
+                        "hold_wns_ns": found["min"][0] * 1e9, "hold_tns_ns": found["min"][1] * 1e9,
+                        "own_clock_setup_wns_ns": {name: slack * 1e9 for name, slack in found["clocks"].items()}}
     out = Path(arguments.out) if arguments.out else folder / "scene_tns.json"
     out.write_text(json.dumps(table, indent=1) + "\n")
     for scene, figures in table.items():
-        print(scene, " ".join(f"{key} {value:.4f}" for key, value in figures.items()))
+        print(scene, " ".join(f"{key} {value:.4f}" for key, value in figures.items() if not isinstance(value, dict)),
+              " ".join(f"{name} {slack:.4f}" for name, slack in figures["own_clock_setup_wns_ns"].items()))
     return 0
 
 
