@@ -18,6 +18,8 @@ CHECKS = ("setup", "hold")
 CONTEXT_ARRAYS = ("net_setup_slack", "net_hold_slack", "net_driver_res", "net_wire_res", "net_is_clock", "net_dont_touch",
                   "endpoint_setup_slack", "endpoint_hold_slack", "endpoint_net", "fanout_ptr", "fanout_endpoint",
                   "capture_ptr", "capture_endpoint", "scene_setup_wns", "scene_setup_tns", "scene_hold_wns", "scene_hold_tns")
+REFERENCE_ARRAYS = ("reference_tree_ptr", "reference_tree_net", "reference_input_ptr", "reference_input_endpoint",
+                    "reference_output_ptr", "reference_output_endpoint", "reference_later", "reference_earlier")
 SCENE_TIMEOUT_S = 3600
 CHECK_TIMEOUT_S = 900
 
@@ -266,6 +268,7 @@ class TimingContext:
     nets: list
     endpoints: list
     arrays: dict = field(default_factory=dict)
+    references: list = field(default_factory=list)
 
     def __getattr__(self, name):
         arrays = self.__dict__.get("arrays", {})
@@ -278,7 +281,8 @@ class TimingContext:
         folder.mkdir(parents=True, exist_ok=True)
         np.savez(folder / "timing.npz", **self.arrays)
         (folder / "timing.json").write_text(json.dumps(
-            {"scenes": self.scenes, "nets": self.nets, "endpoints": self.endpoints}, indent=1))
+            {"scenes": self.scenes, "nets": self.nets, "endpoints": self.endpoints, "references": self.references},
+            indent=1))
 
     @classmethod
     def load(cls, folder):
@@ -289,7 +293,10 @@ class TimingContext:
                 arrays = {key: stored[key] for key in stored.files}
         except (OSError, ValueError, KeyError) as error:
             raise TimingError(f"cannot read the timing context in {folder}: {error}") from None
-        context = cls(names["scenes"], names["nets"], names["endpoints"], arrays)
+        if "references" not in names or any(key not in arrays for key in REFERENCE_ARRAYS):
+            raise TimingError(f"the timing context in {folder} was saved without the clock trees that its port delays "
+                              f"follow, so the guard could not charge them; build the context again")
+        context = cls(names["scenes"], names["nets"], names["endpoints"], arrays, names["references"])
         context.validate()
         return context
 
@@ -297,6 +304,13 @@ class TimingContext:
         missing = [key for key in CONTEXT_ARRAYS if key not in self.arrays]
         if missing:
             raise TimingError(f"timing context lacks {', '.join(missing)}")
+
+        # a context put together by hand without port references has none
+        present = [key for key in REFERENCE_ARRAYS if key in self.arrays]
+        if not present and not self.references:
+            self.arrays.update(no_references(len(self.scenes)))
+        elif len(present) != len(REFERENCE_ARRAYS):
+            raise TimingError(f"timing context lacks {', '.join(sorted(set(REFERENCE_ARRAYS) - set(present)))}")
         nets, scenes, endpoints = len(self.nets), len(self.scenes), len(self.endpoints)
         shapes = {"net_setup_slack": (nets, scenes), "net_hold_slack": (nets, scenes), "net_driver_res": (nets, scenes),
                   "net_wire_res": (nets,), "net_is_clock": (nets,), "net_dont_touch": (nets,),
@@ -307,16 +321,39 @@ class TimingContext:
         for key, shape in shapes.items():
             if self.arrays[key].shape != shape:
                 raise TimingError(f"timing context: {key} has shape {self.arrays[key].shape}, expected {shape}")
-        for kind in ("fanout", "capture"):
-            pointer, members = self.arrays[f"{kind}_ptr"], self.arrays[f"{kind}_endpoint"]
-            if pointer[0] != 0 or pointer[-1] != len(members) or np.any(np.diff(pointer) < 0):
-                raise TimingError(f"timing context: {kind}_ptr is not a valid CSR pointer")
-            if len(members) and (members.min() < 0 or members.max() >= endpoints):
-                raise TimingError(f"timing context: {kind}_endpoint names an unknown endpoint")
+        references = len(self.references)
+        for key in ("reference_later", "reference_earlier"):
+            if self.arrays[key].shape != (references, scenes):
+                raise TimingError(f"timing context: {key} has shape {self.arrays[key].shape}, "
+                                  f"expected {(references, scenes)}")
+        lists = (("fanout_ptr", "fanout_endpoint", nets, endpoints), ("capture_ptr", "capture_endpoint", nets, endpoints),
+                 ("reference_tree_ptr", "reference_tree_net", references, nets),
+                 ("reference_input_ptr", "reference_input_endpoint", references, endpoints),
+                 ("reference_output_ptr", "reference_output_endpoint", references, endpoints))
+        for pointer_key, member_key, rows, limit in lists:
+            pointer, members = self.arrays[pointer_key], self.arrays[member_key]
+            if pointer.shape != (rows + 1,) or pointer[0] != 0 or pointer[-1] != len(members) or np.any(np.diff(pointer) < 0):
+                raise TimingError(f"timing context: {pointer_key} is not a valid CSR pointer")
+            if len(members) and (members.min() < 0 or members.max() >= limit):
+                raise TimingError(f"timing context: {member_key} is out of range")
 
     def cone(self, net, kind="fanout"):
         pointer = self.arrays[f"{kind}_ptr"]
         return self.arrays[f"{kind}_endpoint"][pointer[net]:pointer[net + 1]]
+
+    def reference(self, index, kind):
+        """Members of one port reference: 'tree' nets, or 'input' and 'output' endpoints."""
+        pointer = self.arrays[f"reference_{kind}_ptr"]
+        members = self.arrays["reference_tree_net" if kind == "tree" else f"reference_{kind}_endpoint"]
+        return members[pointer[index]:pointer[index + 1]]
+
+
+def no_references(scenes):
+    empty = np.zeros(0, np.int64)
+    return {"reference_tree_ptr": np.zeros(1, np.int64), "reference_tree_net": empty,
+            "reference_input_ptr": np.zeros(1, np.int64), "reference_input_endpoint": empty,
+            "reference_output_ptr": np.zeros(1, np.int64), "reference_output_endpoint": empty,
+            "reference_later": np.zeros((0, scenes)), "reference_earlier": np.zeros((0, scenes))}
 
 
 def reach(net_count, arc_from, arc_to, seed_net, seed_endpoint, endpoint_count):
@@ -399,6 +436,7 @@ def assemble(scenes, scene_rows, nets=None, wire_res=None):
         "scene_setup_wns": np.full(width, np.inf), "scene_setup_tns": np.zeros(width),
         "scene_hold_wns": np.full(width, np.inf), "scene_hold_tns": np.zeros(width)}
     arc_from, arc_to, seeds = [], [], []
+    references = {}
     for column, rows in enumerate(scene_rows):
         port_driven = []
         for row in rows:
@@ -426,6 +464,18 @@ def assemble(scenes, scene_rows, nets=None, wire_res=None):
                 arc_to.append(net_id[row[2]])
             elif kind == "check" and row[1] in net_id and row[2] in endpoint_id:
                 seeds.append((net_id[row[1]], endpoint_id[row[2]]))
+            elif kind in ("reference", "shift", "tree"):
+                found = references.setdefault(row[2] if kind == "reference" else row[1], {
+                    "input": set(), "output": set(), "tree": set(), "later": np.zeros(width), "earlier": np.zeros(width)})
+                if kind == "reference" and row[1] == "input" and row[4] in net_id:
+                    found["input"].add(net_id[row[4]])
+                elif kind == "reference" and row[1] == "output" and row[3] in endpoint_id:
+                    found["output"].add(endpoint_id[row[3]])
+                elif kind == "tree" and row[2] in net_id:
+                    found["tree"].add(net_id[row[2]])
+                elif kind == "shift":
+                    found["later"][column] = max(found["later"][column], seconds(row[2]))
+                    found["earlier"][column] = max(found["earlier"][column], seconds(row[3]))
 
         # Nets driven from ports take the scene's median cell drive: the SDC's driving cell is not read back.
         drives = arrays["net_driver_res"][:, column]
@@ -443,7 +493,23 @@ def assemble(scenes, scene_rows, nets=None, wire_res=None):
         count, arc_from, arc_to, [net for net, _ in data], [index for _, index in data], len(endpoints))
     arrays["capture_ptr"], arrays["capture_endpoint"] = reach(
         count, arc_from, arc_to, [net for net, _ in seeds], [index for _, index in seeds], len(endpoints))
-    context = TimingContext(list(scenes), list(nets), endpoints, arrays)
+
+    # input delays reach their endpoints through the fan-out of the port's net
+    fanout = TimingContext(list(scenes), list(nets), endpoints, arrays)
+    members = {"tree": [], "input": [], "output": []}
+    for found in references.values():
+        members["tree"].append(sorted(found["tree"]))
+        reached = [fanout.cone(net) for net in found["input"]]
+        members["input"].append(np.unique(np.concatenate(reached)) if reached else [])
+        members["output"].append(sorted(found["output"]))
+    for kind, lists in members.items():
+        sizes = [len(items) for items in lists]
+        arrays[f"reference_{kind}_ptr"] = np.concatenate([[0], np.cumsum(sizes, dtype=np.int64)]).astype(np.int64)
+        key = "reference_tree_net" if kind == "tree" else f"reference_{kind}_endpoint"
+        arrays[key] = np.concatenate([np.asarray(items, np.int64) for items in lists]) if lists else np.zeros(0, np.int64)
+    arrays["reference_later"] = np.array([found["later"] for found in references.values()]).reshape(-1, width)
+    arrays["reference_earlier"] = np.array([found["earlier"] for found in references.values()]).reshape(-1, width)
+    context = TimingContext(list(scenes), list(nets), endpoints, arrays, list(references))
     context.validate()
     return context
 
@@ -685,6 +751,8 @@ class PathGraph:
 
 # endpoint budgets and the guard
 
+LOADED_F = 1e-21
+
 def _stand_in(key, nets):
     """A candidate with only an id and its coupling to each net, for charges that the guard forms again."""
     return SimpleNamespace(id=key, couplings=[(net, 0, 0, "", farads) for net, farads in nets.items()])
@@ -716,6 +784,22 @@ def endpoint_budgets(context, guard_s):
     return budgets
 
 
+def gathered(parts, scenes):
+    """Sums (endpoints, delay, relief) parts by endpoint: (endpoints, delay [n, scenes], smallest relief or None)."""
+    parts = [part for part in parts if len(part[0])]
+    if not parts:
+        return np.zeros(0, np.int64), np.zeros((0, scenes)), np.zeros((0, scenes))
+    members = np.concatenate([part[0] for part in parts])
+    order = np.argsort(members, kind="stable")
+    touched, starts = np.unique(members[order], return_index=True)
+    delays = np.concatenate([np.broadcast_to(part[1], (len(part[0]), scenes)) for part in parts])
+    relief = None
+    if parts[0][2] is not None:
+        slacks = np.concatenate([np.broadcast_to(part[2], (len(part[0]), scenes)) for part in parts])
+        relief = np.minimum.reduceat(slacks[order], starts, axis=0)
+    return touched, np.add.reduceat(delays[order], starts, axis=0), relief
+
+
 @dataclass
 class Charge:
     setup_endpoints: np.ndarray
@@ -733,6 +817,11 @@ class TimingGuard:
     clock net, the launch of the registers it clocks: both are charged to setup. On a clock net it also delays capture
     at those registers, which is charged to hold. The directions that help (hold on data, setup on capture) earn no
     credit.
+
+    An input or output delay given against a reference pin follows that pin's clock arrival. Delay on any net of the
+    reference's clock tree is charged to setup at the endpoints of the input ports and to hold at the output ports.
+    While such a tree carries added load, the port endpoints also keep in reserve the move of the reference to
+    another of the clock's registers.
     """
 
     def __init__(self, context, guard_ps, derate=0.05, protected=None, protected_cap_ff=None, timer=None,
@@ -770,6 +859,23 @@ class TimingGuard:
         self.measured_caps = {}
         self.barred = {"slack-budget": 0, "protected": 0}
 
+        # port delays that follow a clock tree
+        references = len(context.references)
+        trees = {}
+        for index in range(references):
+            for net in context.reference(index, "tree"):
+                trees.setdefault(int(net), []).append(index)
+        self.trees = trees
+        self.port_setup, self.port_hold = {}, {}
+        for net, indices in trees.items():
+            inputs = np.unique(np.concatenate([context.reference(index, "input") for index in indices]))
+            outputs = np.unique(np.concatenate([context.reference(index, "output") for index in indices]))
+            members = np.union1d(context.cone(net), inputs)
+            self.port_setup[net] = (members, np.isin(members, inputs))
+            self.port_hold[net] = np.union1d(context.cone(net, "capture"), outputs)
+        self.loaded = np.zeros(references, bool)
+        self.setup_reserve, self.hold_reserve = self.port_reserve(self.loaded)
+
     def net_delay(self, net, farads):
         """Elmore estimate of the added delay on a net in each scene, late-derated."""
         ohms = self.context.net_driver_res[net] + 0.5 * self.context.net_wire_res[net]
@@ -785,32 +891,61 @@ class TimingGuard:
     def charge(self, candidate):
         nets = self.couplings(candidate)
         scenes = len(self.context.scenes)
-        parts = {}
-        for kind in ("fanout", "capture"):
-            cones = [(self.context.cone(net, kind), net) for net in nets]
-            cones = [(cone, net) for cone, net in cones if len(cone)]
-            if not cones:
-                parts[kind] = (np.zeros(0, np.int64), np.zeros((0, scenes)))
-                continue
-            members = np.concatenate([cone for cone, _ in cones])
-            order = np.argsort(members, kind="stable")
-            touched, starts = np.unique(members[order], return_index=True)
-            delays = np.concatenate([np.broadcast_to(self.net_delay(net, nets[net]), (len(cone), scenes))
-                                     for cone, net in cones])
-            parts[kind] = (touched, np.add.reduceat(delays[order], starts, axis=0))
-            if kind == "fanout":
-                slacks = np.concatenate([np.broadcast_to(self.net_relief[net], (len(cone), scenes)) for cone, net in cones])
-                relief = np.minimum.reduceat(slacks[order], starts, axis=0)
-        if not len(parts["fanout"][0]):
-            relief = np.zeros((0, scenes))
-        return Charge(*parts["fanout"], *parts["capture"], nets, relief)
+        setup, hold = [], []
+        for net in nets:
+            delay = self.net_delay(net, nets[net])
+            if net in self.port_setup:
+                # a port path does not run through the tree, so the tree net's own slack gives it no relief
+                members, through_port = self.port_setup[net]
+                relief = np.where(through_port[:, None], -np.inf, self.net_relief[net][None, :])
+                setup.append((members, delay, relief))
+                hold.append((self.port_hold[net], delay, None))
+            else:
+                cone = self.context.cone(net)
+                setup.append((cone, delay, np.broadcast_to(self.net_relief[net], (len(cone), scenes))))
+                hold.append((self.context.cone(net, "capture"), delay, None))
+        setup_endpoints, setup_delay, relief = gathered(setup, scenes)
+        hold_endpoints, hold_delay, _ = gathered(hold, scenes)
+        return Charge(setup_endpoints, setup_delay, hold_endpoints, hold_delay, nets, relief)
 
-    def setup_allowed(self, endpoints, relief):
-        """Setup delay that each endpoint may carry once nets of the given smallest slack are charged."""
+    def setup_allowed(self, endpoints, relief, reserve=None):
+        """Setup delay that each endpoint may carry once nets of the given smallest slack are charged. An endpoint
+        that keeps a reserve for a moving port reference gets no relief, since its worst path need not run through
+        the charged nets."""
         reach = np.minimum(self.setup_relief[endpoints], relief)
         allowed = np.maximum(self.setup_budget[endpoints], reach - self.setup_floor[None, :] - self.guard_s)
+        reserve = self.setup_reserve if reserve is None else reserve
+        allowed = np.where(reserve[endpoints] > 0, self.setup_budget[endpoints], allowed)
         allowed[self.setup_failing[endpoints]] = 0.0
         return allowed
+
+    def references_of(self, nets):
+        """Port references whose clock tree takes load from any of the given nets ({index: farads})."""
+        found = set()
+        for net, farads in nets.items():
+            if farads > 0:
+                found.update(self.trees.get(net, ()))
+        return sorted(found)
+
+    def port_reserve(self, loaded):
+        """Setup and hold reserves [endpoints, scenes] for the references whose tree carries load: a later reference
+        costs setup at its input ports and hold at its output ports, an earlier one the reverse."""
+        setup, hold = np.zeros_like(self.setup_budget), np.zeros_like(self.hold_budget)
+        for index in np.flatnonzero(loaded):
+            later, earlier = self.context.reference_later[index], self.context.reference_earlier[index]
+            inputs, outputs = self.context.reference(index, "input"), self.context.reference(index, "output")
+            setup[inputs] = np.maximum(setup[inputs], later)
+            hold[inputs] = np.maximum(hold[inputs], earlier)
+            setup[outputs] = np.maximum(setup[outputs], earlier)
+            hold[outputs] = np.maximum(hold[outputs], later)
+        return setup, hold
+
+    def refresh_references(self):
+        loaded = np.array([np.any(self.added_cap[self.context.reference(index, "tree")] > LOADED_F)
+                           for index in range(len(self.context.references))], bool)
+        if not np.array_equal(loaded, self.loaded):
+            self.loaded = loaded
+            self.setup_reserve, self.hold_reserve = self.port_reserve(loaded)
 
     def reason(self, candidate, charge=None):
         """None where the candidate fits, else the report's reason: 'protected' or 'slack-budget'."""
@@ -829,9 +964,27 @@ class TimingGuard:
         return None
 
     def _limits(self, charge):
-        return ((charge.setup_endpoints, charge.setup_delay, self.setup_charge,
-                 self.setup_allowed(charge.setup_endpoints, charge.setup_relief)),
-                (charge.hold_endpoints, charge.hold_delay, self.hold_charge, self.hold_budget[charge.hold_endpoints]))
+        """(endpoints, added delay with any port reserve, spent, allowed) for setup and hold. A candidate that puts
+        the first load on a reference's tree is also held to the reserve at every port of that reference."""
+        setup_endpoints, setup_delay, relief = charge.setup_endpoints, charge.setup_delay, charge.setup_relief
+        hold_endpoints, hold_delay = charge.hold_endpoints, charge.hold_delay
+        setup_reserve, hold_reserve = self.setup_reserve, self.hold_reserve
+        new = [index for index in self.references_of(charge.nets) if not self.loaded[index]]
+        if new:
+            loaded = self.loaded.copy()
+            loaded[new] = True
+            setup_reserve, hold_reserve = self.port_reserve(loaded)
+            ports = np.unique(np.concatenate([self.context.reference(index, kind) for index in new
+                                              for kind in ("input", "output")]))
+            scenes = len(self.context.scenes)
+            zero = np.zeros((len(ports), scenes))
+            setup_endpoints, setup_delay, relief = gathered(
+                [(setup_endpoints, setup_delay, relief), (ports, zero, np.full_like(zero, -np.inf))], scenes)
+            hold_endpoints, hold_delay, _ = gathered([(hold_endpoints, hold_delay, None), (ports, zero, None)], scenes)
+        return ((setup_endpoints, setup_delay + setup_reserve[setup_endpoints], self.setup_charge,
+                 self.setup_allowed(setup_endpoints, relief, setup_reserve)),
+                (hold_endpoints, hold_delay + hold_reserve[hold_endpoints], self.hold_charge,
+                 self.hold_budget[hold_endpoints]))
 
     def culprit(self, candidate, charge=None):
         """The neighbour net that bars the candidate: locked, over its protected cap, or the largest charge into an
@@ -847,7 +1000,9 @@ class TimingGuard:
                 over.update(endpoints[np.any(spent[endpoints] + delay > allowed, axis=1)].tolist())
         ranked = sorted(charge.nets, key=lambda net: -float(np.max(self.net_delay(net, charge.nets[net]))))
         for net in ranked:
-            if over & set(self.context.cone(net).tolist()) or over & set(self.context.cone(net, "capture").tolist()):
+            setup = self.port_setup[net][0] if net in self.port_setup else self.context.cone(net)
+            hold = self.port_hold.get(net, self.context.cone(net, "capture"))
+            if over & set(setup.tolist()) or over & set(hold.tolist()):
                 return self.context.nets[net]
         return None
 
@@ -880,6 +1035,7 @@ class TimingGuard:
         endpoints = charge.setup_endpoints
         self.relief_saved.append((candidate.id, endpoints, self.setup_relief[endpoints].copy()))
         self.setup_relief[endpoints] = np.minimum(self.setup_relief[endpoints], charge.setup_relief)
+        self.refresh_references()
 
     def release(self, candidate):
         charge = self.taken.pop(candidate.id, None)
@@ -889,6 +1045,7 @@ class TimingGuard:
         self.hold_charge[charge.hold_endpoints] -= charge.hold_delay
         for net, farads in charge.nets.items():
             self.added_cap[net] -= farads
+        self.refresh_references()
         if candidate.id in self.rebased:
             # a rebased charge is no longer a sum of parts, so the rest is formed again
             self.rebased.discard(candidate.id)
@@ -916,6 +1073,15 @@ class TimingGuard:
         nets = context.endpoint_net
         longest = np.zeros_like(self.setup_charge)
         longest[nets >= 0] = added[nets[nets >= 0]]
+
+        # the launch of a port path moves with the whole tree of its reference, on top of its own longest path
+        shift = np.zeros_like(self.setup_charge)
+        for index in range(len(context.references)):
+            tree = context.reference(index, "tree")
+            moved = (ohms[tree] * np.maximum(self.added_cap[tree], 0.0)[:, None] * (1.0 + self.derate)).sum(axis=0)
+            inputs = context.reference(index, "input")
+            shift[inputs] = np.maximum(shift[inputs], moved)
+        longest += shift
         self.setup_charge = longest if replace else np.minimum(self.setup_charge, longest)
         self.rebased = set(self.taken)
         self.relief_saved = []
@@ -929,6 +1095,7 @@ class TimingGuard:
         self.setup_charge[:] = 0.0
         self.hold_charge[:] = 0.0
         self.added_cap[:] = 0.0
+        self.refresh_references()
         self.setup_relief[:] = np.inf
         self.relief_saved = []
         self.take(_stand_in("measured", self.measured_caps))

@@ -74,6 +74,89 @@ namespace eval jessamine {
         }
     }
 
+    # port delays that follow a clock pin's arrival, and the trees that move them
+    proc port_references {} {
+        set file "[file rootname $::jessamine::result].sdc"
+        write_sdc -digits 9 $file
+        set reader [interp create -safe]
+        $reader eval {
+            set found {}
+            proc unknown {args} {}
+            foreach command {get_clocks get_pins get_ports get_nets get_cells} {
+                proc $command {args} { return [lindex $args end] }
+            }
+            proc delay {kind words} {
+                set reference ""
+                set ports [lindex $words end]
+                for {set index 0} {$index < [llength $words] - 1} {incr index} {
+                    if {[lindex $words $index] eq "-reference_pin"} { set reference [lindex $words [incr index]] }
+                }
+                if {$reference ne ""} { lappend ::found [list $kind $reference $ports] }
+            }
+            proc set_input_delay {args} { delay input $args }
+            proc set_output_delay {args} { delay output $args }
+        }
+        $reader invokehidden source $file
+        set found [$reader eval { set found }]
+        interp delete $reader
+        return $found
+    }
+
+    # Latency of a clock pin as the earlier of its two transitions, the one that the source's rising edge causes
+    # while the tree's latency stays below half a period.
+    proc latency {pin side} {
+        set times {}
+        foreach edge {rise fall} {
+            set value [get_property $pin arrival_${side}_$edge]
+            if {$value ne "" && abs($value) < 1e20} { lappend times $value }
+        }
+        if {![llength $times]} { return "" }
+        return [expr {[tcl::mathfunc::min {*}$times] * 1e-9}]
+    }
+
+    # A reference pin that is one of its clock's register pins may be chosen from the tree's own arrivals, and
+    # then any added delay can move the choice to another register. The guard keeps the spread of those
+    # registers' latencies in reserve: later at the latest one, earlier at the earliest.
+    proc emit_references {} {
+        set shifts {}
+        foreach entry [port_references] {
+            lassign $entry kind pins ports
+            foreach name $pins {
+                set pin [sta::find_pin $name]
+                if {$pin eq "NULL"} { error "reference pin $name of a port delay is not in the netlist" }
+                set late [latency $pin max]
+                set early [latency $pin min]
+                foreach clock [get_property $pin clocks] {
+                    set clock_name [get_name $clock]
+                    foreach port $ports {
+                        set port_pin [sta::find_pin $port]
+                        if {$port_pin eq "NULL"} { error "port $port of a port delay is not in the netlist" }
+                        emit reference $kind $clock_name $port [pin_net $port_pin]
+                    }
+                    if {$late eq "" || $early eq ""} { error "reference pin $name has no arrival of $clock_name" }
+                    set later 0.0
+                    set earlier 0.0
+                    foreach register [all_registers -clock $clock_name -clock_pins] {
+                        set register_late [latency $register max]
+                        set register_early [latency $register min]
+                        if {$register_late ne ""} { set later [expr {max($later, $register_late - $late)}] }
+                        if {$register_early ne ""} { set earlier [expr {max($earlier, $early - $register_early)}] }
+                    }
+                    if {[dict exists $shifts $clock_name]} {
+                        lassign [dict get $shifts $clock_name] before_later before_earlier
+                        set later [expr {max($later, $before_later)}]
+                        set earlier [expr {max($earlier, $before_earlier)}]
+                    }
+                    dict set shifts $clock_name [list $later $earlier]
+                }
+            }
+        }
+        dict for {clock_name shift} $shifts {
+            emit shift $clock_name {*}$shift
+            foreach net [sta::find_clk_nets [sta::find_clock $clock_name]] { emit tree $clock_name [$net getName] }
+        }
+    }
+
     proc figures {} {
         set found {}
         foreach side {max min} {
@@ -112,6 +195,7 @@ set jessamine::out [open $::jessamine::result w]
 jessamine::load_scene
 jessamine::emit_nets
 jessamine::emit_endpoints
+jessamine::emit_references
 jessamine::emit done
 close $jessamine::out
 if {$::jessamine::serve} { jessamine::serve }
