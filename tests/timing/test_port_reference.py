@@ -54,6 +54,10 @@ def port_context(in_setup=(40.0, 30.0), later=(0.0, 0.0), earlier=(0.0, 0.0), re
     return assemble(SCENES, tables)
 
 
+def exactly(value):
+    return pytest.approx(value, rel=1e-9, abs=0)
+
+
 def guard_of(context):
     return TimingGuard(context, GUARD_PS, DERATE)
 
@@ -88,15 +92,15 @@ def test_clock_net_on_the_reference_path_charges_input_setup_and_output_hold():
     expected = delay(OHMS, 0.01 * FF)
 
     assert names(context, charge.setup_endpoints) == ["reg_in/D"]
-    assert row(charge.setup_endpoints, charge.setup_delay, context, "reg_in/D") == pytest.approx(expected, rel=1e-9)
+    assert row(charge.setup_endpoints, charge.setup_delay, context, "reg_in/D") == exactly(expected)
     assert names(context, charge.hold_endpoints) == ["out_valid"]
-    assert row(charge.hold_endpoints, charge.hold_delay, context, "out_valid") == pytest.approx(expected, rel=1e-9)
+    assert row(charge.hold_endpoints, charge.hold_delay, context, "out_valid") == exactly(expected)
 
     # the tree's own slack lends the port path nothing
     assert np.all(np.isneginf(charge.setup_relief))
     assert guard.allows(item)
-    assert guard.setup_charge[context.endpoints.index("reg_in/D")] == pytest.approx(expected, rel=1e-9)
-    assert guard.hold_charge[context.endpoints.index("out_valid")] == pytest.approx(expected, rel=1e-9)
+    assert guard.setup_charge[context.endpoints.index("reg_in/D")] == exactly(expected)
+    assert guard.hold_charge[context.endpoints.index("out_valid")] == exactly(expected)
 
 
 def test_clock_net_elsewhere_in_the_tree_charges_the_ports_as_well():
@@ -109,8 +113,8 @@ def test_clock_net_elsewhere_in_the_tree_charges_the_ports_as_well():
     assert names(context, charge.hold_endpoints) == ["out_valid", "reg_in/D"]
     expected = delay(OHMS, 0.01 * FF)
     for pin in ("out_valid", "reg_in/D"):
-        assert row(charge.setup_endpoints, charge.setup_delay, context, pin) == pytest.approx(expected, rel=1e-9)
-        assert row(charge.hold_endpoints, charge.hold_delay, context, pin) == pytest.approx(expected, rel=1e-9)
+        assert row(charge.setup_endpoints, charge.setup_delay, context, pin) == exactly(expected)
+        assert row(charge.hold_endpoints, charge.hold_delay, context, pin) == exactly(expected)
 
 
 def test_clock_net_of_another_clock_charges_no_port():
@@ -143,6 +147,15 @@ def test_wns_input_endpoint_refuses_any_load_on_its_reference_tree():
 
     # the other clock's tree is free
     assert guard.allows(candidate(2, crossing(context.nets.index("core_leaf"))))
+
+
+def test_load_on_a_loaded_tree_gets_no_relief_from_the_tree_slack():
+    # reg_in/D keeps 0.5 ps of fast-scene budget, while the tree nets' own slack would lend it 40 ps
+    context = port_context(in_setup=(40.0, 10.5))
+    guard = guard_of(context)
+    assert guard.allows(candidate("first", crossing(context.nets.index("ref_leaf"), 0.0001)))
+    second = candidate("second", parallel(context.nets.index("other_leaf"), 1 * PS / (OHMS[1] * (1 + DERATE))))
+    assert guard.reason(second) == "slack-budget"
 
 
 def test_move_of_the_reference_is_kept_in_reserve_while_its_tree_carries_load():
@@ -193,7 +206,7 @@ def test_rebase_keeps_the_tree_charge_on_port_paths():
     assert guard.allows(item)
     before = guard.setup_charge[context.endpoints.index("reg_in/D")].copy()
     guard.rebase()
-    assert guard.setup_charge[context.endpoints.index("reg_in/D")] == pytest.approx(before, rel=1e-9)
+    assert guard.setup_charge[context.endpoints.index("reg_in/D")] == exactly(before)
     assert np.all(before > 0)
 
 
