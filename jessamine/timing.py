@@ -326,13 +326,15 @@ class TimingContext:
             if self.arrays[key].shape != (references, scenes):
                 raise TimingError(f"timing context: {key} has shape {self.arrays[key].shape}, "
                                   f"expected {(references, scenes)}")
-        lists = (("fanout_ptr", "fanout_endpoint", nets, endpoints), ("capture_ptr", "capture_endpoint", nets, endpoints),
+        lists = (("fanout_ptr", "fanout_endpoint", nets, endpoints),
+                 ("capture_ptr", "capture_endpoint", nets, endpoints),
                  ("reference_tree_ptr", "reference_tree_net", references, nets),
                  ("reference_input_ptr", "reference_input_endpoint", references, endpoints),
                  ("reference_output_ptr", "reference_output_endpoint", references, endpoints))
         for pointer_key, member_key, rows, limit in lists:
             pointer, members = self.arrays[pointer_key], self.arrays[member_key]
-            if pointer.shape != (rows + 1,) or pointer[0] != 0 or pointer[-1] != len(members) or np.any(np.diff(pointer) < 0):
+            if (pointer.shape != (rows + 1,) or pointer[0] != 0 or pointer[-1] != len(members)
+                    or np.any(np.diff(pointer) < 0)):
                 raise TimingError(f"timing context: {pointer_key} is not a valid CSR pointer")
             if len(members) and (members.min() < 0 or members.max() >= limit):
                 raise TimingError(f"timing context: {member_key} is out of range")
@@ -466,7 +468,8 @@ def assemble(scenes, scene_rows, nets=None, wire_res=None):
                 seeds.append((net_id[row[1]], endpoint_id[row[2]]))
             elif kind in ("reference", "shift", "tree"):
                 found = references.setdefault(row[2] if kind == "reference" else row[1], {
-                    "input": set(), "output": set(), "tree": set(), "later": np.zeros(width), "earlier": np.zeros(width)})
+                    "input": set(), "output": set(), "tree": set(),
+                    "later": np.zeros(width), "earlier": np.zeros(width)})
                 if kind == "reference" and row[1] == "input" and row[4] in net_id:
                     found["input"].add(net_id[row[4]])
                 elif kind == "reference" and row[1] == "output" and row[3] in endpoint_id:
