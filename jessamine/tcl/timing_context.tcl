@@ -118,37 +118,43 @@ namespace eval jessamine {
     # then any added delay can move the choice to another register. The guard keeps the spread of those
     # registers' latencies in reserve: later at the latest one, earlier at the earliest.
     proc emit_references {} {
-        set shifts {}
+        set ports {}
         foreach entry [port_references] {
-            lassign $entry kind pins ports
+            lassign $entry kind pins names
             foreach name $pins {
-                set pin [sta::find_pin $name]
-                if {$pin eq "NULL"} { error "reference pin $name of a port delay is not in the netlist" }
-                set late [latency $pin max]
-                set early [latency $pin min]
-                foreach clock [get_property $pin clocks] {
-                    set clock_name [get_name $clock]
-                    foreach port $ports {
+                foreach port $names { dict set ports $name $kind $port 1 }
+            }
+        }
+        set shifts {}
+        dict for {name kinds} $ports {
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL"} { error "reference pin $name of a port delay is not in the netlist" }
+            set late [latency $pin max]
+            set early [latency $pin min]
+            foreach clock [get_property $pin clocks] {
+                set clock_name [get_name $clock]
+                if {$late eq "" || $early eq ""} { error "reference pin $name has no arrival of $clock_name" }
+                dict for {kind listed} $kinds {
+                    foreach port [dict keys $listed] {
                         set port_pin [sta::find_pin $port]
                         if {$port_pin eq "NULL"} { error "port $port of a port delay is not in the netlist" }
                         emit reference $kind $clock_name $port [pin_net $port_pin]
                     }
-                    if {$late eq "" || $early eq ""} { error "reference pin $name has no arrival of $clock_name" }
-                    set later 0.0
-                    set earlier 0.0
-                    foreach register [all_registers -clock $clock_name -clock_pins] {
-                        set register_late [latency $register max]
-                        set register_early [latency $register min]
-                        if {$register_late ne ""} { set later [expr {max($later, $register_late - $late)}] }
-                        if {$register_early ne ""} { set earlier [expr {max($earlier, $early - $register_early)}] }
-                    }
-                    if {[dict exists $shifts $clock_name]} {
-                        lassign [dict get $shifts $clock_name] before_later before_earlier
-                        set later [expr {max($later, $before_later)}]
-                        set earlier [expr {max($earlier, $before_earlier)}]
-                    }
-                    dict set shifts $clock_name [list $later $earlier]
                 }
+                if {![info exists registers($clock_name)]} {
+                    set registers($clock_name) {}
+                    foreach register [all_registers -clock $clock_name -clock_pins] {
+                        lappend registers($clock_name) [list [latency $register max] [latency $register min]]
+                    }
+                }
+                lassign [expr {[dict exists $shifts $clock_name] ? [dict get $shifts $clock_name] : {0.0 0.0}}] \
+                    later earlier
+                foreach times $registers($clock_name) {
+                    lassign $times register_late register_early
+                    if {$register_late ne ""} { set later [expr {max($later, $register_late - $late)}] }
+                    if {$register_early ne ""} { set earlier [expr {max($earlier, $early - $register_early)}] }
+                }
+                dict set shifts $clock_name [list $later $earlier]
             }
         }
         dict for {clock_name shift} $shifts {
