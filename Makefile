@@ -77,15 +77,18 @@ ci:
 serial-%:
 	$(MAKE) -j1 $*
 
-# full-size runs, outside CI; the ceiling is selection without the timing guard, at the settings it was recorded with
-JUDGED := power,ir,timing,routing,grid,drc,lvs,frozen,placement
-
+# full-size runs, outside CI: every judgement is a whole signoff run. The ceiling is selection without the timing
+# guard under the tool's other rules, with hot spots drawn down to half the start's worst drop
 full:
 	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) start activity drop-start baseline
 	$(PYTHON) flow/ceiling.py --config designs/packet_buffer/jessamine.toml --out build/packet_buffer/ceiling \
-		--minutes 40 --batch 40 --hotspot-pct 3
+		--minutes 30 --hotspot-share 0.5
 	$(MAKE) NUM_CORES=$(NUM_CORES) tool
-	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) SIGNOFF_ONLY=$(JUDGED) judge-start judge-baseline judge-tool
+	# a judgement whose verdict is FAIL still writes its report; compare_runs fails the target on a missed bar or a
+	# missing figure
+	-$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) judge-start
+	-$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) judge-baseline
+	-$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) judge-tool
 	$(MAKE) -f flow/Makefile drop-judged-start drop-judged-baseline drop-judged-tool
 	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) eco-trial
 	$(PYTHON) flow/compare_runs.py build/packet_buffer/judge/start build/packet_buffer/judge/tool \

@@ -46,7 +46,10 @@ def main():
     parser.add_argument("--minutes", type=float, default=60.0)
     parser.add_argument("--batches", type=int, default=1000)
     parser.add_argument("--batch", type=int, default=None, help="candidates a batch, in place of the configuration's")
-    parser.add_argument("--hotspot-pct", type=float, default=None, help="hot-spot threshold, % of the supply")
+    threshold = parser.add_mutually_exclusive_group()
+    threshold.add_argument("--hotspot-pct", type=float, default=None, help="hot-spot threshold, % of the supply")
+    threshold.add_argument("--hotspot-share", type=float, default=None,
+                           help="hot-spot threshold, share of the start's worst combined drop")
     args = parser.parse_args()
 
     logging.basicConfig(level=logging.INFO, format="%(asctime)s %(message)s")
@@ -63,6 +66,8 @@ def main():
         overrides.update(batch=args.batch, shortlist=args.batch)
     if args.hotspot_pct:
         overrides["threshold"] = config.volts * args.hotspot_pct / 100.0
+    if args.hotspot_share:
+        overrides["threshold"] = args.hotspot_share * float(model.cell_drops().combined.max())
     settings = selection.Settings.from_config(config, dbu=int(snapshot.meta["dbu"]), **overrides)
     arrays = snapshot.arrays
     hotspots = selection.hotspots_of(model, arrays["inst_x"], arrays["inst_y"], settings)
