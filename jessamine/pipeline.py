@@ -527,6 +527,7 @@ class Augment:
                 outcome = verify.verify_and_back_out(config, context, result.taken, write_copy, out / "verify",
                                                      refill=refill, guard=guard, start=start_timing,
                                                      deadline=deadline, nearby=nearby,
+                                                     round_estimate_s=clock.round_estimate,
                                                      fallback=fallback)
             finally:
                 for name, began, seconds in clock.measure_rounds():

@@ -692,7 +692,7 @@ class _Job:
 
 
 def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None, guard=None, start=None,
-                        deadline=None, nearby=None, fallback=None, couplings=None, alone=None):
+                        deadline=None, nearby=None, fallback=None, couplings=None, alone=None, round_estimate_s=0.0):
     """Verification rounds over the chosen groups (candidates with id, couplings and change rows).
 
     write_copy(groups, folder) returns the path of an edited copy of the start. refill(kept, removed, locked) returns
@@ -783,6 +783,14 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
             return ship(fallback, found[0], "fallback", f"{reason}; the fallback passed")
         return ship([], unchanged, "empty", reason)
 
+    def too_late():
+        # deadline is the latest start of a round of round_estimate_s; a longer measured round moves it earlier
+        if deadline is None:
+            return False
+        measured = max((record.seconds.get("write", 0.0) + record.seconds.get("timing", 0.0)
+                        for record in rounds if getattr(record, "seconds", None)), default=0.0)
+        return time.monotonic() + max(0.0, measured - round_estimate_s) > deadline
+
     current = list(chosen)
     if not current:
         return ship([], unchanged, "empty", "no group was chosen")
@@ -803,7 +811,7 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
 
         for number in range(1, config.rounds + 1):
             name = f"round{number}"
-            if number > 1 and deadline is not None and time.monotonic() > deadline:
+            if number > 1 and too_late():
                 return ship_without_a_round(f"the time limit ran out before {name}")
             rows, record, edited, extraction, database = timed(current, name)
             rounds.append(record)
@@ -926,7 +934,7 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
             _, any_effect = group_effects(current, context, failed, config.derate)
             cleaned = least_effect_half(current, any_effect)
         rounds[-1].removed = [group.id for group in current if group not in cleaned]
-        if deadline is not None and time.monotonic() > deadline:
+        if too_late():
             return ship_without_a_round("the time limit ran out before the clean-up")
         rows, record, *_ = timed(cleaned, "cleanup", per_group=False)
         record.cause = "every group charged on a failing path removed" + (

@@ -217,10 +217,10 @@ def test_refill_stops_picking_at_its_cap():
     assert picked == [0, 1, 2] and not ran_out
 
 
-@pytest.mark.parametrize("round_one_s, second_round", [(450.0, True), (550.0, False)])
+@pytest.mark.parametrize("round_one_s, second_round", [(200.0, True), (550.0, False)])
 def test_no_round_starts_that_cannot_finish_before_the_finish(monkeypatch, tmp_path, round_one_s, second_round):
     # selection ends at 2500 s of a 3600 s run; a round is estimated at 300 s and the finish needs 300 s, so a round
-    # may start up to 3000 s
+    # may start up to 3000 s, and a second round as long as the first must end by 3300 s
     clock = Clock(0.0)
     run = RunClock(run_config(), clock=clock.monotonic)
     clock.now = 2500.0
@@ -236,8 +236,6 @@ def test_no_round_starts_that_cannot_finish_before_the_finish(monkeypatch, tmp_p
         assert [item.id for item in outcome.groups] == [1, 3]
 
 
-@pytest.mark.xfail(strict=True, reason="verification's deadline is fixed before round 1 from the configured "
-                                       "round_s, so a measured longer round 1 does not hold back round 2")
 def test_a_round_as_long_as_the_first_that_cannot_finish_is_not_started(monkeypatch, tmp_path):
     # round 1 runs 2400 to 2900 s, 500 s against the 300 s estimate; another 500 s would end at 3400 s, past the
     # 3300 s that the finish leaves
