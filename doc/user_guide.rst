@@ -4,17 +4,24 @@ jessamine user guide
 jessamine adds strap segments and via stacks to the VDD and VSS grid of a routed block, in tracks that routing left
 free, to lower the static drop at the standard cells that sag most. It never adds, moves or resizes a cell and never
 reroutes a signal net. Every shape that it ships has been extracted and timed with the rest of the block in every
-mode at the slow and fast corners, and has passed the router's checker and the tool's own deck rules on the changed
-region. The input database is never written.
+mode at the slow and fast corners, and has passed the router's checker, the tool's own deck rules and the placement
+pin-access rule on the changed region. The input database is never written.
 
 This guide is for the owner of a block who runs the tool on that block. The rules that the tool follows are given in
 the specification, and the file formats in the document Change list and report formats.
 
+Setup
+-----
+
+The tool runs from its checkout as ``bin/jessamine``. It needs Python 3.11 with NumPy and SciPy, ``openroad`` on the
+``PATH`` (or named by ``$OPENROAD_EXE``) and ``klayout`` on the ``PATH`` for the rule check of the changed region.
+``$FLOW_HOME`` must name the ``flow`` folder of OpenROAD-flow-scripts where the configuration uses it, as the
+example below does.
+
 Inputs
 ------
 
-The tool reads one TOML configuration, which names every other input. Relative paths count from the configuration's
-folder, and ``$FLOW_HOME`` and ``$PDK_ROOT`` (or any other environment variable that is set) are expanded.
+The tool reads one TOML configuration, which names every other input.
 
 .. list-table::
    :header-rows: 1
@@ -23,41 +30,86 @@ folder, and ``$FLOW_HOME`` and ``$PDK_ROOT`` (or any other environment variable 
    * - input
      - how to produce it
    * - routed database
-     - ``6_final.odb`` of the stock flow, after detailed routing, fill and the final report. It carries the
-       technology and cell LEF.
+     - ``6_final.odb`` of the stock flow after its finish stage (``results/asap7/DESIGN/base/`` of the flow's work
+       folder). It carries the technology and cell LEF.
    * - Liberty
-     - one list of files for each corner role (slow, typical, fast), each list with the macros' views. Globs are
-       allowed. The typical list gives instance power, and the slow and fast lists give timing. A file that contains
-       a ``memory`` group is taken as a macro view.
+     - the files that the flow read for each corner role (slow, typical, fast), the macros' views included. Globs
+       are allowed. The typical list gives instance power, and the slow and fast lists give timing. A file that
+       contains a ``memory`` group is taken as a macro view.
    * - SDC
-     - one ``[[mode]]`` table for each mode, with its SDC files and the variables that select the mode (the clock
-       mux select, for example). The first mode is used for instance power.
+     - the block's own constraint file, the one the flow was given, with the variables that select each mode (the
+       clock mux select, for example). The file is sourced after the database is read, so it may query the design.
    * - parasitics
-     - the platform's OpenRCX rules (``$FLOW_HOME/platforms/asap7/rcx_patterns.rules``). A SPEF of the start for
-       each corner can be given as well, which saves one extraction of the start.
+     - the platform's OpenRCX rules (``$FLOW_HOME/platforms/asap7/rcx_patterns.rules``). The start's own SPEF can
+       be given as well, which saves one extraction of the start.
    * - activity
-     - a SAIF or VCD file from the block's own workload, simulated on the routed netlist (``6_final.v``), and the
-       block's instance path in that file. At least 95% of the pins must be annotated from it, or the run fails.
+     - a SAIF or VCD file from the block's own workload, simulated on the routed netlist (``6_final.v``) with the
+       platform's cell models (Verilator with ``--trace-saif``, for example), and the block's instance path in that
+       file. At least 95% of the cell pins must be annotated from it, or the run stops.
    * - feeds
-     - a feed file that lists the points where the package feeds each supply. ``python3 -m jessamine.feeds
-       --database 6_final.odb --feeds feeds.tsv --sources sources.toml`` writes one for a 50 um bump lattice with
-       16 um pads on M6, together with the matching ``[power.sources]`` include for signoff. For another bump map the
-       file is written by hand in the same format (a header row ``net bump_x_um bump_y_um layer x_um y_um`` and one
-       row a point). Both supplies must have points, and every point must lie on a wire of its net.
+     - nothing by default: the block is fed over its own supply pins, which the stock asap7 grid puts on its M6
+       straps. A block fed directly by bumps gives a feed file instead (see `Feed points`_).
    * - resistance table
      - ohms a square for M1 to M6 and ohms a cut for V1 to V5 at least, with the title and section of the document
        that gives them. The asap7 technology LEF has no resistance statements. The specification lists the figures
-       that the sign-off analysis uses for the kit.
+       of the sign-off analysis for the kit (section Inputs).
 
 Configuration
 -------------
 
-An unknown section or key, a value of the wrong type, a missing file or a layer that the kit does not have stops the
-run before anything is written.
+This configuration of an asap7 block with two modes, fed over its own pins, holds every key that has no default:
+
+.. code-block:: toml
+
+   [design]
+   database = "start/6_final.odb"
+
+   [liberty]
+   slow = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*",
+           "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"]
+   typical = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*",
+              "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"]
+   fast = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_2*.lib*",
+           "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"]
+
+   [[mode]]
+   name = "func"
+   sdc = ["constraint.sdc"]
+   vars = { CLOCK_SELECT = "0" }
+
+   [[mode]]
+   name = "bypass"
+   sdc = ["constraint.sdc"]
+   vars = { CLOCK_SELECT = "1" }
+
+   [parasitics]
+   rcx_rules = "$FLOW_HOME/platforms/asap7/rcx_patterns.rules"
+
+   [activity]
+   file = "activity/workload.saif"
+   scope = "tb/dut"
+
+   [resistance]
+   source = "the sign-off analysis' resistance table for the kit"
+   M1 = 1.268
+   M2 = 0.832
+   M3 = 0.654
+   M4 = 0.487
+   M5 = 0.463
+   M6 = 0.380
+   V1 = 17.2
+   V2 = 17.2
+   V3 = 17.2
+   V4 = 11.8
+   V5 = 11.8
+
+Relative paths count from the configuration's folder, and ``$FLOW_HOME``, ``$PDK_ROOT`` or any other environment
+variable that is set is expanded. An unknown section or key, a value of the wrong type, a missing file, a pattern
+that matches no file or a layer that the tool does not support stops the run before anything is written.
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 20 17 50
+   :widths: 12 19 15 54
 
    * - section
      - key
@@ -78,7 +130,7 @@ run before anything is written.
    * - supply
      - volts
      - 0.7
-     - supply voltage
+     - supply voltage, V
    * - liberty
      - slow, typical, fast
      - required
@@ -87,16 +139,16 @@ run before anything is written.
      - name, sdc, vars
      - required, at least one
      - one ``[[mode]]`` table a mode; ``vars`` are set as Tcl globals and environment variables before the SDC is
-       read
+       sourced. The first mode gives instance power.
    * - parasitics
      - rcx_rules
      - none
-     - OpenRCX rules; ``augment`` needs them, because every edited copy is extracted
+     - OpenRCX rules, used for the start and for every edited copy. ``augment`` needs them.
    * - parasitics
      - spef
      - none
-     - table of the start's SPEF by corner role (``{ slow = "...", fast = "..." }``); without ``rcx_rules`` both
-       slow and fast must be given
+     - the start's SPEF by corner role (``{ slow = "...", fast = "..." }``); without ``rcx_rules`` both slow and
+       fast must be given
    * - activity
      - file
      - required
@@ -104,15 +156,19 @@ run before anything is written.
    * - activity
      - scope
      - empty
-     - instance path of the block inside the activity file
+     - instance path of the block in the activity file, levels separated by ``/``
+   * - feeds
+     - source
+     - ``pins``
+     - ``pins`` holds the block's own supply pins; ``points`` holds the points of ``file``
    * - feeds
      - file
-     - required
-     - feed file
+     - none
+     - feed file; giving it alone implies ``source = "points"``
    * - resistance
-     - source, M1 to M9, V1 to V9
+     - source; M1 to M9; V1 to V9
      - required (source, M1 to M6, V1 to V5)
-     - resistance table and the document it comes from
+     - the document the figures come from, ohms a square for each metal and ohms a cut for each cut layer
    * - layers
      - straps
      - ``["M4", "M5", "M6"]``
@@ -140,7 +196,11 @@ run before anything is written.
    * - limits
      - hotspot_pct
      - 3.0
-     - cells above this combined drop form hot spots, % of the supply
+     - hot-spot threshold, % of the supply; cells above it form hot spots
+   * - limits
+     - hotspot_share
+     - none
+     - hot-spot threshold as a share (0 to 1) of the start's worst combined drop, in place of ``hotspot_pct``
    * - limits
      - guard_ps
      - 2.0
@@ -148,7 +208,7 @@ run before anything is written.
    * - timing
      - derate
      - 0.05
-     - derate applied in every scene
+     - derate applied in every scene, in [0, 0.5)
    * - timing
      - corners
      - ``["slow", "fast"]``
@@ -156,11 +216,7 @@ run before anything is written.
    * - run
      - jobs
      - 4
-     - scenes timed in parallel, and worker processes of candidate generation
-   * - run
-     - rounds
-     - 3
-     - verification rounds before the clean-up set
+     - processes for candidate generation, the scenes' timing and the extractions of verification
    * - run
      - window_um
      - 20.0
@@ -174,17 +230,53 @@ run before anything is written.
      - 200
      - most batches of one selection
    * - run
-     - selection_s
-     - 1800
-     - wall-time limit of selection, s
+     - rounds
+     - 3
+     - most verification rounds before the clean-up set
    * - run
      - time_limit_s
      - 3600
      - wall-time limit of the run, s
+   * - run
+     - selection_s
+     - 1800
+     - wall-time limit of selection, s
+   * - run
+     - refill_s
+     - 120
+     - time given to each refill after a back-out, s; 0 turns the refill off
+   * - run
+     - round_s
+     - 300
+     - expected time of one verification round, s, until a round or the start's timing has been measured in the run
+   * - run
+     - finish_s
+     - 300
+     - time kept after the last round for the rule check, the change list, the edited copy and the report, s
+   * - run
+     - overlap_rule_check
+     - ``true``
+     - runs the rule check of round 1's set beside its timing; with ``false`` the shipped set is checked afterwards
 
-The drop limit is the block's share of the chip's drop budget. In a hierarchy each level gets its own share, because
-the drops of the levels add. The hot-spot threshold sets where the tool works. Where nearly every cell lies above the
-limit, a threshold near the target for the worst drop parts the block into the regions that set that figure.
+``hotspot_pct`` and ``hotspot_share`` cannot both be given. The drop limit is the block's share of the chip's drop
+budget. In a hierarchy each level gets its own share, because the drops of the levels add. The hot-spot threshold
+sets where the tool works. A threshold at four fifths of the start's worst drop (``hotspot_share = 0.8``) takes in
+exactly the cells that a cut of a fifth must bring down.
+
+The time keys work together. ``round_s`` and ``finish_s`` must leave room within ``time_limit_s``, or the
+configuration is refused. Selection stops at ``selection_s`` or earlier, so that one round and the finish still fit
+before ``time_limit_s``. A later round starts only where it fits too, with a round's time taken as the longest one
+measured so far. A run that would reach ``time_limit_s`` before round 1 could be timed stops with exit status 1 and
+ships nothing.
+
+Feed points
+~~~~~~~~~~~
+
+A block fed directly by bumps sets ``[feeds] source = "points"`` and ``file``. The feed file is tab-separated with a
+header row ``net bump_x_um bump_y_um layer x_um y_um`` and one feed point a row, and every point must lie on a wire of
+its net. Both supplies must have points. ``python3 -m jessamine.feeds --database 6_final.odb --feeds feeds.tsv
+--sources sources.toml`` writes one for a 50 um bump lattice with 16 um pads on M6, with the matching
+``[power.sources]`` include for signoff, which must be judged over the same points.
 
 Commands
 --------
@@ -195,35 +287,36 @@ Commands
 
    * - command
      - action
-   * - ``jessamine analyze CONFIG [--out DIR]``
+   * - ``bin/jessamine analyze CONFIG [--out DIR]``
      - instance power, drop map and hot spots of the configured database, with no edits
-   * - ``jessamine augment CONFIG --out DIR [--replay FILE]``
+   * - ``bin/jessamine augment CONFIG --out DIR [--replay FILE]``
      - full run: candidates, selection, verification, rule check, change list, report and edited database
-   * - ``jessamine apply CONFIG --changes FILE --out DIR``
+   * - ``bin/jessamine apply CONFIG --changes FILE --out DIR``
      - replay of a change list onto the configured database, row by row, without extraction or timing
 
-``bin/jessamine`` and ``python3 -m jessamine`` are the same program, and ``-v`` before the command prints each stage
-with its time. ``--out`` must not be the folder that holds the input database. The exit status is 0 on success, 2 on
-bad input (nothing is written) and 1 on a run that failed after its input was accepted. ``analyze`` writes to
-``build/jessamine/analyze`` when no folder is given.
+``python3 -m jessamine`` is the same program. ``-v`` before the command prints each stage with its time. ``--out``
+must not be the folder that holds the input database. ``analyze`` writes to ``build/jessamine/analyze`` below the
+current folder when no folder is given. The exit status is 0 on success, 2 on bad input (nothing is written) and 1 on
+a run that failed after its input was accepted.
 
 A first run usually goes in this order:
 
-1. ``jessamine analyze`` to see the drop map (``drops.tsv``) and the hot spots (``hotspots.tsv``), and to check
-   that the activity annotates the block.
-2. ``jessamine augment`` with the same configuration.
-3. A judgement of ``augmented.odb`` in a fresh process by the sign-off tools, against the unedited start.
+1. ``analyze``, to see the drop map (``drops.tsv``) and the hot spots (``hotspots.tsv``), and to check that the
+   activity annotates the block.
+2. ``augment`` with the same configuration.
+3. A judgement of ``augmented.odb`` in a fresh process by the sign-off tools, against the unedited start, and an
+   ECO trial on it (see `Judging the result`_).
 
-The unedited start is timed once, as every edited copy is, and kept under ``$JESSAMINE_CACHE``
-(``~/.cache/jessamine`` by default), keyed by the database, libraries, constraints, rules, settings and OpenROAD
-version. A second run on the same inputs reuses it.
+``augment`` times the unedited start beside selection and keeps that timing under ``DIR/verify/start``. A second run
+into the same folder with the same database, libraries, constraints, rules and settings reuses it. Files of an
+earlier run in the folder are overwritten, not removed.
 
 Outputs
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 30 17 53
 
    * - file
      - command
@@ -239,22 +332,34 @@ Outputs
      - summary for people (below)
    * - ``hotspots.tsv``
      - analyze, augment
-     - one row a hot spot, with its worst cell and, after augment, its status and reason
+     - one row a hot spot with its worst cell; after ``augment`` also its status and reason
    * - ``unfixable.tsv``
      - augment
      - cells above the drop limit that a lower bound shows cannot be brought under it
-   * - ``drops.tsv``, ``drops_before.tsv``, ``drops_after.tsv``
-     - analyze, augment
+   * - ``drops.tsv``
+     - analyze
      - VDD drop, VSS rise and combined drop of every standard cell, mV, from the tool's model
+   * - ``drops_before.tsv``, ``drops_after.tsv``
+     - augment
+     - the same, for the start and with the shipped shapes added
+   * - ``stages.tsv``
+     - augment
+     - start and length of each stage, s
+   * - ``critical.tsv``
+     - augment
+     - groups and shapes beside critical nets, for the chosen, timed and shipped sets
    * - ``verify/timing.tsv``
      - augment
      - setup and hold WNS and TNS of every scene, start and shipped set, from the tool's extraction and timing
    * - ``verify/rounds.tsv``
      - augment
-     - each verification round: groups timed, pass or fail, the figures that were worse, groups removed
+     - each timed set: groups, pass or fail, the worse figures, groups removed, cause, times, and which one shipped
+   * - ``verify/ROUND/charges.tsv``
+     - augment
+     - for a failed round, every fallen endpoint with the nets and groups charged for it
    * - ``drc_removed.tsv``
      - augment
-     - groups that the rule check of the changed region removed, with the rule and place
+     - groups that the rule check of the changed region removed, with the rule and place (only when it removed any)
    * - ``fit.tsv``
      - apply, augment with ``--replay``
      - one row for each row of the replayed list: ``fits``, or ``skipped`` with its rule, place and net
@@ -262,22 +367,55 @@ Outputs
 Reading the report
 ------------------
 
-``report.txt`` opens with the worst VDD drop, VSS rise and combined drop over standard cells before and after, the
-number of cells above the drop limit and above the hot-spot threshold, and the cut of the worst combined drop. The
-after figures come from the tool's model of the start with the shipped shapes added. The judged figure is signoff's,
-on ``augmented.odb`` in a fresh process, and it can differ from the report's by a percent or two of the worst drop.
+``report.txt`` opens with a table of the standard cells' worst VDD drop, worst VSS rise and worst combined drop
+before and after, the cells above the drop limit and above the hot-spot threshold, and the cut of the worst combined
+drop. The after figures come from the tool's model of the start with the shipped shapes added. The judged figure is
+signoff's, on ``augmented.odb`` in a fresh process, and it can differ from the report's by a percent or two of the
+worst drop.
 
-It then gives the shapes added on each layer, the candidates barred by protection, reserve, timing and legality, and
-the setup and hold WNS and TNS of every scene before and after. A scene whose figure is worse at 1 fs never ships,
-since verification backs out shapes until every scene holds or ships the empty set. The hot-spot table follows, with
-each hot spot's box, cell count, worst cell, its VDD drop, VSS rise and combined drop before, the worst combined drop
-after, the groups added for it, and its status and reason. The notes at the end give the crossing capacitance added
-to protected nets, the smallest share of start-free tracks left on each strap layer, and how many cells above the
-limit the saturation solve examined.
+The sections that follow are these:
 
-A cell above the limit is listed as unfixable only with a lower bound that no subset of the run's candidates can
-beat (see the specification's section Outputs). The report lists every other examined cell above the limit with the
-best subset found and its bound, and those cells count against the limit.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - section
+     - content
+   * - shapes added
+     - shapes shipped on each metal and cut layer
+   * - candidates
+     - candidates taken by selection and shipped, with those that are compound (a strap with its own stacks down to
+       the rails) and those that land on metal of an earlier batch, and the count of candidates made again against
+       chosen metal after each batch
+   * - candidates barred by
+     - candidates that generation or selection refused, by cause: protection, reserve, timing, legality, drop limit
+       (a rise of a cell that the limits of each batch forbid), macro, pin access of the landing pads, no free track,
+       and spacing to a candidate chosen in the same batch
+   * - timing
+     - setup and hold WNS and TNS of every scene before and after, ps, from ``verify/timing.tsv``
+   * - straps beside critical nets
+     - a net is near the setup WNS when its setup slack at the slow corner is under a tenth of the period of the
+       clock that captures its worst path, and near the hold WNS when its hold slack in any scene is within 5 ps of
+       that scene's hold WNS. The table counts the groups and shapes within coupling distance of such nets in the
+       set chosen by selection, in every set timed, and in the set shipped (``critical.tsv``). The clock periods that
+       the rule used are given above the table.
+   * - stage times
+     - start and length of every stage (``stages.tsv``). Stages that start before the one above ends ran beside it:
+       the start's timing beside selection, the fallback beside round 1, the rule check beside the rounds. The note
+       column gives, for example, how many groups selection took and whether its time was cut.
+   * - hot spots
+     - each hot spot's box, cell count, worst cell, that cell's VDD drop, VSS rise and combined drop before, the
+       worst combined drop after, the groups added, and its status and reason
+   * - unfixable cells
+     - cells above the limit that a lower bound shows unfixable, then every other examined cell above the limit
+       with the best subset found and its bound. Those count against the limit.
+   * - notes
+     - how many cells above the limit the saturation solve examined, the crossing capacitance added to protected
+       nets, the smallest share of start-free tracks left on each strap layer, and any set left out for lack of time
+
+A scene whose figure is worse at 1 fs never ships. Verification backs out groups and refills until a set holds every
+scene, or ships the fallback set (the chosen groups away from critical and clock nets, timed beside round 1), the
+clean-up set or the empty set. The ``shipped`` column of ``verify/rounds.tsv`` says which.
 
 The change list is read as described in the document Change list and report formats. Rows of one group are one
 candidate and are always added or removed together. The ``anchors`` column names the points where a row must meet
@@ -299,10 +437,10 @@ Each hot spot left above the threshold has one reason. The owner's options for e
      - at least half of the worst cell's drop lies in its M1 and M2 rails and the V1 cuts between them, which the
        tool does not change
      - spread the heaviest cells (clock buffers, large drivers) at placement, or add stacks or straps to the grid
-       at floorplan; then build a new start
+       at floorplan, then build a new start
    * - ``no-free-track``
      - no legal free track or landing room in reach, or the candidates in reach fail the width, spacing, end-of-line,
-       minimum-area or cut rules
+       minimum-area, cut or pin-access rules
      - widen ``window_um``, allow more strap layers, or free tracks by rerouting signal nets in the region
    * - ``spare-reserve``
      - the free tracks in reach are held as spare for ECO routing
@@ -312,14 +450,35 @@ Each hot spot left above the threshold has one reason. The owner's options for e
      - check the ``protect.nets`` patterns and ``crossing_cap_ff``; the clock's own nets stay protected
    * - ``slack-budget``
      - the candidates in reach would charge an endpoint beyond its slack budget
-     - recover slack on the paths of the neighbour nets first, and keep in mind that an endpoint with negative start
-       slack in any scene takes no added delay at all; lowering ``guard_ps`` risks a failed verification round
+     - recover slack on the paths of the neighbour nets first. An endpoint with negative start slack in any scene
+       takes no added delay at all. Lowering ``guard_ps`` risks a failed verification round.
    * - ``macro``
      - a macro blocks the layers that the candidates need
-     - land straps on the macro's M4 supply pins, or change the macro's grid or place at floorplan
+     - change the macro's grid or place at floorplan
    * - ``time-limit``
-     - selection reached ``selection_s`` while the hot spot could still gain
-     - raise ``selection_s`` and ``time_limit_s``, or raise ``hotspot_pct`` so that fewer hot spots are worked
+     - selection reached its time while the hot spot could still gain
+     - raise ``selection_s`` (and ``time_limit_s`` where the note of the selection stage says its time was cut), or
+       raise the hot-spot threshold so that fewer hot spots are worked
+
+Judging the result
+------------------
+
+``augmented.odb`` is judged against the unedited start by the sign-off tools in a fresh process: drop at the typical
+corner with the same activity and feeds, timing in every mode at the slow and fast corners with the derate, and the
+routing, DRC, LVS, grid, placement and frozen checks. The report's figures are the tool's own and replace none of
+these.
+
+The spare-track reserve is tried by an ECO route on the edited block. ``flow/eco_trial.py`` reroutes the signal
+nets nearest the added metal on a copy of ``augmented.odb`` and reports any violation, open or marker:
+
+.. code-block:: text
+
+   openroad -no_init -no_splash -exit -python flow/eco_trial.py --database DIR/augmented.odb \
+       --changes DIR/changes.tsv --config CONFIG --out ECO --threads 3 --free
+
+It reroutes 200 nets by default (``--nets``), those with a wire within three tracks of added metal on the same
+layer (``--reach-tracks``). With ``--free`` the router may move other nets as a plain incremental route does, and
+lists them in ``disturbed.txt``. The rerouted copy is ``ECO/6_final.odb`` and the figures are in ``summary.txt``.
 
 Replay after a netlist change
 -----------------------------
@@ -327,32 +486,33 @@ Replay after a netlist change
 After a netlist change the new netlist goes through the same flow, and a configuration is written for the new routed
 database with its own Liberty, SDC, parasitics, activity and feeds. Then:
 
-* ``jessamine apply NEW.toml --changes OLD/changes.tsv --out DIR`` reports in ``fit.tsv`` which rows still fit. Every
-  row passes the same legality, protection, reserve and timing-budget filters as a new candidate, judged on the new
-  database and its own timing. The rows of a group are applied or skipped together. Its ``augmented.odb`` is not
-  extracted or timed.
-* ``jessamine augment NEW.toml --replay OLD/changes.tsv --out DIR`` takes the rows that fit as chosen candidates on
-  the unedited new start, fills in around them, and verifies the whole set, so that a replayed row that hurts timing
-  is backed out like any other.
+* ``bin/jessamine apply NEW.toml --changes OLD/changes.tsv --out DIR`` reports in ``fit.tsv`` which rows still fit.
+  Every row passes the same legality, protection, reserve and timing-budget filters as a new candidate, judged on
+  the new database and its own timing. The rows of a group are applied or skipped together. Its ``augmented.odb`` is
+  not extracted or timed, so it must be judged before it is used.
+* ``bin/jessamine augment NEW.toml --replay OLD/changes.tsv --out DIR`` takes the rows that fit as chosen candidates
+  on the unedited new start, fills in around them, and verifies the whole set, so that a replayed row that hurts
+  timing is backed out like any other.
 
 A skipped row names its rule (``short``, ``spacing``, ``anchor``, ``macro``, ``protected``, ``reserve``,
 ``slack-budget`` or ``group``), the place and the conflicting net. A row skipped for ``protected`` next to a new
-clock wire, for example, stays out, and the run looks for other metal for that hot spot.
+clock wire, for example, stays out, and ``augment`` looks for other metal for that hot spot.
 
 Limits
 ------
 
 * Straps go on M4 to M6 and stacks on V2 to V5. Rails, cells and signal routes are never changed.
-* The timing guard is an estimate (Liberty drive resistance and Elmore delay). Extraction can move paths that the
-  estimate does not reach, and verification then removes shapes near the failing paths. Each round costs one
-  extraction and one timing of every scene.
-* The run fails with status 1 when ``time_limit_s`` runs out before a set could be timed, and ships nothing.
+* The timing guard is an estimate (Liberty drive resistance and Elmore delay). Extraction also moves paths that it
+  does not reach, through couplings beyond one track and loads on clock nets that shift port budgets taken from the
+  clock's mean arrival. Verification then backs out groups near the failing paths, and on a large block this can
+  cost most of selection's gain. Each round costs one extraction and one timing of every scene.
+* The report's after figure is the model of the start with the shipped shapes added. A model of the written
+  database has differed from it by 1.4% of the worst drop.
 * Drop is judged over standard cells only. The fakeram7 views carry placeholder power, which the model loads onto
   the macros as the sign-off analysis does.
 * The saturation solve examines only the 20 worst cells above the limit. The others are neither shown unfixable nor
   fixed.
-* The tool's M3 landing pads can make cells with M2 pins beside them fail OpenROAD's ``check_placement``
-  (blocked-layers test), which the tool does not check.
-* The rule check of the changed region does not see a supply wire inside an SRAM obstruction away from its pins.
-* ``analyze`` writes its hot spots to ``hotspots.tsv`` only. Its ``report.txt`` ends with a line saying that no cell
-  is above the threshold even where ``hotspots.tsv`` lists hot spots.
+* The rule check of the changed region does not see a supply wire inside an SRAM obstruction away from its pins. It
+  removes every group that touches a flagged marker, even where removing one of two would do.
+* In the ECO trial the detailed router can move nets that were not on its list, clock nets among them.
+* Replay has been tried on unit cases only, not yet after a netlist drop of a real block.
