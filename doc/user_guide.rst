@@ -3,9 +3,10 @@ jessamine user guide
 
 jessamine adds strap segments and via stacks to the VDD and VSS grid of a routed block, in tracks that routing left
 free, to lower the static drop at the standard cells that sag most. It never adds, moves or resizes a cell and never
-reroutes a signal net. Every shape that it ships has been extracted and timed with the rest of the block in every
-mode at the slow and fast corners, and has passed the router's checker, the tool's own deck rules and the placement
-pin-access rule on the changed region. The input database is never written.
+reroutes a signal net. Every candidate is held to the technology rules and to the pin-access rule of the placement
+check. Every shape that it ships has been extracted and timed with the rest of the block in every mode at the slow
+and fast corners, and has passed the router's checker and the tool's own deck rules on the changed region. The input
+database is never written.
 
 This guide is for the owner of a block who runs the tool on that block. The rules that the tool follows are given in
 the specification, and the file formats in the document Change list and report formats.
@@ -103,8 +104,9 @@ This configuration of an asap7 block with two modes, fed over its own pins, hold
    V4 = 11.8
    V5 = 11.8
 
-Relative paths count from the configuration's folder, and ``$FLOW_HOME``, ``$PDK_ROOT`` or any other environment
-variable that is set is expanded. An unknown section or key, a value of the wrong type, a missing file, a pattern
+Relative paths count from the configuration's folder with symbolic links resolved, so ``..`` inside a linked build
+folder leads out of the link's target, not back to the checkout. ``$FLOW_HOME``, ``$PDK_ROOT`` or any other
+environment variable that is set is expanded. An unknown section or key, a value of the wrong type, a missing file, a pattern
 that matches no file or a layer that the tool does not support stops the run before anything is written.
 
 .. list-table::
@@ -156,7 +158,8 @@ that matches no file or a layer that the tool does not support stops the run bef
    * - activity
      - scope
      - empty
-     - instance path of the block in the activity file, levels separated by ``/``
+     - instance path of the block in the activity file: the names of a SAIF file's nested ``INSTANCE`` entries
+       from the top down to the block, joined by ``/`` (``activity_top/bench/dut``)
    * - feeds
      - source
      - ``pins``
@@ -258,10 +261,12 @@ that matches no file or a layer that the tool does not support stops the run bef
      - ``true``
      - runs the rule check of round 1's set beside its timing; with ``false`` the shipped set is checked afterwards
 
-``hotspot_pct`` and ``hotspot_share`` cannot both be given. The drop limit is the block's share of the chip's drop
-budget. In a hierarchy each level gets its own share, because the drops of the levels add. The hot-spot threshold
-sets where the tool works. A threshold at four fifths of the start's worst drop (``hotspot_share = 0.8``) takes in
-exactly the cells that a cut of a fifth must bring down.
+The drop limit is the block's share of the chip's drop budget. In a hierarchy each level gets its own share,
+because the drops of the levels add. The hot-spot threshold sets where the tool works, and a block whose worst drop
+lies below it has no hot spot, so ``augment`` adds nothing. A block fed over its own pins often lies below the
+default 3%, as the reduced test block does. A threshold at four fifths of the start's worst
+drop (``hotspot_share = 0.8``) takes in exactly the cells that a cut of a fifth must bring down. ``hotspot_pct`` and
+``hotspot_share`` cannot both be given.
 
 The time keys work together. ``round_s`` and ``finish_s`` must leave room within ``time_limit_s``, or the
 configuration is refused. Selection stops at ``selection_s`` or earlier, so that one round and the finish still fit
@@ -297,12 +302,14 @@ Commands
 ``python3 -m jessamine`` is the same program. ``-v`` before the command prints each stage with its time. ``--out``
 must not be the folder that holds the input database. ``analyze`` writes to ``build/jessamine/analyze`` below the
 current folder when no folder is given. The exit status is 0 on success, 2 on bad input (nothing is written) and 1 on
-a run that failed after its input was accepted.
+a run that failed after its input was accepted. An activity file that annotates too few pins (often a wrong
+``scope``) is found only by the power step, so that run ends with status 1 and a message that names the scope and
+the power step's log.
 
 A first run usually goes in this order:
 
 1. ``analyze``, to see the drop map (``drops.tsv``) and the hot spots (``hotspots.tsv``), and to check that the
-   activity annotates the block.
+   activity annotates the block (the line ``PINS n UNANNOTATED m`` of ``power/power.log``).
 2. ``augment`` with the same configuration.
 3. A judgement of ``augmented.odb`` in a fresh process by the sign-off tools, against the unedited start, and an
    ECO trial on it (see `Judging the result`_).
