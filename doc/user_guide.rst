@@ -106,8 +106,8 @@ This configuration of an asap7 block with two modes, fed over its own pins, hold
 
 Relative paths count from the configuration's folder with symbolic links resolved, so ``..`` inside a linked build
 folder leads out of the link's target, not back to the checkout. ``$FLOW_HOME``, ``$PDK_ROOT`` or any other
-environment variable that is set is expanded. An unknown section or key, a value of the wrong type, a missing file, a pattern
-that matches no file or a layer that the tool does not support stops the run before anything is written.
+environment variable that is set is expanded. An unknown section or key, a value of the wrong type, a missing file,
+a pattern that matches no file or a layer that the tool does not support stops the run before anything is written.
 
 .. list-table::
    :header-rows: 1
@@ -264,15 +264,16 @@ that matches no file or a layer that the tool does not support stops the run bef
 The drop limit is the block's share of the chip's drop budget. In a hierarchy each level gets its own share,
 because the drops of the levels add. The hot-spot threshold sets where the tool works, and a block whose worst drop
 lies below it has no hot spot, so ``augment`` adds nothing. A block fed over its own pins often lies below the
-default 3%, as the reduced test block does. A threshold at four fifths of the start's worst
-drop (``hotspot_share = 0.8``) takes in exactly the cells that a cut of a fifth must bring down. ``hotspot_pct`` and
-``hotspot_share`` cannot both be given.
+default 3%, as the reduced test block does. A threshold at four fifths of the start's worst drop
+(``hotspot_share = 0.8``) takes in the cells that a cut of a fifth must bring down. The report gives the threshold
+that the share came to, as a percentage of the supply. ``hotspot_pct`` and ``hotspot_share`` cannot both be given.
 
-The time keys work together. ``round_s`` and ``finish_s`` must leave room within ``time_limit_s``, or the
-configuration is refused. Selection stops at ``selection_s`` or earlier, so that one round and the finish still fit
-before ``time_limit_s``. A later round starts only where it fits too, with a round's time taken as the longest one
-measured so far. A run that would reach ``time_limit_s`` before round 1 could be timed stops with exit status 1 and
-ships nothing.
+Selection ends when every hot spot is below the threshold, saturated or out of candidates, after ``batches``
+batches, or at its time limit, whichever comes first. The time keys work together. ``round_s`` and ``finish_s``
+must leave room within ``time_limit_s``, or the configuration is refused. Selection stops at ``selection_s`` or
+earlier, so that one round and the finish still fit before ``time_limit_s``. A later round starts only where it fits
+too, with a round's time taken as the longest one measured so far. Where no room is left for round 1, no group
+ships and a note of the report says why.
 
 Feed points
 ~~~~~~~~~~~
@@ -315,8 +316,8 @@ A first run usually goes in this order:
    ECO trial on it (see `Judging the result`_).
 
 ``augment`` times the unedited start beside selection and keeps that timing under ``DIR/verify/start``. A second run
-into the same folder with the same database, libraries, constraints, rules and settings reuses it. Files of an
-earlier run in the folder are overwritten, not removed.
+into the same folder, started from the same working folder with the same database, libraries, constraints, rules,
+corners, derate and OpenROAD version, reuses it. Files of an earlier run in the folder are overwritten, not removed.
 
 Outputs
 -------
