@@ -484,9 +484,29 @@ nets nearest the added metal on a copy of ``augmented.odb`` and reports any viol
    openroad -no_init -no_splash -exit -python flow/eco_trial.py --database DIR/augmented.odb \
        --changes DIR/changes.tsv --config CONFIG --out ECO --threads 3 --free
 
-It reroutes 200 nets by default (``--nets``), those with a wire within three tracks of added metal on the same
-layer (``--reach-tracks``). With ``--free`` the router may move other nets as a plain incremental route does, and
-lists them in ``disturbed.txt``. The rerouted copy is ``ECO/6_final.odb`` and the figures are in ``summary.txt``.
+It reroutes up to 200 nets (``--nets``), those with a wire within three tracks of added metal on the same layer
+(``--reach-tracks``). With ``--free`` the router may move other nets as a plain incremental route does, and lists
+them in ``disturbed.txt``. ``summary.txt`` gives the status, the nets rerouted and failed, the router's violations
+and the checker's markers before and after, and the other nets changed. ``nets.tsv`` and ``markers.tsv`` give each
+net and marker, and the rerouted copy is ``ECO/6_final.odb``. The exit status is 0 on a pass, 1 on a failed trial
+and 2 on bad input.
+
+Trying the tool on the test block
+---------------------------------
+
+The checkout builds the start and the activity of its reduced test block with the stock flow:
+
+.. code-block:: text
+
+   make -C flow start-reduced activity-reduced NUM_CORES=3
+
+This writes the start to ``build/packet_buffer_reduced/start`` and the activity to
+``build/packet_buffer_reduced/activity/workload.saif``, in about 20 minutes on three cores.
+``designs/packet_buffer/jessamine_reduced.toml`` is the block's configuration as CI runs it, with two batches of
+100. The example configuration above fits the block once it points at these files and at
+``designs/packet_buffer/constraint.sdc``, with ``scope = "activity_top/bench/dut"``, the SRAM views
+``fakeram7_256x32`` and ``fakeram7_64x21``, ``hotspot_share = 0.8`` and ``jobs = 3``. ``analyze`` then takes under a
+minute and ``augment`` about two.
 
 Replay after a netlist change
 -----------------------------
