@@ -409,7 +409,7 @@ The sections that follow are these:
        the rule used are given above the table.
    * - stage times
      - start and length of every stage (``stages.tsv``). Stages that start before the one above ends ran beside it:
-       the start's timing beside selection, the fallback beside round 1, the rule check beside the rounds. The note
+       the start's timing beside selection, the fallback and the rule check beside round 1. The note
        column gives, for example, how many groups selection took and whether its time was cut.
    * - hot spots
      - each hot spot's box, cell count, worst cell, that cell's VDD drop, VSS rise and combined drop before, the
@@ -418,12 +418,17 @@ The sections that follow are these:
      - cells above the limit that a lower bound shows unfixable, then every other examined cell above the limit
        with the best subset found and its bound. Those count against the limit.
    * - notes
-     - how many cells above the limit the saturation solve examined, the crossing capacitance added to protected
-       nets, the smallest share of start-free tracks left on each strap layer, and any set left out for lack of time
+     - how many cells above the limit the saturation solve examined, the number of protected nets and the crossing
+       capacitance added to them, the smallest share of start-free tracks left on each strap layer, and any set
+       left out for lack of time
 
 A scene whose figure is worse at 1 fs never ships. Verification backs out groups and refills until a set holds every
 scene, or ships the fallback set (the chosen groups away from critical and clock nets, timed beside round 1), the
-clean-up set or the empty set. The ``shipped`` column of ``verify/rounds.tsv`` says which.
+clean-up set or the empty set. The ``shipped`` column of ``verify/rounds.tsv`` says which, and its ``cause``
+column the rule by which each round's groups were removed. A failed round's ``charges.tsv`` gives each fallen
+endpoint, the nets of its path that gained capacitance, and each group's share of that gain, taken from an
+extraction in which every added group is a net of its own (``split``) or from an extraction of that group alone
+(``alone``).
 
 The change list is read as described in the document Change list and report formats. Rows of one group are one
 candidate and are always added or removed together. The ``anchors`` column names the points where a row must meet
