@@ -66,6 +66,35 @@ class Canvas:
         self.image[max(0, row - radius):row + radius + 1, max(0, column - radius):column + radius + 1] = colour
 
 
+def read_drops(path):
+    drops = {}
+    with open(path) as stream:
+        header = None
+        for line in stream:
+            if line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if header is None:
+                header = fields
+                continue
+            row = dict(zip(header, fields))
+            drops[row["cell"]] = float(row["combined_mv"])
+    if not drops:
+        raise SystemExit(f"{path}: no cell drops")
+    return drops
+
+
+def heat(share):
+    """Light grey at no drop through yellow to dark red at the worst."""
+    share = min(max(share, 0.0), 1.0)
+    stops = [(0.0, (225, 225, 225)), (0.5, (250, 210, 90)), (0.8, (235, 110, 40)), (1.0, (150, 0, 0))]
+    for (low, start), (high, end) in zip(stops, stops[1:]):
+        if share <= high:
+            part = (share - low) / (high - low)
+            return tuple(round(a + (b - a) * part) for a, b in zip(start, end))
+    return stops[-1][1]
+
+
 def main():
     parser = argparse.ArgumentParser(prog="plot_grid.py", description="PNG of a block's placement, supply straps and feed points.")
     parser.add_argument("database")
@@ -73,7 +102,10 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--pixels", type=int, default=900)
     parser.add_argument("--region-from", help="baseline summary whose region_um is outlined")
+    parser.add_argument("--drop", help="combined drop of each cell (flow/combined_drop.py), drawn over the placement")
     args = parser.parse_args(sys.argv[1:])
+    drops = read_drops(args.drop) if args.drop else {}
+    worst = max(drops.values(), default=0.0)
 
     import odb
 
@@ -90,7 +122,10 @@ def main():
         if not any(term.getSigType() not in ("POWER", "GROUND") for term in master.getMTerms()):
             continue
         box = inst.getBBox()
-        canvas.fill((box.xMin(), box.yMin(), box.xMax(), box.yMax()), MACRO if master.isBlock() else CELL)
+        colour = MACRO if master.isBlock() else CELL
+        if drops and not master.isBlock():
+            colour = heat(drops.get(inst.getName(), 0.0) / worst if worst > 0 else 0.0)
+        canvas.fill((box.xMin(), box.yMin(), box.xMax(), box.yMax()), colour)
     canvas.outline((core.xMin(), core.yMin(), core.xMax(), core.yMax()), CORE)
 
     # straps, the lower layer first
@@ -104,7 +139,11 @@ def main():
             for wire in net.getSWires():
                 for box in wire.getWires():
                     if not box.isVia() and box.getTechLayer().getName() == layer:
-                        canvas.fill((box.xMin(), box.yMin(), box.xMax(), box.yMax()), SUPPLY[kind][layer])
+                        if drops:
+                            # over a drop map only the outline of each strap, so the cells under it stay visible
+                            canvas.outline((box.xMin(), box.yMin(), box.xMax(), box.yMax()), SUPPLY[kind][layer])
+                        else:
+                            canvas.fill((box.xMin(), box.yMin(), box.xMax(), box.yMax()), SUPPLY[kind][layer])
 
     # pads and feed points
     feeds = read_feeds(args.feeds).feeds if args.feeds else []
@@ -114,6 +153,14 @@ def main():
         canvas.outline((x - half, y - half, x + half, y + half), PAD.get(kinds.get(feed.net), FEED), 2)
     for feed in feeds:
         canvas.dot(feed.x_um * units, feed.y_um * units, FEED)
+
+    # the cells near the worst drop are a few um wide, so they get a mark that shows at this scale
+    if drops:
+        for inst in block.getInsts():
+            share = drops.get(inst.getName(), 0.0) / worst if worst > 0 else 0.0
+            if share >= 0.7:
+                box = inst.getBBox()
+                canvas.dot((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2, heat(share), radius=4)
 
     if args.region_from:
         region = json.loads(Path(args.region_from).read_text())["region_um"]
