@@ -151,8 +151,8 @@ the kit does not have is an input error.
    * - mode
      - name, sdc, vars
      - required
-     - one ``[[mode]]`` table a mode; ``vars`` are set as Tcl globals and environment variables before the SDC is
-       read
+     - one ``[[mode]]`` table a mode, names unique; ``vars`` are set as Tcl globals and environment variables before
+       the SDC is read. The first mode gives instance power and the clock periods of the critical-net rule.
    * - parasitics
      - rcx_rules
      - none
@@ -160,11 +160,17 @@ the kit does not have is an input error.
    * - parasitics
      - spef
      - none
-     - the start's SPEF for each corner role, which saves one extraction
+     - the start's SPEF for each corner role, which saves one extraction; without ``rcx_rules`` the slow and fast
+       SPEF must both be given
    * - activity
      - file, scope
      - required, empty
      - SAIF or VCD and the block's instance path inside it
+   * - feeds
+     - source
+     - ``pins``
+     - ``pins`` holds the block's own supply pins, ``points`` the points of ``file``. A ``file`` given alone implies
+       ``points``. Any other value, ``pins`` with a file, or ``points`` without one is an input error.
    * - feeds
      - file
      - none
@@ -182,9 +188,9 @@ the kit does not have is an input error.
      - V2 to V5
      - cut layers on which via stacks may be added
    * - reserve
-     - one key a strap layer
-     - required
-     - share of each gcell's start-free tracks that must stay free (0.25 for M4, M5 and M6)
+     - one key a metal layer (``M5 = 0.25``)
+     - 0.25 for each strap layer
+     - share of each gcell's start-free tracks on that layer that must stay free, in [0, 1)
    * - protect
      - nets
      - empty
@@ -199,8 +205,13 @@ the kit does not have is an input error.
      - combined drop limit for standard cells, % of supply
    * - limits
      - hotspot_pct
-     - 3.0
-     - report threshold: cells above it form hot spots
+     - 3.0 where ``hotspot_share`` is not given
+     - hot-spot threshold, % of the supply: cells above it form hot spots
+   * - limits
+     - hotspot_share
+     - none
+     - hot-spot threshold as a share, between 0 and 1, of the start's worst combined drop in the tool's model. It
+       cannot be given with ``hotspot_pct``.
    * - limits
      - guard_ps
      - 2.0
@@ -208,19 +219,19 @@ the kit does not have is an input error.
    * - timing
      - derate
      - 0.05
-     - timing derate applied in every scene
+     - timing derate applied in every scene, in [0, 0.5)
    * - timing
      - corners
      - slow, fast
-     - corners timed in each mode
+     - corners timed in each mode; slow and fast are required, and typical may be added
    * - run
      - jobs
      - 4
-     - scenes timed in parallel
+     - processes for candidate generation, the scenes' timing and the extractions of verification
    * - run
      - rounds
      - 3
-     - verification rounds
+     - most verification rounds before the clean-up set
    * - run
      - window_um
      - 20.0
@@ -241,7 +252,30 @@ the kit does not have is an input error.
    * - run
      - time_limit_s
      - 3600
-     - wall-time limit of a run, s; a run that reaches it fails with exit status 1
+     - wall-time limit of a run, s, within which selection, the refill and the verification rounds are scheduled
+       (see `Verification and back-out`_)
+   * - run
+     - refill_s
+     - 120
+     - time cap of each refill after a back-out, s; 0 turns the refill off
+   * - run
+     - round_s
+     - 300
+     - expected length of a verification round, s, until a round has been measured in the run
+   * - run
+     - finish_s
+     - 300
+     - time kept after the last round for the rule check, the change list, the edited copy and the report, s
+   * - run
+     - overlap_rule_check
+     - ``true``
+     - runs the rule check of round 1's set beside its timing; with ``false`` the shipped set is checked after
+       verification
+
+The supply voltage must lie between 0 and 2 V, the percentages between 0 and 100, and ``jobs``, ``rounds``, ``batch``,
+``batches``, ``window_um``, ``selection_s``, ``time_limit_s``, ``round_s`` and ``finish_s`` must be positive.
+``refill_s`` must not be negative, and ``round_s`` and ``finish_s`` together must leave time for selection within
+``time_limit_s``. A configuration that breaks any of these is an input error.
 
 The drop limit is the block's share of the chip's 10% drop budget. The package and the top level hold the other
 half. In a hierarchy each level gets its own share, because the drops of the levels add, and the shares together stay
@@ -257,11 +291,12 @@ given no feed points, so the tool and the judge hold the same nodes. The drop th
 therefore the block's own share, from its pins down to the cells. M6 straps that the tool adds are not pins and are
 not held.
 
-A block that is fed directly by bumps can give an explicit list of feed points (net, layer, x, y) with
-``[feeds] file``. The tool then holds those points instead of the pins, and the same list is passed unchanged to the
-sign-off analysis as its sources (``power.sources``). A supply net with neither pin shapes nor feed points is an
-input error, because its network has no fixed node. The tool adds no feed, so the start, the baseline and the tool's
-result are judged against the same held nodes.
+A block that is fed directly by bumps can give an explicit list of feed points (net, layer, x, y) with ``[feeds]
+source = "points"`` and ``file`` (the feed file of the document Change list and report formats). The tool then holds
+those points instead of the pins, and the same list is passed unchanged to the sign-off analysis as its sources
+(``power.sources``). A supply net with neither pin shapes nor feed points is an input error, because its network has
+no fixed node. The tool adds no feed, so the start, the baseline and the tool's result are judged against the same
+held nodes.
 
 The first plan fed each net from a 50 um bump lattice with 16 um pads on M6. On the earlier full-size start of the
 packet buffer (118 um die) that gave four pads a net, each reaching three M6 straps of its net, and signoff read
@@ -294,8 +329,11 @@ for the start, the baseline and every result of the tool.
 Hot spots and candidates
 ------------------------
 
-A hot spot is a cluster of standard cells whose combined drop is above the report threshold (3% of the supply).
-Hot spots are numbered worst first (H1, H2, ...).
+A hot spot is a cluster of standard cells whose combined drop is above the hot-spot threshold. The threshold is
+``hotspot_pct`` of the supply (3% by default), or ``hotspot_share`` of the start's worst combined drop in the tool's
+model, which the report gives as a percentage of the supply. A block fed over its own pins often lies below 3%
+everywhere and then has no hot spot. A share of 0.8 takes in the cells that a cut of a fifth must bring down. Hot
+spots are numbered worst first (H1, H2, ...).
 
 Candidates are generated inside a window of ``window_um`` around each hot spot. A candidate is one strap segment on
 one free run of a routing track, with the vias that join it to same-net metal at each crossing, or one via stack
@@ -580,9 +618,13 @@ Each of these stops the run with exit status 2, a message that names the file, k
 
 * a configuration file that is missing or not TOML, an unknown section or key, a wrong type, a missing input file,
   an unknown layer, or a strap or stack layer outside M4 to M6 or V2 to V5;
+* a value outside its range, a ``feeds.source`` that does not match ``feeds.file``, both ``hotspot_pct`` and
+  ``hotspot_share``, or ``round_s`` and ``finish_s`` that leave no time for selection (see `Configuration`_);
+* an output folder that holds the input database;
 * a supply net that is not in the database, a supply net with neither pin shapes nor feed points, or a loaded piece
   of a supply net that reaches no held node;
-* a feed list that cannot be parsed, or a feed point that lies on no wire of its net;
+* a feed list that cannot be parsed or has no point for one of the supplies, or a feed point that lies on no wire of
+  its net;
 * a change list with another version, an unknown column, a line that cannot be parsed, or a design that does not
   match.
 
