@@ -342,6 +342,23 @@ tracks where the width table and spacing table allow it. A stack from an M2 rail
 room on M3 and M4. Over an SRAM, M1 to M3 are blocked, so a new M5 strap lands on the macro's M4 supply pins through
 V4 (a landing).
 
+**Compound candidates.** Under pin feeds most of a hot cell's drop lies in its own rail and the stacks at either end
+of it (see `Sizes and margins`_). An M4 strap over a rail that joined only the pads of the stock stacks would join
+two points at one voltage and score nothing, and a stack from the rail could land only on a strap already taken, so
+neither would ever be chosen. A strap's joins therefore include its own stacks down to the same-net rails where the
+landing room is legal: a V2 to V4 stack at every rail that an M5 strap crosses, and V2 and V3 through an M3 pad
+at least 0.54 um apart along an M4 strap that lies within two tracks of a rail. The strap with its stacks is one
+candidate, scored as one low-rank update. A strap is offered in up to three variants, of which at most one is taken:
+
+* with every legal stack down to the rails;
+* with only the stacks nearest the hot spot's worst cell (at most two, those within 2.7 um of it where there are
+  any), where these are fewer than all;
+* with no stacks of its own, only when it is generated again against chosen metal (see `Selection`_), where it
+  joins new straps at their crossings.
+
+Only the variant with every stack is ranked on its own. The others are scored beside it and take its place where
+they gain more overall or where it is refused, so that a cheap variant never pushes another strap off the shortlist.
+
 Every candidate is held to these rules against every existing shape and every other chosen candidate:
 
 * the technology LEF's width, spacing, end-of-line, minimum-area and cut rules;
@@ -349,7 +366,17 @@ Every candidate is held to these rules against every existing shape and every ot
   its grid section. The deck's grid section is switched off as installed, so the tool checks these itself;
 * landing pads at least at the layer's minimum area (0.002 um² on M4 and M5, 0.0021875 um² on M6), with the pad's
   whole footprint counted in occupancy;
-* the via definitions of the stock grid where they fit.
+* the via definitions of the stock grid where they fit;
+* the pin-access rule of the placement check (below).
+
+**Pin access.** OpenROAD's check_placement, which signoff's placement check runs, marks every placement site under a
+special wire on M2 or M3 that is narrower than it is tall, and fails each cell whose sites are marked on a layer that
+the cell uses. A cell uses level L and level L + 1 for each shape of a pin on a signal net that lies on M1 to M3, the
+level above standing for via access. Via metal and fill patches are passed over. Because sites are whole, a wire
+fails a cell that uses its layer where the wire overlaps the cell's box by a positive area, and a wire that only
+touches the cell's edge blocks nothing. A candidate with such a wire (an M3 landing pad across a row edge above a
+flop with M2 pins, for example) is refused under the cause ``pin-access``. The report counts these refusals as pin
+access of the landing pads, and a hot spot left for them has the reason ``no-free-track``.
 
 **Protection.** No metal is added on the same layer within one track of a protected net. A protected net is a clock
 net found by the timer, or a net that matches a ``protect.nets`` pattern. Within one track means an edge-to-edge
@@ -374,6 +401,16 @@ The best candidates are then scored exactly with a low-rank update of the factor
 Candidates are taken in batches of ``batch`` by exact benefit for each unit of track that they consume. A taken
 candidate excludes its neighbours on adjacent tracks until the next batch, as in the move-and-fix rule for pads in
 Power Grid Verification and Optimization, section 5.1.2.1. The model is factored again after each batch.
+
+**Regeneration.** After each batch, the chosen metal becomes part of the layout and candidates are generated again
+around it, inside a 10.8 um square at the worst cell of each hot spot that is still open. Within 2.7 um of each
+chosen strap they are straps on the layers above and below that cross it, and stacks from the rails up to it: at
+every rail crossing of an M5 strap, at least 0.54 um apart along an M4 strap over a rail, and at every fourth M5
+track along an M6 strap. Only candidates that land on chosen metal are kept, and none that repeats an earlier one.
+New M4 straps thus land on new M5 straps, and two new straps join at their crossing. A candidate that lands on
+another's metal depends on it. Wherever a set of candidates is written, timed or shipped, it is first reduced to its
+closure: a candidate stays only while every candidate whose metal it lands on stays, repeated until none is left
+without its metal.
 
 **Limits after each batch.** After each batch is solved exactly, every cell is compared with its figure before the
 batch. A candidate is rejected if it raises the block's worst combined drop, lifts a cell from below the drop limit
