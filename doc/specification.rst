@@ -466,6 +466,33 @@ The delay is charged with its sign for the role of the net:
 A clock net that clocks both the launch and the capture register of a path is charged in both columns. A delay that
 helps is never credited against a budget.
 
+**Port references.** An input or output delay given against a reference pin (``-reference_pin`` of ``set_input_delay`` or ``set_output_delay``)
+follows that pin's clock arrival. Delay added on any net of the pin's clock tree therefore moves the port budgets,
+whether or not the net lies on the pin's own branch. It is charged to setup at the endpoints of the input ports and to
+hold at the output ports, beside the charges of the table above, and the tree net's own slack gives the input ports no
+relief. A reference pin that is one of the clock's register pins is chosen from the tree's arrivals (the register
+nearest the clock's mean arrival, for example), so a load anywhere on the tree can move the choice to another
+register. While any net of the tree carries added load, the port endpoints therefore keep in reserve the spread of the
+clock's register latencies about the reference pin in every scene:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - move of the reference
+     - setup reserve
+     - hold reserve
+   * - later: the latest register's late latency less the reference's
+     - input ports
+     - output ports
+   * - earlier: the reference's early latency less the earliest register's
+     - output ports
+     - input ports
+
+An endpoint that keeps a reserve gets no relief from the slack of the charged nets. The timer gives the reference
+pins, their ports, the nets of each clock's tree and the latencies when the timing context is built. A clock tree
+that no port delay refers to charges no port.
+
 An endpoint's setup budget is set by its worst path, but a charged net may lie only on paths with more slack. Every
 path through a net has at least the net's start slack (the worst slack of the paths through it), so a setup charge
 may grow to
@@ -509,11 +536,11 @@ slack, rounded to 1 fs, is lower than at the start in a worse scene and check. E
 through its driver resistance in that scene and half its wire resistance, with the derate. The nets of the endpoint's
 worst path that hurt its check (data and launch clock nets for setup, capture clock nets for hold) are charged up to
 that delay. What they cannot explain of the measured fall goes to the nets that gained in the path's clock tree (the
-clock nets joined to its clock nets through timing arcs), in proportion to their delay, because the SDC takes the
-port budgets from the clock's mean arrival. A charged net's part is shared among the groups by their own extracted
-coupling to it. Metal above or below a wire also moves that wire's coupling to its other neighbours, which no
-group's coupling shows, so the part of a net that gained with no group coupled to it is shared evenly among the
-groups within 1 um of its wires, or left unattributed.
+clock nets joined to its clock nets through timing arcs), in proportion to their delay, because port delays that
+follow a reference pin move with a load anywhere on its clock's tree (see `Timing guard`_). A charged net's part is
+shared among the groups by their own extracted coupling to it. Metal above or below a wire also moves that wire's
+coupling to its other neighbours, which no group's coupling shows, so the part of a net that gained with no group
+coupled to it is shared evenly among the groups within 1 um of its wires, or left unattributed.
 
 The split ranks metal above or below a wire too low. OpenRCX computes the coupling of two signal wires on different
 layers from one side only, and does not change the lower wire's ground and lateral capacitance, whereas supply metal
