@@ -102,9 +102,10 @@ Commands
      - action
    * - ``jessamine analyze CONFIG [--out DIR]``
      - snapshot, instance power, drop map and hot spots of the configured database, with no edits
-   * - ``jessamine augment CONFIG --out DIR``
-     - full run: ``changes.tsv``, ``report.txt``, ``hotspots.tsv``, ``unfixable.tsv``, ``timing.tsv`` and
-       ``augmented.odb`` in ``DIR``
+   * - ``jessamine augment CONFIG --out DIR [--replay FILE]``
+     - full run: ``changes.tsv``, ``augmented.odb``, ``report.txt``, ``hotspots.tsv``, ``unfixable.tsv``,
+       ``drops_before.tsv``, ``drops_after.tsv``, ``stages.tsv`` and ``critical.tsv`` in ``DIR``, and the
+       verification's ``timing.tsv``, ``rounds.tsv`` and each failed round's ``charges.tsv`` under ``DIR/verify/``
    * - ``jessamine apply CONFIG --changes FILE --out DIR``
      - replay of a change list onto the configured database: ``fit.tsv``, ``changes.tsv`` (the rows that fit) and
        ``augmented.odb`` in ``DIR``
@@ -421,8 +422,15 @@ objective's total excess above the limit weighs those rises against the gains.
 
 **Saturation.** A hot spot is saturated when no candidate left in its window lowers its worst cell's combined drop by
 0.01 mV or more on exact scoring. A saturated hot spot leaves the objective, but its cells stay in the model as limits
-(above). Selection ends when every hot spot is below the report threshold, saturated, or out of candidates. It does
+(above). Selection ends when every hot spot is below the hot-spot threshold, saturated, or out of candidates. It does
 not end because the block's worst drop stops improving while another hot spot can still gain.
+
+**Time.** Selection also ends after ``batches`` batches, and at its deadline, which leaves every open hot spot with
+the reason ``time-limit``. The deadline is ``selection_s`` after selection starts, cut where needed to the latest
+start of a verification round (see `Verification and back-out`_), so that one round and the finish still fit before
+``time_limit_s``. It is checked before each batch, so the last batch can end after it, and the report's stage note
+says when it was cut. The unedited start is timed beside selection. The candidates that selection leaves open are
+ranked by their first-order gain for each unit of track on the final model and kept for the refill.
 
 Timing guard
 ------------
@@ -580,9 +588,24 @@ gain for each unit of track on the final model. A refilled candidate passes the 
 the kept groups and the other refills, keeps off their tracks and their neighbours, and may not lie within 1 um of a
 locked net. At most ``rounds`` rounds are run.
 
-A fallback set, a subset of the chosen groups that the run computes, is timed beside round 1 in its own processes.
-The timing processes of every set timed at once share ``jobs``, round 1 first, then the scratch extraction, then the
-fallback. The set that ships is chosen as follows.
+**Fallback set.** A fallback set is timed beside round 1 in its own processes. It is the chosen set less every group
+near a critical net or a clock net. Among the nets that the chosen and the open candidates couple to, a net is
+critical when its setup slack at the slow corner of any mode is under 10% of the period of the clock that captures
+its worst path, or when its hold slack in any scene is within 5 ps of that scene's hold WNS. A clock net is critical
+when an endpoint that it captures or launches to is near either WNS by the same rules. The periods come from the SDC
+as the timer wrote it for the first mode, and an endpoint that no clock's source reaches takes the longest period. A
+run with no clock period or no slow-corner scene stops with exit status 1. The fallback leaves out:
+
+* every group within coupling distance of a critical net (a parallel run within the layer's coupling table, or a
+  crossing on the next layer);
+* every group within coupling distance of any clock net;
+* every group with a shape within 1 um in plan, on any layer, of a wire or via of a critical or clock net.
+
+Every clock net is left bare because port delays that follow a reference pin tie a port path to loads anywhere on
+its clock's tree, and the 1 um reach covers the coupling that extraction finds beyond the coupling table. The
+fallback is not timed where it holds every chosen group. The timing processes of every set timed at once share
+``jobs``, round 1 first, then the scratch extraction, then the fallback. The fallback ships only when round 1 fails
+and no later round passes. The set that ships is chosen as follows.
 
 .. list-table::
    :header-rows: 1
@@ -602,16 +625,42 @@ fallback. The set that ships is chosen as follows.
        1 um of their paths' wires. Where that leaves no group, it is the half of the last round's groups with the
        least estimated effect.
    * - ``empty``
-     - nothing was chosen, no timed set passed, or the time limit came after round 1 with no passing fallback
+     - nothing was chosen, no room was left for round 1, no timed set passed, or the time limit came after round 1
+       with no passing fallback
 
-A run whose time limit comes before round 1 is timed stops with an error. ``rounds.tsv`` has one row for each timed
-set (and a row ``empty`` when the empty set ships), with the set's size, whether it passed, the worse figures, the
-groups removed after it, the number of locked nets, the cause, the seconds taken to write the copy, to extract and
-time it, to extract the scratch copy beside it, to back out and to refill, and whether it shipped. ``charges.tsv`` in each
-failed round's folder lists every charged endpoint, net, group, coupling and share.
+``DIR/verify/timing.tsv`` gives the start's and the shipped set's figures in every scene. ``DIR/verify/rounds.tsv``
+has one row for each timed set in the order of timing, the fallback after round 1 (and a row ``empty`` when the
+empty set ships). Each row gives the set's size, whether it passed, the worse figures, the groups removed after it,
+the number of locked nets, the cause, how many groups were extracted alone, the seconds taken to write the copy, to
+extract and time it, to extract the scratch copy beside it, to extract groups alone, to back out and to refill, and
+whether it shipped.
 
-The router's checker and the tool's own deck rules then run on the changed region. A shape that they flag is removed
-with every shape that depends on it. Every remaining shape must connect to its net through the graph.
+Each failed round's folder holds ``charges.tsv``, with one row for each group charged on a net of a fallen endpoint:
+the scene, check and endpoint, its fall, shortfall and need (ps), whether the fall was traced through the endpoint's
+own path, its clock tree or both, the net and its extracted gain (fF), the group, its coupling to the net in the
+scratch copy or its own gain where it was extracted alone (fF), its share of the fall (ps), and ``split`` or
+``alone``. A net that gained with no group coupled to it has one row, marked ``nearness`` where its gain was shared
+among the groups within 1 um. An endpoint that no charge reaches is marked ``unexplained``.
+
+**Run time.** A round is measured from the writing of its copy to the last file that its timing wrote. A round's
+expected length is the longest one measured so far in the run, the start's own timing included where it was not
+reused, or ``round_s`` before any is measured. The latest start of a round is the time limit less ``finish_s`` less
+that length, and selection ends by it (see `Selection`_). Round 1 is timed where it can end before the time limit.
+Where it cannot, no round is timed, nothing ships, and a note of the report says why. A run in which the latest
+start passes while round 1 waits for the start's timing stops with exit status 1. A later round, and the
+clean-up, start only while a round as long as the longest measured one still ends before the time limit less
+``finish_s``. Otherwise the fallback ships if it passed, and the empty set if not. A refill searches until
+``refill_s`` has passed or the latest round start comes, whichever is first, and takes no more groups than were
+removed. No refill is made where no further round would fit.
+
+**Rule check.** The router's checker and the tool's own deck rules run on the changed region. With
+``overlap_rule_check`` on, the check of round 1's set runs beside round 1's timing, on a copy of the start that holds
+the whole set, and a group that it flags is removed from whatever set ships. Groups that a refill added are checked
+alone afterwards on a copy that holds the whole shipped set. Where less time is left than the check of round 1
+took, they are left out unchecked and a note of the report says so. With ``overlap_rule_check`` off, the shipped set
+is checked after verification. A shape that the check flags is removed with every shape that depends on it, and the
+removed groups are listed in ``drc_removed.tsv``. Every remaining shape must connect to its net through the graph, or
+the run stops with exit status 1.
 
 Replay
 ------
@@ -651,9 +700,23 @@ Outputs
 -------
 
 The formats of ``changes.tsv``, ``fit.tsv``, ``hotspots.tsv``, ``unfixable.tsv``, ``timing.tsv`` and ``report.txt``
-are given in the document Change list and report formats.
+are given in the document Change list and report formats. ``rounds.tsv`` and ``charges.tsv`` are described under
+`Verification and back-out`_.
 
-Every hot spot above the report threshold before or after the run is reported. Each hot spot left above the
+``stages.tsv`` has one row for each stage, with its name, its start and length in seconds from the start of the run,
+and a note (the groups that selection took and whether its time was cut, for example). The report's stage-time table
+gives the same rows and the run's wall time. A stage that starts before the one above it ends ran beside it: the
+start's timing beside selection, and the fallback and the rule check beside round 1.
+
+``critical.tsv`` gives, for the set chosen by selection, the groups timed in any round and the set shipped with
+timing kept, the number of groups within coupling distance of a critical net (see `Verification and back-out`_) and
+the number of their shapes whose own coupling reaches one, each for the nets near the setup WNS, those near the hold
+WNS and either (columns ``set``, ``check``, ``groups``, ``shapes``). Vias couple to no net in this count. The
+report's table of straps beside critical nets gives the same figures, the number of critical nets near the setup and
+near the hold WNS among the nets that candidates couple to, and the clock periods that the rule used. Where no timed
+set shipped, the shipped row counts nothing.
+
+Every hot spot above the hot-spot threshold before or after the run is reported. Each hot spot left above the
 threshold gets one reason from a fixed list: ``no-free-track`` (no free track in reach), ``spare-reserve`` (the free
 tracks are held as spare), ``protected`` (the neighbours are protected), ``slack-budget`` (the neighbours are out of
 slack budget), ``below-tool-layers`` (the drop is held below M4, in rails and stacks that the tool cannot change),
@@ -716,14 +779,16 @@ over its output.
      - signoff ``timing``, with TNS from the same sessions
    * - no cell added or moved, no signal net rerouted
      - signoff ``frozen`` against the start
-   * - no new DRC violation, open or short, and every added shape connected to its net
-     - signoff ``routing``, ``drc``, ``lvs`` and ``grid``
+   * - no new DRC violation, open or short, legal placement, and every added shape connected to its net
+     - signoff ``routing``, ``drc``, ``lvs``, ``placement`` and ``grid``
    * - model within 2% of the worst drop at every standard cell
      - the model's voltages against signoff's ``ir`` output
    * - spare-track reserve held, and an ECO route still completes
      - reserve count from the database, and an incremental reroute of a set of nets on the edited block
    * - full-block run under 30 minutes
      - wall time of ``jessamine augment``
+   * - straps placed next to timing-critical nets, with timing kept
+     - the shipped row of ``critical.tsv``, and signoff ``timing`` as above
 
 The first release meets the bars on the packet buffer. The second release meets them on the header parser and on
 the packet buffer after a netlist drop that widens its scheduler, with the first change list replayed.
@@ -852,7 +917,13 @@ more than twice the 2 ps guard band. A strap two tracks away (72 nm) has about 0
 0.5 fF cap on crossings is 50 crossings, or 2.6 ps on a 5 kohm clock driver.
 
 **Run time (estimate).** One factorization of a net of about 112,000 nodes takes seconds, and the adjoint ranking of
-all candidates well under a minute. The 30 minutes of a full-block run go mainly to reading and timing the database
-(four scenes in parallel, about 5 minutes), candidate generation (a few minutes), and up to three rounds and one
-clean-up of extraction and timing (about 5 minutes each). Three rounds and a clean-up leave little margin, so the
-run stops at ``time_limit_s`` with exit status 1 rather than ship an unverified set.
+all candidates well under a minute. The full-block run on the lattice-fed start (``runs/lattice/packet_buffer_tool``)
+took 1,513 s with its stages in series: the snapshot and instance power ended at 95 s, the timing context at 198 s,
+candidate generation at 260 s, selection (capped at 10 minutes) at 882 s, two rounds of verification at 1,154 s and
+the rule check of the changed region at 1,509 s. A round of extraction and timing was estimated at up to 5 minutes
+and the rule check took 6, so a run whose round 1 fails can pass 30 minutes before its refill. The run is therefore
+held to ``time_limit_s`` by the rules of `Verification and back-out`_: selection ends in time for a round and the
+finish, the rule check of round 1's set runs beside its timing, a later round starts only where it can still end in
+time, and the fallback set timed beside round 1 leaves a non-empty set that passed where no later round does. The
+full block's configuration holds the run to 1,740 s, with ``finish_s`` of 420 s for the rule check and the output.
+The run time of the new start, with each stage's time, is not yet measured.
