@@ -5,8 +5,9 @@ The plan was reviewed before any design work against the requirements alone, by 
 Each row below is a fault shown with its failing case, the fix now in the specification, and the test or run that
 covers it. Rows 1 to 10 come from the first review of the plan and rows 11 to 14 from a second one. Row 15 records
 the change of feed model after the first full-size start, and rows 16 to 20 come from the review of the plan revised
-after it. Unit tests named without a folder are under ``tests/unit/``, and their cases under ``tests/cases/``. "Open"
-means that no test or run covers the row yet, and names what will.
+after it. Rows 21 and 22 are faults found later, by trials on the reduced block and by a review case on the test
+fixture. Unit tests named without a folder are under ``tests/unit/``, and their cases under ``tests/cases/``. "Open"
+names a test or run that does not cover the row yet, most often the full-size run of the release.
 
 .. list-table::
    :header-rows: 1
@@ -165,20 +166,38 @@ means that no test or run covers the row yet, and names what will.
        stock grid) is held at the supply or at zero, as the sign-off analysis holds them when it is given no feed
        points. An explicit feed list stays as a configuration option and goes unchanged to signoff as its sources.
        A net with neither pins nor feed points is an input error.
-     - lattice-fed start record (runs/lattice/packet_buffer_start). Open: a unit case for a net with neither pins
-       nor feed points, the model against signoff ``ir`` with no sources on the gcd fixture, and the new start's
-       judged drop
+     - lattice-fed start record (runs/lattice/packet_buffer_start);
+       ``tests/feeds/test_pin_feeds.py::test_net_without_pins_is_an_error_naming_the_net``,
+       ``tests/feeds/test_pin_feeds_gcd.py::test_command_refuses_a_net_without_pins_and_writes_nothing``,
+       ``tests/feeds/test_pin_feeds_gcd.py::test_pin_fed_model_holds_the_nodes_psm_holds_and_agrees_with_it``;
+       open: the new start's judged drop
    * - 16
      - A clock buffer of 43 uA sits midway between two stock stacks 5.4 um apart on its VDD rail (M1 and M2
-       together 27.9 ohm/um, a stack 20.2 ohm), so it reaches them through 47.8 ohm and drops 2.1 mV of its own.
-       An M4 strap over the rail joins only the two stacks' M4 pads, which are at one voltage by symmetry, so its
-       gradient and exact score are zero. A stack from the rail to M4 is offered only once such a strap is taken,
-       so the hot spot saturates, though the strap with a V2-V3 stack at its middle gives 24.6 ohm, a 49% cut.
+       together 27.9 ohm/um, a stack of the kit's cut counts 20.2 ohm), so it reaches them through 47.8 ohm and
+       drops 2.05 mV of its own. An M4 strap over the rail joins only the two stacks' M4 pads, which are at one
+       voltage by symmetry, so its gradient and exact score are zero. A stack from the rail to M4 is offered only
+       once such a strap is taken, so the hot spot saturates, though the strap with a V2-V3 stack at its middle
+       gives 24.6 ohm, a 48.6% cut (with one-cut stacks of 46.2 ohm, 60.8 ohm falls to 35.0 ohm, 42.5%).
      - high
-     - A strap's joins include the V2 to V4 stacks down to every same-net rail that it overlaps or crosses where
-       the landing room is legal, and the strap with its stacks is scored as one low-rank update.
-     - open: a unit case of this rail with its figures, and the count of compound candidates taken in the
-       full-size run
+     - A strap's joins include its own stacks down to every same-net rail that it overlaps or crosses where the
+       landing room is legal, and the strap with its stacks is scored as one low-rank update. Each strap comes with
+       all its stacks and with the nearest only, and only the first is ranked. After each batch, candidates are
+       made again against the chosen metal, and a set keeps a candidate only with the metal that it lands on.
+     - ``tests/model/test_review_compound.py``: ``test_start_drop_of_the_buffer_is_its_own_path``,
+       ``test_strap_on_the_stock_pads_alone_scores_zero``,
+       ``test_strap_with_its_stack_at_the_middle_cuts_the_buffer_drop``,
+       ``test_kit_stacks_give_about_half_the_drop_back``, ``test_selection_takes_the_compound_strap``,
+       ``test_without_compound_joins_the_hot_spot_saturates``, ``test_second_batch_lands_on_the_first_batch_strap``,
+       ``test_landing_strap_scores_on_the_grown_model``; ``tests/model/test_compound.py``, with
+       ``test_near_variant_is_better_for_the_worst_cell_alone``,
+       ``test_selection_takes_the_variant_of_largest_overall_gain``,
+       ``test_a_refused_variant_falls_back_on_its_sibling`` and
+       ``test_a_strap_without_the_metal_it_lands_on_is_dropped``;
+       ``tests/candidates/test_review_regeneration.py``: ``test_first_batch_strap_is_new_metal``,
+       ``test_m4_strap_of_the_second_batch_lands_on_the_first_at_their_crossing``,
+       ``test_every_candidate_made_again_names_the_metal_it_lands_on``,
+       ``test_closure_drops_the_landing_strap_without_the_first``; open: the count of compound candidates taken in
+       the full-size run of the release
    * - 17
      - The fast-corner hold-worst endpoint sits at +1.000 ps after repair. New straps at a clock-buffer hot spot
        cross its capture clock branch three times, about 5 fs each behind a 500 ohm driver, and its launch branch
@@ -202,9 +221,20 @@ means that no test or run covers the row yet, and names what will.
      - medium
      - A scratch copy in which each added group is a signal net of its own is extracted beside the edited copy, and
        gives each group's coupling to each neighbour. Failing paths are traced through the nets whose extracted
-       figures moved, and the groups with the largest extracted charge on them are removed first.
-     - open: a unit case on the gcd fixture with two groups beside one net, each group's charge checked against an
-       extraction of that group alone
+       figures moved, and the groups with the largest extracted charge on them are removed first. The measured gain
+       replaces the estimate in the guard before the refill.
+     - ``tests/odb/test_group_extraction.py``: ``test_each_group_is_charged_its_own_change_of_a_shared_net``,
+       ``test_a_scratch_copy_needs_the_edited_database``; ``tests/odb/test_review_group_extraction.py``:
+       ``test_ordinary_extraction_lumps_the_groups_and_the_scratch_copy_names_them``,
+       ``test_the_measured_gain_is_shared_by_each_group_coupling``,
+       ``test_each_group_charge_matches_an_extraction_of_that_group_alone``;
+       ``tests/timing/test_review_backout.py``:
+       ``test_largest_extracted_charge_goes_first_and_the_guard_takes_the_measured_gain``,
+       ``test_path_charges_and_cover_rank_by_measured_share``,
+       ``test_rounds_are_capped_and_the_cleanup_set_ships_when_it_passes``,
+       ``test_a_group_on_the_capture_branch_alone_is_charged_for_a_hold_fall``,
+       ``test_a_group_on_the_capture_branch_alone_is_charged_for_a_setup_fall``;
+       ``tests/timing/test_backout_alone.py`` (row 22); open: the back-out of the full-size run of the release
    * - 19
      - Snapshot 1.5, timing context 2, candidates 1, selection 10, one round of extraction and timing 5 and the
        rule check 6 minutes come to 25.5, near the 25.2 measured (runs/lattice/packet_buffer_tool). The first
@@ -212,10 +242,32 @@ means that no test or run covers the row yet, and names what will.
        30.5 minutes before its refill. If round 1 fails and no later round passes, the empty set ships and the 20%
        bar is missed.
      - medium
-     - Selection and refill are capped, the rule check runs beside the timing of the same set, and a conservative
-       fallback set (the chosen set less every group within coupling distance of a net on a path near the setup
-       or hold WNS) is timed beside round 1, so that a non-empty set that passed exists at the deadline.
-     - open: the full-size run time in the release run, with each stage's time
+     - Selection and refill are capped, and a later round starts only where one as long as the longest measured
+       still ends before the finish. The rule check of round 1's set runs beside its timing, and groups added by
+       the refill are checked alone. A conservative fallback set (the chosen set less every group within coupling
+       distance of a net near the setup or hold WNS or of any clock net, or within 1 um of their wires) is timed
+       beside round 1, so that a non-empty set that passed exists at the deadline.
+     - ``tests/unit/test_run_time.py``: ``test_selection_ends_in_time_for_a_round_and_the_finish``,
+       ``test_no_round_starts_once_it_could_not_end_before_the_finish``,
+       ``test_a_measured_round_replaces_the_configured_estimate``,
+       ``test_no_round_when_round_1_would_end_past_the_limit``,
+       ``test_refill_searches_until_its_cap_or_the_last_round_start``,
+       ``test_refilled_groups_alone_are_checked_on_a_copy_with_the_whole_set``,
+       ``test_the_check_of_round_1_runs_beside_the_timing``, ``test_stage_times_and_their_table`` and the tests of
+       the time keys; ``tests/unit/test_review_run_time.py``: ``test_fallback_ships_when_no_round_passes``,
+       ``test_a_later_round_that_passes_ships_before_the_fallback``, ``test_fallback_that_fails_is_not_shipped``,
+       ``test_last_round_start_leaves_a_round_and_the_finish``,
+       ``test_selection_cap_is_its_own_limit_or_the_last_round_start``, ``test_refill_cap``,
+       ``test_no_round_starts_that_cannot_finish_before_the_finish``,
+       ``test_a_round_as_long_as_the_first_that_cannot_finish_is_not_started``,
+       ``test_no_verification_when_round_one_cannot_end_before_the_limit``,
+       ``test_rule_check_runs_beside_timing_by_default``; ``tests/unit/test_review_fallback_set.py``:
+       ``test_slow_corner_setup_under_a_tenth_of_the_period_is_critical``,
+       ``test_hold_within_five_ps_of_the_scene_hold_wns_is_critical``,
+       ``test_fast_corner_setup_alone_is_not_critical``,
+       ``test_fallback_is_the_chosen_set_less_every_group_beside_a_critical_net``,
+       ``test_period_of_the_capturing_clock_sets_the_setup_share``; open: the full-size run time in the release
+       run, with each stage's time
    * - 20
      - A scene starts at WNS -20 ps. A budget of slack less WNS less a 2 ps guard gives an endpoint at +3 ps
        3 + 20 - 2 = 21 ps, and a 15 ps charge takes it to -12 ps. WNS holds, TNS grows by 12 ps and the bar fails.
@@ -227,6 +279,51 @@ means that no test or run covers the row yet, and names what will.
        ``test_passing_endpoint_beside_a_failing_one_keeps_its_budget``,
        ``test_budget_in_a_scene_with_positive_wns_is_slack_less_wns_less_guard``,
        ``test_flanked_path_in_a_failing_scene_takes_nothing_and_its_neighbour_its_budget``
+   * - 21
+     - On the reduced block, with the guard's incremental check off and a negative guard band so that round 1 fails,
+       round 1 lost 121 fs of fast-corner setup at a register fed from the input ``in_valid[0]``. The nets of the
+       data path gained 0.01 fF, about 0.01 ps, while the port clock's tree gained 0.21 fF on one leaf and 0.075 fF
+       at its root. The input delays are given against the port clock's register nearest its mean arrival, so a
+       load anywhere on the tree moves the port budgets, which no fan-out cone of the guard shows. Two later rounds
+       still fell by 0.8 fs, and only the fallback set shipped.
+     - medium
+     - Input and output delays given against a reference pin are read from the timer with the nets of that pin's
+       clock tree. Delay on any net of the tree is charged to setup at the input ports' endpoints and to hold at
+       the output ports, with no relief from the tree's own slack. While the tree carries any load, those endpoints
+       keep in reserve the spread of the clock's register latencies about the reference pin. The fallback set
+       leaves every clock net bare.
+     - ``tests/timing/test_port_reference.py``: ``test_context_holds_the_reference_tree_and_its_ports``,
+       ``test_clock_net_on_the_reference_path_charges_input_setup_and_output_hold``,
+       ``test_clock_net_elsewhere_in_the_tree_charges_the_ports_as_well``,
+       ``test_clock_net_of_another_clock_charges_no_port``,
+       ``test_wns_input_endpoint_refuses_any_load_on_its_reference_tree``,
+       ``test_load_on_a_loaded_tree_gets_no_relief_from_the_tree_slack``,
+       ``test_move_of_the_reference_is_kept_in_reserve_while_its_tree_carries_load``,
+       ``test_reserve_larger_than_the_budget_bars_the_tree``,
+       ``test_earlier_move_is_kept_at_input_hold_and_output_setup``,
+       ``test_measured_caps_keep_the_tree_loaded``; back-out trial record (runs/packet_buffer_backout_trial); open:
+       the full-size timing comparison in every scene of the release run
+   * - 22
+     - On the gcd fixture an M4 strap runs above a net's M2 run, with M3 wires of other nets between them, and an M3
+       pad with its V3 lies one track from the net's M3 run. As supply metal the strap adds 0.090 fF to the net and
+       the pad 0.042 fF. In the scratch copy, where each group is a signal net, OpenRCX takes the coupling of two
+       wires on different layers from one side only and couples the strap to the net by 0.029 fF, so the split by
+       coupling ranks the pad first and the back-out removes the wrong group. No OpenRCX setting changes this.
+     - medium
+     - The groups that the split charges most on each failing endpoint, down to a tenth of its largest share and at
+       most two for each of ``jobs``, are each extracted in a copy of the start with that group alone added as
+       supply metal. Each takes its own gain on every net in place of its coupling, and the other groups share the
+       rest of the net's gain. A copy not done within 180 s keeps the split.
+     - ``tests/odb/test_review_group_extraction.py::test_each_group_charge_matches_an_extraction_of_that_group_alone``;
+       ``tests/timing/test_backout_alone.py``:
+       ``test_a_group_extracted_alone_takes_its_own_gain_and_the_rest_is_split``,
+       ``test_gains_alone_beyond_the_measured_gain_are_scaled_to_it``,
+       ``test_gains_alone_short_of_the_measured_gain_share_it_when_no_other_group_is_coupled``,
+       ``test_the_gains_alone_reverse_a_ranking_that_the_split_got_wrong``,
+       ``test_each_failing_endpoint_gives_its_top_groups_in_turn``, ``test_the_limit_is_two_waves_of_the_jobs``,
+       ``test_copies_not_done_in_time_keep_the_split``, ``test_the_round_charges_the_groups_by_their_gains_alone``,
+       ``test_a_failed_extraction_alone_leaves_the_split``; trial record of the extraction alone
+       (runs/packet_buffer_backout_alone); open: the back-out of the full-size run of the release
 
 Budgets
 -------
