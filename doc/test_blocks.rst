@@ -4,7 +4,9 @@ Test blocks
 Two blocks are written for the tool as compact, parameterized SystemVerilog and taken through the stock
 OpenROAD-flow-scripts asap7 flow at about 65% utilization, with the stock grid and every repair step on. Each has a
 clock mux whose select sets the second mode by case analysis, a self-checking smoke testbench, and a workload run
-whose activity feeds the tool and signoff's power check. The tool never reads a block's name.
+whose activity feeds the tool and signoff's power check. Both blocks are fed over their own M6 pins, which the stock
+grid makes of its M6 straps, so neither the tool's configuration nor signoff's gives feed points. The tool never
+reads a block's name.
 
 .. list-table::
    :header-rows: 1
@@ -158,20 +160,31 @@ Clocks and modes
      - period
      - reaches
    * - port_clk
-     - 600 ps
+     - 760 ps
      - ports, the port side of every FIFO, egress ports
    * - core_clk
-     - 600 ps
+     - 1000 ps
      - through the mux: writers, readers, free list, descriptor queues, SRAMs
    * - bypass_clk
-     - 600 ps
+     - 1000 ps
      - the same, in the bypass mode
 
-The two modes are set by case analysis on ``clk_sel``: ``func`` holds it at 0 and ``bypass`` at 1, so one clock at a
-time reaches the core. The periods are set so that the start's setup WNS at the slow corner in ``func`` is between 5%
-and 10% of each period. The 600 ps in the table is the first setting, which the start's measured WNS confirms or
-changes. Port and core clocks are asynchronous. Words and Gray pointers cross through two-stage
-synchronizers, so the crossing paths are bounded to one period and have no hold check.
+The periods are those of ``designs/packet_buffer/constraint.sdc`` (``port_period``, ``core_period`` and
+``bypass_period``), for the full and the reduced block alike. They are set so that the start's setup WNS at the slow
+corner in ``func`` is between 5% and 10% of each clock's period, which the start's measured WNS confirms or changes.
+Every clock has 20 ps of setup and 10 ps of hold uncertainty. The two modes are set by case analysis on ``clk_sel``:
+``func`` holds it at 0 and ``bypass`` at 1, so one clock at a time reaches the core. For the flow's own runs, which
+set no mode, the core and bypass clocks are logically exclusive instead.
+
+The port interface is timed against the port clock at its mean arrival. Input and output delays take as their
+reference pin the register of the port clock that lies nearest the clock's mean arrival (``at_mean_arrival`` from
+signoff's SDC helpers), so they move with that register's clock arrival. The data inputs have an input delay of 40%
+of the port period for setup and 5% for hold, and the outputs an output delay of 40% for setup and zero for hold.
+Every input is driven by a BUFx2_ASAP7_75t_R, and every output drives 3 fF.
+
+Port and core clocks are asynchronous. Words and Gray pointers cross through two-stage synchronizers, so the crossing
+paths are bounded to one period of the receiving clock and have no hold check. The resets are bounded to the
+shortest period and have no hold check either.
 
 Memories
 ~~~~~~~~
@@ -221,6 +234,11 @@ either domain alone, and the reference model of the testbench follows them.
 The smoke testbench resets each domain alone in mid-traffic, with packets in flight in both directions, and makes an
 access in the first cycle after each reset ends. It checks every egress word against the reference model.
 
+The workload run (``+test=workload``) gives the tool and signoff's power check their activity. It runs on the routed
+netlist with each clock at its period in ``constraint.sdc``: ``flow/activity.py`` reads the three periods from the SDC
+and passes them to the testbench in place of the testbench's own, so that the activity matches the clocks that are
+timed.
+
 Flow settings
 ~~~~~~~~~~~~~
 
@@ -235,14 +253,15 @@ Flow settings
        ``SYNTH_ARGS = -noabc``
    * - floorplan
      - ``CORE_UTILIZATION = 65``, aspect ratio 1, 1 um margin; SRAMs placed by script in back-to-back pairs along
-       the top and bottom edges, with a channel of logic (``MACRO_CHANNEL``) in front of their pins
+       the top and bottom edges, with a channel of logic (``MACRO_CHANNEL = 18``) in front of their pins
    * - grid
      - the stock grid: M1 and M2 rails on every row, M5 (0.12 um) and M6 (0.288 um) straps at a 5.4 um pitch for each
        net, M4 to M5 over the SRAMs
    * - placement
      - ``PLACE_DENSITY`` above the utilization
    * - clock tree and repair
-     - repair after the tree by script (``SKIP_CTS_REPAIR_TIMING = 1``) with a hold margin (``HOLD_SLACK_MARGIN``)
+     - repair after the tree by script (``SKIP_CTS_REPAIR_TIMING = 1``) with a hold margin (``HOLD_SLACK_MARGIN``),
+       and setup repaired to 75 ps of slack (``SETUP_SLACK_MARGIN``) to cover what detailed routing costs
    * - corners
      - ``CORNERS = slow fast``, with the SRAMs' views in both Liberty lists; the block's own layer parasitics
    * - final report
@@ -250,9 +269,13 @@ Flow settings
 
 The values of the settings that the flow tunes are kept in the block's ``config.mk``.
 
-A reduced configuration (``packet_buffer_reduced``: two ports, a few thousand cells and two SRAMs) runs end to end in
-CI. Its die is 110 um square, sized for the feed lattice rather than for utilization, so that each supply has at least
-two bumps.
+A reduced configuration (``packet_buffer_reduced``: two ports, one packet-memory bank and one descriptor memory,
+a few thousand cells) runs end to end in CI with the same SDC and flow settings. Its die is sized by
+``CORE_UTILIZATION = 65`` as the full block's is (``config_reduced.mk``). A square core at 65% would be no taller than
+the 256x32 SRAM, so the core is 1.44 times as tall as it is wide (``CORE_ASPECT_RATIO = 1.44``), and rows of logic
+pass below that SRAM and leave channels of about 10 um in front of the two pin edges (``MACRO_CHANNEL = 10``). The
+SRAMs' halo is 2 um (``MACRO_PLACE_HALO = 2 2``), the space that rows and the grid keep around each SRAM anyway. It is
+fed over its M6 pins as the full block is.
 
 Header parser
 -------------
