@@ -248,8 +248,8 @@ the kit does not have is an input error.
    * - run
      - selection_s
      - 1800
-     - wall-time limit of selection, s; selection then stops and leaves every open hot spot with the reason
-       ``time-limit``
+     - wall-time limit of selection, s, which the run's time limit can cut shorter; selection then stops and
+       leaves every open hot spot with the reason ``time-limit``
    * - run
      - time_limit_s
      - 3600
@@ -425,12 +425,13 @@ objective's total excess above the limit weighs those rises against the gains.
 (above). Selection ends when every hot spot is below the hot-spot threshold, saturated, or out of candidates. It does
 not end because the block's worst drop stops improving while another hot spot can still gain.
 
-**Time.** Selection also ends after ``batches`` batches, and at its deadline, which leaves every open hot spot with
-the reason ``time-limit``. The deadline is ``selection_s`` after selection starts, cut where needed to the latest
-start of a verification round (see `Verification and back-out`_), so that one round and the finish still fit before
-``time_limit_s``. It is checked before each batch, so the last batch can end after it, and the report's stage note
-says when it was cut. The unedited start is timed beside selection. The candidates that selection leaves open are
-ranked by their first-order gain for each unit of track on the final model and kept for the refill.
+**Time.** Selection also ends after ``batches`` batches, which marks every open hot spot saturated, and at its
+deadline, which leaves every open hot spot with the reason ``time-limit``. The deadline is ``selection_s`` after
+selection starts, cut where needed to the latest start of a verification round (see `Verification and back-out`_), so
+that one round and the finish still fit before ``time_limit_s``. It is checked before each batch, so the last batch
+can end after it, and the report's stage note says when it was cut. The unedited start is timed beside selection. The
+candidates that selection leaves open are ranked by their first-order gain for each unit of track on the final model
+and kept for the refill.
 
 Timing guard
 ------------
@@ -720,7 +721,7 @@ Every hot spot above the hot-spot threshold before or after the run is reported.
 threshold gets one reason from a fixed list: ``no-free-track`` (no free track in reach), ``spare-reserve`` (the free
 tracks are held as spare), ``protected`` (the neighbours are protected), ``slack-budget`` (the neighbours are out of
 slack budget), ``below-tool-layers`` (the drop is held below M4, in rails and stacks that the tool cannot change),
-``macro`` (a macro is in the way), or ``time-limit`` (selection reached ``selection_s`` while the hot spot could still
+``macro`` (a macro is in the way), or ``time-limit`` (selection reached its deadline while the hot spot could still
 gain).
 
 **Unfixable cells.** A standard cell whose combined drop stays above the drop limit is listed in ``unfixable.tsv``
