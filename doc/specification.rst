@@ -102,9 +102,10 @@ Commands
      - action
    * - ``jessamine analyze CONFIG [--out DIR]``
      - snapshot, instance power, drop map and hot spots of the configured database, with no edits
-   * - ``jessamine augment CONFIG --out DIR``
-     - full run: ``changes.tsv``, ``report.txt``, ``hotspots.tsv``, ``unfixable.tsv``, ``timing.tsv`` and
-       ``augmented.odb`` in ``DIR``
+   * - ``jessamine augment CONFIG --out DIR [--replay FILE]``
+     - full run: ``changes.tsv``, ``augmented.odb``, ``report.txt``, ``hotspots.tsv``, ``unfixable.tsv``,
+       ``drops_before.tsv``, ``drops_after.tsv``, ``stages.tsv`` and ``critical.tsv`` in ``DIR``, and the
+       verification's ``timing.tsv``, ``rounds.tsv`` and each failed round's ``charges.tsv`` under ``DIR/verify/``
    * - ``jessamine apply CONFIG --changes FILE --out DIR``
      - replay of a change list onto the configured database: ``fit.tsv``, ``changes.tsv`` (the rows that fit) and
        ``augmented.odb`` in ``DIR``
@@ -151,8 +152,8 @@ the kit does not have is an input error.
    * - mode
      - name, sdc, vars
      - required
-     - one ``[[mode]]`` table a mode; ``vars`` are set as Tcl globals and environment variables before the SDC is
-       read
+     - one ``[[mode]]`` table a mode, names unique; ``vars`` are set as Tcl globals and environment variables before
+       the SDC is read. The first mode gives instance power and the clock periods of the critical-net rule.
    * - parasitics
      - rcx_rules
      - none
@@ -160,11 +161,17 @@ the kit does not have is an input error.
    * - parasitics
      - spef
      - none
-     - the start's SPEF for each corner role, which saves one extraction
+     - the start's SPEF for each corner role, which saves one extraction; without ``rcx_rules`` the slow and fast
+       SPEF must both be given
    * - activity
      - file, scope
      - required, empty
      - SAIF or VCD and the block's instance path inside it
+   * - feeds
+     - source
+     - ``pins``
+     - ``pins`` holds the block's own supply pins, ``points`` the points of ``file``. A ``file`` given alone implies
+       ``points``. Any other value, ``pins`` with a file, or ``points`` without one is an input error.
    * - feeds
      - file
      - none
@@ -182,9 +189,9 @@ the kit does not have is an input error.
      - V2 to V5
      - cut layers on which via stacks may be added
    * - reserve
-     - one key a strap layer
-     - required
-     - share of each gcell's start-free tracks that must stay free (0.25 for M4, M5 and M6)
+     - one key a metal layer (``M5 = 0.25``)
+     - 0.25 for each strap layer
+     - share of each gcell's start-free tracks on that layer that must stay free, in [0, 1)
    * - protect
      - nets
      - empty
@@ -199,8 +206,13 @@ the kit does not have is an input error.
      - combined drop limit for standard cells, % of supply
    * - limits
      - hotspot_pct
-     - 3.0
-     - report threshold: cells above it form hot spots
+     - 3.0 where ``hotspot_share`` is not given
+     - hot-spot threshold, % of the supply: cells above it form hot spots
+   * - limits
+     - hotspot_share
+     - none
+     - hot-spot threshold as a share, between 0 and 1, of the start's worst combined drop in the tool's model. It
+       cannot be given with ``hotspot_pct``.
    * - limits
      - guard_ps
      - 2.0
@@ -208,19 +220,19 @@ the kit does not have is an input error.
    * - timing
      - derate
      - 0.05
-     - timing derate applied in every scene
+     - timing derate applied in every scene, in [0, 0.5)
    * - timing
      - corners
      - slow, fast
-     - corners timed in each mode
+     - corners timed in each mode; slow and fast are required, and typical may be added
    * - run
      - jobs
      - 4
-     - scenes timed in parallel
+     - processes for candidate generation, the scenes' timing and the extractions of verification
    * - run
      - rounds
      - 3
-     - verification rounds
+     - most verification rounds before the clean-up set
    * - run
      - window_um
      - 20.0
@@ -236,12 +248,35 @@ the kit does not have is an input error.
    * - run
      - selection_s
      - 1800
-     - wall-time limit of selection, s; selection then stops and leaves every open hot spot with the reason
-       ``time-limit``
+     - wall-time limit of selection, s, which the run's time limit can cut shorter; selection then stops and
+       leaves every open hot spot with the reason ``time-limit``
    * - run
      - time_limit_s
      - 3600
-     - wall-time limit of a run, s; a run that reaches it fails with exit status 1
+     - wall-time limit of a run, s, within which selection, the refill and the verification rounds are scheduled
+       (see `Verification and back-out`_)
+   * - run
+     - refill_s
+     - 120
+     - time cap of each refill after a back-out, s; 0 turns the refill off
+   * - run
+     - round_s
+     - 300
+     - expected length of a verification round, s, until a round has been measured in the run
+   * - run
+     - finish_s
+     - 300
+     - time kept after the last round for the rule check, the change list, the edited copy and the report, s
+   * - run
+     - overlap_rule_check
+     - ``true``
+     - runs the rule check of round 1's set beside its timing; with ``false`` the shipped set is checked after
+       verification
+
+The supply voltage must lie between 0 and 2 V, the percentages between 0 and 100, and ``jobs``, ``rounds``, ``batch``,
+``batches``, ``window_um``, ``selection_s``, ``time_limit_s``, ``round_s`` and ``finish_s`` must be positive.
+``refill_s`` must not be negative, and ``round_s`` and ``finish_s`` together must leave time for selection within
+``time_limit_s``. A configuration that breaks any of these is an input error.
 
 The drop limit is the block's share of the chip's 10% drop budget. The package and the top level hold the other
 half. In a hierarchy each level gets its own share, because the drops of the levels add, and the shares together stay
@@ -257,11 +292,12 @@ given no feed points, so the tool and the judge hold the same nodes. The drop th
 therefore the block's own share, from its pins down to the cells. M6 straps that the tool adds are not pins and are
 not held.
 
-A block that is fed directly by bumps can give an explicit list of feed points (net, layer, x, y) with
-``[feeds] file``. The tool then holds those points instead of the pins, and the same list is passed unchanged to the
-sign-off analysis as its sources (``power.sources``). A supply net with neither pin shapes nor feed points is an
-input error, because its network has no fixed node. The tool adds no feed, so the start, the baseline and the tool's
-result are judged against the same held nodes.
+A block that is fed directly by bumps can give an explicit list of feed points (net, layer, x, y) with ``[feeds]
+source = "points"`` and ``file`` (the feed file of the document Change list and report formats). The tool then holds
+those points instead of the pins, and the same list is passed unchanged to the sign-off analysis as its sources
+(``power.sources``). A supply net with neither pin shapes nor feed points is an input error, because its network has
+no fixed node. The tool adds no feed, so the start, the baseline and the tool's result are judged against the same
+held nodes.
 
 The first plan fed each net from a 50 um bump lattice with 16 um pads on M6. On the earlier full-size start of the
 packet buffer (118 um die) that gave four pads a net, each reaching three M6 straps of its net, and signoff read
@@ -294,8 +330,11 @@ for the start, the baseline and every result of the tool.
 Hot spots and candidates
 ------------------------
 
-A hot spot is a cluster of standard cells whose combined drop is above the report threshold (3% of the supply).
-Hot spots are numbered worst first (H1, H2, ...).
+A hot spot is a cluster of standard cells whose combined drop is above the hot-spot threshold. The threshold is
+``hotspot_pct`` of the supply (3% by default), or ``hotspot_share`` of the start's worst combined drop in the tool's
+model, which the report gives as a percentage of the supply. A block fed over its own pins often lies below 3%
+everywhere and then has no hot spot. A share of 0.8 takes in the cells that a cut of a fifth must bring down. Hot
+spots are numbered worst first (H1, H2, ...).
 
 Candidates are generated inside a window of ``window_um`` around each hot spot. A candidate is one strap segment on
 one free run of a routing track, with the vias that join it to same-net metal at each crossing, or one via stack
@@ -304,6 +343,23 @@ tracks where the width table and spacing table allow it. A stack from an M2 rail
 room on M3 and M4. Over an SRAM, M1 to M3 are blocked, so a new M5 strap lands on the macro's M4 supply pins through
 V4 (a landing).
 
+**Compound candidates.** Under pin feeds most of a hot cell's drop lies in its own rail and the stacks at either end
+of it (see `Sizes and margins`_). An M4 strap over a rail that joined only the pads of the stock stacks would join
+two points at one voltage and score nothing, and a stack from the rail could land only on a strap already taken, so
+neither would ever be chosen. A strap's joins therefore include its own stacks down to the same-net rails where the
+landing room is legal: a V2 to V4 stack at every rail that an M5 strap crosses, and V2 and V3 through an M3 pad
+at least 0.54 um apart along an M4 strap that lies within two tracks of a rail. The strap with its stacks is one
+candidate, scored as one low-rank update. A strap is offered in up to three variants, of which at most one is taken:
+
+* with every legal stack down to the rails;
+* with only the stacks nearest the hot spot's worst cell (at most two, those within 2.7 um of it where there are
+  any), where these are fewer than all;
+* with no stacks of its own, only when it is generated again against chosen metal (see `Selection`_), where it
+  joins new straps at their crossings.
+
+Only the variant with every stack is ranked on its own. The others are scored beside it and take its place where
+they gain more overall or where it is refused, so that a cheap variant never pushes another strap off the shortlist.
+
 Every candidate is held to these rules against every existing shape and every other chosen candidate:
 
 * the technology LEF's width, spacing, end-of-line, minimum-area and cut rules;
@@ -311,7 +367,17 @@ Every candidate is held to these rules against every existing shape and every ot
   its grid section. The deck's grid section is switched off as installed, so the tool checks these itself;
 * landing pads at least at the layer's minimum area (0.002 um² on M4 and M5, 0.0021875 um² on M6), with the pad's
   whole footprint counted in occupancy;
-* the via definitions of the stock grid where they fit.
+* the via definitions of the stock grid where they fit;
+* the pin-access rule of the placement check (below).
+
+**Pin access.** OpenROAD's check_placement, which signoff's placement check runs, marks every placement site under a
+special wire on M2 or M3 that is narrower than it is tall, and fails each cell whose sites are marked on a layer that
+the cell uses. A cell uses level L and level L + 1 for each shape of a pin on a signal net that lies on M1 to M3, the
+level above standing for via access. Via metal and fill patches are passed over. Because sites are whole, a wire
+fails a cell that uses its layer where the wire overlaps the cell's box by a positive area, and a wire that only
+touches the cell's edge blocks nothing. A candidate with such a wire (an M3 landing pad across a row edge above a
+flop with M2 pins, for example) is refused under the cause ``pin-access``. The report counts these refusals as pin
+access of the landing pads, and a hot spot left for them has the reason ``no-free-track``.
 
 **Protection.** No metal is added on the same layer within one track of a protected net. A protected net is a clock
 net found by the timer, or a net that matches a ``protect.nets`` pattern. Within one track means an edge-to-edge
@@ -337,6 +403,16 @@ Candidates are taken in batches of ``batch`` by exact benefit for each unit of t
 candidate excludes its neighbours on adjacent tracks until the next batch, as in the move-and-fix rule for pads in
 Power Grid Verification and Optimization, section 5.1.2.1. The model is factored again after each batch.
 
+**Regeneration.** After each batch, the chosen metal becomes part of the layout and candidates are generated again
+around it, inside a 10.8 um square at the worst cell of each hot spot that is still open. Within 2.7 um of each
+chosen strap they are straps on the layers above and below that cross it, and stacks from the rails up to it: at
+every rail crossing of an M5 strap, at least 0.54 um apart along an M4 strap over a rail, and at every fourth M5
+track along an M6 strap. Only candidates that land on chosen metal are kept, and none that repeats an earlier one.
+New M4 straps thus land on new M5 straps, and two new straps join at their crossing. A candidate that lands on
+another's metal depends on it. Wherever a set of candidates is written, timed or shipped, it is first reduced to its
+closure: a candidate stays only while every candidate whose metal it lands on stays, repeated until none is left
+without its metal.
+
 **Limits after each batch.** After each batch is solved exactly, every cell is compared with its figure before the
 batch. A candidate is rejected if it raises the block's worst combined drop, lifts a cell from below the drop limit
 to above it, or raises any cell of a saturated hot spot, by more than 0.1 uV. The rejected candidates are removed and
@@ -346,8 +422,16 @@ objective's total excess above the limit weighs those rises against the gains.
 
 **Saturation.** A hot spot is saturated when no candidate left in its window lowers its worst cell's combined drop by
 0.01 mV or more on exact scoring. A saturated hot spot leaves the objective, but its cells stay in the model as limits
-(above). Selection ends when every hot spot is below the report threshold, saturated, or out of candidates. It does
+(above). Selection ends when every hot spot is below the hot-spot threshold, saturated, or out of candidates. It does
 not end because the block's worst drop stops improving while another hot spot can still gain.
+
+**Time.** Selection also ends after ``batches`` batches, which marks every open hot spot saturated, and at its
+deadline, which leaves every open hot spot with the reason ``time-limit``. The deadline is ``selection_s`` after
+selection starts, cut where needed to the latest start of a verification round (see `Verification and back-out`_), so
+that one round and the finish still fit before ``time_limit_s``. It is checked before each batch, so the last batch
+can end after it, and the report's stage note says when it was cut. The unedited start is timed beside selection. The
+candidates that selection leaves open are ranked by their first-order gain for each unit of track on the final model
+and kept for the refill.
 
 Timing guard
 ------------
@@ -390,6 +474,33 @@ The delay is charged with its sign for the role of the net:
 
 A clock net that clocks both the launch and the capture register of a path is charged in both columns. A delay that
 helps is never credited against a budget.
+
+**Port references.** An input or output delay given against a reference pin (``-reference_pin`` of ``set_input_delay`` or ``set_output_delay``)
+follows that pin's clock arrival. Delay added on any net of the pin's clock tree therefore moves the port budgets,
+whether or not the net lies on the pin's own branch. It is charged to setup at the endpoints of the input ports and to
+hold at the output ports, beside the charges of the table above, and the tree net's own slack gives the input ports no
+relief. A reference pin that is one of the clock's register pins is chosen from the tree's arrivals (the register
+nearest the clock's mean arrival, for example), so a load anywhere on the tree can move the choice to another
+register. While any net of the tree carries added load, the port endpoints therefore keep in reserve the spread of the
+clock's register latencies about the reference pin in every scene:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - move of the reference
+     - setup reserve
+     - hold reserve
+   * - later: the latest register's late latency less the reference's
+     - input ports
+     - output ports
+   * - earlier: the reference's early latency less the earliest register's
+     - output ports
+     - input ports
+
+An endpoint that keeps a reserve gets no relief from the slack of the charged nets. The timer gives the reference
+pins, their ports, the nets of each clock's tree and the latencies when the timing context is built. A clock tree
+that no port delay refers to charges no port.
 
 An endpoint's setup budget is set by its worst path, but a charged net may lie only on paths with more slack. Every
 path through a net has at least the net's start slack (the worst slack of the paths through it), so a setup charge
@@ -434,11 +545,11 @@ slack, rounded to 1 fs, is lower than at the start in a worse scene and check. E
 through its driver resistance in that scene and half its wire resistance, with the derate. The nets of the endpoint's
 worst path that hurt its check (data and launch clock nets for setup, capture clock nets for hold) are charged up to
 that delay. What they cannot explain of the measured fall goes to the nets that gained in the path's clock tree (the
-clock nets joined to its clock nets through timing arcs), in proportion to their delay, because the SDC takes the
-port budgets from the clock's mean arrival. A charged net's part is shared among the groups by their own extracted
-coupling to it. Metal above or below a wire also moves that wire's coupling to its other neighbours, which no
-group's coupling shows, so the part of a net that gained with no group coupled to it is shared evenly among the
-groups within 1 um of its wires, or left unattributed.
+clock nets joined to its clock nets through timing arcs), in proportion to their delay, because port delays that
+follow a reference pin move with a load anywhere on its clock's tree (see `Timing guard`_). A charged net's part is
+shared among the groups by their own extracted coupling to it. Metal above or below a wire also moves that wire's
+coupling to its other neighbours, which no group's coupling shows, so the part of a net that gained with no group
+coupled to it is shared evenly among the groups within 1 um of its wires, or left unattributed.
 
 The split ranks metal above or below a wire too low. OpenRCX computes the coupling of two signal wires on different
 layers from one side only, and does not change the lower wire's ground and lateral capacitance, whereas supply metal
@@ -478,9 +589,24 @@ gain for each unit of track on the final model. A refilled candidate passes the 
 the kept groups and the other refills, keeps off their tracks and their neighbours, and may not lie within 1 um of a
 locked net. At most ``rounds`` rounds are run.
 
-A fallback set, a subset of the chosen groups that the run computes, is timed beside round 1 in its own processes.
-The timing processes of every set timed at once share ``jobs``, round 1 first, then the scratch extraction, then the
-fallback. The set that ships is chosen as follows.
+**Fallback set.** A fallback set is timed beside round 1 in its own processes. It is the chosen set less every group
+near a critical net or a clock net. Among the nets that the chosen and the open candidates couple to, a net is
+critical when its setup slack at the slow corner of any mode is under 10% of the period of the clock that captures
+its worst path, or when its hold slack in any scene is within 5 ps of that scene's hold WNS. A clock net is critical
+when an endpoint that it captures or launches to is near either WNS by the same rules. The periods come from the SDC
+as the timer wrote it for the first mode, and an endpoint that no clock's source reaches takes the longest period. A
+run with no clock period or no slow-corner scene stops with exit status 1. The fallback leaves out:
+
+* every group within coupling distance of a critical net (a parallel run within the layer's coupling table, or a
+  crossing on the next layer);
+* every group within coupling distance of any clock net;
+* every group with a shape within 1 um in plan, on any layer, of a wire or via of a critical or clock net.
+
+Every clock net is left bare because port delays that follow a reference pin tie a port path to loads anywhere on
+its clock's tree, and the 1 um reach covers the coupling that extraction finds beyond the coupling table. The
+fallback is not timed where it holds every chosen group. The timing processes of every set timed at once share
+``jobs``, round 1 first, then the scratch extraction, then the fallback. The fallback ships only when round 1 fails
+and no later round passes. The set that ships is chosen as follows.
 
 .. list-table::
    :header-rows: 1
@@ -500,16 +626,42 @@ fallback. The set that ships is chosen as follows.
        1 um of their paths' wires. Where that leaves no group, it is the half of the last round's groups with the
        least estimated effect.
    * - ``empty``
-     - nothing was chosen, no timed set passed, or the time limit came after round 1 with no passing fallback
+     - nothing was chosen, no room was left for round 1, no timed set passed, or the time limit came after round 1
+       with no passing fallback
 
-A run whose time limit comes before round 1 is timed stops with an error. ``rounds.tsv`` has one row for each timed
-set (and a row ``empty`` when the empty set ships), with the set's size, whether it passed, the worse figures, the
-groups removed after it, the number of locked nets, the cause, the seconds taken to write the copy, to extract and
-time it, to extract the scratch copy beside it, to back out and to refill, and whether it shipped. ``charges.tsv`` in each
-failed round's folder lists every charged endpoint, net, group, coupling and share.
+``DIR/verify/timing.tsv`` gives the start's and the shipped set's figures in every scene. ``DIR/verify/rounds.tsv``
+has one row for each timed set in the order of timing, the fallback after round 1 (and a row ``empty`` when the
+empty set ships). Each row gives the set's size, whether it passed, the worse figures, the groups removed after it,
+the number of locked nets, the cause, how many groups were extracted alone, the seconds taken to write the copy, to
+extract and time it, to extract the scratch copy beside it, to extract groups alone, to back out and to refill, and
+whether it shipped.
 
-The router's checker and the tool's own deck rules then run on the changed region. A shape that they flag is removed
-with every shape that depends on it. Every remaining shape must connect to its net through the graph.
+Each failed round's folder holds ``charges.tsv``, with one row for each group charged on a net of a fallen endpoint:
+the scene, check and endpoint, its fall, shortfall and need (ps), whether the fall was traced through the endpoint's
+own path, its clock tree or both, the net and its extracted gain (fF), the group, its coupling to the net in the
+scratch copy or its own gain where it was extracted alone (fF), its share of the fall (ps), and ``split`` or
+``alone``. A net that gained with no group coupled to it has one row, marked ``nearness`` where its gain was shared
+among the groups within 1 um. An endpoint that no charge reaches is marked ``unexplained``.
+
+**Run time.** A round is measured from the writing of its copy to the last file that its timing wrote. A round's
+expected length is the longest one measured so far in the run, the start's own timing included where it was not
+reused, or ``round_s`` before any is measured. The latest start of a round is the time limit less ``finish_s`` less
+that length, and selection ends by it (see `Selection`_). Round 1 is timed where it can end before the time limit.
+Where it cannot, no round is timed, nothing ships, and a note of the report says why. A run in which the latest
+start passes while round 1 waits for the start's timing stops with exit status 1. A later round, and the
+clean-up, start only while a round as long as the longest measured one still ends before the time limit less
+``finish_s``. Otherwise the fallback ships if it passed, and the empty set if not. A refill searches until
+``refill_s`` has passed or the latest round start comes, whichever is first, and takes no more groups than were
+removed. No refill is made where no further round would fit.
+
+**Rule check.** The router's checker and the tool's own deck rules run on the changed region. With
+``overlap_rule_check`` on, the check of round 1's set runs beside round 1's timing, on a copy of the start that holds
+the whole set, and a group that it flags is removed from whatever set ships. Groups that a refill added are checked
+alone afterwards on a copy that holds the whole shipped set. Where less time is left than the check of round 1
+took, they are left out unchecked and a note of the report says so. With ``overlap_rule_check`` off, the shipped set
+is checked after verification. A shape that the check flags is removed with every shape that depends on it, and the
+removed groups are listed in ``drc_removed.tsv``. Every remaining shape must connect to its net through the graph, or
+the run stops with exit status 1.
 
 Replay
 ------
@@ -549,13 +701,27 @@ Outputs
 -------
 
 The formats of ``changes.tsv``, ``fit.tsv``, ``hotspots.tsv``, ``unfixable.tsv``, ``timing.tsv`` and ``report.txt``
-are given in the document Change list and report formats.
+are given in the document Change list and report formats. ``rounds.tsv`` and ``charges.tsv`` are described under
+`Verification and back-out`_.
 
-Every hot spot above the report threshold before or after the run is reported. Each hot spot left above the
+``stages.tsv`` has one row for each stage, with its name, its start and length in seconds from the start of the run,
+and a note (the groups that selection took and whether its time was cut, for example). The report's stage-time table
+gives the same rows and the run's wall time. A stage that starts before the one above it ends ran beside it: the
+start's timing beside selection, and the fallback and the rule check beside round 1.
+
+``critical.tsv`` gives, for the set chosen by selection, the groups timed in any round and the set shipped with
+timing kept, the number of groups within coupling distance of a critical net (see `Verification and back-out`_) and
+the number of their shapes whose own coupling reaches one, each for the nets near the setup WNS, those near the hold
+WNS and either (columns ``set``, ``check``, ``groups``, ``shapes``). Vias couple to no net in this count. The
+report's table of straps beside critical nets gives the same figures, the number of critical nets near the setup and
+near the hold WNS among the nets that candidates couple to, and the clock periods that the rule used. Where no timed
+set shipped, the shipped row counts nothing.
+
+Every hot spot above the hot-spot threshold before or after the run is reported. Each hot spot left above the
 threshold gets one reason from a fixed list: ``no-free-track`` (no free track in reach), ``spare-reserve`` (the free
 tracks are held as spare), ``protected`` (the neighbours are protected), ``slack-budget`` (the neighbours are out of
 slack budget), ``below-tool-layers`` (the drop is held below M4, in rails and stacks that the tool cannot change),
-``macro`` (a macro is in the way), or ``time-limit`` (selection reached ``selection_s`` while the hot spot could still
+``macro`` (a macro is in the way), or ``time-limit`` (selection reached its deadline while the hot spot could still
 gain).
 
 **Unfixable cells.** A standard cell whose combined drop stays above the drop limit is listed in ``unfixable.tsv``
@@ -580,9 +746,13 @@ Each of these stops the run with exit status 2, a message that names the file, k
 
 * a configuration file that is missing or not TOML, an unknown section or key, a wrong type, a missing input file,
   an unknown layer, or a strap or stack layer outside M4 to M6 or V2 to V5;
+* a value outside its range, a ``feeds.source`` that does not match ``feeds.file``, both ``hotspot_pct`` and
+  ``hotspot_share``, or ``round_s`` and ``finish_s`` that leave no time for selection (see `Configuration`_);
+* an output folder that holds the input database;
 * a supply net that is not in the database, a supply net with neither pin shapes nor feed points, or a loaded piece
   of a supply net that reaches no held node;
-* a feed list that cannot be parsed, or a feed point that lies on no wire of its net;
+* a feed list that cannot be parsed or has no point for one of the supplies, or a feed point that lies on no wire of
+  its net;
 * a change list with another version, an unknown column, a line that cannot be parsed, or a design that does not
   match.
 
@@ -610,14 +780,16 @@ over its output.
      - signoff ``timing``, with TNS from the same sessions
    * - no cell added or moved, no signal net rerouted
      - signoff ``frozen`` against the start
-   * - no new DRC violation, open or short, and every added shape connected to its net
-     - signoff ``routing``, ``drc``, ``lvs`` and ``grid``
+   * - no new DRC violation, open or short, legal placement, and every added shape connected to its net
+     - signoff ``routing``, ``drc``, ``lvs``, ``placement`` and ``grid``
    * - model within 2% of the worst drop at every standard cell
      - the model's voltages against signoff's ``ir`` output
    * - spare-track reserve held, and an ECO route still completes
      - reserve count from the database, and an incremental reroute of a set of nets on the edited block
    * - full-block run under 30 minutes
      - wall time of ``jessamine augment``
+   * - straps placed next to timing-critical nets, with timing kept
+     - the shipped row of ``critical.tsv``, and signoff ``timing`` as above
 
 The first release meets the bars on the packet buffer. The second release meets them on the header parser and on
 the packet buffer after a netlist drop that widens its scheduler, with the first change list replayed.
@@ -746,7 +918,13 @@ more than twice the 2 ps guard band. A strap two tracks away (72 nm) has about 0
 0.5 fF cap on crossings is 50 crossings, or 2.6 ps on a 5 kohm clock driver.
 
 **Run time (estimate).** One factorization of a net of about 112,000 nodes takes seconds, and the adjoint ranking of
-all candidates well under a minute. The 30 minutes of a full-block run go mainly to reading and timing the database
-(four scenes in parallel, about 5 minutes), candidate generation (a few minutes), and up to three rounds and one
-clean-up of extraction and timing (about 5 minutes each). Three rounds and a clean-up leave little margin, so the
-run stops at ``time_limit_s`` with exit status 1 rather than ship an unverified set.
+all candidates well under a minute. The full-block run on the lattice-fed start (``runs/lattice/packet_buffer_tool``)
+took 1,513 s with its stages in series: the snapshot and instance power ended at 95 s, the timing context at 198 s,
+candidate generation at 260 s, selection (capped at 10 minutes) at 882 s, two rounds of verification at 1,154 s and
+the rule check of the changed region at 1,509 s. A round of extraction and timing was estimated at up to 5 minutes
+and the rule check took 6, so a run whose round 1 fails can pass 30 minutes before its refill. The run is therefore
+held to ``time_limit_s`` by the rules of `Verification and back-out`_: selection ends in time for a round and the
+finish, the rule check of round 1's set runs beside its timing, a later round starts only where it can still end in
+time, and the fallback set timed beside round 1 leaves a non-empty set that passed where no later round does. The
+full block's configuration holds the run to 1,740 s, with ``finish_s`` of 420 s for the rule check and the output.
+The run time of the new start, with each stage's time, is not yet measured.
