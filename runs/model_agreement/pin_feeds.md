@@ -186,3 +186,18 @@ configurations are copies of the tool's configurations with absolute paths, that
 the new SAIF. The net and window figures came from short scripts under build/scratch that read both activity files,
 the netlist, both power tables and the drop tables. The full-size figures of the earlier SAIF are those of the
 pin-feed record above.
+
+## New start and the first tool result on it
+
+`python3 -m jessamine.compare SNAPSHOT --signoff RUN --out DIR` against the whole signoff run of the frozen start
+(runs/packet_buffer_start) and against the judgement of the first tool trial (runs/packet_buffer_tool_trials), at
+commit a59fa46. The snapshots are the tool's own: the start's from that trial's augment run, the result's from
+`bin/jessamine analyze` on the augmented copy. Both use the activity simulated by flow/activity.py at commit
+41bdc49 or later.
+
+| database | net | signoff worst (mV) | model worst (mV) | largest error (mV) | share of worst |
+|---|---|---|---|---|---|
+| start | VDD | 8.075 | 8.075 | 0.0115 | 0.143% |
+| start | VSS | 6.420 | 6.421 | 0.0107 | 0.167% |
+| tool trial, run 1 | VDD | 7.660 | 7.660 | 0.0115 | 0.150% |
+| tool trial, run 1 | VSS | 6.420 | 6.421 | 0.0107 | 0.167% |
