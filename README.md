@@ -18,18 +18,20 @@ bin/jessamine augment designs/packet_buffer/jessamine.toml --out build/augment
 bin/jessamine apply   designs/packet_buffer/jessamine.toml --changes build/augment/changes.tsv --out build/apply
 ```
 
-The configuration, the change-list and report formats and every rule are given in doc/specification.rst and
-doc/change_list.rst. The test blocks are described in doc/test_blocks.rst, and doc/design_review.rst keeps the
-review of the plan with the test or run that covers each finding.
+doc/user_guide.rst tells a block owner how to prepare the inputs of a block of their own, every configuration key,
+the commands and how to read their outputs. The rules and formats are given in doc/specification.rst and
+doc/change_list.rst, the test blocks in doc/test_blocks.rst, and doc/design_review.rst keeps the review of the plan
+with the test or run that covers each finding. The packet buffer's start is built by `make -C flow start` (reduced:
+`start-reduced`), its workload activity by `make -C flow activity`.
 
 | folder | content |
 |---|---|
-| jessamine/ | the tool: snapshot reader and shape writer (odb/), drop model, hot spots, candidates, legality, reserve, selection, timing guard, verification, rule check of the changed region, change list, report |
+| jessamine/ | the tool: snapshot reader and shape writer (odb/), drop model, hot spots, candidates, legality and pin access, reserve, selection, timing guard, verification with the per-group extraction, critical nets and the fallback set, rule check of the changed region, change list, report |
 | designs/packet_buffer/ | RTL, testbench, SDC, flow settings and tool configurations of the packet buffer (full and reduced) |
-| flow/ | stage runner, activity, feed, baseline and judging targets, and the comparison of signoff runs |
-| signoff/ | signoff configurations of each block with the variants start, baseline and tool |
+| flow/ | stage runner, activity, baseline, ceiling, ECO trial, judging targets, the comparison of signoff runs and run-record tables |
+| signoff/ | signoff configurations of each block with the variants start, baseline, tool and eco |
 | tests/ | unit tests, tests/cases (inputs written here), tests/faults (planted faults) |
-| runs/ | records of the runs that decided something |
+| runs/ | records of the runs that decided something; runs/lattice keeps those of the earlier start |
 
 ## Tests
 
@@ -39,90 +41,82 @@ The test command is `make ci`, which `.ci/run` calls after it installs the Pytho
 |---|---|
 | `make test` | builds the gcd fixture (ORFS's own gcd on a 62 um die) and runs every unit test (pytest) |
 | `make faults` | plants each fault of tests/faults/faults.tsv in a copy of the checkout and requires its named check to fail |
-| `make ci-flow` | the reduced packet buffer through the stock flow, its activity and feed points, the tool on it, signoff's power, drop, slack, routing, grid and frozen checks on the start and the result, and flow/compare_runs.py over both |
+| `make ci-flow` | the reduced packet buffer through the stock flow and its activity, the tool on it, signoff's power, ir, slack, routing, placement, grid and frozen checks on the start and the result, and flow/compare_runs.py over both |
 
-Full-size runs are one target outside CI: `make full` builds the full packet buffer's start, activity, feed points,
-drop map and baseline, runs the ceiling (selection without the timing guard) and the tool, judges the start, the
-baseline and the tool's result with signoff, runs the ECO trial on the tool's result, and compares the three.
+`make ci` runs the unit tests beside the reduced flow, then the faults, the tool run and the start's judgement side
+by side, then the judgement of the result.
+
+Full-size runs are one target outside CI: `make full` builds the full packet buffer's start, activity, drop map and
+baseline, records the ceiling (selection without the timing guard), runs the tool, judges the start, the baseline and
+the tool's result with whole signoff runs, runs the ECO trial on the tool's result, and compares the three.
 
 ## Status
 
-The first release's bars are open. The tool has run end to end on the frozen full-size packet buffer and its result
-was judged by signoff in a fresh process (runs/packet_buffer_tool). Figures name their run record under runs/ and the
-commit they come from.
+The tool meets the drop and timing bars on the frozen full-size start fed over its pins in a judged trial, and
+beats the owner's baseline there. The release run (`make full` from a clean checkout) has not been made, so no bar
+is signed off for release 1.0. Figures name their run record under runs/ and the commit they come from.
 
 | bar | status | figure | run |
 |---|---|---|---|
-| start: setup WNS within 5 to 10% of the clock period | met for the block, open for the port clock's own group | block WNS 54.6 ps, 5.5% of the core period and 6.8% of the port period; the port clock's own group at 86.8 ps, 10.8% | runs/packet_buffer_start, commit 250e2b2 |
-| worst combined drop 20% below the start, full-size block | open | signoff over standard cells: 211.30 to 178.20 mV (15.7%); the tool's selection reached 142.92 mV in its model before verification backed out 116 groups | runs/packet_buffer_tool, commit 0a0636e |
-| worst combined drop below the baseline's, with timing kept | open | baseline 115.18 mV (45.5% below the start), which itself loses 0.75 ps of setup WNS; the tool's best is 178.20 mV; its ceiling without the timing guard is 121.29 mV | runs/packet_buffer_baseline, runs/packet_buffer_ceiling, commits 33b083c and c749958 |
-| no standard cell above 5% of VDD, apart from listed unfixable cells | open | every one of the 45,532 standard cells is above 5% at the start (worst 30.2%) and 45,510 after the tool; the saturation solve examines the worst 20 and shows none unfixable | runs/packet_buffer_start, runs/packet_buffer_tool, commit 0a0636e |
-| setup and hold WNS and TNS no worse than the start, slow and fast, 5% derate, both modes | met at full size | signoff, both modes, slow, typical and fast: every setup and hold WNS equal to or above the start's at 1 fs (slow setup 54.631 against 54.629 ps, slow hold 22.428 against 22.420 ps), TNS 0 everywhere | runs/packet_buffer_tool, commit 0a0636e |
-| no cell added or moved, no new DRC violation, open or short, every shape connected | open | signoff routing, grid, drc, lvs and frozen (no cell added, removed, resized or moved) pass; every added shape proved connected by the tool; signoff's placement check fails its blocked-layers test at 272 cells beside the tool's M3 pads | runs/packet_buffer_tool, commit 0a0636e |
-| model within 2% of the sign-off analysis at every standard cell | met on the databases tried | full-size start 0.29% (VDD) and 0.16% (VSS) of the worst drop, baseline 0.29% and 0.30%, the tool's result 0.28% and 0.19% | runs/model_agreement, commits 9513938, 33b083c and 0a0636e |
-| full-block run under 30 minutes | met once | 1,513 s (25.2 minutes) on 12 jobs, with other jobs on the machine; selection is capped at 10 minutes | runs/packet_buffer_tool, commit 0a0636e |
-| spare-track reserve held, ECO route completes | met on the runs tried | reduced block: 200 nets nearest the added metal rerouted with no violation or open, signoff routing and frozen pass; full block, the judged result: 200 nets rerouted, no violation, open or new checker marker, 28 minutes; the router also moved 36 nets that were not on its list, 12 of them clock nets; signoff's routing and frozen checks pass on the rerouted copy | runs/packet_buffer_tool, commits 6708d5e and 0a0636e |
-| reduced block in CI (not a bar, CI's end-to-end run) | measured | signoff ir over standard cells 60.70 to 58.65 mV (3.4%); every signoff slack and scene TNS equal; routing, grid and frozen pass | runs/packet_buffer_reduced_ci, commits e18d1bb and a5ab409 |
+| start: each clock's own setup group within 5 to 10% of its period (slow corner, mode func) | open for the port clock | core and bypass 58.8 ps (5.9%); port 80.9 ps, 10.6% of 760 ps; three starts tried | runs/packet_buffer_start, commit c5d6bb5 |
+| worst combined drop 20% below the start | met in a judged trial | signoff over standard cells: 13.98 to 8.91 mV (36.3%) | runs/packet_buffer_tool_trials run 2, commit 41e196a |
+| below the baseline's whole-block worst combined drop, with timing kept | met in a judged trial | baseline 10.30 mV; tool 8.91 mV with every scene's WNS and TNS held | runs/packet_buffer_baseline, runs/packet_buffer_tool_trials run 2 |
+| no standard cell above 5% of VDD | met | no cell above 5% at the start (worst 2.0%) or after the tool | runs/packet_buffer_start, runs/packet_buffer_tool_trials |
+| setup and hold WNS and TNS no worse than the start at 1 fs, every scene of both modes | met in a judged trial | slow setup 58.763 to 58.790 ps, typical and fast setup and every hold WNS unchanged, TNS 0 everywhere | runs/packet_buffer_tool_trials run 2 |
+| no cell added, removed, resized or moved; equiv and lvs | frozen and lvs met in the trial; equiv not run on it | signoff frozen and lvs pass | runs/packet_buffer_tool_trials run 2 |
+| no new DRC violation, open, short or router marker; placement; every shape connected | met in the trial | signoff routing, drc, grid and placement pass; the tool's connectivity check passes | runs/packet_buffer_tool_trials run 2 |
+| model within 2% of the worst drop at every standard cell, both nets | met on the start and both trial results; baseline not compared | at most 0.265% (VDD) and 0.167% (VSS) | runs/model_agreement/pin_feeds.md |
+| `jessamine augment` under 30 minutes | met in the trials | 465 s and 703 s on 6 jobs, with a flow, signoff runs and CI on the machine | runs/packet_buffer_tool_trials |
+| reserve held and the ECO trial completes | open on the new start | the trial was not run on its results; on the reduced block it passes with the router free (5 unlisted nets moved, 4 of them clock nets) and fails with them held (72 new markers) | runs/packet_buffer_reduced_eco |
+| straps beside critical nets, with timing kept | met in a judged trial | 25 of the 39 shipped groups (33 shapes) lie within coupling distance of nets near the setup or hold WNS, all with timing kept | runs/packet_buffer_tool_trials run 2 |
+| reduced block in CI (not a bar) | measured | signoff 8.78 to 6.10 mV (30.5%), every compared figure held | CI rehearsal at commit 41e196a |
 | second release: header parser, netlist drop with replay | not built | | |
 
-CI's wall time was 2,533 s (42 minutes) in a rehearsal in a fresh clone of commit a5ab409 with an empty build folder
-and an empty HOME, on a machine that was running the full-size ECO trial and signoff (2,751 s at e18d1bb). The commits
-after a5ab409 change records and documents only. The reduced flow alone takes
-18 to 24 minutes on 3 to 4 cores. That is above the twenty minutes that CI aims at.
+CI was rehearsed in a fresh clone of commit 41e196a with an empty build folder and an empty HOME and passed in 1,222 s
+(20.4 minutes; 589 unit tests, 6 planted faults caught, the reduced flow, the tool and the judgements), on a machine
+that was running a full-size flow and two signoff runs beside it. The reduced flow took 869 s of it.
 
 ## Known issues
 
 Missed targets, failing checks and parts not yet built, each with its reason.
 
-1. **Drop cut (full size).** The judged run cuts the worst combined drop by 15.7% (signoff, 178.20 mV), short of 20%. Selection reached 142.92 mV (32%) in the model, and verification then lost most of it (item 3). Attempts: the cone-sum guard (run 1), the path rebase with batches of 80 (run 3), hot spots at 15% (runs 4 and 5), a refill through the selection's gates (run 6), a back-out that takes clock-net groups first (run 8) and covers only the endpoints that an estimate reaches (run 10); runs/packet_buffer_tool_trials gives each.
-2. **Baseline not beaten.** The owner's fill reaches 115.18 mV by filling every free M5 and M6 track of a 100 um
-   square (88 mm of strap, 309,698 vias), and loses 0.75 ps of setup WNS doing so. Attempts: the cone-sum guard (run
-   1, 184.9 mV in the model), the path rebase with batches of 80 (run 3, 141.9 mV in the model, nothing shipped),
-   hot spots at 15% (runs 4 and 5, 143.0 and 143.5 mV in the model), and selection without the timing guard (the
-   ceiling, 121.29 mV after 40 minutes, flattening). The limits are the timing guard, which holds the guarded runs
-   near 142 mV on paths whose budgets are a few picoseconds, the tool's straps being tied only to the start's metal
-   (new straps are not joined to each other), and the quarter of every gcell's free tracks kept as spare.
-3. **Verification costs most of the cut.** Extraction moves the worst setup path by about 0.2 ps and port paths by
-   a few femtoseconds through couplings that the estimate does not see: weak drivers (7 to 14 kOhm) beside new metal
-   beyond one track, and loads on clock nets, which shift the port budgets that the SDC takes from the clock's mean
-   arrival. signoff reports slack to 1 fs, so the bar sees them. The back-out then removes the groups near the
-   failing paths and refills; in the judged run this took the model from 142.92 to 181.12 mV (178.20 mV in signoff).
-   The tool's own after-figure comes from the start's factorization with the shipped updates; a snapshot of the
-   written database gave 178.17 mV against the report's 181.12 mV (1.4% of the worst drop).
-4. **5% bar.** Every standard cell of the full block is above 5% at the start under the 50 um bump lattice, with the
-   12 SRAMs drawing 49 of 82 mA at the fakeram7 views' placeholder power. Straps on M4 to M6 cannot bring the block
-   under 5%. The saturation solve examines only the worst 20 cells above the limit, and its lower bound was 0 mV for
-   every one of them, so none is shown unfixable and the rest are neither shown unfixable nor fixed.
-5. **Port clock period.** The port clock's own setup group ends at 86.8 ps, 10.8% of its 800 ps period; the block's
-   WNS (54.6 ps) lies within 5 to 10% of both periods. A period near 760 ps would bring the group inside, which means
-   a new start.
-6. **Timing guard.** Liberty drive resistance and Elmore delay make the estimate of one net's added delay
-   conservative (1.2 to 2.6 times on the gcd fixture), yet the estimate misses couplings beyond one track and the
-   slew that a clock net's load passes down its tree. Nets driven by ports take the scene's median drive. The charge
-   of a candidate inside a batch is still a cone sum until the batch is settled.
-7. **Reduced block in CI.** The tool runs two selection batches of 100 there, to keep CI short, and cut the worst drop
-   by 3.4% (signoff) at e18d1bb against 4.4% at ce50e09; the cause of the difference was not measured.
-8. **signoff `ir` judges macros.** It names SRAMs and clock buffers as the worst instances, while the specification
-   judges standard cells only. flow/combined_drop.py gives the figure over standard cells from signoff's own voltage
-   files.
-9. **TNS.** signoff reports each scene's worst slack but no TNS. flow/scene_tns.py runs each of signoff's own timing
-   sessions again and asks for both.
-10. **Router markers on the reduced start.** The stock flow leaves 57 router-checker markers on the reduced start, so
-    signoff's routing check fails there before any edit; CI fails only on a check that passes on the start and fails
-    on the result.
-11. **Rule checks.** The region check does not see a supply wire inside an SRAM obstruction away from its pins. It
-    removes every group that touches a flagged marker, even where one of two groups would do. The snapshot reads the
-    router's patch rectangles from a DEF of the block; the forms `MASK n RECT` and a RECT after a point other than the
-    first are not read (neither occurs in the flow's DEF).
-12. **ECO trial.** The detailed router moved nets that were not on its list, 12 clock nets among them on the full
-    block, and took 28 minutes and 15.7 GB there. On the rerouted copies signoff ran routing and frozen only. 153 of the 200 nets on the reduced block lay beside the tool's M3
-    pads, so the M4 to M6 reserve was exercised by 47 nets there. The trial has no test in CI.
-13. **Run time.** Every full-size figure was measured while other jobs shared the machine (flows, signoff runs and a
-    second tool run), so the times are upper figures of a loaded 15-core machine.
-14. **Placement check.** check_placement marks vertical M2 and M3 supply wires as blocking the pin layers of the
-    cells beneath them. The tool writes each stack's M3 landing pad (18 by 37 nm, across the rail) as a supply wire,
-    so cells with M2 pins on either side of it (DFFASRHQNx1) fail signoff's placement check (162 cells in run 8).
-    Candidate legality does not know this rule yet; the pad would have to be drawn as part of the via or kept off
-    such cells.
-15. **Not built.** The header parser and the netlist-drop replay of the second release.
-16. **LVS.** The flow's `make lvs` fails as installed; signoff's lvs is used instead.
+1. **Port clock window.** The port clock's own setup group ends at 80.9 ps, 10.6% of its 760 ps period, above the
+   window. Attempts: 800 ps (86.8 ps, 10.8%), 760 ps (this start), and 770 ps with a 70 ps repair margin (82.2 ps,
+   10.7%, with the core group down to 4.6%). Repair lifts the port's input paths to its margin and a little above
+   it whatever the period, while the core's SRAM paths lose 16 to 24 ps in detailed routing, so one global margin
+   cannot serve both windows. A fourth start repairs the core clocks 25 ps further through a flow-only uncertainty;
+   it has not finished.
+2. **Electrical check of the start.** 48 to 53 pins of one net (net8331, 111 loads on a BUFx10 placed by the
+   placement repair) are over the 320 ps slew limit, worst 388 ps at the fast corner. The stock flow's repair steps
+   leave them; signoff's electrical check fails on the start and on every result built on it. The lattice start
+   passed.
+3. **Release run not made.** `make full` from a clean checkout, its whole signoff runs of the tool's result and the
+   ECO trial on it are not done; the tool's figures above come from judged trials with the committed configuration
+   copied to absolute paths and 6 jobs.
+4. **No signoff record row.** The whole signoff runs end with the record check in error: runs/signoff.csv has no
+   row, since no run was made with `--record`.
+5. **Fallback set.** On the full block every chosen group lies within 1 um of a critical or clock net, so the
+   fallback set timed beside round 1 is empty and cannot stand in when later rounds fail.
+6. **Guard estimate.** Extraction moves port paths through their clock tree's reference register and nets whose
+   coupling no group shows (metal above a wire changes its coupling to other wires). The guard charges the port
+   reference tree with a reserve of the whole register-latency spread, which closes such trees to any load once a
+   port path is within that spread of the WNS. The back-out extracts up to twice the job count of groups alone as
+   supply metal to rank them; other groups keep the split of the scratch extraction.
+7. **5% bar.** It holds at the start under pin feeds, so no cell is examined for a lower bound; the bound is built
+   but not exercised at full size.
+8. **signoff `ir` judges macros.** The specification judges standard cells only; flow/combined_drop.py takes the
+   figure over standard cells from signoff's own voltage files.
+9. **TNS and own groups.** signoff reports each scene's worst slack but no TNS and no per-clock group. 
+   flow/scene_tns.py runs each of signoff's timing sessions again and asks for both.
+10. **ECO trial.** A free incremental route moves unlisted nets (on the reduced block four clock nets with
+    non-default rules, whose pins the router flags beside the rails, and one net beside a rerouted one). Holding
+    every unlisted net as special wiring keeps them, but the router then leaves 72 corner-spacing and end-of-line
+    markers against the held wires, so the trial target routes free and lists the moved nets.
+11. **Rule checks.** The region check does not see a supply wire inside an SRAM obstruction away from its pins, and
+    removes every group that touches a flagged marker. The snapshot does not read `MASK n RECT` patches.
+12. **CI time.** The rehearsal took 1,222 s against the aim of 1,200 s; the reduced flow is 869 s of it.
+13. **Run time.** Every full-size time was measured with other jobs on the machine.
+14. **Not built.** The header parser and the netlist-drop replay of the second release.
+15. **LVS.** The flow's `make lvs` fails as installed; signoff's lvs is used instead.
+16. **Placeholder SRAM power.** The fakeram7 Liberty files carry the same placeholder power for every size, which
+    the model and signoff both load onto the macros.

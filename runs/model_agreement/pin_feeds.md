@@ -201,3 +201,5 @@ commit a59fa46. The snapshots are the tool's own: the start's from that trial's 
 | start | VSS | 6.420 | 6.421 | 0.0107 | 0.167% |
 | tool trial, run 1 | VDD | 7.660 | 7.660 | 0.0115 | 0.150% |
 | tool trial, run 1 | VSS | 6.420 | 6.421 | 0.0107 | 0.167% |
+| tool trial, run 2 | VDD | 4.383 | 4.383 | 0.0116 | 0.265% |
+| tool trial, run 2 | VSS | 6.420 | 6.421 | 0.0107 | 0.167% |

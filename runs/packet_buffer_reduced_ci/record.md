@@ -226,3 +226,24 @@ route and pin access, but that was not measured here.
 - doc/test_blocks.rst still describes the 110 um die.
 - The CI rehearsal in a fresh clone was not run. The tool, signoff on its result and the comparison were not run
   on this die.
+
+## Rehearsal at commit 41e196a
+
+`.ci/run` ran in a fresh clone of commit 41e196a with an empty build folder and an empty HOME and passed in 1,222 s,
+on a machine that was also running a full-size flow and two full-size signoff runs. The reduced start on its die
+sized for 65% utilization took 869 s (synthesis 36 s, floorplan 79 s, placement 208 s, clock tree 39 s, global route
+78 s, detailed route 365 s, finish 64 s). 589 unit tests passed in 651 s beside the flow, and the 6 planted faults
+were caught.
+
+| figure | start | tool |
+|---|---|---|
+| worst combined drop over standard cells (signoff ir) | 8.78 mV | 6.10 mV (30.5% lower) |
+| standard cells above 5% | 0 | 0 |
+| setup WNS, slow / typical / fast, both modes | 88.498 / 198.413 / 258.269 ps | the same |
+| hold WNS, slow / typical / fast, both modes | 34.060 / 20.202 / 7.943 ps | 34.060 / 20.202 / 7.967 ps |
+| TNS, every scene | 0 | 0 |
+| routing, grid, placement | pass | pass |
+| frozen | not applicable | pass |
+
+The tool took 12 candidates in its selection batches, round 1 passed in all six scenes, and 12 groups shipped.
+flow/compare_runs.py: every compared bar holds. drc and lvs are not in CI's signoff list.
