@@ -900,12 +900,13 @@ logic draws a few percent more, and its drop scales with that.
      - new start, signoff ``ir``
    * - worst drop
      - 12 to 23 mV (1.8% to 3.2%)
-     - not yet measured
+     - 13.98 mV (2.0%), at a port clock buffer of 52.8 uA
    * - cells above 5% of VDD (35 mV)
      - none
-     - not yet measured
+     - none
 
-The 5% limit is therefore expected to hold at the start, and the 20% cut and the baseline are the binding drop bars.
+The judged start (``runs/packet_buffer_start``) confirms it: the 5% limit holds there, and the 20% cut and the
+baseline are the binding drop bars.
 Nearly all of the worst cells' drop lies in their own rail and stack, so the cut has to come from metal below M5
 (M4 straps over the rails and new stacks down to them). The M5 and M6 paths above carry under a millivolt a net.
 
@@ -927,4 +928,5 @@ held to ``time_limit_s`` by the rules of `Verification and back-out`_: selection
 finish, the rule check of round 1's set runs beside its timing, a later round starts only where it can still end in
 time, and the fallback set timed beside round 1 leaves a non-empty set that passed where no later round does. The
 full block's configuration holds the run to 1,740 s, with ``finish_s`` of 420 s for the rule check and the output.
-The run time of the new start, with each stage's time, is not yet measured.
+On the new start, judged trials of the tool took 465 s and 703 s on 6 jobs (``runs/packet_buffer_tool_trials``,
+which gives each stage's time).
