@@ -121,10 +121,10 @@ start) and record (no runs/signoff.csv row). Everything else passes, frozen incl
 | hold WNS, slow / typical / fast, both modes | 18.980 / 18.614 / 5.806 ps | 9.469 / 12.298 / 5.805 ps |
 | TNS, every scene | 0 | 0 |
 
-The fill takes the region's worst from 13.98 to 3.39 mV, so the block's worst moves to the next hot spot, a clock
-buffer of the abort-sync tree's rail stub at the bottom of the core (clkbuf_4_0__f_abort_sync.clk beside it), at 74%
-of the start's worst. It costs 7.0 ps of slow setup WNS and 9.5 ps of slow hold WNS: the straps run beside every
-signal wire of the region on M5 and M6.
+The fill takes the region's worst from 13.98 to 3.39 mV, so the block's worst moves to the next hot spot outside
+it, a buffer beside the abort-sync clock tree's buffer clkbuf_4_0__f_abort_sync.clk, at 74% of the start's worst.
+It costs 7.0 ps of slow setup WNS and 9.5 ps of slow hold WNS, through the coupling that its straps add to the
+region's signal wires.
 
 ## Nets counted as rerouted on the earlier results
 
