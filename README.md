@@ -60,12 +60,12 @@ is signed off for release 1.0. Figures name their run record under runs/ and the
 |---|---|---|---|
 | start: each clock's own setup group within 5 to 10% of its period (slow corner, mode func) | open for the port clock | core and bypass 58.8 ps (5.9%); port 80.9 ps, 10.6% of 760 ps; three starts tried | runs/packet_buffer_start, commit c5d6bb5 |
 | worst combined drop 20% below the start | met in a judged trial | signoff over standard cells: 13.98 to 8.91 mV (36.3%) | runs/packet_buffer_tool_trials run 2, commit 41e196a |
-| below the baseline's whole-block worst combined drop, with timing kept | met in a judged trial | baseline 10.30 mV; tool 8.91 mV with every scene's WNS and TNS held | runs/packet_buffer_baseline, runs/packet_buffer_tool_trials run 2 |
+| below the baseline's whole-block worst combined drop, with timing kept | met in a judged trial | baseline 10.30 mV (26.3% below the start; 3.39 mV inside its region), losing 7.0 ps of slow setup and 9.5 ps of slow hold WNS; tool 8.91 mV with every scene's WNS and TNS held | runs/packet_buffer_baseline, runs/packet_buffer_tool_trials run 2 |
 | no standard cell above 5% of VDD | met | no cell above 5% at the start (worst 2.0%) or after the tool | runs/packet_buffer_start, runs/packet_buffer_tool_trials |
 | setup and hold WNS and TNS no worse than the start at 1 fs, every scene of both modes | met in a judged trial | slow setup 58.763 to 58.790 ps, typical and fast setup and every hold WNS unchanged, TNS 0 everywhere | runs/packet_buffer_tool_trials run 2 |
 | no cell added, removed, resized or moved; equiv and lvs | frozen and lvs met in the trial; equiv not run on it | signoff frozen and lvs pass | runs/packet_buffer_tool_trials run 2 |
 | no new DRC violation, open, short or router marker; placement; every shape connected | met in the trial | signoff routing, drc, grid and placement pass; the tool's connectivity check passes | runs/packet_buffer_tool_trials run 2 |
-| model within 2% of the worst drop at every standard cell, both nets | met on the start and both trial results; baseline not compared | at most 0.265% (VDD) and 0.167% (VSS) | runs/model_agreement/pin_feeds.md |
+| model within 2% of the worst drop at every standard cell, both nets | met on the start, the baseline and both trial results | at most 0.265% (VDD) and 0.185% (VSS) | runs/model_agreement/pin_feeds.md |
 | `jessamine augment` under 30 minutes | met in the trials | 465 s and 703 s on 6 jobs, with a flow, signoff runs and CI on the machine | runs/packet_buffer_tool_trials |
 | reserve held and the ECO trial completes | open on the new start | the trial was not run on its results; on the reduced block it passes with the router free (5 unlisted nets moved, 4 of them clock nets) and fails with them held (72 new markers) | runs/packet_buffer_reduced_eco |
 | straps beside critical nets, with timing kept | met in a judged trial | 25 of the 39 shipped groups (33 shapes) lie within coupling distance of nets near the setup or hold WNS, all with timing kept | runs/packet_buffer_tool_trials run 2 |

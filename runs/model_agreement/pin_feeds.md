@@ -203,3 +203,9 @@ commit a59fa46. The snapshots are the tool's own: the start's from that trial's 
 | tool trial, run 1 | VSS | 6.420 | 6.421 | 0.0107 | 0.167% |
 | tool trial, run 2 | VDD | 4.383 | 4.383 | 0.0116 | 0.265% |
 | tool trial, run 2 | VSS | 6.420 | 6.421 | 0.0107 | 0.167% |
+| baseline | VDD | 5.351 | 5.351 | 0.0115 | 0.215% |
+| baseline | VSS | 5.794 | 5.795 | 0.0107 | 0.185% |
+
+The baseline's snapshot is the tool's `analyze` of the baseline database (commit e95605d), compared with the
+baseline's whole signoff run (runs/packet_buffer_baseline). Its feed nodes are more than the start's (4,992 and
+4,987 against 3,982) because the baseline's new M6 straps cross the pin shapes.
