@@ -215,7 +215,8 @@ a pattern that matches no file or a layer that the tool does not support stops t
    * - timing
      - corners
      - ``["slow", "fast"]``
-     - corners timed in each mode; slow and fast are required, typical may be added
+     - corners timed in each mode; slow and fast are required. Add typical where sign-off judges it, as signoff
+       does: a run guarded at slow and fast alone lost typical setup WNS on the packet buffer
    * - run
      - jobs
      - 4
