@@ -93,8 +93,9 @@ Missed targets, failing checks and parts not yet built, each with its reason.
 3. **Release run not made.** `make full` from a clean checkout, its whole signoff runs of the tool's result and the
    ECO trial on it are not done; the tool's figures above come from judged trials with the committed configuration
    copied to absolute paths and 6 jobs.
-4. **No signoff record row.** The whole signoff runs end with the record check in error: runs/signoff.csv has no
-   row, since no run was made with `--record`.
+4. **signoff record rows.** runs/signoff.csv holds the start's figures from a whole run with `--record` (commit
+   923bc14); the baseline and the tool's result have no row yet, so their whole runs end with the record check in
+   error.
 5. **Fallback set.** On the full block every chosen group lies within 1 um of a critical or clock net, so the
    fallback set timed beside round 1 is empty and cannot stand in when later rounds fail.
 6. **Guard estimate.** Extraction moves port paths through their clock tree's reference register and nets whose

@@ -105,7 +105,8 @@ The verdict is FAIL on two checks:
   the fast one. They are the 111 loads of one net (net8331, driven by the placement repair's buffer place8332, a
   BUFx10, with 90 fF at the slow corner). The flow's own final report sees the same violations; its repair steps
   leave them. The lattice start, built from the same settings at an 800 ps port clock, passed this check.
-- record: runs/signoff.csv has no row for the start, since no run was made with `--record`.
+- record: runs/signoff.csv had no row for the start. A second whole run with `--record` (build/packet_buffer/judge/
+  start_record) wrote it (runs/signoff.csv) with the same verdict on every other check.
 
 ## Clock windows
 
