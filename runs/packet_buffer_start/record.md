@@ -108,6 +108,9 @@ The verdict is FAIL on two checks:
 - record: runs/signoff.csv had no row for the start. A second whole run with `--record` (build/packet_buffer/judge/
   start_record) wrote it (runs/signoff.csv) with the same verdict on every other check.
 
+The slew misses now stand on signoff/pending with their reason; `signoff run ... --only electrical` then reads them
+as open (build/packet_buffer/judge/check_pending).
+
 ## Clock windows
 
 Each clock's own setup group must end within 5 to 10% of its period at the slow corner in mode func. The core and
