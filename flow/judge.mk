@@ -1,5 +1,7 @@
 VOLTS ?= 0.7
 SIGNOFF_ONLY ?=
+# set to 1 to renew the variant's row of runs/signoff.csv from the judgement (whole runs outside CI only)
+SIGNOFF_RECORD ?=
 OPENROAD_PYTHON := openroad -no_init -no_splash -exit -python
 
 # start drop map, baseline and judgement of one block
@@ -47,7 +49,7 @@ $(ROOT)/build/$(2)/baseline/6_final.gds: $(ROOT)/build/$(2)/baseline/6_final.odb
 	cp $(ROOT)/build/$(2)/baseline/orfs/results/6_final.gds $(ROOT)/build/$(2)/baseline/6_final.gds
 
 judge-start$(1): $(ROOT)/build/$(2)/start/6_final.odb
-	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=start -j $(NUM_CORES) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=start -j $(NUM_CORES) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_RECORD),--record) \
 		--out build/$(2)/judge/start
 
 # combined drop over the ir output of a judgement that ran ir
@@ -56,7 +58,7 @@ drop-judged-start$(1):
 		--volts $(VOLTS) --out build/$(2)/judge/start/drop.tsv --summary build/$(2)/judge/start/drop.json
 
 judge-baseline$(1): $(ROOT)/build/$(2)/baseline/6_final.gds
-	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=baseline -j $(NUM_CORES) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=baseline -j $(NUM_CORES) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_RECORD),--record) \
 		--out build/$(2)/judge/baseline
 
 drop-judged-baseline$(1):
@@ -65,7 +67,7 @@ drop-judged-baseline$(1):
 		--out build/$(2)/judge/baseline/drop.tsv --summary build/$(2)/judge/baseline/drop.json
 
 judge-tool$(1):
-	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=tool -j $(NUM_CORES) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=tool -j $(NUM_CORES) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_RECORD),--record) \
 		--out build/$(2)/judge/tool
 
 drop-judged-tool$(1):
