@@ -704,6 +704,14 @@ The formats of ``changes.tsv``, ``fit.tsv``, ``hotspots.tsv``, ``unfixable.tsv``
 are given in the document Change list and report formats. ``rounds.tsv`` and ``charges.tsv`` are described under
 `Verification and back-out`_.
 
+**After figures.** The report's after figures, ``drops_after.tsv`` and each hot spot's after drop come from a
+snapshot of the written ``augmented.odb`` (under ``DIR/written/``), solved with the start's instance power, since no
+cell changes. The start's model with the shipped shapes added by low-rank updates, which selection and the
+saturation solve use, is compared with it at every standard cell, and the report's notes give the largest
+difference on each net in millivolts, as a share of that net's worst drop, and at which cell. A written copy whose
+instances differ from the start's stops the run with status 1. A run that ships nothing writes no copy and reports
+the start's model.
+
 ``stages.tsv`` has one row for each stage, with its name, its start and length in seconds from the start of the run,
 and a note (the groups that selection took and whether its time was cut, for example). The report's stage-time table
 gives the same rows and the run's wall time. A stage that starts before the one above it ends ran beside it: the

@@ -378,9 +378,10 @@ Reading the report
 
 ``report.txt`` opens with a table of the standard cells' worst VDD drop, worst VSS rise and worst combined drop
 before and after, the cells above the drop limit and above the hot-spot threshold, and the cut of the worst combined
-drop. The after figures come from the tool's model of the start with the shipped shapes added. The judged figure is
-signoff's, on ``augmented.odb`` in a fresh process, and it can differ from the report's by a percent or two of the
-worst drop.
+drop. The after figures come from a snapshot of the written ``augmented.odb`` with the start's instance power, and a
+note gives how far the model that selection used (the start's with the shipped shapes added) lies from it. The
+judged figure is signoff's, on ``augmented.odb`` in a fresh process; on the packet buffer the two agree within a
+fraction of a percent of the worst drop (runs/model_agreement).
 
 The sections that follow are these:
 
@@ -540,8 +541,8 @@ Limits
   does not reach, through couplings beyond one track and loads on clock nets that shift port budgets taken from the
   clock's mean arrival. Verification then backs out groups near the failing paths, and on a large block this can
   cost most of selection's gain. Each round costs one extraction and one timing of every scene.
-* The report's after figure is the model of the start with the shipped shapes added. A model of the written
-  database has differed from it by 1.4% of the worst drop.
+* The snapshot of the written copy adds a minute or two to a run of the full packet buffer's size. The model that
+  selection scores with has differed from it by up to 1.8% of the worst drop on the earlier bump-fed start.
 * Drop is judged over standard cells only. The fakeram7 views carry placeholder power, which the model loads onto
   the macros as the sign-off analysis does.
 * The saturation solve examines only the 20 worst cells above the limit. The others are neither shown unfixable nor

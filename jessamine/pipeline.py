@@ -562,9 +562,38 @@ class Augment:
                                    f"{out / 'connectivity.log'}")
 
             final = model.with_candidates(shipped)
-            write_drop_map(out / "drops_after.tsv", snapshot, final)
+        written = final
+        if rows:
+            with clock.stage("snapshot of the written copy"):
+                written = self.written_model(augmented, snapshot, final, settings)
+        write_drop_map(out / "drops_after.tsv", snapshot, written)
         return self._report(snapshot, model, final, result, shipped, generation, outcome, guard, protection,
-                            reserve, settings, pool)
+                            reserve, settings, pool, written)
+
+    def written_model(self, augmented, snapshot, final, settings):
+        """The drop model of the written copy: a snapshot of augmented.odb with the start's instance power. The
+        report's after figures come from it, and a note gives the largest difference at a standard cell between it
+        and the start's model with the shipped shapes added by low-rank updates."""
+        config, folder = self.config, self.out / "written"
+        copy = read_snapshot.run(augmented, folder / "snapshot", supply_of(config), config.resistance,
+                                 feed_points(config), self.out / "power" / "power.tsv", folder / "snapshot.log")
+        if list(copy.meta["instances"]) != list(snapshot.meta["instances"]):
+            raise RunError("the written copy's instances differ from the start's; see "
+                           f"{folder / 'snapshot.log'}")
+        written = DropModel.from_snapshot(copy)
+        cells = written.cells
+        updated, judged = final.instance_drops(), written.instance_drops()
+        parts = []
+        for net in ("vdd", "vss"):
+            difference = np.abs(getattr(updated, net)[cells] - getattr(judged, net)[cells])
+            worst = float(getattr(judged, net)[cells].max())
+            at = int(cells[int(np.argmax(difference))])
+            share = 100 * float(difference.max()) / worst if worst > 0 else 0.0
+            parts.append(f"{net.upper()} {difference.max() * 1e3:.4f} mV ({share:.3f}% of the worst) at "
+                         f"{snapshot.meta['instances'][at]}")
+        self.notes.append("after figures from a snapshot of augmented.odb; the start's model with the shipped "
+                          "shapes added differs from it by at most " + ", ".join(parts))
+        return written
 
     def critical_nets(self, context, groups):
         """Nets near the setup or hold WNS among those that the groups couple to. Periods come from the SDC that
@@ -621,7 +650,10 @@ class Augment:
         return kept
 
     def _report(self, snapshot, start, final, result, shipped, generation, outcome, guard, protection, reserve,
-                settings, pool):
+                settings, pool, written=None):
+        """final is the start's model with the shipped shapes as updates, which the saturation solve extends;
+        written, the model of the written copy, gives the after figures (final where nothing was written)."""
+        written = final if written is None else written
         report_began = self.clock.clock()
         config, out, meta = self.config, self.out, snapshot.meta
         shipped_ids = {candidate.id for candidate in shipped}
@@ -632,10 +664,10 @@ class Augment:
             state.taken = [cid for cid in state.taken if cid in shipped_ids]
         selection.assign_reasons(result, settings, generation.barred)
 
-        before, after = start.instance_drops(), final.instance_drops()
+        before, after = start.instance_drops(), written.instance_drops()
         summary = report.Summary(design=meta["design"], volts=config.volts, limit_pct=config.drop_limit_pct,
                                  threshold_pct=config.hotspot_pct, before=figures(start, settings),
-                                 after=figures(final, settings))
+                                 after=figures(written, settings))
         summary.hotspots = report.hotspot_rows(result.states, meta["instances"], meta["dbu"], before, after)
         shapes = {}
         for candidate in shipped:
