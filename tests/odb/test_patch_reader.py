@@ -95,3 +95,10 @@ def test_reader_imports_without_openroad():
     done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=60)
     assert done.returncode == 0, done.stderr
     assert done.stdout.strip() == "imported"
+
+
+def test_patch_with_a_mask_number(tmp_path):
+    path = tmp_path / "mask.def"
+    path.write_text(def_text("    - n1 ( u1 Y ) ( u2 A ) + USE SIGNAL\n"
+                             "      + ROUTED M2 ( 48861 86211 ) MASK 1 RECT ( -23 -9 0 9 ) ;\n"))
+    assert plain(read_patches(path, LEVELS)) == [("n1", 2, 48838, 86202, 48861, 86220)]
