@@ -79,39 +79,51 @@ serial-%:
 
 # full-size runs, outside CI: every judgement is a whole signoff run with --record, which renews the variant's row of
 # runs/signoff.csv. The ceiling is selection without the timing guard under the tool's other rules, with hot spots
-# drawn down to half the start's worst drop. Steps that need no result of each other run two at a time, paired so
-# that at most one whole signoff run (whose rtl check alone takes about 21 GB) runs beside a lighter job.
+# drawn down to half the start's worst drop. Steps run side by side where one needs nothing of the other, but whole
+# signoff runs go one at a time (the rtl check alone takes about 21 GB), the tool's first, and the ECO trial (about
+# 15 GB) beside the last.
 FULL_JUDGE = $(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) SIGNOFF_RECORD=1
 
-.PHONY: full full-judge-start full-judge-baseline full-side full-eco
+.PHONY: full full-flow full-drop-start full-baseline full-ceiling full-tool full-judge-tool full-judge-start \
+	full-judge-baseline full-eco full-compare
 
 full:
+	$(MAKE) -j 3 full-compare
+
+full-flow:
 	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) start activity
+
+full-drop-start: full-flow
 	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) drop-start
-	$(MAKE) -j 2 serial-full-judge-start serial-full-side
-	$(MAKE) -j 2 serial-full-judge-baseline serial-full-eco
+
+full-baseline: full-drop-start
+	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) baseline
+
+full-ceiling: full-flow
+	$(PYTHON) flow/ceiling.py --config designs/packet_buffer/jessamine.toml --out build/packet_buffer/ceiling \
+		--minutes 30 --hotspot-share 0.5
+
+full-tool: full-flow
+	$(MAKE) NUM_CORES=$(NUM_CORES) tool
+
+# a judgement whose verdict is FAIL still writes its report; compare_runs fails the target on a missed bar or a
+# missing figure
+full-judge-tool: full-tool
 	-$(FULL_JUDGE) judge-tool
+
+full-judge-start: full-judge-tool
+	-$(FULL_JUDGE) judge-start
+
+full-judge-baseline: full-judge-start full-baseline
+	-$(FULL_JUDGE) judge-baseline
+
+# the trial's exit status is kept, so that the judgements still run and the target fails at its end
+full-eco: full-tool full-judge-start
+	rm -f build/packet_buffer/eco.status
+	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) eco-trial; echo $$? > build/packet_buffer/eco.status
+
+full-compare: full-judge-baseline full-eco full-ceiling
 	$(MAKE) -f flow/Makefile drop-judged-start drop-judged-baseline drop-judged-tool
 	$(PYTHON) flow/compare_runs.py build/packet_buffer/judge/start build/packet_buffer/judge/tool \
 		--drop-cut 20 --baseline build/packet_buffer/judge/baseline
 	@test "$$(cat build/packet_buffer/eco.status)" = 0 || { echo "full: the ECO trial failed (build/packet_buffer/eco)"; exit 1; }
-
-# a judgement whose verdict is FAIL still writes its report; compare_runs fails the target on a missed bar or a
-# missing figure
-full-judge-start:
-	-$(FULL_JUDGE) judge-start
-
-full-judge-baseline:
-	-$(FULL_JUDGE) judge-baseline
-
-# baseline, ceiling and the tool's run, one after another beside the start's judgement
-full-side:
-	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) baseline
-	$(PYTHON) flow/ceiling.py --config designs/packet_buffer/jessamine.toml --out build/packet_buffer/ceiling \
-		--minutes 30 --hotspot-share 0.5
-	$(MAKE) NUM_CORES=$(NUM_CORES) tool
-
-# the trial's exit status is kept, so that the tool's judgement still runs and the target fails at its end
-full-eco:
-	rm -f build/packet_buffer/eco.status
-	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) eco-trial; echo $$? > build/packet_buffer/eco.status
