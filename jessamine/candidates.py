@@ -1431,7 +1431,6 @@ def assemble(layout, rows, number, net, kind, hotspot, protection=None, reserve=
 
     for number_of_via, (via, shape) in enumerate(zip(vias, shapes)):
         cut = rules.cut(via.layer)
-        rows_, cols_ = via.cuts
         x, y = _center(via.box)
         ends = []
         for side, (layer, box) in enumerate(((cut.below, shape.below), (cut.above, shape.above))):
@@ -1447,7 +1446,7 @@ def assemble(layout, rows, number, net, kind, hotspot, protection=None, reserve=
                 raise CandidateError(f"{via.layer} at {x},{y}: no {layer} metal and grid node of the net in reach")
             anchors.append(found[0])
             ends.append(found)
-        ohms = cut.ohms / (rows_ * cols_) + ends[0][1] + ends[1][1]
+        ohms = cut.ohms / sum(cut.cut_count(box) for box in shape.cuts) + ends[0][1] + ends[1][1]
         if ohms <= 0:
             raise CandidateError(f"{via.layer} has no resistance in the table")
         edges.append((ends[0][0], ends[1][0], 1.0 / ohms))

@@ -115,10 +115,22 @@ class CutRule:
     enclosure_above: int
     array: int
     ohms: float = 0.0
+    classes: tuple = ()
 
     def across_for(self, width):
         fitting = [size for size in self.across if size <= width]
         return max(fitting) if fitting else self.across[0]
+
+    def cut_count(self, box):
+        """Cuts that one cut box counts for in the drop model. The sign-off analysis counts a long cut as
+        the number of cuts that its cut class names, so a bar via has a fraction of one cut's resistance."""
+        width, height = box[2] - box[0], box[3] - box[1]
+        for short, length, cuts in self.classes:
+            if width == short and (length is None or height == length):
+                return cuts
+            if height == short and (length is None or width == length):
+                return cuts
+        return 1
 
 
 @dataclass
@@ -184,7 +196,9 @@ class Rules:
                 across=kit["across"], aligned=max(kit["aligned"], int(cut.get("spacing", 0))),
                 corner=max(kit["corner"], int(cut.get("spacing", 0))),
                 enclosure_below=max(kit["enclosure"][0], below), enclosure_above=max(kit["enclosure"][1], above),
-                array=kit["array"], ohms=float(cut.get("ohms", 0.0)))
+                array=kit["array"], ohms=float(cut.get("ohms", 0.0)),
+                classes=tuple((int(item["width"]), None if item.get("length") is None else int(item["length"]),
+                               int(item["cuts"])) for item in cut.get("classes", []) if item.get("cuts")))
         return cls(metals, cuts)
 
 
