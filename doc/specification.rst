@@ -312,8 +312,9 @@ The snapshot is read once from the database into arrays.
 
 * **Grid graph.** One graph a supply net. Nodes are via positions, wire ends and junctions of special wires on M1 to
   M6, and one tap node on the M1 rail for each instance supply pin. An edge is a wire piece (sheet resistance times
-  length over width) or a via array (cut resistance over the cut count). Macro supply pins on M4 are nodes of the
-  graph.
+  length over width) or a via array (cut resistance over the cut count). A bar cut counts as the number of cuts
+  that its LEF58 cut class names, as in the sign-off analysis, in the snapshot and in a candidate's update alike.
+  Macro supply pins on M4 are nodes of the graph.
 * **Loads.** Each instance's current is its total power at the typical corner, from OpenSTA with the workload's
   activity, divided by the supply voltage. Physical-only cells (taps, fill, decap) draw nothing. Macros draw their
   Liberty power at the workload's activity, spread over their supply pins as the sign-off analysis spreads it.
@@ -397,7 +398,10 @@ Candidates are ranked by their first-order benefit from one adjoint solve. The o
 smooth maximum of the combined drop plus the total excess of combined drop above the drop limit. The gradient of Φ
 with respect to the conductance g of an edge between nodes a and b is -(λa - λb)(va - vb), where λ solves the
 transposed system with dΦ/dv on the right. A strap has no load, so it reduces to conductances between its anchors.
-The best candidates are then scored exactly with a low-rank update of the factorization.
+The best candidates are then scored exactly with a low-rank update of the factorization. An update joins the start's
+nodes as they are. The sign-off analysis instead places a rail's nodes again when a new via lands on it, which can
+move the nodes of the rail's via arrays and drop links that carried current beside the rail. The scored figure can
+therefore differ from that of the written copy, and the report gives both (see `Outputs`_).
 
 Candidates are taken in batches of ``batch`` by exact benefit for each unit of track that they consume. A taken
 candidate excludes its neighbours on adjacent tracks until the next batch, as in the move-and-fix rule for pads in
