@@ -86,8 +86,8 @@ serial-%:
 # full-size runs, outside CI: every judgement is a whole signoff run with --record, which renews the variant's row of
 # runs/signoff.csv. The ceiling is selection without the timing guard under the tool's other rules, with hot spots
 # drawn down to half the start's worst drop. Steps run side by side where one needs nothing of the other, but whole
-# signoff runs go one at a time (the rtl check alone takes about 21 GB), the tool's first, and the ECO trial (about
-# 15 GB) beside the last.
+# signoff runs go one at a time, the tool's first, and the ECO trial (about 15 GB) after them: while a whole run's
+# rtl check held two yosys sessions of about 16 GB each, 43 of the machine's 47 GB were in use.
 FULL_JUDGE = $(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) SIGNOFF_RECORD=1
 
 .PHONY: full full-flow full-drop-start full-baseline full-ceiling full-tool full-judge-tool full-judge-start \
@@ -123,8 +123,8 @@ full-judge-start: full-judge-tool
 full-judge-baseline: full-judge-start full-baseline
 	-$(FULL_JUDGE) judge-baseline
 
-# the trial's exit status is kept, so that the judgements still run and the target fails at its end
-full-eco: full-tool full-judge-start
+# the trial's exit status is kept, so that the comparison still runs and the target fails at its end
+full-eco: full-tool full-judge-baseline
 	rm -f build/packet_buffer/eco.status
 	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) eco-trial; echo $$? > build/packet_buffer/eco.status
 
