@@ -272,11 +272,15 @@ the kit does not have is an input error.
      - ``true``
      - runs the rule check of round 1's set beside its timing; with ``false`` the shipped set is checked after
        verification
+   * - run
+     - written_check_groups
+     - 4
+     - most groups tried in each pass of the written-copy check (see `Outputs`_); 0 turns the check off
 
 The supply voltage must lie between 0 and 2 V, the percentages between 0 and 100, and ``jobs``, ``rounds``, ``batch``,
 ``batches``, ``window_um``, ``selection_s``, ``time_limit_s``, ``round_s`` and ``finish_s`` must be positive.
-``refill_s`` must not be negative, and ``round_s`` and ``finish_s`` together must leave time for selection within
-``time_limit_s``. A configuration that breaks any of these is an input error.
+``refill_s`` and ``written_check_groups`` must not be negative, and ``round_s`` and ``finish_s`` together must leave
+time for selection within ``time_limit_s``. A configuration that breaks any of these is an input error.
 
 The drop limit is the block's share of the chip's 10% drop budget. The package and the top level hold the other
 half. In a hierarchy each level gets its own share, because the drops of the levels add, and the shares together stay
@@ -715,6 +719,32 @@ saturation solve use, is compared with it at every standard cell, and the report
 difference on each net in millivolts, as a share of that net's worst drop, and at which cell. A written copy whose
 instances differ from the start's stops the run with status 1. A run that ships nothing writes no copy and reports
 the start's model.
+
+**Written-copy check.** A new V2 on an M2 rail makes the snapshot place the rail's nodes again, as the sign-off
+analysis does (see `Selection`_). This moves the nodes of the rail's V1 arrays and can make a hot spot worse in the
+written copy while the updates score a gain. The written model is therefore checked once its figures are taken, where
+at least one group shipped and ``written_check_groups`` is above 0. The standard cell with the worst combined drop in
+the written model is found, and its written figure is compared with that of the start's model with the shipped shapes
+added by updates. Where the written figure is higher by more than 1% of it, up to ``written_check_groups`` shipped
+groups with a shape within ``window_um`` in plan of the cell's box are tried, nearest first. For each, the start is
+written again with the shipped set less that group, reduced to its closure and numbered as in the change list, and
+that copy is snapshotted and solved with the start's instance power as the written copy is. The copies are made side
+by side in up to ``jobs`` processes. A group whose removal would leave no group is not tried. The group whose removal
+lowers the worst combined drop over standard cells the most is left out, provided that it lowers it by more than
+0.1%. The check is then repeated once from the reduced set at its own worst cell. At most two groups are left out in
+this way, each with any group that lands on its metal. A copy that cannot be written or read leaves its group in, and
+the report's notes name it.
+
+Removing metal also changes the coupling of signal wires. A reduced set is therefore timed in one more verification
+round, under ``DIR/verify/written/``, and compared with the start at 1 fs as every round is. Its row in
+``rounds.tsv`` is named ``written``. Where it passes, the reduced set ships, and ``changes.tsv``, ``augmented.odb``,
+the connectivity check, the after figures, ``timing.tsv`` and the shipped row of ``critical.tsv`` are those of the
+reduced set. Where it fails or cannot be run, the groups go back and the set that verification shipped stands. The
+check is skipped where less time is left before ``time_limit_s`` than twice the length of the snapshot of the written
+copy plus the length of the last verification round (the fallback is not counted). The report gives a note for each
+group left out, with its id, the cell at which its pass began, and the written worst combined drop before and after.
+Otherwise a note says why the check did not run or left nothing out. ``stages.tsv`` has a row ``written-copy check``
+whose note gives the outcome.
 
 ``stages.tsv`` has one row for each stage, with its name, its start and length in seconds from the start of the run,
 and a note (the groups that selection took and whether its time was cut, for example). The report's stage-time table

@@ -261,6 +261,11 @@ a pattern that matches no file or a layer that the tool does not support stops t
      - overlap_rule_check
      - ``true``
      - runs the rule check of round 1's set beside its timing; with ``false`` the shipped set is checked afterwards
+   * - run
+     - written_check_groups
+     - 4
+     - groups near the written copy's worst cell tried for leaving out, in each of the check's two passes, where the
+       written copy reads more than 1% above the model that selection used; 0 turns the check off
 
 The drop limit is the block's share of the chip's drop budget. In a hierarchy each level gets its own share,
 because the drops of the levels add. The hot-spot threshold sets where the tool works, and a block whose worst drop
