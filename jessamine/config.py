@@ -37,7 +37,8 @@ SCHEMA = {
     "run": {"jobs": (int, False, 4), "rounds": (int, False, 3), "window_um": (float, False, 20.0),
             "batch": (int, False, 40), "batches": (int, False, 200), "time_limit_s": (int, False, 3600),
             "selection_s": (int, False, 1800), "refill_s": (int, False, 120), "round_s": (int, False, 300),
-            "finish_s": (int, False, 300), "overlap_rule_check": (bool, False, True)},
+            "finish_s": (int, False, 300), "overlap_rule_check": (bool, False, True),
+            "written_check_groups": (int, False, 4)},
     "mode": None,
 }
 MODE_KEYS = {"name": str, "sdc": list, "vars": dict}
@@ -90,6 +91,7 @@ class Config:
     round_s: int = 300
     finish_s: int = 300
     overlap_rule_check: bool = True
+    written_check_groups: int = 4
 
     @property
     def scenes(self):
@@ -305,6 +307,8 @@ def load(path):
         raise ConfigError("run: selection_s, time_limit_s, round_s and finish_s must be positive")
     if run["refill_s"] < 0:
         raise ConfigError("run.refill_s must not be negative (0 turns the refill off)")
+    if run["written_check_groups"] < 0:
+        raise ConfigError("run.written_check_groups must not be negative (0 turns the written-copy check off)")
     if run["round_s"] + run["finish_s"] >= run["time_limit_s"]:
         raise ConfigError(f"run: round_s ({run['round_s']} s) and finish_s ({run['finish_s']} s) leave no time for "
                           f"selection within time_limit_s ({run['time_limit_s']} s)")
@@ -321,7 +325,8 @@ def load(path):
         derate=timing["derate"], corners=timing["corners"], jobs=run["jobs"], rounds=run["rounds"],
         window_um=run["window_um"], batch=run["batch"], batches=run["batches"],
         time_limit_s=run["time_limit_s"], selection_s=run["selection_s"], refill_s=run["refill_s"],
-        round_s=run["round_s"], finish_s=run["finish_s"], overlap_rule_check=run["overlap_rule_check"])
+        round_s=run["round_s"], finish_s=run["finish_s"], overlap_rule_check=run["overlap_rule_check"],
+        written_check_groups=run["written_check_groups"])
 
 
 def resolved(config, worst_volts):

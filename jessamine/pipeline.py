@@ -16,10 +16,10 @@ from jessamine import candidates as build
 from jessamine import changes, critical, feeds, openroad, report, selection, timing, verify
 from jessamine.config import ConfigError, resolved
 from jessamine.hotspots import Hotspot
-from jessamine.model import DropModel
+from jessamine.model import DropModel, ModelError
 from jessamine.odb import connectivity, read_snapshot, write_shapes
 from jessamine.reserve import Reserve
-from jessamine.snapshot import Snapshot
+from jessamine.snapshot import Snapshot, SnapshotError
 
 log = logging.getLogger("jessamine")
 
@@ -329,6 +329,7 @@ class Augment:
         self.started = self.clock.started
         self.deadline = self.clock.deadline
         self.notes = []
+        self.written_note = None
 
     def stage(self, text):
         log.info("%6.0f s  %s", self.clock.elapsed(), text)
@@ -541,42 +542,74 @@ class Augment:
                 checks.append(pending.result())
         shipped = build.closure(self.screen_rules(shipped, checks, meta))
 
-        self.shipped_timed = shipped if outcome.timed else []
-        self.beside = critical.beside_critical(
-            {"chosen": result.taken, "timed": list(timed_groups.values()), "shipped": self.shipped_timed},
-            critical_nets, row_nets_of(layout))
-        critical.write_counts(out / "critical.tsv", self.beside)
+        def count_critical(shipped):
+            self.shipped_timed = shipped if outcome.timed else []
+            self.beside = critical.beside_critical(
+                {"chosen": result.taken, "timed": list(timed_groups.values()), "shipped": self.shipped_timed},
+                critical_nets, row_nets_of(layout))
+            critical.write_counts(out / "critical.tsv", self.beside)
+        count_critical(shipped)
 
         self.stage("change list, augmented copy and connectivity")
         with clock.stage("output"):
-            rows = build.number_rows(shipped)
-            change_list = changes.ChangeList(design=meta["design"], fingerprint=meta["fingerprint"],
-                                             dbu=int(meta["dbu"]), rows=rows)
-            changes.write(out / "changes.tsv", change_list)
-            augmented = out / "augmented.odb"
-            write_shapes.write(config.database, augmented, rows, meta, out / "augmented.log")
-            if rows:
-                broken = connectivity.check(augmented, write_shapes.plan(rows, meta), out / "connectivity.log")
-                if broken:
-                    raise RunError(f"{len(broken)} added shapes are not connected to their net; see "
-                                   f"{out / 'connectivity.log'}")
-
+            rows, augmented = self.write_outputs(shipped, meta)
             final = model.with_candidates(shipped)
         written = final
         if rows:
             with clock.stage("snapshot of the written copy"):
                 written = self.written_model(augmented, snapshot, final, settings)
+
+        self.stage("written-copy check")
+        reduced, folder = self.written_check(snapshot, model, shipped, final, written, start_timing, outcome)
+        if folder is not None:
+            shipped = reduced
+            self.stage(f"change list, augmented copy and connectivity of the {len(shipped)} groups left")
+            with clock.stage("output of the reduced set"):
+                count_critical(shipped)
+                rows, augmented = self.write_outputs(shipped, meta, copy=folder / "edited.odb")
+                final = model.with_candidates(shipped)
+                # the leave-out's snapshot is that of the copy now in augmented.odb, so it is not taken again
+                target = self.out / "written"
+                shutil.rmtree(target / "snapshot", ignore_errors=True)
+                target.mkdir(parents=True, exist_ok=True)
+                shutil.copytree(folder / "snapshot", target / "snapshot")
+                shutil.copyfile(folder / "snapshot.log", target / "snapshot.log")
+                written = self.written_model(augmented, snapshot, final, settings,
+                                             copy=Snapshot.load(target / "snapshot"))
         write_drop_map(out / "drops_after.tsv", snapshot, written)
         return self._report(snapshot, model, final, result, shipped, generation, outcome, guard, protection,
                             reserve, settings, pool, written)
 
-    def written_model(self, augmented, snapshot, final, settings):
+    def write_outputs(self, shipped, meta, copy=None):
+        """changes.tsv and augmented.odb of the shipped set, and the connectivity check of the copy. copy is an
+        edited database already written from the same rows, which is taken as it is."""
+        config, out = self.config, self.out
+        rows = build.number_rows(shipped)
+        change_list = changes.ChangeList(design=meta["design"], fingerprint=meta["fingerprint"],
+                                         dbu=int(meta["dbu"]), rows=rows)
+        changes.write(out / "changes.tsv", change_list)
+        augmented = out / "augmented.odb"
+        if copy is None:
+            write_shapes.write(config.database, augmented, rows, meta, out / "augmented.log")
+        else:
+            shutil.copyfile(copy, augmented)
+            shutil.copyfile(Path(copy).with_name("write.log"), out / "augmented.log")
+        if rows:
+            broken = connectivity.check(augmented, write_shapes.plan(rows, meta), out / "connectivity.log")
+            if broken:
+                raise RunError(f"{len(broken)} added shapes are not connected to their net; see "
+                               f"{out / 'connectivity.log'}")
+        return rows, augmented
+
+    def written_model(self, augmented, snapshot, final, settings, copy=None):
         """The drop model of the written copy: a snapshot of augmented.odb with the start's instance power. The
         report's after figures come from it, and a note gives the largest difference at a standard cell between it
-        and the start's model with the shipped shapes added by low-rank updates."""
+        and the start's model with the shipped shapes added by low-rank updates. copy is a snapshot of augmented.odb
+        already taken."""
         config, folder = self.config, self.out / "written"
-        copy = read_snapshot.run(augmented, folder / "snapshot", supply_of(config), config.resistance,
-                                 feed_points(config), self.out / "power" / "power.tsv", folder / "snapshot.log")
+        if copy is None:
+            copy = read_snapshot.run(augmented, folder / "snapshot", supply_of(config), config.resistance,
+                                     feed_points(config), self.out / "power" / "power.tsv", folder / "snapshot.log")
         if list(copy.meta["instances"]) != list(snapshot.meta["instances"]):
             raise RunError("the written copy's instances differ from the start's; see "
                            f"{folder / 'snapshot.log'}")
@@ -591,9 +624,180 @@ class Augment:
             share = 100 * float(difference.max()) / worst if worst > 0 else 0.0
             parts.append(f"{net.upper()} {difference.max() * 1e3:.4f} mV ({share:.3f}% of the worst) at "
                          f"{snapshot.meta['instances'][at]}")
-        self.notes.append("after figures from a snapshot of augmented.odb; the start's model with the shipped "
-                          "shapes added differs from it by at most " + ", ".join(parts))
+        note = ("after figures from a snapshot of augmented.odb; the start's model with the shipped shapes added "
+                "differs from it by at most " + ", ".join(parts))
+        # a set reduced by the written-copy check replaces the figures of the set that verification shipped
+        if self.written_note in self.notes:
+            self.notes[self.notes.index(self.written_note)] = note
+        else:
+            self.notes.append(note)
+        self.written_note = note
         return written
+
+    def written_check(self, snapshot, model, shipped, final, written, start_timing, outcome):
+        """Shipped groups near the written copy's worst cell left out where the copy reads more than 1% above the
+        updated model there, in up to two passes, and the reduced set timed in one more round. Returns the set that
+        ships and the folder of its leave-out copy, or None where the shipped set stands."""
+        config, clock, names = self.config, self.clock, snapshot.meta["instances"]
+        with clock.stage("written-copy check") as notes:
+            reason = None
+            if not shipped:
+                reason = "no group shipped"
+            elif config.written_check_groups == 0:
+                reason = "it is off (run.written_check_groups = 0)"
+            else:
+                snapshot_s = self.stage_seconds("snapshot of the written copy")
+                round_s = self.last_round_seconds()
+                if clock.left() < 2 * snapshot_s + round_s:
+                    reason = (f"{max(clock.left(), 0):.0f} s were left, and two snapshots of the written copy "
+                              f"({snapshot_s:.0f} s each) and a verification round ({round_s:.0f} s) need "
+                              f"{2 * snapshot_s + round_s:.0f} s")
+            if reason:
+                notes.append(f"not run: {reason}")
+                self.notes.append(f"written-copy check not run: {reason}")
+                return shipped, None
+
+            current, updated, drops, taken, left_out = shipped, final, written.instance_drops(), None, []
+            for number in (1, 2):
+                found, why = self.leave_out_pass(number, snapshot, model, current, updated, drops)
+                if found is None:
+                    # a second pass that finds nothing leaves its reason in the stage note alone
+                    if number == 1:
+                        self.notes.append(f"written-copy check left nothing out: {why}")
+                    notes.append(f"pass {number}: {why}")
+                    self.stage(f"written-copy check, pass {number}: {why}")
+                    break
+                group, kept, folder, after, cell, before = found
+                dragged = sorted({candidate.id for candidate in current} - {candidate.id for candidate in kept}
+                                 - {group.id})
+                left_out.append(group.id)
+                self.notes.append(f"written-copy check left out group {group.id}"
+                                  + (f" with groups {', '.join(map(str, dragged))} on its metal" if dragged else "")
+                                  + f": the written worst combined drop at {names[cell]} was {before * 1e3:.2f} mV "
+                                  f"and falls to {after.combined[model.cells].max() * 1e3:.2f} mV")
+                notes.append(f"pass {number}: group {group.id} left out")
+                if taken is not None:
+                    (taken / "edited.odb").unlink(missing_ok=True)
+                current, drops, taken = kept, after, folder
+                if number == 1:
+                    updated = model.with_candidates(current)
+            if not left_out:
+                return shipped, None
+
+            timing_rows, record = self.time_reduced(taken / "edited.odb", current, left_out, start_timing)
+            if record.passed:
+                for entry in outcome.rounds:
+                    entry.shipped = False
+                record.shipped = True
+                outcome.groups, outcome.rows, outcome.shipped_from = list(current), timing_rows, "written"
+                verify.write_timing_tsv(self.out / "verify" / "timing.tsv", timing_rows)
+            outcome.rounds.append(record)
+            verify.write_rounds(self.out / "verify" / "rounds.tsv", outcome.rounds)
+            seconds = record.seconds.get("timing", 0.0)
+            if not record.passed:
+                why = ", ".join(record.worse) if record.worse else record.cause
+                notes.append(f"round failed in {seconds:.0f} s, groups put back")
+                self.notes.append(f"written-copy check: the set without groups {', '.join(map(str, left_out))} "
+                                  f"failed its verification round ({why}), so they were put back and the set that "
+                                  "verification shipped stands")
+                return shipped, None
+            notes.append(f"round passed in {seconds:.0f} s, {len(current)} of {len(shipped)} groups ship")
+            return current, taken
+
+    def leave_out_pass(self, number, snapshot, model, current, updated, drops):
+        """One pass of the written-copy check: (group, kept, folder, drops, cell, worst) of the leave-out taken and
+        an empty reason, or None and the reason why nothing was left out."""
+        config, names = self.config, snapshot.meta["instances"]
+        cells = model.cells
+        combined = drops.combined
+        cell = int(cells[int(np.argmax(combined[cells]))])
+        worst = float(combined[cell])
+        figure = float(updated.instance_drops().combined[cell])
+        where = f"{names[cell]} ({worst * 1e3:.2f} mV written, {figure * 1e3:.2f} mV updated)"
+        if worst - figure <= 0.01 * worst:
+            return None, f"at {where} the written copy lies within 1% of the updated model"
+
+        arrays, dbu = snapshot.arrays, int(snapshot.meta["dbu"])
+        box = [int(arrays[key][cell]) for key in ("inst_x0", "inst_y0", "inst_x1", "inst_y1")]
+        near = groups_near(current, box, round(config.window_um * dbu))
+        tried = [group for group in near
+                 if build.closure([other for other in current if other.id != group.id])]
+        tried = tried[:config.written_check_groups]
+        if not tried:
+            return None, f"no shipped group that can be left out lies within {config.window_um:g} um of {where}"
+
+        self.stage(f"written-copy check, pass {number}: {len(tried)} leave-outs near {names[cell]}")
+        with ThreadPoolExecutor(max_workers=min(config.jobs, len(tried))) as pool:
+            done = list(pool.map(lambda group: self.leave_out(number, snapshot, current, group), tried))
+        best = None
+        for group, (kept, folder, after, error) in zip(tried, done):
+            if error is not None:
+                self.notes.append(f"written-copy check, pass {number}: the copy without group {group.id} could not "
+                                  f"be made ({error}), so the group stays")
+                continue
+            figure = float(after.combined[cells].max())
+            if best is None or figure < best[3]:
+                best = (group, kept, folder, figure, after)
+        gained = best is not None and worst - best[3] > 0.001 * worst
+
+        # copies not taken are removed, as a full block's database is large
+        for _, folder, _, _ in done:
+            if not gained or folder != best[2]:
+                (folder / "edited.odb").unlink(missing_ok=True)
+        if not gained:
+            tail = f" (best: group {best[0].id}, {best[3] * 1e3:.2f} mV)" if best is not None else ""
+            return None, (f"no leave-out of groups {', '.join(str(group.id) for group in tried)} lowered the "
+                          f"written worst combined drop at {where} by more than 0.1%{tail}")
+        group, kept, folder, _, after = best
+        return (group, kept, folder, after, cell, worst), ""
+
+    def leave_out(self, number, snapshot, current, group):
+        """(kept, folder, drops, error) of the shipped set less the group, written, snapshotted and solved as the
+        written copy is."""
+        config, meta = self.config, snapshot.meta
+        folder = self.out / "written_check" / f"pass{number}_group{group.id}"
+        folder.mkdir(parents=True, exist_ok=True)
+        kept = build.closure([other for other in current if other.id != group.id])
+        try:
+            edited = write_shapes.write(config.database, folder / "edited.odb", build.number_rows(kept), meta,
+                                        folder / "write.log")
+            copy = read_snapshot.run(edited, folder / "snapshot", supply_of(config), config.resistance,
+                                     feed_points(config), self.out / "power" / "power.tsv", folder / "snapshot.log")
+            if list(copy.meta["instances"]) != list(meta["instances"]):
+                raise RunError(f"its instances differ from the start's; see {folder / 'snapshot.log'}")
+            drops = DropModel.from_snapshot(copy).instance_drops()
+        except (openroad.ToolError, write_shapes.WriteError, read_snapshot.SnapshotError, SnapshotError, ModelError,
+                RunError, OSError) as error:
+            return kept, folder, None, f"{type(error).__name__}: {error}"
+        return kept, folder, drops, None
+
+    def time_reduced(self, database, reduced, left_out, start_timing):
+        """One verification round of the reduced set, compared with the start as every round is."""
+        folder = self.out / "verify" / "written"
+        began = self.clock.clock()
+        record = verify.Round("written", [group.id for group in reduced], [],
+                              cause=f"written-copy check: groups {', '.join(map(str, left_out))} left out")
+        try:
+            edited = verify.time_database(self.config, database, folder, verify.thresholds_of(start_timing))
+        except (timing.TimingError, openroad.ToolError, OSError) as error:
+            record.cause += f"; not timed ({type(error).__name__}: {error})"
+            record.seconds = {"timing": self.clock.clock() - began}
+            return [], record
+        rows = verify.compare(start_timing, edited)
+        record.worse = [f"{row['scene']} {row['figure']}" for row in rows if row["worse"]]
+        record.passed = not record.worse
+        record.seconds = {"timing": self.clock.clock() - began}
+        return rows, record
+
+    def stage_seconds(self, name):
+        found = [entry.seconds for entry in self.clock.stages if entry.name == name]
+        return found[-1] if found else 0.0
+
+    def last_round_seconds(self):
+        """Length of the last verification round. The fallback, timed beside round 1, is not counted."""
+        rounds = [entry for entry in self.clock.ordered()
+                  if entry.name.startswith("verification ") and entry.name != "verification fallback"]
+        return rounds[-1].seconds if rounds else self.clock.round_estimate
 
     def critical_nets(self, context, groups):
         """Nets near the setup or hold WNS among those that the groups couple to. Periods come from the SDC that
@@ -713,6 +917,21 @@ class Augment:
         self.clock.write(out / "stages.tsv")
         self.stage("report written")
         return summary
+
+
+def groups_near(groups, box, reach):
+    """The groups with a shape within reach (dbu, in plan) of the box, nearest first."""
+    found = []
+    for order, group in enumerate(groups):
+        own = np.array([row.box for row in group.rows], dtype=np.int64).reshape(-1, 4)
+        if not len(own):
+            continue
+        gap_x = np.maximum(box[0] - own[:, 2], own[:, 0] - box[2])
+        gap_y = np.maximum(box[1] - own[:, 3], own[:, 1] - box[3])
+        gap = float(np.hypot(np.maximum(gap_x, 0), np.maximum(gap_y, 0)).min())
+        if gap <= reach:
+            found.append((gap, order, group))
+    return [group for _, _, group in sorted(found, key=lambda entry: entry[:2])]
 
 
 def row_nets_of(layout):
