@@ -572,7 +572,7 @@ class Augment:
                 target = self.out / "written"
                 shutil.rmtree(target / "snapshot", ignore_errors=True)
                 target.mkdir(parents=True, exist_ok=True)
-                shutil.copytree(folder / "snapshot", target / "snapshot")
+                shutil.move(folder / "snapshot", target / "snapshot")
                 shutil.copyfile(folder / "snapshot.log", target / "snapshot.log")
                 written = self.written_model(augmented, snapshot, final, settings,
                                              copy=Snapshot.load(target / "snapshot"))
@@ -582,7 +582,7 @@ class Augment:
 
     def write_outputs(self, shipped, meta, copy=None):
         """changes.tsv and augmented.odb of the shipped set, and the connectivity check of the copy. copy is an
-        edited database already written from the same rows, which is taken as it is."""
+        edited database already written from the same rows, which is moved into place."""
         config, out = self.config, self.out
         rows = build.number_rows(shipped)
         change_list = changes.ChangeList(design=meta["design"], fingerprint=meta["fingerprint"],
@@ -592,7 +592,7 @@ class Augment:
         if copy is None:
             write_shapes.write(config.database, augmented, rows, meta, out / "augmented.log")
         else:
-            shutil.copyfile(copy, augmented)
+            shutil.move(copy, augmented)
             shutil.copyfile(Path(copy).with_name("write.log"), out / "augmented.log")
         if rows:
             broken = connectivity.check(augmented, write_shapes.plan(rows, meta), out / "connectivity.log")
@@ -672,12 +672,12 @@ class Augment:
                                  - {group.id})
                 left_out.append(group.id)
                 self.notes.append(f"written-copy check left out group {group.id}"
-                                  + (f" with groups {', '.join(map(str, dragged))} on its metal" if dragged else "")
+                                  + (f" with {named_groups(dragged)} on its metal" if dragged else "")
                                   + f": the written worst combined drop at {names[cell]} was {before * 1e3:.2f} mV "
                                   f"and falls to {after.combined[model.cells].max() * 1e3:.2f} mV")
                 notes.append(f"pass {number}: group {group.id} left out")
                 if taken is not None:
-                    (taken / "edited.odb").unlink(missing_ok=True)
+                    discard_copy(taken)
                 current, drops, taken = kept, after, folder
                 if number == 1:
                     updated = model.with_candidates(current)
@@ -697,9 +697,9 @@ class Augment:
             if not record.passed:
                 why = ", ".join(record.worse) if record.worse else record.cause
                 notes.append(f"round failed in {seconds:.0f} s, groups put back")
-                self.notes.append(f"written-copy check: the set without groups {', '.join(map(str, left_out))} "
-                                  f"failed its verification round ({why}), so they were put back and the set that "
-                                  "verification shipped stands")
+                self.notes.append(f"written-copy check: the set without {named_groups(left_out)} "
+                                  f"failed its verification round ({why}), and the set that verification shipped "
+                                  "stands")
                 return shipped, None
             notes.append(f"round passed in {seconds:.0f} s, {len(current)} of {len(shipped)} groups ship")
             return current, taken
@@ -740,10 +740,9 @@ class Augment:
                 best = (group, kept, folder, figure, after)
         gained = best is not None and worst - best[3] > 0.001 * worst
 
-        # copies not taken are removed, as a full block's database is large
         for _, folder, _, _ in done:
             if not gained or folder != best[2]:
-                (folder / "edited.odb").unlink(missing_ok=True)
+                discard_copy(folder)
         if not gained:
             tail = f" (best: group {best[0].id}, {best[3] * 1e3:.2f} mV)" if best is not None else ""
             return None, (f"no leave-out of groups {', '.join(str(group.id) for group in tried)} lowered the "
@@ -776,7 +775,7 @@ class Augment:
         folder = self.out / "verify" / "written"
         began = self.clock.clock()
         record = verify.Round("written", [group.id for group in reduced], [],
-                              cause=f"written-copy check: groups {', '.join(map(str, left_out))} left out")
+                              cause=f"written-copy check: {named_groups(left_out)} left out")
         try:
             edited = verify.time_database(self.config, database, folder, verify.thresholds_of(start_timing))
         except (timing.TimingError, openroad.ToolError, OSError) as error:
@@ -917,6 +916,16 @@ class Augment:
         self.clock.write(out / "stages.tsv")
         self.stage("report written")
         return summary
+
+
+def named_groups(ids):
+    return ("group " if len(ids) == 1 else "groups ") + ", ".join(map(str, ids))
+
+
+def discard_copy(folder):
+    # a full block's copy and snapshot are large, so only the logs of a leave-out not taken are kept
+    (folder / "edited.odb").unlink(missing_ok=True)
+    shutil.rmtree(folder / "snapshot", ignore_errors=True)
 
 
 def groups_near(groups, box, reach):
