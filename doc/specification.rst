@@ -729,11 +729,11 @@ added by updates. Where the written figure is higher by more than 1% of it, up t
 groups with a shape within ``window_um`` in plan of the cell's box are tried, nearest first. For each, the start is
 written again with the shipped set less that group, reduced to its closure and numbered as in the change list, and
 that copy is snapshotted and solved with the start's instance power as the written copy is. The copies are made side
-by side in up to ``jobs`` processes. A group whose removal would leave no group is not tried. The group whose removal
-lowers the worst combined drop over standard cells the most is left out, provided that it lowers it by more than
-0.1%. The check is then repeated once from the reduced set at its own worst cell. At most two groups are left out in
-this way, each with any group that lands on its metal. A copy that cannot be written or read leaves its group in, and
-the report's notes name it.
+by side in up to ``jobs`` processes, under ``DIR/written_check/``. A group whose removal would leave no group is not
+tried. The group whose removal lowers the worst combined drop over standard cells the most is left out, provided that
+it lowers it by more than 0.1%. The check is then repeated once from the reduced set at its own worst cell. At most
+two groups are left out in this way, each with any group that lands on its metal. A copy that cannot be written or
+read leaves its group in, and the report's notes name it.
 
 Removing metal also changes the coupling of signal wires. A reduced set is therefore timed in one more verification
 round, under ``DIR/verify/written/``, and compared with the start at 1 fs as every round is. Its row in
