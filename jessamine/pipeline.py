@@ -16,15 +16,17 @@ from jessamine import candidates as build
 from jessamine import changes, critical, feeds, openroad, report, selection, timing, verify
 from jessamine.config import ConfigError, resolved
 from jessamine.hotspots import Hotspot
+from jessamine.legality import SUPPLY_WIRE
 from jessamine.model import DropModel, ModelError
 from jessamine.odb import connectivity, read_snapshot, write_shapes
 from jessamine.reserve import Reserve
-from jessamine.snapshot import Snapshot, SnapshotError
+from jessamine.snapshot import GROUND_NET, POWER_NET, Snapshot, SnapshotError
 
 log = logging.getLogger("jessamine")
 
 
 UNFIXABLE_CELLS = 20
+RAIL_NETS = {POWER_NET: "power", GROUND_NET: "ground"}
 # extraction couples a new strap to signal wires a few tracks away and across layers, beyond the estimate's reach
 NEAR_UM = 1.0
 
@@ -719,14 +721,19 @@ class Augment:
 
         arrays, dbu = snapshot.arrays, int(snapshot.meta["dbu"])
         box = [int(arrays[key][cell]) for key in ("inst_x0", "inst_y0", "inst_x1", "inst_y1")]
-        near = groups_near(current, box, round(config.window_um * dbu))
-        tried = [group for group in near
-                 if build.closure([other for other in current if other.id != group.id])]
-        tried = tried[:config.written_check_groups]
+        reach = round(config.window_um * dbu)
+        near = groups_near(current, box, reach)
+        near = [group for group in near
+                if build.closure([other for other in current if other.id != group.id])]
+        first = "power" if drops.vdd[cell] >= drops.vss[cell] else "ground"
+        rails, cuts = own_rails(snapshot, box, reach), rail_cuts(snapshot)
+        tried = rail_groups_first(near, rails, first, cuts)[:config.written_check_groups]
         if not tried:
             return None, f"no shipped group that can be left out lies within {config.window_um:g} um of {where}"
 
-        self.stage(f"written-copy check, pass {number}: {len(tried)} leave-outs near {names[cell]}")
+        on_rails = sum(1 for group in tried if on_own_rail(group, rails, cuts))
+        self.stage(f"written-copy check, pass {number}: {len(tried)} leave-outs near {names[cell]}, "
+                   f"{on_rails} with a V2 on the cell's own rails")
         with ThreadPoolExecutor(max_workers=min(config.jobs, len(tried))) as pool:
             done = list(pool.map(lambda group: self.leave_out(number, snapshot, current, group), tried))
         best = None
@@ -941,6 +948,64 @@ def groups_near(groups, box, reach):
         if gap <= reach:
             found.append((gap, order, group))
     return [group for _, _, group in sorted(found, key=lambda entry: entry[:2])]
+
+
+def own_rails(snapshot, box, reach):
+    """The M2 rails that the cell in the box sits on, as (net, x0, y0, x1, y1) cut to reach (dbu) of the box along
+    the rail: the rails whose centre line lies within the box in y and that cross it in x."""
+    arrays, meta = snapshot.arrays, snapshot.meta
+    level = {layer["name"]: int(layer["level"]) for layer in meta["layers"]}.get("M2")
+    if level is None:
+        return []
+    boxes = np.column_stack([arrays[f"shape_{key}"] for key in ("x0", "y0", "x1", "y1")]).astype(np.int64)
+    nets = np.asarray(arrays["shape_net"])
+    middle = (boxes[:, 1] + boxes[:, 3]) // 2
+    mine = ((np.asarray(arrays["shape_layer"]) == level) & (np.asarray(arrays["shape_kind"]) == SUPPLY_WIRE)
+            & np.isin(nets, list(RAIL_NETS)) & (boxes[:, 2] - boxes[:, 0] > boxes[:, 3] - boxes[:, 1])
+            & (middle >= box[1]) & (middle <= box[3]))
+    lines = {}
+    for index in np.flatnonzero(mine):
+        x0, y0, x1, y1 = boxes[index].tolist()
+        lines.setdefault((int(nets[index]), y0, y1), []).append((x0, x1))
+
+    # a rail can be written in pieces, so touching pieces on one line make one rail
+    rails = []
+    for (net, y0, y1), pieces in lines.items():
+        runs = []
+        for x0, x1 in sorted(pieces):
+            if runs and x0 <= runs[-1][1]:
+                runs[-1][1] = max(runs[-1][1], x1)
+            else:
+                runs.append([x0, x1])
+        rails += [(RAIL_NETS[net], max(x0, box[0] - reach), y0, min(x1, box[2] + reach), y1)
+                  for x0, x1 in runs if x0 <= box[2] and x1 >= box[0]]
+    return sorted(rails)
+
+
+def rail_cuts(snapshot):
+    return {cut["name"] for cut in snapshot.meta.get("cuts", []) if cut.get("below") == "M2"}
+
+
+def on_own_rail(group, rails, cuts):
+    """Whether the group places a via with its centre on one of the rails of its own net."""
+    mine = [rail for rail in rails if rail[0] == group.net]
+    for row in group.rows:
+        if row.kind != "via" or row.layer not in cuts:
+            continue
+        x, y = (row.box[0] + row.box[2]) // 2, (row.box[1] + row.box[3]) // 2
+        if any(x0 <= x <= x1 and y0 <= y <= y1 for _, x0, y0, x1, y1 in mine):
+            return True
+    return False
+
+
+def rail_groups_first(near, rails, first, cuts):
+    """The groups near a cell (nearest first) with those that place a via on its own rails ahead: the first
+    net's, then the other net's, then the rest, each in the order given."""
+    def tier(group):
+        if not on_own_rail(group, rails, cuts):
+            return 2
+        return 0 if group.net == first else 1
+    return sorted(near, key=tier)
 
 
 def row_nets_of(layout):
