@@ -726,14 +726,21 @@ written copy while the updates score a gain. The written model is therefore chec
 at least one group shipped and ``written_check_groups`` is above 0. The standard cell with the worst combined drop in
 the written model is found, and its written figure is compared with that of the start's model with the shipped shapes
 added by updates. Where the written figure is higher by more than 1% of it, up to ``written_check_groups`` shipped
-groups with a shape within ``window_um`` in plan of the cell's box are tried, nearest first. For each, the start is
-written again with the shipped set less that group, reduced to its closure and numbered as in the change list, and
-that copy is snapshotted and solved with the start's instance power as the written copy is. The copies are made side
-by side in up to ``jobs`` processes, under ``DIR/written_check/``. A group whose removal would leave no group is not
-tried. The group whose removal lowers the worst combined drop over standard cells the most is left out, provided that
-it lowers it by more than 0.1%. The check is then repeated once from the reduced set at its own worst cell. At most
-two groups are left out in this way, each with any group that lands on its metal. A copy that cannot be written or
-read leaves its group in, and the report's notes name it.
+groups with a shape within ``window_um`` in plan of the cell's box are tried. A group whose removal would leave no
+group is not tried and takes no place among them. The cell's own rails are the M2 rails of either net whose centre
+line lies between the bottom and top edges of the cell's box (edges included) and that overlap the box along the
+row. A rail runs on through same-net pieces that touch it on its line, and only its part within ``window_um`` of the
+box along the rail counts. Groups with a V2 centred on an own rail of their net are tried first, those of the net with
+the larger share of the cell's written combined drop ahead of the other net's (VDD where the shares are equal). The
+other groups follow. Each of these three sets is taken nearest first by the plan distance from a group's nearest
+shape to the cell's box, and groups at the same distance in the order in which they shipped. For each group tried,
+the start is written again with the shipped set less that group, reduced to its closure and numbered as in the
+change list, and that copy is snapshotted and solved with the start's instance power as the written copy is. The
+copies are made side by side in up to ``jobs`` processes, under ``DIR/written_check/``. The group whose removal
+lowers the worst combined drop over standard cells the most is left out, provided that it lowers it by more than
+0.1%. The check is then repeated once from the reduced set at its own worst cell. At most two groups are left out in
+this way, each with any group that lands on its metal. A copy that cannot be written or read leaves its group in,
+and the report's notes name it.
 
 Removing metal also changes the coupling of signal wires. A reduced set is therefore timed in one more verification
 round, under ``DIR/verify/written/``, and compared with the start at 1 fs as every round is. Its row in

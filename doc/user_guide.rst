@@ -264,8 +264,9 @@ a pattern that matches no file or a layer that the tool does not support stops t
    * - run
      - written_check_groups
      - 4
-     - groups near the written copy's worst cell tried for leaving out, in each of the check's two passes, where the
-       written copy reads more than 1% above the model that selection used; 0 turns the check off
+     - groups near the written copy's worst cell tried for leaving out in each of the check's two passes, those with
+       a V2 on the cell's own M2 rails first, where the written copy reads more than 1% above the model that
+       selection used; 0 turns the check off
 
 The drop limit is the block's share of the chip's drop budget. In a hierarchy each level gets its own share,
 because the drops of the levels add. The hot-spot threshold sets where the tool works, and a block whose worst drop
