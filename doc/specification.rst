@@ -725,7 +725,7 @@ analysis does (see `Selection`_). This moves the nodes of the rail's V1 arrays a
 written copy while the updates score a gain. The written model is therefore checked once its figures are taken, where
 at least one group shipped and ``written_check_groups`` is above 0. The standard cell with the worst combined drop in
 the written model is found, and its written figure is compared with that of the start's model with the shipped shapes
-added by updates. Where the written figure is higher by more than 1% of it, up to ``written_check_groups`` shipped
+added by updates. Where the written figure is higher than the updated one by more than 1% of the written figure, up to ``written_check_groups`` shipped
 groups with a shape within ``window_um`` in plan of the cell's box are tried. A group whose removal would leave no
 group is not tried and takes no place among them. The cell's own rails are the M2 rails of either net whose centre
 line lies between the bottom and top edges of the cell's box (edges included) and that overlap the box along the
@@ -738,18 +738,19 @@ the start is written again with the shipped set less that group, reduced to its 
 change list, and that copy is snapshotted and solved with the start's instance power as the written copy is. The
 copies are made side by side in up to ``jobs`` processes, under ``DIR/written_check/``. The group whose removal
 lowers the worst combined drop over standard cells the most is left out, provided that it lowers it by more than
-0.1%. The check is then repeated once from the reduced set at its own worst cell. At most two groups are left out in
+0.1%. The check is then repeated once, with the same 1% test, from the reduced set at its own worst cell. At most two groups are left out in
 this way, each with any group that lands on its metal. A copy that cannot be written or read leaves its group in,
-and the report's notes name it.
+and the report's notes name it. Where no copy of a pass could be made, the pass ends with a note that says so.
 
 Removing metal also changes the coupling of signal wires. A reduced set is therefore timed in one more verification
 round, under ``DIR/verify/written/``, and compared with the start at 1 fs as every round is. Its row in
-``rounds.tsv`` is named ``written``. Where it passes, the reduced set ships, and ``changes.tsv``, ``augmented.odb``,
+``rounds.tsv`` is named ``written``. Where it passes, the reduced set ships and the row of the round that shipped
+before is marked as not shipped, and ``changes.tsv``, ``augmented.odb``,
 the connectivity check, the after figures, ``timing.tsv`` and the shipped row of ``critical.tsv`` are those of the
 reduced set. Where it fails or cannot be run, the groups go back and the set that verification shipped stands. The
 check is skipped where less time is left before ``time_limit_s`` than twice the length of the snapshot of the written
 copy plus the length of the last verification round (the fallback is not counted). The report gives a note for each
-group left out, with its id, the cell at which its pass began, and the written worst combined drop before and after.
+group left out, with its id, the cell at which its pass began, and the written worst combined drop before and after in millivolts.
 Otherwise a note says why the check did not run or left nothing out. ``stages.tsv`` has a row ``written-copy check``
 whose note gives the outcome.
 

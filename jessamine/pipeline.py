@@ -750,8 +750,11 @@ class Augment:
         for _, folder, _, _ in done:
             if not gained or folder != best[2]:
                 discard_copy(folder)
+        if best is None:
+            return None, (f"no copy without groups {', '.join(str(group.id) for group in tried)} could be made near "
+                          f"{where}")
         if not gained:
-            tail = f" (best: group {best[0].id}, {best[3] * 1e3:.2f} mV)" if best is not None else ""
+            tail = f" (best: group {best[0].id}, {best[3] * 1e3:.2f} mV)"
             return None, (f"no leave-out of groups {', '.join(str(group.id) for group in tried)} lowered the "
                           f"written worst combined drop at {where} by more than 0.1%{tail}")
         group, kept, folder, _, after = best
