@@ -6,8 +6,9 @@ Each row below is a fault shown with its failing case, the fix now in the specif
 covers it. Rows 1 to 10 come from the first review of the plan and rows 11 to 14 from a second one. Row 15 records
 the change of feed model after the first full-size start, and rows 16 to 20 come from the review of the plan revised
 after it. Rows 21 and 22 are faults found later, by trials on the reduced block and by a review case on the test
-fixture. Unit tests named without a folder are under ``tests/unit/``, and their cases under ``tests/cases/``. "Open"
-names a test or run that does not cover the row yet, most often the full-size run of the release.
+fixture, and row 23 by a comparison of the updated model with a snapshot of the written copy. Unit tests named
+without a folder are under ``tests/unit/``, and their cases under ``tests/cases/``. "Open" names a test or run that
+does not cover the row yet, most often the full-size run of the release.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +171,7 @@ names a test or run that does not cover the row yet, most often the full-size ru
        ``tests/feeds/test_pin_feeds.py::test_net_without_pins_is_an_error_naming_the_net``,
        ``tests/feeds/test_pin_feeds_gcd.py::test_command_refuses_a_net_without_pins_and_writes_nothing``,
        ``tests/feeds/test_pin_feeds_gcd.py::test_pin_fed_model_holds_the_nodes_psm_holds_and_agrees_with_it``;
-       open: the new start's judged drop
+       the start's whole signoff run (runs/packet_buffer_start and the release run, runs/packet_buffer_release)
    * - 16
      - A clock buffer of 43 uA sits midway between two stock stacks 5.4 um apart on its VDD rail (M1 and M2
        together 27.9 ohm/um, a stack of the kit's cut counts 20.2 ohm), so it reaches them through 47.8 ohm and
@@ -196,8 +197,8 @@ names a test or run that does not cover the row yet, most often the full-size ru
        ``tests/candidates/test_review_regeneration.py``: ``test_first_batch_strap_is_new_metal``,
        ``test_m4_strap_of_the_second_batch_lands_on_the_first_at_their_crossing``,
        ``test_every_candidate_made_again_names_the_metal_it_lands_on``,
-       ``test_closure_drops_the_landing_strap_without_the_first``; open: the count of compound candidates taken in
-       the full-size run of the release
+       ``test_closure_drops_the_landing_strap_without_the_first``; the release run took 40 groups, 37 of them compound
+       (runs/packet_buffer_release)
    * - 17
      - The fast-corner hold-worst endpoint sits at +1.000 ps after repair. New straps at a clock-buffer hot spot
        cross its capture clock branch three times, about 5 fs each behind a 500 ohm driver, and its launch branch
@@ -211,8 +212,8 @@ names a test or run that does not cover the row yet, most often the full-size ru
        ``test_three_capture_crossings_are_refused_one_by_one_and_together``,
        ``test_launch_branch_and_data_crossings_are_charged_to_setup_only``,
        ``test_clock_net_charges_setup_where_it_launches_and_hold_where_it_captures``,
-       ``test_each_direction_is_held_to_its_own_budget``; open: the full-size hold comparison in every scene on
-       the new start
+       ``test_each_direction_is_held_to_its_own_budget``; the release run's whole signoff run, every scene's hold WNS
+       and TNS held at 1 fs (runs/packet_buffer_release)
    * - 18
      - Net N gains 0.3 fF from an M4 strap above its M2 segment and a V3 pad one track away. OpenRCX lumps
        coupling to supply metal into N's ground capacitance, so the extraction gives only N +0.3 fF and cannot
@@ -234,7 +235,8 @@ names a test or run that does not cover the row yet, most often the full-size ru
        ``test_rounds_are_capped_and_the_cleanup_set_ships_when_it_passes``,
        ``test_a_group_on_the_capture_branch_alone_is_charged_for_a_hold_fall``,
        ``test_a_group_on_the_capture_branch_alone_is_charged_for_a_setup_fall``;
-       ``tests/timing/test_backout_alone.py`` (row 22); open: the back-out of the full-size run of the release
+       ``tests/timing/test_backout_alone.py`` (row 22); open: a full-size back-out, since round 1 of the release
+       run passed and no back-out ran
    * - 19
      - Snapshot 1.5, timing context 2, candidates 1, selection 10, one round of extraction and timing 5 and the
        rule check 6 minutes come to 25.5, near the 25.2 measured (runs/lattice/packet_buffer_tool). The first
@@ -266,8 +268,9 @@ names a test or run that does not cover the row yet, most often the full-size ru
        ``test_hold_within_five_ps_of_the_scene_hold_wns_is_critical``,
        ``test_fast_corner_setup_alone_is_not_critical``,
        ``test_fallback_is_the_chosen_set_less_every_group_beside_a_critical_net``,
-       ``test_period_of_the_capturing_clock_sets_the_setup_share``; open: the full-size run time in the release
-       run, with each stage's time
+       ``test_period_of_the_capturing_clock_sets_the_setup_share``; the release run, 809 s with each stage's time
+       (runs/packet_buffer_release); open: a non-empty fallback set at full size, where every chosen group lies
+       beside a critical or clock net
    * - 20
      - A scene starts at WNS -20 ps. A budget of slack less WNS less a 2 ps guard gives an endpoint at +3 ps
        3 + 20 - 2 = 21 ps, and a 15 ps charge takes it to -12 ps. WNS holds, TNS grows by 12 ps and the bar fails.
@@ -301,8 +304,8 @@ names a test or run that does not cover the row yet, most often the full-size ru
        ``test_move_of_the_reference_is_kept_in_reserve_while_its_tree_carries_load``,
        ``test_reserve_larger_than_the_budget_bars_the_tree``,
        ``test_earlier_move_is_kept_at_input_hold_and_output_setup``,
-       ``test_measured_caps_keep_the_tree_loaded``; back-out trial record (runs/packet_buffer_backout_trial); open:
-       the full-size timing comparison in every scene of the release run
+       ``test_measured_caps_keep_the_tree_loaded``; back-out trial record (runs/packet_buffer_backout_trial); the
+       release run's timing comparison in every scene (runs/packet_buffer_release)
    * - 22
      - On the gcd fixture an M4 strap runs above a net's M2 run, with M3 wires of other nets between them, and an M3
        pad with its V3 lies one track from the net's M3 run. As supply metal the strap adds 0.090 fF to the net and
@@ -323,7 +326,22 @@ names a test or run that does not cover the row yet, most often the full-size ru
        ``test_each_failing_endpoint_gives_its_top_groups_in_turn``, ``test_the_limit_is_two_waves_of_the_jobs``,
        ``test_copies_not_done_in_time_keep_the_split``, ``test_the_round_charges_the_groups_by_their_gains_alone``,
        ``test_a_failed_extraction_alone_leaves_the_split``; trial record of the extraction alone
-       (runs/packet_buffer_backout_alone); open: the back-out of the full-size run of the release
+       (runs/packet_buffer_backout_alone); open: a full-size back-out, since round 1 of the release run passed
+   * - 23
+     - On the reduced block a group's V2 lands on the worst cell's own VDD rail. The sign-off analysis, and the
+       snapshot that follows it, places the rail's nodes again around the new via, so the nodes of the rail's V1
+       arrays move and a link that carried current beside the rail is lost. The update scores the group a gain,
+       while in the written copy it raises its hot spot from 5.51 to 6.10 mV, and the run ships it. The updates also
+       gave a bar cut one cut's resistance where the analysis counts the cuts of its cut class.
+     - medium
+     - The report's after figures come from a snapshot of the written copy, with the largest difference from the
+       updates named. Bar cuts count by their cut class in the updates. Where the written copy's worst cell reads
+       more than 1% above the updates, up to ``written_check_groups`` groups near it are each left out of a written
+       and snapshotted copy, those with a V2 on the cell's own rails first, and the best leave-out ships if one more
+       verification round passes.
+     - ``tests/odb/test_written_after.py``, ``tests/candidates/test_via_conductance.py``,
+       ``test_written_check_order.py``, ``test_written_check_key.py``, ``tests/odb/test_written_check_spec.py``;
+       the reduced block, where the check leaves out that group and the written worst falls from 6.10 to 5.84 mV
 
 Budgets
 -------
@@ -333,4 +351,5 @@ lattice, and found the 5% limit binding only where power is denser. The first fu
 (30.2%) under the lattice, with the SRAMs drawing 34.4 of 57.5 mW at their placeholder power, which led to row 15.
 Under pin feeds the specification's section Sizes and margins derives an expected worst of 12 to 23 mV combined
 (1.8% to 3.2%), set by clock buffers on rail stubs beside the macros, so the 20% cut and the baseline are the binding
-drop bars. That figure is an estimate until the new start is judged.
+drop bars. The judged start reads 13.98 mV combined (2.0%), at the clock buffer clkbuf_4_14__f_port_clk
+(runs/packet_buffer_start).
