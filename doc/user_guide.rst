@@ -356,7 +356,10 @@ Outputs
      - VDD drop, VSS rise and combined drop of every standard cell, mV, from the tool's model
    * - ``drops_before.tsv``, ``drops_after.tsv``
      - augment
-     - the same, for the start and with the shipped shapes added
+     - the same, for the start and for the written copy (``written/snapshot``, taken with the start's power)
+   * - ``written_check/``
+     - augment
+     - logs of each copy that the written-copy check made; the copy taken, if any, becomes ``augmented.odb``
    * - ``stages.tsv``
      - augment
      - start and length of each stage, s

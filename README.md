@@ -41,14 +41,17 @@ The test command is `make ci`, which `.ci/run` calls after it installs the Pytho
 |---|---|
 | `make test` | builds the gcd fixture (ORFS's own gcd on a 62 um die) and runs every unit test (pytest) |
 | `make faults` | plants each fault of tests/faults/faults.tsv in a copy of the checkout and requires its named check to fail |
-| `make ci-flow` | the reduced packet buffer through the stock flow and its activity, the tool on it, signoff's power, ir, slack, routing, placement, grid and frozen checks on the start and the result, and flow/compare_runs.py over both |
+| `make ci-flow` | the reduced packet buffer through the stock flow and its activity, the tool on it, signoff's power, ir, slack, routing, placement, grid and frozen checks on the start and the result, the drop model against signoff's ir check on both (flow/agreement.py), and flow/compare_runs.py over both |
 
 `make ci` runs the unit tests beside the reduced flow, then the faults, the tool run and the start's judgement side
 by side, then the judgement of the result.
 
 Full-size runs are one target outside CI: `make full` builds the full packet buffer's start, activity, drop map and
-baseline, records the ceiling (selection without the timing guard), runs the tool, judges the start, the baseline and
-the tool's result with whole signoff runs, runs the ECO trial on the tool's result, and compares the three.
+baseline, records the ceiling (selection without the timing guard), runs the tool, judges the tool's result, the
+start and the baseline with whole signoff runs (with `--record`, which renews each one's row of runs/signoff.csv),
+runs the ECO trial on the tool's result, compares the model with each judgement's ir check, and compares the three.
+Steps that need nothing of each other run side by side, and whole signoff runs one at a time, since one of them
+takes most of the machine's 47 GB while its rtl check runs.
 
 ## Status
 
