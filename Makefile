@@ -68,7 +68,6 @@ ci-flow: ci-start
 	for variant in start tool; do \
 		$(PYTHON) flow/agreement.py --config designs/packet_buffer/jessamine_reduced.toml \
 			--database build/packet_buffer_reduced/$$variant/6_final.odb \
-			--power build/packet_buffer_reduced/tool/run/power/power.tsv \
 			--signoff build/packet_buffer_reduced/judge/$$variant --out build/packet_buffer_reduced/agree/$$variant || exit 1; \
 	done
 	$(PYTHON) flow/compare_runs.py build/packet_buffer_reduced/judge/start build/packet_buffer_reduced/judge/tool
@@ -128,14 +127,14 @@ full-eco: full-tool full-judge-baseline
 	rm -f build/packet_buffer/eco.status
 	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) eco-trial; echo $$? > build/packet_buffer/eco.status
 
-# the model against each judgement's ir check, with the start's instance power from the tool's run; every step
-# runs, and the target fails at its end on any that failed
+# the model against each judgement's ir check, each database with its own instance power; every step runs, and the
+# target fails at its end on any that failed
 full-compare: full-judge-baseline full-eco full-ceiling
 	$(MAKE) -f flow/Makefile drop-judged-start drop-judged-baseline drop-judged-tool
 	status=0; \
 	for variant in start baseline tool; do \
 		$(PYTHON) flow/agreement.py --config designs/packet_buffer/jessamine.toml \
-			--database build/packet_buffer/$$variant/6_final.odb --power build/packet_buffer/tool/run/power/power.tsv \
+			--database build/packet_buffer/$$variant/6_final.odb \
 			--signoff build/packet_buffer/judge/$$variant --out build/packet_buffer/agree/$$variant || status=1; \
 	done; \
 	$(PYTHON) flow/compare_runs.py build/packet_buffer/judge/start build/packet_buffer/judge/tool \

@@ -1,12 +1,14 @@
 """Drop model of a database against a finished signoff ir check, over every standard cell on both nets.
 
-    python3 flow/agreement.py --config TOML --database ODB --power TSV --signoff RUN --out DIR
+    python3 flow/agreement.py --config TOML --database ODB --signoff RUN --out DIR
 
-The snapshot is taken here with the configuration's supply, resistance and feeds, and the instance power table
-given (the start's, since no cell changes). Exits 1 when a net's largest error is above the bar.
+The snapshot and the instance power are taken of the database given, as `jessamine analyze` takes them of the
+configured one: metal added beside signal wires changes their capacitance and so their drivers' power. Exits 1 when
+a net's largest error is above the bar.
 """
 
 import argparse
+import dataclasses
 import json
 import sys
 from pathlib import Path
@@ -16,27 +18,24 @@ sys.path.insert(0, str(ROOT))
 
 from jessamine import config as configuration  # noqa: E402
 from jessamine.compare import compare  # noqa: E402
-from jessamine.odb import read_snapshot  # noqa: E402
-from jessamine.pipeline import feed_points, supply_of  # noqa: E402
+from jessamine.pipeline import take_snapshot  # noqa: E402
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True)
     parser.add_argument("--database", required=True)
-    parser.add_argument("--power", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--bar", type=float, default=2.0)
     args = parser.parse_args()
 
-    config = configuration.load(args.config)
     out = Path(args.out)
-    for path in (Path(args.database), Path(args.power), Path(args.signoff) / "report.json"):
+    for path in (Path(args.database), Path(args.signoff) / "report.json"):
         if not path.is_file():
             sys.exit(f"missing {path}")
-    snapshot = read_snapshot.run(args.database, out / "snapshot", supply_of(config), config.resistance,
-                                 feed_points(config), args.power, out / "snapshot.log")
+    config = dataclasses.replace(configuration.load(args.config), database=Path(args.database).resolve())
+    snapshot = take_snapshot(config, out)
     summary = compare(snapshot, Path(args.database).resolve(), out / "compare", args.bar, signoff=args.signoff)
     print(f"{args.database} against {args.signoff}")
     for net, entry in summary["nets"].items():
