@@ -1,4 +1,18 @@
 name,figure,value
+packet_buffer-baseline,bench_cycles,8055
+packet_buffer-baseline,cell_area_um2,5941.2
+packet_buffer-baseline,core_area_um2,13385.3
+packet_buffer-baseline,die_area_um2,13898.8
+packet_buffer-baseline,excepted_endpoints,4052
+packet_buffer-baseline,exceptions,8
+packet_buffer-baseline,hold_slack_ns,0.005805
+packet_buffer-baseline,max_delays_ns,1.76
+packet_buffer-baseline,period_ns,0.76
+packet_buffer-baseline,power_mw,58.2798
+packet_buffer-baseline,setup_slack_ns,0.05174
+packet_buffer-baseline,synth_cells,43788
+packet_buffer-baseline,timed_endpoints,17536
+packet_buffer-baseline,wire_length_um,221360
 packet_buffer-start,bench_cycles,8055
 packet_buffer-start,cell_area_um2,5941.2
 packet_buffer-start,core_area_um2,13385.3
@@ -13,3 +27,17 @@ packet_buffer-start,setup_slack_ns,0.058763
 packet_buffer-start,synth_cells,43788
 packet_buffer-start,timed_endpoints,17536
 packet_buffer-start,wire_length_um,221360
+packet_buffer-tool,bench_cycles,8055
+packet_buffer-tool,cell_area_um2,5941.2
+packet_buffer-tool,core_area_um2,13385.3
+packet_buffer-tool,die_area_um2,13898.8
+packet_buffer-tool,excepted_endpoints,4052
+packet_buffer-tool,exceptions,8
+packet_buffer-tool,hold_slack_ns,0.005806
+packet_buffer-tool,max_delays_ns,1.76
+packet_buffer-tool,period_ns,0.76
+packet_buffer-tool,power_mw,58.0379
+packet_buffer-tool,setup_slack_ns,0.058791
+packet_buffer-tool,synth_cells,43788
+packet_buffer-tool,timed_endpoints,17536
+packet_buffer-tool,wire_length_um,221360
