@@ -53,31 +53,38 @@ runs the ECO trial on the tool's result, compares the model with each judgement'
 Steps that need nothing of each other run side by side, and whole signoff runs one at a time, since one of them
 takes most of the machine's 47 GB while its rtl check runs.
 
-## Status
+## Release 1.0
 
-The tool meets the drop and timing bars on the frozen full-size start fed over its pins in a judged trial, and
-beats the owner's baseline there. The release run (`make full` from a clean checkout) has not been made, so no bar
-is signed off for release 1.0. Figures name their run record under runs/ and the commit they come from.
+The release run is `make full` in a fresh clone with an empty build folder, judged by whole signoff runs in fresh
+processes (runs/packet_buffer_release). Its tool, flow and configurations are those of commit 01c6883. The start's
+stages were begun at commit f9c7655, whose stage inputs are the same, and the rebuilt start and baseline are bit for
+bit the frozen ones (runs/packet_buffer_start, runs/packet_buffer_baseline). Figures come from that run unless the
+row says otherwise.
 
 | bar | status | figure | run |
 |---|---|---|---|
-| start: each clock's own setup group within 5 to 10% of its period (slow corner, mode func) | open for the port clock | core and bypass 58.8 ps (5.9%); port 80.9 ps, 10.6% of 760 ps; three starts tried | runs/packet_buffer_start, commit c5d6bb5 |
-| worst combined drop 20% below the start | met in a judged trial | signoff over standard cells: 13.98 to 8.91 mV (36.3%) | runs/packet_buffer_tool_trials run 2, commit 41e196a |
-| below the baseline's whole-block worst combined drop, with timing kept | met in a judged trial | baseline 10.30 mV (26.3% below the start; 3.39 mV inside its region), losing 7.0 ps of slow setup and 9.5 ps of slow hold WNS; tool 8.91 mV with every scene's WNS and TNS held | runs/packet_buffer_baseline, runs/packet_buffer_tool_trials run 2 |
-| no standard cell above 5% of VDD | met | no cell above 5% at the start (worst 2.0%) or after the tool | runs/packet_buffer_start, runs/packet_buffer_tool_trials |
-| setup and hold WNS and TNS no worse than the start at 1 fs, every scene of both modes | met in a judged trial | slow setup 58.763 to 58.790 ps, typical and fast setup and every hold WNS unchanged, TNS 0 everywhere | runs/packet_buffer_tool_trials run 2 |
-| no cell added, removed, resized or moved; equiv and lvs | frozen and lvs met in the trial; equiv not run on it | signoff frozen and lvs pass | runs/packet_buffer_tool_trials run 2 |
-| no new DRC violation, open, short or router marker; placement; every shape connected | met in the trial | signoff routing, drc, grid and placement pass; the tool's connectivity check passes | runs/packet_buffer_tool_trials run 2 |
-| model within 2% of the worst drop at every standard cell, both nets | met on the start, the baseline and both trial results | at most 0.265% (VDD) and 0.185% (VSS) | runs/model_agreement/pin_feeds.md |
-| `jessamine augment` under 30 minutes | met in the trials | 465 s and 703 s on 6 jobs, with a flow, signoff runs and CI on the machine | runs/packet_buffer_tool_trials |
-| reserve held and the ECO trial completes | open on the new start | the trial was not run on its results; on the reduced block it passes with the router free (5 unlisted nets moved, 4 of them clock nets) and fails with them held (72 new markers) | runs/packet_buffer_reduced_eco |
-| straps beside critical nets, with timing kept | met in a judged trial | 25 of the 39 shipped groups (33 shapes) lie within coupling distance of nets near the setup or hold WNS, all with timing kept | runs/packet_buffer_tool_trials run 2 |
-| reduced block in CI (not a bar) | measured | signoff 8.78 to 6.10 mV (30.5%), every compared figure held | CI rehearsal at commit 41e196a |
+| worst combined drop over standard cells at least 20% below the start | met | 13.98 to 8.91 mV (36.3%), worst after at clkbuf_leaf_148_port_clk | release run, commit 01c6883 |
+| below the baseline's whole-block worst combined drop, with timing kept | met | baseline 10.30 mV (3.39 mV inside its region), losing 7.0 ps of slow setup and 9.5 ps of slow hold WNS; tool 8.91 mV with every scene's WNS and TNS held | release run |
+| no standard cell above 5% of VDD | met | none at the start (worst 2.0%) or after the tool (1.27%) | release run |
+| setup and hold WNS and TNS no worse than the start at 1 fs, every scene of both modes | met | slow setup 58.763 to 58.791 ps, typical and fast setup and every hold WNS unchanged, TNS 0 everywhere (flow/compare_runs.py: every compared bar holds) | release run |
+| no cell added, removed, resized or moved; equiv and lvs pass | met | signoff frozen, equiv and lvs pass | release run |
+| no new DRC violation, open, short or router marker; placement passes; every added shape connected | met | signoff drc, routing, grid and placement pass; the tool's connectivity check passes | release run |
+| model within 2% of the worst drop at every standard cell, both nets | met | largest error 0.254% of the worst VDD drop and 0.185% of the worst VSS rise over the start, the baseline and the tool's result | release run, flow/agreement.py at commit 388ee00 |
+| `jessamine augment` under 30 minutes | met | 809 s on 12 jobs, beside the ceiling, an ir check and the baseline | release run |
+| reserve held and the ECO trial completes | met | spare tracks at least 0.57 (M4), 0.36 (M5) and 0.88 (M6) of a gcell's start-free tracks against 0.25; the trial rerouted 200 nets with no violation or marker, signoff's routing and frozen checks pass on the rerouted copy, and moved 22 unlisted nets (10 clock) | release run |
+| each clock's own setup group within 5 to 10% of its period at the start (slow corner, mode func) | open for the port clock | core and bypass 58.8 ps (5.9%); port 80.9 ps, 10.6% of 760 ps | release run; runs/packet_buffer_start |
+| a whole signoff run passes | open | every check passes on the start, the baseline and the tool's result but electrical, on the pending list (the start's slews on one net) | release run |
+| straps beside critical nets, with timing kept (a figure) | measured | 25 of the 40 shipped groups (33 shapes) beside nets near the setup WNS, 24 (26 shapes) beside nets near the hold WNS | release run |
+| ceiling (a figure) | measured | selection without the timing guard, hot spots down to half the start's worst: 6.57 mV in the model (53.0%) | release run |
+| reduced block in CI (not a bar) | measured | signoff 8.78 to 6.10 mV (30.5%), every compared bar held | CI rehearsal at commit CI_COMMIT |
 | second release: header parser, netlist drop with replay | not built | | |
 
-CI was rehearsed in a fresh clone of commit 41e196a with an empty build folder and an empty HOME and passed in 1,222 s
-(20.4 minutes; 589 unit tests, 6 planted faults caught, the reduced flow, the tool and the judgements), on a machine
-that was running a full-size flow and two signoff runs beside it. The reduced flow took 869 s of it.
+Since the release run, main adds the written-copy check (a shipped group that makes the written copy's worst cell
+worse is left out where one more round passes). On the release start it left nothing out, and the run shipped the
+release run's change list row for row (runs/packet_buffer_release). On the reduced block it leaves one group out
+and the written worst falls from 6.10 to 5.84 mV; that result has not been judged by signoff.
+
+CI_PARAGRAPH
 
 ## Known issues
 
@@ -87,40 +94,65 @@ Missed targets, failing checks and parts not yet built, each with its reason.
    window. Attempts: 800 ps (86.8 ps, 10.8%), 760 ps (this start), and 770 ps with a 70 ps repair margin (82.2 ps,
    10.7%, with the core group down to 4.6%). Repair lifts the port's input paths to its margin and a little above
    it whatever the period, while the core's SRAM paths lose 16 to 24 ps in detailed routing, so one global margin
-   cannot serve both windows. A fourth start repairs the core clocks 25 ps further through a flow-only uncertainty;
-   it has not finished.
-2. **Electrical check of the start.** 48 to 53 pins of one net (net8331, 111 loads on a BUFx10 placed by the
-   placement repair) are over the 320 ps slew limit, worst 388 ps at the fast corner. The stock flow's repair steps
-   leave them; signoff's electrical check fails on the start and on every result built on it. The lattice start
-   passed.
-3. **Release run not made.** `make full` from a clean checkout, its whole signoff runs of the tool's result and the
-   ECO trial on it are not done; the tool's figures above come from judged trials with the committed configuration
-   copied to absolute paths and 6 jobs.
-4. **signoff record rows.** runs/signoff.csv holds the start's figures from a whole run with `--record` (commit
-   923bc14); the baseline and the tool's result have no row yet, so their whole runs end with the record check in
-   error.
-5. **Fallback set.** On the full block every chosen group lies within 1 um of a critical or clock net, so the
-   fallback set timed beside round 1 is empty and cannot stand in when later rounds fail.
-6. **Guard estimate.** Extraction moves port paths through their clock tree's reference register and nets whose
+   cannot serve both windows. A fourth start repairs to 65 ps and the core clocks 25 ps further through a flow-only
+   uncertainty; it was stopped for memory at its global route during the release run and has not finished. A new
+   start would also be a new ground for every figure above.
+2. **Electrical check of the start.** 48 to 53 pins of one net are over the 320 ps slew limit, worst 388 ps at the
+   fast corner. The net (net8331) is driven by the placement repair's BUFx10 place8332 and has 111 loads (56 NAND2x1
+   A pins and 55 OA211x2 A1 pins) in an 11.6 by 13.8 um box. The flow sets no fanout limit, and its repair steps
+   leave the net as it is. signoff's electrical check is open on the start and on every result built on it (pending
+   list). A fanout limit in the flow would need a new start.
+3. **Release run steps by hand.** The ECO trial of the release run was stopped by hand while the baseline's whole
+   signoff run held its rtl check, for memory (item 19), and `make full` now orders it after the last whole run.
+   The release commit's flow/agreement.py gave each database the start's instance power and failed the baseline
+   (3.0% and 3.9% of the worst drop), since the fill changes the signal wires' capacitance and so their drivers'
+   power. The agreement figures above come from the script of commit 388ee00, which takes each database's own
+   power, run on the release run's databases and judgements.
+4. **Fallback set.** On the full block every chosen group lies within 1 um of a critical or clock net (188 critical
+   nets in the release run), so the fallback set timed beside round 1 is empty and cannot stand in when later rounds
+   fail. Round 1 of the release run passed, so its back-out did not run; at full size it ran in the first trial on
+   this start (runs/packet_buffer_tool_trials).
+5. **Guard estimate.** Extraction moves port paths through their clock tree's reference register and nets whose
    coupling no group shows (metal above a wire changes its coupling to other wires). The guard charges the port
    reference tree with a reserve of the whole register-latency spread, which closes such trees to any load once a
    port path is within that spread of the WNS. The back-out extracts up to twice the job count of groups alone as
    supply metal to rank them; other groups keep the split of the scratch extraction.
-7. **5% bar.** It holds at the start under pin feeds, so no cell is examined for a lower bound; the bound is built
+6. **5% bar.** It holds at the start under pin feeds, so no cell is examined for a lower bound; the bound is built
    but not exercised at full size.
-8. **signoff `ir` judges macros.** The specification judges standard cells only; flow/combined_drop.py takes the
+7. **signoff `ir` judges macros.** The specification judges standard cells only; flow/combined_drop.py takes the
    figure over standard cells from signoff's own voltage files.
-9. **TNS and own groups.** signoff reports each scene's worst slack but no TNS and no per-clock group. 
+8. **TNS and own groups.** signoff reports each scene's worst slack but no TNS and no per-clock group.
    flow/scene_tns.py runs each of signoff's timing sessions again and asks for both.
-10. **ECO trial.** A free incremental route moves unlisted nets (on the reduced block four clock nets with
-    non-default rules, whose pins the router flags beside the rails, and one net beside a rerouted one). Holding
-    every unlisted net as special wiring keeps them, but the router then leaves 72 corner-spacing and end-of-line
-    markers against the held wires, so the trial target routes free and lists the moved nets.
-11. **Rule checks.** The region check does not see a supply wire inside an SRAM obstruction away from its pins, and
-    removes every group that touches a flagged marker. The snapshot does not read `MASK n RECT` patches.
-12. **CI time.** The rehearsal took 1,222 s against the aim of 1,200 s; the reduced flow is 869 s of it.
-13. **Run time.** Every full-size time was measured with other jobs on the machine.
-14. **Not built.** The header parser and the netlist-drop replay of the second release.
-15. **LVS.** The flow's `make lvs` fails as installed; signoff's lvs is used instead.
-16. **Placeholder SRAM power.** The fakeram7 Liberty files carry the same placeholder power for every size, which
+9. **ECO trial.** A free incremental route moves unlisted nets: 22 on the release result, 10 of them the clock
+   trunk nets clknet_0 and clknet_2_*_0 of port_clk and abort_sync.clk, which carry the tree's non-default rule. On
+   the reduced block the moves came from the router flagging the pins of clock nets with non-default rules beside
+   the rails and from a net beside a rerouted one; the full-size moves were not traced. Holding every unlisted net
+   as special wiring keeps them, but the router then leaves 72 corner-spacing and end-of-line markers against the
+   held wires on the reduced block, so the trial routes free and lists the moved nets.
+10. **Rule checks.** The region check does not see a supply wire inside an SRAM obstruction away from its pins, and
+    removes every group that touches a flagged marker.
+11. **CI time.** CI_TIME
+12. **Run time.** Every full-size time was measured with other jobs on the machine.
+13. **Not built.** The header parser and the netlist-drop replay of the second release.
+14. **LVS.** The flow's `make lvs` fails as installed; signoff's lvs is used instead.
+15. **Placeholder SRAM power.** The fakeram7 Liberty files carry the same placeholder power for every size, which
     the model and signoff both load onto the macros.
+16. **Updated model against the written copy.** Selection scores a group by a low-rank update of the start's graph.
+    The sign-off analysis, and the snapshot of the written copy that gives the report's after figures, places a
+    rail's nodes again when a new V2 lands on it, which moves the nodes of the rail's V1 arrays and drops links that
+    carried current beside the rail. An update also joins a via that lands inside an edge to that edge's nearer end
+    only. On the reduced block the updated model lay 0.245 mV (7.1% of the worst VDD drop) from the written copy
+    before bar cuts were counted by their cut class in the updates, and 0.202 mV (5.9%) after; one group there made
+    its hot spot worse in the written copy (5.51 to 6.10 mV alone) while the update scored it a gain, and leaving it
+    out would have given 5.84 mV in place of 6.10 mV. The report now gives the written copy's figures and the
+    difference; nothing yet removes such a group.
+17. **After figures use the start's power.** The snapshot of the written copy is solved with the start's instance
+    power. Added metal changes the capacitance of the signal wires beside it and so their drivers' power: on the
+    baseline's dense fill the start's power put the model 3.0% and 3.9% of the worst drop from signoff, on the tool's
+    result 0.25%. The run does not extract the written copy for power.
+18. **Written-copy check at full size.** On the release start it found the written copy within 1% of the updates
+    at the worst cell and left nothing out; a full-size run in which it removes a group has not been made, nor a
+    signoff judgement of the reduced result it changes.
+19. **Memory.** A whole signoff run of the full block holds two yosys sessions of about 16 GB each in its rtl check,
+    and 43 of the machine's 47 GB were in use during one. Whole runs therefore go one at a time in `make full`, and
+    nothing else large may run beside them.

@@ -7,6 +7,11 @@ report's after figures from a snapshot of the written copy, bar cuts counted by 
 updates, the patch reader and flow/agreement.py), and `make full NUM_CORES=15` ran there. It found the start's
 stages current by their content keys. Every figure below comes from that run unless a row says otherwise.
 
+`make full` ran from 11:18 to 13:47 after the start's stages (08:43 to 11:18) and exited with status 2 at its last
+step. There flow/compare_runs.py found every compared bar held against the start and the baseline, and the ECO trial
+had passed, but the release commit's flow/agreement.py failed the baseline (see Model agreement). The script was
+corrected at commit 388ee00 and run again on the same databases and judgements; no other step was repeated.
+
 The start was rebuilt from committed files and came out bit for bit the frozen start of runs/packet_buffer_start
 (`6_final.odb` sha256 ba0bc74f4c7f35ac...). The baseline came out the frozen baseline of runs/packet_buffer_baseline
 (sha256 973a2dea4b4b6a78...). The tool's result has sha256 000e230f9c525484....
