@@ -76,15 +76,19 @@ row says otherwise.
 | a whole signoff run passes | open | every check passes on the start, the baseline and the tool's result but electrical, on the pending list (the start's slews on one net) | release run |
 | straps beside critical nets, with timing kept (a figure) | measured | 25 of the 40 shipped groups (33 shapes) beside nets near the setup WNS, 24 (26 shapes) beside nets near the hold WNS | release run |
 | ceiling (a figure) | measured | selection without the timing guard, hot spots down to half the start's worst: 6.57 mV in the model (53.0%) | release run |
-| reduced block in CI (not a bar) | measured | signoff 8.78 to 6.10 mV (30.5%), every compared bar held | CI rehearsal at commit CI_COMMIT |
+| reduced block in CI (not a bar) | measured | signoff 8.78 to 5.84 mV (33.5%), every compared bar held, model within 0.034% of signoff | CI rehearsal at commit 388ee00 |
 | second release: header parser, netlist drop with replay | not built | | |
 
 Since the release run, main adds the written-copy check (a shipped group that makes the written copy's worst cell
 worse is left out where one more round passes). On the release start it left nothing out, and the run shipped the
-release run's change list row for row (runs/packet_buffer_release). On the reduced block it leaves one group out
-and the written worst falls from 6.10 to 5.84 mV; that result has not been judged by signoff.
+release run's change list row for row (runs/packet_buffer_release). On the reduced block it leaves one group out,
+and signoff's judgement in CI reads 5.84 mV where the same run without the check read 6.10 mV.
 
-CI_PARAGRAPH
+CI was rehearsed in a fresh clone of commit 388ee00 with an empty build folder and an empty HOME and passed in
+1,602 s (637 unit tests, 6 planted faults caught, the reduced flow, the tool and the judgements), on a machine that
+was running the release run's ECO trial and model comparisons beside it. An earlier rehearsal at commit 01c6883 passed
+in 2,142 s beside the release run's start and a trial start; the rehearsal at commit 41e196a, on a lighter machine,
+took 1,222 s.
 
 ## Known issues
 
@@ -106,7 +110,7 @@ Missed targets, failing checks and parts not yet built, each with its reason.
    signoff run held its rtl check, for memory (item 19), and `make full` now orders it after the last whole run.
    The release commit's flow/agreement.py gave each database the start's instance power and failed the baseline
    (3.0% and 3.9% of the worst drop), since the fill changes the signal wires' capacitance and so their drivers'
-   power. The agreement figures above come from the script of commit 388ee00, which takes each database's own
+   power, and `make full` exited with status 2 at its last step. The agreement figures above come from the script of commit 388ee00, which takes each database's own
    power, run on the release run's databases and judgements.
 4. **Fallback set.** On the full block every chosen group lies within 1 um of a critical or clock net (188 critical
    nets in the release run), so the fallback set timed beside round 1 is empty and cannot stand in when later rounds
@@ -131,7 +135,8 @@ Missed targets, failing checks and parts not yet built, each with its reason.
    held wires on the reduced block, so the trial routes free and lists the moved nets.
 10. **Rule checks.** The region check does not see a supply wire inside an SRAM obstruction away from its pins, and
     removes every group that touches a flagged marker.
-11. **CI time.** CI_TIME
+11. **CI time.** The last rehearsal took 1,602 s against the aim of 1,200 s, with full-size runs on the machine;
+    the unit tests took 893 s of it beside the reduced flow. No rehearsal has run on an idle machine this release.
 12. **Run time.** Every full-size time was measured with other jobs on the machine.
 13. **Not built.** The header parser and the netlist-drop replay of the second release.
 14. **LVS.** The flow's `make lvs` fails as installed; signoff's lvs is used instead.
