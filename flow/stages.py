@@ -49,6 +49,19 @@ def tool_versions():
     return versions
 
 
+def flow_environment(environment):
+    # A make above this script hands its jobserver down through MAKEFLAGS, and ORFS's make would then build the
+    # goals of one stage side by side (do-yosys before the canonical RTLIL exists), so none of it is passed on.
+    flow = {name: value for name, value in environment.items() if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    flow["TMPDIR"] = "/tmp"
+    return flow
+
+
+def run_targets(make, targets, cwd, environment):
+    for target in targets:
+        subprocess.run(make + [target], cwd=cwd, env=environment, check=True, stdin=subprocess.DEVNULL)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the ORFS stages whose inputs changed.")
     parser.add_argument("--config", required=True, type=Path)
@@ -78,7 +91,7 @@ def main():
 
     make = ["make", "-f", str(Path(os.environ["FLOW_HOME"]) / "Makefile"), f"DESIGN_CONFIG={config}",
             f"WORK_HOME={work}", f"NUM_CORES={args.cores}", f"DESIGN_JSON={design_json}", *args.settings]
-    environment = dict(os.environ, TMPDIR="/tmp")
+    environment = flow_environment(os.environ)
 
     key = digest(*common, *sources)
     redo = False
@@ -96,7 +109,7 @@ def main():
                 stale.unlink()
         print(f"{name}: running {' '.join(targets)}", flush=True)
         began = time.monotonic()
-        subprocess.run(make + targets, cwd=work, env=environment, check=True, stdin=subprocess.DEVNULL)
+        run_targets(make, targets, work, environment)
         print(f"{name}: done in {time.monotonic() - began:.0f} s", flush=True)
         stamp.write_text(key)
 
