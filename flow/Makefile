@@ -5,7 +5,7 @@ NUM_CORES ?= 4
 
 include $(ROOT)/flow/judge.mk
 
-.PHONY: start start-reduced activity activity-reduced
+.PHONY: start start-reduced start-wide activity activity-reduced activity-wide
 
 start:
 	cd $(ROOT) && $(PYTHON) flow/stages.py --config $(BLOCK)/config.mk --design-json $(BLOCK)/design.json \
@@ -22,3 +22,12 @@ activity: start
 activity-reduced: start-reduced
 	cd $(ROOT) && $(PYTHON) flow/activity.py --design-json $(BLOCK)/design_reduced.json --sdc $(BLOCK)/constraint.sdc \
 		--netlist build/packet_buffer_reduced/start/6_final.v --out build/packet_buffer_reduced/activity --jobs $(NUM_CORES)
+
+# the netlist drop: eight classes an egress port on the first start's floorplan
+start-wide:
+	cd $(ROOT) && $(PYTHON) flow/stages.py --config $(BLOCK)/config_wide.mk --design-json $(BLOCK)/design_wide.json \
+		--work build/packet_buffer_wide/orfs --out build/packet_buffer_wide/start --cores $(NUM_CORES) $(ORFS_SETTINGS)
+
+activity-wide: start-wide
+	cd $(ROOT) && $(PYTHON) flow/activity.py --design-json $(BLOCK)/design_wide.json --sdc $(BLOCK)/constraint.sdc \
+		--netlist build/packet_buffer_wide/start/6_final.v --out build/packet_buffer_wide/activity --jobs $(NUM_CORES)

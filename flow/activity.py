@@ -79,7 +79,8 @@ def main(argv=None):
     # kit-cell models of the bench serve the RTL only; the netlist takes the platform's
     bench_files = [(ROOT / name).resolve() for name in bench["files"]]
     bench_files = [path for path in bench_files if not kit_cells_only(path)]
-    defines = [f"-D{name}={value}" for name, value in (bench.get("defines") or {}).items()]
+    # the design's defines reach the bench too, as in signoff's simulations
+    defines = [f"-D{name}={value}" for table in (design, bench) for name, value in (table.get("defines") or {}).items()]
     if not netlist.is_file():
         sys.exit(f"missing netlist {netlist}: run the start first")
 

@@ -11,15 +11,15 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# stage name, ORFS targets, files read by that stage alone
+# stage name, ORFS targets, configuration variables that name files read by that stage alone
 STAGES = [
     ("synth", ["do-yosys-canonicalize", "do-yosys", "do-1_synth"], []),
-    ("floorplan", ["do-floorplan"], ["macro_placement.tcl", "parasitics.tcl"]),
+    ("floorplan", ["do-floorplan"], ["MACRO_PLACEMENT_TCL", "LAYER_PARASITICS_FILE", "FOOTPRINT_TCL"]),
     ("place", ["do-place"], []),
-    ("cts", ["do-cts"], ["pre_cts.tcl", "post_cts.tcl"]),
+    ("cts", ["do-cts"], ["PRE_CTS_TCL", "POST_CTS_TCL"]),
     ("grt", ["do-5_1_grt"], []),
     ("route", ["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], []),
-    ("finish", ["do-finish", "do-gds"], ["final_report.tcl"]),
+    ("finish", ["do-finish", "do-gds"], ["POST_FINAL_REPORT_TCL"]),
 ]
 
 # the design fields that the flow configuration reads; clock targets and the bench are signoff's alone
@@ -39,6 +39,29 @@ def digest(*parts):
 
 def file_digest(path):
     return digest(str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path), path.read_bytes())
+
+
+def config_files(config):
+    """The configuration and the files that it includes from its own folder, in the order make reads them."""
+    files = [config]
+    for name in re.findall(r"^include \$\(BLOCK_HOME\)/(\S+)", config.read_text(), re.M):
+        files += config_files(config.parent / name)
+    return files
+
+
+def hook_files(configs, variables):
+    """Files named by the given variables, each as the last assignment of the configurations sets it."""
+    assigned = {}
+    for config in configs:
+        for name, value in re.findall(r"^(?:export\s+)?(\w+)\s*[:?]?=\s*\$\(BLOCK_HOME\)/(\S+)\s*$", config.read_text(), re.M):
+            assigned[name] = (config.parent / value).resolve()
+    files = []
+    for name in variables:
+        if name in assigned:
+            if not assigned[name].is_file():
+                sys.exit(f"{name} names {assigned[name]}, which does not exist")
+            files.append(assigned[name])
+    return files
 
 
 def tool_versions():
@@ -69,6 +92,7 @@ def main():
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--cores", type=int, default=4)
+    parser.add_argument("--plan", action="store_true", help="say which stages would run, and run none")
     parser.add_argument("settings", nargs="*", help="VAR=VALUE passed to ORFS")
     args = parser.parse_args()
 
@@ -82,10 +106,11 @@ def main():
     stamps.mkdir(parents=True, exist_ok=True)
 
     # the configuration and the files it includes from its own folder
-    configs = [config] + [block / name for name in re.findall(r"^include \$\(BLOCK_HOME\)/(\S+)", config.read_text(), re.M)]
+    configs = config_files(config)
     common = [file_digest(path) for path in configs]
     common += [file_digest(block / "constraint.sdc"), *sorted(args.settings), *tool_versions()]
-    sources = [json.dumps({field: design.get(field) for field in FLOW_FIELDS}, sort_keys=True)]
+    fields = FLOW_FIELDS + (("defines",) if design.get("defines") else ())
+    sources = [json.dumps({field: design.get(field) for field in fields}, sort_keys=True)]
     sources += [file_digest(ROOT / name) for name in design["files"]]
     sources += [file_digest(ROOT / name) for name in design.get("inc") or [] if (ROOT / name).is_file()]
 
@@ -95,13 +120,16 @@ def main():
 
     key = digest(*common, *sources)
     redo = False
-    for name, targets, own_files in STAGES:
-        key = digest(key, name, *[file_digest(block / own) for own in own_files])
+    for name, targets, variables in STAGES:
+        key = digest(key, name, *[file_digest(path) for path in hook_files(configs, variables)])
         stamp = stamps / name
         if not redo and stamp.is_file() and stamp.read_text() == key:
             print(f"{name}: inputs unchanged, kept")
             continue
         redo = True
+        if args.plan:
+            print(f"{name}: would run {' '.join(targets)}")
+            continue
         for later, *_ in STAGES[[stage[0] for stage in STAGES].index(name):]:
             (stamps / later).unlink(missing_ok=True)
         if name == "synth":
@@ -112,6 +140,9 @@ def main():
         run_targets(make, targets, work, environment)
         print(f"{name}: done in {time.monotonic() - began:.0f} s", flush=True)
         stamp.write_text(key)
+
+    if args.plan:
+        return
 
     results = next(work.glob("results/asap7/*/base"))
     out.mkdir(parents=True, exist_ok=True)

@@ -1,12 +1,17 @@
+// A netlist drop may widen the scheduler by giving PB_CLASSES; the quanta step by 8 words a class either way.
+`ifndef PB_CLASSES
+`define PB_CLASSES 4
+`endif
+
 module packet_buffer #(
   parameter int NUM_PORTS     = 8,
   parameter int DATA_WIDTH    = 32,
   parameter int NUM_BANKS     = 8,
   parameter int NUM_DESC_MEMS = 4,
-  parameter int NUM_CLASSES   = 4,
+  parameter int NUM_CLASSES   = `PB_CLASSES,
   parameter int PAGE_WORDS    = 32,
   parameter int FIFO_DEPTH    = 8,
-  parameter logic [NUM_CLASSES*8-1:0] QUANTA = {8'd8, 8'd16, 8'd24, 8'd32}
+  parameter logic [NUM_CLASSES*8-1:0] QUANTA = NUM_CLASSES == 8 ? 64'h08101820_28303840 : 32'h08101820
 ) (
   input  logic                            port_clk,
   input  logic                            port_rst_n,
