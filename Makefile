@@ -20,14 +20,15 @@ test: fixtures
 	$(PYTHON) -m pytest -q tests
 
 # the tool on a block: augmented copy as the variant "tool", streamed by the flow's own merge step
-# $(1) target suffix, $(2) block name, $(3) ORFS configuration, $(4) design JSON, $(5) tool configuration
+# $(1) target suffix, $(2) block name, $(3) ORFS configuration, $(4) design JSON, $(5) tool configuration,
+# $(6) design folder
 define tool_block
 tool$(1):
 	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) start$(1) activity$(1)
 	rm -rf build/$(2)/tool
 	mkdir -p build/$(2)/tool
 	/usr/bin/time -f "augment wall %e s" -o build/$(2)/tool/wall.txt \
-		bin/jessamine -v augment designs/packet_buffer/$(5) --out build/$(2)/tool/run
+		bin/jessamine -v augment $(6)/$(5) --out build/$(2)/tool/run
 	$(MAKE) NUM_CORES=$(NUM_CORES) tool-views$(1)
 
 # database, DEF and GDS of the run in build/$(2)/tool/run
@@ -38,15 +39,17 @@ tool-views$(1):
 	printf 'read_db %s\nwrite_def %s\n' $(CURDIR)/build/$(2)/tool/6_final.odb \
 		$(CURDIR)/build/$(2)/tool/orfs/results/6_final.def > build/$(2)/tool/orfs/write_def.tcl
 	openroad -no_init -no_splash -exit build/$(2)/tool/orfs/write_def.tcl
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/designs/packet_buffer/$(3) \
-		DESIGN_JSON=$(CURDIR)/designs/packet_buffer/$(4) WORK_HOME=$(CURDIR)/build/$(2)/tool/orfs FLOW_VARIANT=tool \
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(6)/$(3) \
+		DESIGN_JSON=$(CURDIR)/$(6)/$(4) WORK_HOME=$(CURDIR)/build/$(2)/tool/orfs FLOW_VARIANT=tool \
 		RESULTS_DIR=$(CURDIR)/build/$(2)/tool/orfs/results LOG_DIR=$(CURDIR)/build/$(2)/tool/orfs/logs \
 		OBJECTS_DIR=$(CURDIR)/build/$(2)/tool/orfs/objects REPORTS_DIR=$(CURDIR)/build/$(2)/tool/orfs/reports do-gds
 	cp build/$(2)/tool/orfs/results/6_final.gds build/$(2)/tool/6_final.gds
 endef
 
-$(eval $(call tool_block,,packet_buffer,config.mk,design.json,jessamine.toml))
-$(eval $(call tool_block,-reduced,packet_buffer_reduced,config_reduced.mk,design_reduced.json,jessamine_reduced.toml))
+$(eval $(call tool_block,,packet_buffer,config.mk,design.json,jessamine.toml,designs/packet_buffer))
+$(eval $(call tool_block,-reduced,packet_buffer_reduced,config_reduced.mk,design_reduced.json,jessamine_reduced.toml,designs/packet_buffer))
+$(eval $(call tool_block,-wide,packet_buffer_wide,config_wide.mk,design_wide.json,jessamine_wide.toml,designs/packet_buffer))
+$(eval $(call tool_block,-parser,header_parser,config.mk,design.json,jessamine.toml,designs/header_parser))
 
 # reduced block end to end: the start is judged while the tool runs on it, then the tool's result
 CI_SIGNOFF := power,ir,slack,routing,placement,grid,frozen

@@ -5,7 +5,7 @@ NUM_CORES ?= 4
 
 include $(ROOT)/flow/judge.mk
 
-.PHONY: start start-reduced start-wide activity activity-reduced activity-wide
+.PHONY: start start-reduced start-wide start-parser activity activity-reduced activity-wide activity-parser
 
 start:
 	cd $(ROOT) && $(PYTHON) flow/stages.py --config $(BLOCK)/config.mk --design-json $(BLOCK)/design.json \
@@ -31,3 +31,14 @@ start-wide:
 activity-wide: start-wide
 	cd $(ROOT) && $(PYTHON) flow/activity.py --design-json $(BLOCK)/design_wide.json --sdc $(BLOCK)/constraint.sdc \
 		--netlist build/packet_buffer_wide/start/6_final.v --out build/packet_buffer_wide/activity --jobs $(NUM_CORES)
+
+# the header parser
+PARSER := designs/header_parser
+
+start-parser:
+	cd $(ROOT) && $(PYTHON) flow/stages.py --config $(PARSER)/config.mk --design-json $(PARSER)/design.json \
+		--work build/header_parser/orfs --out build/header_parser/start --cores $(NUM_CORES) $(ORFS_SETTINGS)
+
+activity-parser: start-parser
+	cd $(ROOT) && $(PYTHON) flow/activity.py --design-json $(PARSER)/design.json --sdc $(PARSER)/constraint.sdc \
+		--netlist build/header_parser/start/6_final.v --out build/header_parser/activity --jobs $(NUM_CORES)

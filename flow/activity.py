@@ -14,8 +14,8 @@ STDCELL_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platform
 
 def periods(sdc):
     found = dict(re.findall(r"^set (\w+)_period ([0-9.]+)", sdc.read_text(), re.M))
-    if not {"port", "core", "bypass"} <= found.keys():
-        sys.exit(f"{sdc}: expected port_period, core_period and bypass_period")
+    if not found:
+        sys.exit(f"{sdc}: expected a line 'set NAME_period PS' for each clock")
     return {name: float(value) for name, value in found.items()}
 
 
@@ -51,14 +51,13 @@ def workload_run(bench):
     return runs[0].split()
 
 
-CLOCK_PLUSARGS = ("+port_ps=", "+core_ps=", "+bypass_ps=", "+period_ns=")
-
-
 def workload_plusargs(bench, clock):
-    # a plusarg is read from its first match, so the bench's own periods are dropped and the SDC's given once
-    kept = [word for word in workload_run(bench) if not word.startswith(CLOCK_PLUSARGS)]
-    return kept + [f"+port_ps={clock['port']:g}", f"+core_ps={clock['core']:g}", f"+bypass_ps={clock['bypass']:g}",
-                   f"+period_ns={clock['port'] / 1000:g}"]
+    # a plusarg is read from its first match, so the bench's own periods are dropped and the SDC's given once; the
+    # first clock of the SDC is the one that +period_ns names
+    given = tuple(f"+{name}_ps=" for name in clock) + ("+period_ns=",)
+    kept = [word for word in workload_run(bench) if not word.startswith(given)]
+    first = next(iter(clock.values()))
+    return kept + [f"+{name}_ps={period:g}" for name, period in clock.items()] + [f"+period_ns={first / 1000:g}"]
 
 
 def main(argv=None):

@@ -5,7 +5,7 @@ SIGNOFF_RECORD ?=
 OPENROAD_PYTHON := openroad -no_init -no_splash -exit -python
 
 # start drop map, baseline and judgement of one block
-# $(1) target suffix, $(2) block name, $(3) ORFS configuration, $(4) design JSON
+# $(1) target suffix, $(2) block name, $(3) ORFS configuration, $(4) design JSON, $(5) design folder
 define judge_block
 
 .PHONY: feeds$(1) drop-start$(1) baseline$(1) judge-start$(1) judge-baseline$(1) judge-tool$(1) \
@@ -42,7 +42,7 @@ $(ROOT)/build/$(2)/baseline/6_final.gds: $(ROOT)/build/$(2)/baseline/6_final.odb
 	printf 'read_db %s\nwrite_def %s\n' $(ROOT)/build/$(2)/baseline/6_final.odb \
 		$(ROOT)/build/$(2)/baseline/orfs/results/6_final.def > $(ROOT)/build/$(2)/baseline/orfs/write_def.tcl
 	openroad -no_init -no_splash -exit $(ROOT)/build/$(2)/baseline/orfs/write_def.tcl
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/designs/packet_buffer/$(3) DESIGN_JSON=$(ROOT)/designs/packet_buffer/$(4) \
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/$(5)/$(3) DESIGN_JSON=$(ROOT)/$(5)/$(4) \
 		WORK_HOME=$(ROOT)/build/$(2)/baseline/orfs FLOW_VARIANT=baseline \
 		RESULTS_DIR=$(ROOT)/build/$(2)/baseline/orfs/results LOG_DIR=$(ROOT)/build/$(2)/baseline/orfs/logs \
 		OBJECTS_DIR=$(ROOT)/build/$(2)/baseline/orfs/objects REPORTS_DIR=$(ROOT)/build/$(2)/baseline/orfs/reports do-gds
@@ -81,11 +81,13 @@ drop-judged-tool$(1):
 
 eco-trial$(1):
 	cd $(ROOT) && $(OPENROAD_PYTHON) flow/eco_trial.py --database build/$(2)/tool/6_final.odb \
-		--changes build/$(2)/tool/run/changes.tsv --config designs/packet_buffer/$(patsubst config%.mk,jessamine%.toml,$(3)) \
+		--changes build/$(2)/tool/run/changes.tsv --config $(5)/$(patsubst config%.mk,jessamine%.toml,$(3)) \
 		--out build/$(2)/eco --threads $(NUM_CORES) --free
 	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=eco -j $(NUM_CORES) --only routing,frozen --out build/$(2)/eco/signoff
 
 endef
 
-$(eval $(call judge_block,,packet_buffer,config.mk,design.json))
-$(eval $(call judge_block,-reduced,packet_buffer_reduced,config_reduced.mk,design_reduced.json))
+$(eval $(call judge_block,,packet_buffer,config.mk,design.json,designs/packet_buffer))
+$(eval $(call judge_block,-reduced,packet_buffer_reduced,config_reduced.mk,design_reduced.json,designs/packet_buffer))
+$(eval $(call judge_block,-wide,packet_buffer_wide,config_wide.mk,design_wide.json,designs/packet_buffer))
+$(eval $(call judge_block,-parser,header_parser,config.mk,design.json,designs/header_parser))

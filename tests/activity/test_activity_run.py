@@ -55,3 +55,18 @@ def test_workload_counts_every_edge_once_and_none_at_time_zero(tmp_path):
     assert nets["q"] == 12
     # Verilator's SAIF writer counts a net that settles high at time zero as one toggle
     assert nets["clk_n"] == 24 + 1
+
+
+def test_clock_plusargs_follow_the_sdc_of_a_one_clock_block(tmp_path):
+    sdc = tmp_path / "constraint.sdc"
+    sdc.write_text("set parser_period 700\nset bypass_period 1000\ncreate_clock -name parser_clk -period 700\n")
+    bench = {"plusargs": ["+test=smoke", "+test=workload +seed=3 +parser_ps=900 +period_ns=0.9"]}
+    assert activity.workload_plusargs(bench, activity.periods(sdc)) == [
+        "+test=workload", "+seed=3", "+parser_ps=700", "+bypass_ps=1000", "+period_ns=0.7"]
+
+
+def test_sdc_without_periods_is_refused(tmp_path):
+    sdc = tmp_path / "constraint.sdc"
+    sdc.write_text("create_clock -name clk -period 700 [get_ports clk]\n")
+    with pytest.raises(SystemExit, match="set NAME_period"):
+        activity.periods(sdc)
