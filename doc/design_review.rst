@@ -6,7 +6,8 @@ Each row below is a fault shown with its failing case, the fix now in the specif
 covers it. Rows 1 to 10 come from the first review of the plan and rows 11 to 14 from a second one. Row 15 records
 the change of feed model after the first full-size start, and rows 16 to 20 come from the review of the plan revised
 after it. Rows 21 and 22 are faults found later, by trials on the reduced block and by a review case on the test
-fixture, and row 23 by a comparison of the updated model with a snapshot of the written copy. Unit tests named
+fixture, and row 23 by a comparison of the updated model with a snapshot of the written copy. Row 24 is a failure of ``make
+full`` in a clean checkout. Unit tests named
 without a folder are under ``tests/unit/``, and their cases under ``tests/cases/``. "Open" names a test or run that
 does not cover the row yet, most often the full-size run of the release.
 
@@ -342,6 +343,16 @@ does not cover the row yet, most often the full-size run of the release.
      - ``tests/odb/test_written_after.py``, ``tests/candidates/test_via_conductance.py``,
        ``test_written_check_order.py``, ``test_written_check_key.py``, ``tests/odb/test_written_check_spec.py``;
        the reduced block, where the check leaves out that group and the written worst falls from 6.10 to 5.84 mV
+   * - 24
+     - ``make full NUM_CORES=15`` in a fresh clone with an empty build folder stops within 30 seconds. The stage
+       runner hands ORFS's make the goals do-yosys-canonicalize, do-yosys and do-1_synth in one call, and that make
+       inherits the jobserver of ``make -j 3 full-compare``, so do-yosys starts before the canonical RTLIL exists.
+       The release run of 1.0 built its start with a separate ``make -f flow/Makefile start`` first.
+     - high
+     - Each ORFS goal of a stage runs in a make of its own, in order, and MAKEFLAGS, MFLAGS and MAKELEVEL are left
+       out of its environment, so no jobserver reaches it.
+     - ``test_stage_runner.py::test_stage_targets_run_in_order_under_a_parallel_make``, which fails on the old
+       runner, and ``test_stage_runner.py::test_flow_environment_drops_the_jobserver``
 
 Budgets
 -------
