@@ -55,10 +55,13 @@ takes most of the machine's 47 GB while its rtl check runs.
 
 ## Release 1.0
 
-The release run is `make full` in a fresh clone with an empty build folder, judged by whole signoff runs in fresh
-processes (runs/packet_buffer_release). Its tool, flow and configurations are those of commit 01c6883. The start's
-stages were begun at commit f9c7655, whose stage inputs are the same, and the rebuilt start and baseline are bit for
-bit the frozen ones (runs/packet_buffer_start, runs/packet_buffer_baseline). Figures come from that run unless the
+The release run was made in a fresh clone with an empty build folder, judged by whole signoff runs in fresh
+processes (runs/packet_buffer_release). The start was built first by a separate `make -f flow/Makefile start
+NUM_CORES=15`, begun at commit f9c7655, and `make full NUM_CORES=15` then ran at commit 01c6883, whose stage inputs are
+the same, and found the start current. `make full` alone in a clean checkout would have stopped in synthesis at that
+commit, since its stage runner let ORFS's make build the synthesis goals side by side (design review row 24, fixed at
+commit 62fe89e). Its tool, flow and configurations are those of commit 01c6883, and the rebuilt start and baseline are
+bit for bit the frozen ones (runs/packet_buffer_start, runs/packet_buffer_baseline). Figures come from that run unless the
 row says otherwise.
 
 | bar | status | figure | run |
