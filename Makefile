@@ -28,7 +28,7 @@ tool$(1):
 	rm -rf build/$(2)/tool
 	mkdir -p build/$(2)/tool
 	/usr/bin/time -f "augment wall %e s" -o build/$(2)/tool/wall.txt \
-		bin/jessamine -v augment $(6)/$(5) --out build/$(2)/tool/run
+		bin/jessamine -v augment $(6)/$(5) --out build/$(2)/tool/run $$(if $$(REPLAY),--replay $$(REPLAY))
 	$(MAKE) NUM_CORES=$(NUM_CORES) tool-views$(1)
 
 # database, DEF and GDS of the run in build/$(2)/tool/run
@@ -85,62 +85,84 @@ ci:
 serial-%:
 	$(MAKE) -j1 $*
 
-# full-size runs, outside CI: every judgement is a whole signoff run with --record, which renews the variant's row of
-# runs/signoff.csv. The ceiling is selection without the timing guard under the tool's other rules, with hot spots
-# drawn down to half the start's worst drop. Steps run side by side where one needs nothing of the other, but whole
-# signoff runs go one at a time, the tool's first, and the ECO trial (about 15 GB) after them: while a whole run's
-# rtl check held two yosys sessions of about 16 GB each, 43 of the machine's 47 GB were in use.
-FULL_JUDGE = $(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) SIGNOFF_RECORD=1
+# Full-size runs, outside CI. Each block has a chain of targets: its start and activity, the start's drop map and the
+# owner's fill (baseline), the ceiling (selection without the timing guard under the tool's other rules, with hot
+# spots drawn down to half the start's worst drop), the tool, the judgements, the ECO trial and the comparisons. The
+# netlist drop's tool run replays the packet buffer's change list from the same build. A start gets a whole signoff
+# run with --record; its baseline and the tool's result share its RTL and netlist and get the checks that bear on a
+# layout. Whole runs and flows share a lock: a whole run's rtl check held two yosys sessions of about 16 GB each, and
+# 43 of the machine's 47 GB were in use during one, so it waits for every flow and no flow starts beside it.
+LOCK := build/heavy.lock
+SHARED = flock -s $(LOCK)
+ALONE = flock -x $(LOCK)
+VARIANT_CHECKS := equiv,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 
-.PHONY: full full-flow full-drop-start full-baseline full-ceiling full-tool full-judge-tool full-judge-start \
-	full-judge-baseline full-eco full-compare
+# $(1) target suffix, $(2) block name, $(3) design folder, $(4) tool configuration, and where the tool replays a
+# change list, $(5) the target that writes it and $(6) the list
+define release_block
+.PHONY: full-flow$(1) full-drop-start$(1) full-baseline$(1) full-ceiling$(1) full-tool$(1) full-judge-start$(1) \
+	full-judge-baseline$(1) full-judge-tool$(1) full-eco$(1) full-compare$(1)
 
-full:
-	$(MAKE) -j 3 full-compare
+full-flow$(1):
+	mkdir -p build
+	$(SHARED) $(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) start$(1) activity$(1)
 
-full-flow:
-	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) start activity
+full-drop-start$(1): full-flow$(1)
+	$(SHARED) $(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) drop-start$(1)
 
-full-drop-start: full-flow
-	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) drop-start
+full-baseline$(1): full-drop-start$(1)
+	$(SHARED) $(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) baseline$(1)
 
-full-baseline: full-drop-start
-	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) baseline
+full-ceiling$(1): full-flow$(1)
+	$(SHARED) $(PYTHON) flow/ceiling.py --config $(3)/$(4) --out build/$(2)/ceiling --minutes 30 --hotspot-share 0.5
 
-full-ceiling: full-flow
-	$(PYTHON) flow/ceiling.py --config designs/packet_buffer/jessamine.toml --out build/packet_buffer/ceiling \
-		--minutes 30 --hotspot-share 0.5
-
-full-tool: full-flow
-	$(MAKE) NUM_CORES=$(NUM_CORES) tool
+# the ceiling is recorded before the tool runs on the block
+full-tool$(1): full-ceiling$(1) $(5)
+	$(SHARED) $(MAKE) NUM_CORES=$(NUM_CORES) tool$(1) $(if $(6),REPLAY=$(6))
 
 # a judgement whose verdict is FAIL still writes its report; compare_runs fails the target on a missed bar or a
 # missing figure
-full-judge-tool: full-tool
-	-$(FULL_JUDGE) judge-tool
+full-judge-start$(1): full-flow$(1)
+	-$(ALONE) $(FULL_JUDGE) judge-start$(1)
 
-full-judge-start: full-judge-tool
-	-$(FULL_JUDGE) judge-start
+full-judge-baseline$(1): full-baseline$(1)
+	-$(SHARED) $(FULL_JUDGE) judge-baseline$(1) SIGNOFF_ONLY=$(VARIANT_CHECKS)
 
-full-judge-baseline: full-judge-start full-baseline
-	-$(FULL_JUDGE) judge-baseline
+full-judge-tool$(1): full-tool$(1)
+	-$(SHARED) $(FULL_JUDGE) judge-tool$(1) SIGNOFF_ONLY=$(VARIANT_CHECKS)
 
 # the trial's exit status is kept, so that the comparison still runs and the target fails at its end
-full-eco: full-tool full-judge-baseline
-	rm -f build/packet_buffer/eco.status
-	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) eco-trial; echo $$? > build/packet_buffer/eco.status
+full-eco$(1): full-judge-tool$(1)
+	rm -f build/$(2)/eco.status
+	$(SHARED) $(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) eco-trial$(1); echo $$$$? > build/$(2)/eco.status
 
 # the model against each judgement's ir check, each database with its own instance power; every step runs, and the
 # target fails at its end on any that failed
-full-compare: full-judge-baseline full-eco full-ceiling
-	$(MAKE) -f flow/Makefile drop-judged-start drop-judged-baseline drop-judged-tool
+full-compare$(1): full-judge-start$(1) full-judge-baseline$(1) full-eco$(1) full-ceiling$(1)
+	$(MAKE) -f flow/Makefile drop-judged-start$(1) drop-judged-baseline$(1) drop-judged-tool$(1)
 	status=0; \
 	for variant in start baseline tool; do \
-		$(PYTHON) flow/agreement.py --config designs/packet_buffer/jessamine.toml \
-			--database build/packet_buffer/$$variant/6_final.odb \
-			--signoff build/packet_buffer/judge/$$variant --out build/packet_buffer/agree/$$variant || status=1; \
+		$(PYTHON) flow/agreement.py --config $(3)/$(4) --database build/$(2)/$$$$variant/6_final.odb \
+			--signoff build/$(2)/judge/$$$$variant --out build/$(2)/agree/$$$$variant || status=1; \
 	done; \
-	$(PYTHON) flow/compare_runs.py build/packet_buffer/judge/start build/packet_buffer/judge/tool \
-		--drop-cut 20 --baseline build/packet_buffer/judge/baseline || status=1; \
-	test "$$(cat build/packet_buffer/eco.status)" = 0 || { echo "full: the ECO trial failed (build/packet_buffer/eco)"; status=1; }; \
-	exit $$status
+	$(PYTHON) flow/compare_runs.py build/$(2)/judge/start build/$(2)/judge/tool \
+		--drop-cut 20 --baseline build/$(2)/judge/baseline || status=1; \
+	test "$$$$(cat build/$(2)/eco.status)" = 0 || { echo "full: the ECO trial failed (build/$(2)/eco)"; status=1; }; \
+	exit $$$$status
+endef
+
+FULL_JUDGE = $(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) SIGNOFF_RECORD=1
+
+$(eval $(call release_block,,packet_buffer,designs/packet_buffer,jessamine.toml,))
+$(eval $(call release_block,-parser,header_parser,designs/header_parser,jessamine.toml,))
+$(eval $(call release_block,-wide,packet_buffer_wide,designs/packet_buffer,jessamine_wide.toml,full-tool,build/packet_buffer/tool/run/changes.tsv))
+
+# the netlist drop's signal routing against the first start's
+.PHONY: full-routing-difference full
+full-routing-difference: full-flow full-flow-wide
+	openroad -no_init -no_splash -exit -python flow/routing_difference.py --before build/packet_buffer/start/6_final.odb \
+		--after build/packet_buffer_wide/start/6_final.odb --out build/packet_buffer_wide/routing_difference.json
+
+# every step of the three blocks; the target fails at its end if any comparison failed
+full:
+	$(MAKE) -k -j 6 full-compare full-compare-parser full-compare-wide full-routing-difference
