@@ -1,3 +1,7 @@
+`ifndef PB_CLASSES
+`define PB_CLASSES 4
+`endif
+
 module packet_buffer_tb;
 
 `ifdef REDUCED
@@ -8,11 +12,14 @@ module packet_buffer_tb;
   localparam int NUM_PAGES = 64;
 `endif
   localparam int DATA_WIDTH  = 32;
-  localparam int NUM_CLASSES = 4;
+  localparam int NUM_CLASSES = `PB_CLASSES;
   localparam int PAGE_WORDS  = 32;
   localparam int PORT_BITS   = $clog2(NUM_PORTS);
+  localparam int CLASS_BITS  = $clog2(NUM_CLASSES);
   localparam int NUM_FLOWS   = NUM_PORTS * NUM_PORTS * NUM_CLASSES;
-  localparam int QUANTUM [NUM_CLASSES] = '{32, 24, 16, 8};
+
+  // two egress ports share each 64-entry descriptor memory, one queue a class
+  localparam int QUEUE_DEPTH = 64 / (2 * NUM_CLASSES);
 
   class packet_t;
     int          src, dest, cls, seq;
@@ -75,6 +82,10 @@ module packet_buffer_tb;
 
   function automatic int flow_of(int src, int dest, int cls);
     return (src * NUM_PORTS + dest) * NUM_CLASSES + cls;
+  endfunction
+
+  function automatic int quantum(int cls);
+    return 8 * (NUM_CLASSES - cls);
   endfunction
 
   // header: dest in the low PORT_BITS bits, class above it, then source and sequence
@@ -242,7 +253,7 @@ module packet_buffer_tb;
         else
           void'(flows[key].pop_front());
       end else begin
-        key = flow_of(int'(data[15:8]), e, int'(data[PORT_BITS +: 2]));
+        key = flow_of(int'(data[15:8]), e, int'(data[PORT_BITS +: CLASS_BITS]));
         if (int'(data[15:8]) >= NUM_PORTS || key >= NUM_FLOWS) begin
           fail($sformatf("egress %0d header %h names no source", e, data));
           return;
@@ -314,9 +325,14 @@ module packet_buffer_tb;
   end
 
   // resets
+  function automatic int off_port_edge(int delay_ps);
+    // a reset asserted on a port clock edge would race the checkers that sample on that edge, so it moves 1 ps on
+    return delay_ps % int'(port_period * 1000) == 0 ? delay_ps + 1 : delay_ps;
+  endfunction
+
   task automatic reset_port(int cycles);
     int stalls = stall_percent;
-    #($urandom_range(0, int'(port_period * 1000)) * 1ps);
+    #(off_port_edge($urandom_range(0, int'(port_period * 1000))) * 1ps);
     stall_percent = 0;
     port_rst_n = 1'b0;
     mark_in_flight();
@@ -341,7 +357,7 @@ module packet_buffer_tb;
 
   task automatic reset_core(int cycles);
     int stalls = stall_percent;
-    #($urandom_range(0, int'(core_period * 1000)) * 1ps);
+    #(off_port_edge($urandom_range(0, int'(core_period * 1000))) * 1ps);
     stall_percent = 0;
     core_rst_n = 1'b0;
     mark_in_flight();
@@ -437,6 +453,9 @@ module packet_buffer_tb;
       queue[batch[k].cls].push_back(batch[k]);
     foreach (deficit[c])
       deficit[c] = 0;
+
+    // the filler went out first from class 0, and its class keeps what the page left of its quantum
+    deficit[0] = quantum(0) - PAGE_WORDS;
     while (left > 0) begin
       if (queue[current].size() > 0 && deficit[current] > 0) begin
         packet_t p = queue[current].pop_front();
@@ -448,7 +467,7 @@ module packet_buffer_tb;
         if (queue[current].size() == 0)
           deficit[current] = 0;
         if (queue[next].size() > 0)
-          deficit[next] += QUANTUM[next];
+          deficit[next] += quantum(next);
         current = next;
       end
     end
@@ -469,8 +488,18 @@ module packet_buffer_tb;
     repeat (400) @(posedge port_clk);
 
     for (int e = 0; e < NUM_PORTS; e++) begin
+      int taken [NUM_CLASSES] = '{default: 0};
       for (int k = 0; k < batch_size; k++) begin
-        packet_t p = new_packet(e, e, $urandom_range(0, NUM_CLASSES - 1), $urandom_range(1, PAGE_WORDS), 0);
+        int      cls;
+        packet_t p;
+
+        // a full class queue would hold its writer back and let the scheduler start on part of the batch
+        do
+          cls = $urandom_range(0, NUM_CLASSES - 1);
+        while (taken[cls] == QUEUE_DEPTH);
+        taken[cls]++;
+
+        p = new_packet(e, e, cls, $urandom_range(1, PAGE_WORDS), 0);
         batch[e].push_back(p);
         queue_packet(e, p);
       end
