@@ -62,16 +62,18 @@ Parameters
      - descriptor memories, one SRAM each, serving two egress ports each
    * - NUM_CLASSES
      - 4
-     - classes of each egress port
+     - classes of each egress port, set by the define ``PB_CLASSES`` (4 when it is not given, 8 in the netlist
+       drop)
    * - PAGE_WORDS
      - 32
      - words a page, striped over the banks
    * - FIFO_DEPTH
-     - 16
+     - 8
      - entries of each clock-crossing FIFO
    * - QUANTA
      - 32, 24, 16, 8
-     - deficit round-robin quantum of classes 0 to 3, in words
+     - deficit round-robin quantum of each class in words, derived from NUM_CLASSES as 8 × (NUM_CLASSES − c) for
+       class c, so 64 down to 8 with eight classes. The RTL derives it for four and eight classes only.
 
 With 256 rows a bank, a page takes 32 / 8 = 4 rows of every bank, so packet memory holds 256 / 4 = 64 pages.
 
@@ -277,6 +279,48 @@ pass below that SRAM and leave channels of about 10 um in front of the two pin e
 SRAMs' halo is 2 um (``MACRO_PLACE_HALO = 2 2``), the space that rows and the grid keep around each SRAM anyway. It is
 fed over its M6 pins as the full block is.
 
+Netlist drop
+~~~~~~~~~~~~
+
+The second release widens the scheduler in a netlist drop. The RTL is the same, with ``PB_CLASSES`` set to 8 in
+``design_wide.json``, which signoff applies to the RTL and the testbench alike. Every egress port then has eight
+classes, and the class field of a packet's first word is three bits wide (bits 5 to 3). The quanta keep their step of
+8 words a class, from 64 words for class 0 down to 8 for class 7. Each descriptor memory still holds 64 entries for
+two egress ports, so it is divided into 16 queues of four entries in place of eight queues of eight. A writer whose
+class queue is full holds its ingress port until the scheduler frees an entry, as with four classes. The testbench
+takes ``PB_CLASSES`` as the RTL does, and its reference model follows the class count, the quanta and the queue depth.
+
+The widened block is placed and routed again on the first start's floorplan. The die, the core, the signal pin
+places and the SRAM places are held from committed files that ``flow/hold_floorplan.py`` wrote from the first start's
+database (``build/packet_buffer/start/6_final.odb``, named with its SHA-256 in each file's first line):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - file
+     - flow variable
+     - content
+   * - ``held_areas.mk``
+     - ``DIE_AREA``, ``CORE_AREA``
+     - die and core
+   * - ``held_pins.tcl``
+     - ``FOOTPRINT_TCL``
+     - every signal pin, by layer, place and size
+   * - ``held_macros.tcl``
+     - ``MACRO_PLACEMENT_TCL``
+     - the 12 SRAMs, by place and orientation
+
+The supply pins are not held, because the grid that makes them is built again. ``config_wide.mk`` reads
+``config.mk`` for everything else, so the SDC, the clock periods and every other flow setting are the first start's.
+Placement, clock tree, repair and routing run again, which gives new signal routing. The widened start is built by
+``make -C flow start-wide`` and judged with ``signoff/packet_buffer_wide.toml``, whose figures are recorded under
+their own name (``packet_buffer_wide-start``).
+
+The first release's change list is then replayed onto the widened start with ``jessamine augment --replay``, which
+judges every row on the new database before the tool completes the job in the same run. ``jessamine apply`` replays
+a list and does nothing more.
+
 Header parser
 -------------
 
@@ -284,10 +328,3 @@ The header parser is the second release's block: about 25,000 cells with no memo
 through a mux with a bypass clock, and the two modes are set by case analysis on the mux select as in the packet
 buffer. It has one clock domain, so a reset affects the whole block. No port accepts a transfer while the block is in
 reset. Its ports, parameters and flow settings are added here when its RTL is written.
-
-Netlist drop
-------------
-
-For the second release, the packet buffer gets a netlist drop that widens its scheduler. The new netlist goes through
-the same stock flow, the first release's change list is replayed onto it with ``jessamine apply``, and the tool
-completes the job with ``jessamine augment``.
