@@ -4,6 +4,8 @@ from pathlib import Path
 
 import numpy as np
 
+from .timing import TimingGuard
+
 SETUP_SHARE = 0.10
 HOLD_WINDOW_S = 5e-12
 # an endpoint ends a net's worst path when its own slack is no larger than the net's, to the timer's rounding
@@ -151,19 +153,172 @@ def coupled_nets(group):
     return {int(net) for net, *_ in group.couplings}
 
 
-def conservative(chosen, critical, clock_nets=(), nearby=None):
-    """The chosen groups less every one within coupling distance of a critical net or of any clock net, and, with
-    nearby(groups, nets), less those that it finds near the wires of those nets.
+# Five groups each under a quarter of one endpoint's budget fail together where extraction reads a third above the
+# estimate, so the fallback holds the sum of its charges under a quarter, not each group's.
+FALLBACK_SHARE = 0.25
 
-    Every clock net is left bare, because input and output delays that follow a clock's mean arrival tie a port
-    path to loads anywhere on that clock's tree, which no fan-out cone shows. Extraction also couples a strap to
-    wires beyond the coupling table's reach, which nearby covers."""
-    barred = critical.either | {int(net) for net in clock_nets}
-    kept = [group for group in chosen if not coupled_nets(group) & barred]
-    if nearby is not None and kept and barred:
-        near = {group.id for group in nearby(kept, sorted(barred))}
-        kept = [group for group in kept if group.id not in near]
-    return kept
+
+class SharedGuard(TimingGuard):
+    """The timing guard with every endpoint's setup and hold budget cut to a share of its own."""
+
+    def __init__(self, context, guard_ps, derate, share=FALLBACK_SHARE):
+        super().__init__(context, guard_ps, derate, protected=np.zeros(len(context.nets), bool))
+        self.share = share
+        self.hold_budget = self.hold_budget * share
+
+    def setup_allowed(self, endpoints, relief, reserve=None):
+        return self.share * super().setup_allowed(endpoints, relief, reserve)
+
+
+@dataclass
+class Closest:
+    """The endpoint that refused a group: its charge with the fallback's (seconds) against the share allowed."""
+    group: object
+    endpoint: str
+    check: str
+    scene: str
+    charge_s: float
+    allowed_s: float
+
+
+@dataclass
+class Fallback:
+    groups: list
+    chosen: int
+    share: float
+    refused: list = field(default_factory=list)
+    closest: Closest = None
+    fullest: Closest = None
+
+    def note(self):
+        head = f"fallback set: {len(self.groups)} of {self.chosen} chosen groups"
+        share = "a quarter" if self.share == 0.25 else f"{self.share:g} times"
+        if self.groups:
+            text = f"{head}, their summed estimated charge within {share} of every endpoint's budget"
+            if self.fullest is not None:
+                text += f" (nearest: {describe(self.fullest)})"
+            return text
+        if not self.chosen:
+            return f"{head}: nothing was chosen"
+        if self.closest is None:
+            return f"{head}: no group has an estimated charge that the guard could judge"
+        return (f"{head}: no group's estimated charge fits within {share} of its endpoints' budgets; the closest "
+                f"was {describe(self.closest)}")
+
+
+def describe(found):
+    text = (f"{found.charge_s * 1e12:.3f} ps of {found.check} charge at {found.endpoint} ({found.scene}) against "
+            f"{found.allowed_s * 1e12:.3f} ps allowed")
+    return text if found.group is None else f"group {found.group.id} with {text}"
+
+
+def with_landings(group, by_id, present):
+    """The group with every chosen group whose metal it lands on, transitively and leaving out those in present,
+    each after the groups that it lands on. None where it lands on metal that was not chosen."""
+    order, seen = [], set()
+
+    def visit(current):
+        if current.id in seen or current.id in present:
+            return True
+        seen.add(current.id)
+        for number in getattr(current, "joins", ()):
+            if number not in by_id or not visit(by_id[number]):
+                return False
+        order.append(current)
+        return True
+    return order if visit(group) else None
+
+
+def tightest(guard, members):
+    """(ratio, Closest) of the endpoint nearest its limit once the members are charged on top of what the guard
+    holds; the ratio is charge over allowed, infinite where nothing is allowed."""
+    worst = (-np.inf, None)
+    context = guard.context
+    booked = []
+    for group in members:
+        charge = guard.charge(group)
+        for (endpoints, delay, spent, allowed), check in zip(guard._limits(charge), ("setup", "hold")):
+            if not len(endpoints):
+                continue
+            total = spent[endpoints] + delay
+            ratio = np.where(allowed > 0, total / np.where(allowed > 0, allowed, 1.0),
+                             np.where(total > 0, np.inf, 0.0))
+            row, column = np.unravel_index(int(np.argmax(ratio)), ratio.shape)
+            if ratio[row, column] > worst[0]:
+                worst = (float(ratio[row, column]),
+                         Closest(group, context.endpoints[int(endpoints[row])], check, context.scenes[column],
+                                 float(total[row, column]), float(allowed[row, column])))
+        guard.take(group, charge)
+        booked.append(group)
+    for group in reversed(booked):
+        guard.release(group)
+    return worst
+
+
+def fallback_set(chosen, guard, gains):
+    """The fallback: chosen groups taken by gain for each second of estimated charge (the largest delay that the
+    guard charges the group at any endpoint), each with the groups whose metal it lands on, while the summed charge
+    at every endpoint stays within the guard's budgets (a SharedGuard's share). gains gives each group's gain."""
+    chosen = list(chosen)
+    by_id = {group.id: group for group in chosen}
+    order = {group.id: number for number, group in enumerate(chosen)}
+
+    def ratio(group):
+        members = with_landings(group, by_id, set()) or [group]
+        gain = sum(gains.get(member.id, 0.0) for member in members)
+        charge = sum(guard.largest_delay(member) for member in members)
+        if charge <= 0:
+            return np.inf if gain > 0 else 0.0 if gain == 0 else -np.inf
+        return gain / charge
+
+    ranked = sorted(chosen, key=lambda group: (-ratio(group), order[group.id]))
+    taken, refused, closest = {}, [], None
+    for group in ranked:
+        if group.id in taken:
+            continue
+        members = with_landings(group, by_id, taken)
+        if members is None:
+            refused.append(group.id)
+            continue
+        booked = []
+        for member in members:
+            if guard.reason(member) is not None:
+                break
+            guard.take(member)
+            booked.append(member)
+        if len(booked) == len(members):
+            taken.update({member.id: member for member in members})
+            continue
+        for member in reversed(booked):
+            guard.release(member)
+        refused.append(group.id)
+        found = tightest(guard, members)
+        if found[1] is not None and (closest is None or found[0] < closest[0]):
+            closest = found
+    fullest = None
+    if taken:
+        fullest = tightest_held(guard)
+    groups = sorted(taken.values(), key=lambda group: order[group.id])
+    return Fallback(groups, len(chosen), getattr(guard, "share", 1.0), refused, closest and closest[1], fullest)
+
+
+def tightest_held(guard):
+    """The endpoint whose held charge comes nearest its allowance, as a Closest with no group."""
+    context = guard.context
+    best = (-np.inf, None)
+    endpoints = np.arange(len(context.endpoints))
+    relief = guard.setup_relief
+    for check, spent, allowed in (("setup", guard.setup_charge, guard.setup_allowed(endpoints, relief)),
+                                  ("hold", guard.hold_charge, guard.hold_budget)):
+        used = spent > 0
+        if not used.any():
+            continue
+        ratio = np.where(used & (allowed > 0), spent / np.where(allowed > 0, allowed, 1.0), -np.inf)
+        row, column = np.unravel_index(int(np.argmax(ratio)), ratio.shape)
+        if ratio[row, column] > best[0]:
+            best = (float(ratio[row, column]), Closest(None, context.endpoints[row], check, context.scenes[column],
+                                                       float(spent[row, column]), float(allowed[row, column])))
+    return best[1]
 
 
 def beside_critical(sets, critical, row_nets):

@@ -360,8 +360,11 @@ class Augment:
         try:
             return self._select_and_verify(snapshot, model, settings, hotspots, context, servers, background)
         finally:
-            # a failed run does not wait for a rule check still running beside it
+            # a failed run does not wait for a rule check or a fallback still running beside it
             background.shutdown(wait=False, cancel_futures=True)
+            outcome = getattr(self, "outcome", None)
+            if outcome is not None and outcome.pending is not None:
+                outcome.pending.finish(timeout=0.0)
             if servers is not None:
                 servers.close()
 
@@ -449,12 +452,16 @@ class Augment:
 
         with clock.stage("fallback set") as notes:
             critical_nets = self.critical_nets(context, list(result.taken) + available)
-            fallback = critical.conservative(result.taken, critical_nets, np.flatnonzero(context.net_is_clock),
-                                             nearby)
-            notes.append(f"{len(fallback)} of {len(result.taken)} groups more than {NEAR_UM:g} um from "
-                         f"{len(critical_nets.either)} critical nets and every clock net")
+            gains = {candidate.id: -result.model.first_order(chooser.updates[index_of[candidate.id]], adjoint)
+                     for candidate in result.taken}
+            shared = critical.SharedGuard(context, config.guard_ps, config.derate)
+            self.fallback = critical.fallback_set(result.taken, shared, gains)
+            fallback = self.fallback.groups
+            notes.append(self.fallback.note())
         self.critical = critical_nets
-        self.stage(f"fallback set: {len(fallback)} of {len(result.taken)} candidates")
+        self.stage(self.fallback.note())
+        if result.taken and not fallback:
+            self.notes.append(self.fallback.note())
 
         timed_groups = {}
 
@@ -531,18 +538,17 @@ class Augment:
                                                      refill=refill, guard=guard, start=start_timing,
                                                      deadline=deadline, nearby=nearby,
                                                      round_estimate_s=clock.round_estimate,
-                                                     fallback=fallback)
+                                                     fallback=fallback, keep_fallback=True)
             finally:
                 for name, began, seconds in clock.measure_rounds():
                     clock.record(f"verification {name}", began, seconds if seconds is not None else 0.0,
                                  "" if seconds is not None else "no file written")
-        shipped = build.closure(outcome.groups)
-        self.stage(f"verification shipped {len(shipped)} of {len(result.taken)} candidates")
+        self.outcome = outcome
+        self.stage(f"verification shipped {len(build.closure(outcome.groups))} of {len(result.taken)} candidates")
 
         if pending is not None:
             with clock.stage("waiting for the rule check"):
                 checks.append(pending.result())
-        shipped = build.closure(self.screen_rules(shipped, checks, meta))
 
         def count_critical(shipped):
             self.shipped_timed = shipped if outcome.timed else []
@@ -550,11 +556,11 @@ class Augment:
                 {"chosen": result.taken, "timed": list(timed_groups.values()), "shipped": self.shipped_timed},
                 critical_nets, row_nets_of(layout))
             critical.write_counts(out / "critical.tsv", self.beside)
-        count_critical(shipped)
 
         self.stage("change list, augmented copy and connectivity")
-        with clock.stage("output"):
-            rows, augmented = self.write_outputs(shipped, meta)
+        shipped, rows, augmented = self.ship(outcome, checks, meta, start_timing)
+        count_critical(shipped)
+        with clock.stage("model of the shipped set"):
             final = model.with_candidates(shipped)
         written = final
         if rows:
@@ -568,7 +574,10 @@ class Augment:
             self.stage(f"change list, augmented copy and connectivity of the {len(shipped)} groups left")
             with clock.stage("output of the reduced set"):
                 count_critical(shipped)
-                rows, augmented = self.write_outputs(shipped, meta, copy=folder / "edited.odb")
+                rows, augmented, broken = self.write_outputs(shipped, meta, copy=folder / "edited.odb")
+                if broken:
+                    raise RunError(f"{len(broken)} added shapes of the written-copy check's set are not connected "
+                                   f"to their net; see {out / 'connectivity.log'}")
                 final = model.with_candidates(shipped)
                 # the leave-out's snapshot is that of the copy now in augmented.odb, so it is not taken again
                 target = self.out / "written"
@@ -583,8 +592,9 @@ class Augment:
                             reserve, settings, pool, written)
 
     def write_outputs(self, shipped, meta, copy=None):
-        """changes.tsv and augmented.odb of the shipped set, and the connectivity check of the copy. copy is an
-        edited database already written from the same rows, which is moved into place."""
+        """changes.tsv and augmented.odb of the shipped set, and the connectivity check of the copy: (rows, path,
+        the (row, group, net, reason) of every row that does not reach its net). copy is an edited database already
+        written from the same rows, which is moved into place."""
         config, out = self.config, self.out
         rows = build.number_rows(shipped)
         change_list = changes.ChangeList(design=meta["design"], fingerprint=meta["fingerprint"],
@@ -596,12 +606,10 @@ class Augment:
         else:
             shutil.move(copy, augmented)
             shutil.copyfile(Path(copy).with_name("write.log"), out / "augmented.log")
+        broken = []
         if rows:
             broken = connectivity.check(augmented, write_shapes.plan(rows, meta), out / "connectivity.log")
-            if broken:
-                raise RunError(f"{len(broken)} added shapes are not connected to their net; see "
-                               f"{out / 'connectivity.log'}")
-        return rows, augmented
+        return rows, augmented, broken
 
     def written_model(self, augmented, snapshot, final, settings, copy=None):
         """The drop model of the written copy: a snapshot of augmented.odb with the start's instance power. The
@@ -782,10 +790,15 @@ class Augment:
 
     def time_reduced(self, database, reduced, left_out, start_timing):
         """One verification round of the reduced set, compared with the start as every round is."""
-        folder = self.out / "verify" / "written"
+        return self.time_set("written", database, reduced, f"written-copy check: {named_groups(left_out)} left out",
+                             start_timing)
+
+    def time_set(self, name, database, groups, cause, start_timing):
+        """Extraction and timing of every scene of a written set, under DIR/verify/NAME, compared with the start
+        at 1 fs: (rows, Round). A set that cannot be timed has no rows and has not passed."""
+        folder = self.out / "verify" / name
         began = self.clock.clock()
-        record = verify.Round("written", [group.id for group in reduced], [],
-                              cause=f"written-copy check: {named_groups(left_out)} left out")
+        record = verify.Round(name, [group.id for group in groups], [], cause=cause)
         try:
             edited = verify.time_database(self.config, database, folder, verify.thresholds_of(start_timing))
         except (timing.TimingError, openroad.ToolError, OSError) as error:
@@ -793,10 +806,126 @@ class Augment:
             record.seconds = {"timing": self.clock.clock() - began}
             return [], record
         rows = verify.compare(start_timing, edited)
-        record.worse = [f"{row['scene']} {row['figure']}" for row in rows if row["worse"]]
-        record.passed = not record.worse
+        record.timed(rows)
         record.seconds = {"timing": self.clock.clock() - began}
+        folder.mkdir(parents=True, exist_ok=True)
+        verify.write_timing_tsv(folder / "timing.tsv", rows)
         return rows, record
+
+    # shipping
+
+    def ship(self, outcome, checks, meta, start_timing):
+        """The set that ships, written with its change list and connectivity check: (groups, rows, augmented).
+
+        Verification timed closure(outcome.groups). The rule checks and the connectivity test may then take groups
+        out with their dependants, and a set so pruned is timed again before it ships. Where it fails, or no round
+        fits before the time limit, the last set that was timed exactly as it would ship is written: the fallback,
+        where it passed and neither test touches it, else the empty set. outcome, timing.tsv and rounds.tsv are made
+        to describe the set written."""
+        clock = self.clock
+        timed = build.closure(outcome.groups)
+        kept = build.closure(self.screen_rules(timed, checks, meta))
+        with clock.stage("output") as notes:
+            kept, rows, augmented, disconnected = self.connected(kept, meta)
+            if disconnected:
+                notes.append(f"{named_groups(disconnected)} not connected, removed with their dependants")
+        if ids_of(kept) == ids_of(timed):
+            self.settle_fallback(outcome, needed=False)
+            self.write_verification(outcome)
+            return kept, rows, augmented
+
+        removed = sorted(ids_of(timed) - ids_of(kept))
+        cause = f"{outcome.shipped_from} less {named_groups(removed)} (rule check or connectivity)"
+        self.stage(f"the shipped set lost {len(removed)} groups to the rule check or connectivity test")
+        if not outcome.rows:
+            why = f"{outcome.shipped_from} was never timed"
+        elif not clock.room_for_round():
+            why = (f"no room for a round of {clock.round_estimate:.0f} s before the time limit "
+                   f"({max(clock.left(), 0):.0f} s left)")
+        else:
+            self.stage(f"verification of the pruned set ({len(kept)} groups)")
+            with clock.stage("verification pruned") as notes:
+                timing_rows, record = self.time_set("pruned", augmented, kept, cause, start_timing)
+                notes.append("passed" if record.passed else "failed")
+            outcome.rounds.append(record)
+            if record.passed:
+                outcome.groups, outcome.rows, outcome.shipped_from = list(kept), timing_rows, "pruned"
+                outcome.timed = True
+                outcome.reason = f"{cause}, timed again"
+                self.settle_fallback(outcome, needed=False)
+                self.write_verification(outcome)
+                return kept, rows, augmented
+            why = "it failed its round (" + (", ".join(record.worse) or record.cause) + ")"
+        self.notes.append(f"the set that verification shipped ({outcome.shipped_from}) lost {named_groups(removed)} "
+                          f"to the rule check or the connectivity test and was not shipped: {why}")
+        return self.ship_timed(outcome, checks, meta, start_timing, timed)
+
+    def ship_timed(self, outcome, checks, meta, start_timing, failed):
+        """The last set timed exactly as it ships: the fallback where it passed and is whole after the rule check
+        and the connectivity test, else the empty set."""
+        record = self.settle_fallback(outcome, needed=True)
+        groups = build.closure(outcome.fallback)
+        if record is not None and record.passed and record.rows and groups and ids_of(groups) != ids_of(failed):
+            kept, flagged, unchecked = screen(groups, checks)
+            if not flagged and not unchecked:
+                with self.clock.stage("output of the fallback"):
+                    rows, augmented, broken = self.write_outputs(groups, meta)
+                if not broken:
+                    outcome.groups, outcome.rows, outcome.shipped_from = groups, record.rows, "fallback"
+                    outcome.timed, outcome.reason = True, "the fallback passed and neither test touched it"
+                    self.write_verification(outcome)
+                    return groups, rows, augmented
+                self.notes.append(f"the fallback was not shipped: {len(broken)} of its shapes are not connected")
+            else:
+                self.notes.append(f"the fallback was not shipped: the rule check flagged {len(flagged)} and did not "
+                                  f"cover {len(unchecked)} of its groups")
+        with self.clock.stage("output of the empty set"):
+            rows, augmented, _ = self.write_outputs([], meta)
+        outcome.groups, outcome.rows, outcome.shipped_from = [], verify.compare(start_timing, start_timing), "empty"
+        outcome.timed, outcome.reason = False, "no set timed exactly as it would ship passed"
+        outcome.rounds.append(verify.Round("empty", [], [], passed=True, cause=outcome.reason))
+        self.write_verification(outcome)
+        return [], rows, augmented
+
+    def connected(self, groups, meta):
+        """Outputs of the groups less every group with a shape that does not reach its net, and every group that
+        lands on its metal: (groups, rows, augmented, ids removed). connectivity_removed.tsv lists them."""
+        removed, lines = [], []
+        while True:
+            rows, augmented, broken = self.write_outputs(groups, meta)
+            if not broken:
+                break
+            faulty = {int(group) for _, group, _, _ in broken}
+            lines += [f"{group}\t{row}\t{net}\t{reason}" for row, group, net, reason in broken]
+            left = build.closure([group for group in groups if group.id not in faulty])
+            removed += sorted(ids_of(groups) - ids_of(left))
+            groups = left
+        if lines:
+            (self.out / "connectivity_removed.tsv").write_text("group\trow\tnet\treason\n" + "\n".join(lines) + "\n")
+        return groups, rows, augmented, removed
+
+    def settle_fallback(self, outcome, needed):
+        """The fallback's record once its timing is over. Where the set that ships does not need it, a timing still
+        running is stopped; otherwise it is awaited while the time limit leaves the finish its time."""
+        pending, outcome.pending = outcome.pending, None
+        if pending is not None:
+            if needed:
+                with self.clock.stage("waiting for the fallback"):
+                    pending.finish(timeout=max(self.clock.left() - self.config.finish_s, 0.0),
+                                   reason="stopped at the time limit")
+            else:
+                pending.finish(timeout=0.0, reason="stopped: the set that ships was timed as it ships")
+        return outcome.fallback_record()
+
+    def write_verification(self, outcome):
+        """timing.tsv and rounds.tsv of the set that ships, with its round marked."""
+        for record in outcome.rounds:
+            record.shipped = record.name == outcome.shipped_from
+        folder = self.out / "verify"
+        if outcome.rows:
+            verify.write_timing_tsv(folder / "timing.tsv", outcome.rows)
+        if outcome.rounds:
+            verify.write_rounds(folder / "rounds.tsv", outcome.rounds)
 
     def stage_seconds(self, name):
         found = [entry.seconds for entry in self.clock.stages if entry.name == name]
@@ -893,6 +1022,9 @@ class Augment:
         for row in outcome.rows:
             scenes.setdefault(row["scene"], {"scene": row["scene"]})[row["figure"]] = (row["start"], row["edited"])
         summary.timing = list(scenes.values())
+        summary.timed_by = outcome.shipped_from if outcome.rows else None
+        if getattr(self, "fallback", None) is not None:
+            summary.fallback = report.FallbackFigures.of(self.fallback, outcome.fallback_record())
 
         combined = after.combined
         over = sorted((int(i) for i in start.cells if combined[i] > settings.limit), key=lambda i: -combined[i])
@@ -930,6 +1062,10 @@ class Augment:
 
 def named_groups(ids):
     return ("group " if len(ids) == 1 else "groups ") + ", ".join(map(str, ids))
+
+
+def ids_of(groups):
+    return {group.id for group in groups}
 
 
 def discard_copy(folder):

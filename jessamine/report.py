@@ -85,6 +85,29 @@ class Summary:
     critical: "CriticalFigures" = None
     stages: list = field(default_factory=list)
     moves: dict = field(default_factory=dict)
+    timed_by: str = None
+    fallback: "FallbackFigures" = None
+
+
+@dataclass
+class FallbackFigures:
+    """The fallback set as drawn and as timed beside round 1 (timing is None where it was not timed)."""
+    note: str
+    groups: int
+    timed: bool
+    passed: bool
+    cause: str
+    worse: list
+    timing: list
+
+    @classmethod
+    def of(cls, fallback, record):
+        scenes = {}
+        for row in getattr(record, "rows", None) or []:
+            scenes.setdefault(row["scene"], {"scene": row["scene"]})[row["figure"]] = (row["start"], row["edited"])
+        return cls(fallback.note(), len(fallback.groups), bool(scenes), bool(record is not None and record.passed),
+                   getattr(record, "cause", "-") if record is not None else "-",
+                   list(getattr(record, "worse", [])), list(scenes.values()))
 
 
 @dataclass
@@ -314,20 +337,15 @@ def report_text(summary):
         lines.append("")
 
     if summary.timing:
-        header = ["scene"] + [f"{label} {when}" for label in TIMING_FIGURES.values()
-                              for when in ("before", "after")]
-        rows = []
-        for entry in summary.timing:
-            row = [entry["scene"]]
-            for name in TIMING_FIGURES:
-                before_value, after_value = entry.get(name, (None, None))
-                row += [picoseconds(before_value), picoseconds(after_value)]
-            rows.append(row)
-        lines.append("Timing (ps):")
-        lines += table(header, rows)
+        lines.append(timing_title(summary.timed_by))
+        lines += timing_table(summary.timing)
     else:
         lines.append("Timing was not run.")
     lines.append("")
+
+    if summary.fallback is not None:
+        lines += fallback_lines(summary.fallback)
+        lines.append("")
 
     if summary.critical is not None:
         lines += critical_lines(summary.critical)
@@ -374,6 +392,39 @@ def report_text(summary):
     for note in summary.notes:
         lines.append(note)
     return "\n".join(lines).rstrip() + "\n"
+
+
+def timing_title(timed_by):
+    if timed_by == "empty":
+        return "Timing (ps): nothing shipped, so the after figures are the start's (verify/rounds.tsv row empty):"
+    if timed_by:
+        return f"Timing (ps) of the shipped set, as timed in verification round {timed_by} (verify/rounds.tsv):"
+    return "Timing (ps):"
+
+
+def timing_table(entries, before=True):
+    header = ["scene"] + [f"{label} {when}" for label in TIMING_FIGURES.values()
+                          for when in (("before", "after") if before else ("after",))]
+    rows = []
+    for entry in entries:
+        row = [entry["scene"]]
+        for name in TIMING_FIGURES:
+            before_value, after_value = entry.get(name, (None, None))
+            row += [picoseconds(before_value), picoseconds(after_value)] if before else [picoseconds(after_value)]
+        rows.append(row)
+    return table(header, rows)
+
+
+def fallback_lines(figures):
+    text = figures.note[0].upper() + figures.note[1:] + "."
+    if figures.timed:
+        verdict = "passed" if figures.passed else "was worse in " + ", ".join(figures.worse)
+        lines = [f"{text} Timed beside round 1, it {verdict}:"]
+        return lines + timing_table(figures.timing, before=False)
+    if figures.groups:
+        cause = figures.cause if figures.cause.startswith("not timed") else f"not timed ({figures.cause})"
+        return [f"{text} It was {cause}."]
+    return [text]
 
 
 def after_known(summary):

@@ -226,8 +226,7 @@ def compare(start, edited, noise=NOISE_S):
 
 
 def write_timing_tsv(path, rows):
-    def ps(value):
-        return "inf" if value == np.inf else "-inf" if value == -np.inf else f"{value * 1e12:.3f}"
+    ps = picoseconds
     found = {(row["scene"], row["figure"]): row for row in rows}
     lines = ["scene\tcheck\twns_before_ps\twns_after_ps\ttns_before_ps\ttns_after_ps\tstatus"]
     for scene in dict.fromkeys(row["scene"] for row in rows):
@@ -624,18 +623,58 @@ class Round:
     seconds: dict = field(default_factory=dict)
     shipped: bool = False
     alone: str = "-"
+    rows: list = field(default_factory=list, repr=False)
+
+    def timed(self, rows):
+        """Takes the comparison rows of the set's timing: the worse figures and whether it passed."""
+        self.rows = list(rows)
+        self.worse = [f"{row['scene']} {row['figure']}" for row in rows if row["worse"]]
+        self.passed = not self.worse
+
+    def lowest(self, figure):
+        """The set's lowest figure over the scenes (seconds), or None where it was not timed."""
+        found = [row["edited"] for row in self.rows if row["figure"] == figure]
+        return min(found) if found else None
 
 
 @dataclass
 class Outcome:
     """The set that ships. shipped_from names the timed set it is: round1, round2, ..., cleanup or fallback, or
-    empty when no set passed."""
+    empty when no set passed. pending holds the fallback's timing where a round passed while it still ran."""
     groups: list
     rows: list
     rounds: list
     timed: bool
     shipped_from: str = "empty"
     reason: str = ""
+    fallback: list = field(default_factory=list)
+    pending: "PendingFallback" = None
+
+    def fallback_record(self):
+        return next((record for record in self.rounds if record.name == "fallback"), None)
+
+
+class PendingFallback:
+    """The fallback's timing, left running beside whatever follows a passing round. It keeps the processes that
+    verification shared out, so a later round takes its slots first."""
+
+    def __init__(self, job, groups, slots, insert):
+        self.job, self.groups, self.slots, self.insert = job, list(groups), slots, insert
+
+    def finish(self, timeout=None, reason="stopped"):
+        """Waits up to timeout seconds, stops the timing if it still runs, and files its record."""
+        global _slots
+        self.job.thread.join(timeout)
+        if self.job.thread.is_alive():
+            self.job.stop()
+        if self.job.result is None and self.job.error == "cancelled":
+            self.job.error = reason
+        if _slots is self.slots:
+            _slots = None
+        return self.insert()
+
+    def done(self):
+        return not self.job.thread.is_alive()
 
 
 def least_effect_half(groups, any_effect):
@@ -692,7 +731,8 @@ class _Job:
 
 
 def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None, guard=None, start=None,
-                        deadline=None, nearby=None, fallback=None, couplings=None, alone=None, round_estimate_s=0.0):
+                        deadline=None, nearby=None, fallback=None, couplings=None, alone=None, round_estimate_s=0.0,
+                        keep_fallback=False):
     """Verification rounds over the chosen groups (candidates with id, couplings and change rows).
 
     write_copy(groups, folder) returns the path of an edited copy of the start. refill(kept, removed, locked) returns
@@ -702,7 +742,9 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
     round 1, which ships when round 1 fails and no later round passes. couplings(groups, database, folder, cancel)
     returns the per-group coupling table of an edited copy (default: extraction_coupling(config)).
     alone(groups, database, chosen, folder, start_spef, timeout) returns the AloneGains of the chosen groups, each
-    extracted alone (default: extraction_alone(config)). Returns the Outcome that ships.
+    extracted alone (default: extraction_alone(config)). With keep_fallback, a round that passes while the fallback
+    is still timed leaves it running, in the Outcome's pending, for the caller to finish. Returns the Outcome that
+    ships.
     """
     global _slots
     folder = Path(folder)
@@ -737,14 +779,20 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
                 extraction.stop()
             raise
         rows = compare(start, edited)
-        record = Round(name, [group.id for group in groups],
-                       [f"{row['scene']} {row['figure']}" for row in rows if row["worse"]])
-        record.passed = not record.worse
+        record = Round(name, [group.id for group in groups], [])
+        record.timed(rows)
         record.seconds = {"write": written - started, "timing": time.monotonic() - written}
+        write_timing_tsv(folder / name / "timing.tsv", rows)
         return rows, record, edited, extraction, database
 
     def ship(groups, rows, source, reason):
-        if fallback_job is not None:
+        nonlocal handed
+        pending = None
+        if fallback_job is not None and keep_fallback and source.startswith("round") and \
+                fallback_job.thread.is_alive():
+            pending = PendingFallback(fallback_job, fallback, _slots, _fallback_record)
+            handed = True
+        elif fallback_job is not None:
             fallback_job.stop()
             _fallback_record()
         for record in rounds:
@@ -754,12 +802,12 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
         write_timing_tsv(folder / "timing.tsv", rows)
         write_rounds(folder / "rounds.tsv", rounds)
         log.info("verification ships %s (%d groups): %s", source, len(groups), reason)
-        return Outcome(list(groups), rows, rounds, source != "empty", source, reason)
+        return Outcome(list(groups), rows, rounds, source != "empty", source, reason, list(fallback), pending)
 
     def _fallback_record():
         job = fallback_job
         if job is None or getattr(job, "recorded", False):
-            return
+            return next((record for record in rounds if record.name == "fallback"), None)
         job.recorded = True
         if job.result is not None:
             record = job.result[1]
@@ -767,6 +815,7 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
             record = Round("fallback", [group.id for group in fallback], [], cause=f"not timed ({job.error})")
         at = next((number + 1 for number, entry in enumerate(rounds) if entry.name == "round1"), len(rounds))
         rounds.insert(at, record)
+        return record
 
     def fallback_passed():
         if fallback_job is None:
@@ -791,7 +840,9 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
                         for record in rounds if getattr(record, "seconds", None)), default=0.0)
         return time.monotonic() + max(0.0, measured - round_estimate_s) > deadline
 
+    handed = False
     current = list(chosen)
+    fallback = list(fallback or [])
     if not current:
         return ship([], unchanged, "empty", "no group was chosen")
     if deadline is not None and time.monotonic() > deadline:
@@ -801,7 +852,6 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
     _slots = Slots(config.jobs)
     try:
         chosen_ids = {group.id for group in current}
-        fallback = list(fallback or [])
         if fallback and {group.id for group in fallback} != chosen_ids:
             def time_fallback(stop):
                 rows, record, *_ = timed(fallback, "fallback", per_group=False)
@@ -944,19 +994,27 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
             return ship(cleaned, rows, "cleanup", "the clean-up passed")
         return ship([], unchanged, "empty", "no timed set passed")
     finally:
-        if fallback_job is not None:
-            fallback_job.stop()
-        _slots = None
+        if not handed:
+            if fallback_job is not None:
+                fallback_job.stop()
+            _slots = None
 
 
 def write_rounds(path, rounds):
     lines = ["round\tgroups\tpassed\tworse\tremoved\tlocked_nets\tcause\talone\twrite_s\ttiming_s\tgroups_s\t"
-             "alone_s\tbackout_s\trefill_s\tshipped"]
+             "alone_s\tbackout_s\trefill_s\tsetup_wns_ps\tsetup_tns_ps\thold_wns_ps\thold_tns_ps\tshipped"]
     for record in rounds:
         times = [f"{record.seconds[key]:.1f}" if key in record.seconds else "-"
                  for key in ("write", "timing", "groups", "alone", "backout", "refill")]
+        lowest = [record.lowest(figure) for figure in FIGURES]
         lines.append("\t".join([record.name, str(len(record.groups)), "yes" if record.passed else "no",
                                 ";".join(record.worse) or "-", ",".join(map(str, record.removed)) or "-",
                                 str(len(record.locked)), record.cause or "-", record.alone, *times,
-                                "yes" if record.shipped else "no"]))
+                                *(picoseconds(value) for value in lowest), "yes" if record.shipped else "no"]))
     Path(path).write_text("\n".join(lines) + "\n")
+
+
+def picoseconds(value):
+    if value is None:
+        return "-"
+    return "inf" if value == np.inf else "-inf" if value == -np.inf else f"{value * 1e12:.3f}"

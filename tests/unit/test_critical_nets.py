@@ -118,32 +118,6 @@ def test_no_clock_or_no_slow_scene_is_an_error():
         critical.critical_nets(other, [net("a")], CLOCKS)
 
 
-def test_fallback_is_the_chosen_set_less_groups_near_any_critical_net():
-    chosen = [group(1, ["a"]), group(2, ["b"]), group(3, ["h"]), group(4, ["c"]), group(5, ["d", "a"]),
-              group(6, []), group(7, ["quiet_leaf"]), group(8, ["hold_leaf"])]
-    kept = critical.conservative(chosen, found())
-    assert [item.id for item in kept] == [1, 4, 6, 7]
-
-
-def test_fallback_leaves_out_groups_near_the_wires_of_critical_and_clock_nets():
-    chosen = [group(1, ["a"]), group(4, ["c"]), group(6, [])]
-    asked = []
-
-    def nearby(groups, nets):
-        asked.append(set(nets))
-        return [item for item in groups if item.id == 4]
-    clocks = [net(name) for name in CLOCK_NETS]
-    kept = critical.conservative(chosen, found(), clocks, nearby)
-    assert [item.id for item in kept] == [1, 6]
-    assert asked == [found().either | set(clocks)]
-
-
-def test_fallback_leaves_every_clock_net_bare():
-    chosen = [group(1, ["a"]), group(7, ["quiet_leaf"]), group(9, ["c", "port_clk"])]
-    clocks = [net(name) for name in CLOCK_NETS]
-    assert [item.id for item in critical.conservative(chosen, found(), clocks)] == [1]
-
-
 def test_counts_of_groups_and_shapes_beside_critical_nets():
     near = group(2, ["b", "c"], [row("wire", "b"), row("wire", "c"), row("via")])
     chosen = [group(1, ["a"]), near, group(3, ["h"]), group(5, ["d"])]

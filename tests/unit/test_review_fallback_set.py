@@ -1,5 +1,3 @@
-from types import SimpleNamespace
-
 import pytest
 
 from jessamine import critical
@@ -78,29 +76,6 @@ def test_fast_corner_setup_alone_is_not_critical(found):
 
 def test_other_nets_are_not_critical(found):
     assert not names(found.setup | found.hold) & {"setup_edge_out", "hold_far", "calm"}
-
-
-def group(number, *couplings):
-    return SimpleNamespace(id=number, couplings=[(NETS.index(net), 24 if kind == "crossing" else 1000, 24, kind,
-                                                  0.01e-15 if kind == "crossing" else 1e-15)
-                                                 for net, kind in couplings])
-
-
-def test_fallback_is_the_chosen_set_less_every_group_beside_a_critical_net(found):
-    chosen = [group(1, ("calm", "parallel")),
-              group(2, ("setup_near", "parallel")),
-              group(3, ("hold_near", "parallel")),
-              group(4, ("calm", "parallel"), ("setup_edge_in", "crossing")),
-              group(5, ("setup_edge_out", "parallel"), ("hold_far", "crossing")),
-              group(6, ("setup_fast_only", "parallel")),
-              group(7)]
-    kept = critical.conservative(chosen, found)
-    assert [item.id for item in kept] == [1, 5, 6, 7]
-
-
-def test_fallback_of_a_set_with_nothing_near_the_wns_is_the_whole_set(found):
-    chosen = [group(1, ("calm", "parallel")), group(2, ("hold_far", "parallel"))]
-    assert [item.id for item in critical.conservative(chosen, found)] == [1, 2]
 
 
 def test_period_of_the_capturing_clock_sets_the_setup_share():

@@ -18,7 +18,6 @@ from networks import graph
 PS = 1e-12
 SCENES = ["func/slow", "func/fast"]
 NETS = ["clk", "a", "b", "c", "far"]
-PERIOD_S = 500 * PS
 PATH = {"setup": {"r/D": {"data": ["a", "b", "c"], "launch": ["clk"], "capture": []}},
         "hold": {"r/D": {"data": ["a", "b", "c"], "launch": ["clk"], "capture": ["clk"]}}}
 
@@ -100,15 +99,11 @@ def config(rounds=3):
     return SimpleNamespace(rounds=rounds, guard_ps=2.0, derate=0.05, jobs=2)
 
 
-def critical_of(chosen):
-    nets = {net for item in chosen for net in critical.coupled_nets(item)}
-    return critical.critical_nets(context(), nets, [critical.Clock("clk", PERIOD_S, ports=["clk"])])
-
-
 def chosen_and_fallback():
-    # group 2 lies beside a net of the near-WNS path and costs 3 ps; 1 and 3 lie beside far only
+    # group 2 lies beside a net of the WNS path and costs 3 ps; 1 and 3 lie beside far only
     chosen = [group(1, "far"), group(2, "a", farads=2e-15), group(3, "far")]
-    fallback = critical.conservative(chosen, critical_of(chosen), np.flatnonzero(context().net_is_clock))
+    guard = critical.SharedGuard(context(), config().guard_ps, config().derate)
+    fallback = critical.fallback_set(chosen, guard, {1: 1e-4, 2: 3e-4, 3: 1e-4}).groups
     return chosen, fallback
 
 
