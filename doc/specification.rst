@@ -597,24 +597,25 @@ gain for each unit of track on the final model. A refilled candidate passes the 
 the kept groups and the other refills, keeps off their tracks and their neighbours, and may not lie within 1 um of a
 locked net. At most ``rounds`` rounds are run.
 
-**Fallback set.** A fallback set is timed beside round 1 in its own processes. It is the chosen set less every group
-near a critical net or a clock net. Among the nets that the chosen and the open candidates couple to, a net is
-critical when its setup slack at the slow corner of any mode is under 10% of the period of the clock that captures
-its worst path, or when its hold slack in any scene is within 5 ps of that scene's hold WNS. A clock net is critical
-when an endpoint that it captures or launches to is near either WNS by the same rules. The periods come from the SDC
-as the timer wrote it for the first mode, and an endpoint that no clock's source reaches takes the longest period. A
-run with no clock period or no slow-corner scene stops with exit status 1. The fallback leaves out:
+**Fallback set.** A fallback set is timed beside round 1 in its own processes, so that a set that passed is at hand
+when round 1 fails or the time limit comes. It is drawn from the chosen groups by the timing guard's own estimate.
+A group's gain is its first-order gain on the objective of the final model, as for the refill, and its charge is the
+largest delay that the guard charges it at any endpoint in any scene. Groups are taken in order of gain for each
+picosecond of charge, each with the chosen groups whose metal it lands on, while the summed charge of the whole
+fallback at every endpoint stays within a quarter of that endpoint's budget in every scene (see `Timing guard`_),
+for setup and hold alike. The sum is held rather than each group's charge, because five groups that are each under a
+quarter of one endpoint's budget fail together where extraction reads a third above the estimate. A group that does
+not fit is passed over with the groups that land on its metal, and the next one is tried. The fallback is therefore
+non-empty wherever round 1 is, unless no group fits on its own. The report's notes then name the group that came
+closest, with its charge, the endpoint, check and scene, and the quarter of the budget that it exceeded. The stage
+note of ``fallback set`` gives the fallback's size and the endpoint whose summed charge comes nearest its quarter.
 
-* every group within coupling distance of a critical net (a parallel run within the layer's coupling table, or a
-  crossing on the next layer);
-* every group within coupling distance of any clock net;
-* every group with a shape within 1 um in plan, on any layer, of a wire or via of a critical or clock net.
-
-Every clock net is left bare because port delays that follow a reference pin tie a port path to loads anywhere on
-its clock's tree, and the 1 um reach covers the coupling that extraction finds beyond the coupling table. The
-fallback is not timed where it holds every chosen group. The timing processes of every set timed at once share
-``jobs``, round 1 first, then the scratch extraction, then the fallback. The fallback ships only when round 1 fails
-and no later round passes. The set that ships is chosen as follows.
+The fallback is not timed where it holds every chosen group. The timing processes of every set timed at once share
+``jobs``, round 1 first, then the scratch extraction, then the fallback. Where a round passes while the fallback is
+still being timed, its timing goes on beside the rule check. It is awaited only where the set that ships needs it
+(see Shipping below), and otherwise stopped once the outputs are written, in which case ``rounds.tsv`` records it as
+not timed. The fallback ships when round 1 fails and no later round passes, or when the set that verification
+shipped was pruned and could not be timed again. The set that ships is chosen as follows.
 
 .. list-table::
    :header-rows: 1
@@ -623,26 +624,35 @@ and no later round passes. The set that ships is chosen as follows.
    * - ``shipped_from``
      - when
    * - ``roundN``
-     - round N passed (round 1, or a later round after a back-out)
+     - round N passed (round 1, or a later round after a back-out), and neither the rule check nor the connectivity
+       test removed a group of its set
+   * - ``pruned``
+     - the set that verification shipped lost groups to the rule check or the connectivity test, and the rest
+       passed a round of its own
    * - ``fallback``
      - round 1 failed, no later round passed before the rounds ran out or the time limit came, and the fallback
-       passed
+       passed; or a pruned set failed its round or found no room for one, and the fallback passed and lost no
+       group to either test
    * - ``cleanup``
      - the rounds ran out with no passing fallback, and the clean-up set passed. The clean-up set is the last round's
        set less every group charged on a failing path in any round and, for endpoints left to the estimate, less
        every group with an estimated effect on them, every group that crosses a clock net and every group within
        1 um of their paths' wires. Where that leaves no group, it is the half of the last round's groups with the
        least estimated effect.
+   * - ``written``
+     - the written-copy check left groups out and the reduced set passed its round (see `Outputs`_)
    * - ``empty``
-     - nothing was chosen, no room was left for round 1, no timed set passed, or the time limit came after round 1
-       with no passing fallback
+     - nothing was chosen, no room was left for round 1, no timed set passed, the time limit came after round 1
+       with no passing fallback, or a pruned set could not ship and no fallback could take its place
 
-``DIR/verify/timing.tsv`` gives the start's and the shipped set's figures in every scene. ``DIR/verify/rounds.tsv``
-has one row for each timed set in the order of timing, the fallback after round 1 (and a row ``empty`` when the
-empty set ships). Each row gives the set's size, whether it passed, the worse figures, the groups removed after it,
-the number of locked nets, the cause, how many groups were extracted alone, the seconds taken to write the copy, to
-extract and time it, to extract the scratch copy beside it, to extract groups alone, to back out and to refill, and
-whether it shipped.
+``DIR/verify/timing.tsv`` gives the start's figures and those of the set that ships in every scene, and
+``report.txt`` names the round that timed them. Each timed set's folder under ``DIR/verify/`` holds its own
+``timing.tsv``. ``DIR/verify/rounds.tsv`` has one row for each timed set in the order of timing, the fallback after
+round 1 (and a row ``empty`` when the empty set ships). Each row gives the set's size, whether it passed, the worse
+figures, the groups removed after it, the number of locked nets, the cause, how many groups were extracted alone,
+the seconds taken to write the copy, to extract and time it, to extract the scratch copy beside it, to extract
+groups alone, to back out and to refill, the set's lowest setup WNS, setup TNS, hold WNS and hold TNS over the
+scenes (ps, ``-`` where it was not timed), and whether it shipped.
 
 Each failed round's folder holds ``charges.tsv``, with one row for each group charged on a net of a fallen endpoint:
 the scene, check and endpoint, its fall, shortfall and need (ps), whether the fall was traced through the endpoint's
@@ -656,9 +666,9 @@ expected length is the longest one measured so far in the run, the start's own t
 reused, or ``round_s`` before any is measured. The latest start of a round is the time limit less ``finish_s`` less
 that length, and selection ends by it (see `Selection`_). Round 1 is timed where it can end before the time limit.
 Where it cannot, no round is timed, nothing ships, and a note of the report says why. A run in which the latest
-start passes while round 1 waits for the start's timing stops with exit status 1. A later round, and the
-clean-up, start only while a round as long as the longest measured one still ends before the time limit less
-``finish_s``. Otherwise the fallback ships if it passed, and the empty set if not. A refill searches until
+start passes while round 1 waits for the start's timing stops with exit status 1. A later round, the clean-up and
+the round of a pruned set start only while a round as long as the longest measured one still ends before the time
+limit less ``finish_s``. Otherwise the fallback ships if it passed, and the empty set if not. A refill searches until
 ``refill_s`` has passed or the latest round start comes, whichever is first, and takes no more groups than were
 removed. No refill is made where no further round would fit.
 
@@ -668,8 +678,23 @@ the whole set, and a group that it flags is removed from whatever set ships. Gro
 alone afterwards on a copy that holds the whole shipped set. Where less time is left than the check of round 1
 took, they are left out unchecked and a note of the report says so. With ``overlap_rule_check`` off, the shipped set
 is checked after verification. A shape that the check flags is removed with every shape that depends on it, and the
-removed groups are listed in ``drc_removed.tsv``. Every remaining shape must connect to its net through the graph, or
-the run stops with exit status 1.
+removed groups are listed in ``drc_removed.tsv``.
+
+**Connectivity.** Every remaining shape must connect to its net through the graph of the written ``augmented.odb``.
+A group with a shape that does not is removed with every group that lands on its metal, the outputs are written and
+checked again, and ``connectivity_removed.tsv`` lists the group, row, net and reason of each such shape.
+
+**Shipping.** Removing metal can cost timing too (a strap beside a data net that added hold margin, for example), so
+the set that ships is always one that was timed exactly as it is written. Where the rule check or the connectivity
+test removed a group from the set that verification shipped, the rest is timed again as it was written to
+``augmented.odb``, in a round named ``pruned`` under ``DIR/verify/pruned/``, compared with the start at 1 fs as every
+round is. Where it passes, it ships. Where it fails, or no round fits before the time limit (see Run time above), the
+last set that was timed exactly as it would ship is written instead: the fallback where it passed, differs from the
+pruned set, was covered by the rule check and lost no group to either test, else the empty set. The fallback's
+timing is then awaited while the time limit less ``finish_s`` allows, and stopped after that. A note of the report
+names the groups removed and why the pruned set did not ship. ``changes.tsv``, ``augmented.odb``, ``timing.tsv``,
+``rounds.tsv``, the shipped row of ``critical.tsv`` and the report's timing table always describe the set that
+ships.
 
 Replay
 ------
@@ -747,8 +772,9 @@ round, under ``DIR/verify/written/``, and compared with the start at 1 fs as eve
 ``rounds.tsv`` is named ``written``. Where it passes, the reduced set ships and the row of the round that shipped
 before is marked as not shipped, and ``changes.tsv``, ``augmented.odb``,
 the connectivity check, the after figures, ``timing.tsv`` and the shipped row of ``critical.tsv`` are those of the
-reduced set. Where it fails or cannot be run, the groups go back and the set that verification shipped stands. The
-check is skipped where less time is left before ``time_limit_s`` than twice the length of the snapshot of the written
+reduced set. A reduced set whose written copy fails the connectivity test stops the run with exit status 1. Where
+its round fails or cannot be run, the groups go back and the set that verification shipped stands. The check is
+skipped where less time is left before ``time_limit_s`` than twice the length of the snapshot of the written
 copy plus the length of the last verification round (the fallback is not counted). The report gives a note for each
 group left out, with its id, the cell at which its pass began, and the written worst combined drop before and after in millivolts.
 Otherwise a note says why the check did not run or left nothing out. ``stages.tsv`` has a row ``written-copy check``
@@ -760,12 +786,18 @@ gives the same rows and the run's wall time. A stage that starts before the one 
 start's timing beside selection, and the fallback and the rule check beside round 1.
 
 ``critical.tsv`` gives, for the set chosen by selection, the groups timed in any round and the set shipped with
-timing kept, the number of groups within coupling distance of a critical net (see `Verification and back-out`_) and
-the number of their shapes whose own coupling reaches one, each for the nets near the setup WNS, those near the hold
+timing kept, the number of groups within coupling distance of a critical net and the number of their shapes whose
+own coupling reaches one, each for the nets near the setup WNS, those near the hold
 WNS and either (columns ``set``, ``check``, ``groups``, ``shapes``). Vias couple to no net in this count. The
 report's table of straps beside critical nets gives the same figures, the number of critical nets near the setup and
 near the hold WNS among the nets that candidates couple to, and the clock periods that the rule used. Where no timed
-set shipped, the shipped row counts nothing.
+set shipped, the shipped row counts nothing. Among the nets that the chosen and the open candidates couple to, a net
+is critical when its setup slack at the slow corner of any mode is under 10% of the period of the clock that captures
+its worst path, or when its hold slack in any scene is within 5 ps of that scene's hold WNS. A clock net is critical
+when an endpoint that it captures or launches to is near either WNS by the same rules. The periods come from the SDC
+as the timer wrote it for the first mode, and an endpoint that no clock's source reaches takes the longest period. A
+run with no clock period or no slow-corner scene stops with exit status 1. Coupling distance is a parallel run within
+the layer's coupling table, or a crossing on the next layer.
 
 Every hot spot above the hot-spot threshold before or after the run is reported. Each hot spot left above the
 threshold gets one reason from a fixed list: ``no-free-track`` (no free track in reach), ``spare-reserve`` (the free
@@ -976,7 +1008,8 @@ the rule check of the changed region at 1,509 s. A round of extraction and timin
 and the rule check took 6, so a run whose round 1 fails can pass 30 minutes before its refill. The run is therefore
 held to ``time_limit_s`` by the rules of `Verification and back-out`_: selection ends in time for a round and the
 finish, the rule check of round 1's set runs beside its timing, a later round starts only where it can still end in
-time, and the fallback set timed beside round 1 leaves a non-empty set that passed where no later round does. The
+time, and the fallback set timed beside round 1 leaves a non-empty set that passed where no later round does, or
+where a set pruned by the rule check cannot be timed again. The
 full block's configuration holds the run to 1,740 s, with ``finish_s`` of 420 s for the rule check and the output.
 On the new start, judged trials of the tool took 465 s and 703 s on 6 jobs (``runs/packet_buffer_tool_trials``,
 which gives each stage's time).

@@ -378,6 +378,10 @@ Outputs
    * - ``drc_removed.tsv``
      - augment
      - groups that the rule check of the changed region removed, with the rule and place (only when it removed any)
+   * - ``connectivity_removed.tsv``
+     - augment
+     - groups removed because a shape of theirs did not reach its net, with the row, net and reason (only when any
+       was)
    * - ``fit.tsv``
      - apply, augment with ``--replay``
      - one row for each row of the replayed list: ``fits``, or ``skipped`` with its rule, place and net
@@ -411,7 +415,11 @@ The sections that follow are these:
        (a rise of a cell that the limits of each batch forbid), macro, pin access of the landing pads, no free track,
        and spacing to a candidate chosen in the same batch
    * - timing
-     - setup and hold WNS and TNS of every scene before and after, ps, from ``verify/timing.tsv``
+     - setup and hold WNS and TNS of every scene before and after, ps, from ``verify/timing.tsv``, with the
+       verification round that timed the shipped set
+   * - fallback set
+     - the fallback's size, the endpoint whose summed charge came nearest a quarter of its budget (or, where no
+       group fitted, the group that came closest), and its figures in every scene where it was timed
    * - straps beside critical nets
      - a net is near the setup WNS when its setup slack at the slow corner is under a tenth of the period of the
        clock that captures its worst path, and near the hold WNS when its hold slack in any scene is within 5 ps of
@@ -434,9 +442,12 @@ The sections that follow are these:
        left out for lack of time
 
 A scene whose figure is worse at 1 fs never ships. Verification backs out groups and refills until a set holds every
-scene, or ships the fallback set (the chosen groups away from critical and clock nets, timed beside round 1), the
-clean-up set or the empty set. The ``shipped`` column of ``verify/rounds.tsv`` says which, and its ``cause``
-column the rule by which each round's groups were removed. A failed round's ``charges.tsv`` gives each fallen
+scene, or ships the fallback set (chosen groups whose summed estimated charge stays within a quarter of every
+endpoint's budget, timed beside round 1), the clean-up set or the empty set. A set that the rule check or the
+connectivity test prunes afterwards is timed again (round ``pruned``), and where it fails or there is no time for
+that, the fallback or the empty set ships instead. The ``shipped`` column of ``verify/rounds.tsv`` says which set
+shipped, the report's timing table names the same round, and the ``cause`` column gives the rule by which each
+round's groups were removed. A failed round's ``charges.tsv`` gives each fallen
 endpoint, the nets of its path that gained capacitance, and each group's share of that gain, taken from an
 extraction in which every added group is a net of its own (``split``) or from an extraction of that group alone
 (``alone``).
