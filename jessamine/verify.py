@@ -658,8 +658,8 @@ class PendingFallback:
     """The fallback's timing, left running beside whatever follows a passing round. It keeps the processes that
     verification shared out, so a later round takes its slots first."""
 
-    def __init__(self, job, groups, slots, insert):
-        self.job, self.groups, self.slots, self.insert = job, list(groups), slots, insert
+    def __init__(self, job, slots, insert):
+        self.job, self.slots, self.insert = job, slots, insert
 
     def finish(self, timeout=None, reason="stopped"):
         """Waits up to timeout seconds, stops the timing if it still runs, and files its record."""
@@ -672,9 +672,6 @@ class PendingFallback:
         if _slots is self.slots:
             _slots = None
         return self.insert()
-
-    def done(self):
-        return not self.job.thread.is_alive()
 
 
 def least_effect_half(groups, any_effect):
@@ -790,7 +787,7 @@ def verify_and_back_out(config, context, chosen, write_copy, folder, refill=None
         pending = None
         if fallback_job is not None and keep_fallback and source.startswith("round") and \
                 fallback_job.thread.is_alive():
-            pending = PendingFallback(fallback_job, fallback, _slots, _fallback_record)
+            pending = PendingFallback(fallback_job, _slots, _fallback_record)
             handed = True
         elif fallback_job is not None:
             fallback_job.stop()

@@ -1,10 +1,12 @@
 import json
+import threading
 from pathlib import Path
 from types import SimpleNamespace
 
 import pytest
 
-from jessamine import pipeline, report, verify
+from jessamine import report, verify
+from jessamine.group_extraction import Cancelled
 from jessamine.pipeline import Augment, RuleCheck
 from jessamine.verify import Outcome, Round, SceneTiming
 
@@ -253,3 +255,65 @@ def test_the_report_gives_the_fallback_and_its_timing():
     lines = report.fallback_lines(report.FallbackFigures.of(fallback, record))
     assert lines == ["Fallback set: 1 of 2 chosen groups. It was not timed (stopped: the set that ships was timed "
                      "as it ships)."]
+
+
+# the fallback's timing after a round passed
+
+class SlowFallback:
+    """round1 is timed at once; the fallback waits until released."""
+
+    def __init__(self, monkeypatch):
+        self.release = threading.Event()
+        self.written = {}
+        monkeypatch.setattr(verify, "time_database", self.time_database)
+
+    def write_copy(self, groups, folder):
+        Path(folder).mkdir(parents=True, exist_ok=True)
+        database = Path(folder) / "edited.odb"
+        self.written[str(database)] = [NAMES[item.id] for item in groups]
+        return database
+
+    def time_database(self, config, database, folder, thresholds=None):
+        # as the timer's processes do, the wait ends early once the job is stopped
+        cancel = verify._slots.cancel if verify._slots is not None else None
+        if Path(folder).name == "fallback":
+            for _ in range(1000):
+                if self.release.wait(timeout=0.01):
+                    break
+                if cancel is not None and cancel.is_set():
+                    raise Cancelled()
+            else:
+                raise AssertionError("the fallback was neither released nor stopped")
+        return timing_of(self.written[str(database)])
+
+
+def pending_run(monkeypatch, tmp_path):
+    bench = SlowFallback(monkeypatch)
+    config = SimpleNamespace(rounds=2, guard_ps=2.0, derate=0.05, jobs=2)
+    context = SimpleNamespace(nets=[], net_is_clock=[])
+    outcome = verify.verify_and_back_out(config, context, [group("A"), group("B")], bench.write_copy,
+                                         tmp_path / "verify", start=START, fallback=[group("C")],
+                                         couplings=lambda *args: None, keep_fallback=True)
+    return bench, outcome
+
+
+def test_a_round_that_passes_leaves_the_fallback_timing_for_the_shipping_step(monkeypatch, tmp_path):
+    bench, outcome = pending_run(monkeypatch, tmp_path)
+    assert outcome.shipped_from == "round1" and outcome.pending is not None
+    assert outcome.fallback_record() is None
+
+    bench.release.set()
+    record = outcome.pending.finish(timeout=10)
+    assert record is outcome.fallback_record() and record.passed and record.rows
+    assert [entry.name for entry in outcome.rounds] == ["round1", "fallback"]
+    assert verify._slots is None
+
+
+def test_a_fallback_still_timed_when_it_is_not_needed_is_stopped_and_recorded(monkeypatch, tmp_path):
+    bench, outcome = pending_run(monkeypatch, tmp_path)
+    record = outcome.pending.finish(timeout=0.0, reason="stopped: the set that ships was timed as it ships")
+    bench.release.set()
+    assert not record.passed and record.cause == "not timed (stopped: the set that ships was timed as it ships)"
+    verify.write_rounds(tmp_path / "rounds.tsv", outcome.rounds)
+    rows = {row["round"]: row for row in table(tmp_path / "rounds.tsv")}
+    assert rows["fallback"]["setup_wns_ps"] == "-" and rows["fallback"]["passed"] == "no"
