@@ -281,11 +281,12 @@ def millivolts(volts, supply):
 
 
 def picoseconds(seconds):
+    # to 1 fs, the resolution at which verification and signoff compare slack
     if seconds is None:
         return "-"
     if not np.isfinite(seconds):
         return "unconstrained"
-    return f"{seconds * 1e12:.1f}"
+    return f"{seconds * 1e12:.3f}"
 
 
 def summary_lines(summary):
