@@ -836,7 +836,7 @@ class Augment:
 
         removed = sorted(ids_of(timed) - ids_of(kept))
         cause = f"{outcome.shipped_from} less {named_groups(removed)} (rule check or connectivity)"
-        self.stage(f"the shipped set lost {len(removed)} groups to the rule check or connectivity test")
+        self.stage(f"the rule check or the connectivity test removed {named_groups(removed)} from the shipped set")
         if not outcome.rows:
             why = f"{outcome.shipped_from} was never timed"
         elif not clock.room_for_round():

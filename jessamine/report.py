@@ -94,6 +94,7 @@ class FallbackFigures:
     """The fallback set as drawn and as timed beside round 1 (timing is None where it was not timed)."""
     note: str
     groups: int
+    chosen: int
     timed: bool
     passed: bool
     cause: str
@@ -105,7 +106,8 @@ class FallbackFigures:
         scenes = {}
         for row in getattr(record, "rows", None) or []:
             scenes.setdefault(row["scene"], {"scene": row["scene"]})[row["figure"]] = (row["start"], row["edited"])
-        return cls(fallback.note(), len(fallback.groups), bool(scenes), bool(record is not None and record.passed),
+        return cls(fallback.note(), len(fallback.groups), fallback.chosen, bool(scenes),
+                   bool(record is not None and record.passed),
                    getattr(record, "cause", "-") if record is not None else "-",
                    list(getattr(record, "worse", [])), list(scenes.values()))
 
@@ -422,6 +424,8 @@ def fallback_lines(figures):
         verdict = "passed" if figures.passed else "was worse in " + ", ".join(figures.worse)
         lines = [f"{text} Timed beside round 1, it {verdict}:"]
         return lines + timing_table(figures.timing, before=False)
+    if figures.groups and figures.groups == figures.chosen:
+        return [f"{text} It holds every chosen group, so round 1 timed it."]
     if figures.groups:
         cause = figures.cause if figures.cause.startswith("not timed") else f"not timed ({figures.cause})"
         return [f"{text} It was {cause}."]

@@ -245,7 +245,7 @@ def test_the_report_names_the_round_that_timed_the_shipped_set():
 def test_the_report_gives_the_fallback_and_its_timing():
     record = Round("fallback", [3], [], cause="fallback")
     record.timed(verify.compare(START, timing_of(["C"])))
-    fallback = SimpleNamespace(groups=[group("C")], note=lambda: "fallback set: 1 of 2 chosen groups")
+    fallback = SimpleNamespace(groups=[group("C")], chosen=2, note=lambda: "fallback set: 1 of 2 chosen groups")
     figures = report.FallbackFigures.of(fallback, record)
     lines = report.fallback_lines(figures)
     assert lines[0] == "Fallback set: 1 of 2 chosen groups. Timed beside round 1, it passed:"
@@ -255,6 +255,10 @@ def test_the_report_gives_the_fallback_and_its_timing():
     lines = report.fallback_lines(report.FallbackFigures.of(fallback, record))
     assert lines == ["Fallback set: 1 of 2 chosen groups. It was not timed (stopped: the set that ships was timed "
                      "as it ships)."]
+
+    every = SimpleNamespace(groups=[group("C")], chosen=1, note=lambda: "fallback set: 1 of 1 chosen groups")
+    lines = report.fallback_lines(report.FallbackFigures.of(every, None))
+    assert lines == ["Fallback set: 1 of 1 chosen groups. It holds every chosen group, so round 1 timed it."]
 
 
 # the fallback's timing after a round passed
