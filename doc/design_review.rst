@@ -6,7 +6,8 @@ Each row below is a fault shown with its failing case, the fix now in the specif
 covers it. Rows 1 to 10 come from the first review of the plan and rows 11 to 14 from a second one. Row 15 records
 the change of feed model after the first full-size start, and rows 16 to 20 come from the review of the plan revised
 after it. Rows 21 and 22 are faults found later, by trials on the reduced block and by a review case on the test
-fixture, and row 23 by a comparison of the updated model with a snapshot of the written copy. Unit tests named
+fixture, and row 23 by a comparison of the updated model with a snapshot of the written copy. Rows 24 and 25 come
+from the review of the plan for the second release. Unit tests named
 without a folder are under ``tests/unit/``, and their cases under ``tests/cases/``. "Open" names a test or run that
 does not cover the row yet, most often the full-size run of the release.
 
@@ -246,9 +247,9 @@ does not cover the row yet, most often the full-size run of the release.
      - medium
      - Selection and refill are capped, and a later round starts only where one as long as the longest measured
        still ends before the finish. The rule check of round 1's set runs beside its timing, and groups added by
-       the refill are checked alone. A conservative fallback set (the chosen set less every group within coupling
-       distance of a net near the setup or hold WNS or of any clock net, or within 1 um of their wires) is timed
-       beside round 1, so that a non-empty set that passed exists at the deadline.
+       the refill are checked alone. A fallback set, held to a quarter of every endpoint's budget by its summed
+       estimated charge (row 25), is timed beside round 1, so that a non-empty set that passed exists at the
+       deadline.
      - ``tests/unit/test_run_time.py``: ``test_selection_ends_in_time_for_a_round_and_the_finish``,
        ``test_no_round_starts_once_it_could_not_end_before_the_finish``,
        ``test_a_measured_round_replaces_the_configured_estimate``,
@@ -267,10 +268,8 @@ does not cover the row yet, most often the full-size run of the release.
        ``test_slow_corner_setup_under_a_tenth_of_the_period_is_critical``,
        ``test_hold_within_five_ps_of_the_scene_hold_wns_is_critical``,
        ``test_fast_corner_setup_alone_is_not_critical``,
-       ``test_fallback_is_the_chosen_set_less_every_group_beside_a_critical_net``,
        ``test_period_of_the_capturing_clock_sets_the_setup_share``; the release run, 809 s with each stage's time
-       (runs/packet_buffer_release); open: a non-empty fallback set at full size, where every chosen group lies
-       beside a critical or clock net
+       (runs/packet_buffer_release); open: a non-empty fallback set at full size (row 25)
    * - 20
      - A scene starts at WNS -20 ps. A budget of slack less WNS less a 2 ps guard gives an endpoint at +3 ps
        3 + 20 - 2 = 21 ps, and a 15 ps charge takes it to -12 ps. WNS holds, TNS grows by 12 ps and the bar fails.
@@ -293,8 +292,8 @@ does not cover the row yet, most often the full-size run of the release.
      - Input and output delays given against a reference pin are read from the timer with the nets of that pin's
        clock tree. Delay on any net of the tree is charged to setup at the input ports' endpoints and to hold at
        the output ports, with no relief from the tree's own slack. While the tree carries any load, those endpoints
-       keep in reserve the spread of the clock's register latencies about the reference pin. The fallback set
-       leaves every clock net bare.
+       keep in reserve the spread of the clock's register latencies about the reference pin. The fallback set is
+       held by the same charges (row 25).
      - ``tests/timing/test_port_reference.py``: ``test_context_holds_the_reference_tree_and_its_ports``,
        ``test_clock_net_on_the_reference_path_charges_input_setup_and_output_hold``,
        ``test_clock_net_elsewhere_in_the_tree_charges_the_ports_as_well``,
@@ -342,6 +341,43 @@ does not cover the row yet, most often the full-size run of the release.
      - ``tests/odb/test_written_after.py``, ``tests/candidates/test_via_conductance.py``,
        ``test_written_check_order.py``, ``test_written_check_key.py``, ``tests/odb/test_written_check_spec.py``;
        the reduced block, where the check leaves out that group and the written worst falls from 6.10 to 5.84 mV
+   * - 24
+     - Fast corner, hold WNS 2.0 ps, endpoint E at 4.0 ps with 1.5 ps of budget. Group B by E's capture clock costs
+       it 2.5 ps after extraction, group A beside E's data net gives it 0.8 ps of hold margin, and the timed set
+       passes at 2.3 ps. The deck then flags a shape of A, A is removed, and E ships at 1.5 ps, below the start's
+       hold WNS, with the round's figures in the report.
+     - high
+     - A set from which the rule check or the connectivity test removed a group is timed again (round
+       ``pruned``) and ships only if it passes. Where it fails or no round fits before the time limit, the last set
+       timed exactly as it ships is written: the fallback where it passed and neither test touched it, else the
+       empty set. The connectivity test removes a group with its dependants instead of stopping the run. The
+       report's timing is always that of the shipped set and names the round that timed it.
+     - ``test_review_shipped_timing.py``: ``test_the_case_holds_the_timed_set_and_fails_without_a``,
+       ``test_a_set_pruned_after_its_round_passed_is_timed_again_and_not_shipped_untimed``,
+       ``test_a_pruned_set_that_passes_ships_with_its_own_round``,
+       ``test_a_group_cut_off_by_the_connectivity_test_is_timed_out_too``,
+       ``test_with_no_room_for_a_round_the_last_set_timed_as_it_ships_is_written``,
+       ``test_with_no_passing_fallback_the_empty_set_is_written``,
+       ``test_a_fallback_that_the_rule_check_touched_is_not_the_set_timed``,
+       ``test_the_report_names_the_round_that_timed_the_shipped_set``; the reduced block with a marker on the group
+       beside the hold-WNS endpoint's data net, where the pruned set read 5 fs less hold than round 1 and the
+       report's 24 figures equal signoff's (flow/pruned_trial.py, runs/packet_buffer_reduced_pruned)
+   * - 25
+     - Five groups each estimated at 0.75 ps on endpoint E with a 4.0 ps budget, 3.75 ps in all. Extraction reads
+       1.0 ps each, so round 1 fails at E. A fallback that keeps each group under a quarter of E's budget keeps all
+       five and fails with it, and the rule that left out every group near a critical or clock net left none on the
+       packet buffer, where every hot spot lies among 188 critical nets.
+     - high
+     - The fallback is drawn from the chosen groups by gain for each picosecond of the guard's estimated charge,
+       each with the groups whose metal it lands on, while the summed charge at every endpoint stays within a
+       quarter of its budget. It is non-empty wherever round 1 is, unless no group fits alone, which the report
+       then states with the closest group's figures.
+     - ``test_review_fallback_charge.py``: ``test_the_summed_charge_admits_one_group_of_the_five``,
+       ``test_round_one_fails_at_e_and_the_fallback_passes_and_ships``,
+       ``test_a_fallback_of_every_group_under_a_quarter_alone_fails_with_round_one``,
+       ``test_a_group_enters_with_the_group_whose_metal_it_lands_on``,
+       ``test_no_group_fits_and_the_note_gives_the_figures``, ``test_hold_charge_on_the_capture_clock_is_summed_too``;
+       open: the full-size run, where the fallback must be non-empty
 
 Budgets
 -------

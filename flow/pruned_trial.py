@@ -148,6 +148,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="the block's signoff configuration")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=None, help="in place of the configuration's run.jobs")
+    parser.add_argument("--no-written-check", action="store_true",
+                        help="run.written_check_groups = 0, so that the pruned set itself ships")
     arguments = parser.parse_args()
     logging.basicConfig(level=logging.INFO, format="%(message)s")
     out = Path(arguments.out)
@@ -155,6 +157,8 @@ def main():
     config = settings.load(arguments.config)
     if arguments.jobs:
         config = dataclasses.replace(config, jobs=arguments.jobs)
+    if arguments.no_written_check:
+        config = dataclasses.replace(config, written_check_groups=0)
     patch()
     try:
         run = pipeline.Augment(config, out / "run")

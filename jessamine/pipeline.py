@@ -837,9 +837,7 @@ class Augment:
         removed = sorted(ids_of(timed) - ids_of(kept))
         cause = f"{outcome.shipped_from} less {named_groups(removed)} (rule check or connectivity)"
         self.stage(f"the rule check or the connectivity test removed {named_groups(removed)} from the shipped set")
-        if not outcome.rows:
-            why = f"{outcome.shipped_from} was never timed"
-        elif not clock.room_for_round():
+        if not clock.room_for_round():
             why = (f"no room for a round of {clock.round_estimate:.0f} s before the time limit "
                    f"({max(clock.left(), 0):.0f} s left)")
         else:
@@ -866,7 +864,7 @@ class Augment:
         record = self.settle_fallback(outcome, needed=True)
         groups = build.closure(outcome.fallback)
         if record is not None and record.passed and record.rows and groups and ids_of(groups) != ids_of(failed):
-            kept, flagged, unchecked = screen(groups, checks)
+            _, flagged, unchecked = screen(groups, checks)
             if not flagged and not unchecked:
                 with self.clock.stage("output of the fallback"):
                     rows, augmented, broken = self.write_outputs(groups, meta)
@@ -882,7 +880,7 @@ class Augment:
         with self.clock.stage("output of the empty set"):
             rows, augmented, _ = self.write_outputs([], meta)
         outcome.groups, outcome.rows, outcome.shipped_from = [], verify.compare(start_timing, start_timing), "empty"
-        outcome.timed, outcome.reason = False, "no set timed exactly as it would ship passed"
+        outcome.timed, outcome.reason = False, "the pruned set did not ship and no fallback could take its place"
         outcome.rounds.append(verify.Round("empty", [], [], passed=True, cause=outcome.reason))
         self.write_verification(outcome)
         return [], rows, augmented

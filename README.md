@@ -112,10 +112,12 @@ Missed targets, failing checks and parts not yet built, each with its reason.
    (3.0% and 3.9% of the worst drop), since the fill changes the signal wires' capacitance and so their drivers'
    power, and `make full` exited with status 2 at its last step. The agreement figures above come from the script of commit 388ee00, which takes each database's own
    power, run on the release run's databases and judgements.
-4. **Fallback set.** On the full block every chosen group lies within 1 um of a critical or clock net (188 critical
-   nets in the release run), so the fallback set timed beside round 1 is empty and cannot stand in when later rounds
-   fail. Round 1 of the release run passed, so its back-out did not run; at full size it ran in the first trial on
-   this start (runs/packet_buffer_tool_trials).
+4. **Fallback set.** In release 1.0 every chosen group on the full block lay within 1 um of a critical or clock net
+   (188 critical nets in the release run), so the fallback set timed beside round 1 was empty. The fallback is now
+   drawn by its summed estimated charge against a quarter of each endpoint's budget. It has been run on the reduced
+   block only, where it held every chosen group, and whether it is non-empty and passes at full size is not known.
+   Round 1 of the release run passed, so its back-out did not run; at full size it ran in the first trial on this
+   start (runs/packet_buffer_tool_trials).
 5. **Guard estimate.** Extraction moves port paths through their clock tree's reference register and nets whose
    coupling no group shows (metal above a wire changes its coupling to other wires). The guard charges the port
    reference tree with a reserve of the whole register-latency spread, which closes such trees to any load once a
