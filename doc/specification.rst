@@ -689,8 +689,8 @@ the set that ships is always one that was timed exactly as it is written. Where 
 test removed a group from the set that verification shipped, the rest is timed again as it was written to
 ``augmented.odb``, in a round named ``pruned`` under ``DIR/verify/pruned/``, compared with the start at 1 fs as every
 round is. Where it passes, it ships. Where it fails, or no round fits before the time limit (see Run time above), the
-last set that was timed exactly as it would ship is written instead: the fallback where it passed, differs from the
-pruned set, was covered by the rule check and lost no group to either test, else the empty set. The fallback's
+last set that was timed exactly as it would ship is written instead: the fallback where it passed, is not the set
+that verification shipped, was covered by the rule check and lost no group to either test, else the empty set. The fallback's
 timing is then awaited while the time limit less ``finish_s`` allows, and stopped after that. A note of the report
 names the groups removed and why the pruned set did not ship. ``changes.tsv``, ``augmented.odb``, ``timing.tsv``,
 ``rounds.tsv``, the shipped row of ``critical.tsv`` and the report's timing table always describe the set that
