@@ -27,7 +27,7 @@ tool$(1):
 	rm -rf build/$(2)/tool
 	mkdir -p build/$(2)/tool
 	/usr/bin/time -f "augment wall %e s" -o build/$(2)/tool/wall.txt \
-		bin/jessamine -v augment designs/packet_buffer/$(5) --out build/$(2)/tool/run
+		bin/jessamine -v augment designs/packet_buffer/$(5) --out build/$(2)/tool/run --jobs $(NUM_CORES)
 	$(MAKE) NUM_CORES=$(NUM_CORES) tool-views$(1)
 
 # database, DEF and GDS of the run in build/$(2)/tool/run
@@ -84,9 +84,10 @@ serial-%:
 
 # full-size runs, outside CI: every judgement is a whole signoff run with --record, which renews the variant's row of
 # runs/signoff.csv. The ceiling is selection without the timing guard under the tool's other rules, with hot spots
-# drawn down to half the start's worst drop. Steps run side by side where one needs nothing of the other, but whole
-# signoff runs go one at a time, the tool's first, and the ECO trial (about 15 GB) after them: while a whole run's
-# rtl check held two yosys sessions of about 16 GB each, 43 of the machine's 47 GB were in use.
+# drawn after every batch above half the worst unsaturated cell's drop, until it saturates. Steps run side by side
+# where one needs nothing of the other, but whole signoff runs go one at a time, the tool's first, and the ECO trial
+# (about 15 GB) after them: while a whole run's rtl check held two yosys sessions of about 16 GB each, 43 of the
+# machine's 47 GB were in use.
 FULL_JUDGE = $(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) SIGNOFF_RECORD=1
 
 .PHONY: full full-flow full-drop-start full-baseline full-ceiling full-tool full-judge-tool full-judge-start \
@@ -106,7 +107,7 @@ full-baseline: full-drop-start
 
 full-ceiling: full-flow
 	$(PYTHON) flow/ceiling.py --config designs/packet_buffer/jessamine.toml --out build/packet_buffer/ceiling \
-		--minutes 30 --hotspot-share 0.5
+		--minutes 30 --hotspot-share 0.5 --jobs $(NUM_CORES)
 
 full-tool: full-flow
 	$(MAKE) NUM_CORES=$(NUM_CORES) tool

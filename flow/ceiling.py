@@ -46,29 +46,33 @@ def main():
     parser.add_argument("--minutes", type=float, default=60.0)
     parser.add_argument("--batches", type=int, default=1000)
     parser.add_argument("--batch", type=int, default=None, help="candidates a batch, in place of the configuration's")
+    parser.add_argument("--jobs", type=int, default=None, help="processes for candidate generation")
     threshold = parser.add_mutually_exclusive_group()
-    threshold.add_argument("--hotspot-pct", type=float, default=None, help="hot-spot threshold, % of the supply")
+    threshold.add_argument("--hotspot-pct", type=float, default=None,
+                           help="fixed hot-spot line, % of the supply, in place of the tool's share")
     threshold.add_argument("--hotspot-share", type=float, default=None,
-                           help="hot-spot threshold, share of the start's worst combined drop")
+                           help="hot-spot line, share of the worst unsaturated cell's combined drop (the tool's 0.8)")
+    parser.add_argument("--min-gain-share", type=float, default=0.0,
+                        help="minimum gain of a batch, share of the start's worst; 0, the default, runs to saturation "
+                             "(the tool's is 0.01)")
     args = parser.parse_args()
 
     logging.basicConfig(level=logging.INFO, format="%(asctime)s %(message)s")
     out = args.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
-    config = configuration.load(args.config)
+    config = configuration.load(args.config, jobs=args.jobs)
     began = time.monotonic()
 
     snapshot = pipeline.take_snapshot(config, out)
     model = DropModel.from_snapshot(snapshot)
-    config = configuration.resolved(config, model.cell_drops().combined.max())
-    overrides = {"max_batches": args.batches}
+    overrides = {"max_batches": args.batches, "min_gain_share": args.min_gain_share}
     if args.batch:
         overrides.update(batch=args.batch, shortlist=args.batch)
     if args.hotspot_pct:
         overrides["threshold"] = config.volts * args.hotspot_pct / 100.0
     if args.hotspot_share:
-        overrides["threshold"] = args.hotspot_share * float(model.cell_drops().combined.max())
-    settings = selection.Settings.from_config(config, dbu=int(snapshot.meta["dbu"]), **overrides)
+        overrides["share"] = args.hotspot_share
+    settings = pipeline.settings_of(config, snapshot, **overrides)
     arrays = snapshot.arrays
     hotspots = selection.hotspots_of(model, arrays["inst_x"], arrays["inst_y"], settings)
 
@@ -89,10 +93,15 @@ def main():
     def regenerate(batch, focus):
         return generator.regenerate(batch, focus, jobs=config.jobs).candidates
 
+    def generate(drawn):
+        return generator.generate(drawn, config.window_um, jobs=config.jobs).candidates
+
     chooser = selection.Selection(model, hotspots, generation.candidates, settings,
                                   selection.Rules.from_meta(snapshot.meta), build.gates(layout, reserve, protection),
-                                  regenerate=regenerate)
+                                  regenerate=regenerate, generate=generate,
+                                  positions=(arrays["inst_x"], arrays["inst_y"]))
     result = chooser.run()
+    selection.write_batches(out / "selection.tsv", result)
 
     before = model.cell_drops().combined
     after = result.model.cell_drops().combined
@@ -103,7 +112,8 @@ def main():
         "cells": int(len(model.cells)), "hotspots": len(hotspots), "candidates": len(generation.candidates),
         "start_worst_mv": float(before.max() * 1e3), "ceiling_worst_mv": float(after.max() * 1e3),
         "cut_pct": float(100.0 * (1.0 - after.max() / before.max())),
-        "taken": len(result.taken), "batches": len(result.batches),
+        "taken": len(result.taken), "batches": len(result.batches), "stop": result.stop,
+        "hotspots_drawn": len(result.states), "made_for_drawn_hotspots": len(result.made),
         "track_um": float(track / layout.dbu),
         "cells_above_limit_before": int(np.sum(before > limit)), "cells_above_limit_after": int(np.sum(after > limit)),
         "statuses": {state.hotspot.name: state.status for state in result.states},

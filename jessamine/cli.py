@@ -15,17 +15,22 @@ def _parser():
     parser = argparse.ArgumentParser(prog="jessamine", description="Power-grid augmentation of a routed block.")
     parser.add_argument("-v", "--verbose", action="store_true", help="print every stage")
     commands = parser.add_subparsers(dest="command", required=True)
+    machine = argparse.ArgumentParser(add_help=False)
+    machine.add_argument("-j", "--jobs", type=int, default=None,
+                         help="processes for generation, timing and extraction (default: the cores this process "
+                              "may use)")
 
-    analyze = commands.add_parser("analyze", help="drop map and hot spots, no edits")
+    analyze = commands.add_parser("analyze", parents=[machine], help="drop map and hot spots, no edits")
     analyze.add_argument("config")
     analyze.add_argument("--out", default=None)
 
-    augment = commands.add_parser("augment", help="full run: change list, report, augmented database")
+    augment = commands.add_parser("augment", parents=[machine],
+                                  help="full run: change list, report, augmented database")
     augment.add_argument("config")
     augment.add_argument("--out", required=True)
     augment.add_argument("--replay", default=None, help="a change list whose rows that fit are taken first")
 
-    apply = commands.add_parser("apply", help="replay a change list onto the configured database")
+    apply = commands.add_parser("apply", parents=[machine], help="replay a change list onto the configured database")
     apply.add_argument("config")
     apply.add_argument("--changes", required=True)
     apply.add_argument("--out", required=True)
@@ -47,7 +52,7 @@ def main(argv=None):
 
     # input checks come first, so that bad input writes nothing
     try:
-        config = configuration.load(arguments.config)
+        config = configuration.load(arguments.config, jobs=arguments.jobs)
         out = _fresh(arguments.out or Path("build") / "jessamine" / "analyze", config)
         replayed = []
         if arguments.command in ("apply", "augment"):

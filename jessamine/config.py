@@ -1,4 +1,3 @@
-import dataclasses
 import fnmatch
 import glob
 import os
@@ -31,15 +30,28 @@ SCHEMA = {
     "layers": {"straps": (list, False, ["M4", "M5", "M6"]), "stacks": (list, False, ["V2", "V3", "V4", "V5"])},
     "reserve": None,
     "protect": {"nets": (list, False, []), "crossing_cap_ff": (float, False, 0.5)},
-    "limits": {"drop_limit_pct": (float, False, 5.0), "hotspot_pct": (float, False, None),
-               "hotspot_share": (float, False, None), "guard_ps": (float, False, 2.0)},
+    "limits": {"drop_limit_pct": (float, False, 5.0), "guard_ps": (float, False, 2.0),
+               "target_pct": (float, False, None)},
     "timing": {"derate": (float, False, 0.05), "corners": (list, False, ["slow", "fast"])},
-    "run": {"jobs": (int, False, 4), "rounds": (int, False, 3), "window_um": (float, False, 20.0),
-            "batch": (int, False, 40), "batches": (int, False, 200), "time_limit_s": (int, False, 3600),
-            "selection_s": (int, False, 1800), "refill_s": (int, False, 120), "round_s": (int, False, 300),
-            "finish_s": (int, False, 300), "overlap_rule_check": (bool, False, True),
+    "run": {"rounds": (int, False, 3), "window_um": (float, False, 20.0),
+            "batch": (int, False, 40), "batches": (int, False, 200), "time_limit_s": (int, False, 1800),
+            "selection_s": (int, False, 600), "refill_s": (int, False, 120), "round_s": (int, False, 300),
+            "finish_s": (int, False, 420), "overlap_rule_check": (bool, False, True),
             "written_check_groups": (int, False, 4)},
     "mode": None,
+}
+
+# keys of earlier releases, refused with the reason rather than passed over as unknown
+REMOVED = {
+    "limits": {
+        "hotspot_pct": "hot spots are drawn after every batch above 0.8 of the worst unsaturated cell's combined drop, "
+                       "a rule of the tool for every block",
+        "hotspot_share": "hot spots are drawn after every batch above 0.8 of the worst unsaturated cell's combined "
+                         "drop, a rule of the tool for every block",
+    },
+    "run": {
+        "jobs": "the number of processes belongs to the machine, not the block; give --jobs on the command line",
+    },
 }
 MODE_KEYS = {"name": str, "sdc": list, "vars": dict}
 
@@ -75,8 +87,6 @@ class Config:
     protect_nets: list
     crossing_cap_ff: float
     drop_limit_pct: float
-    hotspot_pct: float
-    hotspot_share: float | None
     guard_ps: float
     derate: float
     corners: list
@@ -92,6 +102,7 @@ class Config:
     finish_s: int = 300
     overlap_rule_check: bool = True
     written_check_groups: int = 4
+    target_pct: float | None = None
 
     @property
     def scenes(self):
@@ -142,6 +153,9 @@ def _section(raw, name):
     if not isinstance(given, dict):
         raise ConfigError(f"[{name}] must be a table")
     schema = SCHEMA[name]
+    removed = sorted(set(given) & set(REMOVED.get(name, {})))
+    if removed:
+        raise ConfigError(f"{name}.{removed[0]} is no longer a setting: {REMOVED[name][removed[0]]}; remove the key")
     unknown = sorted(set(given) - set(schema))
     if unknown:
         raise ConfigError(f"[{name}] unknown key '{unknown[0]}'")
@@ -174,7 +188,15 @@ def _feeds(feeds, base):
     return source, _file(feeds["file"], base, "feeds.file")
 
 
-def load(path):
+def machine_jobs():
+    """Processes for a run where the command line gives none: the cores that this process may use."""
+    try:
+        return max(1, len(os.sched_getaffinity(0)))
+    except AttributeError:
+        return max(1, os.cpu_count() or 1)
+
+
+def load(path, jobs=None):
     path = Path(path)
     if not path.is_file():
         raise ConfigError(f"configuration not found: {path}")
@@ -292,17 +314,14 @@ def load(path):
         raise ConfigError("timing.corners must hold the slow and the fast corner")
     if not 0 <= timing["derate"] < 0.5:
         raise ConfigError("timing.derate must lie in [0, 0.5)")
-    if limits["hotspot_pct"] is not None and limits["hotspot_share"] is not None:
-        raise ConfigError("limits: give hotspot_pct (a share of the supply) or hotspot_share (a share of the start's "
-                          "worst combined drop), not both")
-    if limits["hotspot_share"] is not None and not 0 < limits["hotspot_share"] < 1:
-        raise ConfigError("limits.hotspot_share must lie between 0 and 1")
-    if limits["hotspot_pct"] is None and limits["hotspot_share"] is None:
-        limits["hotspot_pct"] = 3.0
-    if (limits["hotspot_pct"] is not None and not 0 < limits["hotspot_pct"] < 100) or not 0 < limits["drop_limit_pct"] < 100:
+    if not 0 < limits["drop_limit_pct"] < 100 or (limits["target_pct"] is not None and
+                                                   not 0 < limits["target_pct"] < 100):
         raise ConfigError("limits: percentages must lie between 0 and 100")
-    if run["jobs"] < 1 or run["rounds"] < 1 or run["batch"] < 1 or run["batches"] < 1 or run["window_um"] <= 0:
-        raise ConfigError("run: jobs, rounds, batch, batches and window_um must be positive")
+    jobs = machine_jobs() if jobs is None else jobs
+    if isinstance(jobs, bool) or not isinstance(jobs, int) or jobs < 1:
+        raise ConfigError(f"--jobs must be a positive whole number, not {jobs!r}")
+    if run["rounds"] < 1 or run["batch"] < 1 or run["batches"] < 1 or run["window_um"] <= 0:
+        raise ConfigError("run: rounds, batch, batches and window_um must be positive")
     if run["selection_s"] < 1 or run["time_limit_s"] < 1 or run["round_s"] < 1 or run["finish_s"] < 1:
         raise ConfigError("run: selection_s, time_limit_s, round_s and finish_s must be positive")
     if run["refill_s"] < 0:
@@ -320,18 +339,10 @@ def load(path):
         feed_source=feed_source, feeds=feeds_file, resistance=resistance,
         resistance_source=source, strap_layers=layers["straps"], stack_layers=layers["stacks"], reserve=reserve,
         protect_nets=protect["nets"], crossing_cap_ff=protect["crossing_cap_ff"],
-        drop_limit_pct=limits["drop_limit_pct"], hotspot_pct=limits["hotspot_pct"],
-        hotspot_share=limits["hotspot_share"], guard_ps=limits["guard_ps"],
-        derate=timing["derate"], corners=timing["corners"], jobs=run["jobs"], rounds=run["rounds"],
+        drop_limit_pct=limits["drop_limit_pct"], guard_ps=limits["guard_ps"], target_pct=limits["target_pct"],
+        derate=timing["derate"], corners=timing["corners"], jobs=jobs, rounds=run["rounds"],
         window_um=run["window_um"], batch=run["batch"], batches=run["batches"],
         time_limit_s=run["time_limit_s"], selection_s=run["selection_s"], refill_s=run["refill_s"],
         round_s=run["round_s"], finish_s=run["finish_s"], overlap_rule_check=run["overlap_rule_check"],
         written_check_groups=run["written_check_groups"])
 
-
-def resolved(config, worst_volts):
-    """The configuration with a hot-spot threshold given as a share of the start's worst combined drop turned into a
-    share of the supply."""
-    if config.hotspot_share is None:
-        return config
-    return dataclasses.replace(config, hotspot_pct=100.0 * config.hotspot_share * worst_volts / config.volts)

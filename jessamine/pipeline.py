@@ -5,6 +5,7 @@ import re
 import shutil
 import tempfile
 import time
+from collections import Counter
 from concurrent.futures import ThreadPoolExecutor
 from contextlib import contextmanager
 from dataclasses import dataclass
@@ -14,8 +15,8 @@ import numpy as np
 
 from jessamine import candidates as build
 from jessamine import changes, critical, feeds, openroad, report, selection, timing, verify
-from jessamine.config import ConfigError, resolved
-from jessamine.hotspots import Hotspot
+from jessamine.config import ConfigError
+from jessamine.hotspots import Hotspot, strap_pitch
 from jessamine.legality import SUPPLY_WIRE
 from jessamine.model import DropModel, ModelError
 from jessamine.odb import connectivity, read_snapshot, write_shapes
@@ -104,8 +105,12 @@ def take_snapshot(config, folder):
 
 # drop map
 
-def settings_of(config, snapshot):
-    return selection.Settings.from_config(config, dbu=int(snapshot.meta["dbu"]))
+def settings_of(config, snapshot, **overrides):
+    """Selection settings, with hot cells linked at the pitch of the start's own lowest straps on the tool's
+    layers."""
+    levels = [int(name[1:]) for name in config.strap_layers] + [int(name[1:]) + 1 for name in config.stack_layers]
+    link = strap_pitch(snapshot.meta, snapshot.arrays, min(levels))
+    return selection.Settings.from_config(config, link, dbu=int(snapshot.meta["dbu"]), **overrides)
 
 
 def drops_of(model):
@@ -113,10 +118,10 @@ def drops_of(model):
     return drops.vdd, drops.vss
 
 
-def figures(model, settings):
+def figures(model, settings, line):
     vdd, vss = drops_of(model)
     cells = model.cells
-    return report.DropFigures.of(vdd[cells], vss[cells], settings.limit, settings.threshold)
+    return report.DropFigures.of(vdd[cells], vss[cells], settings.limit, line)
 
 
 def write_drop_map(path, snapshot, model):
@@ -137,12 +142,13 @@ def analyze(config, out):
     out.mkdir(parents=True, exist_ok=True)
     snapshot = take_snapshot(config, out)
     model = DropModel.from_snapshot(snapshot)
-    config = resolved(config, model.cell_drops().combined.max())
     settings = settings_of(config, snapshot)
     hotspots = selection.hotspots_of(model, snapshot.arrays["inst_x"], snapshot.arrays["inst_y"], settings)
     write_drop_map(out / "drops.tsv", snapshot, model)
+    line = settings.line(model.cell_drops().combined)
     summary = report.Summary(design=snapshot.meta["design"], volts=config.volts, limit_pct=config.drop_limit_pct,
-                             threshold_pct=config.hotspot_pct, before=figures(model, settings))
+                             threshold_pct=100.0 * line / config.volts, share=settings.share,
+                             before=figures(model, settings, line))
     drops = model.instance_drops()
     dbu = snapshot.meta["dbu"]
     lines = ["id\tx0_um\ty0_um\tx1_um\ty1_um\tcells\tworst_cell\tvdd_drop_mv\tvss_rise_mv\tcombined_mv"]
@@ -346,12 +352,12 @@ class Augment:
             self.snapshot = snapshot
             meta = snapshot.meta
             model = DropModel.from_snapshot(snapshot)
-            config = self.config = resolved(config, model.cell_drops().combined.max())
             settings = settings_of(config, snapshot)
             self.settings = settings
             hotspots = selection.hotspots_of(model, snapshot.arrays["inst_x"], snapshot.arrays["inst_y"], settings)
             write_drop_map(out / "drops_before.tsv", snapshot, model)
-        self.stage(f"{len(hotspots)} hot spots above {config.hotspot_pct}%")
+        self.stage(f"{len(hotspots)} hot spots above {settings.line(model.cell_drops().combined) * 1e3:.2f} mV, "
+                   f"cells linked at {settings.link / int(meta['dbu']):g} um")
 
         self.stage("timing context of every scene")
         with self.clock.stage("timing context"):
@@ -415,16 +421,26 @@ class Augment:
             def regenerate(batch, focus):
                 return generator.regenerate(batch, focus, jobs=config.jobs).candidates
 
+            def generate(drawn):
+                made = generator.generate(drawn, config.window_um, jobs=config.jobs)
+                for key, counts in made.barred.items():
+                    generation.barred.setdefault(key, Counter()).update(counts)
+                return made.candidates
+
             chooser = selection.Selection(model, hotspots, pool, settings, rules, gates, preselected=preselected,
-                                          regenerate=regenerate)
+                                          regenerate=regenerate, generate=generate,
+                                          positions=(snapshot.arrays["inst_x"], snapshot.arrays["inst_y"]))
             result = chooser.run()
             pool = chooser.candidates
+            selection.write_batches(out / "selection.tsv", result)
             notes.append(f"{len(result.taken)} taken in {len(result.batches)} batches, {len(result.compound_taken())} "
                          f"compound, {len(result.joining_taken())} on earlier batches' metal, "
-                         f"{len(result.regenerated)} made again")
+                         f"{len(result.regenerated)} made again, {len(result.made)} made for hot spots drawn "
+                         f"during selection; stopped: {selection.STOPS[result.stop]}")
         self.stage(f"selection took {len(result.taken)} candidates in {len(result.batches)} batches "
                    f"({len(result.compound_taken())} compound, {len(result.joining_taken())} on earlier batches' "
-                   f"metal, {len(result.regenerated)} made again during selection)")
+                   f"metal, {len(result.regenerated)} made again during selection, {len(result.states)} hot spots "
+                   f"drawn) and stopped at {selection.STOPS[result.stop]}")
 
         # the scene servers serve selection only; closing them frees their memory for verification
         if servers is not None:
@@ -875,12 +891,13 @@ class Augment:
         result.taken = shipped
         for state in result.states:
             state.taken = [cid for cid in state.taken if cid in shipped_ids]
-        selection.assign_reasons(result, settings, generation.barred)
-
         before, after = start.instance_drops(), written.instance_drops()
+        selection.assign_reasons(result, settings, generation.barred, after)
+        line = settings.line(start.cell_drops().combined)
         summary = report.Summary(design=meta["design"], volts=config.volts, limit_pct=config.drop_limit_pct,
-                                 threshold_pct=config.hotspot_pct, before=figures(start, settings),
-                                 after=figures(written, settings))
+                                 threshold_pct=100.0 * line / config.volts, share=settings.share,
+                                 threshold_after_pct=100.0 * result.line / config.volts,
+                                 before=figures(start, settings, line), after=figures(written, settings, result.line))
         summary.hotspots = report.hotspot_rows(result.states, meta["instances"], meta["dbu"], before, after)
         shapes = {}
         for candidate in shipped:
@@ -902,6 +919,7 @@ class Augment:
             summary.notes.append(f"{len(over)} standard cells are above the limit; the saturation solve examined the "
                                  f"worst {len(examined)}, and the other {len(over) - len(examined)} are neither "
                                  "shown unfixable nor fixed")
+        verdicts = []
         if examined:
             # replayed rows are candidates too, so the bound covers their anchors
             verdicts = selection.saturation_solve(result, pool, examined, settings)
@@ -913,6 +931,8 @@ class Augment:
                                   "y_um": snapshot.arrays["inst_y"][v.instance] / meta["dbu"],
                                   "after_mv": v.after * 1e3, "best_mv": v.best * 1e3, "bound_mv": v.bound * 1e3}
                                  for v in verdicts if not v.unfixable]
+        summary.over = report.over_rows(over, selection.holders(result, over), verdicts, meta["instances"],
+                                        snapshot.arrays["inst_x"], snapshot.arrays["inst_y"], meta["dbu"], combined)
         summary.notes.append(f"protected nets: {len(protection.nets)}; crossing capacitance added to them: "
                              f"{sum(protection.added(shipped).values()) * 1e15:.3f} fF in total")
         summary.notes.append(f"spare tracks left (smallest share of a gcell's start-free tracks): "

@@ -85,6 +85,9 @@ class Summary:
     critical: "CriticalFigures" = None
     stages: list = field(default_factory=list)
     moves: dict = field(default_factory=dict)
+    share: float = None
+    threshold_after_pct: float = None
+    over: list = field(default_factory=list)
 
 
 @dataclass
@@ -194,6 +197,24 @@ def hotspot_rows(states, names, dbu, before, after=None):
     return rows
 
 
+def over_rows(instances, states, verdicts, names, inst_x, inst_y, dbu, combined):
+    """Every cell above the limit after the run with the hot spot that holds it, that hot spot's reason and
+    the saturation solve's verdict where the cell was examined."""
+    by_instance = {verdict.instance: verdict for verdict in verdicts}
+    rows = []
+    for instance, state in zip(instances, states):
+        verdict = by_instance.get(instance)
+        if verdict is None:
+            outcome, bound = "not examined", "-"
+        else:
+            outcome = "unfixable" if verdict.unfixable else "not shown unfixable"
+            bound = f"{verdict.bound * 1e3:.2f}"
+        rows.append({"cell": names[instance], "x_um": inst_x[instance] / dbu, "y_um": inst_y[instance] / dbu,
+                     "after_mv": combined[instance] * 1e3, "hotspot": state.hotspot.name if state else "-",
+                     "reason": state.reason if state else "-", "verdict": outcome, "bound_mv": bound})
+    return rows
+
+
 def unfixable_rows(verdicts, names, inst_x, inst_y, dbu):
     return [UnfixableRow(names[v.instance], inst_x[v.instance] / dbu, inst_y[v.instance] / dbu,
                          v.after * 1e3, v.best * 1e3, v.method) for v in verdicts]
@@ -277,8 +298,8 @@ def summary_lines(summary):
         ("worst combined drop", millivolts(before.worst_combined, summary.volts),
          millivolts(after.worst_combined, summary.volts) if after else "-"),
         (f"cells above {limit}", str(before.above_limit), str(after.above_limit) if after else "-"),
-        (f"cells above {summary.threshold_pct:g}%", str(before.above_threshold),
-         str(after.above_threshold) if after else "-"),
+        ("cells above the hot-spot line", f"{before.above_threshold} ({summary.threshold_pct:.2f}%)",
+         f"{after.above_threshold} ({after_line(summary):.2f}%)" if after else "-"),
     ]
     if after and before.worst_combined > 0:
         cut = 100 * (1 - after.worst_combined / before.worst_combined)
@@ -286,11 +307,24 @@ def summary_lines(summary):
     return table(("standard cells", "before", "after"), rows)
 
 
+def after_line(summary):
+    return summary.threshold_pct if summary.threshold_after_pct is None else summary.threshold_after_pct
+
+
+def line_text(summary):
+    if summary.share is None:
+        return f"a hot-spot threshold of {summary.threshold_pct:.2f}%"
+    text = (f"hot spots drawn after every batch above {summary.share:g} of the worst unsaturated cell's combined "
+            f"drop ({summary.threshold_pct:.2f}% at the start")
+    if summary.after is not None:
+        text += f", {after_line(summary):.2f}% at the end"
+    return text + "), and every cell above the limit in one"
+
+
 def report_text(summary):
     lines = [f"jessamine report for {summary.design}", "",
              f"Supply {summary.volts:g} V. Drop is judged over standard cells at the typical corner, VDD drop "
-             f"and VSS rise combined, against a limit of {summary.limit_pct:g}% and a hot-spot threshold of "
-             f"{summary.threshold_pct:g}%.", ""]
+             f"and VSS rise combined, against a limit of {summary.limit_pct:g}%, with {line_text(summary)}.", ""]
     lines += summary_lines(summary)
     lines.append("")
 
@@ -351,11 +385,20 @@ def report_text(summary):
         lines += table(("id", "box", "cells", "worst cell", "VDD", "VSS", "combined", "after", "groups", "status",
                         "reason"), rows, ["<", "<", ">", "<", ">", ">", ">", ">", ">", "<", "<"])
     elif summary.before is not None and summary.before.above_threshold:
-        lines.append(f"{summary.before.above_threshold} standard cells are above the {summary.threshold_pct:g}% "
-                     "threshold; hotspots.tsv lists their hot spots.")
+        lines.append(f"{summary.before.above_threshold} standard cells are above the hot-spot line "
+                     f"({summary.threshold_pct:.2f}%); hotspots.tsv lists their hot spots.")
     else:
-        lines.append(f"No standard cell is above the {summary.threshold_pct:g}% threshold.")
+        lines.append(f"No standard cell is above the hot-spot line ({summary.threshold_pct:.2f}%).")
     lines.append("")
+
+    if summary.over:
+        lines.append(f"Cells above {summary.limit_pct:g}% after the run, each with the hot spot that holds it and "
+                     "that hot spot's reason:")
+        lines += table(("cell", "x um", "y um", "after mV", "hot spot", "reason", "verdict", "bound mV"),
+                       [(r["cell"], f"{r['x_um']:.2f}", f"{r['y_um']:.2f}", f"{r['after_mv']:.2f}", r["hotspot"],
+                         r["reason"], r["verdict"], r["bound_mv"]) for r in summary.over],
+                       ["<", ">", ">", ">", "<", "<", "<", ">"])
+        lines.append("")
 
     if summary.unfixable:
         lines.append(f"Cells above {summary.limit_pct:g}% shown unfixable (a lower bound over every subset of the "

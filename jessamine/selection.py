@@ -4,6 +4,7 @@ import logging
 import time
 from collections import Counter
 from dataclasses import dataclass, field
+from pathlib import Path
 
 import numpy as np
 
@@ -13,6 +14,15 @@ from jessamine.model import NETS, DropModel, Objective, Update
 log = logging.getLogger(__name__)
 
 REASONS = ("no-free-track", "spare-reserve", "protected", "slack-budget", "below-tool-layers", "macro", "time-limit")
+
+STOPS = {
+    "min-gain": "two batches in a row below the minimum gain",
+    "saturated": "every hot spot saturated or out of candidates",
+    "target": "the worst unsaturated cell at the target",
+    "time-limit": "the time limit",
+    "batch-cap": "the batch cap",
+    "": "not run",
+}
 
 # ties between blocking causes go to the first in this order
 CAUSE_ORDER = ("macro", "protected", "slack-budget", "spare-reserve", "no-free-track")
@@ -36,10 +46,18 @@ class SelectionError(Exception):
 
 @dataclass
 class Settings:
-    """Selection settings in volts and dbu.  Hot cells closer than link (the stock grid's 5.4 um strap
-    pitch) form one hot spot, and the unfixable search works in tiles of one candidate window."""
+    """Selection settings in volts and dbu.  Hot cells closer than link (the pitch of the block's own
+    straps) form one hot spot, and the unfixable search works in tiles of one candidate window.
+
+    Hot spots lie above share of the worst unsaturated cell's combined drop, or above a fixed threshold
+    where one is given, and never above the limit.  Selection stops after two batches in a row that
+    each lower the worst unsaturated cell by less than min_gain_share of the start's worst, or once
+    the worst unsaturated cell is at or below target."""
     limit: float
-    threshold: float
+    threshold: float = None
+    share: float = 0.8
+    min_gain_share: float = 0.01
+    target: float = None
     batch: int = 40
     link: int = 5400
     temperature: float = 1e-3
@@ -57,19 +75,30 @@ class Settings:
     deadline: float = None
 
     @classmethod
-    def from_config(cls, config, dbu=1000, **overrides):
+    def from_config(cls, config, link, dbu=1000, **overrides):
         volts = config.volts
         strap_levels = [int(name[1:]) for name in config.strap_layers]
         stack_levels = [int(name[1:]) for name in config.stack_layers]
+        target = getattr(config, "target_pct", None)
         values = dict(limit=volts * config.drop_limit_pct / 100.0,
-                      threshold=volts * config.hotspot_pct / 100.0,
+                      target=None if target is None else volts * target / 100.0,
                       batch=config.batch, shortlist=config.batch, window=int(round(config.window_um * dbu)),
-                      max_batches=getattr(config, "batches", cls.max_batches),
-                      link=int(round(5.4 * dbu)),
+                      max_batches=getattr(config, "batches", cls.max_batches), link=int(link),
                       rail_metal=min(strap_levels + [level + 1 for level in stack_levels]),
                       rail_cut=min(stack_levels + strap_levels))
         values.update(overrides)
         return cls(**values)
+
+    def line(self, combined, guarded=None):
+        """Combined drop above which cells are hot, for drops of the standard cells in the model's order;
+        guarded marks the cells of saturated hot spots, which do not set it."""
+        if self.threshold is not None:
+            return min(self.threshold, self.limit)
+        combined = np.asarray(combined)
+        open_cells = combined if guarded is None else combined[~guarded]
+        if len(open_cells) == 0:
+            return self.limit
+        return min(self.share * float(open_cells.max()), self.limit)
 
 
 def normal_cause(cause):
@@ -266,6 +295,28 @@ class Geometry:
                     raise SelectionError(f"candidate {candidate.id}: unknown metal layer {layer}")
             yield found
 
+def extents(shapes):
+    """Bounding box of each candidate's shapes, and whether it has any."""
+    boxes = np.zeros((len(shapes), 4), dtype=np.int64)
+    valid = np.zeros(len(shapes), dtype=bool)
+    for index, found in enumerate(shapes):
+        if found:
+            rows = np.asarray([box for _, box, _ in found], dtype=np.int64)
+            boxes[index] = (rows[:, 0].min(), rows[:, 1].min(), rows[:, 2].max(), rows[:, 3].max())
+            valid[index] = True
+    return boxes, valid
+
+
+def places(model):
+    """(x, y) of every instance in dbu: the mean of its load nodes on the VDD grid."""
+    graph = model.graphs["power"]
+    count = len(model.inst_kind)
+    loads = np.maximum(np.bincount(graph.load_inst, minlength=count), 1)
+    x = np.bincount(graph.load_inst, weights=graph.node_x[graph.load_node], minlength=count) / loads
+    y = np.bincount(graph.load_inst, weights=graph.node_y[graph.load_node], minlength=count) / loads
+    return x, y
+
+
 @dataclass
 class HotspotState:
     hotspot: object
@@ -277,6 +328,8 @@ class HotspotState:
     after: float = 0.0
     reason: str = "-"
     ending: str = ""
+    generated: tuple = None
+    drawn: int = 0
 
     @property
     def id(self):
@@ -292,6 +345,12 @@ class Result:
     states: list
     rejected: Counter
     regenerated: list = field(default_factory=list)
+    made: list = field(default_factory=list)
+    stop: str = ""
+    gains: list = field(default_factory=list)
+    drawn: list = field(default_factory=list)
+    positions: tuple = None
+    line: float = None
 
     def compound_taken(self):
         """Taken straps that carry their own stacks down to the rails."""
@@ -305,13 +364,19 @@ class Result:
 class Selection:
     """Batch selection of candidates against the drop model, worst hot spot first."""
 
-    def __init__(self, model, hotspots, candidates, settings, rules, gates=None, preselected=(), regenerate=None):
+    def __init__(self, model, hotspots, candidates, settings, rules, gates=None, preselected=(), regenerate=None,
+                 generate=None, positions=None):
         self.start = model
         self.settings = settings
         self.regenerate = regenerate
+        self.generate = generate
+        self.min_gain = settings.min_gain_share * float(model.cell_drops().combined.max(initial=0.0))
         self.node_count = {net: graph.node_count for net, graph in model.graphs.items()}
         self.committed = []
         self.regenerated = []
+        self.made = []
+        self.gains = []
+        self.drawn = []
         self.candidates = list(candidates)
         self.gates = dict(gates or {})
         self.wants_chosen = {}
@@ -324,6 +389,7 @@ class Selection:
         self.updates = [model.reduce(c) for c in self.candidates]
         self.tracks = np.array([track_length(c, settings.track_floor) for c in self.candidates])
         self.geometry = Geometry(self.candidates, rules)
+        self.extent = extents(self.geometry.shapes)
         self.family = []
         self.siblings = {}
         self.primary = {}
@@ -332,15 +398,17 @@ class Selection:
         position = np.full(len(model.inst_kind), -1, dtype=np.int64)
         position[model.cells] = np.arange(len(model.cells))
         self.position = position
+        self.x, self.y = places(model) if positions is None else (np.asarray(positions[0]), np.asarray(positions[1]))
         self.states = []
         by_id = {}
         for hotspot in hotspots:
             positions = position[np.asarray(hotspot.cells, dtype=np.int64)]
             if np.any(positions < 0):
                 raise SelectionError(f"{hotspot.name}: lists an instance that is not a standard cell")
-            state = HotspotState(hotspot=hotspot, positions=positions)
+            state = HotspotState(hotspot=hotspot, positions=positions, generated=tuple(hotspot.box))
             self.states.append(state)
             by_id[hotspot.id] = state
+        self.next_id = max([state.id for state in self.states], default=0) + 1
         self.owner = []
         for index, candidate in enumerate(self.candidates):
             state = by_id.get(getattr(candidate, "hotspot", None))
@@ -432,8 +500,9 @@ class Selection:
             self.node_count[candidate.net] += renumbered(candidate, self.node_count[candidate.net])
             self.committed.append(index)
 
-    def add(self, fresh):
-        """Adds candidates made during selection to the pool, with their updates, shapes and hot spots."""
+    def add(self, fresh, again=True):
+        """Adds candidates made during selection to the pool, with their updates, shapes and hot spots:
+        made again against chosen metal, or made for hot spots drawn during selection."""
         fresh = list(fresh)
         if not fresh:
             return
@@ -446,6 +515,8 @@ class Selection:
         self.updates += [self.start.reduce(c) for c in fresh]
         self.tracks = np.concatenate([self.tracks, [track_length(c, self.settings.track_floor) for c in fresh]])
         self.geometry.extend(fresh)
+        boxes, valid = extents(self.geometry.shapes[first:])
+        self.extent = (np.concatenate([self.extent[0], boxes]), np.concatenate([self.extent[1], valid]))
         self.group(fresh)
         by_id = {state.id: state for state in self.states}
         for index, candidate in enumerate(fresh, start=first):
@@ -455,7 +526,10 @@ class Selection:
                 state.own.append(index)
         self.unavailable = np.concatenate([self.unavailable, np.zeros(len(fresh), dtype=bool)])
         self.chosen = np.concatenate([self.chosen, np.zeros(len(fresh), dtype=bool)])
-        self.regenerated += ids
+        if again:
+            self.regenerated += ids
+        else:
+            self.made += ids
 
     def focus(self, combined):
         """(x, y) in dbu of each open hot spot's worst cell, from the load nodes of the VDD grid."""
@@ -492,12 +566,95 @@ class Selection:
         if owner is not None:
             owner.rejected[cause] += 1
 
-    def refresh(self, combined):
+    def mark(self, combined):
+        """Each hot spot's worst cell now, and fixed or active for those still open by the line that the
+        drops give."""
+        line = self.settings.line(combined, self.guarded())
         for state in self.states:
             worst = float(combined[state.positions].max())
             state.after = worst
             if state.status in ("active", "fixed"):
-                state.status = "fixed" if worst <= self.settings.threshold else "active"
+                state.status = "fixed" if worst <= line else "active"
+
+    def near(self, state):
+        """Candidates of a hot spot: those made for it and every other whose shapes reach its window."""
+        half = self.settings.window // 2
+        x0, y0, x1, y1 = state.hotspot.box
+        boxes, valid = self.extent
+        reach = np.flatnonzero(valid & (boxes[:, 0] <= x1 + half) & (boxes[:, 2] >= x0 - half) &
+                               (boxes[:, 1] <= y1 + half) & (boxes[:, 3] >= y0 - half))
+        return sorted(set(state.own) | set(reach.tolist()))
+
+    def draw(self, model, number):
+        """Hot spots drawn again from the model before a batch.
+
+        Cells of saturated hot spots stay with them and set no line.  A cluster that holds cells of an
+        open hot spot extends it, and any other cluster is a new hot spot.  New hot spots, and those grown
+        a quarter window past the box that their candidates were made for, are handed to generate.
+        Returns the model, grown where new candidates land on chosen metal."""
+        s = self.settings
+        combined = model.cell_drops().combined
+        guarded = self.guarded()
+        line = s.line(combined, guarded)
+        cells = self.start.cells
+        owner = np.full(len(cells), -1, dtype=np.int64)
+        for number_of_state, state in enumerate(self.states):
+            owner[state.positions] = number_of_state
+        drops = model.instance_drops()
+        hot = cells[~guarded & (combined > line)]
+        clusters = find_hotspots(hot, self.x, self.y, drops.vdd, drops.vss, line, s.link)
+
+        touched, fresh, grown = set(), [], []
+        slack = s.window // 4
+        for cluster in clusters:
+            members = self.position[np.asarray(cluster.cells, dtype=np.int64)]
+            known = [int(k) for k in owner[members] if k >= 0]
+            if not known:
+                cluster.id = self.next_id
+                self.next_id += 1
+                state = HotspotState(hotspot=cluster, positions=np.sort(members), generated=tuple(cluster.box),
+                                     drawn=number)
+                self.states.append(state)
+                owner[members] = len(self.states) - 1
+                touched.add(len(self.states) - 1)
+                fresh.append(state)
+                continue
+            number_of_state = Counter(known).most_common(1)[0][0]
+            state = self.states[number_of_state]
+            touched.add(number_of_state)
+            extra = members[owner[members] < 0]
+            if len(extra):
+                owner[extra] = number_of_state
+                state.positions = np.union1d(state.positions, extra)
+                hotspot = state.hotspot
+                hotspot.cells = cells[state.positions]
+                hotspot.box = (int(self.x[hotspot.cells].min()), int(self.y[hotspot.cells].min()),
+                               int(self.x[hotspot.cells].max()), int(self.y[hotspot.cells].max()))
+                g0, g1, g2, g3 = state.generated
+                b0, b1, b2, b3 = hotspot.box
+                if b0 < g0 - slack or b1 < g1 - slack or b2 > g2 + slack or b3 > g3 + slack:
+                    state.generated = hotspot.box
+                    grown.append(state)
+            state.hotspot.worst_cell = int(cells[state.positions[np.argmax(combined[state.positions])]])
+            if state.status == "fixed":
+                state.status = "active"
+        for number_of_state, state in enumerate(self.states):
+            if state.status == "active" and number_of_state not in touched:
+                state.status = "fixed"
+            state.after = float(combined[state.positions].max())
+
+        active = sum(1 for state in self.states if state.status == "active")
+        self.drawn.append((number, line, active, len(fresh)))
+        log.info("batch %d: %d hot spots open above %.2f mV, %d of them new, %d grown", number, active, line * 1e3,
+                 len(fresh), len(grown))
+        if self.generate is None or not (fresh or grown):
+            return model
+        count = len(self.candidates)
+        self.add(self.generate([state.hotspot for state in fresh + grown]) or [], again=False)
+        log.info("batch %d: %d candidates made for new or grown hot spots", number, len(self.candidates) - count)
+        if any(getattr(c, "joins", ()) for c in self.candidates[count:]):
+            return self.grown()
+        return model
 
     def score(self, model, combined, indices, objective):
         """Exact effect of each candidate alone: (valid, gain on the objective, gain at its hot spot's worst
@@ -669,16 +826,28 @@ class Selection:
             model = self.grown()
         taken = list(self.preselected)
         batches = []
+        stop = ""
+
+        # replayed rows are batch zero: the stop test starts from the model that holds them
+        low = 0
         for number in range(1, s.max_batches + 1):
+            if s.deadline is not None and time.monotonic() > s.deadline:
+                for state in self.states:
+                    if state.status == "active":
+                        state.status = "stopped"
+                stop = "time-limit"
+                log.warning("selection stopped at its time limit after %d batches", number - 1)
+                break
+            model = self.draw(model, number)
             combined = model.cell_drops().combined
-            self.refresh(combined)
             active = [state for state in self.states if state.status == "active"]
             if not active:
+                stop = "saturated"
                 break
-            if s.deadline is not None and time.monotonic() > s.deadline:
-                for state in active:
-                    state.status = "stopped"
-                log.warning("selection stopped at its time limit after %d batches", number - 1)
+            guarded = self.guarded()
+            if s.target is not None and combined[~guarded].max(initial=0.0) <= s.target:
+                stop = "target"
+                log.info("batch %d: the worst unsaturated cell is at the target of %.2f mV", number, s.target * 1e3)
                 break
             positions = np.unique(np.concatenate([state.positions for state in active]))
             objective = self.objective(positions)
@@ -693,7 +862,8 @@ class Selection:
             members = set()
             own_order = {}
             for state in active:
-                own_open = [i for i in state.own if not (self.unavailable[i] or self.chosen[i]) and self.leads(i)]
+                own_open = [i for i in self.near(state)
+                            if not (self.unavailable[i] or self.chosen[i]) and self.leads(i)]
                 if not own_open:
                     state.status = "exhausted"
                     log.info("batch %d: %s out of candidates at %.2f mV", number, state.hotspot.name,
@@ -781,29 +951,56 @@ class Selection:
             taken.extend(accepted)
             batches.append([self.candidates[i].id for i in accepted])
             self.commit(accepted)
+
+            # the stop test leaves saturated cells out, so a hot spot given up is no gain
+            combined_after = model.cell_drops().combined
+            still_open = ~self.guarded()
+            worst_before = float(combined[still_open].max(initial=0.0))
+            worst_after = float(combined_after[still_open].max(initial=0.0))
+            self.gains.append((number, worst_before, worst_after, len(accepted)))
+            low = low + 1 if worst_before - worst_after < self.min_gain else 0
+            valid = sum(1 for entry in scores.values() if entry[0])
+            log.info("batch %d: %d scored, %d within the limits, %d taken, %d backed out, worst combined %.2f mV, "
+                     "worst unsaturated %.2f mV; refused so far: %s", number, len(scores), valid, len(accepted),
+                     len(batch) - len(accepted), combined_after.max() * 1e3, worst_after * 1e3,
+                     ", ".join(f"{cause} {count}" for cause, count in sorted(self.rejected.items())))
+            if low >= 2:
+                stop = "min-gain"
+                log.info("batch %d: the second batch in a row below the minimum gain of %.3f mV", number,
+                         self.min_gain * 1e3)
+                break
+
             if self.regenerate is not None and accepted and number < s.max_batches:
-                combined_after = model.cell_drops().combined
-                self.refresh(combined_after)
                 count = len(self.candidates)
                 self.add(self.regenerate([self.candidates[i] for i in accepted], self.focus(combined_after)) or [])
                 if any(getattr(c, "joins", ()) for c in self.candidates[count:]):
                     model = self.grown()
                 log.info("batch %d: %d candidates made again against the chosen metal", number,
                          len(self.candidates) - count)
-            worst = model.cell_drops().combined.max()
-            valid = sum(1 for entry in scores.values() if entry[0])
-            log.info("batch %d: %d scored, %d within the limits, %d taken, %d backed out, worst combined %.2f mV; "
-                     "refused so far: %s", number, len(scores), valid, len(accepted), len(batch) - len(accepted),
-                     worst * 1e3, ", ".join(f"{cause} {count}" for cause, count in sorted(self.rejected.items())))
         else:
             for state in self.states:
                 if state.status == "active":
                     state.status = "saturated"
+            stop = "batch-cap"
             log.warning("selection stopped at the batch cap of %d", s.max_batches)
 
-        self.refresh(model.cell_drops().combined)
+        self.mark(model.cell_drops().combined)
+        log.info("selection stopped (%s) after %d batches", stop, len(batches))
         return Result(start=self.start, model=model, taken=[self.candidates[i] for i in taken],
-                      batches=batches, states=self.states, rejected=self.rejected, regenerated=self.regenerated)
+                      batches=batches, states=self.states, rejected=self.rejected, regenerated=self.regenerated,
+                      made=self.made, stop=stop, gains=self.gains, drawn=self.drawn, positions=(self.x, self.y))
+
+
+def write_batches(path, result):
+    """One row for each batch: the hot-spot line it was drawn at, the hot spots open and new, and the worst
+    unsaturated cell before and after it.  A batch that found nothing to take has no figures after."""
+    gains = {number: (before, after, taken) for number, before, after, taken in result.gains}
+    lines = [f"#stopped: {STOPS[result.stop]}", "batch\tline_mv\topen\tnew\tworst_before_mv\tworst_after_mv\ttaken"]
+    for number, line, active, new in result.drawn:
+        before, after, taken = gains.get(number, (None, None, 0))
+        figures = "-\t-" if before is None else f"{before * 1e3:.3f}\t{after * 1e3:.3f}"
+        lines.append(f"{number}\t{line * 1e3:.3f}\t{active}\t{new}\t{figures}\t{taken}")
+    Path(path).write_text("\n".join(lines) + "\n")
 
 
 def leftover_reason(total, below, barred):
@@ -822,29 +1019,67 @@ def leftover_reason(total, below, barred):
     return "no-free-track"
 
 
-def assign_reasons(result, settings, barred=None):
-    """Status and reason of every hot spot after selection."""
+def assign_reasons(result, settings, barred=None, after=None):
+    """Status and reason of every hot spot after selection, against the line that the drops after give
+    (after, drops by instance, or else those of the result's model).
+
+    Hot cells that no hot spot holds (cells lifted by a back-out, or above a line drawn after the last
+    batch) form hot spots of their own, so that every cell above the line or the limit has a reason."""
     barred = barred or {}
     model = result.model
-    combined = model.cell_drops().combined
+    cells = result.start.cells
+    after = model.instance_drops() if after is None else after
+    combined = after.combined[cells]
+    guarded = np.zeros(len(cells), dtype=bool)
+    held = np.zeros(len(cells), dtype=bool)
     for state in result.states:
         state.ending = state.ending or state.status
+        held[state.positions] = True
+        if state.ending in ("saturated", "exhausted"):
+            guarded[state.positions] = True
+    line = settings.line(combined, guarded)
+    result.line = line
+
+    hot = cells[~held & (combined > line)]
+    if len(hot):
+        x, y = result.positions if result.positions is not None else places(result.start)
+        position = np.full(len(result.start.inst_kind), -1, dtype=np.int64)
+        position[cells] = np.arange(len(cells))
+        number = max([state.id for state in result.states], default=0) + 1
+        for cluster in find_hotspots(hot, x, y, after.vdd, after.vss, line, settings.link):
+            cluster.id = number
+            number += 1
+            result.states.append(HotspotState(hotspot=cluster, positions=position[cluster.cells],
+                                              generated=tuple(cluster.box), drawn=-1, ending="unworked"))
+
+    fixed = line if settings.target is None else max(line, min(settings.target, settings.limit))
+    for state in result.states:
         state.after = float(combined[state.positions].max())
-        if state.after <= settings.threshold:
+        if state.after <= fixed:
             state.status = "fixed"
             state.reason = "-"
             continue
-        worst = state.hotspot.cells[np.argmax(combined[state.positions])]
-        total, below = model.drop_breakdown(int(worst), settings.rail_metal, settings.rail_cut)
+        worst = int(cells[state.positions[np.argmax(combined[state.positions])]])
+        total, below = model.drop_breakdown(worst, settings.rail_metal, settings.rail_cut)
         counts = Counter()
         for cause, count in barred.get(state.id, {}).items():
             counts[normal_cause(cause)] += int(count)
         for cause, count in state.rejected.items():
             if cause in CAUSE_ORDER:
                 counts[cause] += count
-        state.reason = "time-limit" if state.ending == "stopped" else leftover_reason(total, below, counts)
+        stopped = state.ending == "stopped" or (state.ending == "unworked" and result.stop == "time-limit")
+        state.reason = "time-limit" if stopped else leftover_reason(total, below, counts)
         state.status = "left"
     return result.states
+
+
+def holders(result, instances):
+    """The hot spot that holds each of the given instances, or None."""
+    position = np.full(len(result.start.inst_kind), -1, dtype=np.int64)
+    for state in result.states:
+        position[result.start.cells[state.positions]] = state.id
+    by_id = {state.id: state for state in result.states}
+    return [by_id.get(int(position[instance])) for instance in instances]
 
 
 @dataclass
@@ -1041,5 +1276,7 @@ def saturation_solve(result, candidates, instances, settings, near=10):
 
 
 def hotspots_of(model, inst_x, inst_y, settings):
+    """Hot spots of a model with nothing saturated, as selection draws them before its first batch."""
     drops = model.instance_drops()
-    return find_hotspots(model.cells, inst_x, inst_y, drops.vdd, drops.vss, settings.threshold, settings.link)
+    line = settings.line(model.cell_drops().combined)
+    return find_hotspots(model.cells, inst_x, inst_y, drops.vdd, drops.vss, line, settings.link)

@@ -234,9 +234,10 @@ def test_settings_from_the_block_configuration(block_folder):
     from jessamine.config import load
 
     config = load(block_folder / "block.toml")
-    s = Settings.from_config(config)
+    s = Settings.from_config(config, link=5400)
     assert s.limit == pytest.approx(config.volts * config.drop_limit_pct / 100)
-    assert s.threshold == pytest.approx(config.volts * config.hotspot_pct / 100)
+    # the hot-spot line follows the worst unsaturated cell, and the link comes from the block's grid
+    assert s.threshold is None and s.share == 0.8 and s.min_gain_share == 0.01 and s.link == 5400
     assert s.batch == config.batch and s.window == round(config.window_um * 1000)
     # straps on M4 and up and stacks from V2: M1 and M2 wires and V1 cuts are the rails
     assert (s.rail_metal, s.rail_cut) == (3, 2)

@@ -71,9 +71,9 @@ def set_run_key(folder, line):
     return path
 
 
-def test_selection_limit_defaults_to_half_an_hour(block_folder):
+def test_selection_limit_defaults_to_ten_minutes_of_a_half_hour_run(block_folder):
     config = load(block_folder / "block.toml")
-    assert config.selection_s == 1800
+    assert (config.selection_s, config.time_limit_s) == (600, 1800)
 
 
 def test_selection_limit_is_read(block_folder):

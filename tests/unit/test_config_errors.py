@@ -5,7 +5,7 @@ import sys
 import pytest
 
 from unit_cases import ROOT, listing
-from jessamine.config import ConfigError, load, resolved
+from jessamine.config import ConfigError, load, machine_jobs
 
 
 def edit(folder, old, new):
@@ -100,24 +100,35 @@ def test_activity_scope_may_be_left_out(block_folder):
     assert config.activity_scope == ""
 
 
-def test_hot_spot_threshold_as_share_of_the_worst_drop(block_folder):
-    config = load(edit(block_folder, "hotspot_pct = 3.0", "hotspot_share = 0.8"))
-    assert config.hotspot_share == 0.8
-    # a worst combined drop of 14 mV at 0.7 V puts the threshold at 80% of 2%
-    assert resolved(config, 0.014).hotspot_pct == pytest.approx(1.6, abs=1e-12)
+@pytest.mark.parametrize("section, line", [("[limits]", "hotspot_share = 0.7"), ("[limits]", "hotspot_pct = 3.0"),
+                                           ("[run]", "jobs = 12")])
+def test_a_key_of_an_earlier_release_is_refused_with_its_reason(block_folder, section, line):
+    key = line.split()[0]
+    with pytest.raises(ConfigError, match=f"{key} is no longer a setting: .*; remove the key"):
+        load(edit(block_folder, section, f"{section}\n{line}"))
 
 
-def test_hot_spot_threshold_in_percent_is_kept(block_folder):
-    config = load(block_folder / "block.toml")
-    assert resolved(config, 0.014).hotspot_pct == 3.0
+def test_jobs_come_from_the_command_line_or_the_machine(block_folder):
+    assert load(block_folder / "block.toml", jobs=3).jobs == 3
+    assert load(block_folder / "block.toml").jobs == machine_jobs() == len(os.sched_getaffinity(0))
 
 
-def test_hot_spot_threshold_given_twice_is_refused(block_folder):
-    with pytest.raises(ConfigError, match="not both"):
-        load(edit(block_folder, "hotspot_pct = 3.0", "hotspot_pct = 3.0\nhotspot_share = 0.8"))
+@pytest.mark.parametrize("jobs", [0, -2, True])
+def test_jobs_that_are_not_a_positive_count_are_refused(block_folder, jobs):
+    with pytest.raises(ConfigError, match="--jobs"):
+        load(block_folder / "block.toml", jobs=jobs)
 
 
-@pytest.mark.parametrize("share", ["0.0", "1.0", "1.5"])
-def test_hot_spot_share_out_of_range_is_refused(block_folder, share):
-    with pytest.raises(ConfigError, match="hotspot_share"):
-        load(edit(block_folder, "hotspot_pct = 3.0", f"hotspot_share = {share}"))
+def test_command_line_jobs_reach_the_configuration(block_folder):
+    from jessamine import cli
+
+    arguments = cli._parser().parse_args(["augment", str(block_folder / "block.toml"), "--out", "x", "--jobs", "5"])
+    assert arguments.jobs == 5
+    assert cli._parser().parse_args(["analyze", str(block_folder / "block.toml")]).jobs is None
+
+
+def test_target_drop_is_optional_and_checked(block_folder):
+    assert load(block_folder / "block.toml").target_pct is None
+    assert load(edit(block_folder, "guard_ps = 2.0", "guard_ps = 2.0\ntarget_pct = 1.2")).target_pct == 1.2
+    with pytest.raises(ConfigError, match="percentages"):
+        load(edit(block_folder, "target_pct = 1.2", "target_pct = 0.0"))

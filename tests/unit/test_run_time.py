@@ -223,7 +223,8 @@ def edit(folder, line):
 
 def test_run_time_keys_default(block_folder):
     config = load(block_folder / "block.toml")
-    assert (config.refill_s, config.round_s, config.finish_s, config.overlap_rule_check) == (120, 300, 300, True)
+    # the finish keeps the seven minutes that the full-size block's rule check and output need
+    assert (config.refill_s, config.round_s, config.finish_s, config.overlap_rule_check) == (120, 300, 420, True)
 
 
 def test_run_time_keys_are_read(block_folder):
