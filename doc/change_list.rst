@@ -113,7 +113,8 @@ fit, numbered afresh with their groups kept.
 Hot spots
 ---------
 
-``hotspots.tsv`` has one row for each hot spot above the report threshold before or after the run.
+``hotspots.tsv`` has one row for each hot spot drawn during the run, and for each cluster above the hot-spot line or
+the drop limit after the run that no hot spot held (see the specification's section Outputs).
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +123,7 @@ Hot spots
    * - column
      - content
    * - id
-     - ``H1``, ``H2``, ..., worst first in the start
+     - ``H1``, ``H2``, ..., in the order in which they were drawn, worst first within a draw
    * - x0_um y0_um x1_um y1_um
      - bounding box of the hot spot's cells
    * - cells
@@ -224,6 +225,9 @@ Report
      - mV and % of supply, before and after
    * - cells above the drop limit
      - count before and after, of which listed unfixable
+   * - cells above the limit
+     - each cell with its drop after, the hot spot that holds it, that hot spot's reason, and the saturation solve's
+       verdict and bound where the cell was examined
    * - cells above the limit, not shown unfixable
      - each cell with its drop after and the best subset's figure found
    * - shapes added

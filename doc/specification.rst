@@ -100,17 +100,20 @@ Commands
 
    * - command
      - action
-   * - ``jessamine analyze CONFIG [--out DIR]``
+   * - ``jessamine analyze CONFIG [--out DIR] [--jobs N]``
      - snapshot, instance power, drop map and hot spots of the configured database, with no edits
-   * - ``jessamine augment CONFIG --out DIR [--replay FILE]``
+   * - ``jessamine augment CONFIG --out DIR [--replay FILE] [--jobs N]``
      - full run: ``changes.tsv``, ``augmented.odb``, ``report.txt``, ``hotspots.tsv``, ``unfixable.tsv``,
-       ``drops_before.tsv``, ``drops_after.tsv``, ``stages.tsv`` and ``critical.tsv`` in ``DIR``, and the
-       verification's ``timing.tsv``, ``rounds.tsv`` and each failed round's ``charges.tsv`` under ``DIR/verify/``
-   * - ``jessamine apply CONFIG --changes FILE --out DIR``
+       ``selection.tsv``, ``drops_before.tsv``, ``drops_after.tsv``, ``stages.tsv`` and ``critical.tsv`` in ``DIR``,
+       and the verification's ``timing.tsv``, ``rounds.tsv`` and each failed round's ``charges.tsv`` under
+       ``DIR/verify/``
+   * - ``jessamine apply CONFIG --changes FILE --out DIR [--jobs N]``
      - replay of a change list onto the configured database: ``fit.tsv``, ``changes.tsv`` (the rows that fit) and
        ``augmented.odb`` in ``DIR``
 
-``python3 -m jessamine`` and ``bin/jessamine`` are the same program. The exit status is 0 on success, 2 on bad input
+``python3 -m jessamine`` and ``bin/jessamine`` are the same program. ``--jobs`` sets the processes for candidate
+generation, the scenes' timing and the extractions of verification. It belongs to the machine, not the block, and
+defaults to the cores that the process may use. The exit status is 0 on success, 2 on bad input
 and 1 on a run that failed after its input was accepted. On bad input the message names the file, key or line at
 fault and nothing is written.
 
@@ -205,18 +208,13 @@ the kit does not have is an input error.
      - 5.0
      - combined drop limit for standard cells, % of supply
    * - limits
-     - hotspot_pct
-     - 3.0 where ``hotspot_share`` is not given
-     - hot-spot threshold, % of the supply: cells above it form hot spots
-   * - limits
-     - hotspot_share
-     - none
-     - hot-spot threshold as a share, between 0 and 1, of the start's worst combined drop in the tool's model. It
-       cannot be given with ``hotspot_pct``.
-   * - limits
      - guard_ps
      - 2.0
      - guard band of the timing guard, ps
+   * - limits
+     - target_pct
+     - none
+     - combined drop, % of supply, at which selection stops once the worst unsaturated cell reaches it
    * - timing
      - derate
      - 0.05
@@ -225,10 +223,6 @@ the kit does not have is an input error.
      - corners
      - slow, fast
      - corners timed in each mode; slow and fast are required, and typical may be added
-   * - run
-     - jobs
-     - 4
-     - processes for candidate generation, the scenes' timing and the extractions of verification
    * - run
      - rounds
      - 3
@@ -247,12 +241,12 @@ the kit does not have is an input error.
      - most batches of one selection; selection stops there and marks every open hot spot saturated
    * - run
      - selection_s
-     - 1800
+     - 600
      - wall-time limit of selection, s, which the run's time limit can cut shorter; selection then stops and
        leaves every open hot spot with the reason ``time-limit``
    * - run
      - time_limit_s
-     - 3600
+     - 1800
      - wall-time limit of a run, s, within which selection, the refill and the verification rounds are scheduled
        (see `Verification and back-out`_)
    * - run
@@ -265,7 +259,7 @@ the kit does not have is an input error.
      - expected length of a verification round, s, until a round has been measured in the run
    * - run
      - finish_s
-     - 300
+     - 420
      - time kept after the last round for the rule check, the change list, the edited copy and the report, s
    * - run
      - overlap_rule_check
@@ -277,10 +271,19 @@ the kit does not have is an input error.
      - 4
      - most groups tried in each pass of the written-copy check (see `Outputs`_); 0 turns the check off
 
-The supply voltage must lie between 0 and 2 V, the percentages between 0 and 100, and ``jobs``, ``rounds``, ``batch``,
-``batches``, ``window_um``, ``selection_s``, ``time_limit_s``, ``round_s`` and ``finish_s`` must be positive.
-``refill_s`` and ``written_check_groups`` must not be negative, and ``round_s`` and ``finish_s`` together must leave
-time for selection within ``time_limit_s``. A configuration that breaks any of these is an input error.
+The supply voltage must lie between 0 and 2 V, the percentages between 0 and 100, and ``rounds``, ``batch``,
+``batches``, ``window_um``, ``selection_s``, ``time_limit_s``, ``round_s`` and ``finish_s`` must be positive, as must
+``--jobs``. ``refill_s`` and ``written_check_groups`` must not be negative, and ``round_s`` and ``finish_s`` together
+must leave time for selection within ``time_limit_s``. A configuration that breaks any of these is an input error.
+
+The ``[limits]`` and ``[run]`` defaults are the tool's, and they serve every block. A block's configuration gives its
+files, nets, layers, macros, modes, corners and resistances, and the two test blocks set no key of either section.
+The defaults follow the 30-minute bar of a full-size run. On the full packet buffer the snapshot, the timing context
+and the candidates took about 6 minutes and a verification round two to five. ``selection_s`` holds selection to 10
+minutes, and ``finish_s`` keeps 7 minutes for the rule check of the changed region (about 6 minutes at full size when
+it runs alone) and the outputs. One round and the finish then always fit, and a second round fits where the rounds
+are short. Keys of earlier releases that were made for one block
+(``limits.hotspot_pct``, ``limits.hotspot_share``, ``run.jobs``) are refused with their reason, never passed over.
 
 The drop limit is the block's share of the chip's 10% drop budget. The package and the top level hold the other
 half. In a hierarchy each level gets its own share, because the drops of the levels add, and the shares together stay
@@ -335,11 +338,19 @@ for the start, the baseline and every result of the tool.
 Hot spots and candidates
 ------------------------
 
-A hot spot is a cluster of standard cells whose combined drop is above the hot-spot threshold. The threshold is
-``hotspot_pct`` of the supply (3% by default), or ``hotspot_share`` of the start's worst combined drop in the tool's
-model, which the report gives as a percentage of the supply. A block fed over its own pins often lies below 3%
-everywhere and then has no hot spot. A share of 0.8 takes in the cells that a cut of a fifth must bring down. Hot
-spots are numbered worst first (H1, H2, ...).
+A hot spot is a cluster of standard cells whose combined drop lies above the hot-spot line. The line is 0.8 of the
+combined drop of the worst unsaturated cell, a cell that belongs to no saturated hot spot (see `Selection`_), and it
+never lies above the drop limit, so every cell above the limit belongs to a hot spot. A share of 0.8 takes in the
+cells that a cut of a fifth must bring down. The line is drawn from the tool's model before every batch, and the
+report gives it as a percentage of the supply at the start and at the end.
+
+Two hot cells fall in one cluster when they lie closer than the link, which is read from the block's own grid. It is
+the pitch of the supply straps on the lowest metal that the tool's layers reach above the rails (M3 with the default
+layers) and that carries straps, a strap being a special wire of either supply that runs along its layer's direction
+over at least a quarter of the core. The pitch is the median distance between neighbouring centre lines of one net's
+straps, so that straps broken over a macro do not move it. On the stock asap7 grid these are the M5 straps, and the
+link is 5.4 um, the span of a rail between two stacks. A grid with no such straps stops the run with status 1. Hot
+spots are numbered in the order in which they are drawn, worst first within a draw (H1, H2, ...).
 
 Candidates are generated inside a window of ``window_um`` around each hot spot. A candidate is one strap segment on
 one free run of a routing track, with the vias that join it to same-net metal at each crossing, or one via stack
@@ -411,6 +422,15 @@ Candidates are taken in batches of ``batch`` by exact benefit for each unit of t
 candidate excludes its neighbours on adjacent tracks until the next batch, as in the move-and-fix rule for pads in
 Power Grid Verification and Optimization, section 5.1.2.1. The model is factored again after each batch.
 
+**Hot spots drawn again.** Before every batch the hot spots are drawn again from the model, so that selection works
+on whatever is worst now. The cells of saturated hot spots keep their hot spot and take no part in the draw. Of the
+other cells, those above the line (see `Hot spots and candidates`_) are clustered. A cluster that holds cells of a
+hot spot still open extends that hot spot (the one with the most cells in it), a hot spot with no cell above the line
+is fixed until a later draw takes it in again, and any other cluster is a new hot spot. Candidates are generated for
+each new hot spot inside its window, and again for a hot spot whose box has grown more than a quarter of
+``window_um`` past the box that its candidates were made for. A strap or stack already in the pool is not made
+again. A hot spot's candidates are those made for it and every other candidate with a shape inside its window.
+
 **Regeneration.** After each batch, the chosen metal becomes part of the layout and candidates are generated again
 around it, inside a 10.8 um square at the worst cell of each hot spot that is still open. Within 2.7 um of each
 chosen strap they are straps on the layers above and below that cross it, and stacks from the rails up to it: at
@@ -429,12 +449,30 @@ rise, since almost every strap draws some current past one of them where most ce
 objective's total excess above the limit weighs those rises against the gains.
 
 **Saturation.** A hot spot is saturated when no candidate left in its window lowers its worst cell's combined drop by
-0.01 mV or more on exact scoring. A saturated hot spot leaves the objective, but its cells stay in the model as limits
-(above). Selection ends when every hot spot is below the hot-spot threshold, saturated, or out of candidates. It does
-not end because the block's worst drop stops improving while another hot spot can still gain.
+0.01 mV or more on exact scoring, and out of candidates when none is left at all. Such a hot spot leaves the
+objective, but its cells stay in the model as limits (above), and it stays saturated through every later draw. Its
+worst cell no longer sets the line, so a cell below 0.8 of it becomes a hot spot once it is the worst of the rest.
 
-**Time.** Selection also ends after ``batches`` batches, which marks every open hot spot saturated, and at its
-deadline, which leaves every open hot spot with the reason ``time-limit``. The deadline is ``selection_s`` after
+**Stop.** Selection stops at the first of these:
+
+* two batches in a row that each lower the worst unsaturated combined drop by less than the minimum gain, 1% of the
+  start's worst combined drop. The gain of a batch is taken over the cells that are unsaturated after it, so a hot
+  spot given up in the batch counts as no gain. One batch below the minimum is not enough, because a near-tie beside
+  the worst cell can be held off for one batch by the exclusion of adjacent tracks;
+* a draw in which every hot spot is saturated or out of candidates;
+* the worst unsaturated combined drop at or below ``target_pct``, where it is given;
+* ``batches`` batches, which marks every open hot spot saturated;
+* the deadline, which leaves every open hot spot with the reason ``time-limit``.
+
+Replayed rows (see `Replay`_) are batch zero. The stop test begins from the model that holds them, so a replayed list
+that barely moves the new start's worst cell never ends selection. A draw that yields no batch, because every candidate in reach was refused or
+gave no gain, is not counted.
+
+``selection.tsv`` gives each batch: the line that its hot spots were drawn at (mV), the hot spots open and new, the
+worst unsaturated combined drop before and after the batch (mV) and the candidates taken, under a first line
+``#stopped:`` that names the rule that ended selection.
+
+**Time.** The deadline is ``selection_s`` after
 selection starts, cut where needed to the latest start of a verification round (see `Verification and back-out`_), so
 that one round and the finish still fit before ``time_limit_s``. It is checked before each batch, so the last batch
 can end after it, and the report's stage note says when it was cut. The unedited start is timed beside selection. The
@@ -570,7 +608,7 @@ verification's settings, and its gain on each net against the start replaces the
 charged its own gain on the net, and the other groups share the rest of the net's gain by their coupling. Where the
 groups extracted alone already make up the net's gain, or no other group is coupled to it, the gain is shared among
 them in proportion to their own gains. The groups are taken in turn across the failing endpoints, largest need
-first, down to a tenth of the endpoint's largest share, and at most two for each of ``jobs`` (two waves of
+first, down to a tenth of the endpoint's largest share, and at most two for each of ``--jobs`` (two waves of
 extractions) are taken in a round. The copies run in the processes shared out to verification, beside the fallback's
 timing, and a copy not done within 180 s keeps its group's split. ``rounds.tsv`` gives the number extracted alone in
 its ``alone`` column, and ``charges.tsv`` marks each charge ``alone`` or ``split`` in its ``source`` column.
@@ -613,7 +651,7 @@ run with no clock period or no slow-corner scene stops with exit status 1. The f
 Every clock net is left bare because port delays that follow a reference pin tie a port path to loads anywhere on
 its clock's tree, and the 1 um reach covers the coupling that extraction finds beyond the coupling table. The
 fallback is not timed where it holds every chosen group. The timing processes of every set timed at once share
-``jobs``, round 1 first, then the scratch extraction, then the fallback. The fallback ships only when round 1 fails
+``--jobs``, round 1 first, then the scratch extraction, then the fallback. The fallback ships only when round 1 fails
 and no later round passes. The set that ships is chosen as follows.
 
 .. list-table::
@@ -736,7 +774,7 @@ other groups follow. Each of these three sets is taken nearest first by the plan
 shape to the cell's box, and groups at the same distance in the order in which they shipped. For each group tried,
 the start is written again with the shipped set less that group, reduced to its closure and numbered as in the
 change list, and that copy is snapshotted and solved with the start's instance power as the written copy is. The
-copies are made side by side in up to ``jobs`` processes, under ``DIR/written_check/``. The group whose removal
+copies are made side by side in up to ``--jobs`` processes, under ``DIR/written_check/``. The group whose removal
 lowers the worst combined drop over standard cells the most is left out, provided that it lowers it by more than
 0.1%. The check is then repeated once, with the same 1% test, from the reduced set at its own worst cell. At most two groups are left out in
 this way, each with any group that lands on its metal. A copy that cannot be written or read leaves its group in,
@@ -767,12 +805,18 @@ report's table of straps beside critical nets gives the same figures, the number
 near the hold WNS among the nets that candidates couple to, and the clock periods that the rule used. Where no timed
 set shipped, the shipped row counts nothing.
 
-Every hot spot above the hot-spot threshold before or after the run is reported. Each hot spot left above the
-threshold gets one reason from a fixed list: ``no-free-track`` (no free track in reach), ``spare-reserve`` (the free
+Every hot spot drawn during the run is reported, and so is every cluster of cells above the line or the limit after
+the run that no hot spot holds (cells lifted by a back-out, or above the line drawn from the drops after the last
+batch). The line after the run is drawn from the written copy's drops, with the cells of hot spots that ended
+saturated or out of candidates left out as in selection. A hot spot whose worst cell ends at or below that line, or
+at or below ``target_pct`` where it is given, is fixed. Each other hot spot is left over and gets one reason from a
+fixed list: ``no-free-track`` (no free track in reach), ``spare-reserve`` (the free
 tracks are held as spare), ``protected`` (the neighbours are protected), ``slack-budget`` (the neighbours are out of
 slack budget), ``below-tool-layers`` (the drop is held below M4, in rails and stacks that the tool cannot change),
 ``macro`` (a macro is in the way), or ``time-limit`` (selection reached its deadline while the hot spot could still
-gain).
+gain, or before it was drawn). Every standard cell above the drop limit after the run belongs to a hot spot, and
+``report.txt`` lists each one with that hot spot and its reason, and with the saturation solve's verdict and bound
+where the cell was examined.
 
 **Unfixable cells.** A standard cell whose combined drop stays above the drop limit is listed in ``unfixable.tsv``
 only with a lower bound on its drop that no subset of candidates can beat, and that bound must be above the limit.
@@ -794,10 +838,11 @@ Errors
 
 Each of these stops the run with exit status 2, a message that names the file, key or line, and no file written:
 
-* a configuration file that is missing or not TOML, an unknown section or key, a wrong type, a missing input file,
-  an unknown layer, or a strap or stack layer outside M4 to M6 or V2 to V5;
-* a value outside its range, a ``feeds.source`` that does not match ``feeds.file``, both ``hotspot_pct`` and
-  ``hotspot_share``, or ``round_s`` and ``finish_s`` that leave no time for selection (see `Configuration`_);
+* a configuration file that is missing or not TOML, an unknown section or key, a key of an earlier release that is no
+  longer a setting (the message gives the rule that replaced it), a wrong type, a missing input file, an unknown
+  layer, or a strap or stack layer outside M4 to M6 or V2 to V5;
+* a value outside its range, a ``--jobs`` that is not a positive count, a ``feeds.source`` that does not match
+  ``feeds.file``, or ``round_s`` and ``finish_s`` that leave no time for selection (see `Configuration`_);
 * an output folder that holds the input database;
 * a supply net that is not in the database, a supply net with neither pin shapes nor feed points, or a loaded piece
   of a supply net that reaches no held node;
@@ -806,8 +851,8 @@ Each of these stops the run with exit status 2, a message that names the file, k
 * a change list with another version, an unknown column, a line that cannot be parsed, or a design that does not
   match.
 
-A run that fails after its input was accepted (a tool crash, a time-out, an unread report) exits with status 1 and
-leaves the database untouched.
+A run that fails after its input was accepted (a tool crash, a time-out, an unread report, a grid with no straps to
+read the link from) exits with status 1 and leaves the database untouched.
 
 Bars
 ----
@@ -977,6 +1022,7 @@ and the rule check took 6, so a run whose round 1 fails can pass 30 minutes befo
 held to ``time_limit_s`` by the rules of `Verification and back-out`_: selection ends in time for a round and the
 finish, the rule check of round 1's set runs beside its timing, a later round starts only where it can still end in
 time, and the fallback set timed beside round 1 leaves a non-empty set that passed where no later round does. The
-full block's configuration holds the run to 1,740 s, with ``finish_s`` of 420 s for the rule check and the output.
+tool's defaults hold every run to 1,800 s, with 600 s for selection and ``finish_s`` of 420 s for the rule check and
+the output.
 On the new start, judged trials of the tool took 465 s and 703 s on 6 jobs (``runs/packet_buffer_tool_trials``,
 which gives each stage's time).

@@ -197,17 +197,13 @@ a pattern that matches no file or a layer that the tool does not support stops t
      - 5.0
      - combined drop limit of a standard cell, % of the supply
    * - limits
-     - hotspot_pct
-     - 3.0
-     - hot-spot threshold, % of the supply; cells above it form hot spots
-   * - limits
-     - hotspot_share
-     - none
-     - hot-spot threshold as a share (0 to 1) of the start's worst combined drop, in place of ``hotspot_pct``
-   * - limits
      - guard_ps
      - 2.0
      - guard band of the timing guard, ps
+   * - limits
+     - target_pct
+     - none
+     - combined drop, % of the supply, at which selection stops once the worst unsaturated cell reaches it
    * - timing
      - derate
      - 0.05
@@ -217,10 +213,6 @@ a pattern that matches no file or a layer that the tool does not support stops t
      - ``["slow", "fast"]``
      - corners timed in each mode; slow and fast are required. Add typical where sign-off judges it, as signoff
        does: a run guarded at slow and fast alone lost typical setup WNS on the packet buffer
-   * - run
-     - jobs
-     - 4
-     - processes for candidate generation, the scenes' timing and the extractions of verification
    * - run
      - window_um
      - 20.0
@@ -239,11 +231,11 @@ a pattern that matches no file or a layer that the tool does not support stops t
      - most verification rounds before the clean-up set
    * - run
      - time_limit_s
-     - 3600
+     - 1800
      - wall-time limit of the run, s
    * - run
      - selection_s
-     - 1800
+     - 600
      - wall-time limit of selection, s
    * - run
      - refill_s
@@ -255,7 +247,7 @@ a pattern that matches no file or a layer that the tool does not support stops t
      - expected time of one verification round, s, until a round or the start's timing has been measured in the run
    * - run
      - finish_s
-     - 300
+     - 420
      - time kept after the last round for the rule check, the change list, the edited copy and the report, s
    * - run
      - overlap_rule_check
@@ -268,17 +260,33 @@ a pattern that matches no file or a layer that the tool does not support stops t
        a V2 on the cell's own M2 rails first, where the written copy reads more than 1% above the model that
        selection used; 0 turns the check off
 
-The drop limit is the block's share of the chip's drop budget. In a hierarchy each level gets its own share,
-because the drops of the levels add. The hot-spot threshold sets where the tool works, and a block whose worst drop
-lies below it has no hot spot, so ``augment`` adds nothing. A block fed over its own pins often lies below the
-default 3%, as the reduced test block does. A threshold at four fifths of the start's worst drop
-(``hotspot_share = 0.8``) takes in the cells that a cut of a fifth must bring down. The report gives the threshold
-that the share came to, as a percentage of the supply. ``hotspot_pct`` and ``hotspot_share`` cannot both be given.
+The ``[limits]`` and ``[run]`` defaults are the tool's and serve every block, and both test blocks run with none of
+these keys set. A block's configuration gives its files, nets, layers, macros, modes, corners and resistances.
+The number of processes belongs to the machine: ``--jobs`` on the command line sets it, and it defaults to the cores
+that the process may use. ``hotspot_pct``, ``hotspot_share`` and ``jobs`` of earlier releases are refused with a
+message that says what replaced them.
 
-Selection ends when every hot spot is below the threshold, saturated or out of candidates, after ``batches``
-batches, or at its time limit, whichever comes first. The time keys work together. ``round_s`` and ``finish_s``
-must leave room within ``time_limit_s``, or the configuration is refused. Selection stops at ``selection_s`` or
-earlier, so that one round and the finish still fit before ``time_limit_s``. A later round starts only where it fits
+An owner changes a default only for a reason of the block or of the chip:
+
+* ``drop_limit_pct`` where the chip shares its drop budget out differently. In a hierarchy each level gets its own
+  share, because the drops of the levels add.
+* ``target_pct`` where the block needs only a given drop, to stop selection there and keep the rest of the tracks.
+* ``guard_ps`` upward where verification rounds keep failing on endpoints that the guard passed. Lowering it risks a
+  failed round.
+* ``window_um`` where hot spots are left with ``no-free-track`` while free tracks lie just outside the window.
+* ``batch`` and ``batches`` seldom. A smaller batch works closer to the worst cell but takes more batches.
+* ``time_limit_s``, ``selection_s``, ``round_s`` and ``finish_s`` where a block is much larger than the packet
+  buffer or the machine much slower, so that rounds or the rule check no longer fit.
+
+Hot spots are drawn again before every batch above 0.8 of the worst unsaturated cell's combined drop, and every cell
+above the drop limit belongs to one. A hot spot that gains nothing more is saturated and stops setting the line, so
+the next worst cells become hot spots in turn. Selection ends after two batches in a row that each lower the worst
+unsaturated cell by less than 1% of the start's worst drop, when every hot spot is saturated or out of candidates, at
+``target_pct``, after ``batches`` batches, or at its time limit, whichever comes first. ``selection.tsv`` gives the
+line and the hot spots of each batch and the rule that ended selection.
+
+The time keys work together. ``round_s`` and ``finish_s`` must leave room within ``time_limit_s``, or the
+configuration is refused. Selection stops at ``selection_s`` or earlier, so that one round and the finish still fit before ``time_limit_s``. A later round starts only where it fits
 too, with a round's time taken as the longest one measured so far. Where no room is left for round 1, no group
 ships and a note of the report says why.
 
@@ -300,11 +308,11 @@ Commands
 
    * - command
      - action
-   * - ``bin/jessamine analyze CONFIG [--out DIR]``
+   * - ``bin/jessamine analyze CONFIG [--out DIR] [--jobs N]``
      - instance power, drop map and hot spots of the configured database, with no edits
-   * - ``bin/jessamine augment CONFIG --out DIR [--replay FILE]``
+   * - ``bin/jessamine augment CONFIG --out DIR [--replay FILE] [--jobs N]``
      - full run: candidates, selection, verification, rule check, change list, report and edited database
-   * - ``bin/jessamine apply CONFIG --changes FILE --out DIR``
+   * - ``bin/jessamine apply CONFIG --changes FILE --out DIR [--jobs N]``
      - replay of a change list onto the configured database, row by row, without extraction or timing
 
 ``python3 -m jessamine`` is the same program. ``-v`` before the command prints each stage with its time. ``--out``
@@ -360,6 +368,10 @@ Outputs
    * - ``written_check/``
      - augment
      - logs of each copy that the written-copy check made; the copy taken, if any, becomes ``augmented.odb``
+   * - ``selection.tsv``
+     - augment
+     - each batch's hot-spot line, hot spots open and new, and worst unsaturated drop before and after, mV, with the
+       rule that ended selection
    * - ``stages.tsv``
      - augment
      - start and length of each stage, s
@@ -386,8 +398,8 @@ Reading the report
 ------------------
 
 ``report.txt`` opens with a table of the standard cells' worst VDD drop, worst VSS rise and worst combined drop
-before and after, the cells above the drop limit and above the hot-spot threshold, and the cut of the worst combined
-drop. The after figures come from a snapshot of the written ``augmented.odb`` with the start's instance power, and a
+before and after, the cells above the drop limit and above the hot-spot line (drawn at the start and after the run),
+and the cut of the worst combined drop. The after figures come from a snapshot of the written ``augmented.odb`` with the start's instance power, and a
 note gives how far the model that selection used (the start's with the shipped shapes added) lies from it. The
 judged figure is signoff's, on ``augmented.odb`` in a fresh process; on the packet buffer the two agree within a
 fraction of a percent of the worst drop (runs/model_agreement).
@@ -423,8 +435,12 @@ The sections that follow are these:
        the start's timing beside selection, the fallback and the rule check beside round 1. The note
        column gives, for example, how many groups selection took and whether its time was cut.
    * - hot spots
-     - each hot spot's box, cell count, worst cell, that cell's VDD drop, VSS rise and combined drop before, the
-       worst combined drop after, the groups added, and its status and reason
+     - every hot spot drawn during the run, and any cluster above the line or the limit after it: its box, cell
+       count, worst cell, that cell's VDD drop, VSS rise and combined drop before, the worst combined drop after, the
+       groups added, and its status and reason
+   * - cells above the limit
+     - every cell above the drop limit after the run, with the hot spot that holds it, that hot spot's reason, and
+       the saturation solve's verdict and bound where the cell was examined
    * - unfixable cells
      - cells above the limit that a lower bound shows unfixable, then every other examined cell above the limit
        with the best subset found and its bound. Those count against the limit.
@@ -448,7 +464,8 @@ existing metal of its net, and ``hotspot`` the hot spot that it serves.
 Hot spots left over
 -------------------
 
-Each hot spot left above the threshold has one reason. The owner's options for each are these:
+Each hot spot left above the line after the run has one reason, and so has each cell above the drop limit through
+its hot spot. The owner's options for each are these:
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +499,7 @@ Each hot spot left above the threshold has one reason. The owner's options for e
    * - ``time-limit``
      - selection reached its time while the hot spot could still gain
      - raise ``selection_s`` (and ``time_limit_s`` where the note of the selection stage says its time was cut), or
-       raise the hot-spot threshold so that fewer hot spots are worked
+       set ``target_pct`` so that selection stops where the block needs it to
 
 Judging the result
 ------------------
@@ -518,11 +535,10 @@ The checkout builds the start and the activity of its reduced test block with th
 
 This writes the start to ``build/packet_buffer_reduced/start`` and the activity to
 ``build/packet_buffer_reduced/activity/workload.saif``, in about 20 minutes on three cores.
-``designs/packet_buffer/jessamine_reduced.toml`` is the block's configuration as CI runs it, with two batches of
-100. The example configuration above fits the block once it points at these files and at
-``designs/packet_buffer/constraint.sdc``, with ``scope = "activity_top/bench/dut"``, the SRAM views
-``fakeram7_256x32`` and ``fakeram7_64x21``, ``hotspot_share = 0.8`` and ``jobs = 3``. ``analyze`` then takes under a
-minute and ``augment`` about two.
+``designs/packet_buffer/jessamine_reduced.toml`` is the block's configuration as CI runs it, on the tool's defaults
+like the full block's. The example configuration above fits the block once it points at these files and at
+``designs/packet_buffer/constraint.sdc``, with ``scope = "activity_top/bench/dut"`` and the SRAM views
+``fakeram7_256x32`` and ``fakeram7_64x21``. ``analyze`` then takes under a minute.
 
 Replay after a netlist change
 -----------------------------
