@@ -426,10 +426,11 @@ Power Grid Verification and Optimization, section 5.1.2.1. The model is factored
 on whatever is worst now. The cells of saturated hot spots keep their hot spot and take no part in the draw. Of the
 other cells, those above the line (see `Hot spots and candidates`_) are clustered. A cluster that holds cells of a
 hot spot still open extends that hot spot (the one with the most cells in it), a hot spot with no cell above the line
-is fixed until a later draw takes it in again, and any other cluster is a new hot spot. Candidates are generated for
-each new hot spot inside its window, and again for a hot spot whose box has grown more than a quarter of
-``window_um`` past the box that its candidates were made for. A strap or stack already in the pool is not made
-again. A hot spot's candidates are those made for it and every other candidate with a shape inside its window.
+is fixed until a later draw takes it in again, and any other cluster is a new hot spot. Candidates are generated
+inside the window of a new or grown hot spot whose box, grown by a quarter of ``window_um`` on each side, does not lie
+inside a window that candidates were already made in. A strap or stack already in the pool is not made again. A hot
+spot's candidates are those made for it and every other candidate with a shape inside its window, so a hot spot
+drawn inside a window already made in takes the candidates made there.
 
 **Regeneration.** After each batch, the chosen metal becomes part of the layout and candidates are generated again
 around it, inside a 10.8 um square at the worst cell of each hot spot that is still open. Within 2.7 um of each

@@ -405,7 +405,7 @@ class Selection:
             positions = position[np.asarray(hotspot.cells, dtype=np.int64)]
             if np.any(positions < 0):
                 raise SelectionError(f"{hotspot.name}: lists an instance that is not a standard cell")
-            state = HotspotState(hotspot=hotspot, positions=positions, generated=tuple(hotspot.box))
+            state = HotspotState(hotspot=hotspot, positions=positions, generated=self.window(hotspot.box))
             self.states.append(state)
             by_id[hotspot.id] = state
         self.next_id = max([state.id for state in self.states], default=0) + 1
@@ -576,22 +576,38 @@ class Selection:
             if state.status in ("active", "fixed"):
                 state.status = "fixed" if worst <= line else "active"
 
+    def window(self, box, part=2):
+        """The box grown by a part of the candidate window on each side: half, the window that candidates are
+        made in."""
+        grow = self.settings.window // part
+        return (box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow)
+
     def near(self, state):
         """Candidates of a hot spot: those made for it and every other whose shapes reach its window."""
-        half = self.settings.window // 2
-        x0, y0, x1, y1 = state.hotspot.box
+        x0, y0, x1, y1 = self.window(state.hotspot.box)
         boxes, valid = self.extent
-        reach = np.flatnonzero(valid & (boxes[:, 0] <= x1 + half) & (boxes[:, 2] >= x0 - half) &
-                               (boxes[:, 1] <= y1 + half) & (boxes[:, 3] >= y0 - half))
+        reach = np.flatnonzero(valid & (boxes[:, 0] <= x1) & (boxes[:, 2] >= x0) & (boxes[:, 1] <= y1) &
+                               (boxes[:, 3] >= y0))
         return sorted(set(state.own) | set(reach.tolist()))
+
+    def covering(self, box):
+        """A window that candidates were made in and that holds the box grown by a quarter window, or None."""
+        x0, y0, x1, y1 = self.window(box, 4)
+        for state in self.states:
+            if state.generated is None:
+                continue
+            g0, g1, g2, g3 = state.generated
+            if g0 <= x0 and g1 <= y0 and x1 <= g2 and y1 <= g3:
+                return state.generated
+        return None
 
     def draw(self, model, number):
         """Hot spots drawn again from the model before a batch.
 
         Cells of saturated hot spots stay with them and set no line.  A cluster that holds cells of an
-        open hot spot extends it, and any other cluster is a new hot spot.  New hot spots, and those grown
-        a quarter window past the box that their candidates were made for, are handed to generate.
-        Returns the model, grown where new candidates land on chosen metal."""
+        open hot spot extends it, and any other cluster is a new hot spot.  A new or grown hot spot whose
+        box lies within a quarter window of the edge of every window that candidates were made in is
+        handed to generate.  Returns the model, grown where new candidates land on chosen metal."""
         s = self.settings
         combined = model.cell_drops().combined
         guarded = self.guarded()
@@ -605,19 +621,20 @@ class Selection:
         clusters = find_hotspots(hot, self.x, self.y, drops.vdd, drops.vss, line, s.link)
 
         touched, fresh, grown = set(), [], []
-        slack = s.window // 4
         for cluster in clusters:
             members = self.position[np.asarray(cluster.cells, dtype=np.int64)]
             known = [int(k) for k in owner[members] if k >= 0]
             if not known:
                 cluster.id = self.next_id
                 self.next_id += 1
-                state = HotspotState(hotspot=cluster, positions=np.sort(members), generated=tuple(cluster.box),
+                state = HotspotState(hotspot=cluster, positions=np.sort(members), generated=self.covering(cluster.box),
                                      drawn=number)
                 self.states.append(state)
                 owner[members] = len(self.states) - 1
                 touched.add(len(self.states) - 1)
-                fresh.append(state)
+                if state.generated is None:
+                    state.generated = self.window(cluster.box)
+                    fresh.append(state)
                 continue
             number_of_state = Counter(known).most_common(1)[0][0]
             state = self.states[number_of_state]
@@ -630,11 +647,12 @@ class Selection:
                 hotspot.cells = cells[state.positions]
                 hotspot.box = (int(self.x[hotspot.cells].min()), int(self.y[hotspot.cells].min()),
                                int(self.x[hotspot.cells].max()), int(self.y[hotspot.cells].max()))
-                g0, g1, g2, g3 = state.generated
-                b0, b1, b2, b3 = hotspot.box
-                if b0 < g0 - slack or b1 < g1 - slack or b2 > g2 + slack or b3 > g3 + slack:
-                    state.generated = hotspot.box
+                covered = self.covering(hotspot.box)
+                if covered is None:
+                    state.generated = self.window(hotspot.box)
                     grown.append(state)
+                else:
+                    state.generated = covered
             state.hotspot.worst_cell = int(cells[state.positions[np.argmax(combined[state.positions])]])
             if state.status == "fixed":
                 state.status = "active"
@@ -644,9 +662,10 @@ class Selection:
             state.after = float(combined[state.positions].max())
 
         active = sum(1 for state in self.states if state.status == "active")
-        self.drawn.append((number, line, active, len(fresh)))
-        log.info("batch %d: %d hot spots open above %.2f mV, %d of them new, %d grown", number, active, line * 1e3,
-                 len(fresh), len(grown))
+        new = sum(1 for state in self.states if state.drawn == number)
+        self.drawn.append((number, line, active, new))
+        log.info("batch %d: %d hot spots open above %.2f mV, %d of them new; candidates made for %d new and %d grown",
+                 number, active, line * 1e3, new, len(fresh), len(grown))
         if self.generate is None or not (fresh or grown):
             return model
         count = len(self.candidates)
@@ -1050,7 +1069,7 @@ def assign_reasons(result, settings, barred=None, after=None):
             cluster.id = number
             number += 1
             result.states.append(HotspotState(hotspot=cluster, positions=position[cluster.cells],
-                                              generated=tuple(cluster.box), drawn=-1, ending="unworked"))
+                                              drawn=-1, ending="unworked"))
 
     fixed = line if settings.target is None else max(line, min(settings.target, settings.limit))
     for state in result.states:

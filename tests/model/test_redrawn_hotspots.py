@@ -166,6 +166,23 @@ def test_a_late_hot_spot_takes_pool_candidates_in_its_window():
     assert drops_mv(result.model) == pytest.approx([9.0, 8.0])
 
 
+def test_a_late_hot_spot_inside_a_window_already_made_takes_its_candidates_from_the_pool():
+    # D 4 um from A lies a quarter window inside A's 20 um window, so nothing is made again for it
+    power = net_graph("power", [(0, 0, 6), (0, 0, 5), (4000, 0, 5)], [(0, 1, 1.0), (0, 2, 1.0)], [0],
+                      [(1, 0, 1.0), (2, 1, 1.0)])
+    model = DropModel(power, quiet_ground(2), np.array([0.014, 0.010]), np.zeros(2, np.int8), 0.7)
+    s = Settings(limit=LIMIT, link=1500)
+    hotspots = hotspots_of(model, *places(model), s)
+    for_d = Candidate(2, "power", [(0, 2, 0.25)], hotspot=None, rows=[Row("wire", "M5", 3982, 0, 4000, 5000)])
+    calls = []
+    result = Selection(model, hotspots, [strap(1, 1 / 1.8, 1, 0, 1, x=-1000), for_d], s, NO_RULES,
+                       generate=lambda new: calls.append(new) or []).run()
+    assert calls == []
+    assert [(state.id, state.drawn) for state in result.states] == [(1, 0), (2, 2)]
+    assert [candidate.id for candidate in result.taken] == [1, 2]
+    assert drops_mv(result.model) == pytest.approx([9.0, 8.0])
+
+
 # replayed rows are batch zero
 
 def one_rail():
