@@ -113,9 +113,9 @@ Commands
 
 ``python3 -m jessamine`` and ``bin/jessamine`` are the same program. ``--jobs`` sets the processes for candidate
 generation, the scenes' timing and the extractions of verification. It belongs to the machine, not the block, and
-defaults to the cores that the process may use. The exit status is 0 on success, 2 on bad input
-and 1 on a run that failed after its input was accepted. On bad input the message names the file, key or line at
-fault and nothing is written.
+defaults to the cores that the process may use. The exit status is 0 on success, 2 on bad input and 1 on a run that
+failed after its input was accepted. On bad input the message names the file, key or line at fault and nothing is
+written.
 
 Configuration
 -------------
@@ -280,10 +280,10 @@ The ``[limits]`` and ``[run]`` defaults are the tool's, and they serve every blo
 files, nets, layers, macros, modes, corners and resistances, and the two test blocks set no key of either section.
 The defaults follow the 30-minute bar of a full-size run. On the full packet buffer the snapshot, the timing context
 and the candidates took about 6 minutes and a verification round two to five. ``selection_s`` holds selection to 10
-minutes, and ``finish_s`` keeps 7 minutes for the rule check of the changed region (about 6 minutes at full size when
-it runs alone) and the outputs. One round and the finish then always fit, and a second round fits where the rounds
-are short. Keys of earlier releases that were made for one block
-(``limits.hotspot_pct``, ``limits.hotspot_share``, ``run.jobs``) are refused with their reason, never passed over.
+minutes, and ``finish_s`` keeps 7 minutes for the rule check of the changed region (about 6 minutes on the earlier
+full-size start) and the outputs. One round and the finish then always fit, and a second round fits where the rounds
+are short. Keys of earlier releases that were made for one block (``limits.hotspot_pct``, ``limits.hotspot_share``,
+``run.jobs``) are refused with their reason, never passed over.
 
 The drop limit is the block's share of the chip's 10% drop budget. The package and the top level hold the other
 half. In a hierarchy each level gets its own share, because the drops of the levels add, and the shares together stay
@@ -466,19 +466,18 @@ worst cell no longer sets the line, so a cell below 0.8 of it becomes a hot spot
 * the deadline, which leaves every open hot spot with the reason ``time-limit``.
 
 Replayed rows (see `Replay`_) are batch zero. The stop test begins from the model that holds them, so a replayed list
-that barely moves the new start's worst cell never ends selection. A draw that yields no batch, because every candidate in reach was refused or
-gave no gain, is not counted.
+that barely moves the new start's worst cell never ends selection. A draw that yields no batch, because every candidate
+in reach was refused or gave no gain, is not counted.
 
 ``selection.tsv`` gives each batch: the line that its hot spots were drawn at (mV), the hot spots open and new, the
 worst unsaturated combined drop before and after the batch (mV) and the candidates taken, under a first line
 ``#stopped:`` that names the rule that ended selection.
 
-**Time.** The deadline is ``selection_s`` after
-selection starts, cut where needed to the latest start of a verification round (see `Verification and back-out`_), so
-that one round and the finish still fit before ``time_limit_s``. It is checked before each batch, so the last batch
-can end after it, and the report's stage note says when it was cut. The unedited start is timed beside selection. The
-candidates that selection leaves open are ranked by their first-order gain for each unit of track on the final model
-and kept for the refill.
+**Time.** The deadline is ``selection_s`` after selection starts, cut where needed to the latest start of a verification
+round (see `Verification and back-out`_), so that one round and the finish still fit before ``time_limit_s``. It is
+checked before each batch, so the last batch can end after it, and the report's stage note says when it was cut. The
+unedited start is timed beside selection. The candidates that selection leaves open are ranked by their first-order gain
+for each unit of track on the final model and kept for the refill.
 
 Timing guard
 ------------
@@ -806,18 +805,17 @@ report's table of straps beside critical nets gives the same figures, the number
 near the hold WNS among the nets that candidates couple to, and the clock periods that the rule used. Where no timed
 set shipped, the shipped row counts nothing.
 
-Every hot spot drawn during the run is reported, and so is every cluster of cells above the line or the limit after
-the run that no hot spot holds (cells lifted by a back-out, or above the line drawn from the drops after the last
-batch). The line after the run is drawn from the written copy's drops, with the cells of hot spots that ended
-saturated or out of candidates left out as in selection. A hot spot whose worst cell ends at or below that line, or
-at or below ``target_pct`` where it is given, is fixed. Each other hot spot is left over and gets one reason from a
-fixed list: ``no-free-track`` (no free track in reach), ``spare-reserve`` (the free
-tracks are held as spare), ``protected`` (the neighbours are protected), ``slack-budget`` (the neighbours are out of
-slack budget), ``below-tool-layers`` (the drop is held below M4, in rails and stacks that the tool cannot change),
-``macro`` (a macro is in the way), or ``time-limit`` (selection reached its deadline while the hot spot could still
-gain, or before it was drawn). Every standard cell above the drop limit after the run belongs to a hot spot, and
-``report.txt`` lists each one with that hot spot and its reason, and with the saturation solve's verdict and bound
-where the cell was examined.
+Every hot spot drawn during the run is reported, and so is every cluster of cells above the line or the limit after the
+run that no hot spot holds (cells lifted by a back-out, or above the line drawn from the drops after the last batch).
+The line after the run is drawn from the written copy's drops, with the cells of hot spots that ended saturated or out
+of candidates left out as in selection. A hot spot whose worst cell ends at or below that line, or at or below
+``target_pct`` where it is given, is fixed. Each other hot spot is left over and gets one reason from a fixed list:
+``no-free-track`` (no free track in reach), ``spare-reserve`` (the free tracks are held as spare), ``protected`` (the
+neighbours are protected), ``slack-budget`` (the neighbours are out of slack budget), ``below-tool-layers`` (the drop is
+held below M4, in rails and stacks that the tool cannot change), ``macro`` (a macro is in the way), or ``time-limit``
+(selection reached its deadline while the hot spot could still gain, or before it was drawn). Every standard cell above
+the drop limit after the run belongs to a hot spot, and ``report.txt`` lists each one with that hot spot and its reason,
+and with the saturation solve's verdict and bound where the cell was examined.
 
 **Unfixable cells.** A standard cell whose combined drop stays above the drop limit is listed in ``unfixable.tsv``
 only with a lower bound on its drop that no subset of candidates can beat, and that bound must be above the limit.
