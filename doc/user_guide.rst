@@ -538,7 +538,8 @@ This writes the start to ``build/packet_buffer_reduced/start`` and the activity 
 ``designs/packet_buffer/jessamine_reduced.toml`` is the block's configuration as CI runs it, on the tool's defaults
 like the full block's. The example configuration above fits the block once it points at these files and at
 ``designs/packet_buffer/constraint.sdc``, with ``scope = "activity_top/bench/dut"`` and the SRAM views
-``fakeram7_256x32`` and ``fakeram7_64x21``. ``analyze`` then takes under a minute.
+``fakeram7_256x32`` and ``fakeram7_64x21``. ``analyze`` then takes under a minute, and ``augment --jobs 3`` took
+about 12 minutes on a loaded machine (``runs/packet_buffer_reduced_selection``).
 
 Replay after a netlist change
 -----------------------------
