@@ -49,7 +49,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=None, help="processes for candidate generation")
     threshold = parser.add_mutually_exclusive_group()
     threshold.add_argument("--hotspot-pct", type=float, default=None,
-                           help="fixed hot-spot line, % of the supply, in place of the tool's share")
+                           help="fixed hot-spot line, %% of the supply, in place of the tool's share")
     threshold.add_argument("--hotspot-share", type=float, default=None,
                            help="hot-spot line, share of the worst unsaturated cell's combined drop (the tool's 0.8)")
     parser.add_argument("--min-gain-share", type=float, default=0.0,
