@@ -28,7 +28,7 @@ tool$(1):
 	rm -rf build/$(2)/tool
 	mkdir -p build/$(2)/tool
 	/usr/bin/time -f "augment wall %e s" -o build/$(2)/tool/wall.txt \
-		bin/jessamine -v augment $(6)/$(5) --out build/$(2)/tool/run $$(if $$(REPLAY),--replay $$(REPLAY))
+		bin/jessamine -v augment $(6)/$(5) --out build/$(2)/tool/run --jobs $(NUM_CORES) $$(if $$(REPLAY),--replay $$(REPLAY))
 	$(MAKE) NUM_CORES=$(NUM_CORES) tool-views$(1)
 
 # database, DEF and GDS of the run in build/$(2)/tool/run
@@ -87,7 +87,7 @@ serial-%:
 
 # Full-size runs, outside CI. Each block has a chain of targets: its start and activity, the start's drop map and the
 # owner's fill (baseline), the ceiling (selection without the timing guard under the tool's other rules, with hot
-# spots drawn down to half the start's worst drop), the tool, the judgements, the ECO trial and the comparisons. The
+# spots drawn after every batch above half the worst unsaturated cell's drop, until it saturates), the tool, the judgements, the ECO trial and the comparisons. The
 # netlist drop's tool run replays the packet buffer's change list from the same build. A start gets a whole signoff
 # run with --record; its baseline and the tool's result share its RTL and netlist and get the checks that bear on a
 # layout. Whole runs and flows share a lock: a whole run's rtl check held two yosys sessions of about 16 GB each, and
@@ -114,7 +114,8 @@ full-baseline$(1): full-drop-start$(1)
 	$(SHARED) $(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) baseline$(1)
 
 full-ceiling$(1): full-flow$(1)
-	$(SHARED) $(PYTHON) flow/ceiling.py --config $(3)/$(4) --out build/$(2)/ceiling --minutes 30 --hotspot-share 0.5
+	$(SHARED) $(PYTHON) flow/ceiling.py --config $(3)/$(4) --out build/$(2)/ceiling --minutes 30 --hotspot-share 0.5 \
+		--jobs $(NUM_CORES)
 
 # the ceiling is recorded before the tool runs on the block
 full-tool$(1): full-ceiling$(1) $(5)
