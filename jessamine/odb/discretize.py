@@ -514,18 +514,20 @@ def stretch(sources, wires, network):
     return result
 
 
-def build_fed(geometry, metals, dbu, points, wires, runs=4):
-    """The network with its feed points placed as the sign-off analysis places them.
-
-    points are (level, x, y) on the net's wires. Each becomes a source pin one wire width square.
-    """
+def fed_boxes(points, wires):
+    """The source pins of feed points (level, x, y) on the net's wires, each one wire width square."""
     boxes = []
     for level, x, y in points:
         box = source_box(level, x, y, wires)
         if box is None:
             raise GridError(f"feed point ({x}, {y}) on level {level} lies on no wire of the net")
         boxes.append(box)
-    return build_held(geometry, metals, dbu, boxes, wires, runs)
+    return boxes
+
+
+def build_fed(geometry, metals, dbu, points, wires, runs=4):
+    """The network with its feed points placed as the sign-off analysis places them."""
+    return build_held(geometry, metals, dbu, fed_boxes(points, wires), wires, runs)
 
 
 def build_held(geometry, metals, dbu, boxes, wires, runs=4):
@@ -551,3 +553,59 @@ def build_held(geometry, metals, dbu, boxes, wires, runs=4):
     if len(network.feed_node) == 0:
         raise GridError("no grid node lies under any source pin, so the analysis would invent its own sources")
     return network
+
+
+# raw geometry kept in the snapshot, so that a network can be built again with added shapes
+
+RAW_KEYS = ("raw_rects", "raw_via_head", "raw_via_cut_count", "raw_via_cuts", "raw_via_counts", "raw_terminals",
+            "raw_iterms", "raw_sources", "raw_wires")
+
+
+def pack(geometry, boxes, wires):
+    """Arrays of a net's shapes as read, before any source pin is added: rectangles, vias, terminals,
+    instance pins, the source pins (level, box) held by build_held, and the wires that the stretch follows."""
+    vias = geometry.vias
+    head = np.array([(bottom, top, *bbox, *origin) for bottom, top, bbox, origin, _, _ in vias],
+                    dtype=np.int64).reshape(-1, 8)
+    cut_count = np.array([len(cuts) for *_, cuts, _ in vias], dtype=np.int64)
+    cuts = [np.asarray(cuts, dtype=np.int64).reshape(-1, 4) for *_, cuts, _ in vias]
+    counts = [np.asarray(counts, dtype=np.int64).reshape(-1) for *_, counts in vias]
+    return {
+        "raw_rects": np.array(geometry.rects, dtype=np.int64).reshape(-1, 5),
+        "raw_via_head": head, "raw_via_cut_count": cut_count,
+        "raw_via_cuts": np.concatenate(cuts) if cuts else np.zeros((0, 4), dtype=np.int64),
+        "raw_via_counts": np.concatenate(counts) if counts else np.zeros(0, dtype=np.int64),
+        "raw_terminals": np.array(geometry.terminals, dtype=np.int64).reshape(-1, 4),
+        "raw_iterms": np.array(geometry.iterms, dtype=np.int64).reshape(-1, 3),
+        "raw_sources": np.array(boxes, dtype=np.int64).reshape(-1, 5),
+        "raw_wires": np.array([(level, *box) for level, box in wires], dtype=np.int64).reshape(-1, 5),
+    }
+
+
+def unpack(arrays):
+    """(geometry, source boxes, wires) of pack's arrays."""
+    head = np.asarray(arrays["raw_via_head"], dtype=np.int64).reshape(-1, 8)
+    ends = np.cumsum(np.asarray(arrays["raw_via_cut_count"], dtype=np.int64))
+    starts = ends - np.asarray(arrays["raw_via_cut_count"], dtype=np.int64)
+    cuts = np.asarray(arrays["raw_via_cuts"], dtype=np.int64).reshape(-1, 4)
+    counts = np.asarray(arrays["raw_via_counts"], dtype=np.int64)
+    vias = [(int(row[0]), int(row[1]), tuple(int(v) for v in row[2:6]), (int(row[6]), int(row[7])),
+             cuts[start:end], counts[start:end])
+            for row, start, end in zip(head.tolist(), starts.tolist(), ends.tolist())]
+    geometry = Geometry(rects=[tuple(row) for row in np.asarray(arrays["raw_rects"]).tolist()], vias=vias,
+                        terminals=[tuple(row) for row in np.asarray(arrays["raw_terminals"]).tolist()],
+                        iterms=[tuple(row) for row in np.asarray(arrays["raw_iterms"]).tolist()])
+    boxes = [tuple(row) for row in np.asarray(arrays["raw_sources"]).tolist()]
+    wires = [(row[0], tuple(row[1:])) for row in np.asarray(arrays["raw_wires"]).tolist()]
+    return geometry, boxes, wires
+
+
+def metal_table(metals):
+    return [{"level": metal.level, "name": metal.name, "horizontal": metal.horizontal, "pitch": metal.pitch,
+             "ohms_square": metal.ohms_square, "cut_ohms": metal.cut_ohms} for metal in metals.values()]
+
+
+def metals_of(table):
+    return {int(entry["level"]): Metal(int(entry["level"]), entry["name"], bool(entry["horizontal"]),
+                                       int(entry["pitch"]), float(entry["ohms_square"]), float(entry["cut_ohms"]))
+            for entry in table}

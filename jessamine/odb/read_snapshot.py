@@ -74,6 +74,7 @@ class Reader:
         self.cut_name = {level: name for name, level in self.cut_level.items()}
         self.via_templates = {}
         self.pin_templates = {}
+        self.raw = {}
 
     # layers and rules
 
@@ -349,9 +350,10 @@ class Reader:
                 raise SnapshotError(f"no resistance is given for the cut layer above {metals[bottom].name}")
         runs = self.arguments.get("runs", 4)
         try:
-            if pins:
-                return discretize.build_held(geometry, metals, self.dbu, list(sources), wires, runs)
-            return discretize.build_fed(geometry, metals, self.dbu, sources, wires, runs)
+            boxes = list(sources) if pins else discretize.fed_boxes(sources, wires)
+            # the shapes as read are kept, since build_held adds the source terminals to the geometry
+            self.raw[net_name] = discretize.pack(geometry, boxes, wires)
+            return discretize.build_held(geometry, metals, self.dbu, boxes, wires, runs)
         except discretize.GridError as error:
             raise SnapshotError(f"{net_name}: {error}") from error
 
@@ -626,6 +628,7 @@ def take(db, arguments):
             prefix + "feed_node": network.feed_node, prefix + "load_node": network.load_node,
             prefix + "load_inst": network.load_inst, prefix + "load_share": share,
         })
+        arrays.update({prefix + key: value for key, value in reader.raw[net].items()})
 
     arrays.update(reader.occupancy(net_index, kinds))
 
@@ -642,6 +645,7 @@ def take(db, arguments):
         "feed_source": "pins" if pins else "points",
         "feeds": [list(feed) for feed in arguments["feeds"]],
         "feed_nodes": feed_nodes, "feed_shapes": feed_shapes,
+        "grid": {"metals": discretize.metal_table(reader.metals()), "runs": arguments.get("runs", 4)},
         "seconds": round(time.time() - started, 1),
     }
     return meta, arrays
