@@ -1393,6 +1393,32 @@ def assemble(layout, rows, number, net, kind, hotspot, protection=None, reserve=
     graph = layout.graphs[net]
     metal, cuts = row_shapes(rules, rows)
     wires = [row for row in rows if row.kind == "wire"]
+    new_nodes, edges, anchors = wiring(layout, rows, net)
+
+    strap = max(wires, key=lambda row: abs(row.box[2] - row.box[0]) + abs(row.box[3] - row.box[1]),
+                default=None)
+    layer = strap.layer if strap is not None else rows[0].layer
+    start = layout.start_count[net]
+    joins = sorted({layout.owner_of(net, node) for node in anchors if node >= start} - {None})
+    candidate = Candidate(id=number, net=net, kind=kind, rows=list(rows), anchors=sorted(set(anchors)),
+                          edges=edges, new_nodes=new_nodes, track_use={}, couplings=[], hotspot=hotspot,
+                          layer=layer, metal=[(row.layer, row.box) for row in wires] + metal, cuts=cuts,
+                          base=graph.node_count, joins=tuple(joins))
+    candidate.couplings = couplings(layout, [(row.layer, row.box) for row in wires])
+    if protection is not None:
+        candidate.protected_cap = protection.crossing_cap(candidate.couplings)
+    if reserve is not None:
+        candidate.usage = reserve.usage([(row.layer, row.box) for row in wires])
+        candidate.track_use = dict(candidate.usage.length)
+    return candidate
+
+
+def wiring(layout, rows, net):
+    """(new nodes, edges, anchors) of a group of rows on the net's graph in the layout. New nodes (x, y, level)
+    are numbered on from the graph's node count; edges are (node, node, siemens)."""
+    rules = layout.rules
+    graph = layout.graphs[net]
+    wires = [row for row in rows if row.kind == "wire"]
     vias = [row for row in rows if row.kind == "via"]
 
     nodes = {}
@@ -1463,23 +1489,7 @@ def assemble(layout, rows, number, net, kind, hotspot, protection=None, reserve=
             if rule.ohms_sq <= 0:
                 raise CandidateError(f"{wire.layer} has no sheet resistance in the table")
             edges.append((first, second, width / (rule.ohms_sq * distance)))
-
-    strap = max(wires, key=lambda row: abs(row.box[2] - row.box[0]) + abs(row.box[3] - row.box[1]),
-                default=None)
-    layer = strap.layer if strap is not None else rows[0].layer
-    start = layout.start_count[net]
-    joins = sorted({layout.owner_of(net, node) for node in anchors if node >= start} - {None})
-    candidate = Candidate(id=number, net=net, kind=kind, rows=list(rows), anchors=sorted(set(anchors)),
-                          edges=edges, new_nodes=new_nodes, track_use={}, couplings=[], hotspot=hotspot,
-                          layer=layer, metal=[(row.layer, row.box) for row in wires] + metal, cuts=cuts,
-                          base=graph.node_count, joins=tuple(joins))
-    candidate.couplings = couplings(layout, [(row.layer, row.box) for row in wires])
-    if protection is not None:
-        candidate.protected_cap = protection.crossing_cap(candidate.couplings)
-    if reserve is not None:
-        candidate.usage = reserve.usage([(row.layer, row.box) for row in wires])
-        candidate.track_use = dict(candidate.usage.length)
-    return candidate
+    return new_nodes, edges, anchors
 
 
 def couplings(layout, wires):

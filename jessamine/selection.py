@@ -292,6 +292,7 @@ class Result:
     states: list
     rejected: Counter
     regenerated: list = field(default_factory=list)
+    remodels: list = field(default_factory=list)
 
     def compound_taken(self):
         """Taken straps that carry their own stacks down to the rails."""
@@ -305,10 +306,14 @@ class Result:
 class Selection:
     """Batch selection of candidates against the drop model, worst hot spot first."""
 
-    def __init__(self, model, hotspots, candidates, settings, rules, gates=None, preselected=(), regenerate=None):
+    def __init__(self, model, hotspots, candidates, settings, rules, gates=None, preselected=(), regenerate=None,
+                 remodel=None):
         self.start = model
         self.settings = settings
         self.regenerate = regenerate
+        self.remodel = remodel
+        self.reducer = model
+        self.remodels = []
         self.node_count = {net: graph.node_count for net, graph in model.graphs.items()}
         self.committed = []
         self.regenerated = []
@@ -443,7 +448,7 @@ class Selection:
             raise SelectionError("regenerated candidate ids are not unique")
         first = len(self.candidates)
         self.candidates += fresh
-        self.updates += [self.start.reduce(c) for c in fresh]
+        self.updates += [self.reducer.reduce(c) for c in fresh]
         self.tracks = np.concatenate([self.tracks, [track_length(c, self.settings.track_floor) for c in fresh]])
         self.geometry.extend(fresh)
         self.group(fresh)
@@ -479,6 +484,21 @@ class Selection:
             landed.update(int(node) for node in update.nodes if node >= start_count[update.net])
         chosen = [self.candidates[i] for i in self.committed]
         return self.start.extended([self.start.reduce(c, keep=landed) for c in chosen])
+
+    def rebuilt(self, updated, number, taken):
+        """The model built again from every shape chosen so far, in place of the updated one, with the update of
+        each open candidate formed again on its nodes. The callback's figures are kept for each batch."""
+        began = time.monotonic()
+        model, figures = self.remodel(updated, [self.candidates[i] for i in self.committed])
+        self.reducer = model
+        for index in np.flatnonzero(~(self.unavailable | self.chosen)):
+            self.updates[index] = model.reduce(self.candidates[index])
+        self.remodels.append(dict(figures, batch=number, taken=taken, groups=len(self.committed),
+                                  seconds=time.monotonic() - began))
+        log.info("batch %d: model rebuilt from %d chosen groups in %.1f s; the updated model lay %.3f%% (VDD) and "
+                 "%.3f%% (VSS) of the worst drop from it", number, len(self.committed), time.monotonic() - began,
+                 figures["power"]["pct"], figures["ground"]["pct"])
+        return model
 
     def objective(self, positions):
         s = self.settings
@@ -667,6 +687,8 @@ class Selection:
             self.add(self.regenerate([self.candidates[i] for i in self.preselected],
                                      self.focus(model.cell_drops().combined)) or [])
             model = self.grown()
+        if self.remodel is not None and self.preselected:
+            model = self.rebuilt(model, 0, len(self.preselected))
         taken = list(self.preselected)
         batches = []
         for number in range(1, s.max_batches + 1):
@@ -781,12 +803,15 @@ class Selection:
             taken.extend(accepted)
             batches.append([self.candidates[i].id for i in accepted])
             self.commit(accepted)
+            if self.remodel is not None and accepted:
+                model = self.rebuilt(model, number, len(accepted))
             if self.regenerate is not None and accepted and number < s.max_batches:
                 combined_after = model.cell_drops().combined
                 self.refresh(combined_after)
                 count = len(self.candidates)
                 self.add(self.regenerate([self.candidates[i] for i in accepted], self.focus(combined_after)) or [])
-                if any(getattr(c, "joins", ()) for c in self.candidates[count:]):
+                # a rebuilt model holds the chosen metal, so candidates that land on it were reduced onto it
+                if self.remodel is None and any(getattr(c, "joins", ()) for c in self.candidates[count:]):
                     model = self.grown()
                 log.info("batch %d: %d candidates made again against the chosen metal", number,
                          len(self.candidates) - count)
@@ -803,7 +828,8 @@ class Selection:
 
         self.refresh(model.cell_drops().combined)
         return Result(start=self.start, model=model, taken=[self.candidates[i] for i in taken],
-                      batches=batches, states=self.states, rejected=self.rejected, regenerated=self.regenerated)
+                      batches=batches, states=self.states, rejected=self.rejected, regenerated=self.regenerated,
+                      remodels=self.remodels)
 
 
 def leftover_reason(total, below, barred):

@@ -1,0 +1,155 @@
+import numpy as np
+import pytest
+
+from jessamine import remodel
+from jessamine.candidates import Layout, number_rows
+from jessamine.odb import write_shapes
+from jessamine.selection import Rules, Selection, Settings, hotspots_of
+from jessamine.snapshot import Snapshot
+
+import rail_block
+
+BAR_PCT = 2.0
+
+
+@pytest.fixture(scope="module")
+def row():
+    data = rail_block.case("row")
+    snapshot, model, _ = rail_block.start(data)
+    return data, snapshot, model
+
+
+def layout_of(snapshot):
+    # candidates are made on a layout of their own, since selection commits chosen metal into it
+    return Layout.from_snapshot(snapshot)
+
+
+def largest_pct(first, second):
+    found = remodel.agreement(first, second)
+    return max(found["power"]["pct"], found["ground"]["pct"])
+
+
+def settings(**extra):
+    values = dict(limit=0.035, threshold=0.001, link=20000, batch=1, max_batches=1)
+    values.update(extra)
+    return Settings(**values)
+
+
+def select(snapshot, model, candidates, layout, settings, remodelled=True):
+    hotspots = hotspots_of(model, snapshot.arrays["inst_x"], snapshot.arrays["inst_y"], settings)
+    rebuilder = remodel.Rebuilder(snapshot, model, layout)
+    callback = remodel.remodeller(rebuilder, snapshot.meta["instances"]) if remodelled else None
+    chooser = Selection(model, hotspots, candidates, settings, Rules.from_meta(snapshot.meta), remodel=callback)
+    return chooser, chooser.run()
+
+
+def test_rows_plan_the_shapes_that_the_reader_finds_in_the_written_copy(row):
+    data, snapshot, _ = row
+    layout = layout_of(snapshot)
+    for name, entry in data["candidate"].items():
+        planned = write_shapes.plan(number_rows([rail_block.candidate(data, layout, name)]), snapshot.meta)
+        levels = {"M2": 2, "M3": 3, "M4": 4, "M5": 5}
+        wires = [[levels[item["layer"]], *item["box"]] for item in planned if item["kind"] == "wire"]
+        vias = [{"bottom": levels[item["below"][0]], "below": item["below"][1], "above": item["above"][1],
+                 "cuts": item["cuts"]} for item in planned if item["kind"] == "via"]
+        assert wires == entry["written"]["wires"], name
+        assert vias == entry["written"]["vias"], name
+
+
+@pytest.mark.parametrize("name", ["compound", "stack"])
+def test_update_of_a_via_inside_an_edge_misses_the_written_copy_by_more_than_the_bar(row, name):
+    # release 1.0 joined the via to the nearer end of the edge that it lands in, with the metal between in series
+    data, snapshot, model = row
+    updated = model.with_candidates([rail_block.candidate(data, layout_of(snapshot), name)])
+    written = rail_block.written(data, [name])
+    found = remodel.agreement(updated, written)
+    assert found["power"]["pct"] > BAR_PCT
+    assert found["ground"]["pct"] == 0.0
+
+
+@pytest.mark.parametrize("name", ["compound", "stack"])
+def test_rebuilt_model_is_the_written_copy(row, name):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    rebuilt = remodel.Rebuilder(snapshot, model, layout).model([rail_block.candidate(data, layout, name)])
+    written = rail_block.written(data, [name])
+    for net in ("power", "ground"):
+        mine, theirs = rebuilt.graphs[net], written.graphs[net]
+        for key in ("node_x", "node_y", "node_layer", "edge_a", "edge_b", "edge_kind", "feed_node", "load_node"):
+            assert np.array_equal(getattr(mine, key), getattr(theirs, key)), (net, key)
+        assert np.allclose(mine.edge_g, theirs.edge_g, rtol=1e-12, atol=0)
+    assert largest_pct(rebuilt, written) < 1e-9
+
+
+def test_via_landing_inside_an_edge_splits_it_at_the_landing(row):
+    # the V3 of the stack lands on the M4 strap 1.3 um from its node at x = 2.7 um and 1.4 um from the one at 5.4 um
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    rebuilt = remodel.Rebuilder(snapshot, model, layout).model([rail_block.candidate(data, layout, "stack")])
+    ohms_square, width = data["ohms"]["M4"], 24
+
+    def m4_edges(graph):
+        pick = (graph.edge_kind == 0) & (graph.node_layer[graph.edge_a] == 4) & (graph.node_y[graph.edge_a] == 462)
+        return {tuple(sorted((int(graph.node_x[a]), int(graph.node_x[b])))): float(g)
+                for a, b, g in zip(graph.edge_a[pick], graph.edge_b[pick], graph.edge_g[pick])}
+
+    before, after = m4_edges(model.graphs["power"]), m4_edges(rebuilt.graphs["power"])
+    assert before[(2700, 5400)] == pytest.approx(width / (ohms_square * 2700), rel=1e-12)
+    assert (2700, 5400) not in after
+    assert after[(2700, 4000)] == pytest.approx(width / (ohms_square * 1300), rel=1e-12)
+    assert after[(4000, 5400)] == pytest.approx(width / (ohms_square * 1400), rel=1e-12)
+    graph = rebuilt.graphs["power"]
+    landing = np.flatnonzero((graph.node_x == 4000) & (graph.node_y == 462) & (graph.node_layer == 4))
+    assert len(landing) == 1
+    vias = (graph.edge_kind == 1) & ((graph.edge_a == landing[0]) | (graph.edge_b == landing[0]))
+    assert vias.sum() == 1 and graph.edge_g[vias][0] == pytest.approx(1 / data["ohms"]["V3"], rel=1e-12)
+
+
+@pytest.mark.parametrize("name", ["compound", "stack"])
+def test_model_that_ranks_the_next_batch_agrees_with_the_written_copy(row, name):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    taken = rail_block.candidate(data, layout, name)
+    chooser, result = select(snapshot, model, [taken], layout, settings())
+    assert [candidate.id for candidate in result.taken] == [taken.id]
+    written = rail_block.written(data, [name])
+    assert largest_pct(result.model, written) <= BAR_PCT
+
+    # the figures kept for the batch compare the updated model with the rebuilt one
+    figures, = result.remodels
+    assert (figures["batch"], figures["taken"], figures["groups"]) == (1, 1, 1)
+    assert figures["power"]["pct"] == pytest.approx(remodel.agreement(model.with_candidates([taken]),
+                                                                       written)["power"]["pct"], rel=1e-9)
+    assert figures["power"]["pct"] > BAR_PCT
+    assert figures["worst_mv"] == pytest.approx(1e3 * written.cell_drops().combined.max(), rel=1e-12)
+
+
+def test_second_batch_is_scored_on_the_rebuilt_model(row):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    candidates = [rail_block.candidate(data, layout, name, number)
+                  for number, name in enumerate(("compound", "stack"), start=1)]
+    chooser, result = select(snapshot, model, candidates, layout, settings(max_batches=2))
+    assert len(result.batches) == 2 and sorted(c.id for c in result.taken) == [1, 2]
+    first, second = result.remodels
+    assert (first["groups"], second["groups"]) == (1, 2)
+
+    # the second batch's update was formed on the nodes of the model rebuilt after the first
+    names = {1: "compound", 2: "stack"}
+    taken_first = names[result.batches[0][0]]
+    rebuilt_first = rail_block.written(data, [taken_first])
+    later = next(c for c in candidates if c.id == result.batches[1][0])
+    update = chooser.updates[chooser.candidates.index(later)]
+    assert update.nodes.max() < rebuilt_first.graphs["power"].node_count
+    both = rail_block.written(data, ["compound", "stack"])
+    assert second["power"]["pct"] == pytest.approx(
+        remodel.agreement(rebuilt_first.extended([update]), both)["power"]["pct"], rel=1e-9)
+    assert largest_pct(result.model, both) < 1e-9
+
+
+def test_a_snapshot_without_its_shapes_as_read_cannot_be_rebuilt(row):
+    _, snapshot, model = row
+    arrays = {key: value for key, value in snapshot.arrays.items() if "_raw_" not in key}
+    bare = Snapshot(snapshot.meta, arrays)
+    with pytest.raises(remodel.RemodelError, match="take it again"):
+        remodel.Rebuilder(bare, model, layout_of(snapshot))
