@@ -1,4 +1,5 @@
 import copy
+import multiprocessing
 import time
 
 import numpy as np
@@ -9,8 +10,80 @@ from jessamine.odb import discretize, write_shapes
 from jessamine.snapshot import PREFIXES
 
 
+# An update is carried over to a rebuilt grid by its node positions only where no edge changed within this reach
+# of its landings (dbu), which covers the half width that an anchor may lie off a wire and a node pitch beyond.
+CARRY_REACH = 2000
+CARRY_BIN = 500
+
+
 class RemodelError(Exception):
     pass
+
+
+_FORKED = None
+
+
+def _forked_network(net):
+    rebuilder, work = _FORKED
+    return rebuilder.network(net, work[net])
+
+
+def point_keys(graph):
+    return ((graph.node_layer.astype(np.int64) << 56) | ((graph.node_x.astype(np.int64) + (1 << 27)) << 28)
+            | (graph.node_y.astype(np.int64) + (1 << 27)))
+
+
+class Transfer:
+    """Node numbers of one net's previous grid on its rebuilt one, and by metal level the bins that lie within reach
+    of an edge that is in one grid and not in the other."""
+
+    def __init__(self, before, after):
+        old, new = point_keys(before), point_keys(after)
+        order = np.argsort(new, kind="stable")
+        at = np.minimum(np.searchsorted(new[order], old), len(new) - 1)
+        self.node = np.where(new[order][at] == old, order[at], -1)
+        self.count = before.node_count
+
+        rows = []
+        for graph, keys in ((before, old), (after, new)):
+            a, b = keys[graph.edge_a], keys[graph.edge_b]
+            rows.append(np.column_stack([np.minimum(a, b), np.maximum(a, b), graph.edge_kind.astype(np.int64),
+                                         graph.edge_layer.astype(np.int64),
+                                         np.ascontiguousarray(graph.edge_g, dtype=np.float64).view(np.int64)]))
+        _, first, counts = np.unique(np.concatenate(rows), axis=0, return_index=True, return_counts=True)
+        changed = first[counts == 1]
+
+        boxes = []
+        for graph, picked in ((before, changed[changed < len(rows[0])]),
+                              (after, changed[changed >= len(rows[0])] - len(rows[0]))):
+            a, b = graph.edge_a[picked], graph.edge_b[picked]
+            corners = [np.minimum(graph.node_x[a], graph.node_x[b]), np.minimum(graph.node_y[a], graph.node_y[b]),
+                       np.maximum(graph.node_x[a], graph.node_x[b]), np.maximum(graph.node_y[a], graph.node_y[b])]
+            for end in (a, b):
+                boxes.append(np.column_stack([graph.node_layer[end]] + corners).astype(np.int64))
+        boxes = np.concatenate(boxes)
+        self.bins = {}
+        for level in np.unique(boxes[:, 0]).tolist():
+            mine = boxes[boxes[:, 0] == level, 1:]
+            low = (mine[:, :2] - CARRY_REACH) // CARRY_BIN
+            high = (mine[:, 2:] + CARRY_REACH) // CARRY_BIN
+            origin = low.min(axis=0)
+            mask = np.zeros(tuple(high.max(axis=0) - origin + 1), dtype=bool)
+            for x0, y0, x1, y1 in np.column_stack([low - origin, high - origin]).tolist():
+                mask[x0:x1 + 1, y0:y1 + 1] = True
+            self.bins[level] = ((int(origin[0]), int(origin[1])), mask)
+
+    def moved(self, points):
+        """Whether any (level, x, y) point lies in a bin within reach of a changed edge."""
+        for level, x, y in points:
+            found = self.bins.get(level)
+            if found is None:
+                continue
+            (x0, y0), mask = found
+            bx, by = x // CARRY_BIN - x0, y // CARRY_BIN - y0
+            if 0 <= bx < mask.shape[0] and 0 <= by < mask.shape[1] and mask[bx, by]:
+                return True
+        return False
 
 
 def effective_cuts(classes, box):
@@ -32,16 +105,49 @@ class Rebuilt(DropModel):
     """A drop model built from the start's shapes and the chosen ones, as a snapshot of the written copy would
     be. Candidates are joined to its own nodes, so reduce() wires each one again from its rows."""
 
-    def __init__(self, power, ground, inst_current, inst_kind, volts, updates=(), anchoring=None):
+    def __init__(self, power, ground, inst_current, inst_kind, volts, updates=(), anchoring=None, transfers=None):
         super().__init__(power, ground, inst_current, inst_kind, volts, updates)
         self.anchoring = anchoring
+        self.transfers = transfers or {}
         self.unanchored = set()
 
     def extended(self, updates):
         model = Rebuilt(self.graphs["power"], self.graphs["ground"], self.inst_current, self.inst_kind, self.volts,
-                        self.updates + list(updates), self.anchoring)
+                        self.updates + list(updates), self.anchoring, self.transfers)
         model.unanchored = self.unanchored
         return model
+
+    def carry(self, candidate, update):
+        """The candidate's update on the previous grid, renumbered onto this one, where the grid is unchanged around
+        every via of the candidate; None where it must be wired again."""
+        if update is None or update.net != candidate.net:
+            return None
+        if candidate.net not in self.transfers:
+            return update
+        transfer = self.transfers[candidate.net]
+        if len(update.nodes) and (update.nodes.max() >= transfer.count):
+            return None
+        nodes = transfer.node[update.nodes] if len(update.nodes) else update.nodes
+        if np.any(nodes < 0):
+            return None
+        if transfer.moved(self.landings(candidate)):
+            return None
+        return Update(net=update.net, nodes=nodes, matrix=update.matrix, key=update.key)
+
+    def landings(self, candidate):
+        """(level, x, y) of both ends of every via of the candidate."""
+        found = self.anchoring.landing_cache.get(candidate.id)
+        if found is None:
+            rules = self.anchoring.rules
+            found = []
+            for row in candidate.rows:
+                if row.kind != "via":
+                    continue
+                cut = rules.cut(row.layer)
+                x, y = (row.box[0] + row.box[2]) // 2, (row.box[1] + row.box[3]) // 2
+                found += [(self.anchoring.level_of(layer), x, y) for layer in (cut.below, cut.above)]
+            self.anchoring.landing_cache[candidate.id] = found
+        return found
 
     def reduce(self, candidate, keep=()):
         net = candidate.net
@@ -60,7 +166,7 @@ class Rebuilder:
     """Each supply net's network built again from the start's shapes as read and the shapes of a set of chosen
     candidates, as change rows would write them."""
 
-    def __init__(self, snapshot, start, layout):
+    def __init__(self, snapshot, start, layout, jobs=1):
         meta, arrays = snapshot.meta, snapshot.arrays
         grid = meta.get("grid")
         missing = [PREFIXES[net] + key for net in NETS for key in discretize.RAW_KEYS
@@ -77,9 +183,12 @@ class Rebuilder:
         self.level = {entry["name"]: int(entry["level"]) for entry in grid["metals"]}
         self.classes = {cut["name"]: cut.get("classes") or [] for cut in meta["cuts"]}
         self.names = {"power": meta["supply"]["power"], "ground": meta["supply"]["ground"]}
-        self.raw = {net: {key: arrays[PREFIXES[net] + key] for key in discretize.RAW_KEYS} for net in NETS}
+        self.jobs = jobs
+        self.read = {net: discretize.unpack({key: arrays[PREFIXES[net] + key] for key in discretize.RAW_KEYS})
+                     for net in NETS}
         self.cache = {net: ((), start.graphs[net]) for net in NETS}
         self.indexes = {}
+        self.landing_cache = {}
 
     def shapes(self, planned):
         """(rectangles, vias, wires) of planned rows, as the snapshot reader reads them from the written copy."""
@@ -106,10 +215,10 @@ class Rebuilder:
         return rects, vias, wires
 
     def network(self, net, planned):
-        geometry, boxes, wires = discretize.unpack(self.raw[net])
+        read, boxes, wires = self.read[net]
         rects, vias, added = self.shapes(planned)
-        geometry.rects += rects
-        geometry.vias += vias
+        geometry = discretize.Geometry(rects=read.rects + rects, vias=read.vias + vias,
+                                       terminals=list(read.terminals), iterms=read.iterms)
         for level, *_ in rects:
             if not self.metals[level].ohms_square:
                 raise RemodelError(f"no resistance is given for {self.metals[level].name}")
@@ -118,8 +227,21 @@ class Rebuilder:
         except discretize.GridError as error:
             raise RemodelError(f"{self.names[net]}: {error}") from error
 
-    def graph(self, net, planned):
-        network = self.network(net, planned)
+    def networks(self, work):
+        """The networks of the nets in work (net: planned rows), the two nets in processes of their own where jobs
+        allow."""
+        global _FORKED
+        nets = sorted(work)
+        if self.jobs < 2 or len(nets) < 2:
+            return {net: self.network(net, work[net]) for net in nets}
+        _FORKED = (self, work)
+        try:
+            with multiprocessing.get_context("fork").Pool(min(self.jobs, len(nets))) as pool:
+                return dict(zip(nets, pool.map(_forked_network, nets, chunksize=1)))
+        finally:
+            _FORKED = None
+
+    def graph(self, net, network):
         counts = np.bincount(network.load_inst, minlength=len(self.start.inst_current))
         return NetGraph(name=net, node_x=network.node_x, node_y=network.node_y,
                         node_layer=network.node_level.astype(np.int8), edge_a=network.edge_a,
@@ -138,19 +260,26 @@ class Rebuilder:
     def model(self, chosen):
         """The rebuilt model of the chosen candidates (a closed set: every metal that one lands on is in it)."""
         planned = write_shapes.plan(build.number_rows(chosen), self.meta)
-        graphs = {}
+        graphs, transfers, keys, work = {}, {}, {}, {}
         for net in NETS:
             mine = [entry for entry in planned if entry["net"] == self.names[net]]
-            key = tuple(sorted(repr((entry["kind"], entry["layer"], entry.get("box"), entry.get("cuts")))
-                               for entry in mine))
-            if self.cache[net][0] != key:
-                self.cache[net] = (key, self.graph(net, mine) if mine else self.start.graphs[net])
+            keys[net] = tuple(sorted(repr((entry["kind"], entry["layer"], entry.get("box"), entry.get("cuts")))
+                                     for entry in mine))
+            if self.cache[net][0] != keys[net] and mine:
+                work[net] = mine
+        built = self.networks(work)
+        for net in NETS:
+            if self.cache[net][0] != keys[net]:
+                before = self.cache[net][1]
+                self.cache[net] = (keys[net], self.graph(net, built[net]) if net in built else self.start.graphs[net])
+                transfers[net] = Transfer(before, self.cache[net][1])
             graphs[net] = self.cache[net][1]
         anchoring = copy.copy(self.layout)
         anchoring.anchors = {}
+        anchoring.landing_cache = self.landing_cache
         anchoring.graphs = {net: self.index(net, graphs[net]) for net in NETS}
         return Rebuilt(graphs["power"], graphs["ground"], self.start.inst_current, self.start.inst_kind,
-                       self.start.volts, anchoring=anchoring)
+                       self.start.volts, anchoring=anchoring, transfers=transfers)
 
 
 def agreement(updated, rebuilt, names=None):

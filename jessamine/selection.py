@@ -491,8 +491,11 @@ class Selection:
         began = time.monotonic()
         model, figures = self.remodel(updated, [self.candidates[i] for i in self.committed])
         self.reducer = model
+        # an update far from every change of the grid keeps its conductances and takes the new node numbers
+        carry = getattr(model, "carry", None)
         for index in np.flatnonzero(~(self.unavailable | self.chosen)):
-            self.updates[index] = model.reduce(self.candidates[index])
+            carried = carry(self.candidates[index], self.updates[index]) if carry is not None else None
+            self.updates[index] = carried if carried is not None else model.reduce(self.candidates[index])
         self.remodels.append(dict(figures, batch=number, taken=taken, groups=len(self.committed),
                                   seconds=time.monotonic() - began))
         log.info("batch %d: model rebuilt from %d chosen groups in %.1f s; the updated model lay %.3f%% (VDD) and "

@@ -147,6 +147,40 @@ def test_second_batch_is_scored_on_the_rebuilt_model(row):
     assert largest_pct(result.model, both) < 1e-9
 
 
+def test_update_far_from_every_change_is_carried_and_equals_one_wired_again(row):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    far, near = (rail_block.candidate(data, layout, name, number) for number, name in ((3, "far"), (2, "stack")))
+    rebuilt = remodel.Rebuilder(snapshot, model, layout).model([rail_block.candidate(data, layout, "compound")])
+    assert rebuilt.carry(near, model.reduce(near)) is None
+
+    carried = rebuilt.carry(far, model.reduce(far))
+    wired = rebuilt.reduce(far)
+    assert carried is not None and len(carried.nodes) == 2
+    # the rebuilt grid numbers its nodes afresh, so the carried update takes new numbers
+    assert not np.array_equal(carried.nodes, model.reduce(far).nodes)
+    assert np.array_equal(carried.nodes, wired.nodes)
+    assert np.allclose(carried.matrix, wired.matrix, rtol=1e-12, atol=0)
+
+
+def test_update_beside_a_split_edge_is_wired_again(row):
+    # the stack splits the M4 strap at x = 4 um, so the nearer end of the edge under the V3 at 4.3 um moves
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    beside = rail_block.candidate(data, layout, "beside", 4)
+    rebuilt = remodel.Rebuilder(snapshot, model, layout).model([rail_block.candidate(data, layout, "stack")])
+    start = model.reduce(beside)
+    assert rebuilt.carry(beside, start) is None
+
+    # renumbered alone, the update would still join the V3 to the strap's centre node
+    renumbered = rebuilt.transfers["power"].node[start.nodes]
+    wired = rebuilt.reduce(beside)
+    graph = rebuilt.graphs["power"]
+    ends = {(int(graph.node_x[node]), int(graph.node_layer[node])) for node in renumbered}
+    assert (5400, 4) in ends
+    assert {(int(graph.node_x[node]), int(graph.node_layer[node])) for node in wired.nodes} >= {(4000, 4)}
+
+
 def test_a_snapshot_without_its_shapes_as_read_cannot_be_rebuilt(row):
     _, snapshot, model = row
     arrays = {key: value for key, value in snapshot.arrays.items() if "_raw_" not in key}
