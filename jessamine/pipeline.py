@@ -13,7 +13,7 @@ from pathlib import Path
 import numpy as np
 
 from jessamine import candidates as build
-from jessamine import changes, critical, feeds, openroad, report, selection, timing, verify
+from jessamine import changes, critical, feeds, openroad, remodel, report, selection, timing, verify
 from jessamine.config import ConfigError, resolved
 from jessamine.hotspots import Hotspot
 from jessamine.legality import SUPPLY_WIRE
@@ -187,6 +187,27 @@ def near_groups(snapshot, reach):
 
 # run time
 
+def write_batches(path, remodels):
+    """batches.tsv: for each batch, the updated model against the model rebuilt from the shapes chosen so far,
+    and the note of the selection stage that sums it up."""
+    lines = ["batch\ttaken\tgroups\tupdated_worst_mv\tworst_mv\tvdd_mv\tvdd_pct\tvdd_cell\tvss_mv\tvss_pct\t"
+             "vss_cell\trebuild_s\tseconds"]
+    for row in remodels:
+        lines.append(f"{row['batch']}\t{row['taken']}\t{row['groups']}\t{row['updated_mv']:.4f}\t{row['worst_mv']:.4f}\t"
+                     f"{row['power']['mv']:.4f}\t{row['power']['pct']:.3f}\t{row['power']['cell']}\t"
+                     f"{row['ground']['mv']:.4f}\t{row['ground']['pct']:.3f}\t{row['ground']['cell']}\t"
+                     f"{row['rebuild_s']:.1f}\t{row['seconds']:.1f}")
+    Path(path).write_text("\n".join(lines) + "\n")
+    if not remodels:
+        return "no batch was taken, so the model was not rebuilt"
+    vdd = max(remodels, key=lambda row: row["power"]["pct"])
+    vss = max(remodels, key=lambda row: row["ground"]["pct"])
+    seconds = sum(row["seconds"] for row in remodels)
+    return (f"model rebuilt after {len(remodels)} batches in {seconds:.0f} s; the updated model lay at most "
+            f"{vdd['power']['pct']:.2f}% (VDD, batch {vdd['batch']}) and {vss['ground']['pct']:.2f}% (VSS, batch "
+            f"{vss['batch']}) of the worst drop from it")
+
+
 @dataclass
 class StageTime:
     name: str
@@ -332,6 +353,8 @@ class Augment:
         self.deadline = self.clock.deadline
         self.notes = []
         self.written_note = None
+        self.batches = []
+        self.rebuilder = None
 
     def stage(self, text):
         log.info("%6.0f s  %s", self.clock.elapsed(), text)
@@ -415,13 +438,24 @@ class Augment:
             def regenerate(batch, focus):
                 return generator.regenerate(batch, focus, jobs=config.jobs).candidates
 
+            try:
+                rebuilder = remodel.Rebuilder(snapshot, model, layout, jobs=config.jobs)
+            except remodel.RemodelError as error:
+                raise RunError(str(error)) from None
             chooser = selection.Selection(model, hotspots, pool, settings, rules, gates, preselected=preselected,
-                                          regenerate=regenerate)
-            result = chooser.run()
+                                          regenerate=regenerate,
+                                          remodel=remodel.remodeller(rebuilder, meta["instances"]))
+            try:
+                result = chooser.run()
+            except remodel.RemodelError as error:
+                raise RunError(f"the model could not be rebuilt after a batch: {error}") from None
             pool = chooser.candidates
             notes.append(f"{len(result.taken)} taken in {len(result.batches)} batches, {len(result.compound_taken())} "
                          f"compound, {len(result.joining_taken())} on earlier batches' metal, "
                          f"{len(result.regenerated)} made again")
+            notes.append(write_batches(out / "batches.tsv", result.remodels))
+            self.batches = result.remodels
+            self.rebuilder = rebuilder
         self.stage(f"selection took {len(result.taken)} candidates in {len(result.batches)} batches "
                    f"({len(result.compound_taken())} compound, {len(result.joining_taken())} on earlier batches' "
                    f"metal, {len(result.regenerated)} made again during selection)")
@@ -559,7 +593,7 @@ class Augment:
         written = final
         if rows:
             with clock.stage("snapshot of the written copy"):
-                written = self.written_model(augmented, snapshot, final, settings)
+                written = self.written_model(augmented, snapshot, final, settings, shipped=shipped)
 
         self.stage("written-copy check")
         reduced, folder = self.written_check(snapshot, model, shipped, final, written, start_timing, outcome)
@@ -577,7 +611,7 @@ class Augment:
                 shutil.move(folder / "snapshot", target / "snapshot")
                 shutil.copyfile(folder / "snapshot.log", target / "snapshot.log")
                 written = self.written_model(augmented, snapshot, final, settings,
-                                             copy=Snapshot.load(target / "snapshot"))
+                                             copy=Snapshot.load(target / "snapshot"), shipped=shipped)
         write_drop_map(out / "drops_after.tsv", snapshot, written)
         return self._report(snapshot, model, final, result, shipped, generation, outcome, guard, protection,
                             reserve, settings, pool, written)
@@ -603,11 +637,11 @@ class Augment:
                                f"{out / 'connectivity.log'}")
         return rows, augmented
 
-    def written_model(self, augmented, snapshot, final, settings, copy=None):
+    def written_model(self, augmented, snapshot, final, settings, copy=None, shipped=None):
         """The drop model of the written copy: a snapshot of augmented.odb with the start's instance power. The
         report's after figures come from it, and a note gives the largest difference at a standard cell between it
-        and the start's model with the shipped shapes added by low-rank updates. copy is a snapshot of augmented.odb
-        already taken."""
+        and the start's model with the shipped shapes added by low-rank updates, and between it and the model
+        rebuilt from the shipped shapes where shipped is given. copy is a snapshot of augmented.odb already taken."""
         config, folder = self.config, self.out / "written"
         if copy is None:
             copy = read_snapshot.run(augmented, folder / "snapshot", supply_of(config), config.resistance,
@@ -628,6 +662,8 @@ class Augment:
                          f"{snapshot.meta['instances'][at]}")
         note = ("after figures from a snapshot of augmented.odb; the start's model with the shipped shapes added "
                 "differs from it by at most " + ", ".join(parts))
+        if shipped is not None and self.rebuilder is not None:
+            note += "; " + self.rebuilt_agreement(written, shipped, snapshot.meta["instances"])
         # a set reduced by the written-copy check replaces the figures of the set that verification shipped
         if self.written_note in self.notes:
             self.notes[self.notes.index(self.written_note)] = note
@@ -635,6 +671,18 @@ class Augment:
             self.notes.append(note)
         self.written_note = note
         return written
+
+    def rebuilt_agreement(self, written, shipped, names):
+        """The note's part on the model rebuilt from the shipped shapes, which selection's rebuilds must equal."""
+        try:
+            rebuilt = self.rebuilder.model(shipped)
+        except (remodel.RemodelError, ModelError) as error:
+            return f"the model rebuilt from the shipped shapes could not be made ({error})"
+        found = remodel.agreement(rebuilt, written, names)
+        parts = [f"{label} {found[net]['mv']:.6f} mV ({found[net]['pct']:.4f}% of the worst)" +
+                 (f" at {found[net]['cell']}" if found[net]["mv"] > 0 else "")
+                 for net, label in (("power", "VDD"), ("ground", "VSS"))]
+        return "the model rebuilt from the shipped shapes differs from it by at most " + ", ".join(parts)
 
     def written_check(self, snapshot, model, shipped, final, written, start_timing, outcome):
         """Shipped groups near the written copy's worst cell left out where the copy reads more than 1% above the
@@ -918,6 +966,7 @@ class Augment:
         summary.notes.append(f"spare tracks left (smallest share of a gcell's start-free tracks): "
                              + ", ".join(f"{layer} {share:.2f}" for layer, share in reserve.remaining(shipped).items()))
         summary.notes += self.notes
+        summary.batches = self.batches
         summary.critical = report.CriticalFigures.of(self.critical, self.beside, outcome.timed)
         self.clock.record("report", report_began, self.clock.clock() - report_began)
         summary.stages = [(entry.name, entry.began_s, entry.seconds, entry.note) for entry in self.clock.ordered()]

@@ -85,6 +85,7 @@ class Summary:
     critical: "CriticalFigures" = None
     stages: list = field(default_factory=list)
     moves: dict = field(default_factory=dict)
+    batches: list = field(default_factory=list)
 
 
 @dataclass
@@ -336,6 +337,10 @@ def report_text(summary):
     if summary.stages:
         lines += stage_lines(summary.stages, summary.runtime_s)
         lines.append("")
+
+    if summary.batches:
+        lines += batch_lines(summary.batches)
+        lines.append("")
     elif summary.runtime_s is not None:
         lines += [f"Run time {summary.runtime_s:.0f} s.", ""]
 
@@ -374,6 +379,20 @@ def report_text(summary):
     for note in summary.notes:
         lines.append(note)
     return "\n".join(lines).rstrip() + "\n"
+
+
+def batch_lines(batches):
+    """The updated model against the model rebuilt from the shapes chosen so far, after each batch."""
+    lines = ["Selection batches. After each batch the model is built again from the shapes chosen so far, as a "
+             "snapshot of the written copy would be, and the next batch is ranked on it. The columns give the "
+             "largest difference at a standard cell between the updated model and the rebuilt one, as a share of "
+             "the rebuilt net's worst drop:"]
+    rows = [(str(row["batch"]), str(row["taken"]), str(row["groups"]), f"{row['updated_mv']:.3f}",
+             f"{row['worst_mv']:.3f}", f"{row['power']['pct']:.3f}", f"{row['ground']['pct']:.3f}",
+             f"{row['seconds']:.1f}") for row in batches]
+    lines += table(("batch", "taken", "groups", "updated mV", "rebuilt mV", "VDD %", "VSS %", "seconds"), rows,
+                   [">"] * 8)
+    return lines
 
 
 def after_known(summary):
