@@ -1,9 +1,10 @@
 import numpy as np
 import pytest
 
-from jessamine import remodel
+from jessamine import pipeline, remodel
 from jessamine.candidates import Layout, number_rows
 from jessamine.odb import write_shapes
+from jessamine.report import DropFigures, Summary, report_text
 from jessamine.selection import Rules, Selection, Settings, hotspots_of
 from jessamine.snapshot import Snapshot
 
@@ -35,11 +36,12 @@ def settings(**extra):
     return Settings(**values)
 
 
-def select(snapshot, model, candidates, layout, settings, remodelled=True):
+def select(snapshot, model, candidates, layout, settings, remodelled=True, preselected=()):
     hotspots = hotspots_of(model, snapshot.arrays["inst_x"], snapshot.arrays["inst_y"], settings)
     rebuilder = remodel.Rebuilder(snapshot, model, layout)
     callback = remodel.remodeller(rebuilder, snapshot.meta["instances"]) if remodelled else None
-    chooser = Selection(model, hotspots, candidates, settings, Rules.from_meta(snapshot.meta), remodel=callback)
+    chooser = Selection(model, hotspots, candidates, settings, Rules.from_meta(snapshot.meta), remodel=callback,
+                        preselected=preselected)
     return chooser, chooser.run()
 
 
@@ -181,9 +183,57 @@ def test_update_beside_a_split_edge_is_wired_again(row):
     assert {(int(graph.node_x[node]), int(graph.node_layer[node])) for node in wired.nodes} >= {(4000, 4)}
 
 
+def test_replayed_rows_are_built_into_the_model_before_the_first_batch(row):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    candidates = [rail_block.candidate(data, layout, name, number)
+                  for number, name in enumerate(("compound", "stack"), start=1)]
+    _, result = select(snapshot, model, candidates, layout, settings(max_batches=1), preselected=[1])
+    zero, first = result.remodels
+    assert (zero["batch"], zero["groups"], first["batch"], first["groups"]) == (0, 1, 1, 2)
+    assert zero["worst_mv"] == pytest.approx(1e3 * rail_block.written(data, ["compound"]).cell_drops().combined.max(),
+                                             rel=1e-12)
+    assert largest_pct(result.model, rail_block.written(data, ["compound", "stack"])) < 1e-9
+
+
 def test_a_snapshot_without_its_shapes_as_read_cannot_be_rebuilt(row):
     _, snapshot, model = row
     arrays = {key: value for key, value in snapshot.arrays.items() if "_raw_" not in key}
     bare = Snapshot(snapshot.meta, arrays)
     with pytest.raises(remodel.RemodelError, match="take it again"):
         remodel.Rebuilder(bare, model, layout_of(snapshot))
+
+
+def test_batches_file_and_report_give_each_batch(row, tmp_path):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    candidates = [rail_block.candidate(data, layout, name, number)
+                  for number, name in enumerate(("compound", "stack"), start=1)]
+    _, result = select(snapshot, model, candidates, layout, settings(max_batches=2))
+    note = pipeline.write_batches(tmp_path / "batches.tsv", result.remodels)
+
+    lines = (tmp_path / "batches.tsv").read_text().splitlines()
+    header = lines[0].split("\t")
+    assert header == ["batch", "taken", "groups", "updated_worst_mv", "worst_mv", "vdd_mv", "vdd_pct", "vdd_cell",
+                      "vss_mv", "vss_pct", "vss_cell", "rebuild_s", "seconds"]
+    table = [dict(zip(header, line.split("\t"))) for line in lines[1:]]
+    assert [entry["batch"] for entry in table] == ["1", "2"]
+    for entry, figures in zip(table, result.remodels):
+        assert float(entry["vdd_pct"]) == pytest.approx(figures["power"]["pct"], abs=5e-4)
+        assert float(entry["vdd_mv"]) == pytest.approx(figures["power"]["mv"], abs=5e-5)
+        assert entry["vdd_cell"] == figures["power"]["cell"]
+        assert float(entry["worst_mv"]) == pytest.approx(figures["worst_mv"], abs=5e-5)
+    largest = max(result.remodels, key=lambda figures: figures["power"]["pct"])
+    assert f"{largest['power']['pct']:.2f}% (VDD, batch {largest['batch']})" in note
+
+    summary = Summary(design="rail_block", volts=0.7, limit_pct=5.0, threshold_pct=0.1,
+                      before=DropFigures(0.003, 0.001, 0.004, 0, 6), batches=result.remodels)
+    text = report_text(summary)
+    assert "Selection batches" in text
+    assert f"{result.remodels[1]['power']['pct']:.3f}" in text
+
+
+def test_no_batch_leaves_an_empty_table_and_says_so(tmp_path):
+    note = pipeline.write_batches(tmp_path / "batches.tsv", [])
+    assert (tmp_path / "batches.tsv").read_text().count("\n") == 1
+    assert "not rebuilt" in note

@@ -4,7 +4,7 @@ from types import SimpleNamespace
 import numpy as np
 import pytest
 
-from jessamine import openroad, pipeline
+from jessamine import openroad, pipeline, remodel
 from jessamine.candidates import Generator, Layout, Protection, closure, number_rows, protected_nets
 from jessamine.hotspots import find_hotspots
 from jessamine.model import DropModel
@@ -172,6 +172,44 @@ def test_after_model_is_the_written_copy_and_the_note_gives_each_net_difference(
     # each net's figures stand in the same order as the nets
     for key in ("mV", "share", "cell"):
         assert (places[0][key] < places[1][key]) == (places[0]["net"] < places[1]["net"]), (key, note)
+
+
+def test_start_grids_built_again_from_the_shapes_as_read_are_the_snapshot(start):
+    rebuilder = remodel.Rebuilder(start.snapshot, start.model, Layout.from_snapshot(start.snapshot))
+    for net in NETS:
+        again = rebuilder.graph(net, rebuilder.network(net, []))
+        kept = start.model.graphs[net]
+        for key in ("node_x", "node_y", "node_layer", "edge_a", "edge_b", "edge_kind", "edge_layer", "feed_node",
+                    "load_node", "load_inst"):
+            assert np.array_equal(getattr(again, key), getattr(kept, key)), (net, key)
+        assert np.array_equal(again.edge_g, kept.edge_g)
+
+
+def test_model_rebuilt_from_the_shipped_shapes_is_the_written_copy(start, tmp_path):
+    shipped = start.shipped
+    rows = number_rows(shipped)
+    augment, settings = augment_in(tmp_path, start)
+    augment.rebuilder = remodel.Rebuilder(start.snapshot, start.model, Layout.from_snapshot(start.snapshot), jobs=2)
+    augmented = write_shapes.write(FIXTURE, augment.out / "augmented.odb", rows, start.snapshot.meta,
+                                   augment.out / "augmented.log")
+    written = augment.written_model(augmented, start.snapshot, start.model.with_candidates(shipped), settings,
+                                    shipped=shipped)
+
+    rebuilt = augment.rebuilder.model(shipped)
+    for net in NETS:
+        mine, theirs = rebuilt.graphs[net], written.graphs[net]
+        for key in ("node_x", "node_y", "node_layer", "edge_a", "edge_b", "edge_kind", "feed_node", "load_node"):
+            assert np.array_equal(getattr(mine, key), getattr(theirs, key)), (net, key)
+        assert np.allclose(mine.edge_g, theirs.edge_g, rtol=1e-12, atol=0)
+    found = remodel.agreement(rebuilt, written)
+    assert found["power"]["pct"] < 1e-9 and found["ground"]["pct"] < 1e-9
+    # the updates of release 1.0 do not reach it
+    updated = remodel.agreement(start.model.with_candidates(shipped), written)
+    assert max(updated["power"]["mv"], updated["ground"]["mv"]) > 1e3 * max(found["power"]["mv"],
+                                                                           found["ground"]["mv"])
+    note = augment.notes[-1]
+    assert "the model rebuilt from the shipped shapes differs from it by at most VDD 0.000000 mV" in note
+    assert "VSS 0.000000 mV" in note
 
 
 @pytest.mark.parametrize("kind", [read_snapshot.KIND_CELL, read_snapshot.KIND_PHYSICAL], ids=["logic", "physical"])
