@@ -14,6 +14,7 @@ from jessamine.snapshot import PREFIXES
 # of its landings (dbu), which covers the half width that an anchor may lie off a wire and a node pitch beyond.
 CARRY_REACH = 2000
 CARRY_BIN = 500
+CACHED_SETS = 6
 
 
 class RemodelError(Exception):
@@ -23,9 +24,10 @@ class RemodelError(Exception):
 _FORKED = None
 
 
-def _forked_network(net):
+def _forked_network(index):
     rebuilder, work = _FORKED
-    return rebuilder.network(net, work[net])
+    net, planned = work[index]
+    return rebuilder.network(net, planned)
 
 
 def point_keys(graph):
@@ -105,17 +107,30 @@ class Rebuilt(DropModel):
     """A drop model built from the start's shapes and the chosen ones, as a snapshot of the written copy would
     be. Candidates are joined to its own nodes, so reduce() wires each one again from its rows."""
 
-    def __init__(self, power, ground, inst_current, inst_kind, volts, updates=(), anchoring=None, transfers=None):
+    def __init__(self, power, ground, inst_current, inst_kind, volts, updates=(), anchoring=None):
         super().__init__(power, ground, inst_current, inst_kind, volts, updates)
-        self.anchoring = anchoring
-        self.transfers = transfers or {}
+        self.made_anchoring = anchoring
+        self.transfers = {}
         self.unanchored = set()
+
+    @property
+    def anchoring(self):
+        # the grid index is made on first use, since a leave-out's model is only solved
+        if callable(self.made_anchoring):
+            self.made_anchoring = self.made_anchoring()
+        return self.made_anchoring
 
     def extended(self, updates):
         model = Rebuilt(self.graphs["power"], self.graphs["ground"], self.inst_current, self.inst_kind, self.volts,
-                        self.updates + list(updates), self.anchoring, self.transfers)
+                        self.updates + list(updates), self.made_anchoring)
+        model.transfers = self.transfers
         model.unanchored = self.unanchored
         return model
+
+    def follow(self, previous):
+        """Node numbers and changed bins from the grids of the model that the open updates were formed on."""
+        self.transfers = {net: Transfer(previous.graphs[net], self.graphs[net]) for net in NETS
+                          if previous.graphs[net] is not self.graphs[net]}
 
     def carry(self, candidate, update):
         """The candidate's update on the previous grid, renumbered onto this one, where the grid is unchanged around
@@ -186,7 +201,7 @@ class Rebuilder:
         self.jobs = jobs
         self.read = {net: discretize.unpack({key: arrays[PREFIXES[net] + key] for key in discretize.RAW_KEYS})
                      for net in NETS}
-        self.cache = {net: ((), start.graphs[net]) for net in NETS}
+        self.cache = {net: {(): start.graphs[net]} for net in NETS}
         self.indexes = {}
         self.landing_cache = {}
 
@@ -228,16 +243,14 @@ class Rebuilder:
             raise RemodelError(f"{self.names[net]}: {error}") from error
 
     def networks(self, work):
-        """The networks of the nets in work (net: planned rows), the two nets in processes of their own where jobs
-        allow."""
+        """The networks of a list of (net, planned rows), each in a process of its own where jobs allow."""
         global _FORKED
-        nets = sorted(work)
-        if self.jobs < 2 or len(nets) < 2:
-            return {net: self.network(net, work[net]) for net in nets}
+        if self.jobs < 2 or len(work) < 2:
+            return [self.network(net, planned) for net, planned in work]
         _FORKED = (self, work)
         try:
-            with multiprocessing.get_context("fork").Pool(min(self.jobs, len(nets))) as pool:
-                return dict(zip(nets, pool.map(_forked_network, nets, chunksize=1)))
+            with multiprocessing.get_context("fork").Pool(min(self.jobs, len(work))) as pool:
+                return pool.map(_forked_network, range(len(work)), chunksize=1)
         finally:
             _FORKED = None
 
@@ -259,27 +272,44 @@ class Rebuilder:
 
     def model(self, chosen):
         """The rebuilt model of the chosen candidates (a closed set: every metal that one lands on is in it)."""
-        planned = write_shapes.plan(build.number_rows(chosen), self.meta)
-        graphs, transfers, keys, work = {}, {}, {}, {}
+        return self.models([chosen])[0]
+
+    def models(self, sets):
+        """The rebuilt model of each set of candidates. The nets that no earlier build holds are built side by side."""
+        keys, work = [], {}
+        for chosen in sets:
+            planned = write_shapes.plan(build.number_rows(chosen), self.meta)
+            keys.append({})
+            for net in NETS:
+                mine = [entry for entry in planned if entry["net"] == self.names[net]]
+                key = tuple(sorted(repr((entry["kind"], entry["layer"], entry.get("box"), entry.get("cuts")))
+                                   for entry in mine))
+                keys[-1][net] = key
+                if key not in self.cache[net]:
+                    work[(net, key)] = mine
+        for (net, key), network in zip(work, self.networks([(net, work[(net, key)]) for net, key in work])):
+            self.cache[net][key] = self.graph(net, network)
+
+        found = []
+        for chosen_keys in keys:
+            graphs = {net: self.cache[net][chosen_keys[net]] for net in NETS}
+            found.append(Rebuilt(graphs["power"], graphs["ground"], self.start.inst_current, self.start.inst_kind,
+                                 self.start.volts, anchoring=lambda graphs=graphs: self.anchoring(graphs)))
+
+        # a few sets are kept, since a leave-out builds the batch's set less one candidate, then the set again
         for net in NETS:
-            mine = [entry for entry in planned if entry["net"] == self.names[net]]
-            keys[net] = tuple(sorted(repr((entry["kind"], entry["layer"], entry.get("box"), entry.get("cuts")))
-                                     for entry in mine))
-            if self.cache[net][0] != keys[net] and mine:
-                work[net] = mine
-        built = self.networks(work)
-        for net in NETS:
-            if self.cache[net][0] != keys[net]:
-                before = self.cache[net][1]
-                self.cache[net] = (keys[net], self.graph(net, built[net]) if net in built else self.start.graphs[net])
-                transfers[net] = Transfer(before, self.cache[net][1])
-            graphs[net] = self.cache[net][1]
+            cache = self.cache[net]
+            while len(cache) > CACHED_SETS:
+                del cache[next(key for key in cache if key != ())]
+        return found
+
+    def anchoring(self, graphs):
+        """The layout that candidates are wired on, with the grid index of the rebuilt graphs."""
         anchoring = copy.copy(self.layout)
         anchoring.anchors = {}
         anchoring.landing_cache = self.landing_cache
         anchoring.graphs = {net: self.index(net, graphs[net]) for net in NETS}
-        return Rebuilt(graphs["power"], graphs["ground"], self.start.inst_current, self.start.inst_kind,
-                       self.start.volts, anchoring=anchoring, transfers=transfers)
+        return anchoring
 
 
 def agreement(updated, rebuilt, names=None):
@@ -302,7 +332,8 @@ def agreement(updated, rebuilt, names=None):
 
 def remodeller(rebuilder, names):
     """The callback that selection calls after each batch: the rebuilt model of the chosen set, with its
-    agreement with the updated model and the seconds that the rebuild took."""
+    agreement with the updated model and the seconds that the rebuild took. Its attribute many gives the rebuilt
+    models of several sets at once, built side by side."""
 
     def remodel(updated, chosen):
         began = time.monotonic()
@@ -311,4 +342,5 @@ def remodeller(rebuilder, names):
         figures["rebuild_s"] = time.monotonic() - began
         return rebuilt, figures
 
+    remodel.many = rebuilder.models
     return remodel

@@ -30,6 +30,12 @@ CAUSE_ALIASES = {
 }
 
 
+# a batch is rebuilt with one of its candidates left out in at most this many passes, each of at most this many
+# leave-outs
+LEAVE_OUT_PASSES = 2
+LEAVE_OUT_TRIES = 8
+
+
 class SelectionError(Exception):
     pass
 
@@ -490,16 +496,18 @@ class Selection:
         each open candidate formed again on its nodes. The callback's figures are kept for each batch."""
         began = time.monotonic()
         model, figures = self.remodel(updated, [self.candidates[i] for i in self.committed])
-        self.reducer = model
         # an update far from every change of the grid keeps its conductances and takes the new node numbers
         carry = getattr(model, "carry", None)
+        if carry is not None:
+            model.follow(self.reducer)
+        self.reducer = model
         for index in np.flatnonzero(~(self.unavailable | self.chosen)):
             carried = carry(self.candidates[index], self.updates[index]) if carry is not None else None
             self.updates[index] = carried if carried is not None else model.reduce(self.candidates[index])
-        self.remodels.append(dict(figures, batch=number, taken=taken, groups=len(self.committed),
-                                  seconds=time.monotonic() - began))
+        seconds = time.monotonic() - began
+        self.remodels.append(dict(figures, batch=number, taken=taken, groups=len(self.committed), seconds=seconds))
         log.info("batch %d: model rebuilt from %d chosen groups in %.1f s; the updated model lay %.3f%% (VDD) and "
-                 "%.3f%% (VSS) of the worst drop from it", number, len(self.committed), time.monotonic() - began,
+                 "%.3f%% (VSS) of the worst drop from it", number, len(self.committed), seconds,
                  figures["power"]["pct"], figures["ground"]["pct"])
         return model
 
@@ -646,6 +654,7 @@ class Selection:
         s = self.settings
         accepted = list(batch)
         confirmed = False
+        passes = 0
         guarded = self.guarded()
         while True:
             trial = model.extended([self.updates[i] for i in accepted])
@@ -671,7 +680,66 @@ class Selection:
                         self.release(index)
                         self.reject(index, "slack-budget")
                     continue
+            if self.remodel is not None and accepted and passes < LEAVE_OUT_PASSES:
+                passes += 1
+                index = self.worse_when_built(trial, accepted)
+                if index is not None:
+                    accepted.remove(index)
+                    self.release(index)
+                    self.reject(index, "limit")
+                    continue
             return trial, accepted
+
+    def worse_when_built(self, trial, accepted):
+        """A candidate of the batch that the rebuilt model shows raising its worst standard cell, or None.
+
+        Where the rebuilt model's worst cell reads more than 1% above the updated model, up to LEAVE_OUT_TRIES
+        candidates of the batch within the window of the cell are each left out of a rebuild, those with a V2 on
+        the cell's own rail of their net first, then the nearest. The one whose leave-out lowers the worst cell
+        the most is returned, where it lowers it by more than 0.1%."""
+        s = self.settings
+        chosen = [self.candidates[i] for i in self.committed]
+        batch = {index: self.candidates[index] for index in accepted}
+        built = self.remodel(trial, chosen + list(batch.values()))[0].cell_drops().combined
+        updated = trial.cell_drops().combined
+        position = int(np.argmax(built))
+        worst = float(built[position])
+        if worst - float(updated[position]) <= 0.01 * worst:
+            return None
+
+        # the cell's place and its rails, from its load nodes on each net
+        cell = int(self.start.cells[position])
+        rails = {}
+        for net, graph in self.start.graphs.items():
+            rails[net] = set(graph.node_y[graph.load_node[graph.load_inst == cell]].tolist())
+        graph = self.start.graphs["power"]
+        nodes = graph.load_node[graph.load_inst == cell]
+        x, y = float(np.mean(graph.node_x[nodes])), float(np.mean(graph.node_y[nodes]))
+
+        def order(index):
+            candidate = batch[index]
+            boxes = [box_of(row) for row in candidate.rows]
+            distance = min((max(box[0] - x, x - box[2], box[1] - y, y - box[3], 0.0) for box in boxes),
+                           default=float("inf"))
+            on_rail = any(row.kind == "via" and row.layer == "V2" and (box[1] + box[3]) // 2 in rails[candidate.net]
+                          for row, box in zip(candidate.rows, boxes))
+            return (not on_rail, distance)
+
+        tried = sorted((index for index in accepted if order(index)[1] <= s.window), key=order)[:LEAVE_OUT_TRIES]
+        sets = [chosen + [candidate for other, candidate in batch.items() if other != index] for index in tried]
+        many = getattr(self.remodel, "many", None)
+        models = many(sets) if many is not None else [self.remodel(trial, rest)[0] for rest in sets]
+        best = None
+        for index, model in zip(tried, models):
+            figure = float(model.cell_drops().combined.max())
+            if best is None or figure < best[0]:
+                best = (figure, index)
+        if best is None or worst - best[0] <= 0.001 * worst:
+            return None
+        log.info("batch candidate %s left out: the rebuilt model's worst standard cell (instance %d) reads %.3f mV "
+                 "with it, %.3f mV updated and %.3f mV without it", batch[best[1]].id, cell, worst * 1e3,
+                 float(updated[position]) * 1e3, best[0] * 1e3)
+        return best[1]
 
     def confirm(self, accepted):
         """Candidates that a gate's incremental check (the timer's, for the timing guard) refuses."""

@@ -5,9 +5,11 @@ from jessamine import pipeline, remodel
 from jessamine.candidates import Layout, number_rows
 from jessamine.odb import write_shapes
 from jessamine.report import DropFigures, Summary, report_text
-from jessamine.selection import Rules, Selection, Settings, hotspots_of
+from jessamine.model import DropModel
+from jessamine.selection import LayerRule, Rules, Selection, Settings, hotspots_of
 from jessamine.snapshot import Snapshot
 
+import drop_networks
 import rail_block
 
 BAR_PCT = 2.0
@@ -83,6 +85,21 @@ def test_rebuilt_model_is_the_written_copy(row, name):
     assert largest_pct(rebuilt, written) < 1e-9
 
 
+def test_sets_built_side_by_side_are_the_sets_built_alone(row):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    candidates = {name: rail_block.candidate(data, layout, name, number)
+                  for number, name in enumerate(("compound", "stack", "far"), start=1)}
+    sets = [[candidates["compound"]], [candidates["stack"], candidates["far"]], []]
+    together = remodel.Rebuilder(snapshot, model, layout, jobs=3).models(sets)
+    for chosen, built in zip(sets, together):
+        alone = remodel.Rebuilder(snapshot, model, layout).model(chosen)
+        assert largest_pct(built, alone) == 0.0
+        for net in ("power", "ground"):
+            assert np.array_equal(built.graphs[net].edge_g, alone.graphs[net].edge_g)
+    assert together[2].graphs["power"] is model.graphs["power"]
+
+
 def test_via_landing_inside_an_edge_splits_it_at_the_landing(row):
     # the V3 of the stack lands on the M4 strap 1.3 um from its node at x = 2.7 um and 1.4 um from the one at 5.4 um
     data, snapshot, model = row
@@ -154,6 +171,7 @@ def test_update_far_from_every_change_is_carried_and_equals_one_wired_again(row)
     layout = layout_of(snapshot)
     far, near = (rail_block.candidate(data, layout, name, number) for number, name in ((3, "far"), (2, "stack")))
     rebuilt = remodel.Rebuilder(snapshot, model, layout).model([rail_block.candidate(data, layout, "compound")])
+    rebuilt.follow(model)
     assert rebuilt.carry(near, model.reduce(near)) is None
 
     carried = rebuilt.carry(far, model.reduce(far))
@@ -171,6 +189,7 @@ def test_update_beside_a_split_edge_is_wired_again(row):
     layout = layout_of(snapshot)
     beside = rail_block.candidate(data, layout, "beside", 4)
     rebuilt = remodel.Rebuilder(snapshot, model, layout).model([rail_block.candidate(data, layout, "stack")])
+    rebuilt.follow(model)
     start = model.reduce(beside)
     assert rebuilt.carry(beside, start) is None
 
@@ -237,3 +256,55 @@ def test_no_batch_leaves_an_empty_table_and_says_so(tmp_path):
     note = pipeline.write_batches(tmp_path / "batches.tsv", [])
     assert (tmp_path / "batches.tsv").read_text().count("\n") == 1
     assert "not rebuilt" in note
+
+
+# A rail between two held ends with a cell of 1 mA at its middle, and two candidates that each join the cell's node
+# to a held end through 15 ohm. In the stand-in for the rebuilt model, candidate 2 also loses the rail links at the
+# cell (ten times their ohms), as where a new V2 makes the rail's nodes be placed again.
+RAIL = [(0, 1, 10.0), (1, 2, 10.0), (2, 3, 10.0), (3, 4, 10.0)]
+
+
+def rail_model(chosen=()):
+    ids = {candidate.id for candidate in chosen}
+    resistors = [(a, b, ohms * (10 if 2 in ids and 2 in (a, b) else 1)) for a, b, ohms in RAIL]
+    resistors += [(a, b, 1.0 / siemens) for candidate in chosen for a, b, siemens in candidate.edges]
+    positions = [(1000 * k, 0, 2) for k in range(5)]
+    power = drop_networks.net_graph("power", positions, resistors, [0, 4], [(2, 0, 1.0)])
+    return DropModel(power, drop_networks.quiet_ground(1), np.array([1e-3]), np.zeros(1, np.int8), 0.7)
+
+
+def rail_candidates():
+    def via(x):
+        return drop_networks.Row("via", "V2", x - 14, -14, x + 14, 14)
+
+    return [drop_networks.Candidate(1, "power", [(0, 2, 1 / 15.0)], rows=[via(1500)]),
+            drop_networks.Candidate(2, "power", [(4, 2, 1 / 15.0)], rows=[via(2500)])]
+
+
+def rail_select(remodelled):
+    def stand_in(updated, chosen):
+        built = rail_model(chosen)
+        return built, remodel.agreement(updated, built)
+
+    model = rail_model()
+    graph = model.graphs["power"]
+    chosen = settings(batch=2, max_batches=1)
+    hotspots = hotspots_of(model, graph.node_x[graph.load_node], graph.node_y[graph.load_node], chosen)
+    rules = Rules(metals={"M2": LayerRule("H", 36, 18, 30), "M3": LayerRule("V", 36, 18, 30)},
+                  cuts={"V2": ("M2", "M3")})
+    return Selection(model, hotspots, rail_candidates(), chosen, rules,
+                     remodel=stand_in if remodelled else None).run()
+
+
+def test_candidate_that_the_rebuilt_model_shows_raising_the_worst_cell_is_left_out():
+    candidates = rail_candidates()
+    assert rail_model(candidates).cell_drops().combined.max() > rail_model(candidates[:1]).cell_drops().combined.max()
+
+    result = rail_select(remodelled=True)
+    assert [candidate.id for candidate in result.taken] == [1]
+    assert result.rejected["limit"] == 1
+    assert result.model.cell_drops().combined.max() == pytest.approx(
+        rail_model(candidates[:1]).cell_drops().combined.max(), rel=1e-12)
+
+    # scored by the updates alone, both are taken
+    assert sorted(candidate.id for candidate in rail_select(remodelled=False).taken) == [1, 2]
