@@ -386,12 +386,14 @@ def batch_lines(batches):
     lines = ["Selection batches. After each batch the model is built again from the shapes chosen so far, as a "
              "snapshot of the written copy would be, and the next batch is ranked on it. The columns give the "
              "largest difference at a standard cell between the updated model and the rebuilt one, as a share of "
-             "the rebuilt net's worst drop:"]
+             "the rebuilt net's worst drop, and the candidates left out of the batch because the rebuilt model "
+             "showed them raising its worst cell:"]
     rows = [(str(row["batch"]), str(row["taken"]), str(row["groups"]), f"{row['updated_mv']:.3f}",
              f"{row['worst_mv']:.3f}", f"{row['power']['pct']:.3f}", f"{row['ground']['pct']:.3f}",
-             f"{row['seconds']:.1f}") for row in batches]
-    lines += table(("batch", "taken", "groups", "updated mV", "rebuilt mV", "VDD %", "VSS %", "seconds"), rows,
-                   [">"] * 8)
+             ",".join(str(number) for number in row.get("left_out", ())) or "-", f"{row['seconds']:.1f}")
+            for row in batches]
+    lines += table(("batch", "taken", "groups", "updated mV", "rebuilt mV", "VDD %", "VSS %", "left out", "seconds"),
+                   rows, [">"] * 9)
     return lines
 
 

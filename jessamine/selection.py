@@ -320,6 +320,7 @@ class Selection:
         self.remodel = remodel
         self.reducer = model
         self.remodels = []
+        self.left_out = []
         self.node_count = {net: graph.node_count for net, graph in model.graphs.items()}
         self.committed = []
         self.regenerated = []
@@ -505,7 +506,9 @@ class Selection:
             carried = carry(self.candidates[index], self.updates[index]) if carry is not None else None
             self.updates[index] = carried if carried is not None else model.reduce(self.candidates[index])
         seconds = time.monotonic() - began
-        self.remodels.append(dict(figures, batch=number, taken=taken, groups=len(self.committed), seconds=seconds))
+        self.remodels.append(dict(figures, batch=number, taken=taken, groups=len(self.committed), seconds=seconds,
+                                  left_out=self.left_out))
+        self.left_out = []
         log.info("batch %d: model rebuilt from %d chosen groups in %.1f s; the updated model lay %.3f%% (VDD) and "
                  "%.3f%% (VSS) of the worst drop from it", number, len(self.committed), seconds,
                  figures["power"]["pct"], figures["ground"]["pct"])
@@ -684,6 +687,7 @@ class Selection:
                 passes += 1
                 index = self.worse_when_built(trial, accepted)
                 if index is not None:
+                    self.left_out.append(self.candidates[index].id)
                     accepted.remove(index)
                     self.release(index)
                     self.reject(index, "limit")
