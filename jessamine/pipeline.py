@@ -188,22 +188,23 @@ def near_groups(snapshot, reach):
 # run time
 
 def write_batches(path, remodels):
-    """batches.tsv: for each batch, the updated model against the model rebuilt from the shapes chosen so far,
-    and the note of the selection stage that sums it up."""
+    """batches.tsv: for each batch, the updated model against the model rebuilt from the shapes chosen so far, the
+    candidates left out on the rebuilt model and the seconds of the leave-outs, the rebuild and the whole step after
+    the batch; and the note of the selection stage that sums it up."""
     lines = ["batch\ttaken\tgroups\tupdated_worst_mv\tworst_mv\tvdd_mv\tvdd_pct\tvdd_cell\tvss_mv\tvss_pct\t"
-             "vss_cell\tleft_out\trebuild_s\tseconds"]
+             "vss_cell\tleft_out\tleave_out_s\trebuild_s\tseconds"]
     for row in remodels:
         left_out = ",".join(str(number) for number in row.get("left_out", ())) or "-"
-        lines.append(f"{row['batch']}\t{row['taken']}\t{row['groups']}\t{row['updated_mv']:.4f}\t{row['worst_mv']:.4f}\t"
-                     f"{row['power']['mv']:.4f}\t{row['power']['pct']:.3f}\t{row['power']['cell']}\t"
+        lines.append(f"{row['batch']}\t{row['taken']}\t{row['groups']}\t{row['updated_mv']:.4f}\t"
+                     f"{row['worst_mv']:.4f}\t{row['power']['mv']:.4f}\t{row['power']['pct']:.3f}\t{row['power']['cell']}\t"
                      f"{row['ground']['mv']:.4f}\t{row['ground']['pct']:.3f}\t{row['ground']['cell']}\t{left_out}\t"
-                     f"{row['rebuild_s']:.1f}\t{row['seconds']:.1f}")
+                     f"{row.get('leave_out_s', 0.0):.1f}\t{row['rebuild_s']:.1f}\t{row['seconds']:.1f}")
     Path(path).write_text("\n".join(lines) + "\n")
     if not remodels:
         return "no batch was taken, so the model was not rebuilt"
     vdd = max(remodels, key=lambda row: row["power"]["pct"])
     vss = max(remodels, key=lambda row: row["ground"]["pct"])
-    seconds = sum(row["seconds"] for row in remodels)
+    seconds = sum(row["seconds"] + row.get("leave_out_s", 0.0) for row in remodels)
     left_out = sum(len(row.get("left_out", ())) for row in remodels)
     return (f"model rebuilt after {len(remodels)} batches in {seconds:.0f} s; the updated model lay at most "
             f"{vdd['power']['pct']:.2f}% (VDD, batch {vdd['batch']}) and {vss['ground']['pct']:.2f}% (VSS, batch "

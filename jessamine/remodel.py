@@ -15,6 +15,8 @@ from jessamine.snapshot import PREFIXES
 CARRY_REACH = 2000
 CARRY_BIN = 500
 CACHED_SETS = 6
+# a build of one net of the full packet buffer peaks at about 1.2 GB, so at most this many run at once
+PROCESSES = 4
 
 
 class RemodelError(Exception):
@@ -249,7 +251,7 @@ class Rebuilder:
             return [self.network(net, planned) for net, planned in work]
         _FORKED = (self, work)
         try:
-            with multiprocessing.get_context("fork").Pool(min(self.jobs, len(work))) as pool:
+            with multiprocessing.get_context("fork").Pool(min(self.jobs, len(work), PROCESSES)) as pool:
                 return pool.map(_forked_network, range(len(work)), chunksize=1)
         finally:
             _FORKED = None

@@ -390,7 +390,8 @@ def batch_lines(batches):
              "showed them raising its worst cell:"]
     rows = [(str(row["batch"]), str(row["taken"]), str(row["groups"]), f"{row['updated_mv']:.3f}",
              f"{row['worst_mv']:.3f}", f"{row['power']['pct']:.3f}", f"{row['ground']['pct']:.3f}",
-             ",".join(str(number) for number in row.get("left_out", ())) or "-", f"{row['seconds']:.1f}")
+             ",".join(str(number) for number in row.get("left_out", ())) or "-",
+             f"{row['seconds'] + row.get('leave_out_s', 0.0):.1f}")
             for row in batches]
     lines += table(("batch", "taken", "groups", "updated mV", "rebuilt mV", "VDD %", "VSS %", "left out", "seconds"),
                    rows, [">"] * 9)

@@ -321,6 +321,7 @@ class Selection:
         self.reducer = model
         self.remodels = []
         self.left_out = []
+        self.leave_out_s = 0.0
         self.node_count = {net: graph.node_count for net, graph in model.graphs.items()}
         self.committed = []
         self.regenerated = []
@@ -507,8 +508,9 @@ class Selection:
             self.updates[index] = carried if carried is not None else model.reduce(self.candidates[index])
         seconds = time.monotonic() - began
         self.remodels.append(dict(figures, batch=number, taken=taken, groups=len(self.committed), seconds=seconds,
-                                  left_out=self.left_out))
+                                  left_out=self.left_out, leave_out_s=self.leave_out_s))
         self.left_out = []
+        self.leave_out_s = 0.0
         log.info("batch %d: model rebuilt from %d chosen groups in %.1f s; the updated model lay %.3f%% (VDD) and "
                  "%.3f%% (VSS) of the worst drop from it", number, len(self.committed), seconds,
                  figures["power"]["pct"], figures["ground"]["pct"])
@@ -685,7 +687,9 @@ class Selection:
                     continue
             if self.remodel is not None and accepted and passes < LEAVE_OUT_PASSES:
                 passes += 1
+                began = time.monotonic()
                 index = self.worse_when_built(trial, accepted)
+                self.leave_out_s += time.monotonic() - began
                 if index is not None:
                     self.left_out.append(self.candidates[index].id)
                     accepted.remove(index)

@@ -36,7 +36,8 @@ def small_via(bottom, below, above, cuts):
     cuts = np.asarray(cuts, dtype=np.int64).reshape(-1, 4)
     every = [below, above] + [tuple(box) for box in cuts.tolist()]
     bbox = (min(b[0] for b in every), min(b[1] for b in every), max(b[2] for b in every), max(b[3] for b in every))
-    origin = ((int(cuts[:, 0].min()) + int(cuts[:, 2].max())) // 2, (int(cuts[:, 1].min()) + int(cuts[:, 3].max())) // 2)
+    origin = ((int(cuts[:, 0].min()) + int(cuts[:, 2].max())) // 2,
+              (int(cuts[:, 1].min()) + int(cuts[:, 3].max())) // 2)
     rects = [(bottom, *below), (bottom + 1, *above)]
     return rects, (bottom, bottom + 1, bbox, origin, cuts, np.ones(len(cuts), dtype=np.int64))
 

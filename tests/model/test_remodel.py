@@ -234,7 +234,7 @@ def test_batches_file_and_report_give_each_batch(row, tmp_path):
     lines = (tmp_path / "batches.tsv").read_text().splitlines()
     header = lines[0].split("\t")
     assert header == ["batch", "taken", "groups", "updated_worst_mv", "worst_mv", "vdd_mv", "vdd_pct", "vdd_cell",
-                      "vss_mv", "vss_pct", "vss_cell", "left_out", "rebuild_s", "seconds"]
+                      "vss_mv", "vss_pct", "vss_cell", "left_out", "leave_out_s", "rebuild_s", "seconds"]
     table = [dict(zip(header, line.split("\t"))) for line in lines[1:]]
     assert [entry["batch"] for entry in table] == ["1", "2"]
     for entry, figures in zip(table, result.remodels):
