@@ -335,13 +335,19 @@ does not cover the row yet, most often the full-size run of the release.
        gave a bar cut one cut's resistance where the analysis counts the cuts of its cut class.
      - medium
      - The report's after figures come from a snapshot of the written copy, with the largest difference from the
-       updates named. Bar cuts count by their cut class in the updates. Where the written copy's worst cell reads
-       more than 1% above the updates, up to ``written_check_groups`` groups near it are each left out of a written
-       and snapshotted copy, those with a V2 on the cell's own rails first, and the best leave-out ships if one more
-       verification round passes.
-     - ``tests/odb/test_written_after.py``, ``tests/candidates/test_via_conductance.py``,
-       ``test_written_check_order.py``, ``test_written_check_key.py``, ``tests/odb/test_written_check_spec.py``;
-       the reduced block, where the check leaves out that group and the written worst falls from 6.10 to 5.84 mV
+       updates named. Bar cuts count by their cut class in the updates. After each batch the model is built again
+       from the start's shapes as read and the chosen shapes, as the snapshot reader builds it, and the next batch
+       is ranked on it. Where the rebuilt worst cell reads more than 1% above the updates, up to eight of the
+       batch's candidates near it are each left out of a rebuild, and the best leave-out is rejected. Where the
+       written copy's worst cell still reads more than 1% above the updates, up to ``written_check_groups`` groups
+       near it are each left out of a written and snapshotted copy, those with a V2 on the cell's own rails first,
+       and the best leave-out ships if one more verification round passes.
+     - ``tests/model/test_remodel.py`` (a V2 and a V3 inside a rail and a strap edge, the split edge, the model
+       that ranks the next batch, the leave-out), ``tests/odb/test_written_after.py``,
+       ``tests/candidates/test_via_conductance.py``, ``test_written_check_order.py``, ``test_written_check_key.py``,
+       ``tests/odb/test_written_check_spec.py``; the reduced block, where selection now leaves that group out of its
+       batch and the written worst is 5.84 mV (runs/packet_buffer_reduced_exact); open: a full-size tool run with the
+       rebuild
 
 Budgets
 -------

@@ -104,7 +104,8 @@ Commands
      - snapshot, instance power, drop map and hot spots of the configured database, with no edits
    * - ``jessamine augment CONFIG --out DIR [--replay FILE]``
      - full run: ``changes.tsv``, ``augmented.odb``, ``report.txt``, ``hotspots.tsv``, ``unfixable.tsv``,
-       ``drops_before.tsv``, ``drops_after.tsv``, ``stages.tsv`` and ``critical.tsv`` in ``DIR``, and the
+       ``drops_before.tsv``, ``drops_after.tsv``, ``stages.tsv``, ``batches.tsv`` and ``critical.tsv`` in ``DIR``,
+       and the
        verification's ``timing.tsv``, ``rounds.tsv`` and each failed round's ``charges.tsv`` under ``DIR/verify/``
    * - ``jessamine apply CONFIG --changes FILE --out DIR``
      - replay of a change list onto the configured database: ``fit.tsv``, ``changes.tsv`` (the rows that fit) and
@@ -332,6 +333,34 @@ The snapshot is read once from the database into arrays.
 The model must agree with the sign-off analysis to within 2% of the worst drop at every standard cell, on each net,
 for the start, the baseline and every result of the tool.
 
+**Shapes as read.** Beside each grid the snapshot keeps the net's shapes as the reader found them: its wire and pin
+rectangles, every via with its cut boxes and the cuts that each counts for, the instance pin terminals, the source
+pins that are held and the wires that a source follows when it is stretched. The metal table (direction, pitch,
+sheet resistance and the cut resistance above) is kept with them. A grid can therefore be built again in Python,
+with no database, by the same code and from the same shapes, with new shapes added.
+
+**Rebuilt model.** A candidate is scored by an update of the model, which joins each of its vias to the nearer end of
+the edge that it lands in, with the metal between in series. The sign-off analysis does not: it splits the edge at
+the landing, folds nodes that lie within half a node pitch of each other (ten tracks of the layer) into the first
+one placed, and places a rail's nodes again around a new V2, which moves the nodes of the rail's V1 arrays. After
+each batch of selection, the model is therefore built again from the start's shapes as read and the shapes of every
+candidate chosen so far, as the change rows write them (wires as boxes, each via as its cut array and the metal
+below and above it). Only a net that gained shapes since the last build is built again, and the two nets are built
+in processes of their own. The rebuilt model is the model of a snapshot of the written copy, node for node and edge
+for edge, and the next batch is ranked and scored on it.
+
+Each open candidate's update is then formed on the nodes of the rebuilt grid. Where no edge of the grid changed
+within 2 um of any of the candidate's vias, on the via's own metal levels, its update keeps its conductances and only
+takes the new node numbers. Every other candidate is wired again from its rows, and one whose vias no longer meet a
+node of its net scores nothing.
+
+After each batch the updated model (the model that scored the batch, with the batch's updates) is compared with the
+rebuilt one at every standard cell. ``batches.tsv`` gives, for each batch, the candidates taken, the groups chosen so
+far, the worst combined drop of both models, the largest difference on each net in millivolts, as a share of that
+net's worst drop in the rebuilt model and at which cell, the candidates left out of the batch on the rebuilt model
+(see `Selection`_), and the seconds of the build and of the whole step. The selection stage's note and the report
+sum it up.
+
 Hot spots and candidates
 ------------------------
 
@@ -402,14 +431,14 @@ Candidates are ranked by their first-order benefit from one adjoint solve. The o
 smooth maximum of the combined drop plus the total excess of combined drop above the drop limit. The gradient of Φ
 with respect to the conductance g of an edge between nodes a and b is -(λa - λb)(va - vb), where λ solves the
 transposed system with dΦ/dv on the right. A strap has no load, so it reduces to conductances between its anchors.
-The best candidates are then scored exactly with a low-rank update of the factorization. An update joins the start's
-nodes as they are. The sign-off analysis instead places a rail's nodes again when a new via lands on it, which can
-move the nodes of the rail's via arrays and drop links that carried current beside the rail. The scored figure can
-therefore differ from that of the written copy, and the report gives both (see `Outputs`_).
+The best candidates are then scored exactly with a low-rank update of the factorization. An update joins the nodes
+of the current model as they are, so the figure that scores a candidate can differ from that of the written copy by
+what the sign-off analysis does at the candidate's own landings (see `Drop model`_).
 
 Candidates are taken in batches of ``batch`` by exact benefit for each unit of track that they consume. A taken
 candidate excludes its neighbours on adjacent tracks until the next batch, as in the move-and-fix rule for pads in
-Power Grid Verification and Optimization, section 5.1.2.1. The model is factored again after each batch.
+Power Grid Verification and Optimization, section 5.1.2.1. After each batch the model is built again from the shapes
+chosen so far and factored (see `Drop model`_), and the next batch is ranked on it.
 
 **Regeneration.** After each batch, the chosen metal becomes part of the layout and candidates are generated again
 around it, inside a 10.8 um square at the worst cell of each hot spot that is still open. Within 2.7 um of each
@@ -427,6 +456,16 @@ to above it, or raises any cell of a saturated hot spot, by more than 0.1 uV. Th
 the batch is solved again until no such rise remains. A cell above the limit in a hot spot that is still open may
 rise, since almost every strap draws some current past one of them where most cells are above the limit. The
 objective's total excess above the limit weighs those rises against the gains.
+
+**Leave-out on the rebuilt model.** Once the batch passes these limits and the timing guard's incremental check, the
+model is built from the chosen shapes with the batch's (see `Drop model`_). Where its worst standard cell reads more
+than 1% above the updated model at that cell, the batch's candidates with a shape within ``window_um`` of the cell
+are each left out of a rebuild, those with a V2 whose centre lies on the cell's own rail of their net first (the rail
+through the cell's load node on that net), then by plan distance from the cell's load node, at most eight. The
+rebuilds are made side by side in up to ``jobs`` processes. The candidate whose leave-out lowers the rebuilt worst
+cell the most is rejected under the drop limit, where it lowers it by more than 0.1%, and the batch is solved
+again. This is done at most twice for a batch. It catches a candidate that its update scores a gain while its V2
+makes the rail's nodes be placed again around the cell.
 
 **Saturation.** A hot spot is saturated when no candidate left in its window lowers its worst cell's combined drop by
 0.01 mV or more on exact scoring. A saturated hot spot leaves the objective, but its cells stay in the model as limits
@@ -714,16 +753,24 @@ are given in the document Change list and report formats. ``rounds.tsv`` and ``c
 
 **After figures.** The report's after figures, ``drops_after.tsv`` and each hot spot's after drop come from a
 snapshot of the written ``augmented.odb`` (under ``DIR/written/``), solved with the start's instance power, since no
-cell changes. The start's model with the shipped shapes added by low-rank updates, which selection and the
-saturation solve use, is compared with it at every standard cell, and the report's notes give the largest
-difference on each net in millivolts, as a share of that net's worst drop, and at which cell. A written copy whose
+cell changes. The start's model with the shipped shapes added by low-rank updates, which the saturation solve and
+the written-copy check use, is compared with it at every standard cell, and the report's notes give the largest
+difference on each net in millivolts, as a share of that net's worst drop, and at which cell. The model rebuilt from
+the shipped shapes, as selection rebuilds its model after each batch, is compared the same way. It must read zero,
+apart from the rounding of sums, since it is built from the same shapes by the same code. A written copy whose
 instances differ from the start's stops the run with status 1. A run that ships nothing writes no copy and reports
 the start's model.
 
 **Written-copy check.** A new V2 on an M2 rail makes the snapshot place the rail's nodes again, as the sign-off
-analysis does (see `Selection`_). This moves the nodes of the rail's V1 arrays and can make a hot spot worse in the
-written copy while the updates score a gain. The written model is therefore checked once its figures are taken, where
-at least one group shipped and ``written_check_groups`` is above 0. The standard cell with the worst combined drop in
+analysis does (see `Drop model`_). This moves the nodes of the rail's V1 arrays and can make a hot spot worse in the
+written copy while the updates score a gain. Selection scores each candidate by its update, and the leave-out on
+the rebuilt model (see `Selection`_) rejects such a candidate only where it raises the batch's worst cell and lies
+among the eight tried. A group that raises another cell, or that the back-out and refill bring together with others
+that selection never rebuilt as one set, is left to this check. On the reduced packet buffer the leave-out now
+rejects the group that this check used to remove (its V2 lands on the worst cell's own VDD rail, and the rebuilt
+worst reads 6.10 mV with it and 5.84 mV without), and the check then finds the written copy below the updated model
+at that cell and leaves nothing out. The written model is checked once its figures are taken, where at least one
+group shipped and ``written_check_groups`` is above 0. The standard cell with the worst combined drop in
 the written model is found, and its written figure is compared with that of the start's model with the shipped shapes
 added by updates. Where the written figure is higher than the updated one by more than 1% of the written figure, up to ``written_check_groups`` shipped
 groups with a shape within ``window_um`` in plan of the cell's box are tried. A group whose removal would leave no
@@ -980,3 +1027,13 @@ time, and the fallback set timed beside round 1 leaves a non-empty set that pass
 full block's configuration holds the run to 1,740 s, with ``finish_s`` of 420 s for the rule check and the output.
 On the new start, judged trials of the tool took 465 s and 703 s on 6 jobs (``runs/packet_buffer_tool_trials``,
 which gives each stage's time).
+
+**Rebuild after a batch (measured).** The full packet buffer's grids have about 179,000 nodes a net. With the release
+run's 40 groups (467 rows) the two nets were built again in 9 to 10 s, each in its own process (14 to 16 s in one),
+and the rebuilt model equals the snapshot of the release run's written copy at every node and edge. Of the 8,539
+candidates that generation makes around the start's two hot spots, 5,468 updates were carried over in 0.5 to 1 s and
+the other 3,071 to 3,764 wired again in 4 to 10 s. Where the leave-out on the rebuilt model runs, eight leave-outs
+of one net took 24.7 s on three processes, and a build of one net peaks at about 1.2 GB, so at most four run at
+once. Each batch therefore costs 15 to 20 s more at full size, and up to 45 s where the leave-out runs, on a machine
+that was running two other flows, and selection's time limit absorbs it with fewer batches. On the reduced packet
+buffer the step after its one batch took 2.6 s, with the rebuild of the batch's set found among the leave-outs.

@@ -363,6 +363,11 @@ Outputs
    * - ``stages.tsv``
      - augment
      - start and length of each stage, s
+   * - ``batches.tsv``
+     - augment
+     - for each selection batch, how far the model that scored it lay from the model built again from the shapes
+       chosen so far, on each net (mV, % of the worst drop, cell), the candidates left out of the batch because the
+       rebuilt model showed them raising its worst cell, and the seconds of the rebuild
    * - ``critical.tsv``
      - augment
      - groups and shapes beside critical nets, for the chosen, timed and shipped sets
@@ -388,9 +393,10 @@ Reading the report
 ``report.txt`` opens with a table of the standard cells' worst VDD drop, worst VSS rise and worst combined drop
 before and after, the cells above the drop limit and above the hot-spot threshold, and the cut of the worst combined
 drop. The after figures come from a snapshot of the written ``augmented.odb`` with the start's instance power, and a
-note gives how far the model that selection used (the start's with the shipped shapes added) lies from it. The
-judged figure is signoff's, on ``augmented.odb`` in a fresh process; on the packet buffer the two agree within a
-fraction of a percent of the worst drop (runs/model_agreement).
+note gives how far the start's model with the shipped shapes added as updates lies from it, and how far the model
+rebuilt from the shipped shapes lies from it (zero, since selection's rebuilds follow the snapshot reader shape for
+shape). The judged figure is signoff's, on ``augmented.odb`` in a fresh process; on the packet buffer the two agree
+within a fraction of a percent of the worst drop (runs/model_agreement).
 
 The sections that follow are these:
 
@@ -422,6 +428,11 @@ The sections that follow are these:
      - start and length of every stage (``stages.tsv``). Stages that start before the one above ends ran beside it:
        the start's timing beside selection, the fallback and the rule check beside round 1. The note
        column gives, for example, how many groups selection took and whether its time was cut.
+   * - selection batches
+     - after each batch, the worst combined drop of the model that scored it and of the model built again from the
+       chosen shapes, the largest difference between them on each net as a share of its worst drop, the candidates
+       left out of the batch, and the seconds of the rebuild step (``batches.tsv``). The next batch is ranked on the
+       rebuilt model.
    * - hot spots
      - each hot spot's box, cell count, worst cell, that cell's VDD drop, VSS rise and combined drop before, the
        worst combined drop after, the groups added, and its status and reason
@@ -550,8 +561,12 @@ Limits
   does not reach, through couplings beyond one track and loads on clock nets that shift port budgets taken from the
   clock's mean arrival. Verification then backs out groups near the failing paths, and on a large block this can
   cost most of selection's gain. Each round costs one extraction and one timing of every scene.
-* The snapshot of the written copy adds a minute or two to a run of the full packet buffer's size. The model that
-  selection scores with has differed from it by up to 1.8% of the worst drop on the earlier bump-fed start.
+* The snapshot of the written copy adds a minute or two to a run of the full packet buffer's size. After each batch
+  the model is built again from the chosen shapes, which adds 15 to 25 s a batch at that size, so fewer batches fit
+  in ``selection_s``. A candidate is still scored by its update, which can lie several percent of the worst drop
+  from the rebuilt model where its vias land inside rail edges (``batches.tsv``). Selection leaves a candidate out of
+  its batch where the rebuilt model shows it raising the worst cell, trying up to eight near that cell; one that
+  raises another cell is left to the written-copy check.
 * Drop is judged over standard cells only. The fakeram7 views carry placeholder power, which the model loads onto
   the macros as the sign-off analysis does.
 * The saturation solve examines only the 20 worst cells above the limit. The others are neither shown unfixable nor

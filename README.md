@@ -142,15 +142,19 @@ Missed targets, failing checks and parts not yet built, each with its reason.
 14. **LVS.** The flow's `make lvs` fails as installed; signoff's lvs is used instead.
 15. **Placeholder SRAM power.** The fakeram7 Liberty files carry the same placeholder power for every size, which
     the model and signoff both load onto the macros.
-16. **Updated model against the written copy.** Selection scores a group by a low-rank update of the start's graph.
-    The sign-off analysis, and the snapshot of the written copy that gives the report's after figures, places a
-    rail's nodes again when a new V2 lands on it, which moves the nodes of the rail's V1 arrays and drops links that
-    carried current beside the rail. An update also joins a via that lands inside an edge to that edge's nearer end
-    only. On the reduced block the updated model lay 0.245 mV (7.1% of the worst VDD drop) from the written copy
-    before bar cuts were counted by their cut class in the updates, and 0.202 mV (5.9%) after; one group there made
-    its hot spot worse in the written copy (5.51 to 6.10 mV alone) while the update scored it a gain, and leaving it
-    out would have given 5.84 mV in place of 6.10 mV. The report now gives the written copy's figures and the
-    difference; nothing yet removes such a group.
+16. **Updated model against the written copy.** Selection scores a candidate by a low-rank update of its model. The
+    sign-off analysis, and the snapshot of the written copy that gives the report's after figures, places a rail's
+    nodes again when a new V2 lands on it and splits an edge where a via lands inside it, while an update joins the
+    via to the edge's nearer end. After each batch the model is now built again from the chosen shapes as the
+    snapshot reader builds it, so the next batch is ranked on a model equal to the written copy's (0.000000 mV off on
+    the reduced block, and array for array the release run's written copy at full size). Within a batch the updates
+    still lie 7.3% (VDD) and 1.9% (VSS) of the worst drop off on the reduced block (batches.tsv). A candidate that
+    the rebuilt model shows raising the batch's worst cell is left out of its batch, and up to eight near that cell
+    are tried. On the reduced block this rejects the group that raised its hot spot from 5.84 to 6.10 mV, so the
+    written-copy check no longer removes it. A group that raises another cell is still found only by the
+    written-copy check. The
+    rebuild adds 15 to 20 s a batch at full size and up to 45 s where the leave-out runs, measured outside a tool
+    run; no full-size tool run has been made with it.
 17. **After figures use the start's power.** The snapshot of the written copy is solved with the start's instance
     power. Added metal changes the capacitance of the signal wires beside it and so their drivers' power: on the
     baseline's dense fill the start's power put the model 3.0% and 3.9% of the worst drop from signoff, on the tool's
