@@ -81,8 +81,10 @@ row says otherwise.
 
 Since the release run, main adds the written-copy check (a shipped group that makes the written copy's worst cell
 worse is left out where one more round passes). On the release start it left nothing out, and the run shipped the
-release run's change list row for row (runs/packet_buffer_release). On the reduced block it leaves one group out,
-and signoff's judgement in CI reads 5.84 mV where the same run without the check read 6.10 mV.
+release run's change list row for row (runs/packet_buffer_release). On the reduced block it left one group out,
+and signoff's judgement in CI read 5.84 mV where the same run without the check read 6.10 mV. Selection now builds
+its model again from the chosen shapes after each batch and leaves that group out of its batch itself, so the check
+leaves nothing out there and the same 12 groups ship (runs/packet_buffer_reduced_exact, not yet judged by signoff).
 
 CI was rehearsed in a fresh clone of commit 388ee00 with an empty build folder and an empty HOME and passed in
 1,602 s (637 unit tests, 6 planted faults caught, the reduced flow, the tool and the judgements), on a machine that
