@@ -679,7 +679,7 @@ class Augment:
         """The note's part on the model rebuilt from the shipped shapes, which selection's rebuilds must equal."""
         try:
             rebuilt = self.rebuilder.model(shipped)
-        except (remodel.RemodelError, ModelError) as error:
+        except (remodel.RemodelError, ModelError, write_shapes.WriteError) as error:
             return f"the model rebuilt from the shipped shapes could not be made ({error})"
         found = remodel.agreement(rebuilt, written, names)
         parts = [f"{label} {found[net]['mv']:.6f} mV ({found[net]['pct']:.4f}% of the worst)" +

@@ -10,8 +10,8 @@ from jessamine.odb import discretize, write_shapes
 from jessamine.snapshot import PREFIXES
 
 
-# An update is carried over to a rebuilt grid by its node positions only where no edge changed within this reach
-# of its landings (dbu), which covers the half width that an anchor may lie off a wire and a node pitch beyond.
+# an update is carried over to a rebuilt grid by its node positions only where no edge changed within this reach
+# of its landings (dbu), which covers the half width that an anchor may lie off a wire and a node pitch beyond
 CARRY_REACH = 2000
 CARRY_BIN = 500
 CACHED_SETS = 6
