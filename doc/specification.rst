@@ -881,6 +881,9 @@ over its output.
      - signoff ``routing``, ``drc``, ``lvs``, ``placement`` and ``grid``
    * - model within 2% of the worst drop at every standard cell
      - the model's voltages against signoff's ``ir`` output
+   * - model that ranks each batch within 2% of the worst drop at every standard cell, on each net
+     - the model rebuilt after every batch against a snapshot of the chosen shapes (the report's note on the shipped
+       set), and the updated model against the rebuilt one in ``batches.tsv``
    * - spare-track reserve held, and an ECO route still completes
      - reserve count from the database, and an incremental reroute of a set of nets on the edited block
    * - full-block run under 30 minutes
