@@ -187,7 +187,7 @@ def near_groups(snapshot, reach):
 
 # run time
 
-def write_batches(path, remodels):
+def write_remodels(path, remodels):
     """batches.tsv: for each batch, the updated model against the model rebuilt from the shapes chosen so far, the
     candidates left out on the rebuilt model and the seconds of the leave-outs, the rebuild and the whole step after
     the batch; and the note of the selection stage that sums it up."""
@@ -456,7 +456,7 @@ class Augment:
             notes.append(f"{len(result.taken)} taken in {len(result.batches)} batches, {len(result.compound_taken())} "
                          f"compound, {len(result.joining_taken())} on earlier batches' metal, "
                          f"{len(result.regenerated)} made again")
-            notes.append(write_batches(out / "batches.tsv", result.remodels))
+            notes.append(write_remodels(out / "batches.tsv", result.remodels))
             self.batches = result.remodels
             self.rebuilder = rebuilder
         self.stage(f"selection took {len(result.taken)} candidates in {len(result.batches)} batches "

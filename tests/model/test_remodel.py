@@ -229,7 +229,7 @@ def test_batches_file_and_report_give_each_batch(row, tmp_path):
     candidates = [rail_block.candidate(data, layout, name, number)
                   for number, name in enumerate(("compound", "stack"), start=1)]
     _, result = select(snapshot, model, candidates, layout, settings(max_batches=2))
-    note = pipeline.write_batches(tmp_path / "batches.tsv", result.remodels)
+    note = pipeline.write_remodels(tmp_path / "batches.tsv", result.remodels)
 
     lines = (tmp_path / "batches.tsv").read_text().splitlines()
     header = lines[0].split("\t")
@@ -253,7 +253,7 @@ def test_batches_file_and_report_give_each_batch(row, tmp_path):
 
 
 def test_no_batch_leaves_an_empty_table_and_says_so(tmp_path):
-    note = pipeline.write_batches(tmp_path / "batches.tsv", [])
+    note = pipeline.write_remodels(tmp_path / "batches.tsv", [])
     assert (tmp_path / "batches.tsv").read_text().count("\n") == 1
     assert "not rebuilt" in note
 
