@@ -462,10 +462,10 @@ model is built from the chosen shapes with the batch's (see `Drop model`_). Wher
 than 1% above the updated model at that cell, the batch's candidates with a shape within ``window_um`` of the cell
 are each left out of a rebuild, those with a V2 whose centre lies on the cell's own rail of their net first (the rail
 through the cell's load node on that net), then by plan distance from the cell's load node, at most eight. The
-rebuilds are made side by side in up to ``jobs`` processes, at most four. The candidate whose leave-out lowers the rebuilt worst
-cell the most is rejected under the drop limit, where it lowers it by more than 0.1%, and the batch is solved
-again. This is done at most twice for a batch. It catches a candidate that its update scores a gain while its V2
-makes the rail's nodes be placed again around the cell.
+rebuilds are made side by side in up to ``jobs`` processes, at most four. The candidate whose leave-out lowers the
+rebuilt worst cell the most is rejected under the drop limit, where it lowers it by more than 0.1%, and the batch is
+solved again. This is done at most twice for a batch. It catches a candidate that its update scores a gain while
+its V2 makes the rail's nodes be placed again around the cell.
 
 **Saturation.** A hot spot is saturated when no candidate left in its window lowers its worst cell's combined drop by
 0.01 mV or more on exact scoring. A saturated hot spot leaves the objective, but its cells stay in the model as limits
