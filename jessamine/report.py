@@ -90,6 +90,7 @@ class Summary:
     share: float = None
     threshold_after_pct: float = None
     over: list = field(default_factory=list)
+    batches: list = field(default_factory=list)
 
 
 @dataclass
@@ -391,6 +392,10 @@ def report_text(summary):
     if summary.stages:
         lines += stage_lines(summary.stages, summary.runtime_s)
         lines.append("")
+
+    if summary.batches:
+        lines += batch_lines(summary.batches)
+        lines.append("")
     elif summary.runtime_s is not None:
         lines += [f"Run time {summary.runtime_s:.0f} s.", ""]
 
@@ -473,6 +478,23 @@ def fallback_lines(figures):
         cause = figures.cause if figures.cause.startswith("not timed") else f"not timed ({figures.cause})"
         return [f"{text} It was {cause}."]
     return [text]
+
+
+def batch_lines(batches):
+    """The updated model against the model rebuilt from the shapes chosen so far, after each batch."""
+    lines = ["Selection batches. After each batch the model is built again from the shapes chosen so far, as a "
+             "snapshot of the written copy would be, and the next batch is ranked on it. The columns give the "
+             "largest difference at a standard cell between the updated model and the rebuilt one, as a share of "
+             "the rebuilt net's worst drop, and the candidates left out of the batch because the rebuilt model "
+             "showed them raising its worst cell:"]
+    rows = [(str(row["batch"]), str(row["taken"]), str(row["groups"]), f"{row['updated_mv']:.3f}",
+             f"{row['worst_mv']:.3f}", f"{row['power']['pct']:.3f}", f"{row['ground']['pct']:.3f}",
+             ",".join(str(number) for number in row.get("left_out", ())) or "-",
+             f"{row['seconds'] + row.get('leave_out_s', 0.0):.1f}")
+            for row in batches]
+    lines += table(("batch", "taken", "groups", "updated mV", "rebuilt mV", "VDD %", "VSS %", "left out", "seconds"),
+                   rows, [">"] * 9)
+    return lines
 
 
 def after_known(summary):

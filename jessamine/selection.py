@@ -40,6 +40,12 @@ CAUSE_ALIASES = {
 }
 
 
+# a batch is rebuilt with one of its candidates left out in at most this many passes, each of at most this many
+# leave-outs
+LEAVE_OUT_PASSES = 2
+LEAVE_OUT_TRIES = 8
+
+
 class SelectionError(Exception):
     pass
 
@@ -351,6 +357,7 @@ class Result:
     drawn: list = field(default_factory=list)
     positions: tuple = None
     line: float = None
+    remodels: list = field(default_factory=list)
 
     def compound_taken(self):
         """Taken straps that carry their own stacks down to the rails."""
@@ -365,12 +372,17 @@ class Selection:
     """Batch selection of candidates against the drop model, worst hot spot first."""
 
     def __init__(self, model, hotspots, candidates, settings, rules, gates=None, preselected=(), regenerate=None,
-                 generate=None, positions=None):
+                 generate=None, positions=None, remodel=None):
         self.start = model
         self.settings = settings
         self.regenerate = regenerate
         self.generate = generate
         self.min_gain = settings.min_gain_share * float(model.cell_drops().combined.max(initial=0.0))
+        self.remodel = remodel
+        self.reducer = model
+        self.remodels = []
+        self.left_out = []
+        self.leave_out_s = 0.0
         self.node_count = {net: graph.node_count for net, graph in model.graphs.items()}
         self.committed = []
         self.regenerated = []
@@ -512,7 +524,7 @@ class Selection:
             raise SelectionError("regenerated candidate ids are not unique")
         first = len(self.candidates)
         self.candidates += fresh
-        self.updates += [self.start.reduce(c) for c in fresh]
+        self.updates += [self.reducer.reduce(c) for c in fresh]
         self.tracks = np.concatenate([self.tracks, [track_length(c, self.settings.track_floor) for c in fresh]])
         self.geometry.extend(fresh)
         boxes, valid = extents(self.geometry.shapes[first:])
@@ -553,6 +565,29 @@ class Selection:
             landed.update(int(node) for node in update.nodes if node >= start_count[update.net])
         chosen = [self.candidates[i] for i in self.committed]
         return self.start.extended([self.start.reduce(c, keep=landed) for c in chosen])
+
+    def rebuilt(self, updated, number, taken):
+        """The model built again from every shape chosen so far, in place of the updated one, with the update of
+        each open candidate formed again on its nodes. The callback's figures are kept for each batch."""
+        began = time.monotonic()
+        model, figures = self.remodel(updated, [self.candidates[i] for i in self.committed])
+        # an update far from every change of the grid keeps its conductances and takes the new node numbers
+        carry = getattr(model, "carry", None)
+        if carry is not None:
+            model.follow(self.reducer)
+        self.reducer = model
+        for index in np.flatnonzero(~(self.unavailable | self.chosen)):
+            carried = carry(self.candidates[index], self.updates[index]) if carry is not None else None
+            self.updates[index] = carried if carried is not None else model.reduce(self.candidates[index])
+        seconds = time.monotonic() - began
+        self.remodels.append(dict(figures, batch=number, taken=taken, groups=len(self.committed), seconds=seconds,
+                                  left_out=self.left_out, leave_out_s=self.leave_out_s))
+        self.left_out = []
+        self.leave_out_s = 0.0
+        log.info("batch %d: model rebuilt from %d chosen groups in %.1f s; the updated model lay %.3f%% (VDD) and "
+                 "%.3f%% (VSS) of the worst drop from it", number, len(self.committed), seconds,
+                 figures["power"]["pct"], figures["ground"]["pct"])
+        return model
 
     def objective(self, positions):
         s = self.settings
@@ -671,7 +706,8 @@ class Selection:
         count = len(self.candidates)
         self.add(self.generate([state.hotspot for state in fresh + grown]) or [], again=False)
         log.info("batch %d: %d candidates made for new or grown hot spots", number, len(self.candidates) - count)
-        if any(getattr(c, "joins", ()) for c in self.candidates[count:]):
+        # a rebuilt model holds the chosen metal, so candidates that land on it were reduced onto it
+        if self.remodel is None and any(getattr(c, "joins", ()) for c in self.candidates[count:]):
             return self.grown()
         return model
 
@@ -799,6 +835,7 @@ class Selection:
         s = self.settings
         accepted = list(batch)
         confirmed = False
+        passes = 0
         guarded = self.guarded()
         while True:
             trial = model.extended([self.updates[i] for i in accepted])
@@ -824,7 +861,69 @@ class Selection:
                         self.release(index)
                         self.reject(index, "slack-budget")
                     continue
+            if self.remodel is not None and accepted and passes < LEAVE_OUT_PASSES:
+                passes += 1
+                began = time.monotonic()
+                index = self.worse_when_built(trial, accepted)
+                self.leave_out_s += time.monotonic() - began
+                if index is not None:
+                    self.left_out.append(self.candidates[index].id)
+                    accepted.remove(index)
+                    self.release(index)
+                    self.reject(index, "limit")
+                    continue
             return trial, accepted
+
+    def worse_when_built(self, trial, accepted):
+        """A candidate of the batch that the rebuilt model shows raising its worst standard cell, or None.
+
+        Where the rebuilt model's worst cell reads more than 1% above the updated model, up to LEAVE_OUT_TRIES
+        candidates of the batch within the window of the cell are each left out of a rebuild, those with a V2 on
+        the cell's own rail of their net first, then the nearest. The one whose leave-out lowers the worst cell
+        the most is returned, where it lowers it by more than 0.1%."""
+        s = self.settings
+        chosen = [self.candidates[i] for i in self.committed]
+        batch = {index: self.candidates[index] for index in accepted}
+        built = self.remodel(trial, chosen + list(batch.values()))[0].cell_drops().combined
+        updated = trial.cell_drops().combined
+        position = int(np.argmax(built))
+        worst = float(built[position])
+        if worst - float(updated[position]) <= 0.01 * worst:
+            return None
+
+        # the cell's place and its rails, from its load nodes on each net
+        cell = int(self.start.cells[position])
+        rails = {}
+        for net, graph in self.start.graphs.items():
+            rails[net] = set(graph.node_y[graph.load_node[graph.load_inst == cell]].tolist())
+        graph = self.start.graphs["power"]
+        nodes = graph.load_node[graph.load_inst == cell]
+        x, y = float(np.mean(graph.node_x[nodes])), float(np.mean(graph.node_y[nodes]))
+
+        def order(index):
+            candidate = batch[index]
+            boxes = [box_of(row) for row in candidate.rows]
+            distance = min((max(box[0] - x, x - box[2], box[1] - y, y - box[3], 0.0) for box in boxes),
+                           default=float("inf"))
+            on_rail = any(row.kind == "via" and row.layer == "V2" and (box[1] + box[3]) // 2 in rails[candidate.net]
+                          for row, box in zip(candidate.rows, boxes))
+            return (not on_rail, distance)
+
+        tried = sorted((index for index in accepted if order(index)[1] <= s.window), key=order)[:LEAVE_OUT_TRIES]
+        sets = [chosen + [candidate for other, candidate in batch.items() if other != index] for index in tried]
+        many = getattr(self.remodel, "many", None)
+        models = many(sets) if many is not None else [self.remodel(trial, rest)[0] for rest in sets]
+        best = None
+        for index, model in zip(tried, models):
+            figure = float(model.cell_drops().combined.max())
+            if best is None or figure < best[0]:
+                best = (figure, index)
+        if best is None or worst - best[0] <= 0.001 * worst:
+            return None
+        log.info("batch candidate %s left out: the rebuilt model's worst standard cell (instance %d) reads %.3f mV "
+                 "with it, %.3f mV updated and %.3f mV without it", batch[best[1]].id, cell, worst * 1e3,
+                 float(updated[position]) * 1e3, best[0] * 1e3)
+        return best[1]
 
     def confirm(self, accepted):
         """Candidates that a gate's incremental check (the timer's, for the timing guard) refuses."""
@@ -843,6 +942,8 @@ class Selection:
             self.add(self.regenerate([self.candidates[i] for i in self.preselected],
                                      self.focus(model.cell_drops().combined)) or [])
             model = self.grown()
+        if self.remodel is not None and self.preselected:
+            model = self.rebuilt(model, 0, len(self.preselected))
         taken = list(self.preselected)
         batches = []
         stop = ""
@@ -970,6 +1071,8 @@ class Selection:
             taken.extend(accepted)
             batches.append([self.candidates[i].id for i in accepted])
             self.commit(accepted)
+            if self.remodel is not None and accepted:
+                model = self.rebuilt(model, number, len(accepted))
 
             # the stop test leaves saturated cells out, so a hot spot given up is no gain
             combined_after = model.cell_drops().combined
@@ -992,7 +1095,8 @@ class Selection:
             if self.regenerate is not None and accepted and number < s.max_batches:
                 count = len(self.candidates)
                 self.add(self.regenerate([self.candidates[i] for i in accepted], self.focus(combined_after)) or [])
-                if any(getattr(c, "joins", ()) for c in self.candidates[count:]):
+                # a rebuilt model holds the chosen metal, so candidates that land on it were reduced onto it
+                if self.remodel is None and any(getattr(c, "joins", ()) for c in self.candidates[count:]):
                     model = self.grown()
                 log.info("batch %d: %d candidates made again against the chosen metal", number,
                          len(self.candidates) - count)
@@ -1007,7 +1111,8 @@ class Selection:
         log.info("selection stopped (%s) after %d batches", stop, len(batches))
         return Result(start=self.start, model=model, taken=[self.candidates[i] for i in taken],
                       batches=batches, states=self.states, rejected=self.rejected, regenerated=self.regenerated,
-                      made=self.made, stop=stop, gains=self.gains, drawn=self.drawn, positions=(self.x, self.y))
+                      made=self.made, stop=stop, gains=self.gains, drawn=self.drawn, positions=(self.x, self.y),
+                      remodels=self.remodels)
 
 
 def write_batches(path, result):

@@ -1,0 +1,311 @@
+import numpy as np
+import pytest
+
+from jessamine import pipeline, remodel
+from jessamine.candidates import Layout, number_rows
+from jessamine.odb import write_shapes
+from jessamine.report import DropFigures, Summary, report_text
+from jessamine.model import DropModel
+from jessamine.selection import LayerRule, Rules, Selection, Settings, hotspots_of
+from jessamine.snapshot import Snapshot
+
+import drop_networks
+import rail_block
+
+BAR_PCT = 2.0
+
+
+@pytest.fixture(scope="module")
+def row():
+    data = rail_block.case("row")
+    snapshot, model, _ = rail_block.start(data)
+    return data, snapshot, model
+
+
+def layout_of(snapshot):
+    # candidates are made on a layout of their own, since selection commits chosen metal into it
+    return Layout.from_snapshot(snapshot)
+
+
+def largest_pct(first, second):
+    found = remodel.agreement(first, second)
+    return max(found["power"]["pct"], found["ground"]["pct"])
+
+
+def settings(**extra):
+    values = dict(limit=0.035, threshold=0.001, link=20000, batch=1, max_batches=1)
+    values.update(extra)
+    return Settings(**values)
+
+
+def select(snapshot, model, candidates, layout, settings, remodelled=True, preselected=()):
+    hotspots = hotspots_of(model, snapshot.arrays["inst_x"], snapshot.arrays["inst_y"], settings)
+    rebuilder = remodel.Rebuilder(snapshot, model, layout)
+    callback = remodel.remodeller(rebuilder, snapshot.meta["instances"]) if remodelled else None
+    chooser = Selection(model, hotspots, candidates, settings, Rules.from_meta(snapshot.meta), remodel=callback,
+                        preselected=preselected)
+    return chooser, chooser.run()
+
+
+def test_rows_plan_the_shapes_that_the_reader_finds_in_the_written_copy(row):
+    data, snapshot, _ = row
+    layout = layout_of(snapshot)
+    for name, entry in data["candidate"].items():
+        planned = write_shapes.plan(number_rows([rail_block.candidate(data, layout, name)]), snapshot.meta)
+        levels = {"M2": 2, "M3": 3, "M4": 4, "M5": 5}
+        wires = [[levels[item["layer"]], *item["box"]] for item in planned if item["kind"] == "wire"]
+        vias = [{"bottom": levels[item["below"][0]], "below": item["below"][1], "above": item["above"][1],
+                 "cuts": item["cuts"]} for item in planned if item["kind"] == "via"]
+        assert wires == entry["written"]["wires"], name
+        assert vias == entry["written"]["vias"], name
+
+
+@pytest.mark.parametrize("name", ["compound", "stack"])
+def test_update_of_a_via_inside_an_edge_misses_the_written_copy_by_more_than_the_bar(row, name):
+    # release 1.0 joined the via to the nearer end of the edge that it lands in, with the metal between in series
+    data, snapshot, model = row
+    updated = model.with_candidates([rail_block.candidate(data, layout_of(snapshot), name)])
+    written = rail_block.written(data, [name])
+    found = remodel.agreement(updated, written)
+    assert found["power"]["pct"] > BAR_PCT
+    assert found["ground"]["pct"] == 0.0
+
+
+@pytest.mark.parametrize("name", ["compound", "stack"])
+def test_rebuilt_model_is_the_written_copy(row, name):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    rebuilt = remodel.Rebuilder(snapshot, model, layout).model([rail_block.candidate(data, layout, name)])
+    written = rail_block.written(data, [name])
+    for net in ("power", "ground"):
+        mine, theirs = rebuilt.graphs[net], written.graphs[net]
+        for key in ("node_x", "node_y", "node_layer", "edge_a", "edge_b", "edge_kind", "feed_node", "load_node"):
+            assert np.array_equal(getattr(mine, key), getattr(theirs, key)), (net, key)
+        assert np.allclose(mine.edge_g, theirs.edge_g, rtol=1e-12, atol=0)
+    assert largest_pct(rebuilt, written) < 1e-9
+
+
+def test_sets_built_side_by_side_are_the_sets_built_alone(row):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    candidates = {name: rail_block.candidate(data, layout, name, number)
+                  for number, name in enumerate(("compound", "stack", "far"), start=1)}
+    sets = [[candidates["compound"]], [candidates["stack"], candidates["far"]], []]
+    together = remodel.Rebuilder(snapshot, model, layout, jobs=3).models(sets)
+    for chosen, built in zip(sets, together):
+        alone = remodel.Rebuilder(snapshot, model, layout).model(chosen)
+        assert largest_pct(built, alone) == 0.0
+        for net in ("power", "ground"):
+            assert np.array_equal(built.graphs[net].edge_g, alone.graphs[net].edge_g)
+    assert together[2].graphs["power"] is model.graphs["power"]
+
+
+def test_via_landing_inside_an_edge_splits_it_at_the_landing(row):
+    # the V3 of the stack lands on the M4 strap 1.3 um from its node at x = 2.7 um and 1.4 um from the one at 5.4 um
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    rebuilt = remodel.Rebuilder(snapshot, model, layout).model([rail_block.candidate(data, layout, "stack")])
+    ohms_square, width = data["ohms"]["M4"], 24
+
+    def m4_edges(graph):
+        pick = (graph.edge_kind == 0) & (graph.node_layer[graph.edge_a] == 4) & (graph.node_y[graph.edge_a] == 462)
+        return {tuple(sorted((int(graph.node_x[a]), int(graph.node_x[b])))): float(g)
+                for a, b, g in zip(graph.edge_a[pick], graph.edge_b[pick], graph.edge_g[pick])}
+
+    before, after = m4_edges(model.graphs["power"]), m4_edges(rebuilt.graphs["power"])
+    assert before[(2700, 5400)] == pytest.approx(width / (ohms_square * 2700), rel=1e-12)
+    assert (2700, 5400) not in after
+    assert after[(2700, 4000)] == pytest.approx(width / (ohms_square * 1300), rel=1e-12)
+    assert after[(4000, 5400)] == pytest.approx(width / (ohms_square * 1400), rel=1e-12)
+    graph = rebuilt.graphs["power"]
+    landing = np.flatnonzero((graph.node_x == 4000) & (graph.node_y == 462) & (graph.node_layer == 4))
+    assert len(landing) == 1
+    vias = (graph.edge_kind == 1) & ((graph.edge_a == landing[0]) | (graph.edge_b == landing[0]))
+    assert vias.sum() == 1 and graph.edge_g[vias][0] == pytest.approx(1 / data["ohms"]["V3"], rel=1e-12)
+
+
+@pytest.mark.parametrize("name", ["compound", "stack"])
+def test_model_that_ranks_the_next_batch_agrees_with_the_written_copy(row, name):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    taken = rail_block.candidate(data, layout, name)
+    chooser, result = select(snapshot, model, [taken], layout, settings())
+    assert [candidate.id for candidate in result.taken] == [taken.id]
+    written = rail_block.written(data, [name])
+    assert largest_pct(result.model, written) <= BAR_PCT
+
+    # the figures kept for the batch compare the updated model with the rebuilt one
+    figures, = result.remodels
+    assert (figures["batch"], figures["taken"], figures["groups"]) == (1, 1, 1)
+    assert figures["power"]["pct"] == pytest.approx(remodel.agreement(model.with_candidates([taken]),
+                                                                       written)["power"]["pct"], rel=1e-9)
+    assert figures["power"]["pct"] > BAR_PCT
+    assert figures["worst_mv"] == pytest.approx(1e3 * written.cell_drops().combined.max(), rel=1e-12)
+
+
+def test_second_batch_is_scored_on_the_rebuilt_model(row):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    candidates = [rail_block.candidate(data, layout, name, number)
+                  for number, name in enumerate(("compound", "stack"), start=1)]
+    chooser, result = select(snapshot, model, candidates, layout, settings(max_batches=2))
+    assert len(result.batches) == 2 and sorted(c.id for c in result.taken) == [1, 2]
+    first, second = result.remodels
+    assert (first["groups"], second["groups"]) == (1, 2)
+
+    # the second batch's update was formed on the nodes of the model rebuilt after the first
+    names = {1: "compound", 2: "stack"}
+    taken_first = names[result.batches[0][0]]
+    rebuilt_first = rail_block.written(data, [taken_first])
+    later = next(c for c in candidates if c.id == result.batches[1][0])
+    update = chooser.updates[chooser.candidates.index(later)]
+    assert update.nodes.max() < rebuilt_first.graphs["power"].node_count
+    both = rail_block.written(data, ["compound", "stack"])
+    assert second["power"]["pct"] == pytest.approx(
+        remodel.agreement(rebuilt_first.extended([update]), both)["power"]["pct"], rel=1e-9)
+    assert largest_pct(result.model, both) < 1e-9
+
+
+def test_update_far_from_every_change_is_carried_and_equals_one_wired_again(row):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    far, near = (rail_block.candidate(data, layout, name, number) for number, name in ((3, "far"), (2, "stack")))
+    rebuilt = remodel.Rebuilder(snapshot, model, layout).model([rail_block.candidate(data, layout, "compound")])
+    rebuilt.follow(model)
+    assert rebuilt.carry(near, model.reduce(near)) is None
+
+    carried = rebuilt.carry(far, model.reduce(far))
+    wired = rebuilt.reduce(far)
+    assert carried is not None and len(carried.nodes) == 2
+    # the rebuilt grid numbers its nodes afresh, so the carried update takes new numbers
+    assert not np.array_equal(carried.nodes, model.reduce(far).nodes)
+    assert np.array_equal(carried.nodes, wired.nodes)
+    assert np.allclose(carried.matrix, wired.matrix, rtol=1e-12, atol=0)
+
+
+def test_update_beside_a_split_edge_is_wired_again(row):
+    # the stack splits the M4 strap at x = 4 um, so the nearer end of the edge under the V3 at 4.3 um moves
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    beside = rail_block.candidate(data, layout, "beside", 4)
+    rebuilt = remodel.Rebuilder(snapshot, model, layout).model([rail_block.candidate(data, layout, "stack")])
+    rebuilt.follow(model)
+    start = model.reduce(beside)
+    assert rebuilt.carry(beside, start) is None
+
+    # renumbered alone, the update would still join the V3 to the strap's centre node
+    renumbered = rebuilt.transfers["power"].node[start.nodes]
+    wired = rebuilt.reduce(beside)
+    graph = rebuilt.graphs["power"]
+    ends = {(int(graph.node_x[node]), int(graph.node_layer[node])) for node in renumbered}
+    assert (5400, 4) in ends
+    assert {(int(graph.node_x[node]), int(graph.node_layer[node])) for node in wired.nodes} >= {(4000, 4)}
+
+
+def test_replayed_rows_are_built_into_the_model_before_the_first_batch(row):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    candidates = [rail_block.candidate(data, layout, name, number)
+                  for number, name in enumerate(("compound", "stack"), start=1)]
+    _, result = select(snapshot, model, candidates, layout, settings(max_batches=1), preselected=[1])
+    zero, first = result.remodels
+    assert (zero["batch"], zero["groups"], first["batch"], first["groups"]) == (0, 1, 1, 2)
+    assert zero["worst_mv"] == pytest.approx(1e3 * rail_block.written(data, ["compound"]).cell_drops().combined.max(),
+                                             rel=1e-12)
+    assert largest_pct(result.model, rail_block.written(data, ["compound", "stack"])) < 1e-9
+
+
+def test_a_snapshot_without_its_shapes_as_read_cannot_be_rebuilt(row):
+    _, snapshot, model = row
+    arrays = {key: value for key, value in snapshot.arrays.items() if "_raw_" not in key}
+    bare = Snapshot(snapshot.meta, arrays)
+    with pytest.raises(remodel.RemodelError, match="take it again"):
+        remodel.Rebuilder(bare, model, layout_of(snapshot))
+
+
+def test_batches_file_and_report_give_each_batch(row, tmp_path):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    candidates = [rail_block.candidate(data, layout, name, number)
+                  for number, name in enumerate(("compound", "stack"), start=1)]
+    _, result = select(snapshot, model, candidates, layout, settings(max_batches=2))
+    note = pipeline.write_remodels(tmp_path / "batches.tsv", result.remodels)
+
+    lines = (tmp_path / "batches.tsv").read_text().splitlines()
+    header = lines[0].split("\t")
+    assert header == ["batch", "taken", "groups", "updated_worst_mv", "worst_mv", "vdd_mv", "vdd_pct", "vdd_cell",
+                      "vss_mv", "vss_pct", "vss_cell", "left_out", "leave_out_s", "rebuild_s", "seconds"]
+    table = [dict(zip(header, line.split("\t"))) for line in lines[1:]]
+    assert [entry["batch"] for entry in table] == ["1", "2"]
+    for entry, figures in zip(table, result.remodels):
+        assert float(entry["vdd_pct"]) == pytest.approx(figures["power"]["pct"], abs=5e-4)
+        assert float(entry["vdd_mv"]) == pytest.approx(figures["power"]["mv"], abs=5e-5)
+        assert entry["vdd_cell"] == figures["power"]["cell"]
+        assert float(entry["worst_mv"]) == pytest.approx(figures["worst_mv"], abs=5e-5)
+    largest = max(result.remodels, key=lambda figures: figures["power"]["pct"])
+    assert f"{largest['power']['pct']:.2f}% (VDD, batch {largest['batch']})" in note
+
+    summary = Summary(design="rail_block", volts=0.7, limit_pct=5.0, threshold_pct=0.1,
+                      before=DropFigures(0.003, 0.001, 0.004, 0, 6), batches=result.remodels)
+    text = report_text(summary)
+    assert "Selection batches" in text
+    assert f"{result.remodels[1]['power']['pct']:.3f}" in text
+
+
+def test_no_batch_leaves_an_empty_table_and_says_so(tmp_path):
+    note = pipeline.write_remodels(tmp_path / "batches.tsv", [])
+    assert (tmp_path / "batches.tsv").read_text().count("\n") == 1
+    assert "not rebuilt" in note
+
+
+# A rail between two held ends with a cell of 1 mA at its middle, and two candidates that each join the cell's node
+# to a held end through 15 ohm. In the stand-in for the rebuilt model, candidate 2 also loses the rail links at the
+# cell (ten times their ohms), as where a new V2 makes the rail's nodes be placed again.
+RAIL = [(0, 1, 10.0), (1, 2, 10.0), (2, 3, 10.0), (3, 4, 10.0)]
+
+
+def rail_model(chosen=()):
+    ids = {candidate.id for candidate in chosen}
+    resistors = [(a, b, ohms * (10 if 2 in ids and 2 in (a, b) else 1)) for a, b, ohms in RAIL]
+    resistors += [(a, b, 1.0 / siemens) for candidate in chosen for a, b, siemens in candidate.edges]
+    positions = [(1000 * k, 0, 2) for k in range(5)]
+    power = drop_networks.net_graph("power", positions, resistors, [0, 4], [(2, 0, 1.0)])
+    return DropModel(power, drop_networks.quiet_ground(1), np.array([1e-3]), np.zeros(1, np.int8), 0.7)
+
+
+def rail_candidates():
+    def via(x):
+        return drop_networks.Row("via", "V2", x - 14, -14, x + 14, 14)
+
+    return [drop_networks.Candidate(1, "power", [(0, 2, 1 / 15.0)], rows=[via(1500)]),
+            drop_networks.Candidate(2, "power", [(4, 2, 1 / 15.0)], rows=[via(2500)])]
+
+
+def rail_select(remodelled):
+    def stand_in(updated, chosen):
+        built = rail_model(chosen)
+        return built, remodel.agreement(updated, built)
+
+    model = rail_model()
+    graph = model.graphs["power"]
+    chosen = settings(batch=2, max_batches=1)
+    hotspots = hotspots_of(model, graph.node_x[graph.load_node], graph.node_y[graph.load_node], chosen)
+    rules = Rules(metals={"M2": LayerRule("H", 36, 18, 30), "M3": LayerRule("V", 36, 18, 30)},
+                  cuts={"V2": ("M2", "M3")})
+    return Selection(model, hotspots, rail_candidates(), chosen, rules,
+                     remodel=stand_in if remodelled else None).run()
+
+
+def test_candidate_that_the_rebuilt_model_shows_raising_the_worst_cell_is_left_out():
+    candidates = rail_candidates()
+    assert rail_model(candidates).cell_drops().combined.max() > rail_model(candidates[:1]).cell_drops().combined.max()
+
+    result = rail_select(remodelled=True)
+    assert [candidate.id for candidate in result.taken] == [1]
+    assert result.rejected["limit"] == 1
+    assert [figures["left_out"] for figures in result.remodels] == [[2]]
+    assert result.model.cell_drops().combined.max() == pytest.approx(
+        rail_model(candidates[:1]).cell_drops().combined.max(), rel=1e-12)
+
+    # scored by the updates alone, both are taken
+    assert sorted(candidate.id for candidate in rail_select(remodelled=False).taken) == [1, 2]
