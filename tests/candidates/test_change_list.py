@@ -99,8 +99,10 @@ def test_new_wire_across_a_strap_skips_its_group(chosen):
     by_id = {fit.id: fit for fit in fits}
     assert by_id[strap.id].status == "skipped" and by_id[strap.id].rule == "short"
     assert by_id[strap.id].net == "d" and by_id[strap.id].place.startswith("M5 ")
+    # every stack of the group lands on the strap, so each hangs on it through a chain of skipped rows
     others = [row for row in rows if row.group == chosen[0].id and row.id != strap.id]
-    assert all(by_id[row.id].status == "skipped" and by_id[row.id].rule == "group" for row in others)
+    assert all(by_id[row.id].status == "skipped" and by_id[row.id].rule == "depends" for row in others)
+    assert {by_id[row.id].net for row in others if row.layer == "V4"} == {f"row {strap.id}"}
     assert [c.id for c in candidates] == [c.id for c in chosen[1:]]
 
 
@@ -122,4 +124,4 @@ def test_lost_anchor_and_timing(chosen):
     assert crossing
     for candidate in crossing:
         first = next(row for row in rows if row.group == candidate.id)
-        assert by_id[first.id].rule == "timing" and by_id[first.id].net == "slow_net"
+        assert by_id[first.id].rule == "slack-budget" and by_id[first.id].net == "slow_net"
