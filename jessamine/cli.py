@@ -4,6 +4,7 @@ import logging
 import signal
 import shutil
 import sys
+import time
 from pathlib import Path
 
 from jessamine import config as configuration
@@ -40,6 +41,7 @@ def _fresh(out, config):
 
 
 def main(argv=None):
+    started = time.monotonic()
     arguments = _parser().parse_args(argv)
     faulthandler.register(signal.SIGUSR1)
     logging.basicConfig(level=logging.INFO if arguments.verbose else logging.WARNING,
@@ -49,14 +51,16 @@ def main(argv=None):
     try:
         config = configuration.load(arguments.config)
         out = _fresh(arguments.out or Path("build") / "jessamine" / "analyze", config)
-        replayed = []
+        change_list = None
         if arguments.command in ("apply", "augment"):
             from jessamine import changes
             source = arguments.changes if arguments.command == "apply" else arguments.replay
             if source:
-                replayed = changes.read(source).rows
+                change_list = changes.read(source)
         from jessamine import pipeline
         pipeline.feed_points(config, check=True)
+        if change_list is not None:
+            pipeline.check_design(config, change_list)
     except configuration.ConfigError as error:
         print(f"jessamine: error: {error}", file=sys.stderr)
         return BAD_INPUT
@@ -71,11 +75,15 @@ def main(argv=None):
             summary = pipeline.analyze(config, out)
             print(f"worst combined drop {summary.before.worst_combined * 1e3:.2f} mV; report in {out}")
         elif arguments.command == "augment":
-            summary = pipeline.augment(config, out, replayed)
+            summary = pipeline.augment(config, out, change_list.rows if change_list else (), started=started)
             print(f"worst combined drop {summary.before.worst_combined * 1e3:.2f} mV -> "
                   f"{summary.after.worst_combined * 1e3:.2f} mV; report in {out}")
+            if summary.replay is not None:
+                figures = summary.replay
+                print(f"replay: {figures.fitted} of {figures.rows} rows fit, {figures.backed_out_rows} of them "
+                      f"backed out; see {out / 'fit.tsv'}")
         else:
-            fitted, skipped = pipeline.apply(config, arguments.changes, out)
+            fitted, skipped = pipeline.apply(config, change_list, out, started=started)
             print(f"{fitted} rows fit, {skipped} skipped; see {Path(out) / 'fit.tsv'}")
     except configuration.ConfigError as error:
         print(f"jessamine: error: {error}", file=sys.stderr)

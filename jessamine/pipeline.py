@@ -198,9 +198,9 @@ class StageTime:
 class RunClock:
     """The run's wall time against run.time_limit_s, and the time of each stage."""
 
-    def __init__(self, config, clock=time.monotonic):
+    def __init__(self, config, clock=time.monotonic, started=None):
         self.clock = clock
-        self.started = clock()
+        self.started = clock() if started is None else started
         self.deadline = self.started + config.time_limit_s
         self.round_s = float(config.round_s)
         self.finish_s = float(config.finish_s)
@@ -323,11 +323,16 @@ def screen(groups, checks):
 # augment
 
 class Augment:
-    def __init__(self, config, out, replayed=(), clock=time.monotonic):
+    def __init__(self, config, out, replayed=(), clock=time.monotonic, started=None):
+        """replayed are the rows of a change list to replay; started is the time at which the command began, so that
+        the run's time covers its input checks."""
         self.config = config
         self.out = Path(out)
         self.replayed = list(replayed)
-        self.clock = RunClock(config, clock)
+        self.fits = []
+        self.clock = RunClock(config, clock, started)
+        if started is not None:
+            self.clock.record("input checks", started, clock() - started)
         self.started = self.clock.started
         self.deadline = self.clock.deadline
         self.notes = []
@@ -376,17 +381,24 @@ class Augment:
         guard = timing.TimingGuard(context, config.guard_ps, config.derate, protected=flags,
                                    protected_cap_ff=config.crossing_cap_ff, timer=servers)
 
+        replayed = []
+        if self.replayed:
+            self.stage(f"replay of {len(self.replayed)} rows")
+            with clock.stage("replay") as notes:
+                replayed = self.replay(snapshot, context, hotspots, protection, reserve, flags)
+                fitted, skipped = changes.fit_counts(self.fits)
+                notes.append(f"{fitted} of {len(self.fits)} rows fit in {len(replayed)} groups"
+                             + "".join(f", {count} skipped for {rule}" for rule, count in skipped.items()))
+            self.stage(f"replay: {fitted} of {len(self.fits)} rows fit in {len(replayed)} groups")
+        preselected = [candidate.id for candidate in replayed]
+
         self.stage("candidates")
         with clock.stage("candidates"):
             generator = build.Generator(layout, protection, reserve, config.strap_layers, config.stack_layers)
+            # replayed groups keep their ids, so new candidates are numbered after them
+            generator.next_id = max(preselected, default=0) + 1
             generation = generator.generate(hotspots, config.window_um, jobs=config.jobs)
-            pool = list(generation.candidates)
-            preselected = []
-            if self.replayed:
-                fits, replayed = changes.replay(self.replayed, snapshot, guard, reserve, protection)
-                changes.write_fit(out / "fit.tsv", fits)
-                pool = replayed + pool
-                preselected = [candidate.id for candidate in replayed]
+            pool = replayed + list(generation.candidates)
         self.stage(f"{len(pool)} candidates")
 
         # the unedited start is timed beside selection
@@ -581,6 +593,32 @@ class Augment:
         write_drop_map(out / "drops_after.tsv", snapshot, written)
         return self._report(snapshot, model, final, result, shipped, generation, outcome, guard, protection,
                             reserve, settings, pool, written)
+
+    def replay(self, snapshot, context, hotspots, protection, reserve, flags):
+        """The replayed rows judged on the start, with fit.tsv written: the groups that fit, each given the hot spot of
+        this start that it serves. They are judged against a guard of their own, since selection books them again."""
+        config = self.config
+        guard = timing.TimingGuard(context, config.guard_ps, config.derate, protected=flags,
+                                   protected_cap_ff=config.crossing_cap_ff)
+        self.fits, replayed = changes.replay(self.replayed, snapshot, guard, reserve, protection)
+        changes.write_fit(self.out / "fit.tsv", self.fits)
+        reach = round(config.window_um * int(snapshot.meta["dbu"]) / 2)
+        return changes.retarget(replayed, hotspots, reach)
+
+    def replay_figures(self, shipped):
+        """Rows and groups replayed, skipped by rule, backed out and shipped."""
+        if not self.replayed:
+            return None
+        fitted, skipped = changes.fit_counts(self.fits)
+        fitting = {}
+        status = {fit.id: fit.status for fit in self.fits}
+        for row in self.replayed:
+            if status.get(row.id) == "fits":
+                fitting.setdefault(row.group, []).append(row.id)
+        ids = {candidate.id for candidate in shipped}
+        backed = sorted(group for group in fitting if group not in ids)
+        return report.ReplayFigures(rows=len(self.fits), fitted=fitted, skipped=skipped, groups=len(fitting),
+                                    backed_out=backed, backed_out_rows=sum(len(fitting[group]) for group in backed))
 
     def write_outputs(self, shipped, meta, copy=None):
         """changes.tsv and augmented.odb of the shipped set, and the connectivity check of the copy. copy is an
@@ -919,6 +957,7 @@ class Augment:
                              + ", ".join(f"{layer} {share:.2f}" for layer, share in reserve.remaining(shipped).items()))
         summary.notes += self.notes
         summary.critical = report.CriticalFigures.of(self.critical, self.beside, outcome.timed)
+        summary.replay = self.replay_figures(shipped)
         self.clock.record("report", report_began, self.clock.clock() - report_began)
         summary.stages = [(entry.name, entry.began_s, entry.seconds, entry.note) for entry in self.clock.ordered()]
         summary.runtime_s = self.clock.elapsed()
@@ -1025,33 +1064,58 @@ def row_nets_of(layout):
     return row_nets
 
 
-def augment(config, out, replayed=()):
-    return Augment(config, out, replayed).run()
+def augment(config, out, replayed=(), started=None):
+    return Augment(config, out, replayed, started=started).run()
 
 
-def apply(config, changes_path, out):
+def check_design(config, change_list):
+    """Stops a replay whose change list was made on another design than the configured database's."""
+    with tempfile.TemporaryDirectory() as folder:
+        name = read_snapshot.block_name(config.database, Path(folder) / "block.log")
+    if name != change_list.design:
+        raise ConfigError(f"the change list was made on design {change_list.design}, the database holds {name}")
+
+
+def apply(config, change_list, out, started=None):
+    """The rows of the change list judged on the configured database as augment judges them, without a drop model,
+    extraction or timing: fit.tsv, and the rows that fit in changes.tsv and a copy of the database."""
     out = Path(out)
-    try:
-        change_list = changes.read(changes_path)
-    except changes.ChangeListError as error:
-        raise ConfigError(str(error)) from None
     out.mkdir(parents=True, exist_ok=True)
-    snapshot = take_snapshot(config, out)
-    layout = build.Layout.from_snapshot(snapshot)
-    context, servers = timing.build_context(config, out / "timing", nets=snapshot.meta["nets"])
-    protected = build.protected_nets(layout, config.protect_nets, context.net_is_clock, context.net_dont_touch)
-    protection = build.Protection(layout, protected, config.crossing_cap_ff)
-    reserve = Reserve(layout, config.reserve)
-    flags = np.zeros(len(context.nets), bool)
-    flags[protected] = True
-    guard = timing.TimingGuard(context, config.guard_ps, config.derate, protected=flags,
-                               protected_cap_ff=config.crossing_cap_ff)
-    fits, fitting = changes.replay(change_list.rows, snapshot, guard, reserve, protection)
-    changes.write_fit(out / "fit.tsv", fits)
-    rows = build.number_rows(fitting)
+    clock = RunClock(config, started=started)
+    if started is not None:
+        clock.record("input checks", started, clock.elapsed())
+
+    with clock.stage("snapshot"):
+        snapshot = read_snapshot.run(config.database, out / "snapshot", supply_of(config), config.resistance,
+                                     feed_points(config), None, out / "snapshot.log")
     meta = snapshot.meta
-    changes.write(out / "changes.tsv", changes.ChangeList(design=meta["design"], fingerprint=meta["fingerprint"],
-                                                          dbu=int(meta["dbu"]), rows=rows))
-    write_shapes.write(config.database, out / "augmented.odb", rows, meta, out / "augmented.log")
-    skipped = sum(1 for fit in fits if fit.status != "fits")
-    return len(fits) - skipped, skipped
+    with clock.stage("timing context"):
+        context, _ = timing.build_context(config, out / "timing", nets=meta["nets"])
+
+    with clock.stage("replay") as notes:
+        layout = build.Layout.from_snapshot(snapshot)
+        protected = build.protected_nets(layout, config.protect_nets, context.net_is_clock, context.net_dont_touch)
+        protection = build.Protection(layout, protected, config.crossing_cap_ff)
+        reserve = Reserve(layout, config.reserve)
+        flags = np.zeros(len(context.nets), bool)
+        flags[protected] = True
+        guard = timing.TimingGuard(context, config.guard_ps, config.derate, protected=flags,
+                                   protected_cap_ff=config.crossing_cap_ff)
+        fits, fitting = changes.replay(change_list.rows, layout, guard, reserve, protection)
+        changes.write_fit(out / "fit.tsv", fits)
+        fitted, skipped = changes.fit_counts(fits)
+        notes.append(f"{fitted} of {len(fits)} rows fit in {len(fitting)} groups"
+                     + "".join(f", {count} skipped for {rule}" for rule, count in skipped.items()))
+
+    with clock.stage("output"):
+        rows = build.number_rows(fitting)
+        changes.write(out / "changes.tsv", changes.ChangeList(design=meta["design"], fingerprint=meta["fingerprint"],
+                                                              dbu=int(meta["dbu"]), rows=rows))
+        augmented = write_shapes.write(config.database, out / "augmented.odb", rows, meta, out / "augmented.log")
+        if rows:
+            broken = connectivity.check(augmented, write_shapes.plan(rows, meta), out / "connectivity.log")
+            if broken:
+                raise RunError(f"{len(broken)} replayed shapes are not connected to their net; see "
+                               f"{out / 'connectivity.log'}")
+    clock.write(out / "stages.tsv")
+    return fitted, len(fits) - fitted

@@ -85,6 +85,33 @@ class Summary:
     critical: "CriticalFigures" = None
     stages: list = field(default_factory=list)
     moves: dict = field(default_factory=dict)
+    replay: "ReplayFigures" = None
+
+
+@dataclass
+class ReplayFigures:
+    """Rows of a replayed change list: judged, fitting, skipped by rule, and groups that fit but did not ship."""
+    rows: int
+    fitted: int
+    skipped: dict
+    groups: int
+    backed_out: list
+    backed_out_rows: int
+
+
+def replay_lines(figures):
+    skipped = sum(figures.skipped.values())
+    shipped = figures.fitted - figures.backed_out_rows
+    lines = [f"Replay of {figures.rows} rows of the given change list (fit.tsv): {figures.fitted} fit in "
+             f"{figures.groups} groups and were taken as chosen on the unedited start, {skipped} were skipped."]
+    rows = [("fit", str(figures.fitted))]
+    rows += [(f"skipped for {rule}", str(count)) for rule, count in figures.skipped.items()]
+    rows += [("fit, backed out", str(figures.backed_out_rows)), ("fit, shipped", str(shipped))]
+    lines += table(("replayed rows", "count"), rows)
+    if figures.backed_out:
+        lines.append(f"Replayed groups backed out by verification, the rule check or the written-copy check: "
+                     f"{', '.join(str(group) for group in figures.backed_out)}.")
+    return lines
 
 
 @dataclass
@@ -331,6 +358,10 @@ def report_text(summary):
 
     if summary.critical is not None:
         lines += critical_lines(summary.critical)
+        lines.append("")
+
+    if summary.replay is not None:
+        lines += replay_lines(summary.replay)
         lines.append("")
 
     if summary.stages:

@@ -683,6 +683,16 @@ def check_feeds(database, supply, feeds, log, timeout=600):
     return {net: int(count) for net, count in re.findall(r"^FEED (\S+) (\d+)$", text, re.M)}
 
 
+def block_name(database, log, timeout=600):
+    """Name of the database's block."""
+    arguments = {"database": str(Path(database).resolve()), "block_name": True}
+    text = openroad.run_python(__file__, arguments, log, timeout=timeout)
+    found = re.search(r"^BLOCK (\S+)$", text, re.M)
+    if found is None:
+        raise SnapshotError(f"no block name in {log}")
+    return found[1]
+
+
 def main():
     import odb
     import openroad as tool
@@ -692,6 +702,10 @@ def main():
     odb.read_db(db, arguments["database"])
     if db.getChip() is None or db.getChip().getBlock() is None:
         raise SnapshotError(f"{arguments['database']} holds no block")
+    if arguments.get("block_name"):
+        print(f"BLOCK {db.getChip().getBlock().getName()}")
+        print(openroad.FINISHED)
+        return
     if arguments.get("check_feeds"):
         _, sources = feed_sources(Reader(db, arguments), arguments)
         for net, shapes in sources.items():
