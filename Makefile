@@ -6,15 +6,22 @@ export PYTHONPATH := $(CURDIR)$(if $(PYTHONPATH),:$(PYTHONPATH))
 
 include tests/faults/faults.mk
 
-# the OpenROAD-side tests run on ORFS's own gcd, routed on a die that holds one bump of each supply
+# the OpenROAD-side tests run on ORFS's own gcd, routed on a die that holds one bump of each supply; gcd60_dense is
+# the same netlist placed again at a higher density on the same floorplan, for the replay of a change list
 GCD60 := build/fixtures/gcd60/results/asap7/gcd60/base/6_final.odb
+GCD60_DENSE := build/fixtures/gcd60_dense/results/asap7/gcd60_dense/base/6_final.odb
 
-fixtures: $(GCD60)
+fixtures: $(GCD60) $(GCD60_DENSE)
 
-$(GCD60): tests/cases/gcd60/config.mk
-	mkdir -p build/fixtures/gcd60
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/tests/cases/gcd60/config.mk \
-		WORK_HOME=$(CURDIR)/build/fixtures/gcd60 NUM_CORES=$(NUM_CORES) > build/fixtures/gcd60/flow.log 2>&1
+define fixture_flow
+$$(GCD60$(2)): tests/cases/$(1)/config.mk
+	mkdir -p build/fixtures/$(1)
+	$$(MAKE) -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(CURDIR)/tests/cases/$(1)/config.mk \
+		WORK_HOME=$$(CURDIR)/build/fixtures/$(1) NUM_CORES=$$(NUM_CORES) > build/fixtures/$(1)/flow.log 2>&1
+endef
+
+$(eval $(call fixture_flow,gcd60,))
+$(eval $(call fixture_flow,gcd60_dense,_DENSE))
 
 test: fixtures
 	$(PYTHON) -m pytest -q tests

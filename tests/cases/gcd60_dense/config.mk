@@ -1,0 +1,9 @@
+export PLATFORM               = asap7
+export DESIGN_NAME            = gcd
+export DESIGN_NICKNAME        = gcd60_dense
+export VERILOG_FILES          = $(sort $(wildcard $(FLOW_HOME)/designs/src/gcd/*.v))
+export SDC_FILE               = $(FLOW_HOME)/designs/asap7/gcd/constraint.sdc
+export DIE_AREA               = 0 0 62 62
+export CORE_AREA              = 1.08 1.08 60.9 60.9
+export PLACE_DENSITY          = 0.75
+export SKIP_LAST_GASP ?= 1
