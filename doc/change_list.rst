@@ -54,7 +54,8 @@ lines and the column row:
    * - hotspot
      - id of the hot spot that the row serves (``H3``), or ``-``
 
-A reader rejects, with a message that names the line number, a first line that is not ``#jessamine-changes 1``, a
+The format has not changed since the first release, so its version is still 1 and every list of the first
+release is read and replayed as it is. A reader rejects, with a message that names the line number, a first line that is not ``#jessamine-changes 1``, a
 column row with a missing, extra, reordered or unknown column, and a data row with the wrong number of fields or a
 field that does not parse (a coordinate that is not an integer, a box with x0 > x1 or y0 > y1, an unknown kind, a
 layer of the wrong kind, a cut array that is not ``RxC``, an anchor that is not ``LAYER@x,y``). A design that does
@@ -81,8 +82,9 @@ their layers' tracks and end on the 24 nm grid.
 Fit report
 ----------
 
-``jessamine apply`` writes ``fit.tsv``, one row for each row of the input list, and a ``changes.tsv`` of the rows that
-fit, numbered afresh with their groups kept.
+``jessamine apply`` and ``jessamine augment --replay`` write ``fit.tsv``, one row for each row of the replayed list,
+in the list's order. ``apply`` also writes a ``changes.tsv`` of the rows that fit, numbered afresh with their groups
+kept. The rules are defined in the specification's section Replay.
 
 .. list-table::
    :header-rows: 1
@@ -95,20 +97,25 @@ fit, numbered afresh with their groups kept.
    * - status
      - ``fits`` or ``skipped``
    * - rule
-     - for a skipped row the rule that it breaks (``short``, ``spacing``, ``anchor``, ``macro``, ``protected``,
-       ``reserve``, ``slack-budget`` or ``group``), else ``-``
+     - for a skipped row the rule that it breaks: a legality rule by its name (``short``, ``spacing``,
+       ``end-spacing``, ``pin-access``, ...), ``anchor``, ``macro``, ``depends``, ``protected``, ``reserve``,
+       ``slack-budget``, ``net`` or ``layer``; else ``-``
    * - place
-     - ``LAYER x,y`` in um where the rule is broken, else ``-``
+     - ``LAYER x,y`` in um where the rule is broken (for ``reserve`` ``LAYER gcell gx,gy``), else ``-``
    * - net
-     - the conflicting net (the new clock net beside the row, for example); for ``group`` the row that was skipped
-       (``row 1``); else ``-``
+     - the conflicting net: the signal net that the row shorts or crowds, the clock net beside it, the net on the
+       path without budget, the supply net of another group's metal, or the cell whose pin access it blocks; for
+       ``depends`` the skipped row that the row met its net through (``row 1``); else ``-``
 
 .. code-block:: text
 
    id	status	rule	place	net
    1	skipped	protected	M5 9.996,4.992	clk_core_leaf_17
-   2	skipped	group	V4 9.996,2.172	row 1
+   2	skipped	depends	V5 9.996,7.248	row 1
    3	fits	-	-	-
+
+Here the new routing puts a clock leaf one track from the M5 strap of row 1, and the V5 cut of row 2, which joins the
+strap to the M6 strap, is skipped with it because it would land on nothing of its net.
 
 Hot spots
 ---------

@@ -48,7 +48,10 @@ does not cover the row yet, most often the full-size run of the release.
      - high
      - Every replayed row passes the legality, protection, reserve and timing filters on the new database. Augment
        takes replayed rows as chosen candidates on the unedited new start.
-     - ``test_replay_filters.py::test_row_beside_new_clock_wire_is_skipped``; netlist-drop run of the second release
+     - ``test_replay_filters.py::test_row_beside_new_clock_wire_is_skipped``, the cases of
+       ``tests/candidates/test_replay.py``, and ``tests/replay/test_gcd_replay.py``, where a list made on one
+       placement of the gcd fixture is replayed on another and the rows that fit are backed out like the tool's own;
+       open: netlist-drop run of the second release
    * - 4
      - Hot spot A (6.1%) cannot move, held by rail resistance or protected tracks, while hot spot B (5.6%) has free
        M5 tracks. The worst drop stops improving after one batch, selection ends, and B stays above 5% without being

@@ -104,11 +104,12 @@ Commands
      - snapshot, instance power, drop map and hot spots of the configured database, with no edits
    * - ``jessamine augment CONFIG --out DIR [--replay FILE]``
      - full run: ``changes.tsv``, ``augmented.odb``, ``report.txt``, ``hotspots.tsv``, ``unfixable.tsv``,
-       ``drops_before.tsv``, ``drops_after.tsv``, ``stages.tsv`` and ``critical.tsv`` in ``DIR``, and the
-       verification's ``timing.tsv``, ``rounds.tsv`` and each failed round's ``charges.tsv`` under ``DIR/verify/``
+       ``drops_before.tsv``, ``drops_after.tsv``, ``stages.tsv``, ``critical.tsv`` and with ``--replay``
+       ``fit.tsv`` in ``DIR``, and the verification's ``timing.tsv``, ``rounds.tsv`` and each failed round's
+       ``charges.tsv`` under ``DIR/verify/``
    * - ``jessamine apply CONFIG --changes FILE --out DIR``
-     - replay of a change list onto the configured database: ``fit.tsv``, ``changes.tsv`` (the rows that fit) and
-       ``augmented.odb`` in ``DIR``
+     - replay of a change list onto the configured database: ``fit.tsv``, ``changes.tsv`` (the rows that fit),
+       ``augmented.odb`` and ``stages.tsv`` in ``DIR``
 
 ``python3 -m jessamine`` and ``bin/jessamine`` are the same program. The exit status is 0 on success, 2 on bad input
 and 1 on a run that failed after its input was accepted. On bad input the message names the file, key or line at
@@ -674,36 +675,78 @@ the run stops with exit status 1.
 Replay
 ------
 
-``jessamine apply`` replays a change list onto a routed database, for example after a netlist drop. Every row passes
-the same legality, protection, reserve and timing filters as a new candidate, judged on the new database and its own
-timing. A row that no longer fits is skipped and reported in ``fit.tsv`` with its place, the rule and the conflicting
-net. The rules are:
+A change list is replayed onto a routed database after a netlist drop, by ``jessamine augment --replay`` or by
+``jessamine apply``. Each row is judged on the new database exactly as a new candidate is, with the snapshot, timing
+context, protection and reserve of that database, and the judgement is written to ``fit.tsv``. ``augment`` judges the
+rows in a stage of its own after the timing context and before candidate generation. ``apply`` does the same
+judgement without instance power, a drop model, extraction or timing, and writes the rows that fit to a copy.
+
+Groups are judged in the order of the list, except that a group is judged after every group whose metal it lands
+on. The rows of a group are judged in these steps:
+
+#. Every end of a via that no wire of its group holds, and every anchor of a wire, must lie on metal of the row's net
+   outside the group: the new database's, or that of a group accepted before it, with a node of the net's graph at
+   the via.
+#. No new metal may lie within one track of a protected net on its own layer. Metal inside existing metal of its net
+   or inside a wire of its own group is exempt.
+#. The rows are held to the rules of `Hot spots and candidates`_ against the new database, each other and the
+   groups accepted so far, the last also as selection's legality gate holds chosen candidates against each other.
+#. The rows left form one candidate with the group's id. It must keep each protected net under its crossing cap,
+   leave every gcell its spare tracks, and keep every endpoint within its slack budget, as a candidate in selection
+   must.
+
+A row that fails a step is skipped with its rule, place and conflicting net. Where the crossing cap or a slack budget
+fails, the wires of the group that couple to the net named are skipped, and where the reserve fails, the wires that
+use the gcell. Where no wire is named, every row left in the group is skipped. After each skip, every row that met
+its net only through a skipped row is skipped too, with rule ``depends`` and that row as its reason, so that nothing
+floating is written:
+
+* a via with an end on a skipped wire, or on the metal of a skipped row of another group;
+* a wire that had two or more joins (vias, overlapping wires of its group, anchors) and is left with one, since it
+  would carry no current;
+* every row that no longer reaches a landing outside its group.
+
+The rows that are left of a group form its candidate and are added or backed out together. The rules are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 78
 
    * - rule
      - meaning
-   * - short
-     - the row overlaps metal of another net
-   * - spacing
-     - the row breaks a LEF or deck rule against new metal
+   * - a legality rule
+     - the row breaks that rule of the technology or of the deck (``short``, ``spacing``, ``end-spacing``,
+       ``corner-spacing``, ``min-area``, ``pin-access``, ``cut-spacing`` and the others of `Hot spots and
+       candidates`_) against new routing, its own group or a group accepted before it
    * - anchor
-     - an anchor no longer meets same-net metal
+     - an end that must meet metal of its net outside the group meets none
    * - macro
-     - the row lies over a macro that moved or changed
+     - that end lies on a macro's pin or obstruction, or the row overlaps a macro that moved or changed
+   * - depends
+     - the row met its net only through a skipped row
    * - protected
-     - the row is within one track of a protected net (a new clock wire, for example)
+     - the row is within one track of a protected net (a new clock wire, for example), or a crossing would take a
+       protected net over its cap
    * - reserve
-     - the row would take a gcell below its reserve
+     - the row would take a gcell below its spare tracks
    * - slack-budget
-     - the row would charge an endpoint beyond its budget
-   * - group
-     - another row of the same group was skipped
+     - the row couples to a net whose endpoints have no budget left (a path without budget)
+   * - net
+     - the row's net is not a supply net of the configuration, or differs from the first row of its group
+   * - layer
+     - the new technology has no such layer or via
 
-The rows of one group are applied or skipped together. ``augment`` on a replayed database takes the replayed rows as
-chosen candidates on the unedited new start, so verification can back them out like its own.
+In ``augment``, the groups that fit are judged against a timing guard of their own and then enter selection as
+chosen candidates on the unedited new start (batch zero), so that selection books them again in its own guard and
+gates. A replayed group serves the hot spot of the new start whose box, grown by half of ``window_um``, its metal
+meets, the nearest first, or none. New candidates are numbered after the largest group id of the list. Selection
+then goes on with its own batches, and the stop test does not count batch zero. The replayed groups are verified
+with the tool's own shapes and backed out like them. The report counts the rows replayed, those skipped by rule, and
+those backed out and shipped, and names the replayed groups that were backed out.
+
+A change list made on another design than the configured database's is an input error, found before anything is
+written. The fingerprint is kept for the record only, since a replay after a netlist drop always meets another
+database.
 
 Outputs
 -------
@@ -754,10 +797,12 @@ group left out, with its id, the cell at which its pass began, and the written w
 Otherwise a note says why the check did not run or left nothing out. ``stages.tsv`` has a row ``written-copy check``
 whose note gives the outcome.
 
-``stages.tsv`` has one row for each stage, with its name, its start and length in seconds from the start of the run,
-and a note (the groups that selection took and whether its time was cut, for example). The report's stage-time table
-gives the same rows and the run's wall time. A stage that starts before the one above it ends ran beside it: the
-start's timing beside selection, and the fallback and the rule check beside round 1.
+``stages.tsv`` has one row for each stage, with its name, its start and length in seconds from the start of the
+command, and a note (the groups that selection took and whether its time was cut, for example). The report's stage-time table
+gives the same rows and the run's wall time. The first stage, ``input checks``, holds the reading of the configuration
+and the change list and the checks of the feeds and the design, and a replay has a stage ``replay``, so that the wall
+time runs from the start of the command to the written result. A stage that starts before the one above it ends ran
+beside it: the start's timing beside selection, and the fallback and the rule check beside round 1.
 
 ``critical.tsv`` gives, for the set chosen by selection, the groups timed in any round and the set shipped with
 timing kept, the number of groups within coupling distance of a critical net (see `Verification and back-out`_) and
@@ -837,7 +882,7 @@ over its output.
    * - spare-track reserve held, and an ECO route still completes
      - reserve count from the database, and an incremental reroute of a set of nets on the edited block
    * - full-block run under 30 minutes
-     - wall time of ``jessamine augment``
+     - wall time of ``jessamine augment`` from the start of the command to the written result, a replay included
    * - straps placed next to timing-critical nets, with timing kept
      - the shipped row of ``critical.tsv``, and signoff ``timing`` as above
 

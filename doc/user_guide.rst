@@ -305,7 +305,8 @@ Commands
    * - ``bin/jessamine augment CONFIG --out DIR [--replay FILE]``
      - full run: candidates, selection, verification, rule check, change list, report and edited database
    * - ``bin/jessamine apply CONFIG --changes FILE --out DIR``
-     - replay of a change list onto the configured database, row by row, without extraction or timing
+     - replay of a change list onto the configured database, row by row, with the timing guard's estimate but
+       without extraction or timing
 
 ``python3 -m jessamine`` is the same program. ``-v`` before the command prints each stage with its time. ``--out``
 must not be the folder that holds the input database. ``analyze`` writes to ``build/jessamine/analyze`` below the
@@ -361,8 +362,8 @@ Outputs
      - augment
      - logs of each copy that the written-copy check made; the copy taken, if any, becomes ``augmented.odb``
    * - ``stages.tsv``
-     - augment
-     - start and length of each stage, s
+     - augment, apply
+     - start and length of each stage, s, from the start of the command
    * - ``critical.tsv``
      - augment
      - groups and shapes beside critical nets, for the chosen, timed and shipped sets
@@ -418,10 +419,13 @@ The sections that follow are these:
        that scene's hold WNS. The table counts the groups and shapes within coupling distance of such nets in the
        set chosen by selection, in every set timed, and in the set shipped (``critical.tsv``). The clock periods that
        the rule used are given above the table.
+   * - replay
+     - with ``--replay``, the rows of the list that fit, those skipped by rule, and of the rows that fit those backed
+       out and those shipped, with the replayed groups that were backed out
    * - stage times
-     - start and length of every stage (``stages.tsv``). Stages that start before the one above ends ran beside it:
-       the start's timing beside selection, the fallback and the rule check beside round 1. The note
-       column gives, for example, how many groups selection took and whether its time was cut.
+     - start and length of every stage (``stages.tsv``), from the start of the command. Stages that start before
+       the one above ends ran beside it: the start's timing beside selection, the fallback and the rule check beside
+       round 1. The note column gives, for example, how many groups selection took and whether its time was cut.
    * - hot spots
      - each hot spot's box, cell count, worst cell, that cell's VDD drop, VSS rise and combined drop before, the
        worst combined drop after, the groups added, and its status and reason
@@ -524,23 +528,73 @@ This writes the start to ``build/packet_buffer_reduced/start`` and the activity 
 ``fakeram7_256x32`` and ``fakeram7_64x21``, ``hotspot_share = 0.8`` and ``jobs = 3``. ``analyze`` then takes under a
 minute and ``augment`` about two.
 
-Replay after a netlist change
------------------------------
+Replay after a netlist drop
+---------------------------
 
-After a netlist change the new netlist goes through the same flow, and a configuration is written for the new routed
-database with its own Liberty, SDC, parasitics, activity and feeds. Then:
+After a netlist drop the new netlist goes through the same flow with the floorplan held, and a configuration is
+written for the new routed database with its own Liberty, SDC, parasitics, activity and feeds. The change list of
+the earlier run is then replayed onto it:
 
-* ``bin/jessamine apply NEW.toml --changes OLD/changes.tsv --out DIR`` reports in ``fit.tsv`` which rows still fit.
-  Every row passes the same legality, protection, reserve and timing-budget filters as a new candidate, judged on
-  the new database and its own timing. The rows of a group are applied or skipped together. Its ``augmented.odb`` is
-  not extracted or timed, so it must be judged before it is used.
-* ``bin/jessamine augment NEW.toml --replay OLD/changes.tsv --out DIR`` takes the rows that fit as chosen candidates
-  on the unedited new start, fills in around them, and verifies the whole set, so that a replayed row that hurts
-  timing is backed out like any other.
+.. code-block:: text
 
-A skipped row names its rule (``short``, ``spacing``, ``anchor``, ``macro``, ``protected``, ``reserve``,
-``slack-budget`` or ``group``), the place and the conflicting net. A row skipped for ``protected`` next to a new
-clock wire, for example, stays out, and ``augment`` looks for other metal for that hot spot.
+   bin/jessamine augment NEW.toml --replay OLD/changes.tsv --out DIR
+
+The run judges every row of the list on the new database in its own stage, as it judges a new candidate, and writes
+``fit.tsv``. The rows that fit become chosen candidates on the unedited new start, selection adds the tool's own metal
+for the hot spots of the new start, and verification extracts and times the whole set, so that a replayed row that
+hurts timing is backed out like any other. The report's replay section gives the counts, and ``changes.tsv`` holds the
+replayed rows that shipped under their old group ids with the new groups after them. The run's wall time, from the
+start of the command to the written result, is the last row of the stage table.
+
+An owner who wants the list replayed and nothing more runs:
+
+.. code-block:: text
+
+   bin/jessamine apply NEW.toml --changes OLD/changes.tsv --out DIR
+
+It writes the same ``fit.tsv``, the rows that fit as ``changes.tsv`` and a copy of the database with them as
+``augmented.odb``. The copy is checked for connectivity but is not extracted or timed, so it must be judged before it
+is used.
+
+A list made on another design is refused before anything is written. Lists of the first release are read as they are.
+
+Reading the fit report
+~~~~~~~~~~~~~~~~~~~~~~
+
+``fit.tsv`` has one row for each row of the list, with its status and, for a skipped row, the rule, the place in um
+and the conflicting net (see the document Change list and report formats). The rows of a group are judged together
+but skipped one by one, so a group can keep part of its rows: a strap that loses one of its stacks to new routing
+keeps the others. A row skipped for ``depends`` met its net only through the row named in its net column, and
+following those names always ends at a row skipped for another rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - rule
+     - cause after a netlist drop
+     - options
+   * - a legality rule (``short``, ``spacing``, ``end-spacing``, ``pin-access``, ...)
+     - new routing, or a newly placed cell's pins, lie where the row goes
+     - none needed; selection looks for other metal for the hot spot
+   * - ``anchor``, ``macro``
+     - the metal that the row landed on is gone, or a macro moved
+     - check that the floorplan and grid were held
+   * - ``depends``
+     - the row hung on a skipped row (a stack on a skipped strap, a strap whose other end was skipped)
+     - follow the net column to the row that was skipped for a rule
+   * - ``protected``
+     - a clock or dont-touch net now runs within one track, or a crossing would take it over its cap
+     - none; the clock's neighbours stay free
+   * - ``reserve``
+     - the new routing leaves the gcell fewer spare tracks
+     - lower the layer's ``reserve`` only where a later ECO needs fewer tracks
+   * - ``slack-budget``
+     - the row couples to a net on a path whose endpoints have no budget left on the new netlist
+     - recover slack on that path first
+   * - ``net``, ``layer``
+     - the list does not match the configuration (another supply name, a layer that the technology lacks)
+     - correct the configuration, or replay a list made for this technology
 
 Limits
 ------
@@ -559,4 +613,6 @@ Limits
 * The rule check of the changed region does not see a supply wire inside an SRAM obstruction away from its pins. It
   removes every group that touches a flagged marker, even where removing one of two would do.
 * In the ECO trial the detailed router can move nets that were not on its list, clock nets among them.
-* Replay has been tried on unit cases only, not yet after a netlist drop of a real block.
+* Replay has been tried on unit cases and on two placements of the gcd test fixture, not yet after the netlist drop of
+  the packet buffer. Its timing check of each row is the guard's estimate, so ``apply`` alone can write a row that
+  extraction would fail.
