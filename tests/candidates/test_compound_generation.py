@@ -164,10 +164,14 @@ def test_replay_lands_a_group_on_an_earlier_group(again):
     assert candidates[1].joins == (strap.id,)
     assert candidates[1].edges == second.edges
 
-    # without the strap that it lands on, the group has no anchor
-    fits, candidates = replayed([row for row in rows if row.group == second.id])
-    assert candidates == [] and {fit.status for fit in fits} == {"skipped"}
-    assert "anchor" in {fit.rule for fit in fits}
+    # without the strap that it lands on, the via onto it has no anchor; the strap keeps its stacks to the rails
+    mine = [row for row in rows if row.group == second.id]
+    fits, candidates = replayed(mine)
+    lost = [row for row, fit in zip(mine, fits) if fit.status == "skipped"]
+    assert [(row.layer, fit.rule) for row, fit in zip(mine, fits) if fit.status == "skipped"] == [("V4", "anchor")]
+    assert lost[0].anchors[0][0] == "M5"
+    assert [c.id for c in candidates] == [second.id] and candidates[0].joins == ()
+    assert len(candidates[0].rows) == len(mine) - 1
 
 
 def test_selection_lets_metal_land_on_the_chosen_strap(again):
