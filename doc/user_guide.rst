@@ -544,7 +544,7 @@ The run judges every row of the list on the new database in its own stage, as it
 for the hot spots of the new start, and verification extracts and times the whole set, so that a replayed row that
 hurts timing is backed out like any other. The report's replay section gives the counts, and ``changes.tsv`` holds the
 replayed rows that shipped under their old group ids with the new groups after them. The run's wall time, from the
-start of the command to the written result, is the last row of the stage table.
+start of the command to the written result, is given below the stage table.
 
 An owner who wants the list replayed and nothing more runs:
 
@@ -576,7 +576,7 @@ following those names always ends at a row skipped for another rule.
      - options
    * - a legality rule (``short``, ``spacing``, ``end-spacing``, ``pin-access``, ...)
      - new routing, or a newly placed cell's pins, lie where the row goes
-     - none needed; selection looks for other metal for the hot spot
+     - None. Selection looks for other metal for the hot spot.
    * - ``anchor``, ``macro``
      - the metal that the row landed on is gone, or a macro moved
      - check that the floorplan and grid were held
@@ -585,7 +585,7 @@ following those names always ends at a row skipped for another rule.
      - follow the net column to the row that was skipped for a rule
    * - ``protected``
      - a clock or dont-touch net now runs within one track, or a crossing would take it over its cap
-     - none; the clock's neighbours stay free
+     - None. The clock's neighbours stay free.
    * - ``reserve``
      - the new routing leaves the gcell fewer spare tracks
      - lower the layer's ``reserve`` only where a later ECO needs fewer tracks
