@@ -2,7 +2,7 @@ PYTHON ?= python3
 NUM_CORES ?= $(shell nproc)
 export PYTHONPATH := $(CURDIR)$(if $(PYTHONPATH),:$(PYTHONPATH))
 
-.PHONY: test ci full tool tool-reduced tool-views tool-views-reduced judge-tool-reduced ci-flow ci-start ci-judge-start fixtures
+.PHONY: test ci ci-bench full tool tool-reduced tool-views tool-views-reduced judge-tool-reduced ci-flow ci-start ci-judge-start fixtures
 
 include tests/faults/faults.mk
 
@@ -11,20 +11,46 @@ include tests/faults/faults.mk
 GCD60 := build/fixtures/gcd60/results/asap7/gcd60/base/6_final.odb
 GCD60_DENSE := build/fixtures/gcd60_dense/results/asap7/gcd60_dense/base/6_final.odb
 
-fixtures: $(GCD60) $(GCD60_DENSE)
+fixtures: fixture-gcd60 fixture-gcd60_dense
 
+# A fixture is built again when its configuration or the flow's tools change, never for a file's date. ORFS's make is
+# called by name, not as $(MAKE), so that make -n prints the recipe and runs none of it.
+ORFS_MAKE := make
 define fixture_flow
-$$(GCD60$(2)): tests/cases/$(1)/config.mk
-	mkdir -p build/fixtures/$(1)
-	$$(MAKE) -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(CURDIR)/tests/cases/$(1)/config.mk \
-		WORK_HOME=$$(CURDIR)/build/fixtures/$(1) NUM_CORES=$$(NUM_CORES) > build/fixtures/$(1)/flow.log 2>&1
+.PHONY: fixture-$(1)
+fixture-$(1):
+	@mkdir -p build/fixtures
+	@key="$$$$(cat tests/cases/$(1)/config.mk | sha256sum) $$$$(openroad -version) $$$$(yosys -V)"; \
+	if [ -f $$(GCD60$(2)) ] && [ "$$$$(cat build/fixtures/$(1).stamp 2>/dev/null)" = "$$$$key" ]; then \
+		echo "$(1): inputs unchanged, kept"; \
+	else \
+		rm -rf build/fixtures/$(1) build/fixtures/$(1).stamp && mkdir -p build/fixtures/$(1) && \
+		env -u MAKEFLAGS -u MAKELEVEL $$(ORFS_MAKE) -f $$(FLOW_HOME)/Makefile \
+			DESIGN_CONFIG=$$(CURDIR)/tests/cases/$(1)/config.mk WORK_HOME=$$(CURDIR)/build/fixtures/$(1) \
+			NUM_CORES=$$(NUM_CORES) > build/fixtures/$(1).log 2>&1 && \
+		echo "$$$$key" > build/fixtures/$(1).stamp; \
+	fi
 endef
 
 $(eval $(call fixture_flow,gcd60,))
 $(eval $(call fixture_flow,gcd60_dense,_DENSE))
 
+# The tests that run OpenROAD take most of the time, so each of their files is a pytest session of its own, and the
+# sessions run side by side, each with its own temporary folder.
+TEST_JOBS ?= 6
+HEAVY_TESTS := $(sort $(wildcard $(addsuffix /test_*.py,tests/odb tests/candidates tests/drc tests/eco tests/feeds \
+	tests/timing tests/replay tests/review2)))
+LIGHT_TESTS := $(filter-out $(patsubst %/,%,$(dir $(HEAVY_TESTS))),$(patsubst %/,%,$(sort $(dir $(wildcard tests/*/test_*.py)))))
+
 test: fixtures
-	$(PYTHON) -m pytest -q tests
+	$(MAKE) -k -j $(TEST_JOBS) --output-sync=target test-light $(addprefix test-file/,$(HEAVY_TESTS))
+
+.PHONY: test-light
+test-light:
+	$(PYTHON) -m pytest -q -p no:cacheprovider --basetemp=build/pytest/light $(LIGHT_TESTS)
+
+test-file/%:
+	$(PYTHON) -m pytest -q -p no:cacheprovider --basetemp=build/pytest/$(subst /,_,$*) $*
 
 # the tool on a block: augmented copy as the variant "tool", streamed by the flow's own merge step
 # $(1) target suffix, $(2) block name, $(3) ORFS configuration, $(4) design JSON, $(5) tool configuration,
@@ -82,13 +108,17 @@ ci-flow: ci-start
 	done
 	$(PYTHON) flow/compare_runs.py build/packet_buffer_reduced/judge/start build/packet_buffer_reduced/judge/tool
 
-# the unit tests run beside the reduced flow, and the planted faults, which need its netlist, beside the tool
+# the header parser's short bench: its design check and every bench run on the RTL
+ci-bench:
+	signoff run signoff/header_parser.toml -D variant=start --only design,bench --out build/header_parser/judge/bench
+
+# the unit tests and the parser's bench run beside the reduced flow, and the planted faults, which need its netlist,
+# beside the tool
 ci:
-	$(MAKE) -j 2 --output-sync=recurse serial-test serial-ci-start
+	$(MAKE) -j 3 --output-sync=recurse serial-test serial-ci-start serial-ci-bench
 	$(MAKE) -j 2 --output-sync=recurse serial-faults serial-ci-flow
 
-# one branch of a parallel step, made serially: the flow's stage runner hands its targets to a make that would
-# otherwise build them side by side
+# one branch of a parallel step, made serially
 serial-%:
 	$(MAKE) -j1 $*
 
