@@ -51,7 +51,9 @@ module header_parser_tb;
   // settings
   string  test;
   int     seed, frame_count, stall_percent, ready_percent, table_percent, error_percent, max_payload;
-  int     errors, sent, received, dropped, table_writes, resets;
+  int     errors, sent, received, dropped, table_writes, resets, rule_hits;
+  int     flag_seen [7];
+  int     kind_seen [4][4];
   real    parser_period = 0.55, bypass_period = 0.6;
   longint cycles, last_activity;
 
@@ -74,6 +76,7 @@ module header_parser_tb;
   request_t requests [$];
   expect_t expected [$];
   int      next_id;
+  logic [KEY_BITS-1:0] recent_keys [$];
   logic [VECTOR_BITS-1:0] held_header;
   bit      held;
   bit      offer_now;
@@ -250,6 +253,10 @@ module header_parser_tb;
             b[6], b[7], b[8], b[9], b[10], b[11], b[0], b[1], b[2], b[3], b[4], b[5]};
   endfunction
 
+  function automatic logic [KEY_BITS-1:0] key_of(logic [VECTOR_BITS-1:0] v);
+    return {v[479:478], v[529:528], v[461:454], v[123:112], v[177:146], v[511:496], v[495:480]};
+  endfunction
+
   function automatic string describe(logic [VECTOR_BITS-1:0] v);
     return $sformatf("class %0d hit %0d rule %0d hash %h flags %b length %0d l4 %0d@%0d flags %h ports %h/%h l3 %0d@%0d next %h proto %h hop %h tc %h flow %h len %h src %h dst %h type %h vlans %0d tags %h/%h",
                      v[597:594], v[593], v[592:585], v[584:553], v[552:546], v[545:530], v[529:528], v[527:520],
@@ -418,6 +425,9 @@ module header_parser_tb;
     frame.id   = next_id++;
     frame.data = data;
     frame.kind = kind;
+    recent_keys.push_back(key_of(reference(data)));
+    if (recent_keys.size() > 16)
+      void'(recent_keys.pop_front());
     for (int start = 0; start < data.size(); start += DATA_BYTES) begin
       word_t word = new();
       word.frame = frame;
@@ -440,6 +450,17 @@ module header_parser_tb;
     value = rule_key(2'($urandom_range(0, 2)), 2'($urandom_range(0, 3)), 8'(pick_protocol($urandom_range(0, 1))),
                      {4'd0, vlan_pool[$urandom_range(0, 2)]}, {96'd0, addr_pool[$urandom_range(0, 3)]},
                      port_pool[$urandom_range(0, 3)], port_pool[$urandom_range(0, 3)]);
+    // half the rules take their value from a recent frame, with whole fields masked off at random
+    if (recent_keys.size() > 0 && $urandom_range(0, 1)) begin
+      logic [6:0] fields = 7'($urandom);
+      rule.value = recent_keys[$urandom_range(0, recent_keys.size() - 1)];
+      rule.mask  = {{2{fields[6]}}, {2{fields[5]}}, {8{fields[4]}}, {12{fields[3]}}, {32{fields[2]}}, {16{fields[1]}},
+                    {16{fields[0]}}};
+      // a flipped bit under the mask makes a near miss
+      if ($urandom_range(0, 3) == 0)
+        rule.value[$urandom_range(0, KEY_BITS - 1)] ^= 1'b1;
+      return rule;
+    end
     case ($urandom_range(0, 6))
       0: rule.mask = {2'b00, 2'b11, 8'h00, 12'h000, 32'h0, 16'h0000, 16'hffff};
       1: rule.mask = {2'b00, 2'b00, 8'hff, 12'h000, 32'h0, 16'h0000, 16'h0000};
@@ -513,6 +534,10 @@ module header_parser_tb;
           fail($sformatf("frame %0d (%s)\n    got      %s\n    expected %s", entry.frame.id, entry.frame.kind,
                          describe(out_header), describe(entry.vector)));
         received++;
+        rule_hits += out_header[593];
+        for (int f = 0; f < 7; f++)
+          flag_seen[f] += out_header[546 + f];
+        kind_seen[out_header[479:478]][out_header[529:528]]++;
       end
     end
 
@@ -771,6 +796,9 @@ module header_parser_tb;
           generate_traffic(frame_count / 4, 0);
           wait_quiet(40000);
         end
+        // a frame past 65535 bytes, whose length saturates
+        queue_frame(build_frame(1, 4, 5, -1, 0, 6, 70000, 0), "longer than 65535 bytes");
+        wait_quiet(40000);
       end
       "table": begin
         stall_percent = 20;
@@ -822,8 +850,21 @@ module header_parser_tb;
         fail({"unknown test ", test});
     endcase
 
-    $display("test %s: %0d frames sent, %0d vectors checked, %0d dropped in %0d resets, %0d table writes",
-             test, sent, received, dropped, resets, table_writes);
+    $display("test %s: %0d frames sent, %0d vectors checked, %0d dropped in %0d resets, %0d table writes, %0d rule hits",
+             test, sent, received, dropped, resets, table_writes, rule_hits);
+    $display("flags seen (truncated first): %p", flag_seen);
+    // the directed runs must have reached every flag and every accepted l3 and l4 kind
+    if (test == "errors")
+      foreach (flag_seen[f])
+        if (flag_seen[f] == 0)
+          fail($sformatf("error flag %0d was never raised", f));
+    if (test == "kinds")
+      for (int l3 = 1; l3 <= 2; l3++)
+        for (int l4 = 0; l4 <= 3; l4++)
+          if (kind_seen[l3][l4] == 0)
+            fail($sformatf("no frame of l3 kind %0d and l4 kind %0d", l3, l4));
+    if (rule_hits == 0 || rule_hits == received)
+      fail($sformatf("%0d of %0d vectors hit a rule, so the table went untested", rule_hits, received));
     if (received == 0)
       fail("no header vector was checked");
     if (sent != received + dropped)
