@@ -20,7 +20,7 @@ reads a block's name.
      - about 45,000 cells
      - port clock, and core clock through a mux with a bypass clock
      - 12 fakeram7 SRAMs for packet memory and descriptor queues
-   * - header parser (second release)
+   * - header parser (``header_parser``)
      - about 25,000 cells
      - parser clock through a mux with a bypass clock
      - none
@@ -280,10 +280,408 @@ fed over its M6 pins as the full block is.
 Header parser
 -------------
 
-The header parser is the second release's block: about 25,000 cells with no memories. Its parser clock passes
-through a mux with a bypass clock, and the two modes are set by case analysis on the mux select as in the packet
-buffer. It has one clock domain, so a reset affects the whole block. No port accepts a transfer while the block is in
-reset. Its ports, parameters and flow settings are added here when its RTL is written.
+The header parser (``header_parser``) takes Ethernet frames as a stream of wide words and writes one header vector
+for each frame. It parses the Ethernet header, up to two VLAN tags, IPv4 with its options and its header checksum, or
+IPv6 with one extension header skipped, and a TCP, UDP or ICMP header. The vector holds the fields, their offsets,
+error flags, a Toeplitz hash of the flow key and a class from a table of rules. The rules are held in flip-flops and
+written through a table port. The block has one clock domain and one reset, and no memories.
+
+The first 128 bytes of each frame are captured in a header buffer. Later words are accepted and dropped, and the
+frame's length is counted to its end. Bytes past the end of the frame read as zero, whatever the last word carried in
+its unused lanes. When the last word has been accepted, the buffer passes into a pipeline of three stages and an
+output register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - stage
+     - work
+   * - capture
+     - words into the header buffer, frame length; the buffer is held until stage 1 takes it
+   * - 1
+     - EtherType and VLAN tags, the IP header shifted to a window at byte 14, 18 or 22
+   * - 2
+     - IPv4 or IPv6 fields, the extension header, the L4 header at its offset, the first three carry-save levels of the
+       checksum
+   * - 3
+     - rule match, the flow hash in eight partial sums, the last carry-save levels, the length check
+   * - output
+     - the class of the first matching rule, the hash, the checksum test; an output register and a skid register
+
+The stages move together whenever the skid register is empty. ``out_ready`` therefore reaches only the output and skid
+registers, and ``in_ready`` comes from a register. A frame takes at least two cycles at the input (its words, then one
+cycle in which ``in_ready`` is low while the buffer is handed on). ``out_valid`` rises on the fourth clock edge after
+the edge that accepts the last word of the frame, unless an earlier vector still waits.
+
+Parameters
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - parameter
+     - value
+     - meaning
+   * - DATA_BYTES
+     - 64
+     - bytes a word (``in_data`` is 512 bits)
+   * - NUM_RULES
+     - 4
+     - rules in the table, 256 at most
+
+The header buffer (128 bytes), the class width (4 bits) and the vector's format are fixed. The header buffer holds the
+longest header that the parser reads: two tags, a 40-byte IPv6 header and a 40-byte extension header put the end of a
+20-byte TCP header at byte 122.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 12 58
+
+   * - port
+     - direction
+     - width
+     - function
+   * - parser_clk
+     - in
+     - 1
+     - clock in the main mode
+   * - bypass_clk
+     - in
+     - 1
+     - clock in the bypass mode
+   * - clk_sel
+     - in
+     - 1
+     - clock select, static in each mode (0 parser_clk, 1 bypass_clk)
+   * - rst_n
+     - in
+     - 1
+     - reset, asserted low
+   * - in_valid
+     - in
+     - 1
+     - word valid
+   * - in_ready
+     - out
+     - 1
+     - word accepted when valid and ready are both high
+   * - in_data
+     - in
+     - DATA_BYTES × 8
+     - word; frame byte *k* of the word is bits 8\ *k* + 7 to 8\ *k*
+   * - in_eof
+     - in
+     - 1
+     - last word of a frame
+   * - in_bytes
+     - in
+     - log2(DATA_BYTES)
+     - valid bytes in the last word, 0 meaning all DATA_BYTES; read only with ``in_eof``
+   * - tbl_valid
+     - in
+     - 1
+     - rule write valid
+   * - tbl_ready
+     - out
+     - 1
+     - rule written when valid and ready are both high
+   * - tbl_index
+     - in
+     - log2(NUM_RULES)
+     - rule to write
+   * - tbl_rule
+     - in
+     - 181
+     - rule (see Rules)
+   * - out_valid
+     - out
+     - 1
+     - header vector valid
+   * - out_ready
+     - in
+     - 1
+     - vector taken when valid and ready are both high
+   * - out_header
+     - out
+     - 598
+     - header vector
+
+Every port but the clocks and the reset is in the parser clock domain. A vector that waits for ``out_ready`` holds
+still.
+
+Parsing
+~~~~~~~
+
+The parser reads the captured bytes *b*\[0..127\] and the frame length *L*, which saturates at 65535. Two-byte fields
+are big-endian.
+
+* **Ethernet and tags.** The type at byte 12 is a tag if it is 0x8100 or 0x88A8. After one tag the type is read at
+  byte 16, after two at byte 20. A third tag sets ``vlan_excess``, and nothing after it is parsed. The L3 offset is
+  14 plus 4 for each tag (22 with a third tag).
+* **IPv4** (type 0x0800). The version must be 4 and the IHL at least 5, else ``bad_l3`` is set. The header is IHL × 4
+  bytes (20 when ``bad_l3``). The checksum is tested over the IHL × 2 words of the header and must fold to 0xFFFF
+  in one's complement, else ``bad_checksum`` is set. No test is made when ``bad_l3`` is set.
+* **IPv6** (type 0x86DD). The version must be 6, else ``bad_l3`` is set. A next header of 0, 43, 44 or 60 is an
+  extension header of (*n* + 1) × 8 bytes, with its next header at offset 40 and *n* at offset 41. It is skipped if
+  *n* is at most 4. A longer one, or a second extension header, sets ``ext_unsupported``, and no L4 header is parsed.
+  The protocol is the next header after the extension header, if there is one.
+* **L4.** With a good IP header, protocol 6 is TCP (20 bytes read), 17 is UDP (8 bytes) and 1 under IPv4 or 58 under
+  IPv6 is ICMP (8 bytes). Any other protocol sets ``l4_unknown``. TCP and UDP give both ports, ICMP gives type and
+  code as ``src_port`` and a zero ``dst_port``, and TCP gives its flags byte.
+* **Other types** set ``unknown_ethertype`` and leave every L3 and L4 field zero.
+* **Truncation.** The frame is ``truncated`` if *L* is less than the end of the last header that the parser reads: the
+  L3 offset for an unknown type or a third tag, else the L3 offset plus the IP header plus the L4 header (zero bytes
+  when no L4 header is parsed). The fields are still filled from the zero-padded bytes.
+
+The flow hash is the Toeplitz hash with the 40-byte default key of Receive Side Scaling over 288 bits:
+``src_addr``, ``dst_addr``, ``src_port`` and ``dst_port`` as they stand in the vector, most significant bit first.
+IPv4 addresses stand in the low 32 bits of their fields, so a frame without an IP header hashes to zero.
+
+Header vector
+~~~~~~~~~~~~~
+
+Fields are listed from the most significant bit of ``out_header``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - field
+     - bits
+     - meaning
+   * - rule_class
+     - 597:594
+     - class of the first matching rule, 0 if none matches
+   * - rule_hit
+     - 593
+     - some enabled rule matches
+   * - rule_index
+     - 592:585
+     - index of the first matching rule, 0 if none
+   * - flow_hash
+     - 584:553
+     - Toeplitz hash of the flow key
+   * - errors
+     - 552:546
+     - ``ext_unsupported``, ``l4_unknown``, ``bad_l3``, ``vlan_excess``, ``unknown_ethertype``, ``bad_checksum``,
+       ``truncated`` (bit 546)
+   * - frame_length
+     - 545:530
+     - bytes in the frame, saturating at 65535
+   * - l4_kind
+     - 529:528
+     - 0 none, 1 TCP, 2 UDP, 3 ICMP
+   * - l4_offset
+     - 527:520
+     - byte offset of the L4 header in the frame, 0 without an IP header
+   * - tcp_flags
+     - 519:512
+     - TCP flags byte
+   * - src_port
+     - 511:496
+     - TCP or UDP source port, ICMP type and code
+   * - dst_port
+     - 495:480
+     - TCP or UDP destination port
+   * - l3_kind
+     - 479:478
+     - 0 none, 1 IPv4, 2 IPv6
+   * - l3_offset
+     - 477:470
+     - byte offset of the L3 header (14, 18 or 22)
+   * - l3_next
+     - 469:462
+     - IPv4 protocol, or IPv6 next header before any extension header
+   * - protocol
+     - 461:454
+     - L4 protocol
+   * - hop_limit
+     - 453:446
+     - IPv4 TTL or IPv6 hop limit
+   * - traffic_class
+     - 445:438
+     - IPv4 type of service or IPv6 traffic class
+   * - flow_label
+     - 437:418
+     - IPv6 flow label
+   * - l3_length
+     - 417:402
+     - IPv4 total length or IPv6 payload length
+   * - src_addr
+     - 401:274
+     - source address (IPv4 in bits 305:274)
+   * - dst_addr
+     - 273:146
+     - destination address (IPv4 in bits 177:146)
+   * - ethertype
+     - 145:130
+     - type after the tags
+   * - vlan_count
+     - 129:128
+     - tags before the type, 0 to 2
+   * - outer_tag, inner_tag
+     - 127:112, 111:96
+     - tag control words of the first and second tag
+   * - src_mac
+     - 95:48
+     - source MAC address
+   * - dst_mac
+     - 47:0
+     - destination MAC address
+
+Rules
+~~~~~
+
+A rule is 181 bits: ``enable`` (bit 180), ``rule_class`` (179:176), an 88-bit mask (175:88) and an 88-bit value
+(87:0). It matches a frame when it is enabled and the frame's key equals the value in every bit that the mask sets.
+The first matching rule, lowest index first, gives the class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - key field
+     - bits
+     - source
+   * - l3_kind
+     - 87:86
+     - as in the vector
+   * - l4_kind
+     - 85:84
+     - as in the vector
+   * - protocol
+     - 83:76
+     - as in the vector
+   * - vlan_id
+     - 75:64
+     - low 12 bits of ``outer_tag``
+   * - dst_addr
+     - 63:32
+     - low 32 bits of ``dst_addr``
+   * - src_port
+     - 31:16
+     - as in the vector
+   * - dst_port
+     - 15:0
+     - as in the vector
+
+``tbl_ready`` is low while a frame whose last word has been accepted waits for its class, so a frame is classified
+with every write accepted up to and including the cycle of its last word, and with none after it. A steady stream of
+short frames can hold writes off, and the source should leave a gap when a write must go in.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - clock
+     - period
+     - reaches
+   * - parser_clk
+     - 550 ps
+     - every register, through the mux, in ``func``
+   * - bypass_clk
+     - 600 ps
+     - the same, in ``bypass``
+
+The mux is one kit cell (AO22x2_ASAP7_75t_R) in ``hp_clock_mux``. The modes, the uncertainties, the derates, the port
+budgets against the mean clock arrival, the driving cell and the load are those of the packet buffer, with the parser
+clock in place of the port clock. The reset is bounded to the shorter period and has no hold check.
+
+The period was set from a probe before the final parameters were chosen. With eight rules, 32-byte words and a
+500 ps clock, the flow's synthesis, floorplan (with its own timing repair) and placement gave a setup WNS of -143 ps
+at the slow corner with placement parasitics, before the timing repair that follows the clock tree. The worst paths
+ran from the stage 1 window through the IPv6 extension decode and the L4 header select to the port fields of stage 2,
+through drivers that repair had not yet sized. At 550 ps the flow
+has to find about 90 ps plus its margin. Setup is repaired to 50 ps of slack (``SETUP_SLACK_MARGIN``, 9.1% of the
+period), so that the start lands between 5% and 10% after detailed routing. The start's measured WNS confirms the
+period or changes it.
+
+Resets
+~~~~~~
+
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer on the muxed clock. While it is
+low, ``in_ready``, ``tbl_ready`` and ``out_valid`` are low. A reset drops the frame being captured, every frame in
+the pipeline and the vector in the output registers, and disables every rule. Both ready signals rise on the second
+clock edge after ``rst_n`` rises, so a word and a rule offered from the reset onwards are taken on the third.
+
+Testbench
+~~~~~~~~~
+
+The testbench (``header_parser_tb``) builds frames from field values, runs them through a reference model written
+in the testbench, and checks every vector in order, bit for bit. The model works byte by byte on the rules above, sums
+the IPv4 checksum with end-around carries and computes the hash bit by bit. The hash routine is first checked
+against the published Receive Side Scaling example for IPv4 with ports (0x51CCC178). The runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - content
+   * - ``smoke``
+     - 60 frames of mixed kinds
+   * - ``kinds``
+     - every accepted kind with 0 to 2 tags: IPv4 with IHL 5 to 15, IPv6 without and with each extension type and
+       length, each L4 kind and an unknown protocol
+   * - ``errors``
+     - each malformed kind by hand, every cut of four frames, then random frames with errors; each error flag must
+       be raised
+   * - ``stalls``
+     - input stalls up to 70% and output stalls up to 90%, frames to 300 bytes of payload, and one frame past 65535
+       bytes
+   * - ``table``
+     - rule writes during traffic, about 40% of frames followed by one
+   * - ``reset``
+     - six resets, five of them in the middle of a frame, each followed by a frame and a rule offered through the
+       reset and taken in the first cycle after it ends
+   * - ``bypass``
+     - traffic on the bypass clock at 600 ps
+   * - ``random``
+     - random stalls, errors and rule writes
+   * - ``workload``
+     - 800 frames with 95% output readiness, for the activity of the power and drop analysis
+
+Every run fails if a ready or ``out_valid`` is high in reset, if a waiting vector changes, or if no vector hits a
+rule. Half of the rules are drawn from the keys of recent frames, with whole fields masked off and sometimes one bit
+flipped, so that rules hit and nearly miss. The last rule of a table loaded at the start of a run matches a whole L3
+kind, L4 kind or protocol.
+
+Size
+~~~~
+
+The synthesized netlist has 26,072 cells (signoff's ``synth_cells``), 5,150 of them flip-flops, 4.3% above the plan's
+25,000. The size follows from the parameters. Each rule adds 181 flip-flops, their write enables and an 88-bit
+masked compare (about 730 cells), and wider words need fewer capture words. Synthesis probes at a 500 ps clock gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - NUM_RULES
+     - DATA_BYTES
+     - cells
+   * - 8
+     - 32
+     - 29,518
+   * - 4
+     - 32
+     - 26,611
+   * - 4
+     - 64
+     - 25,983
+
+Four rules and 64-byte words give the count nearest the plan, and the committed 550 ps clock gives the 26,072 above.
+The rest is fixed by the format. By the RTL's widths, the header buffer and the stage 1 window hold about 1,700
+flip-flops, the two copies of the vector between the stages and the two at the output about 2,300, and the checksum
+terms and hash partial sums about 450.
 
 Netlist drop
 ------------
