@@ -601,8 +601,11 @@ at the slow corner with placement parasitics, before the timing repair that foll
 ran from the stage 1 window through the IPv6 extension decode and the L4 header select to the port fields of stage 2,
 through drivers that repair had not yet sized. At 550 ps the flow
 has to find about 90 ps plus its margin. Setup is repaired to 50 ps of slack (``SETUP_SLACK_MARGIN``, 9.1% of the
-period), so that the start lands between 5% and 10% after detailed routing. The start's measured WNS confirms the
-period or changes it.
+period), so that the start lands between 5% and 10% after detailed routing. The same probe on the committed
+parameters and period read -48.7 ps after placement (-20.0 ps at the end of the floorplan's repair). Its worst paths
+start at the data inputs, with 40% of the period spent outside: ``in_bytes`` through the lane mask into the header
+buffer, and ``out_ready`` into the skid register. The worst path between registers (stage 1 window to stage 2) had
+41.5 ps of slack. The start's measured WNS confirms the period or changes it.
 
 Resets
 ~~~~~~
