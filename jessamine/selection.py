@@ -556,6 +556,12 @@ class Selection:
                 found[state.id] = (int(np.mean(graph.node_x[nodes])), int(np.mean(graph.node_y[nodes])))
         return found
 
+    def stop_at_deadline(self, number):
+        for state in self.states:
+            if state.status == "active":
+                state.status = "stopped"
+        log.warning("selection stopped at its time limit after %d batches", number - 1)
+
     def grown(self):
         """The start with every chosen candidate, keeping the new nodes that a candidate of the pool lands
         on, so that the pool's updates act on nodes of the model."""
@@ -950,15 +956,23 @@ class Selection:
 
         # replayed rows are batch zero: the stop test starts from the model that holds them
         low = 0
+        began = last = None
         for number in range(1, s.max_batches + 1):
-            if s.deadline is not None and time.monotonic() > s.deadline:
-                for state in self.states:
-                    if state.status == "active":
-                        state.status = "stopped"
+            # a batch is begun only where one as long as the last still ends by the deadline, since drawing hot
+            # spots and making their candidates can take minutes at full size
+            now = time.monotonic()
+            if began is not None:
+                last = now - began
+            began = now
+            if s.deadline is not None and (now > s.deadline or (last is not None and now + last > s.deadline)):
+                self.stop_at_deadline(number)
                 stop = "time-limit"
-                log.warning("selection stopped at its time limit after %d batches", number - 1)
                 break
             model = self.draw(model, number)
+            if s.deadline is not None and time.monotonic() > s.deadline:
+                self.stop_at_deadline(number)
+                stop = "time-limit"
+                break
             combined = model.cell_drops().combined
             active = [state for state in self.states if state.status == "active"]
             if not active:

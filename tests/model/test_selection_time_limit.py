@@ -169,3 +169,29 @@ def test_a_misspelt_time_limit_reason_is_refused(tmp_path):
     with pytest.raises(report.ReportError, match="time_limit"):
         report.write_hotspots(tmp_path / "hotspots.tsv", [row])
     assert not (tmp_path / "hotspots.tsv").exists()
+
+
+class FirstBatchClock:
+    """A stand-in for time.monotonic whose first gate check takes the given seconds, and every later one none."""
+
+    def __init__(self, seconds):
+        self.now = 0.0
+        self.seconds = seconds
+
+    def monotonic(self):
+        return self.now
+
+    def allows(self, candidate):
+        self.now += self.seconds
+        self.seconds = 0.0
+        return True
+
+
+@pytest.mark.parametrize("deadline, batches", [(600.0, 1), (900.0, 2)])
+def test_a_batch_is_begun_only_where_one_as_long_as_the_last_ends_by_the_deadline(monkeypatch, deadline, batches):
+    clock = FirstBatchClock(400.0)
+    monkeypatch.setattr(selection, "time", SimpleNamespace(monotonic=clock.monotonic))
+    model, candidates = held_and_two_step()
+    result, _ = run(model, candidates, settings(batch=1, deadline=deadline), gates={"slack-budget": clock})
+    assert len(result.batches) == batches
+    assert (result.stop == "time-limit") == (batches == 1)
