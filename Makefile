@@ -42,14 +42,17 @@ HEAVY_TESTS := $(sort $(wildcard $(addsuffix /test_*.py,tests/odb tests/candidat
 	tests/timing tests/replay tests/review2)))
 LIGHT_TESTS := $(filter-out $(patsubst %/,%,$(dir $(HEAVY_TESTS))),$(patsubst %/,%,$(sort $(dir $(wildcard tests/*/test_*.py)))))
 
-test: fixtures
+test:
+	$(MAKE) -j 2 fixtures
 	$(MAKE) -k -j $(TEST_JOBS) --output-sync=target test-light $(addprefix test-file/,$(HEAVY_TESTS))
 
 .PHONY: test-light
 test-light:
+	@mkdir -p build/pytest
 	$(PYTHON) -m pytest -q -p no:cacheprovider --basetemp=build/pytest/light $(LIGHT_TESTS)
 
 test-file/%:
+	@mkdir -p build/pytest
 	$(PYTHON) -m pytest -q -p no:cacheprovider --basetemp=build/pytest/$(subst /,_,$*) $*
 
 # the tool on a block: augmented copy as the variant "tool", streamed by the flow's own merge step
