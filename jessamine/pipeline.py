@@ -30,6 +30,9 @@ UNFIXABLE_CELLS = 20
 RAIL_NETS = {POWER_NET: "power", GROUND_NET: "ground"}
 # extraction couples a new strap to signal wires a few tracks away and across layers, beyond the estimate's reach
 NEAR_UM = 1.0
+# floor of the coupling to a port reference's clock tree within NEAR_UM of a candidate (timing.TreeReach); extraction
+# found up to 0.022 fF a group beyond the coupling table on the packet buffer
+TREE_REACH_F = 0.03e-15
 
 
 class RunError(Exception):
@@ -162,6 +165,13 @@ def analyze(config, out):
     summary.runtime_s = time.monotonic() - started
     report.write_report(out / "report.txt", summary)
     return summary
+
+
+def tree_reach(snapshot, guard):
+    arrays = snapshot.arrays
+    boxes = np.stack([arrays["shape_x0"], arrays["shape_y0"], arrays["shape_x1"], arrays["shape_y1"]], axis=1)
+    return timing.TreeReach(boxes, arrays["shape_net"], guard.trees, round(NEAR_UM * int(snapshot.meta["dbu"])),
+                            TREE_REACH_F)
 
 
 def near_groups(snapshot, reach):
@@ -415,6 +425,7 @@ class Augment:
         flags[protected] = True
         guard = timing.TimingGuard(context, config.guard_ps, config.derate, protected=flags,
                                    protected_cap_ff=config.crossing_cap_ff, timer=servers)
+        guard.near = tree_reach(snapshot, guard)
 
         replayed = []
         if self.replayed:
@@ -662,6 +673,7 @@ class Augment:
         config = self.config
         guard = timing.TimingGuard(context, config.guard_ps, config.derate, protected=flags,
                                    protected_cap_ff=config.crossing_cap_ff)
+        guard.near = tree_reach(snapshot, guard)
         self.fits, replayed = changes.replay(self.replayed, snapshot, guard, reserve, protection)
         changes.write_fit(self.out / "fit.tsv", self.fits)
         reach = round(config.window_um * int(snapshot.meta["dbu"]) / 2)
@@ -1307,6 +1319,7 @@ def apply(config, change_list, out, started=None):
         flags[protected] = True
         guard = timing.TimingGuard(context, config.guard_ps, config.derate, protected=flags,
                                    protected_cap_ff=config.crossing_cap_ff)
+        guard.near = tree_reach(snapshot, guard)
         fits, fitting = changes.replay(change_list.rows, layout, guard, reserve, protection)
         changes.write_fit(out / "fit.tsv", fits)
         fitted, skipped = changes.fit_counts(fits)

@@ -813,6 +813,52 @@ class Charge:
     setup_relief: np.ndarray = None
 
 
+class TreeReach:
+    """Couplings to the nets of port references' clock trees that the coupling table misses.
+
+    A port delay follows its reference pin, so a few femtofarads on the reference's tree move every port path at
+    once, and the endpoint at the WNS has no budget for it. Extraction finds coupling between a new strap and a tree
+    wire two or three layers below it, or beside a pad, which the table of parallel runs and adjacent-layer crossings
+    leaves out (about 0.02 fF a group on the packet buffer). Every tree net with a wire or via within reach in plan of
+    a candidate's metal, on any layer, is therefore charged at least farads."""
+
+    def __init__(self, boxes, owners, nets, reach, farads, bucket=2000):
+        keep = np.isin(owners, np.asarray(sorted(nets), dtype=owners.dtype)) & (owners >= 0)
+        self.boxes = np.asarray(boxes, dtype=np.int64)[keep]
+        self.owners = np.asarray(owners)[keep]
+        self.reach = int(reach)
+        self.farads = float(farads)
+        self.bucket = int(bucket)
+        self.cells = {}
+        for index, (x0, y0, x1, y1) in enumerate(self.boxes.tolist()):
+            for bx in range((x0 - self.reach) // self.bucket, (x1 + self.reach) // self.bucket + 1):
+                for by in range((y0 - self.reach) // self.bucket, (y1 + self.reach) // self.bucket + 1):
+                    self.cells.setdefault((bx, by), []).append(index)
+
+    def __call__(self, candidate):
+        found = getattr(candidate, "tree_reach", None)
+        if found is not None:
+            return found
+        found = {}
+        shapes = [box for _, box in getattr(candidate, "metal", None) or []]
+        if shapes and len(self.boxes):
+            near = set()
+            for x0, y0, x1, y1 in shapes:
+                for bx in range(int(x0) // self.bucket, int(x1) // self.bucket + 1):
+                    for by in range(int(y0) // self.bucket, int(y1) // self.bucket + 1):
+                        near.update(self.cells.get((bx, by), ()))
+            if near:
+                index = np.fromiter(near, np.int64, len(near))
+                own = np.asarray(shapes, dtype=np.int64).reshape(-1, 4)
+                tree = self.boxes[index]
+                gap_x = np.maximum(tree[None, :, 0] - own[:, None, 2], own[:, None, 0] - tree[None, :, 2])
+                gap_y = np.maximum(tree[None, :, 1] - own[:, None, 3], own[:, None, 1] - tree[None, :, 3])
+                close = np.hypot(np.maximum(gap_x, 0), np.maximum(gap_y, 0)).min(axis=0) <= self.reach
+                found = {int(net): self.farads for net in np.unique(self.owners[index[close]])}
+        candidate.tree_reach = found
+        return found
+
+
 class TimingGuard:
     """Endpoint budgets charged through fan-out cones.
 
@@ -860,6 +906,8 @@ class TimingGuard:
         self.tolerance_s = tolerance_s
         self.taken = {}
         self.measured_caps = {}
+        # extra couplings beyond the candidates' own tables (see TreeReach)
+        self.near = None
         self.barred = {"slack-budget": 0, "protected": 0}
 
         # port delays that follow a clock tree
@@ -889,6 +937,9 @@ class TimingGuard:
         for net, _, _, _, farads in candidate.couplings:
             if 0 <= net < len(self.context.nets):
                 nets[int(net)] = nets.get(int(net), 0.0) + float(farads)
+        if self.near is not None:
+            for net, farads in self.near(candidate).items():
+                nets[net] = max(nets.get(net, 0.0), farads)
         return nets
 
     def charge(self, candidate):

@@ -3,7 +3,7 @@ import json
 import numpy as np
 import pytest
 
-from jessamine.timing import TimingContext, TimingError, TimingGuard, assemble
+from jessamine.timing import TimingContext, TimingError, TimingGuard, TreeReach, assemble
 from hand_contexts import FF, PS, candidate, crossing, parallel
 
 GUARD_PS = 2.0
@@ -250,3 +250,43 @@ def test_context_with_part_of_the_reference_arrays_is_refused():
     del arrays["reference_later"]
     with pytest.raises(TimingError, match="reference_later"):
         TimingContext(context.scenes, context.nets, context.endpoints, arrays, context.references).validate()
+
+
+# couplings beyond the table
+
+def reach_of(context):
+    # one wire of each tree net, 10 um long on one row, 2 um apart; the core clock's leaf beside them
+    names = ["port_clk", "ref_leaf", "other_leaf", "core_leaf"]
+    boxes = np.array([[0, 2000 * row, 10000, 2000 * row + 24] for row in range(len(names))], np.int64)
+    owners = np.array([context.nets.index(name) for name in names], np.int64)
+    trees = {context.nets.index(name) for name in ("port_clk", "ref_leaf", "other_leaf")}
+    return TreeReach(boxes, owners, trees, reach=1000, farads=0.03 * FF)
+
+
+def strap(number, box):
+    item = candidate(number)
+    item.metal = [("M5", box)]
+    return item
+
+
+def test_a_strap_within_reach_of_a_tree_wire_is_charged_to_the_reference_though_its_table_is_empty():
+    # reg_in/D sets the fast scene's setup WNS; the strap runs two layers above ref_leaf with no row of its own table
+    context = port_context(in_setup=(40.0, 5.0))
+    guard = guard_of(context)
+    over = strap(1, (4000, 1500, 4024, 2600))
+    assert guard.allows(strap(0, (4000, 1500, 4024, 2600)))
+    guard = guard_of(context)
+    guard.near = reach_of(context)
+    assert guard.couplings(over) == {context.nets.index("ref_leaf"): 0.03 * FF}
+    assert guard.reason(over) == "slack-budget"
+
+
+def test_a_strap_out_of_reach_of_every_tree_wire_takes_no_tree_charge():
+    context = port_context(in_setup=(40.0, 5.0))
+    guard = guard_of(context)
+    guard.near = reach_of(context)
+    far = strap(2, (20000, 0, 20024, 6000))
+    beside_core = strap(3, (4000, 6500, 4024, 7000))
+    assert guard.couplings(far) == {}
+    assert guard.couplings(beside_core) == {}
+    assert guard.allows(far) and guard.allows(beside_core)
