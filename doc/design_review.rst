@@ -348,9 +348,47 @@ does not cover the row yet, most often the full-size run of the release.
      - ``tests/model/test_remodel.py`` (a V2 and a V3 inside a rail and a strap edge, the split edge, the model
        that ranks the next batch, the leave-out), ``tests/odb/test_written_after.py``,
        ``tests/candidates/test_via_conductance.py``, ``test_written_check_order.py``, ``test_written_check_key.py``,
-       ``tests/odb/test_written_check_spec.py``; the reduced block, where selection now leaves that group out of its
-       batch and the written worst is 5.84 mV (runs/packet_buffer_reduced_exact); open: a full-size tool run with the
-       rebuild
+       ``tests/odb/test_written_check_spec.py``,
+       ``tests/review2/test_batch_model_bar.py::test_the_model_that_ranks_each_batch_agrees_with_a_snapshot_of_the_shapes_chosen_so_far``
+       (both nets, every batch); the reduced block, where selection now leaves that group out of its batch and the
+       written worst is 5.84 mV (runs/packet_buffer_reduced_exact); open: a full-size tool run with the rebuild
+   * - 24
+     - Worst cell A is at 14.00 mV and B, 4 um away, at 13.95 mV, with a minimum gain of 0.14 mV. Batch 1 takes a
+       strap on track t over A's rail and brings A to 12.5 mV, while B's only free run, track t + 1, waits a batch
+       under the adjacent-track exclusion. The worst cell falls by 0.05 mV, so a stop after one batch below the
+       minimum gain ends selection at a cut of 0.4%. After a netlist drop the replayed rows, chosen for the first
+       start's hot spots, form batch 1 and barely move the new worst cell, so the tool never chooses a shape of its
+       own.
+     - high
+     - Selection stops only after two batches in a row below the minimum gain, each gain taken over the cells that
+       are unsaturated after the batch. Replayed rows form batch zero, which the stop test neither counts nor
+       credits to batch 1.
+     - ``tests/review2/test_stop_rule.py``: ``test_both_hot_cells_of_the_near_tie_are_treated``,
+       ``test_a_hot_spot_given_up_in_the_batch_counts_as_no_gain``,
+       ``test_batch_zero_gain_is_not_credited_to_batch_one``,
+       ``test_replay_that_barely_moves_the_new_worst_cell_does_not_end_selection``;
+       ``tests/model/test_redrawn_hotspots.py``: ``test_a_near_tie_barred_for_one_batch_is_treated_in_the_next``,
+       ``test_replayed_rows_are_batch_zero_and_not_counted_by_the_stop_test``;
+       ``tests/replay/test_gcd_replay.py::test_augment_goes_on_selecting_after_the_replayed_batch``; open: the
+       netlist-drop run of the second release
+   * - 25
+     - W sits at 12% of VDD with no legal landing under any free run and saturates in batch 1. Cluster C at 7% has
+       free M4 tracks. With the hot-spot line at 0.8 of the worst cell (67 mV), C is never a hot spot, both stops
+       fire, and C ships at 7% without being shown unfixable and without a reason.
+     - high
+     - The line is 0.8 of the worst unsaturated cell and never above the drop limit, so every cell above 5% belongs
+       to a hot spot. Saturated cells leave the stop test. The report gives every cell above the limit after the run
+       its hot spot and reason, and lists it as unfixable only with a lower bound above the limit.
+     - ``tests/review2/test_saturated_worst_cell.py``:
+       ``test_a_cell_above_the_limit_is_a_hot_spot_below_a_line_set_by_the_worst_cell``,
+       ``test_the_hot_spot_line_follows_the_worst_unsaturated_cell``,
+       ``test_w_is_listed_unfixable_with_a_lower_bound_and_every_cell_above_the_limit_has_a_reason``,
+       ``test_a_cell_lifted_above_the_limit_after_selection_gets_a_hot_spot_and_a_reason``;
+       ``tests/model/test_redrawn_hotspots.py::test_a_saturated_worst_cell_leaves_a_fixable_cluster_above_the_limit_treated``;
+       open: ``test_a_late_hot_spot_inside_a_window_already_made_in_is_treated_by_the_candidates_made_there``, which
+       is marked as an expected failure, since selection scores a candidate at the worst cell of the hot spot that it
+       was made for and saturates a hot spot drawn later in that window; open: a full-size cell above 5%, since
+       none is above it at the start of the packet buffer
    * - 26
      - Fast corner, hold WNS 2.0 ps, endpoint E at 4.0 ps with 1.5 ps of budget. Group B by E's capture clock costs
        it 2.5 ps after extraction, group A beside E's data net gives it 0.8 ps of hold margin, and the timed set
@@ -369,7 +407,11 @@ does not cover the row yet, most often the full-size run of the release.
        ``test_with_no_room_for_a_round_the_last_set_timed_as_it_ships_is_written``,
        ``test_with_no_passing_fallback_the_empty_set_is_written``,
        ``test_a_fallback_that_the_rule_check_touched_is_not_the_set_timed``,
-       ``test_the_report_names_the_round_that_timed_the_shipped_set``; the reduced block with a marker on the group
+       ``test_the_report_names_the_round_that_timed_the_shipped_set``;
+       ``tests/review2/test_shipped_set_timing.py``:
+       ``test_the_set_written_is_a_set_timed_exactly_as_it_ships`` (every pruning of round 1's set by flagged or
+       unconnected groups, with and without a passing fallback and room for a round) and
+       ``test_a_pruned_fallback_is_timed_again_before_it_ships``; the reduced block with a marker on the group
        beside the hold-WNS endpoint's data net, where the pruned set read 5 fs less hold than round 1 and the
        report's 24 figures equal signoff's (flow/pruned_trial.py, runs/packet_buffer_reduced_pruned)
    * - 27
@@ -387,7 +429,33 @@ does not cover the row yet, most often the full-size run of the release.
        ``test_a_fallback_of_every_group_under_a_quarter_alone_fails_with_round_one``,
        ``test_a_group_enters_with_the_group_whose_metal_it_lands_on``,
        ``test_no_group_fits_and_the_note_gives_the_figures``, ``test_hold_charge_on_the_capture_clock_is_summed_too``;
-       open: the full-size run, where the fallback must be non-empty
+       ``tests/review2/test_fallback_summed_charge.py``:
+       ``test_five_groups_of_0_75_ps_on_an_endpoint_with_4_ps_of_budget``,
+       ``test_summed_charge_of_the_fallback_stays_within_a_quarter_of_every_budget`` (150 drawn sets of groups on
+       data, launch and capture clock nets), ``test_a_group_enters_with_the_chain_of_groups_that_it_lands_on``,
+       ``test_round_one_fails_and_the_fallback_drawn_by_summed_charge_passes_and_ships``; open: the full-size run,
+       where the fallback must be non-empty
+   * - 28
+     - ``apply`` builds a snapshot with instance power (1.5 minutes) and a timing context (2 minutes) and judges the
+       rows (1 minute), then ``augment`` builds both again before selection (capped at 10 minutes) and a round
+       (6 minutes). That is 25 minutes, about 32 with a second round, while the time bar timed ``augment`` alone, so
+       the run most likely to need a back-out gets one round.
+     - medium
+     - ``augment --replay`` judges the rows in a stage of its own, on the snapshot and timing context that it builds
+       anyway, and writes the fit report itself. The run's time runs from the start of the command to the written
+       result, and the stage table covers the input checks and the replay. ``apply`` keeps the same judgement alone.
+     - ``tests/review2/test_replay_in_session.py``:
+       ``test_augment_judges_the_rows_on_its_own_snapshot_and_timing_context``,
+       ``test_the_stage_table_runs_from_the_start_of_the_command_through_the_replay``,
+       ``test_the_command_hands_augment_its_own_start_time_and_the_rows``,
+       ``test_the_list_fits_the_unchanged_placement_and_nothing_floats``,
+       ``test_a_row_lost_to_new_routing_takes_every_row_that_reached_its_net_through_it``,
+       ``test_a_path_without_budget_skips_the_coupled_wires_with_the_net_named``,
+       ``test_apply_judges_as_augment_does_and_runs_no_power_model_or_timing``;
+       ``tests/unit/test_replay_run.py::test_the_run_time_starts_with_the_command``;
+       ``tests/replay/test_gcd_replay.py``: ``test_augment_judges_the_rows_as_apply_does``,
+       ``test_stage_times_run_from_the_start_of_the_command``; open: the stage times of the netlist-drop run, summed
+       against 30 minutes
    * - 29
      - ``make full NUM_CORES=15`` in a fresh clone with an empty build folder stops within 30 seconds. The stage
        runner hands ORFS's make the goals do-yosys-canonicalize, do-yosys and do-1_synth in one call, and that make
