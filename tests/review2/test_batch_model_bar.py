@@ -79,7 +79,7 @@ def test_the_model_that_ranks_each_batch_agrees_with_a_snapshot_of_the_shapes_ch
         for net, pct in largest(ranking, written).items():
             assert pct <= BAR_PCT, (number, net, pct)
 
-    # the case tries the bar: on each net, the updates that scored some batch lay beyond it
+    # on each net the updates that scored some batch lay beyond the bar, so the case tries it
     assert len(result.remodels) == len(result.batches)
     for net in ("power", "ground"):
         assert max(figures[net]["pct"] for figures in result.remodels) > BAR_PCT, net

@@ -202,7 +202,7 @@ def test_summed_charge_of_the_fallback_stays_within_a_quarter_of_every_budget(nu
 
 
 def test_a_group_enters_with_the_chain_of_groups_that_it_lands_on():
-    # 4 lands on 3, which lands on 2; 4 gains most for its charge, and 2 and 3 gain nothing of their own
+    # 4 lands on 3, which lands on 2. 4 gains most for its charge, and 2 and 3 gain nothing of their own
     chosen = [group(1, [("b", 0.6)]), group(2, [("b", 0.2)]), group(3, [("b", 0.2)], joins=[2]),
               group(4, [("b", 0.1)], joins=[3])]
     found = critical.fallback_set(chosen, shared(), {1: 1e-4, 2: 0.0, 3: 0.0, 4: 5e-3})
@@ -210,7 +210,7 @@ def test_a_group_enters_with_the_chain_of_groups_that_it_lands_on():
     assert within(found.groups) and not within(chosen)
 
 
-# verification: round 1 fails where extraction reads a third above the estimate, the fallback passes and ships
+# verification where extraction reads a third above the estimate
 
 class Extraction:
     """Timing stood in for: each group moves every endpoint that the guard charges by MEASURED times its estimate."""

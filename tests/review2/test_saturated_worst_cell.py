@@ -106,7 +106,7 @@ def test_w_is_listed_unfixable_with_a_lower_bound_and_every_cell_above_the_limit
 
     verdicts = saturation_solve(result, candidates, over, settings)
     verdict, = verdicts
-    # holding every anchor at the supply leaves W's 12 mA through its 6 ohm rail: a bound of 72 mV
+    # holding every anchor at the supply leaves W's 12 mA through its 6 ohm rail, a bound of 72 mV
     assert verdict.unfixable and verdict.bound * 1e3 == pytest.approx(72.0)
     assert settings.limit < verdict.bound <= verdict.after + 1e-12
 

@@ -5,13 +5,13 @@ from jessamine.selection import Selection, Settings, hotspots_of, write_batches
 from stop_networks import LIMIT, RULES, drops_mv, network, places, read_batches, siemens_for, strap
 
 
-# the review's near-tie: A at 14.00 mV, B 4 um away at 13.95 mV, minimum gain 0.14 mV
+# the review's near-tie, with A at 14.00 mV, B 4 um away at 13.95 mV and a minimum gain of 0.14 mV
 
 def near_tie():
     model = network([(0, 0.014), (4000, 0.01395)])
     settings = Settings(limit=LIMIT)
     hotspots = hotspots_of(model, *places(model), settings)
-    # A's strap on track t takes A to 12.5 mV; B's only free run is track t + 1
+    # A's strap on track t takes A to 12.5 mV, and B's only free run is track t + 1
     candidates = [strap(1, 1, siemens_for(14.0, 12.5), hotspots[0].id, track=100),
                   strap(2, 2, siemens_for(13.95, 12.5), hotspots[0].id, track=101)]
     return model, settings, hotspots, candidates
@@ -62,7 +62,7 @@ def test_a_hot_spot_given_up_in_the_batch_counts_as_no_gain():
     assert [state.status for state in result.states][0] in ("saturated", "exhausted")
 
 
-# replayed rows: batch zero
+# replayed rows as batch zero
 
 def test_batch_zero_gain_is_not_credited_to_batch_one():
     """A at 14 mV. The replayed group takes it to 10 mV, then three short straps gain under 0.14 mV each."""
