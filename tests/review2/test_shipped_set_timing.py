@@ -165,6 +165,7 @@ def test_the_set_written_is_a_set_timed_exactly_as_it_ships(monkeypatch, tmp_pat
 
     # the report's timing is the shipped set's, in every scene and figure
     truth = {(row["scene"], row["figure"]): row["edited"] for row in verify.compare(START, timing_of(written))}
+    assert {(row["scene"], row["figure"]): row["edited"] for row in outcome.rows} == truth
     rows = table(tmp_path / "verify" / "timing.tsv")
     assert {row["scene"] for row in rows} == set(SCENES)
     for row in rows:
