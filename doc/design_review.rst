@@ -385,10 +385,10 @@ does not cover the row yet, most often the full-size run of the release.
        ``test_w_is_listed_unfixable_with_a_lower_bound_and_every_cell_above_the_limit_has_a_reason``,
        ``test_a_cell_lifted_above_the_limit_after_selection_gets_a_hot_spot_and_a_reason``;
        ``tests/model/test_redrawn_hotspots.py::test_a_saturated_worst_cell_leaves_a_fixable_cluster_above_the_limit_treated``;
-       open: ``test_a_late_hot_spot_inside_a_window_already_made_in_is_treated_by_the_candidates_made_there``, which
-       is marked as an expected failure, since selection scores a candidate at the worst cell of the hot spot that it
-       was made for and saturates a hot spot drawn later in that window; open: a full-size cell above 5%, since
-       none is above it at the start of the packet buffer
+       ``test_a_late_hot_spot_inside_a_window_already_made_in_is_treated_by_the_candidates_made_there``, which found
+       that selection scored a candidate at the worst cell of the hot spot it was made for and so saturated a hot
+       spot drawn later in that window (each hot spot now judges its candidates at its own worst cell); open: a
+       full-size cell above 5%, since none is above it at the start of the packet buffer
    * - 26
      - Fast corner, hold WNS 2.0 ps, endpoint E at 4.0 ps with 1.5 ps of budget. Group B by E's capture clock costs
        it 2.5 ps after extraction, group A beside E's data net gives it 0.8 ps of hold margin, and the timed set

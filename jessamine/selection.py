@@ -379,6 +379,7 @@ class Selection:
         self.generate = generate
         self.min_gain = settings.min_gain_share * float(model.cell_drops().combined.max(initial=0.0))
         self.remodel = remodel
+        self.deltas = {}
         self.reducer = model
         self.remodels = []
         self.left_out = []
@@ -735,6 +736,7 @@ class Selection:
                 worst = owner.positions[np.argmax(combined[owner.positions])]
                 own_gain = float(combined[worst] - after[worst])
             scores[index] = (valid, gain, own_gain)
+            self.deltas[index] = delta
         return scores
 
     def guarded(self):
@@ -777,9 +779,17 @@ class Selection:
             if hasattr(gate, "release"):
                 gate.release(self.candidates[index])
 
-    def useful(self, order, scores):
+    def useful(self, order, scores, worst=None):
+        """Scored candidates of the order that lower a hot spot's worst cell: the given cell, or that of the hot spot
+        each was made for. A hot spot drawn inside a window already made in takes the candidates made there, so
+        each is judged at the cell of the hot spot that it is tried for."""
         floor = self.settings.gain_floor
-        return [i for i in order if i in scores and scores[i][0] and scores[i][2] >= floor]
+        if worst is None:
+            return [i for i in order if i in scores and scores[i][0] and scores[i][2] >= floor]
+        return [i for i in order if i in scores and scores[i][0] and -self.deltas[i][worst] >= floor]
+
+    def worst_of(self, state, combined):
+        return state.positions[np.argmax(combined[state.positions])]
 
     def feasible(self, index):
         """Whether the candidate still fits beside the chosen ones and passes every gate.  A refusal
@@ -992,6 +1002,7 @@ class Selection:
 
             # shortlist: each hot spot's own best for its worst cell, then the best for the whole objective
             shortlist = []
+            self.deltas = {}
             spread = self.geometry.index()
             members = set()
             own_order = {}
@@ -1025,8 +1036,9 @@ class Selection:
                 if state.status != "active":
                     continue
                 order = own_order.get(id(state), [])
+                worst = self.worst_of(state, combined)
                 for _ in range(s.probe_rounds):
-                    if self.useful(order, scores):
+                    if self.useful(order, scores, worst):
                         break
                     rest = []
                     for index in order:
@@ -1037,7 +1049,7 @@ class Selection:
                     if not rest:
                         break
                     scores.update(self.score(model, combined, rest, objective))
-                if not self.useful(order, scores):
+                if not self.useful(order, scores, worst):
                     state.status = "saturated"
                     unscored = len([i for i in order if i not in scores])
                     log.info("batch %d: %s saturated at %.2f mV (%d candidates above the floor left unscored)",
@@ -1053,8 +1065,9 @@ class Selection:
             queues = []
             for state in active:
                 if state.status == "active":
-                    useful = [i for i in self.useful(own_order.get(id(state), []), scores) if scores[i][1] > 0]
-                    queues.append(self.by_family(sorted(useful, key=lambda i: -scores[i][2] / self.tracks[i]),
+                    worst = self.worst_of(state, combined)
+                    useful = [i for i in self.useful(own_order.get(id(state), []), scores, worst) if scores[i][1] > 0]
+                    queues.append(self.by_family(sorted(useful, key=lambda i: self.deltas[i][worst] / self.tracks[i]),
                                                  scores))
 
             # each hot spot's candidates in turn, worst hot spot first, then the rest by overall gain

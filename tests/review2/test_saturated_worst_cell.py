@@ -146,9 +146,6 @@ def test_a_cell_lifted_above_the_limit_after_selection_gets_a_hot_spot_and_a_rea
     assert len({state.id for state in states}) == len(states)
 
 
-@pytest.mark.xfail(strict=True, reason="the specification saturates a hot spot only when no candidate in its window "
-                                       "lowers its worst cell; selection scores a pool candidate at its maker's worst "
-                                       "cell and saturates D")
 def test_a_late_hot_spot_inside_a_window_already_made_in_is_treated_by_the_candidates_made_there():
     # D lies 6 um from C, beyond the 5.4 um link and inside C's window, so the strap over D's rail is made for C
     model, candidates, late = block(d_x=56000)

@@ -14,10 +14,10 @@ VSS strap to the row case of `tests/cases/remodel`.
 | `test_replay_in_session.py` | 28 | the replay judged in augment's own run, the stage table, the fit report and apply alone |
 | `test_batch_model_bar.py` | 23 | the model that ranks each batch against a snapshot of the shapes chosen so far, both nets |
 
-`test_a_late_hot_spot_inside_a_window_already_made_in_is_treated_by_the_candidates_made_there` is marked as an
-expected failure. The specification saturates a hot spot only when no candidate in its window lowers its worst
-cell, but selection scores a candidate at the worst cell of the hot spot that it was made for, so a hot spot drawn
-later inside that window is saturated with a 14 mV gain in reach.
+`test_a_late_hot_spot_inside_a_window_already_made_in_is_treated_by_the_candidates_made_there` failed on the code it
+was written against: selection judged a pool candidate at the worst cell of the hot spot it was made for, so a hot
+spot drawn later 6 um from C, inside C's window, saturated with a strap in reach that takes it from 28 to 14 mV.
+Each hot spot now judges its candidates at its own worst cell, and the test passes.
 
 ## Planted errors
 

@@ -1,0 +1,51 @@
+# Tool 2.0 on the frozen packet buffer start
+
+The 2.0 tool ran on the frozen start (sha256 ba0bc74f…) with the tool's defaults and nothing set for the block
+(`bin/jessamine -v augment designs/packet_buffer/jessamine.toml --jobs 8`). The machine was also running the
+widened start's and the header parser's flows and other test jobs, so every time below is a loaded machine's.
+
+## Run 1 (commit a095452): nothing shipped
+
+Selection drew hot spots four times and took 116 groups (95 compound, 23 on earlier batches' metal). The model put
+the worst combined drop at 6.28 mV, from 13.98 mV at the start. Round 1 then lost 32 fs of setup WNS at the fast
+corner in both modes, and the fallback lost the same. The back-out had no time for a second round, so the empty set
+shipped.
+
+| batch | line (mV) | hot spots open | new | worst before (mV) | worst after (mV) | taken |
+|---|---|---|---|---|---|---|
+| 1 | 11.18 | 2 | 0 | 13.98 | 10.29 | 16 |
+| 2 | 8.23 | 2 | 2 | 10.29 | 8.21 | 29 |
+| 3 | 6.57 | 5 | 4 | 8.21 | 6.90 | 31 |
+| 4 | 5.52 | 11 | 6 | 6.90 | 6.28 | 40 |
+
+There were two causes.
+
+- **Selection overran its cap.** Selection was capped at 600 s but took 974 s. It checked its deadline only between
+  batches, and the fourth batch made 29,683 candidates for six new hot spots. Round 1 started at 1,292 s, and the
+  refill found no room for round 2 before the limit. Selection now begins a batch only where one as long as the last
+  still ends by the deadline. It also stops after drawing hot spots if the deadline has passed (commit 0199252).
+- **A port path fell through the port clock's tree.** The fast corner's setup WNS endpoint is
+  `port[1].ingress_fifo.mem[6][20]$_DFFE_PP_/D`, on an input path. Its port delay follows the reference register
+  of port_clk (signoff's at_mean_arrival), so it had no budget. Extraction charged the fall to groups 1374 (an M5
+  strap over the M2 wires of clknet_leaf_95 and _96), 9165 (an M6 strap 28 nm in plan beside an M4 wire of
+  clknet_3_7_0) and a few others. Those couplings are two and three layers apart. The coupling table holds only
+  parallel runs on one layer and crossings on the next, so the guard saw no load on the tree. The fallback, drawn by
+  summed charge, held the same groups and failed in the same way.
+
+```
+round1    116  no  func/fast setup_wns;bypass/fast setup_wns   removed 23 groups  29 locked nets
+fallback   65  no  func/fast setup_wns;bypass/fast setup_wns   setup WNS 238.094 ps (start 238.126)
+empty       0  yes the time limit ran out before round2
+```
+
+## Run 1b (commit 0199252): the deadline held, and the same fall
+
+Selection ended at its cap after three batches (76 groups; the worst unsaturated cell at 6.90 mV in the model).
+The snapshot and the timing context took 377 s on the loaded machine, against 273 s in run 1. Round 1 and the
+fallback lost the same 32 fs at the same endpoint. Round 2 would have started after the last round start that
+leaves time for the finish, so the empty set shipped again. This confirmed the second cause.
+
+Fix (commit a07f78e): the guard charges at least 0.03 fF to every net of a port reference's clock tree that has a
+wire or via within 1 um in plan of a candidate's metal, on any layer. Extraction found up to 0.022 fF a group
+there. The first such load on a tree brings the reference's reserve, so the endpoint at the WNS refuses it. This
+closes the port clock's tree to nearby straps for as long as a port path holds the WNS of a scene.
