@@ -37,6 +37,9 @@ export SLEW_MARGIN ?= 10
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
+# the packet buffer's hooks serve every block: with no SRAM the first takes no clock pin off the tree, and the
+# second hangs none back on it before its repair
+export PRE_CTS_TCL = $(BLOCK_HOME)/../packet_buffer/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_HOME)/../packet_buffer/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 10
 export SETUP_SLACK_MARGIN ?= 50
