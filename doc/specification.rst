@@ -511,9 +511,12 @@ in reach was refused or gave no gain, is not counted.
 worst unsaturated combined drop before and after the batch (mV) and the candidates taken, under a first line
 ``#stopped:`` that names the rule that ended selection.
 
-**Time.** The deadline is ``selection_s`` after selection starts, cut where needed to the latest start of a verification
-round (see `Verification and back-out`_), so that one round and the finish still fit before ``time_limit_s``. It is
-checked before each batch, so the last batch can end after it, and the report's stage note says when it was cut. The
+**Time.** The deadline is ``selection_s`` after selection starts, cut where needed to one round's length before the
+latest start of a verification round (see `Verification and back-out`_), so that two rounds and the finish still fit
+before ``time_limit_s``, since round 1 fails in the ordinary case at full size. A batch is begun only where one as
+long as the last still ends by the deadline, and selection also stops after drawing hot spots where the deadline has
+passed, since making the candidates of new hot spots can take minutes. The report's stage note says when the
+deadline was cut. The
 unedited start is timed beside selection. The candidates that selection leaves open are ranked by their first-order gain
 for each unit of track on the final model and kept for the refill.
 
@@ -679,7 +682,12 @@ A group's gain is its first-order gain on the objective of the final model, as f
 largest delay that the guard charges it at any endpoint in any scene. Groups are taken in order of gain for each
 picosecond of charge, each with the chosen groups whose metal it lands on, while the summed charge of the whole
 fallback at every endpoint stays within a quarter of that endpoint's budget in every scene (see `Timing guard`_),
-for setup and hold alike. The sum is held rather than each group's charge, because five groups that are each under a
+for setup and hold alike. The fallback's guard also charges at least 0.03 fF to every net of a port reference's
+clock tree (see `Timing guard`_) that has a wire or via within 1 um in plan of a group's metal, on any layer: on the
+packet buffer extraction found up to 0.022 fF a group between new straps and tree wires two and three layers below
+them, which the coupling table leaves out, and the port path at the fast corner's setup WNS fell by 32 fs through
+them. Such a group puts load on the tree and meets the reference's reserve, so the fallback leaves it out wherever a
+port path holds a scene's WNS. The sum is held rather than each group's charge, because five groups that are each under a
 quarter of one endpoint's budget fail together where extraction reads a third above the estimate. A group that does
 not fit is passed over with the groups that land on its metal, and the next one is tried. The fallback is therefore
 non-empty wherever round 1 is, unless no group fits on its own. The report's notes then name the group that came
@@ -1143,7 +1151,7 @@ took 1,513 s with its stages in series: the snapshot and instance power ended at
 candidate generation at 260 s, selection (capped at 10 minutes) at 882 s, two rounds of verification at 1,154 s and
 the rule check of the changed region at 1,509 s. A round of extraction and timing was estimated at up to 5 minutes
 and the rule check took 6, so a run whose round 1 fails can pass 30 minutes before its refill. The run is therefore
-held to ``time_limit_s`` by the rules of `Verification and back-out`_: selection ends in time for a round and the
+held to ``time_limit_s`` by the rules of `Verification and back-out`_: selection ends in time for two rounds and the
 finish, the rule check of round 1's set runs beside its timing, a later round starts only where it can still end in
 time, and the fallback set timed beside round 1 leaves a non-empty set that passed where no later round does, or
 where a set pruned by the rule check cannot be timed again. The tool's defaults hold every run to 1,800 s, with 600 s

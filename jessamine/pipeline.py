@@ -30,8 +30,8 @@ UNFIXABLE_CELLS = 20
 RAIL_NETS = {POWER_NET: "power", GROUND_NET: "ground"}
 # extraction couples a new strap to signal wires a few tracks away and across layers, beyond the estimate's reach
 NEAR_UM = 1.0
-# floor of the coupling to a port reference's clock tree within NEAR_UM of a candidate (timing.TreeReach); extraction
-# found up to 0.022 fF a group beyond the coupling table on the packet buffer
+# floor of the coupling to a port reference's clock tree within NEAR_UM of a group of the fallback set
+# (timing.TreeReach); extraction found up to 0.022 fF a group beyond the coupling table on the packet buffer
 TREE_REACH_F = 0.03e-15
 
 
@@ -279,7 +279,8 @@ class RunClock:
         return self.clock() <= self.last_round_start()
 
     def selection_deadline(self, selection_s):
-        return min(self.clock() + selection_s, self.last_round_start())
+        # a failed round 1 is the ordinary case at full size, so selection leaves room for a second round
+        return min(self.clock() + selection_s, self.last_round_start() - self.round_estimate)
 
     def verification_deadline(self):
         """Deadline for the start of a verification round, or None when even round 1 would end past the limit.
@@ -425,7 +426,6 @@ class Augment:
         flags[protected] = True
         guard = timing.TimingGuard(context, config.guard_ps, config.derate, protected=flags,
                                    protected_cap_ff=config.crossing_cap_ff, timer=servers)
-        guard.near = tree_reach(snapshot, guard)
 
         replayed = []
         if self.replayed:
@@ -531,6 +531,7 @@ class Augment:
             gains = {candidate.id: -result.model.first_order(chooser.updates[index_of[candidate.id]], adjoint)
                      for candidate in result.taken}
             shared = critical.SharedGuard(context, config.guard_ps, config.derate)
+            shared.near = tree_reach(snapshot, shared)
             self.fallback = critical.fallback_set(result.taken, shared, gains)
             fallback = self.fallback.groups
             notes.append(self.fallback.note())
@@ -673,7 +674,6 @@ class Augment:
         config = self.config
         guard = timing.TimingGuard(context, config.guard_ps, config.derate, protected=flags,
                                    protected_cap_ff=config.crossing_cap_ff)
-        guard.near = tree_reach(snapshot, guard)
         self.fits, replayed = changes.replay(self.replayed, snapshot, guard, reserve, protection)
         changes.write_fit(self.out / "fit.tsv", self.fits)
         reach = round(config.window_um * int(snapshot.meta["dbu"]) / 2)
@@ -1319,7 +1319,6 @@ def apply(config, change_list, out, started=None):
         flags[protected] = True
         guard = timing.TimingGuard(context, config.guard_ps, config.derate, protected=flags,
                                    protected_cap_ff=config.crossing_cap_ff)
-        guard.near = tree_reach(snapshot, guard)
         fits, fitting = changes.replay(change_list.rows, layout, guard, reserve, protection)
         changes.write_fit(out / "fit.tsv", fits)
         fitted, skipped = changes.fit_counts(fits)

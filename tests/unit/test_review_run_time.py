@@ -176,11 +176,11 @@ def test_last_round_start_leaves_a_round_and_the_finish():
     assert not run.room_for_round()
 
 
-def test_selection_cap_is_its_own_limit_or_the_last_round_start():
+def test_selection_cap_is_its_own_limit_or_room_for_two_rounds_before_the_finish():
     clock = Clock(100.0)
     run = RunClock(run_config(), clock=clock.monotonic)
     assert run.selection_deadline(1800) == pytest.approx(1900.0)
-    assert run.selection_deadline(3500) == pytest.approx(100.0 + 3600 - 300 - 300)
+    assert run.selection_deadline(3500) == pytest.approx(100.0 + 3600 - 300 - 300 - 300)
 
 
 def test_refill_cap():

@@ -24,12 +24,13 @@ def settings(limit=1000, round_s=100, finish_s=200):
 
 # caps
 
-def test_selection_ends_in_time_for_a_round_and_the_finish():
+def test_selection_ends_in_time_for_two_rounds_and_the_finish():
     clock = FakeClock()
     run = RunClock(settings(), clock)
-    assert run.selection_deadline(600) == 600
+    assert run.selection_deadline(500) == 500
+    assert run.selection_deadline(650) == 600
     clock.now = 250
-    assert run.selection_deadline(600) == 700
+    assert run.selection_deadline(600) == 600
 
 
 def test_no_round_starts_once_it_could_not_end_before_the_finish():
