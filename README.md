@@ -15,19 +15,22 @@ candidate generation and selection are plain Python with NumPy and SciPy.
 ```
 bin/jessamine analyze designs/packet_buffer/jessamine.toml --out build/analyze
 bin/jessamine augment designs/packet_buffer/jessamine.toml --out build/augment
-bin/jessamine apply   designs/packet_buffer/jessamine.toml --changes build/augment/changes.tsv --out build/apply
+bin/jessamine augment designs/packet_buffer/jessamine_wide.toml --out build/replayed --replay build/augment/changes.tsv
+bin/jessamine apply   designs/packet_buffer/jessamine_wide.toml --changes build/augment/changes.tsv --out build/apply
 ```
 
 doc/user_guide.rst tells a block owner how to prepare the inputs of a block of their own, every configuration key,
 the commands and how to read their outputs. The rules and formats are given in doc/specification.rst and
 doc/change_list.rst, the test blocks in doc/test_blocks.rst, and doc/design_review.rst keeps the review of the plan
 with the test or run that covers each finding. The packet buffer's start is built by `make -C flow start` (reduced:
-`start-reduced`), its workload activity by `make -C flow activity`.
+`start-reduced`, netlist drop: `start-wide`, header parser: `start-parser`), its workload activity by `make -C flow
+activity` (and `activity-wide`, `activity-parser`).
 
 | folder | content |
 |---|---|
 | jessamine/ | the tool: snapshot reader and shape writer (odb/), drop model, hot spots, candidates, legality and pin access, reserve, selection, timing guard, verification with the per-group extraction, critical nets and the fallback set, rule check of the changed region, change list, report |
-| designs/packet_buffer/ | RTL, testbench, SDC, flow settings and tool configurations of the packet buffer (full and reduced) |
+| designs/packet_buffer/ | RTL, testbench, SDC, flow settings and tool configurations of the packet buffer (full, reduced, and the netlist drop with its floorplan held from the first start) |
+| designs/header_parser/ | RTL, testbench, SDC, flow settings and tool configuration of the header parser |
 | flow/ | stage runner, activity, baseline, ceiling, ECO trial, judging targets, the comparison of signoff runs and run-record tables |
 | signoff/ | signoff configurations of each block with the variants start, baseline, tool and eco |
 | tests/ | unit tests, tests/cases (inputs written here), tests/faults (planted faults) |
@@ -39,19 +42,45 @@ The test command is `make ci`, which `.ci/run` calls after it installs the Pytho
 
 | target | content |
 |---|---|
-| `make test` | builds the gcd fixture (ORFS's own gcd on a 62 um die) and runs every unit test (pytest) |
+| `make test` | builds the two gcd fixtures (ORFS's own gcd on a 62 um die, and the same netlist placed again at a higher density for the replay case) and runs every unit test (pytest), one session for each file that runs OpenROAD and one for the rest, `TEST_JOBS` (6) at a time |
 | `make faults` | plants each fault of tests/faults/faults.tsv in a copy of the checkout and requires its named check to fail |
+| `make ci-bench` | the header parser's design check and its bench runs on the RTL (signoff `--only design,bench`) |
 | `make ci-flow` | the reduced packet buffer through the stock flow and its activity, the tool on it, signoff's power, ir, slack, routing, placement, grid and frozen checks on the start and the result, the drop model against signoff's ir check on both (flow/agreement.py), and flow/compare_runs.py over both |
 
-`make ci` runs the unit tests beside the reduced flow, then the faults, the tool run and the start's judgement side
-by side, then the judgement of the result.
+`make ci` runs the unit tests and the parser's bench beside the reduced flow, then the faults, the tool run and the
+start's judgement side by side, then the judgement of the result. tests/review2 holds the tests of the second-release
+review's findings, written from the specification; its README lists the error planted by hand for each.
 
-Full-size runs are one target outside CI: `make full` builds the full packet buffer's start, activity, drop map and
-baseline, records the ceiling (selection without the timing guard), runs the tool, judges the tool's result, the
-start and the baseline with whole signoff runs (with `--record`, which renews each one's row of runs/signoff.csv),
-runs the ECO trial on the tool's result, compares the model with each judgement's ir check, and compares the three.
-Steps that need nothing of each other run side by side, and whole signoff runs one at a time, since one of them
-takes most of the machine's 47 GB while its rtl check runs.
+Full-size runs are one target outside CI: `make full` makes, for each of the packet buffer, the header parser and
+the netlist drop, the start and its activity, the start's drop map and the owner's fill (baseline), the ceiling
+(selection without the timing guard, recorded before the tool runs), the tool's run (the netlist drop's replays the
+packet buffer's change list from the same build), a whole signoff run of the start with `--record`, the checks that
+bear on a layout for the baseline and the tool's result, the ECO trial, the model against each judgement's ir check,
+and the comparison of the three, and measures how much of the netlist drop's signal routing differs from the first
+start's. Flows of the three blocks run side by side, and a whole signoff run waits on a shared lock for every flow
+and runs alone, since one of them takes most of the machine's 47 GB while its rtl check runs. The baseline and the
+tool's result share their start's RTL and netlist, so they get equiv, structure, crossings, frozen, placement,
+macros, grid, routing, antenna, power, ir, drc, lvs and every timing check, and not the checks of the RTL.
+
+## Release 2.0 (in progress)
+
+The second release meets the same bars on two runs: the header parser, and the packet buffer after a netlist drop
+that widens its scheduler, with the packet buffer's change list replayed. Neither run has been made yet: both new
+starts are still in the stock flow. What stands is below, each figure with its commit and run.
+
+| item | status | figure | run |
+|---|---|---|---|
+| tool 2.0 on the frozen packet buffer start (run 1) | shipped, judgement below | 45 groups in two batches; the tool's own snapshot of the written copy 13.98 to 8.21 mV (41.2%); round 1 and the fallback (37 groups) passed in every scene; 1,248 s on a loaded machine | run 1d, commit e19ebbe (runs/packet_buffer_tool_2.0) |
+| one set of settings | met | the block configurations differ only in files; hot spots above 0.8 of the worst unsaturated cell, drawn again before every batch | commit 2a3075c |
+| fallback non-empty at full size | met on run 1 | 37 of 45 groups, timed beside round 1, passed | run 1d |
+| estimate after every batch within 2% of its snapshot | open | updated model 2.60% (VSS) and 1.89% (VDD) of the worst drop off the rebuilt one after batch 1, 2.08% and 1.53% after batch 2; the next batch is ranked on the rebuilt model, which equals the snapshot | run 1d |
+| header parser RTL and bench | built | 26,072 cells after synthesis; signoff design, bench (9 runs), coverage (100% of lines and branches) and mutants (30 of 30, 20 of 20 in control) pass | commit 8155940, runs of signoff --only on the RTL |
+| header parser start | open | the first flow stopped in its clock-tree step (the post-CTS hook read a list that only the pre-CTS hook makes); the flow was started again at commit f2b087d and is running | - |
+| netlist drop RTL and bench | built | PB_CLASSES = 8; the bench passes all 12 runs with four and with eight classes; coverage 100%; mutants 26 of 30 (the bar) and 18 of 20 in control | commit 26ea0d7 |
+| netlist drop floorplan | held | die, core, the 12 SRAMs and the 590 signal pins equal the first start's at the widened floorplan; utilization 68.8% at floorplan against 65.2% | commit 36f941f, the running flow's 2_floorplan.odb |
+| netlist drop start | open | the flow is in its clock-tree repair | - |
+| replay after a netlist drop | built | on the gcd fixtures (a list written on one placement and replayed on another): 269 rows, 208 fit, 54 skipped with their rows, 7 by rule | tests/replay |
+| make full for the three runs | written | not yet run from a clean checkout | - |
 
 ## Release 1.0
 
@@ -117,17 +146,19 @@ Missed targets, failing checks and parts not yet built, each with its reason.
    (3.0% and 3.9% of the worst drop), since the fill changes the signal wires' capacitance and so their drivers'
    power, and `make full` exited with status 2 at its last step. The agreement figures above come from the script of commit 388ee00, which takes each database's own
    power, run on the release run's databases and judgements.
-4. **Fallback set.** In release 1.0 every chosen group on the full block lay within 1 um of a critical or clock net
-   (188 critical nets in the release run), so the fallback set timed beside round 1 was empty. The fallback is now
-   drawn by its summed estimated charge against a quarter of each endpoint's budget. It has been run on the reduced
-   block only, where it held every chosen group, and whether it is non-empty and passes at full size is not known.
-   Round 1 of the release run passed, so its back-out did not run; at full size it ran in the first trial on this
-   start (runs/packet_buffer_tool_trials).
+4. **Fallback set.** The fallback is drawn by its summed estimated charge against a quarter of each endpoint's
+   budget, and its guard charges every port-clock tree net near a group's metal (item 5). In run 1d at full size it
+   held 37 of 45 groups and passed beside round 1; round 1 passed too, so it did not ship. In runs 1 and 1b, before
+   the tree reach, it held groups beside the port clock's tree and failed with round 1 (runs/packet_buffer_tool_2.0).
 5. **Guard estimate.** Extraction moves port paths through their clock tree's reference register and nets whose
-   coupling no group shows (metal above a wire changes its coupling to other wires). The guard charges the port
-   reference tree with a reserve of the whole register-latency spread, which closes such trees to any load once a
-   port path is within that spread of the WNS. The back-out extracts up to twice the job count of groups alone as
-   supply metal to rank them; other groups keep the split of the scratch extraction.
+   coupling no group shows. The coupling table holds parallel runs on one layer and crossings on the next, while
+   extraction found up to 0.022 fF a group between new M5 and M6 straps and port_clk wires two and three layers
+   below them, and the fast corner's setup WNS, held by a port path with no budget, fell 32 fs through them in run 1.
+   The fallback's guard charges 0.03 fF to every tree net within 1 um of a group, but selection does not, since
+   every strap over the worst cell's rails (a port clock buffer) lies within 1 um of a port_clk wire (run 1c).
+   Selection therefore relies on the back-out, which now has room for a second round; it has not run at full size
+   since, because round 1 of run 1d passed. The back-out extracts up to twice the job count of groups alone as supply
+   metal to rank them; other groups keep the split of the scratch extraction.
 6. **5% bar.** It holds at the start under pin feeds, so no cell is examined for a lower bound; the bound is built
    but not exercised at full size.
 7. **signoff `ir` judges macros.** The specification judges standard cells only; flow/combined_drop.py takes the
@@ -142,26 +173,24 @@ Missed targets, failing checks and parts not yet built, each with its reason.
    held wires on the reduced block, so the trial routes free and lists the moved nets.
 10. **Rule checks.** The region check does not see a supply wire inside an SRAM obstruction away from its pins, and
     removes every group that touches a flagged marker.
-11. **CI time.** The last rehearsal took 1,602 s against the aim of 1,200 s, with full-size runs on the machine;
-    the unit tests took 893 s of it beside the reduced flow. No rehearsal has run on an idle machine this release.
+11. **CI time.** Not rehearsed at this commit, and no rehearsal has run on an idle machine. The last rehearsal (1.0)
+    took 1,602 s, with the unit tests 893 s of it beside the reduced flow. The unit tests now run as side-by-side
+    pytest sessions (708 tests in 9.5 minutes with three at a time, loaded machine), while CI gained the second gcd
+    fixture, the replay case and the parser's bench.
 12. **Run time.** Every full-size time was measured with other jobs on the machine.
-13. **Not built.** The header parser and the netlist-drop replay of the second release.
+13. **Second-release runs not made.** The header parser's and the netlist drop's starts are still in the flow, so
+    neither has been judged, frozen or given its baseline and ceiling, and the replay of run 1's change list on the
+    widened start has not run. Each such run, and `make full` of release 2.0 from a clean checkout, is open.
 14. **LVS.** The flow's `make lvs` fails as installed; signoff's lvs is used instead.
 15. **Placeholder SRAM power.** The fakeram7 Liberty files carry the same placeholder power for every size, which
     the model and signoff both load onto the macros.
-16. **Updated model against the written copy.** Selection scores a candidate by a low-rank update of its model. The
-    sign-off analysis, and the snapshot of the written copy that gives the report's after figures, places a rail's
-    nodes again when a new V2 lands on it and splits an edge where a via lands inside it, while an update joins the
-    via to the edge's nearer end. After each batch the model is now built again from the chosen shapes as the
-    snapshot reader builds it, so the next batch is ranked on a model equal to the written copy's (0.000000 mV off on
-    the reduced block, and array for array the release run's written copy at full size). Within a batch the updates
-    still lie 7.3% (VDD) and 1.9% (VSS) of the worst drop off on the reduced block (batches.tsv). A candidate that
-    the rebuilt model shows raising the batch's worst cell is left out of its batch, and up to eight near that cell
-    are tried. On the reduced block this rejects the group that raised its hot spot from 5.84 to 6.10 mV, so the
-    written-copy check no longer removes it. A group that raises another cell is still found only by the
-    written-copy check. The
-    rebuild adds 15 to 20 s a batch at full size and up to 45 s where the leave-out runs, measured outside a tool
-    run; no full-size tool run has been made with it.
+16. **Updated model within a batch.** Selection scores a candidate by a low-rank update, which joins a via to the
+    nearer end of the edge it lands in and keeps the rail's nodes, while the sign-off analysis and the snapshot split
+    the edge and place the rail's nodes again around a new V2. After each batch the model is built again from the
+    chosen shapes (equal to a snapshot of them), and the next batch is ranked on it. Within a batch the updates lie
+    up to 2.60% (VSS) of the worst drop off at full size (run 1d) and 7.3% (VDD) on the reduced block, so the bar on
+    the estimate after every batch is missed; a candidate that the rebuilt model shows raising the batch's worst cell
+    is left out of its batch. Exact updates are being built.
 17. **After figures use the start's power.** The snapshot of the written copy is solved with the start's instance
     power. Added metal changes the capacitance of the signal wires beside it and so their drivers' power: on the
     baseline's dense fill the start's power put the model 3.0% and 3.9% of the worst drop from signoff, on the tool's
@@ -172,3 +201,16 @@ Missed targets, failing checks and parts not yet built, each with its reason.
 19. **Memory.** A whole signoff run of the full block holds two yosys sessions of about 16 GB each in its rtl check,
     and 43 of the machine's 47 GB were in use during one. Whole runs therefore go one at a time in `make full`, and
     nothing else large may run beside them.
+20. **The first start's RTL changed.** packet_buffer.sv now takes its class count from PB_CLASSES, 4 by default. ORFS's
+    synthesis of it gives the frozen start's netlist line for line apart from source attributes, but its stages are
+    keyed on content, so the next `make full` builds the first start again; that it comes out bit for bit the same
+    is expected and not yet shown.
+21. **Header parser.** Its period (550 ps, repaired to a 50 ps margin) was set from a placement probe and is not yet
+    confirmed against the 5 to 10% window. It synthesises to 26,072 cells, 4.3% over the planned 25,000. Its bench
+    takes the design's default word width and rule count, and its reference model follows parsing rules written
+    with the RTL, so a shared mistake would not be caught; the flow hash alone is checked against an outside figure.
+22. **Netlist drop bench.** Mutants with eight classes reach 26 of 30, exactly the bar. The survivors include a class
+    queue's full flag that no run fills, since the 64 pages run out first.
+23. **Run time on a loaded machine.** With two flows beside it, run 1d spent 438 s on the snapshot and the timing
+    context (273 s in run 1), so selection was cut to 292 s and took two batches. The 30-minute bar is judged in the
+    release run.

@@ -49,3 +49,52 @@ Fix (commit a07f78e): the guard charges at least 0.03 fF to every net of a port 
 wire or via within 1 um in plan of a candidate's metal, on any layer. Extraction found up to 0.022 fF a group
 there. The first such load on a tree brings the reference's reserve, so the endpoint at the WNS refuses it. This
 closes the port clock's tree to nearby straps for as long as a port path holds the WNS of a scene.
+
+## Run 1c (commit a07f78e): stopped in selection
+
+With the tree reach in the selection guard, batch 1 saturated the worst hot spot at once: its worst cell is the port
+clock buffer clkbuf_4_14__f_port_clk, and every strap over its rails lies within 1 um of a port_clk wire (1,642
+candidates refused by slack budget in batch 1, against 484 in run 1). The worst cell would have stayed at 13.98 mV,
+so the run was stopped.
+
+Fix (commit e19ebbe): the tree reach moved to the fallback's guard alone, so that the fallback is a set that keeps
+clear of the port clock's tree, while selection keeps the coupling table and the back-out deals with what
+extraction finds. Selection now ends one round's length earlier than before, so that a second round fits: round 1
+failed in both runs above, and each time no room was left for round 2.
+
+## Run 1d (commit e19ebbe): 45 groups shipped
+
+Selection was cut to 292 s to leave two rounds and the finish, and it stopped at its deadline after two batches
+(352 s; the second batch ran 60 s past it). Round 1 passed in every scene, and so did the fallback of 37 of the 45
+groups. The rule check flagged nothing, and the written copy lay within 1% of the updated model at its worst cell.
+The run took 1,248 s on the loaded machine (augment's own stage table is in run1d/run/stages.tsv of the build).
+
+| batch | line (mV) | hot spots open | new | worst before (mV) | worst after (mV) | taken |
+|---|---|---|---|---|---|---|
+| 1 | 11.18 | 2 | 0 | 13.98 | 10.29 | 16 |
+| 2 | 8.23 | 2 | 2 | 10.29 | 8.21 | 29 |
+
+| figure | start | tool (its own snapshot of the written copy) |
+|---|---|---|
+| worst VDD drop | 8.07 mV | 4.38 mV |
+| worst VSS rise | 6.42 mV | 6.42 mV |
+| worst combined drop | 13.98 mV | 8.21 mV (41.2% lower) |
+| setup WNS, slow corner (tool's timing) | 58.763 ps | 58.782 ps |
+| hold WNS, fast corner (tool's timing) | 5.806 ps | 5.807 ps |
+
+```
+stage                          start_s  seconds
+snapshot and power                 5.7    228.8
+timing context                   234.5    209.6
+candidates                       446.8     41.4
+selection                        488.3    352.6   cut to 292 s to leave a round and the finish
+verification round1              848.2    196.5
+rule check of round 1's set      848.8    154.8   0 flagged groups of 45
+output                          1044.8    114.6
+snapshot of the written copy    1161.6     81.6
+```
+
+After each batch the model was built again from the chosen shapes. Before the rebuild, the updated model lay 1.89%
+(VDD) and 2.60% (VSS) of the worst drop from it after batch 1, and 1.53% and 2.08% after batch 2. The estimate
+within a batch therefore misses the 2% bar on VSS. The next batch is ranked on the rebuilt model, which equals a
+snapshot of the chosen shapes.
