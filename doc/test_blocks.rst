@@ -629,10 +629,10 @@ Clocks and modes
      - period
      - reaches
    * - parser_clk
-     - 550 ps
+     - 700 ps
      - every register, through the mux, in ``func``
    * - bypass_clk
-     - 600 ps
+     - 750 ps
      - the same, in ``bypass``
 
 The mux is one kit cell (AO22x2_ASAP7_75t_R) in ``hp_clock_mux``. The modes, the uncertainties, the derates, the port
@@ -649,7 +649,11 @@ period), so that the start lands between 5% and 10% after detailed routing. The 
 parameters and period read -48.7 ps after placement (-20.0 ps at the end of the floorplan's repair). Its worst paths
 start at the data inputs, with 40% of the period spent outside: ``in_bytes`` through the lane mask into the header
 buffer, and ``out_ready`` into the skid register. The worst path between registers (stage 1 window to stage 2) had
-41.5 ps of slack. The start's measured WNS confirms the period or changes it.
+41.5 ps of slack. The first start at 550 ps was stopped in its global route: repair there held the setup WNS at
+-67.8 ps at the slow corner, at ``frame_length[5]`` behind ``in_bytes``, with 3,956 endpoints short of the margin.
+Those input paths keep 60% of the period, so each picosecond of WNS needs about 1.7 ps of period. The period was
+raised to 700 ps (and the bypass clock to 750 ps), which gives them 90 ps more, with the same 50 ps repair margin
+(7.1% of the period). The start's measured WNS confirms the period or changes it.
 
 Resets
 ~~~~~~
@@ -690,7 +694,7 @@ against the published Receive Side Scaling example for IPv4 with ports (0x51CCC1
      - six resets, five of them in the middle of a frame, each followed by a frame and a rule offered through the
        reset and taken in the first cycle after it ends
    * - ``bypass``
-     - traffic on the bypass clock at 600 ps
+     - traffic on the bypass clock at 750 ps
    * - ``random``
      - random stalls, errors and rule writes
    * - ``workload``
@@ -725,7 +729,7 @@ masked compare (about 730 cells), and wider words need fewer capture words. Synt
      - 64
      - 25,983
 
-Four rules and 64-byte words give the count nearest the plan, and the committed 550 ps clock gives the 26,072 above.
+Four rules and 64-byte words give the count nearest the plan, and the 550 ps clock of the probe gave the 26,072 above.
 The rest is fixed by the format. By the RTL's widths, the header buffer and the stage 1 window hold about 1,700
 flip-flops, the two copies of the vector between the stages and the two at the output about 2,300, and the checksum
 terms and hash partial sums about 450.

@@ -3,16 +3,16 @@ kit = "asap7"
 cells = 25000
 
 [timing]
-max_delay_ns = 0.55
+max_delay_ns = 0.7
 
 [[timing.clock]]
 name = "*"
-period_ns = 0.6
+period_ns = 0.75
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "parser_clk"
-period_ns = 0.55
+period_ns = 0.7
 
 [[timing.port]]
 name = "*"
