@@ -75,7 +75,7 @@ starts are still in the stock flow. What stands is below, each figure with its c
 | fallback non-empty at full size | met on run 1 | 37 of 45 groups, timed beside round 1, passed | run 1d |
 | estimate after every batch within 2% of its snapshot | open | updated model 2.60% (VSS) and 1.89% (VDD) of the worst drop off the rebuilt one after batch 1, 2.08% and 1.53% after batch 2; the next batch is ranked on the rebuilt model, which equals the snapshot | run 1d |
 | header parser RTL and bench | built | 26,072 cells after synthesis; signoff design, bench (9 runs), coverage (100% of lines and branches) and mutants (30 of 30, 20 of 20 in control) pass | commit 8155940, runs of signoff --only on the RTL |
-| header parser start | open | the first flow stopped in its clock-tree step (the post-CTS hook read a list that only the pre-CTS hook makes); the flow was started again at commit f2b087d and is running | - |
+| header parser start | open | attempt 1 stopped in its clock-tree step (a hook read a list that only the pre-CTS hook makes); attempt 2 at 550 ps held -67.8 ps of setup WNS through its global-route repair and was stopped; attempt 3 at 700 ps (commit d1bf0a1) is running | runs/header_parser_start |
 | netlist drop RTL and bench | built | PB_CLASSES = 8; the bench passes all 12 runs with four and with eight classes; coverage 100%; mutants 26 of 30 (the bar) and 18 of 20 in control | commit 26ea0d7 |
 | netlist drop floorplan | held | die, core, the 12 SRAMs and the 590 signal pins equal the first start's at the widened floorplan; utilization 68.8% at floorplan against 65.2% | commit 36f941f, the running flow's 2_floorplan.odb |
 | netlist drop start | open | the flow is in its clock-tree repair | - |
@@ -205,8 +205,9 @@ Missed targets, failing checks and parts not yet built, each with its reason.
     synthesis of it gives the frozen start's netlist line for line apart from source attributes, but its stages are
     keyed on content, so the next `make full` builds the first start again; that it comes out bit for bit the same
     is expected and not yet shown.
-21. **Header parser.** Its period (550 ps, repaired to a 50 ps margin) was set from a placement probe and is not yet
-    confirmed against the 5 to 10% window. It synthesises to 26,072 cells, 4.3% over the planned 25,000. Its bench
+21. **Header parser.** Its period (700 ps, repaired to a 50 ps margin) follows a start at 550 ps that failed setup by
+    67.8 ps in global route, and is not yet confirmed against the 5 to 10% window. It synthesised to 26,072 cells at
+    550 ps, 4.3% over the planned 25,000. Its bench
     takes the design's default word width and rule count, and its reference model follows parsing rules written
     with the RTL, so a shared mistake would not be caught; the flow hash alone is checked against an outside figure.
 22. **Netlist drop bench.** Mutants with eight classes reach 26 of 30, exactly the bar. The survivors include a class
