@@ -113,7 +113,7 @@ ci-flow: ci-start
 
 # the header parser's short bench: its design check and every bench run on the RTL
 ci-bench:
-	signoff run signoff/header_parser.toml -D variant=start --only design,bench --out build/header_parser/judge/bench
+	signoff run signoff/header_parser.toml -D variant=start -j $(NUM_CORES) --only design,bench --out build/header_parser/judge/bench
 
 # the unit tests and the parser's bench run beside the reduced flow, and the planted faults, which need its netlist,
 # beside the tool
