@@ -70,7 +70,11 @@ starts are still in the stock flow. What stands is below, each figure with its c
 
 | item | status | figure | run |
 |---|---|---|---|
-| tool 2.0 on the frozen packet buffer start (run 1) | shipped, judgement below | 45 groups in two batches; the tool's own snapshot of the written copy 13.98 to 8.21 mV (41.2%); round 1 and the fallback (37 groups) passed in every scene; 1,248 s on a loaded machine | run 1d, commit e19ebbe (runs/packet_buffer_tool_2.0) |
+| tool 2.0 on the frozen packet buffer start (run 1): worst combined drop | met | signoff 13.978 to 8.214 mV (41.24%), below the baseline's 10.299 mV; no cell above 5% | run 1d, commit e19ebbe, judged with `--only` (runs/packet_buffer_tool_2.0) |
+| run 1: timing | met | setup and hold WNS and TNS of every scene no worse than the start at 1 fs (slow setup 58.763 to 58.782 ps, fast hold 5.806 to 5.807 ps) | run 1d |
+| run 1: frozen, logic and layout | met | frozen, equiv, lvs, drc, routing, grid and placement pass; electrical open on the start's slews (pending) | run 1d |
+| run 1: model | met | the written copy within 0.261% (VDD) and 0.164% (VSS) of signoff's worst drop | run 1d, flow/agreement.py |
+| run 1: run time | met on a loaded machine | 1,248 s, 45 groups in two batches, round 1 and the fallback (37 groups) passed | run 1d |
 | one set of settings | met | the block configurations differ only in files; hot spots above 0.8 of the worst unsaturated cell, drawn again before every batch | commit 2a3075c |
 | fallback non-empty at full size | met on run 1 | 37 of 45 groups, timed beside round 1, passed | run 1d |
 | estimate after every batch within 2% of its snapshot | open | updated model 2.60% (VSS) and 1.89% (VDD) of the worst drop off the rebuilt one after batch 1, 2.08% and 1.53% after batch 2; the next batch is ranked on the rebuilt model, which equals the snapshot | run 1d |

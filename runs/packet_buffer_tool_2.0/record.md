@@ -98,3 +98,38 @@ After each batch the model was built again from the chosen shapes. Before the re
 (VDD) and 2.60% (VSS) of the worst drop from it after batch 1, and 1.53% and 2.08% after batch 2. The estimate
 within a batch therefore misses the 2% bar on VSS. The next batch is ranked on the rebuilt model, which equals a
 snapshot of the chosen shapes.
+
+### Judgement of run 1d
+
+signoff ran the checks that bear on a layout on the result in a fresh process (`signoff run signoff/packet_buffer.toml
+-D variant=tool --only equiv,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,
+parasitics,slack,clocks,electrical,sdc,constrained,exceptions`), after the flow's merge step streamed the result. Every
+check passed except electrical, which is open on the start's slews (the pending list), and antenna, which the kit
+has no rules for. flow/compare_runs.py compared it with the start's and the baseline's whole runs of release 1.0
+(the same frozen databases), with TNS from the same sessions, and flow/agreement.py compared the model with signoff's
+ir output on the result with its own instance power.
+
+| bar | start | tool (signoff) |
+|---|---|---|
+| worst combined drop | 13.978 mV | 8.214 mV at clkbuf_4_13__f_abort_sync.clk, 41.24% lower |
+| against the baseline | 10.299 mV | below it |
+| cells above 5% | 0 | 0 |
+| setup WNS, slow corner, both modes | 58.763 ps | 58.782 ps |
+| setup WNS, typical and fast | 182.224, 238.126 ps | the same |
+| hold WNS, fast corner, both modes | 5.806 ps | 5.807 ps |
+| hold WNS, slow and typical | 18.980, 18.614 ps | the same |
+| TNS, setup and hold, every scene | 0 | 0 |
+| frozen, equiv, lvs, drc, routing, grid, placement | pass | pass |
+| model against signoff (the result) | | VDD 0.261%, VSS 0.164% of the worst drop |
+
+```
+worst combined drop (mV)              13.978000     8.214000
+cut of the worst combined drop (%)                 41.24
+baseline worst combined drop (mV)                10.2990
+every compared bar holds
+```
+
+![placement with the result's combined drop](tool_grid.png)
+
+The picture shows the result's placement coloured by each cell's combined drop from signoff's ir check, with the
+stock M5 and M6 straps and the added metal.
