@@ -85,6 +85,7 @@ starts are still in the stock flow. What stands is below, each figure with its c
 | netlist drop start | open | the flow is in its clock-tree repair | - |
 | replay after a netlist drop | built | on the gcd fixtures (a list written on one placement and replayed on another): 269 rows, 208 fit, 54 skipped with their rows, 7 by rule | tests/replay |
 | make full for the three runs | written | not yet run from a clean checkout | - |
+| CI | passed, over its time aim | `.ci/run` in a fresh clone with an empty build folder and HOME passed in 2,673 s beside two full-size flows, a signoff judgement and an ECO trial; the reduced block 8.781 to 5.595 mV (36.28%) with every compared bar held and the model within 0.034% of signoff | rehearsal at commit bd0c5ea |
 
 ## Release 1.0
 
@@ -177,10 +178,10 @@ Missed targets, failing checks and parts not yet built, each with its reason.
    held wires on the reduced block, so the trial routes free and lists the moved nets.
 10. **Rule checks.** The region check does not see a supply wire inside an SRAM obstruction away from its pins, and
     removes every group that touches a flagged marker.
-11. **CI time.** Not rehearsed at this commit, and no rehearsal has run on an idle machine. The last rehearsal (1.0)
-    took 1,602 s, with the unit tests 893 s of it beside the reduced flow. The unit tests now run as side-by-side
-    pytest sessions (708 tests in 9.5 minutes with three at a time, loaded machine), while CI gained the second gcd
-    fixture, the replay case and the parser's bench.
+11. **CI time.** The rehearsal at commit bd0c5ea passed in 2,673 s against the aim of 1,200 s, on a machine running two
+    full-size flows, a full-size signoff judgement and an ECO trial beside it. The longest parts were the replay case
+    on the gcd fixtures (738 s for one test file), the header parser's bench build in signoff (1,088 s, now given the
+    job count) and the reduced flow. No rehearsal has run on an idle machine this release.
 12. **Run time.** Every full-size time was measured with other jobs on the machine.
 13. **Second-release runs not made.** The header parser's and the netlist drop's starts are still in the flow, so
     neither has been judged, frozen or given its baseline and ceiling, and the replay of run 1's change list on the
