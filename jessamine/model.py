@@ -18,6 +18,17 @@ SOLVE_CHUNK = 12
 # candidates with more new nodes than this are reduced with a sparse factorization
 SMALL_REDUCTION = 48
 
+# updates on more nodes than this keep a sparse matrix
+DENSE_LIMIT = 96
+# updates on more nodes than this are scored by conjugate gradients on the factored grid, which settle in fewer
+# solves than the Woodbury identity takes, one for each node; they stop once the correction is below a share of
+# the net's worst drop
+ITERATED_ABOVE = 12
+CG_TOLERANCE = 1e-12
+CG_ITERATIONS = 200
+# an update of at most this many nodes before its new nodes are eliminated is formed on a dense matrix
+SMALL_UPDATE = 300
+
 
 class ModelError(Exception):
     pass
@@ -166,21 +177,28 @@ class NetGraph:
 
 @dataclass
 class Update:
-    """Conductance added among existing nodes of one net: a Laplacian block over `nodes`."""
+    """Conductance added among existing nodes of one net: a Laplacian block over `nodes`, dense or sparse. An
+    exact update also takes conductance away, where new metal places the grid's nodes again. footprint holds
+    (level, x0, y0, x1, y1) boxes of the grid that it was formed from, where one is known."""
     net: str
     nodes: np.ndarray
-    matrix: np.ndarray
+    matrix: object
     key: object = None
+    footprint: object = None
 
     @property
     def empty(self):
         return len(self.nodes) < 2
 
     def edges(self):
+        if sparse.issparse(self.matrix):
+            upper = sparse.triu(self.matrix, 1).tocoo()
+            keep = upper.data != 0
+            return self.nodes[upper.row[keep]], self.nodes[upper.col[keep]], -upper.data[keep]
         k = len(self.nodes)
         rows, cols = np.triu_indices(k, 1)
         conductance = -self.matrix[rows, cols]
-        keep = conductance > 0
+        keep = conductance != 0
         return self.nodes[rows[keep]], self.nodes[cols[keep]], conductance[keep]
 
 
@@ -195,6 +213,8 @@ def eliminate(nodes, matrix, inner):
     outer = ~inner
     if not outer.any():
         return nodes[:0], np.zeros((0, 0))
+    if sparse.issparse(matrix):
+        return sparse_schur(nodes, matrix, inner)
     graph = sparse.csr_matrix(np.abs(matrix) > 0)
     count, labels = csgraph.connected_components(graph, directed=False)
     anchored = np.zeros(count, dtype=bool)
@@ -297,6 +317,73 @@ def sparse_reduction(net, adjacency, node_count, key, keep=frozenset()):
     return Update(net=net, nodes=nodes[outer_index], matrix=0.5 * (reduced + reduced.T), key=key)
 
 
+def sparse_schur(nodes, matrix, inner):
+    """Schur complement of a sparse Laplacian block onto the nodes not flagged inner; inner groups with no path to
+    an outer node are dropped. The result is dense where it is small."""
+    matrix = sparse.csr_matrix(matrix)
+    outer = ~inner
+    count, labels = csgraph.connected_components(matrix, directed=False)
+    anchored = np.zeros(count, dtype=bool)
+    anchored[labels[outer]] = True
+    outer_index = np.flatnonzero(outer)
+    inner_index = np.flatnonzero(inner & anchored[labels])
+    reduced = matrix[outer_index][:, outer_index]
+    if len(inner_index):
+        # only the outer nodes next to an eliminated node take a share of the fill
+        coupling = matrix[outer_index][:, inner_index].tocsr()
+        touched = np.flatnonzero(np.diff(coupling.indptr) > 0)
+        coupling = coupling[touched]
+        block = matrix[inner_index][:, inner_index].tocsc()
+        solved = sparse_linalg.splu(block).solve(coupling.T.toarray())
+        fill = np.asarray(coupling @ solved)
+        rows, columns = np.meshgrid(touched, touched, indexing="ij")
+        reduced = reduced - sparse.csr_matrix((fill.ravel(), (rows.ravel(), columns.ravel())), shape=reduced.shape)
+    reduced = sparse.csr_matrix(0.5 * (reduced + reduced.T))
+    reduced.eliminate_zeros()
+    if reduced.shape[0] <= DENSE_LIMIT:
+        return nodes[outer_index], reduced.toarray()
+    return nodes[outer_index], reduced
+
+
+def signed_update(net, ends_a, ends_b, conductance, node_count, key=None, footprint=None):
+    """Update of a list of conductances between nodes, negative where metal is taken away. Node ids at or above
+    node_count are new nodes with no load, and are eliminated; nodes whose entries all cancel are left out."""
+    ends_a = np.asarray(ends_a, dtype=np.int64)
+    ends_b = np.asarray(ends_b, dtype=np.int64)
+    conductance = np.asarray(conductance, dtype=float)
+    keep = (ends_a != ends_b) & (conductance != 0)
+    ends_a, ends_b, conductance = ends_a[keep], ends_b[keep], conductance[keep]
+    if not np.all(np.isfinite(conductance)):
+        raise ModelError(f"update {key}: a conductance is not finite")
+    nodes = np.unique(np.r_[ends_a, ends_b])
+    a, b = np.searchsorted(nodes, ends_a), np.searchsorted(nodes, ends_b)
+    size = len(nodes)
+    if size <= SMALL_UPDATE:
+        matrix = np.zeros((size, size))
+        np.add.at(matrix, (a, a), conductance)
+        np.add.at(matrix, (b, b), conductance)
+        np.add.at(matrix, (a, b), -conductance)
+        np.add.at(matrix, (b, a), -conductance)
+        live = np.flatnonzero(np.any(matrix != 0, axis=1))
+        nodes, matrix = nodes[live], matrix[np.ix_(live, live)]
+        inner = nodes >= node_count
+        if inner.any():
+            nodes, matrix = eliminate(nodes, matrix, inner)
+        return Update(net=net, nodes=nodes, matrix=matrix, key=key, footprint=footprint)
+    matrix = sparse.coo_matrix((np.r_[conductance, conductance, -conductance, -conductance],
+                                (np.r_[a, b, a, b], np.r_[a, b, b, a])), shape=(size, size)).tocsr()
+    matrix.sum_duplicates()
+    matrix.eliminate_zeros()
+    live = np.flatnonzero(np.diff(matrix.indptr) > 0)
+    nodes, matrix = nodes[live], matrix[live][:, live]
+    inner = nodes >= node_count
+    if inner.any():
+        nodes, matrix = sparse_schur(nodes, matrix, inner)
+    elif len(nodes) <= DENSE_LIMIT:
+        matrix = matrix.toarray()
+    return Update(net=net, nodes=nodes, matrix=matrix, key=key, footprint=footprint)
+
+
 class NetSolver:
     """G u = i for one supply net, with u the drop from the supply (VDD drop or VSS rise)."""
 
@@ -347,6 +434,7 @@ class NetSolver:
         self.row[self.free_nodes] = np.arange(len(self.free_nodes))
         self.laplacian = laplacian.tocsr()
         reduced = self.laplacian[self.free_nodes][:, self.free_nodes].tocsc()
+        self.reduced = reduced
         if reduced.shape[0]:
             try:
                 self.lu = sparse_linalg.splu(reduced, permc_spec="COLAMD", diag_pivot_thresh=0.0,
@@ -392,6 +480,8 @@ class NetSolver:
         if floating.any():
             nodes, matrix = eliminate(nodes, matrix, floating)
         live = self.row[nodes] >= 0
+        if sparse.issparse(matrix):
+            return nodes[live], matrix[live][:, live]
         return nodes[live], matrix[np.ix_(live, live)]
 
     def first_order(self, update, adjoint):
@@ -399,16 +489,58 @@ class NetSolver:
         nodes, matrix = self.active_block(update)
         if len(nodes) == 0:
             return 0.0
-        return float(-adjoint[nodes] @ matrix @ self.drop[nodes])
+        return float(-adjoint[nodes] @ (matrix @ self.drop[nodes]))
+
+    def iterated(self, nodes, matrix):
+        """Change of the free nodes' drop under a large update, by conjugate gradients preconditioned with the
+        factored grid; None where they do not settle within CG_ITERATIONS."""
+        size = len(self.free_nodes)
+        rows = self.row[nodes]
+        block = sparse.coo_matrix(matrix)
+        change = sparse.csr_matrix((block.data, (rows[block.row], rows[block.col])), shape=(size, size))
+        start = self.drop[self.free_nodes]
+        scale = max(float(np.abs(start).max(initial=0.0)), 1e-30)
+        x = start.copy()
+        residual = -(change @ x)
+        z = self.lu.solve(residual)
+        direction = z.copy()
+        product = float(residual @ z)
+        for _ in range(CG_ITERATIONS):
+            if float(np.abs(z).max(initial=0.0)) <= CG_TOLERANCE * scale:
+                return x - start
+            applied = self.reduced @ direction + change @ direction
+            curvature = float(direction @ applied)
+            if curvature <= 0:
+                return None
+            step = product / curvature
+            x += step * direction
+            residual -= step * applied
+            z = self.lu.solve(residual)
+            following = float(residual @ z)
+            direction = z + (following / product) * direction
+            product = following
+        return None
 
     def exact_cell_deltas(self, updates, shares):
-        """Exact change of shares @ drop for each update taken alone (Woodbury), yielded in order."""
+        """Exact change of shares @ drop for each update taken alone, yielded in order: by the Woodbury identity,
+        or by conjugate gradients for an update on more than ITERATED_ABOVE nodes."""
         key = id(shares)
         if self.projection_key != key:
             self.projection = shares[:, self.free_nodes].tocsc()
             self.projection_key = key
         shares_free = self.projection
         blocks = [self.active_block(update) for update in updates]
+        large = {}
+        for index, (block_nodes, matrix) in enumerate(blocks):
+            if len(block_nodes) > ITERATED_ABOVE and self.lu is not None:
+                change = self.iterated(block_nodes, matrix)
+                if change is not None:
+                    large[index] = np.asarray(shares_free @ change).ravel()
+                    blocks[index] = (block_nodes[:0], None)
+        for index, delta in enumerate(self.woodbury(blocks, shares_free, shares.shape[0])):
+            yield large[index] if index in large else delta
+
+    def woodbury(self, blocks, shares_free, count):
         start = 0
         while start < len(blocks):
             stop = start
@@ -427,11 +559,12 @@ class NetSolver:
                 block_nodes, matrix = blocks[index]
                 k = len(block_nodes)
                 if k == 0:
-                    yield np.zeros(shares.shape[0])
+                    yield np.zeros(count)
                     continue
                 columns = slice(offset, offset + k)
                 offset += k
                 small = np.eye(k) + matrix @ solved[self.row[block_nodes], columns]
+                small = small.toarray() if sparse.issparse(small) else np.asarray(small)
                 x = np.linalg.solve(small, matrix @ self.drop[block_nodes])
                 yield -(projected[:, columns] @ x)
             start = stop

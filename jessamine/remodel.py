@@ -1,13 +1,17 @@
+import bisect
 import copy
+import logging
 import multiprocessing
 import time
 
 import numpy as np
 
 from jessamine import candidates as build
-from jessamine.model import NETS, DropModel, ModelError, NetGraph, Update, reduce_edges
+from jessamine.model import NETS, DropModel, ModelError, NetGraph, Update, reduce_edges, signed_update
 from jessamine.odb import discretize, write_shapes
 from jessamine.snapshot import PREFIXES
+
+log = logging.getLogger(__name__)
 
 
 # an update is carried over to a rebuilt grid by its node positions only where no edge changed within this reach
@@ -17,10 +21,570 @@ CARRY_BIN = 500
 CACHED_SETS = 6
 # a build of one net of the full packet buffer peaks at about 1.2 GB, so at most this many run at once
 PROCESSES = 4
+# updates are formed in processes of their own for at least this many candidates, this many to a piece of work
+FORKED_LEAST = 200
+FORKED_PART = 100
 
 
 class RemodelError(Exception):
     pass
+
+
+class Inexact(Exception):
+    """A change of the grid that no conductance update can give, such as a load that moves to another node."""
+
+
+TIE_SIEMENS = 1.0 / discretize.TERMINAL_OHMS
+
+
+def _touching(boxes, box):
+    """Boxes that overlap box or share a stretch of edge with it, as the sign-off analysis joins shapes."""
+    overlap_x = np.minimum(boxes[:, 2], box[2]) - np.maximum(boxes[:, 0], box[0])
+    overlap_y = np.minimum(boxes[:, 3], box[3]) - np.maximum(boxes[:, 1], box[1])
+    return (overlap_x >= 0) & (overlap_y >= 0) & ((overlap_x > 0) | (overlap_y > 0))
+
+
+def _holding(boxes, x, y):
+    return (boxes[:, 0] <= x) & (x <= boxes[:, 2]) & (boxes[:, 1] <= y) & (y <= boxes[:, 3])
+
+
+def _within(boxes, box):
+    return (boxes[:, 0] <= box[0]) & (boxes[:, 1] <= box[1]) & (boxes[:, 2] >= box[2]) & (boxes[:, 3] >= box[3])
+
+
+def _centres(boxes):
+    return np.column_stack([(boxes[:, 0] + boxes[:, 2]) // 2, (boxes[:, 1] + boxes[:, 3]) // 2])
+
+
+def _fill(boxes, step):
+    """The sign-off analysis' nodes spread over a top-layer slice, one node pitch apart from half a pitch in."""
+    found = []
+    for x0, y0, x1, y1 in boxes.tolist():
+        if x1 - x0 > y1 - y0:
+            along = np.arange(x0 + step // 2, x1 + 1, step)
+            found.append(np.column_stack([along, np.full(len(along), (y0 + y1) // 2)]))
+        else:
+            along = np.arange(y0 + step // 2, y1 + 1, step)
+            found.append(np.column_stack([np.full(len(along), (x0 + x1) // 2), along]))
+    return np.concatenate(found) if found else np.zeros((0, 2), dtype=np.int64)
+
+
+def _key_xy(keys):
+    return ((keys >> 28) & ((1 << 28) - 1)) - (1 << 27), (keys & ((1 << 28) - 1)) - (1 << 27)
+
+
+def _gather(csr, points):
+    """Rows of a (start, members) table that belong to any of the points."""
+    start, members = csr
+    low, high = start[points], start[points + 1]
+    counts = high - low
+    if not counts.sum():
+        return members[:0]
+    offsets = np.repeat(low - np.cumsum(np.r_[0, counts[:-1]]), counts)
+    return members[offsets + np.arange(counts.sum())]
+
+
+def _swept(xs, ys, shared, centre):
+    """Whether the sign-off analysis places the nodes of a slice in one sorted pass along it."""
+    if len(xs) < 2:
+        return True
+    on_line = bool((ys == ys[0]).all()) or bool((xs == xs[0]).all())
+    return on_line and not shared.any() and bool(centre.all() or not centre.any())
+
+
+def _resweep(ids, along, known, old_parent, radius):
+    """Parents of a slice's points in one pass along it, from the last old keeper before the first new point up
+    to the first old keeper after the last, where the pass falls back into step. ids are local and sorted."""
+    count = len(ids)
+    position = along.tolist()
+    parent = np.where(known, old_parent, -1)
+    new = np.flatnonzero(~known)
+    if not len(new):
+        return parent
+    keeper = known & (old_parent == ids)
+    before = np.flatnonzero(keeper[:new[0] + 1])
+    at = int(before[-1]) if len(before) else 0
+    last = int(new[-1])
+    while at < count:
+        if at > last and keeper[at]:
+            break
+        reach = position[at] + radius
+        stop = bisect.bisect_right(position, reach, lo=at + 1)
+        parent[at:stop] = ids[at]
+        at = stop
+    return parent
+
+
+def _csr(owners, count):
+    """(start, members) lists of the rows owned by each of count owners."""
+    order = np.argsort(owners, kind="stable")
+    start = np.searchsorted(owners[order], np.arange(count + 1))
+    return start, order
+
+
+def _chain(ids, xs, ys, box, ohms_square):
+    """(node a, node b, siemens) of the wire pieces along one slice, as the sign-off analysis chains its nodes."""
+    pairs = np.array(discretize._chain(xs, ys), dtype=np.int64).reshape(-1, 2)
+    length_x = np.abs(xs[pairs[:, 1]] - xs[pairs[:, 0]])
+    length_y = np.abs(ys[pairs[:, 1]] - ys[pairs[:, 0]])
+    along_x = length_x > length_y
+    length = np.where(along_x, length_x, length_y)
+    width = np.where(along_x, box[3] - box[1], box[2] - box[0])
+    valid = (length > 0) & (width > 0)
+    pairs, length, width = pairs[valid], length[valid], width[valid]
+    return ids[pairs[:, 0]], ids[pairs[:, 1]], width / (length * ohms_square)
+
+
+class LocalGrid:
+    """One supply net's network with the seeds, slices and node of every seed point that built it, from which the
+    exact change of added shapes is formed: the slices that the shapes reach are cut and their nodes placed again
+    as the sign-off analysis places them, and the update is the new wires, vias and terminal links less the old."""
+
+    def __init__(self, network, geometry, boxes, graph, metals, dbu):
+        self.metals, self.dbu, self.graph = metals, dbu, graph
+        self.shapes = np.asarray(network.shapes, dtype=np.int64).reshape(-1, 5)
+        self.top = int(self.shapes[:, 0].max())
+        self.rects = np.asarray(list(geometry.rects) + list(boxes), dtype=np.int64).reshape(-1, 5)
+        self.sources = np.asarray(network.sources, dtype=np.int64).reshape(-1, 5)
+        self.points = np.asarray(network.points, dtype=np.int64)
+        self.keys = discretize._point_key(self.points[:, 0], self.points[:, 1], self.points[:, 2])
+        self.point_node = np.asarray(network.point_node, dtype=np.int64)
+        self.holders = np.asarray(network.holders, dtype=np.int64)
+        node = self.point_node
+        self.kept = ((graph.node_x[node] == self.points[:, 1]) & (graph.node_y[node] == self.points[:, 2])
+                     & (graph.node_layer[node] == self.points[:, 0]))
+        self.node_point = np.full(graph.node_count, -1, dtype=np.int64)
+        self.node_point[node[self.kept]] = np.flatnonzero(self.kept)
+
+        # via resistors, with the point at each end
+        self.via = discretize._via_seeds(geometry.vias, metals, dbu)
+        cut_ohms = np.array([metals[level].cut_ohms for level in self.via[:, 0].tolist()])
+        self.via_g = np.where(self.via[:, 4] > 0, self.via[:, 4] / np.where(cut_ohms > 0, cut_ohms, 1.0), 0.0)
+        self.via_ends = np.column_stack([self.find(self.via[:, 0], self.via[:, 2], self.via[:, 3]),
+                                         self.find(self.via[:, 1], self.via[:, 2], self.via[:, 3])])
+        self.via_at = _csr(self.via_ends.ravel(), len(self.keys))
+
+        # terminals: instance pins, whose owner indexes the pins' instances, and source pin centres
+        terminals = np.asarray(geometry.terminals, dtype=np.int64).reshape(-1, 4)
+        self.terminal_point = self.find(terminals[:, 0], terminals[:, 1], terminals[:, 2])
+        self.terminal_owner = terminals[:, 3]
+        self.terminal_at = _csr(self.terminal_point, len(self.keys))
+        self.iterms = np.asarray(geometry.iterms, dtype=np.int64).reshape(-1, 3)
+        pins = self.terminal_owner >= 0
+        self.owner_pins = _csr(np.where(pins, self.terminal_owner, len(self.iterms)), len(self.iterms) + 1)
+        owners = np.unique(self.terminal_owner[pins])
+        if len(owners) != len(graph.load_node):
+            raise RemodelError(f"{graph.name}: {len(owners)} instances with pins, {len(graph.load_node)} loads")
+        self.owner_load = np.full(len(self.iterms), -1, dtype=np.int64)
+        self.owner_load[owners] = graph.load_node
+        self.loads = set(graph.load_node.tolist())
+        self.feed = np.asarray(graph.feed_node, dtype=np.int64)
+
+        self.slice_level, self.rect_level, self.point_index, self.lines = {}, {}, {}, {}
+
+    def find(self, level, x, y):
+        keys = discretize._point_key(level, x, y)
+        at = np.minimum(np.searchsorted(self.keys, keys), len(self.keys) - 1)
+        if len(keys) and np.any(self.keys[at] != keys):
+            raise RemodelError(f"{self.graph.name}: a seed of the network is not among its points")
+        return at
+
+    def slices(self, level):
+        """(boxes, slice ids) of one level's slices."""
+        if level not in self.slice_level:
+            index = np.flatnonzero(self.shapes[:, 0] == level)
+            self.slice_level[level] = (np.ascontiguousarray(self.shapes[index, 1:]), index)
+        return self.slice_level[level]
+
+    def slices_holding(self, level, x, y):
+        boxes, index = self.slices(level)
+        return index[_holding(boxes, x, y)]
+
+    def raw(self, level):
+        if level not in self.rect_level:
+            self.rect_level[level] = np.ascontiguousarray(self.rects[self.rects[:, 0] == level, 1:])
+        return self.rect_level[level]
+
+    def inside(self, level, box):
+        if level not in self.point_index:
+            ids = np.flatnonzero(self.points[:, 0] == level)
+            self.point_index[level] = discretize._LevelIndex(self.points[ids, 1], self.points[ids, 2], ids)
+        return self.point_index[level].inside(box)
+
+    def pieces(self, level, new):
+        """(old slice ids, old derived seeds, new slices, new derived seeds) of a level where new rectangles are
+        added, or None where each lies inside a slice, so that the slices stand. Otherwise the polygons that the
+        rectangles reach are cut again from their rectangles as read."""
+        boxes, index = self.slices(level)
+        near = (boxes[None, :, 0] <= new[:, None, 2]) & (boxes[None, :, 2] >= new[:, None, 0]) & \
+            (boxes[None, :, 1] <= new[:, None, 3]) & (boxes[None, :, 3] >= new[:, None, 1])
+        rows, columns = np.nonzero(near)
+        within = _within(boxes[columns], new[rows].T)
+        if np.bincount(rows[within], minlength=len(new)).all():
+            return None
+        hits = np.zeros(len(boxes), dtype=bool)
+        hits[columns[_touching(boxes[columns], new[rows].T)]] = True
+
+        component = hits.copy()
+        queue = np.flatnonzero(hits).tolist()
+        while queue:
+            reached = _touching(boxes, boxes[queue.pop()]) & ~component
+            component |= reached
+            queue += np.flatnonzero(reached).tolist()
+        old = index[component]
+        raw = self.raw(level)
+        members = np.zeros(len(raw), dtype=bool)
+        for box in boxes[component].tolist():
+            members |= _touching(raw, box)
+        tagged = np.column_stack([np.full(members.sum(), level), raw[members]])
+        added = np.column_stack([np.full(len(new), level), new])
+        if len(tagged):
+            before, before_edges = discretize.slice_shapes(tagged, self.metals)
+            if sorted(map(tuple, before.tolist())) != sorted(map(tuple, self.shapes[old].tolist())):
+                raise Inexact(f"level {level}: the polygons cut again differ from the network's slices")
+            gone = self.derived(level, before[:, 1:], before_edges)
+        else:
+            gone = np.zeros(0, dtype=np.int64)
+        after, after_edges = discretize.slice_shapes(np.concatenate([tagged, added]), self.metals)
+        return old, gone, after[:, 1:], self.derived(level, after[:, 1:], after_edges)
+
+    def derived(self, level, boxes, shared_edges):
+        """Seed points that the slices give themselves: centres, middles of shared edges, top-layer fill."""
+        parts = [_centres(boxes), shared_edges[:, 1:]]
+        if level == self.top:
+            parts.append(_fill(boxes, self.metals[level].node_pitch(self.dbu)))
+        found = np.concatenate(parts).reshape(-1, 2)
+        return discretize._point_key(level, found[:, 0], found[:, 1])
+
+    def line(self, index):
+        """(sorted point ids, positions along, whether the analysis placed its nodes in one pass) of a slice."""
+        found = self.lines.get(index)
+        if found is None:
+            level, *box = self.shapes[index].tolist()
+            ids = np.sort(self.inside(level, box))
+            xs, ys = self.points[ids, 1], self.points[ids, 2]
+            centre = (xs == (box[0] + box[2]) // 2) | (ys == (box[1] + box[3]) // 2)
+            swept = len(ids) > 0 and _swept(xs, ys, self.holders[ids] > 1, centre)
+            along = xs if len(ids) and (ys == ys[0]).all() else ys
+            found = (ids, along, swept, bool(centre.all()) if len(ids) else False)
+            if len(self.lines) > 4096:
+                self.lines.clear()
+            self.lines[index] = found
+        return found
+
+    def window(self, index, novel):
+        """Point ids of a slice from the last keeper before its first new point up to the keeper where one pass
+        along it falls back into step with the old pass, or None where that pass does not place its nodes."""
+        ids, along, swept, centred = self.line(index)
+        if not swept or len(ids) < 2:
+            return None
+        level, *box = self.shapes[index].tolist()
+        x, y = _key_xy(novel)
+        xs, ys = self.points[ids, 1], self.points[ids, 2]
+        horizontal = bool((ys == ys[0]).all())
+        if horizontal and not (y == ys[0]).all() or not horizontal and not (x == xs[0]).all():
+            return None
+        centre = (x == (box[0] + box[2]) // 2) | (y == (box[1] + box[3]) // 2)
+        rim = (x == box[0]) | (x == box[2]) | (y == box[1]) | (y == box[3])
+        if (centre != centred).any() or rim.any():
+            return None
+        new_along = x if horizontal else y
+        position = np.r_[along, new_along]
+        order = np.argsort(position, kind="stable")
+        position = position[order].tolist()
+        keeper = np.r_[self.kept[ids], np.zeros(len(novel), dtype=bool)][order]
+        fresh = np.flatnonzero(order >= len(ids))
+        before = np.flatnonzero(keeper[:fresh[0] + 1])
+        at = int(before[-1]) if len(before) else 0
+        first = at
+        radius = self.metals[level].node_pitch(self.dbu) // 2
+        while at < len(position):
+            if at > fresh[-1] and keeper[at]:
+                break
+            at = bisect.bisect_right(position, position[at] + radius, lo=at + 1)
+        last = position[min(at, len(position) - 1)]
+        return ids[(along >= position[first]) & (along <= last)], position[first], last, horizontal
+
+    def update(self, rects, vias, key=None):
+        """The exact update of adding rectangles (level, x0, y0, x1, y1) and vias (as the snapshot reader keeps
+        them) to this network."""
+        rects = np.asarray(rects, dtype=np.int64).reshape(-1, 5)
+        added_vias = discretize._via_seeds(list(vias), self.metals, self.dbu)
+        if len(rects) and int(rects[:, 0].max()) > self.top:
+            raise Inexact("metal above the grid's top layer spreads new nodes over it")
+        if len(added_vias) and any(not self.metals[level].cut_ohms for level in added_vias[:, 0].tolist()):
+            raise RemodelError("no resistance is given for a cut layer of the new vias")
+        added_keys = np.unique(np.r_[discretize._point_key(added_vias[:, 0], added_vias[:, 2], added_vias[:, 3]),
+                                     discretize._point_key(added_vias[:, 1], added_vias[:, 2], added_vias[:, 3])])
+        added_keys = added_keys.astype(np.int64)
+        at = np.minimum(np.searchsorted(self.keys, added_keys), len(self.keys) - 1)
+        novel = added_keys[self.keys[at] != added_keys]
+
+        # the slices that change: those cut again whole, and windows of those that gain a point
+        old_chains, new_chains, region, gone, born, cut = [], [], [], [], [], []
+        for level in np.unique(rects[:, 0]).tolist():
+            found = self.pieces(level, rects[rects[:, 0] == level, 1:])
+            if found is not None:
+                old, before, after, after_keys = found
+                for index in old.tolist():
+                    box = self.shapes[index, 1:].tolist()
+                    old_chains.append((level, box, self.inside(level, box), index))
+                    region.append(old_chains[-1][2])
+                for box in after.tolist():
+                    new_chains.append((level, box, None, None))
+                    region.append(self.inside(level, box))
+                gone.append(before)
+                born.append(after_keys)
+                cut.append(level)
+                continue
+            mine = novel[(novel >> 56) == level]
+            x, y = _key_xy(mine)
+            holding = {}
+            for point, px, py in zip(mine.tolist(), x.tolist(), y.tolist()):
+                for index in self.slices_holding(level, px, py).tolist():
+                    holding.setdefault(index, []).append(point)
+            for index, points in holding.items():
+                box = self.shapes[index, 1:].tolist()
+                span = self.window(index, np.array(points, dtype=np.int64))
+                if span is None:
+                    ids = self.inside(level, box)
+                    new_chains.append((level, box, None, None))
+                else:
+                    ids, low, high, horizontal = span
+                    new_chains.append((level, box, (low, high, horizontal), None))
+                old_chains.append((level, box, ids, index))
+                region.append(ids)
+        region = np.unique(np.concatenate(region)) if region else np.zeros(0, dtype=np.int64)
+        gone = np.unique(np.concatenate(gone)) if gone else np.zeros(0, dtype=np.int64)
+        born = np.unique(np.concatenate(born)) if born else np.zeros(0, dtype=np.int64)
+        old_slices = np.array(sorted({index for *_, index in old_chains}), dtype=np.int64)
+
+        # points of the region after
+        lost = np.setdiff1d(gone, np.r_[born, added_keys])
+        if len(lost):
+            at = np.searchsorted(self.keys, lost)
+            other = (np.diff(self.via_at[0])[at] > 0) | (np.diff(self.terminal_at[0])[at] > 0)
+            lost = lost[~other]
+            for point in at[~other].tolist():
+                level, x, y = self.points[point].tolist()
+                if np.setdiff1d(self.slices_holding(level, x, y), old_slices).size:
+                    raise Inexact("a seed of a slice that is cut again lies on a slice that is not")
+        keys = np.unique(np.r_[np.setdiff1d(self.keys[region], lost), born, novel])
+        level = keys >> 56
+        px, py = _key_xy(keys)
+        count = len(keys)
+        at = np.minimum(np.searchsorted(self.keys, keys), len(self.keys) - 1)
+        known = self.keys[at] == keys
+
+        # slices that hold each point after; only a point on the rim of a new slice can lie on another
+        holders = np.where(known, self.holders[at], 0)
+        recount = ~known
+        if cut:
+            recount |= np.isin(level, cut)
+        recount = np.flatnonzero(recount)
+        boxes_of = {}
+        for lev, box, _, _ in new_chains:
+            boxes_of.setdefault(lev, []).append(box)
+        edge = np.zeros(len(recount), dtype=bool)
+        mine = np.zeros(len(recount), dtype=np.int64)
+        for lev, boxes in boxes_of.items():
+            boxes = np.unique(np.asarray(boxes, dtype=np.int64), axis=0)
+            on = level[recount] == lev
+            x, y = px[recount][on][:, None], py[recount][on][:, None]
+            inside = (boxes[None, :, 0] <= x) & (x <= boxes[None, :, 2]) & (boxes[None, :, 1] <= y) & \
+                (y <= boxes[None, :, 3])
+            rim = inside & ((x == boxes[None, :, 0]) | (x == boxes[None, :, 2]) | (y == boxes[None, :, 1])
+                            | (y == boxes[None, :, 3]))
+            mine[on] = inside.sum(axis=1)
+            edge[on] = rim.any(axis=1) | ~inside.any(axis=1)
+        holders[recount] = mine
+        for index in recount[edge].tolist():
+            others = np.setdiff1d(self.slices_holding(int(level[index]), int(px[index]), int(py[index])), old_slices)
+            holders[index] += len(others)
+
+        # nodes placed again: in one pass along a window, or over the whole slice
+        parent = np.arange(count)
+        old_parent = np.full(count, -1, dtype=np.int64)
+        roots = self.node_point[self.point_node[at[known]]]
+        old_parent[known] = np.searchsorted(keys, self.keys[roots])
+        for number, (lev, box, span, _) in enumerate(new_chains):
+            on = np.flatnonzero((level == lev) & (px >= box[0]) & (px <= box[2]) & (py >= box[1]) & (py <= box[3]))
+            radius = self.metals[lev].node_pitch(self.dbu) // 2
+            if span is not None:
+                low, high, horizontal = span
+                along = px[on] if horizontal else py[on]
+                on = on[(along >= low) & (along <= high)]
+                new_chains[number] = (lev, box, span, on)
+                parent[on] = _resweep(on, px[on] if horizontal else py[on], known[on], old_parent[on], radius)
+                continue
+            new_chains[number] = (lev, box, span, on)
+            if len(on) < 2:
+                continue
+            xs, ys = px[on], py[on]
+            centre = (xs == (box[0] + box[2]) // 2) | (ys == (box[1] + box[3]) // 2)
+            discretize._greedy_merge((on, xs, ys), holders[on] > 1, centre, radius, parent)
+        while True:
+            grand = parent[parent]
+            if (grand == parent).all():
+                break
+            parent = grand
+        return self._assemble(key, added_vias, region, old_chains, new_chains, keys, level, px, py, known, at,
+                              parent)
+
+    def _assemble(self, key, added_vias, region, old_chains, new_chains, keys, level, px, py, known, at, parent):
+        graph = self.graph
+        count = len(keys)
+        kept = parent == np.arange(count)
+        was_kept = known & self.kept[at]
+        node = np.full(count, -1, dtype=np.int64)
+        node[kept & was_kept] = self.point_node[at[kept & was_kept]]
+        fresh = np.flatnonzero(kept & ~was_kept)
+        before = np.unique(self.point_node[region[self.kept[region]]])
+        vanished = np.setdiff1d(before, node[kept & was_kept])
+        feeds = set(self.feed.tolist())
+        if self.loads.intersection(vanished.tolist()):
+            raise Inexact("a node that carries a load is no longer placed")
+
+        # a new node on a source pin is held, as every node of the pins is
+        held = np.zeros(len(fresh), dtype=bool)
+        for lev, x0, y0, x1, y1 in self.sources.tolist():
+            held |= (level[fresh] == lev) & (px[fresh] >= x0) & (px[fresh] <= x1) & (py[fresh] >= y0) \
+                & (py[fresh] <= y1)
+        if held.any():
+            feed_x, feed_y = graph.node_x[self.feed], graph.node_y[self.feed]
+            for index in fresh[held].tolist():
+                node[index] = self.feed[int(np.argmin(np.abs(feed_x - px[index]) + np.abs(feed_y - py[index])))]
+        fresh = fresh[~held]
+
+        # new nodes take the numbers of nodes no longer placed on their level, so that few are eliminated
+        vanished = np.array([q for q in vanished.tolist() if q not in feeds], dtype=np.int64)
+        spare = graph.node_count
+        left = []
+        for lev in np.unique(np.r_[level[fresh], graph.node_layer[vanished]]).tolist():
+            mine = fresh[level[fresh] == lev]
+            theirs = vanished[graph.node_layer[vanished] == lev]
+            theirs = theirs[np.lexsort((graph.node_y[theirs], graph.node_x[theirs]))]
+            paired = min(len(mine), len(theirs))
+            node[mine[:paired]] = theirs[:paired]
+            for index in mine[paired:].tolist():
+                node[index] = spare
+                spare += 1
+            left += theirs[paired:].tolist()
+        after = node[parent]
+
+        def node_after(points):
+            if not count:
+                return self.point_node[points]
+            local = np.minimum(np.searchsorted(keys, self.keys[points]), count - 1)
+            inside = keys[local] == self.keys[points]
+            return np.where(inside, after[local], self.point_node[points])
+
+        def node_of_key(wanted):
+            local = np.minimum(np.searchsorted(keys, wanted), max(count - 1, 0))
+            inside = keys[local] == wanted if count else np.zeros(len(wanted), dtype=bool)
+            found = np.minimum(np.searchsorted(self.keys, wanted), len(self.keys) - 1)
+            if not np.all(inside | (self.keys[found] == wanted)):
+                raise RemodelError(f"{graph.name}: a new via's end is neither new nor a point of the network")
+            return np.where(inside, after[local] if count else 0, self.point_node[found])
+
+        ends_a, ends_b, siemens = [], [], []
+
+        def add(a, b, g, sign):
+            ends_a.append(np.asarray(a, dtype=np.int64))
+            ends_b.append(np.asarray(b, dtype=np.int64))
+            siemens.append(sign * np.asarray(g, dtype=float))
+
+        # wire pieces along every slice that was placed again
+        for lev, box, ids, _ in old_chains:
+            ids = np.sort(ids[self.kept[ids]])
+            if len(ids) > 1:
+                a, b, g = _chain(ids, self.points[ids, 1], self.points[ids, 2], box, self.metals[lev].ohms_square)
+                add(self.point_node[a], self.point_node[b], g, -1.0)
+        for lev, box, _, ids in new_chains:
+            ids = ids[kept[ids]]
+            if len(ids) > 1:
+                a, b, g = _chain(ids, px[ids], py[ids], box, self.metals[lev].ohms_square)
+                add(node[a], node[b], g, 1.0)
+
+        # vias whose ends now fold into other nodes, and the new vias
+        rows = changed = np.zeros(0, dtype=np.int64)
+        if len(region):
+            changed = region[node_after(region) != self.point_node[region]]
+            rows = np.unique(_gather(self.via_at, changed) // 2)
+        if len(rows):
+            ends = self.via_ends[rows]
+            old_ends = self.point_node[ends]
+            new_ends = np.column_stack([node_after(ends[:, 0]), node_after(ends[:, 1])])
+            moved = np.any(old_ends != new_ends, axis=1) & (self.via_g[rows] > 0)
+            add(old_ends[moved, 0], old_ends[moved, 1], self.via_g[rows[moved]], -1.0)
+            add(new_ends[moved, 0], new_ends[moved, 1], self.via_g[rows[moved]], 1.0)
+        if len(added_vias):
+            bottom = node_of_key(discretize._point_key(added_vias[:, 0], added_vias[:, 2], added_vias[:, 3]))
+            upper = node_of_key(discretize._point_key(added_vias[:, 1], added_vias[:, 2], added_vias[:, 3]))
+            cut_ohms = np.array([self.metals[lev].cut_ohms for lev in added_vias[:, 0].tolist()])
+            good = added_vias[:, 4] > 0
+            add(bottom[good], upper[good], added_vias[good, 4] / cut_ohms[good], 1.0)
+
+        # pins whose shapes' nodes moved: one node moves the load, several move the links of its own node
+        owners = np.unique(self.terminal_owner[_gather(self.terminal_at, changed)])
+        pin_start, pin_rows = self.owner_pins
+        for owner in owners[owners >= 0].tolist():
+            points = self.terminal_point[pin_rows[pin_start[owner]:pin_start[owner + 1]]]
+            old_roots = np.unique(self.point_node[points])
+            new_roots = np.unique(node_after(points))
+            if np.array_equal(old_roots, new_roots):
+                continue
+            if len(old_roots) == 1 or len(new_roots) == 1:
+                raise Inexact(f"the load of pin owner {owner} moves to another node")
+            load = self.owner_load[owner]
+            add(np.full(len(old_roots), load), old_roots, np.full(len(old_roots), TIE_SIEMENS), -1.0)
+            add(np.full(len(new_roots), load), new_roots, np.full(len(new_roots), TIE_SIEMENS), 1.0)
+
+        # a node no longer placed is tied to the node that took its seed, which leaves it without current
+        for q in left:
+            point = self.node_point[q]
+            target = node_after(np.array([point]))[0] if point >= 0 else -1
+            if target < 0 or target == q:
+                rooted = region[self.point_node[region] == q]
+                targets = node_after(rooted) if len(rooted) else np.zeros(0, dtype=np.int64)
+                targets = targets[targets != q]
+                if not len(targets):
+                    raise Inexact(f"no node takes the place of node {q}")
+                target = targets[0]
+            add([q], [target], [TIE_SIEMENS], 1.0)
+
+        return self._update(key, ends_a, ends_b, siemens, keys, level, px, py, node, fresh)
+
+    def _update(self, key, ends_a, ends_b, siemens, keys, level, px, py, node, fresh):
+        graph = self.graph
+        if not ends_a:
+            return signed_update(graph.name, [], [], [], graph.node_count, key=key,
+                                 footprint=np.zeros((0, 3), dtype=np.int64))
+        a, b, g = np.concatenate(ends_a), np.concatenate(ends_b), np.concatenate(siemens)
+        low, high = np.minimum(a, b), np.maximum(a, b)
+
+        # each pair's conductance before and after is summed in one order, so that a pair that did not change
+        # cancels exactly
+        sign = g > 0
+        order = np.lexsort((np.abs(g), sign, high, low))
+        low, high, g, sign = low[order], high[order], g[order], sign[order]
+        first = np.r_[True, (low[1:] != low[:-1]) | (high[1:] != high[:-1]) | (sign[1:] != sign[:-1])]
+        total = np.add.reduceat(g, np.flatnonzero(first))
+        low, high = low[first], high[first]
+        pair = np.r_[True, (low[1:] != low[:-1]) | (high[1:] != high[:-1])]
+        change = np.add.reduceat(total, np.flatnonzero(pair))
+        low, high = low[pair], high[pair]
+        ends = np.column_stack([low, high])
+        inner = ends >= graph.node_count
+        if inner.any():
+            positions = {int(node[index]): (int(level[index]), int(px[index]), int(py[index]))
+                         for index in fresh.tolist() if node[index] >= graph.node_count}
+        nodes = np.unique(ends[~inner])
+        footprint = np.column_stack([graph.node_layer[nodes].astype(np.int64), graph.node_x[nodes],
+                                     graph.node_y[nodes]])
+        if inner.any():
+            footprint = np.concatenate([footprint, np.array(list(positions.values()), dtype=np.int64)])
+        return signed_update(graph.name, low, high, change, graph.node_count, key=key, footprint=footprint)
 
 
 _FORKED = None
@@ -30,6 +594,12 @@ def _forked_network(index):
     rebuilder, work = _FORKED
     net, planned = work[index]
     return rebuilder.network(net, planned)
+
+
+def _forked_updates(part):
+    model, candidates = _FORKED
+    found = [model.reduce(candidate) for candidate in candidates[part]]
+    return found, model.inexact, model.unanchored
 
 
 def point_keys(graph):
@@ -77,6 +647,21 @@ class Transfer:
                 mask[x0:x1 + 1, y0:y1 + 1] = True
             self.bins[level] = ((int(origin[0]), int(origin[1])), mask)
 
+    def moved_any(self, points):
+        """Whether any row of a (level, x, y) array lies in a bin within reach of a changed edge."""
+        points = np.asarray(points, dtype=np.int64).reshape(-1, 3)
+        for level in np.unique(points[:, 0]).tolist():
+            found = self.bins.get(level)
+            if found is None:
+                continue
+            (x0, y0), mask = found
+            mine = points[points[:, 0] == level]
+            bx, by = mine[:, 1] // CARRY_BIN - x0, mine[:, 2] // CARRY_BIN - y0
+            inside = (bx >= 0) & (bx < mask.shape[0]) & (by >= 0) & (by < mask.shape[1])
+            if mask[bx[inside], by[inside]].any():
+                return True
+        return False
+
     def moved(self, points):
         """Whether any (level, x, y) point lies in a bin within reach of a changed edge."""
         for level, x, y in points:
@@ -107,13 +692,26 @@ def effective_cuts(classes, box):
 
 class Rebuilt(DropModel):
     """A drop model built from the start's shapes and the chosen ones, as a snapshot of the written copy would
-    be. Candidates are joined to its own nodes, so reduce() wires each one again from its rows."""
+    be. reduce() forms a candidate's exact update on it from the local grid of its net, and where none can be
+    formed, wires the candidate to its nodes as release 1.0 did."""
 
-    def __init__(self, power, ground, inst_current, inst_kind, volts, updates=(), anchoring=None):
+    def __init__(self, power, ground, inst_current, inst_kind, volts, updates=(), anchoring=None, grids=None,
+                 added=None, jobs=1):
         super().__init__(power, ground, inst_current, inst_kind, volts, updates)
         self.made_anchoring = anchoring
+        self.made_grids = grids
+        self.added = added
+        self.jobs = jobs
         self.transfers = {}
         self.unanchored = set()
+        self.inexact = {}
+
+    def grid(self, net):
+        if self.made_grids is None:
+            return None
+        if callable(self.made_grids):
+            self.made_grids = self.made_grids()
+        return self.made_grids[net]
 
     @property
     def anchoring(self):
@@ -124,9 +722,10 @@ class Rebuilt(DropModel):
 
     def extended(self, updates):
         model = Rebuilt(self.graphs["power"], self.graphs["ground"], self.inst_current, self.inst_kind, self.volts,
-                        self.updates + list(updates), self.made_anchoring)
+                        self.updates + list(updates), self.made_anchoring, self.made_grids, self.added, self.jobs)
         model.transfers = self.transfers
         model.unanchored = self.unanchored
+        model.inexact = self.inexact
         return model
 
     def follow(self, previous):
@@ -149,7 +748,9 @@ class Rebuilt(DropModel):
             return None
         if transfer.moved(self.landings(candidate)):
             return None
-        return Update(net=update.net, nodes=nodes, matrix=update.matrix, key=update.key)
+        if update.footprint is not None and transfer.moved_any(update.footprint):
+            return None
+        return Update(net=update.net, nodes=nodes, matrix=update.matrix, key=update.key, footprint=update.footprint)
 
     def landings(self, candidate):
         """(level, x, y) of both ends of every via of the candidate."""
@@ -170,6 +771,13 @@ class Rebuilt(DropModel):
         net = candidate.net
         if net not in self.graphs:
             raise ModelError(f"candidate {candidate.id}: unknown net {net!r}")
+        grid = self.grid(net)
+        if grid is not None:
+            rects, vias = self.added([candidate], net)
+            try:
+                return grid.update(rects, vias, key=candidate.id)
+            except Inexact as error:
+                self.inexact[candidate.id] = str(error)
         try:
             _, edges, _ = build.wiring(self.anchoring, candidate.rows, net)
         except build.CandidateError:
@@ -177,6 +785,48 @@ class Rebuilt(DropModel):
             self.unanchored.add(candidate.id)
             return Update(net=net, nodes=np.zeros(0, dtype=np.int64), matrix=np.zeros((0, 0)), key=candidate.id)
         return reduce_edges(net, edges, self.graphs[net].node_count, key=candidate.id)
+
+    def reduce_all(self, candidates):
+        """The updates of many candidates, formed side by side in processes of their own where jobs allow."""
+        global _FORKED
+        candidates = list(candidates)
+        if self.jobs < 2 or len(candidates) < FORKED_LEAST:
+            return [self.reduce(candidate) for candidate in candidates]
+        for net in NETS:
+            self.grid(net)
+        processes = min(self.jobs, PROCESSES)
+        parts = [slice(start, start + FORKED_PART) for start in range(0, len(candidates), FORKED_PART)]
+        _FORKED = (self, candidates)
+        try:
+            with multiprocessing.get_context("fork").Pool(processes) as pool:
+                found = pool.map(_forked_updates, parts, chunksize=1)
+        finally:
+            _FORKED = None
+        updates = []
+        for part, inexact, unanchored in found:
+            updates += part
+            self.inexact.update(inexact)
+            self.unanchored.update(unanchored)
+        return updates
+
+    def reduce_set(self, candidates):
+        """The exact update of each net for a set of candidates added together, where metal of one can change the
+        nodes that another lands on; None where one can't be formed."""
+        found = []
+        for net in NETS:
+            mine = [candidate for candidate in candidates if candidate.net == net]
+            if not mine:
+                continue
+            grid = self.grid(net)
+            if grid is None:
+                return None
+            rects, vias = self.added(mine, net)
+            try:
+                found.append(grid.update(rects, vias, key=tuple(candidate.id for candidate in mine)))
+            except Inexact as error:
+                log.warning("the batch's update of the %s grid is not exact (%s)", net, error)
+                return None
+        return found
 
 
 class Rebuilder:
@@ -204,6 +854,8 @@ class Rebuilder:
         self.read = {net: discretize.unpack({key: arrays[PREFIXES[net] + key] for key in discretize.RAW_KEYS})
                      for net in NETS}
         self.cache = {net: {(): start.graphs[net]} for net in NETS}
+        self.built = {net: {} for net in NETS}
+        self.grids = {}
         self.indexes = {}
         self.landing_cache = {}
 
@@ -230,6 +882,48 @@ class Rebuilder:
             rects += [(level, *box) for level, box in metals]
             vias.append((levels[0], levels[-1], bbox, (x, y), cuts, counts))
         return rects, vias, wires
+
+    def added(self, candidates, net):
+        """(rectangles, vias) of the shapes that a set of candidates adds to one net, as the snapshot reader finds
+        them in the written copy."""
+        planned = write_shapes.plan(build.number_rows(candidates), self.meta)
+        rects, vias, _ = self.shapes([entry for entry in planned if entry["net"] == self.names[net]])
+        return rects, vias
+
+    def geometry(self, net, planned, network):
+        """The shapes of a built network, with the source terminals that its last run placed."""
+        read, boxes, _ = self.read[net]
+        rects, vias, _ = self.shapes(planned)
+        sources = [(level, (x0 + x1) // 2, (y0 + y1) // 2, -1 - index)
+                   for index, (level, x0, y0, x1, y1) in enumerate(network.sources)]
+        return discretize.Geometry(rects=read.rects + rects, vias=read.vias + vias,
+                                   terminals=list(read.terminals) + sources, iterms=read.iterms), boxes
+
+    def local(self, net, key, entry, graph):
+        """The local grid of one net of a built set, from its (network, planned rows)."""
+        found = self.grids.get((net, key))
+        if found is None or found.graph is not graph:
+            network, planned = entry
+            geometry, boxes = self.geometry(net, planned, network)
+            found = LocalGrid(network, geometry, boxes, graph, self.metals, self.dbu)
+            self.grids = {other: grid for other, grid in self.grids.items() if other[0] != net}
+            self.grids[(net, key)] = found
+        return found
+
+    def start_grids(self):
+        """The start's networks built here once, which must be the snapshot's own, for exact updates on it."""
+        missing = [net for net in NETS if () not in self.built[net]]
+        if missing:
+            for net, network in zip(missing, self.networks([(net, []) for net in missing])):
+                graph, built = self.start.graphs[net], self.graph(net, network)
+                same = all(np.array_equal(getattr(graph, name), getattr(built, name))
+                           for name in ("node_x", "node_y", "node_layer", "edge_a", "edge_b", "edge_kind",
+                                        "feed_node", "load_node", "load_inst"))
+                if not same or not np.allclose(graph.edge_g, built.edge_g, rtol=1e-12, atol=0):
+                    raise RemodelError(f"{self.names[net]}: the network built from the snapshot's shapes as read is "
+                                       "not the snapshot's own, so no update can be formed exactly on it")
+                self.built[net][()] = (network, [])
+        return {net: self.local(net, (), self.built[net][()], self.start.graphs[net]) for net in NETS}
 
     def network(self, net, planned):
         read, boxes, wires = self.read[net]
@@ -291,18 +985,28 @@ class Rebuilder:
                     work[(net, key)] = mine
         for (net, key), network in zip(work, self.networks([(net, work[(net, key)]) for net, key in work])):
             self.cache[net][key] = self.graph(net, network)
+            self.built[net][key] = (network, work[(net, key)])
 
         found = []
         for chosen_keys in keys:
             graphs = {net: self.cache[net][chosen_keys[net]] for net in NETS}
+            entries = {net: self.built[net].get(chosen_keys[net]) for net in NETS}
+
+            def grids(chosen_keys=chosen_keys, entries=entries, graphs=graphs):
+                return {net: self.local(net, chosen_keys[net], entries[net], graphs[net]) if chosen_keys[net]
+                        else self.start_grids()[net] for net in NETS}
             found.append(Rebuilt(graphs["power"], graphs["ground"], self.start.inst_current, self.start.inst_kind,
-                                 self.start.volts, anchoring=lambda graphs=graphs: self.anchoring(graphs)))
+                                 self.start.volts, anchoring=lambda graphs=graphs: self.anchoring(graphs),
+                                 grids=grids, added=self.added, jobs=self.jobs))
 
         # a few sets are kept, since a leave-out builds the batch's set less one candidate, then the set again
         for net in NETS:
             cache = self.cache[net]
             while len(cache) > CACHED_SETS:
-                del cache[next(key for key in cache if key != ())]
+                old = next(key for key in cache if key != ())
+                del cache[old]
+                self.built[net].pop(old, None)
+                self.grids.pop((net, old), None)
         return found
 
     def anchoring(self, graphs):
@@ -345,4 +1049,5 @@ def remodeller(rebuilder, names):
         return rebuilt, figures
 
     remodel.many = rebuilder.models
+    remodel.start = lambda: rebuilder.model([])
     return remodel

@@ -379,7 +379,9 @@ class Selection:
         self.generate = generate
         self.min_gain = settings.min_gain_share * float(model.cell_drops().combined.max(initial=0.0))
         self.remodel = remodel
-        self.reducer = model
+        # with a rebuilt model behind it, each update is formed exactly on the start's own network
+        start = getattr(remodel, "start", None)
+        self.reducer = start() if start is not None else model
         self.remodels = []
         self.left_out = []
         self.leave_out_s = 0.0
@@ -398,7 +400,7 @@ class Selection:
         ids = [c.id for c in self.candidates]
         if len(set(ids)) != len(ids):
             raise SelectionError("candidate ids are not unique")
-        self.updates = [model.reduce(c) for c in self.candidates]
+        self.updates = self.formed(self.candidates)
         self.tracks = np.array([track_length(c, settings.track_floor) for c in self.candidates])
         self.geometry = Geometry(self.candidates, rules)
         self.extent = extents(self.geometry.shapes)
@@ -524,7 +526,7 @@ class Selection:
             raise SelectionError("regenerated candidate ids are not unique")
         first = len(self.candidates)
         self.candidates += fresh
-        self.updates += [self.reducer.reduce(c) for c in fresh]
+        self.updates += self.formed(fresh)
         self.tracks = np.concatenate([self.tracks, [track_length(c, self.settings.track_floor) for c in fresh]])
         self.geometry.extend(fresh)
         boxes, valid = extents(self.geometry.shapes[first:])
@@ -576,9 +578,15 @@ class Selection:
         if carry is not None:
             model.follow(self.reducer)
         self.reducer = model
-        for index in np.flatnonzero(~(self.unavailable | self.chosen)):
+        again = []
+        for index in np.flatnonzero(~(self.unavailable | self.chosen)).tolist():
             carried = carry(self.candidates[index], self.updates[index]) if carry is not None else None
-            self.updates[index] = carried if carried is not None else model.reduce(self.candidates[index])
+            if carried is None:
+                again.append(index)
+            else:
+                self.updates[index] = carried
+        for index, update in zip(again, self.formed([self.candidates[i] for i in again])):
+            self.updates[index] = update
         seconds = time.monotonic() - began
         self.remodels.append(dict(figures, batch=number, taken=taken, groups=len(self.committed), seconds=seconds,
                                   left_out=self.left_out, leave_out_s=self.leave_out_s))
@@ -838,7 +846,7 @@ class Selection:
         passes = 0
         guarded = self.guarded()
         while True:
-            trial = model.extended([self.updates[i] for i in accepted])
+            trial = model.extended(self.together(model, accepted))
             after = trial.cell_drops().combined
             if accepted and raises(combined, after, s.limit, s.tolerance, guarded):
                 deltas = trial.exact_cell_deltas([negated(self.updates[i]) for i in accepted])
@@ -873,6 +881,24 @@ class Selection:
                     self.reject(index, "limit")
                     continue
             return trial, accepted
+
+    def formed(self, candidates):
+        """Updates of candidates on the model that the next batch is ranked on."""
+        many = getattr(self.reducer, "reduce_all", None)
+        if many is not None:
+            return many(candidates)
+        return [self.reducer.reduce(c) for c in candidates]
+
+    def together(self, model, indices):
+        """Updates of a batch taken together: one exact update of each net where the model is the grid that the
+        updates were formed on, since metal of one candidate can move the nodes that another lands on."""
+        joint = getattr(self.reducer, "reduce_set", None)
+        if joint is not None and indices and not model.updates and \
+                all(model.graphs[net] is self.reducer.graphs[net] for net in model.graphs):
+            found = joint([self.candidates[i] for i in indices])
+            if found is not None:
+                return found
+        return [self.updates[i] for i in indices]
 
     def worse_when_built(self, trial, accepted):
         """A candidate of the batch that the rebuilt model shows raising its worst standard cell, or None.

@@ -57,6 +57,10 @@ class Network:
     wired: np.ndarray  # nodes that carry a wire or via resistor (PSM's current file lists only these)
     shapes: list  # (level, x0, y0, x1, y1) after slicing
     sources: list = field(default_factory=list)  # the source pins that hold the feed nodes
+    # every seed point (level, x, y) in key order, the node that it folded into, and the slices that hold it
+    points: np.ndarray = None
+    point_node: np.ndarray = None
+    holders: np.ndarray = None
 
 
 class GridError(Exception):
@@ -469,7 +473,8 @@ def build(geometry, metals, dbu, sliced=None):
         feed_node=np.array(sorted(feeds), dtype=np.int32),
         load_node=load_node.astype(np.int32), load_inst=iterms[owners, 0].astype(np.int32) if len(owners) else
         np.zeros(0, dtype=np.int32),
-        load_share=np.ones(len(owners)), wired=wired, shapes=shapes, sources=list(geometry.sources))
+        load_share=np.ones(len(owners)), wired=wired, shapes=shapes, sources=list(geometry.sources),
+        points=points, point_node=node_of[parent], holders=holders)
 
 
 def source_box(level, x, y, wires):
