@@ -341,22 +341,53 @@ pins that are held and the wires that a source follows when it is stretched. The
 sheet resistance and the cut resistance above) is kept with them. A grid can therefore be built again in Python,
 with no database, by the same code and from the same shapes, with new shapes added.
 
-**Rebuilt model.** A candidate is scored by an update of the model, which joins each of its vias to the nearer end of
-the edge that it lands in, with the metal between in series. The sign-off analysis does not: it splits the edge at
-the landing, folds nodes that lie within half a node pitch of each other (ten tracks of the layer) into the first
-one placed, and places a rail's nodes again around a new V2, which moves the nodes of the rail's V1 arrays. After
-each batch of selection, the model is therefore built again from the start's shapes as read and the shapes of every
-candidate chosen so far, as the change rows write them (wires as boxes, each via as its cut array and the metal
-below and above it). Only a net that gained shapes since the last build is built again, and the two nets are built
-in processes of their own. The rebuilt model is the model of a snapshot of the written copy, node for node and edge
-for edge, and the next batch is ranked and scored on it.
+**Rebuilt model.** After each batch of selection, the model is built again from the start's shapes as read and the
+shapes of every candidate chosen so far, as the change rows write them (wires as boxes, each via as its cut array and
+the metal below and above it). Only a net that gained shapes since the last build is built again, and the two nets
+are built in processes of their own. The rebuilt model is the model of a snapshot of the written copy, node for node
+and edge for edge, and the next batch is ranked and scored on it.
 
-Each open candidate's update is then formed on the nodes of the rebuilt grid. Where no edge of the grid changed
-within 2 um of any of the candidate's vias, on the via's own metal levels, its update keeps its conductances and only
-takes the new node numbers. Every other candidate is wired again from its rows, and one whose vias no longer meet a
-node of its net scores nothing.
+**Updates.** A candidate is scored by an update of the current model, a block of conductance changes among the nodes
+of its grid, and the update changes the grid exactly as a snapshot of the written shapes would. The sign-off analysis
+cuts each polygon of a net into slices and seeds a node at every via, pin terminal, slice centre and middle of an
+edge that two slices share. It folds a node that lies within half a node pitch (ten tracks of the layer) of one kept
+before it into that one, and joins each slice's nodes by wire pieces. A via that lands inside a wire piece therefore
+splits it at the landing. A V2 that lands on an M2 rail past the reach of the rail node before it takes a node of its
+own, and the rail's nodes after it are placed again, on the stock grid 36 nm to the left, up to the node where the
+pass along the rail falls back into step with the old one, which can be the end of the rail. Release 1.0 joined each
+via to the nearer end of the wire piece that it lands in and kept the old rail nodes.
 
-After each batch the updated model (the model that scored the batch, with the batch's updates) is compared with the
+Each build keeps, for every seed point, the node that it folded into and the number of slices that hold it, and the
+update is formed from that record. A slice that a new shape reaches past is cut again from the rectangles of its
+polygon as read. A slice that gains a seed has its nodes placed again, in one pass along a rail or strap from the
+last node before the first new seed to the node where the pass falls back into step, or over the whole slice where
+the analysis places them otherwise. The update is the new wire pieces, vias and pin links of these slices less the
+old ones, each pair's sums taken in one order, so that a piece that did not change cancels exactly. A node that is
+no longer placed takes the number of a new node on its level, or is tied by 1 mohm to the node that took its seed,
+which leaves it without current. A new node on a held pin is held. The candidate's other new nodes carry no current
+and are eliminated onto the grid's nodes.
+
+An update holds a few to a few tens of nodes where its vias land among the grid's nodes, and two nodes (M1 and M2)
+for every 216 nm of rail whose nodes are placed again, up to about 3,500 on the full packet buffer. An update of more
+than 96 nodes keeps a sparse matrix. One of more than 12 nodes is scored by conjugate gradients preconditioned with
+the factored grid, which settle to 1e-12 of the net's worst drop in 3 to 45 solves, where the Woodbury identity takes
+one solve for each node. One that does not settle in 200 steps is scored by the Woodbury identity.
+
+An update that no change of conductance can give stops the exact forming for that candidate: a node that carries a
+load is no longer placed, or a pin of an instance folds into another node, which would move the instance's current.
+Such a candidate is wired to the nearer node as in release 1.0, and the log counts it. Neither happens with the
+tool's layers on the stock grid, whose cell pins lie on M1.
+
+The candidates of one batch can change the same slices (two vias in one wire piece, or two V2 on one rail), so their
+updates do not add up. The batch is therefore settled on one update of each net, formed from the shapes of all its
+candidates together, and the updated model after the batch equals the rebuilt one to the precision of the solver.
+
+Each open candidate's update is then formed again on the rebuilt grid, unless no edge of the grid changed within
+2 um of any node of the update or of its vias, on the same metal level. Such an update keeps its conductances and
+only takes the new node numbers. Updates are formed in up to ``jobs`` processes, at most four, where there are at
+least 200 to form.
+
+After each batch the updated model (the model that scored the batch, with the batch's update) is compared with the
 rebuilt one at every standard cell. ``batches.tsv`` gives, for each batch, the candidates taken, the groups chosen so
 far, the worst combined drop of both models, the largest difference on each net in millivolts, as a share of that
 net's worst drop in the rebuilt model and at which cell, the candidates left out of the batch on the rebuilt model
@@ -441,9 +472,8 @@ Candidates are ranked by their first-order benefit from one adjoint solve. The o
 smooth maximum of the combined drop plus the total excess of combined drop above the drop limit. The gradient of Φ
 with respect to the conductance g of an edge between nodes a and b is -(λa - λb)(va - vb), where λ solves the
 transposed system with dΦ/dv on the right. A strap has no load, so it reduces to conductances between its anchors.
-The best candidates are then scored exactly with a low-rank update of the factorization. An update joins the nodes
-of the current model as they are, so the figure that scores a candidate can differ from that of the written copy by
-what the sign-off analysis does at the candidate's own landings (see `Drop model`_).
+The best candidates are then scored exactly with an update of the factorization, which changes the grid as a
+snapshot of the written shapes would (see `Drop model`_).
 
 Candidates are taken in batches of ``batch`` by exact benefit for each unit of track that they consume. A taken
 candidate excludes its neighbours on adjacent tracks until the next batch, as in the move-and-fix rule for pads in
@@ -484,8 +514,8 @@ are each left out of a rebuild, those with a V2 whose centre lies on the cell's 
 through the cell's load node on that net), then by plan distance from the cell's load node, at most eight. The
 rebuilds are made side by side in up to ``jobs`` processes, at most four. The candidate whose leave-out lowers the
 rebuilt worst cell the most is rejected under the drop limit, where it lowers it by more than 0.1%, and the batch is
-solved again. This is done at most twice for a batch. It catches a candidate that its update scores a gain while
-its V2 makes the rail's nodes be placed again around the cell.
+solved again. This is done at most twice for a batch. Since the batch's update equals the rebuilt model, it finds
+nothing to leave out, apart from a batch whose update could not be formed exactly.
 
 **Saturation.** A hot spot is saturated when no candidate left in its window lowers its worst cell's combined drop by
 0.01 mV or more on exact scoring, and out of candidates when none is left at all. Such a hot spot leaves the

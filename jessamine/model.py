@@ -215,11 +215,15 @@ def eliminate(nodes, matrix, inner):
         return nodes[:0], np.zeros((0, 0))
     if sparse.issparse(matrix):
         return sparse_schur(nodes, matrix, inner)
-    graph = sparse.csr_matrix(np.abs(matrix) > 0)
-    count, labels = csgraph.connected_components(graph, directed=False)
-    anchored = np.zeros(count, dtype=bool)
-    anchored[labels[outer]] = True
-    inner_kept = inner & anchored[labels]
+    linked = matrix != 0
+    inner_kept = np.zeros(len(nodes), dtype=bool)
+    reached = outer.copy()
+    while True:
+        grown = reached | linked[reached].any(axis=0)
+        if (grown == reached).all():
+            break
+        reached = grown
+    inner_kept = inner & reached
     outer_index = np.flatnonzero(outer)
     inner_index = np.flatnonzero(inner_kept)
     reduced = matrix[np.ix_(outer_index, outer_index)]
@@ -355,7 +359,7 @@ def signed_update(net, ends_a, ends_b, conductance, node_count, key=None, footpr
     ends_a, ends_b, conductance = ends_a[keep], ends_b[keep], conductance[keep]
     if not np.all(np.isfinite(conductance)):
         raise ModelError(f"update {key}: a conductance is not finite")
-    nodes = np.unique(np.r_[ends_a, ends_b])
+    nodes = np.unique(np.concatenate([ends_a, ends_b]))
     a, b = np.searchsorted(nodes, ends_a), np.searchsorted(nodes, ends_b)
     size = len(nodes)
     if size <= SMALL_UPDATE:
@@ -369,6 +373,8 @@ def signed_update(net, ends_a, ends_b, conductance, node_count, key=None, footpr
         inner = nodes >= node_count
         if inner.any():
             nodes, matrix = eliminate(nodes, matrix, inner)
+        if len(nodes) > DENSE_LIMIT:
+            matrix = sparse.csr_matrix(matrix)
         return Update(net=net, nodes=nodes, matrix=matrix, key=key, footprint=footprint)
     matrix = sparse.coo_matrix((np.r_[conductance, conductance, -conductance, -conductance],
                                 (np.r_[a, b, a, b], np.r_[a, b, b, a])), shape=(size, size)).tocsr()

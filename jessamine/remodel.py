@@ -3,10 +3,12 @@ import copy
 import logging
 import multiprocessing
 import time
+from collections import Counter
 
 import numpy as np
 
 from jessamine import candidates as build
+from jessamine.legality import Rules, via_shapes
 from jessamine.model import NETS, DropModel, ModelError, NetGraph, Update, reduce_edges, signed_update
 from jessamine.odb import discretize, write_shapes
 from jessamine.snapshot import PREFIXES
@@ -15,7 +17,7 @@ log = logging.getLogger(__name__)
 
 
 # an update is carried over to a rebuilt grid by its node positions only where no edge changed within this reach
-# of its landings (dbu), which covers the half width that an anchor may lie off a wire and a node pitch beyond
+# (dbu) of its landings and of the nodes that it holds, which covers a node pitch on every layer with room to spare
 CARRY_REACH = 2000
 CARRY_BIN = 500
 CACHED_SETS = 6
@@ -69,6 +71,23 @@ def _fill(boxes, step):
     return np.concatenate(found) if found else np.zeros((0, 2), dtype=np.int64)
 
 
+def _unique(values):
+    """Sorted distinct values, for the short arrays of one update, where np.unique costs more than the work."""
+    values = np.sort(np.asarray(values).ravel())
+    if len(values) < 2:
+        return values
+    return values[np.concatenate(([True], values[1:] != values[:-1]))]
+
+
+def _member(values, among):
+    """Whether each value is among the others, for short arrays."""
+    if not len(among) or not len(values):
+        return np.zeros(len(values), dtype=bool)
+    among = np.sort(among)
+    at = np.minimum(np.searchsorted(among, values), len(among) - 1)
+    return among[at] == values
+
+
 def _key_xy(keys):
     return ((keys >> 28) & ((1 << 28) - 1)) - (1 << 27), (keys & ((1 << 28) - 1)) - (1 << 27)
 
@@ -80,7 +99,7 @@ def _gather(csr, points):
     counts = high - low
     if not counts.sum():
         return members[:0]
-    offsets = np.repeat(low - np.cumsum(np.r_[0, counts[:-1]]), counts)
+    offsets = np.repeat(low - np.concatenate(([0], np.cumsum(counts[:-1]))), counts)
     return members[offsets + np.arange(counts.sum())]
 
 
@@ -124,7 +143,21 @@ def _csr(owners, count):
 
 def _chain(ids, xs, ys, box, ohms_square):
     """(node a, node b, siemens) of the wire pieces along one slice, as the sign-off analysis chains its nodes."""
-    pairs = np.array(discretize._chain(xs, ys), dtype=np.int64).reshape(-1, 2)
+    if len(ids) <= 4 and (len(ids) == 2 or (ys == ys[0]).all() or (xs == xs[0]).all()):
+        # a short line in plain arithmetic, which gives the same doubles
+        x, y, found = xs.tolist(), ys.tolist(), ([], [], [])
+        for k in range(len(x) - 1):
+            along_x, along_y = abs(x[k + 1] - x[k]), abs(y[k + 1] - y[k])
+            length, width = (along_x, box[3] - box[1]) if along_x > along_y else (along_y, box[2] - box[0])
+            if length > 0 and width > 0:
+                found[0].append(ids[k])
+                found[1].append(ids[k + 1])
+                found[2].append(width / (length * ohms_square))
+        return np.array(found[0], dtype=np.int64), np.array(found[1], dtype=np.int64), np.array(found[2])
+    if len(ids) == 2 or (ys == ys[0]).all() or (xs == xs[0]).all():
+        pairs = np.column_stack([np.arange(len(ids) - 1), np.arange(1, len(ids))])
+    else:
+        pairs = np.array(discretize._chain(xs, ys), dtype=np.int64).reshape(-1, 2)
     length_x = np.abs(xs[pairs[:, 1]] - xs[pairs[:, 0]])
     length_y = np.abs(ys[pairs[:, 1]] - ys[pairs[:, 0]])
     along_x = length_x > length_y
@@ -218,6 +251,11 @@ class LocalGrid:
         boxes, index = self.slices(level)
         near = (boxes[None, :, 0] <= new[:, None, 2]) & (boxes[None, :, 2] >= new[:, None, 0]) & \
             (boxes[None, :, 1] <= new[:, None, 3]) & (boxes[None, :, 3] >= new[:, None, 1])
+        if not near.any():
+            alone = self.alone(level, new)
+            if alone is not None:
+                return np.zeros(0, dtype=np.int64), np.zeros(0, dtype=np.int64), alone, \
+                    self.derived(level, alone, np.zeros((0, 3), dtype=np.int64))
         rows, columns = np.nonzero(near)
         within = _within(boxes[columns], new[rows].T)
         if np.bincount(rows[within], minlength=len(new)).all():
@@ -248,6 +286,23 @@ class LocalGrid:
         after, after_edges = discretize.slice_shapes(np.concatenate([tagged, added]), self.metals)
         return old, gone, after[:, 1:], self.derived(level, after[:, 1:], after_edges)
 
+    @staticmethod
+    def alone(level, new):
+        """The slices of new rectangles that reach no existing metal, where each lies inside one that touches no
+        other (a strap or pad with its via metal), which the analysis keeps whole; None otherwise."""
+        new = np.array(sorted(set(map(tuple, new.tolist()))), dtype=np.int64)
+        if len(new) == 1:
+            return new
+        inside = (new[None, :, 0] <= new[:, None, 0]) & (new[None, :, 1] <= new[:, None, 1]) & \
+            (new[None, :, 2] >= new[:, None, 2]) & (new[None, :, 3] >= new[:, None, 3])
+        np.fill_diagonal(inside, False)
+        inner = inside.any(axis=1)
+        outer = new[~inner]
+        for box in outer:
+            if _touching(outer, box).sum() > 1:
+                return None
+        return outer
+
     def derived(self, level, boxes, shared_edges):
         """Seed points that the slices give themselves: centres, middles of shared edges, top-layer fill."""
         parts = [_centres(boxes), shared_edges[:, 1:]]
@@ -257,16 +312,20 @@ class LocalGrid:
         return discretize._point_key(level, found[:, 0], found[:, 1])
 
     def line(self, index):
-        """(sorted point ids, positions along, whether the analysis placed its nodes in one pass) of a slice."""
+        """A slice's sorted point ids and their positions along it, its old keepers' positions, and whether the
+        analysis placed its nodes in one pass along it, with every node on its centre line or none."""
         found = self.lines.get(index)
         if found is None:
             level, *box = self.shapes[index].tolist()
             ids = np.sort(self.inside(level, box))
             xs, ys = self.points[ids, 1], self.points[ids, 2]
             centre = (xs == (box[0] + box[2]) // 2) | (ys == (box[1] + box[3]) // 2)
-            swept = len(ids) > 0 and _swept(xs, ys, self.holders[ids] > 1, centre)
-            along = xs if len(ids) and (ys == ys[0]).all() else ys
-            found = (ids, along, swept, bool(centre.all()) if len(ids) else False)
+            swept = len(ids) > 1 and _swept(xs, ys, self.holders[ids] > 1, centre)
+            horizontal = bool(len(ids) and (ys == ys[0]).all())
+            along = xs if horizontal else ys
+            keepers = along[self.kept[ids]].tolist()
+            found = (ids, along.tolist(), keepers, set(keepers), swept, bool(len(ids) and centre.all()), horizontal,
+                     int(ys[0] if horizontal else xs[0]) if len(ids) else 0)
             if len(self.lines) > 4096:
                 self.lines.clear()
             self.lines[index] = found
@@ -274,36 +333,39 @@ class LocalGrid:
 
     def window(self, index, novel):
         """Point ids of a slice from the last keeper before its first new point up to the keeper where one pass
-        along it falls back into step with the old pass, or None where that pass does not place its nodes."""
-        ids, along, swept, centred = self.line(index)
-        if not swept or len(ids) < 2:
+        along it falls back into step with the old pass, the positions of both ends, and whether the slice runs
+        in x; None where the analysis does not place the slice's nodes in one pass."""
+        ids, position, keepers, keeper, swept, centred, horizontal, across = self.line(index)
+        if not swept:
             return None
         level, *box = self.shapes[index].tolist()
         x, y = _key_xy(novel)
-        xs, ys = self.points[ids, 1], self.points[ids, 2]
-        horizontal = bool((ys == ys[0]).all())
-        if horizontal and not (y == ys[0]).all() or not horizontal and not (x == xs[0]).all():
+        if horizontal and not (y == across).all() or not horizontal and not (x == across).all():
             return None
         centre = (x == (box[0] + box[2]) // 2) | (y == (box[1] + box[3]) // 2)
         rim = (x == box[0]) | (x == box[2]) | (y == box[1]) | (y == box[3])
         if (centre != centred).any() or rim.any():
             return None
-        new_along = x if horizontal else y
-        position = np.r_[along, new_along]
-        order = np.argsort(position, kind="stable")
-        position = position[order].tolist()
-        keeper = np.r_[self.kept[ids], np.zeros(len(novel), dtype=bool)][order]
-        fresh = np.flatnonzero(order >= len(ids))
-        before = np.flatnonzero(keeper[:fresh[0] + 1])
-        at = int(before[-1]) if len(before) else 0
-        first = at
+        fresh = sorted((x if horizontal else y).tolist())
         radius = self.metals[level].node_pitch(self.dbu) // 2
-        while at < len(position):
-            if at > fresh[-1] and keeper[at]:
+        found = bisect.bisect_right(keepers, fresh[0]) - 1
+        first = keepers[found] if found >= 0 else min(position[0], fresh[0])
+        at = first
+        while not (at > fresh[-1] and at in keeper):
+            reach = at + radius
+            old = bisect.bisect_right(position, reach)
+            new = bisect.bisect_right(fresh, reach)
+            following = [value for value, more in ((position[old] if old < len(position) else None,
+                                                    old < len(position)),
+                                                   (fresh[new] if new < len(fresh) else None, new < len(fresh)))
+                         if more]
+            if not following:
+                # the pass ran to the end of the slice, which the window then takes in whole
+                at = max(position[-1], fresh[-1])
                 break
-            at = bisect.bisect_right(position, position[at] + radius, lo=at + 1)
-        last = position[min(at, len(position) - 1)]
-        return ids[(along >= position[first]) & (along <= last)], position[first], last, horizontal
+            at = min(following)
+        low, high = bisect.bisect_left(position, first), bisect.bisect_right(position, at)
+        return ids[low:high], first, at, horizontal
 
     def update(self, rects, vias, key=None):
         """The exact update of adding rectangles (level, x0, y0, x1, y1) and vias (as the snapshot reader keeps
@@ -314,15 +376,16 @@ class LocalGrid:
             raise Inexact("metal above the grid's top layer spreads new nodes over it")
         if len(added_vias) and any(not self.metals[level].cut_ohms for level in added_vias[:, 0].tolist()):
             raise RemodelError("no resistance is given for a cut layer of the new vias")
-        added_keys = np.unique(np.r_[discretize._point_key(added_vias[:, 0], added_vias[:, 2], added_vias[:, 3]),
-                                     discretize._point_key(added_vias[:, 1], added_vias[:, 2], added_vias[:, 3])])
+        added_keys = _unique(np.concatenate([
+            discretize._point_key(added_vias[:, 0], added_vias[:, 2], added_vias[:, 3]),
+            discretize._point_key(added_vias[:, 1], added_vias[:, 2], added_vias[:, 3])]))
         added_keys = added_keys.astype(np.int64)
         at = np.minimum(np.searchsorted(self.keys, added_keys), len(self.keys) - 1)
         novel = added_keys[self.keys[at] != added_keys]
 
         # the slices that change: those cut again whole, and windows of those that gain a point
         old_chains, new_chains, region, gone, born, cut = [], [], [], [], [], []
-        for level in np.unique(rects[:, 0]).tolist():
+        for level in _unique(rects[:, 0]).tolist():
             found = self.pieces(level, rects[rects[:, 0] == level, 1:])
             if found is not None:
                 old, before, after, after_keys = found
@@ -354,13 +417,13 @@ class LocalGrid:
                     new_chains.append((level, box, (low, high, horizontal), None))
                 old_chains.append((level, box, ids, index))
                 region.append(ids)
-        region = np.unique(np.concatenate(region)) if region else np.zeros(0, dtype=np.int64)
-        gone = np.unique(np.concatenate(gone)) if gone else np.zeros(0, dtype=np.int64)
-        born = np.unique(np.concatenate(born)) if born else np.zeros(0, dtype=np.int64)
+        region = _unique(np.concatenate(region)) if region else np.zeros(0, dtype=np.int64)
+        gone = _unique(np.concatenate(gone)) if gone else np.zeros(0, dtype=np.int64)
+        born = _unique(np.concatenate(born)) if born else np.zeros(0, dtype=np.int64)
         old_slices = np.array(sorted({index for *_, index in old_chains}), dtype=np.int64)
 
         # points of the region after
-        lost = np.setdiff1d(gone, np.r_[born, added_keys])
+        lost = gone[~_member(gone, np.concatenate([born, added_keys]))]
         if len(lost):
             at = np.searchsorted(self.keys, lost)
             other = (np.diff(self.via_at[0])[at] > 0) | (np.diff(self.terminal_at[0])[at] > 0)
@@ -369,7 +432,7 @@ class LocalGrid:
                 level, x, y = self.points[point].tolist()
                 if np.setdiff1d(self.slices_holding(level, x, y), old_slices).size:
                     raise Inexact("a seed of a slice that is cut again lies on a slice that is not")
-        keys = np.unique(np.r_[np.setdiff1d(self.keys[region], lost), born, novel])
+        keys = _unique(np.concatenate([self.keys[region][~_member(self.keys[region], lost)], born, novel]))
         level = keys >> 56
         px, py = _key_xy(keys)
         count = len(keys)
@@ -380,7 +443,7 @@ class LocalGrid:
         holders = np.where(known, self.holders[at], 0)
         recount = ~known
         if cut:
-            recount |= np.isin(level, cut)
+            recount |= _member(level, np.array(cut, dtype=np.int64))
         recount = np.flatnonzero(recount)
         boxes_of = {}
         for lev, box, _, _ in new_chains:
@@ -439,8 +502,8 @@ class LocalGrid:
         node = np.full(count, -1, dtype=np.int64)
         node[kept & was_kept] = self.point_node[at[kept & was_kept]]
         fresh = np.flatnonzero(kept & ~was_kept)
-        before = np.unique(self.point_node[region[self.kept[region]]])
-        vanished = np.setdiff1d(before, node[kept & was_kept])
+        before = _unique(self.point_node[region[self.kept[region]]])
+        vanished = before[~_member(before, node[kept & was_kept])]
         feeds = set(self.feed.tolist())
         if self.loads.intersection(vanished.tolist()):
             raise Inexact("a node that carries a load is no longer placed")
@@ -460,7 +523,7 @@ class LocalGrid:
         vanished = np.array([q for q in vanished.tolist() if q not in feeds], dtype=np.int64)
         spare = graph.node_count
         left = []
-        for lev in np.unique(np.r_[level[fresh], graph.node_layer[vanished]]).tolist():
+        for lev in _unique(np.concatenate([level[fresh], graph.node_layer[vanished].astype(np.int64)])).tolist():
             mine = fresh[level[fresh] == lev]
             theirs = vanished[graph.node_layer[vanished] == lev]
             theirs = theirs[np.lexsort((graph.node_y[theirs], graph.node_x[theirs]))]
@@ -510,7 +573,7 @@ class LocalGrid:
         rows = changed = np.zeros(0, dtype=np.int64)
         if len(region):
             changed = region[node_after(region) != self.point_node[region]]
-            rows = np.unique(_gather(self.via_at, changed) // 2)
+            rows = _unique(_gather(self.via_at, changed) // 2)
         if len(rows):
             ends = self.via_ends[rows]
             old_ends = self.point_node[ends]
@@ -526,12 +589,12 @@ class LocalGrid:
             add(bottom[good], upper[good], added_vias[good, 4] / cut_ohms[good], 1.0)
 
         # pins whose shapes' nodes moved: one node moves the load, several move the links of its own node
-        owners = np.unique(self.terminal_owner[_gather(self.terminal_at, changed)])
+        owners = _unique(self.terminal_owner[_gather(self.terminal_at, changed)])
         pin_start, pin_rows = self.owner_pins
         for owner in owners[owners >= 0].tolist():
             points = self.terminal_point[pin_rows[pin_start[owner]:pin_start[owner + 1]]]
-            old_roots = np.unique(self.point_node[points])
-            new_roots = np.unique(node_after(points))
+            old_roots = _unique(self.point_node[points])
+            new_roots = _unique(node_after(points))
             if np.array_equal(old_roots, new_roots):
                 continue
             if len(old_roots) == 1 or len(new_roots) == 1:
@@ -568,10 +631,10 @@ class LocalGrid:
         sign = g > 0
         order = np.lexsort((np.abs(g), sign, high, low))
         low, high, g, sign = low[order], high[order], g[order], sign[order]
-        first = np.r_[True, (low[1:] != low[:-1]) | (high[1:] != high[:-1]) | (sign[1:] != sign[:-1])]
+        first = np.concatenate(([True], (low[1:] != low[:-1]) | (high[1:] != high[:-1]) | (sign[1:] != sign[:-1])))
         total = np.add.reduceat(g, np.flatnonzero(first))
         low, high = low[first], high[first]
-        pair = np.r_[True, (low[1:] != low[:-1]) | (high[1:] != high[:-1])]
+        pair = np.concatenate(([True], (low[1:] != low[:-1]) | (high[1:] != high[:-1])))
         change = np.add.reduceat(total, np.flatnonzero(pair))
         low, high = low[pair], high[pair]
         ends = np.column_stack([low, high])
@@ -579,7 +642,7 @@ class LocalGrid:
         if inner.any():
             positions = {int(node[index]): (int(level[index]), int(px[index]), int(py[index]))
                          for index in fresh.tolist() if node[index] >= graph.node_count}
-        nodes = np.unique(ends[~inner])
+        nodes = _unique(ends[~inner])
         footprint = np.column_stack([graph.node_layer[nodes].astype(np.int64), graph.node_x[nodes],
                                      graph.node_y[nodes]])
         if inner.any():
@@ -752,6 +815,19 @@ class Rebuilt(DropModel):
             return None
         return Update(net=update.net, nodes=nodes, matrix=update.matrix, key=update.key, footprint=update.footprint)
 
+    def renumbered(self, candidate, update):
+        """The candidate's update on the previous grid with this grid's node numbers, whatever changed around it,
+        or None where one of its nodes is no longer placed."""
+        if update is None or update.net != candidate.net or candidate.net not in self.transfers:
+            return update
+        transfer = self.transfers[candidate.net]
+        if len(update.nodes) and (update.nodes.max() >= transfer.count):
+            return None
+        nodes = transfer.node[update.nodes] if len(update.nodes) else update.nodes
+        if np.any(nodes < 0):
+            return None
+        return Update(net=update.net, nodes=nodes, matrix=update.matrix, key=update.key, footprint=update.footprint)
+
     def landings(self, candidate):
         """(level, x, y) of both ends of every via of the candidate."""
         found = self.anchoring.landing_cache.get(candidate.id)
@@ -778,6 +854,12 @@ class Rebuilt(DropModel):
                 return grid.update(rects, vias, key=candidate.id)
             except Inexact as error:
                 self.inexact[candidate.id] = str(error)
+        return self.provisional(candidate)
+
+    def provisional(self, candidate):
+        """The candidate's update as release 1.0 formed it, each via joined to the nearer node of the wire piece
+        that it lands in, which ranks a candidate until its exact update is formed."""
+        net = candidate.net
         try:
             _, edges, _ = build.wiring(self.anchoring, candidate.rows, net)
         except build.CandidateError:
@@ -790,8 +872,11 @@ class Rebuilt(DropModel):
         """The updates of many candidates, formed side by side in processes of their own where jobs allow."""
         global _FORKED
         candidates = list(candidates)
+        known = len(self.inexact)
         if self.jobs < 2 or len(candidates) < FORKED_LEAST:
-            return [self.reduce(candidate) for candidate in candidates]
+            updates = [self.reduce(candidate) for candidate in candidates]
+            self.count_inexact(known, len(candidates))
+            return updates
         for net in NETS:
             self.grid(net)
         processes = min(self.jobs, PROCESSES)
@@ -807,7 +892,15 @@ class Rebuilt(DropModel):
             updates += part
             self.inexact.update(inexact)
             self.unanchored.update(unanchored)
+        self.count_inexact(known, len(candidates))
         return updates
+
+    def count_inexact(self, known, count):
+        if len(self.inexact) > known:
+            reasons = Counter(list(self.inexact.values())[known:])
+            log.warning("%d of %d updates could not be formed exactly and were wired to the nearer node (%s)",
+                        len(self.inexact) - known, count,
+                        "; ".join(f"{reason}: {number}" for reason, number in reasons.most_common(3)))
 
     def reduce_set(self, candidates):
         """The exact update of each net for a set of candidates added together, where metal of one can change the
@@ -854,6 +947,8 @@ class Rebuilder:
         self.read = {net: discretize.unpack({key: arrays[PREFIXES[net] + key] for key in discretize.RAW_KEYS})
                      for net in NETS}
         self.cache = {net: {(): start.graphs[net]} for net in NETS}
+        self.rules = Rules.from_meta(meta)
+        self.via_cache = {}
         self.built = {net: {} for net in NETS}
         self.grids = {}
         self.indexes = {}
@@ -868,6 +963,13 @@ class Rebuilder:
                 rects.append(shape)
                 wires.append((shape[0], tuple(entry["box"])))
                 continue
+            key = (entry["layer"], tuple(map(tuple, entry["cuts"])), tuple(entry["below"][1]),
+                   tuple(entry["above"][1]))
+            found = self.via_cache.get(key)
+            if found is not None:
+                rects += found[0]
+                vias.append(found[1])
+                continue
             cuts = np.asarray(entry["cuts"], dtype=np.int64).reshape(-1, 4)
             metals = [(self.level[layer], tuple(box)) for layer, box in (entry["below"], entry["above"])]
             # the writer places the via at the middle of its cuts, and the reader takes that as its origin
@@ -881,13 +983,29 @@ class Rebuilder:
                               dtype=np.int64)
             rects += [(level, *box) for level, box in metals]
             vias.append((levels[0], levels[-1], bbox, (x, y), cuts, counts))
+            if len(self.via_cache) > 200_000:
+                self.via_cache.clear()
+            self.via_cache[key] = ([(level, *box) for level, box in metals], vias[-1])
         return rects, vias, wires
 
     def added(self, candidates, net):
         """(rectangles, vias) of the shapes that a set of candidates adds to one net, as the snapshot reader finds
-        them in the written copy."""
-        planned = write_shapes.plan(build.number_rows(candidates), self.meta)
-        rects, vias, _ = self.shapes([entry for entry in planned if entry["net"] == self.names[net]])
+        them in the written copy. The rows are planned as write_shapes.plan plans them, with the rules read once."""
+        planned = []
+        name = self.names[net]
+        for candidate in candidates:
+            for row in candidate.rows:
+                if row.net != name:
+                    continue
+                box = [int(value) for value in row.box]
+                if row.kind == "wire":
+                    planned.append({"kind": "wire", "layer": row.layer, "box": box})
+                    continue
+                shapes = via_shapes(self.rules, row.layer, tuple(box), *(row.cuts or (1, 1)))
+                planned.append({"kind": "via", "layer": row.layer, "cuts": shapes.cuts,
+                                "below": (shapes.below_layer, shapes.below),
+                                "above": (shapes.above_layer, shapes.above)})
+        rects, vias, _ = self.shapes(planned)
         return rects, vias
 
     def geometry(self, net, planned, network):

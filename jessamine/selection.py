@@ -401,6 +401,8 @@ class Selection:
         if len(set(ids)) != len(ids):
             raise SelectionError("candidate ids are not unique")
         self.updates = self.formed(self.candidates)
+        # whether each update is exact on the grid that the next batch is ranked on
+        self.exact = np.ones(len(self.candidates), dtype=bool)
         self.tracks = np.array([track_length(c, settings.track_floor) for c in self.candidates])
         self.geometry = Geometry(self.candidates, rules)
         self.extent = extents(self.geometry.shapes)
@@ -526,7 +528,14 @@ class Selection:
             raise SelectionError("regenerated candidate ids are not unique")
         first = len(self.candidates)
         self.candidates += fresh
-        self.updates += self.formed(fresh)
+        provisional = getattr(self.reducer, "provisional", None)
+        if provisional is not None:
+            # exact updates of candidates made during selection are formed once they are scored
+            self.updates += [provisional(c) for c in fresh]
+            self.exact = np.concatenate([self.exact, np.zeros(len(fresh), dtype=bool)])
+        else:
+            self.updates += self.formed(fresh)
+            self.exact = np.concatenate([self.exact, np.ones(len(fresh), dtype=bool)])
         self.tracks = np.concatenate([self.tracks, [track_length(c, self.settings.track_floor) for c in fresh]])
         self.geometry.extend(fresh)
         boxes, valid = extents(self.geometry.shapes[first:])
@@ -579,14 +588,27 @@ class Selection:
             model.follow(self.reducer)
         self.reducer = model
         again = []
+        renumbered = getattr(model, "renumbered", None)
         for index in np.flatnonzero(~(self.unavailable | self.chosen)).tolist():
-            carried = carry(self.candidates[index], self.updates[index]) if carry is not None else None
-            if carried is None:
-                again.append(index)
-            else:
+            candidate = self.candidates[index]
+            carried = carry(candidate, self.updates[index]) if carry is not None else None
+            if carried is not None:
                 self.updates[index] = carried
-        for index, update in zip(again, self.formed([self.candidates[i] for i in again])):
-            self.updates[index] = update
+                continue
+            # an update whose grid changed ranks the candidate with its old conductances until it is scored
+            stale = renumbered(candidate, self.updates[index]) if renumbered is not None else None
+            if stale is not None:
+                self.updates[index] = stale
+                self.exact[index] = False
+            else:
+                again.append(index)
+        provisional = getattr(model, "provisional", None)
+        for index in again:
+            if provisional is not None:
+                self.updates[index] = provisional(self.candidates[index])
+                self.exact[index] = False
+            else:
+                self.updates[index] = model.reduce(self.candidates[index])
         seconds = time.monotonic() - began
         self.remodels.append(dict(figures, batch=number, taken=taken, groups=len(self.committed), seconds=seconds,
                                   left_out=self.left_out, leave_out_s=self.leave_out_s))
@@ -725,6 +747,7 @@ class Selection:
         where a neighbour of equal drop is left as the new worst."""
         guarded = self.guarded()
         scores = {}
+        self.ready(indices)
         deltas = model.exact_cell_deltas([self.updates[i] for i in indices])
         before = objective.value(combined)
         for index, delta in zip(indices, deltas):
@@ -881,6 +904,14 @@ class Selection:
                     self.reject(index, "limit")
                     continue
             return trial, accepted
+
+    def ready(self, indices):
+        """Forms the exact update of every candidate among indices whose update is not exact yet."""
+        again = [index for index in indices if not self.exact[index]]
+        if again:
+            for index, update in zip(again, self.formed([self.candidates[i] for i in again])):
+                self.updates[index] = update
+            self.exact[again] = True
 
     def formed(self, candidates):
         """Updates of candidates on the model that the next batch is ranked on."""

@@ -1,3 +1,5 @@
+import dataclasses
+
 import numpy as np
 import pytest
 
@@ -5,7 +7,7 @@ from jessamine import pipeline, remodel
 from jessamine.candidates import Layout, number_rows
 from jessamine.odb import write_shapes
 from jessamine.report import DropFigures, Summary, report_text
-from jessamine.model import DropModel
+from jessamine.model import DropModel, NetSolver
 from jessamine.selection import LayerRule, Rules, Selection, Settings, hotspots_of
 from jessamine.snapshot import Snapshot
 
@@ -13,6 +15,8 @@ import drop_networks
 import rail_block
 
 BAR_PCT = 2.0
+# an exact update lies within 1e-6 of the worst drop of the rebuilt model
+EXACT_PCT = 1e-4
 
 
 @pytest.fixture(scope="module")
@@ -69,6 +73,138 @@ def test_update_of_a_via_inside_an_edge_misses_the_written_copy_by_more_than_the
     found = remodel.agreement(updated, written)
     assert found["power"]["pct"] > BAR_PCT
     assert found["ground"]["pct"] == 0.0
+
+
+@pytest.mark.parametrize("name", ["compound", "stack", "far", "beside", "shift", "riser", "end"])
+def test_update_formed_on_the_start_is_the_written_copy(row, name):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    start = remodel.Rebuilder(snapshot, model, layout).model([])
+    update = start.reduce(rail_block.candidate(data, layout, name))
+    assert not start.inexact
+    assert largest_pct(model.extended([update]), rail_block.written(data, [name])) < EXACT_PCT
+
+
+def test_v2_past_the_reach_of_a_rail_node_places_the_rail_nodes_again(row):
+    # the rail's M2 nodes lie 216 nm apart from 18 nm; the V2 at 4.104 um is 198 nm past the one at 3.906 um, so it
+    # takes a node of its own and the nodes after it move 36 nm to the left up to the rail's centre at 5.4 um
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    shift = rail_block.candidate(data, layout, "shift")
+    written = rail_block.written(data, ["shift"])
+
+    def rail(graph, level):
+        pick = (graph.node_layer == level) & (graph.node_y == data["power"]["rail_y"])
+        return set(graph.node_x[pick].tolist())
+
+    before, after = rail(model.graphs["power"], 2), rail(written.graphs["power"], 2)
+    assert before - after == {4122, 4338, 4554, 4770, 4986, 5202, 5400}
+    assert after - before == {4104, 4302, 4518, 4734, 4950, 5166, 5382}
+    assert rail(model.graphs["power"], 1) == rail(written.graphs["power"], 1)
+
+    # the 1.0 update joins the V2 to the nearer rail node and misses by far more than the bar
+    assert largest_pct(model.with_candidates([shift]), written) > 4 * BAR_PCT
+    start = remodel.Rebuilder(snapshot, model, layout).model([])
+    update = start.reduce(shift)
+    graph = model.graphs["power"]
+    moved = {(int(graph.node_layer[node]), int(graph.node_x[node])) for node in update.nodes}
+    assert {(2, x) for x in (4122, 4338, 4554, 4770, 4986, 5202)} <= moved
+    assert len([node for node in update.nodes if graph.node_layer[node] == 1]) >= 6
+    assert largest_pct(model.extended([update]), written) < EXACT_PCT
+
+
+@pytest.mark.parametrize("name", ["compound", "stack", "far", "beside", "shift", "riser", "end"])
+def test_update_gives_the_written_grid_under_any_load_on_the_rails(row, name):
+    # every M1 node draws a current of its own, so that a change of the grid anywhere along a rail shows, also
+    # beyond the row's last cell, where its own loads draw nothing
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    update = remodel.Rebuilder(snapshot, model, layout).model([]).reduce(rail_block.candidate(data, layout, name))
+    written = rail_block.written(data, [name])
+    rng = np.random.default_rng(7)
+    for net in ("power", "ground"):
+        before, after = model.graphs[net], written.graphs[net]
+        rails = np.flatnonzero(before.node_layer == 1)
+        keys = remodel.point_keys(before)[rails]
+        order = np.argsort(remodel.point_keys(after))
+        where = order[np.searchsorted(remodel.point_keys(after)[order], keys)]
+        assert np.array_equal(remodel.point_keys(after)[where], keys)
+        amps = rng.uniform(1e-6, 1e-5, len(rails))
+        current = np.zeros(before.node_count)
+        current[rails] = amps
+        mine = NetSolver(before, current, [update] if update.net == net else []).drop[rails]
+        current = np.zeros(after.node_count)
+        current[where] = amps
+        theirs = NetSolver(after, current).drop[where]
+        assert np.abs(mine - theirs).max() <= 1e-9 * theirs.max()
+
+
+def test_v2_near_the_end_of_a_rail_places_its_nodes_again_up_to_the_end(row):
+    data, snapshot, model = row
+    written = rail_block.written(data, ["end"])
+    graph = written.graphs["power"]
+    rail = set(graph.node_x[(graph.node_layer == 2) & (graph.node_y == data["power"]["rail_y"])].tolist())
+    start = set(model.graphs["power"].node_x[(model.graphs["power"].node_layer == 2)
+                                              & (model.graphs["power"].node_y == data["power"]["rail_y"])].tolist())
+    assert start - rail == {10782} and rail - start == {10764}
+
+
+@pytest.mark.parametrize("names", [("stack", "beside"), ("stack", "shift"), ("beside", "shift")])
+def test_candidates_that_change_one_edge_are_settled_on_one_update(row, names):
+    # the second V3 splits a piece of the M4 strap that the first one made, or the second V2 lands among rail
+    # nodes that the first moved, so the two updates formed on the start do not add up to the written copy
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    candidates = [rail_block.candidate(data, layout, name, number) for number, name in enumerate(names, start=1)]
+    written = rail_block.written(data, list(names))
+    start = remodel.Rebuilder(snapshot, model, layout).model([])
+    assert largest_pct(model.extended([start.reduce(candidate) for candidate in candidates]), written) > 1.0
+    joint = start.reduce_set(candidates)
+    assert len(joint) == 1
+    assert largest_pct(model.extended(joint), written) < EXACT_PCT
+
+
+def test_update_that_cannot_be_formed_exactly_is_wired_as_before_and_listed(row, monkeypatch):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    stack = rail_block.candidate(data, layout, "stack")
+    start = remodel.Rebuilder(snapshot, model, layout).model([])
+
+    def refuse(self, rects, vias, key=None):
+        raise remodel.Inexact("a load moves")
+
+    monkeypatch.setattr(remodel.LocalGrid, "update", refuse)
+    update = start.reduce(stack)
+    assert start.inexact == {stack.id: "a load moves"}
+    assert update.footprint is None
+    assert largest_pct(model.extended([update]), rail_block.written(data, ["stack"])) > BAR_PCT
+    assert start.reduce_set([stack]) is None
+
+
+def test_start_grid_that_is_not_the_snapshot_own_stops_exact_updates(row):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    graph = model.graphs["power"]
+    altered = dataclasses.replace(graph, edge_g=graph.edge_g * np.where(np.arange(len(graph.edge_g)) == 3, 1.01, 1))
+    other = DropModel(altered, model.graphs["ground"], model.inst_current, model.inst_kind, model.volts)
+    start = remodel.Rebuilder(snapshot, other, layout).model([])
+    with pytest.raises(remodel.RemodelError, match="not the snapshot's own"):
+        start.reduce(rail_block.candidate(data, layout, "stack"))
+
+
+def test_updates_formed_side_by_side_are_those_formed_alone(row, monkeypatch):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    monkeypatch.setattr(remodel, "FORKED_LEAST", 2)
+    monkeypatch.setattr(remodel, "FORKED_PART", 2)
+    candidates = [rail_block.candidate(data, layout, name, number)
+                  for number, name in enumerate(data["candidate"], start=1)]
+    start = remodel.Rebuilder(snapshot, model, layout, jobs=3).model([])
+    together = start.reduce_all(candidates)
+    alone = remodel.Rebuilder(snapshot, model, layout).model([])
+    for candidate, update in zip(candidates, together):
+        own = alone.reduce(candidate)
+        assert np.array_equal(update.nodes, own.nodes) and np.array_equal(update.matrix, own.matrix)
 
 
 @pytest.mark.parametrize("name", ["compound", "stack"])
@@ -134,12 +270,13 @@ def test_model_that_ranks_the_next_batch_agrees_with_the_written_copy(row, name)
     written = rail_block.written(data, [name])
     assert largest_pct(result.model, written) <= BAR_PCT
 
-    # the figures kept for the batch compare the updated model with the rebuilt one
+    # the figures kept for the batch compare the updated model with the rebuilt one, which it now equals, where
+    # release 1.0's update lay more than the bar from it
     figures, = result.remodels
     assert (figures["batch"], figures["taken"], figures["groups"]) == (1, 1, 1)
-    assert figures["power"]["pct"] == pytest.approx(remodel.agreement(model.with_candidates([taken]),
-                                                                       written)["power"]["pct"], rel=1e-9)
-    assert figures["power"]["pct"] > BAR_PCT
+    assert max(figures["power"]["pct"], figures["ground"]["pct"]) < EXACT_PCT
+    assert remodel.agreement(model.with_candidates([taken]), written)["power"]["pct"] > BAR_PCT
+    assert figures["updated_mv"] == pytest.approx(figures["worst_mv"], rel=1e-9)
     assert figures["worst_mv"] == pytest.approx(1e3 * written.cell_drops().combined.max(), rel=1e-12)
 
 
@@ -166,21 +303,46 @@ def test_second_batch_is_scored_on_the_rebuilt_model(row):
     assert largest_pct(result.model, both) < 1e-9
 
 
-def test_update_far_from_every_change_is_carried_and_equals_one_wired_again(row):
+def test_update_whose_grid_changed_ranks_with_its_old_conductances_until_it_is_scored(row):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    candidates = [rail_block.candidate(data, layout, name, number)
+                  for number, name in enumerate(("compound", "stack", "beside"), start=1)]
+    chooser, result = select(snapshot, model, candidates, layout, settings(max_batches=1))
+    taken = {candidate.id for candidate in result.taken}
+    stale = [index for index, candidate in enumerate(chooser.candidates)
+             if candidate.id not in taken and not chooser.exact[index]]
+    assert stale
+    chooser.ready(stale)
+    names = {1: "compound", 2: "stack", 3: "beside"}
+    for index in stale:
+        candidate = chooser.candidates[index]
+        assert chooser.exact[index]
+        written = rail_block.written(data, [names[i] for i in sorted(taken | {candidate.id})])
+        assert largest_pct(result.model.extended([chooser.updates[index]]), written) < EXACT_PCT
+
+
+def test_update_far_from_every_change_is_carried_and_equals_one_formed_again(row, monkeypatch):
+    # the short M4 strap's centre node, which the far stack's update holds, lies 1.99 um past the end of the
+    # compound's new strap on M4, so the reach is cut to 1 um here to keep the case apart
+    monkeypatch.setattr(remodel, "CARRY_REACH", 1000)
     data, snapshot, model = row
     layout = layout_of(snapshot)
     far, near = (rail_block.candidate(data, layout, name, number) for number, name in ((3, "far"), (2, "stack")))
-    rebuilt = remodel.Rebuilder(snapshot, model, layout).model([rail_block.candidate(data, layout, "compound")])
-    rebuilt.follow(model)
-    assert rebuilt.carry(near, model.reduce(near)) is None
+    rebuilder = remodel.Rebuilder(snapshot, model, layout)
+    start = rebuilder.model([])
+    rebuilt = rebuilder.model([rail_block.candidate(data, layout, "compound")])
+    rebuilt.follow(start)
+    assert rebuilt.carry(near, start.reduce(near)) is None
 
-    carried = rebuilt.carry(far, model.reduce(far))
-    wired = rebuilt.reduce(far)
+    carried = rebuilt.carry(far, start.reduce(far))
+    formed = rebuilt.reduce(far)
     assert carried is not None and len(carried.nodes) == 2
     # the rebuilt grid numbers its nodes afresh, so the carried update takes new numbers
-    assert not np.array_equal(carried.nodes, model.reduce(far).nodes)
-    assert np.array_equal(carried.nodes, wired.nodes)
-    assert np.allclose(carried.matrix, wired.matrix, rtol=1e-12, atol=0)
+    assert not np.array_equal(carried.nodes, start.reduce(far).nodes)
+    assert np.array_equal(carried.nodes, formed.nodes)
+    assert np.allclose(carried.matrix, formed.matrix, rtol=1e-12, atol=0)
+    assert largest_pct(rebuilt.extended([carried]), rail_block.written(data, ["compound", "far"])) < EXACT_PCT
 
 
 def test_update_beside_a_split_edge_is_wired_again(row):
