@@ -375,17 +375,21 @@ one solve for each node. One that does not settle in 200 steps is scored by the 
 
 An update that no change of conductance can give stops the exact forming for that candidate: a node that carries a
 load is no longer placed, or a pin of an instance folds into another node, which would move the instance's current.
-Such a candidate is wired to the nearer node as in release 1.0, and the log counts it. Neither happens with the
-tool's layers on the stock grid, whose cell pins lie on M1.
+Such a candidate is wired to the nearer node as in release 1.0, and the log counts it. It did not happen for any
+candidate measured at full size or in the reduced block's run, whose cell pins lie on M1, below the tool's layers.
 
 The candidates of one batch can change the same slices (two vias in one wire piece, or two V2 on one rail), so their
 updates do not add up. The batch is therefore settled on one update of each net, formed from the shapes of all its
 candidates together, and the updated model after the batch equals the rebuilt one to the precision of the solver.
 
-Each open candidate's update is then formed again on the rebuilt grid, unless no edge of the grid changed within
-2 um of any node of the update or of its vias, on the same metal level. Such an update keeps its conductances and
-only takes the new node numbers. Updates are formed in up to ``jobs`` processes, at most four, where there are at
-least 200 to form.
+The updates of the candidates generated before selection are formed at its start, in up to ``jobs`` processes, at
+most four, where there are at least 200 to form. After each batch, an update keeps its conductances and takes the
+rebuilt grid's node numbers where no edge of the grid changed within 2 um of any node of the update or of its vias,
+on the same metal level. Any other update still ranks its candidate by the first-order benefit with its old
+conductances, renumbered, and a candidate made during selection is ranked by the update that release 1.0 formed.
+Before a candidate is scored exactly, its exact update is formed on the current grid. Every update that scores a
+candidate exactly is therefore exact, and so is every batch's update, while forming every update again after each
+batch would cost 20 to 30 s at full size (see `Sizes and margins`_).
 
 After each batch the updated model (the model that scored the batch, with the batch's update) is compared with the
 rebuilt one at every standard cell. ``batches.tsv`` gives, for each batch, the candidates taken, the groups chosen so
@@ -1183,10 +1187,26 @@ which gives each stage's time).
 
 **Rebuild after a batch (measured).** The full packet buffer's grids have about 179,000 nodes a net. With the release
 run's 40 groups (467 rows) the two nets were built again in 9 to 10 s, each in its own process (14 to 16 s in one),
-and the rebuilt model equals the snapshot of the release run's written copy at every node and edge. Of the 8,539
-candidates that generation makes around the start's two hot spots, 5,468 updates were carried over in 0.5 to 1 s and
-the other 3,071 to 3,764 wired again in 4 to 10 s. Where the leave-out on the rebuilt model runs, eight leave-outs
-of one net took 24.7 s on three processes, and a build of one net peaks at about 1.2 GB, so at most four run at
-once. Each batch therefore costs 15 to 20 s more at full size, and up to 45 s where the leave-out runs, on a machine
-that was running two other flows, and selection's time limit absorbs it with fewer batches. On the reduced packet
-buffer the step after its one batch took 2.6 s, with the rebuild of the batch's set found among the leave-outs.
+and the rebuilt model equals the snapshot of the release run's written copy at every node and edge. Where the
+leave-out on the rebuilt model runs, eight leave-outs of one net took 24.7 s on three processes, and a build of one
+net peaks at about 1.2 GB, so at most four run at once.
+
+**Exact updates (measured).** On the full packet buffer the start's two networks were built in Python and checked
+against the snapshot's own in 9 to 11 s on three processes, and the exact updates of the 8,539 candidates that
+generation makes around the start's two hot spots were formed in 36 to 44 s on three processes, where release 1.0's
+took 7.5 s in one, on a machine that was running two other flows. Half of these updates hold at most 9 nodes, one in
+ten more than 37, and the largest, where a V2 places a rail's nodes again to its end, 3,507. None had to be wired to
+the nearer node. Five of them, the two largest among them, agreed with a model rebuilt with the candidate alone to
+1.2e-11% of the worst drop on each net, where release 1.0's missed by up to 4.0%. Twelve candidates taken together
+agreed to the same precision on their joint update, while their exact updates added one by one missed by 2.9% (VSS)
+and release 1.0's by 3.4%. After a rebuild with 10 of the release run's groups, 4,957 updates were carried over in
+3.7 s and the other 3,582 would have taken 19.6 s to form again, and with all 40 groups 2,986 were carried over in
+2.7 s and 5,553 would have taken 26.4 s, so an update is formed again only once its candidate is scored. One solve of
+the factored grid takes about 23 ms. An update of 104 to 119 nodes is scored by conjugate gradients in 1.6 to 2.9 s,
+and one of 2,500 to 3,500 nodes in 4 to 7 s, where the Woodbury identity took 53 s for one of about 110 nodes.
+No full-size run has been made with exact updates. From these figures, selection at full size spends about 50 s more
+at its start, and in each batch a few seconds for the updates of the candidates that it scores, with the scoring of
+large updates on top.
+
+On the reduced packet buffer each batch's step took 1.1 to 2.2 s, and the updated model equalled the rebuilt one
+after each of its four batches.

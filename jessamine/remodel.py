@@ -877,6 +877,7 @@ class Rebuilt(DropModel):
             updates = [self.reduce(candidate) for candidate in candidates]
             self.count_inexact(known, len(candidates))
             return updates
+        began = time.monotonic()
         for net in NETS:
             self.grid(net)
         processes = min(self.jobs, PROCESSES)
@@ -893,6 +894,8 @@ class Rebuilt(DropModel):
             self.inexact.update(inexact)
             self.unanchored.update(unanchored)
         self.count_inexact(known, len(candidates))
+        log.info("exact updates of %d candidates formed in %.1f s on %d processes", len(candidates),
+                 time.monotonic() - began, processes)
         return updates
 
     def count_inexact(self, known, count):
