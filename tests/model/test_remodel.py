@@ -75,7 +75,7 @@ def test_update_of_a_via_inside_an_edge_misses_the_written_copy_by_more_than_the
     assert found["ground"]["pct"] == 0.0
 
 
-@pytest.mark.parametrize("name", ["compound", "stack", "far", "beside", "shift", "riser", "end"])
+@pytest.mark.parametrize("name", ["compound", "stack", "far", "beside", "shift", "riser", "end", "extend"])
 def test_update_formed_on_the_start_is_the_written_copy(row, name):
     data, snapshot, model = row
     layout = layout_of(snapshot)
@@ -113,7 +113,7 @@ def test_v2_past_the_reach_of_a_rail_node_places_the_rail_nodes_again(row):
     assert largest_pct(model.extended([update]), written) < EXACT_PCT
 
 
-@pytest.mark.parametrize("name", ["compound", "stack", "far", "beside", "shift", "riser", "end"])
+@pytest.mark.parametrize("name", ["compound", "stack", "far", "beside", "shift", "riser", "end", "extend"])
 def test_update_gives_the_written_grid_under_any_load_on_the_rails(row, name):
     # every M1 node draws a current of its own, so that a change of the grid anywhere along a rail shows, also
     # beyond the row's last cell, where its own loads draw nothing
@@ -137,6 +137,36 @@ def test_update_gives_the_written_grid_under_any_load_on_the_rails(row, name):
         current[where] = amps
         theirs = NetSolver(after, current).drop[where]
         assert np.abs(mine - theirs).max() <= 1e-9 * theirs.max()
+
+
+def test_wire_that_lengthens_a_strap_cuts_its_polygon_again(row):
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    written = rail_block.written(data, ["extend"])
+
+    def strap(graph):
+        return set(graph.node_x[(graph.node_layer == 4) & (graph.node_y == 462)].tolist())
+
+    assert strap(model.graphs["power"]) - strap(written.graphs["power"]) == {5400}
+    assert 5520 in strap(written.graphs["power"]) - strap(model.graphs["power"])
+    start = remodel.Rebuilder(snapshot, model, layout).model([])
+    update = start.reduce(rail_block.candidate(data, layout, "extend"))
+    assert not start.inexact
+    assert largest_pct(model.extended([update]), written) < EXACT_PCT
+
+
+def test_polygon_that_cuts_again_otherwise_than_the_network_is_not_formed_exactly(row):
+    # the strap's rectangle as read is cut short, so that cutting its polygon again does not give the slice that the
+    # network was built from
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    start = remodel.Rebuilder(snapshot, model, layout).model([])
+    grid = start.grid("power")
+    strap = np.flatnonzero((grid.rects[:, 0] == 4) & (grid.rects[:, 3] == 8160))
+    grid.rects[strap, 3] = 8000
+    extend = rail_block.candidate(data, layout, "extend")
+    start.reduce(extend)
+    assert "differ from the network's slices" in start.inexact[extend.id]
 
 
 def test_v2_near_the_end_of_a_rail_places_its_nodes_again_up_to_the_end(row):

@@ -149,19 +149,15 @@ Missed targets, failing checks and parts not yet built, each with its reason.
 14. **LVS.** The flow's `make lvs` fails as installed; signoff's lvs is used instead.
 15. **Placeholder SRAM power.** The fakeram7 Liberty files carry the same placeholder power for every size, which
     the model and signoff both load onto the macros.
-16. **Updated model against the written copy.** Selection scores a candidate by a low-rank update of its model. The
-    sign-off analysis, and the snapshot of the written copy that gives the report's after figures, places a rail's
-    nodes again when a new V2 lands on it and splits an edge where a via lands inside it, while an update joins the
-    via to the edge's nearer end. After each batch the model is now built again from the chosen shapes as the
-    snapshot reader builds it, so the next batch is ranked on a model equal to the written copy's (0.000000 mV off on
-    the reduced block, and array for array the release run's written copy at full size). Within a batch the updates
-    still lie 7.3% (VDD) and 1.9% (VSS) of the worst drop off on the reduced block (batches.tsv). A candidate that
-    the rebuilt model shows raising the batch's worst cell is left out of its batch, and up to eight near that cell
-    are tried. On the reduced block this rejects the group that raised its hot spot from 5.84 to 6.10 mV, so the
-    written-copy check no longer removes it. A group that raises another cell is still found only by the
-    written-copy check. The
-    rebuild adds 15 to 20 s a batch at full size and up to 45 s where the leave-out runs, measured outside a tool
-    run; no full-size tool run has been made with it.
+16. **Updated model against the written copy.** Selection scores a candidate by an update of its model, which now
+    changes the grid exactly as the snapshot of the written shapes would: an edge is split where a via lands inside
+    it, and a rail's nodes are placed again where a new V2 lands past the reach of its nodes. A batch is settled on
+    one update of its candidates together, and after every batch the updated model equalled the rebuilt one on the
+    reduced block (0.000% on both nets in batches.tsv, four batches). A candidate whose update was formed on an
+    earlier grid, or that was made during selection, is ranked by its old update until it is scored exactly.
+    Exact updates add about 50 s at the start of selection at full size, measured outside a tool run; no full-size
+    tool run has been made with them. The written-copy check still compares the written copy with the start's model
+    and release 1.0's updates.
 17. **After figures use the start's power.** The snapshot of the written copy is solved with the start's instance
     power. Added metal changes the capacitance of the signal wires beside it and so their drivers' power: on the
     baseline's dense fill the start's power put the model 3.0% and 3.9% of the worst drop from signoff, on the tool's
