@@ -21,6 +21,7 @@ log = logging.getLogger(__name__)
 CARRY_REACH = 2000
 CARRY_BIN = 500
 CACHED_SETS = 6
+KEPT_RECORDS = 2
 # a build of one net of the full packet buffer peaks at about 1.2 GB, so at most this many run at once
 PROCESSES = 4
 # updates are formed in processes of their own for at least this many candidates, this many to a piece of work
@@ -1025,6 +1026,8 @@ class Rebuilder:
         found = self.grids.get((net, key))
         if found is None or found.graph is not graph:
             network, planned = entry
+            if network is None:
+                network = self.network(net, planned)
             geometry, boxes = self.geometry(net, planned, network)
             found = LocalGrid(network, geometry, boxes, graph, self.metals, self.dbu)
             self.grids = {other: grid for other, grid in self.grids.items() if other[0] != net}
@@ -1106,7 +1109,10 @@ class Rebuilder:
                     work[(net, key)] = mine
         for (net, key), network in zip(work, self.networks([(net, work[(net, key)]) for net, key in work])):
             self.cache[net][key] = self.graph(net, network)
-            self.built[net][key] = (network, work[(net, key)])
+            self.built[net][key] = [network, work[(net, key)]]
+            # the seed record of a network takes about 45 MB at full size, so only the last few sets keep theirs
+            for old in [other for other in self.built[net] if other != ()][:-KEPT_RECORDS]:
+                self.built[net][old][0] = None
 
         found = []
         for chosen_keys in keys:
