@@ -1111,7 +1111,8 @@ class Rebuilder:
             self.cache[net][key] = self.graph(net, network)
             self.built[net][key] = [network, work[(net, key)]]
             # the seed record of a network takes about 45 MB at full size, so only the last few sets keep theirs
-            for old in [other for other in self.built[net] if other != ()][:-KEPT_RECORDS]:
+            recorded = [other for other in self.built[net] if other != ()]
+            for old in recorded[:max(len(recorded) - KEPT_RECORDS, 0)]:
                 self.built[net][old][0] = None
 
         found = []

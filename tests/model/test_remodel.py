@@ -352,6 +352,18 @@ def test_update_whose_grid_changed_ranks_with_its_old_conductances_until_it_is_s
         assert largest_pct(result.model.extended([chooser.updates[index]]), written) < EXACT_PCT
 
 
+def test_set_whose_seed_record_was_dropped_is_built_again_for_its_updates(row, monkeypatch):
+    monkeypatch.setattr(remodel, "KEPT_RECORDS", 0)
+    data, snapshot, model = row
+    layout = layout_of(snapshot)
+    compound, far = (rail_block.candidate(data, layout, name, number) for number, name in ((1, "compound"), (3, "far")))
+    rebuilder = remodel.Rebuilder(snapshot, model, layout)
+    rebuilt = rebuilder.model([compound])
+    assert all(entry[0] is None for net in ("power", "ground") for key, entry in rebuilder.built[net].items() if key)
+    update = rebuilt.reduce(far)
+    assert largest_pct(rebuilt.extended([update]), rail_block.written(data, ["compound", "far"])) < EXACT_PCT
+
+
 def test_update_far_from_every_change_is_carried_and_equals_one_formed_again(row, monkeypatch):
     # the short M4 strap's centre node, which the far stack's update holds, lies 1.99 um past the end of the
     # compound's new strap on M4, so the reach is cut to 1 um here to keep the case apart
