@@ -26,7 +26,7 @@ def rungs_moved(count=40):
     old = [(k, count + k, -0.2) for k in range(count - 1)]
     new = [(k, count + k + 1, 0.2) for k in range(count - 1)]
     a, b, g = zip(*(old + new))
-    return signed_update("power", a, b, g, node_count=2 * count), old, new
+    return signed_update("power", a, b, g, node_count=2 * count)
 
 
 def moved_model(count=40):
@@ -41,7 +41,7 @@ def moved_model(count=40):
 
 def test_update_that_takes_conductance_away_gives_the_changed_grid():
     model = ladder_model()
-    update, _, _ = rungs_moved()
+    update = rungs_moved()
     assert (update.edges()[2] < 0).any()
     expected = moved_model().cell_drops().combined
     assert model.extended([update]).cell_drops().combined == pytest.approx(expected, rel=1e-12, abs=0)
@@ -52,7 +52,7 @@ def test_large_update_is_scored_as_the_refactored_grid(monkeypatch, dense_limit)
     # the update holds 79 nodes, so it is scored by conjugate gradients, kept dense or sparse
     monkeypatch.setattr(model_module, "DENSE_LIMIT", dense_limit)
     model = ladder_model()
-    update, _, _ = rungs_moved()
+    update = rungs_moved()
     assert len(update.nodes) > model_module.ITERATED_ABOVE
     assert isinstance(update.matrix, np.ndarray) == (dense_limit == 1000)
     expected = moved_model().cell_drops().combined - model.cell_drops().combined
