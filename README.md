@@ -189,13 +189,15 @@ Missed targets, failing checks and parts not yet built, each with its reason.
 14. **LVS.** The flow's `make lvs` fails as installed; signoff's lvs is used instead.
 15. **Placeholder SRAM power.** The fakeram7 Liberty files carry the same placeholder power for every size, which
     the model and signoff both load onto the macros.
-16. **Updated model within a batch.** Selection scores a candidate by a low-rank update, which joins a via to the
-    nearer end of the edge it lands in and keeps the rail's nodes, while the sign-off analysis and the snapshot split
-    the edge and place the rail's nodes again around a new V2. After each batch the model is built again from the
-    chosen shapes (equal to a snapshot of them), and the next batch is ranked on it. Within a batch the updates lie
-    up to 2.60% (VSS) of the worst drop off at full size (run 1d) and 7.3% (VDD) on the reduced block, so the bar on
-    the estimate after every batch is missed; a candidate that the rebuilt model shows raising the batch's worst cell
-    is left out of its batch. Exact updates are being built.
+16. **Updated model against the written copy.** Selection scores a candidate by an update of its model, which now
+    changes the grid exactly as the snapshot of the written shapes would: an edge is split where a via lands inside
+    it, and a rail's nodes are placed again where a new V2 lands past the reach of its nodes. A batch is settled on
+    one update of its candidates together, and after every batch the updated model equalled the rebuilt one on the
+    reduced block (0.000% on both nets in batches.tsv, four batches). A candidate whose update was formed on an
+    earlier grid, or that was made during selection, is ranked by its old update until it is scored exactly.
+    Exact updates add about 50 s at the start of selection at full size, measured outside a tool run; no full-size
+    tool run has been made with them. The written-copy check still compares the written copy with the start's model
+    and release 1.0's updates.
 17. **After figures use the start's power.** The snapshot of the written copy is solved with the start's instance
     power. Added metal changes the capacitance of the signal wires beside it and so their drivers' power: on the
     baseline's dense fill the start's power put the model 3.0% and 3.9% of the worst drop from signoff, on the tool's
