@@ -79,7 +79,21 @@ def test_the_model_that_ranks_each_batch_agrees_with_a_snapshot_of_the_shapes_ch
         for net, pct in largest(ranking, written).items():
             assert pct <= BAR_PCT, (number, net, pct)
 
-    # on each net the updates that scored some batch lay beyond the bar, so the case tries it
+    # on each net release 1.0's updates of some batch's chosen set (each via joined to the nearer end of the wire
+    # piece it lands in) lay beyond the bar from a snapshot of the same shapes, so the case tries it
     assert len(result.remodels) == len(result.batches)
+    # the updated model that scored each batch, against the model built again from the same chosen shapes
+    for figures in result.remodels:
+        for net in ("power", "ground"):
+            assert figures[net]["pct"] <= BAR_PCT, (figures["batch"], net, figures[net]["pct"])
+    by_id = {c.id: c for c in chooser.candidates}
+    missed = {"power": 0.0, "ground": 0.0}
+    for number, _, chosen in ranked:
+        if not chosen:
+            continue
+        first_release = model.with_candidates([by_id[key] for key in chosen])
+        written = rail_block.written(data, [names[key] for key in chosen])
+        for net, pct in largest(first_release, written).items():
+            missed[net] = max(missed[net], pct)
     for net in ("power", "ground"):
-        assert max(figures[net]["pct"] for figures in result.remodels) > BAR_PCT, net
+        assert missed[net] > BAR_PCT, (net, missed[net])
