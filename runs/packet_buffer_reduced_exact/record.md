@@ -56,6 +56,26 @@ guard, 5,468 updates were carried over to the rebuilt grid in 0.5 s, with no dif
 and 3,071 were wired again in 4 to 10 s. Eight leave-outs of one net took 24.7 s on three processes, at about 1.2 GB
 a process.
 
+## Exact updates (commit cbe2b04 against bfa08c6)
+
+The reduced start was built again on a new machine by `make -f flow/Makefile start-reduced activity-reduced` and came
+out bit for bit the start above (sha256 7db3f7055972fb29...). `bin/jessamine -v augment
+designs/packet_buffer/jessamine_reduced.toml --jobs 4` ran once at commit bfa08c6 (updates as release 1.0 formed them,
+model rebuilt after each batch) and once at commit cbe2b04 (exact updates, each batch settled on one joint update),
+side by side, with three full-size flows on the machine.
+
+| figure | bfa08c6 | cbe2b04 |
+|---|---|---|
+| batches, candidates taken, hot spots drawn | 4, 16, 3 | 4, 24, 8 |
+| updated model against the rebuilt one after each batch, largest on either net | 0.380% (VDD, batch 3) | 0.000% on both nets after every batch |
+| exact updates formed at the start of selection | - | 2,645 in 9.6 s on 4 processes |
+| selection stage | 167 s | 265 s (9,977 candidates made for four hot spots drawn in batch 4) |
+| verification | round 1 failed, round 2 passed | round 1 passed |
+| written copy, worst combined drop | 8.78 to 5.59 mV | 8.78 to 5.55 mV |
+| augment wall time | 378 s | 412 s |
+
+Neither result was judged by signoff here; the CI rehearsal at the merge judges the exact-update run.
+
 ## Not run
 
 No full-size tool run, and no signoff judgement of either reduced result, was made with these changes. The leave-out
