@@ -68,6 +68,10 @@ The second release meets the same bars on two runs: the header parser, and the p
 that widens its scheduler, with the packet buffer's change list replayed. Neither run has been made yet: both new
 starts are still in the stock flow. What stands is below, each figure with its commit and run.
 
+The build folder of the runs below up to run 1d was lost with its machine. Every start is being built again from
+committed files in a fresh clone (the reduced start came out bit for bit the earlier one); the figures of run 1d
+stand as recorded in runs/packet_buffer_tool_2.0 until the packet buffer's start is shown to be the frozen one again.
+
 | item | status | figure | run |
 |---|---|---|---|
 | tool 2.0 on the frozen packet buffer start (run 1): worst combined drop | met | signoff 13.978 to 8.214 mV (41.24%), below the baseline's 10.299 mV; no cell above 5% | run 1d, commit e19ebbe, judged with `--only` (runs/packet_buffer_tool_2.0) |
@@ -77,15 +81,15 @@ starts are still in the stock flow. What stands is below, each figure with its c
 | run 1: run time | met on a loaded machine | 1,248 s, 45 groups in two batches, round 1 and the fallback (37 groups) passed | run 1d |
 | one set of settings | met | the block configurations differ only in files; hot spots above 0.8 of the worst unsaturated cell, drawn again before every batch | commit 2a3075c |
 | fallback non-empty at full size | met on run 1 | 37 of 45 groups, timed beside round 1, passed | run 1d |
-| estimate after every batch within 2% of its snapshot | open | updated model 2.60% (VSS) and 1.89% (VDD) of the worst drop off the rebuilt one after batch 1, 2.08% and 1.53% after batch 2; the next batch is ranked on the rebuilt model, which equals the snapshot | run 1d |
+| estimate after every batch within 2% of its snapshot | met on the reduced block; full size not yet run | exact updates (commit cbe2b04): the updated model equals the model rebuilt from the chosen shapes after every batch, 0.000% on both nets in each of four batches; before them 2.60% (VSS) after batch 1 of run 1d at full size | CI rehearsal at commit e1a6205 |
 | header parser RTL and bench | built | 26,072 cells after synthesis; signoff design, bench (9 runs), coverage (100% of lines and branches) and mutants (30 of 30, 20 of 20 in control) pass | commit 8155940, runs of signoff --only on the RTL |
-| header parser start | open | attempt 1 stopped in its clock-tree step (a hook read a list that only the pre-CTS hook makes); attempt 2 at 550 ps held -67.8 ps of setup WNS through its global-route repair and was stopped; attempt 3 at 700 ps (commit d1bf0a1) is running | runs/header_parser_start |
+| header parser start | open | attempt 1 stopped in its clock-tree step (a hook read a list that only the pre-CTS hook makes); attempt 2 at 550 ps held -67.8 ps of setup WNS through its global-route repair and was stopped; attempt 3 at 700 ps (commit d1bf0a1) finished in 5,734 s with its own setup group at 18.5 ps in the flow's final report (2.6%, below the window), and the tool chain runs on it for the first tool run; attempt 4 at 750 ps (commit 3d83c16, branch parser750) is in the flow | runs/header_parser_start |
 | netlist drop RTL and bench | built | PB_CLASSES = 8; the bench passes all 12 runs with four and with eight classes; coverage 100%; mutants 26 of 30 (the bar) and 18 of 20 in control | commit 26ea0d7 |
 | netlist drop floorplan | held | die, core, the 12 SRAMs and the 590 signal pins equal the first start's at the widened floorplan; utilization 68.8% at floorplan against 65.2% | commit 36f941f, the running flow's 2_floorplan.odb |
 | netlist drop start | open | the flow is in its clock-tree repair | - |
 | replay after a netlist drop | built | on the gcd fixtures (a list written on one placement and replayed on another): 269 rows, 208 fit, 54 skipped with their rows, 7 by rule | tests/replay |
 | make full for the three runs | written | not yet run from a clean checkout | - |
-| CI | passed, over its time aim | `.ci/run` in a fresh clone with an empty build folder and HOME passed in 2,673 s beside two full-size flows, a signoff judgement and an ECO trial; the reduced block 8.781 to 5.595 mV (36.28%) with every compared bar held and the model within 0.034% of signoff | rehearsal at commit bd0c5ea |
+| CI | passed, over its time aim | `.ci/run` in a fresh clone with an empty build folder and HOME passed in 3,060 s beside three full-size flows and a full-size signoff judgement; the reduced block 8.781 to 5.550 mV (36.80%) with every compared bar held and the model within 0.034% of signoff | rehearsal at commit e1a6205 |
 
 ## Release 1.0
 
@@ -178,10 +182,12 @@ Missed targets, failing checks and parts not yet built, each with its reason.
    held wires on the reduced block, so the trial routes free and lists the moved nets.
 10. **Rule checks.** The region check does not see a supply wire inside an SRAM obstruction away from its pins, and
     removes every group that touches a flagged marker.
-11. **CI time.** The rehearsal at commit bd0c5ea passed in 2,673 s against the aim of 1,200 s, on a machine running two
-    full-size flows, a full-size signoff judgement and an ECO trial beside it. The longest parts were the replay case
-    on the gcd fixtures (738 s for one test file), the header parser's bench build in signoff (1,088 s, now given the
-    job count) and the reduced flow. No rehearsal has run on an idle machine this release.
+11. **CI time.** The rehearsal at commit e1a6205 passed in 3,060 s against the aim of 1,200 s, on a machine running three
+    full-size flows and a signoff judgement beside it (the one at bd0c5ea: 2,673 s beside two flows). The longest parts
+    are the reduced flow (985 s for its stages alone, run beside three flows), the replay case on the gcd fixtures
+    (735 s for one test file), the header parser's bench in signoff (1,021 s) and the tool with its two judgements.
+    The reduced flow, the tool and the judgement of its result run one after the other, so the aim needs a smaller
+    reduced block or a machine with nothing else on it. No rehearsal has run on an idle machine this release.
 12. **Run time.** Every full-size time was measured with other jobs on the machine.
 13. **Second-release runs not made.** The header parser's and the netlist drop's starts are still in the flow, so
     neither has been judged, frozen or given its baseline and ceiling, and the replay of run 1's change list on the
