@@ -550,6 +550,60 @@ and the checker's markers before and after, and the other nets changed. ``nets.t
 net and marker, and the rerouted copy is ``ECO/6_final.odb``. The exit status is 0 on a pass, 1 on a failed trial
 and 2 on bad input.
 
+The router writes its markers after every iteration but its 0th (``ECO/route_drc.rpt-N.rpt`` after its iteration N,
+counted from 0 as its log counts them) and after the last (``ECO/route_drc.rpt``), and ``ECO/clock_nets.txt`` lists
+the timer's clock nets. ``flow/eco_moves.py`` reads these, ``disturbed.txt``, ``nets.tsv``, the database before the
+trial, the rerouted copy and the change list, and tells why each net of ``disturbed.txt`` moved. It writes nothing
+but ``ECO/moved.tsv`` and ``ECO/moved.txt`` (the counts):
+
+.. code-block:: text
+
+   openroad -no_init -no_splash -exit -python flow/eco_moves.py --trial ECO --database DIR/augmented.odb \
+       --changes DIR/changes.tsv
+
+``moved.tsv`` has one row a moved net: whether it is a clock net, its non-default rule, the wire length removed and
+added (the longer side of each changed segment) and the vias changed, the box of the change in um, the nearest
+listed net (by its new wire) and its gap, the gap to the nearest shape of the change list and its layer (and the
+same gap in the plane, on any layer), the gap to the nearest VDD or VSS shape and its layer, the gap to the nearest
+marker of any iteration and that marker, the markers that named the net (``iteration:rule:layer:partner nets``, each
+once) and one reason. Gaps but the planar one are between boxes on the same layer (a via, and a via row of the
+change list, count on the cut layer and both metal layers) and are taken from every shape that the route removed
+from the net's wire or added to it. Each net gets the first reason whose rule holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - rule
+   * - ``ndr-pin-access-against-supply``
+     - the net carries a non-default rule, and a marker of some iteration names it with VDD or VSS on M1, V1 or M2
+       (its pin access against the rails at its doubled spacing)
+   * - ``marker-with-supply``
+     - a marker names the net with VDD or VSS, in any other case
+   * - ``marker-with-listed-net``
+     - a marker names the net with a listed net
+   * - ``marker-with-moved-net``
+     - a marker names the net with another net of ``disturbed.txt``
+   * - ``marker-alone``
+     - a marker names the net alone or with nets that are neither listed, moved nor supply
+   * - ``beside-listed-net``
+     - no marker names the net, and its changed wire lies within 0.15 um (``--beside-um``) of a listed net's new wire
+   * - ``beside-added-metal``
+     - no marker names the net, and its changed wire lies within 0.15 um of a shape of the change list
+   * - ``near-marker``
+     - no marker names the net, and its changed wire lies within 0.5 um (``--marker-reach-um``) of a marker of any
+       nets in some iteration; the router's repair schedule has iterations that rip up every net of a worker that
+       holds a marker (RipUpMode ALL) or the nets near a marker (NEARDRC), not only those the marker names
+   * - ``unexplained``
+     - none of the above; such a net is listed as it is
+
+The router writes no report of its 0th iteration, whose markers the repair of the 1st acts on, so a net moved in the
+1st iteration is found beside or near what moved it, not named by a marker. On the reduced block a trial stopped
+after its 1st iteration (``--droute-end-iter 1``, which runs iterations 0 and 1) had moved no unlisted net. A
+missing input, an iteration report missing from 1 to the last, a report line that is not a marker's type, sources,
+comment or box line, or a moved net whose wire is the same in both databases is an error (exit status 2). ``make
+full`` runs it after each block's trial.
+
 Trying the tool on the test block
 ---------------------------------
 
@@ -655,7 +709,8 @@ Limits
   fixed.
 * The rule check of the changed region does not see a supply wire inside an SRAM obstruction away from its pins. It
   removes every group that touches a flagged marker, even where removing one of two would do.
-* In the ECO trial the detailed router can move nets that were not on its list, clock nets among them.
+* In the ECO trial the detailed router can move nets that were not on its list, clock nets among them;
+  ``flow/eco_moves.py`` gives a reason for each, ``unexplained`` among them.
 * Replay has been tried on unit cases and on two placements of the gcd test fixture, not yet after the netlist drop of
   the packet buffer. Its timing check of each row is the guard's estimate, so ``apply`` alone can write a row that
   extraction would fail.

@@ -17,8 +17,8 @@ sys.path.insert(0, str(ROOT))
 from jessamine import changes as change_list  # noqa: E402
 from jessamine import config as tool_config  # noqa: E402
 
-OUTPUTS = ("6_final.odb", "summary.json", "summary.txt", "nets.tsv", "disturbed.txt", "markers.tsv", "congestion.rpt",
-           "route_drc.rpt", "maze.log")
+OUTPUTS = ("6_final.odb", "summary.json", "summary.txt", "nets.tsv", "disturbed.txt", "clock_nets.txt", "markers.tsv",
+           "congestion.rpt", "route_drc.rpt", "maze.log")
 SIGNAL_TYPES = ("SIGNAL", "RESET", "SCAN")
 LAYER_SETTINGS = ("MIN_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "MAX_ROUTING_LAYER", "FASTROUTE_TCL")
 OPTIONAL_SETTINGS = ("PLATFORM_TCL",)
@@ -454,7 +454,10 @@ def run(args, summary, timings):
     summary["nets_held"] = len(held)
     lap("global_route")
     options = [f"-output_drc {{{out / 'route_drc.rpt'}}}", f"-output_maze {{{out / 'maze.log'}}}",
-               f"-droute_end_iter {args.droute_end_iter}", "-verbose 1", "-drc_report_iter_step 5"]
+               f"-droute_end_iter {args.droute_end_iter}", "-verbose 1",
+               # markers after every iteration (route_drc.rpt-N.rpt), from which flow/eco_moves.py tells why the
+               # router moved each unlisted net
+               "-drc_report_iter_step 1"]
     options += [f"{flag} {settings[name]}" for name, flag in ROUTE_OPTIONS.items() if settings.get(name)]
     # held nets keep the access points stored in the database, since the router crashes writing its own back onto
     # the pins of special nets (dbITerm::setAccessPoint)
@@ -494,6 +497,8 @@ def run(args, summary, timings):
             status = f"open:{failed[name]}" if name in failed else "as-before" if name in unchanged else "rerouted"
             stream.write(f"{name}\t{layer}\t{gap / units:.3f}\t{before[name] / units:.3f}\t{after[name] / units:.3f}\t{status}\n")
     (out / "disturbed.txt").write_text("".join(f"{name}\n" for name in disturbed))
+    # the timer's clock nets, for flow/eco_moves.py
+    (out / "clock_nets.txt").write_text("".join(f"{name}\n" for name in sorted(clock_names)))
 
     summary.update({
         "database_out": str(result),
@@ -588,6 +593,9 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     for name in OUTPUTS:
         (out / name).unlink(missing_ok=True)
+    # the iteration reports of an earlier trial in the folder would be read as this one's
+    for report in out.glob("route_drc.rpt-*.rpt"):
+        report.unlink()
     for name in ("check_before", "check_after"):
         shutil.rmtree(out / name, ignore_errors=True)
     began = time.monotonic()

@@ -76,13 +76,20 @@ drop-judged-tool$(1):
 
 # reroute of the signal nets nearest the tool's metal, then signoff's routing and frozen checks on the rerouted copy.
 # The route is free: with every other net held, the router does not apply its corner and end-of-line rules against
-# the held wires and leaves new markers (runs/packet_buffer_reduced_eco), so the nets it moves are listed instead.
+# the held wires and leaves new markers (runs/packet_buffer_reduced_eco), so the nets it moves are listed instead,
+# and flow/eco_moves.py tells why each moved (moved.tsv). It runs whenever the trial got as far as its list of moved
+# nets, a failed trial too; the target then fails with the trial's status, or with eco_moves.py's if that fails.
 .PHONY: eco-trial$(1)
 
 eco-trial$(1):
-	cd $(ROOT) && $(OPENROAD_PYTHON) flow/eco_trial.py --database build/$(2)/tool/6_final.odb \
+	cd $(ROOT) && { $(OPENROAD_PYTHON) flow/eco_trial.py --database build/$(2)/tool/6_final.odb \
 		--changes build/$(2)/tool/run/changes.tsv --config $(5)/$(patsubst config%.mk,jessamine%.toml,$(3)) \
-		--out build/$(2)/eco --threads $(NUM_CORES) --free
+		--out build/$(2)/eco --threads $(NUM_CORES) --free; status=$$$$?; \
+	if [ -f build/$(2)/eco/disturbed.txt ]; then \
+		$(OPENROAD_PYTHON) flow/eco_moves.py --trial build/$(2)/eco --database build/$(2)/tool/6_final.odb \
+			--changes build/$(2)/tool/run/changes.tsv || exit $$$$?; \
+	else echo "eco: the trial wrote no disturbed.txt (status $$$$status), so there are no moves to explain"; fi; \
+	exit $$$$status; }
 	cd $(ROOT) && signoff run signoff/$(2).toml -D variant=eco -j $(NUM_CORES) --only routing,frozen --out build/$(2)/eco/signoff
 
 endef
