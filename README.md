@@ -177,7 +177,11 @@ Missed targets, failing checks and parts not yet built, each with its reason.
 9. **ECO trial.** A free incremental route moves unlisted nets: 22 on the release result, 10 of them the clock
    trunk nets clknet_0 and clknet_2_*_0 of port_clk and abort_sync.clk, which carry the tree's non-default rule. On
    the reduced block the moves came from the router flagging the pins of clock nets with non-default rules beside
-   the rails and from a net beside a rerouted one; the full-size moves were not traced. Holding every unlisted net
+   the rails and from a net beside a rerouted one; the full-size moves were not traced. flow/eco_moves.py now gives
+   each moved net a reason in the trial's moved.tsv, and `make full` runs it after each trial; on CI run ci6's
+   reduced result it found 11 moves: 3 clock nets with non-default rules named against the rails, 1 net named in a
+   short with a listed net, 5 beside listed nets and 2 beside the clock nets' markers, none beside the tool's metal
+   and none unexplained (runs/packet_buffer_reduced_eco). Holding every unlisted net
    as special wiring keeps them, but the router then leaves 72 corner-spacing and end-of-line markers against the
    held wires on the reduced block, so the trial routes free and lists the moved nets.
 10. **Rule checks.** The region check does not see a supply wire inside an SRAM obstruction away from its pins, and

@@ -117,3 +117,64 @@ which was not measured, and the 72 markers found here would be expected there to
 - The trial was not rerun with `--free` on this block: the free figures above come from the code before this change,
   which did not fail on changed nets.
 - The 36 unlisted nets of the full-size run were not traced.
+
+## Moves traced by flow/eco_moves.py (reduced result of CI run ci6)
+
+The free trial and `flow/eco_moves.py` ran at commit 7f0e1fd on the reduced tool result of a finished CI run, read
+only: database `/var/cache/jessamine/ci6/build/packet_buffer_reduced/tool/6_final.odb`, change list
+`.../tool/run/changes.tsv` (379 rows), configuration `designs/packet_buffer/jessamine_reduced.toml`. The database,
+the change list and the start database and activity that the configuration names were linked into this worktree's
+own build folder, and the output went to `build/packet_buffer_reduced/eco`, with the trial's command of the
+`eco-trial-reduced` target and `--threads 3`, then
+
+    openroad -no_init -no_splash -exit -python flow/eco_moves.py --trial build/packet_buffer_reduced/eco \
+        --database build/packet_buffer_reduced/tool/6_final.odb --changes build/packet_buffer_reduced/tool/run/changes.tsv
+
+The trial passed: 99 signal nets in reach, all rerouted (24 came back as before), no violation after the route, no
+new checker marker, 11 unlisted nets moved (4 clock nets), 672 s (542 s detailed route) and 2.66 GB on a machine
+with a load of 15 to 32. The router ran four iterations, with 198, 14, 10 and 0 violations after them, and wrote
+route_drc.rpt-1.rpt (14 markers), -2 (10) and -3 (0); no report is written of its 0th iteration. A second trial
+stopped with `--droute-end-iter 1` (which runs iterations 0 and 1) reported 198 and 14 violations again, wrote the
+same route_drc.rpt-1.rpt byte for byte, and had moved no unlisted net: every move of this block happened in
+iterations 2 and 3, whose rip-ups follow the reported markers.
+
+Part of moved.tsv (columns left out: vias changed, the box, the planar gap to added metal, the nearest supply's
+layer, the markers that named each net):
+
+    net                           clock ndr       removed added listed_net    gap    added  supply marker nearest marker                                   reason
+    clknet_0_core.abort_sync.clk  yes   CTS_NDR_1 32.778  33.357 net864        0.162  2.293  0.025  0.000  1:Metal_Spacing:M2:clknet_0_core.abort_sync.clk,VDD ndr-pin-access-against-supply
+    clknet_0_port_clk             yes   CTS_NDR_0 21.654  21.942 net879        0.054  0.735  0.025  0.000  1:Metal_Spacing:M2:clknet_0_port_clk,VDD             ndr-pin-access-against-supply
+    core.abort_sync.clk           yes   CTS_NDR_1 1.512   1.626  _2672_        1.176  11.273 0.025  0.000  1:Metal_Spacing:M2:core.abort_sync.clk,VSS           ndr-pin-access-against-supply
+    _0007_                        no    -         5.982   6.135  _0008_        0.018  0.369  0.027  0.147  1:Metal_Spacing:M3:_1933_,VDD                        marker-with-listed-net
+    _0006_                        no    -         4.383   4.443  _0009_        0.008  0.376  0.021  0.097  2:Short:M2:_0007_,_0008_                             beside-listed-net
+    _1722_                        no    -         4.161   4.341  ...slot_bank  1.630  8.819  0.027  0.000  1:Metal_Spacing:M2:clknet_0_core.abort_sync.clk,VDD near-marker
+    clknet_2_3__leaf_core...clk   yes   -         0.603   0.561  _3510_        6.342  13.283 0.027  0.045  1:Metal_Spacing:M2:clknet_0_core.abort_sync.clk,VDD near-marker
+
+| reason | nets | of them clock nets |
+|---|---|---|
+| ndr-pin-access-against-supply | 3 | 3 |
+| marker-with-listed-net | 1 | 0 |
+| beside-listed-net | 5 | 0 |
+| near-marker | 2 | 1 |
+| beside-added-metal, marker-with-supply, marker-with-moved-net, marker-alone, unexplained | 0 | 0 |
+| all | 11 | 4 |
+
+- Both causes traced by hand on the earlier reduced result hold on this one. The three non-default-rule clock nets
+  were named against VDD or VSS on M1 and M2 in reports 1 and 2 (16 of the 24 reported markers), and _0007_ was named
+  in a short with listed net _0008_ on M2 in report 2.
+- The two near-marker nets lie beside the non-default-rule clock's markers: _1722_'s changed wire touches the box of
+  a marker of clknet_0_core.abort_sync.clk against VDD, and clknet_2_3__leaf_core.abort_sync.clk's lies 0.045 um from
+  another. So 5 of the 11 moves follow from the clock nets' pin access against the rails.
+- The five beside-listed-net nets (_0006_, _0010_, _1949_, _4394_, _4429_) lie in one cluster at x 22.8 to 23.4 um,
+  y 39.3 to 48.0 um, 0.008 to 0.117 um from listed nets (_0008_, _0009_, _1937_, core.core\[1\].reader.slot_bank)
+  and 0.097 to 1.101 um from markers of reports 1 and 2 there (the short of _0007_ and _0008_, and _1933_ against
+  VDD on M3); no marker names them, and the rule names the listed neighbour before the marker.
+- No move lies within 0.15 um of the tool's metal on its own layer: the nearest same-layer gaps are 0.251 to
+  13.283 um. _0007_'s change crosses an added shape on another layer (planar gap 0).
+- No net was left unexplained on this block.
+
+Not run here: the full-size trials and `make full` (the full-size moves are still not traced); the
+`eco-trial-reduced` target as a whole (its recipe was run with the trial replaced by a stub that exits 1, and it ran
+eco_moves.py and returned 1, and on the stopped trial's folder it wrote 0 moves); signoff's routing and frozen checks
+on this rerouted copy. Iteration 0's markers, which the 1st iteration's repair acts on, are in no report; on a block
+where that iteration moves unlisted nets, those nets will be found beside or near what moved them, not named.
