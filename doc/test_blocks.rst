@@ -637,7 +637,10 @@ Clocks and modes
 
 The mux is one kit cell (AO22x2_ASAP7_75t_R) in ``hp_clock_mux``. The modes, the uncertainties, the derates, the port
 budgets against the mean clock arrival, the driving cell and the load are those of the packet buffer, with the parser
-clock in place of the port clock. The reset is bounded to the shorter period and has no hold check.
+clock in place of the port clock. The reset is bounded to the shorter period and has no hold check. In ``bypass``
+the bypass clock reaches every register, so ``bypass.sdc`` times the ports to it, with the same shares of its own
+period. The flow reads ``constraint.sdc`` alone, with the two clocks logically exclusive, and so repairs the port
+paths against the parser clock only, whose period is the shorter.
 
 The period was set from a probe before the final parameters were chosen. With eight rules, 32-byte words and a
 500 ps clock, the flow's synthesis, floorplan (with its own timing repair) and placement gave a setup WNS of -143 ps

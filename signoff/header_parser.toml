@@ -18,7 +18,7 @@ vars = { CLOCK_SELECT = "0" }
 
 [[mode]]
 name = "bypass"
-sdc = ["designs/header_parser/constraint.sdc"]
+sdc = ["designs/header_parser/constraint.sdc", "designs/header_parser/bypass.sdc"]
 vars = { CLOCK_SELECT = "1" }
 
 [power]
