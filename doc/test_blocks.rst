@@ -629,10 +629,10 @@ Clocks and modes
      - period
      - reaches
    * - parser_clk
-     - 700 ps
+     - 750 ps
      - every register, through the mux, in ``func``
    * - bypass_clk
-     - 750 ps
+     - 800 ps
      - the same, in ``bypass``
 
 The mux is one kit cell (AO22x2_ASAP7_75t_R) in ``hp_clock_mux``. The modes, the uncertainties, the derates, the port
@@ -656,7 +656,12 @@ buffer, and ``out_ready`` into the skid register. The worst path between registe
 -67.8 ps at the slow corner, at ``frame_length[5]`` behind ``in_bytes``, with 3,956 endpoints short of the margin.
 Those input paths keep 60% of the period, so each picosecond of WNS needs about 1.7 ps of period. The period was
 raised to 700 ps (and the bypass clock to 750 ps), which gives them 90 ps more, with the same 50 ps repair margin
-(7.1% of the period). The start's measured WNS confirms the period or changes it.
+(7.1% of the period). The start at 700 ps ended its global-route repair at 10.2 ps of setup WNS, short of the
+margin on the same input paths, and after detailed routing the parser clock's own setup group ended at 18.5 ps at the
+slow corner in the flow's final report (2.6% of the period, at ``frame_length[5]`` behind ``in_bytes``), below the
+window. With 60% of each added picosecond theirs, 750 ps gives those paths about 30 ps more (about 48 ps, 6.5%),
+while the paths between registers are repaired to the same 50 ps margin. The period was raised to 750 ps, and the
+bypass clock to 800 ps. The start's measured WNS confirms the period or changes it.
 
 Resets
 ~~~~~~
@@ -697,7 +702,7 @@ against the published Receive Side Scaling example for IPv4 with ports (0x51CCC1
      - six resets, five of them in the middle of a frame, each followed by a frame and a rule offered through the
        reset and taken in the first cycle after it ends
    * - ``bypass``
-     - traffic on the bypass clock at 750 ps
+     - traffic on the bypass clock at 800 ps
    * - ``random``
      - random stalls, errors and rule writes
    * - ``workload``

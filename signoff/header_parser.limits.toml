@@ -3,16 +3,16 @@ kit = "asap7"
 cells = 25000
 
 [timing]
-max_delay_ns = 0.7
+max_delay_ns = 0.75
 
 [[timing.clock]]
 name = "*"
-period_ns = 0.75
+period_ns = 0.8
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "parser_clk"
-period_ns = 0.7
+period_ns = 0.75
 
 [[timing.port]]
 name = "*"

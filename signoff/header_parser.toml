@@ -23,7 +23,7 @@ vars = { CLOCK_SELECT = "1" }
 
 [power]
 mode = "func"
-workload = "+test=workload +seed=10 +period_ns=0.7 +bypass_ps=750"
+workload = "+test=workload +seed=10 +period_ns=0.75 +bypass_ps=800"
 
 [routing]
 top_layer = "M7"

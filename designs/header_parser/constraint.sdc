@@ -1,5 +1,5 @@
-set parser_period 700
-set bypass_period 750
+set parser_period 750
+set bypass_period 800
 
 set reset_ports [get_ports rst_n]
 
