@@ -382,12 +382,13 @@ The candidates of one batch can change the same slices (two vias in one wire pie
 updates do not add up. The batch is therefore settled on one update of each net, formed from the shapes of all its
 candidates together, and the updated model after the batch equals the rebuilt one to the precision of the solver.
 
-The updates of the candidates generated before selection are formed at its start, in up to ``jobs`` processes, at
-most four, where there are at least 200 to form. After each batch, an update keeps its conductances and takes the
+A candidate is ranked by the update that release 1.0 formed until it is first scored, and its exact update is
+formed then, on the current grid, in up to ``jobs`` processes, at most four, where there are at least 200 to form.
+Forming every exact update at the start of selection took 217 s for the 49,144 candidates of the header parser on a
+loaded machine, most of the time that selection had. After each batch, an update keeps its conductances and takes the
 rebuilt grid's node numbers where no edge of the grid changed within 2 um of any node of the update or of its vias,
 on the same metal level. Any other update still ranks its candidate by the first-order benefit with its old
-conductances, renumbered, and a candidate made during selection is ranked by the update that release 1.0 formed.
-Before a candidate is scored exactly, its exact update is formed on the current grid. Every update that scores a
+conductances, renumbered. Before a candidate is scored exactly, its exact update is formed on the current grid. Every update that scores a
 candidate exactly is therefore exact, and so is every batch's update, while forming every update again after each
 batch would cost 20 to 30 s at full size (see `Sizes and margins`_).
 
@@ -1212,9 +1213,10 @@ and release 1.0's by 3.4%. After a rebuild with 10 of the release run's groups, 
 2.7 s and 5,553 would have taken 26.4 s, so an update is formed again only once its candidate is scored. One solve of
 the factored grid takes about 23 ms. An update of 104 to 119 nodes is scored by conjugate gradients in 1.6 to 2.9 s,
 and one of 2,500 to 3,500 nodes in 4 to 7 s, where the Woodbury identity took 53 s for one of about 110 nodes.
-No full-size run has been made with exact updates. From these figures, selection at full size spends about 50 s more
-at its start, and in each batch a few seconds for the updates of the candidates that it scores, with the scoring of
-large updates on top.
+In the first full-size run with exact updates formed at the start of selection (the packet buffer's start, on a
+machine running two full-size flows and four signoff judgements), the 8,358 updates took 53.7 s on four processes, and
+selection fitted one batch. Exact updates are now formed as their candidates are first scored, which costs each batch
+a few seconds for the candidates that it scores, with the scoring of large updates on top.
 
 On the reduced packet buffer each batch's step took 1.1 to 2.2 s, and the updated model equalled the rebuilt one
 after each of its four batches.

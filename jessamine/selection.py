@@ -401,9 +401,16 @@ class Selection:
         ids = [c.id for c in self.candidates]
         if len(set(ids)) != len(ids):
             raise SelectionError("candidate ids are not unique")
-        self.updates = self.formed(self.candidates)
         # whether each update is exact on the grid that the next batch is ranked on
-        self.exact = np.ones(len(self.candidates), dtype=bool)
+        provisional = getattr(self.reducer, "provisional", None)
+        if provisional is not None:
+            # an exact update is formed once its candidate is scored, since forming all of them took most of the
+            # selection's time on a block with many candidates
+            self.updates = [provisional(c) for c in self.candidates]
+            self.exact = np.zeros(len(self.candidates), dtype=bool)
+        else:
+            self.updates = self.formed(self.candidates)
+            self.exact = np.ones(len(self.candidates), dtype=bool)
         self.tracks = np.array([track_length(c, settings.track_floor) for c in self.candidates])
         self.geometry = Geometry(self.candidates, rules)
         self.extent = extents(self.geometry.shapes)
