@@ -133,3 +133,39 @@ every compared bar holds
 
 The picture shows the result's placement coloured by each cell's combined drop from signoff's ir check, with the
 stock M5 and M6 straps and the added metal.
+
+## Run 1e: the start built again, exact updates (commit 6b19eb6)
+
+The build folder of runs 1 to 1d was lost with its machine. In a fresh clone with an empty build folder, `make -f
+flow/Makefile start activity NUM_CORES=15` built the start again in 11,722 s beside the two new blocks' flows, and
+its database has the frozen sha256 (ba0bc74f4c7f35ac...), so the first start's RTL change (PB_CLASSES) left it as it
+was. `make tool NUM_CORES=15` then ran the tool of commit 6b19eb6 (exact updates formed at the start of selection;
+its tool code is that of commit e1a6205), beside the header parser's ceiling and whole signoff run, the netlist
+drop's global route and two signoff judgements of the packet buffer. The start and the result were judged with the
+layout checks (`--only` the variant checks) in fresh processes.
+
+```
+batch 1: 2 hot spots open above 11.18 mV, 0 of them new; candidates made for 0 new and 0 grown
+batch 1: model rebuilt from 18 chosen groups in 9.7 s; the updated model lay 0.000% (VDD) and 0.000% (VSS) of the worst drop from it
+selection stopped (time-limit) after 1 batches
+```
+
+| figure | run 1d | run 1e |
+|---|---|---|
+| snapshot and power, timing context | 438 s | 142 s, 255 s |
+| exact updates formed at the start of selection | - | 8,358 in 53.7 s |
+| selection | 2 batches, 45 groups | cut to 313 s, 1 batch, 18 groups |
+| updated model against the rebuilt one after each batch | 2.60% (VSS), 1.89% (VDD) | 0.000% on both nets |
+| verification | round 1 and the fallback (37 groups) passed | round 1 and the fallback (8 groups) passed, 440 s |
+| wall time | 1,248 s | 1,421 s |
+| worst combined drop, signoff | 13.978 to 8.214 mV (41.24%) | 13.978 to 10.299 mV (26.32%) |
+| against the baseline's 10.299 mV | below | equal, not below |
+| timing, every scene | held at 1 fs | held at 1 fs (slow setup 58.763 to 58.780 ps, slow hold 18.980 to 19.307 ps) |
+| checks | all pass but electrical (open on the start) | the same |
+
+The run treated the two worst hot spots (13.98 to 6.91 mV and 11.32 to 2.19 mV) and left H3 (place7327, 10.29 mV)
+and H4 (clkbuf_leaf_148_port_clk, 8.91 mV) for the time limit, so its worst cell is H3's, at the baseline's figure.
+On this loaded machine the start's own timing took 382 s beside selection and the verification round 440 s, and
+selection had room for one batch. The bar against the baseline is missed by this run, and the 20% cut and timing are
+met. Exact updates are now formed as candidates are first scored (commit 8906d2e), which saves their 54 s; the run at
+that commit has not been made.
