@@ -52,3 +52,34 @@ H6   clkbuf_5_9__f_clock        2.84  3.55      6.39  left    no-free-track
 
 The result was not judged beyond signoff's frozen check, which refused a result equal to its start. The ECO trial did
 not run, since the start was replaced while it waited.
+
+## Run 2: the frozen start (750 ps), commit 8c00372
+
+`make tool-parser NUM_CORES=15` in the release clone, after the ceiling, with the bypass-mode ports and exact updates
+formed as candidates are scored, beside the netlist drop's global route and three signoff runs. It shipped nothing.
+
+| figure | value |
+|---|---|
+| worst combined drop, model (signoff at the start) | 6.52 mV (6.602 mV) before and after |
+| hot spots above the line | 14 at the start, all left for the time limit |
+| candidates | 81,140, made in 388 s |
+| selection | cut to 225 s, took 762 s for one batch, 40 candidates taken (6.52 to 6.41 mV in the model) |
+| candidates barred | no free track 41,044, timing 9,168, pin access 2,111, protection 1,866, reserve 1,571 |
+| fallback set | empty: the closest group charged 13.701 ps at `out_header[51]` (bypass/slow), with no budget there |
+| verification | round 1 failed on func/slow and bypass/slow setup WNS (17 of 40 groups to back out); no room for round 2 (181 s) |
+| rule check | 359 s beside verification, no flagged group |
+| wall time | 1,698 s |
+
+The tool's timing context now reads the start's figures as signoff does (func/slow 35.344 ps setup and 3.244 ps hold
+WNS, bypass/slow 84.337 ps and 12.100 ps). The run fell short on time: one batch of selection over 81,140 candidates
+took more than three times its cut, and the failed first round left no room for a second. The parser's hold WNS at
+the slow corner (3.2 ps) and its setup WNS at the slow corner (35.3 ps) leave the guard little to spend, and the
+closest fallback group met an endpoint with none.
+
+The ceiling on this start, recorded before the run (flow/ceiling.py, 30 minutes of selection without the timing
+guard, hot spots down to half the worst unsaturated cell): 6.515 to 4.046 mV in the model (37.9%), 534 candidates in
+68 batches, stopped at its time limit. The owner's fill (flow/baseline.py) reads 6.602 to 5.783 mV in signoff
+(12.41%), and loses setup and hold WNS in every scene (func/slow setup 35.344 to 24.397 ps, hold 3.244 to
+2.901 ps); its structure check failed on the constant header bits, judged before they were listed.
+
+The result equals the start, so it was not judged. The packet buffer has not been run again at this commit.
