@@ -1,4 +1,18 @@
 name,figure,value
+header_parser-start,bench_cycles,2961
+header_parser-start,cell_area_um2,4206.1
+header_parser-start,core_area_um2,6220
+header_parser-start,die_area_um2,6553.06
+header_parser-start,excepted_endpoints,8
+header_parser-start,exceptions,3
+header_parser-start,hold_slack_ns,0.003244
+header_parser-start,max_delays_ns,0.75
+header_parser-start,period_ns,0.75
+header_parser-start,power_mw,21.1531
+header_parser-start,setup_slack_ns,0.035344
+header_parser-start,synth_cells,26072
+header_parser-start,timed_endpoints,11504
+header_parser-start,wire_length_um,124028
 packet_buffer-baseline,bench_cycles,8055
 packet_buffer-baseline,cell_area_um2,5941.2
 packet_buffer-baseline,core_area_um2,13385.3

@@ -65,30 +65,40 @@ macros, grid, routing, antenna, power, ir, drc, lvs and every timing check, and 
 ## Release 2.0 (in progress)
 
 The second release meets the same bars on two runs: the header parser, and the packet buffer after a netlist drop
-that widens its scheduler, with the packet buffer's change list replayed. Neither run has been made yet: both new
-starts are still in the stock flow. What stands is below, each figure with its commit and run.
-
-The build folder of the runs below up to run 1d was lost with its machine. Every start is being built again from
-committed files in a fresh clone (the reduced start came out bit for bit the earlier one); the figures of run 1d
-stand as recorded in runs/packet_buffer_tool_2.0 until the packet buffer's start is shown to be the frozen one again.
+that widens its scheduler, with the packet buffer's change list replayed. The machine of the earlier work was lost
+with its build folder, so every start was built again from committed files in a fresh clone with an empty build
+folder, by the targets that `make full` calls. The reduced start and the packet buffer's start came out bit for bit
+the earlier ones (sha256 7db3f705... and ba0bc74f...), so run 1d's figures still stand for that start. The header
+parser's start was frozen at 750 ps, and the netlist drop's start was still in its global route when this work
+ended. Each figure below names its commit and run.
 
 | item | status | figure | run |
 |---|---|---|---|
-| tool 2.0 on the frozen packet buffer start (run 1): worst combined drop | met | signoff 13.978 to 8.214 mV (41.24%), below the baseline's 10.299 mV; no cell above 5% | run 1d, commit e19ebbe, judged with `--only` (runs/packet_buffer_tool_2.0) |
+| packet buffer, run 1: worst combined drop | met | signoff 13.978 to 8.214 mV (41.24%), below the baseline's 10.299 mV; no cell above 5% | run 1d, commit e19ebbe, judged with `--only` (runs/packet_buffer_tool_2.0) |
 | run 1: timing | met | setup and hold WNS and TNS of every scene no worse than the start at 1 fs (slow setup 58.763 to 58.782 ps, fast hold 5.806 to 5.807 ps) | run 1d |
 | run 1: frozen, logic and layout | met | frozen, equiv, lvs, drc, routing, grid and placement pass; electrical open on the start's slews (pending) | run 1d |
 | run 1: model | met | the written copy within 0.261% (VDD) and 0.164% (VSS) of signoff's worst drop | run 1d, flow/agreement.py |
 | run 1: run time | met on a loaded machine | 1,248 s, 45 groups in two batches, round 1 and the fallback (37 groups) passed | run 1d |
+| packet buffer with exact updates (run 1e) | cut and timing met, baseline missed | signoff 13.978 to 10.299 mV (26.32%), equal to the baseline's 10.299 mV; every scene held at 1 fs; every check but electrical (open on the start) passes; model 0.226% (VDD) and 0.167% (VSS) of signoff; 1,421 s, one batch on a loaded machine | run 1e, commit 6b19eb6 (tool code of e1a6205) |
+| packet buffer at the parser's commit | open | not run at commit 8906d2e or later | - |
 | one set of settings | met | the block configurations differ only in files; hot spots above 0.8 of the worst unsaturated cell, drawn again before every batch | commit 2a3075c |
-| fallback non-empty at full size | met on run 1 | 37 of 45 groups, timed beside round 1, passed | run 1d |
-| estimate after every batch within 2% of its snapshot | met on the reduced block; full size not yet run | exact updates (commit cbe2b04): the updated model equals the model rebuilt from the chosen shapes after every batch, 0.000% on both nets in each of four batches; before them 2.60% (VSS) after batch 1 of run 1d at full size | CI rehearsal at commit e1a6205 |
-| header parser RTL and bench | built | 26,072 cells after synthesis; signoff design, bench (9 runs), coverage (100% of lines and branches) and mutants (30 of 30, 20 of 20 in control) pass | commit 8155940, runs of signoff --only on the RTL |
-| header parser start | open | attempt 1 stopped in its clock-tree step (a hook read a list that only the pre-CTS hook makes); attempt 2 at 550 ps held -67.8 ps of setup WNS through its global-route repair and was stopped; attempt 3 at 700 ps (commit d1bf0a1) finished in 5,734 s with its own setup group at 18.5 ps in the flow's final report (2.6%, below the window), and the tool chain runs on it for the first tool run; attempt 4 at 750 ps (commit 3d83c16, branch parser750) is in the flow | runs/header_parser_start |
+| fallback non-empty at full size | met on the packet buffer, missed on the parser | 37 of 45 groups (run 1d) and 8 of 18 (run 1e) passed beside round 1; empty on both parser runs, whose closest group met an endpoint with no budget | runs 1d, 1e; runs/header_parser_tool |
+| estimate after every batch within 2% of its snapshot | met where run | exact updates: the updated model equals the one rebuilt from the chosen shapes after every batch, 0.000% on both nets, on the reduced block (four batches), the packet buffer (run 1e) and the parser (run 2, one batch) | CI rehearsal at e1a6205, run 1e, parser run 2 |
+| header parser start | frozen, window missed | 750 ps; whole signoff run: every check passes but structure, which passed once the 12 constant header bits were listed; parser clock's own setup group 35.3 ps (4.71%, below the 5 to 10% window after three timed starts); worst combined drop 6.602 mV at clkbuf_5_8__f_clock, none above 5% | commit 4c8de3b, sha256 aa6e5491... (runs/header_parser_start) |
+| header parser ceiling | recorded | 6.515 to 4.046 mV in the model (37.9%) | flow/ceiling.py before run 2 (runs/header_parser_tool) |
+| header parser baseline | built | signoff 6.602 to 5.783 mV (12.41%), losing setup and hold WNS in every scene | runs/header_parser_tool |
+| header parser: worst combined drop (20% cut, below the baseline) | missed | run 1 (700 ps start, commit 6b19eb6) and run 2 (frozen start, commit 8c00372) shipped nothing: 6.602 mV stands | runs/header_parser_tool |
+| header parser: 5% of VDD | met | no cell above 5% at the start (worst 0.94%) | start judgement |
+| header parser: timing, frozen, logic, layout | met by an empty result | nothing shipped | run 2 |
+| header parser: run time | met | 1,698 s (run 2) | run 2 |
+| header parser: reserve and ECO trial | not run | nothing shipped | - |
+| header parser: critical nets | none | nothing shipped; 40 groups chosen, none kept | run 2 |
 | netlist drop RTL and bench | built | PB_CLASSES = 8; the bench passes all 12 runs with four and with eight classes; coverage 100%; mutants 26 of 30 (the bar) and 18 of 20 in control | commit 26ea0d7 |
-| netlist drop floorplan | held | die, core, the 12 SRAMs and the 590 signal pins equal the first start's at the widened floorplan; utilization 68.8% at floorplan against 65.2% | commit 36f941f, the running flow's 2_floorplan.odb |
-| netlist drop start | open | the flow is in its clock-tree repair | - |
+| netlist drop floorplan | held | die, core, the 12 SRAMs and the 590 signal pins equal the first start's at the widened floorplan; utilization 68.8% at floorplan against 65.2% | commit 36f941f |
+| netlist drop start, baseline, ceiling, replay and every bar of its run | open | the flow was in global route at the end of this work (clock tree 10,220 s) | - |
 | replay after a netlist drop | built | on the gcd fixtures (a list written on one placement and replayed on another): 269 rows, 208 fit, 54 skipped with their rows, 7 by rule | tests/replay |
-| make full for the three runs | written | not yet run from a clean checkout | - |
+| ECO trial's moved nets | built | flow/eco_moves.py gives each unlisted net that the router moved a reason; on the reduced result 11 nets, 5 from clock nets' pin access against the rails, none unexplained | runs/packet_buffer_reduced_eco |
+| make full for the three runs | open | its steps were run by their own targets from a clean checkout; not run in one piece | known issue 13 |
 | CI | passed, over its time aim | `.ci/run` in a fresh clone with an empty build folder and HOME passed in 3,060 s beside three full-size flows and a full-size signoff judgement; the reduced block 8.781 to 5.550 mV (36.80%) with every compared bar held and the model within 0.034% of signoff | rehearsal at commit e1a6205 |
 
 ## Release 1.0
@@ -193,21 +203,22 @@ Missed targets, failing checks and parts not yet built, each with its reason.
     The reduced flow, the tool and the judgement of its result run one after the other, so the aim needs a smaller
     reduced block or a machine with nothing else on it. No rehearsal has run on an idle machine this release.
 12. **Run time.** Every full-size time was measured with other jobs on the machine.
-13. **Second-release runs not made.** The header parser's and the netlist drop's starts are still in the flow, so
-    neither has been judged, frozen or given its baseline and ceiling, and the replay of run 1's change list on the
-    widened start has not run. Each such run, and `make full` of release 2.0 from a clean checkout, is open.
+13. **Second-release runs.** `make full` has not run in one piece from a clean checkout for release 2.0. Its steps
+    were run by their own targets in a fresh clone with an empty build folder (runs/header_parser_start,
+    runs/packet_buffer_tool_2.0), since the header parser's start changed twice while the other flows ran and the
+    machine's memory does not hold every judgement at once (item 19). The netlist drop's start was still in its
+    global route at the end of this work (its clock-tree step took 10,220 s), so it has not been judged, frozen or
+    given its baseline and ceiling, and the replay of run 1's change list on it has not run.
 14. **LVS.** The flow's `make lvs` fails as installed; signoff's lvs is used instead.
 15. **Placeholder SRAM power.** The fakeram7 Liberty files carry the same placeholder power for every size, which
     the model and signoff both load onto the macros.
 16. **Updated model against the written copy.** Selection scores a candidate by an update of its model, which now
     changes the grid exactly as the snapshot of the written shapes would: an edge is split where a via lands inside
     it, and a rail's nodes are placed again where a new V2 lands past the reach of its nodes. A batch is settled on
-    one update of its candidates together, and after every batch the updated model equalled the rebuilt one on the
-    reduced block (0.000% on both nets in batches.tsv, four batches). A candidate whose update was formed on an
-    earlier grid, or that was made during selection, is ranked by its old update until it is scored exactly.
-    Exact updates add about 50 s at the start of selection at full size, measured outside a tool run; no full-size
-    tool run has been made with them. The written-copy check still compares the written copy with the start's model
-    and release 1.0's updates.
+    one update of its candidates together. After every batch the updated model equalled the rebuilt one, 0.000% on
+    both nets, on the reduced block (four batches) and on the full packet buffer (run 1e, one batch). A candidate is
+    ranked by release 1.0's update until it is first scored, and its exact update is formed then. The written-copy
+    check still compares the written copy with the start's model and release 1.0's updates.
 17. **After figures use the start's power.** The snapshot of the written copy is solved with the start's instance
     power. Added metal changes the capacitance of the signal wires beside it and so their drivers' power: on the
     baseline's dense fill the start's power put the model 3.0% and 3.9% of the worst drop from signoff, on the tool's
@@ -218,17 +229,32 @@ Missed targets, failing checks and parts not yet built, each with its reason.
 19. **Memory.** A whole signoff run of the full block holds two yosys sessions of about 16 GB each in its rtl check,
     and 43 of the machine's 47 GB were in use during one. Whole runs therefore go one at a time in `make full`, and
     nothing else large may run beside them.
-20. **The first start's RTL changed.** packet_buffer.sv now takes its class count from PB_CLASSES, 4 by default. ORFS's
-    synthesis of it gives the frozen start's netlist line for line apart from source attributes, but its stages are
-    keyed on content, so the next `make full` builds the first start again; that it comes out bit for bit the same
-    is expected and not yet shown.
-21. **Header parser.** Its period (700 ps, repaired to a 50 ps margin) follows a start at 550 ps that failed setup by
-    67.8 ps in global route, and is not yet confirmed against the 5 to 10% window. It synthesised to 26,072 cells at
-    550 ps, 4.3% over the planned 25,000. Its bench
+20. **Header parser period.** Three timed starts missed the 5 to 10% window for the parser clock's own setup group:
+    550 ps failed setup by 67.8 ps in global route, 700 ps ended at 18.5 ps (2.6%) and 750 ps, the frozen start, at
+    35.3 ps (4.71%). Global-route repair lifts the register paths to about its 50 ps margin, and detailed routing
+    takes 10 to 15 ps back on them. The design synthesised to 26,072 cells, 4.3% over the planned 25,000. Its bench
     takes the design's default word width and rule count, and its reference model follows parsing rules written
     with the RTL, so a shared mistake would not be caught; the flow hash alone is checked against an outside figure.
-22. **Netlist drop bench.** Mutants with eight classes reach 26 of 30, exactly the bar. The survivors include a class
+21. **Netlist drop bench.** Mutants with eight classes reach 26 of 30, exactly the bar. The survivors include a class
     queue's full flag that no run fills, since the 64 pages run out first.
-23. **Run time on a loaded machine.** With two flows beside it, run 1d spent 438 s on the snapshot and the timing
-    context (273 s in run 1), so selection was cut to 292 s and took two batches. The 30-minute bar is judged in the
-    release run.
+22. **Run time on a loaded machine.** With two flows beside it, run 1d spent 438 s on the snapshot and the timing
+    context (273 s in run 1), so selection was cut to 292 s and took two batches. Run 1e, beside a flow, the parser's
+    ceiling and four signoff runs, spent 397 s there and its verification round 440 s, so selection had one batch and
+    the result (10.299 mV) only equals the baseline. No full-size run of this release has had the machine to itself.
+23. **Header parser bars.** Both tool runs on the parser shipped nothing (runs/header_parser_tool). On the frozen
+    start one batch of selection over 81,140 candidates for 14 hot spots took 762 s against its 225 s cut, round 1
+    failed on the slow corner's setup WNS in both modes with 17 of 40 groups to back out, and no room was left for a
+    second round. The fallback was empty, since the closest group met an endpoint with no budget, and the guard and
+    the tracks barred most candidates (timing 9,168, no free track 41,044). The worst cells are clock-tree buffers
+    on the rows between the M6 straps, and the start's slow-corner WNS (35.3 ps setup, 3.2 ps hold) leaves the
+    guard little. The first run, on the 700 ps start, met every bypass scene failing in its timing context through
+    a fault of the block's constraints (fixed) and spent 217 s forming exact updates (now formed as scored). The
+    20% cut, the baseline bar, the reserve and the ECO trial are therefore open on the parser.
+24. **Packet buffer at the parser's commit.** The tool changed after run 1e (exact updates formed as scored), and the
+    packet buffer has not been run at that commit. Run 1e's result equals the baseline's 10.299 mV, so the bar against
+    the baseline is missed there, while run 1d's stands below it.
+25. **Header parser baseline judgement.** It was judged before the constant header bits were listed, so its structure
+    check fails on them; the other checks pass. It has not been judged again.
+26. **Full-size ECO trials of release 2.0.** The trial of run 1d was lost with its machine before it was recorded, and
+    no trial ran on run 1e or on the parser, which shipped nothing. flow/eco_moves.py has run on the reduced result only.
+
