@@ -80,7 +80,7 @@ ended. Each figure below names its commit and run.
 | run 1: model | met | the written copy within 0.261% (VDD) and 0.164% (VSS) of signoff's worst drop | run 1d, flow/agreement.py |
 | run 1: run time | met on a loaded machine | 1,248 s, 45 groups in two batches, round 1 and the fallback (37 groups) passed | run 1d |
 | packet buffer with exact updates (run 1e) | cut and timing met, baseline missed | signoff 13.978 to 10.299 mV (26.32%), equal to the baseline's 10.299 mV; every scene held at 1 fs; every check but electrical (open on the start) passes; model 0.226% (VDD) and 0.167% (VSS) of signoff; 1,421 s, one batch on a loaded machine | run 1e, commit 6b19eb6 (tool code of e1a6205) |
-| packet buffer at the parser's commit | open | not run at commit 8906d2e or later | - |
+| packet buffer at the parser's commit (run 1f) | open | 3 batches, 82 groups, 6.90 mV in the model, but round 1 failed and round 2 backed out the worst hot spot's groups: the written copy reads 13.98 to 10.95 mV (21.7%), above the baseline; not judged by signoff | run 1f, commit d4c2197 (runs/packet_buffer_tool_2.0) |
 | one set of settings | met | the block configurations differ only in files; hot spots above 0.8 of the worst unsaturated cell, drawn again before every batch | commit 2a3075c |
 | fallback non-empty at full size | met on the packet buffer, missed on the parser | 37 of 45 groups (run 1d) and 8 of 18 (run 1e) passed beside round 1; empty on both parser runs, whose closest group met an endpoint with no budget | runs 1d, 1e; runs/header_parser_tool |
 | estimate after every batch within 2% of its snapshot | met where run | exact updates: the updated model equals the one rebuilt from the chosen shapes after every batch, 0.000% on both nets, on the reduced block (four batches), the packet buffer (run 1e) and the parser (run 2, one batch) | CI rehearsal at e1a6205, run 1e, parser run 2 |
@@ -250,9 +250,11 @@ Missed targets, failing checks and parts not yet built, each with its reason.
     guard little. The first run, on the 700 ps start, met every bypass scene failing in its timing context through
     a fault of the block's constraints (fixed) and spent 217 s forming exact updates (now formed as scored). The
     20% cut, the baseline bar, the reserve and the ECO trial are therefore open on the parser.
-24. **Packet buffer at the parser's commit.** The tool changed after run 1e (exact updates formed as scored), and the
-    packet buffer has not been run at that commit. Run 1e's result equals the baseline's 10.299 mV, so the bar against
-    the baseline is missed there, while run 1d's stands below it.
+24. **Packet buffer at the parser's commit.** Run 1f, at the commit of the parser's second run, took three batches
+    (6.90 mV in the model), but its first round failed and the second backed out the groups over the worst hot spot,
+    a port clock buffer, so the written copy reads 10.95 mV, above the baseline's 10.299 mV. It has not been judged
+    by signoff. Run 1e's result equals the baseline, so the bar against the baseline is missed in both runs at this
+    release's tool, while run 1d's 8.214 mV stands below it.
 25. **Header parser baseline judgement.** It was judged before the constant header bits were listed, so its structure
     check fails on them; the other checks pass. It has not been judged again.
 26. **Full-size ECO trials of release 2.0.** The trial of run 1d was lost with its machine before it was recorded, and

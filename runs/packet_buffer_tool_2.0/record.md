@@ -169,3 +169,30 @@ On this loaded machine the start's own timing took 382 s beside selection and th
 selection had room for one batch. The bar against the baseline is missed by this run, and the 20% cut and timing are
 met. Exact updates are now formed as candidates are first scored (commit 8906d2e), which saves their 54 s; the run at
 that commit has not been made.
+
+## Run 1f: exact updates formed as scored (commit d4c2197)
+
+`make tool NUM_CORES=15` on the same start at the parser's commit, beside the netlist drop's global route and the
+unit tests. Not judged by signoff: its judgement would have outlasted this work.
+
+```
+batch 1: 62 scored, 62 within the limits, 15 taken, 0 backed out, worst combined 10.29 mV, worst unsaturated 10.29 mV
+batch 2: 64 scored, 64 within the limits, 30 taken, 0 backed out, worst combined 8.21 mV, worst unsaturated 8.21 mV
+batch 3: 83 scored, 83 within the limits, 37 taken, 0 backed out, worst combined 6.90 mV, worst unsaturated 6.90 mV
+verification ships round2 (82 groups): round2 passed
+written-copy check, pass 1: at clkbuf_4_14__f_port_clk (10.95 mV written, 11.13 mV updated) the written copy lies within 1% of the updated model
+worst combined drop 13.98 mV -> 10.95 mV
+```
+
+| figure | run 1f |
+|---|---|
+| snapshot and power, timing context | 169 s, 157 s |
+| selection | 3 batches, 82 groups, 6.90 mV in the model; the updated model 0.000% off the rebuilt one after each |
+| fallback | 51 of 82 groups |
+| verification | round 1 failed, round 2 passed with the groups over H1 backed out (2 of its groups kept) |
+| written copy, worst combined drop | 13.98 to 10.95 mV (21.7%), at H1 (clkbuf_4_14__f_port_clk, VDD drop 8.07 to 8.05 mV) |
+| wall time | 1,406 s |
+
+Selection reached three batches once the exact updates were formed as scored, but the back-out took the worst hot
+spot's metal out again, as in runs 1 and 1b, where straps over the port clock's buffers moved port paths in
+extraction. The written copy is above the baseline's 10.299 mV.
