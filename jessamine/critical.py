@@ -189,9 +189,13 @@ class Fallback:
     refused: list = field(default_factory=list)
     closest: Closest = None
     fullest: Closest = None
+    spare: int = 0
+    spare_taken: int = 0
 
     def note(self):
         head = f"fallback set: {len(self.groups)} of {self.chosen} chosen groups"
+        if self.spare:
+            head += f" ({self.spare_taken} of them from {self.spare} spare groups that selection left open)"
         share = "a quarter" if self.share == 0.25 else f"{self.share:g} times"
         if self.groups:
             text = f"{head}, their summed estimated charge within {share} of every endpoint's budget"
@@ -255,11 +259,15 @@ def tightest(guard, members):
     return worst
 
 
-def fallback_set(chosen, guard, gains):
+def fallback_set(chosen, guard, gains, spare=()):
     """The fallback: chosen groups taken by gain for each second of estimated charge (the largest delay that the
     guard charges the group at any endpoint), each with the groups whose metal it lands on, while the summed charge
-    at every endpoint stays within the guard's budgets (a SharedGuard's share). gains gives each group's gain."""
-    chosen = list(chosen)
+    at every endpoint stays within the guard's budgets (a SharedGuard's share). gains gives each group's gain.
+
+    spare groups, left open by selection and clear of the chosen ones, are ranked with them, so that the fallback
+    is not empty where every chosen group loads an endpoint that has no budget."""
+    spare_ids = {group.id for group in spare}
+    chosen = list(chosen) + list(spare)
     by_id = {group.id: group for group in chosen}
     order = {group.id: number for number, group in enumerate(chosen)}
 
@@ -299,7 +307,9 @@ def fallback_set(chosen, guard, gains):
     if taken:
         fullest = tightest_held(guard)
     groups = sorted(taken.values(), key=lambda group: order[group.id])
-    return Fallback(groups, len(chosen), getattr(guard, "share", 1.0), refused, closest and closest[1], fullest)
+    return Fallback(groups, len(chosen) - len(spare_ids), getattr(guard, "share", 1.0), refused,
+                    closest and closest[1], fullest, spare=len(spare_ids),
+                    spare_taken=sum(1 for group in groups if group.id in spare_ids))
 
 
 def tightest_held(guard):

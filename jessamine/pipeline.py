@@ -532,7 +532,10 @@ class Augment:
                      for candidate in result.taken}
             shared = critical.SharedGuard(context, config.guard_ps, config.derate)
             shared.near = tree_reach(snapshot, shared)
-            self.fallback = critical.fallback_set(result.taken, shared, gains)
+            spare = spare_groups(available, result.taken, chooser, build.gates(layout, reserve, protection),
+                                 settings.batch)
+            gains.update({candidate.id: gain_of[candidate.id] for candidate in spare})
+            self.fallback = critical.fallback_set(result.taken, shared, gains, spare)
             fallback = self.fallback.groups
             notes.append(self.fallback.note())
         self.critical = critical_nets
@@ -600,8 +603,12 @@ class Augment:
                               f"a round takes about {clock.round_estimate:.0f} s), so no group shipped")
         checks, pending = [], None
         if deadline is not None and config.overlap_rule_check:
-            self.stage("rule check of round 1's set, beside its timing")
-            pending = background.submit(self.rule_check, result.taken, result.taken, out / "drc" / "round1", meta,
+            # the fallback's spare groups are checked with round 1's set, on one copy that holds both
+            spare_taken = [group for group in fallback if group.id not in taken_ids]
+            checked = list(result.taken) + spare_taken
+            self.stage("rule check of round 1's set" + (" and the fallback's spare groups" if spare_taken else "")
+                       + ", beside its timing")
+            pending = background.submit(self.rule_check, checked, checked, out / "drc" / "round1", meta,
                                         "rule check of round 1's set, beside verification")
 
         self.stage("verification: extraction and timing of every scene")
@@ -1179,6 +1186,34 @@ class Augment:
         self.clock.write(out / "stages.tsv")
         self.stage("report written")
         return summary
+
+
+def spare_groups(available, chosen, chooser, gates, count):
+    """Up to count open candidates, best first, that land on no other candidate's metal, clear the chosen groups and
+    each other, and pass the layout gates beside the chosen groups."""
+    index_of = {candidate.id: index for index, candidate in enumerate(chooser.candidates)}
+    for gate in gates.values():
+        gate.taken.update({candidate.id: candidate for candidate in chosen})
+    placed = chooser.geometry.index(index_of[candidate.id] for candidate in chosen)
+    found = []
+    for candidate in available:
+        if len(found) >= count:
+            break
+        index = index_of[candidate.id]
+        if getattr(candidate, "joins", ()) or chooser.geometry.against(placed, index) is not None:
+            continue
+        booked = []
+        for gate in gates.values():
+            if not gate.allows(candidate):
+                break
+            booked.append(gate)
+        if len(booked) < len(gates):
+            for gate in booked:
+                gate.release(candidate)
+            continue
+        chooser.geometry.add(placed, index)
+        found.append(candidate)
+    return found
 
 
 def named_groups(ids):

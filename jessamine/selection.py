@@ -3,6 +3,7 @@ import itertools
 import logging
 import time
 from collections import Counter
+from contextlib import contextmanager
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -44,6 +45,8 @@ CAUSE_ALIASES = {
 # leave-outs
 LEAVE_OUT_PASSES = 2
 LEAVE_OUT_TRIES = 8
+# candidates scored exactly at a time, between which the selection's deadline is read
+SCORE_CHUNK = 32
 
 
 class SelectionError(Exception):
@@ -358,6 +361,8 @@ class Result:
     positions: tuple = None
     line: float = None
     remodels: list = field(default_factory=list)
+    # seconds of each step of each batch: {batch: {step: seconds}}
+    phases: dict = field(default_factory=dict)
 
     def compound_taken(self):
         """Taken straps that carry their own stacks down to the rails."""
@@ -384,6 +389,8 @@ class Selection:
         start = getattr(remodel, "start", None)
         self.reducer = start() if start is not None else model
         self.remodels = []
+        self.phases = {}
+        self.batch_number = 0
         self.left_out = []
         self.leave_out_s = 0.0
         self.node_count = {net: graph.node_count for net, graph in model.graphs.items()}
@@ -575,6 +582,26 @@ class Selection:
                 found[state.id] = (int(np.mean(graph.node_x[nodes])), int(np.mean(graph.node_y[nodes])))
         return found
 
+    @contextmanager
+    def phase(self, name):
+        """Adds the seconds of one step of the current batch to its figures."""
+        began = time.monotonic()
+        try:
+            yield
+        finally:
+            steps = self.phases.setdefault(self.batch_number, {})
+            steps[name] = steps.get(name, 0.0) + time.monotonic() - began
+
+    def lap(self, name, began):
+        """Adds the seconds since began to one step of the current batch, and returns the time now."""
+        now = time.monotonic()
+        steps = self.phases.setdefault(self.batch_number, {})
+        steps[name] = steps.get(name, 0.0) + now - began
+        return now
+
+    def past_deadline(self):
+        return self.settings.deadline is not None and time.monotonic() > self.settings.deadline
+
     def stop_at_deadline(self, number):
         for state in self.states:
             if state.status == "active":
@@ -755,10 +782,22 @@ class Selection:
             return self.grown()
         return model
 
-    def score(self, model, combined, indices, objective):
+    def score(self, model, combined, indices, objective, chunk=SCORE_CHUNK):
         """Exact effect of each candidate alone: (valid, gain on the objective, gain at its hot spot's worst
         cell).  The worst cell is the one before the candidate, so a candidate that lowers it counts even
-        where a neighbour of equal drop is left as the new worst."""
+        where a neighbour of equal drop is left as the new worst.  Candidates are scored in chunks in the
+        given order, and once the deadline has passed the rest are left unscored, so that a batch over many
+        candidates ends near the selection's time limit with what was scored."""
+        scores = {}
+        indices = list(indices)
+        for first in range(0, len(indices), chunk):
+            if first and self.past_deadline():
+                log.warning("scoring stopped at the time limit with %d of %d candidates scored", first, len(indices))
+                break
+            scores.update(self._score(model, combined, indices[first:first + chunk], objective))
+        return scores
+
+    def _score(self, model, combined, indices, objective):
         guarded = self.guarded()
         scores = {}
         self.ready(indices)
@@ -1038,11 +1077,13 @@ class Selection:
             if began is not None:
                 last = now - began
             began = now
+            self.batch_number = number
             if s.deadline is not None and (now > s.deadline or (last is not None and now + last > s.deadline)):
                 self.stop_at_deadline(number)
                 stop = "time-limit"
                 break
-            model = self.draw(model, number)
+            with self.phase("draw"):
+                model = self.draw(model, number)
             if s.deadline is not None and time.monotonic() > s.deadline:
                 self.stop_at_deadline(number)
                 stop = "time-limit"
@@ -1059,10 +1100,10 @@ class Selection:
                 break
             positions = np.unique(np.concatenate([state.positions for state in active]))
             objective = self.objective(positions)
-            adjoint = model.adjoint(objective.gradient(combined))
-
-            open_indices = np.flatnonzero(~(self.unavailable | self.chosen))
-            gain = {i: -model.first_order(self.updates[i], adjoint) for i in open_indices}
+            with self.phase("first-order"):
+                adjoint = model.adjoint(objective.gradient(combined))
+                open_indices = np.flatnonzero(~(self.unavailable | self.chosen))
+                gain = {i: -model.first_order(self.updates[i], adjoint) for i in open_indices}
 
             # shortlist: each hot spot's own best for its worst cell, then the best for the whole objective
             shortlist = []
@@ -1070,6 +1111,7 @@ class Selection:
             spread = self.geometry.index()
             members = set()
             own_order = {}
+            step = time.monotonic()
             for state in active:
                 own_open = [i for i in self.near(state)
                             if not (self.unavailable[i] or self.chosen[i]) and self.leads(i)]
@@ -1093,14 +1135,18 @@ class Selection:
                             key=lambda i: -gain[i] / self.tracks[i])
             shortlist += self.spread(ranked, s.shortlist, spread, members)
             shortlist += self.relatives(shortlist)
+            step = self.lap("shortlist", step)
             scores = self.score(model, combined, shortlist, objective)
+            step = self.lap("scoring", step)
 
-            # saturation: score further own candidates before a hot spot is given up
+            # saturation: score further own candidates before a hot spot is given up; a hot spot whose probe the
+            # deadline cut short stays open, to be left for the time limit
             for state in active:
                 if state.status != "active":
                     continue
                 order = own_order.get(id(state), [])
                 worst = self.worst_of(state, combined)
+                cut = False
                 for _ in range(s.probe_rounds):
                     if self.useful(order, scores, worst):
                         break
@@ -1112,13 +1158,17 @@ class Selection:
                             rest.append(index)
                     if not rest:
                         break
+                    if self.past_deadline():
+                        cut = True
+                        break
                     scores.update(self.score(model, combined, rest, objective))
-                if not self.useful(order, scores, worst):
+                if not self.useful(order, scores, worst) and not cut:
                     state.status = "saturated"
                     unscored = len([i for i in order if i not in scores])
                     log.info("batch %d: %s saturated at %.2f mV (%d candidates above the floor left unscored)",
                              number, state.hotspot.name, state.after * 1e3, unscored)
 
+            step = self.lap("probing", step)
             unavailable = int(self.unavailable.sum())
             for index, (valid, _, _) in scores.items():
                 if not valid:
@@ -1140,6 +1190,7 @@ class Selection:
             overall = sorted((i for i, (valid, g, _) in scores.items() if valid and g > s.gain_floor),
                              key=lambda i: -scores[i][1] / self.tracks[i])
             self.pick(self.by_family(overall, scores), batch, held)
+            self.lap("pick", step)
 
             if not batch:
                 statuses = [state.status for state in active]
@@ -1149,10 +1200,11 @@ class Selection:
                     log.info("batch %d: nothing left to take for %d hot spots", number, len(active))
                 continue
 
-            model, accepted = self.settle(model, combined, batch)
-            for gate in self.gates.values():
-                if hasattr(gate, "rebase"):
-                    gate.rebase()
+            with self.phase("settle"):
+                model, accepted = self.settle(model, combined, batch)
+                for gate in self.gates.values():
+                    if hasattr(gate, "rebase"):
+                        gate.rebase()
             for index in accepted:
                 self.chosen[index] = True
                 self.geometry.add(self.placed, index)
@@ -1163,7 +1215,8 @@ class Selection:
             batches.append([self.candidates[i].id for i in accepted])
             self.commit(accepted)
             if self.remodel is not None and accepted:
-                model = self.rebuilt(model, number, len(accepted))
+                with self.phase("rebuild"):
+                    model = self.rebuilt(model, number, len(accepted))
 
             # the stop test leaves saturated cells out, so a hot spot given up is no gain
             combined_after = model.cell_drops().combined
@@ -1177,6 +1230,9 @@ class Selection:
                      "worst unsaturated %.2f mV; refused so far: %s", number, len(scores), valid, len(accepted),
                      len(batch) - len(accepted), combined_after.max() * 1e3, worst_after * 1e3,
                      ", ".join(f"{cause} {count}" for cause, count in sorted(self.rejected.items())))
+            steps = self.phases.get(number, {})
+            log.info("batch %d took %.1f s: %s", number, sum(steps.values()),
+                     ", ".join(f"{name} {seconds:.1f} s" for name, seconds in steps.items()))
             if low >= 2:
                 stop = "min-gain"
                 log.info("batch %d: the second batch in a row below the minimum gain of %.3f mV", number,
@@ -1185,7 +1241,8 @@ class Selection:
 
             if self.regenerate is not None and accepted and number < s.max_batches:
                 count = len(self.candidates)
-                self.add(self.regenerate([self.candidates[i] for i in accepted], self.focus(combined_after)) or [])
+                with self.phase("regenerate"):
+                    self.add(self.regenerate([self.candidates[i] for i in accepted], self.focus(combined_after)) or [])
                 # a rebuilt model holds the chosen metal, so candidates that land on it were reduced onto it
                 if self.remodel is None and any(getattr(c, "joins", ()) for c in self.candidates[count:]):
                     model = self.grown()
@@ -1203,18 +1260,22 @@ class Selection:
         return Result(start=self.start, model=model, taken=[self.candidates[i] for i in taken],
                       batches=batches, states=self.states, rejected=self.rejected, regenerated=self.regenerated,
                       made=self.made, stop=stop, gains=self.gains, drawn=self.drawn, positions=(self.x, self.y),
-                      remodels=self.remodels)
+                      remodels=self.remodels, phases=self.phases)
 
 
 def write_batches(path, result):
     """One row for each batch: the hot-spot line it was drawn at, the hot spots open and new, and the worst
     unsaturated cell before and after it.  A batch that found nothing to take has no figures after."""
     gains = {number: (before, after, taken) for number, before, after, taken in result.gains}
-    lines = [f"#stopped: {STOPS[result.stop]}", "batch\tline_mv\topen\tnew\tworst_before_mv\tworst_after_mv\ttaken"]
+    lines = [f"#stopped: {STOPS[result.stop]}",
+             "batch\tline_mv\topen\tnew\tworst_before_mv\tworst_after_mv\ttaken\tseconds\tsteps"]
     for number, line, active, new in result.drawn:
         before, after, taken = gains.get(number, (None, None, 0))
         figures = "-\t-" if before is None else f"{before * 1e3:.3f}\t{after * 1e3:.3f}"
-        lines.append(f"{number}\t{line * 1e3:.3f}\t{active}\t{new}\t{figures}\t{taken}")
+        steps = (result.phases or {}).get(number, {})
+        spent = ",".join(f"{name}={seconds:.1f}" for name, seconds in steps.items()) or "-"
+        lines.append(f"{number}\t{line * 1e3:.3f}\t{active}\t{new}\t{figures}\t{taken}\t"
+                     f"{sum(steps.values()):.1f}\t{spent}")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
