@@ -193,9 +193,9 @@ class Fallback:
     spare_taken: int = 0
 
     def note(self):
-        head = f"fallback set: {len(self.groups)} of {self.chosen} chosen groups"
+        head = f"fallback set: {len(self.groups) - self.spare_taken} of {self.chosen} chosen groups"
         if self.spare:
-            head += f" ({self.spare_taken} of them from {self.spare} spare groups that selection left open)"
+            head += f" and {self.spare_taken} of {self.spare} spare groups that selection left open"
         share = "a quarter" if self.share == 0.25 else f"{self.share:g} times"
         if self.groups:
             text = f"{head}, their summed estimated charge within {share} of every endpoint's budget"

@@ -1141,6 +1141,7 @@ class Selection:
 
             # saturation: score further own candidates before a hot spot is given up; a hot spot whose probe the
             # deadline cut short stays open, to be left for the time limit
+            cut_short = set()
             for state in active:
                 if state.status != "active":
                     continue
@@ -1160,6 +1161,7 @@ class Selection:
                         break
                     if self.past_deadline():
                         cut = True
+                        cut_short.add(id(state))
                         break
                     scores.update(self.score(model, combined, rest, objective))
                 if not self.useful(order, scores, worst) and not cut:
@@ -1194,7 +1196,8 @@ class Selection:
 
             if not batch:
                 statuses = [state.status for state in active]
-                if statuses == ["active"] * len(active) and int(self.unavailable.sum()) == unavailable:
+                if statuses == ["active"] * len(active) and int(self.unavailable.sum()) == unavailable and \
+                        not cut_short:
                     for state in active:
                         state.status = "saturated"
                     log.info("batch %d: nothing left to take for %d hot spots", number, len(active))

@@ -13,6 +13,7 @@ VSS strap to the row case of `tests/cases/remodel`.
 | `test_fallback_summed_charge.py` | 27 | the summed charge of the fallback, its landings, and its timing where round 1 fails |
 | `test_replay_in_session.py` | 28 | the replay judged in augment's own run, the stage table, the fit report and apply alone |
 | `test_batch_model_bar.py` | 23 | the model that ranks each batch, and the updated model that scored it, against a snapshot of the shapes chosen so far, both nets; release 1.0's updates of the same sets lie beyond the bar, so the case tries it |
+| `test_fallback_spare.py` | 27 | spare open groups ranked with the chosen ones in the fallback: the empty fallback that a zero-charge spare fills, the geometry, joins, gates and count that keep a spare out, and the note |
 
 `test_a_late_hot_spot_inside_a_window_already_made_in_is_treated_by_the_candidates_made_there` failed on the code it
 was written against: selection judged a pool candidate at the worst cell of the hot spot it was made for, so a hot
@@ -53,3 +54,8 @@ checkout, one at a time, and none is committed. A parametrized test counts each 
 | batch model within 2% | no rebuild after a batch; rebuild from the last batch only; VSS not rebuilt | fails: 2.4% to 44% on VSS |
 | updated model within 2% after each batch | selection scores with release 1.0's updates (each via joined to the nearer end of its wire piece) | fails: the updated model lies beyond 2% of the rebuilt one |
 | VSS strap plans its written shapes | via metal below and above swapped in the plan | fails |
+| spare ignored by `fallback_set` | the spare list dropped | fails: every fallback case with a spare |
+| spares ranked after the chosen groups | chosen groups first | fails: the better spare and the summed charge |
+| spares taken without the guard | no `reason` call for a spare | fails: three cases |
+| geometry left out of `spare_groups` | no check against the chosen groups | fails: the three beside-chosen cases |
+| count ignored | no limit | fails: the three count cases |
