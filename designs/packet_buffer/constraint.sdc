@@ -49,11 +49,14 @@ set_output_delay {*}$outside -max [expr {0.40 * $port_period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # port to core crossings
-# FIFO words and Gray pointers from the ingress ports are read in the core domain only after a two-stage
-# synchroniser, so their delay is bounded to one period of the receiving clock
-set_max_delay -ignore_clock_latency -from [get_clocks port_clk] -to [get_clocks core_clk] $core_period
+# FIFO words and Gray pointers from the ingress ports are read in the core domain only after a synchroniser. A
+# Gray pointer is safe only while the skew among its bits stays under the period that launches it, so the bound is
+# the shorter of the two periods.
+set_max_delay -ignore_clock_latency -from [get_clocks port_clk] -to [get_clocks core_clk] \
+  [expr {min($port_period, $core_period)}]
 # the same bound under the bypass clock
-set_max_delay -ignore_clock_latency -from [get_clocks port_clk] -to [get_clocks bypass_clk] $bypass_period
+set_max_delay -ignore_clock_latency -from [get_clocks port_clk] -to [get_clocks bypass_clk] \
+  [expr {min($port_period, $bypass_period)}]
 # hold between the unrelated domains is covered by the same synchronisers
 set_false_path -hold -from [get_clocks port_clk] -to [get_clocks {core_clk bypass_clk}]
 # the egress FIFOs cross back into the port domain in the same way
@@ -62,8 +65,8 @@ set_max_delay -ignore_clock_latency -from [get_clocks {core_clk bypass_clk}] -to
 set_false_path -hold -from [get_clocks {core_clk bypass_clk}] -to [get_clocks port_clk]
 
 # resets
-# both resets assert asynchronously and are released through a two-stage synchroniser in every domain that
-# they reach, so only their delay is bounded
+# both resets assert asynchronously and are released through a synchroniser in every domain that they reach, so
+# only their delay is bounded
 set_max_delay -from $reset_ports [expr {min($port_period, $core_period, $bypass_period)}]
 # the reset inputs are not timed against any clock, so they have no hold check
 set_false_path -hold -from $reset_ports

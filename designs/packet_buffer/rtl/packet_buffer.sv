@@ -11,6 +11,7 @@ module packet_buffer #(
   parameter int NUM_CLASSES   = `PB_CLASSES,
   parameter int PAGE_WORDS    = 32,
   parameter int FIFO_DEPTH    = 8,
+  parameter int RELEASE_STAGES = 10,
   parameter logic [NUM_CLASSES*8-1:0] QUANTA = NUM_CLASSES == 8 ? 64'h08101820_28303840 : 32'h08101820
 ) (
   input  logic                            port_clk,
@@ -54,7 +55,7 @@ module packet_buffer #(
   // clocks and resets
   logic core_clock;
   logic port_reset_n, port_link_reset_n, core_reset_n, core_link_reset_n;
-  logic link_arst_n, port_abort;
+  logic link_arst_n, port_abort, core_abort;
 
   pb_clock_mux clock_mux (
     .core_clk  (core_clk),
@@ -65,17 +66,32 @@ module packet_buffer #(
 
   assign link_arst_n = port_rst_n & core_rst_n;
 
-  pb_reset_sync port_reset      (.clk(port_clk),   .arst_n(port_rst_n),  .rst_n(port_reset_n));
+  // A domain's own reset clears its end of each FIFO at once, and the other domain clears its end on its own
+  // clock, on the edge on which it aborts the logic behind that end. The notice of the reset passes two stages
+  // and the FIFO pointers four, so the far end's logic is held off before a pointer cleared by the reset can
+  // reach it. The own resets are released after RELEASE_STAGES edges, by which time the other domain has cleared
+  // its end while neither clock's period is more than twice the other's.
+  pb_reset_sync #(.STAGES(RELEASE_STAGES)) port_reset (.clk(port_clk), .arst_n(port_rst_n), .rst_n(port_reset_n));
+  pb_reset_sync #(.STAGES(RELEASE_STAGES)) core_reset (.clk(core_clock), .arst_n(core_rst_n), .rst_n(core_reset_n));
   pb_reset_sync port_link_reset (.clk(port_clk),   .arst_n(link_arst_n), .rst_n(port_link_reset_n));
-  pb_reset_sync core_reset      (.clk(core_clock), .arst_n(core_rst_n),  .rst_n(core_reset_n));
   pb_reset_sync core_link_reset (.clk(core_clock), .arst_n(link_arst_n), .rst_n(core_link_reset_n));
 
   // a port reset reaches the core as a synchronous abort of every writer and reader
   pb_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) abort_sync (
     .clk  (core_clock),
     .rst_n(core_reset_n),
+    .clear(1'b0),
     .d    (~core_link_reset_n),
     .q    (port_abort)
+  );
+
+  // a core reset reaches the egress ports as a synchronous abort
+  pb_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) core_abort_sync (
+    .clk  (port_clk),
+    .rst_n(port_reset_n),
+    .clear(1'b0),
+    .d    (~port_link_reset_n),
+    .q    (core_abort)
   );
 
   // port side
@@ -87,15 +103,22 @@ module packet_buffer #(
   logic [NUM_PORTS*OUT_BITS-1:0] egress_word;
 
   for (genvar i = 0; i < NUM_PORTS; i++) begin : port
+    logic ingress_ready_raw;
+
+    // in_ready falls as soon as either reset is asserted, ahead of the FIFO's own clear
+    assign in_ready[i] = ingress_ready_raw & port_link_reset_n;
+
     pb_async_fifo #(.WIDTH(IN_BITS), .DEPTH(FIFO_DEPTH)) ingress_fifo (
       .wr_clk  (port_clk),
-      .wr_rst_n(port_link_reset_n),
+      .wr_rst_n(port_reset_n),
+      .wr_clear(core_abort),
       .wr_valid(in_valid[i]),
-      .wr_ready(in_ready[i]),
+      .wr_ready(ingress_ready_raw),
       .wr_spare(),
       .wr_data ({in_sop[i], in_eop[i], in_data[i*DATA_WIDTH +: DATA_WIDTH]}),
       .rd_clk  (core_clock),
-      .rd_rst_n(core_link_reset_n),
+      .rd_rst_n(core_reset_n),
+      .rd_clear(port_abort),
       .rd_valid(ingress_valid[i]),
       .rd_ready(ingress_ready[i]),
       .rd_data (ingress_word[i*IN_BITS +: IN_BITS]),
@@ -104,13 +127,15 @@ module packet_buffer #(
 
     pb_async_fifo #(.WIDTH(OUT_BITS), .DEPTH(FIFO_DEPTH)) egress_fifo (
       .wr_clk  (core_clock),
-      .wr_rst_n(core_link_reset_n),
+      .wr_rst_n(core_reset_n),
+      .wr_clear(port_abort),
       .wr_valid(egress_in_valid[i]),
       .wr_ready(egress_in_ready[i]),
       .wr_spare(egress_in_spare[i]),
       .wr_data (egress_in_word[i*OUT_BITS +: OUT_BITS]),
       .rd_clk  (port_clk),
-      .rd_rst_n(port_link_reset_n),
+      .rd_rst_n(port_reset_n),
+      .rd_clear(core_abort),
       .rd_valid(egress_valid[i]),
       .rd_ready(egress_ready[i]),
       .rd_data (egress_word[i*OUT_BITS +: OUT_BITS]),
@@ -120,6 +145,7 @@ module packet_buffer #(
     pb_egress_port #(.DATA_WIDTH(DATA_WIDTH)) egress (
       .clk       (port_clk),
       .rst_n     (port_reset_n),
+      .abort     (core_abort),
       .fifo_valid(egress_valid[i]),
       .fifo_ready(egress_ready[i]),
       .fifo_word (egress_word[i*OUT_BITS +: OUT_BITS]),

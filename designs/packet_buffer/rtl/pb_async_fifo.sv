@@ -1,9 +1,11 @@
 module pb_async_fifo #(
-  parameter int WIDTH = 34,
-  parameter int DEPTH = 16
+  parameter int WIDTH       = 34,
+  parameter int DEPTH       = 16,
+  parameter int SYNC_STAGES = 4
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             wr_clear,
   input  logic             wr_valid,
   output logic             wr_ready,
   output logic             wr_spare,
@@ -11,6 +13,7 @@ module pb_async_fifo #(
 
   input  logic             rd_clk,
   input  logic             rd_rst_n,
+  input  logic             rd_clear,
   output logic             rd_valid,
   input  logic             rd_ready,
   output logic [WIDTH-1:0] rd_data,
@@ -28,8 +31,12 @@ module pb_async_fifo #(
   logic [AW:0] wr_bin_next, rd_bin_next, wr_gray_next, full_gray;
 
   // write side
-  pb_sync #(.WIDTH(AW + 1)) sync_rd_gray (.clk(wr_clk), .rst_n(wr_rst_n), .d(rd_gray), .q(rd_gray_at_wr));
-  pb_sync #(.WIDTH(1))      sync_rd_up   (.clk(wr_clk), .rst_n(wr_rst_n), .d(rd_up),   .q(rd_up_at_wr));
+  pb_sync #(.WIDTH(AW + 1), .STAGES(SYNC_STAGES)) sync_rd_gray (
+    .clk(wr_clk), .rst_n(wr_rst_n), .clear(wr_clear), .d(rd_gray), .q(rd_gray_at_wr)
+  );
+  pb_sync #(.WIDTH(1), .STAGES(SYNC_STAGES)) sync_rd_up (
+    .clk(wr_clk), .rst_n(wr_rst_n), .clear(wr_clear), .d(rd_up), .q(rd_up_at_wr)
+  );
 
   assign wr_bin_next  = wr_bin + 1'b1;
   assign wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
@@ -46,6 +53,10 @@ module pb_async_fifo #(
       wr_up   <= 1'b0;
       wr_bin  <= '0;
       wr_gray <= '0;
+    end else if (wr_clear) begin
+      wr_up   <= 1'b0;
+      wr_bin  <= '0;
+      wr_gray <= '0;
     end else begin
       wr_up <= 1'b1;
       if (push) begin
@@ -59,8 +70,12 @@ module pb_async_fifo #(
       mem[wr_bin[AW-1:0]] <= wr_data;
 
   // read side
-  pb_sync #(.WIDTH(AW + 1)) sync_wr_gray (.clk(rd_clk), .rst_n(rd_rst_n), .d(wr_gray), .q(wr_gray_at_rd));
-  pb_sync #(.WIDTH(1))      sync_wr_up   (.clk(rd_clk), .rst_n(rd_rst_n), .d(wr_up),   .q(wr_up_at_rd));
+  pb_sync #(.WIDTH(AW + 1), .STAGES(SYNC_STAGES)) sync_wr_gray (
+    .clk(rd_clk), .rst_n(rd_rst_n), .clear(rd_clear), .d(wr_gray), .q(wr_gray_at_rd)
+  );
+  pb_sync #(.WIDTH(1), .STAGES(SYNC_STAGES)) sync_wr_up (
+    .clk(rd_clk), .rst_n(rd_rst_n), .clear(rd_clear), .d(wr_up), .q(wr_up_at_rd)
+  );
 
   assign rd_open     = rd_up & wr_up_at_rd;
   assign empty       = rd_gray == wr_gray_at_rd;
@@ -71,6 +86,10 @@ module pb_async_fifo #(
 
   always_ff @(posedge rd_clk or negedge rd_rst_n)
     if (!rd_rst_n) begin
+      rd_up   <= 1'b0;
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (rd_clear) begin
       rd_up   <= 1'b0;
       rd_bin  <= '0;
       rd_gray <= '0;

@@ -31,9 +31,10 @@ module pb_drr #(
     end else if (charge) begin
       deficit[current] <= deficit[current] - DEFICIT_BITS'(charge_words);
     end else if (active && !serve) begin
-      // move on: an idle class loses its credit, the next class gains its quantum if it has packets
+      // move on: an idle class loses its credit but keeps its debt, the next class gains its quantum if it has
+      // packets
       current <= next;
-      if (!backlog[current])
+      if (!backlog[current] && deficit[current] > 0)
         deficit[current] <= '0;
       if (backlog[next])
         deficit[next] <= deficit[next] + DEFICIT_BITS'(QUANTA[8*next +: 8]);

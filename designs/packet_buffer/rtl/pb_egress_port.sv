@@ -3,6 +3,7 @@ module pb_egress_port #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  abort,
 
   input  logic                  fifo_valid,
   output logic                  fifo_ready,
@@ -20,9 +21,10 @@ module pb_egress_port #(
   logic load, open_packet, close_packet;
 
   assign load       = ~out_valid | out_ready;
-  assign fifo_ready = load & ~close_packet;
+  assign fifo_ready = load & ~close_packet & ~abort;
 
-  // a packet left open when the core side goes into reset is closed with an error word
+  // a packet left open when the core goes into reset is closed with an error word, and the FIFO is not read
+  // while the core's reset is seen
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       out_valid    <= 1'b0;
@@ -33,7 +35,7 @@ module pb_egress_port #(
       open_packet  <= 1'b0;
       close_packet <= 1'b0;
     end else begin
-      if (!fifo_open && open_packet)
+      if ((abort || !fifo_open) && open_packet)
         close_packet <= 1'b1;
       if (load) begin
         if (close_packet) begin
@@ -44,7 +46,7 @@ module pb_egress_port #(
           out_err      <= 1'b1;
           open_packet  <= 1'b0;
           close_packet <= 1'b0;
-        end else if (fifo_valid) begin
+        end else if (fifo_valid && !abort) begin
           out_valid   <= 1'b1;
           {out_err, out_eop, out_sop, out_data} <= fifo_word;
           open_packet <= ~fifo_word[DATA_WIDTH+1];

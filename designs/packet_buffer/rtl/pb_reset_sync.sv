@@ -1,17 +1,19 @@
-module pb_reset_sync (
+module pb_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic arst_n,
   output logic rst_n
 );
 
-  logic [1:0] stages;
+  logic [STAGES-1:0] stages;
 
   always_ff @(posedge clk or negedge arst_n)
     if (!arst_n)
-      stages <= 2'b00;
+      stages <= '0;
     else
-      stages <= {stages[0], 1'b1};
+      stages <= {stages[STAGES-2:0], 1'b1};
 
-  assign rst_n = stages[1];
+  assign rst_n = stages[STAGES-1];
 
 endmodule
