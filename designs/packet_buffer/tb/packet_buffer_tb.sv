@@ -38,7 +38,7 @@ module packet_buffer_tb;
   endclass
 
   // settings
-  string test;
+  string test, tests [$];
   int    seed, packets_per_port, stall_percent, ready_percent, max_length, min_length;
   int    errors, delivered, lost, cut, strays_sent, completed;
   bit    drift, ordered;
@@ -69,6 +69,8 @@ module packet_buffer_tb;
   int      sink_index [NUM_PORTS];
   bit      sink_cut_allowed [NUM_PORTS];
   int      sink_words_after_cut [NUM_PORTS];
+  longint  egress_words [NUM_PORTS][NUM_CLASSES];
+  int      deficit [NUM_PORTS][NUM_CLASSES];
   longint  port_cycles, last_activity;
 
   function automatic void fail(string text);
@@ -84,6 +86,7 @@ module packet_buffer_tb;
     return (src * NUM_PORTS + dest) * NUM_CLASSES + cls;
   endfunction
 
+  // the quanta that packet_buffer gives the scheduler, 8 words a class from the lowest up
   function automatic int quantum(int cls);
     return 8 * (NUM_CLASSES - cls);
   endfunction
@@ -293,13 +296,15 @@ module packet_buffer_tb;
         fail($sformatf("egress %0d sop inside a packet", e));
     end
 
-    // after a core reset only the word already in the output register may come before the closing word
+    // after a core reset the word in the output register and at most three words taken before the reset's
+    // notice reaches the port domain may come before the closing word
     if (sink_cut_allowed[e]) begin
       sink_words_after_cut[e]++;
-      if (sink_words_after_cut[e] > 1)
+      if (sink_words_after_cut[e] > 4)
         fail($sformatf("egress %0d went on after a core reset without closing its packet", e));
     end
 
+    egress_words[e][p.cls]++;
     if (data !== p.expect_words[sink_index[e]])
       fail($sformatf("egress %0d packet %h word %0d is %h, expected %h", e, p.words[0], sink_index[e], data,
                      p.expect_words[sink_index[e]]));
@@ -446,31 +451,33 @@ module packet_buffer_tb;
   // deficit round robin over the classes of one egress port, as the scheduler serves them
   function automatic void schedule(int e, packet_t batch [$]);
     packet_t queue [NUM_CLASSES][$];
-    int      deficit [NUM_CLASSES];
     int      current = 0;
     int      left = batch.size();
     foreach (batch[k])
       queue[batch[k].cls].push_back(batch[k]);
-    foreach (deficit[c])
-      deficit[c] = 0;
 
-    // the filler went out first from class 0, and its class keeps what the page left of its quantum
-    deficit[0] = quantum(0) - PAGE_WORDS;
+    // the filler went out first from class 0, which gained its quantum on top of the debt kept from the last batch
+    deficit[e][0] += quantum(0) - PAGE_WORDS;
     while (left > 0) begin
-      if (queue[current].size() > 0 && deficit[current] > 0) begin
+      if (queue[current].size() > 0 && deficit[e][current] > 0) begin
         packet_t p = queue[current].pop_front();
-        deficit[current] -= p.expect_words.size();
+        deficit[e][current] -= p.expect_words.size();
         order[e].push_back(p);
         left--;
       end else begin
         int next = (current + 1) % NUM_CLASSES;
-        if (queue[current].size() == 0)
-          deficit[current] = 0;
+        if (queue[current].size() == 0 && deficit[e][current] > 0)
+          deficit[e][current] = 0;
         if (queue[next].size() > 0)
-          deficit[next] += quantum(next);
+          deficit[e][next] += quantum(next);
         current = next;
       end
     end
+
+    // the idle scheduler moves on and clears the last class's credit, and every other class already stands at or
+    // below zero
+    if (deficit[e][current] > 0)
+      deficit[e][current] = 0;
   endfunction
 
   task automatic scheduler_round(int batch_size);
@@ -519,54 +526,79 @@ module packet_buffer_tb;
     $finish;
   end
 
-  initial begin
-    real ns;
-    int  ps;
-    longint start;
+  // the lowest class against class 0 on one egress port: class 0 stays backlogged from two ingress ports, while the
+  // lowest class holds one full-page packet at a time, so that its queue runs empty after every packet
+  task automatic measure_share(int warmup, int cycles);
+    int      e = $urandom_range(0, NUM_PORTS - 1);
+    int      low = NUM_CLASSES - 1;
+    packet_t waiting = null;
+    longint  words_zero, words_low, total;
+    real     limit;
 
-    if (!$value$plusargs("test=%s", test))
-      test = "smoke";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
+    // the reduced block has two ingress ports, so port 1 sends the lowest class between its packets of class 0
+    int      low_port = NUM_PORTS > 2 ? 2 : 1;
 
-    port_period   = 0.5;
-    core_period   = 0.5;
-    bypass_period = 0.5;
-    if ($value$plusargs("period_ns=%f", ns))
-      port_period = ns;
-    if ($value$plusargs("port_ps=%d", ps))
-      port_period = ps / 1000.0;
-    if ($value$plusargs("core_ps=%d", ps))
-      core_period = ps / 1000.0;
-    if ($value$plusargs("bypass_ps=%d", ps))
-      bypass_period = ps / 1000.0;
-    core_base = core_period;
+    max_length = PAGE_WORDS;
+    for (int n = 0; n < warmup + cycles; n++) begin
+      if (n == warmup) begin
+        words_zero = egress_words[e][0];
+        words_low  = egress_words[e][low];
+      end
 
-    if (!$value$plusargs("packets=%d", packets_per_port))
-      packets_per_port = 150;
-    stall_percent    = 0;
-    ready_percent    = 100;
-    min_length       = 1;
-    max_length       = 8;
-    clk_sel          = test == "bypass";
-    drift            = 1'b0;
-    ordered          = 1'b0;
+      // the next packet of the lowest class goes in once the last one's eop word has left egress e
+      if (waiting == null || waiting.resolved) begin
+        waiting = new_packet(low_port, e, low, PAGE_WORDS, 0);
+        queue_packet(low_port, waiting);
+      end
 
-    in_valid   = '0;
-    in_data    = '0;
-    in_sop     = '0;
-    in_eop     = '0;
-    out_ready  = '0;
+      // a port that also carries the lowest class is kept short, so that its packet waits behind one of class 0
+      for (int i = 0; i < 2; i++)
+        if (stream[i].size() < (i == low_port ? 3 : PAGE_WORDS))
+          queue_packet(i, new_packet(i, e, 0, pick_length(), 0));
+      @(posedge port_clk);
+    end
+    words_zero = egress_words[e][0] - words_zero;
+    words_low  = egress_words[e][low] - words_low;
+    total      = words_zero + words_low;
+    wait_quiet(40000);
+
+    // the quanta's ratio, and four pages for the credit and debt that both classes carry into and out of the window
+    // and for the words between the scheduler and egress e at either end
+    limit = real'(total) * quantum(low) / (quantum(0) + quantum(low)) + 4 * PAGE_WORDS;
+    if (words_low == 0 || words_zero == 0) begin
+      fail($sformatf("egress %0d sent %0d words of class 0 and %0d of class %0d", e, words_zero, words_low, low));
+      return;
+    end
+    $display("class %0d took %0d of %0d words on egress %0d in %0d port cycles, %.2f%%, limit %.2f%% (quanta %0d and %0d)",
+             low, words_low, total, e, cycles, 100.0 * words_low / total, 100.0 * limit / total, quantum(low), quantum(0));
+    if (words_low > limit)
+      fail($sformatf("class %0d took more than its quantum's share of egress %0d", low, e));
+  endtask
+
+  // both domains go through reset between the tests of one run, so that each test starts as after power-up
+  task automatic restart();
+    #(port_period / 4.0);
     port_rst_n = 1'b0;
     core_rst_n = 1'b0;
-    port_cycles = 0;
     repeat (5) @(posedge port_clk);
+    #(port_period / 4.0);
     port_rst_n = 1'b1;
     core_rst_n = 1'b1;
+    foreach (deficit[e, c])
+      deficit[e][c] = 0;
     repeat (5) @(posedge port_clk);
+  endtask
 
-    case (test)
+  task automatic run_test(string name);
+    longint start;
+
+    stall_percent = 0;
+    ready_percent = 100;
+    min_length    = 1;
+    max_length    = 8;
+    ordered       = 1'b0;
+
+    case (name)
       "smoke": begin
         generate_traffic(20, 0);
         wait_quiet(20000);
@@ -595,7 +627,7 @@ module packet_buffer_tb;
           generate_traffic(packets_per_port, 0);
           for (int r = 0; r < 4; r++) begin
             repeat ($urandom_range(300, 1500)) @(posedge port_clk);
-            if (test == "port_reset")
+            if (name == "port_reset")
               reset_port($urandom_range(2, 12));
             else
               reset_core($urandom_range(2, 12));
@@ -608,6 +640,8 @@ module packet_buffer_tb;
         for (int round = 0; round < 3; round++)
           scheduler_round(NUM_PAGES / NUM_PORTS - 1);
       end
+      "drr_share":
+        measure_share(1000, 60000);
       "drift": begin
         drift         = 1'b1;
         stall_percent = 10;
@@ -643,10 +677,69 @@ module packet_buffer_tb;
         $display("FIGURE cycles %0d", last_activity - start);
       end
       default:
-        fail({"unknown test ", test});
+        fail({"unknown test ", name});
     endcase
-
     check_all_resolved();
+  endtask
+
+  initial begin
+    real ns;
+    int  ps;
+    int  first = 0;
+
+    // +test takes one test or several, separated by commas
+    if (!$value$plusargs("test=%s", test))
+      test = "smoke";
+    for (int k = 0; k <= test.len(); k++)
+      if (k == test.len() || test[k] == ",") begin
+        tests.push_back(test.substr(first, k - 1));
+        first = k + 1;
+      end
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+
+    port_period   = 0.5;
+    core_period   = 0.5;
+    bypass_period = 0.5;
+    if ($value$plusargs("period_ns=%f", ns))
+      port_period = ns;
+    if ($value$plusargs("port_ps=%d", ps))
+      port_period = ps / 1000.0;
+    if ($value$plusargs("core_ps=%d", ps))
+      core_period = ps / 1000.0;
+    if ($value$plusargs("bypass_ps=%d", ps))
+      bypass_period = ps / 1000.0;
+    core_base = core_period;
+
+    if (!$value$plusargs("packets=%d", packets_per_port))
+      packets_per_port = 150;
+    // the clock mux is set once, for every test of the run
+    clk_sel = 1'b0;
+    foreach (tests[t])
+      if (tests[t] == "bypass")
+        clk_sel = 1'b1;
+    drift = 1'b0;
+
+    in_valid   = '0;
+    in_data    = '0;
+    in_sop     = '0;
+    in_eop     = '0;
+    out_ready  = '0;
+    port_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    port_cycles = 0;
+    repeat (5) @(posedge port_clk);
+    port_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    repeat (5) @(posedge port_clk);
+
+    foreach (tests[t]) begin
+      if (t > 0)
+        restart();
+      run_test(tests[t]);
+    end
+
     $display("test %s: %0d delivered, %0d lost in resets, %0d closed by the core reset, %0d stray words sent",
              test, delivered, lost, cut, strays_sent);
     if (delivered == 0)
