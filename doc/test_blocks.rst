@@ -31,12 +31,16 @@ Packet buffer
 The packet buffer takes packets from its ingress ports in the port clock domain, stores them in paged packet memory
 in the core clock domain, queues a descriptor for each packet by egress port and class, and sends the packets out of
 its egress ports in the port domain. Port and core domains meet in Gray-pointer FIFOs, one for each ingress port and
-one for each egress port. A scheduler serves the classes of each egress port by deficit round robin.
+one for each egress port. A scheduler serves the classes of each egress port by deficit round robin in its surplus
+form. At its turn a class with packets gains its quantum and sends whole packets while its deficit is above zero, and
+the words of each packet are taken from the deficit. A deficit below zero is kept to the next turn, even when the
+queue runs empty, and a positive one is cleared when the queue runs empty.
 
 A packet is a run of words from one with ``sop`` to one with ``eop`` (one word may carry both). The first word names
-the egress port in its low bits and the class in the bits above them. A packet holds at most one page. A longer
-packet is cut at the page's end and marked as an error, and so is a packet that a new ``sop`` interrupts. An egress
-word with ``err`` set ends a packet that is not to be trusted. Words that arrive outside a packet are dropped.
+the egress port in its low log2(NUM_PORTS) bits and the class in the log2(NUM_CLASSES) bits above them. A packet
+holds at most one page. A packet whose 32nd word has no ``eop`` is cut at that word and marked as an error, and so is
+a packet that a new ``sop`` interrupts. An egress word with ``err`` set ends a packet that is not to be trusted. Words
+that arrive outside a packet are dropped.
 
 Parameters
 ~~~~~~~~~~
@@ -149,7 +153,8 @@ Ports
      - NUM_PORTS
      - the packet that this word ends is in error
 
-Every port but the clocks and resets is in the port clock domain. No port is on a divided clock.
+Every port but the clocks and resets is in the port clock domain. An egress word that waits for ``out_ready`` holds
+still, flags included. No port is on a divided clock.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -184,8 +189,8 @@ signoff's SDC helpers), so they move with that register's clock arrival. The dat
 of the port period for setup and 5% for hold, and the outputs an output delay of 40% for setup and zero for hold.
 Every input is driven by a BUFx2_ASAP7_75t_R, and every output drives 3 fF.
 
-Port and core clocks are asynchronous. Words and Gray pointers cross through two-stage synchronizers, so the crossing
-paths are bounded to one period of the receiving clock and have no hold check. The resets are bounded to the
+Port and core clocks are asynchronous. Words and Gray pointers cross through synchronizers, so the crossing paths
+are bounded to the shorter of the two clocks' periods and have no hold check. The resets are bounded to the
 shortest period and have no hold check either.
 
 Memories
@@ -215,13 +220,16 @@ Resets
 
 .. reset rules start
 
-Each clock domain of the packet buffer has its own reset (``port_rst_n``, ``core_rst_n``), asserted asynchronously
-and released through a two-stage synchronizer in each domain that it reaches. The rules below hold for a reset of
-either domain alone, and the reference model of the testbench follows them.
+Each clock domain of the packet buffer has its own reset (``port_rst_n``, ``core_rst_n``). A reset is asserted
+asynchronously and clears its own domain's logic and that domain's end of every FIFO at once. It is released through
+a synchronizer ten edges of the domain's clock later. The other domain learns of the reset through a two-stage
+synchronizer, and on the edge on which the notice arrives it aborts the logic behind its own end of each FIFO and
+clears that end. The Gray pointers cross through four-stage synchronizers, so a pointer cleared by the reset reaches
+the other domain no earlier than the notice. The ten-edge release leaves the other domain time to clear its end
+while neither clock's period is more than twice the other's. The rules below hold for a reset of either domain alone,
+and the reference model of the testbench follows them.
 
-* A reset of one domain also resets the far side of every FIFO between the domains, through a synchronizer in the
-  far domain. Both sides of a FIFO hold their ready low until both pointers are clear, and the words in flight are
-  dropped.
+* Both ends of a FIFO hold their ready low until both pointers are clear, and the words in flight are dropped.
 * No port accepts a transfer while the logic behind it is in reset. ``in_ready`` stays low while either domain is in
   reset, and ``out_valid`` stays low while the port domain is in reset.
 * After a port-domain reset, the core discards every ingress packet that it had not received whole, frees its pages
@@ -229,7 +237,10 @@ either domain alone, and the reference model of the testbench follows them.
   pages. Packets that were received whole and not yet started stay queued and are sent whole after the release.
 * After a core-domain reset, the core's packets, pages and queues are lost. Each egress port that had started a
   packet ends it with one word marked ``eop`` and ``err`` (data zero), and sends nothing more until new packets
-  arrive. Only a word already in the port's output register may go out before the closing word. Each writer drops ingress words until the next ``sop``, so the tail of a packet cut by the reset is dropped.
+  arrive. The port domain learns of the reset at most three port clock edges after it is asserted, and until then
+  an egress port may still take words of its packet from its FIFO. So at most three such words follow the word
+  already in the port's output register before the closing word. Each writer drops ingress words until the next
+  ``sop``, so the tail of a packet cut by the reset is dropped.
 
 .. reset rules end
 
@@ -271,8 +282,9 @@ Flow settings
 
 The values of the settings that the flow tunes are kept in the block's ``config.mk``.
 
-A reduced configuration (``packet_buffer_reduced``: two ports, one packet-memory bank and one descriptor memory,
-a few thousand cells) runs end to end in CI with the same SDC and flow settings. Its die is sized by
+A reduced configuration (``packet_buffer_reduced``, a few thousand cells) runs end to end in CI with the same SDC and
+flow settings. It has two ports, one packet-memory bank, one descriptor memory and FIFOs of four entries, and the
+other parameters are the full block's, so that packet memory holds 8 pages. Its die is sized by
 ``CORE_UTILIZATION = 65`` as the full block's is (``config_reduced.mk``). A square core at 65% would be no taller than
 the 256x32 SRAM, so the core is 1.44 times as tall as it is wide (``CORE_ASPECT_RATIO = 1.44``), and rows of logic
 pass below that SRAM and leave channels of about 10 um in front of the two pin edges (``MACRO_CHANNEL = 10``). The
@@ -292,7 +304,8 @@ takes ``PB_CLASSES`` as the RTL does, and its reference model follows the class 
 
 The widened block is placed and routed again on the first start's floorplan. The die, the core, the signal pin
 places and the SRAM places are held from committed files that ``flow/hold_floorplan.py`` wrote from the first start's
-database (``build/packet_buffer/start/6_final.odb``, named with its SHA-256 in each file's first line):
+database once its pins were placed (the flow's ``3_2_place_iop.odb``, named with its SHA-256 in each file's first
+line), since no pin or SRAM moves after that step:
 
 .. list-table::
    :header-rows: 1
@@ -461,23 +474,27 @@ still.
 Parsing
 ~~~~~~~
 
-The parser reads the captured bytes *b*\[0..127\] and the frame length *L*, which saturates at 65535. Two-byte fields
-are big-endian.
+The parser reads the captured bytes *b*\[0..127\] and the frame length *L*, which saturates at 65535. Fields of more
+than one byte, addresses included, are big-endian.
 
 * **Ethernet and tags.** The type at byte 12 is a tag if it is 0x8100 or 0x88A8. After one tag the type is read at
-  byte 16, after two at byte 20. A third tag sets ``vlan_excess``, and nothing after it is parsed. The L3 offset is
-  14 plus 4 for each tag (22 with a third tag).
+  byte 16, after two at byte 20. A third tag sets ``vlan_excess`` alone, apart from the truncation rule below, and
+  nothing after it is parsed. The L3 offset is 14 plus 4 for each tag (22 with a third tag).
 * **IPv4** (type 0x0800). The version must be 4 and the IHL at least 5, else ``bad_l3`` is set. The header is IHL × 4
   bytes (20 when ``bad_l3``). The checksum is tested over the IHL × 2 words of the header and must fold to 0xFFFF
   in one's complement, else ``bad_checksum`` is set. No test is made when ``bad_l3`` is set.
-* **IPv6** (type 0x86DD). The version must be 6, else ``bad_l3`` is set. A next header of 0, 43, 44 or 60 is an
-  extension header of (*n* + 1) × 8 bytes, with its next header at offset 40 and *n* at offset 41. It is skipped if
-  *n* is at most 4. A longer one, or a second extension header, sets ``ext_unsupported``, and no L4 header is parsed.
-  The protocol is the next header after the extension header, if there is one.
-* **L4.** With a good IP header, protocol 6 is TCP (20 bytes read), 17 is UDP (8 bytes) and 1 under IPv4 or 58 under
-  IPv6 is ICMP (8 bytes). Any other protocol sets ``l4_unknown``. TCP and UDP give both ports, ICMP gives type and
-  code as ``src_port`` and a zero ``dst_port``, and TCP gives its flags byte.
-* **Other types** set ``unknown_ethertype`` and leave every L3 and L4 field zero.
+* **IPv6** (type 0x86DD). The version must be 6, else ``bad_l3`` is set. The extension header is examined whatever
+  the version. A next header of 0, 43, 44 or 60 is an extension header of (*n* + 1) × 8 bytes, with its next header
+  at offset 40 and *n* at offset 41. It is skipped if *n* is at most 4. A longer one, or a second extension header,
+  sets ``ext_unsupported``, and no L4 header is parsed. ``l4_offset`` and the truncation length then count a longer
+  one as 8 bytes. The protocol is the next header after the extension header, if there is one.
+* **L4.** With a good IP header (``bad_l3`` and ``ext_unsupported`` clear, whatever the checksum), protocol 6 is TCP
+  (20 bytes read), 17 is UDP (8 bytes) and 1 under IPv4 or 58 under IPv6 is ICMP (8 bytes). Any other protocol sets
+  ``l4_unknown``. TCP and UDP give both ports, ICMP gives type and code as ``src_port`` and a zero ``dst_port``, and
+  TCP gives its flags byte. With ``bad_l3`` the L3 fields are still read from the header, no L4 header is parsed and
+  ``l4_unknown`` stays clear.
+* **Other types** set ``unknown_ethertype``. They and a third tag leave every L3 and L4 field but ``l3_offset``
+  zero.
 * **Truncation.** The frame is ``truncated`` if *L* is less than the end of the last header that the parser reads: the
   L3 offset for an unknown type or a third tag, else the L3 offset plus the IP header plus the L4 header (zero bytes
   when no L4 header is parsed). The fields are still filled from the zero-padded bytes.
