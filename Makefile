@@ -2,7 +2,8 @@ PYTHON ?= python3
 NUM_CORES ?= $(shell nproc)
 export PYTHONPATH := $(CURDIR)$(if $(PYTHONPATH),:$(PYTHONPATH))
 
-.PHONY: test ci ci-bench full tool tool-reduced tool-views tool-views-reduced judge-tool-reduced ci-flow ci-start ci-judge-start fixtures
+.PHONY: test ci ci-bench full tool tool-reduced tool-views tool-views-reduced judge-tool-reduced ci-flow ci-start ci-judge-start fixtures \
+	reset-crossings
 
 include tests/faults/faults.mk
 
@@ -88,7 +89,7 @@ $(eval $(call tool_block,-wide,packet_buffer_wide,config_wide.mk,design_wide.jso
 $(eval $(call tool_block,-parser,header_parser,config.mk,design.json,jessamine.toml,designs/header_parser))
 
 # reduced block end to end: the start is judged while the tool runs on it, then the tool's result
-CI_SIGNOFF := power,ir,slack,routing,placement,grid,frozen
+CI_SIGNOFF := power,ir,slack,electrical,routing,placement,grid,frozen
 
 ci-start:
 	$(MAKE) -f flow/Makefile NUM_CORES=$(NUM_CORES) start-reduced activity-reduced
@@ -115,10 +116,21 @@ ci-flow: ci-start
 ci-bench:
 	signoff run signoff/header_parser.toml -D variant=start -j $(NUM_CORES) --only design,bench --out build/header_parser/judge/bench
 
-# the unit tests and the parser's bench run beside the reduced flow, and the planted faults, which need its netlist,
-# beside the tool
+# reset-domain crossings of the packet buffer's RTL, full and reduced tops; both run before the target fails
+RESET_DOMAINS := --domain port:port_clk:port_rst_n --domain core:core_clk,bypass_clk:core_rst_n
+
+reset-crossings:
+	status=0; \
+	for design in design design_reduced; do \
+		$(PYTHON) flow/reset_crossings.py designs/packet_buffer/$$design.json $(RESET_DOMAINS) \
+			--out build/reset_crossings/$$design || status=1; \
+	done; \
+	exit $$status
+
+# the unit tests, the parser's bench and the reset crossings run beside the reduced flow, and the planted faults,
+# which need its netlist, beside the tool
 ci:
-	$(MAKE) -j 3 --output-sync=recurse serial-test serial-ci-start serial-ci-bench
+	$(MAKE) -j 4 --output-sync=recurse serial-test serial-ci-start serial-ci-bench serial-reset-crossings
 	$(MAKE) -j 2 --output-sync=recurse serial-faults serial-ci-flow
 
 # one branch of a parallel step, made serially
