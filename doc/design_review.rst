@@ -114,10 +114,10 @@ does not cover the row yet, most often the full-size run of the release.
        full.
      - high
      - A domain's reset also resets the far side of every FIFO that it touches, through a synchronizer in that
-       domain. Both sides hold ready low until both pointers are clear, and words in flight are dropped, in the RTL
-       and in the reference model.
+       domain, on the far clock's edge on which the logic behind that side is aborted. Both sides hold ready low
+       until both pointers are clear, and words in flight are dropped, in the RTL and in the reference model.
      - smoke testbench runs that reset each domain alone in mid-traffic and access the port in the first cycle
-       after the release
+       after the release, and the reset-domain crossing check of the RTL (``make reset-crossings``)
    * - 11
      - A new M5 strap crosses the capture clock net of the worst hold path. Crossings were allowed and not charged, so
        0.01 fF on a 5 kohm driver (0.05 ps) makes hold WNS worse. Back-out removed only shapes beside the failing
