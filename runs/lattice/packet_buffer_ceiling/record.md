@@ -6,7 +6,7 @@ candidates can take the worst combined drop. The run was `python3 flow/ceiling.p
 designs/packet_buffer/jessamine.toml --out build/ceiling/full --minutes 40` at commit c749958, with the settings of that
 commit: one hot spot at 3% of VDD (the whole core), batches of 40, the objective's total excess over the limit. The
 drops are the tool's model, which agrees with signoff's ir on this start within 0.29% of the worst drop
-(runs/model_agreement).
+(runs/second_start/model_agreement).
 
 | figure | value |
 |---|---|
@@ -30,7 +30,7 @@ drops are the tool's model, which agrees with signoff's ir on this start within 
 | 65 | 36 | 121.31 | 2,307 |
 
 The curve flattens near 121 mV. The last 30 batches gained about 1.3 mV, so the ceiling under the tool's rules lies a
-little below that, above the baseline's 115.18 mV (runs/packet_buffer_baseline). The baseline fills every free track
+little below that, above the baseline's 115.18 mV (runs/second_start/packet_buffer_baseline). The baseline fills every free track
 of M5 and M6 in its region (88 mm of strap) and ties new straps to each other at every crossing. The tool's straps are
 tied only to the start's metal, since each candidate is made against the start, and the tool keeps a quarter of every
 gcell's free tracks as spare. Neither limit was measured on its own.

@@ -4,8 +4,8 @@
 0a0636e on the frozen start (`6_final.odb` sha256 7f4b5646b3c0e6e8...), with 12 jobs, four hot spots drawn at 15% of
 VDD, batches of 80 and 10 minutes of selection. `make tool-views` streamed the result, and
 `make -f flow/Makefile judge-tool SIGNOFF_ONLY=power,ir,timing,routing,grid,drc,lvs,frozen,placement` judged it in a
-fresh process. flow/compare_runs.py compared it with the judged start and baseline (runs/packet_buffer_baseline). The
-earlier runs that decided the settings are in runs/packet_buffer_tool_trials.
+fresh process. flow/compare_runs.py compared it with the judged start and baseline (runs/second_start/packet_buffer_baseline). The
+earlier runs that decided the settings are in runs/second_start/packet_buffer_tool_trials.
 
 ![grid](grid.png)
 
@@ -54,7 +54,7 @@ The machine ran the ECO trial and other jobs during parts of the run.
 
 The bypass mode gives the same figures as func in every run. signoff counts two nets rerouted for both the baseline
 and the tool's result; which two was not read from its output, and the tool writes only to the two supply nets. The tool's model of the written database agrees with
-signoff's voltages within 0.28% (VDD) and 0.19% (VSS) of the worst drop (runs/model_agreement).
+signoff's voltages within 0.28% (VDD) and 0.19% (VSS) of the worst drop (runs/second_start/model_agreement).
 
     missed: drop cut 15.7% < 20.0%; not below the baseline; placement fail
 
@@ -65,7 +65,7 @@ signoff's voltages within 0.28% (VDD) and 0.19% (VSS) of the worst drop (runs/mo
   1 um rule pointed at, most of them beside the worst cell, and the refill put 116 others elsewhere, so 181.12 mV
   shipped in the model and 178.20 mV in signoff. The cut is 15.7% against the bar of 20%.
 - **Baseline.** The tool's result is 63 mV above the baseline's 115.18 mV. The unguarded ceiling of the tool's rules
-  is 121.29 mV (runs/packet_buffer_ceiling), so the gap comes mostly from timing, and the rest from how the tool's
+  is 121.29 mV (runs/second_start/packet_buffer_ceiling), so the gap comes mostly from timing, and the rest from how the tool's
   straps tie in and the spare-track reserve.
 - **Placement.** check_placement marks vertical M2 and M3 supply wires as blocking the pin layers of the cells beneath.
   Each stack's M3 landing pad is such a wire, and the cells with M2 pins on either side of it fail.

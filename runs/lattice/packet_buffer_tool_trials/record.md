@@ -45,7 +45,7 @@ failing path's wires when the estimate explains nothing, and refill keeps that d
 Run 4. Hot spots drawn at 15% of VDD gave four regions (4,226, 4,165, 5,503 and 283 cells) and 39,129 candidates in
 67 s, and the model reached 150.6 mV after 5 batches against 165.6 mV in run 3. It flattened at 143 mV as run 3 did,
 and was stopped to free the machine for the run with the new back-out. Both guarded runs flatten near 142 mV, and the
-unguarded ceiling near 121 mV (runs/packet_buffer_ceiling), so the timing guard is what holds the cut there, on paths
+unguarded ceiling near 121 mV (runs/second_start/packet_buffer_ceiling), so the timing guard is what holds the cut there, on paths
 whose budgets are a few picoseconds.
 
 Run 5. Round 1 of verification found setup WNS 0.2 ps worse at the slow corner, the estimate named 100 groups, and

@@ -12,8 +12,8 @@ step. There flow/compare_runs.py found every compared bar held against the start
 had passed, but the release commit's flow/agreement.py failed the baseline (see Model agreement). The script was
 corrected at commit 388ee00 and run again on the same databases and judgements; no other step was repeated.
 
-The start was rebuilt from committed files and came out bit for bit the frozen start of runs/packet_buffer_start
-(`6_final.odb` sha256 ba0bc74f4c7f35ac...). The baseline came out the frozen baseline of runs/packet_buffer_baseline
+The start was rebuilt from committed files and came out bit for bit the frozen start of runs/second_start/packet_buffer_start
+(`6_final.odb` sha256 ba0bc74f4c7f35ac...). The baseline came out the frozen baseline of runs/second_start/packet_buffer_baseline
 (sha256 973a2dea4b4b6a78...). The tool's result has sha256 000e230f9c525484....
 
 Stage times of the start, with the CI rehearsal, a trial start and other runs on the machine: synthesis 170 s,
@@ -168,7 +168,7 @@ verdict: OPEN
 ## Judgement of the start
 
 The same whole run on the start, after the tool's. The figures equal those of the frozen start's judgement
-(runs/packet_buffer_start), as the database is the same. Every check passed but the electrical one, which is open
+(runs/second_start/packet_buffer_start), as the database is the same. Every check passed but the electrical one, which is open
 on the pending list.
 
 verdict: OPEN
@@ -199,7 +199,7 @@ verdict: OPEN
 
 flow/baseline.py wrote the owner's fill on the start in 632 s, beside the tool's run: 3,239 M5 straps (97,339 um)
 and 1,111 M6 straps (69,615 um) in the 100 um square around clkbuf_4_14__f_port_clk, with 26,130 V2, 26,130 V3,
-60,085 V4 and 625,706 V5 vias, as in runs/packet_buffer_baseline. Its whole signoff run came after the start's. Every
+60,085 V4 and 625,706 V5 vias, as in runs/second_start/packet_buffer_baseline. Its whole signoff run came after the start's. Every
 check passed but the electrical one, which is open on the pending list. The drop inside the region is 3.39 mV, at
 clkbuf_0_port_clk; the block's worst moves outside it.
 
@@ -269,7 +269,7 @@ rerouted copy.
 The trial completes with the reserve that the tool held. The router also moved 22 nets that were not on its list:
 the clock trunk nets clknet_0 and clknet_2_*_0 of port_clk and abort_sync.clk (10), which carry the tree's
 non-default rule, and 12 signal nets. On the reduced block such moves came from the router flagging the pins of
-clock nets with non-default rules beside the rails and from nets beside a rerouted one (runs/packet_buffer_reduced_eco);
+clock nets with non-default rules beside the rails and from nets beside a rerouted one (runs/second_start/packet_buffer_reduced_eco);
 they were not traced on this block. Holding every unlisted net leaves new corner-spacing and end-of-line markers
 against the held wires there, so the trial routes free and lists what moved.
 

@@ -1,7 +1,7 @@
 # Baseline on the start fed over its pins
 
 The baseline is the script a block owner would write (flow/baseline.py, run by `make -f flow/Makefile baseline` at
-commit e2e4c41 on the frozen start, runs/packet_buffer_start). It takes a 100 um square centred on the start's worst
+commit e2e4c41 on the frozen start, runs/second_start/packet_buffer_start). It takes a 100 um square centred on the start's worst
 standard cell (clkbuf_4_14__f_port_clk at 46.548, 107.055 um, from signoff's ir check), clipped to the core:
 (1.026, 57.055) to (96.548, 116.640) um. Every free track of M5 and M6 in it is filled with minimum-width straps,
 alternating VDD and VSS, joined by vias at every same-net crossing of M5 and M6, to the SRAMs' M4 supply pins below

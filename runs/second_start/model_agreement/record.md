@@ -23,7 +23,7 @@ drop that PSM finds over them. The bar is 2% of the worst drop.
 | full-size packet buffer, frozen start | the same | VSS | 45532 | 136.22 | 136.16 | 0.216 | 0.16% |
 | full-size packet buffer, baseline | signoff ir voltage files (judge of the baseline) | VDD | 45532 | 75.95 | 76.00 | 0.218 | 0.29% |
 | full-size packet buffer, baseline | the same | VSS | 45532 | 69.85 | 69.80 | 0.212 | 0.30% |
-| full-size packet buffer, the tool's result (runs/packet_buffer_tool) | signoff ir voltage files (judge of the tool's result) | VDD | 45532 | 80.18 | 80.23 | 0.226 | 0.28% |
+| full-size packet buffer, the tool's result (runs/lattice/packet_buffer_tool) | signoff ir voltage files (judge of the tool's result) | VDD | 45532 | 80.18 | 80.23 | 0.226 | 0.28% |
 | full-size packet buffer, the tool's result | the same | VSS | 45532 | 114.74 | 114.69 | 0.215 | 0.19% |
 
 The full-size rows compare the tool's own snapshot (`jessamine analyze` at commit 9513938, with its own instance

@@ -190,7 +190,7 @@ pin-feed record above.
 ## New start and the first tool result on it
 
 `python3 -m jessamine.compare SNAPSHOT --signoff RUN --out DIR` against the whole signoff run of the frozen start
-(runs/packet_buffer_start) and against the judgement of the first tool trial (runs/packet_buffer_tool_trials), at
+(runs/second_start/packet_buffer_start) and against the judgement of the first tool trial (runs/second_start/packet_buffer_tool_trials), at
 commit a59fa46. The snapshots are the tool's own: the start's from that trial's augment run, the result's from
 `bin/jessamine analyze` on the augmented copy. Both use the activity simulated by flow/activity.py at commit
 41bdc49 or later.
@@ -207,5 +207,5 @@ commit a59fa46. The snapshots are the tool's own: the start's from that trial's 
 | baseline | VSS | 5.794 | 5.795 | 0.0107 | 0.185% |
 
 The baseline's snapshot is the tool's `analyze` of the baseline database (commit e95605d), compared with the
-baseline's whole signoff run (runs/packet_buffer_baseline). Its feed nodes are more than the start's (4,992 and
+baseline's whole signoff run (runs/second_start/packet_buffer_baseline). Its feed nodes are more than the start's (4,992 and
 4,987 against 3,982) because the baseline's new M6 straps cross the pin shapes.

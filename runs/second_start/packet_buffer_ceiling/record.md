@@ -2,11 +2,11 @@
 
 The ceiling is selection without the timing guard under the tool's other rules (legality with the deck and
 pin-access rules, protection of clock and dont-touch nets, the spare-track reserve, the drop limits and the
-geometry between chosen candidates), run by flow/ceiling.py on the frozen start (runs/packet_buffer_start) before
+geometry between chosen candidates), run by flow/ceiling.py on the frozen start (runs/second_start/packet_buffer_start) before
 any tool setting was tuned on it. It ran at commit a59fa46 with the full block's configuration copied to use 4 jobs
 (build/trials/full_jobs4.toml; the copy changes only the job count and absolute paths). Figures are the tool's own
 model, which agreed with signoff's ir check within 0.15% of the worst drop on the earlier start
-(runs/model_agreement/pin_feeds.md).
+(runs/second_start/model_agreement/pin_feeds.md).
 
 | run | hot spots drawn above | hot spots | candidates | taken | batches | worst combined drop | cut | time |
 |---|---|---|---|---|---|---|---|---|
@@ -19,4 +19,4 @@ timing guard was off.
 
 The cells that set the worst drop are clock buffers (BUFx24, 40 to 60 uA) on short rail stubs. ceiling.py does not
 count compound candidates; in the first guarded tool run on this start, 50 of the 57 candidates taken were compound
-(a strap with the V2 to V4 stacks down to the rails below it; runs/packet_buffer_tool_trials).
+(a strap with the V2 to V4 stacks down to the rails below it; runs/second_start/packet_buffer_tool_trials).

@@ -1,11 +1,11 @@
 # Tool trials on the start fed over its pins
 
-Trials of `jessamine augment` on the frozen start (runs/packet_buffer_start), each judged in a fresh process by
+Trials of `jessamine augment` on the frozen start (runs/second_start/packet_buffer_start), each judged in a fresh process by
 signoff's power, ir, timing, routing, grid, drc, lvs, frozen and placement checks on the augmented copy, with
 flow/compare_runs.py against the start's whole signoff run. The configuration is designs/packet_buffer/jessamine.toml
 copied to build/trials/ with absolute paths and 6 jobs (the machine ran a flow, signoff runs and CI beside them);
 the copy's other changes are named in each row. The model's agreement with signoff is in
-runs/model_agreement/pin_feeds.md.
+runs/second_start/model_agreement/pin_feeds.md.
 
 ## Run 1 (commit a59fa46, hot spots above 0.8 of the start's worst drop, slow and fast corners)
 
@@ -40,7 +40,7 @@ their extracted charge, the refill took 39 others, and round 2 passed. 57 groups
 
 The run met the 20% cut and held every figure that it verified, but signoff also judges the typical corner, where
 setup WNS fell by 0.121 ps; the tool verified slow and fast only. It did not beat the baseline (10.30 mV,
-runs/packet_buffer_baseline): its hot spots were drawn above 11.18 mV, and the baseline's worst cell lies in a
+runs/second_start/packet_buffer_baseline): its hot spots were drawn above 11.18 mV, and the baseline's worst cell lies in a
 region at 74% of the start's worst that the run never treated. Fixes that followed: the typical corner is guarded
 and verified (commit 41e196a), and the port-reference charge of the timing guard was merged (commit 6b2a44d).
 
@@ -73,7 +73,7 @@ empty: every chosen group lay within 1 um of a critical or clock net. Wall time 
 
 flow/compare_runs.py against the start's whole run: every compared bar holds (the drop cut of 20%, every scene's
 WNS and TNS at 1 fs, and the layout checks). The baseline's whole-block worst is 10.30 mV
-(runs/packet_buffer_baseline), so run 2 is 1.39 mV below it. Shapes added: M3 73, M4 55, M5 20, M6 3 and V2 73,
+(runs/second_start/packet_buffer_baseline), so run 2 is 1.39 mV below it. Shapes added: M3 73, M4 55, M5 20, M6 3 and V2 73,
 V3 73, V4 51, V5 64. 25 of the 39 groups (33 shapes) lie within coupling distance of nets near the setup WNS
 (slow-corner slack under 10% of the period) or the hold WNS (within 5 ps), and all shipped with timing kept. The model
 agreed with signoff on the result within 0.265% (VDD) and 0.167% (VSS) of the worst drop. Not run on this result: the ECO trial, and signoff's logic, function and record checks (a
