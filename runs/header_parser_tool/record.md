@@ -83,3 +83,38 @@ guard, hot spots down to half the worst unsaturated cell): 6.515 to 4.046 mV in 
 2.901 ps); its structure check failed on the constant header bits, judged before they were listed.
 
 The result equals the start, so it was not judged. The packet buffer has not been run again at this commit.
+
+## Run 3: the frozen start, commit ddd8a37
+
+The third run used selection in chunks with its deadline inside a batch, and the fallback with spare groups
+(`make tool-parser NUM_CORES=6`, in a fresh clone with an empty build folder). The ceiling and the baseline were made
+again at the same commit, and the baseline was judged again with the constant header bits listed. That build folder
+was lost with its machine before this record was written, so the figures below are those that the runs printed,
+copied while they ran. No picture or report excerpt survives.
+
+| step | result |
+|---|---|
+| candidates | 81,140 in 66 s |
+| selection | 497 s, 3 batches, 93 groups, 6.52 to 6.30 mV in the model; batch times 105 s (shortlist 84 s), 204 s (scoring 135 s) and 131 s |
+| fallback set | empty: 0 of 93 chosen and 0 of 40 spare groups; the closest, group 23664, charged 13.576 ps of setup at `out_header[51]` (bypass/slow), with no budget there |
+| round 1 | failed: func/slow setup WNS 35.344 to 35.280 ps, bypass/slow 84.337 to 84.258 ps, bypass/typical setup 163.961 to 163.922 ps and hold 18.309 to 18.283 ps |
+| back-out | 87 of 93 groups removed by nearness, 139 nets locked (4 endpoints, 3 of them by their path alone, and 47 uncoupled nets split by nearness) |
+| refill | 404 s, none of the 87 groups taken back |
+| round 2 | 6 groups, passed |
+| written copy | 6.52 to 6.51 mV; wall time 1,085 s |
+
+signoff's variant checks on the result (`--only` with equiv, structure, crossings, frozen, placement, macros, grid,
+routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained and
+exceptions, in fresh processes) passed every check, with the worst combined drop unchanged at 6.602 mV and every
+scene's timing equal. flow/compare_runs.py: "missed: drop cut 0.0% < 20.0%; not below the baseline". The ceiling
+read 6.515 to 3.993 mV in the model (38.71%), 1,681 candidates in 171 batches, saturated after 1,018 s. The baseline,
+judged again with the constant bits listed, passed all 19 of its checks at 5.783 mV (worst at clkbuf_leaf_160_clock),
+with func/SS setup WNS 24.397 ps and hold WNS 2.901 ps.
+
+Every hot spot of the parser is a clock-tree buffer. Both modes take their port delays from the clock's mean arrival,
+so the whole clock tree (311 nets) is a reference tree for 2,789 input endpoints, and each keeps as reserve the full
+spread of the registers' latency (13.2 ps at the slow corner). The worst setup endpoints are port paths with no
+budget, so the fallback refuses every group near a clock wire. Extraction charges port paths through the tree to
+groups that couple to bypass_clk (0.152 fF for group 69048) and clknet_0_clock (0.097 fF for group 77390). A
+reserve of twice the reference's offset from the mean plus the added tree delay would be sound and tighter; it has
+not been built. The back-out ranks by nearness and removes nearly every group.
