@@ -196,3 +196,19 @@ worst combined drop 13.98 mV -> 10.95 mV
 Selection reached three batches once the exact updates were formed as scored, but the back-out took the worst hot
 spot's metal out again, as in runs 1 and 1b, where straps over the port clock's buffers moved port paths in
 extraction. The written copy is above the baseline's 10.299 mV.
+
+## Run 1g at commit ddd8a37
+
+`make tool NUM_CORES=5` on the second start, in a fresh clone with an empty build folder. Its build folder was lost
+with its machine before this record was written, so the figures are those that the run printed, copied while it ran.
+It was not judged by signoff.
+
+| step | result |
+|---|---|
+| candidates | 8,358 |
+| selection | 5 batches, 162 groups, stopped by its time limit at 504 s, while the whole run used 790 s of its 1,800 |
+| fallback set | 59 of 162 chosen and 4 of 40 spare groups (nearest: 7.761 ps at `free_list.free_map[16]`, func/slow, against 7.812 ps allowed) |
+| round 1 | failed on func/fast and bypass/fast setup WNS (port clock; 2 endpoints, 8 uncoupled nets split by nearness) |
+| fallback round | 63 groups, passed |
+| round 2 | 162 groups with 24 refilled, passed: setup 58.790 ps, hold 5.808 ps |
+| written copy | 13.98 to 10.78 mV at clkbuf_4_14__f_port_clk (22.9%), above the baseline's 10.299 mV; wall time 790 s |
