@@ -116,12 +116,12 @@ ci-flow: ci-start
 ci-bench:
 	signoff run signoff/header_parser.toml -D variant=start -j $(NUM_CORES) --only design,bench --out build/header_parser/judge/bench
 
-# reset-domain crossings of the packet buffer's RTL, full and reduced tops; both run before the target fails
+# reset-domain crossings of the packet buffer's RTL: full, reduced and netlist-drop tops, each run before the target fails
 RESET_DOMAINS := --domain port:port_clk:port_rst_n --domain core:core_clk,bypass_clk:core_rst_n
 
 reset-crossings:
 	status=0; \
-	for design in design design_reduced; do \
+	for design in design design_reduced design_wide; do \
 		$(PYTHON) flow/reset_crossings.py designs/packet_buffer/$$design.json $(RESET_DOMAINS) \
 			--out build/reset_crossings/$$design || status=1; \
 	done; \

@@ -45,9 +45,10 @@ The test command is `make ci`, which `.ci/run` calls after it installs the Pytho
 | `make test` | builds the two gcd fixtures (ORFS's own gcd on a 62 um die, and the same netlist placed again at a higher density for the replay case) and runs every unit test (pytest), one session for each file that runs OpenROAD and one for the rest, `TEST_JOBS` (6) at a time |
 | `make faults` | plants each fault of tests/faults/faults.tsv in a copy of the checkout and requires its named check to fail |
 | `make ci-bench` | the header parser's design check and its bench runs on the RTL (signoff `--only design,bench`) |
-| `make ci-flow` | the reduced packet buffer through the stock flow and its activity, the tool on it, signoff's power, ir, slack, routing, placement, grid and frozen checks on the start and the result, the drop model against signoff's ir check on both (flow/agreement.py), and flow/compare_runs.py over both |
+| `make reset-crossings` | the reset-domain crossing check of the packet buffer's RTL, full, reduced and netlist-drop tops (flow/reset_crossings.py): a register cleared by one domain's reset alone must reach a register of the other clock that this reset does not clear only through a synchronizer of two or more stages |
+| `make ci-flow` | the reduced packet buffer through the stock flow and its activity, the tool on it, signoff's power, ir, slack, electrical, routing, placement, grid and frozen checks on the start and the result, the drop model against signoff's ir check on both (flow/agreement.py), and flow/compare_runs.py over both |
 
-`make ci` runs the unit tests and the parser's bench beside the reduced flow, then the faults, the tool run and the
+`make ci` runs the unit tests, the parser's bench and the reset crossings beside the reduced flow, then the faults, the tool run and the
 start's judgement side by side, then the judgement of the result. tests/review2 holds the tests of the second-release
 review's findings, written from the specification; its README lists the error planted by hand for each.
 
@@ -74,13 +75,13 @@ ended. Each figure below names its commit and run.
 
 | item | status | figure | run |
 |---|---|---|---|
-| packet buffer, run 1: worst combined drop | met | signoff 13.978 to 8.214 mV (41.24%), below the baseline's 10.299 mV; no cell above 5% | run 1d, commit e19ebbe, judged with `--only` (runs/packet_buffer_tool_2.0) |
+| packet buffer, run 1: worst combined drop | met | signoff 13.978 to 8.214 mV (41.24%), below the baseline's 10.299 mV; no cell above 5% | run 1d, commit e19ebbe, judged with `--only` (runs/second_start/packet_buffer_tool_2.0) |
 | run 1: timing | met | setup and hold WNS and TNS of every scene no worse than the start at 1 fs (slow setup 58.763 to 58.782 ps, fast hold 5.806 to 5.807 ps) | run 1d |
 | run 1: frozen, logic and layout | met | frozen, equiv, lvs, drc, routing, grid and placement pass; electrical open on the start's slews (pending) | run 1d |
 | run 1: model | met | the written copy within 0.261% (VDD) and 0.164% (VSS) of signoff's worst drop | run 1d, flow/agreement.py |
 | run 1: run time | met on a loaded machine | 1,248 s, 45 groups in two batches, round 1 and the fallback (37 groups) passed | run 1d |
 | packet buffer with exact updates (run 1e) | cut and timing met, baseline missed | signoff 13.978 to 10.299 mV (26.32%), equal to the baseline's 10.299 mV; every scene held at 1 fs; every check but electrical (open on the start) passes; model 0.226% (VDD) and 0.167% (VSS) of signoff; 1,421 s, one batch on a loaded machine | run 1e, commit 6b19eb6 (tool code of e1a6205) |
-| packet buffer at the parser's commit (run 1f) | open | 3 batches, 82 groups, 6.90 mV in the model, but round 1 failed and round 2 backed out the worst hot spot's groups: the written copy reads 13.98 to 10.95 mV (21.7%), above the baseline; not judged by signoff | run 1f, commit d4c2197 (runs/packet_buffer_tool_2.0) |
+| packet buffer at the parser's commit (run 1f) | open | 3 batches, 82 groups, 6.90 mV in the model, but round 1 failed and round 2 backed out the worst hot spot's groups: the written copy reads 13.98 to 10.95 mV (21.7%), above the baseline; not judged by signoff | run 1f, commit d4c2197 (runs/second_start/packet_buffer_tool_2.0) |
 | one set of settings | met | the block configurations differ only in files; hot spots above 0.8 of the worst unsaturated cell, drawn again before every batch | commit 2a3075c |
 | fallback non-empty at full size | met on the packet buffer, missed on the parser | 37 of 45 groups (run 1d) and 8 of 18 (run 1e) passed beside round 1; empty on both parser runs, whose closest group met an endpoint with no budget | runs 1d, 1e; runs/header_parser_tool |
 | estimate after every batch within 2% of its snapshot | met where run | exact updates: the updated model equals the one rebuilt from the chosen shapes after every batch, 0.000% on both nets, on the reduced block (four batches), the packet buffer (run 1e) and the parser (run 2, one batch) | CI rehearsal at e1a6205, run 1e, parser run 2 |
@@ -97,19 +98,19 @@ ended. Each figure below names its commit and run.
 | netlist drop floorplan | held | die, core, the 12 SRAMs and the 590 signal pins equal the first start's at the widened floorplan; utilization 68.8% at floorplan against 65.2% | commit 36f941f |
 | netlist drop start, baseline, ceiling, replay and every bar of its run | open | the flow was in global route at the end of this work (clock tree 10,220 s) | - |
 | replay after a netlist drop | built | on the gcd fixtures (a list written on one placement and replayed on another): 269 rows, 208 fit, 54 skipped with their rows, 7 by rule | tests/replay |
-| ECO trial's moved nets | built | flow/eco_moves.py gives each unlisted net that the router moved a reason; on the reduced result 11 nets, 5 from clock nets' pin access against the rails, none unexplained | runs/packet_buffer_reduced_eco |
+| ECO trial's moved nets | built | flow/eco_moves.py gives each unlisted net that the router moved a reason; on the reduced result 11 nets, 5 from clock nets' pin access against the rails, none unexplained | runs/second_start/packet_buffer_reduced_eco |
 | make full for the three runs | open | its steps were run by their own targets from a clean checkout; not run in one piece | known issue 13 |
 | CI | passed, over its time aim | `.ci/run` in a fresh clone with an empty build folder and HOME passed in 3,060 s beside three full-size flows and a full-size signoff judgement; the reduced block 8.781 to 5.550 mV (36.80%) with every compared bar held and the model within 0.034% of signoff | rehearsal at commit e1a6205 |
 
 ## Release 1.0
 
 The release run was made in a fresh clone with an empty build folder, judged by whole signoff runs in fresh
-processes (runs/packet_buffer_release). The start was built first by a separate `make -f flow/Makefile start
+processes (runs/second_start/packet_buffer_release). The start was built first by a separate `make -f flow/Makefile start
 NUM_CORES=15`, begun at commit f9c7655, and `make full NUM_CORES=15` then ran at commit 01c6883, whose stage inputs are
 the same, and found the start current. `make full` alone in a clean checkout would have stopped in synthesis at that
 commit, since its stage runner let ORFS's make build the synthesis goals side by side (design review row 29, fixed at
 commit 62fe89e). Its tool, flow and configurations are those of commit 01c6883, and the rebuilt start and baseline are
-bit for bit the frozen ones (runs/packet_buffer_start, runs/packet_buffer_baseline). Figures come from that run unless the
+bit for bit the frozen ones (runs/second_start/packet_buffer_start, runs/second_start/packet_buffer_baseline). Figures come from that run unless the
 row says otherwise.
 
 | bar | status | figure | run |
@@ -123,7 +124,7 @@ row says otherwise.
 | model within 2% of the worst drop at every standard cell, both nets | met | largest error 0.254% of the worst VDD drop and 0.185% of the worst VSS rise over the start, the baseline and the tool's result | release run, flow/agreement.py at commit 388ee00 |
 | `jessamine augment` under 30 minutes | met | 809 s on 12 jobs, beside the ceiling, an ir check and the baseline | release run |
 | reserve held and the ECO trial completes | met | spare tracks at least 0.57 (M4), 0.36 (M5) and 0.88 (M6) of a gcell's start-free tracks against 0.25; the trial rerouted 200 nets with no violation or marker, signoff's routing and frozen checks pass on the rerouted copy, and moved 22 unlisted nets (10 clock) | release run |
-| each clock's own setup group within 5 to 10% of its period at the start (slow corner, mode func) | open for the port clock | core and bypass 58.8 ps (5.9%); port 80.9 ps, 10.6% of 760 ps | release run; runs/packet_buffer_start |
+| each clock's own setup group within 5 to 10% of its period at the start (slow corner, mode func) | open for the port clock | core and bypass 58.8 ps (5.9%); port 80.9 ps, 10.6% of 760 ps | release run; runs/second_start/packet_buffer_start |
 | a whole signoff run passes | open | every check passes on the start, the baseline and the tool's result but electrical, on the pending list (the start's slews on one net) | release run |
 | straps beside critical nets, with timing kept (a figure) | measured | 25 of the 40 shipped groups (33 shapes) beside nets near the setup WNS, 24 (26 shapes) beside nets near the hold WNS | release run |
 | ceiling (a figure) | measured | selection without the timing guard, hot spots down to half the start's worst: 6.57 mV in the model (53.0%) | release run |
@@ -132,10 +133,10 @@ row says otherwise.
 
 Since the release run, main adds the written-copy check (a shipped group that makes the written copy's worst cell
 worse is left out where one more round passes). On the release start it left nothing out, and the run shipped the
-release run's change list row for row (runs/packet_buffer_release). On the reduced block it left one group out,
+release run's change list row for row (runs/second_start/packet_buffer_release). On the reduced block it left one group out,
 and signoff's judgement in CI read 5.84 mV where the same run without the check read 6.10 mV. Selection now builds
 its model again from the chosen shapes after each batch and leaves that group out of its batch itself, so the check
-leaves nothing out there and the same 12 groups ship (runs/packet_buffer_reduced_exact, not yet judged by signoff).
+leaves nothing out there and the same 12 groups ship (runs/second_start/packet_buffer_reduced_exact, not yet judged by signoff).
 
 CI was rehearsed in a fresh clone of commit 388ee00 with an empty build folder and an empty HOME and passed in
 1,602 s (637 unit tests, 6 planted faults caught, the reduced flow, the tool and the judgements), on a machine that
@@ -168,7 +169,7 @@ Missed targets, failing checks and parts not yet built, each with its reason.
 4. **Fallback set.** The fallback is drawn by its summed estimated charge against a quarter of each endpoint's
    budget, and its guard charges every port-clock tree net near a group's metal (item 5). In run 1d at full size it
    held 37 of 45 groups and passed beside round 1; round 1 passed too, so it did not ship. In runs 1 and 1b, before
-   the tree reach, it held groups beside the port clock's tree and failed with round 1 (runs/packet_buffer_tool_2.0).
+   the tree reach, it held groups beside the port clock's tree and failed with round 1 (runs/second_start/packet_buffer_tool_2.0).
 5. **Guard estimate.** Extraction moves port paths through their clock tree's reference register and nets whose
    coupling no group shows. The coupling table holds parallel runs on one layer and crossings on the next, while
    extraction found up to 0.022 fF a group between new M5 and M6 straps and port_clk wires two and three layers
@@ -191,7 +192,7 @@ Missed targets, failing checks and parts not yet built, each with its reason.
    each moved net a reason in the trial's moved.tsv, and `make full` runs it after each trial; on CI run ci6's
    reduced result it found 11 moves: 3 clock nets with non-default rules named against the rails, 1 net named in a
    short with a listed net, 5 beside listed nets and 2 beside the clock nets' markers, none beside the tool's metal
-   and none unexplained (runs/packet_buffer_reduced_eco). Holding every unlisted net
+   and none unexplained (runs/second_start/packet_buffer_reduced_eco). Holding every unlisted net
    as special wiring keeps them, but the router then leaves 72 corner-spacing and end-of-line markers against the
    held wires on the reduced block, so the trial routes free and lists the moved nets.
 10. **Rule checks.** The region check does not see a supply wire inside an SRAM obstruction away from its pins, and
@@ -205,7 +206,7 @@ Missed targets, failing checks and parts not yet built, each with its reason.
 12. **Run time.** Every full-size time was measured with other jobs on the machine.
 13. **Second-release runs.** `make full` has not run in one piece from a clean checkout for release 2.0. Its steps
     were run by their own targets in a fresh clone with an empty build folder (runs/header_parser_start,
-    runs/packet_buffer_tool_2.0), since the header parser's start changed twice while the other flows ran and the
+    runs/second_start/packet_buffer_tool_2.0), since the header parser's start changed twice while the other flows ran and the
     machine's memory does not hold every judgement at once (item 19). The netlist drop's start was still in its
     global route at the end of this work (its clock-tree step took 10,220 s), so it has not been judged, frozen or
     given its baseline and ceiling, and the replay of run 1's change list on it has not run.
