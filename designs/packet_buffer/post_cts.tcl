@@ -35,6 +35,11 @@ proc net_driver {net} {
 }
 
 # SRAM clock pins back onto the register tree
+# Each SRAM gets a buffer of its own beside the nearest leaf buffer, on that buffer's input net, so that its clock
+# arrives with the leaf's registers. Hung on the leaf net itself, two SRAMs took a leaf's register pins over the
+# 60 ps clock slew limit at the typical corner.
+set units [$block getDbUnitsPerMicron]
+set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]
@@ -58,9 +63,25 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "no leaf of the tree on $net_name for $inst_name"
   }
-  $pin connect $best
-  puts "$inst_name clk on [$best getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its driver"
+
+  set leaf_buffer [[net_driver $best] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_$index"]
+  set clock [odb::dbNet_create $block "clknet_sram_$index"]
+  $clock setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock
+  $pin connect $clock
+
+  # placed halfway between the leaf buffer and the pin, and legalised below
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "$inst_name clk on its own [[$leaf_buffer getMaster] getName] beside [$leaf_buffer getName],\
+    [format %.1f [expr {$best_distance / double($units)}]] um from it"
+  incr index
 }
+global_connect
 
 # timing repair against the propagated tree
 set ::clock_tree_built 1
