@@ -176,7 +176,7 @@ does not cover the row yet, most often the full-size run of the release.
        ``tests/feeds/test_pin_feeds.py::test_net_without_pins_is_an_error_naming_the_net``,
        ``tests/feeds/test_pin_feeds_gcd.py::test_command_refuses_a_net_without_pins_and_writes_nothing``,
        ``tests/feeds/test_pin_feeds_gcd.py::test_pin_fed_model_holds_the_nodes_psm_holds_and_agrees_with_it``;
-       the start's whole signoff run (runs/packet_buffer_start and the release run, runs/packet_buffer_release)
+       the start's whole signoff run (runs/second_start/packet_buffer_start and the release run, runs/second_start/packet_buffer_release)
    * - 16
      - A clock buffer of 43 uA sits midway between two stock stacks 5.4 um apart on its VDD rail (M1 and M2
        together 27.9 ohm/um, a stack of the kit's cut counts 20.2 ohm), so it reaches them through 47.8 ohm and
@@ -203,7 +203,7 @@ does not cover the row yet, most often the full-size run of the release.
        ``test_m4_strap_of_the_second_batch_lands_on_the_first_at_their_crossing``,
        ``test_every_candidate_made_again_names_the_metal_it_lands_on``,
        ``test_closure_drops_the_landing_strap_without_the_first``; the release run took 40 groups, 37 of them compound
-       (runs/packet_buffer_release)
+       (runs/second_start/packet_buffer_release)
    * - 17
      - The fast-corner hold-worst endpoint sits at +1.000 ps after repair. New straps at a clock-buffer hot spot
        cross its capture clock branch three times, about 5 fs each behind a 500 ohm driver, and its launch branch
@@ -218,7 +218,7 @@ does not cover the row yet, most often the full-size run of the release.
        ``test_launch_branch_and_data_crossings_are_charged_to_setup_only``,
        ``test_clock_net_charges_setup_where_it_launches_and_hold_where_it_captures``,
        ``test_each_direction_is_held_to_its_own_budget``; the release run's whole signoff run, every scene's hold WNS
-       and TNS held at 1 fs (runs/packet_buffer_release)
+       and TNS held at 1 fs (runs/second_start/packet_buffer_release)
    * - 18
      - Net N gains 0.3 fF from an M4 strap above its M2 segment and a V3 pad one track away. OpenRCX lumps
        coupling to supply metal into N's ground capacitance, so the extraction gives only N +0.3 fF and cannot
@@ -273,7 +273,7 @@ does not cover the row yet, most often the full-size run of the release.
        ``test_hold_within_five_ps_of_the_scene_hold_wns_is_critical``,
        ``test_fast_corner_setup_alone_is_not_critical``,
        ``test_period_of_the_capturing_clock_sets_the_setup_share``; the release run, 809 s with each stage's time
-       (runs/packet_buffer_release); open: a non-empty fallback set at full size (row 27)
+       (runs/second_start/packet_buffer_release); open: a non-empty fallback set at full size (row 27)
    * - 20
      - A scene starts at WNS -20 ps. A budget of slack less WNS less a 2 ps guard gives an endpoint at +3 ps
        3 + 20 - 2 = 21 ps, and a 15 ps charge takes it to -12 ps. WNS holds, TNS grows by 12 ps and the bar fails.
@@ -307,8 +307,8 @@ does not cover the row yet, most often the full-size run of the release.
        ``test_move_of_the_reference_is_kept_in_reserve_while_its_tree_carries_load``,
        ``test_reserve_larger_than_the_budget_bars_the_tree``,
        ``test_earlier_move_is_kept_at_input_hold_and_output_setup``,
-       ``test_measured_caps_keep_the_tree_loaded``; back-out trial record (runs/packet_buffer_backout_trial); the
-       release run's timing comparison in every scene (runs/packet_buffer_release)
+       ``test_measured_caps_keep_the_tree_loaded``; back-out trial record (runs/second_start/packet_buffer_backout_trial); the
+       release run's timing comparison in every scene (runs/second_start/packet_buffer_release)
    * - 22
      - On the gcd fixture an M4 strap runs above a net's M2 run, with M3 wires of other nets between them, and an M3
        pad with its V3 lies one track from the net's M3 run. As supply metal the strap adds 0.090 fF to the net and
@@ -329,7 +329,7 @@ does not cover the row yet, most often the full-size run of the release.
        ``test_each_failing_endpoint_gives_its_top_groups_in_turn``, ``test_the_limit_is_two_waves_of_the_jobs``,
        ``test_copies_not_done_in_time_keep_the_split``, ``test_the_round_charges_the_groups_by_their_gains_alone``,
        ``test_a_failed_extraction_alone_leaves_the_split``; trial record of the extraction alone
-       (runs/packet_buffer_backout_alone); open: a full-size back-out, since round 1 of the release run passed
+       (runs/second_start/packet_buffer_backout_alone); open: a full-size back-out, since round 1 of the release run passed
    * - 23
      - On the reduced block a group's V2 lands on the worst cell's own VDD rail. The sign-off analysis, and the
        snapshot that follows it, places the rail's nodes again around the new via, so the nodes of the rail's V1
@@ -351,7 +351,7 @@ does not cover the row yet, most often the full-size run of the release.
        ``tests/odb/test_written_check_spec.py``,
        ``tests/review2/test_batch_model_bar.py::test_the_model_that_ranks_each_batch_agrees_with_a_snapshot_of_the_shapes_chosen_so_far``
        (both nets, every batch); the reduced block, where selection now leaves that group out of its batch and the
-       written worst is 5.84 mV (runs/packet_buffer_reduced_exact); open: a full-size tool run with the rebuild
+       written worst is 5.84 mV (runs/second_start/packet_buffer_reduced_exact); open: a full-size tool run with the rebuild
    * - 24
      - Worst cell A is at 14.00 mV and B, 4 um away, at 13.95 mV, with a minimum gain of 0.14 mV. Batch 1 takes a
        strap on track t over A's rail and brings A to 12.5 mV, while B's only free run, track t + 1, waits a batch
@@ -413,7 +413,7 @@ does not cover the row yet, most often the full-size run of the release.
        unconnected groups, with and without a passing fallback and room for a round) and
        ``test_a_pruned_fallback_is_timed_again_before_it_ships``; the reduced block with a marker on the group
        beside the hold-WNS endpoint's data net, where the pruned set read 5 fs less hold than round 1 and the
-       report's 24 figures equal signoff's (flow/pruned_trial.py, runs/packet_buffer_reduced_pruned)
+       report's 24 figures equal signoff's (flow/pruned_trial.py, runs/second_start/packet_buffer_reduced_pruned)
    * - 27
      - Five groups each estimated at 0.75 ps on endpoint E with a 4.0 ps budget, 3.75 ps in all. Extraction reads
        1.0 ps each, so round 1 fails at E. A fallback that keeps each group under a quarter of E's budget keeps all
@@ -476,4 +476,4 @@ lattice, and found the 5% limit binding only where power is denser. The first fu
 Under pin feeds the specification's section Sizes and margins derives an expected worst of 12 to 23 mV combined
 (1.8% to 3.2%), set by clock buffers on rail stubs beside the macros, so the 20% cut and the baseline are the binding
 drop bars. The judged start reads 13.98 mV combined (2.0%), at the clock buffer clkbuf_4_14__f_port_clk
-(runs/packet_buffer_start).
+(runs/second_start/packet_buffer_start).

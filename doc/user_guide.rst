@@ -413,7 +413,7 @@ and the cut of the worst combined drop. The after figures come from a snapshot o
 the start's instance power, and a note gives how far the start's model with the shipped shapes added as updates lies
 from it, and how far the model rebuilt from the shipped shapes lies from it (zero, since selection's rebuilds follow
 the snapshot reader shape for shape). The judged figure is signoff's, on ``augmented.odb`` in a fresh process; on the
-packet buffer the two agree within a fraction of a percent of the worst drop (runs/model_agreement).
+packet buffer the two agree within a fraction of a percent of the worst drop (runs/second_start/model_agreement).
 
 The sections that follow are these:
 
@@ -619,7 +619,7 @@ This writes the start to ``build/packet_buffer_reduced/start`` and the activity 
 like the full block's. The example configuration above fits the block once it points at these files and at
 ``designs/packet_buffer/constraint.sdc``, with ``scope = "activity_top/bench/dut"`` and the SRAM views
 ``fakeram7_256x32`` and ``fakeram7_64x21``. ``analyze`` then takes under a minute, and ``augment --jobs 3`` took
-about 12 minutes on a loaded machine (``runs/packet_buffer_reduced_selection``).
+about 12 minutes on a loaded machine (``runs/second_start/packet_buffer_reduced_selection``).
 
 Replay after a netlist drop
 ---------------------------

@@ -76,7 +76,7 @@ drop-judged-tool$(1):
 
 # reroute of the signal nets nearest the tool's metal, then signoff's routing and frozen checks on the rerouted copy.
 # The route is free: with every other net held, the router does not apply its corner and end-of-line rules against
-# the held wires and leaves new markers (runs/packet_buffer_reduced_eco), so the nets it moves are listed instead,
+# the held wires and leaves new markers (runs/second_start/packet_buffer_reduced_eco), so the nets it moves are listed instead,
 # and flow/eco_moves.py tells why each moved (moved.tsv). It runs whenever the trial got as far as its list of moved
 # nets, a failed trial too; the target then fails with the trial's status, or with eco_moves.py's if that fails.
 .PHONY: eco-trial$(1)
