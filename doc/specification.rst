@@ -1191,7 +1191,7 @@ finish, the rule check of round 1's set runs beside its timing, a later round st
 time, and the fallback set timed beside round 1 leaves a non-empty set that passed where no later round does, or
 where a set pruned by the rule check cannot be timed again. The tool's defaults hold every run to 1,800 s, with 600 s
 for selection and ``finish_s`` of 420 s for the rule check and the output.
-On the new start, judged trials of the tool took 465 s and 703 s on 6 jobs (``runs/second_start/packet_buffer_tool_trials``,
+On the second start, judged trials of the tool took 465 s and 703 s on 6 jobs (``runs/second_start/packet_buffer_tool_trials``,
 which gives each stage's time).
 
 **Rebuild after a batch (measured).** The full packet buffer's grids have about 179,000 nodes a net. With the release
