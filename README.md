@@ -63,15 +63,33 @@ and runs alone, since one of them takes most of the machine's 47 GB while its rt
 tool's result share their start's RTL and netlist, so they get equiv, structure, crossings, frozen, placement,
 macros, grid, routing, antenna, power, ir, drc, lvs and every timing check, and not the checks of the RTL.
 
+## Starts
+
+The packet buffer's RTL and SDC were mended after the runs of releases 1.0 and 2.0 so far: the scheduler keeps a
+class's debt when its queue runs empty, a reset of one domain alone clears the other domain's end of each FIFO on
+that domain's own clock edge, and the port-to-core crossings are bounded to the shorter of the two periods. Every
+packet-buffer start was therefore built again in a fresh clone with an empty build folder, by `make -f flow/Makefile
+start activity`, `start-reduced activity-reduced` and `start-wide activity-wide`. The first build, at commit 407fb4a,
+failed signoff's clock slew limit at the typical corner on 7 register pins (70.19 ps against 60) of one leaf net
+that also clocked two SRAMs. From commit c2e505f the clock-tree step gives each SRAM's clock pin a buffer of its own,
+and the starts below were built again from that step on. The netlist drop's floorplan is held from the new start
+(commit e286aad). The earlier figures of the packet buffer, its reduced
+block and its netlist drop were measured on the second start and are kept under runs/second_start. The header
+parser's start did not change. No flow script or patch in the tree is tied to the second start's layout; its held
+floorplan files are those of commit ddd8a37.
+
+| block | start | sha256 of 6_final.odb | judged | record |
+|---|---|---|---|---|
+@@ROWS@@
+
 ## Release 2.0 (in progress)
 
 The second release meets the same bars on two runs: the header parser, and the packet buffer after a netlist drop
-that widens its scheduler, with the packet buffer's change list replayed. The machine of the earlier work was lost
-with its build folder, so every start was built again from committed files in a fresh clone with an empty build
-folder, by the targets that `make full` calls. The reduced start and the packet buffer's start came out bit for bit
-the earlier ones (sha256 7db3f705... and ba0bc74f...), so run 1d's figures still stand for that start. The header
-parser's start was frozen at 750 ps, and the netlist drop's start was still in its global route when this work
-ended. Each figure below names its commit and run.
+that widens its scheduler, with the packet buffer's change list replayed. Every packet-buffer and netlist-drop figure
+in the table below was measured on the second start (sha256 ba0bc74f..., reduced 7db3f705...), before the RTL
+mends, and its records are under runs/second_start; none of those runs has been made again on the current start
+(known issue 27). The header parser's figures stand, since its start did not change. Each figure names its commit and
+run.
 
 | item | status | figure | run |
 |---|---|---|---|
@@ -87,24 +105,25 @@ ended. Each figure below names its commit and run.
 | estimate after every batch within 2% of its snapshot | met where run | exact updates: the updated model equals the one rebuilt from the chosen shapes after every batch, 0.000% on both nets, on the reduced block (four batches), the packet buffer (run 1e) and the parser (run 2, one batch) | CI rehearsal at e1a6205, run 1e, parser run 2 |
 | header parser start | frozen, window missed | 750 ps; whole signoff run: every check passes but structure, which passed once the 12 constant header bits were listed; parser clock's own setup group 35.3 ps (4.71%, below the 5 to 10% window after three timed starts); worst combined drop 6.602 mV at clkbuf_5_8__f_clock, none above 5% | commit 4c8de3b, sha256 aa6e5491... (runs/header_parser_start) |
 | header parser ceiling | recorded | 6.515 to 4.046 mV in the model (37.9%) | flow/ceiling.py before run 2 (runs/header_parser_tool) |
-| header parser baseline | built | signoff 6.602 to 5.783 mV (12.41%), losing setup and hold WNS in every scene | runs/header_parser_tool |
-| header parser: worst combined drop (20% cut, below the baseline) | missed | run 1 (700 ps start, commit 6b19eb6) and run 2 (frozen start, commit 8c00372) shipped nothing: 6.602 mV stands | runs/header_parser_tool |
+| header parser baseline | built and judged | signoff 6.602 to 5.783 mV (12.41%), losing setup and hold WNS in every scene; judged again with the constant header bits listed, it passes all 19 of its checks | runs/header_parser_tool (run 3, commit ddd8a37) |
+| header parser: worst combined drop (20% cut, below the baseline) | missed | run 1 (700 ps start, commit 6b19eb6) and run 2 (frozen start, commit 8c00372) shipped nothing; run 3 (commit ddd8a37) shipped 6 groups after its first round failed, judged at 6.602 mV: the start's figure stands | runs/header_parser_tool |
 | header parser: 5% of VDD | met | no cell above 5% at the start (worst 0.94%) | start judgement |
 | header parser: timing, frozen, logic, layout | met by an empty result | nothing shipped | run 2 |
 | header parser: run time | met | 1,698 s (run 2) | run 2 |
 | header parser: reserve and ECO trial | not run | nothing shipped | - |
 | header parser: critical nets | none | nothing shipped; 40 groups chosen, none kept | run 2 |
 | netlist drop RTL and bench | built | PB_CLASSES = 8; the bench passes all 12 runs with four and with eight classes; coverage 100%; mutants 26 of 30 (the bar) and 18 of 20 in control | commit 26ea0d7 |
-| netlist drop floorplan | held | die, core, the 12 SRAMs and the 590 signal pins equal the first start's at the widened floorplan; utilization 68.8% at floorplan against 65.2% | commit 36f941f |
-| netlist drop start, baseline, ceiling, replay and every bar of its run | open | the flow was in global route at the end of this work (clock tree 10,220 s) | - |
+| netlist drop floorplan | held | die, core, the 12 SRAMs and the 590 signal pins are the current start's (119.144 um die), written from its placed-pins database | commit e286aad |
+| netlist drop start, baseline, ceiling, replay and every bar of its run | open | the start is built again on the current start's floorplan (see Starts); its baseline, ceiling and replay have not run | - |
 | replay after a netlist drop | built | on the gcd fixtures (a list written on one placement and replayed on another): 269 rows, 208 fit, 54 skipped with their rows, 7 by rule | tests/replay |
 | ECO trial's moved nets | built | flow/eco_moves.py gives each unlisted net that the router moved a reason; on the reduced result 11 nets, 5 from clock nets' pin access against the rails, none unexplained | runs/second_start/packet_buffer_reduced_eco |
 | make full for the three runs | open | its steps were run by their own targets from a clean checkout; not run in one piece | known issue 13 |
-| CI | passed, over its time aim | `.ci/run` in a fresh clone with an empty build folder and HOME passed in 3,060 s beside three full-size flows and a full-size signoff judgement; the reduced block 8.781 to 5.550 mV (36.80%) with every compared bar held and the model within 0.034% of signoff | rehearsal at commit e1a6205 |
+| CI | passed within its time aim | `.ci/run` in a fresh clone with an empty build folder and HOME passed in 871 s, beside two full-size flows, with 1,321 tests, the 6 planted faults caught and the reduced block rebuilt bit for bit (sha256 c3ad2905...); the tool there cut 6.786 to 6.714 mV (1.06%) with every compared bar held, slew violators included, and the model within 0.040% of signoff | rehearsal at commit 51c2188, before the SRAM clock buffers |
 
 ## Release 1.0
 
-The release run was made in a fresh clone with an empty build folder, judged by whole signoff runs in fresh
+Every figure of this release was measured on the second start, before the RTL mends (runs/second_start). The
+release run was made in a fresh clone with an empty build folder, judged by whole signoff runs in fresh
 processes (runs/second_start/packet_buffer_release). The start was built first by a separate `make -f flow/Makefile start
 NUM_CORES=15`, begun at commit f9c7655, and `make full NUM_CORES=15` then ran at commit 01c6883, whose stage inputs are
 the same, and found the start current. `make full` alone in a clean checkout would have stopped in synthesis at that
@@ -155,11 +174,14 @@ Missed targets, failing checks and parts not yet built, each with its reason.
    cannot serve both windows. A fourth start repairs to 65 ps and the core clocks 25 ps further through a flow-only
    uncertainty; it was stopped for memory at its global route during the release run and has not finished. A new
    start would also be a new ground for every figure above.
-2. **Electrical check of the start.** 48 to 53 pins of one net are over the 320 ps slew limit, worst 388 ps at the
-   fast corner. The net (net8331) is driven by the placement repair's BUFx10 place8332 and has 111 loads (56 NAND2x1
-   A pins and 55 OA211x2 A1 pins) in an 11.6 by 13.8 um box. The flow sets no fanout limit, and its repair steps
-   leave the net as it is. signoff's electrical check is open on the start and on every result built on it (pending
-   list). A fanout limit in the flow would need a new start.
+2. **Reset mend assumptions.** A reset of one domain alone reaches the other through a two-stage synchronizer, and
+    the own resets are released ten edges after they rise. That leaves the other domain time to clear its end of each
+    FIFO only while neither clock's period is more than twice the other's; no bench run sweeps the ratio past that.
+    After a core reset an egress port may send up to three more words of its packet, taken before the notice arrives,
+    ahead of the closing word (the rule and the bench allow that). The rule was one word before the mend. Neither the
+    metastable cases nor the ordering argument for the four-stage pointers is simulated, since RTL simulation has no
+    delays; the reset-crossing check covers the structure only. It accepts an inverter in a synchronizer's path and a
+    synchronous clear in front of each stage.
 3. **Release run steps by hand.** The ECO trial of the release run was stopped by hand while the baseline's whole
    signoff run held its rtl check, for memory (item 19), and `make full` now orders it after the last whole run.
    The release commit's flow/agreement.py gave each database the start's instance power and failed the baseline
@@ -197,19 +219,15 @@ Missed targets, failing checks and parts not yet built, each with its reason.
    held wires on the reduced block, so the trial routes free and lists the moved nets.
 10. **Rule checks.** The region check does not see a supply wire inside an SRAM obstruction away from its pins, and
     removes every group that touches a flagged marker.
-11. **CI time.** The rehearsal at commit e1a6205 passed in 3,060 s against the aim of 1,200 s, on a machine running three
-    full-size flows and a signoff judgement beside it (the one at bd0c5ea: 2,673 s beside two flows). The longest parts
-    are the reduced flow (985 s for its stages alone, run beside three flows), the replay case on the gcd fixtures
-    (735 s for one test file), the header parser's bench in signoff (1,021 s) and the tool with its two judgements.
-    The reduced flow, the tool and the judgement of its result run one after the other, so the aim needs a smaller
-    reduced block or a machine with nothing else on it. No rehearsal has run on an idle machine this release.
+11. **Bench conditions.** The bench's 12 runs are its limit, so drr_share and sched share one run with the port clock
+    at 760 ps and the core at 1000 ps, where sched alone ran at the bench's default 500 ps.
 12. **Run time.** Every full-size time was measured with other jobs on the machine.
 13. **Second-release runs.** `make full` has not run in one piece from a clean checkout for release 2.0. Its steps
     were run by their own targets in a fresh clone with an empty build folder (runs/header_parser_start,
-    runs/second_start/packet_buffer_tool_2.0), since the header parser's start changed twice while the other flows ran and the
-    machine's memory does not hold every judgement at once (item 19). The netlist drop's start was still in its
-    global route at the end of this work (its clock-tree step took 10,220 s), so it has not been judged, frozen or
-    given its baseline and ceiling, and the replay of run 1's change list on it has not run.
+    runs/second_start/packet_buffer_tool_2.0), since starts changed while the other flows ran and the machine's
+    memory does not hold every judgement at once (item 19). The netlist drop's start has been built on the current
+    start's floorplan, but its baseline and ceiling have not been made, and the replay of a change list on it has not
+    run.
 14. **LVS.** The flow's `make lvs` fails as installed; signoff's lvs is used instead.
 15. **Placeholder SRAM power.** The fakeram7 Liberty files carry the same placeholder power for every size, which
     the model and signoff both load onto the macros.
@@ -242,22 +260,29 @@ Missed targets, failing checks and parts not yet built, each with its reason.
     context (273 s in run 1), so selection was cut to 292 s and took two batches. Run 1e, beside a flow, the parser's
     ceiling and four signoff runs, spent 397 s there and its verification round 440 s, so selection had one batch and
     the result (10.299 mV) only equals the baseline. No full-size run of this release has had the machine to itself.
-23. **Header parser bars.** Both tool runs on the parser shipped nothing (runs/header_parser_tool). On the frozen
-    start one batch of selection over 81,140 candidates for 14 hot spots took 762 s against its 225 s cut, round 1
+23. **Header parser bars.** No tool run on the parser has cut its worst cell (runs/header_parser_tool). On the frozen
+    start, run 2's one batch of selection over 81,140 candidates for 14 hot spots took 762 s against its 225 s cut, round 1
     failed on the slow corner's setup WNS in both modes with 17 of 40 groups to back out, and no room was left for a
     second round. The fallback was empty, since the closest group met an endpoint with no budget, and the guard and
     the tracks barred most candidates (timing 9,168, no free track 41,044). The worst cells are clock-tree buffers
     on the rows between the M6 straps, and the start's slow-corner WNS (35.3 ps setup, 3.2 ps hold) leaves the
     guard little. The first run, on the 700 ps start, met every bypass scene failing in its timing context through
     a fault of the block's constraints (fixed) and spent 217 s forming exact updates (now formed as scored). The
-    20% cut, the baseline bar, the reserve and the ECO trial are therefore open on the parser.
-24. **Packet buffer at the parser's commit.** Run 1f, at the commit of the parser's second run, took three batches
+    third run (commit ddd8a37) took three batches of 93 groups in 497 s, but its fallback was empty again, round 1
+    failed by 64 fs of slow setup, the back-out by nearness removed 87 groups and the 6 that shipped left the worst
+    cell at 6.602 mV. Every worst cell is a clock buffer, and both modes time their ports against the clock's mean
+    arrival, so the whole tree is a reference tree with the full latency spread (13.2 ps) as reserve. The 20% cut,
+    the baseline bar, the reserve and the ECO trial are therefore open on the parser.
+24. **Packet buffer at the parser's commit (second start).** Run 1f, at the commit of the parser's second run, took three batches
     (6.90 mV in the model), but its first round failed and the second backed out the groups over the worst hot spot,
     a port clock buffer, so the written copy reads 10.95 mV, above the baseline's 10.299 mV. It has not been judged
     by signoff. Run 1e's result equals the baseline, so the bar against the baseline is missed in both runs at this
     release's tool, while run 1d's 8.214 mV stands below it.
-25. **Header parser baseline judgement.** It was judged before the constant header bits were listed, so its structure
-    check fails on them; the other checks pass. It has not been judged again.
+25. **Scheduler after a reset.** The scheduler starts at class 0 with no credit, so class 0's first turn after a core
+    reset is passed over without its quantum.
 26. **Full-size ECO trials of release 2.0.** The trial of run 1d was lost with its machine before it was recorded, and
     no trial ran on run 1e or on the parser, which shipped nothing. flow/eco_moves.py has run on the reduced result only.
-
+27. **Tool on the current start.** No tool run, baseline, ceiling or replay has run on the current start of the
+    packet buffer or its netlist drop, so every bar of those blocks is open on it; the figures of releases 1.0 and
+    2.0 above were measured on the second start. On the reduced block in CI the tool cuts the worst cell by about 1%
+    only, since pin access and full tracks bar most candidates around it (runs/packet_buffer_reduced_start).
