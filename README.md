@@ -80,7 +80,10 @@ floorplan files are those of commit ddd8a37.
 
 | block | start | sha256 of 6_final.odb | judged | record |
 |---|---|---|---|---|
-@@ROWS@@
+| packet buffer | mended RTL and SDC, SRAM clock buffers; 760 ps port, 1000 ps core and bypass | being built | - | runs/packet_buffer_start |
+| reduced packet buffer | the same RTL, SDC and flow | 51f4507a... | CI's checks pass; crossings, structure, equiv, lvs and routing passed on the first build | runs/packet_buffer_reduced_start |
+| netlist drop | the same RTL with eight classes, on the packet buffer's floorplan | being built | - | - |
+| header parser | unchanged, 750 ps | aa6e5491... | whole signoff run: every check passes | runs/header_parser_start |
 
 ## Release 2.0 (in progress)
 
