@@ -1,5 +1,7 @@
 # Drop model against the sign-off analysis, fed over the block pins
 
+Measured on the lattice start and the second start of the packet buffer (sha256 ba0bc74f…), before the RTL mends (runs/second_start).
+
 Both starts below were analysed with each supply held on its own M6 pin shapes, as signoff's ir check does when
 `power.sources` is not given. The tool ran at commit 57eb3d5 (`bin/jessamine analyze`), signoff's configurations
 are those of that commit, and the comparison is `python3 -m jessamine.compare SNAPSHOT --signoff RUN`, which takes

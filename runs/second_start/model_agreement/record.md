@@ -1,5 +1,7 @@
 # Drop model against the sign-off analysis
 
+Measured on the lattice start and the second start of the packet buffer (sha256 ba0bc74f…), before the RTL mends (runs/second_start).
+
 The model's node voltages at every standard cell were compared with OpenROAD's analyze_power_grid, run the way
 signoff's ir check runs it (the kit's resistances, the feed points as the net's only pins, each instance loaded with
 its power). The snapshots were taken with jessamine/odb/read_snapshot.py at commit 6cee95b and compared with

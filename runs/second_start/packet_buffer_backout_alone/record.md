@@ -1,5 +1,7 @@
 # Groups extracted alone in the back-out
 
+Measured on the gcd fixture, the second start of the packet buffer (sha256 ba0bc74f…) and its reduced block (sha256 7db3f705…), before the RTL mends (runs/second_start).
+
 The per-group case on the gcd fixture showed the split by coupling ranking two groups the wrong way round on net
 `_172_`. The cause lies in OpenRCX. A pair of signal wires on different layers is computed from one side only, and the
 lower wire's own ground and lateral capacitance do not change. Supply metal above the wire is seen from the wire's

@@ -1,5 +1,7 @@
 # Back-out from the per-group extraction, on the reduced packet buffer
 
+Measured on the reduced block of the second start (sha256 7db3f705…), before the RTL mends (runs/second_start).
+
 The reduced block's own run ships its whole set at round 1, so this trial makes round 1 fail. `flow/backout_trial.py`
 runs `augment` with the timing guard's incremental check switched off, and its configuration is the reduced one with
 `guard_ps = -5.0`, `crossing_cap_ff = 50.0` and `jobs = 3` (paths made absolute). The script also passes a fallback

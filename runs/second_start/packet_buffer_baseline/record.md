@@ -1,5 +1,7 @@
 # Baseline on the start fed over its pins
 
+Measured on the second start of the packet buffer (sha256 ba0bc74f…), before the RTL mends (runs/second_start).
+
 The baseline is the script a block owner would write (flow/baseline.py, run by `make -f flow/Makefile baseline` at
 commit e2e4c41 on the frozen start, runs/second_start/packet_buffer_start). It takes a 100 um square centred on the start's worst
 standard cell (clkbuf_4_14__f_port_clk at 46.548, 107.055 um, from signoff's ir check), clipped to the core:

@@ -1,5 +1,7 @@
 # Ceiling on the start fed over its pins
 
+Measured on the second start of the packet buffer (sha256 ba0bc74f…), before the RTL mends (runs/second_start).
+
 The ceiling is selection without the timing guard under the tool's other rules (legality with the deck and
 pin-access rules, protection of clock and dont-touch nets, the spare-track reserve, the drop limits and the
 geometry between chosen candidates), run by flow/ceiling.py on the frozen start (runs/second_start/packet_buffer_start) before

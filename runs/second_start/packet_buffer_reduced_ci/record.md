@@ -1,5 +1,7 @@
 # Reduced packet buffer: the tool end to end, as CI runs it
 
+Measured on the reduced block of the second start (sha256 7db3f705…), before the RTL mends (runs/second_start).
+
 The reduced packet buffer (5,628 standard cells, two SRAMs, a 110 um die with four bumps of each supply) was built by
 the stock flow from an empty build folder in a fresh clone at commit ce50e09 (with the pending list of a3bdd42), and `make ci-flow` ran the tool on it
 with two selection batches of 100 (designs/packet_buffer/jessamine_reduced.toml). The augment run took 651 s of wall

@@ -1,5 +1,7 @@
 # Reduced packet buffer: ECO trial with the unlisted nets held
 
+Measured on the reduced block of the second start (sha256 7db3f705…), before the RTL mends (runs/second_start).
+
 The ECO trial (flow/eco_trial.py) destroys the wiring of the 200 signal nets nearest the tool's added metal and
 reroutes them on the augmented block. It was run on the earlier reduced tool result
 (build/packet_buffer_reduced/tool/6_final.odb, 2,258 change rows) with three threads, once with the router free, as

@@ -1,5 +1,7 @@
 # Rebuilt model after each batch on the reduced packet buffer
 
+Measured on the reduced block of the second start (sha256 7db3f705…), before the RTL mends (runs/second_start).
+
 Selection scores each candidate by a low-rank update of its model, which joins a via that lands inside a rail or
 strap edge to the edge's nearer end. The sign-off analysis, and a snapshot of the written copy, split the edge at the
 landing and place a rail's nodes again around a new V2. On the reduced block the start's model with the shipped

@@ -1,5 +1,7 @@
 # Pin-access rule on the reduced packet buffer
 
+Measured on the reduced block of the second start (sha256 7db3f705…), before the RTL mends (runs/second_start).
+
 The judged full-size tool result failed signoff's placement check: check_placement's blocked-layers test flagged 272
 cells beside the tool's M3 landing pads. The test marks the placement sites under every special wire on M2 or M3 that
 is narrower than it is tall (via metal and DRCFILL patches are skipped) and fails each cell that uses a marked layer.

@@ -1,5 +1,7 @@
 # A set pruned after its round, on the reduced packet buffer
 
+Measured on the reduced block of the second start (sha256 7db3f705…), before the RTL mends (runs/second_start).
+
 Release 1.0 shipped the set that the rule check and the connectivity test left without timing it again, and
 reported the figures of the round that had timed the whole set. These runs check the round that now times a pruned
 set, and that the report's timing is signoff's on what ships. The rule check of the reduced block flags nothing in

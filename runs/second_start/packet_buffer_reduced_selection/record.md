@@ -1,5 +1,7 @@
 # Reduced packet buffer: hot spots drawn again and the stop rules
 
+Measured on the reduced block of the second start (sha256 7db3f705…), before the RTL mends (runs/second_start).
+
 `bin/jessamine -v augment designs/packet_buffer/jessamine_reduced.toml --jobs 3` on the shared reduced start, with
 the tool's defaults for every limit and run setting (the block configuration sets none). Hot spots are drawn before
 every batch above 0.8 of the worst unsaturated cell's combined drop, hot cells are linked at the pitch read from the

@@ -1,5 +1,7 @@
 # Release 1.0 run on the full packet buffer
 
+Measured on the second start of the packet buffer (sha256 ba0bc74f…), before the RTL mends (runs/second_start).
+
 The release run was made in a fresh clone of the repository with an empty build folder (a link to an empty folder
 under /var/cache). `make -f flow/Makefile start NUM_CORES=15` was begun at commit f9c7655. The clone was then moved to
 commit 01c6883, whose changes since touch no input of the start's stages (make full's schedule and records, the

@@ -1,5 +1,7 @@
 # Packet buffer start, fed over its own pins
 
+Measured on the second start of the packet buffer (sha256 ba0bc74f…), before the RTL mends (runs/second_start).
+
 The start was built at commit c5d6bb5 by `make -C flow start NUM_CORES=12` in an empty build folder: the stock ORFS
 asap7 flow with the settings of `designs/packet_buffer/config.mk` (65% utilization, `CORNERS = slow fast`, every
 repair step on, setup repaired to a 75 ps margin) and the port clock at 760 ps. No stage key was written by hand;

@@ -1,5 +1,7 @@
 # Tool 2.0 on the frozen packet buffer start
 
+Measured on the second start of the packet buffer (sha256 ba0bc74f…), before the RTL mends (runs/second_start).
+
 The 2.0 tool ran on the frozen start (sha256 ba0bc74f…) with the tool's defaults and nothing set for the block
 (`bin/jessamine -v augment designs/packet_buffer/jessamine.toml --jobs 8`). The machine was also running the
 widened start's and the header parser's flows and other test jobs, so every time below is a loaded machine's.

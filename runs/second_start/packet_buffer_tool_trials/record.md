@@ -1,5 +1,7 @@
 # Tool trials on the start fed over its pins
 
+Measured on the second start of the packet buffer (sha256 ba0bc74f…), before the RTL mends (runs/second_start).
+
 Trials of `jessamine augment` on the frozen start (runs/second_start/packet_buffer_start), each judged in a fresh process by
 signoff's power, ir, timing, routing, grid, drc, lvs, frozen and placement checks on the augmented copy, with
 flow/compare_runs.py against the start's whole signoff run. The configuration is designs/packet_buffer/jessamine.toml
