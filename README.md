@@ -121,7 +121,7 @@ run.
 | replay after a netlist drop | built | on the gcd fixtures (a list written on one placement and replayed on another): 269 rows, 208 fit, 54 skipped with their rows, 7 by rule | tests/replay |
 | ECO trial's moved nets | built | flow/eco_moves.py gives each unlisted net that the router moved a reason; on the reduced result 11 nets, 5 from clock nets' pin access against the rails, none unexplained | runs/second_start/packet_buffer_reduced_eco |
 | make full for the three runs | open | its steps were run by their own targets from a clean checkout; not run in one piece | known issue 13 |
-| CI | passed within its time aim | `.ci/run` in a fresh clone with an empty build folder and HOME passed in 871 s, beside two full-size flows, with 1,321 tests, the 6 planted faults caught and the reduced block rebuilt bit for bit (sha256 c3ad2905...); the tool there cut 6.786 to 6.714 mV (1.06%) with every compared bar held, slew violators included, and the model within 0.040% of signoff | rehearsal at commit 51c2188, before the SRAM clock buffers |
+| CI | passed within its time aim | `.ci/run` in a fresh clone with an empty build folder and HOME passed in 838 s, beside two full-size flows, with 1,321 tests, the 6 planted faults caught and the reduced start rebuilt bit for bit (sha256 51f4507a...); the tool there shipped one group and left the worst cell at 6.795 mV, with every compared bar held, slew violators included, and the model within 0.038% of signoff | rehearsal at commit bdf68a7 (an earlier one at 51c2188, before the SRAM clock buffers: 871 s) |
 
 ## Release 1.0
 
