@@ -80,7 +80,7 @@ floorplan files are those of commit ddd8a37.
 
 | block | start | sha256 of 6_final.odb | judged | record |
 |---|---|---|---|---|
-| packet buffer | mended RTL and SDC, SRAM clock buffers; 760 ps port, 1000 ps core and bypass | being built | - | runs/packet_buffer_start |
+| packet buffer | mended RTL and SDC, SRAM clock buffers; 760 ps port, 1000 ps core and bypass | 75caf77c... | whole signoff run at commit cffd8fb: every check passes; port clock's own group 8.48% and core's 6.83% of their periods; worst combined drop 13.21 mV (1.89%), none above 5% | runs/packet_buffer_start |
 | reduced packet buffer | the same RTL, SDC and flow | 51f4507a... | CI's checks pass; crossings, structure, equiv, lvs and routing passed on the first build | runs/packet_buffer_reduced_start |
 | netlist drop | the same RTL with eight classes, on the packet buffer's floorplan | being built | - | - |
 | header parser | unchanged, 750 ps | aa6e5491... | whole signoff run: every check passes | runs/header_parser_start |
@@ -170,13 +170,9 @@ took 1,222 s.
 
 Missed targets, failing checks and parts not yet built, each with its reason.
 
-1. **Port clock window.** The port clock's own setup group ends at 80.9 ps, 10.6% of its 760 ps period, above the
-   window. Attempts: 800 ps (86.8 ps, 10.8%), 760 ps (this start), and 770 ps with a 70 ps repair margin (82.2 ps,
-   10.7%, with the core group down to 4.6%). Repair lifts the port's input paths to its margin and a little above
-   it whatever the period, while the core's SRAM paths lose 16 to 24 ps in detailed routing, so one global margin
-   cannot serve both windows. A fourth start repairs to 65 ps and the core clocks 25 ps further through a flow-only
-   uncertainty; it was stopped for memory at its global route during the release run and has not finished. A new
-   start would also be a new ground for every figure above.
+1. **Port clock window on the second start.** The second start's port clock group ended at 10.6% of its period,
+   above the window, after three attempts. The current start meets every window (runs/packet_buffer_start), but
+   the figures of releases 1.0 and 2.0 were measured on the second start.
 2. **Reset mend assumptions.** A reset of one domain alone reaches the other through a two-stage synchronizer, and
     the own resets are released ten edges after they rise. That leaves the other domain time to clear its end of each
     FIFO only while neither clock's period is more than twice the other's; no bench run sweeps the ratio past that.
