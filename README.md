@@ -73,16 +73,15 @@ start activity`, `start-reduced activity-reduced` and `start-wide activity-wide`
 failed signoff's clock slew limit at the typical corner on 7 register pins (70.19 ps against 60) of one leaf net
 that also clocked two SRAMs. From commit c2e505f the clock-tree step gives each SRAM's clock pin a buffer of its own,
 and the starts below were built again from that step on. The netlist drop's floorplan is held from the new start
-(commit e286aad). The earlier figures of the packet buffer, its reduced
-block and its netlist drop were measured on the second start and are kept under runs/second_start. The header
-parser's start did not change. No flow script or patch in the tree is tied to the second start's layout; its held
+(commit e286aad). The earlier figures of the packet buffer, its reduced block and its netlist drop were measured on
+the second start and are kept under runs/second_start. The header parser's start did not change. No flow script or patch in the tree is tied to the second start's layout; its held
 floorplan files are those of commit ddd8a37.
 
 | block | start | sha256 of 6_final.odb | judged | record |
 |---|---|---|---|---|
 | packet buffer | mended RTL and SDC, SRAM clock buffers; 760 ps port, 1000 ps core and bypass | 75caf77c... | whole signoff run at commit cffd8fb: every check passes; port clock's own group 8.48% and core's 6.83% of their periods; worst combined drop 13.21 mV (1.89%), none above 5% | runs/packet_buffer_start |
 | reduced packet buffer | the same RTL, SDC and flow | 51f4507a... | CI's checks pass; crossings, structure, equiv, lvs and routing passed on the first build | runs/packet_buffer_reduced_start |
-| netlist drop | the same RTL with eight classes, on the packet buffer's floorplan | being built | - | - |
+| netlist drop | the same RTL with eight classes, on the packet buffer's floorplan, with the SRAM clock buffers | in its global route at this commit (clock tree 4,234 s) | not judged | - |
 | header parser | unchanged, 750 ps | aa6e5491... | whole signoff run: every check passes | runs/header_parser_start |
 
 ## Release 2.0 (in progress)
@@ -224,9 +223,9 @@ Missed targets, failing checks and parts not yet built, each with its reason.
 13. **Second-release runs.** `make full` has not run in one piece from a clean checkout for release 2.0. Its steps
     were run by their own targets in a fresh clone with an empty build folder (runs/header_parser_start,
     runs/second_start/packet_buffer_tool_2.0), since starts changed while the other flows ran and the machine's
-    memory does not hold every judgement at once (item 19). The netlist drop's start has been built on the current
-    start's floorplan, but its baseline and ceiling have not been made, and the replay of a change list on it has not
-    run.
+    memory does not hold every judgement at once (item 19). The netlist drop's start on the current start's
+    floorplan was still in its global route at this commit, so it has not been judged, and its baseline, its
+    ceiling and the replay of a change list on it have not run.
 14. **LVS.** The flow's `make lvs` fails as installed; signoff's lvs is used instead.
 15. **Placeholder SRAM power.** The fakeram7 Liberty files carry the same placeholder power for every size, which
     the model and signoff both load onto the macros.

@@ -127,6 +127,6 @@ all three windows are met on this start. The second start's port clock group end
 
 ## Left unchecked
 
-The netlist drop's start is built from this start's floorplan (runs/packet_buffer_wide_start). The reset mend's
+The netlist drop's start is built on this start's floorplan, and had not been judged when this record was written. The reset mend's
 ordering argument (four-stage pointers behind a two-stage notice, and a ten-edge release) is not simulated, since
 RTL simulation has no delays; `make reset-crossings` checks its structure.
